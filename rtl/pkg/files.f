@@ -1,0 +1,1 @@
+rtl/pkg/trg_pkg.sv

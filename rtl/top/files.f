@@ -1,0 +1,1 @@
+rtl/top/trg_top.sv
