@@ -3,8 +3,9 @@ Test case files
 
 The reference model writes every top-level test case as a folder under
 ``tests/cases/``. The testbench plays the folder at the board's pins and checks
-the output link against it. All numbers are decimal unless written in hex. Lines that begin with ``#`` are comments, and each
-generated file begins with one that names its generator.
+the output link against it. All numbers are decimal unless written in hex.
+Lines that begin with ``#`` are comments, and each generated file begins with
+one that names its generator.
 
 Time base
 ---------

@@ -1,0 +1,254 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+a second reading settled four more cases (R1 to R4). A later check of the bank
+reuse margin added R5. Each row gives the case that fails without the fix, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Test names are cases of the top-level testbench unless marked otherwise.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 29 7 29 17 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - B1
+     - The left hit lanes in bank 7 and the track and output links in bank 6
+       need three CLKDIVF dividers on the left, which has two. No placement
+       exists on that pinout.
+     - high
+     - The track link moves to bank 2 (PCLKT2_1, ECLKSYNC1, CLKDIV_R1), so
+       each side uses its two dividers.
+     - full place and route, ``make pnr``
+     - not yet run
+   * - B2
+     - Three 8b/10b lanes at 480 Mb/s carry 1,152 Mb/s, exactly 96 bits at
+       12 M tracks/s. At peak rate no comma passes, and a healthy link is
+       declared lost after 64 crossings.
+     - high
+     - No 8b/10b on the track link. Each lane sends a 40-bit word per slot
+       with a sync header and CRC-6.
+     - ``b2_backtoback`` (1,000 back-to-back tracks at 12 M/s)
+     - not yet run
+   * - B3
+     - Reading all eight slots of four regions and two crossings takes 64
+       reads against about 24 cycles, and finding the last hit slot by slot
+       costs a round trip per hit.
+     - high
+     - One request per (region, crossing), answered with a header (count and
+       status) and exactly ``count`` beats. No-timeout load derived in
+       *Specification*, section Engine budget and load.
+     - ``b3_occupancy`` (full rate, typical occupancy, no timeouts), and the
+       envelope edge (not built yet)
+     - not yet run
+   * - B4
+     - Stamping at the FIFO exit varies by two to three match cycles, so one
+       wire arrival gives 32 or 33 crossings, and a realignment moves every
+       stamp.
+     - medium
+     - The out domain stamps from a buffer read at fixed occupancy (see R1),
+       and a change after realignment is flagged and counted.
+     - ``b4_phase_*`` (track link phase swept), and the phase after a
+       realignment (not built yet)
+     - not yet run
+   * - O1
+     - Holding a 19-word frame for its CRC delays its first hit by 63
+       crossings. A track 40 crossings after its hits reads empty banks and
+       sends an unflagged negative.
+     - high
+     - Hits go on as decoded, a bad frame marks its crossings corrupt, and
+       idle words carry the completion point. The timing contract allows a hit
+       latency of at most 50 and a track latency of at least 56 crossings.
+     - ``o1_min_latency``, ``o1_crc_error``
+     - not yet run
+   * - O2
+     - The receive chain adds about six match cycles, so with an internal
+       stamp every primitive leaves 35 or more crossings after the track's
+       last bit.
+     - high
+     - Arrival is the crossing of the last bit at the pins, found by taking
+       the constant receive delay off the read cycle. The 64 cycles are
+       re-split in *Specification*, section Latency.
+     - primitive latency at the pins, checked in every testbench case
+       (``smoke`` first)
+     - not yet run
+   * - O3
+     - An accept message of about 13 bits spans several crossings, so an
+       accept sent at 240 fails the "last 240" check and uses up the reuse
+       margin.
+     - high
+     - Four bits per crossing, lag counted at the first bit, reads start at
+       the first bit, and a record whose check fails is dropped.
+     - accepts at exactly 240 with full windows, and a failed check field
+       (not built yet)
+     - not built yet
+   * - O4
+     - An accept soon after its crossing was read before late hits and late
+       tracks' primitives of its window had arrived.
+     - medium
+     - A record is assembled only when its lanes are complete through the
+       window and every track of the window is past its output crossing.
+     - early accept with late tracks, against the model (not built yet)
+     - not built yet
+   * - O5
+     - With an orbit of 3,564 crossings, bank indices 0 to 235 are reused
+       after only 236 crossings.
+     - high
+     - Crossing numbers are 12-bit counts modulo 4096 with a marker at each
+       wrap (an assumption about the timing system).
+     - marker wrap with traffic in ``smoke`` and ``b2_short``, and accepts
+       at 240 across the wrap (not built yet)
+     - not yet run
+   * - L1
+     - After a dead concentrator returns, tracks up to 120 crossings late
+       read crossings of the dead period, find empty banks and report
+       unflagged negatives. A single CRC error and a ninth hit were counted
+       but never flagged.
+     - high
+     - Each bank keeps a status per crossing set by its writer. Engines and
+       the builder take flags from the crossings they read.
+     - ``l1_dead_left``, ``o1_crc_error``, overflow in ``l4_abort``
+     - not yet run
+   * - L2
+     - Reading 40 slots a bank took 20 crossings, so an accept at 240 read
+       crossing ``x + 2`` after reuse, and builder priority stalled engines
+       for up to 40 cycles.
+     - high
+     - The builder reads oldest first, skips empty crossings, takes a capped
+       share of each bank, checks each read's age and flags a truncated
+       record. Margin derived in *Specification*, section Bank reuse and
+       accepts.
+     - accepts at 240 with full occupancy, a burst at the accept rules, and
+       the timeout count under that load (not built yet)
+     - not built yet
+   * - L3
+     - With the match domain reset alone at peak track rate, stored tracks
+       left late, two competed for one slot, or a refused track vanished with
+       no timed-out primitive.
+     - high
+     - The out domain stamps, reserves slot ``arrival + 32`` and sends a
+       timed-out primitive for any reserved slot without a result.
+     - match reset alone at peak track rate (not built yet)
+     - not built yet
+   * - L4
+     - Returns of an aborted job arrived during the next job and were counted
+       against the wrong windows.
+     - high
+     - Requests carry a tag with the engine and a job generation, the bank
+       echoes it, stale returns are dropped, and an aborted job's queued
+       requests are cancelled.
+     - ``l4_abort``
+     - not yet run
+   * - L5
+     - A reset of the out domain alone restarted its crossing counter, and
+       every later primitive left late until the next loss of lock.
+     - medium
+     - A master counter reset only with the PLL. Copies load at a crossing
+       boundary when their reset ends and are compared with the master, and
+       no deadline uses them (see R4).
+     - reset of each domain alone in mid-traffic, with an access in the
+       first cycle after it (not built yet)
+     - not built yet
+   * - R1
+     - Track slots last 10/3 crossings, so back-to-back tracks end in out
+       cycles 0, 1 and 2 in turn. With one read per crossing, the third of
+       three is read a crossing late and its primitive leaves at ``N + 33``.
+     - high
+     - The elastic buffer is read every out cycle at fixed occupancy, and the
+       arrival is the crossing of the read cycle less the constant receive
+       delay. This assumes the track link is frequency-locked and its slot
+       ends lie at least 2 ns from out clock edges.
+     - ``b2_backtoback``, ``b4_phase_*``
+     - not yet run
+   * - R2
+     - After an out reset the CLKDIVF may start on the other edge clock
+       cycle. Frames then leave 4.17 ns (two bits) off, and a phase counter
+       set from an asynchronous strobe is off by an out cycle.
+     - high
+     - The crossing strobe reaches the out domain over timed paths from the
+       match and sram clocks of the same VCO. The phase is checked after
+       every out reset, and the start sequence is repeated until it is
+       right.
+     - out reset alone with both divider phases (not built yet)
+     - not built yet
+   * - R3
+     - A frame covers 1000 to 1010. D12.7 received as D12.6 turns ``bx``
+       ``0xEC`` into ``0xCC``. Extended with the current upper bits, the hit
+       lands in crossing 972, which stays marked good, while the CRC failure
+       marks only 1000 to 1010.
+     - high
+     - The crossing is ``first + ((bx - first[7:0]) mod 256)`` = 1228, outside
+       ``complete + 1 .. complete + 32``, so the hit is rejected and the
+       frame is bad. A bad frame marks the whole range that a frame can
+       write.
+     - ``r3_corrupt_bx``
+     - not yet run
+   * - R4
+     - The crossing clock loses a cycle. The next marker corrects the master,
+       but the copies are never corrected, so the out domain times every
+       primitive a crossing off and match-copy deadlines abort the wrong
+       jobs until the next loss of lock.
+     - high
+     - Deadlines are local budgets, slots follow the out domain's own count,
+       and copies reload after a correction confirmed by two agreeing
+       markers.
+     - marker correction in mid-traffic (not built yet)
+     - not built yet
+   * - R5
+     - A lane at completion point 999 sends a bad frame. Its corrupt mark of
+       1000 to 1031 takes over the entries of crossings 744 to 775. An accept
+       for crossing 775 with lag 240 then finds crossings 773 to 775 stale.
+     - low
+     - None in this landing. It needs a bad frame, the record is flagged
+       truncated and counted, and engines, which read at most 144 crossings
+       back, are not affected.
+     - bad frame before an accept at lag 240 (not built yet)
+     - not built yet
+
+Runs
+----
+
+.. list-table:: Planned tests and runs
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Test or run
+     - What it checks
+     - Result
+   * - ``smoke``
+     - about 20 prompt and slow tracks at low occupancy, marker wrap
+     - not yet run
+   * - ``b2_backtoback``
+     - 1,000 back-to-back tracks at 12 M/s, no loss of lock, no dropped
+       track, latency of every primitive
+     - not yet run
+   * - ``b3_occupancy``
+     - tracks in every slot at full rate and typical occupancy, no timeouts
+     - not yet run
+   * - ``b4_phase_*``
+     - track link phase at 2.3, 12.5 and 22.7 ns, exactly 32 crossings
+     - not yet run
+   * - ``o1_min_latency``
+     - tracks at the earliest slot after everything they read is final
+     - not yet run
+   * - ``o1_crc_error``
+     - CRC errors in frames whose crossings tracks read
+     - not yet run
+   * - ``l4_abort``
+     - forced timeouts followed at once by tracks of the same crossing and
+       regions
+     - not yet run
+   * - ``r3_corrupt_bx``
+     - the corrupted crossing field of R3
+     - not yet run
+   * - ``make pnr``
+     - full place and route on the frozen pinout, every clock including hold
+     - not yet run
+   * - event builder, accept, reset and marker-correction cases
+     - O3, O4, L2, L3, L5, R2, R4, R5
+     - not built yet

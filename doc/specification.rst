@@ -1,0 +1,1178 @@
+Specification
+=============
+
+The board serves one sector of the central trigger. It receives time-stamped
+hits from the timing layer on sixteen hit lanes and tracks from the track
+trigger on a three-lane track link. Hits are corrected, clustered and written
+by crossing number into sixteen region banks as they arrive. Each track is
+extrapolated to windows on the timing plane, matched by one of eight engines
+against the clusters of its regions, and voted over sixteen velocity
+hypotheses. The result, a primitive, leaves on the five-lane output link in the
+frame of the 32nd crossing after the track's arrival, flagged as timed out if
+the engine did not finish. On a validated accept the crossings around the
+accepted one are copied from the banks into an external SRAM, which Gigabit
+Ethernet drains. Ethernet also carries the register bus and the statistics.
+
+The words on every link, the stored cluster, the bank's read port and the
+matching arithmetic are fixed in the data formats chapter (*Data formats and
+arithmetic*) and are not repeated here. Ports and registers are listed in the
+interface chapter (*Interface*), the clocks and reset sequence in the clock and
+reset plan (*Clock and reset plan*), and pins in *Pinout*.
+
+Units
+-----
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 24 10 50 16
+
+   * - Unit
+     - Clock
+     - Function
+     - State
+   * - Hit lane receiver (16)
+     - hitl, hitr
+     - DELAYF, IDDRX2F, 4-to-10 gearbox locked to K28.5, 8b/10b decoder,
+       frame, range and CRC checks, completion point, loss detection
+     - built
+   * - Lane FIFO (16)
+     - hitl, hitr to match
+     - one EBR each, gray pointers
+     - built
+   * - Time-walk correction and clustering (8, two lanes each)
+     - match
+     - corrected time from the walk and offset tables, clusters within one
+       lane, crossing and frame
+     - built
+   * - Region bank (16)
+     - match
+     - four PDPW16KD blocks, status and count per crossing in distributed RAM,
+       one writer, one read port
+     - built
+   * - Track receiver
+     - trk
+     - three 40-bit lanes with sync-header alignment, CRC-6, lane deskew
+     - built
+   * - Arrival stamp and slot table
+     - out
+     - elastic buffer read every out cycle, arrival crossing, slot
+       reservation, one primitive or idle frame per crossing
+     - built
+   * - Extrapolator, dispatcher, crossbar, engines (8)
+     - match
+     - windows, regions, path length and expected times, bank reads, vote,
+       slow decision, job budget
+     - built
+   * - Output link
+     - out
+     - five ODDRX2F lanes, 60-bit frame per crossing
+     - built
+   * - Timing block
+     - match
+     - crossing phase, master crossing counter, marker check, accept decoding
+       and validation
+     - built
+   * - Clocks and resets
+     - aux, match
+     - two PLLs, crossing strobe, crossing-clock monitor, start sequencers of
+       the out and link domains, PHY reset timer
+     - built
+   * - Event builder
+     - match
+     - reads accepted windows from the banks, assembles records
+     - not built yet
+   * - SRAM controller
+     - sram
+     - record ring in the SRAM
+     - not built yet
+   * - Ethernet MAC, UDP, readout
+     - eth, eth_rx
+     - RGMII, ARP, UDP, event sender, register requests
+     - not built yet
+   * - Register bus
+     - match, bridges into every domain
+     - register map of the interface chapter
+     - not built yet
+   * - Statistics buffers
+     - every domain
+     - counter records pushed into EBR buffers, drained by the host
+     - not built yet
+
+Until the register bus exists, every table and constant has the default of the
+data formats chapter. The pins of the units not yet built are held at safe idle
+levels, given in the interface chapter. The PHY leaves reset 10.5 ms after the
+upper-left PLL locks and stays out of reset with its transmit side idle,
+because the auxiliary clock comes from the PHY.
+
+Clocks
+------
+
+The timing system's 40 MHz crossing clock feeds the lower-left PLL. Its VCO
+runs at 480 MHz (40 MHz times 12) and gives the match clock (80 MHz, two cycles
+per crossing), the 240 MHz edge clock of the output link, the 120 MHz SRAM
+clock, and a 40 MHz reference from which the match domain takes the crossing
+phase. The three input links each bring a 240 MHz forwarded clock, which drives
+an ECLKSYNCB and a CLKDIVF for 4:1 gearing at 120 MHz. The upper-left PLL takes
+the PHY's 25 MHz and gives the 125 MHz Ethernet clock and the 25 MHz auxiliary
+clock. The PHY's receive clock drives a domain of its own.
+
+Each side of the die has two CLKDIVF dividers. On the left, CLKDIV_L0 serves
+the left hit lanes (ECLKSYNC0 of bank 7) and CLKDIV_L1 the output link
+(ECLKSYNC1 of bank 6). On the right, CLKDIV_R0 serves the right hit lanes
+(ECLKSYNC0 of bank 2) and CLKDIV_R1 the track link (ECLKSYNC1 of bank 2). The
+four gearboxes therefore fit, and a restart of one divider never touches a
+link on the other divider of the same side.
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - Domain
+     - Frequency
+     - Period
+     - Source
+   * - match
+     - 80 MHz
+     - 12.5 ns
+     - lower-left PLL, VCO / 6
+   * - out (out_eclk)
+     - 120 MHz (240 MHz)
+     - 8.33 ns
+     - lower-left PLL, VCO / 2, ECLKSYNC1 bank 6, CLKDIV_L1
+   * - sram
+     - 120 MHz
+     - 8.33 ns
+     - lower-left PLL, VCO / 4
+   * - hitl, hitr, trk
+     - 120 MHz (240 MHz)
+     - 8.33 ns
+     - forwarded clocks, ECLKSYNCB and CLKDIVF as above
+   * - eth
+     - 125 MHz
+     - 8 ns
+     - upper-left PLL
+   * - eth_rx
+     - 125 MHz
+     - 8 ns
+     - PHY receive clock
+   * - aux
+     - 25 MHz
+     - 40 ns
+     - upper-left PLL
+
+Crossing numbers
+----------------
+
+Crossing numbers are 12-bit counts modulo 4096, and the timing system sends a
+marker at crossing 0 of every turn of the count. The crossing phase of the
+match clock comes from a fourth output of the lower-left PLL at 40 MHz (VCO /
+12). The match clock samples its toggle. The edge at the start of a crossing
+still sees the old value (a hold path between two outputs of one PLL), and the
+edge half a crossing later sees the new one, so the crossing strobe has a fixed
+phase. The timing line's nibbles are aligned to it. The master counter runs in
+the match domain and is reset only with the lower-left PLL. The first marker
+after the PLL locks loads it.
+
+A marker that agrees with the master count changes nothing. A single marker
+that disagrees is counted and ignored. When two consecutive markers agree with
+each other and disagree with the count, the master is corrected at the second
+one and the correction is counted. The match, out and sram domains keep copies
+of the count. A copy loads from the master at a crossing boundary when its own
+domain leaves reset, and all copies reload after every confirmed correction.
+Copies are compared with the master at every crossing, and mismatches are
+counted.
+
+No deadline and no output slot uses a copy. An engine's deadline is a budget
+of match cycles counted from the cycle the engine accepts the job, and the out
+domain times its slots with a free-running crossing count of its own (a phase
+counter of three out cycles per crossing, reset only with the out domain). A
+correction of the master therefore never moves a primitive in flight. The out
+copy is used only as the crossing number of idle frames.
+
+Track path
+----------
+
+The track receiver aligns each lane to its sync header, checks the CRC-6 and
+deskews the three lanes. A slot whose three words do not all pass, or
+disagree in kind, is dropped and counted. Track words cross into the out
+domain through an elastic buffer (see Track arrival). There the out domain
+computes the arrival crossing ``N``, reserves slot ``(N + 32) mod 64`` of its
+slot table with the track's ``bx`` and ``id``, and writes a job (slot and
+track) into the job FIFO towards the match domain.
+
+The extrapolator turns the job into regions, windows, path length and the
+sixteen expected times. The dispatcher hands it to the lowest idle engine,
+which reads crossings ``bx`` and ``bx + 1`` of each region through the
+crossbar, votes, and offers its result. The result crosses back through the
+result FIFO and is written into its slot if the slot's ``bx`` and ``id``
+match. At every crossing the out domain sends the due slot's primitive, a
+timed-out primitive for a reserved slot without a result, or an idle frame
+with the out copy of the crossing number.
+
+Region banks
+------------
+
+Each bank has one writer, its lane's clustering, and one read port shared by
+the engines and the event builder. Slot ``k`` of crossing ``c`` lives in block
+``k mod 4`` at address ``{c[7:0], k[2]}``. Beside the blocks, distributed RAM
+holds for each of the 256 entries a tag (the upper four bits of the crossing
+it belongs to), a count and the status bits ``corrupt``, ``incomplete`` and
+``overflow``. The bank also keeps its lane's completion point.
+
+Entries are cleared lazily. The first write to a crossing whose tag differs,
+be it a cluster, a completion sweep or a mark, resets count and status and
+sets the tag. The writer sweeps every crossing it completes with one write
+per crossing, so crossings without hits also get a fresh entry, and the
+completion point seen by the read port advances with the sweep. A ninth
+cluster of a crossing is dropped, sets ``overflow`` and is counted.
+
+.. list-table:: Header of a bank answer for crossing ``c``
+   :header-rows: 1
+
+   * - Entry
+     - Header
+   * - tag matches ``c``
+     - count and status of the entry, and ``incomplete`` also when ``c`` is
+       past the completion point
+   * - tag differs, ``c`` at or before the completion point
+     - ``stale``, count 0
+   * - tag differs, ``c`` after the completion point
+     - ``incomplete``, count 0
+
+A bad frame marks ``complete + 1`` to ``complete + 32`` corrupt, one write per
+crossing. A lost lane keeps its completion point and writes nothing while it is
+lost, because every read of a crossing after that point reports ``incomplete``
+anyway. A lane masked by the host is treated as lost. When an idle word gives
+the lane a new completion point, the sweep marks every crossing from the old
+completion point to the new one incomplete, at most 256 writes. After
+configuration or a match-domain reset each lane starts as lost, so its first
+idle word starts a sweep over all 256 entries. The distributed RAM is not
+cleared by a reset, and without the sweep an entry left from before the reset
+could read as a clean crossing.
+
+Data formats
+------------
+
+Hit lane words, the stored cluster, the bank read port, the track link, the
+extrapolation and vote arithmetic, the output frame and the timing line are
+defined in *Data formats and arithmetic*. The records below belong to units
+that are not built yet. They are fixed now so that the model and the host
+software can be written against them.
+
+Event record
+~~~~~~~~~~~~
+
+A record is a sequence of 32-bit words. In the SRAM each word takes one 36-bit
+location, with bits 35 to 32 holding even parity of bytes 3 to 0. On Ethernet
+the words are sent most significant byte first.
+
+.. list-table:: Event record words
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Word
+     - Bits
+     - Field
+   * - header 0
+     - 31:24
+     - ``8'hE1``
+   * -
+     - 23:16
+     - flags: bit 0 truncated (bit 3, 4 or 5 is set), bit 1 incomplete (a
+       block has ``incomplete`` or ``corrupt``), bit 2 overflow, bit 3 header
+       only (ring full), bit 4 too long (cut at the length limit), bit 5
+       reused (a crossing was reused before it was read), bits 7:6 zero
+   * -
+     - 15:0
+     - length of the record in words, header and trailer included
+   * - header 1
+     - 31:0
+     - event number, counting validated accepts since the builder's reset
+   * - header 2
+     - 31:28
+     - zero
+   * -
+     - 27:16
+     - accepted crossing ``x``
+   * -
+     - 15:12
+     - half-width ``h`` of the window
+   * -
+     - 11:8
+     - zero
+   * -
+     - 7:0
+     - accept lag in crossings at the first bit
+   * - header 3
+     - 31:16
+     - regions masked at the accept
+   * -
+     - 15:0
+     - regions with at least one flagged block
+   * - block
+     - 31:28
+     - ``4'hB``
+   * -
+     - 27:24
+     - region
+   * -
+     - 23:20
+     - ``count``
+   * -
+     - 19:16
+     - ``incomplete``, ``corrupt``, ``overflow``, ``stale`` of the bank header
+   * -
+     - 15:12
+     - zero
+   * -
+     - 11:0
+     - crossing
+   * - cluster
+     - 31:30
+     - zero
+   * -
+     - 29:24
+     - ``col`` of the seed (``u`` mod 64)
+   * -
+     - 23:18
+     - ``row`` of the seed (``v`` mod 64)
+   * -
+     - 17:0
+     - ``t``, ``span``, ``wclass``, ``size`` (stored cluster bits 19:2)
+   * - primitive
+     - 31:28
+     - ``4'hD``
+   * -
+     - 27:0
+     - output frame bits 59:32, followed by a word with frame bits 31:0
+   * - trailer
+     - 31:16
+     - ``16'hEF00``
+   * -
+     - 15:0
+     - CRC-16 of the hit lanes (0x1021, initial 0xFFFF) over every byte
+       before the trailer
+
+The four header words come first. Blocks follow for each crossing of the
+window ``x - h`` to ``x + h``, oldest first, and within a crossing for each
+region in ascending order that holds clusters or has a status bit set. Each
+block is followed by its ``count`` cluster words. Then come the primitives of
+the tracks whose ``bx`` lies in the window, in the order they were sent, and
+the trailer. A record is at most 360 words (1,440 bytes), so it fits one
+datagram. A longer record is cut after the last whole block that fits, and the
+truncated and too-long flags are set. A header-only record, written when the
+ring is full, keeps the four header words with length 5 and the truncated and
+header-only flags, followed by a trailer whose CRC covers them.
+
+At the highest hit rate a region holds about 0.3 clusters per crossing. With
+``h = 2`` a record then has about 21 blocks, 24 clusters and 1.5 primitives
+(three words): 4 + 21 + 24 + 3 + 1 = 53 words, or 212 bytes. This is the "about
+200 bytes" of the requirements.
+
+Datagrams
+~~~~~~~~~
+
+Every datagram is a UDP payload that begins with a 16-bit type. The board
+listens on UDP port 50000 for register requests and on port 50001 for
+acknowledgements. A reply goes back to the address and port its request came
+from. Event data leaves from port 50001 towards the address and port of the
+last acknowledgement, and before the first one towards port 50001 of the
+address of the last register request. The rules for sequence numbers,
+acknowledgement, timeout, rewind and replay are those of *Event buffer and
+readout protocol*. The byte layouts are given here.
+
+.. list-table:: Datagram layouts (byte offsets, big-endian)
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Datagram
+     - Type
+     - Layout after the type
+   * - event data
+     - ``16'h0001``
+     - 2 zero, 4 record sequence number, 4 ring end pointer of the record
+       (20 bits, zero-extended), then the record
+   * - acknowledgement
+     - ``16'h0002``
+     - 2 zero, 4 next record sequence number expected, 4 ring end pointer of
+       the last record received
+   * - register request
+     - ``16'h0003``
+     - 2 request sequence number, 1 operation (0 read, 1 write, 2 statistics
+       drain), 1 zero, 4 address, 4 data
+   * - register reply
+     - ``16'h0004``
+     - 2 request sequence number, 1 status (0 done, 1 no such register,
+       2 domain in reset, 3 read only), 1 zero, 4 address, 4 data, then for a
+       statistics drain the records
+   * - statistics records
+     - (in a reply)
+     - each record 8 bytes: 4 source and counter, 4 value
+
+A statistics drain is a register request. It is therefore executed once per
+sequence number, and a repeated drain gets the stored reply with the same
+records, so no record is lost or doubled when a reply is lost. A drain returns
+up to 64 records and sets the register reply's data word to the number of
+records still waiting.
+
+.. list-table:: Statistics record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - domain (0 match, 1 out, 2 sram, 3 hitl, 4 hitr, 5 trk, 6 eth,
+       7 eth_rx, 8 aux)
+   * - 59:48
+     - counter number within the domain
+   * - 47:32
+     - turn number (markers since the master counter started)
+   * - 31:0
+     - counter value
+
+Each domain pushes a record for every counter that changed since its last
+record, at every 256th marker (26 ms). A buffer that is full
+drops new records and counts them.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits wide at 16-bit word addresses. Each block of 256
+addresses belongs to one domain, and the register bus reaches it through a
+handshake bridge. Tables are loaded through an indirect port (select, address,
+data with automatic increment). The full map is in the interface chapter.
+
+.. list-table:: Register map outline
+   :header-rows: 1
+
+   * - Addresses
+     - Domain
+     - Contents
+   * - ``0x0000-0x00FF``
+     - match
+     - board status, reset requests, master counter, marker and accept
+       checks, accept rules
+   * - ``0x0100-0x01FF``
+     - match, hitl, hitr
+     - link masks, link status, lane and bank counters
+   * - ``0x0200-0x02FF``
+     - trk, out
+     - track link status, receive delay, read-phase changes
+   * - ``0x0300-0x03FF``
+     - match
+     - extrapolator and engine constants, engine budget, table loads
+   * - ``0x0400-0x04FF``
+     - out
+     - out phase, primitive counters, out copy of the crossing number
+   * - ``0x0500-0x05FF``
+     - match
+     - event builder (not built yet)
+   * - ``0x0600-0x06FF``
+     - sram
+     - ring pointers (not built yet)
+   * - ``0x0700-0x07FF``
+     - eth
+     - addresses, ports, retransmit timeout, protocol counters (not built
+       yet)
+
+Latency
+-------
+
+A primitive leaves in the frame of crossing ``N + 32``, where ``N`` is the
+crossing that holds the track's last bit at the board's pins. The 32 crossings
+are 64 match cycles (800 ns) from the start of crossing ``N`` to the start of
+crossing ``N + 32``. The first bit of a frame leaves a fixed serializer delay
+after the start of its crossing, so the time from the track's last bit to the
+primitive's first bit lies between 777 ns and 798 ns plus that delay. The split
+below takes the worst case of each step, with the last bit late in its crossing
+and the slowest phase of every clock crossing.
+
+.. list-table:: Split of the 64 match cycles (worst case)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Own cycles
+     - ns
+     - Match cycles
+   * - last bit at most 23 ns into crossing ``N``, deserializer, word
+       alignment, CRC-6, lane deskew, elastic buffer, stamp and job write
+     - 14 out
+     - 116.7
+     - 9.33
+   * - job FIFO into the match domain
+     - 4 match
+     - 50.0
+     - 4
+   * - job budget (extrapolator 6, dispatch 1, engine 37)
+     - 44 match
+     - 550.0
+     - 44
+   * - result FIFO into the out domain, slot table write
+     - 5 out
+     - 41.7
+     - 3.33
+   * - slot table read in the first out cycle of crossing ``N + 31``
+     - 3 out
+     - 25.0
+     - 2
+   * - margin
+     -
+     - 16.7
+     - 1.33
+   * - total
+     -
+     - 800.0
+     - 64
+
+The job budget (register ``ENGINE_BUDGET``) counts match cycles from the
+cycle the match domain accepts the job from the job FIFO. A job that has not
+given its result by then is aborted and its engine freed. The out domain reads
+and clears the slot of crossing ``M`` in the first out cycle of crossing
+``M - 1`` and feeds the frame to the serializers from the last out cycle of
+``M - 1``. It sends the result if one is there and a timed-out primitive
+otherwise. A result that arrives later is dropped and counted. The primitive is
+therefore never late, whatever the engines do, and an error in the figures
+above costs counted late results, not late frames.
+
+Engine budget and load
+----------------------
+
+Of the 44 cycles, the extrapolator takes six and the dispatcher one, which
+leaves 37 from the start of the engine. The engine needs one cycle to post its
+requests, eight to the first header beat (request registers at the engine and
+the bank, arbitration, two-cycle block read, return registers at the bank and
+the engine), eight from the last beat to the winner and the slow decision
+(five pipeline stages, the comparator tree and the multiply-and-compare), and
+one to offer the result. That leaves 19 cycles for answer beats and for the
+cycles the engine waits on busy banks.
+
+A bank answers a request with a header beat and ``count`` cluster beats, and
+the engine takes one beat a cycle. An empty (region, crossing) therefore costs
+one cycle and a filled one ``1 + count`` cycles. A track reads two crossings in
+each of up to four regions. No primitive times out while
+
+``sum over its (region, crossing) of (1 + count) + W <= 19``
+
+where ``W`` counts the cycles the engine's answers wait behind other engines
+and the event builder.
+
+.. list-table:: Load examples
+   :header-rows: 1
+
+   * - Track
+     - Beats
+     - Room for ``W``
+   * - one region, both crossings empty
+     - 2
+     - 17
+   * - one region, both crossings full (8 clusters each)
+     - 18
+     - 1
+   * - four regions, all empty
+     - 8
+     - 11
+   * - four regions at the highest hit rate (about 2.4 clusters)
+     - about 10.4
+     - about 8.6
+   * - four regions, 11 clusters
+     - 19
+     - 0
+   * - four regions, all full
+     - 72
+     - times out
+
+Tracks arrive at most 12 million a second, one per 6.67 match cycles. An
+engine holds a job for at most 37 cycles, so at most seven engines are busy at
+once (37 cycles at 6.67 cycles per track, with one cycle of synchronizer
+jitter either way), and a free engine is always found. A bank serves requests
+round-robin over the engines. Jobs reach the banks at least five cycles apart,
+so a bank with at most three clusters in the two crossings of one job (five
+beats) has finished it before the next job's requests arrive, and ``W`` is
+zero. The event builder's requests are taken whenever no engine request waits
+at the bank, and otherwise one in every four cycles (``BUILDER_GAP`` of 3).
+While the builder reads a job's banks, the job's answers stretch by at most
+one cycle in four, so the envelope becomes 14 beats.
+
+The plan counted a filled crossing at one cycle per cluster. The bank read port
+of the data formats chapter adds the header beat, and the figures above
+include it. The engine's fixed part is a design target. Each cycle it is
+shorter adds one beat to the envelope, and the testbench case at the edge of
+the envelope measures the real figure.
+
+Bank reuse and accepts
+----------------------
+
+A bank holds 256 crossings. The entry of crossing ``y`` is taken over by
+crossing ``y + 256`` at its first write, which is a cluster, a completion sweep
+or a mark. Hits cannot be written before their crossing has happened at the
+front end, and a front end's count may lead the board's by the counter skew
+``S`` (one crossing, an assumption). Crossing ``y`` is therefore safe to read
+until board crossing ``y + 255``.
+
+An accept for crossing ``x`` has its first bit at most 240 crossings after
+``x``, and the builder starts reading at that bit, oldest crossing first. The
+oldest crossing of the window, ``x - h``, must be read within
+
+``256 - 240 - h - S = 16 - 2 - 1 = 13 crossings = 26 match cycles``
+
+and each later crossing of the window has two cycles more. With a queue of
+``q`` cycles ahead of the accept and ``r`` cycles to read one crossing from a
+bank, crossing ``j`` of the window (``j = 0`` to ``2h``) is in time when
+
+``q + (j + 1) r <= 26 + 2j``.
+
+A bank read costs ``1 + count`` beats. At the highest hit rate (at most one
+cluster per region and crossing) a free bank gives ``r = 2`` and the whole
+window takes 10 of the 26 cycles. A window with eight clusters in every region
+and crossing gives ``r = 9``, and its fourth crossing is read at cycle 36
+against 32. That record loses the crossing, is flagged truncated and is
+counted. This is the edge of the margin, and we accept it because it needs a
+fully occupied window at the largest accept lag.
+
+The timing line carries one five-nibble message per five crossings, so accepts
+are at least ten match cycles apart. A typical window (10 cycles) is read
+before the next accept arrives, and no queue builds. We assume the central
+trigger's trigger rules allow at most two accepts in any 25 crossings. When
+engines keep a bank busy, the builder gets one request in four cycles, so
+``r = 4`` even for empty crossings, a window takes 20 cycles, and ``q`` may be
+at most 14. Under the trigger rule two such windows back to back leave
+``q = 10``, and a third accept comes 50 cycles after the first, when the queue
+is empty.
+
+The board applies these accept rules, in this order:
+
+#. The check field must be right. Otherwise the accept is dropped and counted.
+#. The crossing must lie within the last 240 crossings at the first bit
+   (register ``ACCEPT_RULES``). Otherwise it is dropped and counted.
+#. An accept for a crossing that already has a record within the last 240
+   crossings is a duplicate. It is dropped and counted.
+#. Windows of different accepts may overlap. Each record holds its full
+   window, and a shared crossing is read once for each record.
+
+Reads start at the first bit, and a record whose check fails five crossings
+later is dropped. A record is assembled only when the lanes are complete
+through ``x + h`` and every track of the window is past its output crossing.
+
+Timing contract with the front ends
+-----------------------------------
+
+A track that arrives in crossing ``A`` reads the banks between crossings
+``A + 10`` and ``A + 24``. The earliest read follows the fastest path of the
+latency split, and the latest comes at the end of the job budget. A hit lane
+word takes between 5 and 13.5 crossings from its last bit at the pins to the
+bank: 2 crossings to decode in the link domain, up to 2.5 through the lane
+FIFO, 1 in clustering and the writer, and up to 8 for the completion sweep of a
+16-crossing frame. A word whose last bit reaches the pins before crossing
+``A - 4`` is therefore seen by every read of the track, and one after
+``A + 19`` by none.
+
+The frame rules bound what the front ends can promise. A frame carries at most
+16 hits over at most 16 crossings, so it has at most 18 words, and each word
+lasts 3.33 crossings (60 crossings for a full frame). A crossing becomes
+complete at the board only when the end word of its frame, or a later idle
+word, has arrived. At the highest hit rate a lane holds about 0.3 hits per
+crossing, so a frame over 16 crossings carries about five hits and lasts seven
+words (23 crossings). A crossing then waits for at most one such frame in
+progress and goes out in the next: 3 (processing) + 23 + 23 = 49 crossings.
+
+.. list-table:: Timing contract
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Kind
+   * - maximum hit latency (the word that completes crossing ``c`` has its
+       last bit at the pins by the end of crossing)
+     - ``c + 50``
+     - assumption about the front ends (derived above at the highest hit
+       rate)
+   * - minimum track latency after its hits (``A - bx``)
+     - 56 crossings
+     - assumption about the track trigger, derived from
+       ``bx + 1 + 50 + 1 <= A - 4``
+   * - maximum track latency after its hits
+     - 120 crossings
+     - requirements
+   * - receive delay of a hit word, pins to bank
+     - 5 to 13.5 crossings
+     - design
+
+A frame at full occupancy (16 hits, 60 crossings) can exceed the hit latency.
+A track that reads such a crossing before its completion point has passed
+gets the ``incomplete`` flag, so its primitive is flagged and never silently
+wrong. Hit lanes may drift against the crossing clock, because their crossing
+fields and FIFOs absorb it. The track link may not (see Track arrival).
+
+Bandwidth and buffer depth
+--------------------------
+
+.. list-table:: Bandwidth
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Arithmetic
+   * - SRAM
+     - 36 bits at 120 MHz carry 32 data bits, 480 MB/s raw and 336 MB/s at
+       70 % efficiency. Records of 212 bytes at 100 kHz are written and read
+       once: 2 x 21.2 = 42.4 MB/s, the "40 MB/s" of the requirements, 13 % of
+       336 MB/s.
+   * - Ethernet, board to host
+     - a record datagram adds 12 bytes of datagram header, 8 UDP, 20 IP,
+       18 Ethernet and 20 of preamble and gap: 290 bytes, 29 MB/s at 100 kHz,
+       23 % of 125 MB/s
+   * - Ethernet, host to board
+     - one acknowledgement per record, 84 bytes on the wire, 8.4 MB/s
+   * - Event buffer
+     - 2^19 words of 32 data bits are 2 MiB (18 Mbit with parity). At 53 words
+       a record that is 9,900 events, about 100 ms of accepts at 100 kHz.
+
+SRAM pins
+---------
+
+The requirements put the SRAM on the bottom edge at 3.3 V. A 512K x 36
+synchronous SRAM needs 63 pins: 19 address, 36 data, clock, chip enable, write
+enable, advance/load and four byte writes, with output enable, clock enable and
+sleep strapped on the board. The bottom edge of the CABGA554 package has 27
+user pins, 14 in bank 4 and 13 configuration pins in bank 8. The package is
+the external figure, so we keep it. The SRAM takes bank 4, the free pins of
+bank 8 and the balls of bank 3 nearest the bottom-right corner, all at 3.3 V,
+as listed in *Pinout*.
+
+Clock-domain crossings
+----------------------
+
+Every crossing between clocks goes through one of the structures below. The
+bound is the largest routed delay from the source register to the first
+destination register, checked from the routed design. For a gray pointer it
+also bounds the skew between the pointer's bits. A timed path between two
+outputs of the lower-left PLL is a synchronous path with the edge relation
+given, and it needs no synchronizer.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 14 14 26 30 16
+
+   * - From
+     - To
+     - Data
+     - Synchronizer
+     - Bound
+   * - hitl, hitr
+     - match
+     - lane words, 16 lanes
+     - gray-pointer FIFO in one EBR per lane
+     - 8.33 ns
+   * - hitl, hitr, trk
+     - match
+     - clock-alive toggle (a free-running count's top bit)
+     - two flops
+     - 12.5 ns
+   * - hitl, hitr, trk
+     - match
+     - aligned, lost
+     - level, two flops
+     - 12.5 ns
+   * - match
+     - hitl, hitr, trk
+     - link domain reset
+     - asynchronous assertion, release through three flops
+     - 8.33 ns
+   * - match
+     - ECLKSYNCB, CLKDIVF
+     - edge clock stop, divider reset
+     - asynchronous cell inputs, changed only while the domain is held
+     - none
+   * - trk
+     - out
+     - track words
+     - elastic buffer, gray pointers, fixed occupancy
+     - 8.33 ns
+   * - out
+     - match
+     - jobs (slot and track)
+     - gray-pointer FIFO
+     - 8.33 ns
+   * - match
+     - out
+     - results
+     - gray-pointer FIFO
+     - 8.33 ns
+   * - crossing reference
+     - match
+     - 40 MHz PLL output
+     - timed path, same VCO: hold at the shared edge, 12.5 ns setup
+     - 12.5 ns
+   * - match
+     - sram
+     - crossing strobe
+     - timed path, same VCO: hold at the shared edge, 8.33 ns setup
+     - 8.33 ns
+   * - sram
+     - out
+     - phase-0 strobe on the falling sram edge
+     - timed path, same VCO
+     - 4.17 ns less skew
+   * - out
+     - sram
+     - out phase mark, sampled on both sram edges
+     - timed path, same VCO
+     - 4.17 ns less skew
+   * - match
+     - out, sram
+     - master crossing count for the copies
+     - timed path, taken 8.33 ns after it changes
+     - 8.33 ns
+   * - match
+     - out, sram
+     - copy reload
+     - toggle, two flops
+     - 8.33 ns
+   * - match
+     - sram
+     - event records
+     - gray-pointer FIFO in EBR (not built yet)
+     - 8.33 ns
+   * - sram
+     - eth
+     - records read from the ring
+     - gray-pointer FIFO in EBR (not built yet)
+     - 8 ns
+   * - eth
+     - sram
+     - acknowledged pointer, rewind
+     - handshake (not built yet)
+     - 8 ns
+   * - eth_rx
+     - eth
+     - received frames
+     - gray-pointer FIFO (not built yet)
+     - 8 ns
+   * - eth
+     - match
+     - register requests and replies
+     - handshake (not built yet)
+     - 8 ns
+   * - match
+     - out, sram, hitl, hitr, trk
+     - register accesses
+     - handshake (not built yet)
+     - 8.33 ns
+   * - each domain
+     - eth
+     - statistics records
+     - gray-pointer FIFO in EBR (not built yet)
+     - 8 ns
+   * - PLL lock, crossing reference / 16
+     - aux, match
+     - crossing-clock monitor, lock
+     - two or three flops
+     - none
+
+The timing line is sampled by an IDDRX1F on the match clock. It is synchronous
+to the crossing clock by assumption, and its input timing is budgeted with the
+constraints.
+
+Track arrival
+-------------
+
+A track slot lasts 83.33 ns, which is 10 out cycles or 10/3 crossings. Slots
+end at three phases of the crossing, because 10 mod 3 is 1. Back-to-back
+tracks end in out cycles 0, 1 and 2 of their crossings in turn.
+
+The plan read the track buffer once per crossing at a fixed phase. That gives
+a delay from the pins to the read that depends on where in its crossing the
+slot ended. Take a receive delay of nine out cycles, a read in out cycle 2
+with one cycle of clearance, and three back-to-back tracks. The first two
+words are written in cycles 0 and 1 and are read in cycle 2 of the same
+crossing. The third is written in cycle 2, just misses the read, and is read a
+crossing later. Its stamp is one crossing late, and its primitive leaves in
+crossing ``N + 33``.
+
+We read the buffer every out cycle instead. The track receiver writes one
+entry into an elastic buffer every track cycle, with or without a slot in it.
+The out domain starts reading once the buffer holds two entries and then reads
+one entry every out cycle, so every entry spends the same time in the buffer.
+From the read cycle, the buffer level, the fixed receive pipeline (six track
+cycles) and the position of the slot's last bit within its track cycle, the
+out domain works out the out cycle that held the last bit at the pins. It
+locates the track clock's edges to half an out cycle by sampling a toggle of
+the track clock on both out clock edges. The arrival crossing is the crossing
+of that out cycle.
+
+This needs two assumptions about the track trigger. Its link is
+frequency-locked to the crossing clock (the track trigger runs on the same
+timing system). Its slot ends, which are edges of its 120 MHz clock, lie at
+least 2 ns from every out clock edge at the board's pins, and so at least 2 ns
+from every crossing boundary. In a test case that means ``track_phase_ns`` mod
+8.333 lies between 2.0 and 6.33, and the track drift is zero. With these, the
+out cycle that holds the last bit is never in doubt. The out cycle of the slot
+writes, taken modulo ten, is the read phase. A change of the read phase after a
+realignment is flagged and counted (``TRK_PHASE_CHANGES``), because it means
+the stamps may have moved by an out cycle.
+
+Two tracks never compete for one slot. Consecutive slot ends are 3.33 crossings
+apart, so arrival crossings differ by three or four, and a slot index
+``(arrival + 32) mod 64`` is used again only 64 crossings later, after its
+frame has been sent.
+
+Output frame phase
+------------------
+
+The output link's 120 MHz clock comes from CLKDIV_L1, which divides the
+240 MHz edge clock by two. After a reset the divider may start on either edge
+clock cycle, so the out clock can sit half an out cycle (4.17 ns) away from
+where it sat before. Frames would then leave two bit times late, and the
+central trigger, which aligns by fixed latency, would see every frame shifted.
+A phase counter set through an asynchronous synchronizer would also be off by
+a whole out cycle now and then.
+
+All lower-left PLL outputs come from one 480 MHz VCO and rise together once
+per crossing, so the paths between their domains are timed synchronous paths,
+not synchronizers. The sram domain samples the match domain's crossing strobe
+(high in the first match cycle of a crossing) and sees it at its second edge,
+which gives the sram phase. On its falling edge the sram domain drives a
+strobe for its phase 0. That strobe changes half way between the edges of a
+rightly phased out clock, 4.17 ns from each, and the out domain sets its phase
+counter from it.
+
+The out domain sends back a mark of its phase 0, and the sram domain samples
+the mark on both of its edges. In the right phase both samples see the mark in
+sram phase 1. The falling edge has 4.17 ns on either side, and the rising
+edge, which coincides with an out edge, sees the old value because the out
+clock, coming through its divider, arrives later. In the wrong phase one of
+the samples lands elsewhere. After eight good crossings in a row the phase
+counts as right.
+
+A sequencer in the match domain starts the out domain. It holds the out
+domain in reset, stops the edge clock, releases the divider while the edge
+clock is stopped, restarts the edge clock in the first match cycle of a
+crossing, and releases the out domain once the phase has been right for eight
+crossings. If the check has not passed within 127 match cycles, it repeats the
+whole sequence, and a later loss of the phase starts it again. Restarts are
+counted. Frames leave only after the release.
+
+The two paths between the sram and out domains have 4.17 ns less the clock
+skew, and the rising-edge sample relies on the out clock arriving after the
+sram clock at its registers. Both are checked from the routed delays, for both
+divider phases. The sram domain's own phase never changes, because its clock
+comes straight from the PLL.
+
+Corrupted crossing fields
+-------------------------
+
+A hit word carries only the low eight bits of its crossing, and the receiver
+writes a hit as soon as it is decoded, before the frame's CRC is known. A
+symbol error that turns one valid code group into another valid one is found
+only by the CRC.
+
+Take a lane whose completion point is 999 and a frame that covers crossings
+1000 to 1010 (``first[7:0]`` is ``0xE8``). A hit of crossing 1004 carries
+``bx = 0xEC``, which is D12.7 on the line. One flipped bit can turn the code
+group into D12.6, and the receiver decodes ``0xCC``. Had the receiver put the
+upper four bits of the frame's crossing (``0x3``) in front of the field, the
+hit would go to crossing ``0x3CC`` = 972. That crossing was complete long ago
+and is marked good. The frame's CRC then fails and marks crossings 1000 to 1010
+corrupt, but the false hit stays in crossing 972 with a clean status, and a
+track that reads 972 votes on it without any flag.
+
+The rules of the data formats chapter close this. The hit's crossing is
+``first + ((0xCC - 0xE8) mod 256) = 1000 + 228 = 1228``. That lies outside
+``first .. first + 15`` and outside ``complete + 1 .. complete + 32`` (1000 to
+1031), so the hit is rejected and the frame becomes bad at once. A bad frame
+marks ``complete + 1 .. complete + 32`` corrupt, using the completion point
+from before the frame. Every hit that a frame can write lies in that range, so
+whatever a corrupted frame wrote before its error was found is covered by the
+mark, and crossing 972 is never touched.
+
+A bad frame's mark reaches up to 31 crossings beyond the front end's current
+crossing. Its first write to a crossing there takes over that crossing's entry
+from 256 crossings earlier, so on that lane crossings about 225 to 256
+crossings old are lost early. Engines read at most 144 crossings back and are
+not affected. An event record whose window includes such a crossing at a large
+accept lag gets a stale block and the truncated flag. It needs a bad frame, it
+is flagged and counted, and we accept it.
+
+Counter corrections
+-------------------
+
+In the plan the copies of the crossing count were loaded from the master only
+when the PLL locked. Suppose the crossing clock loses one cycle. The next
+marker finds the master one crossing off and corrects it, but the copies keep
+the old count. The out domain would then time every later primitive by a
+count that is one crossing wrong, and an engine deadline taken from the match
+copy would abort or keep jobs a crossing off, until the next loss of lock.
+
+We take the copies out of every timing decision (see Crossing numbers). Engine
+deadlines are local budgets, and output slots follow the out domain's
+free-running count, so a correction of the master moves no primitive in
+flight. The copies reload when their domain leaves reset and after every
+confirmed correction, and a correction is confirmed only by two consecutive
+markers that agree with each other. A single marker with a corrupted crossing
+field that still passes its CRC-4 changes nothing.
+
+Resets
+------
+
+Every domain has its own reset synchronizer, which asserts asynchronously and
+releases through three flops of its own clock. The match, sram and out domains
+are held while the lower-left PLL is out of lock or the aux domain finds the
+crossing clock stopped. Sequencers in the match domain restart the out domain
+and each link domain, and the aux domain times the PHY's reset. Configuration
+registers and tables are reset only at configuration, so a domain reset keeps
+them. Counters of a domain are cleared by its reset, and the aux domain counts
+the resets of each domain.
+
+No port accepts a transfer while the logic behind it is in reset. A dual-clock
+FIFO is held in reset while either of its sides is, and then neither accepts
+nor delivers. A bank read port is not ready while the match domain is in reset.
+A register bridge answers an access to a domain in reset with the status
+"domain in reset".
+
+.. list-table:: What a reset of one domain alone does
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Domain
+     - During and after the reset
+     - Other domains
+   * - match
+     - Clustering, bank status, extrapolator, engines, dispatcher, builder and
+       timing-block decoders restart. The master counter keeps running. Each
+       lane starts as lost, so its banks report every crossing incomplete
+       until its next idle word, which starts a sweep of all 256 entries.
+       Jobs in flight are lost, accepts during the reset are missed, and
+       register accesses are answered "domain in reset" by the eth domain.
+       The match copy reloads from the master at a crossing boundary.
+     - The out domain goes on stamping tracks and sends a timed-out primitive
+       for every reserved slot without a result. Link domains keep running,
+       and their lane FIFOs hold in reset.
+   * - out
+     - The slot table, elastic buffer read side, job and result FIFOs and the
+       output serializers restart. The output lanes send nothing valid until
+       the phase check has passed and the out copy has reloaded. Primitives of
+       tracks whose slots were reserved before the reset are lost, and tracks
+       arriving during the reset get no primitive.
+     - Engines finish their jobs and their results are dropped at the result
+       FIFO. A result never reaches a new reservation, because the out reset
+       lasts longer than a job (44 cycles). The slot entry's ``bx`` and
+       ``id`` must also match the result's.
+   * - sram
+     - SRAM cycles stop with the SRAM deselected, and the controller's FIFOs
+       are flushed. A record not completely written is not committed, because
+       the ``written`` pointer moves only at a record's end.
+     - The builder's records wait or are dropped and counted. The sender
+       rewinds to the acknowledged pointer.
+   * - hitl, hitr
+     - The side's lanes realign and their frame state restarts. Their banks
+       report crossings after the completion point as incomplete until an
+       idle word gives a new completion point, and the crossings in between
+       are then marked incomplete.
+     - The other side, the track link and the out domain are untouched.
+   * - trk
+     - The track lanes realign and the elastic buffer restarts at its fixed
+       occupancy. Tracks inside the receiver are lost before any slot is
+       reserved. A change of the read phase is flagged and counted.
+     - The output link goes on with idle frames and reserved slots.
+   * - eth
+     - The MAC transmit side, UDP, sender and register request state restart.
+       The sender rewinds to the acknowledged pointer. The stored register
+       reply is lost, so the next request is executed whatever its sequence
+       number.
+     - Register bridges into other domains finish or abandon the access in
+       flight. The ring keeps its records.
+   * - eth_rx
+     - Frames being received are dropped and the receive FIFO is flushed.
+     - A lost request or acknowledgement is repeated by the host.
+   * - aux
+     - The crossing-clock monitor restarts and finds a stopped crossing clock
+       again within 51 crossings. The PHY reset timer restarts, so the PHY is
+       held in reset for another 10.5 ms.
+     - The Ethernet link drops while the PHY is in reset. The match, out,
+       sram and link domains run on.
+
+Link loss and masking
+---------------------
+
+A lane is lost after 16 consecutive words with a code error, after four bad
+frames in a row, or when no idle or start word has been seen for 64 crossings.
+A forwarded clock is lost when the match domain sees no toggle from its link
+domain for 16 crossings. The requirements ask for detection within 64
+crossings. A dead concentrator stops its clock and is found in 16 crossings,
+and a lane whose data line dies alone is found after 16 words with code errors,
+53 crossings. The 64-crossing rule catches a lane that keeps sending valid
+words but never an idle or a start word. Masks change only at crossing
+boundaries. A lost lane clears its bit in ``LINK_STATUS`` and the lane's
+crossings read as incomplete, so engines and the event builder take the flag
+from the crossings they read, never from the live mask.
+
+When the forwarded clock returns, the match domain holds that link domain in
+reset, its sequencer restarts the ECLKSYNCB and CLKDIVF, the aligners lock, an
+idle word gives each lane a new completion point, and the lanes are unmasked.
+No other domain is reset. The sequence is in *Clock and reset plan*.
+
+Readout protocol
+----------------
+
+The SRAM is a ring of event records with written, sent and acknowledged
+pointers. The host acknowledges records cumulatively, space is freed only when
+acknowledged, and the sender rewinds to the acknowledged point after a
+timeout. A repeated register request gets the stored reply instead of being
+executed twice. The rules, the pointer pipeline and what the Murphi models of
+the protocol check are in *Event buffer and readout protocol*.
+
+Assumptions
+-----------
+
+.. list-table:: Assumed figures about external equipment
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - No.
+     - Assumption
+     - Used in
+   * - A1
+     - The timing system sends a marker at crossing 0 of every turn of a
+       12-bit count, and crossing numbers of hits, tracks and accepts are
+       counts modulo 4096.
+     - crossing numbers, bank indexing
+   * - A2
+     - The timing line is synchronous to the crossing clock at the board's
+       pins.
+     - timing line sampling
+   * - A3
+     - The track link is frequency-locked to the crossing clock.
+     - track arrival
+   * - A4
+     - The track link's slot ends lie at least 2 ns from every out clock edge
+       (and crossing boundary) at the board's pins.
+     - track arrival
+   * - A5
+     - Front ends and the board count crossings within one crossing of each
+       other (``S = 1``).
+     - bank reuse
+   * - A6
+     - The word that completes a crossing ``c`` reaches the board by the end
+       of crossing ``c + 50``.
+     - timing contract
+   * - A7
+     - The track trigger sends every track at least 56 and at most 120
+       crossings after its collision.
+     - timing contract
+   * - A8
+     - The central trigger allows at most two accepts in any 25 crossings.
+     - accept queueing
+   * - A9
+     - The PHY's 25 MHz clock output runs while the PHY is held in reset, and
+       the PHY adds the RGMII clock delays itself.
+     - aux and eth clocks
+   * - A10
+     - The host keeps one register request outstanding and acknowledges
+       every event datagram.
+     - readout protocol
+
+One assumption concerns the device rather than external equipment. The
+outputs of one EHXPLLL, set to zero phase, have their rising edges aligned, so
+the match, sram and 40 MHz reference clocks have a fixed phase to each other
+and the out clock one of two phases.
