@@ -97,8 +97,12 @@ completion point to ``current - 1``. A frame covers crossings ``first`` to
 1 to 16 hits, sorted by crossing, and span at most 16 crossings
 (``last - first <= 15``). The front end starts each frame within 32 crossings of
 its completion point, so ``1 <= first - complete`` and ``last - complete <= 32``.
-The completion point never moves backwards, and an idle that would move it by
-more than 32 is an error.
+The completion point never moves backwards, so an idle that would move it
+backwards is an error and is ignored. An idle that would move it by more than
+32 can only follow a bad frame, after which the front end is ahead of the
+receiver. It is counted as an error, marks every crossing from
+``complete + 33`` to ``current - 1`` corrupt and moves the completion point to
+``current - 1``.
 
 A hit's 12-bit crossing is ``first + ((bx - first[7:0]) mod 256)``. The receiver
 writes a hit to its bank as soon as it is decoded, but only when its crossing
@@ -323,7 +327,7 @@ register bus loads others. ``|x|`` is the magnitude of a signed field and
    * - ``WGT[w]``
      - 2, 3, 4, 6 for ``wclass`` 0 to 3
    * - ``RCUT``
-     - 24
+     - 180
    * - ``VOTE_MIN``
      - 1
    * - ``SLOW_K1``, ``SLOW_K2``

@@ -453,7 +453,7 @@ logic that feeds them is built. Registers of units not built yet are marked.
    * - ``0x0304``
      - match
      - RW
-     - ``24``
+     - ``180``
      - ``RCUT``, bits 11:0
    * - ``0x0305``
      - match

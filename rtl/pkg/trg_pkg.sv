@@ -98,7 +98,7 @@ package trg_pkg;
   localparam int HWV      = 6;
   localparam int HWA      = 1;
   localparam int T0       = 96;
-  localparam int RCUT     = 24;
+  localparam int RCUT     = 180;
   localparam int VOTE_MIN = 1;
   localparam int SLOW_K1  = 1024;
   localparam int SLOW_K2  = 1463;

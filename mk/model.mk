@@ -1,0 +1,33 @@
+# Reference model: unit tests, generated cases, physics figures
+MODEL_BUILD := $(BUILD)/model
+
+CI_TARGETS   += model-test cases
+FULL_TARGETS += physics
+
+.PHONY: model-test model-mutant cases physics
+
+model-test: model-mutant
+	$(PYTHON) -m pytest -q model/tests
+
+# The vote tie-break is turned round in a copy of the model, and the tests
+# must catch it.
+model-mutant:
+	rm -rf $(MODEL_BUILD)/mutant && mkdir -p $(MODEL_BUILD)/mutant
+	cp -r model/trgmodel model/tests $(MODEL_BUILD)/mutant/
+	sed -i 's/key=lambda h: (votes\[h\], -h)/key=lambda h: (votes[h], h)/' $(MODEL_BUILD)/mutant/trgmodel/engine.py
+	! cmp -s model/trgmodel/engine.py $(MODEL_BUILD)/mutant/trgmodel/engine.py
+	! $(PYTHON) -m pytest -q -p no:cacheprovider $(MODEL_BUILD)/mutant/tests > $(MODEL_BUILD)/mutant.log 2>&1
+	grep -q "test_vote_tie_takes_lowest_hypothesis FAILED\|FAILED.*test_vote_tie_takes_lowest_hypothesis" $(MODEL_BUILD)/mutant.log
+	@echo "model-mutant: reversed vote tie-break caught"
+
+# Committed cases must match a fresh run of the generator
+cases:
+	rm -rf $(MODEL_BUILD)/cases && mkdir -p $(MODEL_BUILD)/cases
+	$(PYTHON) model/gen_cases.py --full --out $(MODEL_BUILD)/cases
+	for name in $$(ls $(MODEL_BUILD)/cases); do \
+	  diff -r -q tests/cases/$$name $(MODEL_BUILD)/cases/$$name || exit 1; \
+	done
+	@echo "cases: committed cases match the generator"
+
+physics:
+	$(PYTHON) model/physics.py --out runs/physics.md

@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""Writes the top-level test cases into tests/cases/."""
+import argparse
+import math
+import os
+import sys
+
+from trgmodel import tables as tb
+from trgmodel.board import LOCK_WORDS, MARGIN_NS
+from trgmodel.case import Case, LEAD_IN, MAX_LATENCY
+from trgmodel.generate import make_rng, random_track, track_hits, pileup
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def beta_of(rng, kind):
+    """Slow tracks of the cases sit on a hypothesis so that they vote."""
+    if kind == "prompt":
+        return 1.0
+    if kind == "slow":
+        return 1024.0 / tb.INVB[int(rng.integers(3, 16))]
+    return float(rng.uniform(0.25, 0.7))
+
+
+def new_track(case, rng, kind, j_bx, slot=None, tag=""):
+    track, shape = random_track(rng, beta_of(rng, kind))
+    track["id"] = len(case.tracks) & 0xFF
+    return case.add_track(track, shape, j_bx, slot, tag or kind)
+
+
+def acceptable(case, entry, outcome, no_timeout):
+    latency = case.arrival(entry["slot"]) - entry["j_bx"]
+    return (not outcome["problems"] and latency <= MAX_LATENCY
+            and not (no_timeout and outcome["allow"] == "T"))
+
+
+def place_by_slot(case, entries, no_timeout=False):
+    """Hits stay, each track moves to the first free slot at or after its
+    own where what it reads is settled."""
+    taken = {entry["slot"] for entry in case.tracks if entry not in entries and entry["slot"] is not None}
+    moved = 0
+    for entry in entries:
+        slot = entry["slot"]
+        while True:
+            if slot not in taken:
+                entry["slot"] = slot
+                outcome = case.evaluate(entry)
+                if acceptable(case, entry, outcome, no_timeout):
+                    break
+            slot += 1
+            if case.arrival(slot) - entry["j_bx"] > MAX_LATENCY:
+                raise RuntimeError(f"{case.name}: no slot for track at {entry['j_bx']}")
+        moved += slot != entry.get("wanted", slot)
+        taken.add(slot)
+        entry["outcome"] = outcome
+    case.moved += moved
+    return moved
+
+
+def place_by_hits(case, entries, rng, no_timeout=False, step=7, rounds=30):
+    """Slots stay, the hits of an unsettled track move to an earlier crossing."""
+    moved = 0
+    for _ in range(rounds):
+        case.build()
+        bad = []
+        for entry in case.tracks:
+            outcome = case.evaluate(entry)
+            entry["outcome"] = outcome
+            if entry in entries and not acceptable(case, entry, outcome, no_timeout):
+                bad.append(entry)
+        if not bad:
+            case.moved += moved
+            return moved
+        for entry in bad:
+            arrival = case.arrival(entry["slot"])
+            entry["j_bx"] -= step
+            if arrival - entry["j_bx"] > MAX_LATENCY - 2:
+                entry["j_bx"] = arrival - int(rng.integers(24, 60))
+            moved += 1
+    raise RuntimeError(f"{case.name}: tracks did not settle")
+
+
+def check_counts(case, **expected):
+    """Receiver counts must be zero unless the case asks for them."""
+    counts = case.board.counts()
+    for name, value in counts.items():
+        wanted = expected.get(name, value if name == "good_frames" else 0)
+        if value != wanted:
+            raise RuntimeError(f"{case.name}: {name} = {value}, wanted {wanted}")
+    return counts
+
+
+def finish(case):
+    for entry in case.tracks:
+        end = case.track_phase_ns + (entry["slot"] + 1) * tb.WORD_NS
+        assert min(end % tb.BX_NS, -end % tb.BX_NS) >= 2.0, f"{case.name}: slot end near a crossing"
+    last = max(case.arrival(entry["slot"]) for entry in case.tracks)
+    assert last + tb.PRIM_LATENCY + 8 <= case.crossings, f"{case.name}: run too short"
+    assert min(entry["j_bx"] for entry in case.tracks) >= LEAD_IN
+    return case
+
+
+# cases
+KINDS = ("prompt", "prompt", "slow", "slow", "uniform")
+
+
+def quiet(case, lanes, j_from, j_to):
+    """No pile-up on these lanes in crossings j_from .. j_to - 1."""
+    case.pileup = [hit for hit in case.pileup
+                   if not (hit[0] in lanes and j_from <= hit[1] < j_to)]
+
+
+def set_window(track, uc, vc):
+    track.update({"curv": 0, "u0": 8 * uc, "v0": 8 * vc, "alpha": 0})
+    return track
+
+
+def smoke():
+    rng = make_rng(101)
+    case = Case("smoke", 101, 3946, 720,
+                "About 20 prompt and slow tracks at low occupancy, marker wrap in the lead-in.")
+    case.pileup = pileup(rng, 700, 0.01, start=LEAD_IN)
+    for i in range(20):
+        j_bx = 230 + 18 * i
+        entry = new_track(case, rng, "prompt" if i % 2 == 0 else "slow", j_bx)
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 60)))
+    case.build()
+    place_by_slot(case, case.tracks)
+    check_counts(case)
+    return finish(case)
+
+
+def back_to_back(name, seed, first_crossing, count, occupancy, description,
+                 track_phase_ns=20.833, full=False, no_timeout=False):
+    rng = make_rng(seed)
+    probe = Case(name, seed, first_crossing, 1, "", track_phase_ns=track_phase_ns)
+    slot0 = probe.first_slot_after(LEAD_IN + MAX_LATENCY)
+    crossings = probe.arrival(slot0 + count - 1) + tb.PRIM_LATENCY + 20
+    case = Case(name, seed, first_crossing, crossings, description,
+                track_phase_ns=track_phase_ns, full=full)
+    case.pileup = pileup(rng, crossings, occupancy, start=LEAD_IN)
+    for i in range(count):
+        slot = slot0 + i
+        j_bx = case.arrival(slot) - int(rng.integers(30, 90))
+        new_track(case, rng, KINDS[int(rng.integers(0, len(KINDS)))], j_bx, slot)
+    place_by_hits(case, case.tracks, rng, no_timeout)
+    check_counts(case)
+    return finish(case)
+
+
+def b2_short():
+    return back_to_back("b2_short", 202, 3800, 100, 0.01,
+                        "100 tracks in consecutive slots at 12 M/s, marker wrap in the traffic.")
+
+
+def b2_backtoback():
+    return back_to_back("b2_backtoback", 203, 1000, 1000, 0.01,
+                        "1,000 tracks in consecutive slots at 12 M/s.", full=True)
+
+
+def b3_occupancy():
+    return back_to_back("b3_occupancy", 301, 3000, 300, 0.05,
+                        "Tracks in every slot at typical occupancy (0.05 pile-up clusters per "
+                        "region and crossing), none above the no-timeout load.", no_timeout=True)
+
+
+def b4_phase(index, first_crossing, phase):
+    return back_to_back(f"b4_phase_p{index}", 400 + index, first_crossing, 60, 0.02,
+                        f"60 tracks in consecutive slots with the track link at {phase} ns, "
+                        "slot ends at least 2 ns from crossing boundaries.", track_phase_ns=phase)
+
+
+def o1_min_latency():
+    rng = make_rng(501)
+    case = Case("o1_min_latency", 501, 3990, 900,
+                "Tracks sent at the first slot after everything they read is final.")
+    case.pileup = pileup(rng, 900, 0.03, start=LEAD_IN)
+    for i in range(40):
+        new_track(case, rng, KINDS[i % len(KINDS)], 230 + 12 * i)
+    case.build()
+    for entry in case.tracks:
+        entry["track"]["bx"] = case.bx(entry["j_bx"])
+        settled = case.board.settled(entry["track"], entry["j_bx"])
+        earliest = math.floor((settled + MARGIN_NS) / tb.BX_NS) - tb.READ_EARLY + 1
+        entry["slot"] = entry["wanted"] = case.first_slot_after(earliest)
+    place_by_slot(case, case.tracks)
+    check_counts(case)
+    return finish(case)
+
+
+def find_hit_word(case, lane, bx, col, row):
+    for k, (kmask, word) in enumerate(case.words[lane]):
+        if kmask == 0 and word >> 24 == bx & 0xFF and (word >> 18) & 0x3F == col \
+                and (word >> 12) & 0x3F == row:
+            return k
+    raise RuntimeError(f"{case.name}: hit not found on lane {lane}")
+
+
+def next_end_word(case, lane, k):
+    while not (case.words[lane][k][0] == 0x8 and case.words[lane][k][1] >> 24 == 0xFD):
+        k += 1
+    return k
+
+
+def o1_crc_error():
+    rng = make_rng(601)
+    case = Case("o1_crc_error", 601, 3850, 800,
+                "Two frames fail their CRC (one in the CRC field, one in a hit's TOA), and "
+                "tracks read their crossings.")
+    case.pileup = pileup(rng, 800, 0.02, start=LEAD_IN)
+    for i in range(24):
+        j_bx = 240 + 20 * i
+        entry = new_track(case, rng, KINDS[i % len(KINDS)], j_bx)
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 60)))
+
+    targets = [case.tracks[6], case.tracks[15]]
+    for entry in targets:
+        lane = entry["shape"][0][0]
+        quiet(case, [lane], entry["j_bx"] - 20, entry["j_bx"] + 45)
+    case.build()
+    for number, entry in enumerate(targets):
+        lane, d, col, row = entry["shape"][0][:4]
+        k = find_hit_word(case, lane, case.bx(entry["j_bx"] + d), col, row)
+        if number == 0:
+            end = next_end_word(case, lane, k)
+            case.faults.append((lane, end, 3, case.words[lane][end][1] & 0xFF ^ 0x01))
+        else:
+            case.faults.append((lane, k, 3, case.words[lane][k][1] & 0xFF ^ 0x10))
+    case.build()
+    place_by_slot(case, case.tracks)
+    counts = case.board.counts()
+    assert counts["crc_errors"] == 2 and counts["bad_frames"] == 2, counts
+    assert all(entry["outcome"]["result"]["incomplete"] for entry in targets)
+    check_counts(case, crc_errors=2, bad_frames=2, idle_errors=counts["idle_errors"])
+    return finish(case)
+
+
+def l4_abort():
+    rng = make_rng(701)
+    case = Case("l4_abort", 701, 3700, 700,
+                "Tracks reading four full regions time out and are followed at once by tracks "
+                "of the same crossing reading some of those regions, one with an overflow.")
+    case.pileup = pileup(rng, 700, 0.01, start=LEAD_IN)
+    heavy_regions = [2, 3, 10, 11]
+    groups = []
+    for group in range(6):
+        j_bx = 250 + 60 * group
+        quiet(case, heavy_regions, j_bx - 20, j_bx + 40)
+        for region in heavy_regions:
+            fill = 8 if region != 3 else (8 if group != 2 else 9)
+            if region == 3:
+                fill -= 1
+            elif region == 11 and group % 2:
+                fill = 1
+            for n in range(fill):
+                case.pileup.append((region, j_bx, 1 + 7 * n, 2 + 7 * n,
+                                    int(rng.integers(0, 256)), int(rng.integers(1, 16))))
+
+        members = []
+        for uc, vc, own in ((190, 62, False), (220, 40, True), (190, 62, False), (220, 62, False)):
+            kind = KINDS[int(rng.integers(0, 4))]
+            track, _ = random_track(rng, 1.0)
+            set_window(track, uc, vc)
+            shape = track_hits(rng, track, beta_of(rng, "prompt")) if own else []
+            track["id"] = len(case.tracks) & 0xFF
+            members.append(case.add_track(track, shape, j_bx, tag=kind))
+        groups.append(members)
+
+    case.build()
+    for members in groups:
+        slot = case.first_slot_after(members[0]["j_bx"] + 45)
+        for entry in members:
+            entry["slot"] = entry["wanted"] = slot
+            place_by_slot(case, [entry])
+            slot = entry["slot"] + 1
+        slots = [entry["slot"] for entry in members]
+        assert slots == list(range(slots[0], slots[0] + 4)), slots
+        allows = "".join(entry["outcome"]["allow"] for entry in members)
+        assert allows == "T-T-", allows
+    check_counts(case, overflows=1)
+    return finish(case)
+
+
+def r3_corrupt_bx():
+    rng = make_rng(801)
+    first_crossing = 3900
+    case = Case("r3_corrupt_bx", 801, first_crossing, 1400,
+                "A hit of crossing 1004 has its crossing byte 0xEC received as 0xCC (D12.7 as "
+                "D12.6). Tracks of crossings 1000 and 1004 must be flagged incomplete, a later "
+                "track of crossing 972 must not see a false hit, and a track of crossing 1060 "
+                "reads the lane complete again.")
+
+    def j_of(bx):
+        return (bx - first_crossing) % 4096
+
+    case.pileup = pileup(rng, 1400, 0.01, start=LEAD_IN)
+    quiet(case, [3], j_of(940), j_of(1080))
+    for n, col in enumerate((5, 6, 7, 8, 20, 21, 22, 23, 40, 41)):
+        case.pileup.append((3, j_of(990), col, 10, 100 + n, 9))
+
+    special = {}
+    for bx in (972, 1000, 1004, 1060):
+        track, _ = random_track(rng, 1.0)
+        set_window(track, 220, 30)
+        track["id"] = len(case.tracks) & 0xFF
+        special[bx] = case.add_track(track, track_hits(rng, track, 1.0), j_of(bx), tag=str(bx))
+    for i in range(12):
+        j_bx = 260 + 70 * i
+        if abs(j_bx - j_of(990)) < 60:
+            continue
+        entry = new_track(case, rng, KINDS[i % len(KINDS)], j_bx)
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 60)))
+
+    case.build()
+    lane, d, col, row = special[1004]["shape"][0][:4]
+    k = find_hit_word(case, lane, 1004, col, row)
+    assert d == 0 and case.words[lane][k + 1][1] >> 24 == 0xFD, "1004 must be the frame's last hit"
+    case.faults.append((lane, k, 0, 0xCC))
+    case.build()
+    bad_end = case.word_end_bx(lane, k)
+
+    for bx, entry in special.items():
+        later = bad_end if bx == 972 else entry["j_bx"]
+        entry["slot"] = entry["wanted"] = case.first_slot_after(int(later) + 30)
+    place_by_slot(case, case.tracks)
+    assert special[1000]["outcome"]["result"]["incomplete"]
+    assert special[1004]["outcome"]["result"]["incomplete"]
+    assert special[1004]["outcome"]["result"]["nwin"] == 0
+    assert not special[972]["outcome"]["result"]["incomplete"]
+    assert special[972]["outcome"]["result"]["nwin"] == 1
+
+    # the lane is complete again once an idle has resynchronised it
+    assert not special[1060]["outcome"]["result"]["incomplete"]
+    check_counts(case, range_errors=1, bad_frames=1, idle_errors=case.board.counts()["idle_errors"])
+    return finish(case)
+
+
+def l1_dead_left():
+    rng = make_rng(901)
+    case = Case("l1_dead_left", 901, 3500, 900,
+                "The left concentrator stops for 30 words (100 crossings) and returns. Tracks "
+                "reading left regions in the dead period are flagged incomplete.",
+                dead=[{"side": "left", "from_word": 120, "to_word": 150}])
+    j_from = int(120 * tb.WORD_NS / tb.BX_NS)
+    j_to = int(150 * tb.WORD_NS / tb.BX_NS)
+    case.pileup = pileup(rng, 900, 0.02, start=LEAD_IN)
+    left = list(range(8))
+    quiet(case, left, j_from - 30, j_from + 2)
+    quiet(case, left, j_to - 10, j_to + int(LOCK_WORDS[1] * tb.WORD_NS / tb.BX_NS) + 10)
+    for i in range(36):
+        j_bx = 230 + 14 * i
+        entry = new_track(case, rng, KINDS[i % len(KINDS)], j_bx)
+        if j_to - 5 <= j_bx < j_to + 65:
+            set_window(entry["track"], int(rng.integers(20, 490)), int(rng.integers(72, 120)))
+            entry["shape"] = track_hits(rng, entry["track"], 1.0)
+        elif i % 3 == 0:
+            set_window(entry["track"], int(rng.integers(20, 490)), int(rng.integers(8, 56)))
+            entry["shape"] = track_hits(rng, entry["track"], 1.0)
+        entry["shape"] = [hit for hit in entry["shape"]
+                          if not (hit[0] < 8 and (j_from - 30 <= j_bx + hit[1] < j_from + 2
+                                  or j_to - 10 <= j_bx + hit[1] < j_to + 70))]
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 60)))
+    case.build()
+    place_by_slot(case, case.tracks)
+    check_counts(case, realigns=8)
+    dead_reads = [entry for entry in case.tracks
+                  if j_from <= entry["j_bx"] < j_to
+                  and any(region < 8 for region, _, _, _ in entry["outcome"]["reads"])]
+    assert dead_reads and all(entry["outcome"]["result"]["incomplete"] for entry in dead_reads)
+    return finish(case)
+
+
+CASES = {
+    "smoke": smoke,
+    "b2_short": b2_short,
+    "b2_backtoback": b2_backtoback,
+    "b3_occupancy": b3_occupancy,
+    "b4_phase_p1": lambda: b4_phase(1, 3950, 2.3),
+    "b4_phase_p2": lambda: b4_phase(2, 3600, 12.5),
+    "b4_phase_p3": lambda: b4_phase(3, 3700, 22.7),
+    "o1_min_latency": o1_min_latency,
+    "o1_crc_error": o1_crc_error,
+    "l4_abort": l4_abort,
+    "r3_corrupt_bx": r3_corrupt_bx,
+    "l1_dead_left": l1_dead_left,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--full", action="store_true", help="also write the long cases")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    for name in args.names or CASES:
+        case = CASES[name]()
+        if case.full and not (args.full or args.names):
+            continue
+        case.write(args.out)
+        flags = sum(entry["outcome"]["result"]["incomplete"] for entry in case.tracks)
+        slow = sum(entry["outcome"]["result"]["slow"] for entry in case.tracks)
+        timeouts = sum(entry["outcome"]["allow"] == "T" for entry in case.tracks)
+        latency = [case.arrival(entry["slot"]) - entry["j_bx"] for entry in case.tracks]
+        print(f"{name}: {len(case.tracks)} tracks, {slow} slow, {flags} incomplete, "
+              f"{timeouts} T, latency {min(latency)}..{max(latency)}, "
+              f"{case.crossings} crossings, {case.moved} moves, "
+              f"frames {case.board.counts()['good_frames']}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,122 @@
+"""Board emulator: what the engines read for a track, and its primitive."""
+import bisect
+import math
+
+from . import tables as tb
+from .engine import match, read_list
+from .frontend import word_start
+from .receiver import LaneReceiver, UNWRITTEN
+from .words import bx_diff, prim_frame
+
+# Realignment after a dead interval takes between these many words before
+# the first idle is accepted. The generator keeps such lanes idle meanwhile.
+LOCK_WORDS = (2, 16)
+MARGIN_NS = 1.0
+
+
+def side_of(lane):
+    return "left" if lane < 8 else "right"
+
+
+def track_arrival(slot, phase_ns, ppm=0.0):
+    """Crossing offset holding the last bit of a track slot at the pins."""
+    end = phase_ns + (slot + 1) * tb.WORD_NS * (1 + ppm * 1e-6)
+    return math.floor(end / tb.BX_NS)
+
+
+class Board:
+    def __init__(self, first_crossing, lanes, hit_phase_ns, drift_ppm, dead=()):
+        self.first_crossing = first_crossing
+        self.dead = list(dead)
+        variants = LOCK_WORDS if self.dead else (0,)
+        self.variants = variants
+        self.receivers = {}
+        self.history = [[self.run_lane(lane, words, hit_phase_ns, drift_ppm, lock)
+                         for lane, words in enumerate(lanes)] for lock in variants]
+
+    def run_lane(self, lane, words, hit_phase_ns, drift_ppm, lock):
+        side = side_of(lane)
+        phase = hit_phase_ns[0 if side == "left" else 1]
+        ppm = drift_ppm[side]
+        receiver = LaneReceiver(lane)
+        self.receivers[(lock, lane)] = receiver
+        history = {}
+        dead = [(d["from_word"], d["to_word"]) for d in self.dead if d["side"] == side]
+
+        for k, (kmask, word) in enumerate(words):
+            if any(start == k for start, _ in dead):
+                receiver.lose()
+            if any(end == k for _, end in dead):
+                receiver.resume(lock)
+            if any(start <= k < end for start, end in dead):
+                continue
+            touched = receiver.word(kmask, word)
+            if not touched:
+                continue
+            end_ns = word_start(k + 1, phase, ppm)
+            here = math.floor(end_ns / tb.BX_NS)
+            for bx in touched:
+                j = here + bx_diff(bx, (self.first_crossing + here) % 4096)
+                result = receiver.read(bx)
+                changes = history.setdefault(j, ([], []))
+                if not changes[1] or changes[1][-1] != result:
+                    changes[0].append(end_ns)
+                    changes[1].append(result)
+        return history
+
+    def read(self, lane, j, time_ns, variant=0):
+        changes = self.history[variant][lane].get(j)
+        if not changes:
+            return UNWRITTEN
+        position = bisect.bisect_left(changes[0], time_ns)
+        return UNWRITTEN if position == 0 else changes[1][position - 1]
+
+    def last_change(self, lane, j):
+        times = [self.history[v][lane].get(j, ([None], None))[0][-1] for v in range(len(self.variants))]
+        return None if None in times else max(times)
+
+    def evaluate(self, track, j_bx, arrival):
+        """Primitive of a track whose crossing is offset j_bx and which arrives
+        in crossing offset arrival, with the reasons it would be ambiguous."""
+        early = (arrival + tb.READ_EARLY) * tb.BX_NS - MARGIN_NS
+        late = (arrival + tb.READ_LATE) * tb.BX_NS + MARGIN_NS
+        problems = []
+        reads = []
+        assert bx_diff(track["bx"], (self.first_crossing + j_bx) % 4096) == 0
+
+        for region, d in read_list(track):
+            j = j_bx + d
+            seen = None
+            for variant in range(len(self.variants)):
+                for when in (early, late):
+                    value = self.read(region, j, when, variant)
+                    if seen is None:
+                        seen = value
+                    elif value != seen:
+                        problems.append((region, j))
+            head, clusters = seen
+            reads.append((region, d, head, list(clusters)))
+
+        result = match(track, reads)
+        timed_out = result["beats"] > tb.NO_TIMEOUT_BEATS
+        return {"result": result, "frame": prim_frame(result), "allow": "T" if timed_out else "-",
+                "beats": result["beats"], "problems": sorted(set(problems)), "reads": reads}
+
+    def settled(self, track, j_bx):
+        """Earliest time after which nothing the track reads changes."""
+        latest = 0.0
+        for region, d in read_list(track):
+            changed = self.last_change(region, j_bx + d)
+            if changed is None:
+                return None
+            latest = max(latest, changed)
+        return latest
+
+    def counts(self):
+        total = {}
+        for (lock, lane), receiver in self.receivers.items():
+            if lock != self.variants[0]:
+                continue
+            for name, value in receiver.counts.items():
+                total[name] = total.get(name, 0) + value
+        return total

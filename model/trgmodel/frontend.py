@@ -1,0 +1,86 @@
+"""Front-end concentrator lane: frames and idles at word boundaries."""
+import math
+
+from . import tables as tb
+from .words import idle_word, frame_words
+
+
+def word_start(k, phase_ns, ppm):
+    return phase_ns + k * tb.WORD_NS * (1 + ppm * 1e-6)
+
+
+def words_in_run(crossings, phase_ns, ppm):
+    k = 0
+    while word_start(k, phase_ns, ppm) < crossings * tb.BX_NS:
+        k += 1
+    return k
+
+
+def front_end(hits, n_words, phase_ns, ppm, first_crossing, fe_lat=tb.FE_LAT):
+    """hits: (j, col, row, toa, tot) with j the crossing counted from the run's
+    first crossing. Returns the words, the word index that carried each hit
+    and the hits dropped because one crossing held more than a frame."""
+    order = sorted(range(len(hits)), key=lambda i: hits[i][0])
+    pending = list(order)
+    words = []
+    word_of_hit = {}
+    dropped = []
+    queue = []
+    announced = None
+
+    for k in range(n_words):
+        if queue:
+            words.append(queue.pop(0))
+            continue
+
+        avail = math.floor(word_start(k, phase_ns, ppm) / tb.BX_NS) - 1 - fe_lat
+        if announced is None:
+            announced = avail - 1
+        while pending and hits[pending[0]][0] <= announced:
+            dropped.append(pending.pop(0))
+        head = hits[pending[0]][0] if pending else None
+
+        # idle
+        if head is None or head > avail or head > announced + tb.MAX_AHEAD:
+            limit = min(avail, announced + tb.MAX_AHEAD)
+            if head is not None:
+                limit = min(limit, head - 1)
+            announced = max(announced, limit)
+            words.append(idle_word((first_crossing + announced + 1) % 4096))
+            continue
+
+        # frame of whole crossings
+        first = head
+        last = min(first + tb.MAX_SPAN - 1, announced + tb.MAX_AHEAD, avail)
+        taken = []
+        position = 0
+        while position < len(pending):
+            j = hits[pending[position]][0]
+            if j > last:
+                break
+            group = []
+            while position < len(pending) and hits[pending[position]][0] == j:
+                group.append(pending[position])
+                position += 1
+            if len(taken) + len(group) > tb.MAX_HITS:
+                if taken:
+                    last = j - 1
+                    position -= len(group)
+                else:
+                    dropped += group[tb.MAX_HITS:]
+                    taken = group[:tb.MAX_HITS]
+                    last = j
+                break
+            taken += group
+        consumed = set(taken) | set(dropped)
+        pending = [i for i in pending if i not in consumed]
+
+        frame = [((first_crossing + hits[i][0]) % 4096,) + tuple(hits[i][1:]) for i in taken]
+        block = frame_words((first_crossing + first) % 4096, frame, (first_crossing + last) % 4096)
+        for n, i in enumerate(taken):
+            word_of_hit[i] = k + 1 + n
+        words.append(block[0])
+        queue = block[1:]
+        announced = last
+
+    return words, word_of_hit, dropped
