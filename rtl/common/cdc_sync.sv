@@ -11,7 +11,7 @@ module cdc_sync #(
 
   // Synchronizer flops carry no reset, only their power-up value.
   /* verilator lint_off PROCASSINIT */
-  logic [WIDTH-1:0] stage [STAGES] = '{default: INIT};
+  logic [STAGES-1:0][WIDTH-1:0] stage = {STAGES{INIT}};
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin

@@ -11,5 +11,10 @@ fi
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_async_fifo \
   -Mdir "$out/obj" -o sim rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_pulse.sv \
   "$src" tb/unit/common/tb_async_fifo.sv > "$out/build.log" 2>&1
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_cdc_pulse \
+  -Mdir "$out/obj_pulse" -o sim rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv \
+  tb/unit/common/tb_cdc_pulse.sv > "$out/build_pulse.log" 2>&1
 "$out/obj/sim" | tee "$out/run.log" | grep -E "^(PASS|FAIL)"
-grep -q "^PASS" "$out/run.log"
+"$out/obj_pulse/sim" | tee -a "$out/run.log" | grep -E "^(PASS|FAIL)"
+! grep -q "^FAIL" "$out/run.log"
+[ "$(grep -c "^PASS" "$out/run.log")" = 2 ]

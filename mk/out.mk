@@ -1,0 +1,36 @@
+# Track receiver, slot table and output link
+OUT_BUILD := $(BUILD)/out
+OUT_RTL   := $(shell cat rtl/pkg/files.f rtl/common/files.f rtl/out/files.f)
+
+CI_TARGETS   += out-lint out-unit
+FULL_TARGETS += out-ooc
+
+.PHONY: out-lint out-unit out-ooc
+
+out-lint:
+	verilator --lint-only -Wall --top-module out_path tb/unit/out/lint.vlt $(OUT_RTL)
+
+# the tests, then a copy with the receive pipeline one cycle short, which must fail
+out-unit:
+	BUILD=$(BUILD) sh tb/unit/out/run.sh
+	! MUTATE=1 SWEEP_END=-1 BUILD=$(BUILD) sh tb/unit/out/run.sh > $(BUILD)/unit_out_mutant.txt
+	grep -q "^FAIL phases" $(BUILD)/unit_out_mutant.txt
+	@echo "out-unit: short receive pipeline caught"
+
+# Out-of-context place and route of out_path alone: track and out clocks at
+# 160 MHz (120 MHz in the design), match clock at 107 MHz (80 MHz)
+OUT_SEEDS ?= 1 2
+
+out-ooc:
+	mkdir -p $(OUT_BUILD)
+	yosys -q -l $(OUT_BUILD)/ooc_yosys.log -p "read_slang $(OUT_RTL) --top out_path; synth_ecp5 -top out_path -json $(OUT_BUILD)/ooc.json"
+	printf '%s\n' \
+	  'create_clock -period 6.25 -name trk_clk [get_ports trk_clk]' \
+	  'create_clock -period 6.25 -name out_clk [get_ports out_clk]' \
+	  'create_clock -period 9.35 -name clk [get_ports clk]' > $(OUT_BUILD)/ooc.sdc
+	for seed in $(OUT_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --out-of-context --seed $$seed \
+	    --json $(OUT_BUILD)/ooc.json --sdc $(OUT_BUILD)/ooc.sdc --report $(OUT_BUILD)/ooc_$$seed.json \
+	    -q -l $(OUT_BUILD)/ooc_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) tb/unit/out/ooc_check.py $(foreach s,$(OUT_SEEDS),$(OUT_BUILD)/ooc_$(s).json)

@@ -1,0 +1,4 @@
+rtl/out/trk_lane.sv
+rtl/out/trk_assemble.sv
+rtl/out/out_slots.sv
+rtl/out/out_path.sv

@@ -1,0 +1,191 @@
+// Primitive slot table and output frame serializer.
+// A track reserves the slot of its output crossing with its bx and id; a
+// result is kept only while its slot is reserved for the same track and not
+// yet read for sending. In the second cycle of crossing M-1 the slot of M is
+// read and cleared, and its frame (primitive, timed-out primitive or idle)
+// goes to the output gearboxes one nibble a lane per cycle in crossing M, so
+// the ODDRX2F takes the first nibble at the end of the first cycle of M.
+module out_slots import trg_pkg::*; (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic [1:0]      phase,
+  input  logic [11:0]     bx,
+  input  logic [5:0]      crossing_next,
+  input  logic [5:0]      crossing_after,
+  input  logic            reserve,
+  input  logic [5:0]      reserve_slot,
+  input  logic [19:0]     reserve_tag,
+  input  logic            result_valid,
+  input  result_t         result,
+  output logic            result_late,
+  output logic [4:0][3:0] out_d
+);
+
+  // table
+  logic [63:0] reserved;
+  logic [63:0] done;
+  logic [19:0] tag_mem  [64];
+  prim_t       prim_mem [64];
+
+  logic       read_now;
+  logic [5:0] read_slot;
+
+  assign read_now  = (phase == 2'd1);
+  assign read_slot = crossing_next;
+
+  // A result is registered with its slot's tag, checked in the next cycle
+  // and written in the one after. A slot read in the cycle of arrival is
+  // caught by its reserved bit, which the check reads live; a slot read in
+  // either of the next two cycles is excluded at arrival (crossing + 1 after
+  // an arrival in the first cycle of a crossing, crossing + 2 after one in
+  // the last).
+  result_t     arrived;
+  logic        arrived_valid;
+  logic [19:0] arrived_tag;
+  logic        arrived_excluded;
+  logic        check;
+  logic        accept;
+  result_t     accepted;
+
+  assign check = arrived_valid && !arrived_excluded && reserved[arrived.slot] &&
+                 arrived_tag == {arrived.prim.bx, arrived.prim.id};
+
+  always_ff @(posedge clk) begin
+    arrived          <= result;
+    arrived_tag      <= tag_mem[result.slot];
+    arrived_excluded <= (phase == 2'd0 && result.slot == crossing_next) ||
+                        (phase == 2'd2 && result.slot == crossing_after);
+    accepted    <= arrived;
+    if (reserve) tag_mem[reserve_slot] <= reserve_tag;
+    if (accept)  prim_mem[accepted.slot] <= accepted.prim;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved      <= '0;
+      done          <= '0;
+      arrived_valid <= 1'b0;
+      accept        <= 1'b0;
+      result_late   <= 1'b0;
+    end else begin
+      arrived_valid <= result_valid;
+      accept        <= check;
+      result_late   <= arrived_valid && !check;
+      if (accept) done[accepted.slot] <= 1'b1;
+      if (read_now) begin
+        reserved[read_slot] <= 1'b0;
+        done[read_slot]     <= 1'b0;
+      end
+      if (reserve) begin
+        reserved[reserve_slot] <= 1'b1;
+        done[reserve_slot]     <= 1'b0;
+      end
+    end
+  end
+
+  // slot of the next crossing
+  logic        entry_reserved;
+  logic        entry_done;
+  logic [19:0] entry_tag;
+  prim_t       entry_prim;
+  logic [11:0] entry_bx;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_reserved <= 1'b0;
+      entry_done     <= 1'b0;
+    end else if (read_now) begin
+      entry_reserved <= reserved[read_slot];
+      entry_done     <= done[read_slot];
+    end
+  end
+
+  logic [11:0] bx_now;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd0) bx_now <= bx;
+    if (read_now) begin
+      entry_tag      <= tag_mem[read_slot];
+      entry_prim     <= prim_mem[read_slot];
+      entry_bx       <= bx_now + 12'd1;
+    end
+  end
+
+  // frame bits 59:8
+  logic [51:0] head;
+  logic [51:0] head_q;
+  prim_t       timed_out;
+
+  always_comb begin
+    timed_out           = '0;
+    timed_out.bx        = entry_tag[19:8];
+    timed_out.id        = entry_tag[7:0];
+    timed_out.timed_out = 1'b1;
+    if (!entry_reserved)  head = {FRAME_IDLE, entry_bx, 36'd0};
+    else if (entry_done)  head = {FRAME_PRIM, entry_prim};
+    else                  head = {FRAME_PRIM, timed_out};
+  end
+
+  // serializer, lane k carries frame bits 59-12k down to 48-12k, D0 first
+  function automatic logic [4:0][3:0] nibbles(input logic [59:0] frame, input int j);
+    logic [4:0][3:0] d;
+    for (int k = 0; k < 5; k++)
+      for (int b = 0; b < 4; b++)
+        d[k][b] = frame[59 - 12 * k - 4 * j - b];
+    return d;
+  endfunction
+
+  // The CRC is linear, so each frame kind's CRC is formed as four partial
+  // CRCs of 13 bits in the last cycle of M-1, and these are combined and the
+  // right kind picked in the first cycle of M, to keep the XOR trees short.
+  function automatic logic [31:0] partial_crc(input logic [51:0] bits);
+    logic [31:0] part;
+    for (int c = 0; c < 4; c++) part[8 * c +: 8] = frame_crc(bits & (52'h1FFF << (13 * c)));
+    return part;
+  endfunction
+
+  function automatic logic [7:0] combine(input logic [31:0] part);
+    return part[7:0] ^ part[15:8] ^ part[23:16] ^ part[31:24];
+  endfunction
+
+  logic [31:0] crc_idle;
+  logic [31:0] crc_prim;
+  logic [31:0] crc_timed_out;
+  logic [7:0]  crc_pick;
+  logic [7:0]  crc;
+
+  always_comb begin
+    if (!entry_reserved)  crc_pick = combine(crc_idle);
+    else if (entry_done)  crc_pick = combine(crc_prim);
+    else                  crc_pick = combine(crc_timed_out);
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2) begin
+      crc_idle      <= partial_crc({FRAME_IDLE, entry_bx, 36'd0});
+      crc_prim      <= partial_crc({FRAME_PRIM, entry_prim});
+      crc_timed_out <= partial_crc({FRAME_PRIM, timed_out});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_d  <= '0;
+      head_q <= '0;
+      crc    <= '0;
+    end else begin
+      case (phase)
+        2'd2: begin
+          head_q <= head;
+          out_d  <= nibbles({head, 8'd0}, 0);
+        end
+        2'd0: begin
+          crc   <= crc_pick;
+          out_d <= nibbles({head_q, crc_pick}, 1);
+        end
+        default: out_d <= nibbles({head_q, crc}, 2);
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,196 @@
+// Lane deskew and slot assembly of the track link.
+// Each lane's words queue in a four-deep buffer, and a slot is taken when all
+// three buffers hold a word. Until the lanes agree, idle words with unequal
+// sequence numbers discard the lagging lanes' heads (any other head is
+// discarded too); after that every slot gives a track, an idle or a drop,
+// and an idle with unequal sequence numbers drops the alignment.
+module trk_assemble (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic [2:0]      locked,
+  input  logic [2:0]      word_valid,
+  input  logic [2:0]      word_good,
+  input  logic [2:0][39:0] word,
+  input  logic [2:0][1:0] offset,
+  output logic            aligned,
+  output logic            slot_valid,
+  output logic [1:0]      slot_kind,
+  output logic [1:0]      slot_end,
+  output logic [95:0]     track
+);
+
+  localparam logic [1:0] KIND_IDLE  = 2'd1;
+  localparam logic [1:0] KIND_TRACK = 2'd2;
+  localparam logic [1:0] KIND_DROP  = 2'd3;
+
+  // lane buffers: data, idle, payload
+  logic [33:0] queue [3][4];
+  logic [1:0]  wr_ptr [3];
+  logic [1:0]  rd_ptr [3];
+  logic [2:0]  level [3];
+  logic [2:0]  pop;
+  logic [2:0]  fresh;
+  logic        flush;
+  logic        overflow;
+
+  // A word into a full buffer overwrites the oldest one; the flush follows a cycle later.
+  always_ff @(posedge clk) begin
+    overflow <= 1'b0;
+    for (int l = 0; l < 3; l++)
+      if (word_valid[l] && level[l] == 3'd4 && !pop[l] && !rst) overflow <= 1'b1;
+  end
+
+  assign flush = !(&locked) || overflow;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++)
+      if (word_valid[l])
+        queue[l][wr_ptr[l]] <= {word_good[l] && word[l][39:38] == 2'b10,
+                                word_good[l] && word[l][39:38] == 2'b01 &&
+                                word[l][37:26] == 12'hB5C && word[l][25:22] == 4'(l),
+                                word[l][37:6]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      for (int l = 0; l < 3; l++) begin
+        wr_ptr[l] <= '0;
+        rd_ptr[l] <= '0;
+        level[l]  <= '0;
+      end
+      fresh <= '0;
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        if (word_valid[l]) wr_ptr[l] <= wr_ptr[l] + 2'd1;
+        if (pop[l])        rd_ptr[l] <= rd_ptr[l] + 2'd1;
+        level[l] <= level[l] + 3'(word_valid[l]) - 3'(pop[l]);
+      end
+      fresh <= word_valid;
+    end
+  end
+
+  // Heads are registered, so the cycle after a pop sees stale ones and is skipped.
+  logic [2:0]       ready;
+  logic [2:0]       data;
+  logic [2:0]       idle;
+  logic [2:0][15:0] sequence_number;
+  logic [2:0][31:0] payload;
+  logic             same_sequence;
+  logic             popped;
+  logic [2:0]       latest;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      logic [33:0] head;
+      head               = queue[l][rd_ptr[l]];
+      data[l]            <= head[33];
+      idle[l]            <= head[32];
+      payload[l]         <= head[31:0];
+      sequence_number[l] <= head[15:0];
+    end
+    latest <= fresh;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      ready  <= '0;
+      popped <= 1'b0;
+    end else begin
+      for (int l = 0; l < 3; l++) ready[l] <= (level[l] - 3'(pop[l])) != 3'd0;
+      popped <= |pop;
+    end
+  end
+
+  assign same_sequence = (sequence_number[0] == sequence_number[1]) &&
+                         (sequence_number[1] == sequence_number[2]);
+
+  // Before alignment every decision takes four cycles: the heads are
+  // registered, compared pairwise, combined, and the lagging ones dropped.
+  function automatic logic ahead(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] diff;
+    diff = a - b;
+    return !diff[15] && diff != 16'd0;
+  endfunction
+
+  logic             take;
+  logic [1:0]       deciding;
+  logic [2:0][15:0] seen_sequence;
+  logic             seen_idle;
+  logic             seen_same;
+  logic [2:0][1:0]  later;
+  logic             later_idle;
+  logic             later_same;
+  logic [2:0]       drop;
+  logic             agree;
+
+  assign take = &ready && !popped;
+
+  always_comb begin
+    pop = '0;
+    if (aligned && take) pop = 3'b111;
+    if (!aligned && deciding == 2'd3) pop = drop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      deciding <= '0;
+      drop     <= '0;
+      agree    <= 1'b0;
+    end else begin
+      if (deciding != 2'd0)      deciding <= deciding + 2'd1;
+      else if (!aligned && take) deciding <= 2'd1;
+
+      seen_sequence <= sequence_number;
+      seen_idle     <= &idle;
+      seen_same     <= same_sequence;
+
+      for (int l = 0; l < 3; l++)
+        later[l] <= {ahead(seen_sequence[(l + 2) % 3], seen_sequence[l]),
+                     ahead(seen_sequence[(l + 1) % 3], seen_sequence[l])};
+      later_idle <= seen_idle;
+      later_same <= seen_same;
+
+      agree <= later_idle && later_same;
+      for (int l = 0; l < 3; l++)
+        drop[l] <= !later_idle || later_same || |later[l];
+    end
+  end
+
+  // The slot ends with the last word to arrive: the latest of the lanes
+  // whose word came in the previous cycle, which is the one with the lowest
+  // offset (offset 0 is Q3).
+  logic [1:0] latest_end;
+
+  always_comb begin
+    latest_end = 2'd3;
+    for (int l = 0; l < 3; l++)
+      if (latest[l] && offset[l] < latest_end) latest_end = offset[l];
+    if (latest == 3'b000) latest_end = offset[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      aligned    <= 1'b0;
+      slot_valid <= 1'b0;
+      slot_kind  <= '0;
+    end else begin
+      slot_valid <= aligned && take;
+      if (!aligned) begin
+        if (deciding == 2'd3 && agree) aligned <= 1'b1;
+      end else if (take) begin
+        if (&idle && !same_sequence) aligned <= 1'b0;
+        if (&data)                       slot_kind <= KIND_TRACK;
+        else if (&idle && same_sequence) slot_kind <= KIND_IDLE;
+        else                             slot_kind <= KIND_DROP;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      track    <= {payload[0], payload[1], payload[2]};
+      slot_end <= latest_end;
+    end
+  end
+
+endmodule

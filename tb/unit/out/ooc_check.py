@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Summarise nextpnr timing reports of out_path; fail if any clock misses its target."""
+import json
+import sys
+
+
+def main(paths):
+    if not paths:
+        print("FAIL no reports given")
+        return 1
+    failed = False
+    for path in paths:
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            fmax = report["fmax"]
+            used = {k: v["used"] for k, v in report["utilization"].items() if v["used"]}
+        except (OSError, ValueError, KeyError) as error:
+            print(f"FAIL {path}: {error}")
+            failed = True
+            continue
+        for clock in ("trk_clk", "out_clk", "clk"):
+            if clock not in fmax:
+                print(f"FAIL {path}: no figure for {clock}")
+                failed = True
+                continue
+            achieved, target = fmax[clock]["achieved"], fmax[clock]["constraint"]
+            verdict = "PASS" if achieved >= target else "FAIL"
+            failed |= achieved < target
+            print(f"{verdict} {path} {clock:8s} {achieved:7.2f} MHz (target {target:.2f})")
+        for path_entry in report.get("critical_paths", []):
+            steps = path_entry["path"]
+            delay = sum(step["delay"] for step in steps)
+            source = steps[0]["from"]["cell"] if steps else "?"
+            sink = steps[-1]["to"]["cell"] if steps else "?"
+            print(f"     {path_entry['from']:>16s} -> {path_entry['to']:<16s} {delay:5.2f} ns  {source} -> {sink}")
+        print("     cells: " + ", ".join(f"{k} {v}" for k, v in sorted(used.items())))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
