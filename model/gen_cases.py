@@ -252,6 +252,8 @@ def l4_abort():
                 fill -= 1
             elif region == 11 and group % 2:
                 fill = 1
+            elif region == 11:
+                fill = 7
             for n in range(fill):
                 case.pileup.append((region, j_bx, 1 + 7 * n, 2 + 7 * n,
                                     int(rng.integers(0, 256)), int(rng.integers(1, 16))))

@@ -28,7 +28,7 @@ PRIM_LATENCY = 32
 
 # Beats (headers plus clusters) an engine job can read and still finish
 # inside its budget. Tracks above it may come back timed out.
-NO_TIMEOUT_BEATS = 24
+NO_TIMEOUT_BEATS = 19
 
 # Front-end latency in crossings after the end of a hit's crossing. This is an
 # assumption about the front ends, not a figure of the board.

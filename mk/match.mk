@@ -1,0 +1,70 @@
+# Matching path: lint, unit testbenches, out-of-context timing of the crossbar and one engine
+
+MATCH_FILES := $(shell cat rtl/pkg/files.f rtl/match/files.f)
+MATCH_TB    := tb/unit/match/match_store_pkg.sv tb/unit/match/match_ref_pkg.sv \
+               tb/unit/match/match_bank_model.sv tb/unit/match/tb_match.sv
+MATCH_UNIT  := $(BUILD)/match/unit
+MATCH_OOC   := $(BUILD)/match/ooc
+MATCH_VL    := verilator --binary --timing -Wno-fatal -Wno-WIDTH -j 2 --top-module tb_match
+MATCH_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107
+MATCH_SEEDS := 1 2 3
+
+.PHONY: match-lint match-unit match-unit-mutant match-ooc
+CI_TARGETS += match-lint match-unit
+
+match-lint:
+	verilator --lint-only -Wall --top-module match_core rtl/match/lint.vlt $(MATCH_FILES)
+
+# Two builds: the specification's budget of 44 cycles (envelope, aborts, load)
+# and a large budget under which no job may abort (arithmetic, order, crossbar, reset).
+match-unit:
+	mkdir -p $(MATCH_UNIT)
+	$(MATCH_VL) -GJOB_BUDGET=44 -Mdir $(MATCH_UNIT)/b44 $(MATCH_FILES) $(MATCH_TB) \
+	  > $(MATCH_UNIT)/b44.log 2>&1 & pid=$$!; \
+	$(MATCH_VL) -GJOB_BUDGET=120 -Mdir $(MATCH_UNIT)/b120 $(MATCH_FILES) $(MATCH_TB) \
+	  > $(MATCH_UNIT)/b120.log 2>&1 || exit 1; \
+	wait $$pid
+	$(MATCH_UNIT)/b120/Vtb_match +suite=func > $(MATCH_UNIT)/func.log 2>&1
+	$(MATCH_UNIT)/b44/Vtb_match +suite=budget > $(MATCH_UNIT)/budget.log 2>&1
+	grep -h -e '^func:' -e '^budget:' -e '^empty' -e '^beat envelope' -e '^random at rate' \
+	  $(MATCH_UNIT)/func.log $(MATCH_UNIT)/budget.log
+	grep -q '^PASS' $(MATCH_UNIT)/func.log
+	grep -q '^PASS' $(MATCH_UNIT)/budget.log
+
+# Outside CI. The comparator tree is turned round (a later hypothesis wins a
+# tie) in a copy of the engine; the hand-computed tie case must fail.
+match-unit-mutant:
+	mkdir -p $(MATCH_UNIT)/mutant
+	sed 's/return high.votes > low.votes ? high : low;/return high.votes >= low.votes ? high : low;/' \
+	  rtl/match/match_engine.sv > $(MATCH_UNIT)/mutant/match_engine.sv
+	! cmp -s rtl/match/match_engine.sv $(MATCH_UNIT)/mutant/match_engine.sv
+	$(MATCH_VL) -GJOB_BUDGET=120 -Mdir $(MATCH_UNIT)/mutant/vl \
+	  $(subst rtl/match/match_engine.sv,$(MATCH_UNIT)/mutant/match_engine.sv,$(MATCH_FILES)) $(MATCH_TB) \
+	  > $(MATCH_UNIT)/mutant/build.log 2>&1
+	! $(MATCH_UNIT)/mutant/vl/Vtb_match +suite=func > $(MATCH_UNIT)/mutant/func.log 2>&1
+	grep -q '^ERROR' $(MATCH_UNIT)/mutant/func.log
+	@echo "match-unit-mutant: reversed tie rule caught"
+
+# Outside CI. Each block alone at a third above the match clock, seeds side by side.
+match-ooc:
+	mkdir -p $(MATCH_OOC)
+	yosys -q -l $(MATCH_OOC)/xbar_yosys.log -p "read_slang $(MATCH_FILES) --top match_xbar; \
+	  synth_ecp5 -nowidelut -top match_xbar -json $(MATCH_OOC)/xbar.json; tee -o $(MATCH_OOC)/xbar_stat.txt stat"
+	yosys -q -l $(MATCH_OOC)/engine_yosys.log -p "read_slang $(MATCH_FILES) --top match_engine; \
+	  synth_ecp5 -nowidelut -top match_engine -json $(MATCH_OOC)/engine.json; tee -o $(MATCH_OOC)/engine_stat.txt stat"
+	for block in xbar engine; do \
+	  for seed in $(MATCH_SEEDS); do \
+	    $(MATCH_PNR) --seed $$seed --json $(MATCH_OOC)/$$block.json \
+	      -l $(MATCH_OOC)/$${block}_seed$$seed.log > /dev/null 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	for block in xbar engine; do \
+	  met=0; \
+	  for seed in $(MATCH_SEEDS); do \
+	    grep 'Max frequency for clock' $(MATCH_OOC)/$${block}_seed$$seed.log | tail -1; \
+	    grep 'Max frequency for clock' $(MATCH_OOC)/$${block}_seed$$seed.log | tail -1 | grep -q PASS && met=$$((met + 1)); \
+	  done; \
+	  echo "$$block: $$met of $(words $(MATCH_SEEDS)) seeds meet 107 MHz"; \
+	  test $$met -gt 0 || exit 1; \
+	done

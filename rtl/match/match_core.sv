@@ -1,0 +1,156 @@
+// Matching path of the match clock domain: extrapolator, dispatcher, eight
+// engines and the crossbar to the sixteen region banks. A job is taken only
+// when an engine is sure to be free by the time it leaves the extrapolator,
+// so the extrapolator never stalls. Every job either gives exactly one result
+// within JOB_BUDGET cycles of its acceptance or is aborted and counted.
+module match_core import trg_pkg::*; #(
+  parameter int JOB_BUDGET = 44        // match cycles from job acceptance to res_valid, set by the top level
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                job_valid,
+  output logic                job_ready,
+  input  trk_job_t            job,
+  output logic                res_valid,
+  output result_t             res,
+  output logic [15:0]         bank_req_valid,
+  input  logic [15:0]         bank_req_ready,
+  output bank_req_t [15:0]    bank_req,
+  input  logic [15:0]         bank_ret_valid,
+  output logic [15:0]         bank_ret_ready,
+  input  bank_ret_t [15:0]    bank_ret,
+  output logic [31:0]         jobs_aborted
+);
+  import match_pkg::*;
+
+  initial begin
+    if (JOB_BUDGET < 1 || JOB_BUDGET > 2**(STAMP_W-1) - 1)
+      $fatal(1, "JOB_BUDGET out of range");
+  end
+
+  // settings at their defaults until the register bus loads them
+  eng_cfg_t engine_cfg;
+
+  assign engine_cfg = '{
+    wgt:      {wgt_default(2'd3), wgt_default(2'd2), wgt_default(2'd1), wgt_default(2'd0)},
+    rcut:     12'(RCUT),
+    vote_min: 4'(VOTE_MIN),
+    t0:       12'(T0),
+    slow_k1:  16'(SLOW_K1),
+    slow_k2:  16'(SLOW_K2)
+  };
+
+  // cycle count for job ages
+  logic [STAMP_W-1:0] now;
+
+  always_ff @(posedge clk) begin
+    if (rst) now <= '0;
+    else     now <= now + 1'b1;
+  end
+
+  // engine reservations
+  logic [3:0]           credits;
+  logic                 accept;
+  logic [N_ENGINES-1:0] engine_abort;
+  logic [N_ENGINES-1:0] res_take;
+  logic [3:0]           freed;
+
+  assign job_ready = !rst && credits != 0;
+  assign accept    = job_valid && job_ready;
+
+  always_comb begin
+    freed = '0;
+    for (int e = 0; e < N_ENGINES; e++) freed += 4'(engine_abort[e]) + 4'(res_take[e]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) credits <= 4'(N_ENGINES);
+    else     credits <= credits - 4'(accept) + freed;
+  end
+
+  // extrapolator
+  logic       ext_valid;
+  match_job_t ext_job;
+
+  match_extrap extrap (
+    .clk, .rst,
+    .in_valid(accept), .in_job(job), .in_stamp(now),
+    .out_valid(ext_valid), .out_job(ext_job),
+    .ku(10'(KU)), .hwv(5'(HWV)), .hwa(2'(HWA)), .t0(12'(T0)),
+    .tab_wr_en(1'b0), .tab_wr_sel(2'd0), .tab_wr_addr(6'd0), .tab_wr_data(13'd0));
+
+  // dispatcher
+  logic [N_ENGINES-1:0] engine_idle;
+  logic [N_ENGINES-1:0] engine_start;
+  match_job_t           dispatched;
+
+  match_dispatch dispatch (
+    .clk, .rst,
+    .in_valid(ext_valid), .in_job(ext_job), .idle(engine_idle),
+    .start(engine_start), .job(dispatched));
+
+  // engines
+  logic [N_ENGINES-1:0]                 req_load, req_clear;
+  logic [N_ENGINES-1:0][N_REGIONS-1:0]  req_regions;
+  logic [N_ENGINES-1:0][11:0]           req_bx;
+  logic [N_ENGINES-1:0][2:0]            req_gen;
+  logic [N_ENGINES-1:0]                 beat_valid;
+  eng_beat_t [N_ENGINES-1:0]            beat;
+  logic [N_ENGINES-1:0]                 res_offer;
+  result_t [N_ENGINES-1:0]              res_data;
+
+  for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
+    match_engine #(.JOB_BUDGET(JOB_BUDGET)) engine (
+      .clk, .rst, .cfg(engine_cfg), .now,
+      .start(engine_start[e]), .job(dispatched), .idle(engine_idle[e]),
+      .req_load(req_load[e]), .req_clear(req_clear[e]), .req_regions(req_regions[e]),
+      .req_bx(req_bx[e]), .req_gen(req_gen[e]),
+      .beat_valid(beat_valid[e]), .beat(beat[e]),
+      .res_offer(res_offer[e]), .res_take(res_take[e]), .res_data(res_data[e]),
+      .aborted(engine_abort[e]));
+  end
+
+  // crossbar, builder port idle until the event builder exists
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [N_REGIONS-1:0]      bld_req_ready, bld_ret_valid;
+  bank_ret_t [N_REGIONS-1:0] bld_ret;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  match_xbar xbar (
+    .clk, .rst,
+    .eng_load(req_load), .eng_clear(req_clear), .eng_regions(req_regions),
+    .eng_bx(req_bx), .eng_gen(req_gen),
+    .eng_beat_valid(beat_valid), .eng_beat(beat),
+    .bld_req_valid('0), .bld_req_ready, .bld_req('0),
+    .bld_ret_valid, .bld_ret_ready('1), .bld_ret,
+    .bank_req_valid, .bank_req_ready, .bank_req,
+    .bank_ret_valid, .bank_ret_ready, .bank_ret);
+
+  // results, one a cycle
+  match_rr #(.N(N_ENGINES)) result_arb (
+    .clk, .rst, .req(res_offer), .advance(1'b1), .winner(res_take), .grant(res_take));
+
+  always_ff @(posedge clk) begin
+    res_valid <= !rst && |res_take;
+    for (int e = 0; e < N_ENGINES; e++)
+      if (res_take[e]) res <= res_data[e];
+  end
+
+  // aborted jobs
+  logic [3:0] aborts_now;
+
+  always_comb begin
+    aborts_now = '0;
+    for (int e = 0; e < N_ENGINES; e++) aborts_now += 4'(engine_abort[e]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      jobs_aborted <= '0;
+    else if (jobs_aborted > 32'hFFFF_FFFF - 32'(aborts_now))
+      jobs_aborted <= '1;
+    else
+      jobs_aborted <= jobs_aborted + 32'(aborts_now);
+  end
+
+endmodule

@@ -1,0 +1,314 @@
+// Crossbar between the eight engines, the event builder and the sixteen
+// region banks. An engine posts its whole set of requests at once as a
+// region mask; every bank keeps a pending table per engine and grants one
+// request a cycle, round-robin over the engines, with the builder as a ninth
+// requester whose share is capped. Returns are steered by the tag echoed on
+// every beat and merged per engine by a round-robin arbiter.
+module match_xbar import trg_pkg::*, match_pkg::*; #(
+  parameter int REQ_STAGES  = 0,
+  parameter int BUILDER_GAP = 3
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+
+  // engines
+  input  logic [N_ENGINES-1:0]                 eng_load,
+  input  logic [N_ENGINES-1:0]                 eng_clear,
+  input  logic [N_ENGINES-1:0][N_REGIONS-1:0]  eng_regions,
+  input  logic [N_ENGINES-1:0][11:0]           eng_bx,
+  input  logic [N_ENGINES-1:0][2:0]            eng_gen,
+  output logic [N_ENGINES-1:0]                 eng_beat_valid,
+  output eng_beat_t [N_ENGINES-1:0]            eng_beat,
+
+  // event builder
+  input  logic [N_REGIONS-1:0]                 bld_req_valid,
+  output logic [N_REGIONS-1:0]                 bld_req_ready,
+  input  bank_req_t [N_REGIONS-1:0]            bld_req,
+  output logic [N_REGIONS-1:0]                 bld_ret_valid,
+  input  logic [N_REGIONS-1:0]                 bld_ret_ready,
+  output bank_ret_t [N_REGIONS-1:0]            bld_ret,
+
+  // banks
+  output logic [N_REGIONS-1:0]                 bank_req_valid,
+  input  logic [N_REGIONS-1:0]                 bank_req_ready,
+  output bank_req_t [N_REGIONS-1:0]            bank_req,
+  input  logic [N_REGIONS-1:0]                 bank_ret_valid,
+  output logic [N_REGIONS-1:0]                 bank_ret_ready,
+  input  bank_ret_t [N_REGIONS-1:0]            bank_ret
+);
+
+  localparam int NE = N_ENGINES;
+  localparam int NB = N_REGIONS;
+
+  // Requests come straight from the dispatcher's registers, so no stage is
+  // needed here unless routing asks for one.
+  logic [REQ_STAGES:0][NE-1:0]         pipe_load, pipe_clear;
+  logic [REQ_STAGES:0][NE-1:0][NB-1:0] pipe_regions;
+  logic [REQ_STAGES:0][NE-1:0][11:0]   pipe_bx;
+  logic [REQ_STAGES:0][NE-1:0][2:0]    pipe_gen;
+
+  assign pipe_load[0]    = eng_load;
+  assign pipe_clear[0]   = eng_clear;
+  assign pipe_regions[0] = eng_regions;
+  assign pipe_bx[0]      = eng_bx;
+  assign pipe_gen[0]     = eng_gen;
+
+  always_ff @(posedge clk) begin
+    for (int s = 1; s <= REQ_STAGES; s++) begin
+      pipe_load[s]    <= rst ? '0 : pipe_load[s-1];
+      pipe_clear[s]   <= rst ? '0 : pipe_clear[s-1];
+      pipe_regions[s] <= pipe_regions[s-1];
+      pipe_bx[s]      <= pipe_bx[s-1];
+      pipe_gen[s]     <= pipe_gen[s-1];
+    end
+  end
+
+  // Only one engine starts a job in a cycle, because the dispatcher starts
+  // at most one, so the loads share one bus into the banks.
+  logic              post_valid;
+  logic [2:0]        post_engine;
+  logic [NB-1:0]     post_regions;
+  logic [14:0]       post_entry;
+
+  always_comb begin
+    post_valid   = |pipe_load[REQ_STAGES];
+    post_engine  = '0;
+    post_regions = '0;
+    post_entry   = '0;
+    for (int e = 0; e < NE; e++) begin
+      if (pipe_load[REQ_STAGES][e]) begin
+        post_engine  = post_engine | 3'(e);
+        post_regions = post_regions | pipe_regions[REQ_STAGES][e];
+        post_entry   = post_entry | {pipe_bx[REQ_STAGES][e], pipe_gen[REQ_STAGES][e]};
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && !$onehot0(pipe_load[REQ_STAGES])) $error("two engines posted requests in one cycle");
+`endif
+
+  // per-bank request side
+  for (genvar b = 0; b < NB; b++) begin : g_bank
+
+    logic [NE-1:0][1:0]  pending;
+    logic [14:0]         entry [NE];
+    logic [NE-1:0]       eng_wants;
+    logic [NE-1:0]       eng_grant;
+    logic                slice_ready;
+    logic                advance;
+    logic                pick_builder;
+    logic                issue_engine;
+    logic [$clog2(BUILDER_GAP+1)-1:0] builder_wait;
+    logic [2:0]          grant_engine;
+    logic                grant_d;
+
+    // granted request, one cycle before the bank-side register
+    logic                held_valid;
+    logic                held_builder;
+    logic [2:0]          held_engine;
+    logic                held_d;
+    logic [14:0]         held_entry;
+    bank_req_t           held_bld;
+    bank_req_t           chosen;
+
+    always_comb begin
+      for (int e = 0; e < NE; e++) eng_wants[e] = |pending[e];
+    end
+
+    assign advance      = !held_valid || slice_ready;
+    assign pick_builder = bld_req_valid[b] && (builder_wait == 0 || !(|eng_wants));
+    assign issue_engine = advance && !pick_builder && |eng_wants;
+    assign bld_req_ready[b] = advance && pick_builder;
+
+    match_rr #(.N(NE)) engine_arb (
+      .clk, .rst, .req(eng_wants), .advance(issue_engine), .winner(eng_grant), .grant(eng_grant));
+
+    // crossing and generation of each engine's job, in distributed RAM
+    always_ff @(posedge clk) begin
+      if (post_valid && post_regions[b]) entry[post_engine] <= post_entry;
+    end
+
+    always_comb begin
+      grant_engine = '0;
+      grant_d      = 1'b0;
+      for (int e = 0; e < NE; e++) begin
+        if (eng_grant[e]) begin
+          grant_engine = grant_engine | 3'(e);
+          grant_d      = grant_d | !pending[e][0];
+        end
+      end
+    end
+
+    // The entry is read at the grant, so a new job of the same engine
+    // cannot change a request that waits for the bank.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_valid <= 1'b0;
+      end else if (advance) begin
+        held_valid <= issue_engine || pick_builder;
+      end
+      if (advance) begin
+        held_builder <= pick_builder;
+        held_engine  <= grant_engine;
+        held_d       <= grant_d;
+        held_entry   <= entry[grant_engine];
+        held_bld     <= bld_req[b];
+      end
+    end
+
+    always_comb begin
+      if (held_builder) begin
+        chosen     = held_bld;
+        chosen.tag = chosen.tag | 8'h80;
+      end else begin
+        chosen.bx  = held_entry[14:3] + 12'(held_d);
+        chosen.tag = match_tag_t'{builder: 1'b0, engine: held_engine, gen: held_entry[2:0], d: held_d};
+      end
+    end
+
+    // pending requests
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < NE; e++) begin
+        if (rst || pipe_clear[REQ_STAGES][e]) begin
+          pending[e] <= '0;
+        end else if (pipe_load[REQ_STAGES][e]) begin
+          pending[e] <= {2{pipe_regions[REQ_STAGES][e][b]}};
+        end else if (issue_engine && eng_grant[e]) begin
+          if (pending[e][0]) pending[e][0] <= 1'b0;
+          else               pending[e][1] <= 1'b0;
+        end
+      end
+    end
+
+    // builder share
+    always_ff @(posedge clk) begin
+      if (rst)
+        builder_wait <= '0;
+      else if (bld_req_valid[b] && bld_req_ready[b])
+        builder_wait <= ($clog2(BUILDER_GAP+1))'(BUILDER_GAP);
+      else if (builder_wait != 0)
+        builder_wait <= builder_wait - 1'b1;
+    end
+
+    // bank-side request register
+    match_skid #(.W($bits(bank_req_t))) req_slice (
+      .clk, .rst,
+      .in_valid(held_valid), .in_ready(slice_ready), .in_data(chosen),
+      .out_valid(bank_req_valid[b]), .out_ready(bank_req_ready[b]), .out_data(bank_req[b]));
+
+  end
+
+  // return side: one slice at the bank, one buffer at the engines
+  typedef struct packed {
+    logic [NE-1:0] target;
+    eng_beat_t     beat;
+  } routed_t;
+
+  logic [NB-1:0]          near_valid, near_ready;
+  bank_ret_t [NB-1:0]     near_data;
+  logic [NB-1:0]          far_push, far_ready;
+  routed_t [NB-1:0]       far_in;
+  logic [NB-1:0][1:0]     far_count;
+  routed_t [NB-1:0]       far_head, far_next;
+  logic [NB-1:0]          far_pop;
+  logic [NB-1:0][NE-1:0]  far_target;
+  logic [NE-1:0][NB-1:0]  ret_grant, ret_grant_q;
+
+  for (genvar b = 0; b < NB; b++) begin : g_return
+    match_tag_t tag;
+
+    match_skid #(.W($bits(bank_ret_t))) bank_slice (
+      .clk, .rst,
+      .in_valid(bank_ret_valid[b]), .in_ready(bank_ret_ready[b]), .in_data(bank_ret[b]),
+      .out_valid(near_valid[b]), .out_ready(near_ready[b]), .out_data(near_data[b]));
+
+    assign tag              = match_tag_t'(near_data[b].tag);
+    assign bld_ret_valid[b] = near_valid[b] && tag.builder;
+    assign bld_ret[b]       = near_data[b];
+    assign far_push[b]      = near_valid[b] && !tag.builder && far_ready[b];
+    assign near_ready[b]    = tag.builder ? bld_ret_ready[b] : far_ready[b];
+
+    always_comb begin
+      far_in[b].target    = NE'(1) << tag.engine;
+      far_in[b].beat.gen  = tag.gen;
+      far_in[b].beat.d    = tag.d;
+      far_in[b].beat.head = near_data[b].head;
+      far_in[b].beat.last = near_data[b].last;
+      far_in[b].beat.data = near_data[b].data[35:4];
+    end
+
+    // Two-entry buffer at the engines. The merge grants a beat one cycle
+    // before it is taken, so the buffer pops on a registered signal and
+    // offers its second entry while the head is leaving. The offers are kept
+    // per engine in registers to shorten the loop through the merge.
+    logic [1:0]    count_next;
+    routed_t       head_next, second_next;
+    logic [NE-1:0] head_offer, second_offer;
+
+    assign far_ready[b] = !rst && (far_count[b] != 2'd2 || far_pop[b]);
+
+    always_comb begin
+      count_next  = far_count[b] + 2'(far_push[b]) - 2'(far_pop[b]);
+      head_next   = far_head[b];
+      second_next = far_next[b];
+      if (far_pop[b]) begin
+        if (far_count[b] == 2'd2) begin
+          head_next = far_next[b];
+          if (far_push[b]) second_next = far_in[b];
+        end else if (far_push[b]) begin
+          head_next = far_in[b];
+        end
+      end else if (far_push[b]) begin
+        if (far_count[b] == 2'd0) head_next = far_in[b];
+        else                      second_next = far_in[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      far_count[b]  <= rst ? 2'd0 : count_next;
+      far_head[b]   <= head_next;
+      far_next[b]   <= second_next;
+      head_offer    <= (!rst && count_next != 2'd0) ? head_next.target : '0;
+      second_offer  <= (!rst && count_next == 2'd2) ? second_next.target : '0;
+    end
+
+    assign far_target[b] = far_pop[b] ? second_offer : head_offer;
+
+    always_ff @(posedge clk) begin
+      logic taken;
+      taken = 1'b0;
+      for (int e = 0; e < NE; e++) taken = taken | ret_grant[e][b];
+      far_pop[b] <= !rst && taken;
+    end
+  end
+
+  // per-engine merge: grant in one cycle, move the beat in the next
+  for (genvar e = 0; e < NE; e++) begin : g_merge
+    logic [NB-1:0] wants;
+    eng_beat_t     merged;
+
+    always_comb begin
+      for (int b = 0; b < NB; b++) wants[b] = far_target[b][e];
+    end
+
+    // The pointer follows the registered grant to keep the arbiter out of
+    // the pointer update. A bank can therefore win twice in a row.
+    match_rr #(.N(NB)) bank_arb (
+      .clk, .rst, .req(wants), .advance(1'b1), .winner(ret_grant_q[e]), .grant(ret_grant[e]));
+
+    always_comb begin
+      merged = '0;
+      for (int b = 0; b < NB; b++)
+        if (ret_grant_q[e][b]) merged = merged | far_head[b].beat;
+    end
+
+    always_ff @(posedge clk) begin
+      ret_grant_q[e]    <= rst ? '0 : ret_grant[e];
+      eng_beat_valid[e] <= !rst && |ret_grant_q[e];
+      eng_beat[e]       <= merged;
+    end
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+# Out-of-context timing of the matching crossbar
+
+The crossbar (`match_xbar`: per-bank request tables and arbiters, the bank-side request and return registers, the engine-side return buffers and the eight per-engine merges) was synthesized and placed and routed alone. The match clock runs at 80 MHz in the design and was constrained at 107 MHz, a third above it, on the LFE5U-85F, speed grade 7, CABGA554, with seeds run side by side on one core each.
+
+```
+yosys -p "read_slang rtl/pkg/trg_pkg.sv <rtl/match/files.f> --top match_xbar; \
+  synth_ecp5 -nowidelut -top match_xbar -json xbar.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+  --json xbar.json --freq 107 --seed <1|2|3>
+```
+
+`make match-ooc` runs the same steps for the crossbar and one engine and fails if no seed of a block meets 107 MHz.
+
+## Result
+
+All three seeds of the final RTL meet 107 MHz after routing.
+
+| Seed | Fmax after routing (MHz) |
+|---|---|
+| 1 | 116.40 |
+| 2 | 113.01 |
+| 3 | 110.74 |
+
+Yosys maps the crossbar to 8,617 LUT4, 480 carry cells, 64 distributed RAMs of 16x4 and 5,576 flip-flops, and nextpnr packs them into 10,219 logic cells and 64 RAM write cells. That is about three times the requirements' estimate of 3,200 LUTs. Most of it is the eight 16-to-1 merges of 38-bit beats (about 11 LUT4 a bit without wide-LUT muxes) and the two-entry return registers at each bank and at the engines (46 bits an entry).
+
+The worst paths are the loop of the return merge, from a buffer's registered pop or count through the per-engine arbiter and back into the pop of another buffer:
+
+```
+seed 1  8.59 ns  far_pop_TRELLIS_FF_Q_12   -> far_pop_TRELLIS_FF_Q_15     2.82 ns logic, 5.77 ns routing
+seed 3  9.03 ns  far_count_TRELLIS_FF_Q_23 -> far_next_TRELLIS_FF_Q_597   1.71 ns logic, 7.32 ns routing
+```
+
+## How it got there
+
+The first crossbar merged returns with a two-entry slice per bank in front of each engine's arbiter, and the arbiter's grant popped the slice in the same cycle. That path ran from a slice's valid through the 16-way round-robin (two carry chains, one for the grant and one for the pointer), the OR of eight grants and the slice's enable, which fans out to 46 data flip-flops, and it reached 70 MHz. We changed one cause at a time:
+
+- The merge grants a beat one cycle before it moves it. Each bank's engine-side buffer pops on a registered signal and offers its second entry while the head leaves, so a bank still streams one beat a cycle. This costs one cycle of return latency.
+- The round-robin takes the lowest request above the pointer, else the lowest of all, from one carry chain over both halves, and the merge's pointer follows the registered grant. A bank can therefore win twice in a row, which is harmless because the vote does not depend on the order of returns.
+- The bank's request arbiter, one-hot selection of the engine's crossing, the `bx + 1` adder and the builder selection were one path. The crossing and generation of each engine's job now sit in a distributed RAM per bank, written from one load bus, and the granted request is held one cycle before the bank-side register. To pay for that cycle the engines post their requests combinationally from the dispatcher's registers, so the request path keeps its length.
+- The buffers keep their offers per engine in registers, which takes one LUT level out of the merge loop.
+
+| Run | Change | Seeds | Fmax after routing (MHz) | Logic cells | Worst path |
+|---|---|---|---|---|---|
+| 1 | first crossbar | 1, 2 | 70.63, 70.44 | 10,732 | slice valid, arbiter, pop, slice enable (14.2 ns) |
+| 2 | registered merge grant, buffer pops on it | 1, 2 | 87.88, 85.92 | 10,660 | arbiter grant into its own pointer |
+| 3 | one-chain round-robin, pointer from the registered grant | 1, 2 | 91.68, 92.29 | 10,320 | bank arbiter, selection, adder, request register |
+| 4 | job entries in distributed RAM | 1, 2 | 91.51, 90.43 | 9,508 | bank arbiter, RAM read, adder, request register |
+| 5 | granted request held one cycle, requests posted from the dispatcher | 1, 2, 3 | 106.19, 94.50, 103.46 | 9,555 | merge loop, buffer count to pop (9.4 to 10.6 ns) |
+| 6 | offers kept in registers | 1, 2, 3 | 116.40, 113.01, 110.74 | 10,219 | merge loop (8.6 to 9.0 ns) |
+
+Runs 1 to 5 failed the 107 MHz target on every seed. The unit testbenches passed after each change.
+
+## Placement in the full device
+
+Out of context the placer puts the bank ports wherever it likes. In the full device the banks sit in the four block RAM rows across the die, so each bank's request leaves from a register (`bank_req` from the request slice) and each return enters one (`bank_ret` into the bank slice), with registered ready in both directions. The engine side has its own registers: the engine-side return buffers and the merge output, and on the request side the dispatcher's job register and the per-bank request tables. Between the two sides cross the return beats into the engine-side buffers and their ready, each through at most two LUT levels, and the request load bus, which is a one-hot selection (about three LUT levels) of the starting engine's job. A parameter (`REQ_STAGES`) adds plain register stages on the request bus if the full-device routing asks for them, at one cycle each of the job budget.
+
+## Not checked
+
+nextpnr-ecp5 reports no hold analysis here, so hold is unchecked. The builder port is a port of the block in this run, so its logic is timed here, while in the design it is tied off until the event builder exists. The merge loop keeps about 3 to 9 MHz of margin and is mostly routing, so it should be watched in the full design.
