@@ -15,6 +15,13 @@ clock has its rising edge at the start of each crossing, and crossing ``c``
 starts at ``(c - first_crossing) * 25 ns`` for the whole case. The line bit time
 of every serial link is 25 ns / 12 (2.083 ns).
 
+The board has no reset pin. After the crossing clock starts it must lock its
+PLL and run the start sequences of the clock and reset plan before it sends
+frames, so the testbench runs 500 crossings before time zero. In that time the
+crossing clock and the forwarded clocks run, the track link sends idle slots
+(slot numbers below zero, sequence numbers modulo 65536), the timing line is
+idle and the hit data lines are low.
+
 Files
 -----
 

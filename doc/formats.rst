@@ -21,6 +21,10 @@ Every serial word is sent most significant bit first, except 8b/10b code groups,
 which are sent bit ``a`` first as usual. The deserializers deliver the earliest
 bit of each group of four on ``Q0``.
 
+Every forwarded clock runs at 240 MHz and is centre-aligned with its data, so
+one clock edge lies in the middle of every bit. This is an assumption about the
+front ends and the track trigger.
+
 Hit lanes
 ---------
 

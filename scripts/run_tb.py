@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+"""Build the top-level testbench once and play every case folder through it."""
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+RTL_LISTS = ["rtl/pkg/files.f", "rtl/common/files.f", "rtl/hit/files.f", "rtl/match/files.f",
+             "rtl/out/files.f", "rtl/top/files.f"]
+TB_FILES = ["tb/top/tb_pkg.sv", "tb/top/tb_drivers.sv", "tb/top/tb_out_link.sv", "tb/top/tb_top.sv"]
+CASE_KEYS = ["name", "first_crossing", "crossings", "hit_phase_ns", "track_phase_ns", "drift_ppm",
+             "dead", "timing"]
+MAX_JOBS = 6
+PREROLL = 500
+STANDIN_FAULTS = ["crc", "shift", "idle", "extra", "late", "drop", "result", "sram"]
+
+
+def rtl_files():
+    files = []
+    for listing in RTL_LISTS:
+        path = ROOT / listing
+        if path.exists():
+            files += [line.strip() for line in path.read_text().splitlines()
+                      if line.strip() and not line.startswith("#")]
+    return files
+
+
+def cell_models():
+    listing = ROOT / "sim/cells/files.f"
+    if not listing.exists():
+        return []
+    return [line.strip() for line in listing.read_text().splitlines() if line.strip() and not line.startswith("#")]
+
+
+def build(build_dir, standin, simulator, netlist=None, coverage=False, jobs=2):
+    """Build the testbench once, return the command that runs it."""
+    if standin:
+        sources = ["tb/top/tb_pkg.sv", "tb/top/tb_standin.sv"] + TB_FILES[1:]
+    elif netlist:
+        sources = [str(netlist)] + cell_models() + TB_FILES
+    else:
+        sources = rtl_files() + cell_models() + TB_FILES
+    build_dir.mkdir(parents=True, exist_ok=True)
+    if simulator == "icarus":
+        image = build_dir / "tb_top.vvp"
+        command = ["iverilog", "-g2012", "-s", "tb_top", "-o", str(image)] + sources
+        run = ["vvp", "-n", str(image)]
+    else:
+        objects = build_dir / "obj"
+        command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ps/1ps",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_top",
+                   "-Mdir", str(objects), "-o", "tb_top"]
+        if coverage:
+            command += ["--coverage-line"]
+        command += [f"-I{d}" for d in sorted({str(Path(f).parent) for f in sources})] + sources
+        run = [str(objects / "tb_top")]
+    log = build_dir / "build.log"
+    with open(log, "w") as out:
+        out.write(" ".join(command) + "\n")
+        out.flush()
+        result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        print(open(log).read()[-4000:])
+        print(f"testbench build failed, see {log}")
+        return None
+    return run
+
+
+def line_coverage(run_root, names):
+    """Merge the runs' coverage and count the lines of rtl/ only."""
+    runs = [str(run_root / name / "coverage.dat") for name in names
+            if (run_root / name / "coverage.dat").exists()]
+    if not runs:
+        return None
+    info = run_root / "coverage.info"
+    subprocess.run(["verilator_coverage", "--write-info", str(info)] + runs, check=True,
+                   stdout=subprocess.DEVNULL)
+    subprocess.run(["verilator_coverage", "--annotate", str(run_root / "annotated"), "--annotate-min", "1"]
+                   + runs, check=True, stdout=subprocess.DEVNULL)
+    found = hit = 0
+    per_file = {}
+    source = None
+    for line in info.read_text().splitlines():
+        if line.startswith("SF:"):
+            path = Path(line[3:])
+            source = str(path.resolve().relative_to(ROOT)) if path.is_absolute() else str(path)
+        elif line.startswith("DA:") and source and source.startswith("rtl/"):
+            count = int(line[3:].split(",")[1])
+            entry = per_file.setdefault(source, [0, 0])
+            entry[0] += 1
+            entry[1] += count > 0
+    for source, (lines, covered) in sorted(per_file.items()):
+        found += lines
+        hit += covered
+    return found, hit, per_file
+
+
+def marked_full(folder):
+    # a case.json that does not parse is kept, so that its run fails
+    try:
+        return bool(json.loads((folder / "case.json").read_text()).get("full", False))
+    except (ValueError, OSError, AttributeError):
+        return False
+
+
+def nibble_list(value):
+    if isinstance(value, str):
+        return [int(c, 16) for c in value.replace(" ", "").replace("_", "")]
+    return [int(v) for v in value]
+
+
+def write_cfg(case, folder, cfg):
+    first = int(case["first_crossing"])
+    lines = [f"# written by scripts/run_tb.py from {folder}/case.json",
+             f"name {case['name']}",
+             f"first_crossing {first}",
+             f"crossings {int(case['crossings'])}",
+             "hit_phase_ns {} {}".format(*[float(v) for v in case["hit_phase_ns"]]),
+             f"track_phase_ns {float(case['track_phase_ns'])}",
+             "drift_ppm {} {} {}".format(*[float(case["drift_ppm"][k]) for k in ("left", "right", "track")])]
+    for dead in case["dead"]:
+        side = {"left": 0, "right": 1, 0: 0, 1: 1}[dead["side"]]
+        lines.append(f"dead {side} {int(dead['from_word'])} {int(dead['to_word'])}")
+    first_marker = None
+    for entry in case["timing"]:
+        offset = int(entry["crossing"]) - first
+        while offset < 0:
+            offset += 4096
+        nibbles = nibble_list(entry["nibbles"])
+        if nibbles and nibbles[0] == 0xC and (first_marker is None or offset < first_marker):
+            first_marker = offset
+        for i, nibble in enumerate(nibbles):
+            lines.append(f"timing {offset + i} {nibble:x}")
+    if first_marker is not None:
+        lines.append(f"first_marker {first_marker}")
+    cfg.write_text("\n".join(lines) + "\n")
+
+
+def flip_expected_bit(source, target, baseline_log):
+    """Copy a case with one expected frame wrong, return that frame or None.
+
+    The frame is taken from a track that the unchanged case's run did not
+    complain about, so the failure can only come from the flipped bit. One
+    result bit (tmin) is flipped where the track allows no timeout, else a bx
+    bit, and the CRC is redone so the frame stays well formed."""
+    complained = set()
+    if baseline_log.exists():
+        complained = set(re.findall(r"track ([0-9a-f]{2}) arrival", baseline_log.read_text()))
+    lines = (source / "expected.txt").read_text().splitlines()
+    entries = [i for i, line in enumerate(lines) if not line.startswith("#") and len(line.split()) == 4]
+    clean = [i for i in entries if lines[i].split()[0].lower() not in complained] or entries
+    if not clean:
+        return None
+    strict = [i for i in clean if lines[i].split()[3] == "-"]
+    index = strict[0] if strict else clean[0]
+    fields = lines[index].split()
+    frame = int(fields[2], 16) ^ (1 << (20 if strict else 44))
+    head = frame >> 8
+    crc = 0
+    for b in range(51, -1, -1):
+        feedback = bool(crc & 0x80) ^ bool((head >> b) & 1)
+        crc = (crc << 1) & 0xFF
+        if feedback:
+            crc ^= 0x07
+    fields[2] = f"{(head << 8) | crc:015x}"
+    lines[index] = " ".join(fields)
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(source, target)
+    (target / "expected.txt").write_text("\n".join(lines) + "\n")
+    case = json.loads((source / "case.json").read_text())
+    case["name"] = target.name
+    case["expect_fail"] = True
+    (target / "case.json").write_text(json.dumps(case, indent=1) + "\n")
+    return fields[2]
+
+
+def run_case(run, job, run_root, timeout):
+    name = job["name"]
+    folder = job["folder"]
+    started = time.time()
+    try:
+        case = json.loads((folder / "case.json").read_text())
+        missing = [k for k in CASE_KEYS if k not in case]
+        if missing:
+            return name, False, f"FAIL {name} case.json lacks {', '.join(missing)}", 0.0
+        case["name"] = name
+        work = run_root / name
+        work.mkdir(parents=True, exist_ok=True)
+        cfg = work / "case.cfg"
+        write_cfg(case, folder, cfg)
+    except (ValueError, KeyError, TypeError, OSError) as error:
+        return name, False, f"FAIL {name} cannot parse case.json: {error}", 0.0
+    expect_fail = bool(case.get("expect_fail", False)) or job.get("expect_fail", False)
+
+    log = work / "log.txt"
+    command = run + [f"+case={folder.resolve()}", f"+cfg={cfg.resolve()}"] + job.get("extra", [])
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, cwd=work, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        return name, False, f"FAIL {name} timed out after {timeout} s", time.time() - started
+    elapsed = time.time() - started
+
+    text = log.read_text(errors="replace")
+    verdict = None
+    for line in text.splitlines():
+        match = re.match(rf"^(PASS|FAIL) {re.escape(name)}( .*)?$", line)
+        if match:
+            verdict = line
+    if verdict is None:
+        stated = [line for line in text.splitlines() if "FAIL" in line]
+        errors = [line for line in text.splitlines() if "Error" in line or "Fatal" in line]
+        if stated:
+            reason = stated[0][stated[0].index("FAIL"):].strip()
+            reason = reason[len(f"FAIL {name} "):] if reason.startswith(f"FAIL {name} ") else reason
+        else:
+            reason = errors[-1].strip() if errors else f"no result line, exit status {code}"
+        verdict = f"FAIL {name} {reason}"
+    elif code != 0 and verdict.startswith("PASS"):
+        verdict = f"FAIL {name} exit status {code} after: {verdict}"
+    passed = verdict.startswith("PASS")
+    if expect_fail:
+        if passed:
+            return name, False, f"FAIL {name} the testbench passed a case that must fail: {verdict}", elapsed
+        return name, True, f"PASS {name} failed as it must: {verdict[len('FAIL ' + name) + 1:]}", elapsed
+    return name, passed, verdict, elapsed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case names (default: every case folder)")
+    parser.add_argument("--full", action="store_true", help="also run cases marked full")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--timeout", type=float, default=600.0, help="seconds per case")
+    parser.add_argument("--standin", action="store_true",
+                        help="build against the testbench's stand-in board and run its self-test case")
+    parser.add_argument("--coverage", action="store_true", help="build with line coverage")
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--stop-after", type=int, help="end every run after this many crossings")
+    parser.add_argument("--netlist", type=Path, help="a netlist of trg_top to run in place of the RTL")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="extra plusarg for every run, for example ttc_skew_ps=-1000")
+    parser.add_argument("--preroll", type=int, default=PREROLL,
+                        help="crossings of clocks and idle links before case time zero")
+    parser.add_argument("--case-root", type=Path, default=ROOT / "tests/cases")
+    parser.add_argument("--no-bitflip", action="store_true", help="skip the corrupted-expectation run")
+    args = parser.parse_args()
+
+    variant = "standin" if args.standin else ("cov" if args.coverage else "top")
+    if args.netlist:
+        variant += "_netlist"
+    if args.simulator == "icarus":
+        variant += "_icarus"
+    build_root = ROOT / os.environ.get("BUILD", "build") / "tb" / variant
+    run = build(build_root, args.standin, args.simulator, args.netlist, args.coverage)
+    if run is None:
+        print("0 passed, 1 failed")
+        return 1
+
+    if args.standin:
+        folder = build_root / "cases/selftest"
+        subprocess.run([sys.executable, str(ROOT / "tb/top/selftest_case.py"), str(folder)], check=True)
+        folders = [folder]
+    else:
+        folders = sorted(p.parent for p in args.case_root.glob("*/case.json"))
+        if args.cases:
+            folders = [f for f in folders if f.name in args.cases]
+        if not args.full:
+            folders = [f for f in folders if not marked_full(f)]
+    if not folders:
+        print("no case folders found")
+        print("0 passed, 1 failed")
+        return 1
+
+    jobs = [{"name": f.name, "folder": f} for f in folders]
+    if args.standin:
+        faults = STANDIN_FAULTS + (["unknown"] if args.simulator == "icarus" else [])
+        for fault in faults:
+            jobs.append({"name": f"selftest_{fault}", "folder": folders[0], "extra": [f"+fault={fault}"],
+                         "expect_fail": True})
+
+    plusargs = [f"+preroll={args.preroll}"] + [f"+{p}" for p in args.plusarg]
+    if args.stop_after:
+        plusargs.append(f"+stop_after={args.stop_after}")
+    for job in jobs:
+        if job:
+            job["extra"] = job.get("extra", []) + plusargs
+
+    results = []
+    run_root = build_root / "run"
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, MAX_JOBS))) as pool:
+        futures = [pool.submit(run_case, run, job, run_root, args.timeout) for job in jobs if job]
+        for future in concurrent.futures.as_completed(futures):
+            name, passed, line, elapsed = future.result()
+            print(f"{line}  [{elapsed:.0f} s]", flush=True)
+            results.append(passed)
+
+    # the checker must fail on a copy with one expected bit flipped
+    if not args.no_bitflip:
+        source = next((f for f in folders if f.name in ("smoke", "selftest")), folders[0])
+        target = build_root / "cases" / f"{source.name}_bitflip"
+        flipped = flip_expected_bit(source, target, run_root / source.name / "log.txt")
+        if flipped is None:
+            print(f"FAIL {target.name} no expected frame in {source.name} to corrupt")
+            results.append(False)
+        else:
+            job = {"name": target.name, "folder": target, "extra": plusargs}
+            name, passed, line, elapsed = run_case(run, job, run_root, args.timeout)
+            if passed and f"expected {flipped}" not in (run_root / name / "log.txt").read_text():
+                passed = False
+                line = f"FAIL {name} the testbench failed, but not on the flipped frame {flipped}"
+            print(f"{line}  [{elapsed:.0f} s]", flush=True)
+            results.append(passed)
+
+    if args.coverage:
+        counted = line_coverage(run_root, [job["name"] for job in jobs if job and not job.get("expect_fail")])
+        if counted is None or counted[0] == 0:
+            print("FAIL coverage no coverage data from the runs")
+            results.append(False)
+        else:
+            found, hit, per_file = counted
+            for source, (lines, covered) in sorted(per_file.items()):
+                print(f"coverage {source} {covered}/{lines} {100.0 * covered / lines:.1f}%")
+            print(f"coverage rtl lines {hit}/{found} {100.0 * hit / found:.1f}%")
+
+    passed = sum(results)
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
