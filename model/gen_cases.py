@@ -269,16 +269,22 @@ def l4_abort():
         groups.append(members)
 
     case.build()
+    # The two heavy tracks go out back to back. The followers come seven slots
+    # later, just after the heavy jobs' budget of 44 match cycles has run out,
+    # so they meet the aborted engines and the stale returns, not a bank still
+    # busy with a heavy read.
     for members in groups:
-        slot = case.first_slot_after(members[0]["j_bx"] + 45)
-        for entry in members:
-            entry["slot"] = entry["wanted"] = slot
+        first = case.first_slot_after(members[0]["j_bx"] + 45)
+        ordered = [members[0], members[2], members[1], members[3]]
+        for n, entry in enumerate(ordered):
+            base = first if n == 0 else ordered[0]["slot"]
+            entry["slot"] = entry["wanted"] = base + (0, 1, 7, 8)[n]
             place_by_slot(case, [entry])
-            slot = entry["slot"] + 1
-        slots = [entry["slot"] for entry in members]
-        assert slots == list(range(slots[0], slots[0] + 4)), slots
-        allows = "".join(entry["outcome"]["allow"] for entry in members)
-        assert allows == "T-T-", allows
+        heavy = ordered[0]["slot"]
+        slots = [entry["slot"] for entry in ordered]
+        assert slots == [heavy, heavy + 1, heavy + 7, heavy + 8], slots
+        allows = "".join(entry["outcome"]["allow"] for entry in ordered)
+        assert allows == "TT--", allows
     check_counts(case, overflows=1)
     return finish(case)
 
