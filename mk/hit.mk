@@ -1,0 +1,33 @@
+# Hit path: lint, unit testbenches, out-of-context timing of one bank and one lane receiver
+
+HIT_FILES := $(shell cat rtl/pkg/files.f rtl/common/files.f rtl/hit/files.f)
+HIT_OOC   := $(BUILD)/hit_ooc
+# The static placer loops on the bank with some seeds (its block RAM overlap
+# stays at 25 %), so the seeds are fixed and each run is bounded.
+HIT_PNR   := timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
+
+.PHONY: hit-lint hit-unit hit-ooc
+CI_TARGETS += hit-lint hit-unit
+
+hit-lint:
+	verilator --lint-only -Wall --top-module hit_path tb/unit/hit/lint.vlt $(HIT_FILES) sim/cells/PDPW16KD.sv
+
+hit-unit:
+	BUILD=$(BUILD) sh tb/unit/hit/run.sh
+	@echo "hit-unit: three testbenches pass, each planted fault caught"
+
+# Outside CI. Each block is timed alone against a third more than its clock:
+# the bank at 107 MHz (match 80 MHz), the receiver at 160 MHz (link 120 MHz).
+hit-ooc:
+	mkdir -p $(HIT_OOC)
+	$(PYTHON) syn/cells_stub.py sim/cells/files.f $(HIT_OOC)/cells_stub.sv
+	yosys -q -l $(HIT_OOC)/bank_yosys.log -p "read_slang $(HIT_OOC)/cells_stub.sv rtl/pkg/trg_pkg.sv \
+	  rtl/hit/hit_pkg.sv rtl/hit/hit_ebr512x36.sv rtl/hit/hit_bank.sv --top hit_bank; \
+	  synth_ecp5 -nowidelut -top hit_bank -json $(HIT_OOC)/bank.json; tee -o $(HIT_OOC)/bank_stat.txt stat"
+	yosys -q -l $(HIT_OOC)/lane_yosys.log -p "read_slang rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv \
+	  rtl/hit/hit_dec_lookup.sv rtl/hit/hit_dec_check.sv rtl/hit/hit_lane_rx.sv --top hit_lane_rx; \
+	  synth_ecp5 -nowidelut -top hit_lane_rx -json $(HIT_OOC)/lane.json; tee -o $(HIT_OOC)/lane_stat.txt stat"
+	$(HIT_PNR) --seed 3 --freq 107 --json $(HIT_OOC)/bank.json -l $(HIT_OOC)/bank_pnr.log > /dev/null 2>&1 & bank=$$!; \
+	$(HIT_PNR) --seed 1 --freq 160 --json $(HIT_OOC)/lane.json -l $(HIT_OOC)/lane_pnr.log > /dev/null 2>&1 & lane=$$!; \
+	status=0; wait $$bank || status=1; wait $$lane || status=1; \
+	grep "Max frequency" $(HIT_OOC)/bank_pnr.log $(HIT_OOC)/lane_pnr.log | tail -n 2; exit $$status

@@ -1,0 +1,176 @@
+// Time-walk correction and clustering of one lane in the match domain.
+// Entries are popped from the lane FIFO, the pixel offset is looked up in an
+// EBR table and the walk term in a small table, and consecutive hits of one
+// crossing that touch each other are merged into a cluster of up to four.
+// A closed cluster and any control entry go to the bank as one command, so
+// a cluster always reaches the bank ahead of the event that closed it.
+module hit_cluster import trg_pkg::*, hit_pkg::*; #(
+  parameter int REGION = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        fifo_valid,
+  input  logic [35:0] fifo_data,
+  output logic        fifo_pop,
+
+  // table loading, tied off until the register bus exists
+  input  logic        walk_we,
+  input  logic [3:0]  walk_addr,
+  input  logic [7:0]  walk_data,
+  input  logic        offset_we,
+  input  logic [11:0] offset_addr,
+  input  logic [3:0]  offset_data,
+
+  output logic        cmd_valid,
+  output bank_cmd_t   cmd,
+  input  logic        cmd_ready
+);
+
+  logic advance;
+
+  assign advance  = !cmd_valid || cmd_ready;
+  assign fifo_pop = fifo_valid && advance;
+
+  // tables
+  // The offset block holds each entry less its default, so it starts from the
+  // all-zero contents of a configured block and needs no 4096-entry init.
+  // offset_default of the package in shifts and adds, to keep multipliers out
+  function automatic logic [3:0] offset_formula(input logic [2:0] col, input logic [2:0] row);
+    logic [2:0] sum;
+    sum = {col[0], 2'b00} + col + {row[1:0], 1'b0} + row;
+    return {1'b0, sum};
+  endfunction
+
+  logic [7:0] walk_table [16];
+  logic [3:0] offset_delta [4096];
+
+  // Synthesis leaves the block at its zero contents after configuration, and
+  // simulation starts from the same.
+`ifndef SYNTHESIS
+  initial begin
+    for (int i = 0; i < 4096; i++) offset_delta[i] = 4'h0;
+  end
+`endif
+
+  initial begin
+    for (int i = 0; i < 16; i++) walk_table[i] = walk_default(4'(i));
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_we)   walk_table[walk_addr]     <= walk_data;
+    if (offset_we) offset_delta[offset_addr] <= offset_data - offset_formula(offset_addr[8:6], offset_addr[2:0]);
+  end
+
+  // lookup
+  logic        look_valid;
+  logic [35:0] look_entry;
+  logic [7:0]  look_walk;
+  logic [3:0]  look_delta, look_default, look_offset;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      look_entry   <= fifo_data;
+      look_walk    <= walk_table[fifo_data[3:0]];
+      look_delta   <= offset_delta[fifo_data[23:12]];
+      look_default <= offset_formula(fifo_data[20:18], fifo_data[14:12]);
+    end
+    if (rst)          look_valid <= 1'b0;
+    else if (advance) look_valid <= fifo_valid;
+  end
+
+  assign look_offset = look_delta + look_default;
+
+  // corrected time
+  logic        is_hit;
+  logic [7:0]  hit_bx;
+  logic [5:0]  hit_col, hit_row;
+  logic [7:0]  hit_toa;
+  logic [3:0]  hit_tot;
+  logic [11:0] hit_time;
+
+  assign is_hit   = look_entry[35];
+  assign hit_bx   = look_entry[31:24];
+  assign hit_col  = look_entry[23:18];
+  assign hit_row  = look_entry[17:12];
+  assign hit_toa  = look_entry[11:4];
+  assign hit_tot  = look_entry[3:0];
+  assign hit_time = {2'b00, hit_toa, 2'b00} - {4'h0, look_walk} - {6'h0, look_offset, 2'b00};
+
+  // open cluster
+  logic        open;
+  logic [7:0]  open_bx;
+  logic [5:0]  prev_col, prev_row;
+  logic [5:0]  seed_col, seed_row;
+  logic [3:0]  seed_tot;
+  logic [11:0] seed_time;
+  logic [5:0]  min_col, max_col;
+  logic [1:0]  size;
+
+  function automatic logic near(input logic [5:0] a, input logic [5:0] b);
+    return (a == b) || ({1'b0, a} + 7'd1 == {1'b0, b}) || ({1'b0, b} + 7'd1 == {1'b0, a});
+  endfunction
+
+  logic        joins;
+  logic [35:0] open_word;
+
+  assign joins = open && (hit_bx == open_bx) && near(hit_col, prev_col) && near(hit_row, prev_row) &&
+                 (size != 2'd3);
+
+  assign open_word = {3'(REGION % 8), seed_col, 1'(REGION / 8), seed_row, seed_time,
+                      2'(max_col - min_col), seed_tot[3:2], size, 2'b00};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open      <= 1'b0;
+      cmd_valid <= 1'b0;
+    end else if (advance) begin
+      cmd_valid       <= 1'b0;
+      cmd.has_cluster <= 1'b0;
+      cmd.has_control <= 1'b0;
+      cmd.bx          <= open_bx;
+      cmd.cluster     <= open_word;
+      cmd.kind        <= look_entry[34:32];
+      cmd.value       <= look_entry[11:0];
+      if (look_valid) begin
+        if (is_hit) begin
+          if (open && !joins) begin
+            cmd_valid       <= 1'b1;
+            cmd.has_cluster <= 1'b1;
+          end
+          open <= 1'b1;
+          if (joins) begin
+            prev_col <= hit_col;
+            prev_row <= hit_row;
+            size     <= size + 2'd1;
+            if (hit_col < min_col) min_col <= hit_col;
+            if (hit_col > max_col) max_col <= hit_col;
+            if (hit_tot > seed_tot) begin
+              seed_col  <= hit_col;
+              seed_row  <= hit_row;
+              seed_tot  <= hit_tot;
+              seed_time <= hit_time;
+            end
+          end else begin
+            open_bx   <= hit_bx;
+            prev_col  <= hit_col;
+            prev_row  <= hit_row;
+            seed_col  <= hit_col;
+            seed_row  <= hit_row;
+            seed_tot  <= hit_tot;
+            seed_time <= hit_time;
+            min_col   <= hit_col;
+            max_col   <= hit_col;
+            size      <= 2'd0;
+          end
+        end else begin
+          open            <= 1'b0;
+          cmd_valid       <= open || (look_entry[34:32] != E_BREAK);
+          cmd.has_cluster <= open;
+          cmd.has_control <= (look_entry[34:32] != E_BREAK);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,551 @@
+// Hit lane receiver: one 480 Mb/s 8b/10b lane in its forwarded-clock domain.
+// A 4-to-10 gearbox slides over the deserializer nibbles and locks to the
+// K28.5 comma, the decoder checks code and disparity, and the word parser
+// applies the frame, completion and loss rules of the hit lane. Accepted hits
+// and the control events the bank needs leave in stream order as 36-bit
+// entries for the lane FIFO.
+//
+// Lane FIFO entry
+//   hit      {1'b1, 3'b000, hit word}               crossing range already checked
+//   control  {1'b0, kind[2:0], 20'h0, value[11:0]}
+//     IDLE   completion point moved to value by an idle word, or set after a loss
+//     GOOD   good frame, completion point moved to value (its last crossing)
+//     BAD    frame turned bad, mark complete+1 .. complete+32 corrupt
+//     BREAK  a word of a bad frame that ends the open cluster
+//     LOSS   lane lost, or an entry was dropped on a full FIFO
+module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [3:0]  q,          // Q0 earliest
+
+  output logic        fifo_wr,
+  output logic [35:0] fifo_data,
+  input  logic        fifo_full,
+
+  output logic        up,
+  output logic        aligned,
+  output logic        error_pulse
+);
+
+  // 64 crossings of three link cycles
+  localparam int SILENCE_LIMIT = 192;
+
+  typedef enum logic [2:0] {W_HIT, W_IDLE, W_SOF, W_EOF, W_ERR} word_kind_t;
+
+  function automatic logic [35:0] control(input logic [2:0] kind, input logic [11:0] value);
+    return {1'b0, kind, 20'h0, value};
+  endfunction
+
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] b);
+    logic [15:0] c;
+    c = crc;
+    for (int i = 7; i >= 0; i--) c = {c[14:0], 1'b0} ^ ((c[15] ^ b[i]) ? 16'h1021 : 16'h0000);
+    return c;
+  endfunction
+
+  function automatic logic [7:0] crc8_byte(input logic [7:0] crc, input logic [7:0] b);
+    logic [7:0] c;
+    c = crc;
+    for (int i = 7; i >= 0; i--) c = crc8_bit(c, b[i]);
+    return c;
+  endfunction
+
+  logic hunt;
+
+  // gearbox
+  logic [8:0]       history;
+  logic [12:0]      window;
+  logic [12:0]      window_seen;
+  logic [9:0]       candidate [4];
+  logic [3:0]       comma, comma_seen_at;
+  logic [3:0]       bit_count;
+  logic             misses;
+
+  assign window = {history, q[0], q[1], q[2], q[3]};
+
+  // comma search, a cycle ahead of the boundary decision
+  for (genvar j = 0; j < 4; j++) begin : g_candidate
+    assign comma[j]     = (window[12-j -: 7] == 7'b0011111) || (window[12-j -: 7] == 7'b1100000);
+    assign candidate[j] = window_seen[12-j -: 10];
+  end
+
+  always_ff @(posedge clk) begin
+    window_seen   <= window;
+    comma_seen_at <= comma;
+  end
+
+  logic [1:0] comma_at;
+  logic       comma_seen;
+  logic       boundary_due;
+  logic [1:0] boundary_at;
+  logic       comma_in_place;
+  logic       realign;
+
+  always_comb begin
+    comma_seen = |comma_seen_at;
+    comma_at   = comma_seen_at[0] ? 2'd0 : comma_seen_at[1] ? 2'd1 : comma_seen_at[2] ? 2'd2 : 2'd3;
+  end
+
+  assign boundary_due   = aligned && (bit_count >= 4'd6);
+  assign boundary_at    = 2'(4'd9 - bit_count);
+  assign comma_in_place = comma_seen && boundary_due && (comma_at == boundary_at);
+  assign realign        = comma_seen && !comma_in_place && (!aligned || misses);
+
+  logic [9:0] symbol;
+  logic       symbol_valid;
+  logic       symbol_first;
+
+  always_ff @(posedge clk) begin
+    history      <= window[8:0];
+    symbol_valid <= 1'b0;
+    symbol_first <= 1'b0;
+    if (rst || hunt) begin
+      aligned   <= 1'b0;
+      bit_count <= 4'd0;
+      misses    <= 1'b0;
+    end else if (realign) begin
+      // A comma away from the boundary twice in a row, or any comma while
+      // unaligned, moves the boundary behind it.
+      aligned      <= 1'b1;
+      misses       <= 1'b0;
+      symbol       <= candidate[comma_at];
+      symbol_valid <= 1'b1;
+      symbol_first <= 1'b1;
+      bit_count    <= 4'(2'd3 - comma_at);
+    end else begin
+      if (comma_in_place)  misses <= 1'b0;
+      else if (comma_seen) misses <= 1'b1;
+      if (boundary_due) begin
+        symbol       <= candidate[boundary_at];
+        symbol_valid <= 1'b1;
+        bit_count    <= bit_count - 4'd6;
+      end else begin
+        bit_count    <= bit_count + 4'd4;
+      end
+    end
+  end
+
+  // decoder, lookup then disparity check
+  dec_class_t group, looked;
+  logic       looked_valid, looked_first, looked_rd;
+  logic       disparity;
+  logic       rd_before;
+  logic       check_code_error, check_disp_error, check_rd;
+
+  hit_dec_lookup lookup (.code(symbol), .group(group));
+
+  always_ff @(posedge clk) begin
+    looked       <= group;
+    looked_valid <= symbol_valid && !rst;
+    looked_first <= symbol_first;
+    looked_rd    <= symbol[9];
+  end
+
+  // After a realignment the running disparity is taken from the comma itself.
+  assign rd_before = looked_first ? looked_rd : disparity;
+
+  hit_dec_check check (
+    .group      (looked),
+    .rd_in      (rd_before),
+    .code_error (check_code_error),
+    .disp_error (check_disp_error),
+    .rd_out     (check_rd)
+  );
+
+  logic       sym_valid;
+  logic [7:0] sym_data;
+  logic       sym_k;
+  logic       sym_error;
+  logic       sym_start_code, sym_idle, sym_sof;
+
+  always_ff @(posedge clk) begin
+    sym_valid      <= looked_valid && !rst;
+    sym_data       <= looked.data;
+    sym_k          <= looked.k;
+    sym_error      <= check_code_error || check_disp_error;
+    sym_start_code <= looked.k && (looked.data == K28_5 || looked.data == K27_7 || looked.data == K29_7);
+    sym_idle       <= looked.data == K28_5;
+    sym_sof        <= looked.data == K27_7;
+    if (rst)               disparity <= 1'b0;
+    else if (looked_valid) disparity <= check_rd;
+  end
+
+  // word assembly
+  logic       sym_start;
+  logic [1:0] position;
+  word_kind_t kind_acc;
+  logic       code_acc, ctrl_acc;
+  logic [7:0] byte0, byte1, byte2;
+  logic [15:0] crc16;
+  logic [7:0]  crc8;
+
+  logic        word_valid;
+  word_kind_t  word_kind;
+  logic [31:0] word;
+  logic        word_code_error;
+  logic        word_crc_ok;
+
+  assign sym_start = sym_start_code && !sym_error;
+
+  always_ff @(posedge clk) begin
+    word_valid <= 1'b0;
+    if (rst || hunt) begin
+      position <= 2'd0;
+    end else if (sym_valid) begin
+      if (sym_start) begin
+        // a word cut short by a new start
+        if (position != 2'd0) begin
+          word_valid      <= 1'b1;
+          word_kind       <= W_ERR;
+          word_code_error <= code_acc;
+        end
+        position <= 2'd1;
+        code_acc <= 1'b0;
+        ctrl_acc <= 1'b0;
+        byte0    <= sym_data;
+        crc8     <= 8'h00;
+        if (sym_idle)     kind_acc <= W_IDLE;
+        else if (sym_sof) kind_acc <= W_SOF;
+        else              kind_acc <= W_EOF;
+        if (sym_sof) crc16 <= 16'hFFFF;
+      end else begin
+        position <= position + 2'd1;
+        case (position)
+          2'd0: begin
+            kind_acc <= W_HIT;
+            code_acc <= sym_error;
+            ctrl_acc <= sym_k;
+            byte0    <= sym_data;
+            crc16    <= crc16_byte(crc16, sym_data);
+          end
+          2'd1: begin
+            code_acc <= code_acc || sym_error;
+            ctrl_acc <= ctrl_acc || sym_k;
+            byte1    <= sym_data;
+            if (kind_acc != W_IDLE) crc16 <= crc16_byte(crc16, sym_data);
+            crc8 <= crc8_byte(crc8, sym_data);
+          end
+          2'd2: begin
+            code_acc <= code_acc || sym_error;
+            ctrl_acc <= ctrl_acc || sym_k;
+            byte2    <= sym_data;
+            if (kind_acc == W_HIT || kind_acc == W_SOF) crc16 <= crc16_byte(crc16, sym_data);
+            crc8 <= crc8_byte(crc8, sym_data);
+          end
+          default: begin
+            if (kind_acc == W_HIT || kind_acc == W_SOF) crc16 <= crc16_byte(crc16, sym_data);
+            word_valid      <= 1'b1;
+            if (code_acc || ctrl_acc || sym_error || sym_k) word_kind <= W_ERR;
+            else                                            word_kind <= kind_acc;
+            word_code_error <= code_acc || sym_error;
+            word            <= {byte0, byte1, byte2, sym_data};
+            case (kind_acc)
+              W_IDLE:  word_crc_ok <= (crc8 == sym_data);
+              W_EOF:   word_crc_ok <= (crc16 == {byte2, sym_data});
+              default: word_crc_ok <= 1'b1;
+            endcase
+          end
+        endcase
+      end
+    end
+  end
+
+  // frame parser
+  logic [11:0] complete;
+  logic        in_frame;
+  logic        frame_bad;
+  logic [11:0] first;
+  logic [4:0]  offset_low;     // hit offsets from first that lie in
+  logic [4:0]  offset_high;    // complete+1 .. complete+32
+  logic [3:0]  prev_offset;
+  logic        have_prev;
+  logic [4:0]  hit_count;
+  logic [2:0]  bad_streak;
+  logic [4:0]  code_streak;
+  logic [7:0]  silence;
+  logic        loss_pending;
+
+  // Word checks are registered one cycle ahead of the parser. They read state
+  // that the parser writes, which is safe because two words are always at
+  // least two cycles apart (a word is four symbols, and only a realignment
+  // brings two symbols one cycle apart).
+  logic        chk_valid;
+  word_kind_t  chk_kind;
+  logic [31:0] chk_word;
+  logic        chk_code_error, chk_crc_ok;
+  logic [11:0] chk_idle_value;
+  logic        chk_idle_far, chk_idle_moves;
+  logic [11:0] chk_sof_first, chk_sof_offset;
+  logic        chk_sof_format_bad;
+  logic        chk_hit_range, chk_hit_order;
+  logic [3:0]  chk_hit_offset;
+  logic        chk_last_ok;
+  logic [11:0] chk_last;
+
+  logic [11:0] idle_value, idle_step, sof_first;
+  logic [7:0]  hit_offset, last_offset;
+
+  assign idle_value    = {word[19:16], word[15:8]} - 12'd1;
+  assign idle_step     = {word[19:16], word[15:8]} + ~complete;
+  assign sof_first     = {word[19:16], word[15:8]};
+  assign hit_offset    = word[31:24] - first[7:0];
+  assign last_offset   = word[23:16] - first[7:0];
+
+  // The window is also kept as a mask of offsets, registered a cycle after
+  // the start word sets it. A hit or end word completes no earlier than six
+  // cycles after the start word (four symbols of 2.5 cycles), so the mask is
+  // always current when it is used.
+  logic [15:0] offset_allowed;
+
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 16; o++) offset_allowed[o] <= (5'(o) >= offset_low) && (5'(o) <= offset_high);
+  end
+
+  always_ff @(posedge clk) begin
+    chk_valid          <= word_valid && !rst;
+    chk_kind           <= word_kind;
+    chk_word           <= word;
+    chk_code_error     <= word_code_error;
+    chk_crc_ok         <= word_crc_ok;
+    chk_idle_value     <= idle_value;
+    chk_idle_far       <= idle_step > 12'd32;
+    chk_idle_moves     <= idle_step != 12'd0;
+    chk_sof_first      <= sof_first;
+    chk_sof_offset     <= sof_first + ~complete;
+    chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
+    chk_hit_range      <= (hit_offset[7:4] == 4'h0) && offset_allowed[hit_offset[3:0]];
+    chk_hit_order      <= (hit_count < 5'd16) && (!have_prev || hit_offset[3:0] >= prev_offset);
+    chk_hit_offset     <= hit_offset[3:0];
+    chk_last_ok        <= (last_offset[7:4] == 4'h0) && offset_allowed[last_offset[3:0]];
+    chk_last           <= {first[11:8] + 4'(word[23:16] < first[7:0]), word[23:16]};
+  end
+
+  logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
+  logic [11:0] n_complete, n_first;
+  logic [4:0]  n_offset_low, n_offset_high;
+  logic [3:0]  n_prev_offset;
+  logic [4:0]  n_hit_count, n_code_streak;
+  logic [2:0]  n_bad_streak;
+  logic [7:0]  n_silence;
+  logic        put, n_hunt, n_error, bad_end;
+  logic [35:0] put_data;
+  logic [2:0]  close_kind;
+
+  assign close_kind = frame_bad ? E_BREAK : E_BAD;
+
+  always_comb begin
+    n_up           = up;
+    n_complete     = complete;
+    n_in_frame     = in_frame;
+    n_frame_bad    = frame_bad;
+    n_first        = first;
+    n_offset_low   = offset_low;
+    n_offset_high  = offset_high;
+    n_prev_offset  = prev_offset;
+    n_have_prev    = have_prev;
+    n_hit_count    = hit_count;
+    n_bad_streak   = bad_streak;
+    n_code_streak  = code_streak;
+    n_loss_pending = loss_pending;
+    n_silence      = (silence == 8'(SILENCE_LIMIT)) ? silence : silence + 8'd1;
+    put            = 1'b0;
+    bad_end        = 1'b0;
+    put_data       = '0;
+    n_hunt         = 1'b0;
+    n_error        = 1'b0;
+
+    if (up) begin
+      if (chk_valid) begin
+        n_code_streak = chk_code_error ? ((code_streak == 5'd16) ? code_streak : code_streak + 5'd1) : 5'd0;
+        case (chk_kind)
+          W_ERR: begin
+            n_error = 1'b1;
+            if (in_frame) begin
+              put         = 1'b1;
+              put_data    = control(close_kind, 12'h0);
+              n_frame_bad = 1'b1;
+            end
+          end
+
+          W_IDLE: begin
+            n_silence = 8'd0;
+            if (in_frame) begin
+              // an idle inside a frame aborts it and is not used for completion
+              n_error      = 1'b1;
+              put          = 1'b1;
+              put_data     = control(close_kind, 12'h0);
+              n_in_frame   = 1'b0;
+              n_bad_streak = bad_streak + 3'd1;
+              bad_end      = 1'b1;
+            end else if (!chk_crc_ok || chk_idle_far) begin
+              n_error = 1'b1;
+            end else if (chk_idle_moves) begin
+              put        = 1'b1;
+              put_data   = control(E_IDLE, chk_idle_value);
+              n_complete = chk_idle_value;
+            end
+          end
+
+          W_SOF: begin
+            n_silence = 8'd0;
+            if (in_frame) begin
+              n_error      = 1'b1;
+              n_bad_streak = bad_streak + 3'd1;
+              bad_end      = 1'b1;
+            end
+            if ((in_frame && !frame_bad) || chk_sof_format_bad) begin
+              put      = 1'b1;
+              put_data = control(E_BAD, 12'h0);
+            end else if (in_frame) begin
+              put      = 1'b1;
+              put_data = control(E_BREAK, 12'h0);
+            end
+            if (chk_sof_format_bad) n_error = 1'b1;
+            n_in_frame     = 1'b1;
+            n_frame_bad    = chk_sof_format_bad;
+            n_first        = chk_sof_first;
+            // offsets o with first + o in complete+1 .. complete+32
+            if (chk_sof_offset < 12'd32) begin
+              n_offset_low  = 5'd0;
+              n_offset_high = (chk_sof_offset < 12'd16) ? 5'd15 : 5'd31 - chk_sof_offset[4:0];
+            end else if (chk_sof_offset > 12'd4080) begin
+              n_offset_low  = 5'd0 - chk_sof_offset[4:0];
+              n_offset_high = 5'd15;
+            end else begin
+              n_offset_low  = 5'd16;
+              n_offset_high = 5'd0;
+            end
+            n_have_prev    = 1'b0;
+            n_hit_count    = 5'd0;
+          end
+
+          W_HIT: begin
+            if (!in_frame) begin
+              n_error = 1'b1;
+            end else begin
+              if (hit_count != 5'd17) n_hit_count = hit_count + 5'd1;
+              if (chk_hit_range && chk_hit_order) begin
+                put           = 1'b1;
+                put_data      = {4'b1000, chk_word};
+                n_prev_offset = chk_hit_offset;
+                n_have_prev   = 1'b1;
+              end else begin
+                n_error     = 1'b1;
+                put         = 1'b1;
+                put_data    = control(close_kind, 12'h0);
+                n_frame_bad = 1'b1;
+              end
+            end
+          end
+
+          default: begin  // W_EOF
+            if (!in_frame) begin
+              n_error = 1'b1;
+            end else begin
+              n_in_frame = 1'b0;
+              put        = 1'b1;
+              if (!frame_bad && chk_crc_ok && chk_last_ok) begin
+                put_data     = control(E_GOOD, chk_last);
+                n_complete   = chk_last;
+                n_bad_streak = 3'd0;
+              end else begin
+                if (!frame_bad) n_error = 1'b1;
+                put_data     = control(close_kind, 12'h0);
+                n_bad_streak = bad_streak + 3'd1;
+                bad_end      = 1'b1;
+              end
+            end
+          end
+        endcase
+      end
+
+      // the limits are tested on the old counts, to keep the adders off this path
+      if ((chk_valid && chk_code_error && code_streak == 5'd15) || (bad_end && bad_streak == 3'd3) ||
+          silence == 8'(SILENCE_LIMIT)) begin
+        put            = 1'b0;
+        n_up           = 1'b0;
+        n_in_frame     = 1'b0;
+        n_loss_pending = 1'b1;
+        n_hunt         = 1'b1;
+        n_silence      = 8'd0;
+      end
+
+      // An entry that found the FIFO full is gone, so the bank must see a
+      // loss and the lane resynchronises on the next idle.
+      if (fifo_wr && fifo_full) begin
+        put            = 1'b0;
+        n_up           = 1'b0;
+        n_in_frame     = 1'b0;
+        n_loss_pending = 1'b1;
+        n_error        = 1'b1;
+      end
+    end else begin
+      if (fifo_wr && fifo_full) begin
+        n_loss_pending = 1'b1;
+      end else if (loss_pending) begin
+        if (!fifo_full) begin
+          put            = 1'b1;
+          put_data       = control(E_LOSS, 12'h0);
+          n_loss_pending = 1'b0;
+        end
+      end else if (aligned && chk_valid && chk_kind == W_IDLE && chk_crc_ok) begin
+        put        = 1'b1;
+        put_data   = control(E_IDLE, chk_idle_value);
+        n_up       = 1'b1;
+        n_complete = chk_idle_value;
+        n_silence  = 8'd0;
+      end
+      if (n_up) begin
+        n_bad_streak  = 3'd0;
+        n_code_streak = 5'd0;
+        n_in_frame    = 1'b0;
+      end else if (silence == 8'(SILENCE_LIMIT)) begin
+        n_hunt    = 1'b1;
+        n_silence = 8'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up           <= 1'b0;
+      complete     <= 12'h0;
+      in_frame     <= 1'b0;
+      frame_bad    <= 1'b0;
+      first        <= 12'h0;
+      offset_low   <= 5'd16;
+      offset_high  <= 5'd0;
+      prev_offset  <= 4'h0;
+      have_prev    <= 1'b0;
+      hit_count    <= 5'd0;
+      bad_streak   <= 3'd0;
+      code_streak  <= 5'd0;
+      silence      <= 8'd0;
+      loss_pending <= 1'b0;
+      hunt         <= 1'b0;
+      fifo_wr      <= 1'b0;
+      fifo_data    <= '0;
+      error_pulse  <= 1'b0;
+    end else begin
+      up           <= n_up;
+      complete     <= n_complete;
+      in_frame     <= n_in_frame;
+      frame_bad    <= n_frame_bad;
+      first        <= n_first;
+      offset_low   <= n_offset_low;
+      offset_high  <= n_offset_high;
+      prev_offset  <= n_prev_offset;
+      have_prev    <= n_have_prev;
+      hit_count    <= n_hit_count;
+      bad_streak   <= n_bad_streak;
+      code_streak  <= n_code_streak;
+      silence      <= n_silence;
+      loss_pending <= n_loss_pending;
+      hunt         <= n_hunt;
+      fifo_wr      <= put;
+      fifo_data    <= put_data;
+      error_pulse  <= n_error;
+    end
+  end
+
+endmodule

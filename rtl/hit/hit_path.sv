@@ -1,0 +1,158 @@
+// Hit path: sixteen lane receivers, their FIFOs into the match domain,
+// clustering and the sixteen region banks. Left lanes feed regions 0 to 7 and
+// right lanes regions 8 to 15.
+module hit_path import trg_pkg::*; (
+  input  logic                hitl_clk,
+  input  logic                hitl_rst,
+  input  logic [7:0][3:0]     hitl_q,
+  input  logic                hitr_clk,
+  input  logic                hitr_rst,
+  input  logic [7:0][3:0]     hitr_q,
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                xing,
+  input  logic [1:0]          side_clock_ok,
+  input  logic [1:0]          side_rst_match,
+  output logic [15:0]         lane_up,
+  output logic [15:0][15:0]   lane_errors,
+  input  logic [15:0]         bank_req_valid,
+  output logic [15:0]         bank_req_ready,
+  input  bank_req_t [15:0]    bank_req,
+  output logic [15:0]         bank_ret_valid,
+  input  logic [15:0]         bank_ret_ready,
+  output bank_ret_t [15:0]    bank_ret
+);
+
+  logic [1:0] side_dead;
+
+  assign side_dead = ~side_clock_ok | side_rst_match;
+
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane
+    localparam int SIDE = lane / 8;
+
+    logic        link_clk, link_rst;
+    logic [3:0]  link_q;
+
+    if (SIDE == 0) begin : g_left
+      assign link_clk = hitl_clk;
+      assign link_rst = hitl_rst;
+      assign link_q   = hitl_q[lane % 8];
+    end else begin : g_right
+      assign link_clk = hitr_clk;
+      assign link_rst = hitr_rst;
+      assign link_q   = hitr_q[lane % 8];
+    end
+
+    // link domain
+    logic        fifo_wr, fifo_full;
+    logic [35:0] fifo_wr_data;
+    logic        link_up, link_error;
+
+    // The aligner flag and the FIFO fill counts are not needed here.
+    /* verilator lint_off PINCONNECTEMPTY */
+    hit_lane_rx receiver (
+      .clk         (link_clk),
+      .rst         (link_rst),
+      .q           (link_q),
+      .fifo_wr     (fifo_wr),
+      .fifo_data   (fifo_wr_data),
+      .fifo_full   (fifo_full),
+      .up          (link_up),
+      .aligned     (),
+      .error_pulse (link_error)
+    );
+
+    // lane FIFO, one block RAM
+    logic        fifo_valid, fifo_pop;
+    logic [35:0] fifo_rd_data;
+
+    async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) fifo (
+      .wr_clk   (link_clk),
+      .wr_rst   (link_rst),
+      .wr_en    (fifo_wr),
+      .wr_data  (fifo_wr_data),
+      .wr_full  (fifo_full),
+      .wr_count (),
+      .rd_clk   (clk),
+      .rd_rst   (rst || side_rst_match[SIDE]),
+      .rd_en    (fifo_pop),
+      .rd_data  (fifo_rd_data),
+      .rd_valid (fifo_valid),
+      .rd_count ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // status into the match domain
+    logic up_match, error_match;
+
+    cdc_sync #(.WIDTH(1), .STAGES(2)) sync_up (.clk(clk), .d(link_up), .q(up_match));
+
+    cdc_pulse sync_error (
+      .src_clk   (link_clk),
+      .src_rst   (link_rst),
+      .src_pulse (link_error),
+      .dst_clk   (clk),
+      .dst_rst   (rst),
+      .dst_pulse (error_match)
+    );
+
+    // clustering
+    logic                cmd_valid, cmd_ready;
+    hit_pkg::bank_cmd_t  cmd;
+
+    hit_cluster #(.REGION(lane)) cluster (
+      .clk         (clk),
+      .rst         (rst),
+      .fifo_valid  (fifo_valid),
+      .fifo_data   (fifo_rd_data),
+      .fifo_pop    (fifo_pop),
+      .walk_we     (1'b0),
+      .walk_addr   (4'h0),
+      .walk_data   (8'h00),
+      .offset_we   (1'b0),
+      .offset_addr (12'h000),
+      .offset_data (4'h0),
+      .cmd_valid   (cmd_valid),
+      .cmd         (cmd),
+      .cmd_ready   (cmd_ready)
+    );
+
+    // region bank
+    logic overflow;
+
+    hit_bank bank (
+      .clk            (clk),
+      .rst            (rst),
+      .xing           (xing),
+      .lane_dead      (side_dead[SIDE]),
+      .cmd_valid      (cmd_valid),
+      .cmd            (cmd),
+      .cmd_ready      (cmd_ready),
+      .overflow_pulse (overflow),
+      .req_valid      (bank_req_valid[lane]),
+      .req_ready      (bank_req_ready[lane]),
+      .req            (bank_req[lane]),
+      .ret_valid      (bank_ret_valid[lane]),
+      .ret_ready      (bank_ret_ready[lane]),
+      .ret            (bank_ret[lane])
+    );
+
+    // The mask follows the lane only at crossing boundaries.
+    always_ff @(posedge clk) begin
+      if (rst)       lane_up[lane] <= 1'b0;
+      else if (xing) lane_up[lane] <= up_match && !side_dead[SIDE];
+    end
+
+    // link errors and dropped clusters, saturating
+    logic [1:0] events;
+
+    assign events = 2'(error_match) + 2'(overflow);
+
+    always_ff @(posedge clk) begin
+      if (rst)                                  lane_errors[lane] <= 16'h0;
+      else if (lane_errors[lane] > 16'hFFFF - 16'(events)) lane_errors[lane] <= 16'hFFFF;
+      else                                      lane_errors[lane] <= lane_errors[lane] + 16'(events);
+    end
+  end
+
+endmodule

@@ -1,0 +1,8 @@
+`verilator_config
+// The shared package carries constants and helpers of every unit, and the hit
+// path uses few of them.
+lint_off -rule UNUSEDPARAM -file "rtl/pkg/trg_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "rtl/pkg/trg_pkg.sv"
+
+// The block RAM model has a timescale and the RTL has none.
+lint_off -rule TIMESCALEMOD

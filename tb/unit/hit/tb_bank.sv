@@ -1,0 +1,401 @@
+// Region bank testbench: lane commands in, crossing reads checked against a model
+`timescale 1ps/1ps
+module tb_bank;
+  import trg_pkg::*;
+  import hit_pkg::*;
+
+  logic       clk = 1'b0;
+  logic       rst = 1'b1;
+  logic       xing = 1'b0;
+  logic       lane_dead = 1'b0;
+  logic       cmd_valid = 1'b0;
+  bank_cmd_t  cmd = '0;
+  logic       cmd_ready;
+  logic       overflow_pulse;
+  logic       req_valid = 1'b0;
+  logic       req_ready;
+  bank_req_t  req = '0;
+  logic       ret_valid;
+  logic       ret_ready = 1'b1;
+  bank_ret_t  ret;
+
+  always #6250 clk = ~clk;
+
+  hit_bank dut (.*);
+
+  int failures = 0;
+
+  function automatic void fail(input string what);
+    if (failures < 20) $display("FAIL %s at %0t", what, $time);
+    failures++;
+  endfunction
+
+  // model of what a read must return
+  int          complete = 0;
+  bit          lost = 1, fresh = 1, force_incomplete = 1;
+  int          holder [256];
+  int          count [256];
+  bit          flag_incomplete [256], flag_corrupt [256], flag_overflow [256];
+  logic [35:0] slots [256][8];
+  int          overflows = 0;
+
+  function automatic int wrap(input int x);
+    return x & 12'hFFF;
+  endfunction
+
+  function automatic bit is_after(input int x);
+    int d = wrap(x - complete);
+    return d != 0 && d < 2048;
+  endfunction
+
+  function automatic void touch(input int x);
+    int e = x & 255;
+    if (holder[e] != x) begin
+      holder[e] = x;
+      count[e] = 0;
+      flag_incomplete[e] = 0;
+      flag_corrupt[e] = 0;
+      flag_overflow[e] = 0;
+    end
+  endfunction
+
+  function automatic void model_cmd(input bank_cmd_t c);
+    if (lane_dead) return;
+    if (c.has_cluster && !lost) begin
+      int x = wrap(complete + 1 + ((c.bx - complete - 1) & 255));
+      int e = x & 255;
+      touch(x);
+      if (count[e] < 8) begin
+        slots[e][count[e]] = c.cluster;
+        count[e]++;
+      end else begin
+        flag_overflow[e] = 1;
+        overflows++;
+      end
+    end
+    if (!c.has_control) return;
+    case (c.kind)
+      E_IDLE, E_GOOD: begin
+        int d = wrap(c.value - complete);
+        if (lost) begin
+          int n = (!fresh && d <= 256) ? d : 256;
+          if (!fresh && d == 0) touch(c.value);
+          else for (int i = 0; i < n; i++) begin
+            touch(wrap(c.value - n + 1 + i));
+            flag_incomplete[(c.value - n + 1 + i) & 255] = 1;
+          end
+          lost = 0;
+          fresh = 0;
+          force_incomplete = 0;
+          complete = c.value;
+        end else if (d != 0 && d <= 256) begin
+          for (int x = complete + 1; x != complete + d + 1; x++) touch(wrap(x));
+          complete = c.value;
+        end
+      end
+      E_BAD: if (!lost) for (int i = 1; i <= 32; i++) begin
+        touch(wrap(complete + i));
+        flag_corrupt[(complete + i) & 255] = 1;
+      end
+      E_LOSS: lost = 1;
+      default: ;
+    endcase
+  endfunction
+
+  // commands
+  bank_cmd_t commands [$];
+
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      model_cmd(cmd);
+      void'(commands.pop_front());
+    end
+  end
+
+  always @(negedge clk) begin
+    cmd_valid <= commands.size() != 0;
+    if (commands.size() != 0) cmd <= commands[0];
+  end
+
+  function automatic bank_cmd_t control(input logic [2:0] kind, input int value);
+    bank_cmd_t c = '0;
+    c.has_control = 1;
+    c.kind = kind;
+    c.value = 12'(value);
+    return c;
+  endfunction
+
+  int sequence_number = 0;
+
+  // Cluster data carries its crossing and its order, so every beat can be
+  // traced back whatever the timing of the read.
+  function automatic bank_cmd_t cluster(input int x, input bank_cmd_t with_control = '0);
+    bank_cmd_t c = with_control;
+    c.has_cluster = 1;
+    c.bx = 8'(x);
+    c.cluster = {12'(x), 24'(sequence_number)};
+    sequence_number++;
+    return c;
+  endfunction
+
+  task automatic settle();
+    wait (commands.size() == 0);
+    repeat (4) @(posedge clk);
+    while (dut.op_valid || dut.wr_valid || dut.run_left != 0 || dut.ctl_pending) @(posedge clk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  // reads
+  typedef struct {
+    int          bx;
+    logic [7:0]  tag;
+  } request_t;
+
+  request_t  requests [$];
+  request_t  accepted [$];
+  bank_ret_t beats [$];
+  int        responses = 0;
+  int        stall_percent = 0;
+  bit        exact = 1;
+
+  bit taken = 0;
+
+  always @(negedge clk) begin
+    if (!req_valid || taken) begin
+      taken = 0;
+      req_valid <= requests.size() != 0;
+      if (requests.size() != 0) begin
+        req.bx  <= 12'(requests[0].bx);
+        req.tag <= requests[0].tag;
+      end
+    end
+    ret_ready <= ($urandom_range(99) >= stall_percent);
+  end
+
+  always @(posedge clk) begin
+    if (rst && req_ready) fail("request accepted in reset");
+    if (req_valid && req_ready) begin
+      accepted.push_back(requests.pop_front());
+      taken = 1;
+    end
+    if (ret_valid && ret_ready) check_beat(ret);
+  end
+
+  function automatic void check_beat(input bank_ret_t b);
+    request_t r;
+    if (accepted.size() == 0) begin
+      fail("beat without a request");
+      return;
+    end
+    r = accepted[0];
+    if (b.tag !== r.tag) fail($sformatf("tag %02h, expected %02h", b.tag, r.tag));
+    if (beats.size() == 0 && !b.head) fail("first beat is not a header");
+    if (beats.size() != 0 && b.head) fail("header inside a response");
+    beats.push_back(b);
+    if (beats[0].data[35:32] + 1 == beats.size()) begin
+      if (!b.last) fail("last beat not flagged");
+      check_response(r);
+      beats.delete();
+      void'(accepted.pop_front());
+      responses++;
+    end else if (b.last) begin
+      fail("early last");
+      beats.delete();
+      void'(accepted.pop_front());
+    end
+  endfunction
+
+  function automatic void check_response(input request_t r);
+    bank_head_t h = beats[0].data;
+    int e = r.bx & 255;
+    int previous = -1;
+    if (h.bx != 12'(r.bx)) fail("header crossing");
+    for (int k = 1; k < beats.size(); k++) begin
+      if (beats[k].data[35:24] != 12'(r.bx)) fail($sformatf("crossing %0d returned a cluster of %0d", r.bx, beats[k].data[35:24]));
+      if (int'(beats[k].data[23:0]) <= previous) fail("clusters out of order");
+      previous = int'(beats[k].data[23:0]);
+    end
+    if (exact) begin
+      bit mine = (holder[e] == r.bx);
+      bit after = is_after(r.bx);
+      bank_head_t want = '0;
+      want.bx = 12'(r.bx);
+      want.count = mine ? 4'(count[e]) : 4'd0;
+      want.incomplete = force_incomplete || after || (mine && flag_incomplete[e]);
+      want.corrupt = mine && flag_corrupt[e];
+      want.overflow = mine && flag_overflow[e];
+      want.stale = !mine && !after;
+      if (h !== want) fail($sformatf("crossing %0d header %09h, expected %09h", r.bx, h, want));
+      for (int k = 1; k < beats.size() && k <= want.count; k++)
+        if (beats[k].data !== slots[e][k-1]) fail($sformatf("crossing %0d slot %0d", r.bx, k-1));
+    end
+  endfunction
+
+  task automatic read_all(input int bxs [$], input int stall);
+    stall_percent = stall;
+    foreach (bxs[i]) requests.push_back('{bx: wrap(bxs[i]), tag: 8'($urandom)});
+    wait (requests.size() == 0);
+    wait (accepted.size() == 0);
+    repeat (2) @(posedge clk);
+  endtask
+
+  int window [$];
+  int overflow_seen = 0;
+  always @(posedge clk) if (overflow_pulse) overflow_seen++;
+
+  initial begin
+    for (int e = 0; e < 256; e++) holder[e] = e;
+
+    repeat (3) @(posedge clk);
+    requests.push_back('{bx: 5, tag: 8'h11});
+    repeat (5) @(posedge clk);
+    rst = 1'b0;
+    wait (accepted.size() == 0 && requests.size() == 0);
+    repeat (2) @(posedge clk);
+
+    // first completion point after reset marks the whole bank incomplete
+    commands.push_back(control(E_IDLE, 300));
+    settle();
+    window = {};
+    for (int x = 40; x < 310; x++) window.push_back(x);
+    read_all(window, 0);
+
+    // clusters, one crossing overflowing, good frame
+    for (int i = 0; i < 3; i++) commands.push_back(cluster(301));
+    for (int i = 0; i < 9; i++) commands.push_back(cluster(302));
+    commands.push_back(cluster(305));
+    commands.push_back(cluster(305, control(E_GOOD, 305)));
+    commands.push_back(cluster(320));
+    settle();
+    if (overflow_seen != 1) fail($sformatf("%0d overflow pulses", overflow_seen));
+    window = {};
+    for (int x = 296; x < 330; x++) window.push_back(x);
+    read_all(window, 0);
+    read_all(window, 60);
+
+    // bad frame marks the next 32 crossings
+    commands.push_back(cluster(306, control(E_BAD, 0)));
+    commands.push_back(control(E_BREAK, 0));
+    settle();
+    read_all(window, 30);
+
+    // a lap of the bank: old entries are stale, new ones cleared on first use
+    for (int x = 306; x < 700; x += 7) begin
+      commands.push_back(cluster(x + 1));
+      commands.push_back(cluster(x + 2));
+      commands.push_back(cluster(x + 2, control(E_IDLE, x + 7)));
+    end
+    settle();
+    window = {};
+    for (int x = 280; x < 720; x += 3) window.push_back(x);
+    read_all(window, 20);
+
+    // loss: crossings past the completion point read incomplete, and the
+    // resynchronisation marks the gap
+    commands.push_back(cluster(complete + 3, control(E_LOSS, 0)));
+    commands.push_back(cluster(complete + 4));
+    settle();
+    window = {};
+    for (int x = complete - 5; x < complete + 60; x++) window.push_back(x);
+    read_all(window, 0);
+    commands.push_back(control(E_IDLE, complete + 40));
+    settle();
+    read_all(window, 10);
+
+    // dead side: commands are dropped until the next completion point
+    lane_dead = 1'b1;
+    repeat (2) @(posedge clk);
+    lost = 1;
+    commands.push_back(cluster(complete + 1, control(E_GOOD, complete + 2)));
+    settle();
+    lane_dead = 1'b0;
+    commands.push_back(control(E_IDLE, complete + 3));
+    settle();
+    read_all(window, 0);
+
+    // a long loss makes every read incomplete
+    commands.push_back(control(E_LOSS, 0));
+    settle();
+    for (int i = 0; i < 1030; i++) begin
+      xing = 1'b1;
+      @(posedge clk);
+      xing = 1'b0;
+      @(posedge clk);
+    end
+    force_incomplete = 1;
+    read_all(window, 0);
+    commands.push_back(control(E_IDLE, complete + 3000));
+    settle();
+    window = {};
+    for (int x = complete - 300; x < complete + 10; x += 2) window.push_back(x);
+    read_all(window, 0);
+
+    // reads racing the writer on the same crossing: every response must be
+    // whole and ordered
+    exact = 0;
+    stall_percent = 25;
+    for (int i = 0; i < 8; i++) commands.push_back(cluster(complete + 1));
+    for (int i = 0; i < 120; i++) requests.push_back('{bx: wrap(complete + 1), tag: 8'(i)});
+    for (int i = 0; i < 40; i++) commands.push_back(cluster(complete + 2 + (i % 3)));
+    commands.push_back(control(E_IDLE, complete + 5));
+    settle();
+    wait (requests.size() == 0 && accepted.size() == 0);
+    repeat (4) @(posedge clk);
+    exact = 1;
+    window = {};
+    for (int x = complete - 2; x < complete + 8; x++) window.push_back(x);
+    read_all(window, 0);
+
+    // reads of full crossings while the writer takes their entries for the
+    // crossing one lap later
+    begin
+      int base;
+      base = complete + 1;
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < 8; k++) commands.push_back(cluster(base + i));
+      commands.push_back(control(E_IDLE, base + 239));
+      settle();
+      exact = 0;
+      stall_percent = 10;
+      for (int i = 0; i < 8; i++)
+        for (int r = 0; r < 6; r++) requests.push_back('{bx: wrap(base + i), tag: 8'(r)});
+      for (int i = 0; i < 8; i++) begin
+        repeat (25 + 3 * i) @(posedge clk);
+        commands.push_back(cluster(base + 256 + i));
+      end
+      settle();
+      wait (requests.size() == 0 && accepted.size() == 0);
+      repeat (4) @(posedge clk);
+      exact = 1;
+    end
+
+    // back-to-back requests at full rate: one beat every cycle
+    begin
+      int cycles, beats_seen;
+      cycles = 0;
+      beats_seen = 0;
+      for (int i = 0; i < 40; i++) requests.push_back('{bx: wrap(complete - 3 + (i % 6)), tag: 8'(i)});
+      stall_percent = 0;
+      repeat (2) @(posedge clk);
+      while (requests.size() != 0 || accepted.size() != 0) begin
+        @(posedge clk);
+        cycles++;
+        if (ret_valid) beats_seen++;
+      end
+      if (beats_seen + 3 < cycles) fail($sformatf("%0d beats in %0d cycles", beats_seen, cycles));
+    end
+
+    if (overflows != overflow_seen) fail("overflow count differs from the model");
+    $display("%0d responses checked", responses);
+    if (failures == 0) $display("PASS tb_bank");
+    else               $display("FAIL tb_bank: %0d checks failed", failures);
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL tb_bank: time-out");
+    $finish;
+  end
+
+endmodule
