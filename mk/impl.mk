@@ -1,0 +1,108 @@
+# Hard-cell models, synthesis, packing, place and route
+
+IMPL        := $(BUILD)/impl
+CELLS_FILES := $(shell cat sim/cells/files.f)
+LPF_FILES   := constraints/trg_top.lpf $(wildcard constraints/clocks.lpf)
+NEXTPNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7
+PNR_SEEDS   := 1 2 3 4
+
+# Exploratory runs may set PNR_ALLOW_FAIL=1 to get the full timing report of a
+# failing run. The release flow never does, and the summary records it.
+PNR_ALLOW_FAIL ?= 0
+PNR_FLAGS := --placer static $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail)
+
+.PHONY: cells-test top-lint synth pack pack-check-broken pnr bitstream
+CI_TARGETS   += cells-test top-lint synth pack pack-check-broken
+FULL_TARGETS += pnr bitstream
+
+# cell models
+cells-test: $(CELLS_FILES) sim/cells/test/tb_cells.sv
+	mkdir -p $(BUILD)/cells
+	verilator --binary --timing -Wno-WIDTH --top-module tb_cells -f sim/cells/files.f \
+	  sim/cells/test/tb_cells.sv -Mdir $(BUILD)/cells/vl -o tb > $(BUILD)/cells/verilator.log 2>&1
+	$(BUILD)/cells/vl/tb | grep -q '^PASS tb_cells'
+	$(BUILD)/cells/vl/tb +mutate | grep -q '^FAIL tb_cells'
+	iverilog -g2012 -o $(BUILD)/cells/tb.vvp -c sim/cells/files.f sim/cells/test/tb_cells.sv
+	vvp -n $(BUILD)/cells/tb.vvp | grep -q '^PASS tb_cells'
+	vvp -n $(BUILD)/cells/tb.vvp +mutate | grep -q '^FAIL tb_cells'
+	@echo "cells-test: both simulators pass, swapped bit order caught"
+
+# top level lint, with the hard-cell models
+top-lint:
+	verilator --lint-only -Wall --timing --top-module trg_top rtl/top/lint.vlt \
+	  -f sim/cells/files.f $(RTL_FILES)
+
+# Each stage depends on a file holding a hash of its inputs' contents and its
+# tool's version. The file is rewritten, at parse time, only when the hash
+# changes, so stages rerun on content and never on dates.
+SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/cells_stub.py syn/unit_stat.py
+PACK_INPUTS  := $(LPF_FILES) pnr/check_ports.py
+PNR_INPUTS   := $(LPF_FILES) pnr/summary.py pnr/draw_placement.py
+
+update_hash = $(shell mkdir -p $(IMPL); { sha256sum $(2); $(3); } > $(1).new 2>&1; \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
+
+IMPL_GOALS := all ci full synth pack pack-check-broken pnr bitstream
+ifneq ($(filter $(IMPL_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(call update_hash,$(IMPL)/synth.hash,$(SYNTH_INPUTS),yosys -V)
+$(call update_hash,$(IMPL)/pack.hash,$(PACK_INPUTS),nextpnr-ecp5 --version)
+$(call update_hash,$(IMPL)/pnr.hash,$(PNR_INPUTS),nextpnr-ecp5 --version; echo '$(PNR_FLAGS) $(PNR_SEEDS)')
+endif
+
+# synthesis
+synth: $(IMPL)/trg_top.json
+
+$(IMPL)/trg_top.json: $(IMPL)/synth.hash
+	rm -rf $(IMPL)/synth && mkdir -p $(IMPL)/synth
+	$(PYTHON) syn/cells_stub.py sim/cells/files.f $(IMPL)/synth/cells_stub.sv
+	RTL_LISTS="$(RTL_LISTS)" CELL_STUBS=$(IMPL)/synth/cells_stub.sv SYNTH_OUT=$(IMPL)/synth \
+	  /usr/bin/time -f '%e s, %M kB' -o $(IMPL)/synth/time.txt \
+	  yosys -q -l $(IMPL)/synth/yosys.log -c syn/synth.tcl
+	grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D|ALU54B|TRELLIS_DPR16X4|CCU2C)$$' $(IMPL)/synth/stat.txt || true
+	@echo "synth: $$(tail -n 1 $(IMPL)/synth/time.txt)"
+	$(PYTHON) syn/unit_stat.py $(IMPL)/synth/trg_top.json | tee $(IMPL)/synth/units.txt
+	mv $(IMPL)/synth/trg_top.json $@
+
+# packing, with every port checked for a site and an I/O type
+pack: $(IMPL)/pack.done
+
+$(IMPL)/pack.done: $(IMPL)/trg_top.json $(IMPL)/pack.hash
+	$(PYTHON) pnr/check_ports.py $(IMPL)/trg_top.json trg_top $(LPF_FILES)
+	$(NEXTPNR) $(foreach f,$(LPF_FILES),--lpf $(f)) --json $(IMPL)/trg_top.json --pack-only \
+	  -q -l $(IMPL)/pack.log
+	touch $@
+
+# the port check must fail on a constraint file with one port's I/O type taken out
+pack-check-broken: $(IMPL)/trg_top.json
+	grep -v 'IOBUF PORT "out_data\[3\]"' constraints/trg_top.lpf > $(IMPL)/broken.lpf
+	! $(PYTHON) pnr/check_ports.py $(IMPL)/trg_top.json trg_top $(IMPL)/broken.lpf > $(IMPL)/broken.out
+	grep -q 'out_data\[3\] has no IO_TYPE' $(IMPL)/broken.out
+	@echo "pack-check-broken: missing I/O type caught"
+
+# place and route, four seeds side by side, the committed seed first
+pnr: $(IMPL)/pnr_summary.md
+
+$(IMPL)/seeds.done: $(IMPL)/trg_top.json $(IMPL)/pnr.hash
+	rm -f $@ $(IMPL)/pnr_summary.md
+	$(foreach s,$(PNR_SEEDS),rm -rf $(IMPL)/seed$(s) && mkdir -p $(IMPL)/seed$(s);)
+	$(foreach s,$(PNR_SEEDS),( /usr/bin/time -f '%e s, %M kB' -o $(IMPL)/seed$(s)/time.txt \
+	  $(NEXTPNR) $(PNR_FLAGS) --seed $(s) $(foreach f,$(LPF_FILES),--lpf $(f)) \
+	  --json $(IMPL)/trg_top.json --write $(IMPL)/seed$(s)/routed.json \
+	  --textcfg $(IMPL)/seed$(s)/trg_top.config --report $(IMPL)/seed$(s)/report.json \
+	  --placed-svg $(IMPL)/seed$(s)/placed.svg -q -l $(IMPL)/seed$(s)/nextpnr.log; \
+	  echo $$? > $(IMPL)/seed$(s)/status; \
+	  $(PYTHON) pnr/draw_placement.py $(IMPL)/seed$(s)/routed.json $(IMPL)/seed$(s)/placement.png ) &) wait
+	touch $@
+
+# The summary judges the seeds by the release rule and is kept only when
+# the rule is met; otherwise it is left as pnr_summary.md.failed.
+$(IMPL)/pnr_summary.md: $(IMPL)/seeds.done
+	$(PYTHON) pnr/summary.py --allow-fail $(PNR_ALLOW_FAIL) --out $@.new $(foreach s,$(PNR_SEEDS),$(IMPL)/seed$(s)) \
+	  && mv $@.new $@ || { mv $@.new $@.failed; exit 1; }
+
+# bitstream from the committed (first) seed
+bitstream: $(IMPL)/trg_top.bit
+
+$(IMPL)/trg_top.bit: $(IMPL)/seeds.done
+	test "$$(cat $(IMPL)/seed$(firstword $(PNR_SEEDS))/status)" = 0
+	ecppack --compress $(IMPL)/seed$(firstword $(PNR_SEEDS))/trg_top.config $@

@@ -1,0 +1,14 @@
+`verilator_config
+// Each area lints its own files; this configuration covers rtl/top only.
+lint_off -file "rtl/pkg/*"
+lint_off -file "rtl/common/*"
+lint_off -file "rtl/hit/*"
+lint_off -file "rtl/match/*"
+lint_off -file "rtl/out/*"
+
+// Open outputs of hard cells (lock flags, delay limit flags) are not needed.
+lint_off -rule PINCONNECTEMPTY -file "rtl/top/*"
+
+// Status counters, the Ethernet receive pins and the accept output wait for
+// the register bus, the MAC and the event builder.
+lint_off -rule UNUSEDSIGNAL -file "rtl/top/trg_top.sv"

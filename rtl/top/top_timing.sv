@@ -1,0 +1,238 @@
+// Timing line decoder, master crossing counter and accept checks.
+// The timing line brings four bits per crossing through an IDDRX1F on the
+// match clock. The nibble sent in crossing c is complete in the first cycle
+// of crossing c+2, where a state machine assembles five-nibble messages and
+// checks their CRC-4. Markers steer the master crossing counter, which only
+// the PLL-level reset clears, and accepts are checked and counted.
+module top_timing (
+  input  logic        clk,
+  input  logic        lock_rst,        // PLL-level reset, synchronous
+  input  logic        rst,             // match domain reset
+  input  logic        xing,
+  input  logic        xing_last,
+  input  logic        ttc_pin,
+  output logic [11:0] master_bx,       // number of the current crossing
+  output logic        master_synced,
+  output logic        reload_toggle,   // flips when the copies must reload
+  output logic [11:0] match_bx,
+  output logic        match_bx_valid,
+  output logic        accept_valid,
+  output logic [11:0] accept_bx,
+  output logic [15:0] marker_mismatches,
+  output logic [15:0] copy_mismatches,
+  output logic [15:0] message_errors,
+  output logic [15:0] accepts_good,
+  output logic [15:0] accepts_bad_check,
+  output logic [15:0] accepts_late,
+  output logic [15:0] accepts_duplicate
+);
+
+  localparam logic [3:0] START_MARKER = 4'hC;
+  localparam logic [3:0] START_ACCEPT = 4'hA;
+  localparam int         ACCEPT_WINDOW = 240;
+
+  function automatic logic [3:0] crc4_nibble(input logic [3:0] crc, input logic [3:0] nibble);
+    logic [3:0] c;
+    c = crc;
+    for (int i = 3; i >= 0; i--) c = {c[2:0], 1'b0} ^ ((c[3] ^ nibble[i]) ? 4'b0011 : 4'b0000);
+    return c;
+  endfunction
+
+  function automatic logic [15:0] bump(input logic [15:0] count);
+    return (count == 16'hFFFF) ? count : count + 16'd1;
+  endfunction
+
+  // line input
+  // The line changes at crossing starts, which are also match clock edges.
+  // 125 taps (about 3.1 ns) move the bit centres onto the clock edges.
+  logic ttc_delayed;
+  logic rise_bit, fall_bit;
+
+  DELAYF #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (125)
+  ) ttc_delay (
+    .A         (ttc_pin),
+    .LOADN     (1'b1),
+    .MOVE      (1'b0),
+    .DIRECTION (1'b0),
+    .Z         (ttc_delayed),
+    .CFLAG     ()
+  );
+
+  IDDRX1F ttc_pair (
+    .D    (ttc_delayed),
+    .SCLK (clk),
+    .RST  (1'b0),
+    .Q0   (rise_bit),
+    .Q1   (fall_bit)
+  );
+
+  // nibble stream: bit 3 of crossing c sits in history[4] at the first
+  // cycle of crossing c+2, bit 0 in history[1]
+  logic [4:0] history;
+  logic [3:0] nibble;
+
+  always_ff @(posedge clk) history <= {history[2:0], rise_bit, fall_bit};
+
+  assign nibble = history[4:1];
+
+  // message assembly
+  typedef enum logic [2:0] {IDLE, NUMBER_HIGH, NUMBER_MID, NUMBER_LOW, CHECK} state_t;
+
+  state_t      state;
+  logic        is_marker;
+  logic [11:0] start_bx;
+  logic [11:0] number;
+  logic [3:0]  crc;
+  logic        message_done;
+  logic        message_good;
+
+  always_ff @(posedge clk) begin
+    message_done <= 1'b0;
+    if (lock_rst) begin
+      state          <= IDLE;
+      message_errors <= '0;
+    end else if (xing) begin
+      case (state)
+        IDLE: begin
+          crc       <= crc4_nibble(4'h0, nibble);
+          is_marker <= (nibble == START_MARKER);
+          start_bx  <= master_bx - 12'd2;
+          if (nibble == START_MARKER || nibble == START_ACCEPT) state <= NUMBER_HIGH;
+          else if (nibble != 4'h0) message_errors <= bump(message_errors);
+        end
+        NUMBER_HIGH: begin
+          number[11:8] <= nibble;
+          crc          <= crc4_nibble(crc, nibble);
+          state        <= NUMBER_MID;
+        end
+        NUMBER_MID: begin
+          number[7:4] <= nibble;
+          crc         <= crc4_nibble(crc, nibble);
+          state       <= NUMBER_LOW;
+        end
+        NUMBER_LOW: begin
+          number[3:0] <= nibble;
+          crc         <= crc4_nibble(crc, nibble);
+          state       <= CHECK;
+        end
+        default: begin
+          message_done <= 1'b1;
+          message_good <= (crc == nibble);
+          if (crc != nibble) message_errors <= bump(message_errors);
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // master counter and marker check
+  // The first good marker after a PLL reset sets the counter. Later, a
+  // correction needs two markers in a row that agree with each other and
+  // disagree with the count.
+  logic [11:0] offset;
+  logic [11:0] candidate;
+  logic        candidate_valid;
+  logic        correct_pending;
+  logic [11:0] correction;
+  logic [11:0] master_next;
+
+  assign offset      = number - start_bx;
+  assign master_next = master_bx + 12'd1 + (correct_pending ? correction : 12'd0);
+
+  always_ff @(posedge clk) begin
+    if (lock_rst) begin
+      master_bx         <= '0;
+      master_synced     <= 1'b0;
+      reload_toggle     <= 1'b0;
+      candidate_valid   <= 1'b0;
+      correct_pending   <= 1'b0;
+      marker_mismatches <= '0;
+    end else begin
+      if (message_done && message_good && is_marker) begin
+        if (!master_synced) begin
+          correct_pending <= 1'b1;
+          correction      <= offset;
+        end else if (offset == 12'd0) begin
+          candidate_valid <= 1'b0;
+        end else begin
+          marker_mismatches <= bump(marker_mismatches);
+          if (candidate_valid && candidate == offset) begin
+            correct_pending <= 1'b1;
+            correction      <= offset;
+            candidate_valid <= 1'b0;
+          end else begin
+            candidate       <= offset;
+            candidate_valid <= 1'b1;
+          end
+        end
+      end
+
+      if (xing_last) begin
+        master_bx <= master_next;
+        if (correct_pending) begin
+          correct_pending <= 1'b0;
+          master_synced   <= 1'b1;
+          reload_toggle   <= ~reload_toggle;
+        end
+      end
+    end
+  end
+
+  // match copy
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      match_bx        <= '0;
+      match_bx_valid  <= 1'b0;
+      copy_mismatches <= '0;
+    end else begin
+      if (xing && match_bx_valid && match_bx != master_bx) copy_mismatches <= bump(copy_mismatches);
+      if (xing_last) begin
+        match_bx       <= (!match_bx_valid || correct_pending) ? master_next : match_bx + 12'd1;
+        match_bx_valid <= 1'b1;
+      end
+    end
+  end
+
+  // accept checks
+  // An accept is good when its check field is right, its crossing is at
+  // most ACCEPT_WINDOW crossings before its start nibble, and no earlier
+  // accept named the same crossing. The seen bits of crossings that have
+  // left the window are cleared one per crossing, 250 behind the count.
+  logic [255:0] seen;
+  logic [11:0]  age;
+  logic [7:0]   expire;
+
+  assign age    = start_bx - number;
+  assign expire = 8'(master_bx + 12'd6);
+
+  always_ff @(posedge clk) begin
+    accept_valid <= 1'b0;
+    if (lock_rst) begin
+      seen              <= '0;
+      accepts_good      <= '0;
+      accepts_bad_check <= '0;
+      accepts_late      <= '0;
+      accepts_duplicate <= '0;
+    end else begin
+      if (xing) seen[expire] <= 1'b0;
+      if (message_done && !is_marker) begin
+        if (!message_good) begin
+          accepts_bad_check <= bump(accepts_bad_check);
+        end else if (!master_synced || age > 12'(ACCEPT_WINDOW)) begin
+          accepts_late <= bump(accepts_late);
+        end else if (seen[number[7:0]]) begin
+          accepts_duplicate <= bump(accepts_duplicate);
+        end else begin
+          seen[number[7:0]] <= 1'b1;
+          accepts_good      <= bump(accepts_good);
+          accept_valid      <= !rst;
+          accept_bx         <= number;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,11 @@
+sim/cells/EHXPLLL.sv
+sim/cells/DCCA.sv
+sim/cells/ECLKBRIDGECS.sv
+sim/cells/ECLKSYNCB.sv
+sim/cells/CLKDIVF.sv
+sim/cells/DELAYF.sv
+sim/cells/IDDRX2F.sv
+sim/cells/ODDRX2F.sv
+sim/cells/IDDRX1F.sv
+sim/cells/ODDRX1F.sv
+sim/cells/PDPW16KD.sv

@@ -1,0 +1,24 @@
+# Synthesis of trg_top for the LFE5U-85F
+# Environment: RTL_LISTS (file lists in compile order), CELL_STUBS (blackbox
+# declarations from syn/cells_stub.py), SYNTH_OUT (output folder)
+yosys -import
+
+set lists $::env(RTL_LISTS)
+set out $::env(SYNTH_OUT)
+
+# read_slang needs the ports and parameters of the hard cells before it
+# elaborates, and takes them from the blackbox declarations.
+set args [list $::env(CELL_STUBS)]
+foreach list $lists { lappend args -f $list }
+# Table initialisers loop over whole EBR contents (4096 entries), past the
+# default unroll limit.
+read_slang {*}$args --top trg_top --unroll-limit=100000
+
+hierarchy -check -top trg_top
+
+# synth_ecp5 runs synth_lattice, which always maps with abc9, so -abc9 is not
+# given (it is accepted and changes nothing).
+synth_ecp5 -nowidelut -top trg_top -json $out/trg_top.json
+
+tee -o $out/stat.txt stat
+check -assert
