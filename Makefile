@@ -10,12 +10,15 @@ RTL_FILES  = $(foreach f,$(RTL_LISTS),$(shell cat $(f) 2>/dev/null))
 CI_TARGETS   :=
 FULL_TARGETS :=
 
-.PHONY: all ci full model clean
+.PHONY: all ci full model clean ci-targets
 all: ci
 
 include $(sort $(wildcard mk/*.mk))
 
 ci: $(CI_TARGETS)
+
+ci-targets:
+	@echo $(CI_TARGETS)
 full: $(FULL_TARGETS)
 
 clean:

@@ -56,12 +56,14 @@ module async_fifo #(
   // write side
   logic [AW:0] rgray_in_wr;
   logic [AW:0] wbin_next;
+  logic        full_r;
 
   cdc_sync #(.WIDTH(AW + 1), .STAGES(2)) sync_rgray (.clk(wr_clk), .d(rgray_r), .q(rgray_in_wr));
 
-  assign wbin_next = wbin + 1'b1;
-  assign wr_full   = wr_side_rst ||
-                     (wgray == {~rgray_in_wr[AW:AW-1], rgray_in_wr[AW-2:0]});
+  // Full is registered from the next write pointer, so the synchronized read
+  // pointer reaches no logic outside this FIFO in the same cycle.
+  assign wbin_next = wbin + (wr_en && !wr_full);
+  assign wr_full   = wr_side_rst || full_r;
   assign wr_count  = wbin - from_gray(rgray_in_wr);
 
   always_ff @(posedge wr_clk) begin
@@ -70,11 +72,13 @@ module async_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
     if (wr_side_rst) begin
-      wbin  <= '0;
-      wgray <= '0;
-    end else if (wr_en && !wr_full) begin
-      wbin  <= wbin_next;
-      wgray <= to_gray(wbin_next);
+      wbin   <= '0;
+      wgray  <= '0;
+      full_r <= 1'b0;
+    end else begin
+      wbin   <= wbin_next;
+      wgray  <= to_gray(wbin_next);
+      full_r <= to_gray(wbin_next) == {~rgray_in_wr[AW:AW-1], rgray_in_wr[AW-2:0]};
     end
   end
 
