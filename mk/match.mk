@@ -9,7 +9,7 @@ MATCH_VL    := verilator --binary --timing -Wno-fatal -Wno-WIDTH -j 2 --top-modu
 MATCH_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 107
 MATCH_SEEDS := 1 2 3
 
-.PHONY: match-lint match-unit match-unit-mutant match-ooc
+.PHONY: match-lint match-unit match-unit-mutant match-ooc match-area
 CI_TARGETS += match-lint match-unit
 
 match-lint:
@@ -68,3 +68,12 @@ match-ooc:
 	  echo "$$block: $$met of $(words $(MATCH_SEEDS)) seeds meet 107 MHz"; \
 	  test $$met -gt 0 || exit 1; \
 	done
+
+# Outside CI. Cell count of the whole matching path with its default settings.
+match-area:
+	mkdir -p $(MATCH_OOC)
+	yosys -q -l $(MATCH_OOC)/core_yosys.log -p "read_slang $(MATCH_FILES) --top match_core; \
+	  synth_ecp5 -nowidelut -top match_core; tee -q -o $(MATCH_OOC)/core_stat.txt stat"
+	grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D)$$' $(MATCH_OOC)/core_stat.txt
+	awk '$$2 == "LUT4" {l = $$1} $$2 == "CCU2C" {c = $$1} END {if (!l || !c) exit 1; \
+	  print "match_core: " l + 2 * c " logic cells (LUT4 plus two per CCU2C)"}' $(MATCH_OOC)/core_stat.txt

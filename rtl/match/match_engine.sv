@@ -46,15 +46,24 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
   logic [2:0]         gen;
   logic [3:0]         requests;
   logic [3:0]         lasts;
-  logic [STAMP_W-1:0] age;
+  logic [STAMP_W-1:0] age, age_next;
+  logic               over;
   logic               expired;
   logic               flush;
 
   assign idle      = state == IDLE;
-  assign age       = now - cur.stamp;
-  assign expired   = state != IDLE && age >= STAMP_W'(JOB_BUDGET);
+  assign expired   = state != IDLE && over;
   assign flush     = start || expired;
   assign res_offer = state == OFFER && !expired;
+
+  // Job age, counted from the stamp and compared one cycle ahead, so that
+  // res_offer and the result mux behind it start from registers.
+  assign age_next = start ? now - job.stamp + 1'b1 : age + 1'b1;
+
+  always_ff @(posedge clk) begin
+    age  <= age_next;
+    over <= age_next >= STAMP_W'(JOB_BUDGET);
+  end
 
   // requests, posted in the cycle the job starts
   assign req_load    = start;
@@ -97,12 +106,12 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
     s1_wclass <= s0_cl.wclass;
   end
 
-  // S2: window test, residuals
+  // S2: window test, time differences
   logic              s2_valid;
   logic              s2_inwin;
   logic [11:0]       s2_clamped;
-  logic [1:0]        s2_wclass;
-  logic signed [16:0] s2_diff [N_HYP];
+  logic [2:0]        s2_weight;
+  logic signed [14:0] s2_diff [N_HYP];
 
   function automatic logic [9:0] mag_s10(input logic signed [9:0] x);
     return x < 0 ? 10'(-x) : 10'(x);
@@ -114,30 +123,37 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
                   mag_s10(10'(s1_dv)) <= {5'b0, cur.hwv} &&
                   mag_s10(10'(s1_ds)) <= {8'b0, cur.hwa};
     s2_clamped <= s1_time < 0 ? 12'd0 : 12'(s1_time);
-    s2_wclass  <= s1_wclass;
+    s2_weight  <= cfg.wgt[s1_wclass];
     for (int h = 0; h < N_HYP; h++)
-      s2_diff[h] <= 17'(s1_time) - $signed({2'b0, cur.texp[h]});
+      s2_diff[h] <= 15'(s1_time) - $signed({2'b0, cur.texp[h]});
   end
 
-  // S3: residual magnitudes, clamped to 4095
+  // S3: residual magnitudes
+  // A difference of -4096 or less is clamped to 4095 in every lane alike, so
+  // its cut is decided once per cluster (far_pass) and the lane keeps a far
+  // flag and twelve bits. Differences above 3071 cannot occur.
   logic              s3_valid;
   logic              s3_inwin;
   logic [11:0]       s3_clamped;
   logic [2:0]        s3_weight;
+  logic              s3_far_pass;
   logic [11:0]       s3_resid [N_HYP];
+  logic [N_HYP-1:0]  s3_far;
 
-  function automatic logic [11:0] resid(input logic signed [16:0] x);
-    logic [16:0] m;
-    m = x < 0 ? 17'(-x) : 17'(x);
-    return m > 17'd4095 ? 12'd4095 : 12'(m);
+  function automatic logic [14:0] weigh(input logic [11:0] r, input logic [2:0] w);
+    return (w[0] ? 15'(r) : 15'd0) + (w[1] ? 15'(r) << 1 : 15'd0) + (w[2] ? 15'(r) << 2 : 15'd0);
   endfunction
 
   always_ff @(posedge clk) begin
-    s3_valid   <= !rst && !flush && s2_valid;
-    s3_inwin   <= s2_inwin;
-    s3_clamped <= s2_clamped;
-    s3_weight  <= cfg.wgt[s2_wclass];
-    for (int h = 0; h < N_HYP; h++) s3_resid[h] <= resid(s2_diff[h]);
+    s3_valid    <= !rst && !flush && s2_valid;
+    s3_inwin    <= s2_inwin;
+    s3_clamped  <= s2_clamped;
+    s3_weight   <= s2_weight;
+    s3_far_pass <= weigh(12'd4095, s2_weight) <= {3'b0, cfg.rcut};
+    for (int h = 0; h < N_HYP; h++) begin
+      s3_far[h]   <= s2_diff[h][14] && (s2_diff[h][13:12] != 2'b11 || s2_diff[h][11:0] == 12'd0);
+      s3_resid[h] <= s2_diff[h] < 0 ? 12'(-s2_diff[h][11:0]) : s2_diff[h][11:0];
+    end
   end
 
   // S4: weighted cuts
@@ -148,16 +164,12 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
   logic [11:0]       s4_clamped;
   logic [N_HYP-1:0]  s4_pass;
 
-  function automatic logic [14:0] weigh(input logic [11:0] r, input logic [2:0] w);
-    return (w[0] ? 15'(r) : 15'd0) + (w[1] ? 15'(r) << 1 : 15'd0) + (w[2] ? 15'(r) << 2 : 15'd0);
-  endfunction
-
   always_ff @(posedge clk) begin
     s4_valid   <= !rst && !flush && s3_valid;
     s4_inwin   <= s3_inwin;
     s4_clamped <= s3_clamped;
     for (int h = 0; h < N_HYP; h++)
-      s4_pass[h] <= s3_inwin && weigh(s3_resid[h], s3_weight) <= {3'b0, cfg.rcut};
+      s4_pass[h] <= s3_inwin && (s3_far[h] ? s3_far_pass : weigh(s3_resid[h], s3_weight) <= {3'b0, cfg.rcut});
   end
 
   // S5: votes

@@ -188,6 +188,14 @@ module match_extrap import trg_pkg::*, match_pkg::*; (
   end
 
   // X5: arrival times, region mask
+  // An arrival time of 7167 or more lies over 4095 after every cluster time,
+  // so its residual is clamped for every cluster and it is stored as 8191.
+  function automatic logic [TEXP_W-1:0] arrival(input logic [23:0] delay);
+    logic [14:0] sum;
+    sum = 15'(t0) + 15'(delay >> 10);
+    return sum > 15'(2**TEXP_W - 1) ? '1 : TEXP_W'(sum);
+  endfunction
+
   always_ff @(posedge clk) begin
     out_valid            <= !rst && x4_valid;
     out_job.slot         <= x4_job.slot;
@@ -202,7 +210,7 @@ module match_extrap import trg_pkg::*, match_pkg::*; (
     out_job.hwa          <= hwa;
     out_job.path         <= x4_path;
     for (int h = 0; h < 16; h++)
-      out_job.texp[h] <= TEXP_W'(t0) + TEXP_W'(x4_delay[h] >> 10);
+      out_job.texp[h] <= arrival(x4_delay[h]);
     for (int sv = 0; sv < 2; sv++)
       for (int su = 0; su < 8; su++)
         out_job.regions[8*sv + su] <= (3'(su) >= x4_sulo) && (3'(su) <= x4_suhi) &&

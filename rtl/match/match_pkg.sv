@@ -2,7 +2,7 @@
 package match_pkg;
   import trg_pkg::*;
 
-  localparam int TEXP_W  = 15;
+  localparam int TEXP_W  = 13;
   localparam int STAMP_W = 8;
 
   // bank request tag

@@ -57,3 +57,15 @@ Out of context the placer puts the bank ports wherever it likes. In the full dev
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis here, so hold is unchecked. The builder port is a port of the block in this run, so its logic is timed here, while in the design it is tied off until the event builder exists. The merge loop keeps about 3 to 9 MHz of margin and is mostly routing, so it should be watched in the full design.
+
+## Area check and rerun
+
+The crossbar was checked for area together with the engines (the figures and the lane study are in the engine's record). Its return storage is per bank, not per bank and engine pair: each bank has one two-entry slice at the bank and one two-entry buffer at the engines, and the engine id travels in the tag. The engine-side entry already holds only the beat fields the engines use (38 bits and an 8-bit one-hot target), and inside `match_core` synthesis drops the bank-side bits that nothing reads, because the builder port is tied off. The largest part is the eight 16-to-1 merges of 38-bit beats, about 11 LUT4 a bit as one-hot AND-OR trees without wide-LUT muxes, or 3,300 LUT4. We made no change to the crossbar.
+
+`make match-ooc` was rerun with the new engine. The crossbar gave the same figures as run 6:
+
+| Run | Change | Seeds | Fmax after routing (MHz) | Logic cells | Worst path |
+|---|---|---|---|---|---|
+| 7 | none (rerun beside engine run 3) | 1, 2, 3 | 116.40, 113.01, 110.74 | 10,219 | merge loop |
+
+A shared merge that would save about 2,000 LUT4 is described in the engine's record. It was not built.
