@@ -32,6 +32,14 @@ def test_idle_past_32_resynchronises():
     assert all(receiver.read(bx)[0]["corrupt"] for bx in range(133, 150))
 
 
+def test_idle_jump_longer_than_bank():
+    receiver = locked(100)
+    receiver.word(*idle_word(501))
+    assert receiver.complete == 500 and receiver.counts["idle_errors"] == 1
+    assert all(receiver.read(bx)[0]["corrupt"] for bx in range(245, 501))
+    assert receiver.read(244)[0]["stale"]
+
+
 def test_lane_recovers_after_bad_frame():
     receiver = locked(300)
     words = frame_words(301, [(320, 1, 1, 10, 9)], 330)

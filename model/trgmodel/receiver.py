@@ -187,10 +187,12 @@ class LaneReceiver:
 
             # A step past 32 follows a bad frame, after which the front end is
             # ahead of us. We resynchronise and mark what we may have missed.
+            # The marks go in after the sweep, so that a step longer than the
+            # bank leaves its last 256 crossings marked.
+            self.sweep(self.complete, new)
             if step > tb.MAX_AHEAD:
                 self.counts["idle_errors"] += 1
                 self.mark((self.complete + tb.MAX_AHEAD) % 4096, step - tb.MAX_AHEAD, "corrupt")
-            self.sweep(self.complete, new)
             self.complete = new
         elif kmask == 0x8 and s0 == K27_7:
             self.in_frame = True

@@ -1,12 +1,13 @@
 // Region bank: 256 crossings of up to eight clusters, written by its lane and
 // read by crossing. Four block RAMs hold the clusters (slot k of crossing c in
-// block k mod 4 at {c[7:0], k[2]}) and a distributed RAM holds per crossing the
-// fill count, the status bits and the upper crossing bits as a tag, so an
-// entry left from an older crossing is cleared by its first write. The writer
-// turns each lane command into single-crossing operations (cluster, sweep,
-// corrupt or incomplete mark), one a cycle, with the status read one cycle
-// and written the next. The reader answers a request with a header and then
-// exactly count clusters, one beat a cycle.
+// block k mod 4 at {c[7:0], k[2]}) and two more hold per crossing the fill
+// count, the status bits and the upper crossing bits as a tag, so an entry
+// left from an older crossing is cleared by its first write. The writer turns
+// each lane command into single-crossing operations (cluster, sweep or corrupt
+// mark), one a cycle, with the status read one cycle and written the next,
+// and keeps the long marks of a realignment or an idle jump as ranges. The
+// reader answers a request with a header and then exactly count clusters, one
+// beat a cycle.
 module hit_bank import trg_pkg::*, hit_pkg::*; (
   input  logic       clk,
   input  logic       rst,
@@ -26,12 +27,13 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   output bank_ret_t  ret
 );
 
-  typedef enum logic [1:0] {OP_CLUSTER, OP_SWEEP, OP_CORRUPT, OP_INCOMPLETE} op_kind_t;
+  typedef enum logic [1:0] {OP_CLUSTER, OP_SWEEP, OP_CORRUPT} op_kind_t;
+  typedef enum logic [1:0] {MARK_NONE, MARK_GAP, MARK_JUMP} mark_t;
 
   typedef struct packed {
+    logic [1:0] generation;
     logic [3:0] tag;
     logic [3:0] count;
-    logic       incomplete;
     logic       corrupt;
     logic       overflow;
   } status_t;
@@ -39,13 +41,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // A loss longer than this many crossings makes every read incomplete, so a
   // crossing number that wrapped past the old completion point is not trusted.
   localparam int LONG_LOSS = 1023;
-
-  (* ram_style = "distributed" *)
-  status_t status_ram [256];
-
-  initial begin
-    for (int i = 0; i < 256; i++) status_ram[i] = '0;
-  end
 
   // reader state needed by the writer
   logic       req_held, active;
@@ -57,7 +52,9 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic [11:0] op_x;
   logic [35:0] op_data;
   logic        op_moves;       // the operation completes crossing op_x
-  logic        op_resync;      // first operation after a loss or reset
+  logic        op_resync;      // last operation of a realignment
+  mark_t       op_mark;
+  logic [7:0]  op_span;
   logic        op_take;
 
   // operation, status write
@@ -66,6 +63,8 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic [11:0] wr_x;
   logic [35:0] wr_data;
   logic        wr_moves, wr_resync;
+  mark_t       wr_mark;
+  logic [7:0]  wr_span;
   status_t     wr_current;
   logic        wr_hold, wr_go;
 
@@ -77,24 +76,60 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign op_take = !wr_hold;
 
   // command decoder
+  // A realignment or an idle jump can cover up to 256 crossings. Writing them
+  // one by one would hold the writer for 128 crossings and leave it that far
+  // behind its lane, so such a range is kept in a register instead (gap for the
+  // incomplete marks of a realignment, jump for the corrupt marks of an idle
+  // jump) and applied by the reader to every crossing in it that the bank
+  // still holds. Only the new completion point itself is written.
   logic        lost, fresh;
   logic [9:0]  loss_time;
+
+  // After a reset or a realignment across more than a bank length, an entry
+  // the sweep has not reached may hold a crossing exactly 4096 earlier, with
+  // the same tag. Each such realignment moves on the generation, and the
+  // writer treats an entry of another generation as foreign, so the sweep
+  // never keeps such an entry. The reader does not compare generations, to
+  // keep its path from the block short. It can meet such an entry only past
+  // the completion point or inside the realignment's range, both read as
+  // incomplete. The generation is kept through a reset for the same reason,
+  // and it starts from zero at configuration as the status blocks do.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  generation = 2'd0;
+  /* verilator lint_on PROCASSINIT */
   logic [11:0] gen_complete;
   logic        ctl_pending;
   logic [2:0]  ctl_kind;
   logic [11:0] ctl_value;
-  logic [8:0]  run_left;
+  logic [5:0]  run_left;
   logic [11:0] run_x;
   op_kind_t    run_kind;
   logic        run_moves;
-  logic        run_resync;
+  logic        tail_valid;
+  logic [11:0] tail_x;
+  mark_t       tail_mark;
+  logic [7:0]  tail_span;
+  logic        tail_resync;
 
-  logic [11:0] ctl_distance;
+  logic        decode;
+  logic [2:0]  dec_kind;
+  logic [11:0] dec_value, dec_distance;
   logic [11:0] cluster_x;
 
-  assign ctl_distance = ctl_value - gen_complete;
+  // A control entry without a cluster is decoded as it is taken. One that
+  // comes with a cluster waits a cycle behind the cluster's operation.
+  assign decode       = (run_left == 6'd0) && !tail_valid &&
+                        (ctl_pending || (cmd_valid && cmd.has_control && !cmd.has_cluster));
+  assign dec_kind     = ctl_pending ? ctl_kind : cmd.kind;
+  assign dec_value    = ctl_pending ? ctl_value : cmd.value;
+  assign dec_distance = dec_value - gen_complete;
   assign cluster_x    = gen_complete + 12'd1 + 12'(8'(cmd.bx - gen_complete[7:0] - 8'd1));
-  assign cmd_ready    = op_take && (run_left == 9'd0) && !ctl_pending;
+  assign cmd_ready    = op_take && (run_left == 6'd0) && !tail_valid && !ctl_pending;
+
+  // entry of the operation entering the op stage, for the status read
+  logic [7:0] next_index;
+
+  assign next_index = (run_left != 6'd0) ? run_x[7:0] : tail_valid ? tail_x[7:0] : cluster_x[7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,7 +138,8 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
       loss_time    <= 10'd0;
       gen_complete <= 12'h0;
       ctl_pending  <= 1'b0;
-      run_left     <= 9'd0;
+      run_left     <= 6'd0;
+      tail_valid   <= 1'b0;
       op_valid     <= 1'b0;
     end else begin
       if (lane_dead) lost <= 1'b1;
@@ -112,64 +148,26 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
       if (op_take) begin
         op_valid  <= 1'b0;
         op_resync <= 1'b0;
-        if (run_left != 9'd0) begin
+        op_mark   <= MARK_NONE;
+
+        // operations of a run, then its tail
+        if (run_left != 6'd0) begin
+          op_valid <= 1'b1;
+          op_kind  <= run_kind;
+          op_x     <= run_x;
+          op_moves <= run_moves;
+          run_x    <= run_x + 12'd1;
+          run_left <= run_left - 6'd1;
+        end else if (tail_valid) begin
+          tail_valid <= 1'b0;
           op_valid   <= 1'b1;
-          op_kind    <= run_kind;
-          op_x       <= run_x;
-          op_moves   <= run_moves;
-          op_resync  <= run_resync;
-          run_x      <= run_x + 12'd1;
-          run_left   <= run_left - 9'd1;
-          run_resync <= 1'b0;
-        end else if (ctl_pending) begin
-          ctl_pending <= 1'b0;
-          run_resync  <= 1'b0;
-          if (!lane_dead) begin
-            case (ctl_kind)
-              E_IDLE, E_GOOD: begin
-                if (lost) begin
-                  // After a loss every crossing up to the new completion point
-                  // is marked incomplete, at most the whole bank.
-                  gen_complete <= ctl_value;
-                  lost         <= 1'b0;
-                  fresh        <= 1'b0;
-                  loss_time    <= 10'd0;
-                  run_moves    <= 1'b1;
-                  run_resync   <= 1'b1;
-                  if (!fresh && ctl_distance == 12'd0) begin
-                    run_x    <= ctl_value;
-                    run_left <= 9'd1;
-                    run_kind <= OP_SWEEP;
-                  end else if (!fresh && ctl_distance <= 12'd256) begin
-                    run_x    <= gen_complete + 12'd1;
-                    run_left <= 9'(ctl_distance);
-                    run_kind <= OP_INCOMPLETE;
-                  end else begin
-                    run_x    <= ctl_value - 12'd255;
-                    run_left <= 9'd256;
-                    run_kind <= OP_INCOMPLETE;
-                  end
-                end else if (ctl_distance != 12'd0 && ctl_distance <= 12'd256) begin
-                  gen_complete <= ctl_value;
-                  run_x        <= gen_complete + 12'd1;
-                  run_left     <= 9'(ctl_distance);
-                  run_kind     <= OP_SWEEP;
-                  run_moves    <= 1'b1;
-                end
-              end
-              E_BAD: begin
-                if (!lost) begin
-                  run_x     <= gen_complete + 12'd1;
-                  run_left  <= 9'(MAX_AHEAD);
-                  run_kind  <= OP_CORRUPT;
-                  run_moves <= 1'b0;
-                end
-              end
-              E_LOSS: lost <= 1'b1;
-              default: ;
-            endcase
-          end
-        end else if (cmd_valid) begin
+          op_kind    <= OP_SWEEP;
+          op_x       <= tail_x;
+          op_moves   <= 1'b1;
+          op_resync  <= tail_resync;
+          op_mark    <= tail_mark;
+          op_span    <= tail_span;
+        end else if (cmd_valid && !ctl_pending) begin
           if (cmd.has_cluster && !lost && !lane_dead) begin
             op_valid <= 1'b1;
             op_kind  <= OP_CLUSTER;
@@ -177,10 +175,64 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
             op_data  <= cmd.cluster;
             op_moves <= 1'b0;
           end
-          if (cmd.has_control) begin
+          if (cmd.has_control && cmd.has_cluster) begin
             ctl_pending <= 1'b1;
             ctl_kind    <= cmd.kind;
             ctl_value   <= cmd.value;
+          end
+        end
+
+        if (decode) begin
+          ctl_pending <= 1'b0;
+          if (!lane_dead) begin
+            case (dec_kind)
+              E_IDLE, E_GOOD: begin
+                if (lost) begin
+                  // Realignment: every crossing after the old completion
+                  // point up to the new one is incomplete, at most the whole
+                  // bank, and the whole bank after a reset.
+                  if (fresh || dec_distance > 12'd256) generation <= generation + 2'd1;
+                  gen_complete <= dec_value;
+                  lost         <= 1'b0;
+                  fresh        <= 1'b0;
+                  loss_time    <= 10'd0;
+                  tail_valid   <= 1'b1;
+                  tail_x       <= dec_value;
+                  tail_resync  <= 1'b1;
+                  tail_mark    <= (!fresh && dec_distance == 12'd0) ? MARK_NONE : MARK_GAP;
+                  tail_span    <= (!fresh && dec_distance <= 12'd256) ? 8'(dec_distance - 12'd1) : 8'd255;
+                end else if (dec_distance != 12'd0 && dec_distance <= 12'(MAX_AHEAD)) begin
+                  gen_complete <= dec_value;
+                  run_x        <= gen_complete + 12'd1;
+                  run_left     <= 6'(dec_distance);
+                  run_kind     <= OP_SWEEP;
+                  run_moves    <= 1'b1;
+                end else if (dec_distance != 12'd0 && !dec_distance[11]) begin
+                  // Idle jump: the next 32 crossings are swept and the rest
+                  // up to the new completion point is corrupt.
+                  gen_complete <= dec_value;
+                  run_x        <= gen_complete + 12'd1;
+                  run_left     <= 6'(MAX_AHEAD);
+                  run_kind     <= OP_SWEEP;
+                  run_moves    <= 1'b1;
+                  tail_valid   <= 1'b1;
+                  tail_x       <= dec_value;
+                  tail_resync  <= 1'b0;
+                  tail_mark    <= MARK_JUMP;
+                  tail_span    <= (dec_distance > 12'd288) ? 8'd255 : 8'(dec_distance - 12'd33);
+                end
+              end
+              E_BAD: begin
+                if (!lost) begin
+                  run_x     <= gen_complete + 12'd1;
+                  run_left  <= 6'(MAX_AHEAD);
+                  run_kind  <= OP_CORRUPT;
+                  run_moves <= 1'b0;
+                end
+              end
+              E_LOSS: lost <= 1'b1;
+              default: ;
+            endcase
           end
         end
       end
@@ -198,42 +250,123 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        slot_free;
   logic [2:0]  slot;
 
-  // Back-to-back operations on one entry take the value being written.
+  // The status lives in two block RAMs with the same contents, one read by
+  // the writer and one by the reader, each written with every update. A read
+  // and a write of one entry in the same cycle give no defined value in the
+  // block, so each read port also keeps the value written in its read cycle.
+  // The writer reads an entry as the operation enters the op stage, a cycle
+  // before it needs it, and the op stage then forwards the write of that
+  // cycle as well.
+
+  // only the low twelve bits of each block are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] writer_rdata, reader_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        near_hit;
+  status_t     near_value;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid <= 1'b0;
+      near_hit <= 1'b0;
     end else if (op_take) begin
+      near_hit   <= wr_go && wr_x[7:0] == next_index;
+      near_value <= updated;
       wr_valid   <= op_valid;
       wr_kind    <= op_kind;
       wr_x       <= op_x;
       wr_data    <= op_data;
       wr_moves   <= op_moves;
       wr_resync  <= op_resync;
-      wr_current <= (wr_go && wr_x[7:0] == op_x[7:0]) ? updated : status_ram[op_x[7:0]];
+      wr_mark    <= op_mark;
+      wr_span    <= op_span;
+      wr_current <= (wr_go && wr_x[7:0] == op_x[7:0]) ? updated :
+                    near_hit ? near_value : status_t'(writer_rdata[11:0]);
     end
   end
 
-  assign same_crossing = (wr_current.tag == wr_x[11:8]);
+  assign same_crossing = (wr_current.generation == generation) && (wr_current.tag == wr_x[11:8]);
   assign slot          = same_crossing ? wr_current.count[2:0] : 3'd0;
   assign slot_free     = !same_crossing || !wr_current.count[3];
 
   always_comb begin
     updated = wr_current;
     if (!same_crossing) begin
-      updated     = '0;
-      updated.tag = wr_x[11:8];
+      updated            = '0;
+      updated.generation = generation;
+      updated.tag        = wr_x[11:8];
     end
     case (wr_kind)
       OP_CLUSTER:    if (updated.count[3]) updated.overflow = 1'b1;
                      else                  updated.count    = updated.count + 4'd1;
       OP_CORRUPT:    updated.corrupt    = 1'b1;
-      OP_INCOMPLETE: updated.incomplete = 1'b1;
       default: ;
     endcase
   end
 
+  hit_ebr512x36 writer_copy (
+    .clk   (clk),
+    .we    (wr_go),
+    .waddr ({1'b0, wr_x[7:0]}),
+    .wdata ({24'h0, updated}),
+    .re    (op_take),
+    .raddr ({1'b0, next_index}),
+    .rdata (writer_rdata)
+  );
+
+  hit_ebr512x36 reader_copy (
+    .clk   (clk),
+    .we    (wr_go),
+    .waddr ({1'b0, wr_x[7:0]}),
+    .wdata ({24'h0, updated}),
+    .re    (req_valid && req_ready),
+    .raddr ({1'b0, req.bx[7:0]}),
+    .rdata (reader_rdata)
+  );
+
+  // marked ranges
+  logic        gap_valid, jump_valid;
+  logic [11:0] gap_last, jump_last;
+  logic [7:0]  gap_span, jump_span;
+  logic [3:0]  gap_age, jump_age;
+
+  // A range that the completion point has left by a whole bank is dropped,
+  // before its crossing numbers come round again.
+  assign gap_age  = 4'((complete - gap_last) >> 8);
+  assign jump_age = 4'((complete - jump_last) >> 8);
+
+  // A new range ending at x takes in what is left of the old one, so two
+  // ranges within one bank length become one, covering the crossings between.
+  function automatic logic [7:0] joined(input logic valid, input logic [11:0] last,
+                                        input logic [7:0] span, input logic [11:0] x,
+                                        input logic [7:0] want);
+    logic [11:0] since;
+    logic [8:0]  reach;
+    since = x - last;
+    reach = 9'(since[7:0]) + 9'(span);
+    if (!valid || since[11:8] != 4'h0) return want;
+    if (reach[8])                      return 8'd255;
+    return (reach[7:0] > want) ? reach[7:0] : want;
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (wr_go) status_ram[wr_x[7:0]] <= updated;
+    if (rst) begin
+      gap_valid  <= 1'b0;
+      jump_valid <= 1'b0;
+    end else begin
+      if (gap_age != 4'h0 && !gap_age[3])   gap_valid  <= 1'b0;
+      if (jump_age != 4'h0 && !jump_age[3]) jump_valid <= 1'b0;
+      if (wr_go && wr_mark == MARK_GAP) begin
+        gap_valid <= 1'b1;
+        gap_last  <= wr_x;
+        gap_span  <= joined(gap_valid, gap_last, gap_span, wr_x, wr_span);
+      end
+      if (wr_go && wr_mark == MARK_JUMP) begin
+        jump_valid <= 1'b1;
+        jump_last  <= wr_x;
+        jump_span  <= joined(jump_valid, jump_last, jump_span, wr_x, wr_span);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -276,10 +409,16 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
   // reader
   bank_req_t   req_q;
+  status_t     taken_value, block_status;
+  logic        taken_hit, taken_match;
+
+  // The tag of the taken entry is compared apart, see the header.
+  /* verilator lint_off UNUSEDSIGNAL */
   status_t     req_status;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]  cur_tag;
   logic [3:0]  cur_count;
-  logic [2:0]  cur_k;
+  logic [3:0]  cur_k;
   logic        beat_valid, beat_head, beat_last;
   logic [7:0]  beat_tag;
   logic [35:0] beat_head_data;
@@ -287,6 +426,10 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        can_issue, header_issue, slot_issue;
 
   // The beat register and the block outputs hold while the return is stalled.
+  // A response is active while slots remain. The count comes straight from the
+  // status block, so it goes only into registers, and the last flag of a
+  // header beat is formed from the registered header.
+  assign active       = (cur_k != cur_count);
   assign can_issue    = !beat_valid || ret_ready;
   assign header_issue = req_held && !active && can_issue;
   assign slot_issue   = active && can_issue;
@@ -296,36 +439,59 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign ebr_read     = slot_issue;
 
   // header
+  // The place of the crossing against the completion point and the marked
+  // ranges is taken with the entry as the request is accepted, so the header
+  // cycle has only the tag compare on the block output, whose clock-to-output
+  // delay starts the bank's longest path. An entry is used only while its
+  // crossing is at most 255 behind the completion point or after it. Further
+  // back the entry may hold a crossing that a marked range skipped, so the
+  // read is stale.
+  logic [11:0] ahead, from_gap, from_jump;
+  logic [3:0]  behind;
+  logic        after, recent;
+  logic        taken_after, taken_usable, taken_gap, taken_jump;
   logic        seen_match;
-  logic [11:0] ahead;
-  logic        after;
   bank_head_t  head;
 
-  assign seen_match = (req_status.tag == req_q.bx[11:8]);
-  assign ahead      = req_q.bx - complete;
-  assign after      = (ahead != 12'h0) && !ahead[11];
+  assign ahead     = req.bx - complete;
+  assign behind    = 4'((complete - req.bx) >> 8);
+  assign from_gap  = gap_last - req.bx;
+  assign from_jump = jump_last - req.bx;
+  assign after     = (ahead != 12'h0) && !ahead[11];
+  assign recent    = (behind == 4'h0);
+
+  assign block_status = status_t'(reader_rdata[11:0]);
+  assign req_status   = taken_hit ? taken_value : block_status;
+  assign seen_match   = taken_usable && (taken_hit ? taken_match : block_status.tag == req_q.bx[11:8]);
 
   always_comb begin
     head            = '0;
     head.bx         = req_q.bx;
     head.count      = seen_match ? req_status.count : 4'd0;
-    head.incomplete = read_force || after || (seen_match && req_status.incomplete);
-    head.corrupt    = seen_match && req_status.corrupt;
+    head.incomplete = read_force || taken_after || taken_gap;
+    head.corrupt    = (seen_match && req_status.corrupt) || taken_jump;
     head.overflow   = seen_match && req_status.overflow;
-    head.stale      = !seen_match && !after;
+    head.stale      = !seen_match && !taken_after && !taken_gap && !taken_jump;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_held   <= 1'b0;
-      active     <= 1'b0;
+      cur_k      <= 4'd0;
+      cur_count  <= 4'd0;
       beat_valid <= 1'b0;
     end else begin
       // The entry is read as the request is taken, and held from then on.
       if (req_valid && req_ready) begin
         req_held   <= 1'b1;
         req_q      <= req;
-        req_status <= (wr_go && wr_x[7:0] == req.bx[7:0]) ? updated : status_ram[req.bx[7:0]];
+        taken_hit    <= wr_go && wr_x[7:0] == req.bx[7:0];
+        taken_value  <= updated;
+        taken_match  <= updated.tag == req.bx[11:8];
+        taken_after  <= after;
+        taken_usable <= recent || after;
+        taken_gap    <= gap_valid && recent && from_gap[11:8] == 4'h0 && from_gap[7:0] <= gap_span;
+        taken_jump   <= jump_valid && recent && from_jump[11:8] == 4'h0 && from_jump[7:0] <= jump_span;
       end else if (header_issue) begin
         req_held <= 1'b0;
       end
@@ -333,21 +499,18 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
       if (can_issue) beat_valid <= header_issue || slot_issue;
       if (header_issue) begin
         beat_head      <= 1'b1;
-        beat_last      <= (head.count == 4'd0);
         beat_tag       <= req_q.tag;
         beat_head_data <= head;
-        active         <= (head.count != 4'd0);
         cur_index      <= req_q.bx[7:0];
         cur_tag        <= req_q.tag;
         cur_count      <= head.count;
-        cur_k          <= 3'd0;
+        cur_k          <= 4'd0;
       end else if (slot_issue) begin
         beat_head <= 1'b0;
-        beat_last <= ({1'b0, cur_k} == cur_count - 4'd1);
+        beat_last <= (cur_k == cur_count - 4'd1);
         beat_tag  <= cur_tag;
         beat_sel  <= cur_k[1:0];
-        cur_k     <= cur_k + 3'd1;
-        if ({1'b0, cur_k} == cur_count - 4'd1) active <= 1'b0;
+        cur_k     <= cur_k + 4'd1;
       end
     end
   end
@@ -355,7 +518,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign ret_valid = beat_valid;
   assign ret.tag   = beat_tag;
   assign ret.head  = beat_head;
-  assign ret.last  = beat_last;
+  assign ret.last  = beat_head ? (beat_head_data[35:32] == 4'd0) : beat_last;
   assign ret.data  = beat_head ? beat_head_data : ebr_rdata[beat_sel];
 
 endmodule

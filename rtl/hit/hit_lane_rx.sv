@@ -8,7 +8,8 @@
 // Lane FIFO entry
 //   hit      {1'b1, 3'b000, hit word}               crossing range already checked
 //   control  {1'b0, kind[2:0], 20'h0, value[11:0]}
-//     IDLE   completion point moved to value by an idle word, or set after a loss
+//     IDLE   completion point moved to value by an idle word (a step past 32
+//            is an idle jump), or set after a loss
 //     GOOD   good frame, completion point moved to value (its last crossing)
 //     BAD    frame turned bad, mark complete+1 .. complete+32 corrupt
 //     BREAK  a word of a bad frame that ends the open cluster
@@ -274,7 +275,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [31:0] chk_word;
   logic        chk_code_error, chk_crc_ok;
   logic [11:0] chk_idle_value;
-  logic        chk_idle_far, chk_idle_moves;
+  logic        chk_idle_back, chk_idle_far, chk_idle_moves;
   logic [11:0] chk_sof_first, chk_sof_offset;
   logic        chk_sof_format_bad;
   logic        chk_hit_range, chk_hit_order;
@@ -308,7 +309,8 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_code_error     <= word_code_error;
     chk_crc_ok         <= word_crc_ok;
     chk_idle_value     <= idle_value;
-    chk_idle_far       <= idle_step > 12'd32;
+    chk_idle_back      <= idle_step[11];
+    chk_idle_far       <= !idle_step[11] && idle_step > 12'd32;
     chk_idle_moves     <= idle_step != 12'd0;
     chk_sof_first      <= sof_first;
     chk_sof_offset     <= sof_first + ~complete;
@@ -377,8 +379,15 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
               n_in_frame   = 1'b0;
               n_bad_streak = bad_streak + 3'd1;
               bad_end      = 1'b1;
-            end else if (!chk_crc_ok || chk_idle_far) begin
+            end else if (!chk_crc_ok || chk_idle_back) begin
               n_error = 1'b1;
+            end else if (chk_idle_far) begin
+              // Idle jump after a bad frame: the bank marks the crossings
+              // past complete+32 corrupt when it sees the long step.
+              n_error    = 1'b1;
+              put        = 1'b1;
+              put_data   = control(E_IDLE, chk_idle_value);
+              n_complete = chk_idle_value;
             end else if (chk_idle_moves) begin
               put        = 1'b1;
               put_data   = control(E_IDLE, chk_idle_value);

@@ -34,8 +34,10 @@ module tb_bank;
   int          complete = 0;
   bit          lost = 1, fresh = 1, force_incomplete = 1;
   int          holder [256];
+  int          holder_generation [256];
+  int          generation = 0;
   int          count [256];
-  bit          flag_incomplete [256], flag_corrupt [256], flag_overflow [256];
+  bit          flag_corrupt [256], flag_overflow [256];
   logic [35:0] slots [256][8];
   int          overflows = 0;
 
@@ -50,13 +52,40 @@ module tb_bank;
 
   function automatic void touch(input int x);
     int e = x & 255;
-    if (holder[e] != x) begin
+    if (holder[e] != x || holder_generation[e] != generation) begin
       holder[e] = x;
+      holder_generation[e] = generation;
       count[e] = 0;
-      flag_incomplete[e] = 0;
       flag_corrupt[e] = 0;
       flag_overflow[e] = 0;
     end
+  endfunction
+
+  // Realignment gaps and idle jumps are kept by the bank as one range each,
+  // and a new range takes in what is left of the old one.
+  int gap_last = -1, gap_n = 0, jump_last = -1, jump_n = 0;
+
+  function automatic int joined(input int last, input int n, input int value, input int want);
+    int since, reach;
+    if (last < 0) return want;
+    since = wrap(value - last);
+    if (since >= 256) return want;
+    reach = (since + n > 256) ? 256 : since + n;
+    return (reach > want) ? reach : want;
+  endfunction
+
+  // A range is not written into the entries. The reader flags every crossing
+  // in it that the bank still holds, and only its last crossing is swept.
+  function automatic bit in_range(input int last, input int n, input int x);
+    return last >= 0 && wrap(complete - x) < 256 && wrap(last - x) < n;
+  endfunction
+
+  function automatic void expire();
+    int age;
+    age = wrap(complete - gap_last);
+    if (gap_last >= 0 && age >= 256 && age < 2048) gap_last = -1;
+    age = wrap(complete - jump_last);
+    if (jump_last >= 0 && age >= 256 && age < 2048) jump_last = -1;
   endfunction
 
   function automatic void model_cmd(input bank_cmd_t c);
@@ -79,17 +108,29 @@ module tb_bank;
         int d = wrap(c.value - complete);
         if (lost) begin
           int n = (!fresh && d <= 256) ? d : 256;
+          if (fresh || d > 256) generation = (generation + 1) % 4;
           if (!fresh && d == 0) touch(c.value);
-          else for (int i = 0; i < n; i++) begin
-            touch(wrap(c.value - n + 1 + i));
-            flag_incomplete[(c.value - n + 1 + i) & 255] = 1;
+          else begin
+            n = joined(gap_last, gap_n, c.value, n);
+            touch(c.value);
+            gap_last = c.value;
+            gap_n = n;
           end
           lost = 0;
           fresh = 0;
           force_incomplete = 0;
           complete = c.value;
-        end else if (d != 0 && d <= 256) begin
+        end else if (d != 0 && d <= 32) begin
           for (int x = complete + 1; x != complete + d + 1; x++) touch(wrap(x));
+          complete = c.value;
+        end else if (d > 32 && d < 2048) begin
+          // idle jump: sweep 32, the rest up to the new point corrupt
+          int n = (d - 32 > 256) ? 256 : d - 32;
+          for (int i = 1; i <= 32; i++) touch(wrap(complete + i));
+          n = joined(jump_last, jump_n, c.value, n);
+          touch(c.value);
+          jump_last = c.value;
+          jump_n = n;
           complete = c.value;
         end
       end
@@ -100,7 +141,33 @@ module tb_bank;
       E_LOSS: lost = 1;
       default: ;
     endcase
+    expire();
   endfunction
+
+  // Status reads against a plain copy of the status memory that takes every
+  // write: the writer's entry while an operation waits to be written, and the
+  // reader's entry while a request is held. This checks the forwarding around
+  // the block RAMs, which a read and a write of one entry in the same cycle
+  // would otherwise leave undefined.
+  logic [$bits(dut.updated)-1:0] shadow [256];
+  int status_errors = 0;
+
+  initial for (int i = 0; i < 256; i++) shadow[i] = '0;
+
+  always @(posedge clk) begin
+    if (dut.wr_go) shadow[dut.wr_x[7:0]] <= dut.updated;
+  end
+
+  always @(negedge clk) begin
+    if (!rst && dut.wr_valid && dut.wr_current !== shadow[dut.wr_x[7:0]]) begin
+      if (status_errors < 5) $display("FAIL writer status of entry %0d at %0t", dut.wr_x[7:0], $time);
+      status_errors++;
+    end
+    if (!rst && dut.req_held && dut.req_status !== shadow[dut.req_q.bx[7:0]]) begin
+      if (status_errors < 5) $display("FAIL reader status of entry %0d at %0t", dut.req_q.bx[7:0], $time);
+      status_errors++;
+    end
+  end
 
   // commands
   bank_cmd_t commands [$];
@@ -216,15 +283,17 @@ module tb_bank;
       previous = int'(beats[k].data[23:0]);
     end
     if (exact) begin
-      bit mine = (holder[e] == r.bx);
       bit after = is_after(r.bx);
+      bit mine = (holder[e] == r.bx) && (after || wrap(complete - r.bx) < 256);
+      bit gap = in_range(gap_last, gap_n, r.bx);
+      bit jump = in_range(jump_last, jump_n, r.bx);
       bank_head_t want = '0;
       want.bx = 12'(r.bx);
       want.count = mine ? 4'(count[e]) : 4'd0;
-      want.incomplete = force_incomplete || after || (mine && flag_incomplete[e]);
-      want.corrupt = mine && flag_corrupt[e];
+      want.incomplete = force_incomplete || after || gap;
+      want.corrupt = (mine && flag_corrupt[e]) || jump;
       want.overflow = mine && flag_overflow[e];
-      want.stale = !mine && !after;
+      want.stale = !mine && !after && !gap && !jump;
       if (h !== want) fail($sformatf("crossing %0d header %09h, expected %09h", r.bx, h, want));
       for (int k = 1; k < beats.size() && k <= want.count; k++)
         if (beats[k].data !== slots[e][k-1]) fail($sformatf("crossing %0d slot %0d", r.bx, k-1));
@@ -244,7 +313,10 @@ module tb_bank;
   always @(posedge clk) if (overflow_pulse) overflow_seen++;
 
   initial begin
-    for (int e = 0; e < 256; e++) holder[e] = e;
+    for (int e = 0; e < 256; e++) begin
+      holder[e] = e;
+      holder_generation[e] = 0;
+    end
 
     repeat (3) @(posedge clk);
     requests.push_back('{bx: 5, tag: 8'h11});
@@ -330,6 +402,63 @@ module tb_bank;
     for (int x = complete - 300; x < complete + 10; x += 2) window.push_back(x);
     read_all(window, 0);
 
+    // a loss of nearly a whole crossing lap: an entry left from 4096
+    // crossings earlier carries the right tag and must not come back
+    commands.push_back(cluster(complete + 1, control(E_IDLE, complete + 2)));
+    commands.push_back(control(E_LOSS, 0));
+    commands.push_back(control(E_IDLE, complete + 4096 - 10));
+    for (int i = 1; i <= 4; i++) commands.push_back(control(E_IDLE, complete + 4096 - 10 + 5 * i));
+    settle();
+    window = {};
+    for (int x = complete - 20; x < complete + 5; x++) window.push_back(x);
+    read_all(window, 0);
+
+    // idle jumps, short and longer than the bank, after a bad frame
+    commands.push_back(control(E_BAD, 0));
+    commands.push_back(cluster(complete + 2));
+    commands.push_back(control(E_IDLE, complete + 45));
+    settle();
+    window = {};
+    for (int x = complete - 60; x < complete + 40; x++) window.push_back(x);
+    read_all(window, 0);
+    commands.push_back(control(E_BAD, 0));
+    commands.push_back(control(E_IDLE, complete + 300));
+    settle();
+    window = {};
+    for (int x = complete - 330; x < complete + 40; x++) window.push_back(x);
+    read_all(window, 0);
+
+    // two realignments within one bank length: the ranges join
+    for (int x = complete + 20; x <= complete + 100; x += 20) commands.push_back(control(E_IDLE, x));
+    commands.push_back(control(E_LOSS, 0));
+    commands.push_back(control(E_IDLE, complete + 130));
+    settle();
+    for (int i = 0; i < 3; i++) commands.push_back(control(E_IDLE, complete + 20 * (i + 1)));
+    commands.push_back(cluster(complete + 61, control(E_LOSS, 0)));
+    commands.push_back(control(E_IDLE, complete + 90));
+    settle();
+    window = {};
+    for (int x = complete - 280; x < complete + 40; x++) window.push_back(x);
+    read_all(window, 0);
+
+    // the ranges expire once the bank has moved a whole length past them
+    for (int x = complete + 30; x <= complete + 600; x += 30) commands.push_back(control(E_IDLE, x));
+    settle();
+    window = {};
+    for (int x = complete - 700; x < complete + 10; x += 3) window.push_back(x);
+    read_all(window, 0);
+
+    // requests taken as the writer updates their entry: one crossing filling
+    // up, read in turn with an empty one
+    exact = 0;
+    for (int i = 0; i < 8; i++) commands.push_back(cluster(complete + 3));
+    commands.push_back(control(E_IDLE, complete + 4));
+    for (int i = 0; i < 60; i++) requests.push_back('{bx: wrap(complete + 3 - 2 * (i % 2)), tag: 8'(i)});
+    settle();
+    wait (requests.size() == 0 && accepted.size() == 0);
+    repeat (4) @(posedge clk);
+    exact = 1;
+
     // reads racing the writer on the same crossing: every response must be
     // whole and ordered
     exact = 0;
@@ -353,7 +482,7 @@ module tb_bank;
       base = complete + 1;
       for (int i = 0; i < 8; i++)
         for (int k = 0; k < 8; k++) commands.push_back(cluster(base + i));
-      commands.push_back(control(E_IDLE, base + 239));
+      for (int x = base + 29; x <= base + 239; x += 30) commands.push_back(control(E_IDLE, x));
       settle();
       exact = 0;
       stall_percent = 10;
@@ -386,6 +515,7 @@ module tb_bank;
     end
 
     if (overflows != overflow_seen) fail("overflow count differs from the model");
+    if (status_errors != 0) fail($sformatf("%0d status reads differ from the written values", status_errors));
     $display("%0d responses checked", responses);
     if (failures == 0) $display("PASS tb_bank");
     else               $display("FAIL tb_bank: %0d checks failed", failures);

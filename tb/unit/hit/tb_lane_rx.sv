@@ -356,6 +356,26 @@ module tb_lane_rx;
     expected.push_back(ctl(E_IDLE, 12'd141));
     check("full FIFO");
 
+    // a backwards idle is ignored and counted, an idle jump is taken and counted once
+    errors_before = error_count;
+    idle_current = 12'd130;
+    drain();
+    check("backwards idle");
+    if (error_count == errors_before) fail("backwards idle not counted");
+    idle_current = 12'd142;
+    drain();
+    check("idle without a step");
+    errors_before = error_count;
+    idle_current = 12'd200;
+    drain();
+    expected.push_back(ctl(E_IDLE, 12'd199));
+    check("idle jump");
+    if (error_count != errors_before + 1) fail($sformatf("idle jump counted %0d times", error_count - errors_before));
+    idle_current = 12'd202;
+    drain();
+    expected.push_back(ctl(E_IDLE, 12'd201));
+    check("idle after jump");
+
     if (failures == 0) $display("PASS tb_lane_rx");
     else               $display("FAIL tb_lane_rx: %0d checks failed", failures);
     $finish;

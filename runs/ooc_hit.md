@@ -1,6 +1,6 @@
 # Out-of-context timing of the hit path
 
-One region bank (`hit_bank`, with its writer, reader and four block RAMs) and
+One region bank (`hit_bank`, with its writer, reader and six block RAMs) and
 one lane receiver (`hit_lane_rx`, gearbox to FIFO entry) were timed alone, each
 against a clock about a third faster than its own: 107 MHz for the bank (match
 clock 80 MHz) and 160 MHz for the receiver (link clock 120 MHz). The runs are
@@ -20,33 +20,120 @@ Tools: yosys 0.69, nextpnr-ecp5 0.11.
 
 ## Result
 
+The figures below are for the bank with its status RAM in block RAM and the
+range marks described under "Marks kept as ranges".
+
 | Block | Target | Fmax (routed) | Seed | LUT4 (yosys) | nextpnr COMB | FF | Distributed RAM | EBR |
 |---|---|---|---|---|---|---|---|---|
-| Region bank | 107 MHz | 136.00 MHz | 3 | 695 + 50 CCU2C | 1409 | 322 | 96 DPR16X4 (96 RAMW) | 4 PDPW16KD |
-| Lane receiver | 160 MHz | 167.48 MHz | 1 | 589 + 66 CCU2C | 811 | 364 | 0 | 0 |
+| Region bank | 107 MHz | 112.15 MHz | 3 | 507 + 124 CCU2C | 857 | 422 | 0 | 6 PDPW16KD |
+| Lane receiver | 160 MHz | 163.35 MHz | 1 | 580 + 70 CCU2C | 818 | 364 | 0 | 0 |
 
 ```
-bank: Info: Max frequency for clock 'clk': 136.00 MHz (PASS at 107.00 MHz)
-lane: Info: Max frequency for clock 'clk': 167.48 MHz (PASS at 160.00 MHz)
+bank: Info: Max frequency for clock 'clk': 112.15 MHz (PASS at 107.00 MHz)
+lane: Info: Max frequency for clock 'clk': 163.35 MHz (PASS at 160.00 MHz)
 ```
 
-The bank's worst path runs from the command decoder's completion point through
-the distance subtraction to the enable of the sweep counter (7.35 ns). The
-receiver's worst path is the 8b/10b lookup (5.97 ns), and its margin is small,
-so a change to its word checks should be timed again.
+The same bank netlist gave 111.99 MHz with seed 1 and 106.18 MHz with seed 2,
+which misses the 107 MHz target by 1 %, so the margin is thin. The worst path starts at the reader's
+status block: 5.05 ns of block clock-to-output, then the tag compare and the
+header select into the header beat register, four LUT levels in all
+(8.92 ns). The receiver's worst path now runs from the registered comma
+flags through the realign decision to the enable of the symbol register
+(6.12 ns). The gearbox was not changed, and the idle checks that the idle
+jump touched are not on the worst path.
 
-The status RAM is the bulk of the bank: 256 entries of 11 bits with two read
-ports (writer and reader) are 96 DPR16X4 cells and about 360 LUT4 of read
-multiplexers by our estimate, since `-nowidelut` keeps the 16-to-1 selects in plain LUT4s.
-Sixteen banks come to about 11,000 LUT4 and 1,536 DPR16X4, far above the
-4,800 LUTs estimated for the banks.
+## Status RAM in block RAM
 
-The whole `hit_path` (sixteen lanes) was synthesized once with the same yosys
-command and the `-f` file lists: 22,756 LUT4, 2,747 CCU2C, 14,780 FF, 1,536
-DPR16X4, 16 DP16KD (the lane FIFOs, one each) and 64 PDPW16KD. It was not
-placed.
+The first place and route of the whole board filled 92 % of the logic cells.
+In each bank the status RAM (256 entries of tag, count and flags, with a read
+port for the writer and one for the reader) was 96 DPR16X4 cells plus the
+16-to-1 read selects in LUT4s. It now lives in two PDPW16KD blocks per bank,
+used as 512x36 with one write port and one read port each. Both are written
+with every status update. The writer's copy is read for the read-modify-write
+and the reader's copy when a request is taken. PDPW16KD was used rather than
+DP16KD because each copy needs exactly one write and one read port, DP16KD
+has no 36-bit mode, and sim/cells has a model of PDPW16KD only.
 
-## How we got there
+| Bank | LUT4 (yosys) | CCU2C | FF | DPR16X4 | EBR | nextpnr COMB | RAMW | Fmax, seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| As committed before these changes | 695 | 50 | 322 | 96 | 4 | 1409 | 96 | 136.00 MHz |
+| Range marks, status in distributed RAM | 799 | 124 | 401 | 96 | 4 | not placed | | placer looped |
+| Range marks, status in block RAM | 507 | 124 | 422 | 0 | 6 | 857 | 0 | 112.15 MHz |
+
+The first row is the committed record of the earlier run, not rerun. For
+sixteen banks the block RAM saves about 8,900 logic cells and all 1,536 RAMW
+and costs 32 EBRs. The range marks cost back 74 CCU2C and about 90 flip-flops
+per bank, mostly the 12-bit distances of the range and age checks.
+
+The whole `hit_path` was synthesized with yosys only, as before:
+
+| `hit_path` | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | PDPW16KD |
+|---|---|---|---|---|---|---|
+| As committed | 22,756 | 2,747 | 14,780 | 1,536 | 16 | 64 |
+| Now | 19,807 | 3,741 | 16,396 | 0 | 16 | 96 |
+
+A block RAM read takes effect a cycle after its address, and a read and a
+write of one entry in the same cycle give no defined value. The writer
+therefore reads an entry as the operation enters the op stage, a cycle early,
+and forwards both the write of that cycle and the write of the next one. The
+reader keeps the value written in the cycle it takes a request. The header
+and cluster consistency rule is unchanged: the writer still holds any update
+of an entry that is waiting or being answered.
+
+The reader's block output starts the critical path. These steps were tried,
+all with seed 3:
+
+| Step | Fmax | Change |
+|---|---|---|
+| 1 | 109.53 MHz | Header formed from the block output and the forwarded value, as with the distributed RAM |
+| 2 | 107.39 MHz | Tag compare on the block output kept apart from the forwarded value |
+| 3 | 94.78 MHz | A separate fill flag for the active and last registers |
+| 4 | 89.49 MHz | The crossing's place against the completion point and the ranges registered at acceptance |
+| 5 | 110.18 MHz | The response stays active while slots remain (a slot counter), and the last flag of a header beat is formed from the registered header, so the block output feeds only registers |
+| 6 | 99.47 MHz | A 2-bit generation in every entry (see "Marks kept as ranges"), compared by the writer and the reader |
+| 7 | 112.15 MHz | The generation compared by the writer only |
+
+Steps 3 and 4 lengthened the path because ABC chained the new terms behind
+the tag compare. Step 5 keeps step 4, which also takes the header's flags from
+the same instant as the entry.
+
+## Marks kept as ranges
+
+The top-level testbench showed incomplete primitives for about 430 crossings
+after the lanes first aligned, and again after the left side came back in
+l1_dead_left. The cause was the writer: a realignment marked up to 256
+crossings incomplete with one write each, which held the writer for 128
+crossings while the lane went on sending. The writer then gained only about
+one cycle per idle word (a command cycle, a decode cycle and three or four
+sweeps in the 6.7 cycles of a word), so the bank's completion point stayed
+behind the lane for hundreds of crossings and every read past it was
+incomplete.
+
+A realignment now keeps its incomplete range (up to 256 crossings ending at
+the new completion point) in a register, and an idle jump (a step past 32,
+which was not implemented before) keeps its corrupt range the same way. The
+reader applies a range to every crossing in it that is at most 255 behind
+the completion point. Only the new completion point is written. A control
+entry without a cluster is decoded in the cycle it is taken, which removes
+one cycle per idle word. A second range within one bank length of the first
+is joined to it, so the crossings between two such events are flagged as
+well. This is stricter than the data formats chapter, which marks only the
+gaps.
+
+Writing every crossing of the gap had a second use: it gave every entry a tag
+from the current bank window, so that a later sweep could not find an entry
+from exactly 4096 crossings earlier with a matching tag and keep its
+clusters. Without those writes, each status entry now carries a 2-bit
+generation, which moves on at the first realignment after a reset and at any
+realignment across more than 256 crossings. The writer treats an entry of
+another generation as foreign, so the sweep never keeps one. The reader does
+not compare generations (step 6 of the steps above cost 13 MHz), so it can return
+such an entry's clusters, but only for a crossing past the completion point
+or inside the realignment's range, and both read as incomplete. The
+generation register has no reset, so that entries from before a reset are
+told apart, and four such realignments bring a generation round again.
+
+## Earlier steps
 
 | Step | Block | Fmax | Cause of the worst path, and the fix that followed |
 |---|---|---|---|
@@ -67,17 +154,19 @@ so the seed is now fixed in the make target.
 
 ## What failed or was not checked
 
-The static placer loops on the bank with some seeds: its block-RAM overlap
-stays at 25 % for tens of thousands of iterations. On the step-2 netlist the
-first `make hit-ooc` and seed 2 looped and were killed, while seed 1 finished in
-a few minutes. On the final netlist seed 1 looped until the 20-minute bound of the make
-target, seeds 2 and 4 were still placing after seven minutes and were stopped,
-and seed 3 finished in about four minutes. The make target fixes
-seed 3 for the bank and seed 1 for the receiver and bounds each run with
-`timeout 900`, so a loop shows as a failed target, not a pass. The cause was
-not found.
+With the status in distributed RAM the static placer looped on the bank with
+some seeds, its RAM overlap staying at 25 % for tens of thousands of
+iterations. Before the status moved, seed 1 once looped until the 20-minute
+bound, seeds 2 and 4 were stopped after seven minutes, and seed 3 finished.
+The netlist with range marks and distributed RAM looped the same way with
+seed 3 and was stopped after about six minutes, so it has no routed figure.
+The block RAM netlist finished placement and routing on seeds 1, 2 and 3 in a
+few minutes each. The make target still fixes seed 3 for the bank and seed 1
+for the receiver and bounds each run with `timeout 900`, so a loop shows as a
+failed target, not a pass.
 
-Only one seed was routed for each final figure. Hold was not examined. In the
+The bank misses 107 MHz with seed 2 (106.18 MHz) and meets it with seeds 1
+and 3 by about 5 %. Hold was not examined. In the
 full design the offset table and walk table of each lane have their write
 ports tied off, so synthesis of `hit_path` folds them into constants and the
 sixteen offset EBRs do not appear until the register bus drives those ports.
