@@ -132,6 +132,22 @@ one whose phase to the crossing can change from one start to the next,
 because its CLKDIVF may start on either cycle of the edge clock. The out
 domain's start sequence checks the phase and repeats until it is right.
 
+Input sampling
+--------------
+
+Every forwarded clock is centre-aligned with its data, an assumption stated in
+the data formats chapter, so the hit and track lanes sample at the clock
+edges directly. Their DELAYF cells are set to zero taps and keep their control
+ports for later tuning.
+
+The timing line has no clock of its own. Its bits change at crossing starts,
+which are also match clock edges, so sampling it directly would put every
+edge on a transition. A DELAYF of 125 taps in front of its IDDRX1F moves the
+bit centres onto the sampling edges. That is nominally 3.1 ns at an assumed
+25 ps a tap, a figure not measured on the device. Without the delay, the
+top-level testbench decoded markers only when the line's bits started between
+-1 ps and +3.1 ns of the crossing clock edge.
+
 Edge clock start
 ----------------
 
@@ -183,7 +199,7 @@ through three flops of its own clock.
    * - register ``RESET_REQUEST`` or ``LINK_REALIGN`` (not built yet)
      - the domain named
 
-At power-up the domains start in this order:
+The board has no reset pin. At power-up the domains start in this order:
 
 #. The upper-left PLL locks on the PHY's 25 MHz, and the aux and eth domains
    leave reset. The PHY's reset is released 10.5 ms later.
@@ -198,7 +214,9 @@ At power-up the domains start in this order:
    crossing boundary.
 
 Step 4 runs for each link on its own, so a link that is missing at power-up
-does not hold up the rest of the board.
+does not hold up the rest of the board. In simulation the first frame leaves
+about 443 crossings after the crossing clock starts, and the top-level
+testbench runs 500 crossings before the time zero of a test case.
 
 Clock loss and link realignment
 -------------------------------
@@ -214,10 +232,12 @@ returning clock shows up.
 Once the top bit has changed eight times, the sequencer runs the start
 sequence and releases the link domain. Its aligners lock (on K28.5 for hit
 lanes, on the sync header for track lanes). The first idle word of each hit
-lane sets a new completion point, the bank marks the crossings between the
-old and the new completion point incomplete, and the lane is unmasked at a
-crossing boundary. For the track link the elastic buffer starts again at its
-fixed occupancy, and a change of the read phase is counted.
+lane sets a new completion point. The bank writes only that crossing and keeps
+the crossings between the old and the new completion point as an incomplete
+range, which its reader applies (see *Specification*, section Region banks).
+The lane is unmasked at a crossing boundary. For the track link the elastic
+buffer starts again at its fixed occupancy, and a change of the read phase is
+counted.
 
 Only the lane FIFOs or the track buffer between the link domain and the match
 or out domain are reset with the link, and their other side simply sees no

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 a second reading settled four more cases (R1 to R4). A later check of the bank
 reuse margin added R5. Each row gives the case that fails without the fix, its
-severity, the fix or the reason for none, and the test or run that covers it.
-Test names are cases of the top-level testbench unless marked otherwise.
+severity, the fix or the reason for none, and the tests or runs that exist for
+it with their results at commit 14c11db. Plain names are cases of the
+top-level testbench (``make tb``). Unit tests are named by their make target
+(``hit-unit``, ``match-unit``, ``out-unit``) and the test inside it.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -15,7 +17,7 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
      - Result
    * - B1
      - The left hit lanes in bank 7 and the track and output links in bank 6
@@ -24,8 +26,10 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - high
      - The track link moves to bank 2 (PCLKT2_1, ECLKSYNC1, CLKDIV_R1), so
        each side uses its two dividers.
-     - full place and route, ``make pnr``
-     - not yet run
+     - two exploratory full place and route runs (``make pnr`` with timing
+       failures allowed)
+     - the four dividers and edge clock syncs are placed as planned. Timing
+       is not met (match clock 63.5 MHz of 80)
    * - B2
      - Three 8b/10b lanes at 480 Mb/s carry 1,152 Mb/s, exactly 96 bits at
        12 M tracks/s. At peak rate no comma passes, and a healthy link is
@@ -33,8 +37,9 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - high
      - No 8b/10b on the track link. Each lane sends a 40-bit word per slot
        with a sync header and CRC-6.
-     - ``b2_backtoback`` (1,000 back-to-back tracks at 12 M/s)
-     - not yet run
+     - ``b2_short`` (100 back-to-back tracks at 12 M/s), ``b2_backtoback``
+       (1,000, run outside CI)
+     - ``b2_short`` passes. ``b2_backtoback``: result pending
    * - B3
      - Reading all eight slots of four regions and two crossings takes 64
        reads against about 24 cycles, and finding the last hit slot by slot
@@ -43,9 +48,10 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - One request per (region, crossing), answered with a header (count and
        status) and exactly ``count`` beats. No-timeout load derived in
        *Specification*, section Engine budget and load.
-     - ``b3_occupancy`` (full rate, typical occupancy, no timeouts), and the
-       envelope edge (not built yet)
-     - not yet run
+     - ``b3_occupancy`` (full rate, typical occupancy, no timeouts),
+       ``match-unit`` envelope (jobs up to 19 beats finish, 20 is the
+       smallest seen to time out)
+     - pass
    * - B4
      - Stamping at the FIFO exit varies by two to three match cycles, so one
        wire arrival gives 32 or 33 crossings, and a realignment moves every
@@ -53,9 +59,10 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - medium
      - The out domain stamps from a buffer read at fixed occupancy (see R1),
        and a change after realignment is flagged and counted.
-     - ``b4_phase_*`` (track link phase swept), and the phase after a
-       realignment (not built yet)
-     - not yet run
+     - ``b4_phase_p1``, ``p2``, ``p3`` (track link at 2.3, 12.5 and
+       22.7 ns), ``out-unit`` realign (a realignment counted in
+       ``phase_changes``)
+     - pass
    * - O1
      - Holding a 19-word frame for its CRC delays its first hit by 63
        crossings. A track 40 crossings after its hits reads empty banks and
@@ -65,7 +72,7 @@ Test names are cases of the top-level testbench unless marked otherwise.
        idle words carry the completion point. The timing contract allows a hit
        latency of at most 50 and a track latency of at least 56 crossings.
      - ``o1_min_latency``, ``o1_crc_error``
-     - not yet run
+     - pass
    * - O2
      - The receive chain adds about six match cycles, so with an internal
        stamp every primitive leaves 35 or more crossings after the track's
@@ -74,9 +81,9 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - Arrival is the crossing of the last bit at the pins, found by taking
        the constant receive delay off the read cycle. The 64 cycles are
        re-split in *Specification*, section Latency.
-     - primitive latency at the pins, checked in every testbench case
-       (``smoke`` first)
-     - not yet run
+     - latency of every primitive at the pins, checked in every top-level
+       case
+     - exactly 32 crossings in the ten cases that pass
    * - O3
      - An accept message of about 13 bits spans several crossings, so an
        accept sent at 240 fails the "last 240" check and uses up the reuse
@@ -85,7 +92,6 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - Four bits per crossing, lag counted at the first bit, reads start at
        the first bit, and a record whose check fails is dropped.
      - accepts at exactly 240 with full windows, and a failed check field
-       (not built yet)
      - not built yet
    * - O4
      - An accept soon after its crossing was read before late hits and late
@@ -93,7 +99,7 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - medium
      - A record is assembled only when its lanes are complete through the
        window and every track of the window is past its output crossing.
-     - early accept with late tracks, against the model (not built yet)
+     - early accept with late tracks, against the model
      - not built yet
    * - O5
      - With an orbit of 3,564 crossings, bank indices 0 to 235 are reused
@@ -101,9 +107,9 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - high
      - Crossing numbers are 12-bit counts modulo 4096 with a marker at each
        wrap (an assumption about the timing system).
-     - marker wrap with traffic in ``smoke`` and ``b2_short``, and accepts
-       at 240 across the wrap (not built yet)
-     - not yet run
+     - marker wrap in the traffic of ``b2_short`` (``smoke`` wraps in its
+       lead-in), accepts at 240 across the wrap
+     - ``b2_short`` and ``smoke`` pass. Accepts: not built yet
    * - L1
      - After a dead concentrator returns, tracks up to 120 crossings late
        read crossings of the dead period, find empty banks and report
@@ -112,8 +118,9 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - high
      - Each bank keeps a status per crossing set by its writer. Engines and
        the builder take flags from the crossings they read.
-     - ``l1_dead_left``, ``o1_crc_error``, overflow in ``l4_abort``
-     - not yet run
+     - ``l1_dead_left``, ``o1_crc_error``, overflow in ``l4_abort``,
+       ``hit-unit`` banks (overflow, stale, lazy clear, ranges)
+     - pass, except ``l4_abort``, which fails (see L4)
    * - L2
      - Reading 40 slots a bank took 20 crossings, so an accept at 240 read
        crossing ``x + 2`` after reuse, and builder priority stalled engines
@@ -124,7 +131,7 @@ Test names are cases of the top-level testbench unless marked otherwise.
        record. Margin derived in *Specification*, section Bank reuse and
        accepts.
      - accepts at 240 with full occupancy, a burst at the accept rules, and
-       the timeout count under that load (not built yet)
+       the timeout count under that load
      - not built yet
    * - L3
      - With the match domain reset alone at peak track rate, stored tracks
@@ -133,8 +140,10 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - high
      - The out domain stamps, reserves slot ``arrival + 32`` and sends a
        timed-out primitive for any reserved slot without a result.
-     - match reset alone at peak track rate (not built yet)
-     - not built yet
+     - ``out-unit`` match_reset (out path alone, match side reset in
+       mid-traffic, a result taken in the first cycle after it). No
+       top-level case yet
+     - unit test passes
    * - L4
      - Returns of an aborted job arrived during the next job and were counted
        against the wrong windows.
@@ -142,8 +151,11 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - Requests carry a tag with the engine and a job generation, the bank
        echoes it, stale returns are dropped, and an aborted job's queued
        requests are cancelled.
-     - ``l4_abort``
-     - not yet run
+     - ``l4_abort``, ``match-unit`` abort (stale returns of aborted jobs,
+       then a job on the same regions)
+     - ``l4_abort`` fails: all 24 tracks time out, including the 12 that
+       must finish, because return beats are held back by the crossbar's
+       ready after the aborts. The unit test passes
    * - L5
      - A reset of the out domain alone restarted its crossing counter, and
        every later primitive left late until the next loss of lock.
@@ -151,9 +163,9 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - A master counter reset only with the PLL. Copies load at a crossing
        boundary when their reset ends and are compared with the master, and
        no deadline uses them (see R4).
-     - reset of each domain alone in mid-traffic, with an access in the
-       first cycle after it (not built yet)
-     - not built yet
+     - ``out-unit`` match_reset, trk_reset and out_reset. No top-level
+       reset case and no register access yet
+     - unit tests pass
    * - R1
      - Track slots last 10/3 crossings, so back-to-back tracks end in out
        cycles 0, 1 and 2 in turn. With one read per crossing, the third of
@@ -163,8 +175,10 @@ Test names are cases of the top-level testbench unless marked otherwise.
        arrival is the crossing of the read cycle less the constant receive
        delay. This assumes the track link is frequency-locked and its slot
        ends lie at least 2 ns from out clock edges.
-     - ``b2_backtoback``, ``b4_phase_*``
-     - not yet run
+     - ``out-unit`` phases (slot ends at the three crossing phases and a
+       1 ns sweep) and drift (2000 ppm), ``b4_phase_p1``, ``p2``, ``p3``,
+       ``b2_backtoback``
+     - pass. ``b2_backtoback``: result pending
    * - R2
      - After an out reset the CLKDIVF may start on the other edge clock
        cycle. Frames then leave 4.17 ns (two bits) off, and a phase counter
@@ -174,8 +188,10 @@ Test names are cases of the top-level testbench unless marked otherwise.
        match and sram clocks of the same VCO. The phase is checked after
        every out reset, and the start sequence is repeated until it is
        right.
-     - out reset alone with both divider phases (not built yet)
-     - not built yet
+     - no committed test. One throwaway top-level simulation with a forced
+       wrong phase saw the check repeat the out reset until the phase was
+       right
+     - not tested
    * - R3
      - A frame covers 1000 to 1010. D12.7 received as D12.6 turns ``bx``
        ``0xEC`` into ``0xCC``. Extended with the current upper bits, the hit
@@ -187,7 +203,7 @@ Test names are cases of the top-level testbench unless marked otherwise.
        frame is bad. A bad frame marks the whole range that a frame can
        write.
      - ``r3_corrupt_bx``
-     - not yet run
+     - pass
    * - R4
      - The crossing clock loses a cycle. The next marker corrects the master,
        but the copies are never corrected, so the out domain times every
@@ -197,58 +213,102 @@ Test names are cases of the top-level testbench unless marked otherwise.
      - Deadlines are local budgets, slots follow the out domain's own count,
        and copies reload after a correction confirmed by two agreeing
        markers.
-     - marker correction in mid-traffic (not built yet)
-     - not built yet
+     - marker correction in mid-traffic
+     - built, not yet tested
    * - R5
      - A lane at completion point 999 sends a bad frame. Its corrupt mark of
        1000 to 1031 takes over the entries of crossings 744 to 775. An accept
        for crossing 775 with lag 240 then finds crossings 773 to 775 stale.
      - low
-     - None in this landing. It needs a bad frame, the record is flagged
+     - None. It needs a bad frame, the record is flagged
        truncated and counted, and engines, which read at most 144 crossings
        back, are not affected.
-     - bad frame before an accept at lag 240 (not built yet)
+     - bad frame before an accept at lag 240
      - not built yet
+
+In ``r3_corrupt_bx`` the extension rule of the data formats chapter maps the
+byte ``0xCC`` in a frame that starts at crossing 1000 to crossing 1228, not
+972. The range check rejects it and the frame is bad. Tracks of crossings
+1000 and 1004 carry the ``incomplete`` flag, a track of 972 sees no false
+hit, and a track of 1060 reads the lane complete again.
 
 Runs
 ----
 
-.. list-table:: Planned tests and runs
+Top-level cases run with ``make tb``, except ``b2_backtoback``, which is
+marked full and runs with ``make tb-full``. Every case is checked bit for bit
+against the reference model, with a latency of exactly 32 crossings at the
+pins, and ``make tb`` also runs a copy of ``smoke`` with one expected bit
+flipped, which fails as it must. Every frame left 12.5 ns after the start of
+its crossing, and the first frame 443 crossings after the crossing clock
+started.
+
+.. list-table:: Tests and runs at commit 14c11db
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 24 52 24
 
    * - Test or run
      - What it checks
      - Result
    * - ``smoke``
-     - about 20 prompt and slow tracks at low occupancy, marker wrap
-     - not yet run
+     - about 20 prompt and slow tracks at low occupancy, marker wrap in the
+       lead-in
+     - pass, 20 primitives
+   * - ``b2_short``
+     - 100 back-to-back tracks at 12 M/s, marker wrap in the traffic
+     - pass, 100 primitives
    * - ``b2_backtoback``
      - 1,000 back-to-back tracks at 12 M/s, no loss of lock, no dropped
        track, latency of every primitive
-     - not yet run
+     - run outside CI, result pending. It passed bit for bit in a diagnostic
+       run with a longer lead-in, before the start-up fix of the banks
    * - ``b3_occupancy``
      - tracks in every slot at full rate and typical occupancy, no timeouts
-     - not yet run
-   * - ``b4_phase_*``
-     - track link phase at 2.3, 12.5 and 22.7 ns, exactly 32 crossings
-     - not yet run
+     - pass, 300 primitives
+   * - ``b4_phase_p1``, ``p2``, ``p3``
+     - track link phase at 2.3, 12.5 and 22.7 ns
+     - pass, 60 primitives each
    * - ``o1_min_latency``
      - tracks at the earliest slot after everything they read is final
-     - not yet run
+     - pass, 40 primitives
    * - ``o1_crc_error``
      - CRC errors in frames whose crossings tracks read
-     - not yet run
-   * - ``l4_abort``
-     - forced timeouts followed at once by tracks of the same crossing and
-       regions
-     - not yet run
+     - pass, 24 primitives
    * - ``r3_corrupt_bx``
      - the corrupted crossing field of R3
-     - not yet run
+     - pass, 16 primitives
+   * - ``l1_dead_left``
+     - the left concentrator stops for 100 crossings and returns
+     - pass, 36 primitives
+   * - ``l4_abort``
+     - forced timeouts, then tracks of the same crossing and regions, sent
+       after the heavy jobs' budget has run out
+     - fails: all 24 tracks time out, 12 of them where a primitive is
+       required (see L4)
+   * - ``hit-unit``
+     - lane receiver with CRC errors, a corrupted crossing byte, disparity
+       errors, slips and loss, banks with overflow, stale reads, lazy clear
+       and marked ranges
+     - pass, each planted fault caught
+   * - ``match-unit``
+     - engines and crossbar, aborts with stale returns followed by a job on
+       the same regions, the envelope of 19 beats
+     - pass, 339 and 455 jobs in its two suites
+   * - ``out-unit``
+     - slot ends at the three crossing phases and a 1 ns sweep, drift of
+       2000 ppm, match reset in mid-traffic with a result taken in the first
+       cycle after it, track and out domain resets, realignment counted in
+       ``phase_changes``
+     - pass, 121 runs, and a planted short receive pipeline caught
+   * - ``make model``
+     - the readout protocol in two Murphi models, and a seeded bug that must
+       fail
+     - pass (see the model-check record)
    * - ``make pnr``
-     - full place and route on the frozen pinout, every clock including hold
-     - not yet run
-   * - event builder, accept, reset and marker-correction cases
+     - full place and route on the frozen pinout
+     - two exploratory runs with timing failures allowed. Timing not met
+       (match clock 63.5 MHz of 80, logic 92 % full), and nextpnr-ecp5 gives
+       no hold analysis. The bitstream of one seed packs
+   * - event builder, accept, top-level reset and marker-correction cases
      - O3, O4, L2, L3, L5, R2, R4, R5
      - not built yet

@@ -25,4 +25,4 @@ LFE5U-85F. A new reader should start with the specification.
    * - *Test case files*
      - folders that the model writes and the testbench plays
    * - *Design review*
-     - review findings and the tests that cover them
+     - review findings, and the tests and runs for each with their results

@@ -31,7 +31,7 @@ on-die 100 ohm termination.
    * - ``ttc_data``
      - in
      - LVDS
-     - match, both edges (IDDRX1F)
+     - match, both edges (DELAYF of 125 taps, IDDRX1F)
      - timing line, four bits per crossing, markers and accepts
    * - ``hitl_clk``
      - in
@@ -173,7 +173,8 @@ their outputs sit at these levels, and the pins are never left floating.
    * - ``sram_ce_n``, ``sram_we_n``, ``sram_bw_n``
      - high
    * - ``sram_adv_ld``, ``sram_addr``
-     - low
+     - low, driven without output registers (see *Specification*, section
+       SRAM pins)
    * - ``sram_dq``
      - not driven
    * - ``eth_rst_n``
@@ -188,9 +189,11 @@ their outputs sit at these levels, and the pins are never left floating.
      - not driven
 
 At the output link the first bit of the frame of crossing ``M`` leaves a fixed
-serializer delay after the start of crossing ``M`` at the pins. Every frame of
-a run has the same delay, and the testbench takes it from the first frame.
-Before the out domain's phase check has passed, the output lanes are held low.
+serializer delay after the start of crossing ``M`` at the pins, 12.5 ns with
+the cell models in simulation. Every frame of a run must have the same delay,
+and the testbench measures it on every frame. Before the out domain's phase
+check has passed, the output lanes are held low. The board has no reset pin.
+Its start-up is given in *Clock and reset plan*.
 
 Registers
 ---------
@@ -475,7 +478,8 @@ logic that feeds them is built. Registers of units not built yet are marked.
      - RW
      - ``44``
      - ``ENGINE_BUDGET``: match cycles from the match domain's acceptance of
-       a job (before the extrapolator) to its result, 1 to 127
+       a job (before the extrapolator) to its result, 1 to 127. Until the
+       register bus exists it is the top-level parameter ``JOB_BUDGET``
    * - ``0x0309``
      - match
      - RW

@@ -46,7 +46,7 @@ Units
      - built
    * - Region bank (16)
      - match
-     - four PDPW16KD blocks, status and count per crossing in distributed RAM,
+     - four PDPW16KD blocks for clusters and two for the status per crossing,
        one writer, one read port
      - built
    * - Track receiver
@@ -71,7 +71,7 @@ Units
      - match
      - crossing phase, master crossing counter, marker check, accept decoding
        and validation
-     - built
+     - built, accepts not tested
    * - Clocks and resets
      - aux, match
      - two PLLs, crossing strobe, crossing-clock monitor, start sequencers of
@@ -103,6 +103,12 @@ data formats chapter. The pins of the units not yet built are held at safe idle
 levels, given in the interface chapter. The PHY leaves reset 10.5 ms after the
 upper-left PLL locks and stays out of reset with its transmit side idle,
 because the auxiliary clock comes from the PHY.
+
+The board has no reset pin. It starts from configuration and the running
+clocks, in the order given in the clock and reset plan.
+
+The hit path uses 96 PDPW16KD blocks in the banks (64 for clusters, 32 for
+status) and 16 DP16KD blocks for the lane FIFOs.
 
 Clocks
 ------
@@ -212,42 +218,93 @@ Region banks
 ------------
 
 Each bank has one writer, its lane's clustering, and one read port shared by
-the engines and the event builder. Slot ``k`` of crossing ``c`` lives in block
-``k mod 4`` at address ``{c[7:0], k[2]}``. Beside the blocks, distributed RAM
-holds for each of the 256 entries a tag (the upper four bits of the crossing
-it belongs to), a count and the status bits ``corrupt``, ``incomplete`` and
-``overflow``. The bank also keeps its lane's completion point.
+the engines and the event builder. Slot ``k`` of crossing ``c`` lives in
+cluster block ``k mod 4`` at address ``{c[7:0], k[2]}``. Two more PDPW16KD
+blocks hold the status of each of the 256 entries: a tag (the upper four bits
+of the crossing it belongs to), a 2-bit generation, the count and the bits
+``corrupt`` and ``overflow``. The two status blocks hold the same contents and
+both are written with every update. The writer reads its own copy for the
+read-modify-write of an update, and the reader reads the other copy when it
+takes a request. The bank also keeps its lane's completion point and two
+marked ranges in registers. The status moved into block RAM from distributed
+RAM, which filled too much of the logic, as described in the out-of-context
+run record of the hit path.
 
-Entries are cleared lazily. The first write to a crossing whose tag differs,
-be it a cluster, a completion sweep or a mark, resets count and status and
-sets the tag. The writer sweeps every crossing it completes with one write
-per crossing, so crossings without hits also get a fresh entry, and the
-completion point seen by the read port advances with the sweep. A ninth
-cluster of a crossing is dropped, sets ``overflow`` and is counted.
+Entries are cleared lazily. The first write to a crossing whose tag or
+generation differs, be it a cluster, a completion sweep or a corrupt mark,
+resets count and status and sets the tag. When a good frame or an idle word
+moves the completion point by up to 32 crossings, the writer sweeps every
+newly completed crossing with one write, so crossings without hits also get a
+fresh entry, and the completion point seen by the read port advances with the
+sweep. A ninth cluster of a crossing is dropped, sets ``overflow`` and is
+counted.
+
+The ``incomplete`` bit is not stored. The reader forms the header from the
+entry, the completion point and the marked ranges, all taken in the cycle the
+request is accepted.
 
 .. list-table:: Header of a bank answer for crossing ``c``
    :header-rows: 1
 
-   * - Entry
-     - Header
-   * - tag matches ``c``
-     - count and status of the entry, and ``incomplete`` also when ``c`` is
-       past the completion point
-   * - tag differs, ``c`` at or before the completion point
-     - ``stale``, count 0
-   * - tag differs, ``c`` after the completion point
-     - ``incomplete``, count 0
+   * - Field
+     - Set when
+   * - ``count``, ``overflow``
+     - the entry's tag matches ``c`` and ``c`` is after the completion point
+       or at most 255 crossings before it, otherwise zero
+   * - ``corrupt``
+     - as ``count``, or ``c`` lies in the corrupt range of an idle jump
+   * - ``incomplete``
+     - ``c`` is after the completion point, ``c`` lies in the incomplete
+       range of a realignment, or the lane has not aligned since the last
+       match-domain reset or was lost for more than 1,023 crossings
+   * - ``stale``
+     - the entry does not hold ``c``, ``c`` is not after the completion
+       point, and ``c`` lies in no marked range
 
 A bad frame marks ``complete + 1`` to ``complete + 32`` corrupt, one write per
 crossing. A lost lane keeps its completion point and writes nothing while it is
 lost, because every read of a crossing after that point reports ``incomplete``
-anyway. A lane masked by the host is treated as lost. When an idle word gives
-the lane a new completion point, the sweep marks every crossing from the old
-completion point to the new one incomplete, at most 256 writes. After
-configuration or a match-domain reset each lane starts as lost, so its first
-idle word starts a sweep over all 256 entries. The distributed RAM is not
-cleared by a reset, and without the sweep an entry left from before the reset
-could read as a clean crossing.
+anyway. A lane masked by the host is treated as lost.
+
+Two events can cover up to 256 crossings, and writing them one by one would
+hold the writer for 128 crossings while the lane goes on sending. The bank
+keeps them as ranges instead, and writes only the new completion point:
+
+* A realignment (the first idle word after the lane was lost) keeps the
+  crossings from the old completion point to the new one as the incomplete
+  range, at most 256.
+* An idle jump (an idle word that moves the completion point by more than
+  32) sweeps the next 32 crossings and keeps the rest, at most 256, as the
+  corrupt range.
+
+The reader applies a range to every crossing in it that is at most 255
+crossings before the completion point, and a range is dropped once the
+completion point has left it by 256. A second range of the same kind within
+256 crossings of the first is joined to it, so the good crossings between the
+two are flagged as well. This is stricter than the data formats chapter,
+which marks only the gaps, and the reference model then reports those
+crossings clean where the bank flags them. No top-level case checks this
+difference. In ``l1_dead_left`` the realignment after the dead period comes
+more than 256 crossings after the first alignment.
+
+After configuration or a match-domain reset each lane starts as lost, so its
+first idle word sets an incomplete range over the whole bank. The status
+blocks are not cleared by a reset, and the range keeps an entry left from
+before the reset from reading as a clean crossing. For crossings before the
+new completion point the bank then reports ``incomplete`` where the reference
+model reports ``stale``. Both set the primitive's ``incomplete`` bit, so the
+primitive is the same.
+
+The generation guards the sweep. A realignment does not write the crossings
+of its gap, so an entry it skipped may hold a crossing exactly 4,096 earlier,
+with a matching tag. The generation moves on at the first
+realignment after a reset and at every realignment across more than 256
+crossings, and the writer treats an entry of another generation as foreign.
+The reader does not compare generations, to keep its path from the block
+output short. It meets such an entry only after the completion point or
+inside the incomplete range, and both read as incomplete. The generation
+register is not reset, so that entries from before a reset are told apart,
+and it comes round again after four such realignments.
 
 Data formats
 ------------
@@ -478,73 +535,57 @@ Latency
 -------
 
 A primitive leaves in the frame of crossing ``N + 32``, where ``N`` is the
-crossing that holds the track's last bit at the board's pins. The 32 crossings
-are 64 match cycles (800 ns) from the start of crossing ``N`` to the start of
-crossing ``N + 32``. The first bit of a frame leaves a fixed serializer delay
-after the start of its crossing, so the time from the track's last bit to the
-primitive's first bit lies between 777 ns and 798 ns plus that delay. The split
-below takes the worst case of each step, with the last bit late in its crossing
-and the slowest phase of every clock crossing.
+crossing that holds the track's last bit at the board's pins. The first bit of
+a frame leaves 12.5 ns after the start of its crossing at the pins (cell
+models in simulation). The last bit lies between 2 ns and 23 ns into crossing
+``N`` (assumption A4), so the primitive's first bit follows it by 789.5 ns to
+810.5 ns.
 
-.. list-table:: Split of the 64 match cycles (worst case)
+The split below takes a last bit at the very end of crossing ``N``, which
+leaves 31 crossings (62 match cycles) to the start of crossing ``N + 32``. The
+out path figures are latencies of the cell models without routing delay, for
+the slowest phase of every clock crossing.
+
+.. list-table:: Split of the 62 match cycles (worst case)
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 70 30
 
    * - Step
-     - Own cycles
-     - ns
      - Match cycles
-   * - last bit at most 23 ns into crossing ``N``, deserializer, word
-       alignment, CRC-6, lane deskew, elastic buffer, stamp and job write
-     - 14 out
-     - 116.7
-     - 9.33
-   * - job FIFO into the match domain
-     - 4 match
-     - 50.0
-     - 4
-   * - job budget (extrapolator 6, dispatch 1, engine 37)
-     - 44 match
-     - 550.0
+   * - last bit at the pins to ``job_valid`` in the match domain:
+       deserializer, word alignment, CRC-6, lane deskew, elastic buffer read
+       10 out cycles later, stamp, job FIFO
+     - at most 10.9
+   * - job budget (``JOB_BUDGET``), from the match domain's acceptance of the
+       job to its result
      - 44
-   * - result FIFO into the out domain, slot table write
-     - 5 out
-     - 41.7
-     - 3.33
-   * - slot table read in the first out cycle of crossing ``N + 31``
-     - 3 out
-     - 25.0
-     - 2
-   * - margin
-     -
-     - 16.7
-     - 1.33
-   * - total
-     -
-     - 800.0
-     - 64
+   * - result taken to the start of crossing ``N + 32``: result FIFO, slot
+       check and write, which must precede the read of the slot in the second
+       out cycle of crossing ``N + 31``
+     - at least 5.33
+   * - margin for the acceptance cycle and routing
+     - about 1.8 (22 ns)
 
-The job budget (register ``ENGINE_BUDGET``) counts match cycles from the
-cycle the match domain accepts the job from the job FIFO. A job that has not
-given its result by then is aborted and its engine freed. The out domain reads
-and clears the slot of crossing ``M`` in the first out cycle of crossing
-``M - 1`` and feeds the frame to the serializers from the last out cycle of
-``M - 1``. It sends the result if one is there and a timed-out primitive
-otherwise. A result that arrives later is dropped and counted. The primitive is
-therefore never late, whatever the engines do, and an error in the figures
-above costs counted late results, not late frames.
+The margin has not been checked on a routed design, because the full place
+and route does not meet timing yet. The job budget is the top-level parameter
+``JOB_BUDGET`` until the register bus makes it the register
+``ENGINE_BUDGET``. A job that has not given its result by then is aborted and
+its engine freed. The out domain reads and clears the slot of crossing ``M``
+in the second out cycle of crossing ``M - 1`` and feeds the frame to the
+serializers in crossing ``M``. It sends the result if one is there and a
+timed-out primitive otherwise. A result that arrives later is dropped and
+counted. The primitive is therefore never late, whatever the engines do, and
+an error in the figures above costs counted late results, not late frames.
 
 Engine budget and load
 ----------------------
 
-Of the 44 cycles, the extrapolator takes six and the dispatcher one, which
-leaves 37 from the start of the engine. The engine needs one cycle to post its
-requests, eight to the first header beat (request registers at the engine and
-the bank, arbitration, two-cycle block read, return registers at the bank and
-the engine), eight from the last beat to the winner and the slow decision
-(five pipeline stages, the comparator tree and the multiply-and-compare), and
-one to offer the result. That leaves 19 cycles for answer beats and for the
-cycles the engine waits on busy banks.
+The matching unit testbench measures the engine's fixed part. An empty
+one-region job (two header beats) takes 23 match cycles from acceptance to
+its result and an empty four-region job (eight header beats) 29. With a
+budget of 44, every job of up to 19 beats, header beats and cluster beats
+together, finishes. Some jobs of 20 beats finish as well, and 20 beats is the
+smallest load seen to time out.
 
 A bank answers a request with a header beat and ``count`` cluster beats, and
 the engine takes one beat a cycle. An empty (region, crossing) therefore costs
@@ -581,23 +622,59 @@ and the event builder.
      - 72
      - times out
 
-Tracks arrive at most 12 million a second, one per 6.67 match cycles. An
-engine holds a job for at most 37 cycles, so at most seven engines are busy at
-once (37 cycles at 6.67 cycles per track, with one cycle of synchronizer
-jitter either way), and a free engine is always found. A bank serves requests
+Tracks arrive at most 12 million a second, one per 6.67 match cycles. The
+extrapolator takes six of the 44 cycles and the dispatcher one, so an engine
+holds a job for at most 37 cycles and at most seven engines are busy at once
+(37 cycles at 6.67 cycles per track, with one cycle of synchronizer jitter
+either way). A free engine is therefore always found. A bank serves requests
 round-robin over the engines. Jobs reach the banks at least five cycles apart,
 so a bank with at most three clusters in the two crossings of one job (five
 beats) has finished it before the next job's requests arrive, and ``W`` is
-zero. The event builder's requests are taken whenever no engine request waits
-at the bank, and otherwise one in every four cycles (``BUILDER_GAP`` of 3).
-While the builder reads a job's banks, the job's answers stretch by at most
-one cycle in four, so the envelope becomes 14 beats.
+zero. The event builder's requests are to be taken whenever no engine request
+waits at the bank, and otherwise one in every four cycles (``BUILDER_GAP`` of
+3). While the builder reads a job's banks, the job's answers stretch by at
+most one cycle in four, so the envelope becomes 14 beats. The builder is not
+built yet, and its port on the crossbar is tied off.
 
-The plan counted a filled crossing at one cycle per cluster. The bank read port
-of the data formats chapter adds the header beat, and the figures above
-include it. The engine's fixed part is a design target. Each cycle it is
-shorter adds one beat to the envelope, and the testbench case at the edge of
-the envelope measures the real figure.
+Note that jobs on different engines share banks. A track whose regions are
+being read by other tracks' heavy jobs waits for them, so its ``W`` is not
+zero, and it can time out with fewer than 19 beats of its own. The figure of
+19 beats assumes no such contention. The abort test case (``l4_abort``)
+therefore sends its following tracks only after the heavy jobs' budget has run
+out.
+
+Slow-track efficiency
+---------------------
+
+The residual cut ``RCUT`` defaults to 180. A cluster votes for a hypothesis
+when its weighted residual ``r * WGT`` is at most ``RCUT``, so with weights of
+2 to 6 it votes within 30 to 90 fine units of the expected time, while
+neighbouring hypotheses lie 30 to 58 units apart. At the earlier default of 24
+the window was 4 to 12 units, and only 24 % of slow tracks were found. The
+reference model, run with the default tables and a track in every slot, gives
+these figures (from the physics run record):
+
+.. list-table:: Model efficiency at ``RCUT`` 180
+   :header-rows: 1
+
+   * - Clusters per region and crossing
+     - Slow tracks flagged slow
+     - Prompt tracks flagged slow
+   * - 0.00
+     - 98.9 % of 10,000
+     - 0 of 10,000
+   * - 0.05
+     - 99.0 % of 10,000
+     - 0 of 10,000
+   * - 0.10
+     - 96.5 % of 10,000 (5.5 % flagged incomplete)
+     - 0 of 10,000
+   * - 0.05, left concentrator dead
+     - 49.4 % of 10,000
+     - 0 of 10,000
+
+The figures are for the model alone. The RTL uses the same arithmetic, and
+the top-level cases compare its primitives with the model's bit for bit.
 
 Bank reuse and accepts
 ----------------------
@@ -661,10 +738,19 @@ A track that arrives in crossing ``A`` reads the banks between crossings
 latency split, and the latest comes at the end of the job budget. A hit lane
 word takes between 5 and 13.5 crossings from its last bit at the pins to the
 bank: 2 crossings to decode in the link domain, up to 2.5 through the lane
-FIFO, 1 in clustering and the writer, and up to 8 for the completion sweep of a
-16-crossing frame. A word whose last bit reaches the pins before crossing
-``A - 4`` is therefore seen by every read of the track, and one after
-``A + 19`` by none.
+FIFO, 1 in clustering and the writer, and up to 8 for the completion sweep.
+The sweep writes one crossing a match cycle, from the old completion point to
+the new one, so a 16-crossing frame that starts right after the completion
+point takes 8 crossings. A realignment or an idle jump writes only its new
+completion point (see Region banks) and adds no sweep. A word whose last bit
+reaches the pins before crossing ``A - 4`` is therefore seen by every read of
+the track, and one after ``A + 19`` by none.
+
+The frame rules allow a good frame to end up to 32 crossings past the
+completion point. Its sweep then takes up to 16 crossings, and the receive
+delay reaches 21.5 crossings, beyond the 13.5 that the contract below is
+derived from. Such a frame needs a front end that starts a frame well after
+its completion point, and the contract does not cover it yet.
 
 The frame rules bound what the front ends can promise. A frame carries at most
 16 hits over at most 16 crossings, so it has at most 18 words, and each word
@@ -696,7 +782,7 @@ progress and goes out in the next: 3 (processing) + 23 + 23 = 49 crossings.
      - requirements
    * - receive delay of a hit word, pins to bank
      - 5 to 13.5 crossings
-     - design
+     - design, for a frame that starts right after the completion point
 
 A frame at full occupancy (16 hits, 60 crossings) can exceed the hit latency.
 A track that reads such a crossing before its completion point has passed
@@ -736,19 +822,31 @@ synchronous SRAM needs 63 pins: 19 address, 36 data, clock, chip enable, write
 enable, advance/load and four byte writes, with output enable, clock enable and
 sleep strapped on the board. The bottom edge of the CABGA554 package has 27
 user pins, 14 in bank 4 and 13 configuration pins in bank 8. The package is
-the external figure, so we keep it. The SRAM takes bank 4, the free pins of
-bank 8 and the balls of bank 3 nearest the bottom-right corner, all at 3.3 V,
-as listed in *Pinout*.
+the external figure, so we keep it. Six bank 8 pins stay with the
+configuration flash. The SRAM takes 14 pins in bank 4, 7 in bank 8 (address
+bits 12 to 18) and 42 in bank 3 nearest the bottom-right corner, all at
+3.3 V, as listed in *Pinout*. The plan had 48 in bank 3.
+
+The bank 8 address pins sit at the bottom-left corner, far from banks 3 and
+4. Their tiles also take no I/O logic, because ecppack cannot encode I/O
+logic settings there (found on the first full place and route, see its run
+record). Until the SRAM controller exists, the address and ADV/LD are driven
+as constants without output registers. The controller cannot use output
+registers on the bank 8 pins, and it must register the address in the fabric
+with enough stages to cross the die at 120 MHz.
 
 Clock-domain crossings
 ----------------------
 
 Every crossing between clocks goes through one of the structures below. The
-bound is the largest routed delay from the source register to the first
-destination register, checked from the routed design. For a gray pointer it
-also bounds the skew between the pointer's bits. A timed path between two
-outputs of the lower-left PLL is a synchronous path with the edge relation
-given, and it needs no synchronizer.
+bound is the largest routed delay allowed from the source register to the
+first destination register. For a gray pointer it also bounds the skew
+between the pointer's bits. nextpnr reports these paths but does not check
+them against a bound, and no routed design has been checked against this
+table yet. The out-of-context runs of the out path saw 0.9 to 1.7 ns into the
+first synchronizer flop. A timed path between two outputs of the lower-left
+PLL is a synchronous path with the edge relation given, and it needs no
+synchronizer.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -870,9 +968,9 @@ given, and it needs no synchronizer.
      - two or three flops
      - none
 
-The timing line is sampled by an IDDRX1F on the match clock. It is synchronous
-to the crossing clock by assumption, and its input timing is budgeted with the
-constraints.
+The timing line is synchronous to the crossing clock by assumption (A2). It
+is delayed by a DELAYF before its IDDRX1F, so that its bit centres meet the
+match clock edges (see *Clock and reset plan*, section Input sampling).
 
 Track arrival
 -------------
@@ -955,9 +1053,12 @@ counted. Frames leave only after the release.
 
 The two paths between the sram and out domains have 4.17 ns less the clock
 skew, and the rising-edge sample relies on the out clock arriving after the
-sram clock at its registers. Both are checked from the routed delays, for both
-divider phases. The sram domain's own phase never changes, because its clock
-comes straight from the PLL.
+sram clock at its registers. In the first full place and route their routed
+delays were 1.05 to 1.31 ns, compared by hand with the budget for one
+placement. Neither the other divider phase nor the clock order at the
+registers has been checked, because nextpnr-ecp5 does not analyse hold. The
+sram domain's own phase never changes, because its clock comes straight from
+the PLL.
 
 Corrupted crossing fields
 -------------------------
@@ -1040,8 +1141,9 @@ A register bridge answers an access to a domain in reset with the status
    * - match
      - Clustering, bank status, extrapolator, engines, dispatcher, builder and
        timing-block decoders restart. The master counter keeps running. Each
-       lane starts as lost, so its banks report every crossing incomplete
-       until its next idle word, which starts a sweep of all 256 entries.
+       lane starts as lost, so its bank reports every crossing incomplete
+       until its next idle word. That word writes one entry and sets an
+       incomplete range over the whole bank, which the reader applies.
        Jobs in flight are lost, accepts during the reset are missed, and
        register accesses are answered "domain in reset" by the eth domain.
        The match copy reloads from the master at a crossing boundary.
@@ -1068,7 +1170,7 @@ A register bridge answers an access to a domain in reset with the status
      - The side's lanes realign and their frame state restarts. Their banks
        report crossings after the completion point as incomplete until an
        idle word gives a new completion point, and the crossings in between
-       are then marked incomplete.
+       are then kept as an incomplete range.
      - The other side, the track link and the out domain are untouched.
    * - trk
      - The track lanes realign and the elastic buffer restarts at its fixed
@@ -1171,6 +1273,10 @@ Assumptions
      - The host keeps one register request outstanding and acknowledges
        every event datagram.
      - readout protocol
+   * - A11
+     - Every forwarded clock is centre-aligned with its data (stated in the
+       data formats chapter).
+     - hit and track lane sampling
 
 One assumption concerns the device rather than external equipment. The
 outputs of one EHXPLLL, set to zero phase, have their rising edges aligned, so
