@@ -238,8 +238,9 @@ def o1_crc_error():
 def l4_abort():
     rng = make_rng(701)
     case = Case("l4_abort", 701, 3700, 700,
-                "Tracks reading four full regions time out and are followed at once by tracks "
-                "of the same crossing reading some of those regions, one with an overflow.")
+                "Tracks reading four full regions time out. Seven slots later, once their "
+                "engines have aborted, tracks of the same crossing read some of those regions, "
+                "one with an overflow, and must be exact.")
     case.pileup = pileup(rng, 700, 0.01, start=LEAD_IN)
     heavy_regions = [2, 3, 10, 11]
     groups = []

@@ -184,13 +184,15 @@ def report(results, command, elapsed):
               "stopped during the lead-in for the rest of the run.",
               "",
               "## Reading the figures", "",
-              "The efficiency is set by the vote cut, not by pile-up. A cluster votes for a "
-              "hypothesis only within RCUT / WGT fine units of its expected time, which is 4 to "
-              "6 units for the seed classes of real track hits, while neighbouring hypotheses lie "
-              "0.1875 L apart (30 to 58 units for L from 160 to 307). About one slow track in "
-              "four therefore lands on a hypothesis, at every velocity and occupancy. Prompt "
-              "tracks vote for hypothesis 0 or not at all, and a lone pile-up cluster loses the "
-              "tie to the lower hypothesis, so the pass rate stays near zero. With the left "
+              "With RCUT at 180 a cluster votes for every hypothesis within RCUT / WGT fine "
+              "units of its time (30 to 90 units by weight class), which is wider than the "
+              "spacing of neighbouring hypotheses (0.1875 L, 30 to 58 units for L from 160 to "
+              "307), so every track's own cluster votes. The winner is then the lowest "
+              "hypothesis its cluster reaches, and the slow decision compares that cluster's "
+              "time with the path length. Prompt tracks fall below the multiply-and-compare "
+              "cut, so the pass rate stays near zero. The remaining inefficiency sits at the "
+              "lowest velocities, whose times lie beyond the last hypothesis, and at the "
+              "highest, close to the cut. With the left "
               "concentrator dead, tracks that read a left region carry the incomplete flag and "
               "lose their hit, so the efficiency halves. The efficiency among unflagged tracks "
               "is that of the live board. At 0.10 the runs have no frame errors, and the flagged "

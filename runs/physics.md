@@ -2,7 +2,7 @@
 
 These figures come from the reference model alone. Each point is one run of `model/physics.py` with tracks in every slot of the track link (12 M/s), prompt and slow tracks alternating, on the default tables of the data formats chapter. Efficiency is the fraction of slow tracks flagged slow, and the pass rate is the fraction of prompt tracks flagged slow.
 
-Command: `python3 model/physics.py --out runs/physics.md` (65 s).
+Command: `python3 model/physics.py --out runs/physics.md` (72 s).
 
 | Pile-up (clusters per region and crossing) | Left concentrator | Seed | Slow tracks | Efficiency | Efficiency, unflagged | Prompt tracks | Pass rate | Flagged incomplete | Busiest lane (hit words per crossing) | Frame and idle errors | Above no-timeout load |
 |---|---|---|---|---|---|---|---|---|---|---|---|
@@ -28,6 +28,6 @@ Tracks have uniform intercepts on the plane, curvature within ±1536, local angl
 
 ## Reading the figures
 
-The efficiency is set by the vote cut, not by pile-up. A cluster votes for a hypothesis only within RCUT / WGT fine units of its expected time, which is 4 to 6 units for the seed classes of real track hits, while neighbouring hypotheses lie 0.1875 L apart (30 to 58 units for L from 160 to 307). About one slow track in four therefore lands on a hypothesis, at every velocity and occupancy. Prompt tracks vote for hypothesis 0 or not at all, and a lone pile-up cluster loses the tie to the lower hypothesis, so the pass rate stays near zero. With the left concentrator dead, tracks that read a left region carry the incomplete flag and lose their hit, so the efficiency halves. The efficiency among unflagged tracks is that of the live board. At 0.10 the runs have no frame errors, and the flagged tracks read a crossing that its lane had not completed 75 crossings after it, because frames queue on the busiest lanes.
+With RCUT at 180 a cluster votes for every hypothesis within RCUT / WGT fine units of its time (30 to 90 units by weight class), which is wider than the spacing of neighbouring hypotheses (0.1875 L, 30 to 58 units for L from 160 to 307), so every track's own cluster votes. The winner is then the lowest hypothesis its cluster reaches, and the slow decision compares that cluster's time with the path length. Prompt tracks fall below the multiply-and-compare cut, so the pass rate stays near zero. The remaining inefficiency sits at the lowest velocities, whose times lie beyond the last hypothesis, and at the highest, close to the cut. With the left concentrator dead, tracks that read a left region carry the incomplete flag and lose their hit, so the efficiency halves. The efficiency among unflagged tracks is that of the live board. At 0.10 the runs have no frame errors, and the flagged tracks read a crossing that its lane had not completed 75 crossings after it, because frames queue on the busiest lanes.
 
 Not run: other table settings, dead links that return during the run, and occupancies above 0.10, where the busiest lanes approach the 0.3 words per crossing of the link.
