@@ -360,6 +360,10 @@ The winner ``hs`` is the lowest ``h`` whose ``votes[h]`` is largest. With
 ``overflow`` the OR of their ``overflow`` bits. None of these results depends on
 the order in which clusters return.
 
+The cut may be evaluated as ``r <= R[wclass]``, where ``R[w]`` is the largest
+``r`` from 0 to 4095 with ``r * WGT[w] <= RCUT``, found by multiply-and-compare
+from ``WGT`` and ``RCUT``. The votes are the same as with the product.
+
 Output link
 -----------
 

@@ -3,6 +3,7 @@
 MATCH_FILES := $(shell cat rtl/pkg/files.f rtl/match/files.f)
 MATCH_TB    := tb/unit/match/match_store_pkg.sv tb/unit/match/match_ref_pkg.sv \
                tb/unit/match/match_bank_model.sv tb/unit/match/tb_match.sv
+MATCH_CUT   := rtl/pkg/trg_pkg.sv rtl/match/match_pkg.sv tb/unit/match/tb_match_cut.sv
 MATCH_UNIT  := $(BUILD)/match/unit
 MATCH_OOC   := $(BUILD)/match/ooc
 MATCH_VL    := verilator --binary --timing -Wno-fatal -Wno-WIDTH -j 2 --top-module tb_match
@@ -17,16 +18,25 @@ match-lint:
 
 # Two builds: the specification's budget of 44 cycles (envelope, aborts, load)
 # and a large budget under which no job may abort (arithmetic, order, crossbar, reset).
+# The residual window is checked against the weighted cut on its own, and once
+# more with every window one too wide, which must fail.
 match-unit:
 	mkdir -p $(MATCH_UNIT)
+	verilator --binary -Wno-fatal -Wno-WIDTH --top-module tb_match_cut -Mdir $(MATCH_UNIT)/cut \
+	  $(MATCH_CUT) > $(MATCH_UNIT)/cut_build.log 2>&1
 	$(MATCH_VL) -GJOB_BUDGET=44 -Mdir $(MATCH_UNIT)/b44 $(MATCH_FILES) $(MATCH_TB) \
 	  > $(MATCH_UNIT)/b44.log 2>&1 & pid=$$!; \
 	$(MATCH_VL) -GJOB_BUDGET=120 -Mdir $(MATCH_UNIT)/b120 $(MATCH_FILES) $(MATCH_TB) \
 	  > $(MATCH_UNIT)/b120.log 2>&1 || exit 1; \
 	wait $$pid
+	$(MATCH_UNIT)/cut/Vtb_match_cut > $(MATCH_UNIT)/cut.log 2>&1
+	! $(MATCH_UNIT)/cut/Vtb_match_cut +radius_error=1 > $(MATCH_UNIT)/cut_wide.log 2>&1
+	grep -q '^ERROR' $(MATCH_UNIT)/cut_wide.log
+	grep -h -e '^cut:' $(MATCH_UNIT)/cut.log
+	grep -q '^PASS' $(MATCH_UNIT)/cut.log
 	$(MATCH_UNIT)/b120/Vtb_match +suite=func > $(MATCH_UNIT)/func.log 2>&1
 	$(MATCH_UNIT)/b44/Vtb_match +suite=budget > $(MATCH_UNIT)/budget.log 2>&1
-	grep -h -e '^func:' -e '^budget:' -e '^empty' -e '^beat envelope' -e '^random at rate' \
+	grep -h -e '^func:' -e '^budget:' -e '^empty' -e '^beat envelope' -e '^heavy abort' -e '^random at rate' \
 	  $(MATCH_UNIT)/func.log $(MATCH_UNIT)/budget.log
 	grep -q '^PASS' $(MATCH_UNIT)/func.log
 	grep -q '^PASS' $(MATCH_UNIT)/budget.log

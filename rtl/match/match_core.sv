@@ -28,12 +28,27 @@ module match_core import trg_pkg::*; #(
       $fatal(1, "JOB_BUDGET out of range");
   end
 
+  // residual windows of the default weights and cut
+  function automatic logic [3:0][11:0] default_radii();
+    logic [3:0][11:0] radii;
+    for (int w = 0; w < 4; w++) radii[w] = cut_radius(wgt_default(2'(w)), 12'(RCUT));
+    return radii;
+  endfunction
+
+  localparam logic [3:0][11:0] RADIUS_DEFAULT = default_radii();
+
+  // The register bus will load the window of each class by the same search
+  // from the weight and cut it is given.
+  logic [3:0][11:0] radius;
+
+  match_radius #(.INIT(RADIUS_DEFAULT)) radii (
+    .clk, .wr_en(1'b0), .wr_class(2'd0), .wr_radius(12'd0), .radius);
+
   // settings at their defaults until the register bus loads them
   eng_cfg_t engine_cfg;
 
   assign engine_cfg = '{
-    wgt:      {wgt_default(2'd3), wgt_default(2'd2), wgt_default(2'd1), wgt_default(2'd0)},
-    rcut:     12'(RCUT),
+    radius:   radius,
     vote_min: 4'(VOTE_MIN),
     t0:       12'(T0),
     slow_k1:  16'(SLOW_K1),

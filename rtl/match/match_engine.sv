@@ -1,8 +1,9 @@
 // Matching and velocity-vote engine. It takes one job at a time, asks the
 // crossbar for crossings bx and bx+1 of every region of the job, and runs
 // each returned beat through a fixed pipeline (window test, sixteen residual
-// cuts, vote). When every request has delivered its last beat and the
-// pipeline is empty, a comparator tree and the slow decision form the result.
+// cuts as window compares, vote). When every request has delivered its last
+// beat and the pipeline is empty, a comparator tree and the slow decision
+// form the result.
 // A job whose age reaches the budget is dropped at once, in any state.
 module match_engine import trg_pkg::*, match_pkg::*; #(
   parameter int JOB_BUDGET = 44
@@ -89,29 +90,37 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
   assign s0_cl      = cluster_t'({beat.data, 4'b0});
   assign s0_hd      = bank_head_t'({beat.data, 4'b0});
 
-  // S1: coordinate differences, hit time
-  logic              s1_valid;
-  logic signed [9:0] s1_du;
-  logic signed [7:0] s1_dv;
-  logic signed [2:0] s1_ds;
+  // S1: coordinate differences, hit time, window reach
+  logic               s1_valid;
+  logic signed [9:0]  s1_du;
+  logic signed [7:0]  s1_dv;
+  logic signed [2:0]  s1_ds;
   logic signed [12:0] s1_time;
-  logic [1:0]        s1_wclass;
+  logic signed [14:0] s1_reach;
+  logic [11:0]        s1_radius;
+  logic signed [12:0] s0_time;
+  logic [11:0]        s0_radius;
+
+  assign s0_time   = $signed({s0_cl.t[11], s0_cl.t}) + (beat.d ? 13'sd1024 : 13'sd0);
+  assign s0_radius = cfg.radius[s0_cl.wclass];
 
   always_ff @(posedge clk) begin
     s1_valid  <= !rst && !flush && s0_cluster;
     s1_du     <= $signed({1'b0, s0_cl.u}) - $signed({1'b0, cur.uc});
     s1_dv     <= $signed({1'b0, s0_cl.v}) - $signed({1'b0, cur.vc});
     s1_ds     <= $signed({1'b0, s0_cl.span}) - $signed({1'b0, cur.span_exp});
-    s1_time   <= $signed({s0_cl.t[11], s0_cl.t}) + (beat.d ? 13'sd1024 : 13'sd0);
-    s1_wclass <= s0_cl.wclass;
+    s1_time   <= s0_time;
+    s1_reach  <= window_reach(s0_time, s0_radius);
+    s1_radius <= s0_radius;
   end
 
-  // S2: window test, time differences
-  logic              s2_valid;
-  logic              s2_inwin;
-  logic [11:0]       s2_clamped;
-  logic [2:0]        s2_weight;
-  logic signed [14:0] s2_diff [N_HYP];
+  // S2: window test, offsets into the residual windows
+  logic               s2_valid;
+  logic               s2_inwin;
+  logic [11:0]        s2_clamped;
+  logic [12:0]        s2_span;
+  logic               s2_open;
+  logic signed [14:0] s2_offset [N_HYP];
 
   function automatic logic [9:0] mag_s10(input logic signed [9:0] x);
     return x < 0 ? 10'(-x) : 10'(x);
@@ -123,42 +132,32 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
                   mag_s10(10'(s1_dv)) <= {5'b0, cur.hwv} &&
                   mag_s10(10'(s1_ds)) <= {8'b0, cur.hwa};
     s2_clamped <= s1_time < 0 ? 12'd0 : 12'(s1_time);
-    s2_weight  <= cfg.wgt[s1_wclass];
+    s2_span    <= {s1_radius, 1'b0};
+    s2_open    <= window_open(s1_radius);
     for (int h = 0; h < N_HYP; h++)
-      s2_diff[h] <= 15'(s1_time) - $signed({2'b0, cur.texp[h]});
+      s2_offset[h] <= window_offset(s1_reach, cur.texp[h]);
   end
 
-  // S3: residual magnitudes
-  // A difference of -4096 or less is clamped to 4095 in every lane alike, so
-  // its cut is decided once per cluster (far_pass) and the lane keeps a far
-  // flag and twelve bits. Differences above 3071 cannot occur.
+  // S3: residual cuts as window compares
+  // r*WGT <= RCUT is evaluated as |T - t[h]| <= R[wclass], see cut_radius.
+  // Hit times never exceed 3071 and t[h] is saturated at 8191, so the offset
+  // fits fifteen bits.
   logic              s3_valid;
   logic              s3_inwin;
   logic [11:0]       s3_clamped;
-  logic [2:0]        s3_weight;
-  logic              s3_far_pass;
-  logic [11:0]       s3_resid [N_HYP];
-  logic [N_HYP-1:0]  s3_far;
-
-  function automatic logic [14:0] weigh(input logic [11:0] r, input logic [2:0] w);
-    return (w[0] ? 15'(r) : 15'd0) + (w[1] ? 15'(r) << 1 : 15'd0) + (w[2] ? 15'(r) << 2 : 15'd0);
-  endfunction
+  logic              s3_open;
+  logic [N_HYP-1:0]  s3_hit;
 
   always_ff @(posedge clk) begin
-    s3_valid    <= !rst && !flush && s2_valid;
-    s3_inwin    <= s2_inwin;
-    s3_clamped  <= s2_clamped;
-    s3_weight   <= s2_weight;
-    s3_far_pass <= weigh(12'd4095, s2_weight) <= {3'b0, cfg.rcut};
-    for (int h = 0; h < N_HYP; h++) begin
-      s3_far[h]   <= s2_diff[h][14] && (s2_diff[h][13:12] != 2'b11 || s2_diff[h][11:0] == 12'd0);
-      s3_resid[h] <= s2_diff[h] < 0 ? 12'(-s2_diff[h][11:0]) : s2_diff[h][11:0];
-    end
+    s3_valid   <= !rst && !flush && s2_valid;
+    s3_inwin   <= s2_inwin;
+    s3_clamped <= s2_clamped;
+    s3_open    <= s2_open;
+    for (int h = 0; h < N_HYP; h++)
+      s3_hit[h] <= window_hit(s2_offset[h], s2_span);
   end
 
-  // S4: weighted cuts
-  // The weight has three bits, so the product is built from shifts in LUTs
-  // to keep the multipliers for the slow decision and the extrapolator.
+  // S4: votes to count
   logic              s4_valid;
   logic              s4_inwin;
   logic [11:0]       s4_clamped;
@@ -169,7 +168,7 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
     s4_inwin   <= s3_inwin;
     s4_clamped <= s3_clamped;
     for (int h = 0; h < N_HYP; h++)
-      s4_pass[h] <= s3_inwin && (s3_far[h] ? s3_far_pass : weigh(s3_resid[h], s3_weight) <= {3'b0, cfg.rcut});
+      s4_pass[h] <= s3_inwin && (s3_open || s3_hit[h]);
   end
 
   // S5: votes

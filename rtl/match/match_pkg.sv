@@ -41,12 +41,47 @@ package match_pkg;
 
   // engine-side settings, loaded by the register bus later
   typedef struct packed {
-    logic [3:0][2:0] wgt;
-    logic [11:0]     rcut;
+    logic [3:0][11:0] radius;
     logic [3:0]      vote_min;
     logic [11:0]     t0;
     logic [15:0]     slow_k1;
     logic [15:0]     slow_k2;
   } eng_cfg_t;
+
+  // Residual cut as a window. A cluster passes r*weight <= rcut exactly when
+  // r <= R, where R is the largest such r. R is found one bit at a time from
+  // the top by multiply-and-compare, so no division is needed, and the
+  // product is formed at full width to avoid a wrap.
+  function automatic logic [11:0] cut_radius(input logic [2:0] weight, input logic [11:0] rcut);
+    logic [11:0] radius, trial;
+    radius = '0;
+    for (int b = 11; b >= 0; b--) begin
+      trial = radius | (12'd1 << b);
+      if (15'(trial) * 15'(weight) <= 15'(rcut)) radius = trial;
+    end
+    return radius;
+  endfunction
+
+  // hit time plus the radius, once per cluster
+  function automatic logic signed [14:0] window_reach(input logic signed [12:0] time_fine,
+                                                     input logic [11:0] radius);
+    return 15'(time_fine) + $signed({3'b0, radius});
+  endfunction
+
+  // T + R - t[h], which lies in 0..2R exactly when |T - t[h]| <= R
+  function automatic logic signed [14:0] window_offset(input logic signed [14:0] reach,
+                                                      input logic [TEXP_W-1:0] texp);
+    return reach - $signed({2'b0, texp});
+  endfunction
+
+  function automatic logic window_hit(input logic signed [14:0] offset, input logic [12:0] span);
+    return !offset[14] && offset[13:0] <= {1'b0, span};
+  endfunction
+
+  // A radius of 4095 passes every clamped residual, also those beyond the
+  // window, so such a class passes without it.
+  function automatic logic window_open(input logic [11:0] radius);
+    return radius == 12'd4095;
+  endfunction
 
 endpackage

@@ -89,6 +89,21 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     if (!rst && !$onehot0(pipe_load[REQ_STAGES])) $error("two engines posted requests in one cycle");
 `endif
 
+  // job of each engine that may still receive returns
+  logic [NE-1:0]      live;
+  logic [NE-1:0][2:0] live_gen;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NE; e++) begin
+      if (rst || pipe_clear[REQ_STAGES][e]) begin
+        live[e] <= 1'b0;
+      end else if (pipe_load[REQ_STAGES][e]) begin
+        live[e]     <= 1'b1;
+        live_gen[e] <= pipe_gen[REQ_STAGES][e];
+      end
+    end
+  end
+
   // per-bank request side
   for (genvar b = 0; b < NB; b++) begin : g_bank
 
@@ -218,17 +233,30 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
 
   for (genvar b = 0; b < NB; b++) begin : g_return
     match_tag_t tag;
+    logic       stale_in, stale;
+    /* verilator lint_off UNUSEDSIGNAL */
+    match_tag_t tag_in;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    match_skid #(.W($bits(bank_ret_t))) bank_slice (
+    // Returns of an aborted job are dropped at the bank slice, at the bank's
+    // own rate. Sent on to the engine they would share its merge with the
+    // other banks of the job and hold the banks long after the abort. The
+    // check is made as a beat enters the slice to keep it out of the buffer
+    // loop; a beat whose job is aborted while it waits goes on, and the
+    // engine drops it by its generation.
+    assign tag_in   = match_tag_t'(bank_ret[b].tag);
+    assign stale_in = !live[tag_in.engine] || live_gen[tag_in.engine] != tag_in.gen;
+
+    match_skid #(.W($bits(bank_ret_t) + 1)) bank_slice (
       .clk, .rst,
-      .in_valid(bank_ret_valid[b]), .in_ready(bank_ret_ready[b]), .in_data(bank_ret[b]),
-      .out_valid(near_valid[b]), .out_ready(near_ready[b]), .out_data(near_data[b]));
+      .in_valid(bank_ret_valid[b]), .in_ready(bank_ret_ready[b]), .in_data({stale_in, bank_ret[b]}),
+      .out_valid(near_valid[b]), .out_ready(near_ready[b]), .out_data({stale, near_data[b]}));
 
     assign tag              = match_tag_t'(near_data[b].tag);
     assign bld_ret_valid[b] = near_valid[b] && tag.builder;
     assign bld_ret[b]       = near_data[b];
-    assign far_push[b]      = near_valid[b] && !tag.builder && far_ready[b];
-    assign near_ready[b]    = tag.builder ? bld_ret_ready[b] : far_ready[b];
+    assign far_push[b]      = near_valid[b] && !tag.builder && !stale && far_ready[b];
+    assign near_ready[b]    = tag.builder ? bld_ret_ready[b] : (stale || far_ready[b]);
 
     always_comb begin
       far_in[b].target    = NE'(1) << tag.engine;

@@ -543,6 +543,45 @@ module tb_match import trg_pkg::*, match_ref_pkg::*, match_store_pkg::*; #(
     abort_case(9, tr, "abort, four regions");
   endtask
 
+  // Two four-region jobs of 40 beats go out seven cycles apart and time out
+  // with requests still queued at the banks. Two one-region jobs of the same
+  // crossing follow as soon as both are aborted and must finish.
+  task automatic heavy_abort_case();
+    track_t heavy, light;
+    window_t w;
+    int s;
+    logic [31:0] count_before;
+    int first_light, second_light;
+
+    heavy = make_track(3980, 60, 0, 512, 496);
+    light = make_track(3980, 61, 0, 800, 320);
+    w = extrapolate(heavy);
+    for (int r = 0; r < 16; r++) begin
+      if (!w.regions[r]) continue;
+      for (int d = 0; d < 2; d++) clear_crossing(r, 3980 + d);
+      for (int k = 0; k < 8; k++) put(r, 3980, cluster(w.uc, w.vc, 316));
+    end
+    if (beats_of(heavy) != 40) fail($sformatf("heavy abort: heavy job has %0d beats", beats_of(heavy)));
+    if (beats_of(light) > NO_TIMEOUT_BEATS) fail("heavy abort: light job over the envelope");
+
+    count_before = jobs_aborted;
+    feed_gap = 7;
+    s = submit_ref(heavy, 0);
+    s = submit_ref(heavy, 0);
+    while (jobs_aborted != count_before + 2) @(posedge clk);
+    first_light  = submit_ref(light);
+    second_light = submit_ref(light);
+    wait_drained();
+    feed_gap = 0;
+    if (!jobs[first_light].done || !jobs[second_light].done)
+      fail("heavy abort: a job after the aborts gave no result");
+    else
+      $display("heavy abort: jobs after the aborts took %0d and %0d cycles",
+               jobs[first_light].finished - jobs[first_light].accepted,
+               jobs[second_light].finished - jobs[second_light].accepted);
+    settle("heavy abort");
+  endtask
+
   // suites
   string suite;
 
@@ -568,6 +607,7 @@ module tb_match import trg_pkg::*, match_ref_pkg::*, match_store_pkg::*; #(
     end else begin
       budget_cases();
       abort_cases();
+      heavy_abort_case();
       stalls(15, 20, 1);
       random_cases(300, 5, 7, 0, "random at rate");
       $display("random at rate: %0d jobs aborted", jobs_aborted);

@@ -114,3 +114,37 @@ Hold is unchecked here, as before. Seed 2's margin is 1.2 MHz.
 A full synthesis and a place and route of seed 2 were started with this RTL and the rest of the board as it stood (`--timing-allow-fail`). Synthesis charged 33,358 LUT equivalents to the matching path (34,913 in the first full run, whose other RTL differed). After placement nextpnr estimated 58.5 MHz for the match clock. Routing was stopped unfinished at the deadline (135,580 of 311,800 arcs left after 956 s), so whether the deadline path is gone from the full device is not known.
 
 The top-level testbench was run on three cases with this RTL. `smoke` (20 primitives) and `b3_occupancy` (300) passed. `l4_abort` failed with 12 misses: all 24 of its tracks came back timed out, also the 12 that may not. The same case with the original matching RTL fails in exactly the same way, so the change did not cause it. The cause was not found.
+
+## Residual cut as a window compare
+
+The sixteen cuts `r*WGT <= RCUT` are now evaluated as `r <= R[wclass]`, where `R[w]` is the largest `r` from 0 to 4095 with `r*WGT[w] <= RCUT`. Because `r*WGT` never decreases with `r`, both forms pass exactly the same residuals. `R` is found by `cut_radius` in `match_pkg`, twelve multiply-and-compare steps that set one bit at a time from the top, with the product formed at 15 bits. While the settings are constants, `match_core` builds the default table with it at elaboration (90, 60, 45 and 30 for weights 2, 3, 4 and 6 at `RCUT` 180) and keeps it in `match_radius`, whose write port is tied off until the register bus can load it by the same search.
+
+An engine lane no longer forms a magnitude or a product. Once per cluster the engine adds `R` to the hit time (`T + R`), and each lane subtracts its `t[h]` and checks that the offset lies in 0 to `2R`. A class with `R` of 4095 passes every lane, also a residual that was clamped, so it bypasses the window. The pipeline keeps its five stages, so the job latency and the beat envelope are unchanged (23 and 29 cycles for the empty jobs, 20 beats the smallest timeout).
+
+The lane arithmetic is checked by `tb_match_cut`, part of `make match-unit`. It calls the package functions that the engine uses and compares them with `min(|T - t|, 4095)*WGT <= RCUT` for every weight 0 to 7, fourteen cuts (0, 1, 2, 5, 29, 30, 179, 180, 181, 1000, 4094, 4095 and two random), every arrival time `T` from -2048 to 3071, hit times `t` at the window edges, at the clamp and at the 13-bit saturation, and every 1021st `t` up to 20,478 (21.2 million points, no difference). It also checks that each `R` passes and `R + 1` does not. The same run with every `R` one too large (`+radius_error=1`) must fail, and does (`ERROR: T -2048 t 2045 weight 0 rcut 0 radius 0: window 0, product 1`, 3.6 million differences). Once by hand, a copy of `cut_radius` with the product truncated to 12 bits also failed (`ERROR: weight 2 rcut 0: radius 2048`). The functional suite compares the whole engine with the reference at the default settings only.
+
+### Run 4
+
+| Block | LUT4 | CCU2C | FF | Logic cells (LUT4 + 2 CCU2C) |
+|---|---|---|---|---|
+| engine alone, before (weighted cut) | 1,870 | 615 | 1,328 | 3,100 |
+| engine alone, after (window compare) | 848 | 395 | 1,167 | 1,638 |
+| `match_core`, before | 22,358 | 5,310 | 16,568 | 32,978 |
+| `match_core`, after | 14,561 | 3,694 | 15,168 | 21,949 |
+
+The engine alone has its settings as ports, so its table is not constant here. In `match_core` the table is constant, and `match_core` is 11,029 logic cells (33.4 %) and 1,400 flip-flops smaller, in line with the scratch engine's estimate of 34 %. Both pairs of rows were synthesized with `synth_ecp5 -nowidelut` from the same tree, before and after the engine change, and both include the crossbar's fix for aborted jobs (see the crossbar's record), so the `match_core` figures are 449 cells above run 3's 32,529.
+
+| Run | RTL | Seeds | Fmax after routing (MHz) | Packed logic cells | Flip-flops |
+|---|---|---|---|---|---|
+| 3 | age compared a cycle ahead, far flag, 13-bit arrival times | 1, 2, 3 | 110.62, 108.17, 110.66 | 3,482 | 1,328 |
+| 4 | residual cut as a window compare | 1, 2, 3 | 122.73, 124.41, 123.18 | 1,888 | 1,167 |
+
+The weighted cut is gone from the worst path. It is now the slow decision, from the comparator tree's winner into the multiplier for `(tmin - T0)*SLOW_K1`:
+
+```
+seed 1  8.15 ns  t2_best_TRELLIS_FF_Q_5 -> t3_lhs_TRELLIS_FF_Q_24   5.06 ns logic, 3.09 ns routing
+```
+
+### Not checked
+
+Hold is unchecked, as before. The board was not placed and routed with this RTL, so the effect on the full device's match clock is not known.

@@ -69,3 +69,40 @@ The crossbar was checked for area together with the engines (the figures and the
 | 7 | none (rerun beside engine run 3) | 1, 2, 3 | 116.40, 113.01, 110.74 | 10,219 | merge loop |
 
 A shared merge that would save about 2,000 LUT4 is described in the engine's record. It was not built.
+
+## Returns of aborted jobs
+
+The top-level case `l4_abort` failed with every one of its 24 tracks timed out, also the 12 lighter tracks that must finish. We added temporary prints to the engines and ran the case. In every group the two heavy jobs (regions 2, 3, 10 and 11, 40 beats each) were aborted after 44 cycles as intended, but the follower on engine 0, which reads region 3 only, received its first beat 32 cycles after it started and was aborted with none of its two requests complete:
+
+```
+20712500  engine[1]  EXPIRED state=1 lasts=0 requests=8
+20750000  engine[0]  START bx=3950 regions=0008
+20850000  engine[1]  BEAT gen=1 mygen=2 take=0      (27 such beats until 21175000)
+21150000  engine[0]  BEAT gen=2 mygen=2 head=1 take=1
+21212500  engine[0]  EXPIRED state=1 lasts=0 requests=2
+```
+
+An abort cancels only the requests still pending in the bank's table. By the time a heavy job is aborted, all four of its requests to a bank have usually been granted, because a bank holds up to five beyond the table (the held grant, the two-entry request slice, and the bank's own held and active request). The bank still answers them, and the crossbar sent those stale beats through the aborted engine's merge, which moves one beat a cycle for all four banks of the job. So each bank ran at about a quarter of its rate for some 30 cycles after the abort, and a job that reads the same banks waits behind them. Nothing was blocked for good, but the wait was longer than the followers' budget.
+
+The fix drops stale returns at the bank side. The crossbar keeps the generation of each engine's live job (set by the request load, cleared by the abort). A return whose tag does not match is marked as it enters the bank slice and is then taken from the slice at once without entering the engine-side buffer. Each bank then clears its granted requests at one beat a cycle on its own. Granted requests are not withdrawn, because the bank may already have taken them. A beat whose job is aborted while it waits in the slice still goes to the engine, which drops it by its generation as before.
+
+The first version made the check on the slice's output. It fixed the case but put the tag decode into the push of the engine-side buffer, and the crossbar fell to 91.73, 93.30 and 77.30 MHz (seed 3: 12.94 ns, 2.12 ns logic, from the slice's tag through the stale check and the buffer's push into `far_head`). Marking the beat on entry takes the check out of that loop. A job's first return cannot reach the slice before its load has set the generation, and an old generation never becomes live again, so an early mark can let a stale beat through but never drop a live one.
+
+A unit test (`heavy abort` in the budget suite) sends two four-region jobs of 40 beats seven cycles apart and, once both are aborted, two one-region jobs of 10 beats on the same crossing. Before the fix both followers gave no result (`ERROR: heavy abort: a job after the aborts gave no result`); after it they took 34 and 36 cycles of the 44. The bank model needed no change, as it already holds a beat while `bank_ret_ready` is low and serves one request at a time. With the final crossbar and engine every top-level case passed (11 cases and the corrupted-expectation run of `smoke`), `l4_abort` with 12 results and 12 timed-out primitives, and the full case `b2_backtoback` with 1,000 results.
+
+The followers keep only 8 to 10 cycles of margin here, and a job that reads banks still busy with another engine's live job waits as before (the specification's `W`).
+
+| Run | Change | Seeds | Fmax after routing (MHz) | Logic cells | Worst path |
+|---|---|---|---|---|---|
+| 8 | stale returns dropped, checked on the slice's output | 1, 2, 3 | 91.73, 93.30, 77.30 | not recorded | slice tag, stale check, buffer push (12.9 ns) |
+| 9 | stale mark taken as the beat enters the slice | 1, 2, 3 | 113.28, 110.18, 116.86 | 10,692 | request pending to `held_entry` (seed 1), buffer count to slice enable (seed 2) |
+
+Yosys maps the crossbar of run 9 to 9,090 LUT4, 480 CCU2C, 64 distributed RAMs and 5,640 flip-flops, against 8,617 LUT4 and 5,576 flip-flops in run 6. The 473 LUT4 are the sixteen generation checks (an 8-to-1 selection of the engine's live generation and a compare) and the wider slices. The worst paths after routing:
+
+```
+seed 1  8.83 ns  g_bank[12].pending_TRELLIS_FF_Q -> g_bank[12].held_entry_TRELLIS_FF_Q_14   2.54 ns logic, 6.29 ns routing
+seed 2  9.08 ns  far_count_TRELLIS_FF_Q_4 -> g_return[11].bank_slice.spare_data_TRELLIS_FF_Q_43   1.50 ns logic, 7.58 ns routing
+```
+
+The generation check sits on the path from the bank's return register into the slice. Out of context that path starts at a port and is not timed, and in the device the slice is placed at the bank, so the route should be short, but it is unchecked until the board is placed and routed. Hold is unchecked here, as before.
+
