@@ -55,30 +55,41 @@ module async_fifo #(
 
   // write side
   logic [AW:0] rgray_in_wr;
-  logic [AW:0] wbin_next;
+  logic [AW:0] wbin_plus1, wgray_plus1;
+  logic [AW:0] full_match;
   logic        full_r;
+  logic        do_write;
 
   cdc_sync #(.WIDTH(AW + 1), .STAGES(2)) sync_rgray (.clk(wr_clk), .d(rgray_r), .q(rgray_in_wr));
 
-  // Full is registered from the next write pointer, so the synchronized read
-  // pointer reaches no logic outside this FIFO in the same cycle.
-  assign wbin_next = wbin + (wr_en && !wr_full);
-  assign wr_full   = wr_side_rst || full_r;
-  assign wr_count  = wbin - from_gray(rgray_in_wr);
+  // Full is registered. Both candidates for the next cycle are compared with
+  // the synchronized read pointer from registered operands, and the write
+  // only selects between them, so no adder sits between the pointers and
+  // the flag.
+  assign full_match = {~rgray_in_wr[AW:AW-1], rgray_in_wr[AW-2:0]};
+  assign wr_full    = wr_side_rst || full_r;
+  assign do_write   = wr_en && !wr_full;
+  assign wr_count   = wbin - from_gray(rgray_in_wr);
 
   always_ff @(posedge wr_clk) begin
-    if (wr_en && !wr_full) mem[wbin[AW-1:0]] <= wr_data;
+    if (do_write) mem[wbin[AW-1:0]] <= wr_data;
   end
 
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
     if (wr_side_rst) begin
-      wbin   <= '0;
-      wgray  <= '0;
-      full_r <= 1'b0;
+      wbin        <= '0;
+      wgray       <= '0;
+      wbin_plus1  <= (AW + 1)'(1);
+      wgray_plus1 <= to_gray((AW + 1)'(1));
+      full_r      <= 1'b0;
     end else begin
-      wbin   <= wbin_next;
-      wgray  <= to_gray(wbin_next);
-      full_r <= to_gray(wbin_next) == {~rgray_in_wr[AW:AW-1], rgray_in_wr[AW-2:0]};
+      if (do_write) begin
+        wbin        <= wbin_plus1;
+        wgray       <= wgray_plus1;
+        wbin_plus1  <= wbin_plus1 + 1'b1;
+        wgray_plus1 <= to_gray(wbin_plus1 + 1'b1);
+      end
+      full_r <= do_write ? (wgray_plus1 == full_match) : (wgray == full_match);
     end
   end
 
