@@ -111,7 +111,7 @@ module match_core import trg_pkg::*; #(
   logic [N_ENGINES-1:0][2:0]            req_gen;
   logic [N_ENGINES-1:0]                 beat_valid;
   eng_beat_t [N_ENGINES-1:0]            beat;
-  logic [N_ENGINES-1:0]                 res_offer;
+  logic [N_ENGINES-1:0]                 res_want, res_offer;
   result_t [N_ENGINES-1:0]              res_data;
 
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
@@ -121,7 +121,8 @@ module match_core import trg_pkg::*; #(
       .req_load(req_load[e]), .req_clear(req_clear[e]), .req_regions(req_regions[e]),
       .req_bx(req_bx[e]), .req_gen(req_gen[e]),
       .beat_valid(beat_valid[e]), .beat(beat[e]),
-      .res_offer(res_offer[e]), .res_take(res_take[e]), .res_data(res_data[e]),
+      .res_want(res_want[e]), .res_offer(res_offer[e]), .res_take(res_take[e]),
+      .res_data(res_data[e]),
       .aborted(engine_abort[e]));
   end
 
@@ -142,8 +143,19 @@ module match_core import trg_pkg::*; #(
     .bank_ret_valid, .bank_ret_ready, .bank_ret);
 
   // results, one a cycle
+  // The grant is registered, because the engines are spread over the die.
+  // An engine asks one cycle before its result is ready and is taken in the
+  // next cycle if it still offers then; the engine granted in this cycle is
+  // left out of the next grant.
+  logic [N_ENGINES-1:0] res_grant, res_granted;
+
   match_rr #(.N(N_ENGINES)) result_arb (
-    .clk, .rst, .req(res_offer), .advance(1'b1), .winner(res_take), .grant(res_take));
+    .clk, .rst, .req(res_want & ~res_granted), .advance(1'b1), .winner(res_grant),
+    .grant(res_grant));
+
+  always_ff @(posedge clk) res_granted <= rst ? '0 : res_grant;
+
+  assign res_take = res_granted & res_offer;
 
   always_ff @(posedge clk) begin
     res_valid <= !rst && |res_take;

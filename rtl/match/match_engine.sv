@@ -30,6 +30,7 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
   input  eng_beat_t          beat,
 
   // result
+  output logic               res_want,
   output logic               res_offer,
   input  logic               res_take,
   output result_t            res_data,
@@ -56,6 +57,10 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
   assign expired   = state != IDLE && over;
   assign flush     = start || expired;
   assign res_offer = state == OFFER && !expired;
+
+  // The result is asked for a cycle before it is ready, from registers only,
+  // so the arbiter's grant can be registered.
+  assign res_want  = (state == DECIDE && phase[2]) || state == OFFER;
 
   // Job age, counted from the stamp and compared one cycle ahead, so that
   // res_offer and the result mux behind it start from registers.
