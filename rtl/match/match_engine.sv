@@ -58,9 +58,6 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
   assign flush     = start || expired;
   assign res_offer = state == OFFER && !expired;
 
-  // The result is asked for a cycle before it is ready, from registers only,
-  // so the arbiter's grant can be registered.
-  assign res_want  = (state == DECIDE && phase[2]) || state == OFFER;
 
   // Job age, counted from the stamp and compared one cycle ahead, so that
   // res_offer and the result mux behind it start from registers.
@@ -233,6 +230,11 @@ module match_engine import trg_pkg::*, match_pkg::*; #(
 
   // decision pipeline: T1 tree, T2 tree, T3 products and compare
   logic [2:0]         phase;
+
+  // The result is asked for a cycle before it is ready, from registers only,
+  // so the arbiter's grant can be registered.
+  assign res_want  = (state == DECIDE && phase[2]) || state == OFFER;
+
   logic signed [12:0] t3_excess;
   logic signed [29:0] t3_lhs;
   logic        [27:0] t3_rhs;
