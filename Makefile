@@ -15,6 +15,9 @@ all: ci
 
 include $(sort $(wildcard mk/*.mk))
 
+# units timed alone
+FULL_TARGETS += hit-ooc match-ooc
+
 ci: $(CI_TARGETS)
 
 ci-targets:
