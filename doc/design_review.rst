@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, and
 a second reading settled four more cases (R1 to R4). A later check of the bank
 reuse margin added R5. Each row gives the case that fails without the fix, its
 severity, the fix or the reason for none, and the tests or runs that exist for
-it with their results at commit 14c11db. Plain names are cases of the
+it with their results at commit 7310921. Plain names are cases of the
 top-level testbench (``make tb``). Unit tests are named by their make target
 (``hit-unit``, ``match-unit``, ``out-unit``) and the test inside it.
 
@@ -39,7 +39,7 @@ top-level testbench (``make tb``). Unit tests are named by their make target
        with a sync header and CRC-6.
      - ``b2_short`` (100 back-to-back tracks at 12 M/s), ``b2_backtoback``
        (1,000, run outside CI)
-     - ``b2_short`` passes. ``b2_backtoback``: result pending
+     - pass, 1,100 primitives in the two cases
    * - B3
      - Reading all eight slots of four regions and two crossings takes 64
        reads against about 24 cycles, and finding the last hit slot by slot
@@ -120,7 +120,7 @@ top-level testbench (``make tb``). Unit tests are named by their make target
        the builder take flags from the crossings they read.
      - ``l1_dead_left``, ``o1_crc_error``, overflow in ``l4_abort``,
        ``hit-unit`` banks (overflow, stale, lazy clear, ranges)
-     - pass, except ``l4_abort``, which fails (see L4)
+     - pass
    * - L2
      - Reading 40 slots a bank took 20 crossings, so an accept at 240 read
        crossing ``x + 2`` after reuse, and builder priority stalled engines
@@ -141,9 +141,11 @@ top-level testbench (``make tb``). Unit tests are named by their make target
      - The out domain stamps, reserves slot ``arrival + 32`` and sends a
        timed-out primitive for any reserved slot without a result.
      - ``out-unit`` match_reset (out path alone, match side reset in
-       mid-traffic, a result taken in the first cycle after it). No
-       top-level case yet
-     - unit test passes
+       mid-traffic, a result taken in the first cycle after it), and
+       ``top-unit`` domain_resets (the match domain of the whole board reset
+       by force with a track in every slot)
+     - pass. Every track arriving in the reset got a timed-out primitive at
+       exactly 32 crossings
    * - L4
      - Returns of an aborted job arrived during the next job and were counted
        against the wrong windows.
@@ -153,9 +155,11 @@ top-level testbench (``make tb``). Unit tests are named by their make target
        requests are cancelled.
      - ``l4_abort``, ``match-unit`` abort (stale returns of aborted jobs,
        then a job on the same regions)
-     - ``l4_abort`` fails: all 24 tracks time out, including the 12 that
-       must finish, because return beats are held back by the crossbar's
-       ready after the aborts. The unit test passes
+     - pass, 12 exact primitives and 12 timed out where allowed. The first
+       crossbar dropped stale beats only at the engine, which slowed the
+       banks for about 30 cycles after an abort and timed the followers out
+       too. Stale beats are now dropped as they enter the bank's slice, and
+       the ``match-unit`` heavy-abort test fails without that
    * - L5
      - A reset of the out domain alone restarted its crossing counter, and
        every later primitive left late until the next loss of lock.
@@ -163,9 +167,10 @@ top-level testbench (``make tb``). Unit tests are named by their make target
      - A master counter reset only with the PLL. Copies load at a crossing
        boundary when their reset ends and are compared with the master, and
        no deadline uses them (see R4).
-     - ``out-unit`` match_reset, trk_reset and out_reset. No top-level
-       reset case and no register access yet
-     - unit tests pass
+     - ``out-unit`` match_reset, trk_reset and out_reset, ``top-unit``
+       domain_resets (match, out, hitl, hitr, sram and trk reset alone in
+       mid-traffic). No register access yet
+     - pass
    * - R1
      - Track slots last 10/3 crossings, so back-to-back tracks end in out
        cycles 0, 1 and 2 in turn. With one read per crossing, the third of
@@ -178,7 +183,7 @@ top-level testbench (``make tb``). Unit tests are named by their make target
      - ``out-unit`` phases (slot ends at the three crossing phases and a
        1 ns sweep) and drift (2000 ppm), ``b4_phase_p1``, ``p2``, ``p3``,
        ``b2_backtoback``
-     - pass. ``b2_backtoback``: result pending
+     - pass
    * - R2
      - After an out reset the CLKDIVF may start on the other edge clock
        cycle. Frames then leave 4.17 ns (two bits) off, and a phase counter
@@ -188,10 +193,12 @@ top-level testbench (``make tb``). Unit tests are named by their make target
        match and sram clocks of the same VCO. The phase is checked after
        every out reset, and the start sequence is repeated until it is
        right.
-     - no committed test. One throwaway top-level simulation with a forced
-       wrong phase saw the check repeat the out reset until the phase was
-       right
-     - not tested
+     - ``top-unit`` out_phase_retry: after two restarts the divider is held
+       one extra edge-clock cycle, the other phase a real divider can start
+       on
+     - pass. The check repeated the out reset twice and frames kept their
+       offset. The wrong start is made by the testbench, not by the divider
+       model
    * - R3
      - A frame covers 1000 to 1010. D12.7 received as D12.6 turns ``bx``
        ``0xEC`` into ``0xCC``. Extended with the current upper bits, the hit
@@ -213,8 +220,11 @@ top-level testbench (``make tb``). Unit tests are named by their make target
      - Deadlines are local budgets, slots follow the out domain's own count,
        and copies reload after a correction confirmed by two agreeing
        markers.
-     - marker correction in mid-traffic
-     - built, not yet tested
+     - ``top-unit`` marker_correction: one disagreeing marker, then a
+       restarted count confirmed by two markers, with tracks in every slot
+       around it
+     - pass. Every copy reloaded, and every primitive left at exactly 32
+       crossings
    * - R5
      - A lane at completion point 999 sends a bad frame. Its corrupt mark of
        1000 to 1031 takes over the entries of crossings 744 to 775. An accept
@@ -243,7 +253,7 @@ flipped, which fails as it must. Every frame left 12.5 ns after the start of
 its crossing, and the first frame 443 crossings after the crossing clock
 started.
 
-.. list-table:: Tests and runs at commit 14c11db
+.. list-table:: Tests and runs at commit 7310921
    :header-rows: 1
    :widths: 24 52 24
 
@@ -260,8 +270,7 @@ started.
    * - ``b2_backtoback``
      - 1,000 back-to-back tracks at 12 M/s, no loss of lock, no dropped
        track, latency of every primitive
-     - run outside CI, result pending. It passed bit for bit in a diagnostic
-       run with a longer lead-in, before the start-up fix of the banks
+     - pass, 1,000 primitives
    * - ``b3_occupancy``
      - tracks in every slot at full rate and typical occupancy, no timeouts
      - pass, 300 primitives
@@ -283,8 +292,7 @@ started.
    * - ``l4_abort``
      - forced timeouts, then tracks of the same crossing and regions, sent
        after the heavy jobs' budget has run out
-     - fails: all 24 tracks time out, 12 of them where a primitive is
-       required (see L4)
+     - pass, 12 primitives and 12 allowed timeouts
    * - ``hit-unit``
      - lane receiver with CRC errors, a corrupted crossing byte, disparity
        errors, slips and loss, banks with overflow, stale reads, lazy clear
@@ -300,15 +308,21 @@ started.
        cycle after it, track and out domain resets, realignment counted in
        ``phase_changes``
      - pass, 121 runs, and a planted short receive pipeline caught
+   * - ``top-unit``
+     - out reset repeated until the out phase is right, marker correction,
+       each domain reset alone in mid-traffic, loss and return of the left
+       forwarded clock
+     - pass, and a sequencer released without its phase check caught
    * - ``make model``
      - the readout protocol in two Murphi models, and a seeded bug that must
        fail
      - pass (see the model-check record)
    * - ``make pnr``
      - full place and route on the frozen pinout
-     - two exploratory runs with timing failures allowed. Timing not met
-       (match clock 63.5 MHz of 80, logic 92 % full), and nextpnr-ecp5 gives
-       no hold analysis. The bitstream of one seed packs
+     - four exploratory runs with timing failures allowed. In the fourth, at
+       commit 178be53, the logic is 69 % full and the match clock reaches
+       73.1 to 78.8 MHz of 80 (see the fourth run's record). Timing is not
+       met, nextpnr-ecp5 gives no hold analysis, and the bitstream packs
    * - event builder, accept, top-level reset and marker-correction cases
-     - O3, O4, L2, L3, L5, R2, R4, R5
+     - O3, O4, L2, R5
      - not built yet
