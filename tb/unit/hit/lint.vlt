@@ -1,5 +1,5 @@
 `verilator_config
-// The shared package carries constants and helpers of every unit, and the hit
+// The shared package carries constants and functions of every unit, and the hit
 // path uses few of them.
 lint_off -rule UNUSEDPARAM -file "rtl/pkg/trg_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "rtl/pkg/trg_pkg.sv"

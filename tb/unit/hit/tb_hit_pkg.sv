@@ -1,4 +1,4 @@
-// Testbench helpers for the hit path: 8b/10b encoder, check sums, lane words
+// Testbench functions for the hit path: 8b/10b encoder, check sums, lane words
 package tb_hit_pkg;
 
   // 5b/6b codes for running disparity negative, abcdei with a in bit 5
