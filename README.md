@@ -90,12 +90,13 @@ Each figure names the commit it was made at and the record that holds it.
 
 ## Known issues
 
-- Timing is not met on the full device (table above). The fourth run's worst paths were fixed in 4709c9b (FIFO full flag, which brought the out clock to 120 MHz) and 649ea8c (registered result grant, not yet in a full run). The link and track clocks' worst paths now start at their reset flip-flops, which drive synchronous resets across many lanes; a reset tree is the next fix.
+- Timing is not met on the full device (table above). The fourth run's worst paths were fixed in 4709c9b (FIFO full flag, which brought the out clock to 120 MHz) and 649ea8c (registered result grant, not yet in a full run). The link and track clocks' worst paths now start at their reset flip-flops, which drive synchronous resets across many lanes; a reset tree is the next fix. Yosys merges identical register copies of a reset, and on a small design `setattr -set keep 1` on their flip-flops kept them apart; that has not been tried on the board.
 - The event builder, SRAM controller, Ethernet, register bus and statistics buffers are not built, so accept validation has no reader and synthesis removes it, and the tables and constants are fixed at their defaults. Non-default table settings are untested.
 - The match and sram domains cannot be reset alone from the RTL's own reset sources (their reset is the PLL-level reset); the directed tests reset them by force.
 - The 32-crossing latency has 1.8 match cycles of margin with the engine budget of 44, from the cell models' latencies without routing delay. The track stamp's receive constant comes from the same models and needs calibrating on a board.
 - Track link: lane deskew needs idle slots, so a realignment under a track in every slot does not complete. The elastic buffer is not re-centred and would lose entries under a frequency offset (the track link is assumed frequency-locked to the crossing clock).
 - Region banks join two realignments or idle jumps within 256 crossings into one flagged range, which flags good crossings between them, stricter than the data formats chapter; no case tests it. The entries' 2-bit generation repeats after four long realignments.
+- The review findings O3, O4, L2 and R5 belong to the event builder and have no test yet.
 - A bad frame's corrupt marks reach 32 crossings ahead and can cut an event record at a large accept lag (review row R5); not fixed.
 - After the first alignment a bank reports crossings before it as incomplete where the model says stale. The primitive is the same.
 - The bank alone misses 107 MHz on one of three seeds (106.2 MHz).
