@@ -76,13 +76,13 @@ Each figure names the commit it was made at and the record that holds it.
 | Readout protocol model-checked before its RTL | two Murphi models pass in 9 s and under 1 s, and fail on a seeded bug | 2479a71 | `runs/model_check.md` |
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing | 1aaac6c | `runs/physics.md` |
 | Planted bugs caught | 3 of 3 (one in the pinout) | c68c122 | `tests/planted/bugs.tsv` |
-| Bitstream packs | from seed 1 of the fourth and fifth runs | 4709c9b | `runs/pnr_fifth/record.md` |
+| Bitstream packs | from seed 1 of the fourth, fifth and sixth runs | 7310921 | `runs/pnr_sixth/record.md` |
 
 ### Open
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| Every clock met on the committed seed and one other | not met. Fifth run: match 74.2-78.0 MHz (80), hitl 100.0-108.4 and hitr 101.7-109.9 MHz (120), track 91.5-106.8 MHz (120); out 120.1-128.7 MHz meets 120 on all four seeds | 4709c9b | `runs/pnr_fifth/record.md` |
+| Every clock met on the committed seed and one other | not met. Sixth run: match 74.0-90.2 MHz (80, met on seed 2 only), hitl 108.2-118.8 and hitr 110.6-115.5 MHz (120), track 93.6-96.6 MHz (120); out 130.2-138.9 MHz meets 120 on all four seeds; 70 % of the logic cells | 7310921 | `runs/pnr_sixth/record.md` |
 | Event builder, SRAM controller, Ethernet MAC, register bus, statistics | not built; their pins are driven idle | | |
 | Hold timing | not analysed (nextpnr-ecp5 reports none) | | |
 | Clock crossings bounded in the routed delays | listed from nextpnr's report and compared by hand, no script | 178be53 | `runs/pnr_fourth/record.md` |
@@ -90,7 +90,7 @@ Each figure names the commit it was made at and the record that holds it.
 
 ## Known issues
 
-- Timing is not met on the full device (table above). The fourth run's worst paths were fixed in 4709c9b (FIFO full flag, which brought the out clock to 120 MHz) and 649ea8c (registered result grant, not yet in a full run). The link and track clocks' worst paths now start at their reset flip-flops, which drive synchronous resets across many lanes; a reset tree is the next fix. Yosys merges identical register copies of a reset, and on a small design `setattr -set keep 1` on their flip-flops kept them apart; that has not been tried on the board.
+- Timing is not met on the full device (table above), after three changes aimed at it: the matching path's area (33 % fewer cells), the FIFO's full flag (4709c9b, out clock to 120 MHz) and the registered result grant (649ea8c, match clock to 90 MHz on one seed). The worst match and track paths now start at their domains' reset flip-flops, which drive synchronous resets across the die; a reset tree is the next fix. Yosys merges identical register copies of a reset, and on a small design `setattr -set keep 1` on their flip-flops kept them apart; that has not been tried on the board.
 - The event builder, SRAM controller, Ethernet, register bus and statistics buffers are not built, so accept validation has no reader and synthesis removes it, and the tables and constants are fixed at their defaults. Non-default table settings are untested.
 - The match and sram domains cannot be reset alone from the RTL's own reset sources (their reset is the PLL-level reset); the directed tests reset them by force.
 - The 32-crossing latency has 1.8 match cycles of margin with the engine budget of 44, from the cell models' latencies without routing delay. The track stamp's receive constant comes from the same models and needs calibrating on a board.
