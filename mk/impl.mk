@@ -18,8 +18,8 @@ COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} 
 PNR_ALLOW_FAIL ?= 0
 PNR_FLAGS := --placer static $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail)
 
-.PHONY: cells-test top-lint synth pack pack-check-broken pnr bitstream pnr-hold-check reset-keep-check
-CI_TARGETS   += cells-test top-lint synth pack pack-check-broken pnr-hold-check reset-keep-check
+.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken pnr bitstream pnr-hold-check reset-keep-check
+CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken pnr-hold-check reset-keep-check
 FULL_TARGETS += pnr bitstream
 
 # cell models
@@ -42,7 +42,7 @@ top-lint:
 # Each stage depends on a file holding a hash of its inputs' contents and its
 # tool's version. The file is rewritten, at parse time, only when the hash
 # changes, so stages rerun on content and never on dates.
-SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/cells_stub.py syn/unit_stat.py
+SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/carry_ends.py syn/cells_stub.py syn/unit_stat.py
 PACK_INPUTS  := $(LPF_FILES) pnr/check_ports.py
 PNR_INPUTS   := $(LPF_FILES) pnr/summary.py pnr/draw_placement.py
 
@@ -71,12 +71,44 @@ $(IMPL)/trg_top.json: $(IMPL)/synth.hash
 	$(call COPIES_KEPT,$(IMPL)/synth/reset_bits.txt $(IMPL)/synth/reset_kept.txt)
 	mv $(IMPL)/synth/trg_top.json $@
 
+# Cut carry outputs, on a set of adders and comparisons: some are cut, the
+# packed netlist loses two logic cells for each, and every cut output is one
+# that nothing reads. A netlist whose cut output is read, and one without
+# port directions, must be refused.
+CARRY_CHECK := $(BUILD)/carry_check
+CARRY_COMB   = grep -o 'TRELLIS_COMB: *[0-9]*' $(CARRY_CHECK)/$(1).log | grep -o '[0-9]*$$'
+
+carry-ends-check:
+	rm -rf $(CARRY_CHECK) && mkdir -p $(CARRY_CHECK)
+	yosys -q -p "read_slang tests/cases/carry/ops.sv --top ops; synth_ecp5 -nowidelut -top ops -json $(CARRY_CHECK)/mapped.json"
+	$(PYTHON) syn/carry_ends.py $(CARRY_CHECK)/mapped.json $(CARRY_CHECK)/cut.json | tee $(CARRY_CHECK)/cut.txt
+	cuts=$$(grep -o '[0-9]* unread' $(CARRY_CHECK)/cut.txt | cut -d' ' -f1); test "$$cuts" -gt 0; \
+	for n in mapped cut; do nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only \
+	  --json $(CARRY_CHECK)/$$n.json -q -l $(CARRY_CHECK)/$$n.log || exit 1; done; \
+	before=$$($(call CARRY_COMB,mapped)); after=$$($(call CARRY_COMB,cut)); \
+	echo "logic cells $$before before, $$after after $$cuts cuts"; test "$$after" -eq $$((before - 2 * cuts))
+	$(PYTHON) syn/carry_ends.py --verify $(CARRY_CHECK)/mapped.json $(CARRY_CHECK)/cut.json
+	$(PYTHON) tests/cases/carry/cut_read.py $(CARRY_CHECK)/cut.json $(CARRY_CHECK)/bad.json
+	! $(PYTHON) syn/carry_ends.py --verify $(CARRY_CHECK)/mapped.json $(CARRY_CHECK)/bad.json > $(CARRY_CHECK)/bad.out
+	grep -q "is cut but is read" $(CARRY_CHECK)/bad.out
+	sed 's/"port_directions"/"directions"/' $(CARRY_CHECK)/mapped.json > $(CARRY_CHECK)/undirected.json
+	! $(PYTHON) syn/carry_ends.py $(CARRY_CHECK)/undirected.json $(CARRY_CHECK)/undirected_cut.json
+	@echo "carry-ends-check: unread carry outputs cut, two cells saved each, a read cut refused"
+
+# nextpnr puts a feed-out cell behind every carry chain whose last carry
+# output is a net, read or not, so the unread ones are cut for place and
+# route. The netlist simulations keep the synthesis output. The script is
+# among the synthesis inputs, so a change to it redoes both.
+$(IMPL)/trg_top_pnr.json: $(IMPL)/trg_top.json
+	$(PYTHON) syn/carry_ends.py $< $@.new | tee $(IMPL)/carry_ends.txt
+	mv $@.new $@
+
 # packing, with every port checked for a site and an I/O type
 pack: $(IMPL)/pack.done
 
-$(IMPL)/pack.done: $(IMPL)/trg_top.json $(IMPL)/pack.hash
-	$(PYTHON) pnr/check_ports.py $(IMPL)/trg_top.json trg_top $(LPF_FILES)
-	$(NEXTPNR) $(foreach f,$(LPF_FILES),--lpf $(f)) --json $(IMPL)/trg_top.json --pack-only \
+$(IMPL)/pack.done: $(IMPL)/trg_top_pnr.json $(IMPL)/pack.hash
+	$(PYTHON) pnr/check_ports.py $(IMPL)/trg_top_pnr.json trg_top $(LPF_FILES)
+	$(NEXTPNR) $(foreach f,$(LPF_FILES),--lpf $(f)) --json $(IMPL)/trg_top_pnr.json --pack-only \
 	  -q -l $(IMPL)/pack.log
 	touch $@
 
@@ -104,12 +136,12 @@ reset-keep-check: rtl/common/reset_sync.sv tests/cases/reset_copies/four_copies.
 # place and route, four seeds side by side, the committed seed first
 pnr: $(IMPL)/pnr_summary.md
 
-$(IMPL)/seeds.done: $(IMPL)/trg_top.json $(IMPL)/pnr.hash
+$(IMPL)/seeds.done: $(IMPL)/trg_top_pnr.json $(IMPL)/pnr.hash
 	rm -f $@ $(IMPL)/pnr_summary.md
 	$(foreach s,$(PNR_SEEDS),rm -rf $(IMPL)/seed$(s) && mkdir -p $(IMPL)/seed$(s);)
 	$(foreach s,$(PNR_SEEDS),( /usr/bin/time -f '%e s, %M kB' -o $(IMPL)/seed$(s)/time.txt \
 	  $(NEXTPNR) $(PNR_FLAGS) --seed $(s) $(foreach f,$(LPF_FILES),--lpf $(f)) \
-	  --json $(IMPL)/trg_top.json --write $(IMPL)/seed$(s)/routed.json \
+	  --json $(IMPL)/trg_top_pnr.json --write $(IMPL)/seed$(s)/routed.json \
 	  --textcfg $(IMPL)/seed$(s)/trg_top.config --report $(IMPL)/seed$(s)/report.json \
 	  --placed-svg $(IMPL)/seed$(s)/placed.svg -q -l $(IMPL)/seed$(s)/nextpnr.log; \
 	  echo $$? > $(IMPL)/seed$(s)/status; \
