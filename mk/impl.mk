@@ -71,36 +71,54 @@ $(IMPL)/trg_top.json: $(IMPL)/synth.hash
 	$(call COPIES_KEPT,$(IMPL)/synth/reset_bits.txt $(IMPL)/synth/reset_kept.txt)
 	mv $(IMPL)/synth/trg_top.json $@
 
-# Cut carry outputs, on a set of adders and comparisons: some are cut, the
-# packed netlist loses two logic cells for each, and every cut output is one
-# that nothing reads. A netlist whose cut output is read, and one without
-# port directions, must be refused.
-CARRY_CHECK := $(BUILD)/carry_check
-CARRY_COMB   = grep -o 'TRELLIS_COMB: *[0-9]*' $(CARRY_CHECK)/$(1).log | grep -o '[0-9]*$$'
+# Carry-chain ends, on a set of adders and comparisons: the rebuilt chains
+# with the yosys cell models must be proved equal to their source, the netlist
+# for place and route must differ from them only at the chain ends and pack
+# into fewer logic cells than the synthesis output. A chain head that makes
+# the wrong carry must fail the proof, a cut carry output that is read must
+# fail the comparison, and a netlist without port directions is refused.
+CARRY_CHECK   := $(BUILD)/carry_check
+YOSYS_MODELS   = $(shell yosys-config --datdir)/lattice
+CARRY_COMB     = grep -o 'TRELLIS_COMB: *[0-9]*' $(CARRY_CHECK)/$(1).log | grep -o '[0-9]*$$'
+CARRY_PROVE    = { yosys -q -p "read_json $(CARRY_CHECK)/$(1).json; rename ops ops_net; \
+  write_verilog -noattr $(CARRY_CHECK)/$(1).v" && yosys -q -l $(CARRY_CHECK)/$(1)_proof.log -p "read_verilog \
+  -D NO_INCLUDES -I $(YOSYS_MODELS) $(YOSYS_MODELS)/cells_sim_ecp5.v; read_verilog $(CARRY_CHECK)/$(1).v; \
+  hierarchy -top ops_net; proc; flatten; design -stash gate; read_slang tests/cases/carry/ops.sv --top ops; \
+  design -copy-from gate -as ops_net ops_net; miter -equiv -flatten -make_assert ops ops_net miter; \
+  hierarchy -top miter; sat -verify -prove-asserts -set-def-inputs miter"; }
 
 carry-ends-check:
 	rm -rf $(CARRY_CHECK) && mkdir -p $(CARRY_CHECK)
 	yosys -q -p "read_slang tests/cases/carry/ops.sv --top ops; synth_ecp5 -nowidelut -top ops -json $(CARRY_CHECK)/mapped.json"
-	$(PYTHON) syn/carry_ends.py $(CARRY_CHECK)/mapped.json $(CARRY_CHECK)/cut.json | tee $(CARRY_CHECK)/cut.txt
-	cuts=$$(grep -o '[0-9]* unread' $(CARRY_CHECK)/cut.txt | cut -d' ' -f1); test "$$cuts" -gt 0; \
-	for n in mapped cut; do nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only \
+	$(PYTHON) syn/carry_ends.py heads $(CARRY_CHECK)/mapped.json $(CARRY_CHECK)/heads.json
+	$(call CARRY_PROVE,heads)
+	$(PYTHON) syn/carry_ends.py cut $(CARRY_CHECK)/heads.json $(CARRY_CHECK)/pnr.json
+	$(PYTHON) syn/carry_ends.py verify $(CARRY_CHECK)/heads.json $(CARRY_CHECK)/pnr.json
+	for n in mapped pnr; do nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pack-only \
 	  --json $(CARRY_CHECK)/$$n.json -q -l $(CARRY_CHECK)/$$n.log || exit 1; done; \
-	before=$$($(call CARRY_COMB,mapped)); after=$$($(call CARRY_COMB,cut)); \
-	echo "logic cells $$before before, $$after after $$cuts cuts"; test "$$after" -eq $$((before - 2 * cuts))
-	$(PYTHON) syn/carry_ends.py --verify $(CARRY_CHECK)/mapped.json $(CARRY_CHECK)/cut.json
-	$(PYTHON) tests/cases/carry/cut_read.py $(CARRY_CHECK)/cut.json $(CARRY_CHECK)/bad.json
-	! $(PYTHON) syn/carry_ends.py --verify $(CARRY_CHECK)/mapped.json $(CARRY_CHECK)/bad.json > $(CARRY_CHECK)/bad.out
-	grep -q "is cut but is read" $(CARRY_CHECK)/bad.out
+	before=$$($(call CARRY_COMB,mapped)); after=$$($(call CARRY_COMB,pnr)); \
+	echo "logic cells: $$before from synthesis, $$after for place and route"; test "$$after" -lt "$$before"
+	sed '0,/"0000000000001000"/s//"0000000000000100"/' $(CARRY_CHECK)/heads.json > $(CARRY_CHECK)/bad_head.json
+	! cmp -s $(CARRY_CHECK)/heads.json $(CARRY_CHECK)/bad_head.json
+	! $(call CARRY_PROVE,bad_head)
+	grep -q "proof did fail" $(CARRY_CHECK)/bad_head_proof.log
+	$(PYTHON) tests/cases/carry/cut_read.py $(CARRY_CHECK)/pnr.json $(CARRY_CHECK)/bad_cut.json
+	! $(PYTHON) syn/carry_ends.py verify $(CARRY_CHECK)/heads.json $(CARRY_CHECK)/bad_cut.json > $(CARRY_CHECK)/bad_cut.out
+	grep -q "is cut but is read" $(CARRY_CHECK)/bad_cut.out
 	sed 's/"port_directions"/"directions"/' $(CARRY_CHECK)/mapped.json > $(CARRY_CHECK)/undirected.json
-	! $(PYTHON) syn/carry_ends.py $(CARRY_CHECK)/undirected.json $(CARRY_CHECK)/undirected_cut.json
-	@echo "carry-ends-check: unread carry outputs cut, two cells saved each, a read cut refused"
+	! $(PYTHON) syn/carry_ends.py cut $(CARRY_CHECK)/undirected.json $(CARRY_CHECK)/undirected_cut.json
+	@echo "carry-ends-check: chain ends proved and cut, fewer logic cells; wrong head, read cut and bad netlist caught"
 
-# nextpnr puts a feed-out cell behind every carry chain whose last carry
-# output is a net, read or not, so the unread ones are cut for place and
-# route. The netlist simulations keep the synthesis output. The script is
-# among the synthesis inputs, so a change to it redoes both.
-$(IMPL)/trg_top_pnr.json: $(IMPL)/trg_top.json
-	$(PYTHON) syn/carry_ends.py $< $@.new | tee $(IMPL)/carry_ends.txt
+# Chain ends for nextpnr (syn/carry_ends.py): the rebuilt chains still
+# simulate and go to the netlist runs, the cut netlist goes to place and
+# route. The script is among the synthesis inputs, so a change to it redoes
+# both.
+$(IMPL)/trg_top_chains.json: $(IMPL)/trg_top.json
+	$(PYTHON) syn/carry_ends.py heads $< $@.new | tee $(IMPL)/carry_ends.txt
+	mv $@.new $@
+
+$(IMPL)/trg_top_pnr.json: $(IMPL)/trg_top_chains.json
+	$(PYTHON) syn/carry_ends.py cut $< $@.new | tee -a $(IMPL)/carry_ends.txt
 	mv $@.new $@
 
 # packing, with every port checked for a site and an I/O type

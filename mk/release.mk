@@ -23,7 +23,7 @@ netlist_verilog = yosys -q -l $(2).log -p "read_json $(1); delete =A:blackbox; \
 netlist_run = BUILD=$(1) /usr/bin/time -f '%e s, %M kB' -o $(1)/time.txt \
   $(PYTHON) scripts/run_tb.py --netlist $(2) $(foreach f,$(NET_CELLS),--cells $(f)) --timeout 3600 $(3) smoke
 
-netlist-smoke: $(IMPL)/trg_top.json
+netlist-smoke: $(IMPL)/trg_top_chains.json
 	mkdir -p $(NET_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-WIDTH --top-module tb_inferred sim/cells/DP16KD.sv -f sim/cells/inferred.f \
 	  sim/cells/test/tb_inferred.sv -Mdir $(RELEASE)/cells -o tb > $(RELEASE)/cells.log 2>&1
@@ -38,7 +38,7 @@ netlist-smoke: $(IMPL)/trg_top.json
 # One LUT of the output frames' CRC inverted in the netlist must fail the smoke case.
 PLANT_DIR := $(RELEASE)/planted
 
-netlist-planted: $(IMPL)/trg_top.json
+netlist-planted: $(IMPL)/trg_top_chains.json
 	mkdir -p $(PLANT_DIR)
 	$(PYTHON) scripts/plant_netlist.py $< trg_top output_path.slots.crc $(PLANT_DIR)/trg_top.json
 	$(call netlist_verilog,$(PLANT_DIR)/trg_top.json,$(PLANT_DIR)/trg_top.v)
