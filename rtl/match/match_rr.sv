@@ -10,21 +10,30 @@ module match_rr #(
   output logic [N-1:0] grant
 );
 
-  logic [N-1:0]   above;
+  logic [N-1:0]   served;
+  logic [N-1:0]   upto;
   logic [2*N-1:0] both;
   logic [2*N-1:0] first;
 
   // The lowest request above the pointer, else the lowest of all, from one
   // carry chain over both halves.
-  assign both  = {req, req & above};
-  assign first = both & (~both + (2*N)'(1));
+  assign both  = {req, req & ~served};
+  assign first = both & ~(both - (2*N)'(1));
   assign grant = first[N-1:0] | first[2*N-1:N];
+
+  // The winner and every position below it. An OR per position costs fewer
+  // cells than a second carry chain.
+  always_comb begin
+    upto = '0;
+    for (int i = 0; i < N; i++)
+      for (int j = i; j < N; j++) upto[i] = upto[i] | winner[j];
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
-      above <= '1;
+      served <= '0;
     else if (advance && |winner)
-      above <= ~((winner << 1) - N'(1));
+      served <= upto;
   end
 
 endmodule

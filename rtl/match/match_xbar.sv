@@ -226,18 +226,15 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
 
   end
 
-  // return side: one slice at the bank, one buffer at the engines
-  typedef struct packed {
-    logic [NE-1:0] target;
-    eng_beat_t     beat;
-  } routed_t;
+  // Return side: one slice at the bank and one buffer in distributed RAM at
+  // the engines. The bank's ready counts credits for the buffer, so a beat
+  // for an engine never waits in the slice and the buffer needs no ready.
+  localparam int DEPTH = 4;
 
   logic [NB-1:0]          near_valid, near_ready;
   bank_ret_t [NB-1:0]     near_data;
-  logic [NB-1:0]          far_push, far_ready;
-  routed_t [NB-1:0]       far_in;
-  logic [NB-1:0][1:0]     far_count;
-  routed_t [NB-1:0]       far_head, far_next;
+  logic [NB-1:0]          far_push;
+  eng_beat_t [NB-1:0]     far_in, far_head;
   logic [NB-1:0]          far_pop;
   logic [NB-1:0][NE-1:0]  far_target;
   logic [NE-1:0][NB-1:0]  ret_grant, ret_grant_q;
@@ -250,6 +247,8 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
 
     match_tag_t tag;
     logic       stale_in, stale;
+    logic       slice_ready, room, claim;
+    logic [2:0] credits, credits_next;
     /* verilator lint_off UNUSEDSIGNAL */
     match_tag_t tag_in;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -263,62 +262,78 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     assign tag_in   = match_tag_t'(bank_ret[b].tag);
     assign stale_in = !live[tag_in.engine] || live_gen[tag_in.engine] != tag_in.gen;
 
+    // A credit is taken as an engine's beat enters the slice and given back
+    // as the beat leaves the buffer. With four credits a bank streams one
+    // beat a cycle through the three cycles from its port to the pop.
+    assign bank_ret_ready[b] = slice_ready && room;
+    assign claim             = bank_ret_valid[b] && bank_ret_ready[b] && !tag_in.builder && !stale_in;
+    assign credits_next      = credits + 3'(claim) - 3'(far_pop[b]);
+
+    always_ff @(posedge clk) begin
+      credits <= near_rst ? 3'd0 : credits_next;
+      room    <= !near_rst && credits_next != 3'(DEPTH);
+    end
+
+    // Only a builder beat can wait in the slice, so its spare entry serves
+    // the builder's ready alone.
     match_skid #(.W($bits(bank_ret_t) + 1)) bank_slice (
       .clk, .rst(near_rst),
-      .in_valid(bank_ret_valid[b]), .in_ready(bank_ret_ready[b]), .in_data({stale_in, bank_ret[b]}),
+      .in_valid(bank_ret_valid[b] && room), .in_ready(slice_ready), .in_data({stale_in, bank_ret[b]}),
       .out_valid(near_valid[b]), .out_ready(near_ready[b]), .out_data({stale, near_data[b]}));
 
     assign tag              = match_tag_t'(near_data[b].tag);
     assign bld_ret_valid[b] = near_valid[b] && tag.builder;
     assign bld_ret[b]       = near_data[b];
-    assign far_push[b]      = near_valid[b] && !tag.builder && !stale && far_ready[b];
-    assign near_ready[b]    = tag.builder ? bld_ret_ready[b] : (stale || far_ready[b]);
+    assign far_push[b]      = near_valid[b] && !tag.builder && !stale;
+    assign near_ready[b]    = !tag.builder || bld_ret_ready[b];
 
-    always_comb begin
-      far_in[b].target    = NE'(1) << tag.engine;
-      far_in[b].beat.gen  = tag.gen;
-      far_in[b].beat.d    = tag.d;
-      far_in[b].beat.head = near_data[b].head;
-      far_in[b].beat.last = near_data[b].last;
-      far_in[b].beat.data = near_data[b].data[35:4];
-    end
+    assign far_in[b].gen  = tag.gen;
+    assign far_in[b].d    = tag.d;
+    assign far_in[b].head = near_data[b].head;
+    assign far_in[b].last = near_data[b].last;
+    assign far_in[b].data = near_data[b].data[35:4];
 
-    // Two-entry buffer at the engines. The merge grants a beat one cycle
-    // before it is taken, so the buffer pops on a registered signal and
-    // offers its second entry while the head is leaving. The offers are kept
-    // per engine in registers to shorten the loop through the merge.
-    logic [1:0]    count_next;
-    routed_t       head_next, second_next;
-    logic [NE-1:0] head_offer, second_offer;
+    // Buffer at the engines. The merge grants a beat one cycle before it is
+    // taken, so the buffer pops on a registered signal and offers its second
+    // entry while the head is leaving. The offers are kept per engine in
+    // registers to shorten the loop through the merge, and the engine of the
+    // third entry is read from its own small RAM.
+    (* ram_style = "distributed" *) eng_beat_t  beats [DEPTH];
+    (* ram_style = "distributed" *) logic [2:0] engines [DEPTH];
 
-    assign far_ready[b] = !far_rst && (far_count[b] != 2'd2 || far_pop[b]);
+    logic [1:0]    write_ptr, read_ptr;
+    logic [2:0]    count, remaining;
+    logic [NE-1:0] arriving, third, head_offer, second_offer;
 
-    always_comb begin
-      count_next  = far_count[b] + 2'(far_push[b]) - 2'(far_pop[b]);
-      head_next   = far_head[b];
-      second_next = far_next[b];
-      if (far_pop[b]) begin
-        if (far_count[b] == 2'd2) begin
-          head_next = far_next[b];
-          if (far_push[b]) second_next = far_in[b];
-        end else if (far_push[b]) begin
-          head_next = far_in[b];
-        end
-      end else if (far_push[b]) begin
-        if (far_count[b] == 2'd0) head_next = far_in[b];
-        else                      second_next = far_in[b];
+    always_ff @(posedge clk) begin
+      if (far_push[b]) begin
+        beats[write_ptr]   <= far_in[b];
+        engines[write_ptr] <= tag.engine;
       end
     end
 
-    always_ff @(posedge clk) begin
-      far_count[b]  <= far_rst ? 2'd0 : count_next;
-      far_head[b]   <= head_next;
-      far_next[b]   <= second_next;
-      head_offer    <= (!far_rst && count_next != 2'd0) ? head_next.target : '0;
-      second_offer  <= (!far_rst && count_next == 2'd2) ? second_next.target : '0;
-    end
-
+    assign far_head[b] = beats[read_ptr];
+    assign arriving    = far_push[b] ? NE'(1) << tag.engine : '0;
+    assign third       = NE'(1) << engines[read_ptr + 2'd2];
+    assign remaining   = count - 3'(far_pop[b]);
     assign far_target[b] = far_pop[b] ? second_offer : head_offer;
+
+    always_ff @(posedge clk) begin
+      if (far_rst) begin
+        write_ptr    <= '0;
+        read_ptr     <= '0;
+        count        <= '0;
+        head_offer   <= '0;
+        second_offer <= '0;
+      end else begin
+        write_ptr    <= write_ptr + 2'(far_push[b]);
+        read_ptr     <= read_ptr + 2'(far_pop[b]);
+        count        <= remaining + 3'(far_push[b]);
+        head_offer   <= far_target[b] | (remaining == 3'd0 ? arriving : '0);
+        second_offer <= (remaining >= 3'd2 ? (far_pop[b] ? third : second_offer) : '0)
+                      | (remaining == 3'd1 ? arriving : '0);
+      end
+    end
 
     always_ff @(posedge clk) begin
       logic taken;
@@ -349,7 +364,7 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     always_comb begin
       merged = '0;
       for (int b = 0; b < NB; b++)
-        if (ret_grant_q[e][b]) merged = merged | far_head[b].beat;
+        if (ret_grant_q[e][b]) merged = merged | far_head[b];
     end
 
     always_ff @(posedge clk) begin
