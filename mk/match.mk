@@ -42,7 +42,9 @@ match-unit:
 	grep -q '^PASS' $(MATCH_UNIT)/budget.log
 
 # Outside CI. The comparator tree is turned round (a later hypothesis wins a
-# tie) in a copy of the engine; the hand-computed tie case must fail.
+# tie) in a copy of the engine; the hand-computed tie case must fail. A copy
+# of the crossbar that lets builder beats leave the bank slice while the
+# builder is not ready must fail the builder case.
 match-unit-mutant:
 	mkdir -p $(MATCH_UNIT)/mutant
 	sed 's/return high.votes > low.votes ? high : low;/return high.votes >= low.votes ? high : low;/' \
@@ -54,6 +56,15 @@ match-unit-mutant:
 	! $(MATCH_UNIT)/mutant/vl/Vtb_match +suite=func > $(MATCH_UNIT)/mutant/func.log 2>&1
 	grep -q '^ERROR' $(MATCH_UNIT)/mutant/func.log
 	@echo "match-unit-mutant: reversed tie rule caught"
+	sed 's/assign near_ready\[b\]    = !tag.builder || bld_ret_ready\[b\];/assign near_ready[b] = 1'"'"'b1;/' \
+	  rtl/match/match_xbar.sv > $(MATCH_UNIT)/mutant/match_xbar.sv
+	! cmp -s rtl/match/match_xbar.sv $(MATCH_UNIT)/mutant/match_xbar.sv
+	$(MATCH_VL) -GJOB_BUDGET=120 -Mdir $(MATCH_UNIT)/mutant/xbar \
+	  $(subst rtl/match/match_xbar.sv,$(MATCH_UNIT)/mutant/match_xbar.sv,$(MATCH_FILES)) $(MATCH_TB) \
+	  > $(MATCH_UNIT)/mutant/xbar_build.log 2>&1
+	! $(MATCH_UNIT)/mutant/xbar/Vtb_match +suite=func > $(MATCH_UNIT)/mutant/xbar_func.log 2>&1
+	grep -q '^ERROR.*builder' $(MATCH_UNIT)/mutant/xbar_func.log
+	@echo "match-unit-mutant: builder beats lost at a low ready caught"
 
 # Outside CI. Each block alone at a third above the match clock, seeds side by side.
 match-ooc:

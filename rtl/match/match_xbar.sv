@@ -139,8 +139,10 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     bank_req_t           held_bld;
     bank_req_t           chosen;
 
+    // A job's two requests leave bit 0 first, so bit 1 alone says that the
+    // engine still wants the bank.
     always_comb begin
-      for (int e = 0; e < NE; e++) eng_wants[e] = |pending[e];
+      for (int e = 0; e < NE; e++) eng_wants[e] = pending[e][1];
     end
 
     assign advance      = !held_valid || slice_ready;
@@ -202,8 +204,7 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
         end else if (pipe_load[REQ_STAGES][e]) begin
           pending[e] <= {2{pipe_regions[REQ_STAGES][e][b]}};
         end else if (issue_engine && eng_grant[e]) begin
-          if (pending[e][0]) pending[e][0] <= 1'b0;
-          else               pending[e][1] <= 1'b0;
+          pending[e] <= {pending[e][0], 1'b0};
         end
       end
     end

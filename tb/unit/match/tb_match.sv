@@ -38,7 +38,7 @@ module tb_match import trg_pkg::*, match_ref_pkg::*, match_store_pkg::*; #(
   assign set = '{ku: 10'(KU), hwv: 5'(HWV), hwa: 2'(HWA), t0: 12'(T0), vote_min: 4'(VOTE_MIN),
                  slow_k1: 16'(SLOW_K1), slow_k2: 16'(SLOW_K2), budget: 7'(JOB_BUDGET), builder_gap: 4'd3};
 
-  // event builder port, idle here
+  // event builder port, idle but in the builder case
   logic [15:0]      bld_req_valid = '0, bld_req_ready, bld_ret_valid, bld_ret_ready = '1;
   bank_req_t [15:0] bld_req = '0;
   bank_ret_t [15:0] bld_ret;
@@ -184,6 +184,53 @@ module tb_match import trg_pkg::*, match_ref_pkg::*, match_store_pkg::*; #(
           fail($sformatf("slot %0d latency %0d over the budget", slot, latency));
         end
       end
+    end
+  end
+
+  // Builder driver. Requests go to crossings that no engine job reads, and
+  // the builder's ready drops at random. Every answer must come back whole
+  // and in order, beside the engines' traffic.
+  bit        bld_on = 0;
+  int        bld_stall = 0;
+  bank_req_t bld_sent [16][$];
+  int        bld_next [16];
+  int        bld_reads = 0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (bld_req_valid[b] && bld_req_ready[b]) bld_sent[b].push_back(bld_req[b]);
+
+      if (bld_ret_valid[b] && bld_ret_ready[b]) begin
+        bank_req_t r;
+        int c, k;
+        if (bld_sent[b].size() == 0) begin
+          fail($sformatf("builder beat from bank %0d without a request", b));
+        end else begin
+          r = bld_sent[b][0];
+          c = int'(r.bx);
+          k = bld_next[b];
+          if (bld_ret[b].tag !== (r.tag | 8'h80) || bld_ret[b].head !== (k == 0) ||
+              bld_ret[b].last !== (k == int'(count[b][c])) ||
+              bld_ret[b].data !== (k == 0 ? {count[b][c], flags[b][c], 16'h0, r.bx} : slots[b][c][k-1]))
+            fail($sformatf("builder beat %0d of bank %0d crossing %0d differs", k, b, c));
+          if (k == int'(count[b][c])) begin
+            void'(bld_sent[b].pop_front());
+            bld_next[b] = 0;
+            bld_reads++;
+          end else begin
+            bld_next[b] = k + 1;
+          end
+        end
+      end
+
+      // no random draws while off, so that the other cases see the same traffic
+      if (bld_on && (!bld_req_valid[b] || bld_req_ready[b])) begin
+        bld_req_valid[b] <= bld_sent[b].size() < 3 && $urandom_range(7) == 0;
+        bld_req[b]       <= '{bx: 12'(3000 + $urandom_range(7)), tag: 8'($urandom_range(127))};
+      end else if (!bld_on && bld_req_ready[b]) begin
+        bld_req_valid[b] <= 1'b0;
+      end
+      bld_ret_ready[b] <= !bld_on || $urandom_range(99) >= bld_stall;
     end
   end
 
@@ -443,6 +490,32 @@ module tb_match import trg_pkg::*, match_ref_pkg::*, match_store_pkg::*; #(
       if (seen[e] == 0 || seen[e] > 2) fail($sformatf("engine %0d has %0d of the first 10 grants of bank 1", e, seen[e]));
   endtask
 
+  // Builder reads beside random jobs, with the builder's ready low in a
+  // third of the cycles. Its crossings are filled once and never change.
+  task automatic builder_case();
+    int reads;
+    for (int b = 0; b < 16; b++) begin
+      bld_next[b] = 0;
+      for (int c = 3000; c < 3008; c++) begin
+        int n = (b + c) % 9;
+        clear_crossing(b, c);
+        if (c == 3003) set_flags(b, c, 4'(b));
+        for (int k = 0; k < n; k++) put(b, c, cluster(10 * k, b, 100 * k - 400, k & 1, k & 3));
+      end
+    end
+    bld_stall = 33;
+    bld_on    = 1;
+    random_cases(100, 4, 7, 1, "builder port");
+    bld_on = 0;
+    repeat (200) @(posedge clk);
+    reads = 0;
+    for (int b = 0; b < 16; b++) reads += bld_sent[b].size();
+    if (reads != 0) fail($sformatf("builder port: %0d builder reads never answered", reads));
+    if (bld_reads < 100) fail($sformatf("builder port: only %0d builder reads answered", bld_reads));
+    $display("builder port: %0d builder reads answered", bld_reads);
+    bld_stall = 0;
+  endtask
+
   // reset in mid-traffic, then a job in the first cycle after reset
   task automatic reset_case();
     track_t tr;
@@ -620,6 +693,8 @@ module tb_match import trg_pkg::*, match_ref_pkg::*, match_store_pkg::*; #(
       random_cases(300, 4, 7, 1, "random");
       stalls(0, 0, 0);
       crossbar_case();
+      stalls(20, 30, 0);
+      builder_case();
       stalls(10, 10, 1);
       reset_case();
       stalls(0, 0, 0);
