@@ -248,7 +248,7 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
 
     match_tag_t tag;
     logic       stale_in, stale;
-    logic       slice_ready, room, claim;
+    logic       slice_ready, room, taken_in, dropped;
     logic [2:0] credits, credits_next;
     /* verilator lint_off UNUSEDSIGNAL */
     match_tag_t tag_in;
@@ -263,12 +263,15 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     assign tag_in   = match_tag_t'(bank_ret[b].tag);
     assign stale_in = !live[tag_in.engine] || live_gen[tag_in.engine] != tag_in.gen;
 
-    // A credit is taken as an engine's beat enters the slice and given back
-    // as the beat leaves the buffer. With four credits a bank streams one
-    // beat a cycle through the three cycles from its port to the pop.
+    // A credit is taken as a beat enters the slice and given back as it
+    // leaves the buffer, or the slice if it goes to the builder or is
+    // dropped. With four credits a bank streams one beat a cycle through the
+    // three cycles from its port to the pop. Every beat takes a credit, so
+    // that the stale check stays out of the path to the bank's ready.
     assign bank_ret_ready[b] = slice_ready && room;
-    assign claim             = bank_ret_valid[b] && bank_ret_ready[b] && !tag_in.builder && !stale_in;
-    assign credits_next      = credits + 3'(claim) - 3'(far_pop[b]);
+    assign taken_in          = bank_ret_valid[b] && bank_ret_ready[b];
+    assign dropped           = near_valid[b] && near_ready[b] && (tag.builder || stale);
+    assign credits_next      = credits + 3'(taken_in) - 3'(far_pop[b]) - 3'(dropped);
 
     always_ff @(posedge clk) begin
       credits <= near_rst ? 3'd0 : credits_next;
