@@ -306,7 +306,8 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     (* ram_style = "distributed" *) logic [2:0] engines [DEPTH];
 
     logic [1:0]    write_ptr, read_ptr;
-    logic [2:0]    count, remaining;
+    logic [3:0]    filled, kept;
+    logic          left_none, left_one, left_more;
     logic [NE-1:0] arriving, third, head_offer, second_offer;
 
     always_ff @(posedge clk) begin
@@ -319,23 +320,26 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     assign far_head[b] = beats[read_ptr];
     assign arriving    = far_push[b] ? NE'(1) << tag.engine : '0;
     assign third       = NE'(1) << engines[read_ptr + 2'd2];
-    assign remaining   = count - 3'(far_pop[b]);
+    assign kept        = far_pop[b] ? filled >> 1 : filled;
+    assign left_none   = !kept[0];
+    assign left_one    = kept[0] && !kept[1];
+    assign left_more   = kept[1];
     assign far_target[b] = far_pop[b] ? second_offer : head_offer;
 
     always_ff @(posedge clk) begin
       if (far_rst) begin
         write_ptr    <= '0;
         read_ptr     <= '0;
-        count        <= '0;
+        filled       <= '0;
         head_offer   <= '0;
         second_offer <= '0;
       end else begin
         write_ptr    <= write_ptr + 2'(far_push[b]);
         read_ptr     <= read_ptr + 2'(far_pop[b]);
-        count        <= remaining + 3'(far_push[b]);
-        head_offer   <= far_target[b] | (remaining == 3'd0 ? arriving : '0);
-        second_offer <= (remaining >= 3'd2 ? (far_pop[b] ? third : second_offer) : '0)
-                      | (remaining == 3'd1 ? arriving : '0);
+        filled       <= far_push[b] ? {kept[2:0], 1'b1} : kept;
+        head_offer   <= far_target[b] | (left_none ? arriving : '0);
+        second_offer <= (left_more ? (far_pop[b] ? third : second_offer) : '0)
+                      | (left_one ? arriving : '0);
       end
     end
 
