@@ -278,8 +278,8 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
       room    <= !near_rst && credits_next != 3'(DEPTH);
     end
 
-    // Only a builder beat can wait in the slice, so its spare entry serves
-    // the builder's ready alone.
+    // Only a builder beat can hold up the slice, so its spare entry is there
+    // for the builder's ready alone.
     match_skid #(.W($bits(bank_ret_t) + 1)) bank_slice (
       .clk, .rst(near_rst),
       .in_valid(bank_ret_valid[b] && room), .in_ready(slice_ready), .in_data({stale_in, bank_ret[b]}),

@@ -106,3 +106,52 @@ seed 2  9.08 ns  far_count_TRELLIS_FF_Q_4 -> g_return[11].bank_slice.spare_data_
 
 The generation check sits on the path from the bank's return register into the slice. Out of context that path starts at a port and is not timed, and in the device the slice is placed at the bank, so the route should be short, but it is unchecked until the board is placed and routed. Hold is unchecked here, as before.
 
+
+## Area: one return buffer per bank
+
+The whole board did not place, and the crossbar was about three times its estimate. Most of its return side was storage with muxes in front of it: a two-entry slice at each bank and a two-entry buffer at the engines, 46 bits an entry, with three-way next-state muxes in the buffer. We cut it to one buffer per bank and made the arbiters cheaper, without changing the grant rules or any latency.
+
+- The engine-side buffer is four entries of distributed RAM, read at its registered pointer straight into the merge. The bank's ready counts credits for it: every beat takes one as it enters the slice and gives it back as it leaves the buffer, or the slice if it goes to the builder or is dropped as stale. An engine's beat therefore never waits in the slice, and the slice's spare entry only serves the builder's ready. Four credits cover the three cycles from the port to the pop, so a bank still streams one beat a cycle.
+- The buffer's fill level is a thermometer of four bits, and the engine of its third entry is read from a small RAM of its own, so the two registered offers per engine are formed without a count.
+- The round-robin arbiter (`match_rr`, also the results' arbiter) keeps its grant rule, but its pointer is an OR per position of the winner instead of a second carry chain. A SAT proof in yosys showed the same grant and the same next pointer for every request, pointer and one-hot winner, for 8 and 16 requesters.
+- A job's two pending requests at a bank shift out, so bit 1 alone says that the engine still wants the bank.
+
+The first version took a credit only for beats bound for the engines. That put the stale check into the credit count, and seed 1's worst path ran from `live_gen` through the check into `credits` (9.13 ns). Taking a credit for every beat moved the count off that path (run 12).
+
+On the board the builder is always ready and reads neither the tag nor the stale mark, so synthesis removes the slice's spare entry and its mux. The figures below are given both for the crossbar alone and for a wrapper that ties `bld_ret_ready` high and leaves the builder's tag unread, as on the board. LUT equivalents count a CCU2C and a DPR16X4 as two LUT4s each. The packed cell counts come from `nextpnr-ecp5 --pack-only` on the same netlists.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalents | TRELLIS_COMB packed |
+|---|---|---|---|---|---|---|
+| crossbar alone, before | 9,326 | 480 | 64 | 5,729 | 10,414 | 10,928 |
+| crossbar alone, after | 8,319 | 352 | 240 | 4,417 | 9,503 | 10,625 |
+| as on the board, before | 9,309 | 480 | 64 | 5,729 | 10,397 | 10,911 |
+| as on the board, after | 7,489 | 352 | 240 | 3,649 | 8,673 | 9,663 |
+
+The whole board was synthesized with `make synth` before and after, and the flattened netlist was split by instance as `syn/unit_stat.py` does, one level further down:
+
+| `matching.xbar` in the board | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalents |
+|---|---|---|---|---|---|
+| before | 11,057 | 576 | 64 | 5,657 | 12,337 |
+| after | 9,131 | 448 | 240 | 3,577 | 10,507 |
+
+The per-bank return logic went from 4,800 to 2,991 LUT equivalents, the request side from 2,843 to 2,605, and the merges from 4,400 to 4,601, because the offers' next-state logic is now charged to the merge's nets. These figures include some logic outside the crossbar whose nets carry its names (the bank's return mux ahead of the slice and the builder's reading of its returns). The whole board fell from 79,684 to 78,039 LUT equivalents (55,706 to 53,903 LUT4, 11,617 to 11,520 CCU2C, 372 to 548 DPR16X4).
+
+Note that a DPR16X4 also takes a RAM write cell (TRELLIS_RAMW, 64 before, 240 after), whose slice cannot hold logic. The distributed RAM is still the cheapest store here: four entries of 38 bits in flip-flops need a four-way read mux of about 114 LUT4 a bank, against ten DPR16X4.
+
+| Run | Change | Seeds | Fmax after routing (MHz) | LUT equivalents (alone) | Worst path |
+|---|---|---|---|---|---|
+| 10 | before, rerun | 1, 2 | 107.48, 111.25 | 10,414 | `far_count` into `far_next` (9.30 ns), merge loop |
+| 11 | RAM buffer, credits, cheaper round-robin, pending bits shifted | 1, 2 | 109.55, 111.78 | 9,634 | `live_gen` through the stale check into `credits` (9.13 ns), merge loop |
+| 12 | every beat takes a credit | 1, 2 | 117.76, 114.81 | 9,559 | merge loop |
+| 13 | fill level as a thermometer | 1, 2, 3 | 111.88, 113.86, 116.90 | 9,503 | merge loop, `head_offer` or `served` to `far_pop` (8.94 and 8.78 ns) |
+
+Run 10 is the crossbar at the commit before these changes, placed with the same flow (the reset copies kept, as `make match-ooc` does). It differs from run 9 because the crossbar has since gained its reset copies.
+
+```
+seed 1  8.94 ns  g_return[0].head_offer_TRELLIS_FF_Q_7 -> far_pop_TRELLIS_FF_Q_6   2.71 ns logic, 6.23 ns routing
+seed 2  8.78 ns  g_merge[0].bank_arb.served_TRELLIS_FF_Q -> far_pop_TRELLIS_FF_Q_13   2.92 ns logic, 5.86 ns routing
+```
+
+The unit testbenches gave the same figures before and after (23 and 29 cycles for the empty jobs, an envelope of 20 beats, 34 and 36 cycles after the heavy aborts, 97 jobs aborted in the random run at rate). We also logged every beat that reaches an engine, with its cycle, in both crossbars under the same testbench. The logs of the budget suite are identical, and so are those of the functional suite up to the builder case, where the builder's ready starts to drop. So while the builder is always ready, as on the board, every return reaches its engine in the same cycle as before. A new case reads the builder port beside 100 random jobs with the builder's ready low in a third of the cycles, and checks every builder beat in order. A copy of the crossbar that lets builder beats leave the slice while the builder is not ready fails it (`make match-unit-mutant`).
+
+The merges remain the largest part: eight 16-to-1 merges of 38 bits, about 3,300 LUT4 as one-hot AND-OR trees, every bit of which an engine reads. With the request side (about 150 LUT equivalents a bank: pending table, arbiter, crossing adder, builder selection and the request slice) the crossbar stays well above the estimate of 3,200, and the goal of about 7,000 LUT equivalents was not reached. Getting there would need a change at the engines' port, for example fewer beat bits through the merge or merges shared by engines, and each such change costs return latency or the engines' full rate. The credits and the stale check sit on the path from the bank's port into the slice and the bank's ready, which is not timed out of context. Hold is unchecked, as before.
