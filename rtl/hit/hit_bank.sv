@@ -1,6 +1,6 @@
 // Region bank: 256 crossings of up to eight clusters, written by its lane and
-// read by crossing. Four block RAMs hold the clusters (slot k of crossing c in
-// block k mod 4 at {c[7:0], k[2]}) and two more hold per crossing the fill
+// read by crossing. Four block RAMs of nine bits each hold the clusters (slot k
+// of crossing c at {c[7:0], k}) and two more hold per crossing the fill
 // count, the status bits and the upper crossing bits as a tag, so an entry
 // left from an older crossing is cleared by its first write. The writer turns
 // each lane command into single-crossing operations (cluster, sweep or corrupt
@@ -125,7 +125,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign dec_kind     = ctl_pending ? ctl_kind : cmd.kind;
   assign dec_value    = ctl_pending ? ctl_value : cmd.value;
   assign dec_distance = dec_value - gen_complete;
-  assign cluster_x    = gen_complete + 12'd1 + 12'(8'(cmd.bx - gen_complete[7:0] - 8'd1));
+  assign cluster_x    = {gen_complete[11:8] + 4'(cmd.bx <= gen_complete[7:0]), cmd.bx};
   assign cmd_ready    = op_take && (run_left == 6'd0) && !tail_valid && !ctl_pending;
 
   // entry of the operation entering the op stage, for the status read
@@ -246,8 +246,8 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        same_crossing;
   logic [11:0] complete;
   logic        read_force;
-  logic [3:0]  ebr_we;
-  logic [8:0]  ebr_waddr;
+  logic        ebr_we;
+  logic [10:0] ebr_waddr;
   logic [35:0] ebr_wdata;
   logic        slot_free;
   logic [2:0]  slot;
@@ -391,7 +391,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    ebr_we         <= 4'h0;
+    ebr_we         <= 1'b0;
     overflow_pulse <= 1'b0;
     if (rst) begin
       complete   <= 12'h0;
@@ -402,31 +402,29 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         if (wr_moves)  complete   <= wr_x;
         if (wr_resync) read_force <= 1'b0;
         if (wr_kind == OP_CLUSTER) begin
-          if (slot_free) ebr_we[slot[1:0]] <= 1'b1;
-          else           overflow_pulse    <= 1'b1;
+          if (slot_free) ebr_we         <= 1'b1;
+          else           overflow_pulse <= 1'b1;
         end
       end
     end
-    ebr_waddr <= {wr_x[7:0], slot[2]};
+    ebr_waddr <= {wr_x[7:0], slot};
     ebr_wdata <= wr_data;
   end
 
   // cluster blocks
-  logic [8:0]       ebr_raddr;
-  logic             ebr_read;
-  logic [3:0][35:0] ebr_rdata;
+  logic [10:0] ebr_raddr;
+  logic        ebr_read;
+  logic [35:0] ebr_rdata;
 
-  for (genvar b = 0; b < 4; b++) begin : g_block
-    hit_ebr512x36 block (
-      .clk   (clk),
-      .we    (ebr_we[b]),
-      .waddr (ebr_waddr),
-      .wdata (ebr_wdata),
-      .re    (ebr_read),
-      .raddr (ebr_raddr),
-      .rdata (ebr_rdata[b])
-    );
-  end
+  hit_ebr2048x36 clusters (
+    .clk   (clk),
+    .we    (ebr_we),
+    .waddr (ebr_waddr),
+    .wdata (ebr_wdata),
+    .re    (ebr_read),
+    .raddr (ebr_raddr),
+    .rdata (ebr_rdata)
+  );
 
   // reader
   bank_req_t   req_q;
@@ -443,7 +441,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        beat_valid, beat_head, beat_last;
   logic [7:0]  beat_tag;
   logic [35:0] beat_head_data;
-  logic [1:0]  beat_sel;
   logic        can_issue, header_issue, slot_issue;
 
   // The beat register and the block outputs hold while the return is stalled.
@@ -456,7 +453,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign slot_issue   = active && can_issue;
   assign req_ready    = !rst && (!req_held || header_issue);
   assign held_index   = req_q.bx[7:0];
-  assign ebr_raddr    = {cur_index, cur_k[2]};
+  assign ebr_raddr    = {cur_index, cur_k[2:0]};
   assign ebr_read     = slot_issue;
 
   // header
@@ -470,14 +467,12 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic [11:0] ahead;
   logic [1:0][11:0] from_gap, from_jump;
   logic [1:0]  in_gap, in_jump;
-  logic [3:0]  behind;
   logic        after, recent;
   logic        taken_after, taken_usable, taken_gap, taken_jump;
   logic        seen_match;
   bank_head_t  head;
 
   assign ahead     = req.bx - complete;
-  assign behind    = 4'((complete - req.bx) >> 8);
   for (genvar r = 0; r < 2; r++) begin : g_range
     assign from_gap[r]  = gap_last[r] - req.bx;
     assign from_jump[r] = jump_last[r] - req.bx;
@@ -485,7 +480,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
     assign in_jump[r]   = jump_valid[r] && from_jump[r][11:8] == 4'h0 && from_jump[r][7:0] <= jump_span[r];
   end
   assign after     = (ahead != 12'h0) && !ahead[11];
-  assign recent    = (behind == 4'h0);
+  assign recent    = (ahead == 12'h0) || (ahead[11:8] == 4'hF && ahead[7:0] != 8'h0);
 
   assign block_status = status_t'(reader_rdata[11:0]);
   assign req_status   = taken_hit ? taken_value : block_status;
@@ -538,7 +533,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         beat_head <= 1'b0;
         beat_last <= (cur_k == cur_count - 4'd1);
         beat_tag  <= cur_tag;
-        beat_sel  <= cur_k[1:0];
         cur_k     <= cur_k + 4'd1;
       end
     end
@@ -551,6 +545,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign ret.tag   = beat_tag;
   assign ret.head  = beat_head;
   assign ret.last  = beat_head ? (beat_head_data[35:32] == 4'd0) : beat_last;
-  assign ret.data  = beat_head ? beat_head_data : ebr_rdata[beat_sel];
+  assign ret.data  = beat_head ? beat_head_data : ebr_rdata;
 
 endmodule

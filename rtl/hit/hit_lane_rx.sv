@@ -93,9 +93,18 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   assign comma_in_place = comma_seen && boundary_due && (comma_at == boundary_at);
   assign realign        = comma_seen && !comma_in_place && (!aligned || misses);
 
-  logic [9:0] symbol;
+  logic [1:0] symbol_at;
+  logic [9:0] next_symbol;
+  logic       symbol_load;
+  logic       symbol_rd;
   logic       symbol_valid;
   logic       symbol_first;
+
+  // The decoder block reads the symbol as it is registered here, so the
+  // block's address register stands in for the symbol register.
+  assign symbol_at   = realign ? comma_at : boundary_at;
+  assign next_symbol = candidate[symbol_at];
+  assign symbol_load = !rst && !hunt && (realign || boundary_due);
 
   always_ff @(posedge clk) begin
     history      <= window[8:0];
@@ -110,7 +119,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       // unaligned, moves the boundary behind it.
       aligned      <= 1'b1;
       misses       <= 1'b0;
-      symbol       <= candidate[comma_at];
+      symbol_rd    <= next_symbol[9];
       symbol_valid <= 1'b1;
       symbol_first <= 1'b1;
       bit_count    <= 4'(2'd3 - comma_at);
@@ -118,7 +127,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       if (comma_in_place)  misses <= 1'b0;
       else if (comma_seen) misses <= 1'b1;
       if (boundary_due) begin
-        symbol       <= candidate[boundary_at];
+        symbol_rd    <= next_symbol[9];
         symbol_valid <= 1'b1;
         bit_count    <= bit_count - 4'd6;
       end else begin
@@ -127,35 +136,22 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     end
   end
 
-  // decoder, lookup then disparity check
-  dec_part_t  part, looked_part;
-  dec_class_t looked;
+  // decoder block, then the disparity check
+  dec_word_t  looked;
   logic       looked_valid, looked_first, looked_rd;
   logic       disparity;
   logic       rd_before;
-  logic       check_code_error, check_disp_error, check_rd;
 
-  hit_dec_lookup lookup (.code(symbol), .part(part));
+  hit_dec_rom decoder (.clk(clk), .re(symbol_load), .code(next_symbol), .word(looked));
 
   always_ff @(posedge clk) begin
-    looked_part  <= part;
     looked_valid <= symbol_valid && !rst;
     looked_first <= symbol_first;
-    looked_rd    <= symbol[9];
+    looked_rd    <= symbol_rd;
   end
-
-  assign looked = dec_join(looked_part);
 
   // After a realignment the running disparity is taken from the comma itself.
   assign rd_before = looked_first ? looked_rd : disparity;
-
-  hit_dec_check check (
-    .group      (looked),
-    .rd_in      (rd_before),
-    .code_error (check_code_error),
-    .disp_error (check_disp_error),
-    .rd_out     (check_rd)
-  );
 
   logic       sym_valid;
   logic [7:0] sym_data;
@@ -167,12 +163,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     sym_valid      <= looked_valid && !rst;
     sym_data       <= looked.data;
     sym_k          <= looked.k;
-    sym_error      <= check_code_error || check_disp_error;
-    sym_start_code <= looked.k && (looked.data == K28_5 || looked.data == K27_7 || looked.data == K29_7);
-    sym_idle       <= looked.data == K28_5;
-    sym_sof        <= looked.data == K27_7;
+    sym_error      <= rd_before ? looked.error_pos : looked.error_neg;
+    sym_start_code <= looked.start_code;
+    sym_idle       <= looked.idle;
+    sym_sof        <= looked.sof;
     if (rst)               disparity <= 1'b0;
-    else if (looked_valid) disparity <= check_rd;
+    else if (looked_valid) disparity <= rd_before ? looked.rd_out_pos : looked.rd_out_neg;
   end
 
   // word assembly

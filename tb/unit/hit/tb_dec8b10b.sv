@@ -1,23 +1,24 @@
-// Whole 8b/10b decoder for the testbench's code sweep
+// The receiver's 8b/10b decoder block and disparity select, for the code sweep
 module tb_dec8b10b import hit_pkg::*; (
+  input  logic       clk,
   input  logic [9:0] code,
   input  logic       rd_in,
   output logic [7:0] data,
   output logic       k,
-  output logic       code_error,
-  output logic       disp_error,
+  output logic       error,
   output logic       rd_out
 );
 
-  dec_part_t  part;
-  dec_class_t group;
+  // the start-code flags are checked by the frame tests
+  /* verilator lint_off UNUSEDSIGNAL */
+  dec_word_t word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  hit_dec_lookup lookup (.code(code), .part(part));
+  hit_dec_rom decoder (.clk(clk), .re(1'b1), .code(code), .word(word));
 
-  assign group = dec_join(part);
-  hit_dec_check check (.group(group), .rd_in(rd_in), .code_error(code_error), .disp_error(disp_error), .rd_out(rd_out));
-
-  assign data = group.data;
-  assign k    = group.k;
+  assign data   = word.data;
+  assign k      = word.k;
+  assign error  = rd_in ? word.error_pos : word.error_neg;
+  assign rd_out = rd_in ? word.rd_out_pos : word.rd_out_neg;
 
 endmodule

@@ -152,23 +152,24 @@ module tb_lane_rx;
   logic [9:0] sweep_code = '0;
   logic       sweep_rd = 1'b0;
   logic [7:0] sweep_data;
-  logic       sweep_k, sweep_code_error, sweep_disp_error, sweep_rd_out;
+  logic       sweep_k, sweep_error, sweep_rd_out;
 
   tb_dec8b10b sweep_decoder (
-    .code       (sweep_code),
-    .rd_in      (sweep_rd),
-    .data       (sweep_data),
-    .k          (sweep_k),
-    .code_error (sweep_code_error),
-    .disp_error (sweep_disp_error),
-    .rd_out     (sweep_rd_out)
+    .clk    (clk),
+    .code   (sweep_code),
+    .rd_in  (sweep_rd),
+    .data   (sweep_data),
+    .k      (sweep_k),
+    .error  (sweep_error),
+    .rd_out (sweep_rd_out)
   );
 
-  // Every code group of the standard decodes back to its byte, and every
-  // other group with either running disparity is flagged.
+  // Every code group of the standard decodes back to its byte and running
+  // disparity, and every other group with either disparity is flagged.
   task automatic decoder_sweep();
     bit known [2][1024];
     logic [8:0] meaning [2][1024];
+    bit after [2][1024];
     int bad = 0;
     for (int rd = 0; rd < 2; rd++) begin
       for (int v = 0; v < 512; v++) begin
@@ -177,19 +178,22 @@ module tb_lane_rx;
         c = encode(8'(v), v >= 256, rd[0]);
         known[rd][c[9:0]] = 1;
         meaning[rd][c[9:0]] = 9'(v);
+        after[rd][c[9:0]] = c[10];
       end
     end
     for (int rd = 0; rd < 2; rd++) begin
       for (int c = 0; c < 1024; c++) begin
         logic [7:0] data;
-        logic k, code_error, disp_error, rd_out;
+        logic k, error;
         sweep_code = 10'(c);
         sweep_rd   = rd[0];
+        // the block registers the address and then its output
+        repeat (2) @(posedge clk);
         #1;
-        data = sweep_data; k = sweep_k; code_error = sweep_code_error; disp_error = sweep_disp_error;
+        data = sweep_data; k = sweep_k; error = sweep_error;
         if (known[rd][c]) begin
-          if (code_error || disp_error || {k, data} != meaning[rd][c]) bad++;
-        end else if (!(code_error || disp_error)) begin
+          if (error || {k, data} != meaning[rd][c] || sweep_rd_out != after[rd][c]) bad++;
+        end else if (!error) begin
           bad++;
           if (bad < 5) $display("  group %010b rd%0d not flagged", c[9:0], rd);
         end
