@@ -428,13 +428,13 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
   // reader
   bank_req_t   req_q;
-  status_t     taken_value, block_status;
   logic        taken_hit, taken_match;
 
-  // The tag of the taken entry is compared apart, see the header.
+  // the tags are compared apart and the reader ignores generations
   /* verilator lint_off UNUSEDSIGNAL */
-  status_t     req_status;
+  status_t     taken_value, block_status;
   /* verilator lint_on UNUSEDSIGNAL */
+
   logic [7:0]  cur_tag;
   logic [3:0]  cur_count;
   logic [3:0]  cur_k;
@@ -469,7 +469,9 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic [1:0]  in_gap, in_jump;
   logic        after, recent;
   logic        taken_after, taken_usable, taken_gap, taken_jump;
-  logic        seen_match;
+  logic        taken_seen, early_stale;
+  logic        early_corrupt, early_overflow;
+  logic [3:0]  early_count;
   bank_head_t  head;
 
   assign ahead     = req.bx - complete;
@@ -482,20 +484,33 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign after     = (ahead != 12'h0) && !ahead[11];
   assign recent    = (ahead == 12'h0) || (ahead[11:8] == 4'hF && ahead[7:0] != 8'h0);
 
-  assign block_status = status_t'(reader_rdata[11:0]);
-  assign req_status   = taken_hit ? taken_value : block_status;
-  assign seen_match   = taken_usable && (taken_hit ? taken_match : block_status.tag == req_q.bx[11:8]);
+  // The block output arrives late, after its clock-to-output delay. The
+  // forwarded entry and every other term are settled from registers, and the
+  // tag compare is kept as its own net, so that the block output passes the
+  // compare and one gate on its way to the header.
+  (* keep *) logic block_used, block_match;
+  logic        block_seen;
+
+  assign block_status   = status_t'(reader_rdata[11:0]);
+  assign block_used     = taken_usable && !taken_hit;
+  assign block_match    = block_status.tag == req_q.bx[11:8];
+  assign block_seen     = block_used && block_match;
+  assign taken_seen     = taken_usable && taken_hit && taken_match;
+  assign early_count    = taken_seen ? taken_value.count : 4'd0;
+  assign early_corrupt  = (taken_seen && taken_value.corrupt) || taken_jump;
+  assign early_overflow = taken_seen && taken_value.overflow;
+  // After a long loss the completion point is too old to place the
+  // crossing, so its read is incomplete and never stale.
+  assign early_stale    = !taken_seen && !taken_after && !taken_gap && !taken_jump && !read_force;
 
   always_comb begin
     head            = '0;
     head.bx         = req_q.bx;
-    head.count      = seen_match ? req_status.count : 4'd0;
+    head.count      = early_count | (block_seen ? block_status.count : 4'd0);
     head.incomplete = read_force || taken_after || taken_gap;
-    head.corrupt    = (seen_match && req_status.corrupt) || taken_jump;
-    head.overflow   = seen_match && req_status.overflow;
-    // After a long loss the completion point is too old to place the
-    // crossing, so its read is incomplete and never stale.
-    head.stale      = !seen_match && !taken_after && !taken_gap && !taken_jump && !read_force;
+    head.corrupt    = early_corrupt || (block_seen && block_status.corrupt);
+    head.overflow   = early_overflow || (block_seen && block_status.overflow);
+    head.stale      = early_stale && !block_seen;
   end
 
   always_ff @(posedge clk) begin

@@ -117,8 +117,11 @@ module hit_cluster import trg_pkg::*, hit_pkg::*; #(
   logic [5:0]  min_col, max_col;
   logic [1:0]  size;
 
+  // one subtraction instead of two increments and three compares
   function automatic logic near(input logic [5:0] a, input logic [5:0] b);
-    return (a == b) || ({1'b0, a} + 7'd1 == {1'b0, b}) || ({1'b0, b} + 7'd1 == {1'b0, a});
+    logic [6:0] step;
+    step = {1'b0, a} - {1'b0, b};
+    return (step == 7'h00) || (step == 7'h01) || (step == 7'h7F);
   endfunction
 
   logic        joins;

@@ -256,8 +256,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic        in_frame;
   logic        frame_bad;
   logic [11:0] first;
-  logic [4:0]  offset_low;     // hit offsets from first that lie in
-  logic [4:0]  offset_high;    // complete+1 .. complete+32
+  logic [15:0] offset_allowed; // hit offsets from first that lie in complete+1 .. complete+32
   logic [3:0]  prev_offset;
   logic        have_prev;
   logic [4:0]  hit_count;
@@ -292,15 +291,27 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   assign hit_offset    = word[31:24] - first[7:0];
   assign last_offset   = word[23:16] - first[7:0];
 
-  // The window is also kept as a mask of offsets, registered a cycle after
-  // the start word sets it. A hit or end word completes no earlier than six
-  // cycles after the start word (four symbols of 2.5 cycles), so the mask is
-  // always current when it is used.
-  logic [15:0] offset_allowed;
+  // window mask from the start word's offset first - complete - 1
+  // Offsets whose four low bits carry past 16, as a table, so that no
+  // comparison becomes a carry chain.
+  function automatic logic [255:0] wrap_table();
+    logic [255:0] bits;
+    bits = '0;
+    for (int v = 0; v < 16; v++)
+      for (int o = 0; o < 16; o++) bits[16 * v + o] = (v + o >= 16);
+    return bits;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 16; o++) offset_allowed[o] <= (5'(o) >= offset_low) && (5'(o) <= offset_high);
-  end
+  localparam logic [255:0] WRAP = wrap_table();
+
+  function automatic logic [15:0] window_mask(input logic [11:0] offset);
+    logic [15:0] wrap;
+    wrap = WRAP[16 * offset[3:0] +: 16];
+    if (offset[11:4] == 8'h00)                         return 16'hFFFF;
+    if (offset[11:5] == 7'h00)                         return ~wrap;
+    if (offset[11:4] == 8'hFF && offset[3:0] != 4'h0) return wrap;
+    return 16'h0000;
+  endfunction
 
   always_ff @(posedge clk) begin
     chk_valid          <= word_valid && !rst;
@@ -324,7 +335,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
   logic [11:0] n_complete, n_first;
-  logic [4:0]  n_offset_low, n_offset_high;
+  logic [15:0] n_offset_allowed;
   logic [3:0]  n_prev_offset;
   logic [4:0]  n_hit_count, n_code_streak;
   logic [2:0]  n_bad_streak;
@@ -341,8 +352,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     n_in_frame     = in_frame;
     n_frame_bad    = frame_bad;
     n_first        = first;
-    n_offset_low   = offset_low;
-    n_offset_high  = offset_high;
+    n_offset_allowed = offset_allowed;
     n_prev_offset  = prev_offset;
     n_have_prev    = have_prev;
     n_hit_count    = hit_count;
@@ -413,17 +423,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             n_in_frame     = 1'b1;
             n_frame_bad    = chk_sof_format_bad;
             n_first        = chk_sof_first;
-            // offsets o with first + o in complete+1 .. complete+32
-            if (chk_sof_offset < 12'd32) begin
-              n_offset_low  = 5'd0;
-              n_offset_high = (chk_sof_offset < 12'd16) ? 5'd15 : 5'd31 - chk_sof_offset[4:0];
-            end else if (chk_sof_offset > 12'd4080) begin
-              n_offset_low  = 5'd0 - chk_sof_offset[4:0];
-              n_offset_high = 5'd15;
-            end else begin
-              n_offset_low  = 5'd16;
-              n_offset_high = 5'd0;
-            end
+            n_offset_allowed = window_mask(chk_sof_offset);
             n_have_prev    = 1'b0;
             n_hit_count    = 5'd0;
           end
@@ -524,8 +524,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       in_frame     <= 1'b0;
       frame_bad    <= 1'b0;
       first        <= 12'h0;
-      offset_low   <= 5'd16;
-      offset_high  <= 5'd0;
+      offset_allowed <= 16'h0000;
       prev_offset  <= 4'h0;
       have_prev    <= 1'b0;
       hit_count    <= 5'd0;
@@ -543,8 +542,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       in_frame     <= n_in_frame;
       frame_bad    <= n_frame_bad;
       first        <= n_first;
-      offset_low   <= n_offset_low;
-      offset_high  <= n_offset_high;
+      offset_allowed <= n_offset_allowed;
       prev_offset  <= n_prev_offset;
       have_prev    <= n_have_prev;
       hit_count    <= n_hit_count;

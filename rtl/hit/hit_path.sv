@@ -212,14 +212,25 @@ module hit_path import trg_pkg::*; (
     end
 
     // link errors and dropped clusters, saturating
-    logic [1:0] events;
+    // At most two events come in a cycle, so only from FFFE up can the sum
+    // pass the top. There the upper bits hold and bit 0 takes any event, and
+    // no comparison against the count is needed.
+    logic [1:0]  events;
+    logic        near_full;
+    logic [15:0] errors_sum;
 
-    assign events = 2'(error_match) + 2'(overflow);
+    assign events     = 2'(error_match) + 2'(overflow);
+    assign near_full  = &lane_errors[lane][15:1];
+    assign errors_sum = lane_errors[lane] + 16'(events);
 
     always_ff @(posedge clk) begin
-      if (cluster_rst)                          lane_errors[lane] <= 16'h0;
-      else if (lane_errors[lane] > 16'hFFFF - 16'(events)) lane_errors[lane] <= 16'hFFFF;
-      else                                      lane_errors[lane] <= lane_errors[lane] + 16'(events);
+      if (cluster_rst) begin
+        lane_errors[lane] <= 16'h0;
+      end else if (near_full) begin
+        lane_errors[lane][0] <= lane_errors[lane][0] || (events != 2'd0);
+      end else begin
+        lane_errors[lane] <= errors_sum;
+      end
     end
   end
 

@@ -184,7 +184,8 @@ module tb_bank;
       if (status_errors < 5) $display("FAIL writer status of entry %0d at %0t", dut.wr_x[7:0], $time);
       status_errors++;
     end
-    if (!rst && dut.req_held && dut.req_status !== shadow[dut.req_q.bx[7:0]]) begin
+    if (!rst && dut.req_held &&
+        (dut.taken_hit ? dut.taken_value : dut.block_status) !== shadow[dut.req_q.bx[7:0]]) begin
       if (status_errors < 5) $display("FAIL reader status of entry %0d at %0t", dut.req_q.bx[7:0], $time);
       status_errors++;
     end
