@@ -31,8 +31,9 @@ Units
      - Function
    * - Hit lane receiver (16)
      - hitl, hitr
-     - DELAYF, IDDRX2F, 4-to-10 gearbox locked to K28.5, 8b/10b decoder,
-       frame, range and CRC checks, completion point, loss detection
+     - DELAYF, IDDRX2F, 4-to-10 gearbox locked to K28.5, 8b/10b decoder in
+       one DP16KD, frame, range and CRC checks, completion point, loss
+       detection
    * - Lane FIFO (16)
      - hitl, hitr to match
      - one EBR each, gray pointers
@@ -42,8 +43,8 @@ Units
        lane, crossing and frame
    * - Region bank (16)
      - match
-     - four PDPW16KD blocks for clusters and two for the status per crossing,
-       one writer, one read port
+     - four DP16KD blocks for clusters and two PDPW16KD for the status per
+       crossing, one writer, one read port
    * - Track receiver
      - trk
      - three 40-bit lanes with sync-header alignment, CRC-6, lane deskew
@@ -96,8 +97,9 @@ and eth clocks come from it.
 The board has no reset pin. It starts from configuration and the running
 clocks, in the order given in the clock and reset plan.
 
-The hit path uses 96 PDPW16KD blocks in the banks (64 for clusters, 32 for
-status) and 32 DP16KD blocks for the lane FIFOs and the offset tables. The
+The hit path uses 32 PDPW16KD blocks for the status in the banks and 112
+DP16KD blocks: 64 for the clusters in the banks and 16 each for the lane
+FIFOs, the offset tables and the 8b/10b decoders. The
 readout units were synthesized alone for their out-of-context runs, and yosys
 gave the figures below. The full place and route runs on record were made
 before they were wired in.
@@ -276,11 +278,12 @@ Region banks
 ------------
 
 Each bank has one writer, its lane's clustering, and one read port shared by
-the engines and the event builder. Slot ``k`` of crossing ``c`` lives in
-cluster block ``k mod 4`` at address ``{c[7:0], k[2]}``. Two more PDPW16KD
-blocks hold the status of each of the 256 entries: a tag (the upper four bits
-of the crossing it belongs to), a 2-bit generation, the count and the bits
-``corrupt`` and ``overflow``. The two status blocks hold the same contents and
+the engines and the event builder. Four DP16KD blocks of 2048x9 side by side
+hold the clusters, slot ``k`` of crossing ``c`` at address ``{c[7:0], k}``,
+nine bits of the cluster word in each block, so a slot is read without a
+select between blocks. Two PDPW16KD blocks hold the status of each of the
+256 entries: a tag (the upper four bits of the crossing it belongs to), a
+2-bit generation, the count and the bits ``corrupt`` and ``overflow``. The two status blocks hold the same contents and
 both are written with every update. The writer reads its own copy for the
 read-modify-write of an update, and the reader reads the other copy when it
 takes a request. The bank also keeps its lane's completion point and two

@@ -26,7 +26,7 @@ hit-ooc:
 	  rtl/hit/hit_pkg.sv rtl/hit/hit_ebr512x36.sv rtl/hit/hit_ebr2048x36.sv rtl/hit/hit_bank.sv --top hit_bank; \
 	  synth_ecp5 -nowidelut -top hit_bank -json $(HIT_OOC)/bank.json; tee -o $(HIT_OOC)/bank_stat.txt stat"
 	yosys -q -l $(HIT_OOC)/lane_yosys.log -p "read_slang $(HIT_OOC)/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv \
-	  rtl/hit/hit_dec_rom.sv rtl/hit/hit_lane_rx.sv --top hit_lane_rx; \
+	  rtl/hit/hit_rom1024x18.sv rtl/hit/hit_lane_rx.sv --top hit_lane_rx; \
 	  synth_ecp5 -nowidelut -top hit_lane_rx -json $(HIT_OOC)/lane.json; tee -o $(HIT_OOC)/lane_stat.txt stat"
 	$(HIT_PNR) --seed 3 --freq 107 --json $(HIT_OOC)/bank.json -l $(HIT_OOC)/bank_pnr.log > /dev/null 2>&1 & bank=$$!; \
 	$(HIT_PNR) --seed 1 --freq 160 --json $(HIT_OOC)/lane.json -l $(HIT_OOC)/lane_pnr.log > /dev/null 2>&1 & lane=$$!; \

@@ -1,5 +1,5 @@
 rtl/hit/hit_pkg.sv
-rtl/hit/hit_dec_rom.sv
+rtl/hit/hit_rom1024x18.sv
 rtl/hit/hit_lane_rx.sv
 rtl/hit/hit_ebr4096x4.sv
 rtl/hit/hit_cluster.sv

@@ -115,7 +115,10 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
   logic        decode;
   logic [2:0]  dec_kind;
-  logic [11:0] dec_value, dec_distance;
+  logic [11:0] dec_value;
+  logic [11:0] dec_before;        // distance to the new completion point, less one
+  logic [5:0]  dec_steps;         // low bits of that distance, for a short step
+  logic        dec_none, dec_short, dec_ahead, dec_jump, dec_far;
   logic [11:0] cluster_x;
 
   // A control entry without a cluster is decoded as it is taken. One that
@@ -124,9 +127,23 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                         (ctl_pending || (cmd_valid && cmd.has_control && !cmd.has_cluster));
   assign dec_kind     = ctl_pending ? ctl_kind : cmd.kind;
   assign dec_value    = ctl_pending ? ctl_value : cmd.value;
-  assign dec_distance = dec_value - gen_complete;
+  assign dec_before   = dec_value + ~gen_complete;
+  assign dec_steps    = dec_value[5:0] - gen_complete[5:0];
   assign cluster_x    = {gen_complete[11:8] + 4'(cmd.bx <= gen_complete[7:0]), cmd.bx};
   assign cmd_ready    = op_take && (run_left == 6'd0) && !tail_valid && !ctl_pending;
+
+  // The distance is classed by its bits, one less than itself, so that the
+  // spans need no subtraction of their own. Steps of 0, 1 to 256, 1 to 32,
+  // 1 to 2047 and past 288.
+  assign dec_none  = dec_before == 12'hFFF;
+  assign dec_short = dec_before[11:8] == 4'h0;
+  assign dec_ahead = dec_before[11:5] == 7'h00;
+  assign dec_jump  = !dec_before[11] && dec_before[10:0] != 11'h7FF;
+  assign dec_far   = dec_before[10:9] != 2'b00 || (dec_before[8] && dec_before[7:5] != 3'b000);
+
+  if (MAX_AHEAD != 32) begin : g_ahead_check
+    $error("hit_bank classes steps for MAX_AHEAD = 32");
+  end
 
   // entry of the operation entering the op stage, for the status read
   logic [7:0] next_index;
@@ -193,7 +210,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   // Realignment: every crossing after the old completion
                   // point up to the new one is incomplete, at most the whole
                   // bank, and the whole bank after a reset.
-                  if (fresh || dec_distance > 12'd256) generation <= generation + 2'd1;
+                  if (fresh || (!dec_short && !dec_none)) generation <= generation + 2'd1;
                   gen_complete <= dec_value;
                   lost         <= 1'b0;
                   fresh        <= 1'b0;
@@ -201,15 +218,15 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   tail_valid   <= 1'b1;
                   tail_x       <= dec_value;
                   tail_resync  <= 1'b1;
-                  tail_mark    <= (!fresh && dec_distance == 12'd0) ? MARK_NONE : MARK_GAP;
-                  tail_span    <= (!fresh && dec_distance <= 12'd256) ? 8'(dec_distance - 12'd1) : 8'd255;
-                end else if (dec_distance != 12'd0 && dec_distance <= 12'(MAX_AHEAD)) begin
+                  tail_mark    <= (!fresh && dec_none) ? MARK_NONE : MARK_GAP;
+                  tail_span    <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
+                end else if (dec_ahead) begin
                   gen_complete <= dec_value;
                   run_x        <= gen_complete + 12'd1;
-                  run_left     <= 6'(dec_distance);
+                  run_left     <= dec_steps;
                   run_kind     <= OP_SWEEP;
                   run_moves    <= 1'b1;
-                end else if (dec_distance != 12'd0 && !dec_distance[11]) begin
+                end else if (dec_jump) begin
                   // Idle jump: the next 32 crossings are swept and the rest
                   // up to the new completion point is corrupt.
                   gen_complete <= dec_value;
@@ -221,7 +238,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   tail_x       <= dec_value;
                   tail_resync  <= 1'b0;
                   tail_mark    <= MARK_JUMP;
-                  tail_span    <= (dec_distance > 12'd288) ? 8'd255 : 8'(dec_distance - 12'd33);
+                  tail_span    <= dec_far ? 8'd255 : {dec_before[7:5] - 3'd1, dec_before[4:0]};
                 end
               end
               E_BAD: begin

@@ -142,7 +142,21 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic       disparity;
   logic       rd_before;
 
-  hit_dec_rom decoder (.clk(clk), .re(symbol_load), .code(next_symbol), .word(looked));
+  localparam logic [1023:0][17:0] DECODER_WORDS = dec_words();
+
+  // the top bit of each word is spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] decoder_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  hit_rom1024x18 #(.WORDS(DECODER_WORDS)) decoder (
+    .clk   (clk),
+    .re    (symbol_load),
+    .addr  (next_symbol),
+    .rdata (decoder_word)
+  );
+
+  assign looked = dec_word_t'(decoder_word[$bits(dec_word_t) - 1:0]);
 
   always_ff @(posedge clk) begin
     looked_valid <= symbol_valid && !rst;

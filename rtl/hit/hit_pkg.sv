@@ -249,4 +249,10 @@ package hit_pkg;
     return word;
   endfunction
 
+  function automatic logic [1023:0][17:0] dec_words();
+    logic [1023:0][17:0] words;
+    for (int code = 0; code < 1024; code++) words[code] = 18'(dec_word(10'(code)));
+    return words;
+  endfunction
+
 endpackage

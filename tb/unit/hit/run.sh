@@ -3,7 +3,7 @@
 out=${BUILD:-build}/unit_hit
 mkdir -p "$out"
 
-lane_rtl="rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv sim/cells/DP16KD.sv rtl/hit/hit_dec_rom.sv rtl/hit/hit_lane_rx.sv tb/unit/hit/tb_dec8b10b.sv"
+lane_rtl="rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv sim/cells/DP16KD.sv rtl/hit/hit_rom1024x18.sv rtl/hit/hit_lane_rx.sv tb/unit/hit/tb_dec8b10b.sv"
 bank_rtl="rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv sim/cells/PDPW16KD.sv sim/cells/DP16KD.sv rtl/hit/hit_ebr512x36.sv rtl/hit/hit_ebr2048x36.sv rtl/hit/hit_bank.sv"
 path_rtl="$(cat rtl/pkg/files.f rtl/common/files.f rtl/hit/files.f) sim/cells/PDPW16KD.sv sim/cells/DP16KD.sv"
 

@@ -11,10 +11,13 @@ module tb_dec8b10b import hit_pkg::*; (
 
   // the start-code flags are checked by the frame tests
   /* verilator lint_off UNUSEDSIGNAL */
-  dec_word_t word;
+  dec_word_t   word;
+  logic [17:0] rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  hit_dec_rom decoder (.clk(clk), .re(1'b1), .code(code), .word(word));
+  hit_rom1024x18 #(.WORDS(dec_words())) decoder (.clk(clk), .re(1'b1), .addr(code), .rdata(rdata));
+
+  assign word = dec_word_t'(rdata[$bits(dec_word_t) - 1:0]);
 
   assign data   = word.data;
   assign k      = word.k;

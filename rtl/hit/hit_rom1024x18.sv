@@ -1,26 +1,20 @@
-// 8b/10b decoder in one 1024x18 block RAM, read at the address of the next
-// symbol and registered at its output
-module hit_dec_rom import hit_pkg::*; (
-  input  logic       clk,
-  input  logic       re,
-  input  logic [9:0] code,
-  output dec_word_t  word
+// One 1024x18 block RAM as a table, read on port B and registered at its output
+module hit_rom1024x18 #(
+  parameter logic [1023:0][17:0] WORDS = '0
+) (
+  input  logic        clk,
+  input  logic        re,
+  input  logic [9:0]  addr,
+  output logic [17:0] rdata
 );
 
   // 16 words of 18 bits in each 20-bit field of an INITVAL row
   function automatic logic [319:0] row(input int index);
     logic [319:0] bits;
     bits = '0;
-    for (int i = 0; i < 16; i++) bits[20 * i +: 18] = 18'(dec_word(10'(16 * index + i)));
+    for (int i = 0; i < 16; i++) bits[20 * i +: 18] = WORDS[16 * index + i];
     return bits;
   endfunction
-
-  // the top bit of each word is spare
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] rdata;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign word = dec_word_t'(rdata[$bits(dec_word_t) - 1:0]);
 
   /* verilator lint_off PINCONNECTEMPTY */
   DP16KD #(
@@ -112,8 +106,8 @@ module hit_dec_rom import hit_pkg::*; (
     .CLKB(clk), .CEB(re), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
     .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
     .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0),
-    .ADB4(code[0]), .ADB5(code[1]), .ADB6(code[2]), .ADB7(code[3]), .ADB8(code[4]),
-    .ADB9(code[5]), .ADB10(code[6]), .ADB11(code[7]), .ADB12(code[8]), .ADB13(code[9]),
+    .ADB4(addr[0]), .ADB5(addr[1]), .ADB6(addr[2]), .ADB7(addr[3]), .ADB8(addr[4]),
+    .ADB9(addr[5]), .ADB10(addr[6]), .ADB11(addr[7]), .ADB12(addr[8]), .ADB13(addr[9]),
     .DIB0(1'b0), .DIB1(1'b0), .DIB2(1'b0), .DIB3(1'b0), .DIB4(1'b0), .DIB5(1'b0), .DIB6(1'b0),
     .DIB7(1'b0), .DIB8(1'b0), .DIB9(1'b0), .DIB10(1'b0), .DIB11(1'b0), .DIB12(1'b0),
     .DIB13(1'b0), .DIB14(1'b0), .DIB15(1'b0), .DIB16(1'b0), .DIB17(1'b0),
