@@ -354,8 +354,13 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [4:0]  n_hit_count, n_code_streak;
   logic [2:0]  n_bad_streak;
   logic [7:0]  n_silence;
-  logic        put, n_hunt, n_error, bad_end;
+  logic        put, put_hit, n_hunt, n_error, bad_end;
+
+  // Bits 31:12 of an entry are zero but in a hit. They are taken from the
+  // word apart, so that synthesis makes the zero a reset of their own.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] put_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]  close_kind;
 
   assign close_kind = frame_bad ? E_BREAK : E_BAD;
@@ -377,6 +382,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     put            = 1'b0;
     bad_end        = 1'b0;
     put_data       = '0;
+    put_hit        = 1'b0;
     n_hunt         = 1'b0;
     n_error        = 1'b0;
 
@@ -450,6 +456,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
               if (chk_hit_range && chk_hit_order) begin
                 put           = 1'b1;
                 put_data      = {4'b1000, chk_word};
+                put_hit       = 1'b1;
                 n_prev_offset = chk_hit_offset;
                 n_have_prev   = 1'b1;
               end else begin
@@ -566,7 +573,9 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       loss_pending <= n_loss_pending;
       hunt         <= n_hunt;
       fifo_wr      <= put;
-      fifo_data    <= put_data;
+      fifo_data[35:32] <= put_data[35:32];
+      fifo_data[31:12] <= put_hit ? chk_word[31:12] : 20'h0;
+      fifo_data[11:0]  <= put_data[11:0];
       error_pulse  <= n_error;
     end
   end
