@@ -267,6 +267,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   // frame parser
   logic [11:0] complete;
+  logic [11:0] complete_inv;   // ~complete, registered to keep a gate off the step adders
   logic        in_frame;
   logic        frame_bad;
   logic [11:0] first;
@@ -300,10 +301,18 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [7:0]  hit_offset, last_offset;
 
   assign idle_value    = {word[19:16], word[15:8]} - 12'd1;
-  assign idle_step     = {word[19:16], word[15:8]} + ~complete;
+  assign idle_step     = {word[19:16], word[15:8]} + complete_inv;
   assign sof_first     = {word[19:16], word[15:8]};
   assign hit_offset    = word[31:24] - first[7:0];
   assign last_offset   = word[23:16] - first[7:0];
+
+  // The idle step is classed right behind its adder, and its longest check
+  // limits the receiver's clock, so the classes are written as two ORs of
+  // four bits and at most two gates after them.
+  logic step_upper, step_lower;   // any of bits 10:7, any of bits 4:1
+
+  assign step_upper = |idle_step[10:7];
+  assign step_lower = |idle_step[4:1];
 
   // window mask from the start word's offset first - complete - 1
   // Offsets whose four low bits carry past 16, as a table, so that no
@@ -335,10 +344,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_crc_ok         <= word_crc_ok;
     chk_idle_value     <= idle_value;
     chk_idle_back      <= idle_step[11];
-    chk_idle_far       <= !idle_step[11] && idle_step > 12'd32;
-    chk_idle_moves     <= idle_step != 12'd0;
+    chk_idle_far       <= !idle_step[11] &&
+                          (step_upper || idle_step[6] || (idle_step[5] && (step_lower || idle_step[0])));
+    chk_idle_moves     <= step_upper || step_lower || idle_step[11] || idle_step[6] || idle_step[5] ||
+                          idle_step[0];
     chk_sof_first      <= sof_first;
-    chk_sof_offset     <= sof_first + ~complete;
+    chk_sof_offset     <= sof_first + complete_inv;
     chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
     chk_hit_range      <= (hit_offset[7:4] == 4'h0) && offset_allowed[hit_offset[3:0]];
     chk_hit_order      <= (hit_count < 5'd16) && (!have_prev || hit_offset[3:0] >= prev_offset);
@@ -542,6 +553,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     if (rst) begin
       up           <= 1'b0;
       complete     <= 12'h0;
+      complete_inv <= 12'hFFF;
       in_frame     <= 1'b0;
       frame_bad    <= 1'b0;
       first        <= 12'h0;
@@ -560,6 +572,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     end else begin
       up           <= n_up;
       complete     <= n_complete;
+      complete_inv <= ~n_complete;
       in_frame     <= n_in_frame;
       frame_bad    <= n_frame_bad;
       first        <= n_first;

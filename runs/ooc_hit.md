@@ -9,9 +9,10 @@ clock 80 MHz) and 160 MHz for the receiver (link clock 120 MHz). The runs are
 ```
 python3 syn/cells_stub.py sim/cells/files.f build/hit_ooc/cells_stub.sv
 yosys -p "read_slang build/hit_ooc/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv \
-  rtl/hit/hit_ebr512x36.sv rtl/hit/hit_bank.sv --top hit_bank; synth_ecp5 -nowidelut -top hit_bank -json bank.json"
-yosys -p "read_slang rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv rtl/hit/hit_dec_lookup.sv \
-  rtl/hit/hit_dec_check.sv rtl/hit/hit_lane_rx.sv --top hit_lane_rx; synth_ecp5 -nowidelut -top hit_lane_rx -json lane.json"
+  rtl/hit/hit_ebr512x36.sv rtl/hit/hit_ebr2048x36.sv rtl/hit/hit_bank.sv --top hit_bank; \
+  synth_ecp5 -nowidelut -top hit_bank -json bank.json"
+yosys -p "read_slang build/hit_ooc/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv \
+  rtl/hit/hit_rom1024x18.sv rtl/hit/hit_lane_rx.sv --top hit_lane_rx; synth_ecp5 -nowidelut -top hit_lane_rx -json lane.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 3 --freq 107 --json bank.json
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1 --freq 160 --json lane.json
 ```
@@ -195,3 +196,97 @@ Info:      setup  0.00  9.39 Source beat_head_data_TRELLIS_FF_Q_11.M
 ```
 
 Seed 2 still misses 107 MHz, by 0.4 %, as it did before the change.
+
+## Less logic in the receiver and the bank
+
+The ninth place and route of the whole board did not fit the logic cells,
+and the sixteen lanes of the hit path were the largest share. We went through
+the receiver, the bank and clustering for logic that a block RAM, a register
+or a plainer expression could replace, keeping every FIFO entry, header,
+cluster and counter the same at the ports of `hit_path`.
+
+* The receiver decodes 8b/10b from a 1024x18 block RAM (`hit_rom1024x18`),
+  filled at elaboration from the decoder tables. Each word holds the byte,
+  the control flag, the start-code flags and, for either running disparity
+  before the group, the error and the disparity after it. The block is
+  addressed with the next symbol as the symbol register takes it, and its
+  output register stands where the lookup register was, so the latency is
+  the same. The disparity feedback stays in logic.
+* The receiver's window of allowed hit offsets is set as a 16-bit mask from
+  the start word's offset, by a constant table of low-bit carries. The two
+  5-bit limits and 32 comparisons that it replaces had become carry chains.
+* The bank keeps its clusters in four 2048x9 blocks side by side, slot `k` of
+  crossing `c` at `{c[7:0], k}`, so a slot is read without a 36-bit 4-to-1
+  select. The block count is unchanged.
+* The bank's command decoder subtracts once and reads its step classes and
+  both range spans from the distance less one. The crossing of a cluster is
+  formed from its byte and one 8-bit compare, and the reader's recent check
+  comes from the same difference as its after check.
+* Bits 31:12 of a FIFO entry, zero in every entry but a hit, are registered
+  apart from the rest, so that synthesis makes the zero a synchronous reset of
+  those flip-flops instead of a gate per bit.
+* Clustering tests neighbours with one subtraction, and the lane error count
+  holds its upper bits from `FFFE` up instead of comparing against the count.
+
+| Block | LUT4 | CCU2C | LUT eq | FF | EBR | nextpnr COMB |
+|---|---|---|---|---|---|---|
+| Bank before | 544 | 156 | 856 | 464 | 6 PDPW16KD | 982 |
+| Bank after | 445 | 133 | 711 | 461 | 4 DP16KD, 2 PDPW16KD | 817 |
+| Receiver before | 563 | 67 | 697 | 367 | 0 | 791 |
+| Receiver after | 390 | 30 | 450 | 348 | 1 DP16KD | 480 |
+| Clustering before | 100 | 33 | 174 | 178 | 1 DP16KD | |
+| Clustering after | 75 | 25 | 133 | 178 | 1 DP16KD | |
+
+LUT eq counts a CCU2C as two LUT4s and a DPR16X4 as two. Clustering keeps its
+four DPR16X4 for the walk table.
+
+The receiver's idle-step classes, right behind the step adder, were its
+longest path before and after. With the new netlist one seed first missed
+160 MHz on it (156.81 MHz, four gates after the adder), so the classes are now
+written as two ORs of four bits with at most two gates after them, and the
+adder takes a registered `~complete`. Timing on three seeds, the bank at
+107 MHz and the receiver at 160 MHz:
+
+| Block | Seed | Before (dfec734) | After |
+|---|---|---|---|
+| Bank | 1 | 107.84 MHz | 113.48 MHz |
+| Bank | 2 | 106.55 MHz (record above) | 116.74 MHz |
+| Bank | 3 | 110.62 MHz | 116.01 MHz |
+| Receiver | 1 | 160.18 MHz | 173.31 MHz |
+| Receiver | 2 | 178.28 MHz | 177.18 MHz |
+| Receiver | 3 | 180.38 MHz | 174.83 MHz |
+
+```
+bank, seed 2:     Info: Max frequency for clock 'clk': 116.74 MHz (PASS at 107.00 MHz)
+receiver, seed 1: Info: Max frequency for clock 'clk': 173.31 MHz (PASS at 160.00 MHz)
+```
+
+The bank's longest path still starts at the reader's status block, now
+through the kept tag compare and one gate into the header register (8.81 ns,
+seed 1). The whole `hit_path`, synthesized alone with the same yosys script:
+
+| `hit_path` | LUT4 | CCU2C | DPR16X4 | LUT eq | FF | DP16KD | PDPW16KD |
+|---|---|---|---|---|---|---|---|
+| Before (dfec734) | 20,035 | 4,327 | 34 | 28,757 | 17,706 | 32 | 96 |
+| After | 15,136 | 3,296 | 34 | 21,796 | 17,354 | 112 | 32 |
+
+That is 6,961 LUT equivalents less, or 24 %. The hit path now uses 144 block
+RAMs, 16 more than before, one decoder table per lane.
+
+### What failed or was not checked
+
+Several steps gave no saving and were dropped: CRC-16 and CRC-8 from a table
+block (418 LUT4 against 412), one join shared by both range kinds (15 carry
+cells less but 22 LUT4 more), a run counter that counts ahead (6 carry cells
+less, 27 LUT4 more), and one register for the idle and end values. ABC moves a
+netlist by 10 to 30 LUT4 for a change of one line, so small steps were judged
+on the LUT4 and carry counts together. The bank's range arithmetic (about 100
+carry cells) is left as it was. No cheaper form was found that keeps every
+header the same.
+
+The receiver is 0.6 % and 3 % slower than the old netlist with seeds 2 and 3,
+on the idle-step path whose function did not change. Its worst seed went from
+160.18 MHz to 173.31 MHz. The decoder table's INITVAL layout for the 18-bit
+mode follows the yosys mapping of DP16KD. The words that yosys wrote were
+compared with those that Verilator computes from the same function, and all
+1,024 agreed. The whole board was not placed and routed again.
