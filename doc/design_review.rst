@@ -290,7 +290,8 @@ it.
        record was flagged reused.
      - medium
      - After 1,023 crossings of loss a bank's reads are incomplete and never
-       stale.
+       stale, and empty, because an entry whose tag matches then holds a
+       crossing 4,096 older (the full run's event 125).
      - the full-ring run (records every 160 crossings with the lanes lost),
        and a 24-record cut of it
      - the cut passes its records after the fix; the full run still fails

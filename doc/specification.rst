@@ -311,7 +311,11 @@ request is accepted.
      - Set when
    * - ``count``, ``overflow``
      - the entry's tag matches ``c`` and ``c`` is after the completion point
-       or at most 255 crossings before it, otherwise zero
+       or at most 255 crossings before it, and the lane has not been lost for
+       more than 1,023 crossings since it last aligned, otherwise zero (after
+       such a loss every request is for a crossing far past the completion
+       point, and an entry with the right tag holds one 4,096 crossings
+       older)
    * - ``corrupt``
      - as ``count``, or ``c`` lies in the corrupt range of an idle jump
    * - ``incomplete``

@@ -263,6 +263,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        same_crossing;
   logic [11:0] complete;
   logic        read_force;
+  logic        long_lost;
   logic        ebr_we;
   logic [10:0] ebr_waddr;
   logic [35:0] ebr_wdata;
@@ -413,11 +414,18 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
     if (rst) begin
       complete   <= 12'h0;
       read_force <= 1'b1;
+      long_lost  <= 1'b0;
     end else begin
-      if (loss_time == 10'(LONG_LOSS)) read_force <= 1'b1;
+      if (loss_time == 10'(LONG_LOSS)) begin
+        read_force <= 1'b1;
+        long_lost  <= 1'b1;
+      end
       if (wr_go) begin
-        if (wr_moves)  complete   <= wr_x;
-        if (wr_resync) read_force <= 1'b0;
+        if (wr_moves) complete <= wr_x;
+        if (wr_resync) begin
+          read_force <= 1'b0;
+          long_lost  <= 1'b0;
+        end
         if (wr_kind == OP_CLUSTER) begin
           if (slot_free) ebr_we         <= 1'b1;
           else           overflow_pulse <= 1'b1;
@@ -480,7 +488,9 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // delay starts the bank's longest path. An entry is used only while its
   // crossing is at most 255 behind the completion point or after it. Further
   // back the entry may hold a crossing that a marked range skipped, so the
-  // read is stale.
+  // read is stale. After a long loss no entry is used: every request is then
+  // for a crossing over a thousand past the completion point, and an entry
+  // whose tag matches holds one 4096 crossings older.
   logic [11:0] ahead;
   logic [1:0][11:0] from_gap, from_jump;
   logic [1:0]  in_gap, in_jump;
@@ -545,7 +555,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         taken_value  <= updated;
         taken_match  <= updated.tag == req.bx[11:8];
         taken_after  <= after;
-        taken_usable <= recent || after;
+        taken_usable <= (recent || after) && !long_lost;
         taken_gap    <= recent && |in_gap;
         taken_jump   <= recent && |in_jump;
       end else if (header_issue) begin

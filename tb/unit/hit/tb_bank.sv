@@ -34,7 +34,7 @@ module tb_bank;
 
   // model of what a read must return
   int          complete = 0;
-  bit          lost = 1, fresh = 1, force_incomplete = 1;
+  bit          lost = 1, fresh = 1, force_incomplete = 1, long_lost = 0;
   int          holder [256];
   int          holder_generation [256];
   int          generation = 0;
@@ -142,6 +142,7 @@ module tb_bank;
           lost = 0;
           fresh = 0;
           force_incomplete = 0;
+          long_lost = 0;
           complete = c.value;
         end else if (d != 0 && d <= 32) begin
           for (int x = complete + 1; x != complete + d + 1; x++) touch(wrap(x));
@@ -306,7 +307,7 @@ module tb_bank;
     end
     if (exact) begin
       bit after = is_after(r.bx);
-      bit mine = (holder[e] == r.bx) && (after || wrap(complete - r.bx) < 256);
+      bit mine = !long_lost && (holder[e] == r.bx) && (after || wrap(complete - r.bx) < 256);
       bit gap = in_ranges(gap_last, gap_n, r.bx);
       bit jump = in_ranges(jump_last, jump_n, r.bx);
       bank_head_t want = '0;
@@ -315,7 +316,7 @@ module tb_bank;
       want.incomplete = force_incomplete || after || gap;
       want.corrupt = (mine && flag_corrupt[e]) || jump;
       want.overflow = mine && flag_overflow[e];
-      want.stale = !mine && !after && !gap && !jump;
+      want.stale = !mine && !after && !gap && !jump && !long_lost;
       if (h !== want) fail($sformatf("crossing %0d header %09h, expected %09h", r.bx, h, want));
       // a crossing after the older gap and before the newer one must read clean
       if (check_between && gap_last[1] >= 0 && wrap(r.bx - gap_last[1]) < 256 &&
@@ -413,7 +414,9 @@ module tb_bank;
     settle();
     read_all(window, 0);
 
-    // a long loss makes every read incomplete
+    // A long loss makes every read incomplete and empty: a request then
+    // comes over a thousand crossings after the completion point, and an
+    // entry with the right tag holds a crossing 4096 older.
     commands.push_back(control(E_LOSS, 0));
     settle();
     for (int i = 0; i < 1030; i++) begin
@@ -423,6 +426,7 @@ module tb_bank;
       @(posedge clk);
     end
     force_incomplete = 1;
+    long_lost = 1;
     read_all(window, 0);
     commands.push_back(control(E_IDLE, complete + 3000));
     settle();
