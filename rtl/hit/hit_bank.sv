@@ -1,6 +1,6 @@
 // Region bank: 256 crossings of up to eight clusters, written by its lane and
-// read by crossing. Four block RAMs hold the clusters (slot k of crossing c in
-// block k mod 4 at {c[7:0], k[2]}) and two more hold per crossing the fill
+// read by crossing. Four block RAMs of nine bits each hold the clusters (slot k
+// of crossing c at {c[7:0], k}) and two more hold per crossing the fill
 // count, the status bits and the upper crossing bits as a tag, so an entry
 // left from an older crossing is cleared by its first write. The writer turns
 // each lane command into single-crossing operations (cluster, sweep or corrupt
@@ -115,7 +115,10 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
   logic        decode;
   logic [2:0]  dec_kind;
-  logic [11:0] dec_value, dec_distance;
+  logic [11:0] dec_value;
+  logic [11:0] dec_before;        // distance to the new completion point, less one
+  logic [5:0]  dec_steps;         // low bits of that distance, for a short step
+  logic        dec_none, dec_short, dec_ahead, dec_jump, dec_far;
   logic [11:0] cluster_x;
 
   // A control entry without a cluster is decoded as it is taken. One that
@@ -124,9 +127,23 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                         (ctl_pending || (cmd_valid && cmd.has_control && !cmd.has_cluster));
   assign dec_kind     = ctl_pending ? ctl_kind : cmd.kind;
   assign dec_value    = ctl_pending ? ctl_value : cmd.value;
-  assign dec_distance = dec_value - gen_complete;
-  assign cluster_x    = gen_complete + 12'd1 + 12'(8'(cmd.bx - gen_complete[7:0] - 8'd1));
+  assign dec_before   = dec_value + ~gen_complete;
+  assign dec_steps    = dec_value[5:0] - gen_complete[5:0];
+  assign cluster_x    = {gen_complete[11:8] + 4'(cmd.bx <= gen_complete[7:0]), cmd.bx};
   assign cmd_ready    = op_take && (run_left == 6'd0) && !tail_valid && !ctl_pending;
+
+  // The distance is classed by its bits, one less than itself, so that the
+  // spans need no subtraction of their own. Steps of 0, 1 to 256, 1 to 32,
+  // 1 to 2047 and past 288.
+  assign dec_none  = dec_before == 12'hFFF;
+  assign dec_short = dec_before[11:8] == 4'h0;
+  assign dec_ahead = dec_before[11:5] == 7'h00;
+  assign dec_jump  = !dec_before[11] && dec_before[10:0] != 11'h7FF;
+  assign dec_far   = dec_before[10:9] != 2'b00 || (dec_before[8] && dec_before[7:5] != 3'b000);
+
+  if (MAX_AHEAD != 32) begin : g_ahead_check
+    $error("hit_bank classes steps for MAX_AHEAD = 32");
+  end
 
   // entry of the operation entering the op stage, for the status read
   logic [7:0] next_index;
@@ -193,7 +210,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   // Realignment: every crossing after the old completion
                   // point up to the new one is incomplete, at most the whole
                   // bank, and the whole bank after a reset.
-                  if (fresh || dec_distance > 12'd256) generation <= generation + 2'd1;
+                  if (fresh || (!dec_short && !dec_none)) generation <= generation + 2'd1;
                   gen_complete <= dec_value;
                   lost         <= 1'b0;
                   fresh        <= 1'b0;
@@ -201,15 +218,15 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   tail_valid   <= 1'b1;
                   tail_x       <= dec_value;
                   tail_resync  <= 1'b1;
-                  tail_mark    <= (!fresh && dec_distance == 12'd0) ? MARK_NONE : MARK_GAP;
-                  tail_span    <= (!fresh && dec_distance <= 12'd256) ? 8'(dec_distance - 12'd1) : 8'd255;
-                end else if (dec_distance != 12'd0 && dec_distance <= 12'(MAX_AHEAD)) begin
+                  tail_mark    <= (!fresh && dec_none) ? MARK_NONE : MARK_GAP;
+                  tail_span    <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
+                end else if (dec_ahead) begin
                   gen_complete <= dec_value;
                   run_x        <= gen_complete + 12'd1;
-                  run_left     <= 6'(dec_distance);
+                  run_left     <= dec_steps;
                   run_kind     <= OP_SWEEP;
                   run_moves    <= 1'b1;
-                end else if (dec_distance != 12'd0 && !dec_distance[11]) begin
+                end else if (dec_jump) begin
                   // Idle jump: the next 32 crossings are swept and the rest
                   // up to the new completion point is corrupt.
                   gen_complete <= dec_value;
@@ -221,7 +238,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   tail_x       <= dec_value;
                   tail_resync  <= 1'b0;
                   tail_mark    <= MARK_JUMP;
-                  tail_span    <= (dec_distance > 12'd288) ? 8'd255 : 8'(dec_distance - 12'd33);
+                  tail_span    <= dec_far ? 8'd255 : {dec_before[7:5] - 3'd1, dec_before[4:0]};
                 end
               end
               E_BAD: begin
@@ -246,8 +263,9 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        same_crossing;
   logic [11:0] complete;
   logic        read_force;
-  logic [3:0]  ebr_we;
-  logic [8:0]  ebr_waddr;
+  logic        long_lost;
+  logic        ebr_we;
+  logic [10:0] ebr_waddr;
   logic [35:0] ebr_wdata;
   logic        slot_free;
   logic [2:0]  slot;
@@ -391,59 +409,63 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    ebr_we         <= 4'h0;
+    ebr_we         <= 1'b0;
     overflow_pulse <= 1'b0;
     if (rst) begin
       complete   <= 12'h0;
       read_force <= 1'b1;
+      long_lost  <= 1'b0;
     end else begin
-      if (loss_time == 10'(LONG_LOSS)) read_force <= 1'b1;
+      if (loss_time == 10'(LONG_LOSS)) begin
+        read_force <= 1'b1;
+        long_lost  <= 1'b1;
+      end
       if (wr_go) begin
-        if (wr_moves)  complete   <= wr_x;
-        if (wr_resync) read_force <= 1'b0;
+        if (wr_moves) complete <= wr_x;
+        if (wr_resync) begin
+          read_force <= 1'b0;
+          long_lost  <= 1'b0;
+        end
         if (wr_kind == OP_CLUSTER) begin
-          if (slot_free) ebr_we[slot[1:0]] <= 1'b1;
-          else           overflow_pulse    <= 1'b1;
+          if (slot_free) ebr_we         <= 1'b1;
+          else           overflow_pulse <= 1'b1;
         end
       end
     end
-    ebr_waddr <= {wr_x[7:0], slot[2]};
+    ebr_waddr <= {wr_x[7:0], slot};
     ebr_wdata <= wr_data;
   end
 
   // cluster blocks
-  logic [8:0]       ebr_raddr;
-  logic             ebr_read;
-  logic [3:0][35:0] ebr_rdata;
+  logic [10:0] ebr_raddr;
+  logic        ebr_read;
+  logic [35:0] ebr_rdata;
 
-  for (genvar b = 0; b < 4; b++) begin : g_block
-    hit_ebr512x36 block (
-      .clk   (clk),
-      .we    (ebr_we[b]),
-      .waddr (ebr_waddr),
-      .wdata (ebr_wdata),
-      .re    (ebr_read),
-      .raddr (ebr_raddr),
-      .rdata (ebr_rdata[b])
-    );
-  end
+  hit_ebr2048x36 clusters (
+    .clk   (clk),
+    .we    (ebr_we),
+    .waddr (ebr_waddr),
+    .wdata (ebr_wdata),
+    .re    (ebr_read),
+    .raddr (ebr_raddr),
+    .rdata (ebr_rdata)
+  );
 
   // reader
   bank_req_t   req_q;
-  status_t     taken_value, block_status;
   logic        taken_hit, taken_match;
 
-  // The tag of the taken entry is compared apart, see the header.
+  // the tags are compared apart and the reader ignores generations
   /* verilator lint_off UNUSEDSIGNAL */
-  status_t     req_status;
+  status_t     taken_value, block_status;
   /* verilator lint_on UNUSEDSIGNAL */
+
   logic [7:0]  cur_tag;
   logic [3:0]  cur_count;
   logic [3:0]  cur_k;
   logic        beat_valid, beat_head, beat_last;
   logic [7:0]  beat_tag;
   logic [35:0] beat_head_data;
-  logic [1:0]  beat_sel;
   logic        can_issue, header_issue, slot_issue;
 
   // The beat register and the block outputs hold while the return is stalled.
@@ -456,7 +478,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign slot_issue   = active && can_issue;
   assign req_ready    = !rst && (!req_held || header_issue);
   assign held_index   = req_q.bx[7:0];
-  assign ebr_raddr    = {cur_index, cur_k[2]};
+  assign ebr_raddr    = {cur_index, cur_k[2:0]};
   assign ebr_read     = slot_issue;
 
   // header
@@ -466,18 +488,20 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // delay starts the bank's longest path. An entry is used only while its
   // crossing is at most 255 behind the completion point or after it. Further
   // back the entry may hold a crossing that a marked range skipped, so the
-  // read is stale.
+  // read is stale. After a long loss no entry is used: every request is then
+  // for a crossing over a thousand past the completion point, and an entry
+  // whose tag matches holds one 4096 crossings older.
   logic [11:0] ahead;
   logic [1:0][11:0] from_gap, from_jump;
   logic [1:0]  in_gap, in_jump;
-  logic [3:0]  behind;
   logic        after, recent;
   logic        taken_after, taken_usable, taken_gap, taken_jump;
-  logic        seen_match;
+  logic        taken_seen, early_stale;
+  logic        early_corrupt, early_overflow;
+  logic [3:0]  early_count;
   bank_head_t  head;
 
   assign ahead     = req.bx - complete;
-  assign behind    = 4'((complete - req.bx) >> 8);
   for (genvar r = 0; r < 2; r++) begin : g_range
     assign from_gap[r]  = gap_last[r] - req.bx;
     assign from_jump[r] = jump_last[r] - req.bx;
@@ -485,22 +509,35 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
     assign in_jump[r]   = jump_valid[r] && from_jump[r][11:8] == 4'h0 && from_jump[r][7:0] <= jump_span[r];
   end
   assign after     = (ahead != 12'h0) && !ahead[11];
-  assign recent    = (behind == 4'h0);
+  assign recent    = (ahead == 12'h0) || (ahead[11:8] == 4'hF && ahead[7:0] != 8'h0);
 
-  assign block_status = status_t'(reader_rdata[11:0]);
-  assign req_status   = taken_hit ? taken_value : block_status;
-  assign seen_match   = taken_usable && (taken_hit ? taken_match : block_status.tag == req_q.bx[11:8]);
+  // The block output arrives late, after its clock-to-output delay. The
+  // forwarded entry and every other term are settled from registers, and the
+  // tag compare is kept as its own net, so that the block output passes the
+  // compare and one gate on its way to the header.
+  (* keep *) logic block_used, block_match;
+  logic        block_seen;
+
+  assign block_status   = status_t'(reader_rdata[11:0]);
+  assign block_used     = taken_usable && !taken_hit;
+  assign block_match    = block_status.tag == req_q.bx[11:8];
+  assign block_seen     = block_used && block_match;
+  assign taken_seen     = taken_usable && taken_hit && taken_match;
+  assign early_count    = taken_seen ? taken_value.count : 4'd0;
+  assign early_corrupt  = (taken_seen && taken_value.corrupt) || taken_jump;
+  assign early_overflow = taken_seen && taken_value.overflow;
+  // After a long loss the completion point is too old to place the
+  // crossing, so its read is incomplete and never stale.
+  assign early_stale    = !taken_seen && !taken_after && !taken_gap && !taken_jump && !read_force;
 
   always_comb begin
     head            = '0;
     head.bx         = req_q.bx;
-    head.count      = seen_match ? req_status.count : 4'd0;
+    head.count      = early_count | (block_seen ? block_status.count : 4'd0);
     head.incomplete = read_force || taken_after || taken_gap;
-    head.corrupt    = (seen_match && req_status.corrupt) || taken_jump;
-    head.overflow   = seen_match && req_status.overflow;
-    // After a long loss the completion point is too old to place the
-    // crossing, so its read is incomplete and never stale.
-    head.stale      = !seen_match && !taken_after && !taken_gap && !taken_jump && !read_force;
+    head.corrupt    = early_corrupt || (block_seen && block_status.corrupt);
+    head.overflow   = early_overflow || (block_seen && block_status.overflow);
+    head.stale      = early_stale && !block_seen;
   end
 
   always_ff @(posedge clk) begin
@@ -518,7 +555,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         taken_value  <= updated;
         taken_match  <= updated.tag == req.bx[11:8];
         taken_after  <= after;
-        taken_usable <= recent || after;
+        taken_usable <= (recent || after) && !long_lost;
         taken_gap    <= recent && |in_gap;
         taken_jump   <= recent && |in_jump;
       end else if (header_issue) begin
@@ -538,7 +575,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         beat_head <= 1'b0;
         beat_last <= (cur_k == cur_count - 4'd1);
         beat_tag  <= cur_tag;
-        beat_sel  <= cur_k[1:0];
         cur_k     <= cur_k + 4'd1;
       end
     end
@@ -551,6 +587,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign ret.tag   = beat_tag;
   assign ret.head  = beat_head;
   assign ret.last  = beat_head ? (beat_head_data[35:32] == 4'd0) : beat_last;
-  assign ret.data  = beat_head ? beat_head_data : ebr_rdata[beat_sel];
+  assign ret.data  = beat_head ? beat_head_data : ebr_rdata;
 
 endmodule

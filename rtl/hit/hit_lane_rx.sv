@@ -93,9 +93,18 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   assign comma_in_place = comma_seen && boundary_due && (comma_at == boundary_at);
   assign realign        = comma_seen && !comma_in_place && (!aligned || misses);
 
-  logic [9:0] symbol;
+  logic [1:0] symbol_at;
+  logic [9:0] next_symbol;
+  logic       symbol_load;
+  logic       symbol_rd;
   logic       symbol_valid;
   logic       symbol_first;
+
+  // The decoder block reads the symbol as it is registered here, so the
+  // block's address register stands in for the symbol register.
+  assign symbol_at   = realign ? comma_at : boundary_at;
+  assign next_symbol = candidate[symbol_at];
+  assign symbol_load = !rst && !hunt && (realign || boundary_due);
 
   always_ff @(posedge clk) begin
     history      <= window[8:0];
@@ -110,7 +119,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       // unaligned, moves the boundary behind it.
       aligned      <= 1'b1;
       misses       <= 1'b0;
-      symbol       <= candidate[comma_at];
+      symbol_rd    <= next_symbol[9];
       symbol_valid <= 1'b1;
       symbol_first <= 1'b1;
       bit_count    <= 4'(2'd3 - comma_at);
@@ -118,7 +127,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       if (comma_in_place)  misses <= 1'b0;
       else if (comma_seen) misses <= 1'b1;
       if (boundary_due) begin
-        symbol       <= candidate[boundary_at];
+        symbol_rd    <= next_symbol[9];
         symbol_valid <= 1'b1;
         bit_count    <= bit_count - 4'd6;
       end else begin
@@ -127,35 +136,36 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     end
   end
 
-  // decoder, lookup then disparity check
-  dec_part_t  part, looked_part;
-  dec_class_t looked;
+  // decoder block, then the disparity check
+  dec_word_t  looked;
   logic       looked_valid, looked_first, looked_rd;
   logic       disparity;
   logic       rd_before;
-  logic       check_code_error, check_disp_error, check_rd;
 
-  hit_dec_lookup lookup (.code(symbol), .part(part));
+  localparam logic [1023:0][17:0] DECODER_WORDS = dec_words();
+
+  // the top bit of each word is spare
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] decoder_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  hit_rom1024x18 #(.WORDS(DECODER_WORDS)) decoder (
+    .clk   (clk),
+    .re    (symbol_load),
+    .addr  (next_symbol),
+    .rdata (decoder_word)
+  );
+
+  assign looked = dec_word_t'(decoder_word[$bits(dec_word_t) - 1:0]);
 
   always_ff @(posedge clk) begin
-    looked_part  <= part;
     looked_valid <= symbol_valid && !rst;
     looked_first <= symbol_first;
-    looked_rd    <= symbol[9];
+    looked_rd    <= symbol_rd;
   end
-
-  assign looked = dec_join(looked_part);
 
   // After a realignment the running disparity is taken from the comma itself.
   assign rd_before = looked_first ? looked_rd : disparity;
-
-  hit_dec_check check (
-    .group      (looked),
-    .rd_in      (rd_before),
-    .code_error (check_code_error),
-    .disp_error (check_disp_error),
-    .rd_out     (check_rd)
-  );
 
   logic       sym_valid;
   logic [7:0] sym_data;
@@ -167,12 +177,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     sym_valid      <= looked_valid && !rst;
     sym_data       <= looked.data;
     sym_k          <= looked.k;
-    sym_error      <= check_code_error || check_disp_error;
-    sym_start_code <= looked.k && (looked.data == K28_5 || looked.data == K27_7 || looked.data == K29_7);
-    sym_idle       <= looked.data == K28_5;
-    sym_sof        <= looked.data == K27_7;
+    sym_error      <= rd_before ? looked.error_pos : looked.error_neg;
+    sym_start_code <= looked.start_code;
+    sym_idle       <= looked.idle;
+    sym_sof        <= looked.sof;
     if (rst)               disparity <= 1'b0;
-    else if (looked_valid) disparity <= check_rd;
+    else if (looked_valid) disparity <= rd_before ? looked.rd_out_pos : looked.rd_out_neg;
   end
 
   // word assembly
@@ -257,11 +267,11 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   // frame parser
   logic [11:0] complete;
+  logic [11:0] complete_inv;   // ~complete, registered to keep a gate off the step adders
   logic        in_frame;
   logic        frame_bad;
   logic [11:0] first;
-  logic [4:0]  offset_low;     // hit offsets from first that lie in
-  logic [4:0]  offset_high;    // complete+1 .. complete+32
+  logic [15:0] offset_allowed; // hit offsets from first that lie in complete+1 .. complete+32
   logic [3:0]  prev_offset;
   logic        have_prev;
   logic [4:0]  hit_count;
@@ -291,20 +301,40 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [7:0]  hit_offset, last_offset;
 
   assign idle_value    = {word[19:16], word[15:8]} - 12'd1;
-  assign idle_step     = {word[19:16], word[15:8]} + ~complete;
+  assign idle_step     = {word[19:16], word[15:8]} + complete_inv;
   assign sof_first     = {word[19:16], word[15:8]};
   assign hit_offset    = word[31:24] - first[7:0];
   assign last_offset   = word[23:16] - first[7:0];
 
-  // The window is also kept as a mask of offsets, registered a cycle after
-  // the start word sets it. A hit or end word completes no earlier than six
-  // cycles after the start word (four symbols of 2.5 cycles), so the mask is
-  // always current when it is used.
-  logic [15:0] offset_allowed;
+  // The idle step is classed right behind its adder, and its longest check
+  // limits the receiver's clock, so the classes are written as two ORs of
+  // four bits and at most two gates after them.
+  logic step_upper, step_lower;   // any of bits 10:7, any of bits 4:1
 
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 16; o++) offset_allowed[o] <= (5'(o) >= offset_low) && (5'(o) <= offset_high);
-  end
+  assign step_upper = |idle_step[10:7];
+  assign step_lower = |idle_step[4:1];
+
+  // window mask from the start word's offset first - complete - 1
+  // Offsets whose four low bits carry past 16, as a table, so that no
+  // comparison becomes a carry chain.
+  function automatic logic [255:0] wrap_table();
+    logic [255:0] bits;
+    bits = '0;
+    for (int v = 0; v < 16; v++)
+      for (int o = 0; o < 16; o++) bits[16 * v + o] = (v + o >= 16);
+    return bits;
+  endfunction
+
+  localparam logic [255:0] WRAP = wrap_table();
+
+  function automatic logic [15:0] window_mask(input logic [11:0] offset);
+    logic [15:0] wrap;
+    wrap = WRAP[16 * offset[3:0] +: 16];
+    if (offset[11:4] == 8'h00)                         return 16'hFFFF;
+    if (offset[11:5] == 7'h00)                         return ~wrap;
+    if (offset[11:4] == 8'hFF && offset[3:0] != 4'h0) return wrap;
+    return 16'h0000;
+  endfunction
 
   always_ff @(posedge clk) begin
     chk_valid          <= word_valid && !rst;
@@ -314,10 +344,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_crc_ok         <= word_crc_ok;
     chk_idle_value     <= idle_value;
     chk_idle_back      <= idle_step[11];
-    chk_idle_far       <= !idle_step[11] && idle_step > 12'd32;
-    chk_idle_moves     <= idle_step != 12'd0;
+    chk_idle_far       <= !idle_step[11] &&
+                          (step_upper || idle_step[6] || (idle_step[5] && (step_lower || idle_step[0])));
+    chk_idle_moves     <= step_upper || step_lower || idle_step[11] || idle_step[6] || idle_step[5] ||
+                          idle_step[0];
     chk_sof_first      <= sof_first;
-    chk_sof_offset     <= sof_first + ~complete;
+    chk_sof_offset     <= sof_first + complete_inv;
     chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
     chk_hit_range      <= (hit_offset[7:4] == 4'h0) && offset_allowed[hit_offset[3:0]];
     chk_hit_order      <= (hit_count < 5'd16) && (!have_prev || hit_offset[3:0] >= prev_offset);
@@ -328,13 +360,18 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
   logic [11:0] n_complete, n_first;
-  logic [4:0]  n_offset_low, n_offset_high;
+  logic [15:0] n_offset_allowed;
   logic [3:0]  n_prev_offset;
   logic [4:0]  n_hit_count, n_code_streak;
   logic [2:0]  n_bad_streak;
   logic [7:0]  n_silence;
-  logic        put, n_hunt, n_error, bad_end;
+  logic        put, put_hit, n_hunt, n_error, bad_end;
+
+  // Bits 31:12 of an entry are zero but in a hit. They are taken from the
+  // word apart, so that synthesis makes the zero a reset of their own.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] put_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]  close_kind;
 
   assign close_kind = frame_bad ? E_BREAK : E_BAD;
@@ -345,8 +382,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     n_in_frame     = in_frame;
     n_frame_bad    = frame_bad;
     n_first        = first;
-    n_offset_low   = offset_low;
-    n_offset_high  = offset_high;
+    n_offset_allowed = offset_allowed;
     n_prev_offset  = prev_offset;
     n_have_prev    = have_prev;
     n_hit_count    = hit_count;
@@ -357,6 +393,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     put            = 1'b0;
     bad_end        = 1'b0;
     put_data       = '0;
+    put_hit        = 1'b0;
     n_hunt         = 1'b0;
     n_error        = 1'b0;
 
@@ -417,17 +454,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             n_in_frame     = 1'b1;
             n_frame_bad    = chk_sof_format_bad;
             n_first        = chk_sof_first;
-            // offsets o with first + o in complete+1 .. complete+32
-            if (chk_sof_offset < 12'd32) begin
-              n_offset_low  = 5'd0;
-              n_offset_high = (chk_sof_offset < 12'd16) ? 5'd15 : 5'd31 - chk_sof_offset[4:0];
-            end else if (chk_sof_offset > 12'd4080) begin
-              n_offset_low  = 5'd0 - chk_sof_offset[4:0];
-              n_offset_high = 5'd15;
-            end else begin
-              n_offset_low  = 5'd16;
-              n_offset_high = 5'd0;
-            end
+            n_offset_allowed = window_mask(chk_sof_offset);
             n_have_prev    = 1'b0;
             n_hit_count    = 5'd0;
           end
@@ -440,6 +467,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
               if (chk_hit_range && chk_hit_order) begin
                 put           = 1'b1;
                 put_data      = {4'b1000, chk_word};
+                put_hit       = 1'b1;
                 n_prev_offset = chk_hit_offset;
                 n_have_prev   = 1'b1;
               end else begin
@@ -525,11 +553,11 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     if (rst) begin
       up           <= 1'b0;
       complete     <= 12'h0;
+      complete_inv <= 12'hFFF;
       in_frame     <= 1'b0;
       frame_bad    <= 1'b0;
       first        <= 12'h0;
-      offset_low   <= 5'd16;
-      offset_high  <= 5'd0;
+      offset_allowed <= 16'h0000;
       prev_offset  <= 4'h0;
       have_prev    <= 1'b0;
       hit_count    <= 5'd0;
@@ -544,11 +572,11 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     end else begin
       up           <= n_up;
       complete     <= n_complete;
+      complete_inv <= ~n_complete;
       in_frame     <= n_in_frame;
       frame_bad    <= n_frame_bad;
       first        <= n_first;
-      offset_low   <= n_offset_low;
-      offset_high  <= n_offset_high;
+      offset_allowed <= n_offset_allowed;
       prev_offset  <= n_prev_offset;
       have_prev    <= n_have_prev;
       hit_count    <= n_hit_count;
@@ -558,7 +586,9 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       loss_pending <= n_loss_pending;
       hunt         <= n_hunt;
       fifo_wr      <= put;
-      fifo_data    <= put_data;
+      fifo_data[35:32] <= put_data[35:32];
+      fifo_data[31:12] <= put_hit ? chk_word[31:12] : 20'h0;
+      fifo_data[11:0]  <= put_data[11:0];
       error_pulse  <= n_error;
     end
   end
