@@ -193,13 +193,24 @@ saturate at their width and are cleared by a reset of their domain.
 Configuration registers and tables are set to their reset values only at
 configuration.
 
+The lane counters (``0x0110-0x013F``), the bank overflows and
+``MARKER_CORRECTIONS`` are kept in a block RAM of their domain. Each event
+steps a small prescaler, and a scanner adds the prescalers to the RAM words
+one counter a cycle. A read of one of these counters therefore shows every
+event up to 64 cycles of its domain before the read reaches the register
+(533 ns in a link domain, 800 ns in the match domain), and may miss the
+later ones. The same holds for the values in statistics records. After a
+domain reset such a counter reads zero at once, because the scanner's first
+round rewrites every word and a word it has not reached yet reads zero.
+
 The register bus lives in the eth domain. The request handler takes one
 request at a time and applies the sequence rules of *Event buffer and readout
 protocol*, section Register requests. An access then goes to the domain of its
 address through a bridge, which raises a strobe in that domain and waits up to
 16 of its cycles for the owner's answer. Registers of the eth domain itself
 are answered without a bridge. An access takes about 20 eth cycles,
-and a ``TABLE_DATA`` read about 9 more. The reply's data word is the value
+a read of a counter kept in a RAM 4 cycles of its domain more, and a
+``TABLE_DATA`` read about 9 more. The reply's data word is the value
 read, or for a write the value written, and zero when the status is not 0.
 The bridge answers status 2 at once while the domain is in reset, and also when
 the domain's reset starts while the access is in flight. A register never sees
@@ -249,6 +260,12 @@ bus, behind the host's requests.
      - RO
      - ``0``
      - ``RESET_COUNT_1``: resets of hitr, trk, eth, eth_rx in bytes 0 to 3
+   * - ``0x0005``
+     - aux
+     - RO
+     - ``0``
+     - ``LOCK_LOSSES``: losses of the lower-left PLL's lock seen in the aux
+       domain, 16-bit saturating
    * - ``0x0010``
      - match
      - RO
@@ -346,6 +363,14 @@ bus, behind the host's requests.
      - ``0``
      - ``CLOCK_LOSSES``: bytes 0 to 2 count losses of the left, right and
        track forwarded clocks, 8-bit saturating
+   * - ``0x0104-0x0106``
+     - match
+     - RO
+     - ``0``
+     - ``REALIGNS[link]``: releases of the left, right and track link
+       domain at the end of their start sequence, the first one after
+       power-up included, 16-bit saturating. Like ``MARKERS_BAD`` they clear
+       only with the PLL-level reset
    * - ``0x0110-0x011F``
      - hitl, hitr
      - RO
@@ -368,6 +393,12 @@ bus, behind the host's requests.
      - ``0``
      - ``BANK_OVERFLOWS[region]``: clusters dropped because their crossing
        already held eight
+   * - ``0x0150-0x015F``
+     - match
+     - RO
+     - ``0``
+     - ``LANE_ERRORS[lane]``: frame and word errors the lane's receiver
+       flagged, as seen in the match domain, plus the lane's bank overflows
 
 .. list-table:: Track link and output link
    :header-rows: 1
@@ -731,12 +762,12 @@ numbers) are left to the host.
      - Counters
    * - ``0x0011-0x0014``, ``0x0019-0x001C``
      - marker, copy and message errors, accepts
-   * - ``0x0103``, ``0x0110-0x014F``
-     - clock losses, lane counters, bank overflows
+   * - ``0x0103-0x0106``, ``0x0110-0x015F``
+     - clock losses, realignments, lane counters, bank overflows, lane errors
    * - ``0x0202-0x0204``, ``0x030A-0x030B``, ``0x0402-0x0404``
      - track link, jobs, out path
-   * - ``0x0003-0x0004``
-     - reset counts
+   * - ``0x0003-0x0005``
+     - reset counts, PLL lock losses
    * - ``0x0500-0x0508``, ``0x0605-0x0607``, ``0x060A-0x0613``, ``0x0617``
      - event builder and its queue, ring counts, rewinds, SRAM traffic,
        occupancy, parity errors and stale acknowledgements
@@ -991,6 +1022,9 @@ Where requests meet
        without that acknowledgement.
    * - a register read of a pointer or counter in the cycle it changes
      - The value before the change is returned.
+   * - an event and a read of a counter kept in a block RAM
+     - The read may miss the events of the last 64 cycles of the counter's
+       domain, which it shows on a later read.
    * - an accept for a crossing that already has a record within the last
        240 crossings
      - The second is a duplicate. It is dropped and counted in

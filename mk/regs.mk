@@ -16,8 +16,11 @@ regs-unit:
 	grep -q "^FAIL sequence_rules" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "^FAIL reset_in_flight" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "^PASS status_in_reset" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
+	for section in counters first_cycle_after_reset counter_rounds; do \
+	  grep -q "^FAIL $$section" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
+	done; \
 	exit $$status
-	@echo "regs-unit: testbench passes, repeated request executed and strobe in reset both caught"
+	@echo "regs-unit: testbench passes, every planted fault caught"
 
 # Outside CI. The eth side of the bus with its bridges at 167 MHz (eth 125 MHz;
 # every bridge clock gets the same constraint) and the match register block

@@ -1,4 +1,5 @@
-// Aux domain registers: reset requests and the count of each domain's resets
+// Aux domain registers: reset requests, the count of each domain's resets
+// and the losses of the crossing PLL's lock
 module reg_aux_block import reg_pkg::*; (
   input  logic        clk,
   input  logic        rst,
@@ -11,6 +12,7 @@ module reg_aux_block import reg_pkg::*; (
   output logic [31:0] reg_rdata,
 
   output logic [8:0]  reset_request,   // one cycle, bit per domain code
+  input  logic [15:0] lock_losses,
   input  logic [7:0]  domain_rst       // match, out, sram, hitl, hitr, trk, eth, eth_rx
 );
 
@@ -40,19 +42,20 @@ module reg_aux_block import reg_pkg::*; (
     reg_status    <= ST_DONE;
     reg_rdata     <= '0;
     reset_request <= '0;
-    if (reg_stb && reg_addr >= 16'h0002 && reg_addr <= 16'h0004) begin
+    if (reg_stb && reg_addr[15:3] == '0 && reg_addr[2:0] >= 3'd2 && reg_addr[2:0] <= 3'd5) begin
       reg_ack <= 1'b1;
       case (reg_addr[2:0])
         3'd2: begin
           if (reg_we) reset_request <= reg_wdata[8:0];
         end
-        3'd3: begin
-          if (reg_we) reg_status <= ST_READ_ONLY;
-          else        reg_rdata  <= counts[3:0];
-        end
         default: begin
           if (reg_we) reg_status <= ST_READ_ONLY;
-          else        reg_rdata  <= counts[7:4];
+          else
+            case (reg_addr[1:0])
+              2'd3:    reg_rdata <= counts[3:0];
+              2'd0:    reg_rdata <= counts[7:4];
+              default: reg_rdata <= 32'(lock_losses);
+            endcase
         end
       endcase
     end

@@ -36,23 +36,19 @@ module reg_bridge import reg_pkg::*; (
   logic        ack_seen;
   logic        dom_in_reset;
   logic        pending;
-  logic        held_we;
-  logic [15:0] held_addr;
-  logic [31:0] held_wdata;
   logic        start;
-  logic        start_we;
-  logic [15:0] start_addr;
-  logic [31:0] start_wdata;
   logic [1:0]  answer_status;
   logic [31:0] answer_rdata;
 
   reset_sync #(.STAGES(3)) sync_dom_rst (.clk(clk), .arst(dom_rst), .rst(dom_in_reset));
 
-  // An access that arrives while the last one drains waits in pending.
-  assign start       = (state == IDLE) && (m_stb || pending);
-  assign start_we    = pending ? held_we : m_we;
-  assign start_addr  = pending ? held_addr : m_addr;
-  assign start_wdata = pending ? held_wdata : m_wdata;
+  // The bus holds the access still until this bridge answers it, so the
+  // domain side takes it straight from the bus and only the strobe of an
+  // access that arrives while the last one drains is kept, in pending. An eth
+  // reset lets the bus take a new access while the domain side may still see
+  // the old req. The domain takes its copy within three of its cycles, long
+  // before the eth domain leaves a reset of 2,047 aux cycles.
+  assign start = (state == IDLE) && (m_stb || pending);
 
   always_ff @(posedge clk) begin
     m_ack    <= 1'b0;
@@ -65,12 +61,7 @@ module reg_bridge import reg_pkg::*; (
       req     <= 1'b0;
       pending <= 1'b0;
     end else begin
-      if (m_stb && state != IDLE) begin
-        pending    <= 1'b1;
-        held_we    <= m_we;
-        held_addr  <= m_addr;
-        held_wdata <= m_wdata;
-      end
+      if (m_stb && state != IDLE) pending <= 1'b1;
       case (state)
         IDLE: begin
           if (start) begin
@@ -79,11 +70,8 @@ module reg_bridge import reg_pkg::*; (
               m_ack    <= 1'b1;
               m_status <= ST_IN_RESET;
             end else begin
-              held_we    <= start_we;
-              held_addr  <= start_addr;
-              held_wdata <= start_wdata;
-              req        <= 1'b1;
-              state      <= WAIT;
+              req   <= 1'b1;
+              state <= WAIT;
             end
           end
         end
@@ -142,9 +130,9 @@ module reg_bridge import reg_pkg::*; (
         READY: begin
           if (req_seen) begin
             stb_q     <= 1'b1;
-            reg_we    <= held_we;
-            reg_addr  <= held_addr;
-            reg_wdata <= held_wdata;
+            reg_we    <= m_we;
+            reg_addr  <= m_addr;
+            reg_wdata <= m_wdata;
             timer     <= '0;
             dom_state <= ACCESS;
           end

@@ -41,6 +41,8 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
   input  logic [2:0]  clock_lost,
   input  logic        trk_aligned_async,
   input  logic [15:0] bank_overflow,
+  input  logic [15:0][15:0] lane_errors,
+  input  logic [2:0][15:0]  realigns,      // left, right, track, cleared by lock_rst
   output logic [16:0] link_mask,
   output logic [2:0]  realign,
 
@@ -121,29 +123,36 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
     end
   end
 
-  // counters kept here
-  logic             reload_before, synced_before;
-  logic [15:0]      corrections;
-  logic [2:0][7:0]  clock_losses;
-  logic [15:0][15:0] overflows;
-  logic [31:0]      jobs;
+  // Bank overflows and marker corrections count in a RAM, the others in
+  // flip-flops.
+  logic            reload_before, synced_before, correction;
+  logic [2:0][7:0] clock_losses;
+  logic [31:0]     jobs;
+  logic            counter_read, counter_valid;
+  logic [4:0]      counter_index;
+  logic [15:0]     counter_value;
+
+  assign correction = reload_toggle != reload_before && synced_before;
+
+  reg_counter_ram #(.COUNTERS(17)) counters (
+    .clk, .rst,
+    .events     ({correction, bank_overflow}),
+    .read       (counter_read),
+    .read_index (counter_index),
+    .read_valid (counter_valid),
+    .read_value (counter_value)
+  );
 
   always_ff @(posedge clk) begin
     reload_before <= reload_toggle;
     synced_before <= master_synced;
     if (rst) begin
-      corrections  <= '0;
       clock_losses <= '0;
-      overflows    <= '0;
       jobs         <= '0;
     end else begin
-      if (reload_toggle != reload_before && synced_before && corrections != 16'hFFFF)
-        corrections <= corrections + 16'd1;
       for (int l = 0; l < 3; l++)
         if (clock_lost[l] && clock_losses[l] != 8'hFF) clock_losses[l] <= clock_losses[l] + 8'd1;
-      for (int b = 0; b < 16; b++)
-        if (bank_overflow[b] && overflows[b] != 16'hFFFF) overflows[b] <= overflows[b] + 16'd1;
-      jobs <= sat_add(jobs, 32'(job_started), '1);
+      if (job_started && !(&jobs)) jobs <= jobs + 32'd1;
     end
   end
 
@@ -221,10 +230,64 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
       16'h0000, 16'h0001, 16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0018,
       16'h0019, 16'h001A, 16'h001B, 16'h001C, 16'h0100, 16'h0101, 16'h0102, 16'h0103,
       16'h0310, 16'h0311, 16'h0312: return 1'b1;
-      default: return (address >= 16'h0140 && address <= 16'h014F) ||
-                      (address >= 16'h0300 && address <= 16'h030B);
+      16'h0104, 16'h0105, 16'h0106: return 1'b1;
+      default: return address[15:5] == 11'h00A ||
+                      (address[15:4] == 12'h030 && address[3:0] <= 4'hB);
     endcase
   endfunction
+
+  // counters in the RAM: bank overflows 0 to 15, marker corrections 16
+  function automatic logic is_counter(input logic [15:0] address);
+    return address[15:4] == 12'h014 || address == 16'h0012;
+  endfunction
+
+  assign counter_read  = reg_stb && !reg_we && is_counter(reg_addr);
+  assign counter_index = reg_addr[4] ? 5'd16 : {1'b0, reg_addr[3:0]};
+
+  // read multiplexer on the address of the cycle before
+  logic        read_pending;
+  logic [6:0]  read_address;     // address bits 9:8 and 4:0
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk) if (reg_stb) read_address <= {reg_addr[9:8], reg_addr[4:0]};
+
+  always_comb begin
+    read_word = '0;
+    case (read_address)
+      7'h00: read_word = MAP_VERSION;
+      7'h01: read_word = {17'd0, status};
+      7'h10: read_word = {turns, 4'd0, master_bx};
+      7'h11: read_word = 32'(marker_mismatches);
+      7'h13: read_word = {8'd0, sram_copy_mismatches, out_copy_mismatches, byte_of(copy_mismatches)};
+      7'h14: read_word = 32'(message_errors);
+      7'h18: read_word = 32'(accept_rules);
+      7'h19: read_word = 32'(accepts_good);
+      7'h1A: read_word = 32'(accepts_bad_check);
+      7'h1B: read_word = 32'(accepts_late);
+      7'h1C: read_word = 32'(accepts_duplicate);
+      7'h20: read_word = 32'(mask);
+      7'h21: read_word = {12'd0, trk_aligned, clock_ok, lane_up};
+      7'h23: read_word = {8'd0, clock_losses};
+      7'h24: read_word = 32'(realigns[0]);
+      7'h25: read_word = 32'(realigns[1]);
+      7'h26: read_word = 32'(realigns[2]);
+      7'h60: read_word = 32'(settings.ku);
+      7'h61: read_word = 32'(settings.hwv);
+      7'h62: read_word = 32'(settings.hwa);
+      7'h63: read_word = 32'(settings.t0);
+      7'h64: read_word = 32'(rcut);
+      7'h65: read_word = 32'(settings.vote_min);
+      7'h66: read_word = 32'(settings.slow_k1);
+      7'h67: read_word = 32'(settings.slow_k2);
+      7'h68: read_word = 32'(settings.budget);
+      7'h69: read_word = 32'(settings.builder_gap);
+      7'h6A: read_word = jobs;
+      7'h6B: read_word = jobs_aborted;
+      7'h70: read_word = 32'(table_select);
+      7'h71: read_word = 32'(table_address);
+      default: if (read_address[6:4] == 3'b011) read_word = 32'(lane_errors[read_address[3:0]]);
+    endcase
+  end
 
   // register port
   logic        table_read;
@@ -245,7 +308,10 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
     extrap_we   <= 1'b0;
     table_timer <= table_timer + 4'd1;
 
-    if (rst) table_read <= 1'b0;
+    if (rst) begin
+      table_read   <= 1'b0;
+      read_pending <= 1'b0;
+    end
 
     // A class is marked stale again by a change during its search.
     if (search_start) stale[search_pick] <= 1'b0;
@@ -274,43 +340,10 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
         table_timer <= '0;
       end
     end else if (reg_stb) begin
-      reg_ack <= 1'b1;
-      case (reg_addr)
-        16'h0000: reg_rdata <= MAP_VERSION;
-        16'h0001: reg_rdata <= {17'd0, status};
-        16'h0010: reg_rdata <= {turns, 4'd0, master_bx};
-        16'h0011: reg_rdata <= 32'(marker_mismatches);
-        16'h0012: reg_rdata <= 32'(corrections);
-        16'h0013: reg_rdata <= {8'd0, sram_copy_mismatches, out_copy_mismatches, byte_of(copy_mismatches)};
-        16'h0014: reg_rdata <= 32'(message_errors);
-        16'h0018: reg_rdata <= 32'(accept_rules);
-        16'h0019: reg_rdata <= 32'(accepts_good);
-        16'h001A: reg_rdata <= 32'(accepts_bad_check);
-        16'h001B: reg_rdata <= 32'(accepts_late);
-        16'h001C: reg_rdata <= 32'(accepts_duplicate);
-        16'h0100: reg_rdata <= 32'(mask);
-        16'h0101: reg_rdata <= {12'd0, trk_aligned, clock_ok, lane_up};
-        16'h0102: ;
-        16'h0103: reg_rdata <= {8'd0, clock_losses};
-        16'h0300: reg_rdata <= 32'(settings.ku);
-        16'h0301: reg_rdata <= 32'(settings.hwv);
-        16'h0302: reg_rdata <= 32'(settings.hwa);
-        16'h0303: reg_rdata <= 32'(settings.t0);
-        16'h0304: reg_rdata <= 32'(rcut);
-        16'h0305: reg_rdata <= 32'(settings.vote_min);
-        16'h0306: reg_rdata <= 32'(settings.slow_k1);
-        16'h0307: reg_rdata <= 32'(settings.slow_k2);
-        16'h0308: reg_rdata <= 32'(settings.budget);
-        16'h0309: reg_rdata <= 32'(settings.builder_gap);
-        16'h030A: reg_rdata <= jobs;
-        16'h030B: reg_rdata <= jobs_aborted;
-        16'h0310: reg_rdata <= 32'(table_select);
-        16'h0311: reg_rdata <= 32'(table_address);
-        default: begin
-          reg_ack <= owned(reg_addr);
-          if (reg_addr >= 16'h0140 && reg_addr <= 16'h014F) reg_rdata <= 32'(overflows[reg_addr[3:0]]);
-        end
-      endcase
+      // A read is answered from the registered address a cycle later, or
+      // from the counter RAM once it has read the word.
+      if (reg_we) reg_ack <= owned(reg_addr);
+      else if (owned(reg_addr) && !is_counter(reg_addr)) read_pending <= 1'b1;
 
       // settings, and read-only registers refuse a write
       if (reg_we)
@@ -335,6 +368,17 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
           16'h0102: ;
           default: if (owned(reg_addr)) reg_status <= ST_READ_ONLY;
         endcase
+    end
+
+    if (read_pending) begin
+      read_pending <= 1'b0;
+      reg_ack      <= 1'b1;
+      reg_rdata    <= read_word;
+    end
+
+    if (counter_valid) begin
+      reg_ack   <= 1'b1;
+      reg_rdata <= 32'(counter_value);
     end
 
     if (table_read && table_timer == 4'(TABLE_WAIT)) begin

@@ -31,9 +31,9 @@ module reg_out_block import reg_pkg::*; (
       primitives <= '0;
       timed_out  <= '0;
     end else begin
-      tracks     <= sat_add(tracks, 32'(track_stamped), '1);
-      primitives <= sat_add(primitives, 32'(sent_result), '1);
-      timed_out  <= sat_add(timed_out, 32'(sent_timed_out), '1);
+      if (track_stamped && !(&tracks))      tracks     <= tracks + 32'd1;
+      if (sent_result && !(&primitives))    primitives <= primitives + 32'd1;
+      if (sent_timed_out && !(&timed_out))  timed_out  <= timed_out + 32'd1;
     end
   end
 

@@ -27,7 +27,7 @@ package reg_pkg;
   function automatic logic [3:0] reg_domain(input logic [15:0] addr);
     logic [3:0] domain;
     case (addr[15:8])
-      8'h00:   domain = (addr >= 16'h0002 && addr <= 16'h0004) ? D_AUX : D_MATCH;
+      8'h00:   domain = (addr >= 16'h0002 && addr <= 16'h0005) ? D_AUX : D_MATCH;
       8'h01:   if (addr >= 16'h0110 && addr <= 16'h013F) domain = addr[3] ? D_HITR : D_HITL;
                else                                      domain = D_MATCH;
       8'h02:   domain = (addr == 16'h0200) ? D_TRK : D_OUT;
@@ -43,32 +43,27 @@ package reg_pkg;
 
   // Counters read by the statistics scanner. A record's counter number is
   // the low twelve bits of the address.
-  localparam int N_COUNTERS = 124;
+  localparam int N_COUNTERS = 144;
 
   function automatic logic [15:0] stat_address(input int index);
     logic [15:0] addr;
-    if (index < 4)       addr = 16'h0011 + 16'(index);                  // marker, copy, message errors
-    else if (index < 8)  addr = 16'h0019 + 16'(index - 4);              // accepts
-    else if (index < 9)  addr = 16'h0103;                               // clock losses
-    else if (index < 57) addr = 16'h0110 + 16'(index - 9);              // lane counters
-    else if (index < 73) addr = 16'h0140 + 16'(index - 57);             // bank overflows
-    else if (index < 76) addr = 16'h0202 + 16'(index - 73);             // track link
-    else if (index < 78) addr = 16'h030A + 16'(index - 76);             // jobs
-    else if (index < 81) addr = 16'h0402 + 16'(index - 78);             // out path
-    else if (index < 83) addr = 16'h0003 + 16'(index - 81);             // reset counts
-    else if (index < 92) addr = 16'h0500 + 16'(index - 83);             // event builder
-    else if (index < 95) addr = 16'h0605 + 16'(index - 92);             // ring
-    else if (index < 105) addr = 16'h060A + 16'(index - 95);            // rewinds, traffic, occupancy
-    else if (index < 106) addr = 16'h0617;                              // stale acknowledgements
-    else if (index < 114) addr = 16'h0720 + 16'(index - 106);           // MAC transmit
-    else if (index < 122) addr = 16'h0780 + 16'(index - 114);           // MAC receive
-    else                 addr = 16'h0711 + 16'(index - 122);            // statistics, requests
+    if (index < 4)        addr = 16'h0011 + 16'(index);                 // marker, copy, message errors
+    else if (index < 8)   addr = 16'h0019 + 16'(index - 4);             // accepts
+    else if (index < 12)  addr = 16'h0103 + 16'(index - 8);             // clock losses, realignments
+    else if (index < 60)  addr = 16'h0110 + 16'(index - 12);            // lane counters
+    else if (index < 92)  addr = 16'h0140 + 16'(index - 60);            // bank overflows, lane errors
+    else if (index < 95)  addr = 16'h0202 + 16'(index - 92);            // track link
+    else if (index < 97)  addr = 16'h030A + 16'(index - 95);            // jobs
+    else if (index < 100) addr = 16'h0402 + 16'(index - 97);            // out path
+    else if (index < 103) addr = 16'h0003 + 16'(index - 100);           // reset counts, lock losses
+    else if (index < 112) addr = 16'h0500 + 16'(index - 103);           // event builder
+    else if (index < 115) addr = 16'h0605 + 16'(index - 112);           // ring
+    else if (index < 125) addr = 16'h060A + 16'(index - 115);           // rewinds, traffic, occupancy
+    else if (index < 126) addr = 16'h0617;                              // stale acknowledgements
+    else if (index < 134) addr = 16'h0720 + 16'(index - 126);           // MAC transmit
+    else if (index < 142) addr = 16'h0780 + 16'(index - 134);           // MAC receive
+    else                  addr = 16'h0711 + 16'(index - 142);           // statistics, requests
     return addr;
-  endfunction
-
-  function automatic logic [31:0] sat_add(input logic [31:0] count, input logic [31:0] step,
-                                          input logic [31:0] top);
-    return (count > top - step) ? top : count + step;
   endfunction
 
 endpackage

@@ -23,19 +23,26 @@ module reg_stats import reg_pkg::*; (
 
   localparam int DEPTH_LOG2 = 9;
 
-  // counter list
-  logic [15:0] counter_addr [N_COUNTERS];
+  // counter list, read a cycle ahead from a ROM
+  (* ram_style = "block" *)
+  logic [15:0] counter_addr [256];
+  logic [7:0]  rom_index;
+  logic [15:0] next_addr;
 
-  always_comb
-    for (int i = 0; i < N_COUNTERS; i++) counter_addr[i] = stat_address(i);
+  initial
+    for (int i = 0; i < 256; i++) counter_addr[i] = i < N_COUNTERS ? stat_address(i) : 16'h0;
+
+  always_ff @(posedge clk) next_addr <= counter_addr[rom_index];
 
   // last values recorded, zero after configuration like the counters
+  (* no_rw_check *)
   logic [31:0] last_value [N_COUNTERS];
 
   initial
     for (int i = 0; i < N_COUNTERS; i++) last_value[i] = '0;
 
   // record buffer
+  (* no_rw_check *)
   logic [63:0]         buffer [2**DEPTH_LOG2];
   logic [DEPTH_LOG2:0] write_ptr, read_ptr;
   logic                push;
@@ -75,13 +82,15 @@ module reg_stats import reg_pkg::*; (
   typedef enum logic [2:0] {IDLE, TURN, SCAN, FETCH, COPY, COMPARE, RECORD} state_t;
 
   state_t      state;
-  logic [6:0]  index;
+  logic [7:0]  index;
   logic [15:0] turn;
   logic [31:0] value;
   logic [31:0] previous;
   logic [31:0] previous_copy;
   logic        value_good;
   logic        changed;
+
+  assign rom_index = state == TURN ? 8'd0 : index + 8'd1;
 
   always_ff @(posedge clk) begin
     push <= 1'b0;
@@ -101,7 +110,7 @@ module reg_stats import reg_pkg::*; (
           if (bus_ack) begin
             turn     <= bus_status == ST_DONE ? bus_rdata[31:16] : 16'h0;
             index    <= '0;
-            bus_addr <= counter_addr[0];
+            bus_addr <= next_addr;
             state    <= SCAN;
           end
         end
@@ -128,15 +137,15 @@ module reg_stats import reg_pkg::*; (
         default: begin
           if (changed) begin
             push             <= 1'b1;
-            push_record      <= {reg_domain(counter_addr[index]), counter_addr[index][11:0], turn, value};
+            push_record      <= {reg_domain(bus_addr), bus_addr[11:0], turn, value};
             last_value[index] <= value;
           end
-          if (index == 7'(N_COUNTERS - 1)) begin
+          if (index == 8'(N_COUNTERS - 1)) begin
             state <= IDLE;
           end else begin
-            index    <= index + 7'd1;
+            index    <= index + 8'd1;
             bus_req  <= 1'b1;
-            bus_addr <= counter_addr[index + 7'd1];
+            bus_addr <= next_addr;
             state    <= SCAN;
           end
         end

@@ -13,8 +13,7 @@ lint_off -file "rtl/sram/*"
 // Open outputs of hard cells (lock flags, delay limit flags) are not needed.
 lint_off -rule PINCONNECTEMPTY -file "rtl/top/*"
 
-// Status outputs without a register yet (PLL lock losses, link realignment
-// counts, lane error words, the sram copy of the crossing, the old accept
-// strobe, the track-link mask bit) and the PHY interrupt, which the board
-// does not use.
+// Status outputs without a register yet (the sram copy of the crossing, the
+// old accept strobe, the track-link mask bit) and the PHY interrupt, which
+// the board does not use.
 lint_off -rule UNUSEDSIGNAL -file "rtl/top/trg_top.sv"

@@ -594,6 +594,8 @@ module trg_top (
     .clock_lost           (clock_lost),
     .trk_aligned_async    (trk_aligned),
     .bank_overflow        (bank_overflow),
+    .lane_errors          (lane_errors),
+    .realigns             ({trk_realigns, hitr_realigns, hitl_realigns}),
     .link_mask            (link_mask),
     .realign              (realign),
     .job_started          (job_started),
@@ -698,6 +700,7 @@ module trg_top (
     .reg_status    (aux_status),
     .reg_rdata     (aux_rdata),
     .reset_request (reset_request),
+    .lock_losses   (lock_losses),
     .domain_rst    ({eth_rx_rst, eth_rst, trk_rst, hitr_rst, hitl_rst, sram_rst, out_rst, match_rst})
   );
 

@@ -1,9 +1,12 @@
 #!/bin/sh
-# Build the register bus testbench and run it. MUTATE=1 builds copies of two
+# Build the register bus testbench and run it. MUTATE=1 builds copies of four
 # design files with planted faults and runs the testbench without the tables;
 # each fault must fail its own section:
-#   sequence_rules   a request with the last executed number is executed again
-#   reset_in_flight  the bridge passes its strobe to a slave in reset
+#   sequence_rules           a request with the last executed number is executed again
+#   reset_in_flight          the bridge passes its strobe to a slave in reset
+#   counters                 the counter RAM's sum does not saturate
+#   first_cycle_after_reset  a read returns a word the first round has not cleared
+#   counter_rounds           a link block's RAM holds 70 counters, too many for its prescalers
 set -e
 out=${BUILD:-build}/unit_regs
 rtl="$(cat rtl/pkg/files.f rtl/common/files.f) rtl/hit/hit_pkg.sv rtl/hit/hit_ebr4096x4.sv rtl/hit/hit_cluster.sv
@@ -19,9 +22,17 @@ if [ -n "${MUTATE:-}" ]; then
     rtl/regs/reg_handler.sv > "$out/reg_handler.sv"
   sed "s/assign reg_stb = stb_q \&\& !dom_rst;/assign reg_stb = stb_q;/" \
     rtl/regs/reg_bridge.sv > "$out/reg_bridge.sv"
-  cmp -s rtl/regs/reg_handler.sv "$out/reg_handler.sv" && { echo "FAIL fault in reg_handler not planted"; exit 1; }
-  cmp -s rtl/regs/reg_bridge.sv "$out/reg_bridge.sv" && { echo "FAIL fault in reg_bridge not planted"; exit 1; }
-  rtl=$(echo "$rtl" | sed "s#rtl/regs/reg_handler.sv#$out/reg_handler.sv#; s#rtl/regs/reg_bridge.sv#$out/reg_bridge.sv#")
+  sed "s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/; s/held_zero   <= fresh \&\& held_index >= index;/held_zero   <= 1'b0;/" \
+    rtl/regs/reg_counter_ram.sv > "$out/reg_counter_ram.sv"
+  sed "s/reg_counter_ram #(.COUNTERS(24))/reg_counter_ram #(.COUNTERS(70))/" \
+    rtl/regs/reg_link_block.sv > "$out/reg_link_block.sv"
+  for file in reg_handler reg_bridge reg_link_block; do
+    cmp -s rtl/regs/$file.sv "$out/$file.sv" && { echo "FAIL fault in $file not planted"; exit 1; }
+  done
+  [ "$(diff rtl/regs/reg_counter_ram.sv "$out/reg_counter_ram.sv" | grep -c '^>')" = 2 ] \
+    || { echo "FAIL faults in reg_counter_ram not planted"; exit 1; }
+  rtl=$(echo "$rtl" | sed "s#rtl/regs/reg_handler.sv#$out/reg_handler.sv#; s#rtl/regs/reg_bridge.sv#$out/reg_bridge.sv#;
+    s#rtl/regs/reg_counter_ram.sv#$out/reg_counter_ram.sv#; s#rtl/regs/reg_link_block.sv#$out/reg_link_block.sv#")
 fi
 mkdir -p "$out"
 verilator --binary --timing -j $jobs --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -71,6 +71,9 @@ module tb_regs;
   logic [2:0]  clock_ok = '0;
   logic [31:0] jobs_aborted = '0;
   logic [15:0] phase_changes = '0, slots_dropped = '0, results_late = '0;
+  logic [15:0][15:0] lane_errors = '0;
+  logic [2:0][15:0]  realigns = '0;
+  logic [15:0]       lock_losses = '0;
 
   // one-cycle counter events, one bit each
   localparam int E_TRACK = 0, E_RESULT = 1, E_TIMED_OUT = 2, E_JOB = 3, E_CODE = 4, E_FRAME = 20,
@@ -135,7 +138,7 @@ module tb_regs;
     .out_copy_mismatches(8'd7), .sram_copy_mismatches(8'd9),
     .accepts_good, .accepts_bad_check, .accepts_late, .accepts_duplicate,
     .cfg_max_lag, .cfg_half_width, .cfg_dup_check, .stat_tick(block_tick),
-    .lane_up, .clock_ok, .clock_lost, .trk_aligned_async(1'b1), .bank_overflow,
+    .lane_up, .clock_ok, .clock_lost, .trk_aligned_async(1'b1), .bank_overflow, .lane_errors, .realigns,
     .link_mask, .realign, .job_started, .jobs_aborted, .set,
     .radius_we, .radius_class, .radius_value,
     .walk_we, .offset_we, .extrap_we, .extrap_sel, .table_addr, .table_wdata,
@@ -170,7 +173,7 @@ module tb_regs;
     .clk(clk[D_AUX]), .rst(rst[D_AUX]),
     .reg_stb(dom_stb[D_AUX]), .reg_we(dom_we[D_AUX]), .reg_addr(dom_addr[D_AUX]),
     .reg_wdata(dom_wdata[D_AUX]), .reg_ack(dom_ack[D_AUX]), .reg_status(dom_status[D_AUX]),
-    .reg_rdata(dom_rdata[D_AUX]), .reset_request,
+    .reg_rdata(dom_rdata[D_AUX]), .reset_request, .lock_losses,
     .domain_rst({rst[D_ETH_RX], rst[D_ETH], rst[D_TRK], rst[D_HITR], rst[D_HITL], rst[D_SRAM], rst[D_OUT],
                  rst[D_MATCH]}));
 
@@ -487,8 +490,9 @@ module tb_regs;
                                   16'h011F, 16'h0127, 16'h0128, 16'h0130, 16'h013F, 16'h0140, 16'h014F,
                                   16'h0200, 16'h0202, 16'h0203, 16'h0204, 16'h030A, 16'h030B, 16'h0400,
                                   16'h0401, 16'h0402, 16'h0403, 16'h0404, 16'h0003, 16'h0004, 16'h0710,
-                                  16'h0711, 16'h0712};
-    logic [31:0] missing [] = '{32'h0005, 32'h000F, 32'h0015, 32'h0104, 32'h0150, 32'h0201, 32'h0205,
+                                  16'h0711, 16'h0712, 16'h0005, 16'h0104, 16'h0105, 16'h0106, 16'h0150,
+                                  16'h015F};
+    logic [31:0] missing [] = '{32'h0006, 32'h000F, 32'h0015, 32'h0107, 32'h0160, 32'h0201, 32'h0205,
                                 32'h030C, 32'h0313, 32'h0405, 32'h04FF, 32'h0600, 32'h0700, 32'h0713,
                                 32'h0780, 32'h0800, 32'hFFFF, 32'h0001_0000, 32'h8000_0018};
     reply_t reply;
@@ -733,7 +737,27 @@ module tb_regs;
     slots_dropped = 16'd13;
     results_late  = 16'd14;
     jobs_aborted  = 32'd15;
-    eth_cycles(10);
+    lane_errors[5]  = 16'd77;
+    lane_errors[15] = 16'hFFFF;
+    realigns      = {16'd18, 16'd17, 16'd16};
+    lock_losses   = 16'd19;
+    master_synced = 1;
+    repeat (3) begin
+      repeat (2) @(posedge clk[D_MATCH]);
+      reload_toggle <= !reload_toggle;
+    end
+    repeat (2) @(posedge clk[D_MATCH]);
+    master_synced = 0;
+    // a counter in a RAM may lag its events by 64 cycles of its domain
+    repeat (64) @(posedge clk[D_MATCH]);
+    expect_count(16'h0012, 3);
+    expect_count(16'h0155, 77);
+    expect_count(16'h015F, 16'hFFFF);
+    expect_count(16'h0150, 0);
+    expect_count(16'h0104, 16);
+    expect_count(16'h0105, 17);
+    expect_count(16'h0106, 18);
+    expect_count(16'h0005, 19);
     expect_count(16'h0204, 3);
     expect_count(16'h0402, 4);
     expect_count(16'h0403, 5);
@@ -754,6 +778,7 @@ module tb_regs;
     events[E_CODE] <= 1;
     repeat (65540) @(posedge clk[D_HITL]);
     events[E_CODE] <= 0;
+    repeat (64) @(posedge clk[D_HITL]);
     expect_count(16'h0110, 16'hFFFF);
     // each reset clears its own domain's counters only
     reset_domain(D_HITL, 20);
@@ -766,6 +791,7 @@ module tb_regs;
     expect_count(16'h030A, 6);
     reset_domain(D_MATCH, 20);
     expect_count(16'h030A, 0);
+    expect_count(16'h0012, 0);
     expect_count(16'h014C, 0);
     expect_count(16'h0103, 0);
     expect_count(16'h013F, 9);
@@ -774,7 +800,7 @@ module tb_regs;
   // status 2: a domain in reset, and a reset during the access
   logic [3:0] bridged [8] = '{D_MATCH, D_OUT, D_SRAM, D_HITL, D_HITR, D_TRK, D_ETH_RX, D_AUX};
   logic [15:0] probe [8] = '{16'h0311, 16'h0401, 16'h0600, 16'h0111, 16'h0119, 16'h0200, 16'h0780, 16'h0003};
-  logic [15:0] silent [8] = '{16'h0005, 16'h04FF, 16'h0600, 16'h0000, 16'h0000, 16'h0000, 16'h0780, 16'h0000};
+  logic [15:0] silent [8] = '{16'h0006, 16'h04FF, 16'h0600, 16'h0000, 16'h0000, 16'h0000, 16'h0780, 16'h0000};
 
   task automatic status_in_reset();
     reply_t reply;
@@ -885,8 +911,13 @@ module tb_regs;
   task automatic first_cycle_after_reset();
     logic [31:0] expected [8] = '{32'h0000_0000, 32'h5A5, 32'h0, 32'h0, 32'h0, 32'h0003_0715, 32'h0, 32'h0};
     logic [1:0]  status   [8] = '{ST_DONE, ST_DONE, ST_NONE, ST_DONE, ST_DONE, ST_DONE, ST_NONE, ST_DONE};
-    logic [15:0] addr     [8] = '{16'h030A, 16'h0401, 16'h0600, 16'h0111, 16'h0119, 16'h0200, 16'h0780,
+    logic [15:0] addr     [8] = '{16'h030A, 16'h0401, 16'h0600, 16'h0137, 16'h013F, 16'h0200, 16'h0780,
                                   16'h0003};
+    // The lane counters read are the last the scanner clears, and they
+    // count before their reset, so that a word not cleared yet would show.
+    pulse(E_LOSS + 7, D_HITL, 5);
+    pulse(E_LOSS + 15, D_HITR, 5);
+    eth_cycles(20);
     for (int i = 0; i < 8; i++) begin
       logic [3:0] d = bridged[i];
       reply_t reply;
@@ -912,6 +943,29 @@ module tb_regs;
     expect_write(32'h0308, 32'd44);
   endtask
 
+
+  // Every counter RAM's scanner must come round within 62 cycles, or an
+  // LFSR prescaler could lap between two visits.
+  int round_now [3] = '{0, 0, 0};
+  int round_max [3] = '{0, 0, 0};
+
+  always @(posedge clk[D_MATCH])
+    if (rst[D_MATCH] || (match_block.counters.issue && match_block.counters.index == 0)) round_now[0] = 0;
+    else if (++round_now[0] > round_max[0]) round_max[0] = round_now[0];
+
+  always @(posedge clk[D_HITL])
+    if (rst[D_HITL] || (hitl_block.counters.issue && hitl_block.counters.index == 0)) round_now[1] = 0;
+    else if (++round_now[1] > round_max[1]) round_max[1] = round_now[1];
+
+  always @(posedge clk[D_HITR])
+    if (rst[D_HITR] || (hitr_block.counters.issue && hitr_block.counters.index == 0)) round_now[2] = 0;
+    else if (++round_now[2] > round_max[2]) round_max[2] = round_now[2];
+
+  task automatic counter_rounds();
+    $display("tb: longest scanner rounds %0d %0d %0d cycles", round_max[0], round_max[1], round_max[2]);
+    foreach (round_max[i])
+      if (round_max[i] > 62) fail($sformatf("counter RAM %0d took %0d cycles for a round", i, round_max[i]));
+  endtask
 
   // reset requests and their counts: an aux reset clears the counts, then
   // every other domain is reset once
@@ -1095,6 +1149,8 @@ module tb_regs;
       tables();
       section_result("tables");
     end
+    counter_rounds();
+    section_result("counter_rounds");
     if (stb_in_reset != 0) fail($sformatf("%0d strobes in reset", stb_in_reset));
     $display("%s tb_regs (%0d errors)", errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
