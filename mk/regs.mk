@@ -23,24 +23,30 @@ regs-unit:
 	@echo "regs-unit: testbench passes, every planted fault caught"
 
 # Outside CI. The eth side of the bus with its bridges at 167 MHz (eth 125 MHz;
-# every bridge clock gets the same constraint) and the match register block
-# at 107 MHz (match 80 MHz), each alone, one seed each side by side.
+# every bridge clock gets the same constraint), the match register block at
+# 107 MHz (match 80 MHz) and a link register block at 160 MHz (link 120 MHz),
+# each alone, one seed each side by side.
 REGS_OOC  := $(BUILD)/regs_ooc
 REGS_PNR  := timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
-REGS_BASE := rtl/pkg/trg_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_pulse.sv \
-             rtl/match/match_pkg.sv rtl/regs/reg_pkg.sv
+REGS_BASE := $(REGS_OOC)/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_pulse.sv \
+             rtl/match/match_pkg.sv rtl/regs/reg_pkg.sv rtl/regs/reg_counter_ram.sv
 
 .PHONY: regs-ooc
 FULL_TARGETS += regs-ooc
 
 regs-ooc:
 	mkdir -p $(REGS_OOC)
+	$(PYTHON) syn/cells_stub.py sim/cells/files.f $(REGS_OOC)/cells_stub.sv
 	yosys -q -l $(REGS_OOC)/master_yosys.log -p "read_slang $(REGS_BASE) rtl/regs/reg_bridge.sv rtl/regs/reg_bus.sv \
 	  rtl/regs/reg_handler.sv rtl/regs/reg_stats.sv rtl/regs/reg_master.sv --top reg_master; \
 	  synth_ecp5 -nowidelut -top reg_master -json $(REGS_OOC)/master.json; tee -o $(REGS_OOC)/master_stat.txt stat"
 	yosys -q -l $(REGS_OOC)/match_yosys.log -p "read_slang $(REGS_BASE) rtl/regs/reg_match_block.sv --top reg_match_block; \
 	  synth_ecp5 -nowidelut -top reg_match_block -json $(REGS_OOC)/match.json; tee -o $(REGS_OOC)/match_stat.txt stat"
+	yosys -q -l $(REGS_OOC)/link_yosys.log -p "read_slang $(REGS_BASE) rtl/regs/reg_link_block.sv --top reg_link_block; \
+	  synth_ecp5 -nowidelut -top reg_link_block -json $(REGS_OOC)/link.json; tee -o $(REGS_OOC)/link_stat.txt stat"
 	$(REGS_PNR) --seed 1 --freq 167 --json $(REGS_OOC)/master.json -l $(REGS_OOC)/master_pnr.log > /dev/null 2>&1 & master=$$!; \
 	$(REGS_PNR) --seed 1 --freq 107 --json $(REGS_OOC)/match.json -l $(REGS_OOC)/match_pnr.log > /dev/null 2>&1 & match=$$!; \
 	status=0; wait $$master || status=1; wait $$match || status=1; \
-	grep "Max frequency" $(REGS_OOC)/master_pnr.log $(REGS_OOC)/match_pnr.log | tail -n 12; exit $$status
+	$(REGS_PNR) --seed 1 --freq 160 --json $(REGS_OOC)/link.json -l $(REGS_OOC)/link_pnr.log > /dev/null 2>&1 || status=1; \
+	grep "Max frequency" $(REGS_OOC)/master_pnr.log $(REGS_OOC)/match_pnr.log $(REGS_OOC)/link_pnr.log | tail -n 13; \
+	exit $$status

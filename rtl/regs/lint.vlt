@@ -24,3 +24,6 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/regs/reg_bus.sv" -match "*dom_*"
 // A domain reset is synchronous in its domain and asserts the bridge's
 // synchronizer in the eth domain asynchronously.
 lint_off -rule SYNCASYNCNET -file "rtl/regs/reg_bridge.sv"
+
+// The counter RAM uses 22 of the block RAM's 36 data bits.
+lint_off -rule UNUSEDSIGNAL -file "rtl/regs/reg_counter_ram.sv" -match "*word*"

@@ -5,12 +5,12 @@
 #   sequence_rules           a request with the last executed number is executed again
 #   reset_in_flight          the bridge passes its strobe to a slave in reset
 #   counters                 the counter RAM's sum does not saturate
-#   first_cycle_after_reset  a read returns a word the first round has not cleared
+#   first_cycle_after_reset  a read returns a word the first round has not rewritten
 #   counter_rounds           a link block's RAM holds 70 counters, too many for its prescalers
 set -e
 out=${BUILD:-build}/unit_regs
 rtl="$(cat rtl/pkg/files.f rtl/common/files.f) rtl/hit/hit_pkg.sv rtl/hit/hit_ebr4096x4.sv rtl/hit/hit_cluster.sv
-  sim/cells/DP16KD.sv rtl/match/match_pkg.sv
+  sim/cells/DP16KD.sv sim/cells/PDPW16KD.sv rtl/match/match_pkg.sv
   rtl/match/match_table.sv rtl/match/match_radius.sv rtl/match/match_extrap.sv $(cat rtl/regs/files.f)"
 jobs=${JOBS:-2}
 args=""
@@ -22,7 +22,7 @@ if [ -n "${MUTATE:-}" ]; then
     rtl/regs/reg_handler.sv > "$out/reg_handler.sv"
   sed "s/assign reg_stb = stb_q \&\& !dom_rst;/assign reg_stb = stb_q;/" \
     rtl/regs/reg_bridge.sv > "$out/reg_bridge.sv"
-  sed "s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/; s/held_zero   <= fresh \&\& held_index >= index;/held_zero   <= 1'b0;/" \
+  sed "s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/; s/(fresh \&\& held_index >= index) ? ZERO : 9'(held_index)/9'(held_index)/" \
     rtl/regs/reg_counter_ram.sv > "$out/reg_counter_ram.sv"
   sed "s/reg_counter_ram #(.COUNTERS(24))/reg_counter_ram #(.COUNTERS(70))/" \
     rtl/regs/reg_link_block.sv > "$out/reg_link_block.sv"
