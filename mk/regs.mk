@@ -16,7 +16,7 @@ regs-unit:
 	grep -q "^FAIL sequence_rules" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "^FAIL reset_in_flight" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "^PASS status_in_reset" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
-	for section in counters first_cycle_after_reset counter_rounds; do \
+	for section in counters first_cycle_after_reset counter_stress counter_rounds; do \
 	  grep -q "^FAIL $$section" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	done; \
 	exit $$status

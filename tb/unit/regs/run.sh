@@ -6,7 +6,7 @@
 #   reset_in_flight          the bridge passes its strobe to a slave in reset
 #   counters                 the counter RAM's sum does not saturate
 #   first_cycle_after_reset  a read returns a word the first round has not rewritten
-#   counter_rounds           a link block's RAM holds 70 counters, too many for its prescalers
+#   counter_stress, counter_rounds  a link block's RAM holds 70 counters, too many for its prescalers
 set -e
 out=${BUILD:-build}/unit_regs
 rtl="$(cat rtl/pkg/files.f rtl/common/files.f) rtl/hit/hit_pkg.sv rtl/hit/hit_ebr4096x4.sv rtl/hit/hit_cluster.sv

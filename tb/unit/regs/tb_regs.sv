@@ -967,6 +967,33 @@ module tb_regs;
       if (round_max[i] > 62) fail($sformatf("counter RAM %0d took %0d cycles for a round", i, round_max[i]));
   endtask
 
+  // A counter that counts every cycle while reads of its neighbour stop
+  // the scanner again and again loses no event.
+  task automatic counter_stress();
+    reply_t      reply;
+    logic [31:0] first;
+    int          reads = 0;
+    request(next_seq, 0, 32'h0115, 0, reply);
+    next_seq++;
+    first = reply.data;
+    fork
+      begin
+        @(posedge clk[D_HITL]);
+        events[E_CODE + 5] <= 1;
+        repeat (3000) @(posedge clk[D_HITL]);
+        events[E_CODE + 5] <= 0;
+      end
+      repeat (25) begin
+        request(next_seq, 0, 32'h0116, 0, reply);
+        next_seq++;
+        reads++;
+      end
+    join
+    repeat (64) @(posedge clk[D_HITL]);
+    expect_count(16'h0115, first + 3000);
+    $display("tb: %0d reads during 3000 counted cycles", reads);
+  endtask
+
   // reset requests and their counts: an aux reset clears the counts, then
   // every other domain is reset once
   logic [3:0] counted [8] = '{D_MATCH, D_OUT, D_SRAM, D_HITL, D_HITR, D_TRK, D_ETH, D_ETH_RX};
@@ -1145,6 +1172,8 @@ module tb_regs;
     section_result("reset_counts");
     statistics();
     section_result("statistics");
+    counter_stress();
+    section_result("counter_stress");
     if (!quick) begin
       tables();
       section_result("tables");
