@@ -209,7 +209,7 @@ protocol*, section Register requests. An access then goes to the domain of its
 address through a bridge, which raises a strobe in that domain and waits up to
 16 of its cycles for the owner's answer. Registers of the eth domain itself
 are answered without a bridge. An access takes about 20 eth cycles,
-a read of a counter kept in a RAM 5 cycles of its domain more, and a
+a read of a counter kept in a RAM 6 cycles of its domain more, and a
 ``TABLE_DATA`` read about 9 more. The reply's data word is the value
 read, or for a write the value written, and zero when the status is not 0.
 The bridge answers status 2 at once while the domain is in reset, and also when

@@ -2,7 +2,7 @@
 // Each event input steps a free-running LFSR, and a scanner visits one
 // counter a cycle and adds to the RAM word the steps its LFSR has taken since
 // the last visit, whose position is kept beside the count. A register read
-// stops the scanner for four cycles and takes the RAM's read port, so a value
+// stops the scanner for five cycles and takes the RAM's read port, so a value
 // read lags its events by at most one round of the scanner. After a reset the first round writes
 // every word afresh, and a read of a word that it has not reached yet
 // returns zero.
@@ -15,16 +15,16 @@ module reg_counter_ram #(
 
   input  logic                        read,         // one cycle
   input  logic [$clog2(COUNTERS)-1:0] read_index,
-  output logic                        read_valid,   // five cycles after read
+  output logic                        read_valid,   // six cycles after read
   output logic [15:0]                 read_value
 );
 
   localparam int INDEX = $clog2(COUNTERS);
 
   // The prescalers are 6-bit XNOR LFSRs (x^6 + x^5 + 1), one LUT each, with
-  // 63 states. A round lasts COUNTERS cycles plus four for every read in it,
+  // 63 states. A round lasts COUNTERS cycles plus five for every read in it,
   // and reads come at least ten cycles apart from the bridge, so a round of
-  // 24 counters is at most 40 cycles and an LFSR never laps its last visit.
+  // 24 counters is at most 50 cycles and an LFSR never laps its last visit.
   typedef logic [5:0] lfsr_t;
 
   function automatic lfsr_t lfsr_step(input lfsr_t state);
@@ -59,7 +59,7 @@ module reg_counter_ram #(
   logic [COUNTERS-1:0] ring;
   logic                fresh;
   logic                issue;
-  logic [2:0]          hold;
+  logic [3:0]          hold;
 
   assign issue = !read && hold == '0;
 
@@ -70,7 +70,7 @@ module reg_counter_ram #(
       fresh <= 1'b1;
       hold  <= '0;
     end else begin
-      hold <= read ? 3'b100 : {1'b0, hold[2:1]};
+      hold <= read ? 4'b1000 : {1'b0, hold[3:1]};
       if (issue) begin
         index <= (index == INDEX'(COUNTERS - 1)) ? '0 : index + 1'b1;
         ring  <= {ring[COUNTERS-2:0], ring[COUNTERS-1]};
@@ -102,11 +102,15 @@ module reg_counter_ram #(
   // A read goes to the RAM in the last cycle of its hold, once the write of
   // the last counter visited has been done.
   logic [INDEX-1:0] held_index;
+  logic             held_zero;
 
-  always_ff @(posedge clk) if (read) held_index <= read_index;
+  always_ff @(posedge clk) begin
+    if (read) held_index <= read_index;
+    held_zero <= fresh && held_index >= index;
+  end
 
   always_comb begin
-    if (hold[0]) read_address = (fresh && held_index >= index) ? ZERO : 9'(held_index);
+    if (hold[0]) read_address = held_zero ? ZERO : 9'(held_index);
     else         read_address = fresh ? ZERO : 9'(index);
   end
 
@@ -153,7 +157,7 @@ module reg_counter_ram #(
     .DO3(word[3]), .DO2(word[2]), .DO1(word[1]), .DO0(word[0])
   );
 
-  // pipeline: visit and read, decode, difference, add and write
+  // pipeline: visit and read, decode, difference, add, write
   logic             taken;
   logic [INDEX-1:0] taken_index;
   lfsr_t            taken_state;
@@ -167,10 +171,13 @@ module reg_counter_ram #(
   logic [15:0]      count;
   logic             reading, read_out;
 
-  // steps since the last visit, modulo 63
+  // Steps since the last visit, modulo 63. Below zero the sum is one less
+  // modulo 64, which is formed beside the difference.
   logic [6:0] difference;
+  logic [5:0] wrapped;
 
   assign difference = {1'b0, fetched_steps} - {1'b0, word[21:16]};
+  assign wrapped    = fetched_steps + ~word[21:16];
 
   always_ff @(posedge clk) begin
     taken         <= !rst && issue;
@@ -186,19 +193,22 @@ module reg_counter_ram #(
     added         <= !rst && fetched;
     added_index   <= fetched_index;
     added_steps   <= fetched_steps;
-    addend        <= difference[6] ? 6'(difference + 7'd63) : difference[5:0];
+    addend        <= difference[6] ? wrapped : difference[5:0];
     count         <= word[15:0];
   end
 
   assign read_valid = read_out;
   assign read_value = word[15:0];
 
-  // saturating sum
+  // saturating sum, written a cycle later
   logic [16:0] sum;
 
-  assign sum           = {1'b0, count} + 17'(addend);
-  assign write         = added;
-  assign write_address = 9'(added_index);
-  assign write_word    = {added_steps, sum[16] ? 16'hFFFF : sum[15:0]};
+  assign sum = {1'b0, count} + 17'(addend);
+
+  always_ff @(posedge clk) begin
+    write         <= !rst && added;
+    write_address <= 9'(added_index);
+    write_word    <= {added_steps, sum[16] ? 16'hFFFF : sum[15:0]};
+  end
 
 endmodule

@@ -22,7 +22,7 @@ if [ -n "${MUTATE:-}" ]; then
     rtl/regs/reg_handler.sv > "$out/reg_handler.sv"
   sed "s/assign reg_stb = stb_q \&\& !dom_rst;/assign reg_stb = stb_q;/" \
     rtl/regs/reg_bridge.sv > "$out/reg_bridge.sv"
-  sed "s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/; s/(fresh \&\& held_index >= index) ? ZERO : 9'(held_index)/9'(held_index)/" \
+  sed "s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/; s/held_zero ? ZERO : 9'(held_index)/9'(held_index)/" \
     rtl/regs/reg_counter_ram.sv > "$out/reg_counter_ram.sv"
   sed "s/reg_counter_ram #(.COUNTERS(24))/reg_counter_ram #(.COUNTERS(70))/" \
     rtl/regs/reg_link_block.sv > "$out/reg_link_block.sv"
