@@ -244,50 +244,64 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
   assign counter_read  = reg_stb && !reg_we && is_counter(reg_addr);
   assign counter_index = reg_addr[4] ? 5'd16 : {1'b0, reg_addr[3:0]};
 
-  // read multiplexer on the address of the cycle before
+  // Read multiplexer in two steps: one word per address page from the
+  // strobe's address, registered, then the page's word a cycle later.
   logic        read_pending;
-  logic [6:0]  read_address;     // address bits 9:8 and 4:0
+  logic [31:0] page_word [3];    // pages 0x00, 0x01 and 0x03
   logic [31:0] read_word;
 
-  always_ff @(posedge clk) if (reg_stb) read_address <= {reg_addr[9:8], reg_addr[4:0]};
+  always_ff @(posedge clk) begin
+    page_word[0] <= '0;
+    if (reg_addr[9:8] == 2'd0)
+      case (reg_addr[4:0])
+        5'h00: page_word[0] <= MAP_VERSION;
+        5'h01: page_word[0] <= {17'd0, status};
+        5'h10: page_word[0] <= {turns, 4'd0, master_bx};
+        5'h11: page_word[0] <= 32'(marker_mismatches);
+        5'h13: page_word[0] <= {8'd0, sram_copy_mismatches, out_copy_mismatches, byte_of(copy_mismatches)};
+        5'h14: page_word[0] <= 32'(message_errors);
+        5'h18: page_word[0] <= 32'(accept_rules);
+        5'h19: page_word[0] <= 32'(accepts_good);
+        5'h1A: page_word[0] <= 32'(accepts_bad_check);
+        5'h1B: page_word[0] <= 32'(accepts_late);
+        5'h1C: page_word[0] <= 32'(accepts_duplicate);
+        default: ;
+      endcase
 
-  always_comb begin
-    read_word = '0;
-    case (read_address)
-      7'h00: read_word = MAP_VERSION;
-      7'h01: read_word = {17'd0, status};
-      7'h10: read_word = {turns, 4'd0, master_bx};
-      7'h11: read_word = 32'(marker_mismatches);
-      7'h13: read_word = {8'd0, sram_copy_mismatches, out_copy_mismatches, byte_of(copy_mismatches)};
-      7'h14: read_word = 32'(message_errors);
-      7'h18: read_word = 32'(accept_rules);
-      7'h19: read_word = 32'(accepts_good);
-      7'h1A: read_word = 32'(accepts_bad_check);
-      7'h1B: read_word = 32'(accepts_late);
-      7'h1C: read_word = 32'(accepts_duplicate);
-      7'h20: read_word = 32'(mask);
-      7'h21: read_word = {12'd0, trk_aligned, clock_ok, lane_up};
-      7'h23: read_word = {8'd0, clock_losses};
-      7'h24: read_word = 32'(realigns[0]);
-      7'h25: read_word = 32'(realigns[1]);
-      7'h26: read_word = 32'(realigns[2]);
-      7'h60: read_word = 32'(settings.ku);
-      7'h61: read_word = 32'(settings.hwv);
-      7'h62: read_word = 32'(settings.hwa);
-      7'h63: read_word = 32'(settings.t0);
-      7'h64: read_word = 32'(rcut);
-      7'h65: read_word = 32'(settings.vote_min);
-      7'h66: read_word = 32'(settings.slow_k1);
-      7'h67: read_word = 32'(settings.slow_k2);
-      7'h68: read_word = 32'(settings.budget);
-      7'h69: read_word = 32'(settings.builder_gap);
-      7'h6A: read_word = jobs;
-      7'h6B: read_word = jobs_aborted;
-      7'h70: read_word = 32'(table_select);
-      7'h71: read_word = 32'(table_address);
-      default: if (read_address[6:4] == 3'b011) read_word = 32'(lane_errors[read_address[3:0]]);
-    endcase
+    page_word[1] <= '0;
+    if (reg_addr[9:8] == 2'd1)
+      case (reg_addr[4:0])
+        5'h00: page_word[1] <= 32'(mask);
+        5'h01: page_word[1] <= {12'd0, trk_aligned, clock_ok, lane_up};
+        5'h03: page_word[1] <= {8'd0, clock_losses};
+        5'h04: page_word[1] <= 32'(realigns[0]);
+        5'h05: page_word[1] <= 32'(realigns[1]);
+        5'h06: page_word[1] <= 32'(realigns[2]);
+        default: if (reg_addr[4]) page_word[1] <= 32'(lane_errors[reg_addr[3:0]]);
+      endcase
+
+    page_word[2] <= '0;
+    if (reg_addr[9:8] == 2'd3)
+      case (reg_addr[4:0])
+        5'h00: page_word[2] <= 32'(settings.ku);
+        5'h01: page_word[2] <= 32'(settings.hwv);
+        5'h02: page_word[2] <= 32'(settings.hwa);
+        5'h03: page_word[2] <= 32'(settings.t0);
+        5'h04: page_word[2] <= 32'(rcut);
+        5'h05: page_word[2] <= 32'(settings.vote_min);
+        5'h06: page_word[2] <= 32'(settings.slow_k1);
+        5'h07: page_word[2] <= 32'(settings.slow_k2);
+        5'h08: page_word[2] <= 32'(settings.budget);
+        5'h09: page_word[2] <= 32'(settings.builder_gap);
+        5'h0A: page_word[2] <= jobs;
+        5'h0B: page_word[2] <= jobs_aborted;
+        5'h10: page_word[2] <= 32'(table_select);
+        5'h11: page_word[2] <= 32'(table_address);
+        default: ;
+      endcase
   end
+
+  assign read_word = page_word[0] | page_word[1] | page_word[2];
 
   // register port
   logic        table_read;
