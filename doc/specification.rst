@@ -488,9 +488,18 @@ Resources
 
 The builder is the largest of the readout units (see Units). Its 21 block
 RAMs are the sixteen return FIFOs, two for the record buffer, two for the
-primitive log and one for its crossing marks. Most of its logic lies in the
-accept queue's sixteen slots and in the assembly's selection of FIFO heads.
-Its out-of-context timing is in the builder's run record.
+primitive log and one for its crossing marks. Fields that only one part
+reads at a time live in distributed RAM read at a registered index: the
+accept's crossing, lag and masked regions and its event number, which the
+assembly reads, the window that the offer reads, the send range that the
+reader looks up, the primitives queued for their two words and the order of
+the records. The reader packs each beat into 30 bits and the assembly forms
+the record word once, after its selection of the bank. The counters are kept
+in distributed RAM and advanced by a scanner from small pending counts, so a
+register read is answered three cycles after its strobe. Most of the
+remaining logic lies in the accept queue's readiness checks and in the
+assembly's selection of FIFO heads. Its out-of-context timing is in the
+builder's run record.
 
 Resets
 ~~~~~~

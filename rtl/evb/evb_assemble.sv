@@ -15,25 +15,27 @@ module evb_assemble import trg_pkg::*; #(
   input  logic                 order_valid,
   input  logic [3:0]           order_slot,
   output logic                 order_pop,
-  input  logic [15:0][11:0]    slot_bx,
-  input  logic [15:0][2:0]     slot_h,
-  input  logic [15:0][7:0]     slot_lag,
-  input  logic [15:0][15:0]    slot_masked,
-  input  logic [15:0][31:0]    slot_event,
+  output logic [3:0]           read_slot,     // the accept's fields, read from the queue
+  input  logic [11:0]          read_bx,
+  input  logic [2:0]           read_h,
+  input  logic [7:0]           read_lag,
+  input  logic [15:0]          read_masked,
+  input  logic [31:0]          read_event,
   input  logic [15:0]          slot_checked,
   input  logic [15:0]          slot_ok,
   output logic                 release_slot,
   output logic [3:0]           release_index,
 
   input  logic [15:0]          head_valid,
-  input  logic [15:0][35:0]    head_data,     // last, empty header, late, header, word
+  input  logic [15:0][33:0]    head_data,     // last, empty header, late, header, packed beat
   input  logic [15:0]          next_valid,
-  input  logic [15:0][35:0]    next_data,
+  input  logic [15:0][33:0]    next_data,
   output logic [15:0]          pop,
 
-  input  logic [15:0][11:0]    slot_log_first,
-  input  logic [15:0][11:0]    slot_log_end,
-  input  logic [15:0]          slot_log_lost,
+  output logic [3:0]           range_slot,    // the window's send range, read from the reader
+  input  logic [11:0]          range_first,
+  input  logic [11:0]          range_end,
+  input  logic                 range_lost,
   input  logic [11:0]          log_written,
   output logic                 log_read,
   output logic [7:0]           log_addr,
@@ -62,6 +64,10 @@ module evb_assemble import trg_pkg::*; #(
 
   state_t      state;
   logic [3:0]  slot;
+  logic [11:0] bx;
+  logic [2:0]  h;
+  logic [7:0]  lag;
+  logic [15:0] masked;
   logic [11:0] oldest;
   logic [3:0]  last_step;
   logic [3:0]  step;
@@ -83,9 +89,11 @@ module evb_assemble import trg_pkg::*; #(
   // Banks further on whose head is an empty header of this crossing are
   // popped in the same cycle, because they add nothing to the record but
   // their late flag. `passed` marks the banks done in this crossing.
-  logic [33:0] current;
+  localparam int LAST = 33, EMPTY = 32, LATE = 31, HEADER = 30;
+
+  logic [31:0] current;     // late, header, packed beat
   logic [15:0] popped, ready;
-  logic [15:0][35:0] front;
+  logic [15:0][33:30] front;
 
   // A FIFO applies a pop a cycle late, so in the cycle after a pop its
   // second entry is the one to use.
@@ -94,7 +102,7 @@ module evb_assemble import trg_pkg::*; #(
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       ready[b] = popped[b] ? next_valid[b] : head_valid[b];
-      front[b] = popped[b] ? next_data[b] : head_data[b];
+      front[b] = popped[b] ? next_data[b][33:30] : head_data[b][33:30];
     end
   end
 
@@ -108,25 +116,31 @@ module evb_assemble import trg_pkg::*; #(
   logic        skip_late;
 
   // The current bank is kept one-hot beside its number, so its selections
-  // are AND-OR trees without a decoder in front.
+  // are AND-OR trees without a decoder in front. The beat is taken from the
+  // FIFO's first or second entry in the same tree.
+  logic [15:0] use_head, use_next;
+
+  assign use_head = bank_hot & ~popped;
+  assign use_next = bank_hot & popped;
+
   always_comb begin
     current   = '0;
     take_word = 1'b0;
     bank_done = 1'b0;
     for (int b = 0; b < 16; b++) begin
-      if (bank_hot[b]) current = current | front[b][33:0];
+      current   = current | ({32{use_head[b]}} & head_data[b][31:0]) | ({32{use_next[b]}} & next_data[b][31:0]);
       take_word = take_word | (bank_hot[b] && ready[b]);
-      bank_done = bank_done | (bank_hot[b] && front[b][35]);
+      bank_done = bank_done | (bank_hot[b] && front[b][LAST]);
     end
     take_word = take_word && (state == HITS);
   end
 
   always_comb begin
     for (int b = 0; b < 16; b++)
-      empty[b] = ready[b] && front[b][34];
+      empty[b] = ready[b] && front[b][EMPTY];
     skip      = (state == HITS) ? empty & ~passed & ~upto : '0;
     skip_late = 1'b0;
-    for (int b = 0; b < 16; b++) skip_late = skip_late | (skip[b] && front[b][33]);
+    for (int b = 0; b < 16; b++) skip_late = skip_late | (skip[b] && front[b][LATE]);
     left      = ~passed & ~skip & ~bank_hot;
     next_bank = '0;
     next_hot  = '0;
@@ -146,12 +160,14 @@ module evb_assemble import trg_pkg::*; #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && take_word && current[32] != in_header) $error("bank %0d FIFO out of step", bank);
+    if (!rst && take_word && current[HEADER] != in_header) $error("bank %0d FIFO out of step", bank);
 `endif
 
   // hits, second stage: keep or drop the word
+  // The record word is formed from the packed beat here, once for all banks.
   logic        word_valid, word_header, word_late;
   logic [3:0]  word_bank;
+  logic [29:0] beat;
   logic [31:0] word;
   logic        keep;
   logic        hit_write;
@@ -161,14 +177,16 @@ module evb_assemble import trg_pkg::*; #(
 
   always_ff @(posedge clk) begin
     word_valid  <= !rst && take_word;
-    word_header <= current[32];
-    word_late   <= current[33];
-    word        <= current[31:0];
+    word_header <= current[HEADER];
+    word_late   <= current[LATE];
+    beat        <= current[29:0];
     word_bank   <= bank;
   end
 
-  assign word_count = word[23:20];
-  assign word_flags = word[19:16];
+  assign word_count = {beat[24:22], beat[29]};
+  assign word_flags = beat[28:25];
+  assign word       = word_header ? {4'hB, word_bank, word_count, word_flags, 4'h0, beat[9:0], beat[21:20]}
+                                  : {2'b00, beat};
   // Past 15 free words every block fits, so only the low bits are compared.
   assign word_fits  = !cut && (|room[10:4] || 5'(room[3:0]) >= 5'(word_count) + 5'd2);
   assign hit_write  = word_valid && (word_header ? (word_count != 0 || word_flags != 0) && word_fits : keep);
@@ -180,7 +198,9 @@ module evb_assemble import trg_pkg::*; #(
   logic [11:0]      pointer, log_end;
   logic [1:0]       in_flight;
   logic [2:0]       found_count;
-  logic [3:0][59:0] found;
+  logic [1:0]       found_write, found_read;
+  logic [55:0]      found_entries [4];
+  logic [55:0]      found;
   logic             second;
   logic [11:0]      prim_offset;
   logic             entry_in_window, scan_read, found_pop, scan_done;
@@ -209,7 +229,7 @@ module evb_assemble import trg_pkg::*; #(
     case (state)
       PRIMS: begin
         state_write = found_count != 0 && (second || fits_primitive);
-        state_data  = second ? {2'b00, found[0][31:0]} : {2'b00, 4'hD, found[0][59:32]};
+        state_data  = second ? {2'b00, found[31:0]} : {2'b00, 4'hD, FRAME_PRIM, found[55:32]};
       end
       TRAILER: begin
         state_write = 1'b1;
@@ -223,17 +243,17 @@ module evb_assemble import trg_pkg::*; #(
       HEAD_1: begin
         state_write  = 1'b1;
         state_offset = 11'd1;
-        state_data   = {2'b00, slot_event[slot]};
+        state_data   = {2'b00, read_event};
       end
       HEAD_2: begin
         state_write  = 1'b1;
         state_offset = 11'd2;
-        state_data   = {2'b00, 4'h0, slot_bx[slot], 1'b0, slot_h[slot], 4'h0, slot_lag[slot]};
+        state_data   = {2'b00, 4'h0, bx, 1'b0, h, 4'h0, lag};
       end
       HEAD_3: begin
         state_write  = 1'b1;
         state_offset = 11'd3;
-        state_data   = {2'b00, slot_masked[slot], flagged};
+        state_data   = {2'b00, masked, flagged};
       end
       default: ;
     endcase
@@ -252,20 +272,32 @@ module evb_assemble import trg_pkg::*; #(
 
   // control
   // The buffer's base moves a cycle after the commit.
-  assign order_pop = (state == IDLE) && order_valid && !buffer_commit;
-  assign log_read = scan_read;
-  assign log_addr = pointer[7:0];
+  assign order_pop  = (state == IDLE) && order_valid && !buffer_commit;
+  assign read_slot  = (state == IDLE) ? order_slot : slot;
+  assign range_slot = slot;
+  assign log_read   = scan_read;
+  assign log_addr   = pointer[7:0];
+
+  // Matching entries queue up for their two words in distributed RAM. The
+  // frame type is known, so it is not kept.
+  assign found = found_entries[found_read];
+
+  always_ff @(posedge clk) begin
+    if (in_flight[1] && entry_in_window) found_entries[found_write] <= log_data[55:0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst || state != PRIMS) begin
       in_flight   <= 2'b00;
       found_count <= '0;
+      found_write <= '0;
+      found_read  <= '0;
       second      <= 1'b0;
     end else begin
       in_flight <= {in_flight[0], scan_read};
       if (found_count != 0) second <= !second && fits_primitive;
-      if (found_pop) found <= {60'd0, found[3:1]};
-      if (in_flight[1] && entry_in_window) found[3'(found_count) - 3'(found_pop)] <= log_data;
+      if (found_pop) found_read <= found_read + 2'd1;
+      if (in_flight[1] && entry_in_window) found_write <= found_write + 2'd1;
       found_count <= found_count + 3'(in_flight[1] && entry_in_window) - 3'(found_pop);
     end
   end
@@ -312,8 +344,12 @@ module evb_assemble import trg_pkg::*; #(
         IDLE: begin
           if (order_pop) begin
             slot       <= order_slot;
-            oldest     <= slot_bx[order_slot] - 12'(slot_h[order_slot]);
-            last_step  <= {slot_h[order_slot], 1'b0};
+            bx         <= read_bx;
+            h          <= read_h;
+            lag        <= read_lag;
+            masked     <= read_masked;
+            oldest     <= read_bx - 12'(read_h);
+            last_step  <= {read_h, 1'b0};
             base       <= buffer_base;
             discard    <= buffer_space < 11'(MAX_WORDS);
             words      <= 11'd4;
@@ -364,9 +400,9 @@ module evb_assemble import trg_pkg::*; #(
         // the reader has looked up by now, is read only while the log still
         // holds all of it.
         HITS_DRAIN: begin
-          log_first <= slot_log_first[slot];
-          log_last  <= slot_log_end[slot];
-          log_gone  <= slot_log_lost[slot];
+          log_first <= range_first;
+          log_last  <= range_end;
+          log_gone  <= range_lost;
           state     <= LOG_CHECK;
         end
 

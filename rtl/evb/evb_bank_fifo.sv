@@ -1,7 +1,7 @@
 // Return FIFO of one bank towards the record assembly: one block RAM, then
 // the first two entries in fabric flip-flops, both shown to the assembly
 module evb_bank_fifo #(
-  parameter int WIDTH = 36
+  parameter int WIDTH = 34
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -15,48 +15,51 @@ module evb_bank_fifo #(
   output logic [9:0]       level
 );
 
-  logic [WIDTH-1:0] mem [512];
-  logic [9:0]       write_ptr, read_ptr;
+  // A read never meets the write of the same entry, because only entries
+  // below the write pointer are fetched, so the block RAM needs no bypass.
+  (* no_rw_check *) logic [WIDTH-1:0] mem [512];
+  logic [8:0]       write_ptr, read_ptr;
   logic [WIDTH-1:0] ram_data;
   logic             ram_valid;
   logic             popped;
-  logic [1:0]       held, kept;
-  logic             add, fetch;
+  logic             to_head, to_next, fetch;
 
   // The pop is registered here, because the assembly sits far from the
   // FIFOs, and takes effect a cycle later. The assembly reads the second
   // entry in the cycle after a pop, so a bank still drains at a word a
-  // cycle. The block output only feeds the flip-flops.
-  assign kept  = held - 2'(popped);
-  assign add   = ram_valid && kept != 2'd2;
-  assign fetch = (read_ptr != write_ptr) && (!ram_valid || add);
-  assign level = write_ptr - read_ptr + 10'(ram_valid) + 10'(held);
-
-  assign head_valid = held != 2'd0;
-  assign next_valid = held == 2'd2;
+  // cycle. Entries move from the block output to the second place and
+  // from there to the first, so neither place needs a multiplexer. The
+  // reader keeps the RAM from ever holding 512 entries, so equal pointers
+  // mean empty.
+  assign to_head = next_valid && (!head_valid || popped);
+  assign to_next = ram_valid && (!next_valid || to_head);
+  assign fetch   = (read_ptr != write_ptr) && (!ram_valid || to_next);
 
   always_ff @(posedge clk) begin
-    if (push) mem[write_ptr[8:0]] <= push_data;
-    if (fetch) ram_data <= mem[read_ptr[8:0]];
-    if (popped) head_data <= next_data;
-    if (add && kept == 2'd0) head_data <= ram_data;
-    if (add && kept == 2'd1) next_data <= ram_data;
+    if (push) mem[write_ptr] <= push_data;
+    if (fetch) ram_data <= mem[read_ptr];
+    if (to_head) head_data <= next_data;
+    if (to_next) next_data <= ram_data;
   end
 
+  // the level counts entries pushed and not yet popped
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      ram_valid <= 1'b0;
-      held      <= 2'd0;
-      popped    <= 1'b0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      ram_valid  <= 1'b0;
+      next_valid <= 1'b0;
+      head_valid <= 1'b0;
+      popped     <= 1'b0;
+      level      <= '0;
     end else begin
       popped <= pop;
-      if (push)  write_ptr <= write_ptr + 10'd1;
-      if (fetch) read_ptr  <= read_ptr + 10'd1;
-      if (fetch)    ram_valid <= 1'b1;
-      else if (add) ram_valid <= 1'b0;
-      held <= kept + 2'(add);
+      if (push)  write_ptr <= write_ptr + 9'd1;
+      if (fetch) read_ptr  <= read_ptr + 9'd1;
+      ram_valid  <= fetch || (ram_valid && !to_next);
+      next_valid <= to_next || (next_valid && !to_head);
+      head_valid <= to_head || (head_valid && !popped);
+      level      <= level + {{9{popped && !push}}, push != popped};
     end
   end
 

@@ -63,11 +63,12 @@ module evb_core import trg_pkg::*; #(
   logic [2:0]        offer_h;
   logic              release_slot;
   logic [3:0]        release_index;
-  logic [15:0][11:0] slot_bx;
-  logic [15:0][2:0]  slot_h;
-  logic [15:0][7:0]  slot_lag;
-  logic [15:0][15:0] slot_masked;
-  logic [15:0][31:0] slot_event;
+  logic [3:0]        read_slot;
+  logic [11:0]       read_bx;
+  logic [2:0]        read_h;
+  logic [7:0]        read_lag;
+  logic [15:0]       read_masked;
+  logic [31:0]       read_event;
   logic [15:0]       slot_checked, slot_ok;
   logic              abandoned, queue_full;
   logic [4:0]        high_water;
@@ -78,46 +79,49 @@ module evb_core import trg_pkg::*; #(
     .lane_up, .bank_complete, .bank_complete_valid,
     .offer_valid, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
     .release_slot, .release_index,
-    .slot_bx, .slot_h, .slot_lag, .slot_masked, .slot_event, .slot_checked, .slot_ok,
+    .read_slot, .read_bx, .read_h, .read_lag, .read_masked, .read_event, .slot_checked, .slot_ok,
     .abandoned, .queue_full, .high_water);
 
   // order of the records, as their reads were issued
-  logic [15:0][3:0] order;
-  logic [4:0]       order_count;
-  logic             order_pop;
+  logic [3:0] order [16];
+  logic [3:0] order_write, order_read;
+  logic [4:0] order_count;
+  logic       order_pop;
 
   always_ff @(posedge clk) begin
+    if (take) order[order_write] <= offer_slot;
     if (rst) begin
+      order_write <= '0;
+      order_read  <= '0;
       order_count <= '0;
     end else begin
-      if (order_pop) begin
-        for (int i = 0; i < 15; i++) order[i] <= order[i + 1];
-      end
-      if (take) order[order_count - 5'(order_pop)] <= offer_slot;
+      if (take)      order_write <= order_write + 4'd1;
+      if (order_pop) order_read  <= order_read + 4'd1;
       order_count <= order_count + 5'(take) - 5'(order_pop);
     end
   end
 
   // bank reads and return FIFOs
   logic [15:0]       push, pop, head_valid, next_valid;
-  logic [15:0][35:0] push_data, head_data, next_data;
+  logic [15:0][33:0] push_data, head_data, next_data;
   logic [15:0][9:0]  level;
 
   logic [11:0]       log_written, mark;
   logic              mark_read;
   logic [7:0]        mark_crossing;
-  logic [15:0][11:0] slot_log_first, slot_log_end;
-  logic [15:0]       slot_log_lost;
+  logic [3:0]        range_slot;
+  logic [11:0]       range_first, range_end;
+  logic              range_lost;
 
   evb_reader #(.TRACK_WAIT(TRACK_WAIT)) reader (
     .clk, .rst, .bx_now,
     .offer_valid, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
     .bld_req_valid, .bld_req_ready, .bld_req, .bld_ret_valid, .bld_ret_ready, .bld_ret,
     .push, .push_data, .level,
-    .log_written, .mark_read, .mark_crossing, .mark, .slot_log_first, .slot_log_end, .slot_log_lost);
+    .log_written, .mark_read, .mark_crossing, .mark, .range_slot, .range_first, .range_end, .range_lost);
 
   for (genvar b = 0; b < 16; b++) begin : g_fifo
-    evb_bank_fifo #(.WIDTH(36)) fifo (
+    evb_bank_fifo #(.WIDTH(34)) fifo (
       .clk, .rst,
       .push(push[b]), .push_data(push_data[b]),
       .pop(pop[b]), .head_valid(head_valid[b]), .head_data(head_data[b]),
@@ -146,11 +150,11 @@ module evb_core import trg_pkg::*; #(
 
   evb_assemble assemble (
     .clk, .rst,
-    .order_valid(order_count != 0), .order_slot(order[0]), .order_pop,
-    .slot_bx, .slot_h, .slot_lag, .slot_masked, .slot_event, .slot_checked, .slot_ok,
+    .order_valid(order_count != 0), .order_slot(order[order_read]), .order_pop,
+    .read_slot, .read_bx, .read_h, .read_lag, .read_masked, .read_event, .slot_checked, .slot_ok,
     .release_slot, .release_index,
     .head_valid, .head_data, .next_valid, .next_data, .pop,
-    .slot_log_first, .slot_log_end, .slot_log_lost, .log_written, .log_read, .log_addr, .log_data,
+    .range_slot, .range_first, .range_end, .range_lost, .log_written, .log_read, .log_addr, .log_data,
     .buffer_base, .buffer_space, .buffer_ready, .buffer_write, .buffer_addr, .buffer_data,
     .buffer_commit, .buffer_end,
     .built, .reused_pulse(reused), .truncated_pulse(truncated), .too_long_pulse(too_long),

@@ -6,7 +6,8 @@
 // crossing is closest to reuse is offered first, through a three-stage tree.
 // An accept that is ready as it arrives skips the tree while nothing else is
 // ready, because late accepts have the least margin. The offer to the reader
-// is registered with the slot's window.
+// is registered with the slot's window. The fields that only the offer and
+// the assembly read are kept in distributed RAM.
 module evb_queue #(
   parameter int TRACK_WAIT = 155,     // crossings from x+h until its last primitive is in the log
   parameter int FORCE_AGE  = 224      // age of x-h at which a window is read whatever its lanes say
@@ -35,11 +36,12 @@ module evb_queue #(
   input  logic               release_slot,
   input  logic [3:0]         release_index,
 
-  output logic [15:0][11:0]  slot_bx,
-  output logic [15:0][2:0]   slot_h,
-  output logic [15:0][7:0]   slot_lag,
-  output logic [15:0][15:0]  slot_masked,
-  output logic [15:0][31:0]  slot_event,
+  input  logic [3:0]         read_slot,
+  output logic [11:0]        read_bx,
+  output logic [2:0]         read_h,
+  output logic [7:0]         read_lag,
+  output logic [15:0]        read_masked,
+  output logic [31:0]        read_event,
   output logic [15:0]        slot_checked,
   output logic [15:0]        slot_ok,
 
@@ -53,6 +55,8 @@ module evb_queue #(
   logic [3:0]  free_index, last_index;
   logic        free_found, last_queued;
   logic [31:0] event_next;
+  logic        write;
+  logic [11:0] write_newest, write_oldest;
 
   // The free slot is found a cycle ahead. Accepts are at least ten cycles
   // apart, so the slot given to one is seen as taken before the next comes.
@@ -67,6 +71,26 @@ module evb_queue #(
     end
   end
 
+  assign write        = acc_start && free_found;
+  assign write_newest = acc_bx + 12'(half_width);
+  assign write_oldest = acc_bx - 12'(half_width);
+
+  // slot fields, one copy for the assembly and one for the offer
+  logic [38:0] record_fields [16];
+  logic [31:0] event_numbers [16];
+  logic [26:0] offer_fields [16];
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      record_fields[free_index] <= {acc_bx, half_width, acc_lag, ~lane_up};
+      offer_fields[free_index]  <= {write_newest, write_oldest, half_width};
+    end
+    if (acc_end && last_queued) event_numbers[last_index] <= event_next;
+  end
+
+  assign {read_bx, read_h, read_lag, read_masked} = record_fields[read_slot];
+  assign read_event                               = event_numbers[read_slot];
+
   // an accept that is ready on arrival
   logic        direct, arrived_ready;
   logic [3:0]  arrived_slot;
@@ -76,6 +100,8 @@ module evb_queue #(
   logic [15:0] ready;
   logic        pick_valid;
   logic [3:0]  pick_slot;
+  logic [11:0] arrived_newest, arrived_oldest;
+  logic [2:0]  arrived_h;
 
   assign arrival_newest = bx_now - acc_bx - 12'(half_width);
   assign arrival_oldest = bx_now - acc_bx + 12'(half_width);
@@ -85,6 +111,11 @@ module evb_queue #(
   always_ff @(posedge clk) begin
     arrived_ready <= !rst && acc_start && bx_valid && free_found && arrival_ready;
     arrived_slot  <= free_index;
+    if (acc_start) begin
+      arrived_newest <= write_newest;
+      arrived_oldest <= write_oldest;
+      arrived_h      <= half_width;
+    end
   end
 
   assign direct = arrived_ready && !pick_valid && ready == '0;
@@ -110,12 +141,8 @@ module evb_queue #(
         last_index  <= free_index;
         if (free_found) begin
           waiting[free_index]      <= 1'b1;
-          slot_bx[free_index]      <= acc_bx;
-          slot_newest[free_index]  <= acc_bx + 12'(half_width);
-          slot_oldest[free_index]  <= acc_bx - 12'(half_width);
-          slot_h[free_index]       <= half_width;
-          slot_lag[free_index]     <= acc_lag;
-          slot_masked[free_index]  <= ~lane_up;
+          slot_newest[free_index]  <= write_newest;
+          slot_oldest[free_index]  <= write_oldest;
           slot_checked[free_index] <= 1'b0;
           slot_ok[free_index]      <= 1'b0;
         end else begin
@@ -128,7 +155,6 @@ module evb_queue #(
         if (last_queued) begin
           slot_checked[last_index] <= 1'b1;
           slot_ok[last_index]      <= acc_ok;
-          slot_event[last_index]   <= event_next;
           if (!acc_ok) begin
             abandoned <= 1'b1;
             if (waiting[last_index] && !(take && offer_slot == last_index)) waiting[last_index] <= 1'b0;
@@ -236,18 +262,21 @@ module evb_queue #(
                        !(failing && last_index == next_slot) && !(take && next_slot == offer_slot);
   assign load        = !offered || take;
 
-  // Both candidates' fields are selected before the choice between them.
+  // The arrival's fields are held from its acc_start, and the pick's are
+  // read from the RAM at the registered pick.
+  logic [26:0] pick_fields;
+
+  assign pick_fields = offer_fields[pick_slot];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       offered <= 1'b0;
     end else if (!load) begin
       if (failing && last_index == offer_slot) offered <= 1'b0;
     end else begin
-      offered      <= next_valid;
-      offer_slot   <= next_slot;
-      offer_oldest <= direct ? slot_oldest[arrived_slot] : slot_oldest[pick_slot];
-      offer_newest <= direct ? slot_newest[arrived_slot] : slot_newest[pick_slot];
-      offer_h      <= direct ? slot_h[arrived_slot] : slot_h[pick_slot];
+      offered    <= next_valid;
+      offer_slot <= next_slot;
+      {offer_newest, offer_oldest, offer_h} <= direct ? {arrived_newest, arrived_oldest, arrived_h} : pick_fields;
     end
   end
 

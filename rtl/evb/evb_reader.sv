@@ -27,29 +27,30 @@ module evb_reader import trg_pkg::*; #(
   input  bank_ret_t [15:0]     bld_ret,
 
   output logic [15:0]          push,
-  output logic [15:0][35:0]    push_data,   // last, empty header, late, header, record word
+  output logic [15:0][33:0]    push_data,   // last, empty header, late, header, packed beat
   input  logic [15:0][9:0]     level,
 
   input  logic [11:0]          log_written,
   output logic                 mark_read,
   output logic [7:0]           mark_crossing,
   input  logic [11:0]          mark,
-  output logic [15:0][11:0]    slot_log_first,
-  output logic [15:0][11:0]    slot_log_end,
-  output logic [15:0]          slot_log_lost
+  input  logic [3:0]           range_slot,
+  output logic [11:0]          range_first,
+  output logic [11:0]          range_end,
+  output logic                 range_lost
 );
 
   // At most five builder requests of a bank are past the reader at a time
   // (the crossbar's grant register and two-entry slice, the bank's held
   // request and the one it answers), 45 beats at most, and one beat may sit
   // in the push register. The room flag is a cycle old, which allows one
-  // request more.
-  localparam int FIFO_ROOM = 512 - 64;
-
+  // request more. Room is therefore a level of at most 448 (512 - 64),
+  // written out so that it needs no carry chain.
   logic [15:0] room;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 16; b++) room[b] <= level[b] <= 10'(FIFO_ROOM);
+    for (int b = 0; b < 16; b++)
+      room[b] <= !level[b][9] && (!(&level[b][8:6]) || level[b][5:0] == 6'd0);
   end
 
   logic              active;
@@ -65,12 +66,13 @@ module evb_reader import trg_pkg::*; #(
   logic [3:0]  slot;
   logic [11:0] newest;
   logic [11:0] send_first, send_end;
-  logic [11:0] first_age, end_age;
+  logic [3:0]  first_high;
+  logic [11:0] end_age;
 
   assign take          = offer_valid && !active && lookup == 2'd0;
   assign send_first    = oldest + 12'(PRIM_LATENCY);
   assign send_end      = newest + 12'(TRACK_WAIT);
-  assign first_age     = bx_now - send_first;
+  assign first_high    = 4'((bx_now - send_first) >> 8);
   assign end_age       = bx_now - send_end;
   assign mark_read     = lookup != 2'd0;
   assign mark_crossing = (lookup == 2'd1) ? send_first[7:0] : send_end[7:0];
@@ -89,26 +91,40 @@ module evb_reader import trg_pkg::*; #(
     end else begin
       if (&done) active <= 1'b0;
       case (lookup)
-        2'd1: lookup <= 2'd2;
-        2'd2: begin
-          lookup                <= 2'd3;
-          slot_log_first[slot]  <= mark;
-          slot_log_lost[slot]   <= first_age[11] || first_age > 12'd255;
-        end
-        2'd3: begin
-          lookup              <= 2'd0;
-          slot_log_end[slot]  <= (end_age != 12'd0 && !end_age[11] && end_age < 12'd256) ? mark : log_written;
-        end
+        2'd1:    lookup <= 2'd2;
+        2'd2:    lookup <= 2'd3;
+        2'd3:    lookup <= 2'd0;
         default: ;
       endcase
     end
   end
 
+  // send ranges by slot, read by the assembly
+  logic [12:0] range_start [16];
+  logic [11:0] range_stop [16];
+
+  always_ff @(posedge clk) begin
+    if (lookup == 2'd2) range_start[slot] <= {first_high != 4'd0, mark};
+    if (lookup == 2'd3) range_stop[slot]  <= (end_age[11:8] == 4'd0 && end_age[7:0] != 8'd0) ? mark : log_written;
+  end
+
+  assign {range_lost, range_first} = range_start[range_slot];
+  assign range_end                 = range_stop[range_slot];
+
+  // A header is late when it arrives REUSE_AGE to 2047 crossings after its
+  // crossing. The count less REUSE_AGE is formed once, so each bank needs
+  // one subtraction and a check of its result against 2047 - REUSE_AGE.
+  localparam logic [10:0] LATE_SPAN = 11'(2047 - REUSE_AGE);
+
+  logic [11:0] late_limit;
+
+  assign late_limit = bx_now - 12'(REUSE_AGE);
+
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    logic       issue;
-    logic       head;
-    logic [3:0] count;
-    logic [11:0] age;
+    logic        issue;
+    logic        head;
+    logic [11:0] late_age;
+    logic [35:28] count_flags;
 
     assign bld_req_valid[b] = active && !done[b] && room[b];
     assign bld_req[b].bx    = oldest + 12'(step[b]);
@@ -128,19 +144,21 @@ module evb_reader import trg_pkg::*; #(
       end
     end
 
-    assign head  = bld_ret[b].head;
-    assign count = bld_ret[b].data[35:32];
-    assign age   = bx_now - bld_ret[b].data[11:0];
+    assign head     = bld_ret[b].head;
+    assign count_flags = bld_ret[b].data[35:28];
+    assign late_age    = late_limit - bld_ret[b].data[11:0];
 
-    // record words: a block word for a header, a cluster word otherwise
+    // The beat is packed into 30 bits that hold a cluster word's fields in
+    // place. A header keeps its flags, the low bit of its count and the
+    // upper ten bits of its crossing in the same places, and the other five
+    // bits of count and crossing where a cluster has fields that a header
+    // lacks. The assembly forms the record word after its bank selection.
     always_ff @(posedge clk) begin
-      push[b] <= !rst && bld_ret_valid[b];
-      if (head)
-        push_data[b] <= {bld_ret[b].last, bld_ret[b].data[35:28] == 8'h00, !age[11] && age >= 12'(REUSE_AGE), 1'b1,
-                         4'hB, 4'(b), count, bld_ret[b].data[31:28], 4'h0, bld_ret[b].data[11:0]};
-      else
-        push_data[b] <= {bld_ret[b].last, 1'b0, 1'b0, 1'b0, 2'b00, bld_ret[b].data[32:27], bld_ret[b].data[25:20],
-                         bld_ret[b].data[19:2]};
+      push[b]      <= !rst && bld_ret_valid[b];
+      push_data[b] <= {bld_ret[b].last, head && count_flags == 8'h00,
+                       head && !late_age[11] && late_age[10:0] <= LATE_SPAN, head,
+                       count_flags[32:28], head ? count_flags[35:33] : {bld_ret[b].data[27], bld_ret[b].data[25:24]},
+                       head ? bld_ret[b].data[1:0] : bld_ret[b].data[23:22], bld_ret[b].data[21:2]};
     end
   end
 

@@ -1,4 +1,8 @@
-// Register slave of the event builder, 0x0500-0x0508, read-only counters
+// Register slave of the event builder, 0x0500-0x0508, read-only counters.
+// The eight counters live in distributed RAM. Each event adds to a small
+// pending count, and a scanner visits one counter a cycle and adds one to
+// it. A read first sends the scanner to the counter it asks for, so the
+// value read includes every event up to the read.
 module evb_regs (
   input  logic        clk,
   input  logic        rst,
@@ -21,23 +25,10 @@ module evb_regs (
   input  logic        queue_full
 );
 
-  localparam int N = 9;
-
-  logic [7:0]         bump;
-  logic [7:0][31:0]   counter;
-  logic [N-1:0][31:0] value;
-
   // counters in address order, the high-water mark at 0x0506 left out
+  logic [7:0] bump;
+
   assign bump = {queue_full, log_overflow, dropped_full, too_long, truncated, abandoned, reused, built};
-
-  for (genvar i = 0; i < 8; i++) begin : g_counter
-    always_ff @(posedge clk) begin
-      if (rst)                            counter[i] <= '0;
-      else if (bump[i] && ~&counter[i])   counter[i] <= counter[i] + 32'd1;
-    end
-  end
-
-  assign value = {counter[7:6], {27'd0, high_water}, counter[5:0]};
 
   // The write data is not used, because every register here is read-only.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -46,10 +37,65 @@ module evb_regs (
 
   assign ignored = reg_wdata;
 
+  // access decode
+  logic       ours, asked, is_mark;
+  logic [2:0] asked_index;
+
+  assign ours        = reg_addr[15:4] == 12'h050 && reg_addr[3:0] <= 4'd8;
+  assign is_mark     = reg_addr[3:0] == 4'd6;
+  assign asked_index = reg_addr[3] ? 3'd7 : (reg_addr[2:0] == 3'd7 ? 3'd6 : reg_addr[2:0]);
+  assign asked       = !rst && reg_stb && ours;
+
+  // Events of one counter come at least ten cycles apart, and the scanner
+  // comes round every eight or nine, so a pending count of three is ample.
+  logic [7:0][1:0] pending;
+  logic [7:0]      written;           // visited since the reset, else zero
+  logic [2:0]      visit;
+  logic [31:0]     counts [8];
+  logic [31:0]     shown [8];         // the same values, read by the bus
+  logic [31:0]     current, updated;
+
+  assign current = written[visit] ? counts[visit] : 32'd0;
+  assign updated = current + 32'(pending[visit] != 2'd0 && !(&current));
+
   always_ff @(posedge clk) begin
-    reg_ack    <= !rst && reg_stb && reg_addr >= 16'h0500 && reg_addr < 16'h0500 + 16'(N);
-    reg_status <= reg_we ? 2'd3 : 2'd0;
-    reg_rdata  <= reg_we ? 32'd0 : value[4'(reg_addr[3:0])];
+    counts[visit] <= updated;
+    shown[visit]  <= updated;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+      written <= '0;
+      visit   <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        pending[i] <= pending[i] + 2'(bump[i] && pending[i] != 2'd3)
+                                 - 2'(visit == 3'(i) && pending[i] != 2'd0);
+      end
+      written[visit] <= 1'b1;
+      visit          <= asked ? asked_index : visit + 3'd1;
+    end
+  end
+
+  // The answer comes three cycles after the strobe, once the scanner has
+  // been to the counter.
+  logic [1:0] answer;
+  logic       answer_mark, answer_write;
+  logic [2:0] answer_index;
+
+  always_ff @(posedge clk) begin
+    answer <= rst ? 2'b00 : {answer[0], asked};
+    if (asked) begin
+      answer_mark  <= is_mark;
+      answer_write <= reg_we;
+      answer_index <= asked_index;
+    end
+    reg_ack    <= !rst && answer[1];
+    reg_status <= answer_write ? 2'd3 : 2'd0;
+    if (answer_write)     reg_rdata <= 32'd0;
+    else if (answer_mark) reg_rdata <= {27'd0, high_water};
+    else                  reg_rdata <= written[answer_index] ? shown[answer_index] : 32'd0;
   end
 
 endmodule

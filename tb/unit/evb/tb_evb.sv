@@ -877,7 +877,7 @@ module tb_evb_debug;
     for (int b = 0; b < 16; b++)
       if (tb_evb.bld_req_valid[b] && tb_evb.bld_req_ready[b] && b == 0)
         $display("dbg %0t bank %0d request bx %0d", $time, b, tb_evb.bld_req[b].bx);
-    if (tb_evb.dut.built) $display("dbg %0t built, counter %0d", $time, tb_evb.dut.regs.counter[0]);
+    if (tb_evb.dut.built) $display("dbg %0t built", $time);
     if (tb_evb.reg_ack) $display("dbg %0t ack %h data %h", $time, tb_evb.reg_addr, tb_evb.reg_rdata);
   end
   always @(posedge tb_evb.sram_clk) if (tb_evb.rec_valid && tb_evb.rec_ready) $display("dbg %0t word %h first %0d last %0d", $time, tb_evb.rec_data, tb_evb.rec_first, tb_evb.rec_last);
