@@ -28,9 +28,14 @@ module evb_bank_fifo #(
   // FIFOs, and takes effect a cycle later. The assembly reads the second
   // entry in the cycle after a pop, so a bank still drains at a word a
   // cycle. Entries move from the block output to the second place and
-  // from there to the first, so neither place needs a multiplexer. The
-  // reader keeps the RAM from ever holding 512 entries, so equal pointers
-  // mean empty.
+  // from there to the first, so neither place needs a multiplexer. Both
+  // pointers step through the same 511 addresses in the order of a
+  // nine-bit LFSR, which needs no carry chain. The reader keeps the RAM from
+  // ever holding 511 entries, so equal pointers mean empty.
+  function automatic logic [8:0] step(input logic [8:0] pointer);
+    return {pointer[7:0], pointer[8] ^ pointer[4]};
+  endfunction
+
   assign to_head = next_valid && (!head_valid || popped);
   assign to_next = ram_valid && (!next_valid || to_head);
   assign fetch   = (read_ptr != write_ptr) && (!ram_valid || to_next);
@@ -45,8 +50,8 @@ module evb_bank_fifo #(
   // the level counts entries pushed and not yet popped
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr  <= '0;
-      read_ptr   <= '0;
+      write_ptr  <= 9'd1;
+      read_ptr   <= 9'd1;
       ram_valid  <= 1'b0;
       next_valid <= 1'b0;
       head_valid <= 1'b0;
@@ -54,8 +59,8 @@ module evb_bank_fifo #(
       level      <= '0;
     end else begin
       popped <= pop;
-      if (push)  write_ptr <= write_ptr + 9'd1;
-      if (fetch) read_ptr  <= read_ptr + 9'd1;
+      if (push)  write_ptr <= step(write_ptr);
+      if (fetch) read_ptr  <= step(read_ptr);
       ram_valid  <= fetch || (ram_valid && !to_next);
       next_valid <= to_next || (next_valid && !to_head);
       head_valid <= to_head || (head_valid && !popped);

@@ -2,12 +2,14 @@
 // is decoded and learns its fate two cycles later. A waiting accept becomes
 // ready once every track of its window has passed its output crossing and
 // every live lane is complete through the window, or at the latest when its
-// oldest crossing nears reuse. Of the ready accepts, the one whose oldest
-// crossing is closest to reuse is offered first, through a three-stage tree.
-// An accept that is ready as it arrives skips the tree while nothing else is
-// ready, because late accepts have the least margin. The offer to the reader
-// is registered with the slot's window. The fields that only the offer and
-// the assembly read are kept in distributed RAM.
+// oldest crossing nears reuse. Four checkers visit the slots, four a cycle,
+// and leave each slot the number of crossings it still has to wait, which
+// counts down with the crossing count between visits. Of the ready accepts,
+// the one whose oldest crossing is closest to reuse is offered first,
+// through a three-stage tree. An accept that is ready as it arrives skips the
+// tree while nothing else is ready, because late accepts have the least
+// margin. The fields that only the offer and the assembly read are kept in
+// distributed RAM.
 module evb_queue #(
   parameter int TRACK_WAIT = 155,     // crossings from x+h until its last primitive is in the log
   parameter int FORCE_AGE  = 224      // age of x-h at which a window is read whatever its lanes say
@@ -51,7 +53,7 @@ module evb_queue #(
 );
 
   logic [15:0]       waiting, busy;
-  logic [15:0][11:0] slot_newest, slot_oldest;    // x+h and x-h
+  logic [15:0][11:0] slot_oldest;    // x-h
   logic [3:0]  free_index, last_index;
   logic        free_found, last_queued;
   logic [31:0] event_next;
@@ -103,10 +105,28 @@ module evb_queue #(
   logic [11:0] arrived_newest, arrived_oldest;
   logic [2:0]  arrived_h;
 
+  // Crossings until a window is ready, from the ages of its newest and
+  // oldest crossings: 0 when it is ready, 3 for three or more.
+  function automatic logic [1:0] wait_of(input logic [11:0] age_newest, input logic [11:0] age_oldest,
+                                         input logic [11:0] limit);
+    logic [12:0] newest_short;
+    logic [1:0]  newest_wait, oldest_wait;
+    newest_short = {1'b0, limit} - {1'b0, age_newest};
+    if ((!age_newest[11] && (newest_short[12] || newest_short == '0)) ||
+        (!age_oldest[11] && age_oldest >= 12'(FORCE_AGE)))
+      return 2'd0;
+    newest_wait = (age_newest[11] || newest_short[12:2] != '0 || &newest_short[1:0]) ? 2'd3 : newest_short[1:0];
+    oldest_wait = age_oldest == 12'(FORCE_AGE - 1) ? 2'd1 :
+                  age_oldest == 12'(FORCE_AGE - 2) ? 2'd2 : 2'd3;
+    return (newest_wait < oldest_wait) ? newest_wait : oldest_wait;
+  endfunction
+
+  logic [1:0] arrival_wait;
+
   assign arrival_newest = bx_now - acc_bx - 12'(half_width);
   assign arrival_oldest = bx_now - acc_bx + 12'(half_width);
-  assign arrival_ready  = (!arrival_newest[11] && arrival_newest >= threshold) ||
-                          (!arrival_oldest[11] && arrival_oldest >= 12'(FORCE_AGE));
+  assign arrival_wait   = wait_of(arrival_newest, arrival_oldest, threshold);
+  assign arrival_ready  = arrival_wait == 2'd0;
 
   always_ff @(posedge clk) begin
     arrived_ready <= !rst && acc_start && bx_valid && free_found && arrival_ready;
@@ -141,7 +161,6 @@ module evb_queue #(
         last_index  <= free_index;
         if (free_found) begin
           waiting[free_index]      <= 1'b1;
-          slot_newest[free_index]  <= write_newest;
           slot_oldest[free_index]  <= write_oldest;
           slot_checked[free_index] <= 1'b0;
           slot_ok[free_index]      <= 1'b0;
@@ -173,71 +192,120 @@ module evb_queue #(
     else if (in_use > high_water) high_water <= in_use;
   end
 
-  // How far the slowest live lane is behind the count, through a pipelined
-  // tree of pairs. A lane ahead of the count or without a completion point
-  // does not hold anything. The figure is up to five cycles old, so three
-  // crossings are added to it.
-  logic [15:0][11:0] lane_behind;
-  logic [7:0][11:0]  pair_behind;
-  logic [3:0][11:0]  quad_behind;
-  logic [1:0][11:0]  half_behind;
-  logic [11:0]       behind;
+  // Slots and lanes are visited four at a time, in a round of four cycles:
+  // slots and lanes 4p to 4p+3 in phase p.
+  logic [1:0] phase;
 
+  always_ff @(posedge clk) phase <= rst ? 2'd0 : phase + 2'd1;
+
+  // How far the slowest live lane is behind the count. A lane ahead of the
+  // count or without a completion point does not hold anything. The largest
+  // distance of a round is published after its last phase. It is up to ten
+  // cycles old when it reaches the threshold, and a slot's wait is judged up
+  // to three cycles before it is used, so seven crossings are added to it.
   function automatic logic [11:0] larger(input logic [11:0] a, input logic [11:0] b);
     return (a > b) ? a : b;
   endfunction
 
+  logic [3:0][11:0] lane_behind;
+  logic [1:0]       lane_phase;
+  logic [11:0]      group_behind, round_behind, behind;
+  logic             group_last;
+
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 16; b++) begin
+    for (int l = 0; l < 4; l++) begin
+      logic [3:0]  b;
       logic [11:0] distance;
+      b        = {phase, 2'(l)};
       distance = bx_now - bank_complete[b];
-      lane_behind[b] <= (lane_up[b] && bank_complete_valid[b] && !distance[11]) ? distance : 12'd0;
+      lane_behind[l] <= (lane_up[b] && bank_complete_valid[b] && !distance[11]) ? distance : 12'd0;
     end
-    for (int k = 0; k < 8; k++) pair_behind[k] <= larger(lane_behind[2 * k], lane_behind[2 * k + 1]);
-    for (int k = 0; k < 4; k++) quad_behind[k] <= larger(pair_behind[2 * k], pair_behind[2 * k + 1]);
-    for (int k = 0; k < 2; k++) half_behind[k] <= larger(quad_behind[2 * k], quad_behind[2 * k + 1]);
-    behind    <= larger(half_behind[0], half_behind[1]) + 12'd3;
+    lane_phase   <= phase;
+    group_behind <= larger(larger(lane_behind[0], lane_behind[1]), larger(lane_behind[2], lane_behind[3]));
+    group_last   <= lane_phase == 2'd3;
+    if (group_last) begin
+      round_behind <= '0;
+      behind       <= larger(round_behind, group_behind) + 12'd7;
+    end else begin
+      round_behind <= larger(round_behind, group_behind);
+    end
     threshold <= larger(behind, 12'(TRACK_WAIT));
   end
 
-  // readiness and urgency of every slot
-  logic [15:0][8:0] urgency;
+  // Each slot keeps its wait. A visit sets it from the slot's ages, and
+  // between visits it counts down as the count moves on, by one crossing at
+  // a time. A slot that arrives gets the wait of its arrival. Readiness is
+  // registered from the wait that holds for this cycle's count, as if every
+  // slot were judged every cycle.
+  logic [3:0][1:0]  visit_wait;
+  logic [15:0][1:0] slot_wait, wait_now;
+  logic [11:0]      last_bx;
+  logic             bx_moved;
 
-  always_ff @(posedge clk) begin
+  for (genvar l = 0; l < 4; l++) begin : g_visit
+    logic [23:0] fields [16];
+    logic [3:0]  s;
+    logic [11:0] newest, oldest;
+
+    always_ff @(posedge clk) begin
+      if (write) fields[free_index] <= {write_newest, write_oldest};
+    end
+
+    assign s                = {phase, 2'(l)};
+    assign {newest, oldest} = fields[s];
+    assign visit_wait[l]    = wait_of(bx_now - newest, bx_now - oldest, threshold);
+  end
+
+  assign bx_moved = bx_now != last_bx;
+
+  always_comb begin
     for (int s = 0; s < 16; s++) begin
-      logic [11:0] age_newest, age_oldest;
-      age_newest = bx_now - slot_newest[s];
-      age_oldest = bx_now - slot_oldest[s];
-      ready[s]   <= !rst && bx_valid && waiting[s] &&
-                    ((!age_newest[11] && age_newest >= threshold) ||
-                     (!age_oldest[11] && age_oldest >= 12'(FORCE_AGE)));
-      urgency[s] <= age_oldest[11] ? 9'd0 : (age_oldest > 12'd511) ? 9'd511 : age_oldest[8:0];
+      if (2'(s >> 2) == phase)              wait_now[s] = visit_wait[s % 4];
+      else if (bx_moved && slot_wait[s] != 0) wait_now[s] = slot_wait[s] - 2'd1;
+      else                                   wait_now[s] = slot_wait[s];
     end
   end
 
-  // pick the most urgent ready slot, by pairs
+  always_ff @(posedge clk) begin
+    last_bx <= bx_now;
+    for (int s = 0; s < 16; s++) begin
+      slot_wait[s] <= (write && free_index == 4'(s)) ? arrival_wait : wait_now[s];
+      ready[s]     <= !rst && bx_valid && waiting[s] && wait_now[s] == 2'd0;
+    end
+  end
+
+  // Pick the most urgent ready slot, by pairs. Every age grows with the
+  // count, so the slot whose oldest crossing lies further back is the more
+  // urgent, and the oldest crossings are compared directly, modulo 4096.
+  // A ready slot's age lies between 155 and 2047, so two of them are less
+  // than 2048 crossings apart.
   typedef struct packed {
-    logic       valid;
-    logic [3:0] slot;
-    logic [8:0] urgency;
+    logic        valid;
+    logic [3:0]  slot;
+    logic [11:0] oldest;
   } candidate_t;
 
   function automatic candidate_t better(input candidate_t a, input candidate_t b);
+    // only the sign of the difference is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] later;
+    /* verilator lint_on UNUSEDSIGNAL */
+    later = b.oldest - a.oldest;
     if (!b.valid) return a;
     if (!a.valid) return b;
-    return (b.urgency > a.urgency) ? b : a;
+    return later[11] ? b : a;
   endfunction
 
   candidate_t [3:0] group_best;
 
   always_ff @(posedge clk) begin
-    // the winner's urgency is not needed after the last stage
+    // the winner's crossing is not needed after the last stage
     /* verilator lint_off UNUSEDSIGNAL */
     candidate_t best;
     /* verilator lint_on UNUSEDSIGNAL */
     for (int g = 0; g < 4; g++) begin
       candidate_t c [4];
-      for (int k = 0; k < 4; k++) c[k] = '{valid: ready[4 * g + k], slot: 4'(4 * g + k), urgency: urgency[4 * g + k]};
+      for (int k = 0; k < 4; k++) c[k] = '{valid: ready[4 * g + k], slot: 4'(4 * g + k), oldest: slot_oldest[4 * g + k]};
       group_best[g] <= better(better(c[0], c[1]), better(c[2], c[3]));
     end
     best = better(better(group_best[0], group_best[1]), better(group_best[2], group_best[3]));
