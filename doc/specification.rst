@@ -413,7 +413,9 @@ looks up the window's send range in the primitive log.
 The assembly builds one record at a time, in the order the reads were
 issued. It drains the FIFOs crossing by crossing and, within a crossing,
 region by region, a word a cycle. Empty headers (no clusters, no status bit)
-of the regions ahead are skipped together in one cycle. A block is written
+that were at the front of the regions ahead in the cycle before are skipped
+together in one cycle, and an empty header that reaches the front later is
+taken like any other header. A block is written
 with its clusters while the block, its clusters and the trailer still fit
 in 360 words. The first block that does not fit cuts the record, and nothing
 after it is written. The primitives follow, two words each and under the same
@@ -489,17 +491,29 @@ Resources
 The builder is the largest of the readout units (see Units). Its 21 block
 RAMs are the sixteen return FIFOs, two for the record buffer, two for the
 primitive log and one for its crossing marks. Fields that only one part
-reads at a time live in distributed RAM read at a registered index: the
-accept's crossing, lag and masked regions and its event number, which the
-assembly reads, the window that the offer reads, the send range that the
-reader looks up, the primitives queued for their two words and the order of
-the records. The reader packs each beat into 30 bits and the assembly forms
-the record word once, after its selection of the bank. The counters are kept
-in distributed RAM and advanced by a scanner from small pending counts, so a
-register read is answered three cycles after its strobe. Most of the
-remaining logic lies in the accept queue's readiness checks and in the
-assembly's selection of FIFO heads. Its out-of-context timing is in the
-builder's run record.
+reads at a time live in 102 distributed RAMs of 16 by 4 bits, read at a
+registered index: the accept's crossing, lag and masked regions and its
+event number, which the assembly reads, the window that the offer and the
+readiness checks read, the send range that the reader looks up, the
+primitives queued for their two words, the order of the records and the
+counters.
+
+The queue does not judge every slot in every cycle. Four checkers visit four
+slots a cycle and leave each slot the number of crossings it still has to
+wait, from 0 to 3, which counts down with the crossing count between visits.
+A slot is therefore ready in the cycle its ages say, as if it were judged
+every cycle, except that a change of the lanes' threshold reaches it at its
+next visit. The distance of the slowest lane is found by the same four-phase
+scan, and seven crossings are added to it for its age. The tree compares the
+slots' oldest crossings modulo 4096, which orders them as their ages do.
+
+The reader packs each beat into 30 bits and the assembly forms the record
+word once, after its selection of the bank. In the cycle after a pop a FIFO's
+first entry holds the beat that was taken, so the assembly selects the beat
+from the sixteen first entries a cycle after the take. The counters are
+advanced by a scanner from small pending counts, so a register read is
+answered four cycles after its strobe. The out-of-context synthesis and
+timing are in the builder's run record.
 
 Resets
 ~~~~~~

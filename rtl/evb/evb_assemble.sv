@@ -91,7 +91,6 @@ module evb_assemble import trg_pkg::*; #(
   // their late flag. `passed` marks the banks done in this crossing.
   localparam int LAST = 33, EMPTY = 32, LATE = 31, HEADER = 30;
 
-  logic [31:0] current;     // late, header, packed beat
   logic [15:0] popped, ready;
   logic [15:0][33:30] front;
 
@@ -116,42 +115,50 @@ module evb_assemble import trg_pkg::*; #(
   logic        skip_late;
 
   // The current bank is kept one-hot beside its number, so its selections
-  // are AND-OR trees without a decoder in front. The beat is taken from the
-  // FIFO's first or second entry in the same tree.
-  logic [15:0] use_head, use_next;
-
-  assign use_head = bank_hot & ~popped;
-  assign use_next = bank_hot & popped;
-
+  // are AND-OR trees without a decoder in front.
   always_comb begin
-    current   = '0;
     take_word = 1'b0;
     bank_done = 1'b0;
     for (int b = 0; b < 16; b++) begin
-      current   = current | ({32{use_head[b]}} & head_data[b][31:0]) | ({32{use_next[b]}} & next_data[b][31:0]);
       take_word = take_word | (bank_hot[b] && ready[b]);
       bank_done = bank_done | (bank_hot[b] && front[b][LAST]);
     end
     take_word = take_word && (state == HITS);
   end
 
-  always_comb begin
-    for (int b = 0; b < 16; b++)
-      empty[b] = ready[b] && front[b][EMPTY];
-    skip      = (state == HITS) ? empty & ~passed & ~upto : '0;
-    skip_late = 1'b0;
-    for (int b = 0; b < 16; b++) skip_late = skip_late | (skip[b] && front[b][LATE]);
-    left      = ~passed & ~skip & ~bank_hot;
-    next_bank = '0;
-    next_hot  = '0;
-    next_upto = '1;
-    for (int b = 15; b >= 0; b--) begin
-      if (left[b]) begin
-        next_bank = 4'(b);
-        next_hot  = 16'h0001 << b;
-        next_upto = (16'h0002 << b) - 16'h0001;
-      end
+  // The empty headers to skip are taken from the FIFOs' state of the cycle
+  // before, which keeps the FIFOs out of the path to the bank step. A bank
+  // popped in that cycle has a new first entry, so it is not skipped now. A
+  // bank that is not skipped in time is taken as usual, and its empty
+  // header adds only its late flag, as a skip would.
+  logic [15:0] empty_late;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      empty[b]      <= ready[b] && front[b][EMPTY];
+      empty_late[b] <= front[b][LATE];
     end
+  end
+
+  always_comb begin
+    skip      = (state == HITS) ? empty & ~popped & ~passed & ~upto : '0;
+    skip_late = 1'b0;
+    for (int b = 0; b < 16; b++) skip_late = skip_late | (skip[b] && empty_late[b]);
+    left = ~passed & ~skip & ~bank_hot;
+  end
+
+  // The next bank is the lowest one left. Subtracting one from the set
+  // clears that bit and sets the ones below it, which the carry chain does
+  // faster than a priority chain.
+  logic [15:0] left_less;
+
+  assign left_less = left - 16'd1;
+  assign next_hot  = left & ~left_less;
+  assign next_upto = left ^ left_less;
+
+  always_comb begin
+    next_bank = '0;
+    for (int b = 0; b < 16; b++) next_bank = next_bank | (next_hot[b] ? 4'(b) : 4'd0);
   end
 
   assign last_word = (step == last_step) && bank_done && left == '0;
@@ -160,8 +167,32 @@ module evb_assemble import trg_pkg::*; #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && take_word && current[HEADER] != in_header) $error("bank %0d FIFO out of step", bank);
+    if (!rst && take_word && |(bank_hot & front_header()) != in_header) $error("bank %0d FIFO out of step", bank);
+
+  function automatic logic [15:0] front_header();
+    for (int b = 0; b < 16; b++) front_header[b] = front[b][HEADER];
+  endfunction
 `endif
+
+  // hits, between the stages: select the beat taken
+  // In the cycle after a pop the FIFO's first entry is the beat that was
+  // taken, whether it came from the first or the second place, so only the
+  // first entries are selected, a cycle after the take.
+  logic        taken_valid;
+  logic [15:0] taken_hot;
+  logic [3:0]  taken_bank;
+  logic [31:0] taken;         // late, header, packed beat
+
+  always_ff @(posedge clk) begin
+    taken_valid <= !rst && take_word;
+    taken_hot   <= bank_hot;
+    taken_bank  <= bank;
+  end
+
+  always_comb begin
+    taken = '0;
+    for (int b = 0; b < 16; b++) taken = taken | ({32{taken_hot[b]}} & head_data[b][31:0]);
+  end
 
   // hits, second stage: keep or drop the word
   // The record word is formed from the packed beat here, once for all banks.
@@ -176,11 +207,11 @@ module evb_assemble import trg_pkg::*; #(
   logic        word_fits;
 
   always_ff @(posedge clk) begin
-    word_valid  <= !rst && take_word;
-    word_header <= current[HEADER];
-    word_late   <= current[LATE];
-    beat        <= current[29:0];
-    word_bank   <= bank;
+    word_valid  <= !rst && taken_valid;
+    word_header <= taken[HEADER];
+    word_late   <= taken[LATE];
+    beat        <= taken[29:0];
+    word_bank   <= taken_bank;
   end
 
   assign word_count = {beat[24:22], beat[29]};
@@ -396,9 +427,9 @@ module evb_assemble import trg_pkg::*; #(
           end
         end
 
-        // The last hit word is in the second stage. The send range, which
-        // the reader has looked up by now, is read only while the log still
-        // holds all of it.
+        // The last hit word is selected here and passes the second stage
+        // during the log check. The send range, which the reader has looked
+        // up by now, is read only while the log still holds all of it.
         HITS_DRAIN: begin
           log_first <= range_first;
           log_last  <= range_end;

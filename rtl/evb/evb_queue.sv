@@ -123,8 +123,8 @@ module evb_queue #(
 
   logic [1:0] arrival_wait;
 
-  assign arrival_newest = bx_now - acc_bx - 12'(half_width);
-  assign arrival_oldest = bx_now - acc_bx + 12'(half_width);
+  assign arrival_newest = bx_now - write_newest;
+  assign arrival_oldest = bx_now - write_oldest;
   assign arrival_wait   = wait_of(arrival_newest, arrival_oldest, threshold);
   assign arrival_ready  = arrival_wait == 2'd0;
 
@@ -236,16 +236,25 @@ module evb_queue #(
   // between visits it counts down as the count moves on, by one crossing at
   // a time. A slot that arrives gets the wait of its arrival. Readiness is
   // registered from the wait that holds for this cycle's count, as if every
-  // slot were judged every cycle.
+  // slot were judged every cycle. A visit takes two cycles, the ages in the
+  // first and the wait in the second, which counts a move of the count
+  // between them. A visit that read a slot as it was written is dropped.
   logic [3:0][1:0]  visit_wait;
+  logic [3:0]       visit_good;
+  logic [1:0]       visit_phase;
   logic [15:0][1:0] slot_wait, wait_now;
   logic [11:0]      last_bx;
   logic             bx_moved;
 
+  assign bx_moved = bx_now != last_bx;
+
+  always_ff @(posedge clk) visit_phase <= phase;
+
   for (genvar l = 0; l < 4; l++) begin : g_visit
     logic [23:0] fields [16];
     logic [3:0]  s;
-    logic [11:0] newest, oldest;
+    logic [11:0] newest, oldest, age_newest, age_oldest;
+    logic [1:0]  was_waiting;
 
     always_ff @(posedge clk) begin
       if (write) fields[free_index] <= {write_newest, write_oldest};
@@ -253,16 +262,22 @@ module evb_queue #(
 
     assign s                = {phase, 2'(l)};
     assign {newest, oldest} = fields[s];
-    assign visit_wait[l]    = wait_of(bx_now - newest, bx_now - oldest, threshold);
-  end
 
-  assign bx_moved = bx_now != last_bx;
+    always_ff @(posedge clk) begin
+      age_newest    <= bx_now - newest;
+      age_oldest    <= bx_now - oldest;
+      visit_good[l] <= !(write && free_index == s);
+    end
+
+    assign was_waiting   = wait_of(age_newest, age_oldest, threshold);
+    assign visit_wait[l] = (bx_moved && was_waiting != 2'd0) ? was_waiting - 2'd1 : was_waiting;
+  end
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      if (2'(s >> 2) == phase)              wait_now[s] = visit_wait[s % 4];
-      else if (bx_moved && slot_wait[s] != 0) wait_now[s] = slot_wait[s] - 2'd1;
-      else                                   wait_now[s] = slot_wait[s];
+      if (2'(s >> 2) == visit_phase && visit_good[s % 4]) wait_now[s] = visit_wait[s % 4];
+      else if (bx_moved && slot_wait[s] != 0)            wait_now[s] = slot_wait[s] - 2'd1;
+      else                                                wait_now[s] = slot_wait[s];
     end
   end
 

@@ -1,8 +1,9 @@
 // Register slave of the event builder, 0x0500-0x0508, read-only counters.
 // The eight counters live in distributed RAM. Each event adds to a small
-// pending count, and a scanner visits one counter a cycle and adds one to
-// it. A read first sends the scanner to the counter it asks for, so the
-// value read includes every event up to the read.
+// pending count, and a scanner visits one counter a cycle, reads it in one
+// cycle and writes it back, one higher, in the next. A read first sends
+// the scanner to the counter it asks for, so the value read includes every
+// event up to the read.
 module evb_regs (
   input  logic        clk,
   input  logic        rst,
@@ -48,19 +49,24 @@ module evb_regs (
 
   // Events of one counter come at least ten cycles apart, and the scanner
   // comes round every eight or nine, so a pending count of three is ample.
+  // A read of the counter being visited needs no visit of its own, and
+  // that keeps a counter from being read again before it is written back.
   logic [7:0][1:0] pending;
-  logic [7:0]      written;           // visited since the reset, else zero
-  logic [2:0]      visit;
+  logic [7:0]      written;           // written back since the reset, else zero
+  logic [2:0]      visit, back;
+  logic            add;
   logic [31:0]     counts [8];
   logic [31:0]     shown [8];         // the same values, read by the bus
   logic [31:0]     current, updated;
 
-  assign current = written[visit] ? counts[visit] : 32'd0;
-  assign updated = current + 32'(pending[visit] != 2'd0 && !(&current));
+  assign updated = current + 32'(add && !(&current));
 
   always_ff @(posedge clk) begin
-    counts[visit] <= updated;
-    shown[visit]  <= updated;
+    current <= written[visit] ? counts[visit] : 32'd0;
+    add     <= pending[visit] != 2'd0;
+    back    <= visit;
+    counts[back] <= updated;
+    shown[back]  <= updated;
   end
 
   always_ff @(posedge clk) begin
@@ -73,25 +79,25 @@ module evb_regs (
         pending[i] <= pending[i] + 2'(bump[i] && pending[i] != 2'd3)
                                  - 2'(visit == 3'(i) && pending[i] != 2'd0);
       end
-      written[visit] <= 1'b1;
-      visit          <= asked ? asked_index : visit + 3'd1;
+      written[back] <= 1'b1;
+      visit         <= (asked && asked_index != visit) ? asked_index : visit + 3'd1;
     end
   end
 
-  // The answer comes three cycles after the strobe, once the scanner has
-  // been to the counter.
-  logic [1:0] answer;
+  // The answer comes four cycles after the strobe, once the counter has
+  // been written back.
+  logic [2:0] answer;
   logic       answer_mark, answer_write;
   logic [2:0] answer_index;
 
   always_ff @(posedge clk) begin
-    answer <= rst ? 2'b00 : {answer[0], asked};
+    answer <= rst ? 3'b000 : {answer[1:0], asked};
     if (asked) begin
       answer_mark  <= is_mark;
       answer_write <= reg_we;
       answer_index <= asked_index;
     end
-    reg_ack    <= !rst && answer[1];
+    reg_ack    <= !rst && answer[2];
     reg_status <= answer_write ? 2'd3 : 2'd0;
     if (answer_write)     reg_rdata <= 32'd0;
     else if (answer_mark) reg_rdata <= {27'd0, high_water};

@@ -13,7 +13,8 @@ in the design) was constrained at 107 MHz and the out and sram clocks
 The out and sram clocks meet their targets on every run. The match clock
 does not: the design as committed (run 12) reaches 95.8 and 95.4 MHz against
 106.95 MHz, so it meets 80 MHz with 19 % to spare but not the third above it
-that the flow asks for. The remaining paths are mostly routing:
+that the flow asks for. After the area run below, which took the builder from
+11,189 to 4,892 LUT equivalents, it reaches 101.9 and 96.1 MHz. The remaining paths are mostly routing:
 
 ```
 run 12, seed 1: g_fifo[2].fifo.held -> assemble.left -> next bank -> assemble.upto   10.44 ns (2.69 logic, 7.75 routing)
@@ -35,6 +36,76 @@ queue (16 slots, each with its window's ends, urgency and readiness, 1,250
 LUT4 and 2,100 flip-flops when synthesized alone at run 3) and the assembly
 (2,470 LUT4 alone at run 3, mostly 16-to-1 selections of the FIFO heads and
 slot fields, since doubled by the second FIFO entry).
+
+## Area
+
+The whole board did not fit the device, and the builder alone took 11,189
+LUT equivalents (LUT4 plus two for each carry cell and each 16x4 RAM) in the
+out-of-context synthesis. Most of it was selection: every slot field that the
+assembly, the offer or the send-range lookup needed went through a 16-to-1
+multiplexer, every slot was judged every cycle with two twelve-bit
+subtractions and three comparisons, the assembly chose among 32 FIFO entries
+per bit, and yosys gave each return FIFO a 36-bit bypass for a read-write
+collision that cannot happen.
+
+The builder now keeps such fields in distributed RAM read at a registered
+index, marks the FIFO RAMs `no_rw_check`, moves FIFO entries from the block
+output to the second place and on to the first without multiplexers, and
+steps the FIFO pointers as LFSRs. The reader packs each beat into 30 bits and
+the assembly forms the record word once. A FIFO's first entry holds the beat
+taken in the cycle before, so the assembly selects from sixteen first entries
+a cycle after the take. Four checkers visit the slots and leave each one the
+crossings it still has to wait, counted down between visits, so readiness is
+registered in the same cycle as before. The counters sit in distributed RAM
+behind a scanner.
+
+| Synthesis of `evb_core` (flattened) | dfec734 | this run |
+|---|---|---|
+| LUT4 | 8,115 | 3,106 |
+| CCU2C | 1,522 | 791 |
+| TRELLIS_DPR16X4 | 15 | 102 |
+| LUT equivalents | 11,189 | 4,892 |
+| TRELLIS_FF | 7,487 | 3,926 |
+| DP16KD | 21 | 21 |
+| nextpnr logic cells (TRELLIS_COMB) | 12,319 | 5,858 |
+
+With the hierarchy kept (`read_slang --keep-hierarchy`), the parts went from
+3,346 to 1,225 (assembly), 3,242 to 1,683 (queue), 1,327 to 1,088 (reader),
+150 to 30 for each return FIFO, 579 to 160 (registers) and 155 to 31 (the
+order of the records), 11,330 to 4,944 in all.
+
+| Match clock, MHz of 106.95 | Seed 1 | Seed 2 |
+|---|---|---|
+| run 12 (recorded above) | 95.8 | 95.4 |
+| dfec734, run again with this flow | 94.15 | 99.61 |
+| this run | 101.86 | 96.14 |
+
+```
+seed 1: assemble.beat -> fit check -> cut, keep -> buffer_write -> write_at   9.82 ns (3.12 logic, 6.70 routing)
+seed 2: the same path                                                        10.40 ns (3.12 logic, 7.28 routing)
+```
+
+Two paths that the first version of this run made critical were cut. The
+readiness checks read the slot's RAM copy, subtracted twice and compared in
+one cycle (85.2 MHz), and now take two cycles, the second allowing for a move
+of the count. The skip of empty headers ran from the FIFO flags through the
+priority chain to the bank step (92.8 MHz). It now takes the FIFO state of
+the cycle before, and the next bank comes from a subtraction of one. The
+scanner of the counters read, tested and incremented in one cycle and now
+writes back a cycle later. The out and sram clocks still meet 160 MHz on both
+seeds.
+
+The record words of every `evb-unit` test, and the cycle of every take by the
+reader, are the same as at dfec734 (compared from the testbench's debug
+output). The assembly starts a record a cycle later when its FIFOs run empty.
+The lanes' distance behind the count is now found over four cycles, so seven
+crossings are added to it where three were, and a window held back by a slow
+lane is read up to four crossings later. A ready slot's readiness follows a
+change of that threshold only at its next visit, up to three cycles later.
+A register read is answered four cycles after its strobe instead of one.
+The tree compares the slots' oldest crossings modulo 4096 in place of ages
+saturated at 511, which orders them differently only when a ready slot has
+waited more than 511 crossings. Hold is still not analysed.
 
 ## How it got there
 
