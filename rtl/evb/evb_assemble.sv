@@ -78,6 +78,15 @@ module evb_assemble import trg_pkg::*; #(
   logic [10:0] words;
   logic [10:0] room;        // MAX_WORDS - words
   logic [10:0] write_at;    // base + words
+
+  // The values after the next word are formed apart from the write
+  // decision, which then only selects them. Kept, because synthesis would
+  // otherwise fold the decision into the adders' carry input.
+  (* keep *) logic [10:0] words_after, room_after, write_at_after;
+
+  assign words_after    = words + 11'd1;
+  assign room_after     = room - 11'd1;
+  assign write_at_after = write_at + 11'd1;
   logic        advance;
   logic [11:0] log_first, log_last;
   logic        log_gone;
@@ -366,9 +375,9 @@ module evb_assemble import trg_pkg::*; #(
         end
       end
       if (advance) begin
-        words    <= words + 11'd1;
-        room     <= room - 11'd1;
-        write_at <= write_at + 11'd1;
+        words    <= words_after;
+        room     <= room_after;
+        write_at <= write_at_after;
       end
 
       case (state)

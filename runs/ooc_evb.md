@@ -14,7 +14,7 @@ The out and sram clocks meet their targets on every run. The match clock
 does not: the design as committed (run 12) reaches 95.8 and 95.4 MHz against
 106.95 MHz, so it meets 80 MHz with 19 % to spare but not the third above it
 that the flow asks for. After the area run below, which took the builder from
-11,189 to 4,892 LUT equivalents, it reaches 101.9 and 96.1 MHz. The remaining paths are mostly routing:
+11,189 to 4,898 LUT equivalents, it reaches 104.0 and 97.6 MHz. The remaining paths are mostly routing:
 
 ```
 run 12, seed 1: g_fifo[2].fifo.held -> assemble.left -> next bank -> assemble.upto   10.44 ns (2.69 logic, 7.75 routing)
@@ -61,28 +61,28 @@ behind a scanner.
 
 | Synthesis of `evb_core` (flattened) | dfec734 | this run |
 |---|---|---|
-| LUT4 | 8,115 | 3,106 |
+| LUT4 | 8,115 | 3,112 |
 | CCU2C | 1,522 | 791 |
 | TRELLIS_DPR16X4 | 15 | 102 |
-| LUT equivalents | 11,189 | 4,892 |
+| LUT equivalents | 11,189 | 4,898 |
 | TRELLIS_FF | 7,487 | 3,926 |
 | DP16KD | 21 | 21 |
-| nextpnr logic cells (TRELLIS_COMB) | 12,319 | 5,858 |
+| nextpnr logic cells (TRELLIS_COMB) | 12,319 | 5,864 |
 
 With the hierarchy kept (`read_slang --keep-hierarchy`), the parts went from
-3,346 to 1,225 (assembly), 3,242 to 1,683 (queue), 1,327 to 1,088 (reader),
+3,346 to 1,231 (assembly), 3,242 to 1,683 (queue), 1,327 to 1,088 (reader),
 150 to 30 for each return FIFO, 579 to 160 (registers) and 155 to 31 (the
-order of the records), 11,330 to 4,944 in all.
+order of the records), 11,330 to 4,950 in all.
 
 | Match clock, MHz of 106.95 | Seed 1 | Seed 2 |
 |---|---|---|
 | run 12 (recorded above) | 95.8 | 95.4 |
 | dfec734, run again with this flow | 94.15 | 99.61 |
-| this run | 101.86 | 96.14 |
+| this run | 104.00 | 97.59 |
 
 ```
-seed 1: assemble.beat -> fit check -> cut, keep -> buffer_write -> write_at   9.82 ns (3.12 logic, 6.70 routing)
-seed 2: the same path                                                        10.40 ns (3.12 logic, 7.28 routing)
+seed 1: queue visit ages -> wait -> wait_now -> queue.ready                  9.61 ns (3.06 logic, 6.55 routing)
+seed 2: assemble.beat -> fit check -> cut, keep -> buffer_write -> write_at  10.25 ns (3.18 logic, 7.07 routing)
 ```
 
 Two paths that the first version of this run made critical were cut. The
@@ -92,8 +92,9 @@ of the count. The skip of empty headers ran from the FIFO flags through the
 priority chain to the bank step (92.8 MHz). It now takes the FIFO state of
 the cycle before, and the next bank comes from a subtraction of one. The
 scanner of the counters read, tested and incremented in one cycle and now
-writes back a cycle later. The out and sram clocks still meet 160 MHz on both
-seeds.
+writes back a cycle later. The record's word count, room and write address
+have their next values formed apart from the write decision. The out and
+sram clocks still meet 160 MHz on both seeds.
 
 The record words of every `evb-unit` test, and the cycle of every take by the
 reader, are the same as at dfec734 (compared from the testbench's debug
