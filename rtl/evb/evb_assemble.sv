@@ -15,25 +15,27 @@ module evb_assemble import trg_pkg::*; #(
   input  logic                 order_valid,
   input  logic [3:0]           order_slot,
   output logic                 order_pop,
-  input  logic [15:0][11:0]    slot_bx,
-  input  logic [15:0][2:0]     slot_h,
-  input  logic [15:0][7:0]     slot_lag,
-  input  logic [15:0][15:0]    slot_masked,
-  input  logic [15:0][31:0]    slot_event,
+  output logic [3:0]           read_slot,     // the accept's fields, read from the queue
+  input  logic [11:0]          read_bx,
+  input  logic [2:0]           read_h,
+  input  logic [7:0]           read_lag,
+  input  logic [15:0]          read_masked,
+  input  logic [31:0]          read_event,
   input  logic [15:0]          slot_checked,
   input  logic [15:0]          slot_ok,
   output logic                 release_slot,
   output logic [3:0]           release_index,
 
   input  logic [15:0]          head_valid,
-  input  logic [15:0][35:0]    head_data,     // last, empty header, late, header, word
+  input  logic [15:0][33:0]    head_data,     // last, empty header, late, header, packed beat
   input  logic [15:0]          next_valid,
-  input  logic [15:0][35:0]    next_data,
+  input  logic [15:0][33:0]    next_data,
   output logic [15:0]          pop,
 
-  input  logic [15:0][11:0]    slot_log_first,
-  input  logic [15:0][11:0]    slot_log_end,
-  input  logic [15:0]          slot_log_lost,
+  output logic [3:0]           range_slot,    // the window's send range, read from the reader
+  input  logic [11:0]          range_first,
+  input  logic [11:0]          range_end,
+  input  logic                 range_lost,
   input  logic [11:0]          log_written,
   output logic                 log_read,
   output logic [7:0]           log_addr,
@@ -62,6 +64,10 @@ module evb_assemble import trg_pkg::*; #(
 
   state_t      state;
   logic [3:0]  slot;
+  logic [11:0] bx;
+  logic [2:0]  h;
+  logic [7:0]  lag;
+  logic [15:0] masked;
   logic [11:0] oldest;
   logic [3:0]  last_step;
   logic [3:0]  step;
@@ -72,6 +78,15 @@ module evb_assemble import trg_pkg::*; #(
   logic [10:0] words;
   logic [10:0] room;        // MAX_WORDS - words
   logic [10:0] write_at;    // base + words
+
+  // The values after the next word are formed apart from the write
+  // decision, which then only selects them. Kept, because synthesis would
+  // otherwise fold the decision into the adders' carry input.
+  (* keep *) logic [10:0] words_after, room_after, write_at_after;
+
+  assign words_after    = words + 11'd1;
+  assign room_after     = room - 11'd1;
+  assign write_at_after = write_at + 11'd1;
   logic        advance;
   logic [11:0] log_first, log_last;
   logic        log_gone;
@@ -83,9 +98,10 @@ module evb_assemble import trg_pkg::*; #(
   // Banks further on whose head is an empty header of this crossing are
   // popped in the same cycle, because they add nothing to the record but
   // their late flag. `passed` marks the banks done in this crossing.
-  logic [33:0] current;
+  localparam int LAST = 33, EMPTY = 32, LATE = 31, HEADER = 30;
+
   logic [15:0] popped, ready;
-  logic [15:0][35:0] front;
+  logic [15:0][33:30] front;
 
   // A FIFO applies a pop a cycle late, so in the cycle after a pop its
   // second entry is the one to use.
@@ -94,7 +110,7 @@ module evb_assemble import trg_pkg::*; #(
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       ready[b] = popped[b] ? next_valid[b] : head_valid[b];
-      front[b] = popped[b] ? next_data[b] : head_data[b];
+      front[b] = popped[b] ? next_data[b][33:30] : head_data[b][33:30];
     end
   end
 
@@ -110,34 +126,48 @@ module evb_assemble import trg_pkg::*; #(
   // The current bank is kept one-hot beside its number, so its selections
   // are AND-OR trees without a decoder in front.
   always_comb begin
-    current   = '0;
     take_word = 1'b0;
     bank_done = 1'b0;
     for (int b = 0; b < 16; b++) begin
-      if (bank_hot[b]) current = current | front[b][33:0];
       take_word = take_word | (bank_hot[b] && ready[b]);
-      bank_done = bank_done | (bank_hot[b] && front[b][35]);
+      bank_done = bank_done | (bank_hot[b] && front[b][LAST]);
     end
     take_word = take_word && (state == HITS);
   end
 
-  always_comb begin
-    for (int b = 0; b < 16; b++)
-      empty[b] = ready[b] && front[b][34];
-    skip      = (state == HITS) ? empty & ~passed & ~upto : '0;
-    skip_late = 1'b0;
-    for (int b = 0; b < 16; b++) skip_late = skip_late | (skip[b] && front[b][33]);
-    left      = ~passed & ~skip & ~bank_hot;
-    next_bank = '0;
-    next_hot  = '0;
-    next_upto = '1;
-    for (int b = 15; b >= 0; b--) begin
-      if (left[b]) begin
-        next_bank = 4'(b);
-        next_hot  = 16'h0001 << b;
-        next_upto = (16'h0002 << b) - 16'h0001;
-      end
+  // The empty headers to skip are taken from the FIFOs' state of the cycle
+  // before, which keeps the FIFOs out of the path to the bank step. A bank
+  // popped in that cycle has a new first entry, so it is not skipped now. A
+  // bank that is not skipped in time is taken as usual, and its empty
+  // header adds only its late flag, as a skip would.
+  logic [15:0] empty_late;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      empty[b]      <= ready[b] && front[b][EMPTY];
+      empty_late[b] <= front[b][LATE];
     end
+  end
+
+  always_comb begin
+    skip      = (state == HITS) ? empty & ~popped & ~passed & ~upto : '0;
+    skip_late = 1'b0;
+    for (int b = 0; b < 16; b++) skip_late = skip_late | (skip[b] && empty_late[b]);
+    left = ~passed & ~skip & ~bank_hot;
+  end
+
+  // The next bank is the lowest one left. Subtracting one from the set
+  // clears that bit and sets the ones below it, which the carry chain does
+  // faster than a priority chain.
+  logic [15:0] left_less;
+
+  assign left_less = left - 16'd1;
+  assign next_hot  = left & ~left_less;
+  assign next_upto = left ^ left_less;
+
+  always_comb begin
+    next_bank = '0;
+    for (int b = 0; b < 16; b++) next_bank = next_bank | (next_hot[b] ? 4'(b) : 4'd0);
   end
 
   assign last_word = (step == last_step) && bank_done && left == '0;
@@ -146,12 +176,38 @@ module evb_assemble import trg_pkg::*; #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && take_word && current[32] != in_header) $error("bank %0d FIFO out of step", bank);
+    if (!rst && take_word && |(bank_hot & front_header()) != in_header) $error("bank %0d FIFO out of step", bank);
+
+  function automatic logic [15:0] front_header();
+    for (int b = 0; b < 16; b++) front_header[b] = front[b][HEADER];
+  endfunction
 `endif
 
+  // hits, between the stages: select the beat taken
+  // In the cycle after a pop the FIFO's first entry is the beat that was
+  // taken, whether it came from the first or the second place, so only the
+  // first entries are selected, a cycle after the take.
+  logic        taken_valid;
+  logic [15:0] taken_hot;
+  logic [3:0]  taken_bank;
+  logic [31:0] taken;         // late, header, packed beat
+
+  always_ff @(posedge clk) begin
+    taken_valid <= !rst && take_word;
+    taken_hot   <= bank_hot;
+    taken_bank  <= bank;
+  end
+
+  always_comb begin
+    taken = '0;
+    for (int b = 0; b < 16; b++) taken = taken | ({32{taken_hot[b]}} & head_data[b][31:0]);
+  end
+
   // hits, second stage: keep or drop the word
+  // The record word is formed from the packed beat here, once for all banks.
   logic        word_valid, word_header, word_late;
   logic [3:0]  word_bank;
+  logic [29:0] beat;
   logic [31:0] word;
   logic        keep;
   logic        hit_write;
@@ -160,15 +216,17 @@ module evb_assemble import trg_pkg::*; #(
   logic        word_fits;
 
   always_ff @(posedge clk) begin
-    word_valid  <= !rst && take_word;
-    word_header <= current[32];
-    word_late   <= current[33];
-    word        <= current[31:0];
-    word_bank   <= bank;
+    word_valid  <= !rst && taken_valid;
+    word_header <= taken[HEADER];
+    word_late   <= taken[LATE];
+    beat        <= taken[29:0];
+    word_bank   <= taken_bank;
   end
 
-  assign word_count = word[23:20];
-  assign word_flags = word[19:16];
+  assign word_count = {beat[24:22], beat[29]};
+  assign word_flags = beat[28:25];
+  assign word       = word_header ? {4'hB, word_bank, word_count, word_flags, 4'h0, beat[9:0], beat[21:20]}
+                                  : {2'b00, beat};
   // Past 15 free words every block fits, so only the low bits are compared.
   assign word_fits  = !cut && (|room[10:4] || 5'(room[3:0]) >= 5'(word_count) + 5'd2);
   assign hit_write  = word_valid && (word_header ? (word_count != 0 || word_flags != 0) && word_fits : keep);
@@ -180,7 +238,9 @@ module evb_assemble import trg_pkg::*; #(
   logic [11:0]      pointer, log_end;
   logic [1:0]       in_flight;
   logic [2:0]       found_count;
-  logic [3:0][59:0] found;
+  logic [1:0]       found_write, found_read;
+  logic [55:0]      found_entries [4];
+  logic [55:0]      found;
   logic             second;
   logic [11:0]      prim_offset;
   logic             entry_in_window, scan_read, found_pop, scan_done;
@@ -209,7 +269,7 @@ module evb_assemble import trg_pkg::*; #(
     case (state)
       PRIMS: begin
         state_write = found_count != 0 && (second || fits_primitive);
-        state_data  = second ? {2'b00, found[0][31:0]} : {2'b00, 4'hD, found[0][59:32]};
+        state_data  = second ? {2'b00, found[31:0]} : {2'b00, 4'hD, FRAME_PRIM, found[55:32]};
       end
       TRAILER: begin
         state_write = 1'b1;
@@ -223,17 +283,17 @@ module evb_assemble import trg_pkg::*; #(
       HEAD_1: begin
         state_write  = 1'b1;
         state_offset = 11'd1;
-        state_data   = {2'b00, slot_event[slot]};
+        state_data   = {2'b00, read_event};
       end
       HEAD_2: begin
         state_write  = 1'b1;
         state_offset = 11'd2;
-        state_data   = {2'b00, 4'h0, slot_bx[slot], 1'b0, slot_h[slot], 4'h0, slot_lag[slot]};
+        state_data   = {2'b00, 4'h0, bx, 1'b0, h, 4'h0, lag};
       end
       HEAD_3: begin
         state_write  = 1'b1;
         state_offset = 11'd3;
-        state_data   = {2'b00, slot_masked[slot], flagged};
+        state_data   = {2'b00, masked, flagged};
       end
       default: ;
     endcase
@@ -252,20 +312,32 @@ module evb_assemble import trg_pkg::*; #(
 
   // control
   // The buffer's base moves a cycle after the commit.
-  assign order_pop = (state == IDLE) && order_valid && !buffer_commit;
-  assign log_read = scan_read;
-  assign log_addr = pointer[7:0];
+  assign order_pop  = (state == IDLE) && order_valid && !buffer_commit;
+  assign read_slot  = (state == IDLE) ? order_slot : slot;
+  assign range_slot = slot;
+  assign log_read   = scan_read;
+  assign log_addr   = pointer[7:0];
+
+  // Matching entries queue up for their two words in distributed RAM. The
+  // frame type is known, so it is not kept.
+  assign found = found_entries[found_read];
+
+  always_ff @(posedge clk) begin
+    if (in_flight[1] && entry_in_window) found_entries[found_write] <= log_data[55:0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst || state != PRIMS) begin
       in_flight   <= 2'b00;
       found_count <= '0;
+      found_write <= '0;
+      found_read  <= '0;
       second      <= 1'b0;
     end else begin
       in_flight <= {in_flight[0], scan_read};
       if (found_count != 0) second <= !second && fits_primitive;
-      if (found_pop) found <= {60'd0, found[3:1]};
-      if (in_flight[1] && entry_in_window) found[3'(found_count) - 3'(found_pop)] <= log_data;
+      if (found_pop) found_read <= found_read + 2'd1;
+      if (in_flight[1] && entry_in_window) found_write <= found_write + 2'd1;
       found_count <= found_count + 3'(in_flight[1] && entry_in_window) - 3'(found_pop);
     end
   end
@@ -303,17 +375,21 @@ module evb_assemble import trg_pkg::*; #(
         end
       end
       if (advance) begin
-        words    <= words + 11'd1;
-        room     <= room - 11'd1;
-        write_at <= write_at + 11'd1;
+        words    <= words_after;
+        room     <= room_after;
+        write_at <= write_at_after;
       end
 
       case (state)
         IDLE: begin
           if (order_pop) begin
             slot       <= order_slot;
-            oldest     <= slot_bx[order_slot] - 12'(slot_h[order_slot]);
-            last_step  <= {slot_h[order_slot], 1'b0};
+            bx         <= read_bx;
+            h          <= read_h;
+            lag        <= read_lag;
+            masked     <= read_masked;
+            oldest     <= read_bx - 12'(read_h);
+            last_step  <= {read_h, 1'b0};
             base       <= buffer_base;
             discard    <= buffer_space < 11'(MAX_WORDS);
             words      <= 11'd4;
@@ -360,13 +436,13 @@ module evb_assemble import trg_pkg::*; #(
           end
         end
 
-        // The last hit word is in the second stage. The send range, which
-        // the reader has looked up by now, is read only while the log still
-        // holds all of it.
+        // The last hit word is selected here and passes the second stage
+        // during the log check. The send range, which the reader has looked
+        // up by now, is read only while the log still holds all of it.
         HITS_DRAIN: begin
-          log_first <= slot_log_first[slot];
-          log_last  <= slot_log_end[slot];
-          log_gone  <= slot_log_lost[slot];
+          log_first <= range_first;
+          log_last  <= range_end;
+          log_gone  <= range_lost;
           state     <= LOG_CHECK;
         end
 
