@@ -11,7 +11,7 @@ from trgmodel.board import LOCK_WORDS, MARGIN_NS
 from trgmodel.case import Case, LEAD_IN, MAX_LATENCY
 from trgmodel.generate import make_rng, random_track, track_hits, pileup
 from trgmodel.engine import read_list
-from trgmodel.readout import build_records, ring_outcome, wire_ns, TRACKS_DONE
+from trgmodel.readout import build_records, ring_outcome, wire_ns, RETRANSMIT_US, TRACKS_DONE
 from trgmodel.words import prim_frame
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1151,12 +1151,22 @@ def rate_stall():
     flagged blocks (245 words). Records come one every 160 crossings. At 130,
     a little more than the builder's assembly takes for one (245 cycles), the
     builder fell behind, and the fifteenth record found its primitives gone
-    from the log. The drain of 2 MiB at line rate takes 17 ms."""
+    from the log."""
     rules = Rules(240, 7)
     count = (1 << 19) // 245 + 60
     first = 4000
     step = 160
-    case = Case("rate_stall", 2201, first, 1000 + step * count + 530000,
+    resume = 1000 + step * count + 400
+
+    # While the host is silent the timer sends the first records again and
+    # again, so after the resume nearly the whole ring is still to go. We
+    # allow a pass over the full ring at line rate, one timer period before
+    # it and a tenth on top, and read the acknowledged pointer only then.
+    headers = 245 // 5 + 1
+    drain_ns = ((1 << 19) // 245 * wire_ns(245) + headers * wire_ns(5)
+                + RETRANSMIT_US * 1000.0)
+    settle = resume + math.ceil(1.1 * drain_ns / tb.BX_NS)
+    case = Case("rate_stall", 2201, first, settle + 10 * REQUEST_CROSSINGS,
                 "Half-width 7 and lanes lost after their first 600 crossings, so that every "
                 "record is 245 words. The host stops acknowledging, the ring of 2^19 words "
                 "fills, records are reduced to their header and then dropped, the host resumes "
@@ -1172,10 +1182,11 @@ def rate_stall():
         while not message_free(case, j_start):
             j_start += 1
         add_accept(case, j_start - 100, 100, tag="stall")
-    case.host.append((case.accepts[-1]["j"] + 400, "ack_resume"))
+    assert case.accepts[-1]["j"] + 400 <= resume
+    case.host.append((resume, "ack_resume"))
     case.build()
     place_by_slot(case, case.tracks)
-    readout(case, rules)
+    readout(case, rules, settle=settle)
     kinds = [item["ring"] for item in case.records]
     assert kinds.count("header") and kinds.count("drop"), (kinds.count("header"), kinds.count("drop"))
     return finish(case)

@@ -254,6 +254,7 @@ def check_readout(folder, work):
     allowed = allowed_timeouts(folder)
     failure = None
     timeouts = 0
+    differing = 0
     for index, record in enumerate(received):
         if index >= len(expected):
             failure = failure or f"extra record {index} (event {record[1]})"
@@ -263,6 +264,7 @@ def check_readout(folder, work):
             target = with_timeouts(target, record, allowed)
             timeouts += record == target
         if record != target:
+            differing += 1
             first = next((i for i, (a, b) in enumerate(zip(record, target)) if a != b), min(len(record), len(target)))
             failure = failure or (f"record {index} differs (event {target[1]}) at word {first}: "
                                   f"{record[first] if first < len(record) else 'end':08x} expected "
@@ -290,7 +292,8 @@ def check_readout(folder, work):
                 failure = (f"register {address:04x} read {got[1]:08x} status {got[0]}, expected {value:08x}"
                            if got else f"register {address:04x} never read, expected {value:08x}")
                 break
-    return failure, f" records_compared={len(received)} record_timeouts={timeouts} records_expected={len(expected)}"
+    return failure, (f" records_compared={len(received)} record_timeouts={timeouts} records_expected={len(expected)}"
+                     f" records_differing={differing}")
 
 
 def flip_expected_bit(source, target, baseline_log):

@@ -152,7 +152,8 @@ def test_records_replay(name):
                 entry["check"] = message["nibbles"] == accept_nibbles(entry["bx"])
         resets = reset_plan(host).resets("match")
         _, records, counts = build_records(case, accepts, settings["rules"], resets)
-        ring = ring_outcome(records, settings["ring"], [(j, action) for j, action, *_ in host])
+        ring = ring_outcome(records, settings["ring"],
+                            [(j, " ".join([action, *args])) for j, action, *args in host])
     finally:
         tb.restore(saved)
 

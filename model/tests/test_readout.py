@@ -5,7 +5,7 @@ import pytest
 
 from trgmodel import record as rec
 from trgmodel.accepts import Rules, accept_nibbles, judge
-from trgmodel.readout import Ambiguous, ring_outcome
+from trgmodel.readout import Ambiguous, ring_outcome, wire_ns
 from trgmodel.ring import place
 from trgmodel.words import prim_frame
 
@@ -231,6 +231,27 @@ def test_ring_with_acknowledging_host_never_fills():
     outcome = ring_outcome(records, 10, [])
     assert all(item["ring"] == "full" for item in records)
     assert outcome["write"] == 6000 % 2048
+
+
+def test_ring_timer_resends_during_a_long_stall():
+    # Records come faster than the line, and the host stops for 3 ms. Each
+    # 1 ms pass of the timer gets through the same 119 records, so the rest
+    # go out only after the resume.
+    records = records_of([245] * 300, [40 + 160 * n for n in range(300)])
+    outcome = ring_outcome(records, 17, [(20, "ack_stop"), (120000, "ack_resume")])
+    wire = wire_ns(245)
+    first_pass = 1.0e6 // wire + 1
+    assert all(item["ring"] == "full" for item in records)
+    assert 3.0e6 + (300 - first_pass) * wire < outcome["last_received_ns"]
+    assert outcome["last_received_ns"] < 3.0e6 + 10.0e3 + (301 - first_pass) * wire + 5.0e3
+    assert min(outcome["datagrams"]) >= 300 + 2 * (first_pass - 1)
+
+
+def test_ring_timer_follows_the_register():
+    records = records_of([245] * 300, [40 + 160 * n for n in range(300)])
+    host = [(10, "write 0608 000001f4"), (20, "ack_stop"), (120000, "ack_resume")]
+    slow = ring_outcome(records, 17, host)
+    assert min(slow["datagrams"]) > max(ring_outcome(records, 17, host[1:])["datagrams"])
 
 
 def test_ring_outcome_ambiguous_at_an_acknowledgement():

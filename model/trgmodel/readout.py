@@ -59,6 +59,11 @@ WORD_WRITE_NS = 1000.0 / 120
 WIRE_NS_PER_BYTE = 8.0
 DATAGRAM_OVERHEAD = 12 + 8 + 20 + 18 + 20
 
+# RETRANSMIT_TIMEOUT after reset, in microseconds
+RETRANSMIT_US = 1000
+RETRANSMIT_REGISTER = 0x0608
+NEVER_NS = 1.0e9
+
 
 def wire_ns(length):
     return (4 * length + DATAGRAM_OVERHEAD) * WIRE_NS_PER_BYTE
@@ -291,52 +296,101 @@ def host_stops(host):
     return stops
 
 
-def ring_run(records, size_log2, stops, slow):
-    """Places the records in the ring with acknowledgements as early (slow
-    False) or as late as the nominal delays allow. Returns the choices, the
-    counters and the time the host has received the last record."""
+def retransmit_ns(host):
+    """RETRANSMIT_TIMEOUT as the host's script leaves it (0 acts as 1 us)."""
+    timeout = RETRANSMIT_US
+    for _, action in host:
+        fields = action.split()
+        if fields[0] == "write" and int(fields[1], 16) == RETRANSMIT_REGISTER:
+            timeout = max(int(fields[2], 16), 1)
+    return timeout * 1000.0
+
+
+def ring_run(records, size_log2, stops, slow, timeout_ns=RETRANSMIT_US * 1000.0):
+    """Writer, sender and host with acknowledgements as early (slow False) or
+    as late as the nominal delays allow. The sender starts a datagram once
+    its record is written and the line is free, and goes back to the
+    acknowledged record when its timer runs out or an acknowledgement passes
+    it. The host delivers in order and acknowledges every datagram it
+    receives outside a stop. Returns the choices, the counters, the time the
+    host has delivered the last record, the write pointer and the number of
+    datagrams sent."""
     write_delay = WRITE_DELAY_NS[slow]
     ack_delay = ACK_DELAY_NS[slow]
     wrap = 1 << (size_log2 + 1)
-    write = acked = 0
-    acks = []
-    link_free = 0.0
-    writer_free = 0.0
+    write = acked = acked_seq = 0
     choices = []
     counts = {"HEADER_ONLY": 0, "EVENTS_DROPPED": 0}
+    ends, sizes, written_at = [], [], []
+    acks = []
+    writer_free = link_free = 0.0
+    index = next_send = delivered = datagrams = 0
+    on_wire = None
+    timer_from = None
     received = 0.0
-    for item in records:
-        words = item["record"]
-        arrive = max(item["ready"] * tb.BX_NS + write_delay, writer_free)
-        for when, pointer in sorted(acks):
-            if when <= arrive:
-                acked = pointer
-        acks = [(when, pointer) for when, pointer in acks if when > arrive]
-        choice = place(len(words), acked, write, size_log2)
-        choices.append(choice)
-        if choice == "drop":
-            counts["EVENTS_DROPPED"] += 1
-            continue
-        if choice == "header":
-            counts["HEADER_ONLY"] += 1
-            words = rec.header_only(words)
-        write = (write + len(words)) % wrap
-        writer_free = arrive + len(words) * WORD_WRITE_NS
-        start = max(writer_free, link_free)
-        link_free = start + wire_ns(len(words))
-        received = link_free
-        stop = next(((a, b) for a, b in stops if a <= received < b), None)
-        if stop is None:
-            acks.append((received + ack_delay, write))
-        elif stop[1] != math.inf:
-            acks.append((stop[1] + ack_delay, write))
-    return choices, counts, received, write
+    while True:
+        t_arrive = (max(records[index]["ready"] * tb.BX_NS + write_delay, writer_free)
+                    if index < len(records) else math.inf)
+        t_ack = acks[0][0] if acks else math.inf
+        t_done = on_wire[1] if on_wire else math.inf
+        t_timer = timer_from + timeout_ns if timer_from is not None else math.inf
+        t_start = (max(written_at[next_send], link_free)
+                   if on_wire is None and next_send < len(ends) else math.inf)
+        now = min(t_ack, t_done, t_timer, t_arrive, t_start)
+        if now == math.inf or index == len(records) and delivered == len(ends) and not acks:
+            break
+        if index == len(records) and now > writer_free + NEVER_NS:
+            raise Ambiguous("the host stops for good before it has every record")
+
+        # acknowledgements first, as the writer sees them at a header
+        if now == t_ack:
+            _, seq = acks.pop(0)
+            if seq > acked_seq:
+                acked_seq, acked = seq, ends[seq - 1]
+                next_send = max(next_send, seq)
+                timer_from = now if next_send != acked_seq else None
+        elif now == t_done:
+            seq = on_wire[0]
+            on_wire = None
+            if seq == delivered:
+                delivered += 1
+                received = now
+            if not any(a <= now < b for a, b in stops):
+                acks.append((now + ack_delay, delivered))
+        elif now == t_timer:
+            next_send = acked_seq
+            timer_from = None
+        elif now == t_arrive:
+            words = records[index]["record"]
+            index += 1
+            choice = place(len(words), acked, write, size_log2)
+            choices.append(choice)
+            if choice == "drop":
+                counts["EVENTS_DROPPED"] += 1
+                continue
+            if choice == "header":
+                counts["HEADER_ONLY"] += 1
+                words = rec.header_only(words)
+            write = (write + len(words)) % wrap
+            writer_free = now + len(words) * WORD_WRITE_NS
+            ends.append(write)
+            sizes.append(len(words))
+            written_at.append(writer_free)
+        else:
+            on_wire = (next_send, now + wire_ns(sizes[next_send]))
+            link_free = on_wire[1]
+            next_send += 1
+            datagrams += 1
+            if timer_from is None:
+                timer_from = now
+    return choices, counts, received, write, datagrams
 
 
 def ring_outcome(records, size_log2, host):
     stops = host_stops(host)
-    fast = ring_run(records, size_log2, stops, False)
-    slow = ring_run(records, size_log2, stops, True)
+    timeout = retransmit_ns(host)
+    fast = ring_run(records, size_log2, stops, False, timeout)
+    slow = ring_run(records, size_log2, stops, True, timeout)
     if fast[0] != slow[0]:
         raise Ambiguous("the ring's choices depend on the Ethernet's delays")
 
@@ -349,4 +403,5 @@ def ring_outcome(records, size_log2, host):
         item["ring"] = choice
         item["written"] = {"full": item["record"], "header": rec.header_only(item["record"]),
                            "drop": None}[choice]
-    return {"counts": fast[1], "last_received_ns": slow[2], "write": fast[3]}
+    return {"counts": fast[1], "last_received_ns": max(fast[2], slow[2]), "write": fast[3],
+            "datagrams": (fast[4], slow[4])}
