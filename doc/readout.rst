@@ -463,3 +463,40 @@ ready, the controller moves 0.986 words per busy cycle, where a busy cycle is
 one with a write or a read waiting, against the 70 % that the bandwidth
 budget in *Specification* assumes. The rest are the dead cycles at the
 turnarounds, about two per record.
+
+Full ring at line rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The full-length case ``rate_stall`` fills the whole ring of 2^19 words while
+the host is silent and then lets it drain. Its records are 245 words and come
+one every 4 us, about twice as fast as the line can carry them. During the
+silence the retransmit timer runs out every 1 ms, and each time the sender
+goes back to ``acked``, which has not moved since the start. Every pass
+therefore gets through the same first 119 records, the host drops the
+repeats by their sequence numbers, and the rest of the ring is sent for the
+first time only after the host resumes. The model's sender follows the same
+rules (timer, rewind, an acknowledgement that passes ``sent``, an
+acknowledgement for every datagram received outside the silence), so its
+drain time is that of the board up to the delays of the datagrams.
+
+The run length follows from the line rate. We allow a whole pass over a full
+ring, one timer period before it and a tenth on top, and read ``acked`` only
+at the end of that span.
+
+.. list-table:: Drain of the full ring
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - bytes on the wire for a record of 245 words (record, datagram header
+       of 12 bytes, UDP, IPv4, Ethernet header and FCS, preamble, gap)
+     - 1,058 (8.464 us)
+   * - records in a full ring
+     - 2,139 of 245 words and 46 header-only records
+   * - one pass over the full ring
+     - 18.14 ms
+   * - span allowed after the resume, (18.14 + 1) x 1.1
+     - 21.06 ms
+   * - drain in the model (2,066 records after the first 119)
+     - 17.16 ms
