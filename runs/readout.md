@@ -3,8 +3,9 @@
 `make readout-rate` runs two cases that `model/gen_cases.py` generates,
 marked full, against the RTL at the pins: the board, the SRAM model and the
 PHY model with the host of the top-level testbench. Every record the host
-delivers is compared bit for bit with the model's. The runs were made at
-commit ac5ad66 (`rate_readout` also at 1c7b0cc, with the same result).
+delivers is compared bit for bit with the model's. `rate_readout` was run
+at commit ac5ad66 and again at 1c7b0cc, with the same result, and
+`rate_stall` last at 5c4f687.
 
 ## rate_readout: accepts at 100 kHz, host at line rate
 
@@ -29,45 +30,76 @@ of 2^19 words fills, records are reduced to their header and then dropped,
 and the host resumes. The case is written into the build folder by `make
 rate-stall-case` (its expected records are about 5 MB).
 
-This run fails, and stays a listed miss:
+The first runs (at ac5ad66 and 2add405) failed mostly because of the case.
+While the host is silent, the sender's 1 ms retransmit timer runs out and the
+sender rewinds to `acked` and sends from there again, as the readout protocol
+says. Records come about twice as fast as the line carries them, so every
+pass gets through the same first 119 records, and the rest go out for the
+first time after the resume. The model sent every record once and expected
+the whole ring acknowledged 9.35 ms after the resume, where the line needs
+about 17 ms, and the case ended 13.2 ms after the resume with 504 records
+still to come.
 
-| Figure | Model | Board |
-|---|---|---|
-| words written into the ring | | 524,286 |
-| header-only records (`HEADER_ONLY`) | 46 | 43 |
-| dropped events (`EVENTS_DROPPED`) | 14 | 17 |
-| records the host received by the end | 2,185 | 1,681 |
-| duplicates the host dropped | 0 | 917 |
-| first record that differs | | event 11, flagged reused and truncated (`e12300f5` against `e10200f5`) |
+The model's sender now has the timer. It rewinds to the acknowledged record
+when the timer runs out or an acknowledgement passes it, and the host
+acknowledges only datagrams it receives. The case allows a pass over the
+full ring at line rate, one timer period and a tenth more after the resume
+(21.06 ms), and reads `ACKED` only then. The derivation is in the readout
+document, section Full ring at line rate. The comparison is unchanged: the
+host drops duplicates by sequence number, and the records it delivers are
+compared in order and bit for bit with the model's. It now also counts the
+records that differ.
 
-The ring fills, and the header-only and drop decisions come within three
-records of the model's. The rest of the difference comes from the case, not
-from the board:
+Run at commit 5c4f687 (RTL as at 608a5c4) with `make
+BUILD=/var/cache/erlian-trg/stall rate-stall-case`, then `scripts/run_tb.py
+--full --no-bitflip --jobs 1 --timeout 5400 --case-root
+/var/cache/erlian-trg/stall/model/large_cases rate_stall`:
 
-- While the host is silent, the sender's retransmit timer (1 ms) runs out
-  and the sender rewinds to `acked` and sends from there again, as the
-  readout protocol says. One pass over the full ring takes about 20 ms on
-  the wire, so during the stall the host sees the first records again and
-  again (917 duplicates, 638,206 SRAM reads for 524,286 words written) and
-  the later ones not at all. The model's ring placement sends every record
-  once and leaves the timer out.
-- After the host resumes, the board drained 299,154 words in the 13.2 ms
-  left (90 MB/s of record words on a line of 125 MB/s). The model expects
-  the whole ring of 524,288 words acknowledged 9.35 ms after the resume,
-  which is faster than the line allows, so the case is too short.
-- Event 11 (with records 160 crossings apart; event 14 with 130) carried
-  the reused flag where the model has none. This one was the board's: the
-  lanes had been lost for about 2,300 crossings, and a bank compared the
-  crossing with the lane's old completion point modulo 4096, so every block
-  read as stale. A cut of the case to 24 records reproduced it in seconds,
-  and from commit 2add405 a long loss gives incomplete alone. The full run
-  at 2add405 then agrees with the model up to event 125, which holds one
-  cluster word more: its window has a crossing 4096 crossings after one that
-  the lane wrote before it was lost, the entry's tag matches, and the bank
-  returns the old cluster with the incomplete flag. Gating the count on the
-  length of the loss broke a bank unit test that reads entries after a long
-  loss, so it was left as it is (known issue). The other figures of the
-  second run equal the first (1,681 records, 917 duplicates).
+```
+FAIL rate_stall record 125 differs (event 125) at word 0: e10200f6 expected e10200f5 ...
+  eth_frames_in=3111 eth_frames_out=2076 sram_writes=524286 sram_reads=750145 sram_faults=0 sram_timing=0
+  records=2182 duplicates=918 gaps=0 acks=2065 ... records_compared=2182 records_expected=2185 records_differing=16
+- Verilator: $finish at 30ms; walltime 1488.407 s; speed 20.187 us/s
+```
 
-The case needs the timer in the model's placement and a drain time taken
-from the line rate before the run can say whether the board loses a record.
+| Figure | Model | Board, old case (2add405) | Board, new case |
+|---|---|---|---|
+| run length after the resume | 21.06 ms | 13.2 ms | 21.06 ms |
+| words written into the ring | 524,285 | 524,286 | 524,286 |
+| header-only records (`HEADER_ONLY`) | 46 | 43 | 43 |
+| dropped events (`EVENTS_DROPPED`) | 14 | 17 | 17 |
+| records the host received | 2,185 | 1,681 | 2,182 |
+| duplicates the host dropped | 922 | 917 | 918 |
+| event datagrams sent | 3,107 | | 3,100 |
+| event datagrams of the first timer pass | 119 | | 119 |
+| datagram spacing after the resume | 8.464 us | | 8.48 us (median) |
+| last event datagram, after the resume | 17.16 ms | | 17.15 ms |
+| `ACKED` at the end | 0x7FFFD | | 0x7FFFE |
+| records that differ | | from event 125 | 16 |
+
+Every record the board wrote reached the host exactly once, in order, and
+the ring was acknowledged in full before the end. The timing figures come
+from a second run of the same case with `--plusarg host_verbose`, whose
+host traces every frame (same records, same counts, 1,600 s). The board's
+passes, duplicates and drain agree with the model's sender within eight
+datagrams and 10 us, and the last datagram left 3.9 ms before `ACKED` was
+read. The one remaining mismatch is the board's known issue
+after a long lane loss, first at event 125. Events 125, 253, 381 and so on,
+every 128th record (128 records of 160 crossings are five times 4096
+crossings), carry one cluster word more than the model: block 120 (the
+centre crossing, region 8) has count 1 and the cluster `0b3c462e`, which the
+lane wrote before it was lost, in place of an empty block. The rest of each
+record equals the model's. Sixteen of these records lie in the ring, so it
+fills 16 words earlier, and the three header-only records that the model
+still places (events 2182 to 2184) are dropped. `HEADER_ONLY`,
+`EVENTS_DROPPED` and `ACKED` differ by exactly that amount, and every other
+register read equals the model's. A 140-record cut of the case without the
+stall gives the same first failure at event 125 in a run of 59 s.
+
+The case stays a listed miss until the bank no longer returns a cluster
+from an entry written 4096 crossings before a long loss. The model's sender
+times are nominal: it takes a datagram to start once its record is written
+and the line is free, and ignores the records already committed to the
+transmit buffer when a rewind comes, so the duplicates and the drain time
+are close figures, not exact ones. Lost frames while the ring is full are
+still not modelled, and the generator refuses such a case.
