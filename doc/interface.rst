@@ -193,8 +193,8 @@ saturate at their width and are cleared by a reset of their domain.
 Configuration registers and tables are set to their reset values only at
 configuration.
 
-The lane counters (``0x0110-0x013F``), the bank overflows and
-``MARKER_CORRECTIONS`` are kept in a block RAM of their domain. Each event
+The lane counters (``0x0110-0x013F``, ``0x0160-0x017F``), the bank
+overflows and ``MARKER_CORRECTIONS`` are kept in block RAMs of their domain. Each event
 steps a small prescaler, and a scanner adds the prescalers to the RAM words
 one counter a cycle. A read of one of these counters therefore shows every
 event up to 64 cycles of its domain before the read reaches the register
@@ -399,6 +399,18 @@ bus, behind the host's requests.
      - ``0``
      - ``LANE_ERRORS[lane]``: frame and word errors the lane's receiver
        flagged, as seen in the match domain, plus the lane's bank overflows
+   * - ``0x0160-0x016F``
+     - hitl, hitr
+     - RO
+     - ``0``
+     - ``LANE_WORDS[lane]``: 32-bit words the lane's receiver decoded since
+       its alignment, idle words and words with errors included
+   * - ``0x0170-0x017F``
+     - hitl, hitr
+     - RO
+     - ``0``
+     - ``LANE_FRAMES[lane]``: good frames, those whose end word closed them
+       with a right CRC
 
 .. list-table:: Track link and output link
    :header-rows: 1
@@ -762,8 +774,9 @@ numbers) are left to the host.
      - Counters
    * - ``0x0011-0x0014``, ``0x0019-0x001C``
      - marker, copy and message errors, accepts
-   * - ``0x0103-0x0106``, ``0x0110-0x015F``
-     - clock losses, realignments, lane counters, bank overflows, lane errors
+   * - ``0x0103-0x0106``, ``0x0110-0x017F``
+     - clock losses, realignments, lane counters, bank overflows, lane
+       errors, lane words and frames
    * - ``0x0202-0x0204``, ``0x030A-0x030B``, ``0x0402-0x0404``
      - track link, jobs, out path
    * - ``0x0003-0x0005``

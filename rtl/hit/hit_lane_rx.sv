@@ -26,7 +26,8 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   output logic        up,
   output logic        aligned,
   output logic        error_pulse,
-  output logic        code_error
+  output logic        code_error,
+  output logic        word_seen
 );
 
   // 64 crossings of three link cycles
@@ -548,6 +549,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   end
 
   always_ff @(posedge clk) code_error <= !rst && chk_valid && chk_code_error;
+  always_ff @(posedge clk) word_seen  <= !rst && chk_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

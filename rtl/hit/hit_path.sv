@@ -22,6 +22,8 @@ module hit_path import trg_pkg::*; (
   output logic [15:0]         lane_code_error,    // link domains
   output logic [15:0]         lane_bad_frame,
   output logic [15:0]         lane_loss,
+  output logic [15:0]         lane_words,
+  output logic [15:0]         lane_frames,
   input  logic                walk_we,
   input  logic                offset_we,
   input  logic [15:0]         table_addr,
@@ -109,17 +111,20 @@ module hit_path import trg_pkg::*; (
       .up          (link_up),
       .aligned     (),
       .error_pulse (link_error),
-      .code_error  (lane_code_error[lane])
+      .code_error  (lane_code_error[lane]),
+      .word_seen   (lane_words[lane])
     );
 
     // counter events of the lane, in the link domain
-    logic bad_frame, loss;
+    logic good_frame, bad_frame, loss;
 
     always_ff @(posedge link_clk) begin
-      bad_frame <= fifo_wr && !fifo_full && fifo_wr_data[35:32] == {1'b0, hit_pkg::E_BAD};
-      loss      <= fifo_wr && !fifo_full && fifo_wr_data[35:32] == {1'b0, hit_pkg::E_LOSS};
+      good_frame <= fifo_wr && !fifo_full && fifo_wr_data[35:32] == {1'b0, hit_pkg::E_GOOD};
+      bad_frame  <= fifo_wr && !fifo_full && fifo_wr_data[35:32] == {1'b0, hit_pkg::E_BAD};
+      loss       <= fifo_wr && !fifo_full && fifo_wr_data[35:32] == {1'b0, hit_pkg::E_LOSS};
     end
 
+    assign lane_frames[lane]    = good_frame;
     assign lane_bad_frame[lane] = bad_frame;
     assign lane_loss[lane]      = loss;
 

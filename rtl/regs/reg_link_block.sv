@@ -13,34 +13,46 @@ module reg_link_block import reg_pkg::*; #(
 
   input  logic [7:0]  code_error,
   input  logic [7:0]  bad_frame,
-  input  logic [7:0]  loss
+  input  logic [7:0]  loss,
+  input  logic [7:0]  words,
+  input  logic [7:0]  frames
 );
 
-  // counter 8 k + lane at 0x0110 + 16 k + 8 SIDE + lane
-  logic       mine;
-  logic [1:0] kind;
-  logic       read;
-  logic       read_valid;
-  logic [15:0] read_value;
+  // Error counters 8 k + lane at 0x0110 + 16 k + 8 SIDE + lane, traffic
+  // counters at 0x0160 + 16 k + 8 SIDE + lane. Words come every tenth cycle
+  // at most, so they have a RAM of their own rather than a longer round.
+  logic        errors_mine, traffic_mine;
+  logic [1:0]  kind;
+  logic        errors_valid, traffic_valid;
+  logic [15:0] errors_value, traffic_value;
 
-  assign kind = 2'(reg_addr[5:4] - 2'd1);
-  assign mine = reg_addr[15:6] == 10'h004 && reg_addr[5:4] != 2'd0 && reg_addr[3] == 1'(SIDE);
-  assign read = reg_stb && mine && !reg_we;
+  assign kind         = 2'(reg_addr[5:4] - 2'd1);
+  assign errors_mine  = reg_addr[15:6] == 10'h004 && reg_addr[5:4] != 2'd0 && reg_addr[3] == 1'(SIDE);
+  assign traffic_mine = reg_addr[15:5] == 11'h00B && reg_addr[3] == 1'(SIDE);
 
-  reg_counter_ram #(.COUNTERS(24)) counters (
+  reg_counter_ram #(.COUNTERS(24)) error_counters (
     .clk, .rst,
     .events     ({loss, bad_frame, code_error}),
-    .read,
+    .read       (reg_stb && errors_mine && !reg_we),
     .read_index ({kind, reg_addr[2:0]}),
-    .read_valid,
-    .read_value
+    .read_valid (errors_valid),
+    .read_value (errors_value)
+  );
+
+  reg_counter_ram #(.COUNTERS(16)) traffic_counters (
+    .clk, .rst,
+    .events     ({frames, words}),
+    .read       (reg_stb && traffic_mine && !reg_we),
+    .read_index ({reg_addr[4], reg_addr[2:0]}),
+    .read_valid (traffic_valid),
+    .read_value (traffic_value)
   );
 
   always_ff @(posedge clk) begin
-    reg_ack    <= read_valid;
+    reg_ack    <= errors_valid || traffic_valid;
     reg_status <= ST_DONE;
-    reg_rdata  <= read_valid ? 32'(read_value) : '0;
-    if (reg_stb && mine && reg_we) begin
+    reg_rdata  <= errors_valid ? 32'(errors_value) : traffic_valid ? 32'(traffic_value) : '0;
+    if (reg_stb && (errors_mine || traffic_mine) && reg_we) begin
       reg_ack    <= 1'b1;
       reg_status <= ST_READ_ONLY;
     end

@@ -331,6 +331,7 @@ module trg_top (
   logic [59:0]       sent_frame;
   logic [16:0]       link_mask;
   logic [15:0]       bank_overflow, lane_code_error, lane_bad_frame, lane_loss;
+  logic [15:0]       lane_words, lane_frames;
   logic              walk_we, offset_we, extrap_we;
   logic [1:0]        extrap_sel;
   logic [15:0]       table_addr;
@@ -357,6 +358,8 @@ module trg_top (
     .lane_code_error(lane_code_error),
     .lane_bad_frame (lane_bad_frame),
     .lane_loss      (lane_loss),
+    .lane_words     (lane_words),
+    .lane_frames    (lane_frames),
     .walk_we        (walk_we),
     .offset_we      (offset_we),
     .table_addr     (table_addr),
@@ -657,7 +660,9 @@ module trg_top (
     .reg_rdata  (hitl_rdata),
     .code_error (lane_code_error[7:0]),
     .bad_frame  (lane_bad_frame[7:0]),
-    .loss       (lane_loss[7:0])
+    .loss       (lane_loss[7:0]),
+    .words      (lane_words[7:0]),
+    .frames     (lane_frames[7:0])
   );
 
   reg_link_block #(.SIDE(1)) hitr_registers (
@@ -671,7 +676,9 @@ module trg_top (
     .reg_rdata  (hitr_rdata),
     .code_error (lane_code_error[15:8]),
     .bad_frame  (lane_bad_frame[15:8]),
-    .loss       (lane_loss[15:8])
+    .loss       (lane_loss[15:8]),
+    .words      (lane_words[15:8]),
+    .frames     (lane_frames[15:8])
   );
 
   reg_trk_block trk_registers (

@@ -93,6 +93,7 @@ module tb_path;
   // register bus side, tables and masks left alone
   logic [15:0]         lane_mask = '0;
   logic [15:0]         bank_overflow, lane_code_error, lane_bad_frame, lane_loss;
+  logic [15:0]         lane_words, lane_frames;
   logic                walk_we = 1'b0;
   logic                offset_we = 1'b0;
   logic [15:0]         table_addr = '0;

@@ -77,11 +77,11 @@ module tb_regs;
 
   // one-cycle counter events, one bit each
   localparam int E_TRACK = 0, E_RESULT = 1, E_TIMED_OUT = 2, E_JOB = 3, E_CODE = 4, E_FRAME = 20,
-                 E_LOSS = 36, E_OVERFLOW = 52, E_CLOCK = 68;
+                 E_LOSS = 36, E_OVERFLOW = 52, E_CLOCK = 68, E_WORD = 71, E_GOOD = 87;
 
-  logic [71:0] events = '0;
+  logic [102:0] events = '0;
   logic        job_started, track_stamped, sent_result, sent_timed_out;
-  logic [15:0] code_error, bad_frame, loss, bank_overflow;
+  logic [15:0] code_error, bad_frame, loss, bank_overflow, words, frames;
   logic [2:0]  clock_lost;
 
   assign track_stamped  = events[E_TRACK];
@@ -93,6 +93,8 @@ module tb_regs;
   assign loss           = events[E_LOSS +: 16];
   assign bank_overflow  = events[E_OVERFLOW +: 16];
   assign clock_lost     = events[E_CLOCK +: 3];
+  assign words          = events[E_WORD +: 16];
+  assign frames         = events[E_GOOD +: 16];
 
   logic [7:0]  cfg_max_lag;
   logic [3:0]  cfg_half_width;
@@ -155,13 +157,15 @@ module tb_regs;
     .clk(clk[D_HITL]), .rst(rst[D_HITL]),
     .reg_stb(dom_stb[D_HITL]), .reg_we(dom_we[D_HITL]), .reg_addr(dom_addr[D_HITL]),
     .reg_ack(dom_ack[D_HITL]), .reg_status(dom_status[D_HITL]), .reg_rdata(dom_rdata[D_HITL]),
-    .code_error(code_error[7:0]), .bad_frame(bad_frame[7:0]), .loss(loss[7:0]));
+    .code_error(code_error[7:0]), .bad_frame(bad_frame[7:0]), .loss(loss[7:0]),
+    .words(words[7:0]), .frames(frames[7:0]));
 
   reg_link_block #(.SIDE(1)) hitr_block (
     .clk(clk[D_HITR]), .rst(rst[D_HITR]),
     .reg_stb(dom_stb[D_HITR]), .reg_we(dom_we[D_HITR]), .reg_addr(dom_addr[D_HITR]),
     .reg_ack(dom_ack[D_HITR]), .reg_status(dom_status[D_HITR]), .reg_rdata(dom_rdata[D_HITR]),
-    .code_error(code_error[15:8]), .bad_frame(bad_frame[15:8]), .loss(loss[15:8]));
+    .code_error(code_error[15:8]), .bad_frame(bad_frame[15:8]), .loss(loss[15:8]),
+    .words(words[15:8]), .frames(frames[15:8]));
 
   reg_trk_block trk_block (
     .clk(clk[D_TRK]),
@@ -491,8 +495,8 @@ module tb_regs;
                                   16'h0200, 16'h0202, 16'h0203, 16'h0204, 16'h030A, 16'h030B, 16'h0400,
                                   16'h0401, 16'h0402, 16'h0403, 16'h0404, 16'h0003, 16'h0004, 16'h0710,
                                   16'h0711, 16'h0712, 16'h0005, 16'h0104, 16'h0105, 16'h0106, 16'h0150,
-                                  16'h015F};
-    logic [31:0] missing [] = '{32'h0006, 32'h000F, 32'h0015, 32'h0107, 32'h0160, 32'h0201, 32'h0205,
+                                  16'h015F, 16'h0160, 16'h017F};
+    logic [31:0] missing [] = '{32'h0006, 32'h000F, 32'h0015, 32'h0107, 32'h0180, 32'h0201, 32'h0205,
                                 32'h030C, 32'h0313, 32'h0405, 32'h04FF, 32'h0600, 32'h0700, 32'h0713,
                                 32'h0780, 32'h0800, 32'hFFFF, 32'h0001_0000, 32'h8000_0018};
     reply_t reply;
@@ -731,6 +735,10 @@ module tb_regs;
     pulse(E_CODE + 3, D_HITL, 7);
     pulse(E_FRAME + 9, D_HITR, 8);
     pulse(E_LOSS + 15, D_HITR, 9);
+    pulse(E_WORD + 2, D_HITL, 20);
+    pulse(E_WORD + 13, D_HITR, 21);
+    pulse(E_GOOD + 6, D_HITL, 22);
+    pulse(E_GOOD + 8, D_HITR, 23);
     pulse(E_OVERFLOW + 12, D_MATCH, 10);
     pulse(E_CLOCK + 1, D_MATCH, 11);
     phase_changes = 16'd12;
@@ -751,6 +759,11 @@ module tb_regs;
     // a counter in a RAM may lag its events by 64 cycles of its domain
     repeat (64) @(posedge clk[D_MATCH]);
     expect_count(16'h0012, 3);
+    expect_count(16'h0162, 20);
+    expect_count(16'h016D, 21);
+    expect_count(16'h0176, 22);
+    expect_count(16'h0178, 23);
+    expect_count(16'h0166, 0);
     expect_count(16'h0155, 77);
     expect_count(16'h015F, 16'hFFFF);
     expect_count(16'h0150, 0);
@@ -946,23 +959,32 @@ module tb_regs;
 
   // Every counter RAM's scanner must come round within 62 cycles, or an
   // LFSR prescaler could lap between two visits.
-  int round_now [3] = '{0, 0, 0};
-  int round_max [3] = '{0, 0, 0};
+  int round_now [5] = '{0, 0, 0, 0, 0};
+  int round_max [5] = '{0, 0, 0, 0, 0};
 
   always @(posedge clk[D_MATCH])
     if (rst[D_MATCH] || (match_block.counters.issue && match_block.counters.index == 0)) round_now[0] = 0;
     else if (++round_now[0] > round_max[0]) round_max[0] = round_now[0];
 
   always @(posedge clk[D_HITL])
-    if (rst[D_HITL] || (hitl_block.counters.issue && hitl_block.counters.index == 0)) round_now[1] = 0;
+    if (rst[D_HITL] || (hitl_block.error_counters.issue && hitl_block.error_counters.index == 0)) round_now[1] = 0;
     else if (++round_now[1] > round_max[1]) round_max[1] = round_now[1];
 
   always @(posedge clk[D_HITR])
-    if (rst[D_HITR] || (hitr_block.counters.issue && hitr_block.counters.index == 0)) round_now[2] = 0;
+    if (rst[D_HITR] || (hitr_block.error_counters.issue && hitr_block.error_counters.index == 0)) round_now[2] = 0;
     else if (++round_now[2] > round_max[2]) round_max[2] = round_now[2];
 
+  always @(posedge clk[D_HITL])
+    if (rst[D_HITL] || (hitl_block.traffic_counters.issue && hitl_block.traffic_counters.index == 0)) round_now[3] = 0;
+    else if (++round_now[3] > round_max[3]) round_max[3] = round_now[3];
+
+  always @(posedge clk[D_HITR])
+    if (rst[D_HITR] || (hitr_block.traffic_counters.issue && hitr_block.traffic_counters.index == 0)) round_now[4] = 0;
+    else if (++round_now[4] > round_max[4]) round_max[4] = round_now[4];
+
   task automatic counter_rounds();
-    $display("tb: longest scanner rounds %0d %0d %0d cycles", round_max[0], round_max[1], round_max[2]);
+    $display("tb: longest scanner rounds %0d %0d %0d %0d %0d cycles", round_max[0], round_max[1], round_max[2],
+             round_max[3], round_max[4]);
     foreach (round_max[i])
       if (round_max[i] > 62) fail($sformatf("counter RAM %0d took %0d cycles for a round", i, round_max[i]));
   endtask
