@@ -2,3 +2,4 @@ rtl/common/cdc_sync.sv
 rtl/common/reset_sync.sv
 rtl/common/cdc_pulse.sv
 rtl/common/async_fifo.sv
+rtl/common/counter_bank.sv

@@ -265,29 +265,20 @@ module eth_core
   );
 
   // ---------------------------------------------------------------- counters
-  logic [31:0] frames_sent, events_sent, register_replies, requests_received, acks_received;
-  logic [15:0] arp_replies, requests_lost, event_errors;
+  // in register order from 0x0720, the fault counters 16 bits wide
+  logic        count_stb, count_valid;
+  logic [31:0] count_value;
 
-  always_ff @(posedge clk_eth) begin
-    if (sent_frame)   frames_sent       <= saturating_increment(frames_sent);
-    if (sent_event)   events_sent       <= saturating_increment(events_sent);
-    if (sent_arp)     arp_replies       <= saturating_increment16(arp_replies);
-    if (sent_reply)   register_replies  <= saturating_increment(register_replies);
-    if (took_request) requests_received <= saturating_increment(requests_received);
-    if (took_ack)     acks_received     <= saturating_increment(acks_received);
-    if (lost_request) requests_lost     <= saturating_increment16(requests_lost);
-    if (event_error)  event_errors      <= saturating_increment16(event_errors);
-    if (eth_rst) begin
-      frames_sent       <= '0;
-      events_sent       <= '0;
-      arp_replies       <= '0;
-      register_replies  <= '0;
-      requests_received <= '0;
-      acks_received     <= '0;
-      requests_lost     <= '0;
-      event_errors      <= '0;
-    end
-  end
+  counter_bank #(.COUNT(8), .NARROW(16'h00C4)) counters (
+    .clk         (clk_eth),
+    .rst         (eth_rst),
+    .count_event ({event_error, lost_request, took_ack, took_request,
+                   sent_reply, sent_arp, sent_event, sent_frame}),
+    .read_stb    (count_stb),
+    .read_index  ({1'b0, reg_addr[2:0]}),
+    .read_valid  (count_valid),
+    .read_value  (count_value)
+  );
 
   // ---------------------------------------------------------------- PHY management
   logic [26:0] mdio_command;
@@ -333,19 +324,11 @@ module eth_core
       endcase
     end else if (owned_mdio) begin
       value = reg_addr[0] ? {15'd0, mdio_busy, mdio_data} : {5'd0, mdio_command};
-    end else begin
-      case (reg_addr[2:0])
-        3'd0:    value = frames_sent;
-        3'd1:    value = events_sent;
-        3'd2:    value = {16'd0, arp_replies};
-        3'd3:    value = register_replies;
-        3'd4:    value = requests_received;
-        3'd5:    value = acks_received;
-        3'd6:    value = {16'd0, requests_lost};
-        default: value = {16'd0, event_errors};
-      endcase
     end
   end
+
+  // A counter read is answered by the counter bank two to three cycles later.
+  assign count_stb = reg_stb && owned_counter && !reg_we && !eth_rst;
 
   // A command written while the last one is still busy is stored but not run.
   always_ff @(posedge clk_eth) begin
@@ -360,9 +343,9 @@ module eth_core
   always_ff @(posedge clk_eth) begin
     // The register bus ORs the eth domain's answers, so an address owned
     // elsewhere gets zero data and status from here.
-    reg_ack    <= reg_stb && owned;
-    reg_status <= (owned && reg_we && !writable) ? 2'd3 : 2'd0;
-    reg_rdata  <= (owned && !reg_we) ? value : 32'd0;
+    reg_ack    <= (reg_stb && owned && !count_stb) || count_valid;
+    reg_status <= (owned && reg_we && !writable && !count_valid) ? 2'd3 : 2'd0;
+    reg_rdata  <= count_valid ? count_value : (owned && !reg_we) ? value : 32'd0;
     if (reg_stb && reg_we && owned_config) begin
       cfg_toggle <= !cfg_toggle;
       case (reg_addr[1:0])

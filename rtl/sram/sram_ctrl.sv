@@ -71,10 +71,6 @@ module sram_ctrl (
     return $signed(a - b) < 0;
   endfunction
 
-  function automatic logic [31:0] count_up(input logic [31:0] value);
-    return (value == '1) ? value : value + 1'b1;
-  endfunction
-
   // ---------------------------------------------------------------- configuration
 
   // Configuration registers keep their values through a reset of the domain.
@@ -513,7 +509,7 @@ module sram_ctrl (
       timer_due <= timer_us >= ((timeout_us == '0) ? 32'd1 : timeout_us);
       if (us_prescale == 7'(CYCLES_PER_US - 1)) begin
         us_prescale <= '0;
-        timer_us    <= count_up(timer_us);
+        timer_us    <= (timer_us == '1) ? timer_us : timer_us + 1'b1;
       end else begin
         us_prescale <= us_prescale + 1'b1;
       end
@@ -625,11 +621,13 @@ module sram_ctrl (
 
   // ---------------------------------------------------------------- counters
 
-  logic [31:0] header_only_count, dropped_count, ack_error_count, rewind_count;
-  logic [31:0] records_written, records_sent, words_written, words_read;
-  logic [31:0] cycles_data, cycles_busy, parity_errors, acks_stale;
+  localparam int HEADER_ONLY = 0, DROPPED = 1, ACK_ERRORS = 2, REWINDS = 3, RECORDS_WRITTEN = 4,
+                 RECORDS_SENT = 5, WORDS_WRITTEN = 6, WORDS_READ = 7, CYCLES_DATA = 8,
+                 CYCLES_BUSY = 9, PARITY_ERRORS = 10, ACKS_STALE = 11;
+
+  logic [11:0] count_event;
   logic [19:0] occupancy, occupancy_max;
-  logic        busy;
+  logic        busy, header_decided;
 
   // Busy: a write or a read waits for the bus, or the bus moves a word.
   assign busy = write_waiting || read_wanted;
@@ -637,84 +635,90 @@ module sram_ctrl (
   // The bus counters follow the issue register, a cycle after the decision.
   logic busy_last;
 
+  assign header_decided = in_take && wr_state == WR_IDLE && in_first && !fits_full;
+
+  assign count_event[HEADER_ONLY]     = header_decided && fits_header;
+  assign count_event[DROPPED]         = header_decided && !fits_header;
+  assign count_event[ACK_ERRORS]      = ack_error;
+  assign count_event[REWINDS]         = rewind_now;
+  assign count_event[RECORDS_WRITTEN] = commit_done;
+  assign count_event[RECORDS_SENT]    = take_last;
+  assign count_event[WORDS_WRITTEN]   = cmd_valid && cmd_write;
+  assign count_event[WORDS_READ]      = cmd_valid && !cmd_write;
+  assign count_event[CYCLES_DATA]     = cmd_valid;
+  assign count_event[CYCLES_BUSY]     = busy_last;
+  assign count_event[PARITY_ERRORS]   = rd_parity_error;
+  assign count_event[ACKS_STALE]      = ack_stale;
+
   always_ff @(posedge clk_sram) begin
     busy_last <= busy && !sram_rst;
     occupancy <= (write_ptr - acked_ptr) & ring_mask;
-    if (sram_rst) begin
-      header_only_count <= '0;
-      dropped_count     <= '0;
-      ack_error_count   <= '0;
-      rewind_count      <= '0;
-      records_written   <= '0;
-      records_sent      <= '0;
-      words_written     <= '0;
-      words_read        <= '0;
-      cycles_data       <= '0;
-      cycles_busy       <= '0;
-      parity_errors     <= '0;
-      acks_stale        <= '0;
-      occupancy_max     <= '0;
-    end else begin
-      if (in_take && wr_state == WR_IDLE && in_first) begin
-        if (!fits_full && fits_header) header_only_count <= count_up(header_only_count);
-        if (!fits_full && !fits_header) dropped_count <= count_up(dropped_count);
-      end
-      if (ack_error)           ack_error_count <= count_up(ack_error_count);
-      if (ack_stale)           acks_stale      <= count_up(acks_stale);
-      if (rewind_now)          rewind_count    <= count_up(rewind_count);
-      if (commit_done)         records_written <= count_up(records_written);
-      if (take_last)           records_sent    <= count_up(records_sent);
-      if (cmd_valid && cmd_write)  words_written <= count_up(words_written);
-      if (cmd_valid && !cmd_write) words_read    <= count_up(words_read);
-      if (cmd_valid)               cycles_data   <= count_up(cycles_data);
-      if (busy_last)               cycles_busy   <= count_up(cycles_busy);
-      if (rd_parity_error)     parity_errors   <= count_up(parity_errors);
-      if (occupancy > occupancy_max) occupancy_max <= occupancy;
-    end
+    if (sram_rst) occupancy_max <= '0;
+    else if (occupancy > occupancy_max) occupancy_max <= occupancy;
   end
+
+  logic        count_stb, count_valid;
+  logic [3:0]  count_index;
+  logic [31:0] count_value;
+
+  counter_bank #(.COUNT(12)) counters (
+    .clk         (clk_sram),
+    .rst         (sram_rst),
+    .count_event (count_event),
+    .read_stb    (count_stb),
+    .read_index  (count_index),
+    .read_valid  (count_valid),
+    .read_value  (count_value)
+  );
 
   // ---------------------------------------------------------------- registers
 
-  logic        reg_owned, reg_writable;
+  // A counter is read from the counter bank, which answers two to three
+  // cycles later. Every other register answers in the cycle after the strobe.
+  logic        reg_owned, reg_writable, reg_counter;
   logic [31:0] reg_value;
 
   always_comb begin
     reg_owned    = 1'b1;
     reg_writable = 1'b0;
+    reg_counter  = 1'b0;
     reg_value    = '0;
+    count_index  = '0;
     case (reg_addr)
       16'h0600: reg_value = {12'b0, write_ptr};
       16'h0601: reg_value = {12'b0, written_ptr};
       16'h0602: reg_value = {12'b0, read_ptr};
       16'h0603: reg_value = {12'b0, sent_ptr};
       16'h0604: reg_value = {12'b0, acked_ptr};
-      16'h0605: reg_value = header_only_count;
-      16'h0606: reg_value = dropped_count;
-      16'h0607: reg_value = ack_error_count;
+      16'h0605: begin reg_counter = 1'b1; count_index = 4'(HEADER_ONLY); end
+      16'h0606: begin reg_counter = 1'b1; count_index = 4'(DROPPED); end
+      16'h0607: begin reg_counter = 1'b1; count_index = 4'(ACK_ERRORS); end
       16'h0608: begin reg_value = timeout_us; reg_writable = 1'b1; end
       16'h0609: begin reg_value = {27'b0, ring_size_cfg}; reg_writable = 1'b1; end
-      16'h060A: reg_value = rewind_count;
-      16'h060B: reg_value = records_written;
-      16'h060C: reg_value = records_sent;
-      16'h060D: reg_value = words_written;
-      16'h060E: reg_value = words_read;
+      16'h060A: begin reg_counter = 1'b1; count_index = 4'(REWINDS); end
+      16'h060B: begin reg_counter = 1'b1; count_index = 4'(RECORDS_WRITTEN); end
+      16'h060C: begin reg_counter = 1'b1; count_index = 4'(RECORDS_SENT); end
+      16'h060D: begin reg_counter = 1'b1; count_index = 4'(WORDS_WRITTEN); end
+      16'h060E: begin reg_counter = 1'b1; count_index = 4'(WORDS_READ); end
       16'h060F: reg_value = {12'b0, occupancy};
       16'h0610: reg_value = {12'b0, occupancy_max};
-      16'h0611: reg_value = cycles_data;
-      16'h0612: reg_value = cycles_busy;
-      16'h0613: reg_value = parity_errors;
+      16'h0611: begin reg_counter = 1'b1; count_index = 4'(CYCLES_DATA); end
+      16'h0612: begin reg_counter = 1'b1; count_index = 4'(CYCLES_BUSY); end
+      16'h0613: begin reg_counter = 1'b1; count_index = 4'(PARITY_ERRORS); end
       16'h0614: reg_value = {12'b0, high_ptr};
       16'h0615: reg_value = written_seq;
       16'h0616: reg_value = acked_seq;
-      16'h0617: reg_value = acks_stale;
+      16'h0617: begin reg_counter = 1'b1; count_index = 4'(ACKS_STALE); end
       default:  reg_owned = 1'b0;
     endcase
   end
 
+  assign count_stb = reg_stb && reg_counter && !reg_we && !sram_rst;
+
   always_ff @(posedge clk_sram) begin
-    reg_ack    <= reg_stb && reg_owned && !sram_rst;
-    reg_status <= (reg_we && !reg_writable) ? 2'd3 : 2'd0;
-    reg_rdata  <= reg_we ? '0 : reg_value;
+    reg_ack    <= (reg_stb && reg_owned && !count_stb && !sram_rst) || (count_valid && !sram_rst);
+    reg_status <= (reg_we && !reg_writable && !count_valid) ? 2'd3 : 2'd0;
+    reg_rdata  <= count_valid ? count_value : reg_we ? '0 : reg_value;
     if (reg_stb && reg_we && !sram_rst) begin
       if (reg_addr == 16'h0608) timeout_us <= reg_wdata;
       if (reg_addr == 16'h0609 && reg_wdata >= 32'd10 && reg_wdata <= 32'd19)

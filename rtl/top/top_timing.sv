@@ -211,7 +211,6 @@ module top_timing (
   // The seen bits of crossings that have left the window are cleared one per
   // crossing, 250 behind the count, so duplicates are found up to a lag of
   // 243 (an accept is judged six crossings after its start nibble).
-  logic [255:0] seen;
   logic [11:0]  age;
   logic [7:0]   expire;
   logic         lag_ok, duplicate, accept_open;
@@ -222,7 +221,36 @@ module top_timing (
   assign age         = start_bx - number;
   assign expire    = 8'(master_bx + 12'd6);
   assign lag_ok    = master_synced && age <= {4'h0, cfg_max_lag};
-  assign duplicate = cfg_dup_check && seen[number[7:0]];
+
+  // The 256 seen bits are 16 words of a LUT RAM, changed a bit at a time by
+  // read, modify and write. A word reads as zero until it is first written
+  // after a reset. The clear takes the cycle of xing and the judgement the
+  // cycle after, so the one port serves both.
+  logic [15:0] seen_words [16];
+  logic [15:0] seen_stored, seen_word, seen_next;
+  logic [7:0]  seen_index;
+  logic        seen_clear, seen_set;
+
+  assign seen_index = xing ? expire : number[7:0];
+  assign seen_word  = seen_stored[seen_index[7:4]] ? seen_words[seen_index[7:4]] : '0;
+  assign duplicate  = cfg_dup_check && seen_word[seen_index[3:0]];
+  assign seen_clear = xing && !lock_rst && !rst;
+  assign seen_set   = message_done && !is_marker && message_good && lag_ok && !duplicate && !lock_rst && !rst;
+
+  always_comb begin
+    seen_next = seen_word;
+    seen_next[seen_index[3:0]] = seen_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_clear || seen_set) seen_words[seen_index[7:4]] <= seen_next;
+    if (lock_rst || rst) seen_stored <= '0;
+    else if (seen_clear || seen_set) seen_stored[seen_index[7:4]] <= 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) if (xing && message_done) $error("top_timing: judgement in a cycle of xing");
+`endif
 
   // The crossing is announced in the cycle after its last nibble is taken.
   assign acc_start = accept_number && accept_open;
@@ -243,13 +271,11 @@ module top_timing (
     // The accept counters and the duplicate history are the match domain's,
     // so its reset clears them, while the decoder runs on for the markers.
     if (lock_rst || rst) begin
-      seen              <= '0;
       accepts_good      <= '0;
       accepts_bad_check <= '0;
       accepts_late      <= '0;
       accepts_duplicate <= '0;
     end else begin
-      if (xing) seen[expire] <= 1'b0;
       if (message_done && !is_marker) begin
         acc_end <= accept_open;
         acc_ok  <= 1'b0;
@@ -260,7 +286,6 @@ module top_timing (
         end else if (duplicate) begin
           accepts_duplicate <= bump(accepts_duplicate);
         end else begin
-          seen[number[7:0]] <= 1'b1;
           accepts_good      <= bump(accepts_good);
           accept_valid      <= 1'b1;
           accept_bx         <= number;

@@ -368,18 +368,20 @@ module tb_sram;
   int rewinds_with_reads = 0, acks_passing = 0, pending_cycles = 0;
   int dropped_total = 0, header_only_total = 0, protocol_errors_expected = 0;
   logic [31:0] dropped_seen = '0, header_only_seen = '0, protocol_errors_seen = '0;
+  int rewinds_seen = 0;
 
-  // The counters clear with the sram domain, so their increments are summed
-  // here cycle by cycle, and the registers are read against them.
+  // The counters clear with the sram domain, so their events are summed here
+  // cycle by cycle, and the registers are read against them.
   always @(posedge clk_sram) begin
     if (sram_rst) begin
       dropped_seen = '0;
       header_only_seen = '0;
     end else begin
-      dropped_total += dut.dropped_count - dropped_seen;
-      header_only_total += dut.header_only_count - header_only_seen;
-      dropped_seen = dut.dropped_count;
-      header_only_seen = dut.header_only_count;
+      dropped_total += dut.count_event[dut.DROPPED];
+      header_only_total += dut.count_event[dut.HEADER_ONLY];
+      dropped_seen += dut.count_event[dut.DROPPED];
+      header_only_seen += dut.count_event[dut.HEADER_ONLY];
+      rewinds_seen += dut.rewind_now;
     end
   end
 
@@ -695,12 +697,12 @@ module tb_sram;
     add_event_of(40);
     start = sram_cycle;
     sent_before = records_delivered;
-    cycles_before = dut.rewind_count;
-    while (records_delivered == sent_before || dut.rewind_count == cycles_before) begin
+    cycles_before = rewinds_seen;
+    while (records_delivered == sent_before || rewinds_seen == cycles_before) begin
       @(posedge clk_sram);
       if (sram_cycle - start > 5000) break;
     end
-    if (dut.rewind_count == cycles_before) fail("no rewind while the ack was held");
+    if (rewinds_seen == cycles_before) fail("no rewind while the ack was held");
     while (dut.rewind_pending) @(posedge clk_sram);
     reg_read(16'h0603, value);
     reg_read(16'h0604, value2);
