@@ -1,11 +1,12 @@
 // Saturating event counters kept in distributed RAM
 //
-// Each counter has a small pending count in flip-flops, and a scanner adds
-// one pending count a cycle into the counter's word in a 16-word LUT RAM,
-// through the one shared adder. A read jumps the scan to its counter, folds
-// the pending count in and returns the sum, so it gives the exact count of
-// every event up to the cycle of the fold, two to three cycles after the
-// request. Counters named in NARROW are 16 bits wide and saturate at 16'hFFFF.
+// Each counter has a small free-running event count in flip-flops. A scanner
+// visits one counter a cycle and adds how far its event count has moved since
+// the last visit to the counter's word in a 16-word LUT RAM, through the one
+// shared adder, and the word keeps the event count beside the sum. A read
+// jumps the scan to its counter and returns the new sum, which counts every
+// event before the cycle of the visit, two to three cycles after the request.
+// Counters named in NARROW are 16 bits wide and saturate at 16'hFFFF.
 module counter_bank #(
   parameter int          COUNT  = 16,
   parameter logic [15:0] NARROW = '0
@@ -21,12 +22,13 @@ module counter_bank #(
 
   // A counter waits at most COUNT scan steps, one stall and the steps taken
   // by reads, and the register bus issues a read only after the last one has
-  // been answered, so six bits never wrap (checked below in simulation).
+  // been answered, so fewer than 64 events come between two visits (checked
+  // below in simulation).
   localparam int PENDING = 6;
 
-  logic [31:0]        words [16];
-  logic [15:0]        stored;
-  logic [PENDING-1:0] pending [16];
+  logic [PENDING+31:0] words [16];
+  logic [15:0]         stored;
+  logic [PENDING-1:0]  events [16];
 
   logic       read_waiting;
   logic [3:0] read_target, scan, pick;
@@ -35,7 +37,7 @@ module counter_bank #(
   logic             fold_valid, fold_read, fold_narrow;
   logic [3:0]       fold_index;
   logic [31:0]      fold_base;
-  logic [PENDING-1:0] fold_add;
+  logic [PENDING-1:0] fold_events, fold_last, fold_add;
   logic [32:0]      fold_sum;
   logic [31:0]      fold_value;
 
@@ -61,25 +63,25 @@ module counter_bank #(
     end
   end
 
-  // pending counts, cleared as they are picked
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (rst || i >= COUNT) pending[i] <= '0;
-      else if (pick_valid && pick == 4'(i)) pending[i] <= PENDING'(count_event[i]);
-      else pending[i] <= pending[i] + PENDING'(count_event[i]);
+      if (rst || i >= COUNT) events[i] <= '0;
+      else if (count_event[i]) events[i] <= events[i] + 1'b1;
     end
   end
 
-  // fold: the word (zero until first written) plus the pending count
+  // fold: the word (zero until first written) plus the events since the
+  // last visit
   always_ff @(posedge clk) begin
     fold_valid  <= pick_valid;
     fold_read   <= pick_valid && pick_read;
     fold_index  <= pick;
     fold_narrow <= NARROW[pick];
-    fold_base   <= stored[pick] ? words[pick] : '0;
-    fold_add    <= pending[pick];
+    {fold_last, fold_base} <= stored[pick] ? words[pick] : '0;
+    fold_events <= events[pick];
   end
 
+  assign fold_add = fold_events - fold_last;
   assign fold_sum = {1'b0, fold_base} + 33'(fold_add);
 
   always_comb begin
@@ -89,7 +91,7 @@ module counter_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (fold_valid) words[fold_index] <= fold_value;
+    if (fold_valid) words[fold_index] <= {fold_events, fold_value};
     if (rst) stored <= '0;
     else if (fold_valid) stored[fold_index] <= 1'b1;
     read_valid <= fold_read && !rst;
@@ -97,11 +99,15 @@ module counter_bank #(
   end
 
 `ifndef SYNTHESIS
-  // the pending counts must never wrap
+  // no counter may see 2^PENDING events between two visits
+  int unsigned since [16];
+
   always @(posedge clk) begin
-    for (int i = 0; i < COUNT; i++)
-      if (!rst && count_event[i] && &pending[i] && !(pick_valid && pick == 4'(i)))
-        $error("counter_bank: pending count %0d wraps", i);
+    for (int i = 0; i < COUNT; i++) begin
+      if (rst || (pick_valid && pick == 4'(i))) since[i] <= 32'(count_event[i] && !rst);
+      else since[i] <= since[i] + 32'(count_event[i]);
+      if (since[i] >= 2 ** PENDING) $error("counter_bank: counter %0d not visited in time", i);
+    end
   end
 `endif
 

@@ -173,9 +173,12 @@ module eth_core
   logic        request_seen = 1'b0;
   logic        ack_seen     = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic [47:0] request_mac, ack_mac, arp_mac;
-  logic [31:0] request_ip, ack_ip, arp_ip;
-  logic [15:0] request_port, ack_port;
+  logic [47:0] request_mac, event_mac, arp_mac;
+  logic [31:0] request_ip, event_ip, arp_ip;
+  logic [15:0] request_port;
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] event_port = PORT_EVENT;
+  /* verilator lint_on PROCASSINIT */
   logic        arp_pending, arp_taken;
   logic        took_request, took_ack, lost_request;
 
@@ -191,11 +194,15 @@ module eth_core
       request_ip   <= msg.ip;
       request_port <= msg.port;
     end
+    // Event data goes where the last acknowledgement came from, or before
+    // the first one to the last requester's address and the event port.
     if (took_ack) begin
-      ack_seen <= 1'b1;
-      ack_mac  <= msg.mac;
-      ack_ip   <= msg.ip;
-      ack_port <= msg.port;
+      ack_seen   <= 1'b1;
+      event_port <= msg.port;
+    end
+    if (took_ack || (took_request && !ack_seen)) begin
+      event_mac <= msg.mac;
+      event_ip  <= msg.ip;
     end
   end
 
@@ -251,9 +258,9 @@ module eth_core
     .evt_last      (evt_last),
     .evt_ready     (evt_ready),
     .event_dest_ok (event_dest_ok),
-    .event_mac     (ack_seen ? ack_mac : request_mac),
-    .event_ip      (ack_seen ? ack_ip : request_ip),
-    .event_port    (ack_seen ? ack_port : PORT_EVENT),
+    .event_mac     (event_mac),
+    .event_ip      (event_ip),
+    .event_port    (event_port),
     .tx_en         (tx_en),
     .tx_er         (tx_er),
     .tx_data       (tx_data),

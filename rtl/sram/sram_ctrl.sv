@@ -51,6 +51,13 @@ module sram_ctrl (
 
   localparam int CYCLES_PER_US = 120;
 
+  // Records unacknowledged at most: a ring of 2^19 words holds fewer than
+  // 2^17 records of five words or more.
+  localparam int SEQ_WINDOW = 17;
+
+  // RING_SIZE takes 10 to 19
+  localparam logic [31:0] RING_SIZES = 32'h000F_FC00;
+
   // Cycles from the issue register to the end of a write's data phase at the
   // pins. The fault switch moves written at the command instead, which the
   // unit testbench must catch.
@@ -228,10 +235,18 @@ module sram_ctrl (
   assign next_last  = skid_valid ? skid_last  : rec_last;
   assign in_load    = !in_valid || in_take;
 
-  assign fits_full_by   = {{4'b0, next_data[15:0]} <= free_less_two,
-                           {4'b0, next_data[15:0]} <= free_less_one,
-                           {4'b0, next_data[15:0]} <= free_now};
-  assign fits_header_by = {free_less_two >= 20'd5, free_less_one >= 20'd5, free_now >= 20'd5};
+  function automatic logic fits(input logic [15:0] length, input logic [19:0] free);
+    return free[19:16] != 4'd0 || length <= free[15:0];
+  endfunction
+
+  // at least five words free, written as logic rather than a compare
+  function automatic logic fits_five(input logic [19:0] free);
+    return free[19:3] != '0 || (free[2] && free[1:0] != 2'd0);
+  endfunction
+
+  assign fits_full_by   = {fits(next_data[15:0], free_less_two), fits(next_data[15:0], free_less_one),
+                           fits(next_data[15:0], free_now)};
+  assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
 
   always_ff @(posedge clk_sram) begin
     if (sram_rst) begin
@@ -331,13 +346,18 @@ module sram_ctrl (
 
   // The CRC takes each written word a cycle later, from registers, and the
   // trailer folds in the word of the cycle before if it is still pending.
-  assign crc_trailer = crc_pending ? crc16_word(crc, crc_word) : crc;
+  // The trailer never follows header 0 directly, so where the trailer uses
+  // the step, crc_restart is low and the step is the one of the register.
+  logic [15:0] crc_step;
+
+  assign crc_step    = crc16_word(crc_restart ? 16'hFFFF : crc, crc_word);
+  assign crc_trailer = crc_pending ? crc_step : crc;
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;
     crc_restart <= wr_state == WR_IDLE;
     crc_word    <= wr_word;
-    if (crc_pending) crc <= crc16_word(crc_restart ? 16'hFFFF : crc, crc_word);
+    if (crc_pending) crc <= crc_step;
   end
 
   // commit of a record once the data phase of its trailer is over
@@ -407,8 +427,8 @@ module sram_ctrl (
   always_comb begin
     case ({last_issue, issue_read})
       2'b00:   gap_enough = read_gap != 20'd0;
-      2'b11:   gap_enough = read_gap > 20'd2;
-      default: gap_enough = read_gap > 20'd1;
+      2'b11:   gap_enough = read_gap[19:2] != '0 || read_gap[1:0] == 2'd3;
+      default: gap_enough = read_gap[19:1] != '0;
     endcase
   end
 
@@ -535,7 +555,6 @@ module sram_ctrl (
         next_seq    <= acked_seq;
         written_seq <= acked_seq;
         send_seq    <= acked_seq;
-        send_seq_plus <= acked_seq + 1'b1;
         high_seq    <= acked_seq;
       end else begin
         write_ptr <= written_ptr;
@@ -545,7 +564,6 @@ module sram_ctrl (
         read_ptr  <= acked_ptr;
         sent_ptr  <= acked_ptr;
         send_seq  <= acked_seq;
-        send_seq_plus <= acked_seq + 1'b1;
       end
     end else begin
       write_ptr <= write_ptr_next;
@@ -567,27 +585,32 @@ module sram_ctrl (
         read_ptr <= acked_next;
         sent_ptr <= acked_next;
         send_seq <= acked_seq_next;
-        send_seq_plus <= acked_seq_next + 1'b1;
       end else begin
         if (issue_read) read_ptr <= (read_ptr + 1'b1) & ring_mask;
         if (take_last) begin
           sent_ptr <= record_end;
           send_seq <= send_seq_plus;
-          send_seq_plus <= send_seq_plus + 1'b1;
           if (at_high) begin
             high_ptr <= record_end;
-            high_seq <= send_seq + 1'b1;
+            high_seq <= send_seq_plus;
           end
         end
       end
     end
   end
 
+  // send_seq_plus is send_seq + 1 at every cycle, from one incrementer.
+  always_ff @(posedge clk_sram) begin
+    if (sram_rst || rewind_now || take_last)
+      send_seq_plus <= (sram_rst ? acked_seq : rewind_now ? acked_seq_next : send_seq_plus) + 1'b1;
+  end
+
   // The sender is at high when its next record is a new one. The comparison
   // is a cycle old, which is safe because records are at least five words
-  // and a rewind blocks the sender for longer.
+  // and a rewind blocks the sender for longer. high is never 2^SEQ_WINDOW
+  // or more records ahead of send, so the low bits decide.
   always_ff @(posedge clk_sram) begin
-    at_high <= (send_seq == high_seq);
+    at_high <= (send_seq[SEQ_WINDOW-1:0] == high_seq[SEQ_WINDOW-1:0]);
   end
 
   // ---------------------------------------------------------------- SRAM commands
@@ -721,7 +744,7 @@ module sram_ctrl (
     reg_rdata  <= count_valid ? count_value : reg_we ? '0 : reg_value;
     if (reg_stb && reg_we && !sram_rst) begin
       if (reg_addr == 16'h0608) timeout_us <= reg_wdata;
-      if (reg_addr == 16'h0609 && reg_wdata >= 32'd10 && reg_wdata <= 32'd19)
+      if (reg_addr == 16'h0609 && reg_wdata[31:5] == '0 && RING_SIZES[reg_wdata[4:0]])
         ring_size_cfg <= reg_wdata[4:0];
     end
   end
