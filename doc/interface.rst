@@ -710,8 +710,10 @@ Its counters are 32 bits wide.
      - ``ACKS_STALE``: acknowledgements at or before ``acked``, ignored
 
 The counters saturate and clear with the sram domain. The pointers, the
-sequence numbers and the two RW registers do not. Every register answers one
-cycle after its access, and a write to a read-only one answers status 3.
+sequence numbers and the two RW registers do not. A counter read answers
+four to six cycles after its access and counts the events up to a cycle
+between the one before the access and the one after it, and every other access answers one cycle after
+it. A write to a read-only register answers status 3.
 Addresses in ``0x0600-0x06FF`` not listed here get status 1.
 
 Records for the statistics are kept in the eth domain. A scan starts at every
@@ -779,7 +781,8 @@ cycles of the write, for the receive filter. The receive counters count each
 frame once, under the first rule it breaks (see *Specification*, section
 Ethernet). ``ARP_REPLIES``, ``REQUESTS_LOST``, ``EVENT_ERRORS``, ``FRAMES_BAD``,
 the ``DROPPED`` counters and ``OVERFLOWS`` are 16 bits wide and read zero in
-bits 31:16, the other counters 32 bits. Addresses between ``0x0700`` and
+bits 31:16, the other counters 32 bits. A counter read answers four to six
+cycles of its domain after the access, the other registers in one. Addresses between ``0x0700`` and
 ``0x07FF`` that no table lists give status 1.
 
 .. list-table:: Ethernet
@@ -990,7 +993,8 @@ Where requests meet
      - The writer judges the record by the free space of the cycle before,
        without that acknowledgement.
    * - a register read of a pointer or counter in the cycle it changes
-     - The value before the change is returned.
+     - A pointer returns the value before the change. A counter may return
+       either.
    * - an accept for a crossing that already has a record within the last
        240 crossings
      - The second is a duplicate. It is dropped and counted in

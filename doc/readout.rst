@@ -379,7 +379,34 @@ sees a datagram only once its trailer is in, so a datagram is never cut
 short by the SRAM side. On the eth side a fetch engine copies the words of
 each committed datagram into a four-word queue, and the stream is served from
 the descriptor and that queue, so no output comes straight from the block
-RAM.
+RAM. The block's own output register holds the word in the cycle after it is
+read, so the fabric takes it from a register instead of the slow output of
+the array.
+
+The sequence numbers are 32 bits wide, and an acknowledgement is judged
+against ``acked``, ``high`` and ``send`` over all 32 bits, because a host can
+send any number. Between the board's own numbers the distance is bounded by
+the ring, so compares among them need fewer bits. Every record has at least
+five words (a header-only record is five), so a ring of 2^19 words holds at
+most 104,857 records. ``acked <= send <= high <= written`` always holds, so
+``high - send`` is below 2^17, and whether the sender is at ``high`` is
+decided from the low 17 bits of the two numbers.
+
+Counters
+~~~~~~~~
+
+The twelve counters of the controller, like those of the MAC and of its
+receive side, are kept in a counter bank. Each counter has a 6-bit count of
+pending events in flip-flops. A scanner visits one counter a cycle, takes its
+pending count and adds it to the counter's 32-bit word in LUT RAM,
+saturating, through one shared adder. A read makes its counter the
+next visit, or one of the two after while that counter's word is on its way
+back, and the answer leaves the register port three cycles after the visit.
+Between two visits of a counter come at most 15 visits of the others and two
+stalls, and each read takes at most three cycles of the scan. Reads come no
+closer than four cycles apart, so fewer than 64 events pass between two
+visits. The testbenches check that in every cycle, and the unit testbench's
+run with 3-bit event counts must fail that check.
 
 Resets
 ~~~~~~

@@ -1,6 +1,6 @@
 # SRAM controller: lint, unit testbench with planted faults, out-of-context timing
 
-SRAM_FILES := $(shell cat rtl/common/files.f rtl/sram/files.f) sim/cells/ODDRX1F.sv sim/cells/BB.sv
+SRAM_FILES := $(shell cat rtl/common/files.f rtl/sram/files.f) sim/cells/ODDRX1F.sv sim/cells/BB.sv sim/cells/PDPW16KD.sv
 SRAM_OOC   := $(BUILD)/sram_ooc
 SRAM_PNR   := timeout 1200 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 

@@ -1,12 +1,11 @@
 // Saturating event counters kept in distributed RAM
 //
-// Each counter has a small free-running event count in flip-flops. A scanner
-// visits one counter a cycle and adds how far its event count has moved since
-// the last visit to the counter's word in a 16-word LUT RAM, through the one
-// shared adder, and the word keeps the event count beside the sum. A read
-// jumps the scan to its counter and returns the new sum, which counts every
-// event before the cycle of the visit, two to three cycles after the request.
-// Counters named in NARROW are 16 bits wide and saturate at 16'hFFFF.
+// Each counter has a small count of pending events in flip-flops. A scanner
+// visits one counter a cycle, takes its pending count and adds it to the
+// counter's word in a 16-word LUT RAM, through the one shared adder. A read
+// makes its counter the next visit and returns the new sum three to five
+// cycles after the request, counting every event up to two cycles before the
+// visit. Counters named in NARROW are 16 bits wide and saturate at 16'hFFFF.
 module counter_bank #(
   parameter int          COUNT  = 16,
   parameter logic [15:0] NARROW = '0
@@ -20,68 +19,89 @@ module counter_bank #(
   output logic [31:0]      read_value
 );
 
-  // A counter waits at most COUNT scan steps, one stall and the steps taken
+  // A counter waits at most COUNT scan steps, two stalls and the steps taken
   // by reads, and the register bus issues a read only after the last one has
   // been answered, so fewer than 64 events come between two visits (checked
-  // below in simulation).
+  // below in simulation). The fault switch narrows the pending counts, which
+  // the check must catch.
+`ifdef COUNTER_BANK_FAULT_SHORT
+  localparam int PENDING = 3;
+`else
   localparam int PENDING = 6;
+`endif
 
-  logic [PENDING+31:0] words [16];
-  logic [15:0]         stored;
-  logic [PENDING-1:0]  events [16];
+  logic [31:0]        words [16];
+  logic [15:0]        stored;
+  logic [PENDING-1:0] pending [16];
 
-  logic       read_waiting;
-  logic [3:0] read_target, scan, pick;
+  logic       read_waiting, want_read, choice_valid;
+  logic [3:0] read_target, scan, choice;
+  logic [3:0] pick;
   logic       pick_valid, pick_read;
 
-  logic             fold_valid, fold_read, fold_narrow;
-  logic [3:0]       fold_index;
-  logic [31:0]      fold_base;
-  logic [PENDING-1:0] fold_events, fold_last, fold_add;
-  logic [32:0]      fold_sum;
-  logic [31:0]      fold_value;
+  logic [31:0]        pick_base;
 
-  // pick: a waiting read first, never the word being written back
+  logic               fold_valid, fold_read, fold_narrow;
+  logic [3:0]         fold_index;
+  logic [31:0]        fold_base;
+  logic [PENDING-1:0] fold_add;
+  logic [32:0]        fold_sum;
+  logic [31:0]        fold_value;
+
+  logic               write_valid;
+  logic [3:0]         write_index;
+  logic [31:0]        write_value;
+
+  // The counter to visit is chosen a cycle ahead, a read first. A counter
+  // picked or being summed is not chosen again, because its word is read
+  // again only after the write-back.
   always_comb begin
-    pick      = read_waiting ? read_target : scan;
-    pick_read = read_waiting;
-    pick_valid = !rst && 32'(pick) < COUNT && !(fold_valid && fold_index == pick);
+    want_read    = read_stb || read_waiting;
+    choice       = read_stb ? read_index : read_waiting ? read_target : scan;
+    choice_valid = !rst && 32'(choice) < COUNT && !(pick_valid && pick == choice)
+                   && !(fold_valid && fold_index == choice);
   end
 
   always_ff @(posedge clk) begin
+    pick       <= choice;
+    pick_valid <= choice_valid;
+    pick_read  <= choice_valid && want_read;
+    if (read_stb) read_target <= read_index;
     if (rst) begin
       read_waiting <= 1'b0;
       scan         <= '0;
     end else begin
-      if (read_stb) begin
-        read_waiting <= 1'b1;
-        read_target  <= read_index;
-      end else if (pick_valid && pick_read) begin
-        read_waiting <= 1'b0;
-      end
-      if (pick_valid && !pick_read) scan <= (32'(scan) == COUNT - 1) ? '0 : scan + 4'd1;
+      read_waiting <= want_read && !choice_valid;
+      if (choice_valid && !want_read) scan <= (32'(scan) == COUNT - 1) ? '0 : scan + 4'd1;
     end
   end
+
+  // The events are registered first, so their sources stay local. A
+  // counter's pending count restarts as it is picked.
+  logic [COUNT-1:0] event_seen;
 
   always_ff @(posedge clk) begin
+    event_seen <= rst ? '0 : count_event;
     for (int i = 0; i < 16; i++) begin
-      if (rst || i >= COUNT) events[i] <= '0;
-      else if (count_event[i]) events[i] <= events[i] + 1'b1;
+      if (rst || i >= COUNT) pending[i] <= '0;
+      else if (pick_valid && pick == 4'(i)) pending[i] <= PENDING'(event_seen[i]);
+      else pending[i] <= pending[i] + PENDING'(event_seen[i]);
     end
   end
 
-  // fold: the word (zero until first written) plus the events since the
-  // last visit
+  // The word reads zero until it is first written. The sum is formed a
+  // cycle after the pick and written back in the cycle after that.
+  assign pick_base = stored[pick] ? words[pick] : '0;
+
   always_ff @(posedge clk) begin
     fold_valid  <= pick_valid;
     fold_read   <= pick_valid && pick_read;
     fold_index  <= pick;
     fold_narrow <= NARROW[pick];
-    {fold_last, fold_base} <= stored[pick] ? words[pick] : '0;
-    fold_events <= events[pick];
+    fold_base   <= pick_base;
+    fold_add    <= pending[pick];
   end
 
-  assign fold_add = fold_events - fold_last;
   assign fold_sum = {1'b0, fold_base} + 33'(fold_add);
 
   always_comb begin
@@ -91,11 +111,17 @@ module counter_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (fold_valid) words[fold_index] <= {fold_events, fold_value};
-    if (rst) stored <= '0;
-    else if (fold_valid) stored[fold_index] <= 1'b1;
-    read_valid <= fold_read && !rst;
+    write_valid  <= fold_valid && !rst;
+    write_index  <= fold_index;
+    write_value  <= fold_value;
+    read_valid   <= fold_read && !rst;
     if (fold_read) read_value <= fold_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid && !rst) words[write_index] <= write_value;
+    if (rst) stored <= '0;
+    else if (write_valid) stored[write_index] <= 1'b1;
   end
 
 `ifndef SYNTHESIS
@@ -104,9 +130,12 @@ module counter_bank #(
 
   always @(posedge clk) begin
     for (int i = 0; i < COUNT; i++) begin
-      if (rst || (pick_valid && pick == 4'(i))) since[i] <= 32'(count_event[i] && !rst);
-      else since[i] <= since[i] + 32'(count_event[i]);
-      if (since[i] >= 2 ** PENDING) $error("counter_bank: counter %0d not visited in time", i);
+      if (rst || (pick_valid && pick == 4'(i))) since[i] <= 32'(event_seen[i] && !rst);
+      else since[i] <= since[i] + 32'(event_seen[i]);
+      if (since[i] >= 2 ** PENDING) begin
+        $display("FAIL counter_bank: counter %0d not visited in time", i);
+        $fatal(1);
+      end
     end
   end
 `endif

@@ -207,7 +207,7 @@ module sram_ctrl (
   logic [1:0]  wr_header;
   logic [15:0] crc, crc_trailer;
   logic [31:0] crc_word;
-  logic        crc_pending, crc_restart;
+  logic        crc_pending;
   logic [19:0] free_now, free_less_one, free_less_two, acked_span;
   logic        took_word;
   logic        fits_full, fits_header;
@@ -346,18 +346,19 @@ module sram_ctrl (
 
   // The CRC takes each written word a cycle later, from registers, and the
   // trailer folds in the word of the cycle before if it is still pending.
-  // The trailer never follows header 0 directly, so where the trailer uses
-  // the step, crc_restart is low and the step is the one of the register.
+  // The register starts over as header 0 is written. No fold is pending
+  // then, because the word before was a trailer or none, and the trailer
+  // shares the register's step.
   logic [15:0] crc_step;
 
-  assign crc_step    = crc16_word(crc_restart ? 16'hFFFF : crc, crc_word);
+  assign crc_step    = crc16_word(crc, crc_word);
   assign crc_trailer = crc_pending ? crc_step : crc;
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;
-    crc_restart <= wr_state == WR_IDLE;
     crc_word    <= wr_word;
-    if (crc_pending) crc <= crc_step;
+    if (wr_takes && wr_state == WR_IDLE) crc <= 16'hFFFF;
+    else if (crc_pending)                crc <= crc_step;
   end
 
   // commit of a record once the data phase of its trailer is over
@@ -599,10 +600,12 @@ module sram_ctrl (
     end
   end
 
-  // send_seq_plus is send_seq + 1 at every cycle, from one incrementer.
+  // send_seq_plus follows send_seq a cycle late. It is used where a record
+  // ends and, through apply_past_next, where a record ends in the cycle of
+  // an acknowledgement's compare. send_seq moves only at those ends and at
+  // a rewind, and the next record ends at least five cycles later.
   always_ff @(posedge clk_sram) begin
-    if (sram_rst || rewind_now || take_last)
-      send_seq_plus <= (sram_rst ? acked_seq : rewind_now ? acked_seq_next : send_seq_plus) + 1'b1;
+    send_seq_plus <= send_seq + 1'b1;
   end
 
   // The sender is at high when its next record is a new one. The comparison
@@ -696,7 +699,7 @@ module sram_ctrl (
 
   // ---------------------------------------------------------------- registers
 
-  // A counter is read from the counter bank, which answers two to three
+  // A counter is read from the counter bank, which answers three to five
   // cycles later. Every other register answers in the cycle after the strobe.
   logic        reg_owned, reg_writable, reg_counter;
   logic [31:0] reg_value;

@@ -7,7 +7,7 @@
 // sends the two prefix words from the descriptor and the record words from the
 // buffer.
 module sram_tx_buffer #(
-  parameter int DEPTH_LOG2 = 9,
+  localparam int DEPTH_LOG2 = 9,
   parameter int SLOTS_LOG2 = 4
 ) (
   input  logic                  clk_sram,
@@ -56,9 +56,8 @@ module sram_tx_buffer #(
   assign wr_side_rst = eth_rst_in_sram;
   assign rd_side_rst = eth_rst;
 
-  // storage: record words, and a descriptor per datagram (length, ring end
-  // pointer, sequence number)
-  logic [31:0] words [1 << AW];
+  // storage: record words in a block RAM, and a descriptor per datagram
+  // (length, ring end pointer, sequence number)
   logic [60:0] slots [1 << SW];
 
   // write side
@@ -89,7 +88,6 @@ module sram_tx_buffer #(
   assign slot_free = !wr_side_rst && !sram_rst && (slots_used < (SW + 1)'((1 << SW) - 3));
 
   always_ff @(posedge clk_sram) begin
-    if (wr_en && !wr_side_rst && !sram_rst) words[wptr[AW-1:0]] <= wr_data;
     if (commit && !wr_side_rst && !sram_rst) slots[slot_wr[SW-1:0]] <= {commit_len, commit_ptr, commit_seq};
   end
 
@@ -126,7 +124,7 @@ module sram_tx_buffer #(
   logic        fetch_active, fetch_now;
   logic [8:0]  fetch_left;
   logic [AW:0] fptr;
-  logic [31:0] ram_q, stage_q;
+  logic [35:0] stage_q;
   logic        ram_valid, ram_last, stage_valid, stage_last;
   logic [32:0] queue [QUEUE];
   logic [1:0]  queue_head, queue_tail;
@@ -143,10 +141,53 @@ module sram_tx_buffer #(
   assign fetch_now = fetch_active
                      && ({1'b0, queue_count} + {3'b0, ram_valid} + {3'b0, stage_valid} < 4'(QUEUE));
 
-  always_ff @(posedge clk_eth) begin
-    ram_q   <= words[fptr[AW-1:0]][31:0];
-    stage_q <= ram_q;
-  end
+  // The block's own output register holds stage_q, so the eth side never
+  // waits for the block's slow output. A word is read two cycles after its
+  // address, as from two fabric registers.
+  logic        words_we, unused_parity;
+  logic [35:0] words_in;
+
+  assign unused_parity = ^stage_q[35:32];
+
+  assign words_we = wr_en && !wr_side_rst && !sram_rst;
+  assign words_in = {4'b0, wr_data};
+
+  PDPW16KD #(
+    .DATA_WIDTH_W (36),
+    .DATA_WIDTH_R (36),
+    .REGMODE      ("OUTREG"),
+    .RESETMODE    ("SYNC"),
+    .CSDECODE_W   ("0b000"),
+    .CSDECODE_R   ("0b000"),
+    .GSR          ("DISABLED")
+  ) words (
+    .DI35(words_in[35]), .DI34(words_in[34]), .DI33(words_in[33]), .DI32(words_in[32]),
+    .DI31(words_in[31]), .DI30(words_in[30]), .DI29(words_in[29]), .DI28(words_in[28]),
+    .DI27(words_in[27]), .DI26(words_in[26]), .DI25(words_in[25]), .DI24(words_in[24]),
+    .DI23(words_in[23]), .DI22(words_in[22]), .DI21(words_in[21]), .DI20(words_in[20]),
+    .DI19(words_in[19]), .DI18(words_in[18]), .DI17(words_in[17]), .DI16(words_in[16]),
+    .DI15(words_in[15]), .DI14(words_in[14]), .DI13(words_in[13]), .DI12(words_in[12]),
+    .DI11(words_in[11]), .DI10(words_in[10]), .DI9(words_in[9]),   .DI8(words_in[8]),
+    .DI7(words_in[7]),   .DI6(words_in[6]),   .DI5(words_in[5]),   .DI4(words_in[4]),
+    .DI3(words_in[3]),   .DI2(words_in[2]),   .DI1(words_in[1]),   .DI0(words_in[0]),
+    .ADW8(wptr[8]), .ADW7(wptr[7]), .ADW6(wptr[6]), .ADW5(wptr[5]), .ADW4(wptr[4]),
+    .ADW3(wptr[3]), .ADW2(wptr[2]), .ADW1(wptr[1]), .ADW0(wptr[0]),
+    .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
+    .CEW(words_we), .CLKW(clk_sram), .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
+    .ADR13(fptr[8]), .ADR12(fptr[7]), .ADR11(fptr[6]), .ADR10(fptr[5]), .ADR9(fptr[4]),
+    .ADR8(fptr[3]), .ADR7(fptr[2]), .ADR6(fptr[1]), .ADR5(fptr[0]),
+    .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
+    .CER(1'b1), .OCER(1'b1), .CLKR(clk_eth), .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0), .RST(1'b0),
+    .DO35(stage_q[35]), .DO34(stage_q[34]), .DO33(stage_q[33]), .DO32(stage_q[32]),
+    .DO31(stage_q[31]), .DO30(stage_q[30]), .DO29(stage_q[29]), .DO28(stage_q[28]),
+    .DO27(stage_q[27]), .DO26(stage_q[26]), .DO25(stage_q[25]), .DO24(stage_q[24]),
+    .DO23(stage_q[23]), .DO22(stage_q[22]), .DO21(stage_q[21]), .DO20(stage_q[20]),
+    .DO19(stage_q[19]), .DO18(stage_q[18]), .DO17(stage_q[17]), .DO16(stage_q[16]),
+    .DO15(stage_q[15]), .DO14(stage_q[14]), .DO13(stage_q[13]), .DO12(stage_q[12]),
+    .DO11(stage_q[11]), .DO10(stage_q[10]), .DO9(stage_q[9]),   .DO8(stage_q[8]),
+    .DO7(stage_q[7]),   .DO6(stage_q[6]),   .DO5(stage_q[5]),   .DO4(stage_q[4]),
+    .DO3(stage_q[3]),   .DO2(stage_q[2]),   .DO1(stage_q[1]),   .DO0(stage_q[0])
+  );
 
   assign slot_q    = slots[slot_rd[SW-1:0]][51:0];
   // A committed datagram is seen a cycle late, and after the end of a
@@ -160,7 +201,7 @@ module sram_tx_buffer #(
   assign pop       = take && (phase == 2'd2);
 
   always_ff @(posedge clk_eth) begin
-    if (stage_valid) queue[queue_tail] <= {stage_last, stage_q};
+    if (stage_valid) queue[queue_tail] <= {stage_last, stage_q[31:0]};
   end
 
   always_ff @(posedge clk_eth or posedge rd_side_rst) begin

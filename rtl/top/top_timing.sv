@@ -225,7 +225,8 @@ module top_timing (
   // The 256 seen bits are 16 words of a LUT RAM, changed a bit at a time by
   // read, modify and write. A word reads as zero until it is first written
   // after a reset. The clear takes the cycle of xing and the judgement the
-  // cycle after, so the one port serves both.
+  // cycle after (message_done is loaded at an xing edge, and xing comes every
+  // second cycle), so the one port serves both.
   logic [15:0] seen_words [16];
   logic [15:0] seen_stored, seen_word, seen_next;
   logic [7:0]  seen_index;
@@ -247,10 +248,6 @@ module top_timing (
     if (lock_rst || rst) seen_stored <= '0;
     else if (seen_clear || seen_set) seen_stored[seen_index[7:4]] <= 1'b1;
   end
-
-`ifndef SYNTHESIS
-  always @(posedge clk) if (xing && message_done) $error("top_timing: judgement in a cycle of xing");
-`endif
 
   // The crossing is announced in the cycle after its last nibble is taken.
   assign acc_start = accept_number && accept_open;

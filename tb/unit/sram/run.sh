@@ -3,7 +3,7 @@
 out=${BUILD:-build}/unit_sram
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.vvp
-rtl="$(cat rtl/common/files.f rtl/sram/files.f) sim/cells/ODDRX1F.sv sim/cells/BB.sv"
+rtl="$(cat rtl/common/files.f rtl/sram/files.f) sim/cells/ODDRX1F.sv sim/cells/BB.sv sim/cells/PDPW16KD.sv"
 tb="tb/unit/sram/sram_model.sv tb/unit/sram/tb_sram.sv"
 
 run() {
@@ -24,14 +24,15 @@ run normal "" &
 normal=$!
 (run early_commit +first_fail -DSRAM_FAULT_EARLY_COMMIT; \
  run rewind_in_flight +first_fail -DSRAM_FAULT_REWIND_IN_FLIGHT; \
- run ack_after_high +first_fail -DSRAM_FAULT_ACK_AFTER_HIGH) &
+ run ack_after_high +first_fail -DSRAM_FAULT_ACK_AFTER_HIGH; \
+ run short_visit +first_fail -DCOUNTER_BANK_FAULT_SHORT) &
 faults=$!
 wait $normal $faults
 
 status=0
 grep -E "^(efficiency|events|datagrams|commits|PASS|FAIL)" "$out/normal.log"
 grep -q "^PASS tb_sram" "$out/normal.log" || status=1
-for fault in early_commit rewind_in_flight ack_after_high; do
+for fault in early_commit rewind_in_flight ack_after_high short_visit; do
   if grep -v "no result" "$out/$fault.log" 2>/dev/null | grep -q "^FAIL"; then
     echo "caught $fault: $(grep -m1 '^FAIL' "$out/$fault.log")"
   else
