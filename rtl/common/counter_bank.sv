@@ -3,7 +3,7 @@
 // Each counter has a small count of pending events in flip-flops. A scanner
 // visits one counter a cycle, takes its pending count and adds it to the
 // counter's word in a 16-word LUT RAM, through the one shared adder. A read
-// makes its counter the next visit and returns the new sum three to five
+// makes its counter the next visit and returns the new sum four to six
 // cycles after the request, counting every event up to two cycles before the
 // visit. Counters named in NARROW are 16 bits wide and saturate at 16'hFFFF.
 module counter_bank #(
@@ -37,9 +37,11 @@ module counter_bank #(
   logic       read_waiting, want_read, choice_valid;
   logic [3:0] read_target, scan, choice;
   logic [3:0] pick;
-  logic       pick_valid, pick_read;
+  logic       pick_valid, pick_read, pick_stored;
+  logic [15:0] pick_hot;
 
   logic [31:0]        pick_base;
+  logic [PENDING-1:0] pick_pending;
 
   logic               fold_valid, fold_read, fold_narrow;
   logic [3:0]         fold_index;
@@ -52,26 +54,31 @@ module counter_bank #(
   logic [3:0]         write_index;
   logic [31:0]        write_value;
 
-  // The counter to visit is chosen a cycle ahead, a read first. A counter
+  // The counter to visit is chosen a cycle ahead from registers, a waiting
+  // read first. A counter
   // picked or being summed is not chosen again, because its word is read
   // again only after the write-back.
   always_comb begin
-    want_read    = read_stb || read_waiting;
-    choice       = read_stb ? read_index : read_waiting ? read_target : scan;
+    want_read    = read_waiting;
+    choice       = read_waiting ? read_target : scan;
     choice_valid = !rst && 32'(choice) < COUNT && !(pick_valid && pick == choice)
                    && !(fold_valid && fold_index == choice);
   end
 
+  // The pick is also kept one-hot, and whether its word has been written,
+  // counting a write-back in this cycle.
   always_ff @(posedge clk) begin
-    pick       <= choice;
-    pick_valid <= choice_valid;
-    pick_read  <= choice_valid && want_read;
+    pick        <= choice;
+    pick_valid  <= choice_valid;
+    pick_read   <= choice_valid && want_read;
+    pick_hot    <= choice_valid ? 16'(1) << choice : '0;
+    pick_stored <= stored[choice] || (write_valid && write_index == choice);
     if (read_stb) read_target <= read_index;
     if (rst) begin
       read_waiting <= 1'b0;
       scan         <= '0;
     end else begin
-      read_waiting <= want_read && !choice_valid;
+      read_waiting <= read_stb || (read_waiting && !choice_valid);
       if (choice_valid && !want_read) scan <= (32'(scan) == COUNT - 1) ? '0 : scan + 4'd1;
     end
   end
@@ -84,14 +91,20 @@ module counter_bank #(
     event_seen <= rst ? '0 : count_event;
     for (int i = 0; i < 16; i++) begin
       if (rst || i >= COUNT) pending[i] <= '0;
-      else if (pick_valid && pick == 4'(i)) pending[i] <= PENDING'(event_seen[i]);
+      else if (pick_hot[i]) pending[i] <= PENDING'(event_seen[i]);
       else pending[i] <= pending[i] + PENDING'(event_seen[i]);
     end
   end
 
   // The word reads zero until it is first written. The sum is formed a
   // cycle after the pick and written back in the cycle after that.
-  assign pick_base = stored[pick] ? words[pick] : '0;
+  assign pick_base = pick_stored ? words[pick] : '0;
+
+  always_comb begin
+    pick_pending = '0;
+    for (int i = 0; i < 16; i++)
+      if (pick_hot[i]) pick_pending = pick_pending | pending[i];
+  end
 
   always_ff @(posedge clk) begin
     fold_valid  <= pick_valid;
@@ -99,7 +112,7 @@ module counter_bank #(
     fold_index  <= pick;
     fold_narrow <= NARROW[pick];
     fold_base   <= pick_base;
-    fold_add    <= pending[pick];
+    fold_add    <= pick_pending;
   end
 
   assign fold_sum = {1'b0, fold_base} + 33'(fold_add);
@@ -130,7 +143,7 @@ module counter_bank #(
 
   always @(posedge clk) begin
     for (int i = 0; i < COUNT; i++) begin
-      if (rst || (pick_valid && pick == 4'(i))) since[i] <= 32'(event_seen[i] && !rst);
+      if (rst || pick_hot[i]) since[i] <= 32'(event_seen[i] && !rst);
       else since[i] <= since[i] + 32'(event_seen[i]);
       if (since[i] >= 2 ** PENDING) begin
         $display("FAIL counter_bank: counter %0d not visited in time", i);

@@ -334,7 +334,7 @@ module eth_core
     end
   end
 
-  // A counter read is answered by the counter bank three to five cycles later.
+  // A counter read is answered by the counter bank four to six cycles later.
   assign count_stb = reg_stb && owned_counter && !reg_we && !eth_rst;
 
   // A command written while the last one is still busy is stored but not run.

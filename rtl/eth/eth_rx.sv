@@ -277,7 +277,7 @@ module eth_rx
   );
 
   // register port, 0x0780 to 0x0787, all read only, a read answered by the
-  // counter bank three to five cycles later
+  // counter bank four to six cycles later
   logic owned;
 
   assign owned     = (reg_addr[15:3] == 13'h00F0);

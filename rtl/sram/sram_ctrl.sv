@@ -205,14 +205,13 @@ module sram_ctrl (
 
   logic [2:0]  wr_state;
   logic [1:0]  wr_header;
-  logic [15:0] crc, crc_trailer;
-  logic [31:0] crc_word;
+  logic [15:0] crc, crc_trailer, crc_part;
   logic        crc_pending;
   logic [19:0] free_now, free_less_one, free_less_two, acked_span;
   logic        took_word;
   logic        fits_full, fits_header;
   logic        wr_wants, wr_takes, wr_discards, write_waiting;
-  logic [31:0] wr_word;
+  logic [31:0] wr_word, wr_data;
   logic        wr_is_last;
   logic [19:0] write_ptr_next;
 
@@ -235,17 +234,14 @@ module sram_ctrl (
   assign next_last  = skid_valid ? skid_last  : rec_last;
   assign in_load    = !in_valid || in_take;
 
-  function automatic logic fits(input logic [15:0] length, input logic [19:0] free);
-    return free[19:16] != 4'd0 || length <= free[15:0];
-  endfunction
-
   // at least five words free, written as logic rather than a compare
   function automatic logic fits_five(input logic [19:0] free);
     return free[19:3] != '0 || (free[2] && free[1:0] != 2'd0);
   endfunction
 
-  assign fits_full_by   = {fits(next_data[15:0], free_less_two), fits(next_data[15:0], free_less_one),
-                           fits(next_data[15:0], free_now)};
+  assign fits_full_by   = {{4'b0, next_data[15:0]} <= free_less_two,
+                           {4'b0, next_data[15:0]} <= free_less_one,
+                           {4'b0, next_data[15:0]} <= free_now};
   assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
 
   always_ff @(posedge clk_sram) begin
@@ -277,7 +273,7 @@ module sram_ctrl (
   always_comb begin
     wr_wants    = 1'b0;
     wr_discards = 1'b0;
-    wr_word     = in_data;
+    wr_data     = in_data;
     wr_is_last  = 1'b0;
     case (wr_state)
       WR_IDLE: begin
@@ -285,7 +281,7 @@ module sram_ctrl (
           wr_discards = 1'b1;
         end else begin
           wr_wants = 1'b1;
-          if (!fits_full) wr_word = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
+          if (!fits_full) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
         end
       end
       WR_FULL, WR_HEADER: wr_wants = 1'b1;
@@ -295,6 +291,7 @@ module sram_ctrl (
       end
       default: wr_discards = 1'b1;
     endcase
+    wr_word = wr_data;
     if (in_last && (wr_state == WR_FULL || wr_state == WR_SKIP)) begin
       wr_word    = {in_data[31:16], crc_trailer};
       wr_is_last = 1'b1;
@@ -346,17 +343,19 @@ module sram_ctrl (
 
   // The CRC takes each written word a cycle later, from registers, and the
   // trailer folds in the word of the cycle before if it is still pending.
-  // The register starts over as header 0 is written. No fold is pending
-  // then, because the word before was a trailer or none, and the trailer
-  // shares the register's step.
+  // The step is linear, so the written word's part is formed as it is
+  // written and only the register's part is left for the next cycle, which
+  // keeps the trailer's path short. The register starts over as header 0 is
+  // written. No fold is pending then, because the word before was a trailer
+  // or none, and the trailer shares the register's step.
   logic [15:0] crc_step;
 
-  assign crc_step    = crc16_word(crc, crc_word);
+  assign crc_step    = crc16_word(crc, 32'h0) ^ crc_part;
   assign crc_trailer = crc_pending ? crc_step : crc;
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;
-    crc_word    <= wr_word;
+    crc_part    <= crc16_word(16'h0, wr_data);
     if (wr_takes && wr_state == WR_IDLE) crc <= 16'hFFFF;
     else if (crc_pending)                crc <= crc_step;
   end
@@ -527,7 +526,8 @@ module sram_ctrl (
       timer_us    <= '0;
       timer_due   <= 1'b0;
     end else begin
-      timer_due <= timer_us >= ((timeout_us == '0) ? 32'd1 : timeout_us);
+      // timer_us >= max(timeout_us, 1), with no mux in front of the compare
+      timer_due <= timer_us >= timeout_us && (timer_us != '0 || timeout_us != '0);
       if (us_prescale == 7'(CYCLES_PER_US - 1)) begin
         us_prescale <= '0;
         timer_us    <= (timer_us == '1) ? timer_us : timer_us + 1'b1;
@@ -546,8 +546,6 @@ module sram_ctrl (
         // lost, and the next record takes the next number the host expects.
         ring_size   <= ring_size_cfg;
         write_ptr   <= '0;
-        write_ptr_plus <= 20'd1;
-        write_ptr_plus2 <= 20'd2;
         written_ptr <= '0;
         read_ptr    <= '0;
         sent_ptr    <= '0;
@@ -559,8 +557,6 @@ module sram_ctrl (
         high_seq    <= acked_seq;
       end else begin
         write_ptr <= written_ptr;
-        write_ptr_plus <= (written_ptr + 20'd1) & ring_mask;
-        write_ptr_plus2 <= (written_ptr + 20'd2) & ring_mask;
         next_seq  <= written_seq;
         read_ptr  <= acked_ptr;
         sent_ptr  <= acked_ptr;
@@ -568,10 +564,6 @@ module sram_ctrl (
       end
     end else begin
       write_ptr <= write_ptr_next;
-      if (wr_takes) begin
-        write_ptr_plus  <= (write_ptr_plus + 20'd1) & ring_mask;
-        write_ptr_plus2 <= (write_ptr_plus2 + 20'd1) & ring_mask;
-      end
       if (wr_takes && wr_is_last) next_seq <= next_seq + 1'b1;
 
       if (commit_done) begin
@@ -597,6 +589,20 @@ module sram_ctrl (
           end
         end
       end
+    end
+  end
+
+  // write + 1 and write + 2, each from one adder: from write_ptr's value
+  // after a reset (zero for a new ring size) or one step on at each write
+  logic [19:0] plus_base, plus2_base;
+
+  assign plus_base  = !sram_rst ? write_ptr_plus : (ring_size != ring_size_cfg) ? 20'd0 : written_ptr;
+  assign plus2_base = !sram_rst ? write_ptr_plus2 : plus_base;
+
+  always_ff @(posedge clk_sram) begin
+    if (sram_rst || wr_takes) begin
+      write_ptr_plus  <= (plus_base + 20'd1) & ring_mask;
+      write_ptr_plus2 <= (plus2_base + (sram_rst ? 20'd2 : 20'd1)) & ring_mask;
     end
   end
 
@@ -699,7 +705,7 @@ module sram_ctrl (
 
   // ---------------------------------------------------------------- registers
 
-  // A counter is read from the counter bank, which answers three to five
+  // A counter is read from the counter bank, which answers four to six
   // cycles later. Every other register answers in the cycle after the strobe.
   logic        reg_owned, reg_writable, reg_counter;
   logic [31:0] reg_value;

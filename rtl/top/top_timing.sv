@@ -226,15 +226,19 @@ module top_timing (
   // read, modify and write. A word reads as zero until it is first written
   // after a reset. The clear takes the cycle of xing and the judgement the
   // cycle after (message_done is loaded at an xing edge, and xing comes every
-  // second cycle), so the one port serves both.
+  // second cycle), so the one write port serves both. A second copy, written
+  // alike, is read at the accept's crossing alone, which keeps the clear's
+  // address adder off the judgement.
   logic [15:0] seen_words [16];
-  logic [15:0] seen_stored, seen_word, seen_next;
+  logic [15:0] seen_judged [16];
+  logic [15:0] seen_stored, seen_word, seen_next, judged_word;
   logic [7:0]  seen_index;
   logic        seen_clear, seen_set;
 
-  assign seen_index = xing ? expire : number[7:0];
-  assign seen_word  = seen_stored[seen_index[7:4]] ? seen_words[seen_index[7:4]] : '0;
-  assign duplicate  = cfg_dup_check && seen_word[seen_index[3:0]];
+  assign seen_index  = xing ? expire : number[7:0];
+  assign seen_word   = seen_stored[seen_index[7:4]] ? seen_words[seen_index[7:4]] : '0;
+  assign judged_word = seen_stored[number[7:4]] ? seen_judged[number[7:4]] : '0;
+  assign duplicate   = cfg_dup_check && judged_word[number[3:0]];
   assign seen_clear = xing && !lock_rst && !rst;
   assign seen_set   = message_done && !is_marker && message_good && lag_ok && !duplicate && !lock_rst && !rst;
 
@@ -244,7 +248,10 @@ module top_timing (
   end
 
   always_ff @(posedge clk) begin
-    if (seen_clear || seen_set) seen_words[seen_index[7:4]] <= seen_next;
+    if (seen_clear || seen_set) begin
+      seen_words[seen_index[7:4]]  <= seen_next;
+      seen_judged[seen_index[7:4]] <= seen_next;
+    end
     if (lock_rst || rst) seen_stored <= '0;
     else if (seen_clear || seen_set) seen_stored[seen_index[7:4]] <= 1'b1;
   end
