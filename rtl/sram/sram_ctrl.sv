@@ -592,15 +592,18 @@ module sram_ctrl (
     end
   end
 
-  // write + 1 and write + 2, each from one adder: from write_ptr's value
-  // after a reset (zero for a new ring size) or one step on at each write
+  // write + 1 and write + 2, each from one adder: from written after a
+  // reset or one step on at each write, and 1 and 2 for a new ring size
   logic [19:0] plus_base, plus2_base;
 
-  assign plus_base  = !sram_rst ? write_ptr_plus : (ring_size != ring_size_cfg) ? 20'd0 : written_ptr;
-  assign plus2_base = !sram_rst ? write_ptr_plus2 : plus_base;
+  assign plus_base  = sram_rst ? written_ptr : write_ptr_plus;
+  assign plus2_base = sram_rst ? written_ptr : write_ptr_plus2;
 
   always_ff @(posedge clk_sram) begin
-    if (sram_rst || wr_takes) begin
+    if (sram_rst && ring_size != ring_size_cfg) begin
+      write_ptr_plus  <= 20'd1;
+      write_ptr_plus2 <= 20'd2;
+    end else if (sram_rst || wr_takes) begin
       write_ptr_plus  <= (plus_base + 20'd1) & ring_mask;
       write_ptr_plus2 <= (plus2_base + (sram_rst ? 20'd2 : 20'd1)) & ring_mask;
     end
