@@ -712,8 +712,8 @@ Its counters are 32 bits wide.
 The counters saturate and clear with the sram domain. The pointers, the
 sequence numbers and the two RW registers do not. A counter read answers
 five to seven cycles after its access and counts the events up to a cycle
-between the access and the second after it, and every other access answers one cycle after
-it. A write to a read-only register answers status 3.
+between the access and the second after it. Every other access answers one
+cycle after it, and a write to a read-only register answers status 3.
 Addresses in ``0x0600-0x06FF`` not listed here get status 1.
 
 Records for the statistics are kept in the eth domain. A scan starts at every
@@ -781,9 +781,10 @@ cycles of the write, for the receive filter. The receive counters count each
 frame once, under the first rule it breaks (see *Specification*, section
 Ethernet). ``ARP_REPLIES``, ``REQUESTS_LOST``, ``EVENT_ERRORS``, ``FRAMES_BAD``,
 the ``DROPPED`` counters and ``OVERFLOWS`` are 16 bits wide and read zero in
-bits 31:16, the other counters 32 bits. A counter read answers five to seven
-cycles of its domain after the access, the other registers in one. Addresses between ``0x0700`` and
-``0x07FF`` that no table lists give status 1.
+bits 31:16, the other counters 32 bits. A read of a counter of the eth
+domain answers five to seven cycles after the access, and every other read in
+one. Addresses between ``0x0700`` and ``0x07FF`` that no table lists give
+status 1.
 
 .. list-table:: Ethernet
    :header-rows: 1

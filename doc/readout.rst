@@ -395,19 +395,20 @@ decided from the low 17 bits of the two numbers.
 Counters
 ~~~~~~~~
 
-The twelve counters of the controller, like those of the MAC and of its
-receive side, are kept in a counter bank. Each counter has a 6-bit count of
-pending events in flip-flops. A scanner visits one counter a cycle, takes its
-pending count and adds it to the counter's 32-bit word in LUT RAM,
-saturating, through one shared adder. A read makes its counter the
-visit after the next, or one of the two after that while that counter's word
-is on its way back, and the answer leaves the register port three cycles
-after the visit.
+The twelve counters of the controller, like the eight of the MAC's transmit
+side, are kept in a counter bank. Each counter has a 6-bit count of pending
+events in flip-flops. A scanner visits one counter a cycle, takes its pending
+count and adds it to the counter's 32-bit word in LUT RAM, saturating,
+through one shared adder. A read makes its counter the visit after the next,
+or one of the two after that while that counter's word is on its way back,
+and the answer leaves the register port three cycles after the visit.
+
 Between two visits of a counter come at most 15 visits of the others and two
 stalls, and each read takes at most three cycles of the scan. Reads come no
-closer than four cycles apart, so fewer than 64 events pass between two
-visits. The testbenches check that in every cycle, and the unit testbench's
-run with 3-bit event counts must fail that check.
+closer than five cycles apart, because the bus waits for the answer, so fewer
+than 64 events pass between two visits. The testbenches check that in every
+cycle, and the unit testbench's run with 3-bit pending counts must fail that
+check.
 
 Resets
 ~~~~~~

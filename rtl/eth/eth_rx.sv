@@ -261,32 +261,56 @@ module eth_rx
 
   assign msg_write = committed && !msg_full;
 
-  // counters, in register order from 0x0780, all but the first 16 bits wide
-  logic        count_stb, count_valid;
-  logic [31:0] count_value;
-
-  counter_bank #(.COUNT(8), .NARROW(16'h00FE)) counters (
-    .clk         (clk),
-    .rst         (rst),
-    .count_event ({committed && msg_full, count_udp, count_ip, count_arp, count_type,
-                   count_address, count_bad, state == PREAMBLE && rx_dv && rx_data == 8'hD5}),
-    .read_stb    (count_stb),
-    .read_index  ({1'b0, reg_addr[2:0]}),
-    .read_valid  (count_valid),
-    .read_value  (count_value)
-  );
-
-  // register port, 0x0780 to 0x0787, all read only, a read answered by the
-  // counter bank four to six cycles later
-  logic owned;
-
-  assign owned     = (reg_addr[15:3] == 13'h00F0);
-  assign count_stb = reg_stb && owned && !reg_we && !rst;
+  // counters
+  logic [31:0] frames_received;
+  logic [15:0] frames_bad, dropped_address, dropped_type, dropped_arp, dropped_ip, dropped_udp;
+  logic [15:0] overflows;
 
   always_ff @(posedge clk) begin
-    reg_ack    <= (reg_stb && owned && reg_we) || count_valid;
-    reg_status <= (reg_we && !count_valid) ? 2'd3 : 2'd0;
-    reg_rdata  <= count_valid ? count_value : 32'd0;
+    if (state == PREAMBLE && rx_dv && rx_data == 8'hD5)
+      frames_received <= saturating_increment(frames_received);
+    if (count_bad)              frames_bad      <= saturating_increment16(frames_bad);
+    if (committed && msg_full) overflows       <= saturating_increment16(overflows);
+    if (count_address)          dropped_address <= saturating_increment16(dropped_address);
+    if (count_type)             dropped_type    <= saturating_increment16(dropped_type);
+    if (count_arp)              dropped_arp     <= saturating_increment16(dropped_arp);
+    if (count_ip)               dropped_ip      <= saturating_increment16(dropped_ip);
+    if (count_udp)              dropped_udp     <= saturating_increment16(dropped_udp);
+    if (rst) begin
+      frames_received <= '0;
+      frames_bad      <= '0;
+      dropped_address <= '0;
+      dropped_type    <= '0;
+      dropped_arp     <= '0;
+      dropped_ip      <= '0;
+      dropped_udp     <= '0;
+      overflows       <= '0;
+    end
+  end
+
+  // register port, 0x0780 to 0x0787, all read only
+  logic        owned;
+  logic [31:0] value;
+
+  assign owned = (reg_addr[15:3] == 13'h00F0);
+
+  always_comb begin
+    case (reg_addr[2:0])
+      3'd0:    value = frames_received;
+      3'd1:    value = {16'd0, frames_bad};
+      3'd2:    value = {16'd0, dropped_address};
+      3'd3:    value = {16'd0, dropped_type};
+      3'd4:    value = {16'd0, dropped_arp};
+      3'd5:    value = {16'd0, dropped_ip};
+      3'd6:    value = {16'd0, dropped_udp};
+      default: value = {16'd0, overflows};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    reg_ack    <= reg_stb && owned;
+    reg_status <= reg_we ? 2'd3 : 2'd0;
+    reg_rdata  <= reg_we ? 32'd0 : value;
     if (rst) reg_ack <= 1'b0;
   end
 
