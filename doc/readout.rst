@@ -396,19 +396,20 @@ Counters
 ~~~~~~~~
 
 The twelve counters of the controller, like the eight of the MAC's transmit
-side, are kept in a counter bank. Each counter has a 6-bit count of pending
-events in flip-flops. A scanner visits one counter a cycle, takes its pending
-count and adds it to the counter's 32-bit word in LUT RAM, saturating,
-through one shared adder. A read makes its counter the visit after the next,
-or one of the two after that while that counter's word is on its way back,
-and the answer leaves the register port three cycles after the visit.
+side, are kept in a counter bank. Each counter has a 7-bit count of pending
+events in flip-flops. Every third cycle a scanner visits one counter, takes
+its pending count and adds it to the counter's 32-bit word in LUT RAM,
+saturating, through one shared adder. A visit's word is written back before
+the next visit starts, so no visit waits for another. A read makes its
+counter the next visit, one to three cycles later, and the answer leaves the
+register port three cycles after the visit.
 
-Between two visits of a counter come at most 15 visits of the others and two
-stalls, and each read takes at most three cycles of the scan. Reads come no
-closer than five cycles apart, because the bus waits for the answer, so fewer
-than 64 events pass between two visits. The testbenches check that in every
-cycle, and the unit testbench's run with 3-bit pending counts must fail that
-check.
+A read takes one visit, and reads come no closer than six cycles apart,
+because the bus waits for the answer. The scan therefore moves on at least
+once in six cycles, so each of the twelve counters is visited within 80
+cycles of its last visit and fewer than 128 events pass between two visits. The
+testbenches check that in every cycle, and the unit testbench's run with
+3-bit pending counts must fail that check.
 
 Resets
 ~~~~~~

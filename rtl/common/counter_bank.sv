@@ -19,25 +19,28 @@ module counter_bank #(
   output logic [31:0]      read_value
 );
 
-  // A counter waits at most COUNT scan steps, two stalls and the steps taken
-  // by reads, and the register bus issues a read only after the last one has
-  // been answered, so fewer than 64 events come between two visits (checked
-  // below in simulation). The fault switch narrows the pending counts, which
-  // the check must catch.
+  // A visit takes every third cycle, and a read one visit. The register bus
+  // issues a read only after the last one has been answered, at least six
+  // cycles apart, so each of up to 16 counters is visited within 100 cycles
+  // and fewer than 128 events come between two visits (checked below in
+  // simulation).
+  // The fault switch narrows the pending counts, which the check must catch.
 `ifdef COUNTER_BANK_FAULT_SHORT
   localparam int PENDING = 3;
 `else
-  localparam int PENDING = 6;
+  localparam int PENDING = 7;
 `endif
 
   logic [31:0]        words [16];
   logic [15:0]        stored;
   logic [PENDING-1:0] pending [16];
 
-  logic       read_waiting, want_read, choice_valid;
-  logic [3:0] read_target, scan, choice;
-  logic [3:0] pick;
-  logic       pick_valid, pick_read, pick_stored;
+  logic        read_waiting, choice_valid;
+  logic [1:0]  phase;
+  logic [3:0]  read_target, scan, choice;
+  logic [15:0] target_hot, scan_hot, choice_hot;
+  logic [3:0]  pick;
+  logic        pick_valid, pick_read, pick_stored;
   logic [15:0] pick_hot;
 
   logic [31:0]        pick_base;
@@ -55,14 +58,14 @@ module counter_bank #(
   logic [31:0]        write_value;
 
   // The counter to visit is chosen a cycle ahead from registers, a waiting
-  // read first. A counter
-  // picked or being summed is not chosen again, because its word is read
-  // again only after the write-back.
+  // read first, in every third cycle. A word is then written back before it
+  // can be picked again, so no choice has to look at the visits in flight.
+  localparam logic [15:0] COUNTERS = 16'((17'd1 << COUNT) - 17'd1);
+
   always_comb begin
-    want_read    = read_waiting;
     choice       = read_waiting ? read_target : scan;
-    choice_valid = !rst && 32'(choice) < COUNT && !(pick_valid && pick == choice)
-                   && !(fold_valid && fold_index == choice);
+    choice_hot   = (read_waiting ? target_hot : scan_hot) & COUNTERS;
+    choice_valid = !rst && phase == 2'd0 && choice_hot != '0;
   end
 
   // The pick is also kept one-hot, and whether its word has been written,
@@ -70,16 +73,25 @@ module counter_bank #(
   always_ff @(posedge clk) begin
     pick        <= choice;
     pick_valid  <= choice_valid;
-    pick_read   <= choice_valid && want_read;
-    pick_hot    <= choice_valid ? 16'(1) << choice : '0;
+    pick_read   <= choice_valid && read_waiting;
+    pick_hot    <= choice_valid ? choice_hot : '0;
     pick_stored <= stored[choice] || (write_valid && write_index == choice);
-    if (read_stb) read_target <= read_index;
+    if (read_stb) begin
+      read_target <= read_index;
+      target_hot  <= 16'(1) << read_index;
+    end
     if (rst) begin
       read_waiting <= 1'b0;
+      phase        <= '0;
       scan         <= '0;
+      scan_hot     <= 16'd1;
     end else begin
+      phase        <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
       read_waiting <= read_stb || (read_waiting && !choice_valid);
-      if (choice_valid && !want_read) scan <= (32'(scan) == COUNT - 1) ? '0 : scan + 4'd1;
+      if (choice_valid && !read_waiting) begin
+        scan     <= (32'(scan) == COUNT - 1) ? '0 : scan + 4'd1;
+        scan_hot <= (32'(scan) == COUNT - 1) ? 16'd1 : scan_hot << 1;
+      end
     end
   end
 

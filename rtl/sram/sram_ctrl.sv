@@ -191,7 +191,8 @@ module sram_ctrl (
   logic        issue_write, issue_read;
   logic        cmd_valid, cmd_write;
   logic [18:0] cmd_addr;
-  logic [31:0] cmd_data;
+  logic [31:0] cmd_data, cmd_word;
+  logic        cmd_trailer;
   logic        write_slot;
 
   // A write may follow a write or an idle cycle, a read a read or an idle
@@ -205,7 +206,7 @@ module sram_ctrl (
 
   logic [2:0]  wr_state;
   logic [1:0]  wr_header;
-  logic [15:0] crc, crc_trailer, crc_part;
+  logic [15:0] crc, crc_part;
   logic        crc_pending;
   logic [19:0] free_now, free_less_one, free_less_two, acked_span;
   logic        took_word;
@@ -293,7 +294,7 @@ module sram_ctrl (
     endcase
     wr_word = wr_data;
     if (in_last && (wr_state == WR_FULL || wr_state == WR_SKIP)) begin
-      wr_word    = {in_data[31:16], crc_trailer};
+      wr_word    = {in_data[31:16], 16'h0};
       wr_is_last = 1'b1;
     end
   end
@@ -344,14 +345,14 @@ module sram_ctrl (
   // The CRC takes each written word a cycle later, from registers, and the
   // trailer folds in the word of the cycle before if it is still pending.
   // The step is linear, so the written word's part is formed as it is
-  // written and only the register's part is left for the next cycle, which
-  // keeps the trailer's path short. The register starts over as header 0 is
-  // written. No fold is pending then, because the word before was a trailer
-  // or none, and the trailer shares the register's step.
+  // written and only the register's part is left for the next cycle. The
+  // register starts over as header 0 is written. No fold is pending then,
+  // because the word before was a trailer or none. The trailer leaves the
+  // issue register with a zero CRC field, and the register, final by then,
+  // is put in on the way to the pins.
   logic [15:0] crc_step;
 
-  assign crc_step    = crc16_word(crc, 32'h0) ^ crc_part;
-  assign crc_trailer = crc_pending ? crc_step : crc;
+  assign crc_step = crc16_word(crc, 32'h0) ^ crc_part;
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;
@@ -631,9 +632,12 @@ module sram_ctrl (
     cmd_valid <= issue_write || issue_read;
     cmd_write <= issue_write;
     cmd_addr  <= 19'(issue_write ? write_ptr : read_ptr) & 19'(ring_mask >> 1);
-    cmd_data  <= wr_word;
+    cmd_data    <= wr_word;
+    cmd_trailer <= wr_is_last;
     last_read <= issue_read && !sram_rst;
   end
+
+  assign cmd_word = cmd_trailer ? {cmd_data[31:16], crc} : cmd_data;
 
   sram_phy phy (
     .clk             (clk_sram),
@@ -641,7 +645,7 @@ module sram_ctrl (
     .cmd_valid       (cmd_valid),
     .cmd_write       (cmd_write),
     .cmd_addr        (cmd_addr),
-    .cmd_data        (cmd_data),
+    .cmd_data        (cmd_word),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .rd_parity_error (rd_parity_error),
