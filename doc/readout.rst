@@ -342,7 +342,9 @@ flags ``| 0x09`` and length 5 in header 0, then headers 1 to 3, and the
 trailer is written when the stream's trailer arrives, while the words in
 between are taken and discarded. A dropped record is taken and discarded
 whole. The writer computes the CRC-16 over the words it writes and puts it in
-the low half of the trailer. The record's end pointer then waits six cycles
+the low half of the trailer. The trailer enters the issue register with that
+half zero, and the CRC register, which has folded the last word by the next
+cycle, fills it in on the way to the pin stages. The record's end pointer then waits six cycles
 in a delay line, the data phase of the trailer, before it is loaded into
 ``written``.
 

@@ -1,11 +1,11 @@
 // Saturating event counters kept in distributed RAM
 //
-// Each counter has a small count of pending events in flip-flops. A scanner
-// visits one counter a cycle, takes its pending count and adds it to the
-// counter's word in a 16-word LUT RAM, through the one shared adder. A read
-// makes its counter the next visit and returns the new sum four to six
-// cycles after the request, counting every event up to two cycles before the
-// visit. Counters named in NARROW are 16 bits wide and saturate at 16'hFFFF.
+// Each counter has a small count of pending events in flip-flops. Every
+// third cycle a scanner visits one counter, takes its pending count and adds
+// it to the counter's word in a 16-word LUT RAM, through the one shared
+// adder. A read makes its counter the next visit and returns the new sum four
+// to six cycles after the request, counting every event up to two cycles
+// before the visit. Counters named in NARROW are 16 bits wide and saturate at 16'hFFFF.
 module counter_bank #(
   parameter int          COUNT  = 16,
   parameter logic [15:0] NARROW = '0
@@ -23,8 +23,8 @@ module counter_bank #(
   // issues a read only after the last one has been answered, at least six
   // cycles apart, so each of up to 16 counters is visited within 100 cycles
   // and fewer than 128 events come between two visits (checked below in
-  // simulation).
-  // The fault switch narrows the pending counts, which the check must catch.
+  // simulation). The fault switch narrows the pending counts, which the
+  // check must catch.
 `ifdef COUNTER_BANK_FAULT_SHORT
   localparam int PENDING = 3;
 `else
