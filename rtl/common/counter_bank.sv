@@ -35,7 +35,7 @@ module counter_bank #(
   logic [15:0]        stored;
   logic [PENDING-1:0] pending [16];
 
-  logic        read_waiting, choice_valid;
+  logic        read_waiting, target_ok, choice_valid;
   logic [1:0]  phase;
   logic [3:0]  read_target, scan, choice;
   logic [15:0] target_hot, scan_hot, choice_hot;
@@ -65,7 +65,7 @@ module counter_bank #(
   always_comb begin
     choice       = read_waiting ? read_target : scan;
     choice_hot   = (read_waiting ? target_hot : scan_hot) & COUNTERS;
-    choice_valid = !rst && phase == 2'd0 && choice_hot != '0;
+    choice_valid = !rst && phase == 2'd0 && (target_ok || !read_waiting);
   end
 
   // The pick is also kept one-hot, and whether its word has been written,
@@ -79,6 +79,7 @@ module counter_bank #(
     if (read_stb) begin
       read_target <= read_index;
       target_hot  <= 16'(1) << read_index;
+      target_ok   <= 32'(read_index) < COUNT;
     end
     if (rst) begin
       read_waiting <= 1'b0;
