@@ -753,8 +753,10 @@ Its counters are 32 bits wide.
      - ``ACKS_STALE``: acknowledgements at or before ``acked``, ignored
 
 The counters saturate and clear with the sram domain. The pointers, the
-sequence numbers and the two RW registers do not. Every register answers one
-cycle after its access, and a write to a read-only one answers status 3.
+sequence numbers and the two RW registers do not. A counter read answers
+five to seven cycles after its access and counts the events up to a cycle
+between the access and the second after it. Every other access answers one
+cycle after it, and a write to a read-only register answers status 3.
 Addresses in ``0x0600-0x06FF`` not listed here get status 1.
 
 Records for the statistics are kept in the eth domain. A scan starts at every
@@ -823,8 +825,10 @@ cycles of the write, for the receive filter. The receive counters count each
 frame once, under the first rule it breaks (see *Specification*, section
 Ethernet). ``ARP_REPLIES``, ``REQUESTS_LOST``, ``EVENT_ERRORS``, ``FRAMES_BAD``,
 the ``DROPPED`` counters and ``OVERFLOWS`` are 16 bits wide and read zero in
-bits 31:16, the other counters 32 bits. Addresses between ``0x0700`` and
-``0x07FF`` that no table lists give status 1.
+bits 31:16, the other counters 32 bits. A read of a counter of the eth
+domain answers five to seven cycles after the access, and every other read in
+one. Addresses between ``0x0700`` and ``0x07FF`` that no table lists give
+status 1.
 
 .. list-table:: Ethernet
    :header-rows: 1
@@ -1034,7 +1038,8 @@ Where requests meet
      - The writer judges the record by the free space of the cycle before,
        without that acknowledgement.
    * - a register read of a pointer or counter in the cycle it changes
-     - The value before the change is returned.
+     - A pointer returns the value before the change. A counter may return
+       either.
    * - an event and a read of a counter kept in a block RAM
      - The read may miss the events of the last 64 cycles of the counter's
        domain, which it shows on a later read.

@@ -342,7 +342,9 @@ flags ``| 0x09`` and length 5 in header 0, then headers 1 to 3, and the
 trailer is written when the stream's trailer arrives, while the words in
 between are taken and discarded. A dropped record is taken and discarded
 whole. The writer computes the CRC-16 over the words it writes and puts it in
-the low half of the trailer. The record's end pointer then waits six cycles
+the low half of the trailer. The trailer enters the issue register with that
+half zero, and the CRC register, which has folded the last word by the next
+cycle, fills it in on the way to the pin stages. The record's end pointer then waits six cycles
 in a delay line, the data phase of the trailer, before it is loaded into
 ``written``.
 
@@ -379,7 +381,37 @@ sees a datagram only once its trailer is in, so a datagram is never cut
 short by the SRAM side. On the eth side a fetch engine copies the words of
 each committed datagram into a four-word queue, and the stream is served from
 the descriptor and that queue, so no output comes straight from the block
-RAM.
+RAM. The block's own output register holds the word in the cycle after it is
+read, so the fabric takes it from a register instead of the slow output of
+the array.
+
+The sequence numbers are 32 bits wide, and an acknowledgement is judged
+against ``acked``, ``high`` and ``send`` over all 32 bits, because a host can
+send any number. Between the board's own numbers the distance is bounded by
+the ring, so compares among them need fewer bits. Every record has at least
+five words (a header-only record is five), so a ring of 2^19 words holds at
+most 104,857 records. ``acked <= send <= high <= written`` always holds, so
+``high - send`` is below 2^17, and whether the sender is at ``high`` is
+decided from the low 17 bits of the two numbers.
+
+Counters
+~~~~~~~~
+
+The twelve counters of the controller, like the eight of the MAC's transmit
+side, are kept in a counter bank. Each counter has a 7-bit count of pending
+events in flip-flops. Every third cycle a scanner visits one counter, takes
+its pending count and adds it to the counter's 32-bit word in LUT RAM,
+saturating, through one shared adder. A visit's word is written back before
+the next visit starts, so no visit waits for another. A read makes its
+counter the next visit, one to three cycles later, and the answer leaves the
+register port three cycles after the visit.
+
+A read takes one visit, and reads come no closer than six cycles apart,
+because the bus waits for the answer. The scan therefore moves on at least
+once in six cycles, so each of the twelve counters is visited within 80
+cycles of its last visit and fewer than 128 events pass between two visits. The
+testbenches check that in every cycle, and the unit testbench's run with
+3-bit pending counts must fail that check.
 
 Resets
 ~~~~~~

@@ -51,6 +51,13 @@ module sram_ctrl (
 
   localparam int CYCLES_PER_US = 120;
 
+  // Records unacknowledged at most: a ring of 2^19 words holds fewer than
+  // 2^17 records of five words or more.
+  localparam int SEQ_WINDOW = 17;
+
+  // RING_SIZE takes 10 to 19
+  localparam logic [31:0] RING_SIZES = 32'h000F_FC00;
+
   // Cycles from the issue register to the end of a write's data phase at the
   // pins. The fault switch moves written at the command instead, which the
   // unit testbench must catch.
@@ -69,10 +76,6 @@ module sram_ctrl (
 
   function automatic logic seq_before(input logic [31:0] a, input logic [31:0] b);
     return $signed(a - b) < 0;
-  endfunction
-
-  function automatic logic [31:0] count_up(input logic [31:0] value);
-    return (value == '1) ? value : value + 1'b1;
   endfunction
 
   // ---------------------------------------------------------------- configuration
@@ -188,7 +191,8 @@ module sram_ctrl (
   logic        issue_write, issue_read;
   logic        cmd_valid, cmd_write;
   logic [18:0] cmd_addr;
-  logic [31:0] cmd_data;
+  logic [31:0] cmd_data, cmd_word;
+  logic        cmd_trailer;
   logic        write_slot;
 
   // A write may follow a write or an idle cycle, a read a read or an idle
@@ -202,14 +206,13 @@ module sram_ctrl (
 
   logic [2:0]  wr_state;
   logic [1:0]  wr_header;
-  logic [15:0] crc, crc_trailer;
-  logic [31:0] crc_word;
-  logic        crc_pending, crc_restart;
+  logic [15:0] crc, crc_part;
+  logic        crc_pending;
   logic [19:0] free_now, free_less_one, free_less_two, acked_span;
   logic        took_word;
   logic        fits_full, fits_header;
   logic        wr_wants, wr_takes, wr_discards, write_waiting;
-  logic [31:0] wr_word;
+  logic [31:0] wr_word, wr_data;
   logic        wr_is_last;
   logic [19:0] write_ptr_next;
 
@@ -232,10 +235,15 @@ module sram_ctrl (
   assign next_last  = skid_valid ? skid_last  : rec_last;
   assign in_load    = !in_valid || in_take;
 
+  // at least five words free, written as logic rather than a compare
+  function automatic logic fits_five(input logic [19:0] free);
+    return free[19:3] != '0 || (free[2] && free[1:0] != 2'd0);
+  endfunction
+
   assign fits_full_by   = {{4'b0, next_data[15:0]} <= free_less_two,
                            {4'b0, next_data[15:0]} <= free_less_one,
                            {4'b0, next_data[15:0]} <= free_now};
-  assign fits_header_by = {free_less_two >= 20'd5, free_less_one >= 20'd5, free_now >= 20'd5};
+  assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
 
   always_ff @(posedge clk_sram) begin
     if (sram_rst) begin
@@ -266,7 +274,7 @@ module sram_ctrl (
   always_comb begin
     wr_wants    = 1'b0;
     wr_discards = 1'b0;
-    wr_word     = in_data;
+    wr_data     = in_data;
     wr_is_last  = 1'b0;
     case (wr_state)
       WR_IDLE: begin
@@ -274,7 +282,7 @@ module sram_ctrl (
           wr_discards = 1'b1;
         end else begin
           wr_wants = 1'b1;
-          if (!fits_full) wr_word = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
+          if (!fits_full) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
         end
       end
       WR_FULL, WR_HEADER: wr_wants = 1'b1;
@@ -284,8 +292,9 @@ module sram_ctrl (
       end
       default: wr_discards = 1'b1;
     endcase
+    wr_word = wr_data;
     if (in_last && (wr_state == WR_FULL || wr_state == WR_SKIP)) begin
-      wr_word    = {in_data[31:16], crc_trailer};
+      wr_word    = {in_data[31:16], 16'h0};
       wr_is_last = 1'b1;
     end
   end
@@ -335,13 +344,21 @@ module sram_ctrl (
 
   // The CRC takes each written word a cycle later, from registers, and the
   // trailer folds in the word of the cycle before if it is still pending.
-  assign crc_trailer = crc_pending ? crc16_word(crc, crc_word) : crc;
+  // The step is linear, so the written word's part is formed as it is
+  // written and only the register's part is left for the next cycle. The
+  // register starts over as header 0 is written. No fold is pending then,
+  // because the word before was a trailer or none. The trailer leaves the
+  // issue register with a zero CRC field, and the register, final by then,
+  // is put in on the way to the pins.
+  logic [15:0] crc_step;
+
+  assign crc_step = crc16_word(crc, 32'h0) ^ crc_part;
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;
-    crc_restart <= wr_state == WR_IDLE;
-    crc_word    <= wr_word;
-    if (crc_pending) crc <= crc16_word(crc_restart ? 16'hFFFF : crc, crc_word);
+    crc_part    <= crc16_word(16'h0, wr_data);
+    if (wr_takes && wr_state == WR_IDLE) crc <= 16'hFFFF;
+    else if (crc_pending)                crc <= crc_step;
   end
 
   // commit of a record once the data phase of its trailer is over
@@ -411,8 +428,8 @@ module sram_ctrl (
   always_comb begin
     case ({last_issue, issue_read})
       2'b00:   gap_enough = read_gap != 20'd0;
-      2'b11:   gap_enough = read_gap > 20'd2;
-      default: gap_enough = read_gap > 20'd1;
+      2'b11:   gap_enough = read_gap[19:2] != '0 || read_gap[1:0] == 2'd3;
+      default: gap_enough = read_gap[19:1] != '0;
     endcase
   end
 
@@ -510,10 +527,11 @@ module sram_ctrl (
       timer_us    <= '0;
       timer_due   <= 1'b0;
     end else begin
-      timer_due <= timer_us >= ((timeout_us == '0) ? 32'd1 : timeout_us);
+      // timer_us >= max(timeout_us, 1), with no mux in front of the compare
+      timer_due <= timer_us >= timeout_us && (timer_us != '0 || timeout_us != '0);
       if (us_prescale == 7'(CYCLES_PER_US - 1)) begin
         us_prescale <= '0;
-        timer_us    <= count_up(timer_us);
+        timer_us    <= (timer_us == '1) ? timer_us : timer_us + 1'b1;
       end else begin
         us_prescale <= us_prescale + 1'b1;
       end
@@ -529,8 +547,6 @@ module sram_ctrl (
         // lost, and the next record takes the next number the host expects.
         ring_size   <= ring_size_cfg;
         write_ptr   <= '0;
-        write_ptr_plus <= 20'd1;
-        write_ptr_plus2 <= 20'd2;
         written_ptr <= '0;
         read_ptr    <= '0;
         sent_ptr    <= '0;
@@ -539,24 +555,16 @@ module sram_ctrl (
         next_seq    <= acked_seq;
         written_seq <= acked_seq;
         send_seq    <= acked_seq;
-        send_seq_plus <= acked_seq + 1'b1;
         high_seq    <= acked_seq;
       end else begin
         write_ptr <= written_ptr;
-        write_ptr_plus <= (written_ptr + 20'd1) & ring_mask;
-        write_ptr_plus2 <= (written_ptr + 20'd2) & ring_mask;
         next_seq  <= written_seq;
         read_ptr  <= acked_ptr;
         sent_ptr  <= acked_ptr;
         send_seq  <= acked_seq;
-        send_seq_plus <= acked_seq + 1'b1;
       end
     end else begin
       write_ptr <= write_ptr_next;
-      if (wr_takes) begin
-        write_ptr_plus  <= (write_ptr_plus + 20'd1) & ring_mask;
-        write_ptr_plus2 <= (write_ptr_plus2 + 20'd1) & ring_mask;
-      end
       if (wr_takes && wr_is_last) next_seq <= next_seq + 1'b1;
 
       if (commit_done) begin
@@ -571,27 +579,51 @@ module sram_ctrl (
         read_ptr <= acked_next;
         sent_ptr <= acked_next;
         send_seq <= acked_seq_next;
-        send_seq_plus <= acked_seq_next + 1'b1;
       end else begin
         if (issue_read) read_ptr <= (read_ptr + 1'b1) & ring_mask;
         if (take_last) begin
           sent_ptr <= record_end;
           send_seq <= send_seq_plus;
-          send_seq_plus <= send_seq_plus + 1'b1;
           if (at_high) begin
             high_ptr <= record_end;
-            high_seq <= send_seq + 1'b1;
+            high_seq <= send_seq_plus;
           end
         end
       end
     end
   end
 
+  // write + 1 and write + 2, each from one adder: from written after a
+  // reset or one step on at each write, and 1 and 2 for a new ring size
+  logic [19:0] plus_base, plus2_base;
+
+  assign plus_base  = sram_rst ? written_ptr : write_ptr_plus;
+  assign plus2_base = sram_rst ? written_ptr : write_ptr_plus2;
+
+  always_ff @(posedge clk_sram) begin
+    if (sram_rst && ring_size != ring_size_cfg) begin
+      write_ptr_plus  <= 20'd1;
+      write_ptr_plus2 <= 20'd2;
+    end else if (sram_rst || wr_takes) begin
+      write_ptr_plus  <= (plus_base + 20'd1) & ring_mask;
+      write_ptr_plus2 <= (plus2_base + (sram_rst ? 20'd2 : 20'd1)) & ring_mask;
+    end
+  end
+
+  // send_seq_plus follows send_seq a cycle late. It is used where a record
+  // ends and, through apply_past_next, where a record ends in the cycle of
+  // an acknowledgement's compare. send_seq moves only at those ends and at
+  // a rewind, and the next record ends at least five cycles later.
+  always_ff @(posedge clk_sram) begin
+    send_seq_plus <= send_seq + 1'b1;
+  end
+
   // The sender is at high when its next record is a new one. The comparison
   // is a cycle old, which is safe because records are at least five words
-  // and a rewind blocks the sender for longer.
+  // and a rewind blocks the sender for longer. high is never 2^SEQ_WINDOW
+  // or more records ahead of send, so the low bits decide.
   always_ff @(posedge clk_sram) begin
-    at_high <= (send_seq == high_seq);
+    at_high <= (send_seq[SEQ_WINDOW-1:0] == high_seq[SEQ_WINDOW-1:0]);
   end
 
   // ---------------------------------------------------------------- SRAM commands
@@ -600,9 +632,12 @@ module sram_ctrl (
     cmd_valid <= issue_write || issue_read;
     cmd_write <= issue_write;
     cmd_addr  <= 19'(issue_write ? write_ptr : read_ptr) & 19'(ring_mask >> 1);
-    cmd_data  <= wr_word;
+    cmd_data    <= wr_word;
+    cmd_trailer <= wr_is_last;
     last_read <= issue_read && !sram_rst;
   end
+
+  assign cmd_word = cmd_trailer ? {cmd_data[31:16], crc} : cmd_data;
 
   sram_phy phy (
     .clk             (clk_sram),
@@ -610,7 +645,7 @@ module sram_ctrl (
     .cmd_valid       (cmd_valid),
     .cmd_write       (cmd_write),
     .cmd_addr        (cmd_addr),
-    .cmd_data        (cmd_data),
+    .cmd_data        (cmd_word),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .rd_parity_error (rd_parity_error),
@@ -625,11 +660,13 @@ module sram_ctrl (
 
   // ---------------------------------------------------------------- counters
 
-  logic [31:0] header_only_count, dropped_count, ack_error_count, rewind_count;
-  logic [31:0] records_written, records_sent, words_written, words_read;
-  logic [31:0] cycles_data, cycles_busy, parity_errors, acks_stale;
+  localparam int HEADER_ONLY = 0, DROPPED = 1, ACK_ERRORS = 2, REWINDS = 3, RECORDS_WRITTEN = 4,
+                 RECORDS_SENT = 5, WORDS_WRITTEN = 6, WORDS_READ = 7, CYCLES_DATA = 8,
+                 CYCLES_BUSY = 9, PARITY_ERRORS = 10, ACKS_STALE = 11;
+
+  logic [11:0] count_event;
   logic [19:0] occupancy, occupancy_max;
-  logic        busy;
+  logic        busy, header_decided;
 
   // Busy: a write or a read waits for the bus, or the bus moves a word.
   assign busy = write_waiting || read_wanted;
@@ -637,87 +674,93 @@ module sram_ctrl (
   // The bus counters follow the issue register, a cycle after the decision.
   logic busy_last;
 
+  assign header_decided = in_take && wr_state == WR_IDLE && in_first && !fits_full;
+
+  assign count_event[HEADER_ONLY]     = header_decided && fits_header;
+  assign count_event[DROPPED]         = header_decided && !fits_header;
+  assign count_event[ACK_ERRORS]      = ack_error;
+  assign count_event[REWINDS]         = rewind_now;
+  assign count_event[RECORDS_WRITTEN] = commit_done;
+  assign count_event[RECORDS_SENT]    = take_last;
+  assign count_event[WORDS_WRITTEN]   = cmd_valid && cmd_write;
+  assign count_event[WORDS_READ]      = cmd_valid && !cmd_write;
+  assign count_event[CYCLES_DATA]     = cmd_valid;
+  assign count_event[CYCLES_BUSY]     = busy_last;
+  assign count_event[PARITY_ERRORS]   = rd_parity_error;
+  assign count_event[ACKS_STALE]      = ack_stale;
+
   always_ff @(posedge clk_sram) begin
     busy_last <= busy && !sram_rst;
     occupancy <= (write_ptr - acked_ptr) & ring_mask;
-    if (sram_rst) begin
-      header_only_count <= '0;
-      dropped_count     <= '0;
-      ack_error_count   <= '0;
-      rewind_count      <= '0;
-      records_written   <= '0;
-      records_sent      <= '0;
-      words_written     <= '0;
-      words_read        <= '0;
-      cycles_data       <= '0;
-      cycles_busy       <= '0;
-      parity_errors     <= '0;
-      acks_stale        <= '0;
-      occupancy_max     <= '0;
-    end else begin
-      if (in_take && wr_state == WR_IDLE && in_first) begin
-        if (!fits_full && fits_header) header_only_count <= count_up(header_only_count);
-        if (!fits_full && !fits_header) dropped_count <= count_up(dropped_count);
-      end
-      if (ack_error)           ack_error_count <= count_up(ack_error_count);
-      if (ack_stale)           acks_stale      <= count_up(acks_stale);
-      if (rewind_now)          rewind_count    <= count_up(rewind_count);
-      if (commit_done)         records_written <= count_up(records_written);
-      if (take_last)           records_sent    <= count_up(records_sent);
-      if (cmd_valid && cmd_write)  words_written <= count_up(words_written);
-      if (cmd_valid && !cmd_write) words_read    <= count_up(words_read);
-      if (cmd_valid)               cycles_data   <= count_up(cycles_data);
-      if (busy_last)               cycles_busy   <= count_up(cycles_busy);
-      if (rd_parity_error)     parity_errors   <= count_up(parity_errors);
-      if (occupancy > occupancy_max) occupancy_max <= occupancy;
-    end
+    if (sram_rst) occupancy_max <= '0;
+    else if (occupancy > occupancy_max) occupancy_max <= occupancy;
   end
+
+  logic        count_stb, count_valid;
+  logic [3:0]  count_index;
+  logic [31:0] count_value;
+
+  counter_bank #(.COUNT(12)) counters (
+    .clk         (clk_sram),
+    .rst         (sram_rst),
+    .count_event (count_event),
+    .read_stb    (count_stb),
+    .read_index  (count_index),
+    .read_valid  (count_valid),
+    .read_value  (count_value)
+  );
 
   // ---------------------------------------------------------------- registers
 
-  logic        reg_owned, reg_writable;
+  // A counter is read from the counter bank, which answers four to six
+  // cycles later. Every other register answers in the cycle after the strobe.
+  logic        reg_owned, reg_writable, reg_counter;
   logic [31:0] reg_value;
 
   always_comb begin
     reg_owned    = 1'b1;
     reg_writable = 1'b0;
+    reg_counter  = 1'b0;
     reg_value    = '0;
+    count_index  = '0;
     case (reg_addr)
       16'h0600: reg_value = {12'b0, write_ptr};
       16'h0601: reg_value = {12'b0, written_ptr};
       16'h0602: reg_value = {12'b0, read_ptr};
       16'h0603: reg_value = {12'b0, sent_ptr};
       16'h0604: reg_value = {12'b0, acked_ptr};
-      16'h0605: reg_value = header_only_count;
-      16'h0606: reg_value = dropped_count;
-      16'h0607: reg_value = ack_error_count;
+      16'h0605: begin reg_counter = 1'b1; count_index = 4'(HEADER_ONLY); end
+      16'h0606: begin reg_counter = 1'b1; count_index = 4'(DROPPED); end
+      16'h0607: begin reg_counter = 1'b1; count_index = 4'(ACK_ERRORS); end
       16'h0608: begin reg_value = timeout_us; reg_writable = 1'b1; end
       16'h0609: begin reg_value = {27'b0, ring_size_cfg}; reg_writable = 1'b1; end
-      16'h060A: reg_value = rewind_count;
-      16'h060B: reg_value = records_written;
-      16'h060C: reg_value = records_sent;
-      16'h060D: reg_value = words_written;
-      16'h060E: reg_value = words_read;
+      16'h060A: begin reg_counter = 1'b1; count_index = 4'(REWINDS); end
+      16'h060B: begin reg_counter = 1'b1; count_index = 4'(RECORDS_WRITTEN); end
+      16'h060C: begin reg_counter = 1'b1; count_index = 4'(RECORDS_SENT); end
+      16'h060D: begin reg_counter = 1'b1; count_index = 4'(WORDS_WRITTEN); end
+      16'h060E: begin reg_counter = 1'b1; count_index = 4'(WORDS_READ); end
       16'h060F: reg_value = {12'b0, occupancy};
       16'h0610: reg_value = {12'b0, occupancy_max};
-      16'h0611: reg_value = cycles_data;
-      16'h0612: reg_value = cycles_busy;
-      16'h0613: reg_value = parity_errors;
+      16'h0611: begin reg_counter = 1'b1; count_index = 4'(CYCLES_DATA); end
+      16'h0612: begin reg_counter = 1'b1; count_index = 4'(CYCLES_BUSY); end
+      16'h0613: begin reg_counter = 1'b1; count_index = 4'(PARITY_ERRORS); end
       16'h0614: reg_value = {12'b0, high_ptr};
       16'h0615: reg_value = written_seq;
       16'h0616: reg_value = acked_seq;
-      16'h0617: reg_value = acks_stale;
+      16'h0617: begin reg_counter = 1'b1; count_index = 4'(ACKS_STALE); end
       default:  reg_owned = 1'b0;
     endcase
   end
 
+  assign count_stb = reg_stb && reg_counter && !reg_we && !sram_rst;
+
   always_ff @(posedge clk_sram) begin
-    reg_ack    <= reg_stb && reg_owned && !sram_rst;
-    reg_status <= (reg_we && !reg_writable) ? 2'd3 : 2'd0;
-    reg_rdata  <= reg_we ? '0 : reg_value;
+    reg_ack    <= (reg_stb && reg_owned && !count_stb && !sram_rst) || (count_valid && !sram_rst);
+    reg_status <= (reg_we && !reg_writable && !count_valid) ? 2'd3 : 2'd0;
+    reg_rdata  <= count_valid ? count_value : reg_we ? '0 : reg_value;
     if (reg_stb && reg_we && !sram_rst) begin
       if (reg_addr == 16'h0608) timeout_us <= reg_wdata;
-      if (reg_addr == 16'h0609 && reg_wdata >= 32'd10 && reg_wdata <= 32'd19)
+      if (reg_addr == 16'h0609 && reg_wdata[31:5] == '0 && RING_SIZES[reg_wdata[4:0]])
         ring_size_cfg <= reg_wdata[4:0];
     end
   end
