@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 a second reading settled four more cases (R1 to R4). A later check of the bank
-reuse margin added R5, and building and joining the readout units added R6
-to R9. Each row gives the case that fails without the fix, its severity, the
+reuse margin added R5, and building, joining and fitting the readout units added R6
+to R11. Each row gives the case that fails without the fix, its severity, the
 fix or the reason for none, and the tests or runs that exist for it with their
 results at commit fbf572d. Plain names are cases of the top-level testbench
 (``make tb``). Unit tests are named by their make target (``hit-unit``,
@@ -290,12 +290,30 @@ it.
        record was flagged reused.
      - medium
      - After 1,023 crossings of loss a bank's reads are incomplete and never
-       stale, and empty, because an entry whose tag matches then holds a
-       crossing 4,096 older (the full run's event 125).
+       stale.
      - the full-ring run (records every 160 crossings with the lanes lost),
        and a 24-record cut of it
-     - the cut passes its records after the fix; the full run still fails
-       for its case (see the readout record)
+     - the cut passes its records after the fix
+   * - R10
+     - The same run with the model's sender timer: every 128th record held a
+       cluster more than the model's. After the long loss a window crossing
+       fell 4,096 crossings after one the lane had written before it was
+       lost, the entry's tag matched, and the bank returned the old cluster.
+     - medium
+     - After 1,023 crossings of loss a bank uses no entry until its lane
+       aligns again.
+     - ``hit-unit`` (the long-loss reads must be empty), the full-ring run
+     - both pass (full-ring run at 7892a69)
+   * - R11
+     - The whole board with the readout units took 106 % of the device's
+       logic cells, and no seed could place it.
+     - high
+     - The builder, crossbar, hit lanes, register blocks, SRAM controller and
+       timing block were rebuilt for area with their function unchanged,
+       counters moved into RAMs, and the carry chains' ends are built so
+       that nextpnr adds no cells to them.
+     - ``make pnr`` of the whole board
+     - see the tenth run's record
 
 In ``r3_corrupt_bx`` the extension rule of the data formats chapter maps the
 byte ``0xCC`` in a frame that starts at crossing 1000 to crossing 1228, not

@@ -74,6 +74,24 @@ FAIL smoke no frame alignment: never three idle frames in a row with good CRC (2
   primitives=0 ... missing=20 expected=20 ... frames=0
 ```
 
+## Rebuilt carry chains
+
+From commit 8f898f2 the netlist runs read the synthesis output with its
+carry chains rebuilt by `syn/carry_ends.py heads` (each chain that starts
+from a constant carry makes it in a first half-slice, and a read last carry
+leaves through a half-slice as a sum). At commit 7892a69, from a clean
+export, `make netlist-smoke` passed on that netlist in 726 s and 3.7 GB, and
+the copy with one expected bit flipped failed as it must:
+
+```
+PASS smoke primitives=20 timeouts=0 mismatches=0 missing=0 expected=20 latency=32..32 frames=784 ...
+PASS smoke_bitflip failed as it must: track 00 arrival 117: frame a05000011140113, expected a05000011040144 ...
+```
+
+The netlist given to nextpnr differs from this one only in the carry inputs
+of those chains and in unread carry outputs, which it leaves unconnected;
+`syn/carry_ends.py verify` checks that, and no simulation covers it.
+
 ## Not checked
 
 The netlist carries no routing or cell delays, so this run checks the logic

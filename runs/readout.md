@@ -96,10 +96,33 @@ still places (events 2182 to 2184) are dropped. `HEADER_ONLY`,
 register read equals the model's. A 140-record cut of the case without the
 stall gives the same first failure at event 125 in a run of 59 s.
 
-The case stays a listed miss until the bank no longer returns a cluster
-from an entry written 4096 crossings before a long loss. The model's sender
-times are nominal: it takes a datagram to start once its record is written
-and the line is free, and ignores the records already committed to the
-transmit buffer when a rewind comes, so the duplicates and the drain time
-are close figures, not exact ones. Lost frames while the ring is full are
-still not modelled, and the generator refuses such a case.
+The model's sender times are nominal: it takes a datagram to start once its
+record is written and the line is free, and ignores the records already
+committed to the transmit buffer when a rewind comes, so the duplicates and
+the drain time are close figures, not exact ones. Lost frames while the ring
+is full are still not modelled, and the generator refuses such a case.
+
+### After the bank fix
+
+From commit 86cef19 a bank uses no entry after a loss of more than 1,023
+crossings until its lane aligns again (review row R10). The full case was
+run again at commit 7892a69, from a clean export, with the same two commands:
+
+```
+PASS rate_stall primitives=8 timeouts=0 mismatches=0 missing=0 expected=8 latency=32..32 ...
+  eth_frames_in=3114 eth_frames_out=2079 sram_writes=524285 sram_reads=750138
+  records=2185 duplicates=918 gaps=0 acks=2068 records_compared=2185 records_expected=2185 records_differing=0
+1 passed, 0 failed
+1810.45 s
+```
+
+| Figure | Model | Board at 7892a69 |
+|---|---|---|
+| words written into the ring | 524,285 | 524,285 |
+| records the host received, equal to the model's | 2,185 | 2,185 |
+| duplicates the host dropped | 922 | 918 |
+| records that differ | | 0 |
+
+Every record arrives once, in order and bit for bit equal to the model's,
+with the header-only and dropped records where the model puts them, and the
+register reads at the end equal the model's. The case passes.
