@@ -36,8 +36,9 @@ Verilator 5.046, Icarus Verilog 13 and Python 3.11 with numpy and pytest.
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
 what is missing, runs synthesis in the background and the other targets of
 `make ci` three at a time, and closes with a count of passed and failed
-targets. At commit 2add405 it took 17.3 minutes on 15 cores from a clean
-clone with an empty HOME (28 targets, all passed):
+targets. At commit 7892a69 it took 19.5 minutes on 15 cores from a clean
+clone with an empty HOME, beside place-and-route runs on the same machine
+(29 targets, all passed):
 
 | Target | What it checks |
 |---|---|
@@ -86,12 +87,12 @@ Each figure names the commit it was made at and the record that holds it.
 | Testbench line coverage of the RTL | 91.5 % (3,395 of 3,709 lines, Verilator, 24 cases) | ed1e742 | `make tb-cov` |
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values | a63816a | `make tb-4state` |
 | Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault | 7a52a6d | `runs/netlist_smoke.md` |
-| Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.5 / 105.4 / 114.9 MHz (seed 2 misses), engine 121.1 / 125.9 / 122.1 MHz on seeds 1-3 | 1257351 | `make match-ooc`, `runs/pnr_seventh/record.md` |
-| Out path, lane receiver and MAC timed alone | out path 165.6 / 160.8 MHz (out), 175.9 / 189.0 MHz (track); lane receiver 162.2 MHz and bank 112.2 MHz; MAC 170.0-182.8 MHz (eth) and 168.3-176.9 MHz (eth_rx) on four seeds against 167 | 1257351, b287441, 0027d96 | `make out-ooc`, `make hit-ooc`, `runs/ooc_eth.md` |
+| Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 111.9 / 113.9 / 116.9 MHz on seeds 1-3 after its area work; engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
+| Out path, lane receiver, bank, MAC and register blocks timed alone | out path 165.6 / 160.8 MHz (out), 175.9 / 189.0 MHz (track); after the area work lane receiver 173.3 / 177.2 / 174.8 MHz of 160 and bank 113.5 / 116.7 / 116.0 MHz of 107; MAC 173.9 / 188.4 MHz (eth) and 181.2 / 167.1 MHz (eth_rx) of 167; link register block 221.6 / 221.8 of 160, match register block 153.1 / 140.6 of 107 | 1257351, 944e47b, 0988975, 5f4d3ba | `make out-ooc`, `make hit-ooc`, `runs/ooc_hit.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Every port on the frozen pinout with its I/O standard | 109 ports on 138 balls, checked against the package database and by nextpnr; every SRAM and PHY pin now driven by its unit | 2479a71, fbf572d | `make pins-check`, `make pack` |
 | Readout protocol model-checked before its RTL | two Murphi models pass in 9 s and under 1 s, and fail on a seeded bug; each of their decisions is a test of the model and of `sram-unit` | 2479a71 | `runs/model_check.md` |
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing; the busiest lane reaches its link capacity at 0.13 | 1aaac6c, 8ca14ca | `runs/physics.md` |
-| Planted bugs caught | 7 of 7 (one in the pinout, one in each readout unit) | fbf572d | `tests/planted/bugs.tsv` |
+| Planted bugs caught | 7 of 7 (one in the pinout, one in each readout unit) | 7892a69 | `tests/planted/bugs.tsv` |
 | Every clock met on the committed seed and one other, hold too, no allow-fail, all four seeds reported, for the design without the readout units | seeds 1, 2 and 4 meet every clock (match 89.6-92.8 MHz, hitl 129.8-135.5, hitr 129.2-139.7, track 131.7-151.3, out 139.9-153.3) with no hold violation; seed 3 misses the match clock at 77.5 MHz; 69 % of the logic cells; the bitstream packs | b287441 | `runs/pnr_eighth/record.md` |
 | Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441 | `runs/hold_check.md` |
 
@@ -99,16 +100,16 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met | not met: with the readout units the design takes 97 % of the LUT4s before packing and 106 % of the logic cells, and no seed finds a legal placement | 9a59a9a | `runs/pnr_ninth/record.md` |
-| Resources within the requirements' estimates | 79,686 LUT equivalents (55,734 LUT4, 11,604 carry cells) against 50,100 LUTs, 154 of 136 block RAMs, 33 of 96 multipliers | 9a59a9a | `runs/pnr_ninth/record.md` |
-| Event builder, SRAM controller and register bus timed alone at a third above their clocks | builder 95.8 / 95.4 MHz of 107, SRAM controller 133.6-140.3 MHz of 160 (eth side 166.8-167.7 of 167), register bus eth side 149.8 MHz of 167 | 0713228, 81b8360, 10cb8b9 | `runs/ooc_evb.md`, `runs/ooc_sram.md`, `runs/ooc_regs.md` |
+| The whole board placed and routed, every clock met | not met: after the area work the board places on every seed (81 % of the logic cells, against 106 % in the ninth run), but it does not route in the time the run had: after about 87 minutes of routing router1 still had 59,585 to 155,152 of about 294,000 arcs left on the four seeds, and router2's overuse rose again after its seventh to tenth iteration. After placement nextpnr estimates the match clock at 45.5-48.7 MHz of 80 (it routed about half as fast again in earlier runs) | 7892a69 | `runs/pnr_tenth/record.md` |
+| Resources within the requirements' estimates | 63,000 LUT equivalents (42,950 LUT4, 9,366 carry cells, 659 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 68,148 of the device's 83,640 logic cells (81 %), down from 89,292 (106 %) | 7892a69 | `runs/pnr_tenth/record.md` |
+| Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Clock crossings bounded in the routed delays | the check runs, and the eighth run fails it five times: the match reset reaches a lane FIFO's reset synchronizer in 8.78 ns against 8.33, and the track toggle sampler is not proven against 4.17 ns | b287441 | `runs/cdc_check.md` |
-| Release run of `make full` from a clean checkout | not done, because the board does not fit | | |
+| Release run of `make full` from a clean checkout | not done, because the board does not route | | |
 
 ## Known issues
 
-- The whole board does not fit the device (ninth run): 97 % of the LUT4s before packing and 106 % of the logic cells, so no seed places and no clock of the whole board has a figure. The event builder takes 10,500 LUT equivalents against a share of about 1,500, the register blocks 4,500 and the SRAM controller 3,400, and the table write ports and lane counters added about 4,800 to the matching and hit paths. One attempt was made, synthesis with wide-function muxes, which saved nothing. Fewer accept slots and one shared return buffer in the builder, counters in distributed RAM, and registered read multiplexers per register block are the next changes.
-- The timing figures of the eighth run (every clock met on seeds 1, 2 and 4) are for the design without the readout units. Alone, the builder reaches 95.8 MHz of 107, the SRAM controller 133.6 MHz of 160 and the register bus's eth side 149.8 MHz of 167.
+- The whole board does not route (tenth run, 7892a69). Two attempts have been made at the whole board with every unit in: the ninth run did not fit (106 % of the logic cells), and after the area work (79,686 to 63,000 LUT equivalents, carry-chain ends built for nextpnr) the tenth places every seed at 81 % but routes too slowly to finish: after about 87 minutes router1 still had 59,585 to 155,152 of 294,000 arcs to route on the four seeds, and router2 on the same placements did not converge. No clock of the whole board has a routed figure. The crossbar's return merges (eight 16-to-1 selections of 38-bit beats from banks spread over the die) and the hit lanes' banks carry most of the long wires. The next changes with the most behind them are a floorplan that keeps each bank beside its block RAM row and the engines and crossbar between them, fewer bits through the crossbar's merges, and enough area back to return to the eighth run's 69 %, which met every clock.
+- Alone, the builder reaches 104.0 MHz of 107 at best, the SRAM controller 140.7 MHz of 160 (its area work left it slower on average, 137.2 against 140.6 MHz over four seeds, on paths it did not change) and the register bus's eth side 165.0 MHz of 167, where the worst path starts at the statistics address list's block RAM.
 - `rate_stall` passed only after two fixes it found in the board (review rows R9 and R10: a long lane loss made reads stale, and then returned a cluster from an entry written 4,096 crossings earlier) and one in the model (the sender's retransmit timer and the drain time at line rate). The model's sender times are nominal, so its duplicate count (922) is close to the board's (918), not equal, and the comparison does not depend on it. With records of 245 words every 130 crossings the builder fell behind its primitive log, which is why the case spaces them by 160; the builder assembles about one word a match cycle.
 - Beside the builder's reads the longest engine job took 40 of its 44 cycles in `evb-unit` (25 without). The cap limits the builder's requests, not their beats, and no test measures it on the whole matching path.
 - The builder finds the slowest lane over four cycles with seven crossings of margin, so a window held back by a slow lane may be read up to four crossings later than before; it compares oldest crossings directly when it picks between ready slots, and answers register reads four cycles after the access. The crossbar's return buffers take credits, and on the board the builder's return port is always ready, so synthesis removes the spare slice entry; the paths through the credit count were not timed alone.
@@ -131,7 +132,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The model's read schedule of the builder leaves out engine-slowed bank requests, return-buffer back-pressure and the wait after a match reset; `r_l2_burst` depends on it, and its pairs at lag 240 are closer than A8 allows. The model does not detect lane loss after 64 crossings without an idle word.
 - A bad frame's corrupt marks reach 32 crossings ahead and can cut an event record at a large accept lag (review row R5); not fixed, and no top-level case sends such a frame.
 - After the first alignment a bank reports crossings before it as incomplete where the model says stale. The primitive is the same.
-- The bank alone misses 107 MHz on one of three seeds, and the crossbar on one of three (105.4 MHz).
+- The crossbar's worst path alone is now the merge loop (8.9 ns at 107 MHz); the bank and the crossbar meet 107 MHz alone on every seed tried.
 - ecppack cannot encode I/O registers in the bank 8 configuration tiles, so the SRAM address pins there are driven from fabric registers.
 - Icarus cannot parse the RTL's assignment patterns, so the four-state run uses the netlist that yosys elaborates, before technology mapping.
 - Planted fault p2 was missed by the top-level cases (none moves the master counter after its first marker); the marker correction test was written for it. Fault p1, a moved ball, is caught by the regeneration diff of the generated pinout before the pin checker runs. Faults p4 and p5 passed their unit tests until a test was added for each.
