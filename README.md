@@ -82,7 +82,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s) | 7892a69 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
-| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R9 found while building it | fbf572d | `doc/design_review.rst` |
+| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, stays open (see below) | fbf572d, 7892a69 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 primitives all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss | 86f9e2b | `runs/rates.md` |
 | Testbench line coverage of the RTL | 91.5 % (3,395 of 3,709 lines, Verilator, 24 cases) | ed1e742 | `make tb-cov` |
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values | a63816a | `make tb-4state` |
@@ -100,7 +100,7 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met | not met: after the area work the board places on every seed (81 % of the logic cells, against 106 % in the ninth run), but it does not route in the time the run had: after about 87 minutes of routing router1 still had 59,585 to 155,152 of about 294,000 arcs left on the four seeds, and router2's overuse rose again after its seventh to tenth iteration. After placement nextpnr estimates the match clock at 45.5-48.7 MHz of 80 (it routed about half as fast again in earlier runs) | 7892a69 | `runs/pnr_tenth/record.md` |
+| The whole board placed and routed, every clock met | not met: after the area work the board places on every seed (81 % of the logic cells, against 106 % in the ninth run), but it does not route in the time the run had: after about 87 minutes of routing router1 still had 59,585 to 155,152 of about 294,000 arcs left on the four seeds, and router2's overuse rose again after its seventh to tenth iteration. After placement nextpnr estimates the match clock at 45.5-48.7 MHz of 80 (in the sixth run the routed figure came out about 1.4 times that estimate) | 7892a69 | `runs/pnr_tenth/record.md` |
 | Resources within the requirements' estimates | 63,000 LUT equivalents (42,950 LUT4, 9,366 carry cells, 659 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 68,148 of the device's 83,640 logic cells (81 %), down from 89,292 (106 %) | 7892a69 | `runs/pnr_tenth/record.md` |
 | Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Clock crossings bounded in the routed delays | the check runs, and the eighth run fails it five times: the match reset reaches a lane FIFO's reset synchronizer in 8.78 ns against 8.33, and the track toggle sampler is not proven against 4.17 ns | b287441 | `runs/cdc_check.md` |
@@ -108,7 +108,7 @@ Each figure names the commit it was made at and the record that holds it.
 
 ## Known issues
 
-- The whole board does not route (tenth run, 7892a69). Two attempts have been made at the whole board with every unit in: the ninth run did not fit (106 % of the logic cells), and after the area work (79,686 to 63,000 LUT equivalents, carry-chain ends built for nextpnr) the tenth places every seed at 81 % but routes too slowly to finish: after about 87 minutes router1 still had 59,585 to 155,152 of 294,000 arcs to route on the four seeds, and router2 on the same placements did not converge. No clock of the whole board has a routed figure. The crossbar's return merges (eight 16-to-1 selections of 38-bit beats from banks spread over the die) and the hit lanes' banks carry most of the long wires. The next changes with the most behind them are a floorplan that keeps each bank beside its block RAM row and the engines and crossbar between them, fewer bits through the crossbar's merges, and enough area back to return to the eighth run's 69 %, which met every clock.
+- The whole board does not route (tenth run, 7892a69). Two attempts have been made at the whole board with every unit in: the ninth run did not fit (106 % of the logic cells), and after the area work (79,686 to 63,000 LUT equivalents, carry-chain ends built for nextpnr) the tenth places every seed at 81 % but routes too slowly to finish: after about 87 minutes router1 still had 59,585 to 155,152 of 294,000 arcs to route on the four seeds, and router2 on the same placements did not converge. No clock of the whole board has a routed figure. Which wires are congested was not measured (the run has no congestion map); the crossbar's return merges (eight 16-to-1 selections of 38-bit beats from banks spread over the die) are the likeliest. The next changes with the most behind them are a floorplan that keeps each bank beside its block RAM row and the engines and crossbar between them, fewer bits through the crossbar's merges, and enough area back to return to the eighth run's 69 %, which met every clock.
 - Alone, the builder reaches 104.0 MHz of 107 at best, the SRAM controller 140.7 MHz of 160 (its area work left it slower on average, 137.2 against 140.6 MHz over four seeds, on paths it did not change) and the register bus's eth side 165.0 MHz of 167, where the worst path starts at the statistics address list's block RAM.
 - `rate_stall` passed only after two fixes it found in the board (review rows R9 and R10: a long lane loss made reads stale, and then returned a cluster from an entry written 4,096 crossings earlier) and one in the model (the sender's retransmit timer and the drain time at line rate). The model's sender times are nominal, so its duplicate count (922) is close to the board's (918), not equal, and the comparison does not depend on it. With records of 245 words every 130 crossings the builder fell behind its primitive log, which is why the case spaces them by 160; the builder assembles about one word a match cycle.
 - Beside the builder's reads the longest engine job took 40 of its 44 cycles in `evb-unit` (25 without). The cap limits the builder's requests, not their beats, and no test measures it on the whole matching path.

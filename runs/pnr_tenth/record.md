@@ -108,10 +108,11 @@ change to make.
 
 ## Cause and what follows
 
-The board now fits, but at 81 % of the logic cells with the crossbar's
-return merges (eight 16-to-1 selections of 38-bit beats, each from all
-sixteen banks) and the lanes' 144 block RAMs spread over four rows, its
-wiring is too dense for the router. The eighth run, at 69 % and without the
+The board now fits, but at 81 % of the logic cells its wiring is too dense
+for the router. Which wires are congested was not measured (no congestion
+map was written); the likeliest are the crossbar's return merges (eight
+16-to-1 selections of 38-bit beats, each from all sixteen banks) and the
+lanes' 144 block RAMs spread over four rows. The eighth run, at 69 % and without the
 readout units, met every clock. The next changes with the most behind them
 are a floorplan that keeps each bank and its lane next to its block RAM row
 and the engines and crossbar between them, fewer bits through the merges,
