@@ -44,6 +44,22 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // crossing number that wrapped past the old completion point is not trusted.
   localparam int LONG_LOSS = 1023;
 
+  // The crossings of a loss are counted by an 11-bit LFSR (x^11 + x^9 + 1)
+  // instead of a binary counter, to keep the count off the carry chain.
+  localparam logic [10:0] LOSS_START = 11'h001;
+
+  function automatic logic [10:0] loss_step(input logic [10:0] state);
+    return {state[9:0], state[10] ^ state[8]};
+  endfunction
+
+  function automatic logic [10:0] loss_after(input int steps);
+    logic [10:0] state = LOSS_START;
+    for (int i = 0; i < steps; i++) state = loss_step(state);
+    return state;
+  endfunction
+
+  localparam logic [10:0] LOSS_END = loss_after(LONG_LOSS);
+
   // reader state needed by the writer
   logic       req_held, active;
   logic [7:0] held_index, cur_index;
@@ -85,7 +101,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // jump) and applied by the reader to every crossing in it that the bank
   // still holds. Only the new completion point itself is written.
   logic        lost, fresh;
-  logic [9:0]  loss_time;
+  logic [10:0] loss_time;
 
   // After a reset or a realignment across more than a bank length, an entry
   // the sweep has not reached may hold a crossing exactly 4096 earlier, with
@@ -103,8 +119,12 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        ctl_pending;
   logic [2:0]  ctl_kind;
   logic [11:0] ctl_value;
-  logic [5:0]  run_left;
-  logic [11:0] run_x;
+  // A run ends when the low bits of its crossing reach run_end, so it needs no
+  // length counter. A run of 32 ends where bit 5 of its start point flips.
+  logic        run_active;
+  logic [11:0] run_x;             // crossing of the last operation issued
+  logic [11:0] run_next;
+  logic [5:0]  run_end;
   op_kind_t    run_kind;
   logic        run_moves;
   logic        tail_valid;
@@ -117,20 +137,19 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic [2:0]  dec_kind;
   logic [11:0] dec_value;
   logic [11:0] dec_before;        // distance to the new completion point, less one
-  logic [5:0]  dec_steps;         // low bits of that distance, for a short step
   logic        dec_none, dec_short, dec_ahead, dec_jump, dec_far;
   logic [11:0] cluster_x;
 
   // A control entry without a cluster is decoded as it is taken. One that
   // comes with a cluster waits a cycle behind the cluster's operation.
-  assign decode       = (run_left == 6'd0) && !tail_valid &&
+  assign decode       = !run_active && !tail_valid &&
                         (ctl_pending || (cmd_valid && cmd.has_control && !cmd.has_cluster));
   assign dec_kind     = ctl_pending ? ctl_kind : cmd.kind;
   assign dec_value    = ctl_pending ? ctl_value : cmd.value;
   assign dec_before   = dec_value + ~gen_complete;
-  assign dec_steps    = dec_value[5:0] - gen_complete[5:0];
   assign cluster_x    = {gen_complete[11:8] + 4'(cmd.bx <= gen_complete[7:0]), cmd.bx};
-  assign cmd_ready    = op_take && (run_left == 6'd0) && !tail_valid && !ctl_pending;
+  assign cmd_ready    = op_take && !run_active && !tail_valid && !ctl_pending;
+  assign run_next     = run_x + 12'd1;
 
   // The distance is classed by its bits, one less than itself, so that the
   // spans need no subtraction of their own. Steps of 0, 1 to 256, 1 to 32,
@@ -148,21 +167,21 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // entry of the operation entering the op stage, for the status read
   logic [7:0] next_index;
 
-  assign next_index = (run_left != 6'd0) ? run_x[7:0] : tail_valid ? tail_x[7:0] : cluster_x[7:0];
+  assign next_index = run_active ? run_next[7:0] : tail_valid ? tail_x[7:0] : cluster_x[7:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lost         <= 1'b1;
       fresh        <= 1'b1;
-      loss_time    <= 10'd0;
+      loss_time    <= LOSS_START;
       gen_complete <= 12'h0;
       ctl_pending  <= 1'b0;
-      run_left     <= 6'd0;
+      run_active   <= 1'b0;
       tail_valid   <= 1'b0;
       op_valid     <= 1'b0;
     end else begin
       if (lane_dead) lost <= 1'b1;
-      if (lost && xing && loss_time != 10'(LONG_LOSS)) loss_time <= loss_time + 10'd1;
+      if (lost && xing && loss_time != LOSS_END) loss_time <= loss_step(loss_time);
 
       if (op_take) begin
         op_valid  <= 1'b0;
@@ -170,13 +189,13 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         op_mark   <= MARK_NONE;
 
         // operations of a run, then its tail
-        if (run_left != 6'd0) begin
+        if (run_active) begin
           op_valid <= 1'b1;
           op_kind  <= run_kind;
-          op_x     <= run_x;
+          op_x     <= run_next;
           op_moves <= run_moves;
-          run_x    <= run_x + 12'd1;
-          run_left <= run_left - 6'd1;
+          run_x    <= run_next;
+          if (run_next[5:0] == run_end) run_active <= 1'b0;
         end else if (tail_valid) begin
           tail_valid <= 1'b0;
           op_valid   <= 1'b1;
@@ -214,7 +233,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   gen_complete <= dec_value;
                   lost         <= 1'b0;
                   fresh        <= 1'b0;
-                  loss_time    <= 10'd0;
+                  loss_time    <= LOSS_START;
                   tail_valid   <= 1'b1;
                   tail_x       <= dec_value;
                   tail_resync  <= 1'b1;
@@ -222,16 +241,18 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
                   tail_span    <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
                 end else if (dec_ahead) begin
                   gen_complete <= dec_value;
-                  run_x        <= gen_complete + 12'd1;
-                  run_left     <= dec_steps;
+                  run_x        <= gen_complete;
+                  run_end      <= dec_value[5:0];
+                  run_active   <= 1'b1;
                   run_kind     <= OP_SWEEP;
                   run_moves    <= 1'b1;
                 end else if (dec_jump) begin
                   // Idle jump: the next 32 crossings are swept and the rest
                   // up to the new completion point is corrupt.
                   gen_complete <= dec_value;
-                  run_x        <= gen_complete + 12'd1;
-                  run_left     <= 6'(MAX_AHEAD);
+                  run_x        <= gen_complete;
+                  run_end      <= {~gen_complete[5], gen_complete[4:0]};
+                  run_active   <= 1'b1;
                   run_kind     <= OP_SWEEP;
                   run_moves    <= 1'b1;
                   tail_valid   <= 1'b1;
@@ -243,8 +264,9 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
               end
               E_BAD: begin
                 if (!lost) begin
-                  run_x     <= gen_complete + 12'd1;
-                  run_left  <= 6'(MAX_AHEAD);
+                  run_x      <= gen_complete;
+                  run_end    <= {~gen_complete[5], gen_complete[4:0]};
+                  run_active <= 1'b1;
                   run_kind  <= OP_CORRUPT;
                   run_moves <= 1'b0;
                 end
@@ -416,7 +438,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
       read_force <= 1'b1;
       long_lost  <= 1'b0;
     end else begin
-      if (loss_time == 10'(LONG_LOSS)) begin
+      if (loss_time == LOSS_END) begin
         read_force <= 1'b1;
         long_lost  <= 1'b1;
       end

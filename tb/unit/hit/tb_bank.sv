@@ -231,7 +231,7 @@ module tb_bank;
   task automatic settle();
     wait (commands.size() == 0);
     repeat (4) @(posedge clk);
-    while (dut.op_valid || dut.wr_valid || dut.run_left != 0 || dut.ctl_pending) @(posedge clk);
+    while (dut.op_valid || dut.wr_valid || dut.run_active || dut.ctl_pending) @(posedge clk);
     repeat (2) @(posedge clk);
   endtask
 
