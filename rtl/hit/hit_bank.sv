@@ -147,7 +147,8 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign dec_kind     = ctl_pending ? ctl_kind : cmd.kind;
   assign dec_value    = ctl_pending ? ctl_value : cmd.value;
   assign dec_before   = dec_value + ~gen_complete;
-  assign cluster_x    = {gen_complete[11:8] + 4'(cmd.bx <= gen_complete[7:0]), cmd.bx};
+  assign cluster_x    = {(gen_complete[7:0] >= cmd.bx) ? gen_complete[11:8] + 4'd1 : gen_complete[11:8],
+                         cmd.bx};
   assign cmd_ready    = op_take && !run_active && !tail_valid && !ctl_pending;
   assign run_next     = run_x + 12'd1;
 
@@ -159,6 +160,17 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign dec_ahead = dec_before[11:5] == 7'h00;
   assign dec_jump  = !dec_before[11] && dec_before[10:0] != 11'h7FF;
   assign dec_far   = dec_before[10:9] != 2'b00 || (dec_before[8] && dec_before[7:5] != 3'b000);
+
+  // decisions on the control entry being decoded
+  logic        dec_good, dec_realign, dec_sweep, dec_skip, dec_mark, dec_lose, dec_run;
+
+  assign dec_good    = decode && !lane_dead && (dec_kind == E_IDLE || dec_kind == E_GOOD);
+  assign dec_realign = dec_good && lost;
+  assign dec_sweep   = dec_good && !lost && dec_ahead;
+  assign dec_skip    = dec_good && !lost && !dec_ahead && dec_jump;
+  assign dec_mark    = decode && !lane_dead && dec_kind == E_BAD && !lost;
+  assign dec_lose    = decode && !lane_dead && dec_kind == E_LOSS;
+  assign dec_run     = dec_sweep || dec_skip || dec_mark;
 
   if (MAX_AHEAD != 32) begin : g_ahead_check
     $error("hit_bank classes steps for MAX_AHEAD = 32");
@@ -220,61 +232,40 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
           end
         end
 
-        if (decode) begin
-          ctl_pending <= 1'b0;
-          if (!lane_dead) begin
-            case (dec_kind)
-              E_IDLE, E_GOOD: begin
-                if (lost) begin
-                  // Realignment: every crossing after the old completion
-                  // point up to the new one is incomplete, at most the whole
-                  // bank, and the whole bank after a reset.
-                  if (fresh || (!dec_short && !dec_none)) generation <= generation + 2'd1;
-                  gen_complete <= dec_value;
-                  lost         <= 1'b0;
-                  fresh        <= 1'b0;
-                  loss_time    <= LOSS_START;
-                  tail_valid   <= 1'b1;
-                  tail_x       <= dec_value;
-                  tail_resync  <= 1'b1;
-                  tail_mark    <= (!fresh && dec_none) ? MARK_NONE : MARK_GAP;
-                  tail_span    <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
-                end else if (dec_ahead) begin
-                  gen_complete <= dec_value;
-                  run_x        <= gen_complete;
-                  run_end      <= dec_value[5:0];
-                  run_active   <= 1'b1;
-                  run_kind     <= OP_SWEEP;
-                  run_moves    <= 1'b1;
-                end else if (dec_jump) begin
-                  // Idle jump: the next 32 crossings are swept and the rest
-                  // up to the new completion point is corrupt.
-                  gen_complete <= dec_value;
-                  run_x        <= gen_complete;
-                  run_end      <= {~gen_complete[5], gen_complete[4:0]};
-                  run_active   <= 1'b1;
-                  run_kind     <= OP_SWEEP;
-                  run_moves    <= 1'b1;
-                  tail_valid   <= 1'b1;
-                  tail_x       <= dec_value;
-                  tail_resync  <= 1'b0;
-                  tail_mark    <= MARK_JUMP;
-                  tail_span    <= dec_far ? 8'd255 : {dec_before[7:5] - 3'd1, dec_before[4:0]};
-                end
-              end
-              E_BAD: begin
-                if (!lost) begin
-                  run_x      <= gen_complete;
-                  run_end    <= {~gen_complete[5], gen_complete[4:0]};
-                  run_active <= 1'b1;
-                  run_kind  <= OP_CORRUPT;
-                  run_moves <= 1'b0;
-                end
-              end
-              E_LOSS: lost <= 1'b1;
-              default: ;
-            endcase
+        if (decode) ctl_pending <= 1'b0;
+        if (dec_realign || dec_sweep || dec_skip) gen_complete <= dec_value;
+        if (dec_lose) lost <= 1'b1;
+
+        // Realignment: every crossing after the old completion point up to
+        // the new one is incomplete, at most the whole bank, and the whole
+        // bank after a reset. Idle jump: the next 32 crossings are swept and
+        // the rest up to the new completion point is corrupt.
+        if (dec_realign) begin
+          if (fresh || (!dec_short && !dec_none)) generation <= generation + 2'd1;
+          lost      <= 1'b0;
+          fresh     <= 1'b0;
+          loss_time <= LOSS_START;
+        end
+        if (dec_realign || dec_skip) begin
+          tail_valid  <= 1'b1;
+          tail_x      <= dec_value;
+          tail_resync <= dec_realign;
+          if (dec_realign) begin
+            tail_mark <= (!fresh && dec_none) ? MARK_NONE : MARK_GAP;
+            tail_span <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
+          end else begin
+            tail_mark <= MARK_JUMP;
+            tail_span <= dec_far ? 8'd255 : {dec_before[7:5] - 3'd1, dec_before[4:0]};
           end
+        end
+
+        // sweep or corrupt run from the old completion point on
+        if (dec_run) begin
+          run_x      <= gen_complete;
+          run_end    <= dec_sweep ? dec_value[5:0] : {~gen_complete[5], gen_complete[4:0]};
+          run_active <= 1'b1;
+          run_kind   <= dec_mark ? OP_CORRUPT : OP_SWEEP;
+          run_moves  <= !dec_mark;
         end
       end
     end
@@ -391,7 +382,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
     reach = 9'(since[7:0]) + 9'(span);
     if (!valid || since[11:8] != 4'h0) return want;
     if (reach[8])                      return 8'd255;
-    return (reach[7:0] > want) ? reach[7:0] : want;
+    return (want < reach[7:0]) ? reach[7:0] : want;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -513,7 +504,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // read is stale. After a long loss no entry is used: every request is then
   // for a crossing over a thousand past the completion point, and an entry
   // whose tag matches holds one 4096 crossings older.
-  logic [11:0] ahead;
+  logic [11:0] back;
   logic [1:0][11:0] from_gap, from_jump;
   logic [1:0]  in_gap, in_jump;
   logic        after, recent;
@@ -523,15 +514,18 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic [3:0]  early_count;
   bank_head_t  head;
 
-  assign ahead     = req.bx - complete;
+  // Magnitude compares in this module are written as < or >= only. Yosys
+  // builds <= and > with an equality tree beside the carry chain, which
+  // costs six LUT4s per 8-bit compare.
+  assign back      = complete - req.bx;
   for (genvar r = 0; r < 2; r++) begin : g_range
     assign from_gap[r]  = gap_last[r] - req.bx;
     assign from_jump[r] = jump_last[r] - req.bx;
-    assign in_gap[r]    = gap_valid[r] && from_gap[r][11:8] == 4'h0 && from_gap[r][7:0] <= gap_span[r];
-    assign in_jump[r]   = jump_valid[r] && from_jump[r][11:8] == 4'h0 && from_jump[r][7:0] <= jump_span[r];
+    assign in_gap[r]    = gap_valid[r] && from_gap[r][11:8] == 4'h0 && !(gap_span[r] < from_gap[r][7:0]);
+    assign in_jump[r]   = jump_valid[r] && from_jump[r][11:8] == 4'h0 && !(jump_span[r] < from_jump[r][7:0]);
   end
-  assign after     = (ahead != 12'h0) && !ahead[11];
-  assign recent    = (ahead == 12'h0) || (ahead[11:8] == 4'hF && ahead[7:0] != 8'h0);
+  assign after     = back[11] && back[10:0] != 11'h0;
+  assign recent    = back[11:8] == 4'h0;
 
   // The block output arrives late, after its clock-to-output delay. The
   // forwarded entry and every other term are settled from registers, and the
