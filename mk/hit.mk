@@ -6,7 +6,7 @@ HIT_OOC   := $(BUILD)/hit_ooc
 # stays at 25 %), so the seeds are fixed and each run is bounded.
 HIT_PNR   := timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 
-.PHONY: hit-lint hit-unit hit-ooc
+.PHONY: hit-lint hit-unit hit-ooc hit-lockstep
 CI_TARGETS += hit-lint hit-unit
 
 hit-lint:
@@ -16,6 +16,14 @@ hit-lint:
 hit-unit:
 	BUILD=$(BUILD) sh tb/unit/hit/run.sh
 	@echo "hit-unit: three testbenches pass, each planted fault caught"
+
+# Outside CI. The bank against its version at BANK_REF, port by port and
+# cycle by cycle, for changes that must keep its behaviour exactly.
+BANK_REF ?= 3700f3b
+
+hit-lockstep:
+	BUILD=$(BUILD) BANK_REF=$(BANK_REF) sh tb/unit/hit/lockstep.sh
+	@echo "hit-lockstep: the bank matches $(BANK_REF) on every seed, the planted fault caught"
 
 # Outside CI. Each block is timed alone against a third more than its clock:
 # the bank at 107 MHz (match 80 MHz), the receiver at 160 MHz (link 120 MHz).

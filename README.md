@@ -64,6 +64,11 @@ netlist (`make netlist-smoke`), the clock-crossing check of the routed
 delays (`make cdc-check`), the Murphi models (`make model`, needs `apt-get
 install rumur`), the physics figures and the out-of-context unit timing.
 
+`make hit-lockstep` (outside CI) runs the region bank beside its version at
+an earlier commit (`BANK_REF`) under random lane and read traffic and
+compares every port in every cycle, for area or timing changes that must
+leave the bank's behaviour exactly as it was.
+
 `build/` may be a link to a folder outside the checkout. Every stage of the
 implementation flow reruns when the content of its inputs changes.
 
