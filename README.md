@@ -93,7 +93,7 @@ Each figure names the commit it was made at and the record that holds it.
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values | a63816a | `make tb-4state` |
 | Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault | 7a52a6d | `runs/netlist_smoke.md` |
 | Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 111.9 / 113.9 / 116.9 MHz on seeds 1-3 after its area work; engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
-| Out path, lane receiver, bank, MAC and register blocks timed alone | out path 165.6 / 160.8 MHz (out), 175.9 / 189.0 MHz (track); after the area work lane receiver 173.3 / 177.2 / 174.8 MHz of 160 and bank 113.5 / 116.7 / 116.0 MHz of 107; MAC 173.9 / 188.4 MHz (eth) and 181.2 / 167.1 MHz (eth_rx) of 167; link register block 221.6 / 221.8 of 160, match register block 153.1 / 140.6 of 107 | 1257351, 944e47b, 0988975, 5f4d3ba | `make out-ooc`, `make hit-ooc`, `runs/ooc_hit.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
+| Out path, lane receiver, bank, MAC and register blocks timed alone | out path 165.6 / 160.8 MHz (out), 175.9 / 189.0 MHz (track); after the area work lane receiver 173.3 / 177.2 / 174.8 MHz of 160 and bank 113.5 / 116.7 / 116.0 MHz of 107, after the second round bank 108.8 / 108.9 / 117.3 / 112.8 MHz of 107 (a884f40); MAC 173.9 / 188.4 MHz (eth) and 181.2 / 167.1 MHz (eth_rx) of 167; link register block 221.6 / 221.8 of 160, match register block 153.1 / 140.6 of 107 | 1257351, 944e47b, 0988975, 5f4d3ba | `make out-ooc`, `make hit-ooc`, `runs/ooc_hit.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Every port on the frozen pinout with its I/O standard | 109 ports on 138 balls, checked against the package database and by nextpnr; every SRAM and PHY pin now driven by its unit | 2479a71, fbf572d | `make pins-check`, `make pack` |
 | Readout protocol model-checked before its RTL | two Murphi models pass in 9 s and under 1 s, and fail on a seeded bug; each of their decisions is a test of the model and of `sram-unit` | 2479a71 | `runs/model_check.md` |
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing; the busiest lane reaches its link capacity at 0.13 | 1aaac6c, 8ca14ca | `runs/physics.md` |

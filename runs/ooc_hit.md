@@ -290,3 +290,58 @@ on the idle-step path whose function did not change. Its worst seed went from
 mode follows the yosys mapping of DP16KD. The words that yosys wrote were
 compared with those that Verilator computes from the same function, and all
 1,024 agreed. The whole board was not placed and routed again.
+
+## Bank writer and compares, second round
+
+The tenth place and route placed but did not route, and the banks were 10,651
+of its 63,000 LUT equivalents. This round cut the bank without changing
+anything at its ports, cycle for cycle. Every step was compared with the bank
+of 3700f3b by `make hit-lockstep` (four seeds of 400,000 cycles of random lane
+commands, losses, resets and reads with stalled returns), and by `hit-unit`
+and the 24 cases of `make tb`.
+
+Most of the saving came from places that the carry counts did not show.
+Yosys builds `a <= b` and `a > b` as a carry chain plus an equality tree of
+six LUT4s for eight bits, where `a < b` and `a >= b` take the chain alone. The
+four range checks of the reader, the join and the cluster's lap were written
+that way. The control decoder was a nested case whose branches each loaded
+the run and tail registers, and it now forms one decision per outcome first.
+The run counter and the `gen_complete + 1` incrementer went, because a run
+now ends when the low bits of its crossing reach the end point, and the
+1,023-crossing loss timer is an 11-bit LFSR.
+
+| One bank | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT eq |
+|---|---|---|---|---|---|---|
+| Out of context, 3700f3b | 436 | 133 | 0 | 462 | 6 | 702 |
+| Out of context, runs and LFSR (3579672) | 436 | 116 | 0 | 464 | 6 | 668 |
+| Out of context, decoder and compares (a884f40) | 378 | 116 | 0 | 464 | 6 | 610 |
+| Whole board, 16 banks, 3700f3b | 6,395 | 2,128 | 0 | 7,104 | 96 | 10,651 |
+| Whole board, 16 banks, a884f40 | 5,488 | 1,856 | 0 | 7,136 | 96 | 9,200 |
+
+The whole-board rows are `syn/unit_stat.py` on `make synth`, split by lane.
+The board went from 63,000 to 61,456 LUT equivalents. The bank was timed at
+107 MHz on four seeds, before and after, with the same worst path, from the
+reader's status block through the tag compare into the header register:
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| 3700f3b | 113.24 MHz | 108.08 MHz | 111.67 MHz | 112.17 MHz |
+| a884f40 | 108.75 MHz | 108.85 MHz | 117.30 MHz | 112.78 MHz |
+
+```
+Info: Max frequency for clock 'clk': 108.75 MHz (PASS at 107.00 MHz)
+Info: 5.88 ns logic, 3.32 ns routing
+```
+
+### What failed or was not checked
+
+The range arithmetic itself stayed, about 100 carry cells a bank. Marks held
+per entry would need up to 256 entries written when a range is made, while
+the reader must see the whole range from the next cycle on. Ages taken from
+the next completion point with the join reusing them (12 carry cells less,
+25 LUT4 more), the reader placing a crossing by the range's age (4 carry
+cells less, 33 LUT4 more), header terms formed as the request is taken, and
+a join without its compare were all tried and dropped. ABC moves the bank by
+10 to 30 LUT4 for a one-line change, and two steps that saved 11 and 8 LUT
+equivalents alone added 12 together, so each step was judged by synthesis and
+not by its count of operators. The board was not placed and routed again.
