@@ -20,6 +20,8 @@ LFE5U-85F. A new reader should start with the specification.
      - PLLs, edge clocks, reset sequence, realignment after clock loss
    * - *Pinout*
      - balls, banks and I/O standards
+   * - *Floorplan*
+     - fixed sites of the hit lanes' block RAMs and how they are checked
    * - *Event buffer and readout protocol*
      - event ring, acknowledgement, rewind, register replay and the SRAM
        controller

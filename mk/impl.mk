@@ -9,7 +9,7 @@ PNR_SEEDS   := 1 2 3 4
 # yosys command that keeps the reset synchronizers and copies apart, as
 # syn/synth.tcl does, and the check that each one found before synthesis
 # still has its flip-flops after it
-KEEP_RESET_COPIES := setattr -set keep 1 w:*.reset_stage %ci1 c:* %i
+KEEP_RESET_COPIES := setattr -set keep 1 w:*.reset_stage %ci1 c:* %i; setattr -set keep 1 w:*head_copy %ci1 c:* %i
 COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} FNR != NR {kept = $$1} \
   END {print "reset synchronizer flip-flops: " kept " of " bits " kept"; exit !(bits > 0 && kept == bits)}' $(1)
 
@@ -18,8 +18,8 @@ COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} 
 PNR_ALLOW_FAIL ?= 0
 PNR_FLAGS := --placer static $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail)
 
-.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken pnr bitstream pnr-hold-check reset-keep-check
-CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken pnr-hold-check reset-keep-check
+.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr bitstream pnr-hold-check reset-keep-check
+CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr-hold-check reset-keep-check
 FULL_TARGETS += pnr bitstream
 
 # cell models
@@ -44,12 +44,12 @@ top-lint:
 # changes, so stages rerun on content and never on dates.
 SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/carry_ends.py syn/cells_stub.py syn/unit_stat.py
 PACK_INPUTS  := $(LPF_FILES) pnr/check_ports.py
-PNR_INPUTS   := $(LPF_FILES) pnr/summary.py pnr/draw_placement.py
+PNR_INPUTS   := $(LPF_FILES) pnr/floorplan.py pnr/summary.py pnr/draw_placement.py
 
 update_hash = $(shell mkdir -p $(IMPL); { sha256sum $(2); $(3); } > $(1).new 2>&1; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
 
-IMPL_GOALS := all ci full synth pack pack-check-broken pnr bitstream netlist-smoke cdc-check
+IMPL_GOALS := all ci full synth pack pack-check-broken floorplan-check pnr bitstream netlist-smoke cdc-check
 ifneq ($(filter $(IMPL_GOALS),$(or $(MAKECMDGOALS),all)),)
 $(call update_hash,$(IMPL)/synth.hash,$(SYNTH_INPUTS),yosys -V)
 $(call update_hash,$(IMPL)/pack.hash,$(PACK_INPUTS),nextpnr-ecp5 --version)
@@ -137,6 +137,19 @@ pack-check-broken: $(IMPL)/trg_top.json
 	grep -q 'out_data\[3\] has no IO_TYPE' $(IMPL)/broken.out
 	@echo "pack-check-broken: missing I/O type caught"
 
+# The floorplan on the packed design, and on a copy that lost one of lane 3's
+# block RAMs, which must fail
+floorplan-check: $(IMPL)/trg_top_pnr.json
+	$(NEXTPNR) $(foreach f,$(LPF_FILES),--lpf $(f)) --json $< --run pnr/floorplan_check.py \
+	  -q -l $(IMPL)/floorplan.log > $(IMPL)/floorplan.out 2>&1
+	grep -q 'floorplan: 144 hit lane block RAMs fixed' $(IMPL)/floorplan.out
+	sed 's/"hits.g_lane\[3\].bank.reader_copy.ram": {/"spare_block": {/' $< > $(IMPL)/floorplan_bad.json
+	! cmp -s $< $(IMPL)/floorplan_bad.json
+	! $(NEXTPNR) $(foreach f,$(LPF_FILES),--lpf $(f)) --json $(IMPL)/floorplan_bad.json \
+	  --run pnr/floorplan_check.py -q -l $(IMPL)/floorplan_bad.log > $(IMPL)/floorplan_bad.out 2>&1
+	grep -q 'lane 3 back has 6 block RAMs' $(IMPL)/floorplan_bad.out
+	@echo "floorplan-check: 144 lane block RAMs fixed, a missing one caught"
+
 # the copy count of the synthesis flow on four copies of one reset, and once
 # more without the keep attribute, which must fail
 reset-keep-check: rtl/common/reset_sync.sv tests/cases/reset_copies/four_copies.sv
@@ -158,7 +171,7 @@ $(IMPL)/seeds.done: $(IMPL)/trg_top_pnr.json $(IMPL)/pnr.hash
 	rm -f $@ $(IMPL)/pnr_summary.md
 	$(foreach s,$(PNR_SEEDS),rm -rf $(IMPL)/seed$(s) && mkdir -p $(IMPL)/seed$(s);)
 	$(foreach s,$(PNR_SEEDS),( /usr/bin/time -f '%e s, %M kB' -o $(IMPL)/seed$(s)/time.txt \
-	  $(NEXTPNR) $(PNR_FLAGS) --seed $(s) $(foreach f,$(LPF_FILES),--lpf $(f)) \
+	  $(NEXTPNR) $(PNR_FLAGS) --seed $(s) $(foreach f,$(LPF_FILES),--lpf $(f)) --pre-place pnr/floorplan.py \
 	  --json $(IMPL)/trg_top_pnr.json --write $(IMPL)/seed$(s)/routed.json \
 	  --textcfg $(IMPL)/seed$(s)/trg_top.config --report $(IMPL)/seed$(s)/report.json \
 	  --placed-svg $(IMPL)/seed$(s)/placed.svg -q -l $(IMPL)/seed$(s)/nextpnr.log; \

@@ -31,6 +31,10 @@ opt_clean
 tee -q -o $out/reset_bits.txt dump w:*.reset_stage
 setattr -set keep 1 w:*.reset_stage %ci1 c:* %i
 
+# The crossbar keeps one registered copy of every return buffer's head per
+# engine, so that each engine's merge can be placed on its own.
+setattr -set keep 1 w:*.head_copy %ci1 c:* %i
+
 # synth_ecp5 runs synth_lattice, which always maps with abc9, so -abc9 is not
 # given (it is accepted and changes nothing).
 synth_ecp5 -nowidelut -top trg_top -json $out/trg_top.json

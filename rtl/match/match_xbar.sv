@@ -235,7 +235,8 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
   logic [NB-1:0]          near_valid, near_ready;
   bank_ret_t [NB-1:0]     near_data;
   logic [NB-1:0]          far_push;
-  eng_beat_t [NB-1:0]     far_in, far_head;
+  eng_beat_t [NB-1:0]     far_in;
+  eng_beat_t [NB-1:0][NE-1:0] head_copy;
   logic [NB-1:0]          far_pop;
   logic [NB-1:0][NE-1:0]  far_target;
   logic [NE-1:0][NB-1:0]  ret_grant, ret_grant_q;
@@ -317,7 +318,13 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
       end
     end
 
-    assign far_head[b] = beats[read_ptr];
+    // Each merge reads its own registered copy of the head, loaded with the
+    // entry that is the head after this cycle's pop. A beat is granted at the
+    // earliest in the cycle after it is written, so the copy never misses a
+    // write. The copies let the eight merges sit apart on the die.
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < NE; e++) head_copy[b][e] <= beats[read_ptr + 2'(far_pop[b])];
+    end
     assign arriving    = far_push[b] ? NE'(1) << tag.engine : '0;
     assign third       = NE'(1) << engines[read_ptr + 2'd2];
     assign kept        = far_pop[b] ? filled >> 1 : filled;
@@ -372,7 +379,7 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     always_comb begin
       merged = '0;
       for (int b = 0; b < NB; b++)
-        if (ret_grant_q[e][b]) merged = merged | far_head[b];
+        if (ret_grant_q[e][b]) merged = merged | head_copy[b][e];
     end
 
     always_ff @(posedge clk) begin

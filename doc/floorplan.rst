@@ -1,0 +1,55 @@
+Floorplan
+=========
+
+The LFE5U-85F has its 208 block RAMs in four rows that span the die (tile
+rows 22, 46, 70 and 82, 52 sites each) and its multipliers in three rows
+(10, 34 and 58). The hit lanes use 144 of the board's 176 block RAMs, nine
+a lane, and their pins sit on the upper halves of the left and right edges.
+Left to themselves, the placer spread a lane's blocks over the whole die
+height (lane 0 had its decoder on row 22 and its bank on row 82) and packed
+the crossbar's return merges into one corner, where the router could not
+finish.
+
+We therefore fix every hit lane's block RAMs before placement and leave the
+rest of the design to the placer. ``pnr/floorplan.py`` runs inside
+nextpnr-ecp5 (``--pre-place``) and binds the blocks by instance name.
+
+Lane blocks
+-----------
+
+Each lane has two groups of blocks:
+
+- the front, next to its pins: the 8b/10b decoder table (``receiver``) and
+  the lane FIFO (``fifo``), two sites at the edge of the die;
+- the back, seven sites side by side in one row: the clustering table
+  (``cluster``) and the bank's four cluster blocks and two status copies
+  (``bank``).
+
+Lanes are taken in the order of their pins from the top of their edge (left
+7, 6, 5, 4, 3, 2, 1, 0 and right 15 down to 8), so that the two lanes whose
+pins are highest get the highest rows.
+
+=========  ==================  ==============================  ==============================
+Row        Front (left/right)  Back, left side                  Back, right side
+=========  ==================  ==============================  ==============================
+22         lanes 7-4 / 15-12   lanes 7, 6 (sites 8-21)          lanes 15, 14 (sites 30-43)
+46         lanes 3-0 / 11-8    lanes 5, 4 (sites 8-21)          lanes 13, 12 (sites 30-43)
+70         none                lanes 3, 2 (sites 0-13)          lanes 11, 10 (sites 38-51)
+82         none                lanes 1, 0 (sites 0-13)          lanes 9, 8 (sites 38-51)
+=========  ==================  ==============================  ==============================
+
+The front of a left lane takes sites 0-7 of its row and of a right lane
+sites 44-51. The free sites are 22-29 of rows 22 and 46 and 14-37 of rows 70
+and 82, 64 in all, for the 32 blocks of the event builder, the register
+blocks and the SRAM controller. The crossbar, the engines and the readout
+units have no fixed sites.
+
+Checks
+------
+
+The script fails the run when a lane does not have exactly two front and
+seven back blocks, when a block of a lane is left over, when two lanes would
+share a site, or when a row does not have 52 sites. ``make floorplan-check``
+packs the synthesized design, applies the floorplan without placing, and
+runs it once more on a copy of the netlist from which one of lane 3's bank
+blocks was renamed, which must fail.

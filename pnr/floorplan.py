@@ -1,0 +1,88 @@
+# Floorplan of the hit lanes, run by nextpnr-ecp5 before placement (--pre-place)
+#
+# Every hit lane gets its nine block RAMs at fixed sites: the 8b/10b table and
+# the lane FIFO at the die's edge next to the lane's pins, the clustering table
+# and the bank's six blocks together in one block RAM row. The placer then
+# keeps each lane's logic beside its blocks and leaves the middle of the die
+# to the crossbar, the engines and the readout. See the floorplan chapter.
+import re
+
+ROWS = [22, 46, 70, 82]
+FRONT = ("receiver", "fifo")
+FRONT_BLOCKS, BACK_BLOCKS = 2, 7
+
+# lanes in the order of their pins from the top of each side
+LEFT = [7, 6, 5, 4, 3, 2, 1, 0]
+RIGHT = [15, 14, 13, 12, 11, 10, 9, 8]
+
+
+def sites_by_row(bels):
+    """Block RAM sites of each row, left to right, from (x, y, bel) triples."""
+    rows = {}
+    for x, y, bel in bels:
+        rows.setdefault(y, []).append((x, bel))
+    return {y: [bel for _, bel in sorted(row)] for y, row in rows.items()}
+
+
+def lane_sites(rows):
+    """Sites of every (lane, part), part "front" or "back"."""
+    if any(len(rows.get(y, [])) != 52 for y in ROWS):
+        raise RuntimeError("floorplan: expected 52 block RAM sites in rows %s" % ROWS)
+    plan = {}
+    for i, lane in enumerate(LEFT):
+        first = 2 * (i % 4)
+        plan[(lane, "front")] = rows[ROWS[i // 4]][first:first + FRONT_BLOCKS]
+    for i, lane in enumerate(RIGHT):
+        last = 51 - 2 * (i % 4)
+        plan[(lane, "front")] = rows[ROWS[i // 4]][last - 1:last + 1]
+    for i, lane in enumerate(LEFT):
+        pair, side = divmod(i, 2)
+        first = (8 if pair < 2 else 0) + BACK_BLOCKS * side
+        plan[(lane, "back")] = rows[ROWS[pair]][first:first + BACK_BLOCKS]
+    for i, lane in enumerate(RIGHT):
+        pair, side = divmod(i, 2)
+        last = (43 if pair < 2 else 51) - BACK_BLOCKS * side
+        plan[(lane, "back")] = rows[ROWS[pair]][last - BACK_BLOCKS + 1:last + 1]
+    every = [bel for sites in plan.values() for bel in sites]
+    if len(set(every)) != len(every):
+        raise RuntimeError("floorplan: two lanes share a block RAM site")
+    return plan
+
+
+LANE = re.compile(r"hits\.g_lane\[(\d+)\]\.(\w+)")
+
+
+def assign(names, plan):
+    """Site of every hit lane block RAM among the block RAM cell names."""
+    parts = {}
+    for name in sorted(names):
+        m = LANE.search(name)
+        if m:
+            part = "front" if m.group(2) in FRONT else "back"
+            parts.setdefault((int(m.group(1)), part), []).append(name)
+    binding = {}
+    for key, sites in sorted(plan.items()):
+        cells = parts.pop(key, [])
+        if len(cells) != len(sites):
+            raise RuntimeError("floorplan: lane %d %s has %d block RAMs, the floorplan %d"
+                               % (key[0], key[1], len(cells), len(sites)))
+        binding.update(zip(cells, sites))
+    if parts:
+        raise RuntimeError("floorplan: block RAMs of no planned lane: %s" % sorted(parts))
+    return binding
+
+
+if "ctx" in globals():
+    triples = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            triples.append((loc.x, loc.y, bel))
+    blocks = {}
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD":
+            blocks[name] = cell
+    binding = assign(blocks, lane_sites(sites_by_row(triples)))
+    for name, bel in binding.items():
+        ctx.bindBel(bel, blocks[name], STRENGTH_USER)
+    print("floorplan: %d hit lane block RAMs fixed" % len(binding))
