@@ -35,10 +35,6 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   typedef enum logic [2:0] {W_HIT, W_IDLE, W_SOF, W_EOF, W_ERR} word_kind_t;
 
-  function automatic logic [35:0] control(input logic [2:0] kind, input logic [11:0] value);
-    return {1'b0, kind, 20'h0, value};
-  endfunction
-
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] b);
     logic [15:0] c;
     c = crc;
@@ -60,7 +56,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [12:0]      window;
   logic [12:0]      window_seen;
   logic [9:0]       candidate [4];
-  logic [3:0]       comma, comma_seen_at;
+  logic [3:0]       comma;
   logic [3:0]       bit_count;
   logic             misses;
 
@@ -72,22 +68,20 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     assign candidate[j] = window_seen[12-j -: 10];
   end
 
-  always_ff @(posedge clk) begin
-    window_seen   <= window;
-    comma_seen_at <= comma;
-  end
-
   logic [1:0] comma_at;
   logic       comma_seen;
+
+  // the earliest comma wins
+  always_ff @(posedge clk) begin
+    window_seen <= window;
+    comma_seen  <= |comma;
+    comma_at    <= comma[0] ? 2'd0 : comma[1] ? 2'd1 : comma[2] ? 2'd2 : 2'd3;
+  end
+
   logic       boundary_due;
   logic [1:0] boundary_at;
   logic       comma_in_place;
   logic       realign;
-
-  always_comb begin
-    comma_seen = |comma_seen_at;
-    comma_at   = comma_seen_at[0] ? 2'd0 : comma_seen_at[1] ? 2'd1 : comma_seen_at[2] ? 2'd2 : 2'd3;
-  end
 
   assign boundary_due   = aligned && (bit_count >= 4'd6);
   assign boundary_at    = 2'(4'd9 - bit_count);
@@ -192,7 +186,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   word_kind_t kind_acc;
   logic       code_acc, ctrl_acc;
   logic [7:0] byte0, byte1, byte2;
-  logic [15:0] crc16;
+  logic [15:0] crc16, crc16_next;
   logic [7:0]  crc8;
 
   logic        word_valid;
@@ -201,8 +195,13 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic        word_code_error;
   logic        word_crc_ok;
 
-  assign sym_start = sym_start_code && !sym_error;
+  assign sym_start  = sym_start_code && !sym_error;
+  assign crc16_next = crc16_byte(crc16, sym_data);
 
+  // The CRC-16 runs over every byte after a start symbol, the two check bytes
+  // of an end word included, so that a good frame leaves it at zero. Idle
+  // bytes enter it too, which is harmless because an idle inside a frame
+  // aborts it and the next start word sets the CRC again.
   always_ff @(posedge clk) begin
     word_valid <= 1'b0;
     if (rst || hunt) begin
@@ -226,30 +225,27 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
         if (sym_sof) crc16 <= 16'hFFFF;
       end else begin
         position <= position + 2'd1;
+        crc16    <= crc16_next;
         case (position)
           2'd0: begin
             kind_acc <= W_HIT;
             code_acc <= sym_error;
             ctrl_acc <= sym_k;
             byte0    <= sym_data;
-            crc16    <= crc16_byte(crc16, sym_data);
           end
           2'd1: begin
             code_acc <= code_acc || sym_error;
             ctrl_acc <= ctrl_acc || sym_k;
             byte1    <= sym_data;
-            if (kind_acc != W_IDLE) crc16 <= crc16_byte(crc16, sym_data);
-            crc8 <= crc8_byte(crc8, sym_data);
+            crc8     <= crc8_byte(crc8, sym_data);
           end
           2'd2: begin
             code_acc <= code_acc || sym_error;
             ctrl_acc <= ctrl_acc || sym_k;
             byte2    <= sym_data;
-            if (kind_acc == W_HIT || kind_acc == W_SOF) crc16 <= crc16_byte(crc16, sym_data);
-            crc8 <= crc8_byte(crc8, sym_data);
+            crc8     <= crc8_byte(crc8, sym_data);
           end
           default: begin
-            if (kind_acc == W_HIT || kind_acc == W_SOF) crc16 <= crc16_byte(crc16, sym_data);
             word_valid      <= 1'b1;
             if (code_acc || ctrl_acc || sym_error || sym_k) word_kind <= W_ERR;
             else                                            word_kind <= kind_acc;
@@ -257,7 +253,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             word            <= {byte0, byte1, byte2, sym_data};
             case (kind_acc)
               W_IDLE:  word_crc_ok <= (crc8 == sym_data);
-              W_EOF:   word_crc_ok <= (crc16 == {byte2, sym_data});
+              W_EOF:   word_crc_ok <= (crc16_next == 16'h0000);
               default: word_crc_ok <= 1'b1;
             endcase
           end
@@ -268,44 +264,54 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   // frame parser
   logic [11:0] complete;
-  logic [11:0] complete_inv;   // ~complete, registered to keep a gate off the step adders
   logic        in_frame;
   logic        frame_bad;
   logic [11:0] first;
-  logic [15:0] offset_allowed; // hit offsets from first that lie in complete+1 .. complete+32
   logic [3:0]  prev_offset;
   logic        have_prev;
   logic [4:0]  hit_count;
-  logic [2:0]  bad_streak;
-  logic [4:0]  code_streak;
+  logic [1:0]  bad_streak;
+  logic [3:0]  code_streak;
   logic [7:0]  silence;
+  logic        silent;
   logic        loss_pending;
+
+  // Hit offsets from first that lie in complete+1 .. complete+32. The window
+  // is all sixteen offsets, those up to the limit, those above it, or none.
+  logic        window_all, window_below, window_above;
+  logic [3:0]  window_limit;
 
   // Word checks are registered one cycle ahead of the parser. They read state
   // that the parser writes, which is safe because two words are always at
   // least two cycles apart (a word is four symbols, and only a realignment
-  // brings two symbols one cycle apart).
+  // brings two symbols one cycle apart). The parser takes the hit and the
+  // first crossing from the word register itself, which only a fourth
+  // symbol writes, at least three cycles after the word it holds.
   logic        chk_valid;
   word_kind_t  chk_kind;
-  logic [31:0] chk_word;
   logic        chk_code_error, chk_crc_ok;
-  logic [11:0] chk_idle_value;
+  logic [11:0] chk_value;      // hit bits 11:0, idle completion point or last crossing
   logic        chk_idle_back, chk_idle_far, chk_idle_moves;
-  logic [11:0] chk_sof_first, chk_sof_offset;
+  logic [11:0] chk_sof_offset;
   logic        chk_sof_format_bad;
   logic        chk_hit_range, chk_hit_order;
   logic [3:0]  chk_hit_offset;
   logic        chk_last_ok;
-  logic [11:0] chk_last;
 
-  logic [11:0] idle_value, idle_step, sof_first;
-  logic [7:0]  hit_offset, last_offset;
+  logic [11:0] idle_value, idle_step, last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        step_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  hit_offset;
+  logic [8:0]  last_offset;    // borrow on top
 
-  assign idle_value    = {word[19:16], word[15:8]} - 12'd1;
-  assign idle_step     = {word[19:16], word[15:8]} + complete_inv;
-  assign sof_first     = {word[19:16], word[15:8]};
-  assign hit_offset    = word[31:24] - first[7:0];
-  assign last_offset   = word[23:16] - first[7:0];
+  assign idle_value  = word[19:8] - 12'd1;
+  // The step past complete+1 is one subtraction, whose spare low bit brings
+  // in the extra one as a borrow.
+  assign {idle_step, step_spare} = {word[19:8], 1'b0} - {complete, 1'b1};
+  assign hit_offset  = word[31:24] - first[7:0];
+  assign last_offset = {1'b0, word[23:16]} - {1'b0, first[7:0]};
+  assign last        = {first[11:8] + 4'(last_offset[8]), word[23:16]};
 
   // The idle step is classed right behind its adder, and its longest check
   // limits the receiver's clock, so the classes are written as two ORs of
@@ -315,166 +321,140 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   assign step_upper = |idle_step[10:7];
   assign step_lower = |idle_step[4:1];
 
-  // window mask from the start word's offset first - complete - 1
-  // Offsets whose four low bits carry past 16, as a table, so that no
-  // comparison becomes a carry chain.
-  function automatic logic [255:0] wrap_table();
-    logic [255:0] bits;
-    bits = '0;
-    for (int v = 0; v < 16; v++)
-      for (int o = 0; o < 16; o++) bits[16 * v + o] = (v + o >= 16);
-    return bits;
-  endfunction
-
-  localparam logic [255:0] WRAP = wrap_table();
-
-  function automatic logic [15:0] window_mask(input logic [11:0] offset);
-    logic [15:0] wrap;
-    wrap = WRAP[16 * offset[3:0] +: 16];
-    if (offset[11:4] == 8'h00)                         return 16'hFFFF;
-    if (offset[11:5] == 7'h00)                         return ~wrap;
-    if (offset[11:4] == 8'hFF && offset[3:0] != 4'h0) return wrap;
-    return 16'h0000;
+  function automatic logic in_window(input logic [7:0] offset);
+    if (offset[7:4] != 4'h0) return 1'b0;
+    if (window_all)          return 1'b1;
+    return (offset[3:0] <= window_limit) ? window_below : window_above;
   endfunction
 
   always_ff @(posedge clk) begin
     chk_valid          <= word_valid && !rst;
     chk_kind           <= word_kind;
-    chk_word           <= word;
     chk_code_error     <= word_code_error;
     chk_crc_ok         <= word_crc_ok;
-    chk_idle_value     <= idle_value;
+    case (word_kind)
+      W_IDLE:  chk_value <= idle_value;
+      W_EOF:   chk_value <= last;
+      default: chk_value <= word[11:0];
+    endcase
     chk_idle_back      <= idle_step[11];
-    chk_idle_far       <= !idle_step[11] &&
-                          (step_upper || idle_step[6] || (idle_step[5] && (step_lower || idle_step[0])));
+    // only read when the step is not backwards
+    chk_idle_far       <= step_upper || idle_step[6] || (idle_step[5] && (step_lower || idle_step[0]));
     chk_idle_moves     <= step_upper || step_lower || idle_step[11] || idle_step[6] || idle_step[5] ||
                           idle_step[0];
-    chk_sof_first      <= sof_first;
-    chk_sof_offset     <= sof_first + complete_inv;
+    chk_sof_offset     <= idle_step;
     chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
-    chk_hit_range      <= (hit_offset[7:4] == 4'h0) && offset_allowed[hit_offset[3:0]];
-    chk_hit_order      <= (hit_count < 5'd16) && (!have_prev || hit_offset[3:0] >= prev_offset);
+    chk_hit_range      <= in_window(hit_offset);
+    chk_hit_order      <= !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
     chk_hit_offset     <= hit_offset[3:0];
-    chk_last_ok        <= (last_offset[7:4] == 4'h0) && offset_allowed[last_offset[3:0]];
-    chk_last           <= {first[11:8] + 4'(word[23:16] < first[7:0]), word[23:16]};
+    chk_last_ok        <= in_window(last_offset[7:0]);
   end
 
   logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
-  logic [11:0] n_complete, n_first;
-  logic [15:0] n_offset_allowed;
-  logic [3:0]  n_prev_offset;
-  logic [4:0]  n_hit_count, n_code_streak;
-  logic [2:0]  n_bad_streak;
-  logic [7:0]  n_silence;
-  logic        put, put_hit, n_hunt, n_error, bad_end;
-
-  // Bits 31:12 of an entry are zero but in a hit. They are taken from the
-  // word apart, so that synthesis makes the zero a reset of their own.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] put_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        hit_counted, code_counted, code_clear, bad_clear, silence_clear;
+  logic        put, n_hunt, n_error, bad_end;
+  logic        load_complete, load_frame, load_prev;
+  logic [3:0]  put_kind;       // entry bits 35:32
   logic [2:0]  close_kind;
 
   assign close_kind = frame_bad ? E_BREAK : E_BAD;
 
+  // The silence count never passes the limit, where the lane is lost or hunts
+  // and the count restarts, so the first count with all the limit's bits set
+  // is the limit.
+  assign silent = (silence & 8'(SILENCE_LIMIT)) == 8'(SILENCE_LIMIT);
+
   always_comb begin
     n_up           = up;
-    n_complete     = complete;
     n_in_frame     = in_frame;
     n_frame_bad    = frame_bad;
-    n_first        = first;
-    n_offset_allowed = offset_allowed;
-    n_prev_offset  = prev_offset;
     n_have_prev    = have_prev;
-    n_hit_count    = hit_count;
-    n_bad_streak   = bad_streak;
-    n_code_streak  = code_streak;
     n_loss_pending = loss_pending;
-    n_silence      = (silence == 8'(SILENCE_LIMIT)) ? silence : silence + 8'd1;
+    hit_counted    = 1'b0;
+    code_counted   = 1'b0;
+    code_clear     = 1'b0;
+    bad_clear      = 1'b0;
+    silence_clear  = 1'b0;
     put            = 1'b0;
+    put_kind       = 4'h0;
+    load_complete  = 1'b0;
+    load_frame     = 1'b0;
+    load_prev      = 1'b0;
     bad_end        = 1'b0;
-    put_data       = '0;
-    put_hit        = 1'b0;
     n_hunt         = 1'b0;
     n_error        = 1'b0;
 
     if (up) begin
       if (chk_valid) begin
-        n_code_streak = chk_code_error ? ((code_streak == 5'd16) ? code_streak : code_streak + 5'd1) : 5'd0;
+        // A streak that reaches sixteen takes the lane down, so the count
+        // may wrap while the lane is down. It is cleared on the way up.
+        code_counted = chk_code_error;
+        code_clear   = !chk_code_error;
         case (chk_kind)
           W_ERR: begin
             n_error = 1'b1;
             if (in_frame) begin
               put         = 1'b1;
-              put_data    = control(close_kind, 12'h0);
+              put_kind    = {1'b0, close_kind};
               n_frame_bad = 1'b1;
             end
           end
 
           W_IDLE: begin
-            n_silence = 8'd0;
+            silence_clear = 1'b1;
             if (in_frame) begin
               // an idle inside a frame aborts it and is not used for completion
               n_error      = 1'b1;
               put          = 1'b1;
-              put_data     = control(close_kind, 12'h0);
+              put_kind     = {1'b0, close_kind};
               n_in_frame   = 1'b0;
-              n_bad_streak = bad_streak + 3'd1;
               bad_end      = 1'b1;
             end else if (!chk_crc_ok || chk_idle_back) begin
               n_error = 1'b1;
-            end else if (chk_idle_far) begin
-              // Idle jump after a bad frame: the bank marks the crossings
-              // past complete+32 corrupt when it sees the long step.
-              n_error    = 1'b1;
-              put        = 1'b1;
-              put_data   = control(E_IDLE, chk_idle_value);
-              n_complete = chk_idle_value;
             end else if (chk_idle_moves) begin
-              put        = 1'b1;
-              put_data   = control(E_IDLE, chk_idle_value);
-              n_complete = chk_idle_value;
+              // An idle jump counts as an error. The bank marks the
+              // crossings past complete+32 corrupt when it sees the long step.
+              n_error       = chk_idle_far;
+              put           = 1'b1;
+              put_kind      = {1'b0, E_IDLE};
+              load_complete = 1'b1;
             end
           end
 
           W_SOF: begin
-            n_silence = 8'd0;
+            silence_clear = 1'b1;
             if (in_frame) begin
               n_error      = 1'b1;
-              n_bad_streak = bad_streak + 3'd1;
               bad_end      = 1'b1;
             end
             if ((in_frame && !frame_bad) || chk_sof_format_bad) begin
               put      = 1'b1;
-              put_data = control(E_BAD, 12'h0);
+              put_kind = {1'b0, E_BAD};
             end else if (in_frame) begin
               put      = 1'b1;
-              put_data = control(E_BREAK, 12'h0);
+              put_kind = {1'b0, E_BREAK};
             end
             if (chk_sof_format_bad) n_error = 1'b1;
-            n_in_frame     = 1'b1;
-            n_frame_bad    = chk_sof_format_bad;
-            n_first        = chk_sof_first;
-            n_offset_allowed = window_mask(chk_sof_offset);
-            n_have_prev    = 1'b0;
-            n_hit_count    = 5'd0;
+            n_in_frame  = 1'b1;
+            n_frame_bad = chk_sof_format_bad;
+            n_have_prev = 1'b0;
+            load_frame  = 1'b1;
           end
 
           W_HIT: begin
             if (!in_frame) begin
               n_error = 1'b1;
             end else begin
-              if (hit_count != 5'd17) n_hit_count = hit_count + 5'd1;
+              hit_counted = !hit_count[4];
               if (chk_hit_range && chk_hit_order) begin
-                put           = 1'b1;
-                put_data      = {4'b1000, chk_word};
-                put_hit       = 1'b1;
-                n_prev_offset = chk_hit_offset;
-                n_have_prev   = 1'b1;
+                put         = 1'b1;
+                put_kind    = 4'b1000;
+                n_have_prev = 1'b1;
+                load_prev   = 1'b1;
               end else begin
                 n_error     = 1'b1;
                 put         = 1'b1;
-                put_data    = control(close_kind, 12'h0);
+                put_kind    = {1'b0, close_kind};
                 n_frame_bad = 1'b1;
               end
             end
@@ -487,13 +467,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
               n_in_frame = 1'b0;
               put        = 1'b1;
               if (!frame_bad && chk_crc_ok && chk_last_ok) begin
-                put_data     = control(E_GOOD, chk_last);
-                n_complete   = chk_last;
-                n_bad_streak = 3'd0;
+                put_kind      = {1'b0, E_GOOD};
+                load_complete = 1'b1;
+                bad_clear     = 1'b1;
               end else begin
                 if (!frame_bad) n_error = 1'b1;
-                put_data     = control(close_kind, 12'h0);
-                n_bad_streak = bad_streak + 3'd1;
+                put_kind     = {1'b0, close_kind};
                 bad_end      = 1'b1;
               end
             end
@@ -502,14 +481,13 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       end
 
       // the limits are tested on the old counts, to keep the adders off this path
-      if ((chk_valid && chk_code_error && code_streak == 5'd15) || (bad_end && bad_streak == 3'd3) ||
-          silence == 8'(SILENCE_LIMIT)) begin
+      if ((chk_valid && chk_code_error && code_streak == 4'd15) || (bad_end && bad_streak == 2'd3) || silent) begin
         put            = 1'b0;
         n_up           = 1'b0;
         n_in_frame     = 1'b0;
         n_loss_pending = 1'b1;
         n_hunt         = 1'b1;
-        n_silence      = 8'd0;
+        silence_clear  = 1'b1;
       end
 
       // An entry that found the FIFO full is gone, so the bank must see a
@@ -527,23 +505,23 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       end else if (loss_pending) begin
         if (!fifo_full) begin
           put            = 1'b1;
-          put_data       = control(E_LOSS, 12'h0);
+          put_kind       = {1'b0, E_LOSS};
           n_loss_pending = 1'b0;
         end
       end else if (aligned && chk_valid && chk_kind == W_IDLE && chk_crc_ok) begin
-        put        = 1'b1;
-        put_data   = control(E_IDLE, chk_idle_value);
-        n_up       = 1'b1;
-        n_complete = chk_idle_value;
-        n_silence  = 8'd0;
+        put           = 1'b1;
+        put_kind      = {1'b0, E_IDLE};
+        n_up          = 1'b1;
+        load_complete = 1'b1;
+        silence_clear = 1'b1;
       end
       if (n_up) begin
-        n_bad_streak  = 3'd0;
-        n_code_streak = 5'd0;
-        n_in_frame    = 1'b0;
-      end else if (silence == 8'(SILENCE_LIMIT)) begin
-        n_hunt    = 1'b1;
-        n_silence = 8'd0;
+        bad_clear  = 1'b1;
+        code_clear = 1'b1;
+        n_in_frame = 1'b0;
+      end else if (silent) begin
+        n_hunt        = 1'b1;
+        silence_clear = 1'b1;
       end
     end
   end
@@ -551,21 +529,13 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   always_ff @(posedge clk) code_error <= !rst && chk_valid && chk_code_error;
   always_ff @(posedge clk) word_seen  <= !rst && chk_valid;
 
+  // Entry fields that a kind does not use are zero, by a reset of their own.
   always_ff @(posedge clk) begin
     if (rst) begin
       up           <= 1'b0;
-      complete     <= 12'h0;
-      complete_inv <= 12'hFFF;
       in_frame     <= 1'b0;
       frame_bad    <= 1'b0;
-      first        <= 12'h0;
-      offset_allowed <= 16'h0000;
-      prev_offset  <= 4'h0;
       have_prev    <= 1'b0;
-      hit_count    <= 5'd0;
-      bad_streak   <= 3'd0;
-      code_streak  <= 5'd0;
-      silence      <= 8'd0;
       loss_pending <= 1'b0;
       hunt         <= 1'b0;
       fifo_wr      <= 1'b0;
@@ -573,25 +543,54 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       error_pulse  <= 1'b0;
     end else begin
       up           <= n_up;
-      complete     <= n_complete;
-      complete_inv <= ~n_complete;
       in_frame     <= n_in_frame;
       frame_bad    <= n_frame_bad;
-      first        <= n_first;
-      offset_allowed <= n_offset_allowed;
-      prev_offset  <= n_prev_offset;
       have_prev    <= n_have_prev;
-      hit_count    <= n_hit_count;
-      bad_streak   <= n_bad_streak;
-      code_streak  <= n_code_streak;
-      silence      <= n_silence;
       loss_pending <= n_loss_pending;
       hunt         <= n_hunt;
       fifo_wr      <= put;
-      fifo_data[35:32] <= put_data[35:32];
-      fifo_data[31:12] <= put_hit ? chk_word[31:12] : 20'h0;
-      fifo_data[11:0]  <= put_data[11:0];
+      fifo_data[35:32] <= put_kind;
+      fifo_data[31:12] <= put_kind[3] ? word[31:12] : 20'h0;
+      fifo_data[11:0]  <= (put_kind[3] || load_complete) ? chk_value : 12'h0;
       error_pulse  <= n_error;
+    end
+  end
+
+  // streak and silence counts
+  always_ff @(posedge clk) begin
+    if (rst || load_frame) hit_count <= 5'd0;
+    else if (hit_counted)  hit_count <= hit_count + 5'd1;
+
+    if (rst || code_clear)  code_streak <= 4'd0;
+    else if (code_counted)  code_streak <= code_streak + 4'd1;
+
+    if (rst || bad_clear) bad_streak <= 2'd0;
+    else if (bad_end)     bad_streak <= bad_streak + 2'd1;
+
+    if (rst || silence_clear) silence <= 8'd0;
+    else                      silence <= silence + 8'd1;
+  end
+
+  // state loaded by accepted words
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete     <= 12'h0;
+      first        <= 12'h0;
+      window_all   <= 1'b0;
+      window_below <= 1'b0;
+      window_above <= 1'b0;
+      window_limit <= 4'h0;
+      prev_offset  <= 4'h0;
+    end else begin
+      if (load_complete) complete <= chk_value;
+      if (load_frame) begin
+        first        <= word[19:8];
+        window_all   <= chk_sof_offset[11:4] == 8'h00;
+        window_below <= chk_sof_offset[11:4] == 8'h01;
+        window_above <= chk_sof_offset[11:4] == 8'hFF;
+        window_limit <= ~chk_sof_offset[3:0];
+      end
+      if (load_prev) prev_offset <= chk_hit_offset;
     end
   end
 
