@@ -187,7 +187,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic       code_acc, ctrl_acc;
   logic [7:0] byte0, byte1, byte2;
   logic [15:0] crc16, crc16_next;
-  logic [7:0]  crc8;
+  logic [7:0]  crc8, crc8_next;
 
   logic        word_valid;
   word_kind_t  word_kind;
@@ -197,11 +197,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   assign sym_start  = sym_start_code && !sym_error;
   assign crc16_next = crc16_byte(crc16, sym_data);
+  assign crc8_next  = crc8_byte(crc8, sym_data);
 
-  // The CRC-16 runs over every byte after a start symbol, the two check bytes
-  // of an end word included, so that a good frame leaves it at zero. Idle
-  // bytes enter it too, which is harmless because an idle inside a frame
-  // aborts it and the next start word sets the CRC again.
+  // Both check sums are tested as a zero remainder over the check bytes. The
+  // CRC-16 runs over every byte after a start symbol, and idle bytes enter
+  // it too, which is harmless because an idle inside a frame aborts it and
+  // the next start word sets the CRC again.
   always_ff @(posedge clk) begin
     word_valid <= 1'b0;
     if (rst || hunt) begin
@@ -237,13 +238,13 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             code_acc <= code_acc || sym_error;
             ctrl_acc <= ctrl_acc || sym_k;
             byte1    <= sym_data;
-            crc8     <= crc8_byte(crc8, sym_data);
+            crc8     <= crc8_next;
           end
           2'd2: begin
             code_acc <= code_acc || sym_error;
             ctrl_acc <= ctrl_acc || sym_k;
             byte2    <= sym_data;
-            crc8     <= crc8_byte(crc8, sym_data);
+            crc8     <= crc8_next;
           end
           default: begin
             word_valid      <= 1'b1;
@@ -252,7 +253,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             word_code_error <= code_acc || sym_error;
             word            <= {byte0, byte1, byte2, sym_data};
             case (kind_acc)
-              W_IDLE:  word_crc_ok <= (crc8 == sym_data);
+              W_IDLE:  word_crc_ok <= (crc8_next == 8'h00);
               W_EOF:   word_crc_ok <= (crc16_next == 16'h0000);
               default: word_crc_ok <= 1'b1;
             endcase
@@ -269,9 +270,9 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [11:0] first;
   logic [3:0]  prev_offset;
   logic        have_prev;
-  logic [4:0]  hit_count;
-  logic [1:0]  bad_streak;
-  logic [3:0]  code_streak;
+  logic [15:0] hit_count;      // one bit more per hit, from bit 0
+  logic [2:0]  bad_streak;     // the same for bad frames
+  logic [14:0] code_streak;    // the same for code errors
   logic [7:0]  silence;
   logic        silent;
   logic        loss_pending;
@@ -282,21 +283,25 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [3:0]  window_limit;
 
   // Word checks are registered one cycle ahead of the parser. They read state
-  // that the parser writes, which is safe because two words are always at
-  // least two cycles apart (a word is four symbols, and only a realignment
-  // brings two symbols one cycle apart). The parser takes the hit and the
-  // first crossing from the word register itself, which only a fourth
-  // symbol writes, at least three cycles after the word it holds.
+  // that the parser writes, which is safe because two words are at least two
+  // cycles apart (a word is four symbols, and only a realignment brings two
+  // symbols one cycle apart). The one exception is two starts on consecutive
+  // symbols, which cut short two words in a row. The second is an error word
+  // without a code error, which reads none of these checks. The parser takes
+  // the hit and the first crossing from the word register itself, which only
+  // a fourth symbol writes, at least three cycles after the word it holds.
   logic        chk_valid;
   word_kind_t  chk_kind;
   logic        chk_code_error, chk_crc_ok;
+  logic        chk_code_loss;  // the sixteenth code error in a row
   logic [11:0] chk_value;      // hit bits 11:0, idle completion point or last crossing
   logic        chk_idle_back, chk_idle_far, chk_idle_moves;
   logic [11:0] chk_sof_offset;
   logic        chk_sof_format_bad;
   logic        chk_hit_range, chk_hit_order;
   logic [3:0]  chk_hit_offset;
-  logic        chk_last_ok;
+  logic        chk_closes;     // an idle, start or end word, which closes an open frame
+  logic        chk_end_good;   // an end word with a good CRC and last crossing
 
   logic [11:0] idle_value, idle_step, last;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -331,6 +336,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_valid          <= word_valid && !rst;
     chk_kind           <= word_kind;
     chk_code_error     <= word_code_error;
+    chk_code_loss      <= word_code_error && code_streak[14];
     chk_crc_ok         <= word_crc_ok;
     case (word_kind)
       W_IDLE:  chk_value <= idle_value;
@@ -345,24 +351,29 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_sof_offset     <= idle_step;
     chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
     chk_hit_range      <= in_window(hit_offset);
-    chk_hit_order      <= !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
+    chk_hit_order      <= !hit_count[15] && (!have_prev || hit_offset[3:0] >= prev_offset);
     chk_hit_offset     <= hit_offset[3:0];
-    chk_last_ok        <= in_window(last_offset[7:0]);
+    chk_closes         <= word_kind inside {W_IDLE, W_SOF, W_EOF};
+    chk_end_good       <= word_kind == W_EOF && word_crc_ok && in_window(last_offset[7:0]);
   end
 
   logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
   logic        hit_counted, code_counted, code_clear, bad_clear, silence_clear;
-  logic        put, n_hunt, n_error, bad_end;
+  logic        put, n_hunt, n_error, bad_end, lost, wake;
   logic        load_complete, load_frame, load_prev;
   logic [3:0]  put_kind;       // entry bits 35:32
   logic [2:0]  close_kind;
 
   assign close_kind = frame_bad ? E_BREAK : E_BAD;
 
-  // The silence count never passes the limit, where the lane is lost or hunts
-  // and the count restarts, so the first count with all the limit's bits set
-  // is the limit.
-  assign silent = (silence & 8'(SILENCE_LIMIT)) == 8'(SILENCE_LIMIT);
+  // Loss and recovery, and the silence restart that follows from them, are
+  // written apart from the parser to keep them shallow. A frame is only open
+  // while the lane is up, and the limits are tested on the old counts.
+  assign bad_end       = chk_valid && in_frame && chk_closes && !(chk_end_good && !frame_bad);
+  assign lost          = (chk_valid && chk_code_loss) || (bad_end && bad_streak[2]) || silent;
+  assign wake          = !(fifo_wr && fifo_full) && !loss_pending && aligned && chk_valid && chk_kind == W_IDLE &&
+                         chk_crc_ok;
+  assign silence_clear = up ? (chk_valid && (chk_kind == W_IDLE || chk_kind == W_SOF)) || lost : wake || silent;
 
   always_comb begin
     n_up           = up;
@@ -374,20 +385,16 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     code_counted   = 1'b0;
     code_clear     = 1'b0;
     bad_clear      = 1'b0;
-    silence_clear  = 1'b0;
     put            = 1'b0;
     put_kind       = 4'h0;
     load_complete  = 1'b0;
     load_frame     = 1'b0;
     load_prev      = 1'b0;
-    bad_end        = 1'b0;
     n_hunt         = 1'b0;
     n_error        = 1'b0;
 
     if (up) begin
       if (chk_valid) begin
-        // A streak that reaches sixteen takes the lane down, so the count
-        // may wrap while the lane is down. It is cleared on the way up.
         code_counted = chk_code_error;
         code_clear   = !chk_code_error;
         case (chk_kind)
@@ -401,14 +408,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
           end
 
           W_IDLE: begin
-            silence_clear = 1'b1;
             if (in_frame) begin
               // an idle inside a frame aborts it and is not used for completion
               n_error      = 1'b1;
               put          = 1'b1;
               put_kind     = {1'b0, close_kind};
               n_in_frame   = 1'b0;
-              bad_end      = 1'b1;
             end else if (!chk_crc_ok || chk_idle_back) begin
               n_error = 1'b1;
             end else if (chk_idle_moves) begin
@@ -422,11 +427,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
           end
 
           W_SOF: begin
-            silence_clear = 1'b1;
-            if (in_frame) begin
-              n_error      = 1'b1;
-              bad_end      = 1'b1;
-            end
+            if (in_frame) n_error = 1'b1;
             if ((in_frame && !frame_bad) || chk_sof_format_bad) begin
               put      = 1'b1;
               put_kind = {1'b0, E_BAD};
@@ -445,7 +446,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             if (!in_frame) begin
               n_error = 1'b1;
             end else begin
-              hit_counted = !hit_count[4];
+              hit_counted = 1'b1;
               if (chk_hit_range && chk_hit_order) begin
                 put         = 1'b1;
                 put_kind    = 4'b1000;
@@ -466,28 +467,25 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             end else begin
               n_in_frame = 1'b0;
               put        = 1'b1;
-              if (!frame_bad && chk_crc_ok && chk_last_ok) begin
+              if (chk_end_good && !frame_bad) begin
                 put_kind      = {1'b0, E_GOOD};
                 load_complete = 1'b1;
                 bad_clear     = 1'b1;
               end else begin
                 if (!frame_bad) n_error = 1'b1;
-                put_kind     = {1'b0, close_kind};
-                bad_end      = 1'b1;
+                put_kind = {1'b0, close_kind};
               end
             end
           end
         endcase
       end
 
-      // the limits are tested on the old counts, to keep the adders off this path
-      if ((chk_valid && chk_code_error && code_streak == 4'd15) || (bad_end && bad_streak == 2'd3) || silent) begin
+      if (lost) begin
         put            = 1'b0;
         n_up           = 1'b0;
         n_in_frame     = 1'b0;
         n_loss_pending = 1'b1;
         n_hunt         = 1'b1;
-        silence_clear  = 1'b1;
       end
 
       // An entry that found the FIFO full is gone, so the bank must see a
@@ -508,20 +506,18 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
           put_kind       = {1'b0, E_LOSS};
           n_loss_pending = 1'b0;
         end
-      end else if (aligned && chk_valid && chk_kind == W_IDLE && chk_crc_ok) begin
+      end else if (wake) begin
         put           = 1'b1;
         put_kind      = {1'b0, E_IDLE};
         n_up          = 1'b1;
         load_complete = 1'b1;
-        silence_clear = 1'b1;
       end
       if (n_up) begin
         bad_clear  = 1'b1;
         code_clear = 1'b1;
         n_in_frame = 1'b0;
       end else if (silent) begin
-        n_hunt        = 1'b1;
-        silence_clear = 1'b1;
+        n_hunt = 1'b1;
       end
     end
   end
@@ -556,19 +552,42 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     end
   end
 
-  // streak and silence counts
+  // Streak counts are shift registers of ones, which need no adder and no
+  // limit compare. A full one stays full until it is cleared.
   always_ff @(posedge clk) begin
-    if (rst || load_frame) hit_count <= 5'd0;
-    else if (hit_counted)  hit_count <= hit_count + 5'd1;
+    if (rst || load_frame) hit_count <= '0;
+    else if (hit_counted)  hit_count <= {hit_count[14:0], 1'b1};
 
-    if (rst || code_clear)  code_streak <= 4'd0;
-    else if (code_counted)  code_streak <= code_streak + 4'd1;
+    if (rst || code_clear)  code_streak <= '0;
+    else if (code_counted)  code_streak <= {code_streak[13:0], 1'b1};
 
-    if (rst || bad_clear) bad_streak <= 2'd0;
-    else if (bad_end)     bad_streak <= bad_streak + 2'd1;
+    if (rst || bad_clear) bad_streak <= '0;
+    else if (bad_end)     bad_streak <= {bad_streak[1:0], 1'b1};
+  end
 
-    if (rst || silence_clear) silence <= 8'd0;
-    else                      silence <= silence + 8'd1;
+  // The silence count is a maximal 8-bit LFSR, and the limit is flagged a
+  // step ahead, from the state one short of it.
+  function automatic logic [7:0] silence_step(input logic [7:0] state);
+    return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]};
+  endfunction
+
+  function automatic logic [7:0] silence_after(input int steps);
+    logic [7:0] state;
+    state = 8'h01;
+    for (int i = 0; i < steps; i++) state = silence_step(state);
+    return state;
+  endfunction
+
+  localparam logic [7:0] SILENCE_NEAR = silence_after(SILENCE_LIMIT - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst || silence_clear) begin
+      silence <= 8'h01;
+      silent  <= 1'b0;
+    end else begin
+      silence <= silence_step(silence);
+      silent  <= silence == SILENCE_NEAR;
+    end
   end
 
   // state loaded by accepted words
