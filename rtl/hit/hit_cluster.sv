@@ -114,24 +114,32 @@ module hit_cluster import trg_pkg::*, hit_pkg::*; #(
   logic [5:0]  seed_col, seed_row;
   logic [3:0]  seed_tot;
   logic [11:0] seed_time;
-  logic [5:0]  min_col, max_col;
   logic [1:0]  size;
 
+  // Columns are kept as the distances of the last hit from the cluster's
+  // lowest and highest column. A cluster holds four hits at most, each within
+  // one column of the one before, so both distances fit in two bits and
+  // their sum is the column span.
+  logic [1:0]  from_min, to_max;
+
   // one subtraction instead of two increments and three compares
-  function automatic logic near(input logic [5:0] a, input logic [5:0] b);
-    logic [6:0] step;
-    step = {1'b0, a} - {1'b0, b};
-    return (step == 7'h00) || (step == 7'h01) || (step == 7'h7F);
-  endfunction
+  logic [6:0]  col_step, row_step;
+  logic        col_near, row_near, step_left, step_right;
+
+  assign col_step   = {1'b0, hit_col} - {1'b0, prev_col};
+  assign row_step   = {1'b0, hit_row} - {1'b0, prev_row};
+  assign step_left  = col_step == 7'h7F;
+  assign step_right = col_step == 7'h01;
+  assign col_near   = (col_step == 7'h00) || step_right || step_left;
+  assign row_near   = (row_step == 7'h00) || (row_step == 7'h01) || (row_step == 7'h7F);
 
   logic        joins;
   logic [35:0] open_word;
 
-  assign joins = open && (hit_bx == open_bx) && near(hit_col, prev_col) && near(hit_row, prev_row) &&
-                 (size != 2'd3);
+  assign joins = open && (hit_bx == open_bx) && col_near && row_near && (size != 2'd3);
 
   assign open_word = {3'(REGION % 8), seed_col, 1'(REGION / 8), seed_row, seed_time,
-                      2'(max_col - min_col), seed_tot[3:2], size, 2'b00};
+                      from_min + to_max, seed_tot[3:2], size, 2'b00};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,8 +164,14 @@ module hit_cluster import trg_pkg::*, hit_pkg::*; #(
             prev_col <= hit_col;
             prev_row <= hit_row;
             size     <= size + 2'd1;
-            if (hit_col < min_col) min_col <= hit_col;
-            if (hit_col > max_col) max_col <= hit_col;
+            if (step_left) begin
+              if (from_min != 2'd0) from_min <= from_min - 2'd1;
+              to_max <= to_max + 2'd1;
+            end
+            if (step_right) begin
+              if (to_max != 2'd0) to_max <= to_max - 2'd1;
+              from_min <= from_min + 2'd1;
+            end
             if (hit_tot > seed_tot) begin
               seed_col  <= hit_col;
               seed_row  <= hit_row;
@@ -172,8 +186,8 @@ module hit_cluster import trg_pkg::*, hit_pkg::*; #(
             seed_row  <= hit_row;
             seed_tot  <= hit_tot;
             seed_time <= hit_time;
-            min_col   <= hit_col;
-            max_col   <= hit_col;
+            from_min  <= 2'd0;
+            to_max    <= 2'd0;
             size      <= 2'd0;
           end
         end else begin
