@@ -294,7 +294,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   word_kind_t  chk_kind;
   logic        chk_code_error, chk_crc_ok;
   logic        chk_code_loss;  // the sixteenth code error in a row
-  logic [11:0] chk_value;      // hit bits 11:0, idle completion point or last crossing
+  logic [11:0] chk_value;      // idle completion point or last crossing
   logic        chk_idle_back, chk_idle_far, chk_idle_moves;
   logic [11:0] chk_sof_offset;
   logic        chk_sof_format_bad;
@@ -338,11 +338,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_code_error     <= word_code_error;
     chk_code_loss      <= word_code_error && code_streak[14];
     chk_crc_ok         <= word_crc_ok;
-    case (word_kind)
-      W_IDLE:  chk_value <= idle_value;
-      W_EOF:   chk_value <= last;
-      default: chk_value <= word[11:0];
-    endcase
+    chk_value          <= word_kind == W_IDLE ? idle_value : last;
     chk_idle_back      <= idle_step[11];
     // only read when the step is not backwards
     chk_idle_far       <= step_upper || idle_step[6] || (idle_step[5] && (step_lower || idle_step[0]));
@@ -547,7 +543,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       fifo_wr      <= put;
       fifo_data[35:32] <= put_kind;
       fifo_data[31:12] <= put_kind[3] ? word[31:12] : 20'h0;
-      fifo_data[11:0]  <= (put_kind[3] || load_complete) ? chk_value : 12'h0;
+      fifo_data[11:0]  <= put_kind[3] ? word[11:0] : load_complete ? chk_value : 12'h0;
       error_pulse  <= n_error;
     end
   end
