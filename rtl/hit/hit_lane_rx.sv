@@ -239,6 +239,9 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             ctrl_acc <= ctrl_acc || sym_k;
             byte1    <= sym_data;
             crc8     <= crc8_next;
+            // An end word's last crossing also goes where a hit keeps its
+            // crossing, so that one subtraction and one window check serve both.
+            if (kind_acc == W_EOF) byte0 <= sym_data;
           end
           2'd2: begin
             code_acc <= code_acc || sym_error;
@@ -283,13 +286,14 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [3:0]  window_limit;
 
   // Word checks are registered one cycle ahead of the parser. They read state
-  // that the parser writes, which is safe because two words are at least two
-  // cycles apart (a word is four symbols, and only a realignment brings two
-  // symbols one cycle apart). The one exception is two starts on consecutive
-  // symbols, which cut short two words in a row. The second is an error word
-  // without a code error, which reads none of these checks. The parser takes
-  // the hit and the first crossing from the word register itself, which only
-  // a fourth symbol writes, at least three cycles after the word it holds.
+  // that the parser writes, which is safe because a word that needs them
+  // comes at least two cycles after the word before it (a word is four
+  // symbols, and only a realignment brings two symbols one cycle apart).
+  // Starts on two consecutive symbols would cut short two words in a row,
+  // but the second would be an error word without a code error, which reads
+  // none of these checks. The parser takes the hit and the first crossing
+  // from the word register itself, which only a fourth symbol writes, at
+  // least three cycles after the word it holds.
   logic        chk_valid;
   word_kind_t  chk_kind;
   logic        chk_code_error, chk_crc_ok;
@@ -307,16 +311,14 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   /* verilator lint_off UNUSEDSIGNAL */
   logic        step_spare;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0]  hit_offset;
-  logic [8:0]  last_offset;    // borrow on top
+  logic [8:0]  hit_offset;     // of a hit or an end word's last crossing, borrow on top
 
   assign idle_value  = word[19:8] - 12'd1;
   // The step past complete+1 is one subtraction, whose spare low bit brings
   // in the extra one as a borrow.
   assign {idle_step, step_spare} = {word[19:8], 1'b0} - {complete, 1'b1};
-  assign hit_offset  = word[31:24] - first[7:0];
-  assign last_offset = {1'b0, word[23:16]} - {1'b0, first[7:0]};
-  assign last        = {first[11:8] + 4'(last_offset[8]), word[23:16]};
+  assign hit_offset  = {1'b0, word[31:24]} - {1'b0, first[7:0]};
+  assign last        = {first[11:8] + 4'(hit_offset[8]), word[31:24]};
 
   // The idle step is classed right behind its adder, and its longest check
   // limits the receiver's clock, so the classes are written as two ORs of
@@ -346,11 +348,11 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
                           idle_step[0];
     chk_sof_offset     <= idle_step;
     chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
-    chk_hit_range      <= in_window(hit_offset);
+    chk_hit_range      <= in_window(hit_offset[7:0]);
     chk_hit_order      <= !hit_count[15] && (!have_prev || hit_offset[3:0] >= prev_offset);
     chk_hit_offset     <= hit_offset[3:0];
     chk_closes         <= word_kind inside {W_IDLE, W_SOF, W_EOF};
-    chk_end_good       <= word_kind == W_EOF && word_crc_ok && in_window(last_offset[7:0]);
+    chk_end_good       <= word_kind == W_EOF && word_crc_ok && in_window(hit_offset[7:0]);
   end
 
   logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
