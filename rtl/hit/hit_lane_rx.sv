@@ -523,7 +523,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   always_ff @(posedge clk) code_error <= !rst && chk_valid && chk_code_error;
   always_ff @(posedge clk) word_seen  <= !rst && chk_valid;
 
-  // Entry fields that a kind does not use are zero, by a reset of their own.
+  // Entry bits 31:12 are zero but in a hit, by a reset of their own.
   always_ff @(posedge clk) begin
     if (rst) begin
       up           <= 1'b0;
