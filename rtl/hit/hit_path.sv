@@ -217,24 +217,22 @@ module hit_path import trg_pkg::*; (
     end
 
     // link errors and dropped clusters, saturating
-    // At most two events come in a cycle, so only from FFFE up can the sum
-    // pass the top. There the upper bits hold and bit 0 takes any event, and
-    // no comparison against the count is needed.
+    // At most two events come in a cycle, so the sum carries out of the top
+    // only from FFFE or FFFF. There the upper bits are all ones already and
+    // hold, and bit 0 is set, so the carry itself is the only test needed.
     logic [1:0]  events;
-    logic        near_full;
+    logic        errors_carry;
     logic [15:0] errors_sum;
 
-    assign events     = 2'(error_match) + 2'(overflow);
-    assign near_full  = &lane_errors[lane][15:1];
-    assign errors_sum = lane_errors[lane] + 16'(events);
+    assign events                     = 2'(error_match) + 2'(overflow);
+    assign {errors_carry, errors_sum} = {1'b0, lane_errors[lane]} + 17'(events);
 
     always_ff @(posedge clk) begin
       if (cluster_rst) begin
         lane_errors[lane] <= 16'h0;
-      end else if (near_full) begin
-        lane_errors[lane][0] <= lane_errors[lane][0] || (events != 2'd0);
       end else begin
-        lane_errors[lane] <= errors_sum;
+        if (!errors_carry) lane_errors[lane][15:1] <= errors_sum[15:1];
+        lane_errors[lane][0] <= errors_sum[0] || errors_carry;
       end
     end
   end
