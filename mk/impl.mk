@@ -6,12 +6,13 @@ LPF_FILES   := constraints/trg_top.lpf $(wildcard constraints/clocks.lpf)
 NEXTPNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 PNR_SEEDS   := 1 2 3 4
 
-# yosys command that keeps the reset synchronizers and copies apart, as
-# syn/synth.tcl does, and the check that each one found before synthesis
-# still has its flip-flops after it
-KEEP_RESET_COPIES := setattr -set keep 1 w:*.reset_stage %ci1 c:* %i
+# yosys commands that keep the reset synchronizers and copies, and the
+# register copies of reg_copy, apart, as syn/synth.tcl does, and the check
+# that each one found before synthesis still has its flip-flops after it
+KEEP_RESET_COPIES    := setattr -set keep 1 w:*.reset_stage %ci1 c:* %i
+KEEP_REGISTER_COPIES := setattr -set keep 1 w:*.copy_stage %ci1 c:* %i
 COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} FNR != NR {kept = $$1} \
-  END {print "reset synchronizer flip-flops: " kept " of " bits " kept"; exit !(bits > 0 && kept == bits)}' $(1)
+  END {print "$(or $(2),reset synchronizer) flip-flops: " kept " of " bits " kept"; exit !(bits > 0 && kept == bits)}' $(1)
 
 # Exploratory runs may set PNR_ALLOW_FAIL=1 to get the full timing report of a
 # failing run. The release flow never does, and the summary records it.
@@ -69,6 +70,7 @@ $(IMPL)/trg_top.json: $(IMPL)/synth.hash
 	@echo "synth: $$(tail -n 1 $(IMPL)/synth/time.txt)"
 	$(PYTHON) syn/unit_stat.py $(IMPL)/synth/trg_top.json | tee $(IMPL)/synth/units.txt
 	$(call COPIES_KEPT,$(IMPL)/synth/reset_bits.txt $(IMPL)/synth/reset_kept.txt)
+	$(call COPIES_KEPT,$(IMPL)/synth/copy_bits.txt $(IMPL)/synth/copy_kept.txt,register copy)
 	mv $(IMPL)/synth/trg_top.json $@
 
 # Carry-chain ends, on a set of adders and comparisons: the rebuilt chains
@@ -137,19 +139,23 @@ pack-check-broken: $(IMPL)/trg_top.json
 	grep -q 'out_data\[3\] has no IO_TYPE' $(IMPL)/broken.out
 	@echo "pack-check-broken: missing I/O type caught"
 
-# the copy count of the synthesis flow on four copies of one reset, and once
-# more without the keep attribute, which must fail
-reset-keep-check: rtl/common/reset_sync.sv tests/cases/reset_copies/four_copies.sv
+# the copy count of the synthesis flow on four copies of one reset and of one
+# register, and once more without the keep attributes, which must fail
+reset-keep-check: rtl/common/reset_sync.sv rtl/common/reg_copy.sv tests/cases/reset_copies/four_copies.sv
 	mkdir -p $(BUILD)/reset_keep
 	for keep in 1 0; do \
 	  yosys -q -p "read_slang $^ --top four_copies; hierarchy -top four_copies; opt_clean; \
 	    tee -q -o $(BUILD)/reset_keep/bits$$keep.txt dump w:*.reset_stage; \
-	    $$(test $$keep = 1 && echo '$(KEEP_RESET_COPIES);') synth_ecp5 -nowidelut -top four_copies; \
-	    tee -q -o $(BUILD)/reset_keep/kept$$keep.txt select -count t:TRELLIS_FF a:src=*reset_sync.sv* %i" || exit 1; \
+	    tee -q -o $(BUILD)/reset_keep/copy_bits$$keep.txt dump w:*.copy_stage; \
+	    $$(test $$keep = 1 && echo '$(KEEP_RESET_COPIES); $(KEEP_REGISTER_COPIES);') synth_ecp5 -nowidelut -top four_copies; \
+	    tee -q -o $(BUILD)/reset_keep/kept$$keep.txt select -count t:TRELLIS_FF a:src=*reset_sync.sv* %i; \
+	    tee -q -o $(BUILD)/reset_keep/copy_kept$$keep.txt select -count t:TRELLIS_FF a:src=*reg_copy.sv* %i" || exit 1; \
 	done
 	$(call COPIES_KEPT,$(BUILD)/reset_keep/bits1.txt $(BUILD)/reset_keep/kept1.txt)
+	$(call COPIES_KEPT,$(BUILD)/reset_keep/copy_bits1.txt $(BUILD)/reset_keep/copy_kept1.txt,register copy)
 	! $(call COPIES_KEPT,$(BUILD)/reset_keep/bits0.txt $(BUILD)/reset_keep/kept0.txt)
-	@echo "reset-keep-check: four copies kept, merged copies caught"
+	! $(call COPIES_KEPT,$(BUILD)/reset_keep/copy_bits0.txt $(BUILD)/reset_keep/copy_kept0.txt,register copy)
+	@echo "reset-keep-check: four copies of a reset and of a register kept, merged copies caught"
 
 # place and route, four seeds side by side, the committed seed first
 pnr: $(IMPL)/pnr_summary.md

@@ -1,6 +1,7 @@
 # Matching path: lint, unit testbenches, out-of-context timing of the crossbar and one engine
 
-MATCH_FILES := $(shell cat rtl/pkg/files.f) rtl/common/reset_sync.sv $(shell cat rtl/match/files.f)
+MATCH_RTL   := $(shell cat rtl/pkg/files.f) rtl/common/reset_sync.sv rtl/common/reg_copy.sv $(shell cat rtl/match/files.f)
+MATCH_FILES := $(MATCH_RTL) sim/cells/LUT4.sv
 MATCH_TB    := tb/unit/match/match_store_pkg.sv tb/unit/match/match_ref_pkg.sv \
                tb/unit/match/match_bank_model.sv tb/unit/match/tb_match.sv
 MATCH_CUT   := rtl/pkg/trg_pkg.sv rtl/match/match_pkg.sv tb/unit/match/tb_match_cut.sv
@@ -69,9 +70,10 @@ match-unit-mutant:
 # Outside CI. Each block alone at a third above the match clock, seeds side by side.
 match-ooc:
 	mkdir -p $(MATCH_OOC)
-	yosys -q -l $(MATCH_OOC)/xbar_yosys.log -p "read_slang $(MATCH_FILES) --top match_xbar; \
-	  $(KEEP_RESET_COPIES); synth_ecp5 -nowidelut -top match_xbar -json $(MATCH_OOC)/xbar.json; tee -o $(MATCH_OOC)/xbar_stat.txt stat"
-	yosys -q -l $(MATCH_OOC)/engine_yosys.log -p "read_slang $(MATCH_FILES) --top match_engine; \
+	$(PYTHON) syn/cells_stub.py sim/cells/files.f $(MATCH_OOC)/cells_stub.sv
+	yosys -q -l $(MATCH_OOC)/xbar_yosys.log -p "read_slang $(MATCH_OOC)/cells_stub.sv $(MATCH_RTL) --top match_xbar; \
+	  $(KEEP_RESET_COPIES); $(KEEP_REGISTER_COPIES); synth_ecp5 -nowidelut -top match_xbar -json $(MATCH_OOC)/xbar.json; tee -o $(MATCH_OOC)/xbar_stat.txt stat"
+	yosys -q -l $(MATCH_OOC)/engine_yosys.log -p "read_slang $(MATCH_RTL) --top match_engine; \
 	  synth_ecp5 -nowidelut -top match_engine -json $(MATCH_OOC)/engine.json; tee -o $(MATCH_OOC)/engine_stat.txt stat"
 	for block in xbar engine; do \
 	  for seed in $(MATCH_SEEDS); do \
@@ -93,8 +95,9 @@ match-ooc:
 # Outside CI. Cell count of the whole matching path with its default settings.
 match-area:
 	mkdir -p $(MATCH_OOC)
-	yosys -q -l $(MATCH_OOC)/core_yosys.log -p "read_slang $(MATCH_FILES) --top match_core; \
-	  synth_ecp5 -nowidelut -top match_core; tee -q -o $(MATCH_OOC)/core_stat.txt stat"
+	$(PYTHON) syn/cells_stub.py sim/cells/files.f $(MATCH_OOC)/cells_stub.sv
+	yosys -q -l $(MATCH_OOC)/core_yosys.log -p "read_slang $(MATCH_OOC)/cells_stub.sv $(MATCH_RTL) --top match_core; \
+	  $(KEEP_RESET_COPIES); $(KEEP_REGISTER_COPIES); synth_ecp5 -nowidelut -top match_core; tee -q -o $(MATCH_OOC)/core_stat.txt stat"
 	grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|MULT18X18D)$$' $(MATCH_OOC)/core_stat.txt
 	awk '$$2 == "LUT4" {l = $$1} $$2 == "CCU2C" {c = $$1} END {if (!l || !c) exit 1; \
 	  print "match_core: " l + 2 * c " logic cells (LUT4 plus two per CCU2C)"}' $(MATCH_OOC)/core_stat.txt

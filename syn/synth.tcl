@@ -31,10 +31,16 @@ opt_clean
 tee -q -o $out/reset_bits.txt dump w:*.reset_stage
 setattr -set keep 1 w:*.reset_stage %ci1 c:* %i
 
+# The same for the copies of a register with a wide fan-out (reg_copy), which
+# split that fan-out between them.
+tee -q -o $out/copy_bits.txt dump w:*.copy_stage
+setattr -set keep 1 w:*.copy_stage %ci1 c:* %i
+
 # synth_ecp5 runs synth_lattice, which always maps with abc9, so -abc9 is not
 # given (it is accepted and changes nothing).
 synth_ecp5 -nowidelut -top trg_top -json $out/trg_top.json
 
 tee -o $out/stat.txt stat
 tee -q -o $out/reset_kept.txt select -count t:TRELLIS_FF a:src=*reset_sync.sv* %i
+tee -q -o $out/copy_kept.txt select -count t:TRELLIS_FF a:src=*reg_copy.sv* %i
 check -assert

@@ -369,11 +369,8 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     match_rr #(.N(NB)) bank_arb (
       .clk, .rst(merge_rst), .req(wants), .advance(1'b1), .winner(ret_grant_q[e]), .grant(ret_grant[e]));
 
-    always_comb begin
-      merged = '0;
-      for (int b = 0; b < NB; b++)
-        if (ret_grant_q[e][b]) merged = merged | far_head[b];
-    end
+    match_merge #(.W($bits(eng_beat_t))) merge (
+      .clk, .rst(merge_rst), .grant(ret_grant[e]), .data(far_head), .merged);
 
     always_ff @(posedge clk) begin
       ret_grant_q[e]    <= merge_rst ? '0 : ret_grant[e];

@@ -11,3 +11,4 @@ sim/cells/ODDRX1F.sv
 sim/cells/PDPW16KD.sv
 sim/cells/BB.sv
 sim/cells/DP16KD.sv
+sim/cells/LUT4.sv

@@ -238,6 +238,20 @@ module tb_cells;
     end
   end
 
+  // look-up table, every input pattern
+  localparam logic [15:0] LUT_INIT = 16'h9C36;
+  logic [3:0] lut_in = '0;
+  wire        lut_z;
+  LUT4 #(.INIT(LUT_INIT)) lut (.A(lut_in[0]), .B(lut_in[1]), .C(lut_in[2]), .D(lut_in[3]), .Z(lut_z));
+  initial begin
+    #2000;
+    for (int k = 0; k < 16; k++) begin
+      lut_in = 4'(k);
+      #10;
+      if (lut_z !== (LUT_INIT[mutate ? 15 - k : k])) fail("LUT4");
+    end
+  end
+
   // sequence
   initial begin
     logic [35:0] word;

@@ -16,7 +16,7 @@ rm -f "$out"/*.log
 verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style $defines \
   --top-module tb_evb -Mdir "$out/obj" -o sim \
   $(cat rtl/pkg/files.f rtl/common/files.f rtl/match/files.f rtl/evb/files.f) \
-  rtl/top/top_xing.sv rtl/top/top_timing.sv sim/cells/DELAYF.sv sim/cells/IDDRX1F.sv \
+  rtl/top/top_xing.sv rtl/top/top_timing.sv sim/cells/DELAYF.sv sim/cells/IDDRX1F.sv sim/cells/LUT4.sv \
   tb/unit/evb/tb_evb_pkg.sv tb/unit/evb/tb_evb_bank.sv tb/unit/evb/tb_evb.sv \
   > "$out/build.txt" 2>&1 || { tail -30 "$out/build.txt"; exit 1; }
 

@@ -155,3 +155,36 @@ seed 2  8.78 ns  g_merge[0].bank_arb.served_TRELLIS_FF_Q -> far_pop_TRELLIS_FF_Q
 The unit testbenches gave the same figures before and after (23 and 29 cycles for the empty jobs, an envelope of 20 beats, 34 and 36 cycles after the heavy aborts, 97 jobs aborted in the random run at rate). We also logged every beat that reaches an engine, with its cycle, in both crossbars under the same testbench. The logs of the budget suite are identical, and so are those of the functional suite up to the builder case, where the builder's ready starts to drop. So while the builder is always ready, as on the board, every return reaches its engine in the same cycle as before. A new case reads the builder port beside 100 random jobs with the builder's ready low in a third of the cycles, and checks every builder beat in order. A copy of the crossbar that lets builder beats leave the slice while the builder is not ready fails it (`make match-unit-mutant`).
 
 The merges remain the largest part: eight 16-to-1 merges of 38 bits, about 3,300 LUT4 as one-hot AND-OR trees, every bit of which an engine reads. With the request side (about 150 LUT equivalents a bank: pending table, arbiter, crossing adder, builder selection and the request slice) the crossbar stays well above the estimate of 3,200, and the goal of about 7,000 LUT equivalents was not reached. Getting there would need a change at the engines' port, for example fewer beat bits through the merge or merges shared by engines, and each such change costs return latency or the engines' full rate. The credits and the stale check sit on the path from the bank's port into the slice and the bank's ready, which is not timed out of context. Hold is unchecked, as before.
+
+
+## Congestion: merges built as LUT chains
+
+The tenth place and route of the whole board did not route, and the most congested nets in its router2 report are the crossbar's registered one-hot grants (`ret_grant_q`). Each of those 128 nets drives the 38-bit AND-OR of one bank into one engine's merge, about 19 LUTs, and the merges and the far buffers behind them sit in one corner of the die. We changed the form of the merge, not what it does.
+
+Every bit of an engine's merge is now two chains of four LUTs, one for banks 0 to 7 and one for banks 8 to 15, and an OR of the two chain outputs. A link of a chain takes one pair of banks and the chain so far. If its pair holds the granted bank, it picks one of the two with the incoming bit, which until then is the low bit of the bank number, and otherwise it passes that bit on. Without a grant in a chain the chain passes a zero, so the merge still gives zero when nothing is granted. A bit costs 9 LUTs instead of 11. Synthesis rebuilt the chains as mux trees (15 LUTs a bit in a test of one merge), so the links are LUT4 cells in the RTL, and `sim/cells/LUT4.sv` models them for the simulators.
+
+The selects are the pair that holds the grant (eight bits) and the low bit of the bank number for each chain, registered from the arbiter's grant in the same cycle as `ret_grant_q`. Every group of ten beat bits has its own copy of them (`reg_copy`), so that no select drives more than 20 LUTs, and `ret_grant_q` itself only feeds the arbiter's pointer and the beat's valid. Synthesis keeps the copies apart in the same way as the reset copies, and `make synth` checks that every copy bit is still a flip-flop afterwards. `make reset-keep-check` shows that without the keep attribute four copies are merged into one.
+
+The first version registered one low bit for both chains and a flag for the half that holds the grant, with a 2-to-1 mux at the end. Both are ORs of eight grant bits, two LUT levels after the arbiter, and that put the merge loop over budget on both seeds (96.61 and 96.24 MHz, seed 2 from `far_pop` through the arbiter into a select copy). With a low bit per chain, an OR of four grant bits, and the OR of the chain outputs the loop came back.
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalents | TRELLIS_COMB packed |
+|---|---|---|---|---|---|---|
+| crossbar alone, before | 8,319 | 352 | 240 | 4,417 | 9,503 | |
+| crossbar alone, merge chains | 7,765 | 352 | 240 | 4,737 | 8,949 | |
+| as on the board, before | 7,489 | 352 | 240 | 3,649 | 8,673 | 9,795 |
+| as on the board, merge chains | 6,949 | 352 | 240 | 3,969 | 8,133 | 9,255 |
+
+"As on the board" is a wrapper that ties `bld_ret_ready` high and leaves the builder's tag unread, and the packed counts come from `nextpnr-ecp5 --pack-only` on its netlist.
+
+| Run | Change | Seeds | Fmax after routing (MHz) | Worst path |
+|---|---|---|---|---|
+| 14 | before, rerun | 1, 2 | 111.88, 113.86 | merge loop |
+| 15 | merge chains, one low bit and a half flag | 1, 2 | 96.61, 96.24 | `far_pop` through the arbiter into a select copy (10.39 ns) |
+| 16 | merge chains, a low bit per chain | 1, 2 | 113.52, 114.60 | merge loop into a chain's low bit (8.81 and 8.73 ns) |
+
+```
+seed 1  8.81 ns  g_return[0].second_offer_TRELLIS_FF_Q -> g_merge[0].merge.g_bit[0].g_link[4].from_TRELLIS_FF_Q
+seed 2  8.73 ns  g_merge[2].bank_arb.served_TRELLIS_FF_Q_6 -> g_merge[2].merge.g_bit[10].g_link[0].from_TRELLIS_FF_Q   2.48 ns logic, 6.24 ns routing
+```
+
+We logged every output of the crossbar in every cycle (beats and their valid to the engines, requests to the banks, the readies and the builder's returns) under both unit suites, once with the crossbar as it was and once with the chains. The logs are identical, also through the builder case with its low ready. The chains add LUT levels to the data path from a far buffer's RAM to the engine's beat register (five instead of three), which is not the worst path here but is unchecked in the full device.
