@@ -96,18 +96,13 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     if (!post_rst && !$onehot0(pipe_load[REQ_STAGES])) $error("two engines posted requests in one cycle");
 `endif
 
-  // job of each engine that may still receive returns
-  logic [NE-1:0]      live;
-  logic [NE-1:0][2:0] live_gen;
+  // engines whose job may still receive returns
+  logic [NE-1:0] live;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NE; e++) begin
-      if (post_rst || pipe_clear[REQ_STAGES][e]) begin
-        live[e] <= 1'b0;
-      end else if (pipe_load[REQ_STAGES][e]) begin
-        live[e]     <= 1'b1;
-        live_gen[e] <= pipe_gen[REQ_STAGES][e];
-      end
+      if (post_rst || pipe_clear[REQ_STAGES][e]) live[e] <= 1'b0;
+      else if (pipe_load[REQ_STAGES][e])         live[e] <= 1'b1;
     end
   end
 
@@ -126,6 +121,7 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     logic                advance;
     logic                pick_builder;
     logic                issue_engine;
+    logic                engine_turn;
     logic [3:0]          builder_wait;
     logic [2:0]          grant_engine;
     logic                grant_d;
@@ -150,8 +146,13 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     assign issue_engine = advance && !pick_builder && |eng_wants;
     assign bld_req_ready[b] = advance && pick_builder;
 
+    // A grant exists exactly when an engine wants the bank, so the grant
+    // itself is taken when the builder does not claim the cycle. Written
+    // this way the arbiter's output reaches the table in one LUT level.
+    assign engine_turn = advance && !(bld_req_valid[b] && builder_wait == 0);
+
     match_rr #(.N(NE)) engine_arb (
-      .clk, .rst(request_rst), .req(eng_wants), .advance(issue_engine), .winner(eng_grant), .grant(eng_grant));
+      .clk, .rst(request_rst), .req(eng_wants), .advance(engine_turn), .winner(eng_grant), .grant(eng_grant));
 
     // crossing and generation of each engine's job, in distributed RAM
     always_ff @(posedge clk) begin
@@ -203,7 +204,7 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
           pending[e] <= '0;
         end else if (pipe_load[REQ_STAGES][e]) begin
           pending[e] <= {2{pipe_regions[REQ_STAGES][e][b]}};
-        end else if (issue_engine && eng_grant[e]) begin
+        end else if (engine_turn && eng_grant[e]) begin
           pending[e] <= {pending[e][0], 1'b0};
         end
       end
@@ -260,8 +261,19 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     // check is made as a beat enters the slice to keep it out of the buffer
     // loop; a beat whose job is aborted while it waits goes on, and the
     // engine drops it by its generation.
+    //
+    // Each bank reads the generation of the engine's last job from its own
+    // copy in distributed RAM, written from the load bus. A load in the
+    // cycle of an abort writes it too, but the engine is not live then, and
+    // it becomes live again only with a later load.
+    (* ram_style = "distributed" *) logic [2:0] job_gen [NE];
+
+    always_ff @(posedge clk) begin
+      if (post_valid) job_gen[post_engine] <= post_entry[2:0];
+    end
+
     assign tag_in   = match_tag_t'(bank_ret[b].tag);
-    assign stale_in = !live[tag_in.engine] || live_gen[tag_in.engine] != tag_in.gen;
+    assign stale_in = !live[tag_in.engine] || job_gen[tag_in.engine] != tag_in.gen;
 
     // A credit is taken as a beat enters the slice and given back as it
     // leaves the buffer, or the slice if it goes to the builder or is
@@ -299,16 +311,15 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
 
     // Buffer at the engines. The merge grants a beat one cycle before it is
     // taken, so the buffer pops on a registered signal and offers its second
-    // entry while the head is leaving. The offers are kept per engine in
-    // registers to shorten the loop through the merge, and the engine of the
-    // third entry is read from its own small RAM.
+    // entry while the head is leaving. The engine of the third entry is read
+    // from its own small RAM.
     (* ram_style = "distributed" *) eng_beat_t  beats [DEPTH];
     (* ram_style = "distributed" *) logic [2:0] engines [DEPTH];
 
     logic [1:0]    write_ptr, read_ptr;
     logic [3:0]    filled, kept;
     logic          left_none, left_one, left_more;
-    logic [NE-1:0] arriving, third, head_offer, second_offer;
+    logic [NE-1:0] arriving, third, head_next, second_offer, second_next, target_next;
 
     always_ff @(posedge clk) begin
       if (far_push[b]) begin
@@ -324,30 +335,46 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     assign left_none   = !kept[0];
     assign left_one    = kept[0] && !kept[1];
     assign left_more   = kept[1];
-    assign far_target[b] = far_pop[b] ? second_offer : head_offer;
+    assign head_next   = far_target[b] | (left_none ? arriving : '0);
+    assign second_next = (left_more ? (far_pop[b] ? third : second_offer) : '0)
+                       | (left_one ? arriving : '0);
 
-    always_ff @(posedge clk) begin
-      if (far_rst) begin
-        write_ptr    <= '0;
-        read_ptr     <= '0;
-        filled       <= '0;
-        head_offer   <= '0;
-        second_offer <= '0;
-      end else begin
-        write_ptr    <= write_ptr + 2'(far_push[b]);
-        read_ptr     <= read_ptr + 2'(far_pop[b]);
-        filled       <= far_push[b] ? {kept[2:0], 1'b1} : kept;
-        head_offer   <= far_target[b] | (left_none ? arriving : '0);
-        second_offer <= (left_more ? (far_pop[b] ? third : second_offer) : '0)
-                      | (left_one ? arriving : '0);
-      end
+    // The offer to the merges is registered as it will be after this
+    // cycle's pop, so the loop through a merge's arbiter starts at a
+    // flip-flop. The choice between the head and the second entry is made
+    // in the same LUT level as the OR of the grants. These LUTs are placed
+    // as cells because synthesis would otherwise finish the OR first and
+    // add a level to the loop.
+    logic [1:0] taken;
+
+    for (genvar h = 0; h < 2; h++) begin : g_taken
+      LUT4 #(.INIT(16'hFFFE)) grant_or (
+        .A(ret_grant[4*h][b]), .B(ret_grant[4*h+1][b]), .C(ret_grant[4*h+2][b]), .D(ret_grant[4*h+3][b]),
+        .Z(taken[h]));
+    end
+
+    // Z = (A | B) ? C : D
+    for (genvar e = 0; e < NE; e++) begin : g_offer
+      LUT4 #(.INIT(16'hF1E0)) choose (
+        .A(taken[0]), .B(taken[1]), .C(second_next[e]), .D(head_next[e]), .Z(target_next[e]));
     end
 
     always_ff @(posedge clk) begin
-      logic taken;
-      taken = 1'b0;
-      for (int e = 0; e < NE; e++) taken = taken | ret_grant[e][b];
-      far_pop[b] <= !far_rst && taken;
+      if (far_rst) begin
+        write_ptr     <= '0;
+        read_ptr      <= '0;
+        filled        <= '0;
+        far_target[b] <= '0;
+        second_offer  <= '0;
+        far_pop[b]    <= 1'b0;
+      end else begin
+        write_ptr     <= write_ptr + 2'(far_push[b]);
+        read_ptr      <= read_ptr + 2'(far_pop[b]);
+        filled        <= far_push[b] ? {kept[2:0], 1'b1} : kept;
+        far_target[b] <= target_next;
+        second_offer  <= second_next;
+        far_pop[b]    <= |taken;
+      end
     end
   end
 

@@ -87,7 +87,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Testbench line coverage of the RTL | 91.5 % (3,395 of 3,709 lines, Verilator, 24 cases) | ed1e742 | `make tb-cov` |
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values | a63816a | `make tb-4state` |
 | Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault | 7a52a6d | `runs/netlist_smoke.md` |
-| Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 111.9 / 113.9 / 116.9 MHz on seeds 1-3 after its area work; engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
+| Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.2 / 112.2 / 112.7 MHz on seeds 1-3 after the merges were built as LUT chains (111.9 / 113.9 / 116.9 before); engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351, 9a49412 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
 | Out path, lane receiver, bank, MAC and register blocks timed alone | out path 165.6 / 160.8 MHz (out), 175.9 / 189.0 MHz (track); after the area work lane receiver 173.3 / 177.2 / 174.8 MHz of 160 and bank 113.5 / 116.7 / 116.0 MHz of 107; MAC 173.9 / 188.4 MHz (eth) and 181.2 / 167.1 MHz (eth_rx) of 167; link register block 221.6 / 221.8 of 160, match register block 153.1 / 140.6 of 107 | 1257351, 944e47b, 0988975, 5f4d3ba | `make out-ooc`, `make hit-ooc`, `runs/ooc_hit.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Every port on the frozen pinout with its I/O standard | 109 ports on 138 balls, checked against the package database and by nextpnr; every SRAM and PHY pin now driven by its unit | 2479a71, fbf572d | `make pins-check`, `make pack` |
 | Readout protocol model-checked before its RTL | two Murphi models pass in 9 s and under 1 s, and fail on a seeded bug; each of their decisions is a test of the model and of `sram-unit` | 2479a71 | `runs/model_check.md` |
@@ -132,7 +132,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The model's read schedule of the builder leaves out engine-slowed bank requests, return-buffer back-pressure and the wait after a match reset; `r_l2_burst` depends on it, and its pairs at lag 240 are closer than A8 allows. The model does not detect lane loss after 64 crossings without an idle word.
 - A bad frame's corrupt marks reach 32 crossings ahead and can cut an event record at a large accept lag (review row R5); not fixed, and no top-level case sends such a frame.
 - After the first alignment a bank reports crossings before it as incomplete where the model says stale. The primitive is the same.
-- The crossbar's worst path alone is now the merge loop (8.9 ns at 107 MHz); the bank and the crossbar meet 107 MHz alone on every seed tried.
+- The crossbar's worst path alone is now its bank arbiter into the arbiter's pointer and the job RAM (8.9 ns at 107 MHz), with the merge loop below it; the bank and the crossbar meet 107 MHz alone on every seed tried. The merge chains and the offer choice are LUT4 cells in the RTL, and their data path from a far buffer to the engine is five LUT levels, which is not timed in the full device.
 - ecppack cannot encode I/O registers in the bank 8 configuration tiles, so the SRAM address pins there are driven from fabric registers.
 - Icarus cannot parse the RTL's assignment patterns, so the four-state run uses the netlist that yosys elaborates, before technology mapping.
 - Planted fault p2 was missed by the top-level cases (none moves the master counter after its first marker); the marker correction test was written for it. Fault p1, a moved ball, is caught by the regeneration diff of the generated pinout before the pin checker runs. Faults p4 and p5 passed their unit tests until a test was added for each.

@@ -188,3 +188,42 @@ seed 2  8.73 ns  g_merge[2].bank_arb.served_TRELLIS_FF_Q_6 -> g_merge[2].merge.g
 ```
 
 We logged every output of the crossbar in every cycle (beats and their valid to the engines, requests to the banks, the readies and the builder's returns) under both unit suites, once with the crossbar as it was and once with the chains. The logs are identical, also through the builder case with its low ready. The chains add LUT levels to the data path from a far buffer's RAM to the engine's beat register (five instead of three), which is not the worst path here but is unchecked in the full device.
+
+## Generation check from a RAM, offers registered after the pop
+
+Each bank's stale check selected the live flag and the three-bit generation of the return's engine from the eight engines' registers and compared them, about 27 LUTs a bank with 32 register bits fanned out to all sixteen banks. Each bank now reads the generation from its own 8-by-3 distributed RAM, written from the load bus, and only the live flag is selected from registers. A load in the cycle of an abort writes the RAM too, but the engine is not live then and only a later load makes it live again, so the result is the same.
+
+With the check moved, seed 3 failed (105.89 MHz), again in the merge loop, which runs from a far buffer's registered pop through the mux between its head and second offer, the merge's arbiter and the OR of the eight engines' grants back to the pop. The offer is now registered as it will be after the pop, so the loop starts at a flip-flop, and the choice between the two offers is made in the LUT level of the grant OR. Synthesis finished the OR first and put the choice in a level of its own, so those LUTs are cells too. The bank's request side then became the worst path, because its table update waited for the builder's choice after the arbiter. The table and the arbiter's pointer now take the grant whenever the builder does not claim the cycle, which is the same condition, since a grant exists exactly when an engine wants the bank.
+
+| Run | Change | Seeds | Fmax after routing (MHz) | LUT4 | Worst path |
+|---|---|---|---|---|---|
+| 16 | merge chains (committed) | 1, 2, 3 | 113.52, 114.60, 111.25 | 7,765 | merge loop |
+| 17 | generation from a RAM per bank | 1, 2, 3 | 116.74, 111.73, 105.89 | 7,449 | merge loop |
+| 18 | offer registered after the pop | 1, 2 | 109.08, 109.99 | 7,443 | bank arbiter through the builder's choice into the table (9.17 ns) |
+| 19 | table takes the grant when the builder does not claim the cycle | 1, 2, 3 | 113.19, 112.17, 112.70 | 7,419 | bank arbiter into its pointer or the job RAM's address (8.84 to 8.91 ns) |
+
+```
+seed 1  8.84 ns  g_bank[11].pending_TRELLIS_FF_Q_14 -> g_bank[11].held_entry_TRELLIS_FF_Q_6   2.90 ns logic, 5.94 ns routing
+seed 2  8.91 ns  g_bank[4].pending_TRELLIS_FF_Q_13 -> g_bank[4].engine_arb.served_TRELLIS_FF_Q_3  2.81 ns logic, 6.11 ns routing
+```
+
+In run 19 the merge loop is no longer the worst path on any seed. The bank's worst path runs through a chain of four LUTs that synthesis built for the arbiter's pointer (`upto`) and shares with the encoding of the granted engine.
+
+## Tried and dropped
+
+- Ending a job in the banks' tables with one shared signal per engine (abort or reset) instead of each bank's reset copy saved 98 LUT4, but with the RAM check the crossbar fell to 101.79, 101.74 and 102.11 MHz on seeds 1 to 3, and alone to 112.51 and 110.07 MHz. It was left out.
+- Taking the select copies' reset into the flip-flops (`opt_dff` before the keep attribute, which otherwise stops it) saved 20 LUT4 but gave 96.54 and 99.19 MHz. The select ORs became plain ORs of two grant bits, and synthesis then built other grant bits from them, which put two extra LUT levels into the merge loop.
+- The round-robin's carry trick was kept. By our count a LUT form of the same grant rule needs two prefix ORs and two LUTs a grant bit, about 90 LUTs for 16 requesters against 16 carry cells and 16 LUTs. It was not built.
+- The far-buffer word keeps every field. Every bit of it reaches the engine's port, the generation of a beat cannot be rebuilt at the merge because a beat can outlive more than one job of its engine, and `d` and `last` are not known without it.
+- One chain of eight links would save the OR, 304 LUTs, but it needs the low bit of the bank number over all eight odd banks (the OR of eight grant bits that failed in run 15) and puts eight LUT levels on the data path.
+
+## Area after these changes
+
+| Netlist | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalents | TRELLIS_COMB packed |
+|---|---|---|---|---|---|---|
+| crossbar alone, before | 8,319 | 352 | 240 | 4,417 | 9,503 | |
+| crossbar alone, after | 7,419 | 352 | 256 | 4,713 | 8,635 | |
+| as on the board, before | 7,489 | 352 | 240 | 3,649 | 8,673 | 9,795 |
+| as on the board, after | 6,609 | 352 | 256 | 3,945 | 7,825 | 9,011 |
+
+The RAM write cells grow from 240 to 256. The port logs of both unit suites were compared again for run 19 and are identical to those of the crossbar before this work.
