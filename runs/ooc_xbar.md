@@ -207,7 +207,7 @@ seed 1  8.84 ns  g_bank[11].pending_TRELLIS_FF_Q_14 -> g_bank[11].held_entry_TRE
 seed 2  8.91 ns  g_bank[4].pending_TRELLIS_FF_Q_13 -> g_bank[4].engine_arb.served_TRELLIS_FF_Q_3  2.81 ns logic, 6.11 ns routing
 ```
 
-In run 19 the merge loop is no longer the worst path on any seed. The bank's worst path runs through a chain of four LUTs that synthesis built for the arbiter's pointer (`upto`) and shares with the encoding of the granted engine.
+`make match-ooc MATCH_SEEDS="1 2"` gives the same crossbar figures from its own synthesis (113.19 and 112.17 MHz) and 121.73 and 127.73 MHz for the unchanged engine. In run 19 the merge loop is no longer the worst path on any seed. The bank's worst path runs through a chain of four LUTs that synthesis built for the arbiter's pointer (`upto`) and shares with the encoding of the granted engine.
 
 ## Tried and dropped
 
@@ -227,3 +227,16 @@ In run 19 the merge loop is no longer the worst path on any seed. The bank's wor
 | as on the board, after | 6,609 | 352 | 256 | 3,945 | 7,825 | 9,011 |
 
 The RAM write cells grow from 240 to 256. The port logs of both unit suites were compared again for run 19 and are identical to those of the crossbar before this work.
+
+The whole board was synthesized with `make synth` before (3700f3b) and after (cba7fd6), and the crossbar's cells were split by instance one level below `matching.xbar` as `syn/unit_stat.py` does:
+
+| `matching.xbar` in the board | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalents |
+|---|---|---|---|---|---|
+| before | 7,715 | 448 | 240 | 3,577 | 9,091 |
+| after | 6,914 | 448 | 256 | 3,921 | 8,322 |
+
+The whole board went from 63,000 to 62,360 LUT equivalents (42,950 to 42,332 LUT4, 9,366 to 9,339 CCU2C, 659 to 675 DPR16X4), and `make synth` found all 320 select copy flip-flops kept.
+
+## Not checked
+
+The five LUT levels of the merge's data path, the offer choice and the generation RAM's read on the path from the bank's return port into the slice are timed only out of context, where the bank ports are unconstrained. Whether the shorter select nets relieve router2's congestion was not measured, because the whole board was not placed and routed again. Hold is unchecked, as before.
