@@ -26,7 +26,7 @@ module match_merge #(
   always_comb begin
     odd_next = '0;
     for (int k = 0; k < PAIRS; k++) begin
-      pair_next[k]     = grant[2*k] | grant[2*k+1];
+      pair_next[k]    = grant[2*k] | grant[2*k+1];
       odd_next[k / 4] = odd_next[k / 4] | grant[2*k+1];
     end
   end

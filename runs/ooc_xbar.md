@@ -163,7 +163,7 @@ The tenth place and route of the whole board did not route, and the most congest
 
 Every bit of an engine's merge is now two chains of four LUTs, one for banks 0 to 7 and one for banks 8 to 15, and an OR of the two chain outputs. A link of a chain takes one pair of banks and the chain so far. If its pair holds the granted bank, it picks one of the two with the incoming bit, which until then is the low bit of the bank number, and otherwise it passes that bit on. Without a grant in a chain the chain passes a zero, so the merge still gives zero when nothing is granted. A bit costs 9 LUTs instead of 11. Synthesis rebuilt the chains as mux trees (15 LUTs a bit in a test of one merge), so the links are LUT4 cells in the RTL, and `sim/cells/LUT4.sv` models them for the simulators.
 
-The selects are the pair that holds the grant (eight bits) and the low bit of the bank number for each chain, registered from the arbiter's grant in the same cycle as `ret_grant_q`. Every group of ten beat bits has its own copy of them (`reg_copy`), so that no select drives more than 20 LUTs, and `ret_grant_q` itself only feeds the arbiter's pointer and the beat's valid. Synthesis keeps the copies apart in the same way as the reset copies, and `make synth` checks that every copy bit is still a flip-flop afterwards. `make reset-keep-check` shows that without the keep attribute four copies are merged into one.
+The selects are the pair that holds the grant (eight bits) and the low bit of the bank number for each chain, registered from the arbiter's grant in the same cycle as `ret_grant_q`. Every group of ten beat bits has its own copy of them (`reg_copy`), so that no select drives more than 10 LUTs, and `ret_grant_q` itself only feeds the arbiter's pointer and the beat's valid. Synthesis keeps the copies apart in the same way as the reset copies, and `make synth` checks that every copy bit is still a flip-flop afterwards. `make reset-keep-check` shows that without the keep attribute four copies are merged into one.
 
 The first version registered one low bit for both chains and a flag for the half that holds the grant, with a 2-to-1 mux at the end. Both are ORs of eight grant bits, two LUT levels after the arbiter, and that put the merge loop over budget on both seeds (96.61 and 96.24 MHz, seed 2 from `far_pop` through the arbiter into a select copy). With a low bit per chain, an OR of four grant bits, and the OR of the chain outputs the loop came back.
 
