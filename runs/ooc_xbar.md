@@ -163,7 +163,7 @@ The tenth place and route of the whole board did not route, and the most congest
 
 Every bit of an engine's merge is now two chains of four LUTs, one for banks 0 to 7 and one for banks 8 to 15, and an OR of the two chain outputs. A link of a chain takes one pair of banks and the chain so far. If its pair holds the granted bank, it picks one of the two with the incoming bit, which until then is the low bit of the bank number, and otherwise it passes that bit on. Without a grant in a chain the chain passes a zero, so the merge still gives zero when nothing is granted. A bit costs 9 LUTs instead of 11. Synthesis rebuilt the chains as mux trees (15 LUTs a bit in a test of one merge), so the links are LUT4 cells in the RTL, and `sim/cells/LUT4.sv` models them for the simulators.
 
-The selects are the pair that holds the grant (eight bits) and the low bit of the bank number for each chain, registered from the arbiter's grant in the same cycle as `ret_grant_q`. Every group of ten beat bits has its own copy of them (`reg_copy`), so that no select drives more than 20 LUTs, and `ret_grant_q` itself only feeds the arbiter's pointer and the beat's valid. Synthesis keeps the copies apart in the same way as the reset copies, and `make synth` checks that every copy bit is still a flip-flop afterwards. `make reset-keep-check` shows that without the keep attribute four copies are merged into one.
+The selects are the pair that holds the grant (eight bits) and the low bit of the bank number for each chain, registered from the arbiter's grant in the same cycle as `ret_grant_q`. Every group of ten beat bits has its own copy of them (`reg_copy`), so that no select drives more than 10 LUTs, and `ret_grant_q` itself only feeds the arbiter's pointer and the beat's valid. Synthesis keeps the copies apart in the same way as the reset copies, and `make synth` checks that every copy bit is still a flip-flop afterwards. `make reset-keep-check` shows that without the keep attribute four copies are merged into one.
 
 The first version registered one low bit for both chains and a flag for the half that holds the grant, with a 2-to-1 mux at the end. Both are ORs of eight grant bits, two LUT levels after the arbiter, and that put the merge loop over budget on both seeds (96.61 and 96.24 MHz, seed 2 from `far_pop` through the arbiter into a select copy). With a low bit per chain, an OR of four grant bits, and the OR of the chain outputs the loop came back.
 
@@ -207,7 +207,7 @@ seed 1  8.84 ns  g_bank[11].pending_TRELLIS_FF_Q_14 -> g_bank[11].held_entry_TRE
 seed 2  8.91 ns  g_bank[4].pending_TRELLIS_FF_Q_13 -> g_bank[4].engine_arb.served_TRELLIS_FF_Q_3  2.81 ns logic, 6.11 ns routing
 ```
 
-In run 19 the merge loop is no longer the worst path on any seed. The bank's worst path runs through a chain of four LUTs that synthesis built for the arbiter's pointer (`upto`) and shares with the encoding of the granted engine.
+`make match-ooc MATCH_SEEDS="1 2"` gives the same crossbar figures from its own synthesis (113.19 and 112.17 MHz) and 121.73 and 127.73 MHz for the unchanged engine. In run 19 the merge loop is no longer the worst path on any seed. The bank's worst path runs through a chain of four LUTs that synthesis built for the arbiter's pointer (`upto`) and shares with the encoding of the granted engine.
 
 ## Tried and dropped
 
@@ -227,3 +227,16 @@ In run 19 the merge loop is no longer the worst path on any seed. The bank's wor
 | as on the board, after | 6,609 | 352 | 256 | 3,945 | 7,825 | 9,011 |
 
 The RAM write cells grow from 240 to 256. The port logs of both unit suites were compared again for run 19 and are identical to those of the crossbar before this work.
+
+The whole board was synthesized with `make synth` before (3700f3b) and after (cba7fd6), and the crossbar's cells were split by instance one level below `matching.xbar` as `syn/unit_stat.py` does:
+
+| `matching.xbar` in the board | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalents |
+|---|---|---|---|---|---|
+| before | 7,715 | 448 | 240 | 3,577 | 9,091 |
+| after | 6,914 | 448 | 256 | 3,921 | 8,322 |
+
+The whole board went from 63,000 to 62,360 LUT equivalents (42,950 to 42,332 LUT4, 9,366 to 9,339 CCU2C, 659 to 675 DPR16X4), and `make synth` found all 320 select copy flip-flops kept.
+
+## Not checked
+
+The five LUT levels of the merge's data path, the offer choice and the generation RAM's read on the path from the bank's return port into the slice are timed only out of context, where the bank ports are unconstrained. Whether the shorter select nets relieve router2's congestion was not measured, because the whole board was not placed and routed again. Hold is unchecked, as before.
