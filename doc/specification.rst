@@ -1628,6 +1628,11 @@ of that pair, or those crossings count as unproven.
      - crossing-clock monitor, lock
      - two or three flops
      - none
+   * - every domain
+     - match, out
+     - status bits of the STATUS and OUT_STATUS registers
+     - level, two flops a bit
+     - none
 
 The timing line is synchronous to the crossing clock by assumption (A2). It
 is delayed by a DELAYF before its IDDRX1F, so that its bit centres meet the

@@ -25,6 +25,7 @@ def split_names(text):
 def load_crossings(path):
     data = tomllib.loads(Path(path).read_text())
     clocks = data.get("clocks", {})
+    pins = [re.compile(p) for p in data.get("pins", {}).get("cells", [])]
     rows = data.get("crossing", [])
     if not clocks or not rows:
         raise ValueError(f"{path}: needs [clocks] and [[crossing]] entries")
@@ -46,7 +47,7 @@ def load_crossings(path):
         else:
             raise ValueError(f"{path}: crossing {number} has an unparsed bound '{row['bound']}'")
         row["patterns"] = [re.compile(p) for p in row["cells"]]
-    return clocks, rows
+    return clocks, pins, rows
 
 
 def spec_rows(path):
@@ -115,7 +116,7 @@ def cross_paths(report):
     return paths
 
 
-def check_report(path, clocks, rows, slack):
+def check_report(path, clocks, pins, rows, slack):
     """Returns the table lines and the failures of one report."""
     report = json.loads(Path(path).read_text())
     lines, failures = [], []
@@ -129,8 +130,11 @@ def check_report(path, clocks, rows, slack):
             continue
         if source == target:
             continue
-        if target == ASYNC and re.search(r"\$tr_io$", item["end"]):
+        if target == ASYNC and any(p.search(item["end"]) for p in pins):
             lines.append(f"| {source} | pin | {item['delay']:.2f} | {where} | output pin, not a crossing | | |")
+            continue
+        if source == ASYNC and any(p.search(item["start"]) for p in pins):
+            lines.append(f"| pin | {target} | {item['delay']:.2f} | {where} | input pin, not a crossing | | |")
             continue
 
         def on_pair(row, forward=True):
@@ -176,7 +180,7 @@ def main():
 
     failures = []
     try:
-        clocks, rows = load_crossings(args.crossings)
+        clocks, pins, rows = load_crossings(args.crossings)
         if args.spec:
             failures += check_spec(args.spec, rows)
     except (ValueError, OSError, tomllib.TOMLDecodeError) as error:
@@ -194,7 +198,7 @@ def main():
         out += ["", f"## {report}", "",
                 "| From | To | Delay (ns) | Worst path | Crossing | Bound | Result |", "|---|---|---|---|---|---|---|"]
         try:
-            lines, found = check_report(report, clocks, rows, args.slack)
+            lines, found = check_report(report, clocks, pins, rows, args.slack)
         except (ValueError, OSError, KeyError, TypeError) as error:
             lines, found = [], [f"cannot read the report: {error}"]
         out += lines
