@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 a second reading settled four more cases (R1 to R4). A later check of the bank
 reuse margin added R5, and building, joining and fitting the readout units added R6
-to R11. Each row gives the case that fails without the fix, its severity, the
+to R12. Each row gives the case that fails without the fix, its severity, the
 fix or the reason for none, and the tests or runs that exist for it with their
 results at commit fbf572d. Plain names are cases of the top-level testbench
 (``make tb``). Unit tests are named by their make target (``hit-unit``,
@@ -313,7 +313,24 @@ it.
        counters moved into RAMs, and the carry chains' ends are built so
        that nextpnr adds no cells to them.
      - ``make pnr`` of the whole board
-     - see the tenth run's record
+     - the tenth run places at 81 % and does not route; after a second area
+       round, the floorplan and per-engine copies of the crossbar's buffer
+       heads the eleventh places at 75 % and routes every seed, with every
+       clock but the track clock missed (see its record)
+   * - R12
+     - A marked range leaves a bank only when its age reaches 256 to 2,047
+       crossings. An idle jump or a realignment that moves the completion
+       point 2,048 or more past a live range's end in one step (a range 100
+       crossings behind, then a jump of 2,000) leaves the range held, and
+       about 4,096 crossings later it marks the same crossing numbers again,
+       where the model reads them clean.
+     - low
+     - None yet. A bit per range that says it still applies, apart from the
+       bit that joining uses, would drop it. The model also keeps marks on
+       backward realignments, for which the bank makes no range, so the
+       rule must first be settled in the model.
+     - none
+     - open, found by reading the bank during its second area round
 
 In ``r3_corrupt_bx`` the extension rule of the data formats chapter maps the
 byte ``0xCC`` in a frame that starts at crossing 1000 to crossing 1228, not

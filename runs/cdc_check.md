@@ -105,13 +105,40 @@ reset of that pair unproven. The falling-edge toggle sampler takes 1.06 to
 bounds of 8.33 ns and more, or 1.41 ns against the 4.17 ns of the phase
 marks.
 
+## Eleventh run
+
+The first routed run of the whole board (commit 992468b,
+`runs/pnr_eleventh/record.md`) stopped the check at its clock names: nextpnr
+now calls the divided clocks `$glbnet$dom_clk[1]` (out), `[3]` (hitl), `[4]`
+(hitr) and `[5]` (trk), and the PHY receive clock
+`$glbnet$eth_rxc$TRELLIS_IO_IN`. The data file gained those names, a list of
+I/O cells whose paths are pin paths (the `$tr_io` cells and the MDIO
+tristate buffer `mdio_buffer`), and a row for the two-flop synchronizers of
+the `STATUS` and `OUT_STATUS` bits, which the specification's table now
+states too. With that every reported path belongs to a listed crossing:
+
+```
+python3 pnr/cdc_check.py --spec doc/specification.rst seed1/report.json seed2/report.json \
+  seed3/report.json seed4/report.json
+cdc_check: 4 reports, 23 failures
+```
+
+Every failure comes from the match domain's reset: it reaches a lane FIFO's
+reset synchronizer in 8.76 to 11.48 ns (bound 8.33 ns) on every seed and the
+match bridge's reset synchronizer in 8.20 and 9.02 ns on seeds 3 and 4
+(bound 8 ns), and the same worst paths leave the link domain reset, the
+statistics tick and the copy mismatch counts of those pairs unproven. On
+seed 2 the track reset into the elastic buffer (4.53 ns) again leaves the
+rising-edge toggle sampler unproven against 4.17 ns. The table by seed is in
+the run's record.
+
 ## Not checked
 
 The skew between two outputs of the lower-left PLL is not in nextpnr's
 report, so the two 4.17 ns bounds are compared without it. The crossings of the event builder, SRAM
-controller, MAC and register bus have cell patterns taken from the RTL's
-instance names, but no routed run contains them yet, so the first one will
-show whether every path of theirs is recognised. nextpnr's `--detailed-timing-report` would give the
+controller, MAC and register bus are matched by cell patterns taken from the
+RTL's instance names; in the eleventh run every reported path of theirs was
+recognised, but only the worst path of each pair is reported. nextpnr's `--detailed-timing-report` would give the
 routed delay of every net, which could prove the hidden crossings of a pair
 whose paths have no logic between the two registers. The flow does not yet
 write it.
