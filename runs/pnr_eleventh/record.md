@@ -1,11 +1,12 @@
 # Eleventh full place and route of trg_top: the whole board routes
 
-This run was made at commit 992468b with the commands of `make pnr
-PNR_ALLOW_FAIL=1` (static placer, the floorplan of `pnr/floorplan.py`, four
-seeds side by side, `--timing-allow-fail` so that every seed writes its
-report), started by hand from the worktree's synthesis output. Seeds 1 to 3
-started together and seed 4 nineteen minutes later, beside other runs. It is
-the third attempt at the whole board with every unit in, after the ninth run
+This run was made at commit 992468b with the nextpnr command of `make pnr
+PNR_ALLOW_FAIL=1` (static placer, the floorplan of `pnr/floorplan.py`,
+`--timing-allow-fail` so that every seed writes its report), started by hand
+on the synthesis output of the worktree, with the report and the routed
+netlist written but no configuration for a bitstream. Seeds 1 to 3 started
+together and seed 4 nineteen minutes later, beside other runs. It is the
+third attempt at the whole board with every unit in, after the ninth run
 (did not fit) and the tenth (placed at 81 % and did not route).
 
 ## What stopped the tenth run
