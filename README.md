@@ -85,7 +85,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Event records bit for bit against the model at the top level, over UDP through the SRAM ring | the ten readout cases pass: accepts at lags 1 to 240 and across the wrap, failed checks, late and duplicate accepts, a record cut at 360 words, a ring of 2^10 words filled and drained with header-only and dropped records, lost and corrupt frames both ways, a repeated register request, the PHY clock 100 ppm off | fbf572d | `make tb`, `doc/design_review.rst` |
 | Accepts at 100 kHz with the host draining at line rate, full length | 40 records of 58 words, every one equal to the model's, no retransmission | ac5ad66 | `runs/readout.md` |
 | The host stops until the full ring is full, and every record arrives | `rate_stall` passes: 524,285 words written, 2,185 records received once each, in order and equal to the model's, header-only and dropped records where the model puts them, 918 duplicates dropped by the host, 1,810 s | 7892a69 | `runs/readout.md` |
-| Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s) | 7892a69 | `runs/netlist_smoke.md` |
+| Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
 | Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, stays open (see below) | fbf572d, 7892a69 | `doc/design_review.rst` |

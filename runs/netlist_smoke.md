@@ -92,6 +92,16 @@ The netlist given to nextpnr differs from this one only in the carry inputs
 of those chains and in unread carry outputs, which it leaves unconnected;
 `syn/carry_ends.py verify` checks that, and no simulation covers it.
 
+## After the second area round
+
+`make netlist-smoke` at 4b9d789, on the netlist of the eleventh place and
+route (the crossbar's head copies and LUT-chain merges, the second bank and
+receiver rounds), passed in the same way:
+
+```
+netlist-smoke: smoke passes on the netlist, 623.61 s, 3495992 kB; flipped bit caught
+```
+
 ## Not checked
 
 The netlist carries no routing or cell delays, so this run checks the logic
