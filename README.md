@@ -36,9 +36,9 @@ Verilator 5.046, Icarus Verilog 13 and Python 3.11 with numpy and pytest.
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
 what is missing, runs synthesis in the background and the other targets of
 `make ci` three at a time, and closes with a count of passed and failed
-targets. At commit 7892a69 it took 19.5 minutes on 15 cores from a clean
+targets. At commit edeb7c7 it took 20.5 minutes on 15 cores from a clean
 clone with an empty HOME, beside place-and-route runs on the same machine
-(29 targets, all passed):
+(30 targets, all passed):
 
 | Target | What it checks |
 |---|---|
