@@ -88,7 +88,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
-| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, stays open (see below) | fbf572d, 7892a69 | `doc/design_review.rst` |
+| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes but misses its clocks, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
 | Testbench line coverage of the RTL | 91.5 % (3,429 of 3,746 lines, Verilator, 24 cases) | 4b9d789 | `make tb-cov` |
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round | a63816a, 4b9d789 | `make tb-4state` |
