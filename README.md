@@ -106,7 +106,7 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met | not met after three attempts. The eleventh run routes every seed (75 % of the logic cells, 27 to 28 minutes of router1, no hold violation); best figures of the four seeds: match 69.7 MHz of 80, out 106.8, sram 85.2, hitl 106.2 and hitr 89.5 of 120, eth 99.9 of 125; track 133.6 of 120 (met on every seed) and eth_rx 135.4 of 125 (met on seeds 2 and 4) | 992468b | `runs/pnr_eleventh/record.md` |
+| The whole board placed and routed, every clock met | not met after three attempts. The eleventh run routes every seed (75 % of the logic cells, 23 to 28 minutes of router1, no hold violation; `make pnr` from a clean clone without allow-fail gives the same figures, about 40 minutes a seed); best figures of the four seeds: match 69.7 MHz of 80, out 106.8, sram 85.2, hitl 106.2 and hitr 89.5 of 120, eth 99.9 of 125; track 133.6 of 120 (met on every seed) and eth_rx 135.4 of 125 (met on seeds 2 and 4) | 992468b, b3ee56f | `runs/pnr_eleventh/record.md` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Clock crossings bounded in the routed delays | the check recognises every reported path of the eleventh run and fails it 23 times on the four seeds: the match domain's reset reaches lane FIFO reset synchronizers in 8.76 to 11.48 ns against 8.33 and the match bridge in 8.20 to 9.02 ns against 8, which leaves other crossings of those pairs unproven | 992468b | `runs/pnr_eleventh/record.md`, `runs/cdc_check.md` |

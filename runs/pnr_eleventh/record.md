@@ -81,6 +81,23 @@ Release rule (first seed and one other meet every clock and hold, no allow-fail)
 No seed meets every clock, so the release rule is not met. The track clock
 is met on every seed and eth_rx on seeds 2 and 4.
 
+## Rerun by the flow without allow-fail
+
+The same design was then run with `make -k pnr` from a clean clone of
+commit b3ee56f (synthesis included, no `--timing-allow-fail`; the RTL
+differs from 992468b in one line's spacing). nextpnr gave exactly the same
+figures on every seed, every seed exits 1 on its first failing clock, and
+the summary reads:
+
+```
+| seed1 | 1 | 2436.49 s, 2378204 kB | 0 | not met |
+| seed2 | 1 | 2415.31 s, 2378024 kB | 0 | not met |
+| seed3 | 1 | 2373.20 s, 2377980 kB | 0 | not met |
+| seed4 | 1 | 2519.70 s, 2377988 kB | 0 | not met |
+
+Release rule (first seed and one other meet every clock and hold, no allow-fail): not met
+```
+
 ## Worst paths and their causes
 
 Each clock's worst path is a different one on each seed, routing is 55 to
@@ -130,10 +147,8 @@ die; the eighth run saw the same path at 8.78 ns.
 
 ## Not checked
 
-Seed 4 started later than the others and ran beside them, so its run time
-is not comparable. The run was started by hand with the flow's commands, not
-by `make pnr` from a clean checkout, and with `--timing-allow-fail`; without
-it the failing seeds stop before writing their reports, which is why no
-release run of `make full` was made. No bitstream was packed from this run.
+Seed 4 of the first run started later than the others and ran beside
+them, so its run time is not comparable. No release run of `make full` was
+made, because the release rule is not met, and no bitstream was packed.
 The eleventh run's placement pictures are `seed1_placement.png` (cell
 density) and `units_eleventh_seed1.png`.
