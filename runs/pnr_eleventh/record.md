@@ -44,9 +44,11 @@ Info: Router1 time 1631.89s              (seed 1)
 ```
 
 router2 on the same netlist brought its overuse down to 405 wires at
-iteration 31, in the builder's corner (`congestion_eleventh_iter12.png`,
-nets of `builder.reader`, `builder.assemble` and the builder's bank FIFOs),
-and then rose again.
+iteration 31 and then rose again (`congestion_eleventh_iter12.png` shows
+iteration 12). At iteration 33 what was left lay in the builder's corner, on
+nets of `builder.reader`, `builder.assemble` and the builder's bank FIFOs.
+The arc counts in the table above come from runs that shared the machine
+with different loads, so they compare only roughly.
 
 ## Results
 
