@@ -19,8 +19,8 @@ COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} 
 PNR_ALLOW_FAIL ?= 0
 PNR_FLAGS := --placer static $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail)
 
-.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr bitstream pnr-hold-check reset-keep-check
-CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr-hold-check reset-keep-check
+.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr pnr-endpoints bitstream pnr-hold-check reset-keep-check sta-check
+CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr-hold-check reset-keep-check sta-check
 FULL_TARGETS += pnr bitstream
 
 # cell models
@@ -45,12 +45,12 @@ top-lint:
 # changes, so stages rerun on content and never on dates.
 SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/carry_ends.py syn/cells_stub.py syn/unit_stat.py
 PACK_INPUTS  := $(LPF_FILES) pnr/check_ports.py
-PNR_INPUTS   := $(LPF_FILES) pnr/floorplan.py pnr/summary.py pnr/draw_placement.py
+PNR_INPUTS   := $(LPF_FILES) pnr/floorplan.py pnr/summary.py pnr/draw_placement.py pnr/sta.py
 
 update_hash = $(shell mkdir -p $(IMPL); { sha256sum $(2); $(3); } > $(1).new 2>&1; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
 
-IMPL_GOALS := all ci full synth pack pack-check-broken floorplan-check pnr bitstream netlist-smoke cdc-check
+IMPL_GOALS := all ci full synth pack pack-check-broken floorplan-check pnr pnr-endpoints bitstream netlist-smoke cdc-check
 ifneq ($(filter $(IMPL_GOALS),$(or $(MAKECMDGOALS),all)),)
 $(call update_hash,$(IMPL)/synth.hash,$(SYNTH_INPUTS),yosys -V)
 $(call update_hash,$(IMPL)/pack.hash,$(PACK_INPUTS),nextpnr-ecp5 --version)
@@ -171,7 +171,7 @@ reset-keep-check: rtl/common/reset_sync.sv rtl/common/reg_copy.sv tests/cases/re
 	@echo "reset-keep-check: four copies of a reset and of a register kept, merged copies caught"
 
 # place and route, four seeds side by side, the committed seed first
-pnr: $(IMPL)/pnr_summary.md
+pnr: $(IMPL)/pnr_summary.md pnr-endpoints
 
 $(IMPL)/seeds.done: $(IMPL)/trg_top_pnr.json $(IMPL)/pnr.hash
 	rm -f $@ $(IMPL)/pnr_summary.md
@@ -180,10 +180,48 @@ $(IMPL)/seeds.done: $(IMPL)/trg_top_pnr.json $(IMPL)/pnr.hash
 	  $(NEXTPNR) $(PNR_FLAGS) --seed $(s) $(foreach f,$(LPF_FILES),--lpf $(f)) --pre-place pnr/floorplan.py \
 	  --json $(IMPL)/trg_top_pnr.json --write $(IMPL)/seed$(s)/routed.json \
 	  --textcfg $(IMPL)/seed$(s)/trg_top.config --report $(IMPL)/seed$(s)/report.json \
-	  --placed-svg $(IMPL)/seed$(s)/placed.svg -q -l $(IMPL)/seed$(s)/nextpnr.log; \
+	  --sdf $(IMPL)/seed$(s)/routed.sdf --placed-svg $(IMPL)/seed$(s)/placed.svg -q -l $(IMPL)/seed$(s)/nextpnr.log; \
 	  echo $$? > $(IMPL)/seed$(s)/status; \
-	  $(PYTHON) pnr/draw_placement.py $(IMPL)/seed$(s)/routed.json $(IMPL)/seed$(s)/placement.png ) &) wait
+	  $(PYTHON) pnr/draw_placement.py $(IMPL)/seed$(s)/routed.json $(IMPL)/seed$(s)/placement.png; \
+	  $(PYTHON) pnr/sta.py $(IMPL)/seed$(s)/routed.json $(IMPL)/seed$(s)/routed.sdf $(IMPL)/seed$(s)/report.json \
+	    --out $(IMPL)/seed$(s)/endpoints.md > $(IMPL)/seed$(s)/endpoints.out 2>&1; \
+	  echo $$? > $(IMPL)/seed$(s)/endpoints_status ) &) wait
 	touch $@
+
+# Every failing endpoint of each seed, from its SDF (pnr/sta.py). A seed whose
+# analysis did not run, or disagrees with nextpnr, fails here.
+pnr-endpoints: $(IMPL)/seeds.done
+	$(foreach s,$(PNR_SEEDS),echo "seed $(s)"; cat $(IMPL)/seed$(s)/endpoints.out; \
+	  test "$$(cat $(IMPL)/seed$(s)/endpoints_status)" = 0 || exit 1;)
+
+# The endpoint analysis on a small routed design must agree with nextpnr's
+# worst paths, and must fail on the same SDF with slower wires, on an SDF with
+# a line it cannot read and on a missing SDF.
+STA_CHECK := $(BUILD)/sta_check
+
+sta-check: tests/cases/sta/sta_chain.sv tests/cases/sta/slow_wires.py pnr/sta.py
+	rm -rf $(STA_CHECK) && mkdir -p $(STA_CHECK)
+	yosys -q -p "read_verilog -sv tests/cases/sta/sta_chain.sv; synth_ecp5 -nowidelut -top sta_chain \
+	  -json $(STA_CHECK)/chain.json"
+	printf 'create_clock -period 4 -name clk [get_ports clk]\ncreate_clock -period 5 -name clk2 [get_ports clk2]\n' \
+	  > $(STA_CHECK)/chain.sdc
+	$(NEXTPNR) --placer static --seed 1 --timing-allow-fail --json $(STA_CHECK)/chain.json --sdc $(STA_CHECK)/chain.sdc \
+	  --write $(STA_CHECK)/routed.json --sdf $(STA_CHECK)/routed.sdf --report $(STA_CHECK)/report.json \
+	  -q -l $(STA_CHECK)/nextpnr.log
+	$(PYTHON) pnr/sta.py $(STA_CHECK)/routed.json $(STA_CHECK)/routed.sdf $(STA_CHECK)/report.json \
+	  --out $(STA_CHECK)/sta.md > $(STA_CHECK)/sta.out
+	grep -Eq '^\| \$$glbnet\$$clk\$$TRELLIS_IO_IN \| 4.000 \| -[0-9.]+ \|.*\| [1-9][0-9]* \|' $(STA_CHECK)/sta.out
+	$(PYTHON) tests/cases/sta/slow_wires.py $(STA_CHECK)/routed.sdf $(STA_CHECK)/slow.sdf
+	! $(PYTHON) pnr/sta.py $(STA_CHECK)/routed.json $(STA_CHECK)/slow.sdf $(STA_CHECK)/report.json \
+	  --out $(STA_CHECK)/slow.md > $(STA_CHECK)/slow.out
+	grep -q 'disagrees with nextpnr' $(STA_CHECK)/slow.out
+	sed '0,/(INTERCONNECT/s//(INTERCONECT/' $(STA_CHECK)/routed.sdf > $(STA_CHECK)/garbled.sdf
+	! $(PYTHON) pnr/sta.py $(STA_CHECK)/routed.json $(STA_CHECK)/garbled.sdf $(STA_CHECK)/report.json \
+	  --out $(STA_CHECK)/garbled.md > $(STA_CHECK)/garbled.out 2>&1
+	grep -q 'unparsed line' $(STA_CHECK)/garbled.out
+	! $(PYTHON) pnr/sta.py $(STA_CHECK)/routed.json $(STA_CHECK)/missing.sdf $(STA_CHECK)/report.json \
+	  --out $(STA_CHECK)/missing.md > $(STA_CHECK)/missing.out 2>&1
+	@echo "sta-check: endpoint analysis agrees with nextpnr; slower wires, a garbled line and a missing SDF caught"
 
 # The summary judges the seeds by the release rule and is kept only when
 # the rule is met; otherwise it is left as pnr_summary.md.failed.

@@ -142,9 +142,24 @@ module out_slots import trg_pkg::*; (
   // The CRC is linear, so each frame kind's CRC is formed as four partial
   // CRCs of 13 bits in the last cycle of M-1, and these are combined and the
   // right kind picked in the first cycle of M, to keep the XOR trees short.
+  // Each partial CRC bit is written as the XOR of its own taps, because abc
+  // keeps the bit-serial form of frame_crc as a chain seven LUTs deep.
+  function automatic logic [31:0][51:0] crc_taps();
+    logic [31:0][51:0] taps;
+    logic [7:0]        column;
+    taps = '0;
+    for (int i = 0; i < 52; i++) begin
+      column = frame_crc(52'(1) << i);
+      for (int o = 0; o < 8; o++) taps[8 * (i / 13) + o][i] = column[o];
+    end
+    return taps;
+  endfunction
+
+  localparam logic [31:0][51:0] CRC_TAPS = crc_taps();
+
   function automatic logic [31:0] partial_crc(input logic [51:0] bits);
     logic [31:0] part;
-    for (int c = 0; c < 4; c++) part[8 * c +: 8] = frame_crc(bits & (52'h1FFF << (13 * c)));
+    for (int b = 0; b < 32; b++) part[b] = ^(bits & CRC_TAPS[b]);
     return part;
   endfunction
 
