@@ -53,3 +53,28 @@ share a site, or when a row does not have 52 sites. ``make floorplan-check``
 packs the synthesized design, applies the floorplan without placing, and
 runs it once more on a copy of the netlist from which one of lane 3's bank
 blocks was renamed, which must fail.
+
+Endpoint analysis
+-----------------
+
+nextpnr prints one critical path per clock, so a run that misses a clock
+shows only its worst path, and the next run shows the one behind it. Each
+seed of ``make pnr`` therefore also writes its routed delays as SDF, and
+``pnr/sta.py`` times every endpoint from that file and the routed netlist.
+It lists, per clock, the failing endpoints and their total negative slack,
+and groups them by the units at the two ends of their worst path, with that
+path step by step (``endpoints.md`` in each seed's folder).
+
+The analysis takes each arc's maximum delay and the setup time of each
+register, launches at the clock edge that the cell's clock multiplexer
+selects and ignores clock skew, as nextpnr does. Paths between clocks are
+left to the clock-crossing check. The SDF gives the upper half of a slice the
+carry arcs of the lower half, while nextpnr times that half from the
+internal carry (no delay to the carry out, 0.349 ns to the sum), so the
+script uses nextpnr's figures there. Every same-clock path that nextpnr
+prints must end with the same delay in the analysis, within 0.02 ns, or the
+seed fails ``make pnr-endpoints``; on the four seeds of the eleventh run
+every clock agreed. ``make sta-check`` routes a small design and runs the
+analysis on its SDF, on a copy with every wire a tenth slower, on a copy
+with one unreadable line and on a missing file, and the last three must
+fail.

@@ -21,7 +21,8 @@ LFE5U-85F. A new reader should start with the specification.
    * - *Pinout*
      - balls, banks and I/O standards
    * - *Floorplan*
-     - fixed sites of the hit lanes' block RAMs and how they are checked
+     - fixed sites of the hit lanes' block RAMs and how they are checked,
+       and the endpoint analysis of a routed design
    * - *Event buffer and readout protocol*
      - event ring, acknowledgement, rewind, register replay and the SRAM
        controller
