@@ -1445,10 +1445,14 @@ synchronizer.
 
 nextpnr reports the worst routed path of every pair of clocks but checks none
 against a bound. ``pnr/cdc_check.py`` (``make cdc-check``) does, with this
-table kept in ``pnr/crossings.toml``. Each reported path must belong to a
-listed crossing and stay within its bound. Because only the worst path of a
-pair is reported, it must also stay within the bound of every other crossing
-of that pair, or those crossings count as unproven.
+table kept in ``pnr/crossings.toml``. It reads the worst path into every
+endpoint from every other clock, which the endpoint analysis of each seed
+writes (see *Floorplan*, section Endpoint analysis), and each such path must
+belong to a listed crossing and stay within its bound. Paths to and from
+unclocked cell inputs come from nextpnr's report. Given a report alone, the
+check knows only the worst path of each pair, which must then also stay
+within the bound of every other crossing of that pair, or those crossings
+count as unproven.
 
 .. list-table:: Clock-domain crossings
    :header-rows: 1
@@ -1632,6 +1636,16 @@ of that pair, or those crossings count as unproven.
      - match, out
      - status bits of the STATUS and OUT_STATUS registers
      - level, two flops a bit
+     - none
+   * - match
+     - sram, out
+     - PLL-level reset of the sram domain, hold of the out reset sequence
+     - asynchronous assertion, release through three flops
+     - 8.33 ns
+   * - out
+     - match, trk
+     - track link aligned and elastic buffer read phase, for their registers
+     - level, two flops a bit, the phase changing only at a realignment
      - none
 
 The timing line is synchronous to the crossing clock by assumption (A2). It

@@ -184,7 +184,8 @@ $(IMPL)/seeds.done: $(IMPL)/trg_top_pnr.json $(IMPL)/pnr.hash
 	  echo $$? > $(IMPL)/seed$(s)/status; \
 	  $(PYTHON) pnr/draw_placement.py $(IMPL)/seed$(s)/routed.json $(IMPL)/seed$(s)/placement.png; \
 	  $(PYTHON) pnr/sta.py $(IMPL)/seed$(s)/routed.json $(IMPL)/seed$(s)/routed.sdf $(IMPL)/seed$(s)/report.json \
-	    --out $(IMPL)/seed$(s)/endpoints.md > $(IMPL)/seed$(s)/endpoints.out 2>&1; \
+	    --out $(IMPL)/seed$(s)/endpoints.md --crossings-out $(IMPL)/seed$(s)/crossings.json \
+	    > $(IMPL)/seed$(s)/endpoints.out 2>&1; \
 	  echo $$? > $(IMPL)/seed$(s)/endpoints_status ) &) wait
 	touch $@
 

@@ -50,11 +50,17 @@ netlist-planted: $(IMPL)/trg_top_chains.json
 # The bad inputs come first, because the routed run itself may fail.
 CDC_CHECK   := $(PYTHON) pnr/cdc_check.py --spec doc/specification.rst
 CDC_REPORTS  = $(foreach s,$(PNR_SEEDS),$(IMPL)/seed$(s)/report.json)
+CDC_LISTS    = $(foreach s,$(PNR_SEEDS),--endpoints $(IMPL)/seed$(s)/crossings.json)
 
 cdc-check: $(IMPL)/seeds.done
 	mkdir -p $(RELEASE)
 	! $(CDC_CHECK) --tighten 0.1 $(firstword $(CDC_REPORTS)) > $(RELEASE)/cdc_tight.out
 	grep -q 'exceeds the bound 0.1 ns' $(RELEASE)/cdc_tight.out
+	! $(CDC_CHECK) --tighten 0.1 $(firstword $(CDC_REPORTS)) $(firstword $(CDC_LISTS)) > $(RELEASE)/cdc_tight_lists.out
+	grep -q 'exceeds the bound 0.1 ns' $(RELEASE)/cdc_tight_lists.out
+	echo '{"paths": []}' > $(RELEASE)/cdc_no_endpoints.json
+	! $(CDC_CHECK) $(firstword $(CDC_REPORTS)) --endpoints $(RELEASE)/cdc_no_endpoints.json > $(RELEASE)/cdc_no_endpoints.out
+	grep -q 'no endpoints section' $(RELEASE)/cdc_no_endpoints.out
 	! $(CDC_CHECK) tests/cases/cdc/unlisted.json > $(RELEASE)/cdc_unlisted.out
 	grep -q 'spare.seen_TRELLIS_FF_Q.M (1.66 ns) belongs to no listed crossing' $(RELEASE)/cdc_unlisted.out
 	echo '{"fmax": {}, "utilization": {}}' > $(RELEASE)/cdc_no_paths.json
@@ -64,5 +70,5 @@ cdc-check: $(IMPL)/seeds.done
 	  doc/specification.rst > $(RELEASE)/cdc_spec.rst
 	! $(PYTHON) pnr/cdc_check.py --spec $(RELEASE)/cdc_spec.rst $(firstword $(CDC_REPORTS)) > $(RELEASE)/cdc_spec.out
 	grep -q 'specification row [0-9]* .*12 ns setup.* differs' $(RELEASE)/cdc_spec.out
-	$(CDC_CHECK) --out $(IMPL)/cdc_check.md $(CDC_REPORTS)
-	@echo "cdc-check: every crossing within its bound; tight bound, unlisted crossing, missing section and table change caught"
+	$(CDC_CHECK) --out $(IMPL)/cdc_check.md $(CDC_REPORTS) $(CDC_LISTS)
+	@echo "cdc-check: every endpoint between clocks within its crossing's bound; tight bound, unlisted crossing, missing sections and table change caught"

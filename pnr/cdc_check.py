@@ -5,8 +5,10 @@ nextpnr reports the worst path of every pair of clock events. Each such path
 between two domains must belong to a crossing of pnr/crossings.toml and stay
 within its bound. Because only the worst path of a pair is known, every other
 crossing of the same pair must have a bound at least that long, or it is
-reported as unproven. The table in the specification must state the same
-crossings.
+reported as unproven. With the endpoint list of pnr/sta.py beside a report,
+every endpoint between two clocks is checked against its own crossing
+instead, and only the paths to and from unclocked cells come from the
+report. The table in the specification must state the same crossings.
 """
 import argparse
 import json
@@ -95,13 +97,28 @@ def domain_of(event, clocks):
     return None, edge
 
 
-def cross_paths(report):
+def endpoint_paths(path):
+    """Worst path into each endpoint from each other clock, from pnr/sta.py."""
+    data = json.loads(Path(path).read_text())
+    if "endpoints" not in data:
+        raise ValueError(f"{path} has no endpoints section")
+    for item in data["endpoints"]:
+        for key in ("from", "to", "delay", "start", "end", "port"):
+            if key not in item:
+                raise ValueError(f"{path}: an endpoint lacks {key}")
+    return data["endpoints"]
+
+
+def cross_paths(report, clocked_only_async=False):
     """Worst path of each pair of clock events, with its start and end."""
     if "critical_paths" not in report:
         raise ValueError("report has no critical_paths section")
     paths = []
     for entry in report["critical_paths"]:
         if entry.get("from") == entry.get("to"):
+            continue
+        if clocked_only_async and ASYNC not in (domain_of(entry.get("from", ""), {})[0],
+                                                domain_of(entry.get("to", ""), {})[0]):
             continue
         segments = entry.get("path") or []
         if not segments:
@@ -111,16 +128,20 @@ def cross_paths(report):
                       "start": segments[0]["from"]["cell"],
                       "end": segments[-1]["to"]["cell"],
                       "port": segments[-1]["to"]["port"]})
-    if not paths:
+    if not paths and not clocked_only_async:
         raise ValueError("report lists no path between two clock events")
     return paths
 
 
-def check_report(path, clocks, pins, rows, slack):
+def check_report(path, clocks, pins, rows, slack, endpoints=None):
     """Returns the table lines and the failures of one report."""
     report = json.loads(Path(path).read_text())
     lines, failures = [], []
-    for item in sorted(cross_paths(report), key=lambda p: (p["from"], p["to"])):
+    paths = cross_paths(report, endpoints is not None)
+    if endpoints is not None:
+        paths += endpoint_paths(endpoints)
+    worst = {}
+    for item in sorted(paths, key=lambda p: (p["from"], p["to"], -p["delay"])):
         source, _ = domain_of(item["from"], clocks)
         target, _ = domain_of(item["to"], clocks)
         pair = f"{item['from']} -> {item['to']}"
@@ -155,6 +176,8 @@ def check_report(path, clocks, pins, rows, slack):
                 verdict = "FAIL bound"
         # the pair's other crossings are only known to be under its worst path
         for row in candidates:
+            if endpoints is not None:
+                break
             if row in owners or row["bound_ns"] is None or item["delay"] <= row["bound_ns"] - slack:
                 continue
             failures.append(f"{pair}: worst path {item['delay']:.2f} ns is over the bound {row['bound']} of "
@@ -162,7 +185,12 @@ def check_report(path, clocks, pins, rows, slack):
             verdict = "FAIL unproven" if verdict == "ok" else verdict
         names = ", ".join(f"{row['number']} {row['data']}" for row in owners) or "none"
         bounds = ", ".join(row["bound"] for row in owners) or "-"
-        lines.append(f"| {source} | {target} | {item['delay']:.2f} | {where} | {names} | {bounds} | {verdict} |")
+        # one line for the worst path of each pair of domains and crossing
+        key = (source, target, names, verdict)
+        if key not in worst:
+            worst[key] = 0
+            lines.append(f"| {source} | {target} | {item['delay']:.2f} | {where} | {names} | {bounds} | {verdict} |")
+        worst[key] += 1
     return lines, failures
 
 
@@ -175,6 +203,8 @@ def main():
     parser.add_argument("--tighten", type=float, help="set every finite bound to this many ns")
     parser.add_argument("--drop", action="append", default=[],
                         help="leave out the crossings whose data text contains this")
+    parser.add_argument("--endpoints", action="append", default=[],
+                        help="pnr/sta.py endpoint list of the report in the same place, once per report")
     parser.add_argument("--out", help="write the tables here as markdown")
     args = parser.parse_args()
 
@@ -193,12 +223,16 @@ def main():
                 row["bound_ns"] = args.tighten
                 row["bound"] = f"{args.tighten} ns"
 
+    if args.endpoints and len(args.endpoints) != len(args.reports):
+        print(f"FAIL cdc_check {len(args.endpoints)} endpoint lists for {len(args.reports)} reports")
+        return 1
     out = []
-    for report in args.reports:
+    for number, report in enumerate(args.reports):
         out += ["", f"## {report}", "",
                 "| From | To | Delay (ns) | Worst path | Crossing | Bound | Result |", "|---|---|---|---|---|---|---|"]
         try:
-            lines, found = check_report(report, clocks, pins, rows, args.slack)
+            lines, found = check_report(report, clocks, pins, rows, args.slack,
+                                        args.endpoints[number] if args.endpoints else None)
         except (ValueError, OSError, KeyError, TypeError) as error:
             lines, found = [], [f"cannot read the report: {error}"]
         out += lines

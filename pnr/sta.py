@@ -138,13 +138,17 @@ def analyse(netlist, sdf, report):
             continue
         edges[pin(*source)].append((pin(*sink), delay))
 
-    endpoints = []
+    # one endpoint per data pin and clock edge, with the larger of its
+    # rising and falling setup times
+    setup_of = {}
     for instance, port, clock_port, _, setup in checks:
         clock, edge = clock_of(instance, clock_port)
         if clock is None:
             unconstrained[unit_of(instance)] += 1
             continue
-        endpoints.append((pin(instance, port), clock, edge, setup))
+        key = (pin(instance, port), clock, edge)
+        setup_of[key] = max(setup, setup_of.get(key, setup))
+    endpoints = [(index, clock, edge, setup) for (index, clock, edge), setup in setup_of.items()]
 
     # arrival per pin and launch (clock, edge), longest path first
     count = len(names)
@@ -213,6 +217,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--paths", type=int, default=30)
     parser.add_argument("--tolerance", type=float, default=0.02, help="ns allowed against nextpnr's worst path")
+    parser.add_argument("--crossings-out", help="write every endpoint's worst path from each other clock here")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -270,7 +275,7 @@ def main():
             previous = time
         lines.append("")
 
-    # every path nextpnr printed within one clock must end with the same delay here
+    # every path nextpnr printed between clocked cells must end with the same delay here
     setups = collections.defaultdict(list)
     for index, clock, edge, setup in endpoints:
         setups[index].append(setup)
@@ -278,9 +283,6 @@ def main():
         if "<async>" in (path["from"], path["to"]) or not path["path"]:
             continue
         launch_edge, launch_clock = path["from"].split()
-        capture_clock = path["to"].split()[1]
-        if launch_clock != capture_clock:
-            continue
         end = path["path"][-1]["to"]
         index = pins.get((end["cell"], end["port"]))
         tag = (launch_clock, "neg" if launch_edge == "negedge" else "pos")
@@ -292,6 +294,22 @@ def main():
         mine = (time - start + max(setups[index] or [0])) / 1000
         if abs(mine - theirs) > args.tolerance:
             mismatch.append(f"{path['from']} -> {path['to']}: {mine:.3f} ns here, {theirs:.3f} ns from nextpnr")
+
+    # paths between clocks, one per endpoint and launching clock edge, in the
+    # form of nextpnr's report for the clock-crossing check
+    if args.crossings_out:
+        crossing = []
+        word = {"pos": "posedge", "neg": "negedge"}
+        for index, clock, edge, setup in endpoints:
+            for tag, (time, _, start) in (arrival[index] or {}).items():
+                if tag[0] == clock:
+                    continue
+                first = trace(arrival, names, index, tag)[0][0]
+                crossing.append({"from": f"{word[tag[1]]} {tag[0]}", "to": f"{word[edge]} {clock}",
+                                 "delay": (time - start + setup) / 1000, "start": first[0],
+                                 "end": names[index][0], "port": names[index][1]})
+        with open(args.crossings_out, "w") as handle:
+            json.dump({"endpoints": crossing}, handle, indent=0)
 
     if unconstrained:
         lines.append("Clock pins on no constrained clock: " +

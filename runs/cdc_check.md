@@ -132,13 +132,41 @@ seed 2 the track reset into the elastic buffer (4.53 ns) again leaves the
 rising-edge toggle sampler unproven against 4.17 ns. The table by seed is in
 the run's record.
 
+## Every endpoint of the eleventh run
+
+The eleventh run's four seeds were read back into nextpnr-ecp5 without
+placing or routing, to write their SDF (`--no-pack --no-place --no-route
+--sdf`), and `pnr/sta.py` wrote the worst path into every endpoint from
+every other clock (2,582 on seed 1; every path of nextpnr's report between
+clocked cells ends with the same delay there). With those lists the check
+judges each endpoint against its own crossing, and no crossing is left
+unproven. It found four crossings whose paths nextpnr had never shown,
+because a slower path of the same pair hid them: the eth addresses' copies
+in the eth_rx domain (the row's cell names were out of date), the
+PLL-level reset into the sram domain, the out reset sequence's hold into the
+out domain, and the track link's aligned flag and read phase into the
+register blocks of match and trk. The specification's table and the data
+file gained two rows and one pattern for them.
+
+```
+python3 pnr/cdc_check.py --spec doc/specification.rst seed{1,2,3,4}/report.json \
+  --endpoints s1_cross.json ... --endpoints s4_cross.json
+cdc_check: 4 reports, 138 failures
+```
+
+Every failure is again the match domain's reset: 130 endpoints of lane FIFO
+reset synchronizers (worst 11.48 ns against 8.33) and 8 of the match
+bridge's (worst 9.02 ns against 8). The pairs the report alone left
+unproven are within their bounds: copy mismatch counts 2.44 ns (match to
+out) and 2.14 ns (sram to match) of 8, the track clock toggle 1.92 ns of
+4.17, the link domain reset 4.94 ns of 8.33 and the statistics tick 1.53
+ns of 8.
+
 ## Not checked
 
 The skew between two outputs of the lower-left PLL is not in nextpnr's
-report, so the two 4.17 ns bounds are compared without it. The crossings of the event builder, SRAM
-controller, MAC and register bus are matched by cell patterns taken from the
-RTL's instance names; in the eleventh run every reported path of theirs was
-recognised, but only the worst path of each pair is reported. nextpnr's `--detailed-timing-report` would give the
-routed delay of every net, which could prove the hidden crossings of a pair
-whose paths have no logic between the two registers. The flow does not yet
-write it.
+report, so the two 4.17 ns bounds are compared without it. The crossings are matched by cell patterns taken from the RTL's instance
+names, so a renamed register shows up as an unlisted path, as the eth
+address copies did. The endpoint lists give one path per endpoint and
+launching clock, the worst; a crossing is recognised by that path's start or
+end cell.
