@@ -208,9 +208,11 @@ request at a time and applies the sequence rules of *Event buffer and readout
 protocol*, section Register requests. An access then goes to the domain of its
 address through a bridge, which raises a strobe in that domain and waits up to
 16 of its cycles for the owner's answer. Registers of the eth domain itself
-are answered without a bridge. An access takes about 20 eth cycles,
-a read of a counter kept in a RAM 6 cycles of its domain more, and a
-``TABLE_DATA`` read about 9 more. The reply's data word is the value
+are answered without a bridge. The register blocks of the out, link, track
+and aux domains decode an access where it arrives and answer a cycle later,
+because the bridges sit by the register bus, far from most of them. An
+access takes about 20 eth cycles, a read of a counter kept in a RAM 7 cycles
+of its domain more, and a ``TABLE_DATA`` read about 9 more. The reply's data word is the value
 read, or for a write the value written, and zero when the status is not 0.
 The bridge answers status 2 at once while the domain is in reset, and also when
 the domain's reset starts while the access is in flight. A register never sees
@@ -826,8 +828,8 @@ frame once, under the first rule it breaks (see *Specification*, section
 Ethernet). ``ARP_REPLIES``, ``REQUESTS_LOST``, ``EVENT_ERRORS``, ``FRAMES_BAD``,
 the ``DROPPED`` counters and ``OVERFLOWS`` are 16 bits wide and read zero in
 bits 31:16, the other counters 32 bits. A read of a counter of the eth
-domain answers five to seven cycles after the access, and every other read in
-one. Addresses between ``0x0700`` and ``0x07FF`` that no table lists give
+domain answers five to seven cycles after the access, a read of the eth_rx
+domain two cycles after it, and every other read in one. Addresses between ``0x0700`` and ``0x07FF`` that no table lists give
 status 1.
 
 .. list-table:: Ethernet
@@ -996,10 +998,10 @@ Where requests meet
      - The access completes at once with status 2. A read returns zero and a
        write changes nothing.
    * - a register access in the first cycle after a domain's reset ends
-     - It is carried out normally. The bridge sees the reset end three eth
-       cycles after the domain does and may start the access in the next
-       cycle. The strobe reaches the register two or three cycles of its
-       domain later, with the domain out of reset. Configuration registers
+     - It is carried out normally. The bridge sees the reset end one domain
+       cycle and three eth cycles after the domain does and may start the
+       access in the next cycle. The strobe reaches the register two or three
+       cycles of its domain later, with the domain out of reset. Configuration registers
        still hold their values, and counters read zero.
    * - a register access to a domain whose reset starts while it is in flight
      - The bridge answers status 2. A write may or may not have taken effect

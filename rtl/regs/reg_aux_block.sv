@@ -36,29 +36,39 @@ module reg_aux_block import reg_pkg::*; (
     end
   end
 
-  // register port
+  // Register port in two steps, as in the other blocks: the access is
+  // decoded where it arrives from the bridge and answered a cycle later. The
+  // reset request is gated with the aux reset, which may have started in
+  // between.
+  logic       hit, refused, request_write;
+  logic [2:0] select;
+  logic [8:0] request;
+
   always_ff @(posedge clk) begin
-    reg_ack       <= 1'b0;
-    reg_status    <= ST_DONE;
-    reg_rdata     <= '0;
-    reset_request <= '0;
+    hit           <= 1'b0;
+    refused       <= 1'b0;
+    request_write <= 1'b0;
+    select        <= '0;
+    request       <= reg_wdata[8:0];
     if (reg_stb && reg_addr[15:3] == '0 && reg_addr[2:0] >= 3'd2 && reg_addr[2:0] <= 3'd5) begin
-      reg_ack <= 1'b1;
-      case (reg_addr[2:0])
-        3'd2: begin
-          if (reg_we) reset_request <= reg_wdata[8:0];
-        end
-        default: begin
-          if (reg_we) reg_status <= ST_READ_ONLY;
-          else
-            case (reg_addr[1:0])
-              2'd3:    reg_rdata <= counts[3:0];
-              2'd0:    reg_rdata <= counts[7:4];
-              default: reg_rdata <= 32'(lock_losses);
-            endcase
-        end
-      endcase
+      hit <= 1'b1;
+      if (reg_addr[2:0] == 3'd2) request_write <= reg_we;
+      else if (reg_we)           refused       <= 1'b1;
+      else
+        case (reg_addr[1:0])
+          2'd3:    select <= 3'b001;
+          2'd0:    select <= 3'b010;
+          default: select <= 3'b100;
+        endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    reg_ack       <= hit;
+    reg_status    <= refused ? ST_READ_ONLY : ST_DONE;
+    reg_rdata     <= (select[0] ? counts[3:0] : '0) | (select[1] ? counts[7:4] : '0) |
+                     (select[2] ? 32'(lock_losses) : '0);
+    reset_request <= (request_write && !rst) ? request : '0;
   end
 
 endmodule

@@ -40,7 +40,14 @@ module reg_bridge import reg_pkg::*; (
   logic [1:0]  answer_status;
   logic [31:0] answer_rdata;
 
-  reset_sync #(.STAGES(3)) sync_dom_rst (.clk(clk), .arst(dom_rst), .rst(dom_in_reset));
+  // The domain reset comes from one flip-flop that may sit across the die,
+  // so the bridge takes its own registered copy in the domain clock and
+  // synchronizes that. The copy asserts with the reset and releases a domain
+  // cycle later.
+  logic dom_rst_copy;
+
+  reset_sync #(.STAGES(1)) dom_reset_copy (.clk(dom_clk), .arst(dom_rst), .rst(dom_rst_copy));
+  reset_sync #(.STAGES(3)) sync_dom_rst (.clk(clk), .arst(dom_rst_copy), .rst(dom_in_reset));
 
   // The bus holds the access still until this bridge answers it, so the
   // domain side takes it straight from the bus and only the strobe of an

@@ -21,6 +21,12 @@ module reg_counter_ram #(
 
   localparam int INDEX = $clog2(COUNTERS);
 
+  // The RAM's own registered copy of the domain reset, kept apart in
+  // synthesis, so the domain's reset net ends here and not at every counter.
+  logic own_rst;
+
+  reset_sync #(.STAGES(1)) own_reset (.clk, .arst(rst), .rst(own_rst));
+
   // The prescalers are 6-bit XNOR LFSRs (x^6 + x^5 + 1), one LUT each, with
   // 63 states. A round lasts COUNTERS cycles plus five for every read in it,
   // and reads come at least ten cycles apart from the bridge, so a round of
@@ -49,7 +55,7 @@ module reg_counter_ram #(
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_prescale
     always_ff @(posedge clk) begin
-      if (rst)            prescale[i] <= '0;
+      if (own_rst)        prescale[i] <= '0;
       else if (events[i]) prescale[i] <= lfsr_step(prescale[i]);
     end
   end
@@ -60,17 +66,22 @@ module reg_counter_ram #(
   logic                fresh;
   logic                issue;
   logic [3:0]          hold;
+  logic                idle;
 
-  assign issue = !read && hold == '0;
+  // idle is hold == 0 a cycle ahead, so a visit is decided from two
+  // registers with one gate.
+  assign issue = !read && idle;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (own_rst) begin
       index <= '0;
       ring  <= COUNTERS'(1);
       fresh <= 1'b1;
       hold  <= '0;
+      idle  <= 1'b1;
     end else begin
       hold <= read ? 4'b1000 : {1'b0, hold[3:1]};
+      idle <= !read && hold[3:1] == '0;
       if (issue) begin
         index <= (index == INDEX'(COUNTERS - 1)) ? '0 : index + 1'b1;
         ring  <= {ring[COUNTERS-2:0], ring[COUNTERS-1]};
@@ -180,17 +191,17 @@ module reg_counter_ram #(
   assign wrapped    = fetched_steps + ~word[21:16];
 
   always_ff @(posedge clk) begin
-    taken         <= !rst && issue;
+    taken         <= !own_rst && issue;
     taken_index   <= index;
     taken_state   <= state;
     reading       <= hold[0];
 
-    fetched       <= !rst && taken;
+    fetched       <= !own_rst && taken;
     fetched_index <= taken_index;
     fetched_steps <= STEPS[taken_state];
-    read_out      <= !rst && reading;
+    read_out      <= !own_rst && reading;
 
-    added         <= !rst && fetched;
+    added         <= !own_rst && fetched;
     added_index   <= fetched_index;
     added_steps   <= fetched_steps;
     addend        <= difference[6] ? wrapped : difference[5:0];
@@ -206,7 +217,7 @@ module reg_counter_ram #(
   assign sum = {1'b0, count} + 17'(addend);
 
   always_ff @(posedge clk) begin
-    write         <= !rst && added;
+    write         <= !own_rst && added;
     write_address <= 9'(added_index);
     write_word    <= {added_steps, sum[16] ? 16'hFFFF : sum[15:0]};
   end

@@ -30,11 +30,25 @@ module reg_link_block import reg_pkg::*; #(
   assign errors_mine  = reg_addr[15:6] == 10'h004 && reg_addr[5:4] != 2'd0 && reg_addr[3] == 1'(SIDE);
   assign traffic_mine = reg_addr[15:5] == 11'h00B && reg_addr[3] == 1'(SIDE);
 
+  // The block sits by its lanes, far from the bridge, so the access is
+  // decoded where it arrives and the RAMs see registered reads.
+  logic       errors_read, traffic_read, refused;
+  logic [4:0] errors_index;
+  logic [3:0] traffic_index;
+
+  always_ff @(posedge clk) begin
+    errors_read   <= reg_stb && errors_mine && !reg_we;
+    traffic_read  <= reg_stb && traffic_mine && !reg_we;
+    refused       <= reg_stb && (errors_mine || traffic_mine) && reg_we;
+    errors_index  <= {kind, reg_addr[2:0]};
+    traffic_index <= {reg_addr[4], reg_addr[2:0]};
+  end
+
   reg_counter_ram #(.COUNTERS(24)) error_counters (
     .clk, .rst,
     .events     ({loss, bad_frame, code_error}),
-    .read       (reg_stb && errors_mine && !reg_we),
-    .read_index ({kind, reg_addr[2:0]}),
+    .read       (errors_read),
+    .read_index (errors_index),
     .read_valid (errors_valid),
     .read_value (errors_value)
   );
@@ -42,20 +56,16 @@ module reg_link_block import reg_pkg::*; #(
   reg_counter_ram #(.COUNTERS(16)) traffic_counters (
     .clk, .rst,
     .events     ({frames, words}),
-    .read       (reg_stb && traffic_mine && !reg_we),
-    .read_index ({reg_addr[4], reg_addr[2:0]}),
+    .read       (traffic_read),
+    .read_index (traffic_index),
     .read_valid (traffic_valid),
     .read_value (traffic_value)
   );
 
   always_ff @(posedge clk) begin
-    reg_ack    <= errors_valid || traffic_valid;
-    reg_status <= ST_DONE;
+    reg_ack    <= errors_valid || traffic_valid || refused;
+    reg_status <= refused ? ST_READ_ONLY : ST_DONE;
     reg_rdata  <= errors_valid ? 32'(errors_value) : traffic_valid ? 32'(traffic_value) : '0;
-    if (reg_stb && (errors_mine || traffic_mine) && reg_we) begin
-      reg_ack    <= 1'b1;
-      reg_status <= ST_READ_ONLY;
-    end
   end
 
 endmodule

@@ -37,26 +37,46 @@ module reg_out_block import reg_pkg::*; (
     end
   end
 
+  // Read in two steps. The access is decoded into a one-hot select where it
+  // arrives from the bridge, and the selected word is registered a cycle
+  // later, so neither the bridge's long nets nor the sources' nets meet a
+  // wide multiplexer.
+  logic       read_stb, write_stb;
+  logic [7:0] select;
+
   always_ff @(posedge clk) begin
-    reg_ack    <= 1'b0;
-    reg_status <= ST_DONE;
-    reg_rdata  <= '0;
+    read_stb  <= 1'b0;
+    write_stb <= 1'b0;
+    select    <= '0;
     if (reg_stb && ((reg_addr >= 16'h0202 && reg_addr <= 16'h0204) ||
                     (reg_addr >= 16'h0400 && reg_addr <= 16'h0404))) begin
-      reg_ack <= 1'b1;
-      if (reg_we) reg_status <= ST_READ_ONLY;
-      else
+      read_stb  <= !reg_we;
+      write_stb <= reg_we;
+      if (!reg_we)
         case (reg_addr)
-          16'h0202: reg_rdata <= 32'(phase_changes);
-          16'h0203: reg_rdata <= 32'(slots_dropped);
-          16'h0204: reg_rdata <= tracks;
-          16'h0400: reg_rdata <= {restarts, 15'd0, phase_ok};
-          16'h0401: reg_rdata <= 32'(out_bx);
-          16'h0402: reg_rdata <= primitives;
-          16'h0403: reg_rdata <= timed_out;
-          default:  reg_rdata <= 32'(results_late);
+          16'h0202: select <= 8'h01;
+          16'h0203: select <= 8'h02;
+          16'h0204: select <= 8'h04;
+          16'h0400: select <= 8'h08;
+          16'h0401: select <= 8'h10;
+          16'h0402: select <= 8'h20;
+          16'h0403: select <= 8'h40;
+          default:  select <= 8'h80;
         endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    reg_ack    <= read_stb || write_stb;
+    reg_status <= write_stb ? ST_READ_ONLY : ST_DONE;
+    reg_rdata  <= (select[0] ? 32'(phase_changes) : '0) |
+                  (select[1] ? 32'(slots_dropped) : '0) |
+                  (select[2] ? tracks : '0) |
+                  (select[3] ? {restarts, 15'd0, phase_ok} : '0) |
+                  (select[4] ? 32'(out_bx) : '0) |
+                  (select[5] ? primitives : '0) |
+                  (select[6] ? timed_out : '0) |
+                  (select[7] ? 32'(results_late) : '0);
   end
 
 endmodule

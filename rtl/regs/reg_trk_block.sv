@@ -18,15 +18,19 @@ module reg_trk_block import reg_pkg::*; (
 
   cdc_sync #(.WIDTH(4), .STAGES(2)) sync_phase (.clk(clk), .d(read_phase_out), .q(read_phase));
 
+  // The access is decoded where it arrives from the bridge and answered a
+  // cycle later.
+  logic read_stb, write_stb;
+
   always_ff @(posedge clk) begin
-    reg_ack    <= 1'b0;
-    reg_status <= ST_DONE;
-    reg_rdata  <= '0;
-    if (reg_stb && reg_addr == 16'h0200) begin
-      reg_ack <= 1'b1;
-      if (reg_we) reg_status <= ST_READ_ONLY;
-      else        reg_rdata  <= {11'd0, level, 4'd0, read_phase, 3'd0, deskewed, 1'b0, lanes_locked};
-    end
+    read_stb  <= reg_stb && reg_addr == 16'h0200 && !reg_we;
+    write_stb <= reg_stb && reg_addr == 16'h0200 && reg_we;
+  end
+
+  always_ff @(posedge clk) begin
+    reg_ack    <= read_stb || write_stb;
+    reg_status <= write_stb ? ST_READ_ONLY : ST_DONE;
+    reg_rdata  <= read_stb ? {11'd0, level, 4'd0, read_phase, 3'd0, deskewed, 1'b0, lanes_locked} : '0;
   end
 
 endmodule
