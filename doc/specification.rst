@@ -1608,11 +1608,16 @@ of that pair, or those crossings count as unproven.
      - statistics tick
      - toggle, two flops
      - 8 ns
-   * - out, sram, match
-     - match, out
-     - copy mismatch counts, out restarts
+   * - out, sram
+     - match
+     - copy mismatch counts
      - Gray code, two flops
-     - 8 ns
+     - 8.33 ns
+   * - match
+     - out
+     - out restarts
+     - Gray code, two flops
+     - 12.5 ns
    * - aux
      - every domain
      - requested reset

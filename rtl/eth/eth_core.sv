@@ -65,6 +65,14 @@ module eth_core
   output logic        rp_done
 );
 
+  // ---------------------------------------------------------------- resets
+  // The eth reset comes from one flip-flop placed far from the MAC, so the
+  // transmit side takes its own registered copy. It releases a cycle after
+  // the domain, which only delays the first frame.
+  logic tx_rst;
+
+  reset_sync #(.STAGES(1)) tx_reset (.clk(clk_eth), .arst(eth_rst), .rst(tx_rst));
+
   // ---------------------------------------------------------------- configuration
   // Configuration registers are set only at configuration, never by a reset.
   /* verilator lint_off PROCASSINIT */
@@ -238,7 +246,7 @@ module eth_core
 
   eth_tx transmit (
     .clk           (clk_eth),
-    .rst           (eth_rst),
+    .rst           (tx_rst),
     .our_mac       (our_mac),
     .our_ip        (ip_address),
     .arp_pending   (arp_pending),

@@ -30,6 +30,17 @@ module eth_rx
   output logic [31:0] reg_rdata
 );
 
+  // The input registers sit by the pins, across the die from this logic,
+  // so every byte is registered again here before it is used.
+  logic       byte_valid, byte_error;
+  logic [7:0] byte_in;
+
+  always_ff @(posedge clk) begin
+    byte_valid <= rx_dv;
+    byte_error <= rx_er;
+    byte_in    <= rx_data;
+  end
+
   typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, SKIP} state_t;
 
   state_t      state;
@@ -70,29 +81,29 @@ module eth_rx
     return position[offset];
   endfunction
 
-  assign window_next = {window[55:0], rx_data};
+  assign window_next = {window[55:0], byte_in};
 
   always_ff @(posedge clk) begin
     frame_end <= 1'b0;
 
     case (state)
       IDLE:
-        if (rx_dv) state <= (rx_data == 8'h55) ? PREAMBLE : SKIP;
+        if (byte_valid) state <= (byte_in == 8'h55) ? PREAMBLE : SKIP;
       PREAMBLE:
-        if (!rx_dv)                  state <= IDLE;
-        else if (rx_data == 8'hD5) state <= DATA;
-        else if (rx_data != 8'h55) state <= SKIP;
+        if (!byte_valid)                  state <= IDLE;
+        else if (byte_in == 8'hD5) state <= DATA;
+        else if (byte_in != 8'h55) state <= SKIP;
       DATA:
-        if (!rx_dv) begin
+        if (!byte_valid) begin
           state     <= IDLE;
           frame_end <= 1'b1;
         end
       default:
-        if (!rx_dv) state <= IDLE;
+        if (!byte_valid) state <= IDLE;
     endcase
 
     // frame start
-    if (state == PREAMBLE && rx_dv && rx_data == 8'hD5) begin
+    if (state == PREAMBLE && byte_valid && byte_in == 8'hD5) begin
       index      <= '0;
       early      <= 1'b1;
       position   <= 64'd1;
@@ -102,10 +113,10 @@ module eth_rx
     end
 
     // frame bytes
-    if (state == DATA && rx_dv) begin
+    if (state == DATA && byte_valid) begin
       window     <= window_next[55:0];
-      crc        <= crc32_byte(crc, rx_data);
-      error_seen <= error_seen | rx_er;
+      crc        <= crc32_byte(crc, byte_in);
+      error_seen <= error_seen | byte_error;
       if (~&index) index <= index + 11'd1;
       if (position[63]) early <= 1'b0;
       position <= position << 1;
@@ -121,16 +132,18 @@ module eth_rx
       end
 
       // IPv4 header, summed as 16-bit words and folded after it
-      if (at(14)) version_ok  <= (rx_data == 8'h45);
+      if (at(14)) version_ok  <= (byte_in == 8'h45);
       if (at(17)) ip_length   <= window_next[15:0];
       if (at(21)) fragment_ok <= (window_next[13:0] == 14'd0);
-      if (at(23)) protocol_ok <= (rx_data == 8'd17);
-      // odd offsets 15 to 33 end the header's ten 16-bit words
-      if ((position & 64'h0000_0002_AAAA_8000) != 64'd0)
-        checksum <= checksum + {4'd0, window_next[15:0]};
-      if (at(34) || at(35))
+      if (at(23)) protocol_ok <= (byte_in == 8'd17);
+      // The header's ten 16-bit words end at the odd offsets 15 to 33. Each
+      // is added a byte later from the registered window, to keep the input
+      // byte out of the adder.
+      if ((position & 64'h0000_0005_5555_0000) != 64'd0)
+        checksum <= checksum + {4'd0, window[15:0]};
+      if (at(35) || at(36))
         checksum <= {4'd0, checksum[15:0]} + {16'd0, checksum[19:16]};
-      if (at(36)) checksum_ok <= (checksum[15:0] == 16'hFFFF);
+      if (at(37)) checksum_ok <= (checksum[15:0] == 16'hFFFF);
 
       // ARP request: fixed fields, sender and target
       if (at(21))
@@ -164,7 +177,7 @@ module eth_rx
       end
       if (at(43)) datagram_type  <= window_next[15:0];
       if (at(45)) request_seq    <= window_next[15:0];
-      if (at(46)) request_op     <= rx_data;
+      if (at(46)) request_op     <= byte_in;
       if (at(49) && port_event)   first_word  <= window_next[31:0];
       if (at(51) && port_request) first_word  <= window_next[31:0];
       if (at(53) && port_event)   second_word <= {12'd0, window_next[19:0]};
@@ -267,7 +280,7 @@ module eth_rx
   logic [15:0] overflows;
 
   always_ff @(posedge clk) begin
-    if (state == PREAMBLE && rx_dv && rx_data == 8'hD5)
+    if (state == PREAMBLE && byte_valid && byte_in == 8'hD5)
       frames_received <= saturating_increment(frames_received);
     if (count_bad)              frames_bad      <= saturating_increment16(frames_bad);
     if (committed && msg_full) overflows       <= saturating_increment16(overflows);
@@ -288,14 +301,20 @@ module eth_rx
     end
   end
 
-  // register port, 0x0780 to 0x0787, all read only
-  logic        owned;
+  // Register port, 0x0780 to 0x0787, all read only. The access is decoded
+  // where it arrives from the bridge and answered a cycle later.
+  logic        hit, hit_write;
+  logic [2:0]  select;
   logic [31:0] value;
 
-  assign owned = (reg_addr[15:3] == 13'h00F0);
+  always_ff @(posedge clk) begin
+    hit       <= reg_stb && reg_addr[15:3] == 13'h00F0 && !rst;
+    hit_write <= reg_we;
+    select    <= reg_addr[2:0];
+  end
 
   always_comb begin
-    case (reg_addr[2:0])
+    case (select)
       3'd0:    value = frames_received;
       3'd1:    value = {16'd0, frames_bad};
       3'd2:    value = {16'd0, dropped_address};
@@ -308,9 +327,9 @@ module eth_rx
   end
 
   always_ff @(posedge clk) begin
-    reg_ack    <= reg_stb && owned;
-    reg_status <= reg_we ? 2'd3 : 2'd0;
-    reg_rdata  <= reg_we ? 32'd0 : value;
+    reg_ack    <= hit;
+    reg_status <= hit_write ? 2'd3 : 2'd0;
+    reg_rdata  <= hit_write ? 32'd0 : value;
     if (rst) reg_ack <= 1'b0;
   end
 

@@ -180,6 +180,7 @@ module eth_tx
   logic [31:0] crc;
   logic        byte_en, byte_er;
   logic [7:0]  byte_data;
+  logic [7:0]  reply_byte;
   logic        header_first;
   logic        fcs_out;
   logic [1:0]  fcs_index;
@@ -218,6 +219,11 @@ module eth_tx
   end
 
   assign body_take = payload_event && (word_byte == 2'd3) && !queue_has && !payload_ending;
+
+  // The reply RAM is read without its output register, so its byte goes
+  // straight into a flip-flop, and the address runs two bytes ahead of the
+  // payload.
+  always_ff @(posedge clk) reply_byte <= rp_byte;
 
   always_ff @(posedge clk) begin
     rp_done    <= 1'b0;
@@ -279,7 +285,7 @@ module eth_tx
         frame_length <= frame_length + 11'd1;
         count        <= count + 6'd1;
         byte_data    <= header[335:328];
-        if (kind == KIND_REPLY && count == 6'd41) rp_addr <= rp_addr + 10'd1;
+        if (kind == KIND_REPLY && count >= 6'd40) rp_addr <= rp_addr + 10'd1;
         if (count == 6'd41) begin
           phase         <= (kind == KIND_ARP || payload_length == 16'd0) ? PAD : PAYLOAD;
           payload_event <= (kind == KIND_EVENT);
@@ -291,7 +297,7 @@ module eth_tx
         data_byte    <= 1'b1;
         frame_length <= frame_length + 11'd1;
         payload_left <= payload_left - 16'd1;
-        byte_data      <= payload_reply ? rp_byte : word[31:24];
+        byte_data      <= payload_reply ? reply_byte : word[31:24];
         byte_er        <= payload_event && word_bad;
         if (payload_reply) rp_addr <= rp_addr + 10'd1;
         if (payload_ending) begin

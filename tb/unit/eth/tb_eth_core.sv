@@ -912,11 +912,12 @@ module tb_eth_core;
         $display("ERROR MAC_LOW after eth reset: %h status %0d", value, status);
         errors++;
       end
-      // Picked in the first cycle after the reset and started in the second,
-      // the preamble reaches the pins through the byte and output stages and
-      // the ODDRX1F.
+      // The transmit side's reset copy releases in the first cycle after the
+      // reset. Picked in the second cycle and started in the third, the
+      // preamble reaches the pins through the byte and output stages and the
+      // ODDRX1F.
       repeat (10) @(posedge clk_eth);
-      if (frames_started != started + 1 || frame_start_time - released != 6 * ETH_PS) begin
+      if (frames_started != started + 1 || frame_start_time - released != 7 * ETH_PS) begin
         $display("ERROR the waiting reply reached the pins %0.1f cycles after the eth reset",
                  (frame_start_time - released) / ETH_PS);
         errors++;
