@@ -90,7 +90,7 @@ module eth_rx
       IDLE:
         if (byte_valid) state <= (byte_in == 8'h55) ? PREAMBLE : SKIP;
       PREAMBLE:
-        if (!byte_valid)                  state <= IDLE;
+        if (!byte_valid)           state <= IDLE;
         else if (byte_in == 8'hD5) state <= DATA;
         else if (byte_in != 8'h55) state <= SKIP;
       DATA:

@@ -48,6 +48,23 @@ The first run reached 121.6 MHz on the eth clock and 126.3 MHz on the receive cl
 
 The spread between seeds is wide (20 MHz on the eth clock in one step), so a single seed decided little, and the last seven steps were judged on all four. The margins left are small, 3.4 MHz on the eth clock and 1.6 MHz on the receive clock at the worst seed.
 
+## After the eleventh full place and route
+
+In the whole board the eth clock missed 125 MHz on the eth reset, which comes from one flip-flop far from the MAC (3.7 to 3.9 ns of routing into the event reader), and on seed 4 on the reply RAM's 4.85 ns clock-to-output followed by the payload select. The receive clock missed it on the receive byte crossing the top edge from the input registers into the IP checksum adder. The transmit side now has its own registered copy of the eth reset (`tx_reset`), the reply byte goes straight into a flip-flop with the reply address two bytes ahead of the payload, the receive bytes are registered again beside the receive logic, and the checksum adds each header word a byte later from the registered window. Alone, with `make eth-ooc ETH_SEEDS="1 2"` and `ETH_SEEDS="3 4"`:
+
+| Seed | clk_eth (MHz) | eth_rx_clk (MHz) |
+|---|---|---|
+| 1 | 169.35 | 195.92 |
+| 2 | **155.96** | 186.39 |
+| 3 | 174.83 | 171.64 |
+| 4 | 182.38 | 187.69 |
+
+Seed 2 misses the 167 MHz target on the event reader's ready chain, which this change did not touch and which the last run met on every seed (170.0 to 182.8 MHz). The chain has six LUT levels from the reader state through `evt_ready` back into the state:
+
+```
+posedge clk_eth -> posedge clk_eth   6.41 ns  transmit.reader_TRELLIS_FF_Q_3 -> transmit.reader_TRELLIS_FF_Q_2
+```
+
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is unchecked. The clock-domain crossings are reported but not constrained: 1.38 to 1.66 ns from the address registers into their eth_rx copies and 1.07 to 1.35 ns from the FIFO write pointer into its first synchronizer flops, against the 8 ns bound of the specification. The RGMII input and output cells are stood in by flip-flops here, so the paths between the pins and the fabric are timed only in the full design, and the interface's timing budget with the PHY is not part of this run.

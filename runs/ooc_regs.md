@@ -52,6 +52,28 @@ We then moved each long path into its own cycle, one cause at a time:
 
 Between the middle steps the figure moved by placement as much as by the change, because each step removed one path and the next worst was only a little shorter.
 
+## After the eleventh full place and route
+
+In the whole board the register blocks missed their clocks on nets of 3.2 to 3.8 ns from the bridges, which sit by the register bus, into a read multiplexer or a counter RAM's scanner. The out, link, track and aux blocks and the eth_rx registers now decode an access into registered selects where it arrives and answer a cycle later. A link block's counter RAMs see registered reads, and each counter RAM decides a scanner visit from two registers and takes its own registered copy of the domain reset. Each bridge synchronizes a registered copy of its domain's reset made in the domain clock. With `make regs-ooc` (seed 1), and the out block alone by the same commands at 160 MHz:
+
+| Unit | Target (MHz) | Before (MHz) | After (MHz) |
+|---|---|---|---|
+| eth side (`clk`) | 167 | 158.7 | **165.8** |
+| bridge domain halves | 107 to 167 | 206.5 to 251.6 | 206.8 to 243.4 |
+| match block | 107 | 153.1 | 148.3 |
+| link block | 160 | 206.7 | 206.8 |
+| out block | 160 | 201.5 | 240.6 |
+
+"Before" is the same flow on the files as they stood at the start of this round. The match block's worst path is the residual-window search in both, which this round did not touch, so its difference is placement.
+
+The eth side still misses its target by 1.2 MHz, on the statistics buffer's block RAM read straight into the handler's record register, which leaves 2 ns at 125 MHz:
+
+```
+posedge clk -> posedge clk   6.03 ns  statistics.buffer.0.0 (DOB6) -> handler.record_TRELLIS_FF_Q_24
+```
+
+Alone these blocks never had the long nets, so the figures here show only that the new stages cost nothing; the gain is for the lead's full run.
+
 ## Not checked
 
 Only seed 1 was run. nextpnr-ecp5 reports no hold analysis. The bridges' handshake flops, the request and answer words held across the clocks and the domain resets synchronized into the eth side are reported but not constrained; their routed delays here are 1.4 to 1.6 ns into the first flop. The register blocks of the out, link, track and aux domains were not timed alone. They hold only counters and a read multiplexer.
