@@ -211,9 +211,10 @@ address through a bridge, which raises a strobe in that domain and waits up to
 are answered without a bridge. The register blocks of the out, link, track
 and aux domains decode an access where it arrives and answer a cycle later,
 because the bridges sit by the register bus, far from most of them. An
-access takes about 20 eth cycles, a read of a counter kept in a RAM 7 cycles
-of its domain more, and a ``TABLE_DATA`` read about 9 more. The reply's data word is the value
-read, or for a write the value written, and zero when the status is not 0.
+access takes about 20 eth cycles, a read of a counter kept in a RAM 6 or 7
+cycles of its domain more, and a ``TABLE_DATA`` read about 9 more. The
+reply's data word is the value read, or for a write the value written, and
+zero when the status is not 0.
 The bridge answers status 2 at once while the domain is in reset, and also when
 the domain's reset starts while the access is in flight. A register never sees
 an access while its domain is in reset. The statistics scanner uses the same
