@@ -3,7 +3,9 @@
 // pointer and then commits its end. The committed pointer crosses by a
 // toggle handshake, because it jumps by a whole record and a gray code would
 // not hold, and it is held steady until the sram side has taken it. The read
-// pointer comes back in gray code. Either side's reset holds both.
+// pointer comes back in gray code. Either side's reset holds both. The
+// block output goes through a fabric register before it leaves, because the
+// SRAM writer compares its length field in the cycle it arrives.
 module evb_record_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -60,8 +62,19 @@ module evb_record_buffer (
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_taken (.clk(clk), .d(taken_toggle), .q(taken_here));
   cdc_sync #(.WIDTH(11), .STAGES(2)) sync_read (.clk(clk), .d(read_gray), .q(read_gray_here));
 
+  // Free space is registered from the base of the next cycle. The read
+  // pointer's extra cycle of lag can only make it look smaller.
+  logic [10:0] read_here, base_next, space_next;
+
+  assign base_next = write_side_rst ? 11'd0 : commit ? commit_end : base;
+
+  always_ff @(posedge clk) begin
+    read_here  <= from_gray(read_gray_here);
+    space_next <= 11'd1024 - (base_next - read_here);
+  end
+
   assign ready = !write_side_rst;
-  assign space = write_side_rst ? 11'd0 : 11'd1024 - (base - from_gray(read_gray_here));
+  assign space = write_side_rst ? 11'd0 : space_next;
 
   always_ff @(posedge clk or posedge write_side_rst) begin
     if (write_side_rst) begin
@@ -80,15 +93,17 @@ module evb_record_buffer (
   // read side
   logic        offer_here, offer_seen;
   logic [10:0] visible, read_ptr;
-  logic        fetch, out_valid;
-  logic [33:0] out_data;
+  logic        fetch, ram_valid, to_out, out_valid;
+  logic [33:0] ram_data, out_data;
 
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_offer (.clk(sram_clk), .d(offer_toggle), .q(offer_here));
 
-  assign fetch = (read_ptr != visible) && (!out_valid || rec_ready);
+  assign to_out = ram_valid && (!out_valid || rec_ready);
+  assign fetch  = (read_ptr != visible) && (!ram_valid || to_out);
 
   always_ff @(posedge sram_clk) begin
-    if (fetch) out_data <= mem[read_ptr[9:0]];
+    if (fetch) ram_data <= mem[read_ptr[9:0]];
+    if (to_out) out_data <= ram_data;
   end
 
   // The published pointer has been steady for the two synchronizer cycles
@@ -100,6 +115,7 @@ module evb_record_buffer (
       taken_toggle <= 1'b0;
       read_ptr     <= '0;
       read_gray    <= '0;
+      ram_valid    <= 1'b0;
       out_valid    <= 1'b0;
     end else begin
       if (offer_here != offer_seen) begin
@@ -111,8 +127,8 @@ module evb_record_buffer (
         read_ptr  <= read_ptr + 11'd1;
         read_gray <= to_gray(read_ptr + 11'd1);
       end
-      if (fetch)          out_valid <= 1'b1;
-      else if (rec_ready) out_valid <= 1'b0;
+      ram_valid <= fetch || (ram_valid && !to_out);
+      out_valid <= to_out || (out_valid && !rec_ready);
     end
   end
 

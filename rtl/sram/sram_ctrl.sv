@@ -240,9 +240,25 @@ module sram_ctrl (
     return free[19:3] != '0 || (free[2] && free[1:0] != 2'd0);
   endfunction
 
-  assign fits_full_by   = {{4'b0, next_data[15:0]} <= free_less_two,
-                           {4'b0, next_data[15:0]} <= free_less_one,
-                           {4'b0, next_data[15:0]} <= free_now};
+  // The length fits when the free space less the length keeps its sign.
+  // The compare is made on both registers the header can come from, and the
+  // skid choice comes after it, so the carry chains start at flip-flops.
+  function automatic logic fits(input logic [15:0] length, input logic [19:0] free);
+    // only the sign is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = {1'b0, free} - {5'b0, length};
+    return !difference[20];
+  endfunction
+
+  logic [2:0] rec_fits_by, skid_fits_by;
+
+  assign rec_fits_by  = {fits(rec_data[15:0], free_less_two), fits(rec_data[15:0], free_less_one),
+                         fits(rec_data[15:0], free_now)};
+  assign skid_fits_by = {fits(skid_data[15:0], free_less_two), fits(skid_data[15:0], free_less_one),
+                         fits(skid_data[15:0], free_now)};
+  assign fits_full_by = skid_valid ? skid_fits_by : rec_fits_by;
   assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
 
   always_ff @(posedge clk_sram) begin
