@@ -51,10 +51,14 @@ module evb_core import trg_pkg::*; #(
   output logic [31:0]          reg_rdata
 );
 
-  // h is at most 7
+  // h is at most 7. ACCEPT_RULES sits across the die, so the width is
+  // registered here and reaches an accept a cycle after it is written. The
+  // host's write has no timing relation to the accept messages, and each
+  // record takes its window and its h field from the same register, so the
+  // lag cannot be seen in the records.
   logic [2:0] half_width;
 
-  assign half_width = cfg_half_width[3] ? 3'd7 : cfg_half_width[2:0];
+  always_ff @(posedge clk) half_width <= cfg_half_width[3] ? 3'd7 : cfg_half_width[2:0];
 
   // queue
   logic              offer_valid, take;

@@ -1,5 +1,5 @@
-// Accept queue of the event builder. An accept takes a slot when its crossing
-// is decoded and learns its fate two cycles later. A waiting accept becomes
+// Accept queue of the event builder. An accept takes a slot in the cycle
+// after its crossing is decoded and learns its fate a cycle or more later. A waiting accept becomes
 // ready once every track of its window has passed its output crossing and
 // every live lane is complete through the window, or at the latest when its
 // oldest crossing nears reuse. Four checkers visit the slots, four a cycle,
@@ -58,7 +58,32 @@ module evb_queue #(
   logic        free_found, last_queued;
   logic [31:0] event_next;
   logic        write;
-  logic [11:0] write_newest, write_oldest;
+
+  // The window ends are formed as the crossing is decoded and the slot is
+  // written in the next cycle from registers, which keeps the adders out of
+  // the arrival's readiness.
+  logic        start;
+  logic [11:0] write_newest, write_oldest, start_bx;
+  logic [7:0]  start_lag;
+  logic [15:0] start_lanes;
+  logic [2:0]  start_h;
+
+  always_ff @(posedge clk) begin
+    start <= !rst && acc_start;
+    if (acc_start) begin
+      write_newest <= acc_bx + 12'(half_width);
+      write_oldest <= acc_bx - 12'(half_width);
+      start_bx     <= acc_bx;
+      start_lag    <= acc_lag;
+      start_lanes  <= lane_up;
+      start_h      <= half_width;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && start && acc_end) $error("accept ends in the cycle its slot is written");
+`endif
 
   // The free slot is found a cycle ahead. Accepts are at least ten cycles
   // apart, so the slot given to one is seen as taken before the next comes.
@@ -73,9 +98,7 @@ module evb_queue #(
     end
   end
 
-  assign write        = acc_start && free_found;
-  assign write_newest = acc_bx + 12'(half_width);
-  assign write_oldest = acc_bx - 12'(half_width);
+  assign write = start && free_found;
 
   // slot fields, one copy for the assembly and one for the offer
   logic [38:0] record_fields [16];
@@ -84,8 +107,8 @@ module evb_queue #(
 
   always_ff @(posedge clk) begin
     if (write) begin
-      record_fields[free_index] <= {acc_bx, half_width, acc_lag, ~lane_up};
-      offer_fields[free_index]  <= {write_newest, write_oldest, half_width};
+      record_fields[free_index] <= {start_bx, start_h, start_lag, ~start_lanes};
+      offer_fields[free_index]  <= {write_newest, write_oldest, start_h};
     end
     if (acc_end && last_queued) event_numbers[last_index] <= event_next;
   end
@@ -129,12 +152,12 @@ module evb_queue #(
   assign arrival_ready  = arrival_wait == 2'd0;
 
   always_ff @(posedge clk) begin
-    arrived_ready <= !rst && acc_start && bx_valid && free_found && arrival_ready;
+    arrived_ready <= !rst && start && bx_valid && free_found && arrival_ready;
     arrived_slot  <= free_index;
-    if (acc_start) begin
+    if (start) begin
       arrived_newest <= write_newest;
       arrived_oldest <= write_oldest;
-      arrived_h      <= half_width;
+      arrived_h      <= start_h;
     end
   end
 
@@ -156,7 +179,7 @@ module evb_queue #(
         busy[offer_slot]    <= 1'b1;
       end
 
-      if (acc_start) begin
+      if (start) begin
         last_queued <= free_found;
         last_index  <= free_index;
         if (free_found) begin
@@ -345,7 +368,7 @@ module evb_queue #(
                        !(failing && last_index == next_slot) && !(take && next_slot == offer_slot);
   assign load        = !offered || take;
 
-  // The arrival's fields are held from its acc_start, and the pick's are
+  // The arrival's fields are held from its slot write, and the pick's are
   // read from the RAM at the registered pick.
   logic [26:0] pick_fields;
 
