@@ -54,7 +54,6 @@ module evb_reader import trg_pkg::*; #(
   end
 
   logic              active;
-  logic [11:0]       oldest;
   logic [3:0]        last_step;
   logic [15:0]       done;
   logic [15:0][3:0]  step;
@@ -64,14 +63,11 @@ module evb_reader import trg_pkg::*; #(
   // or to the newest entry if that crossing has not come yet
   logic [1:0]  lookup;
   logic [3:0]  slot;
-  logic [11:0] newest;
   logic [11:0] send_first, send_end;
   logic [3:0]  first_high;
   logic [11:0] end_age;
 
   assign take          = offer_valid && !active && lookup == 2'd0;
-  assign send_first    = oldest + 12'(PRIM_LATENCY);
-  assign send_end      = newest + 12'(TRACK_WAIT);
   assign first_high    = 4'((bx_now - send_first) >> 8);
   assign end_age       = bx_now - send_end;
   assign mark_read     = lookup != 2'd0;
@@ -85,8 +81,8 @@ module evb_reader import trg_pkg::*; #(
       active     <= 1'b1;
       lookup     <= 2'd1;
       slot       <= offer_slot;
-      oldest     <= offer_oldest;
-      newest     <= offer_newest;
+      send_first <= offer_oldest + 12'(PRIM_LATENCY);
+      send_end   <= offer_newest + 12'(TRACK_WAIT);
       last_step  <= {offer_h, 1'b0};
     end else begin
       if (&done) active <= 1'b0;
@@ -125,9 +121,12 @@ module evb_reader import trg_pkg::*; #(
     logic        head;
     logic [11:0] late_age;
     logic [35:28] count_flags;
+    logic [11:0] request_bx;
 
+    // The crossing asked for steps with the request, so no adder drives the
+    // long nets to the crossbar.
     assign bld_req_valid[b] = active && !done[b] && room[b];
-    assign bld_req[b].bx    = oldest + 12'(step[b]);
+    assign bld_req[b].bx    = request_bx;
     assign bld_req[b].tag   = {4'h0, step[b]};
     assign issue            = bld_req_valid[b] && bld_req_ready[b];
     assign bld_ret_ready[b] = 1'b1;
@@ -136,10 +135,12 @@ module evb_reader import trg_pkg::*; #(
       if (rst) begin
         done[b] <= 1'b1;
       end else if (take) begin
-        done[b] <= 1'b0;
-        step[b] <= '0;
+        done[b]    <= 1'b0;
+        step[b]    <= '0;
+        request_bx <= offer_oldest;
       end else if (issue) begin
-        step[b] <= step[b] + 4'd1;
+        step[b]    <= step[b] + 4'd1;
+        request_bx <= request_bx + 12'd1;
         if (step[b] == last_step) done[b] <= 1'b1;
       end
     end
