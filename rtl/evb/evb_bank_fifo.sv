@@ -12,7 +12,7 @@ module evb_bank_fifo #(
   output logic [WIDTH-1:0] head_data,
   output logic             next_valid,
   output logic [WIDTH-1:0] next_data,
-  output logic [9:0]       level
+  output logic             room         // at most 448 entries, a cycle old
 );
 
   // A read never meets the write of the same entry, because only entries
@@ -23,6 +23,7 @@ module evb_bank_fifo #(
   logic             ram_valid;
   logic             popped;
   logic             to_head, to_next, fetch;
+  logic [9:0]       level;
 
   // The pop is registered here, because the assembly sits far from the
   // FIFOs, and takes effect a cycle later. The assembly reads the second
@@ -47,7 +48,10 @@ module evb_bank_fifo #(
     if (to_next) next_data <= ram_data;
   end
 
-  // the level counts entries pushed and not yet popped
+  // The level counts entries pushed and not yet popped. Room is flagged
+  // here, so one wire per bank goes to the reader instead of the level.
+  always_ff @(posedge clk) room <= !level[9] && (!(&level[8:6]) || level[5:0] == 6'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr  <= 9'd1;

@@ -108,7 +108,7 @@ module evb_core import trg_pkg::*; #(
   // bank reads and return FIFOs
   logic [15:0]       push, pop, head_valid, next_valid;
   logic [15:0][33:0] push_data, head_data, next_data;
-  logic [15:0][9:0]  level;
+  logic [15:0]       room;
 
   logic [11:0]       log_written, mark;
   logic              mark_read;
@@ -121,7 +121,7 @@ module evb_core import trg_pkg::*; #(
     .clk, .rst, .bx_now,
     .offer_valid, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
     .bld_req_valid, .bld_req_ready, .bld_req, .bld_ret_valid, .bld_ret_ready, .bld_ret,
-    .push, .push_data, .level,
+    .push, .push_data, .room,
     .log_written, .mark_read, .mark_crossing, .mark, .range_slot, .range_first, .range_end, .range_lost);
 
   for (genvar b = 0; b < 16; b++) begin : g_fifo
@@ -130,7 +130,7 @@ module evb_core import trg_pkg::*; #(
       .push(push[b]), .push_data(push_data[b]),
       .pop(pop[b]), .head_valid(head_valid[b]), .head_data(head_data[b]),
       .next_valid(next_valid[b]), .next_data(next_data[b]),
-      .level(level[b]));
+      .room(room[b]));
   end
 
   // primitive log

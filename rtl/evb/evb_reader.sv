@@ -28,7 +28,7 @@ module evb_reader import trg_pkg::*; #(
 
   output logic [15:0]          push,
   output logic [15:0][33:0]    push_data,   // last, empty header, late, header, packed beat
-  input  logic [15:0][9:0]     level,
+  input  logic [15:0]          room,
 
   input  logic [11:0]          log_written,
   output logic                 mark_read,
@@ -45,14 +45,7 @@ module evb_reader import trg_pkg::*; #(
   // request and the one it answers), 45 beats at most, and one beat may sit
   // in the push register. The room flag is a cycle old, which allows one
   // request more. Room is therefore a level of at most 448 (512 - 64),
-  // written out so that it needs no carry chain.
-  logic [15:0] room;
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 16; b++)
-      room[b] <= !level[b][9] && (!(&level[b][8:6]) || level[b][5:0] == 6'd0);
-  end
-
+  // which each return FIFO flags.
   logic              active;
   logic [3:0]        last_step;
   logic [15:0]       done;
