@@ -92,6 +92,14 @@ module sram_ctrl (
     ring_span <= 20'(20'd1 << ring_size);
   end
 
+  // A new ring size is taken in a reset of the domain. Whether it differs is
+  // registered, because it gates the reset of every pointer. RING_SIZE is
+  // never written during a reset, so the flag is right from the second cycle
+  // of a reset on, and it clears itself once the size is taken.
+  logic resize = 1'b0;
+
+  always_ff @(posedge clk_sram) resize <= ring_size != ring_size_cfg && !(sram_rst && resize);
+
   // ---------------------------------------------------------------- ring state
 
   // The pointers and sequence numbers have no reset term. A reset of the
@@ -558,7 +566,7 @@ module sram_ctrl (
 
   always_ff @(posedge clk_sram) begin
     if (sram_rst) begin
-      if (ring_size != ring_size_cfg) begin
+      if (resize) begin
         // A new ring size empties the ring. Records not yet acknowledged are
         // lost, and the next record takes the next number the host expects.
         ring_size   <= ring_size_cfg;
@@ -617,7 +625,7 @@ module sram_ctrl (
   assign plus2_base = sram_rst ? written_ptr : write_ptr_plus2;
 
   always_ff @(posedge clk_sram) begin
-    if (sram_rst && ring_size != ring_size_cfg) begin
+    if (sram_rst && resize) begin
       write_ptr_plus  <= 20'd1;
       write_ptr_plus2 <= 20'd2;
     end else if (sram_rst || wr_takes) begin
