@@ -89,12 +89,24 @@ module evb_reader import trg_pkg::*; #(
   end
 
   // send ranges by slot, read by the assembly
+  // The marks come straight from a block RAM output, so each end is judged
+  // into a register and written to its slot a cycle later. The stop is
+  // written in the cycle of the next take at the earliest, still to the
+  // slot of the last one.
   logic [12:0] range_start [16];
   logic [11:0] range_stop [16];
+  logic [12:0] found_start;
+  logic [11:0] found_stop;
+  logic        stop_due;
 
   always_ff @(posedge clk) begin
-    if (lookup == 2'd2) range_start[slot] <= {first_high != 4'd0, mark};
-    if (lookup == 2'd3) range_stop[slot]  <= (end_age[11:8] == 4'd0 && end_age[7:0] != 8'd0) ? mark : log_written;
+    if (lookup == 2'd2) found_start <= {first_high != 4'd0, mark};
+    if (lookup == 2'd3) begin
+      range_start[slot] <= found_start;
+      found_stop        <= (end_age[11:8] == 4'd0 && end_age[7:0] != 8'd0) ? mark : log_written;
+    end
+    stop_due <= lookup == 2'd3;
+    if (stop_due) range_stop[slot] <= found_stop;
   end
 
   assign {range_lost, range_first} = range_start[range_slot];
