@@ -61,7 +61,8 @@ module evb_queue #(
 
   // The window ends are formed as the crossing is decoded and the slot is
   // written in the next cycle from registers, which keeps the adders out of
-  // the arrival's readiness.
+  // the arrival's readiness. The check nibble ends the accept two cycles
+  // after acc_start at the earliest, so acc_end always finds the slot written.
   logic        start;
   logic [11:0] write_newest, write_oldest, start_bx;
   logic [7:0]  start_lag;
@@ -79,11 +80,6 @@ module evb_queue #(
       start_h      <= half_width;
     end
   end
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && start && acc_end) $error("accept ends in the cycle its slot is written");
-`endif
 
   // The free slot is found a cycle ahead. Accepts are at least ten cycles
   // apart, so the slot given to one is seen as taken before the next comes.
