@@ -51,10 +51,14 @@ module evb_core import trg_pkg::*; #(
   output logic [31:0]          reg_rdata
 );
 
-  // h is at most 7
+  // h is at most 7. ACCEPT_RULES sits across the die, so the width is
+  // registered here and reaches an accept a cycle after it is written. The
+  // host's write has no timing relation to the accept messages, and each
+  // record takes its window and its h field from the same register, so the
+  // lag cannot be seen in the records.
   logic [2:0] half_width;
 
-  assign half_width = cfg_half_width[3] ? 3'd7 : cfg_half_width[2:0];
+  always_ff @(posedge clk) half_width <= cfg_half_width[3] ? 3'd7 : cfg_half_width[2:0];
 
   // queue
   logic              offer_valid, take;
@@ -104,7 +108,7 @@ module evb_core import trg_pkg::*; #(
   // bank reads and return FIFOs
   logic [15:0]       push, pop, head_valid, next_valid;
   logic [15:0][33:0] push_data, head_data, next_data;
-  logic [15:0][9:0]  level;
+  logic [15:0]       room;
 
   logic [11:0]       log_written, mark;
   logic              mark_read;
@@ -117,7 +121,7 @@ module evb_core import trg_pkg::*; #(
     .clk, .rst, .bx_now,
     .offer_valid, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
     .bld_req_valid, .bld_req_ready, .bld_req, .bld_ret_valid, .bld_ret_ready, .bld_ret,
-    .push, .push_data, .level,
+    .push, .push_data, .room,
     .log_written, .mark_read, .mark_crossing, .mark, .range_slot, .range_first, .range_end, .range_lost);
 
   for (genvar b = 0; b < 16; b++) begin : g_fifo
@@ -126,7 +130,7 @@ module evb_core import trg_pkg::*; #(
       .push(push[b]), .push_data(push_data[b]),
       .pop(pop[b]), .head_valid(head_valid[b]), .head_data(head_data[b]),
       .next_valid(next_valid[b]), .next_data(next_data[b]),
-      .level(level[b]));
+      .room(room[b]));
   end
 
   // primitive log

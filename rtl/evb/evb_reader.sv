@@ -28,7 +28,7 @@ module evb_reader import trg_pkg::*; #(
 
   output logic [15:0]          push,
   output logic [15:0][33:0]    push_data,   // last, empty header, late, header, packed beat
-  input  logic [15:0][9:0]     level,
+  input  logic [15:0]          room,
 
   input  logic [11:0]          log_written,
   output logic                 mark_read,
@@ -45,16 +45,8 @@ module evb_reader import trg_pkg::*; #(
   // request and the one it answers), 45 beats at most, and one beat may sit
   // in the push register. The room flag is a cycle old, which allows one
   // request more. Room is therefore a level of at most 448 (512 - 64),
-  // written out so that it needs no carry chain.
-  logic [15:0] room;
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 16; b++)
-      room[b] <= !level[b][9] && (!(&level[b][8:6]) || level[b][5:0] == 6'd0);
-  end
-
+  // which each return FIFO flags.
   logic              active;
-  logic [11:0]       oldest;
   logic [3:0]        last_step;
   logic [15:0]       done;
   logic [15:0][3:0]  step;
@@ -64,14 +56,11 @@ module evb_reader import trg_pkg::*; #(
   // or to the newest entry if that crossing has not come yet
   logic [1:0]  lookup;
   logic [3:0]  slot;
-  logic [11:0] newest;
   logic [11:0] send_first, send_end;
   logic [3:0]  first_high;
   logic [11:0] end_age;
 
   assign take          = offer_valid && !active && lookup == 2'd0;
-  assign send_first    = oldest + 12'(PRIM_LATENCY);
-  assign send_end      = newest + 12'(TRACK_WAIT);
   assign first_high    = 4'((bx_now - send_first) >> 8);
   assign end_age       = bx_now - send_end;
   assign mark_read     = lookup != 2'd0;
@@ -85,8 +74,8 @@ module evb_reader import trg_pkg::*; #(
       active     <= 1'b1;
       lookup     <= 2'd1;
       slot       <= offer_slot;
-      oldest     <= offer_oldest;
-      newest     <= offer_newest;
+      send_first <= offer_oldest + 12'(PRIM_LATENCY);
+      send_end   <= offer_newest + 12'(TRACK_WAIT);
       last_step  <= {offer_h, 1'b0};
     end else begin
       if (&done) active <= 1'b0;
@@ -100,12 +89,24 @@ module evb_reader import trg_pkg::*; #(
   end
 
   // send ranges by slot, read by the assembly
+  // The marks come straight from a block RAM output, so each end is judged
+  // into a register and written to its slot a cycle later. The stop is
+  // written in the cycle of the next take at the earliest, still to the
+  // slot of the last one.
   logic [12:0] range_start [16];
   logic [11:0] range_stop [16];
+  logic [12:0] found_start;
+  logic [11:0] found_stop;
+  logic        stop_due;
 
   always_ff @(posedge clk) begin
-    if (lookup == 2'd2) range_start[slot] <= {first_high != 4'd0, mark};
-    if (lookup == 2'd3) range_stop[slot]  <= (end_age[11:8] == 4'd0 && end_age[7:0] != 8'd0) ? mark : log_written;
+    if (lookup == 2'd2) found_start <= {first_high != 4'd0, mark};
+    if (lookup == 2'd3) begin
+      range_start[slot] <= found_start;
+      found_stop        <= (end_age[11:8] == 4'd0 && end_age[7:0] != 8'd0) ? mark : log_written;
+    end
+    stop_due <= lookup == 2'd3;
+    if (stop_due) range_stop[slot] <= found_stop;
   end
 
   assign {range_lost, range_first} = range_start[range_slot];
@@ -125,9 +126,12 @@ module evb_reader import trg_pkg::*; #(
     logic        head;
     logic [11:0] late_age;
     logic [35:28] count_flags;
+    logic [11:0] request_bx;
 
+    // The crossing asked for steps with the request, so no adder drives the
+    // long nets to the crossbar.
     assign bld_req_valid[b] = active && !done[b] && room[b];
-    assign bld_req[b].bx    = oldest + 12'(step[b]);
+    assign bld_req[b].bx    = request_bx;
     assign bld_req[b].tag   = {4'h0, step[b]};
     assign issue            = bld_req_valid[b] && bld_req_ready[b];
     assign bld_ret_ready[b] = 1'b1;
@@ -136,10 +140,12 @@ module evb_reader import trg_pkg::*; #(
       if (rst) begin
         done[b] <= 1'b1;
       end else if (take) begin
-        done[b] <= 1'b0;
-        step[b] <= '0;
+        done[b]    <= 1'b0;
+        step[b]    <= '0;
+        request_bx <= offer_oldest;
       end else if (issue) begin
-        step[b] <= step[b] + 4'd1;
+        step[b]    <= step[b] + 4'd1;
+        request_bx <= request_bx + 12'd1;
         if (step[b] == last_step) done[b] <= 1'b1;
       end
     end

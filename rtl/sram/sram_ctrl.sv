@@ -92,6 +92,14 @@ module sram_ctrl (
     ring_span <= 20'(20'd1 << ring_size);
   end
 
+  // A new ring size is taken in a reset of the domain. Whether it differs is
+  // registered, because it gates the reset of every pointer. RING_SIZE is
+  // never written during a reset, so the flag is right from the second cycle
+  // of a reset on, and it clears itself once the size is taken.
+  logic resize = 1'b0;
+
+  always_ff @(posedge clk_sram) resize <= ring_size != ring_size_cfg && !(sram_rst && resize);
+
   // ---------------------------------------------------------------- ring state
 
   // The pointers and sequence numbers have no reset term. A reset of the
@@ -240,9 +248,25 @@ module sram_ctrl (
     return free[19:3] != '0 || (free[2] && free[1:0] != 2'd0);
   endfunction
 
-  assign fits_full_by   = {{4'b0, next_data[15:0]} <= free_less_two,
-                           {4'b0, next_data[15:0]} <= free_less_one,
-                           {4'b0, next_data[15:0]} <= free_now};
+  // The length fits when the free space less the length keeps its sign.
+  // The compare is made on both registers the header can come from, and the
+  // skid choice comes after it, so the carry chains start at flip-flops.
+  function automatic logic fits(input logic [15:0] length, input logic [19:0] free);
+    // only the sign is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = {1'b0, free} - {5'b0, length};
+    return !difference[20];
+  endfunction
+
+  logic [2:0] rec_fits_by, skid_fits_by;
+
+  assign rec_fits_by  = {fits(rec_data[15:0], free_less_two), fits(rec_data[15:0], free_less_one),
+                         fits(rec_data[15:0], free_now)};
+  assign skid_fits_by = {fits(skid_data[15:0], free_less_two), fits(skid_data[15:0], free_less_one),
+                         fits(skid_data[15:0], free_now)};
+  assign fits_full_by = skid_valid ? skid_fits_by : rec_fits_by;
   assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
 
   always_ff @(posedge clk_sram) begin
@@ -542,7 +566,7 @@ module sram_ctrl (
 
   always_ff @(posedge clk_sram) begin
     if (sram_rst) begin
-      if (ring_size != ring_size_cfg) begin
+      if (resize) begin
         // A new ring size empties the ring. Records not yet acknowledged are
         // lost, and the next record takes the next number the host expects.
         ring_size   <= ring_size_cfg;
@@ -601,7 +625,7 @@ module sram_ctrl (
   assign plus2_base = sram_rst ? written_ptr : write_ptr_plus2;
 
   always_ff @(posedge clk_sram) begin
-    if (sram_rst && ring_size != ring_size_cfg) begin
+    if (sram_rst && resize) begin
       write_ptr_plus  <= 20'd1;
       write_ptr_plus2 <= 20'd2;
     end else if (sram_rst || wr_takes) begin
