@@ -14,7 +14,8 @@ module hit_cluster import trg_pkg::*, hit_pkg::*; #(
   input  logic [35:0] fifo_data,
   output logic        fifo_pop,
 
-  // table port of the register bus, read one cycle after the address
+  // table port of the register bus, the walk read one cycle after the
+  // address and the offset two
   input  logic        walk_we,
   input  logic [3:0]  walk_addr,
   input  logic [7:0]  walk_data,
@@ -65,13 +66,15 @@ module hit_cluster import trg_pkg::*, hit_pkg::*; #(
     for (int i = 0; i < 16; i++) walk_table[i] = walk_default(4'(i));
   end
 
+  // The offset read-back is registered here, beside its block, because the
+  // block's output delay and the sum leave no time for the read-back
+  // multiplexer across the die in the same cycle.
   always_ff @(posedge clk) begin
     if (walk_we) walk_table[walk_addr] <= walk_data;
     walk_rdata   <= walk_table[walk_addr];
     table_base   <= offset_formula(offset_addr[8:6], offset_addr[2:0]);
+    offset_rdata <= table_delta + table_base;
   end
-
-  assign offset_rdata = table_delta + table_base;
 
   // lookup
   logic        look_valid;

@@ -72,10 +72,15 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic       comma_seen;
 
   // the earliest comma wins
+  // The aligner's flags, the position of the comma and the first bit of
+  // each streak below are written as logic, never as a set and a clear.
+  // Synthesis would otherwise tie their data inputs to the constant net,
+  // which spans the die, and the placer pulls such flip-flops away from
+  // their lane towards its driver.
   always_ff @(posedge clk) begin
     window_seen <= window;
     comma_seen  <= |comma;
-    comma_at    <= comma[0] ? 2'd0 : comma[1] ? 2'd1 : comma[2] ? 2'd2 : 2'd3;
+    comma_at    <= {!comma[0] && !comma[1], !comma[0] && (comma[1] || !comma[2])};
   end
 
   logic       boundary_due;
@@ -101,26 +106,25 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   assign next_symbol = candidate[symbol_at];
   assign symbol_load = !rst && !hunt && (realign || boundary_due);
 
+  // A comma away from the boundary twice in a row, or any comma while
+  // unaligned, moves the boundary behind it.
+  always_ff @(posedge clk) begin
+    aligned <= !rst && !hunt && (realign || aligned);
+    misses  <= !rst && !hunt && !realign && !comma_in_place && (comma_seen || misses);
+  end
+
   always_ff @(posedge clk) begin
     history      <= window[8:0];
     symbol_valid <= 1'b0;
     symbol_first <= 1'b0;
     if (rst || hunt) begin
-      aligned   <= 1'b0;
       bit_count <= 4'd0;
-      misses    <= 1'b0;
     end else if (realign) begin
-      // A comma away from the boundary twice in a row, or any comma while
-      // unaligned, moves the boundary behind it.
-      aligned      <= 1'b1;
-      misses       <= 1'b0;
       symbol_rd    <= next_symbol[9];
       symbol_valid <= 1'b1;
       symbol_first <= 1'b1;
       bit_count    <= 4'(2'd3 - comma_at);
     end else begin
-      if (comma_in_place)  misses <= 1'b0;
-      else if (comma_seen) misses <= 1'b1;
       if (boundary_due) begin
         symbol_rd    <= next_symbol[9];
         symbol_valid <= 1'b1;
@@ -553,14 +557,17 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   // Streak counts are shift registers of ones, which need no adder and no
   // limit compare. A full one stays full until it is cleared.
   always_ff @(posedge clk) begin
-    if (rst || load_frame) hit_count <= '0;
-    else if (hit_counted)  hit_count <= {hit_count[14:0], 1'b1};
+    if (rst || load_frame) hit_count[15:1] <= '0;
+    else if (hit_counted)  hit_count[15:1] <= hit_count[14:0];
+    hit_count[0] <= !rst && !load_frame && (hit_counted || hit_count[0]);
 
-    if (rst || code_clear)  code_streak <= '0;
-    else if (code_counted)  code_streak <= {code_streak[13:0], 1'b1};
+    if (rst || code_clear)  code_streak[14:1] <= '0;
+    else if (code_counted)  code_streak[14:1] <= code_streak[13:0];
+    code_streak[0] <= !rst && !code_clear && (code_counted || code_streak[0]);
 
-    if (rst || bad_clear) bad_streak <= '0;
-    else if (bad_end)     bad_streak <= {bad_streak[1:0], 1'b1};
+    if (rst || bad_clear) bad_streak[2:1] <= '0;
+    else if (bad_end)     bad_streak[2:1] <= bad_streak[1:0];
+    bad_streak[0] <= !rst && !bad_clear && (bad_end || bad_streak[0]);
   end
 
   // The silence count is a maximal 8-bit LFSR, and the limit is flagged a

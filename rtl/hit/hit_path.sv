@@ -44,6 +44,9 @@ module hit_path import trg_pkg::*; (
   logic [1:0] side_dead;
 
   // table read back: walk from lane 0, which holds what every lane holds
+  // Every lane registers its own offset read, so the multiplexer across the
+  // die starts from registers. The value is ready three cycles after the
+  // address, and the register block waits five.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0][7:0] walk_each;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -74,16 +77,23 @@ module hit_path import trg_pkg::*; (
       assign link_q   = hitr_q[lane % 8];
     end
 
-    // The receiver and clustering take their own copies of the resets, one
-    // flip-flop from the ports, so that no reset net spans the die in front
-    // of their logic. The lane FIFO and the bank stay on the port resets,
-    // because their ports must take a transfer in the first cycle after a
-    // reset. Clustering leaves reset one cycle after the FIFO's read side,
-    // which cannot deliver a word that early.
-    logic lane_link_rst, cluster_rst;
+    // The receiver, clustering and the FIFO's read side take their own
+    // copies of the resets, one flip-flop from the ports, so that no reset
+    // net spans the die in front of their logic. The bank stays on the port
+    // reset, because its ports must take a transfer in the first cycle after
+    // a reset. Clustering and the FIFO's read side leave reset together, one
+    // cycle after the port.
+    // The FIFO's copy also starts its crossing into the link domain, so that
+    // the crossing is one short net from a flip-flop. It is a plain register
+    // rather than a reset synchronizer, whose constant data input would tie
+    // it to the constant net and let the placer pull it away from the FIFO.
+    // It asserts a cycle after the match reset, which the clustering's own
+    // copy already holds.
+    logic lane_link_rst, cluster_rst, fifo_rd_rst;
 
     reset_sync #(.STAGES(1)) link_reset (.clk(link_clk), .arst(link_rst), .rst(lane_link_rst));
     reset_sync #(.STAGES(1)) cluster_reset (.clk(clk), .arst(rst), .rst(cluster_rst));
+    reg_copy #(.W(1)) fifo_reset (.clk(clk), .d(rst || side_rst_match[SIDE]), .q(fifo_rd_rst));
 
     // link domain
     // The receiver sees the FIFO full without the link reset, which holds
@@ -95,9 +105,14 @@ module hit_path import trg_pkg::*; (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] fifo_wr_data;
     logic        link_up, link_error;
-    logic        lane_dead;
+    logic        lane_dead, bank_dead;
 
     assign lane_dead = side_dead[SIDE] || lane_mask[lane];
+
+    // The bank takes its own registered copy of the lane state, so that the
+    // nets from the link guards and the mask, which cross the die, end in
+    // one flip-flop beside the bank instead of in its command decoder.
+    reg_copy #(.W(1)) dead_copy (.clk(clk), .d(lane_dead), .q(bank_dead));
 
     // The aligner flag and the FIFO fill counts are not needed here.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -141,7 +156,7 @@ module hit_path import trg_pkg::*; (
       .wr_stop  (fifo_stop),
       .wr_count (),
       .rd_clk   (clk),
-      .rd_rst   (rst || side_rst_match[SIDE]),
+      .rd_rst   (fifo_rd_rst),
       .rd_en    (fifo_pop),
       .rd_data  (fifo_rd_data),
       .rd_valid (fifo_valid),
@@ -195,7 +210,7 @@ module hit_path import trg_pkg::*; (
       .clk            (clk),
       .rst            (rst),
       .xing           (xing),
-      .lane_dead      (lane_dead),
+      .lane_dead      (bank_dead),
       .cmd_valid      (cmd_valid),
       .cmd            (cmd),
       .cmd_ready      (cmd_ready),

@@ -221,6 +221,29 @@ module tb_path;
     if (beats.size() != int'(h.count) + 1) fail($sformatf("lane %0d crossing %0d: %0d beats for %0d clusters", lane, x, beats.size(), h.count));
   endtask
 
+  // offset table port as the register block drives it: the address and a
+  // write come from its registers, and a read is taken five cycles later
+  task automatic table_write(input int lane, input logic [11:0] address, input logic [3:0] value);
+    @(negedge clk);
+    table_addr  = {4'(lane), address};
+    table_wdata = {4'h0, value};
+    offset_we   = 1'b1;
+    @(negedge clk);
+    offset_we   = 1'b0;
+  endtask
+
+  task automatic table_read(input int lane, input logic [11:0] address, input logic [3:0] expect_value);
+    @(negedge clk);
+    table_addr = {4'(lane), address};
+    for (int cycle = 1; cycle <= 5; cycle++) begin
+      @(posedge clk);
+      #1;
+      if (cycle >= 3 && offset_rdata !== expect_value)
+        fail($sformatf("offset of lane %0d at %03h, cycle %0d after the address: %0d, expected %0d",
+                       lane, address, cycle, offset_rdata, expect_value));
+    end
+  endtask
+
   task automatic wait_words(input int words);
     repeat (words * 10) @(posedge hitl_clk);
   endtask
@@ -264,6 +287,15 @@ module tb_path;
 
     // the first completion point marks the whole bank, 256 match cycles
     repeat (300) @(posedge clk);
+
+    // offset read-back, ready three cycles after the address and held; lane
+    // 15 is quiet, so its table may change
+    table_read(0, 12'h2C5, offset_default(6'h0B, 6'h05));
+    table_read(9, 12'hFFF, offset_default(6'h3F, 6'h3F));
+    table_write(15, 12'h2C5, 4'd11);
+    table_read(15, 12'h2C5, 4'd11);
+    table_read(15, 12'h2C6, offset_default(6'h0B, 6'h06));
+    table_read(0, 12'h2C5, offset_default(6'h0B, 6'h05));
 
     // hand-made clusters: size limit, ties, gaps in column and row
     hits = '{hit_word(8'd161, 6'd10, 6'd10, 8'd30, 4'd5), hit_word(8'd161, 6'd11, 6'd10, 8'd31, 4'd9),
