@@ -184,7 +184,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   always_ff @(posedge clk) begin
     if (rst) begin
       lost         <= 1'b1;
-      fresh        <= 1'b1;
       loss_time    <= LOSS_START;
       gen_complete <= 12'h0;
       ctl_pending  <= 1'b0;
@@ -243,20 +242,14 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         if (dec_realign) begin
           if (fresh || (!dec_short && !dec_none)) generation <= generation + 2'd1;
           lost      <= 1'b0;
-          fresh     <= 1'b0;
           loss_time <= LOSS_START;
         end
         if (dec_realign || dec_skip) begin
           tail_valid  <= 1'b1;
           tail_x      <= dec_value;
           tail_resync <= dec_realign;
-          if (dec_realign) begin
-            tail_mark <= (!fresh && dec_none) ? MARK_NONE : MARK_GAP;
-            tail_span <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
-          end else begin
-            tail_mark <= MARK_JUMP;
-            tail_span <= dec_far ? 8'd255 : {dec_before[7:5] - 3'd1, dec_before[4:0]};
-          end
+          if (dec_realign) tail_span <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
+          else             tail_span <= dec_far ? 8'd255 : {dec_before[7:5] - 3'd1, dec_before[4:0]};
         end
 
         // sweep or corrupt run from the old completion point on
@@ -269,6 +262,16 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         end
       end
     end
+  end
+
+  // These flags are written as logic, never as a set and a clear, so that
+  // synthesis gives them a data input rather than the die-wide constant net,
+  // whose driver would pull them away from the bank. A tail is a realignment
+  // or an idle jump, never both.
+  always_ff @(posedge clk) begin
+    fresh <= rst || (fresh && !(op_take && dec_realign));
+    if (!rst && op_take && (dec_realign || dec_skip))
+      tail_mark <= mark_t'({dec_skip, dec_realign && (fresh || !dec_none)});
   end
 
   // status update
@@ -580,7 +583,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
       if (can_issue) beat_valid <= header_issue || slot_issue;
       if (header_issue) begin
-        beat_head      <= 1'b1;
         beat_tag       <= req_q.tag;
         beat_head_data <= head;
         cur_index      <= req_q.bx[7:0];
@@ -588,12 +590,17 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
         cur_count      <= head.count;
         cur_k          <= 4'd0;
       end else if (slot_issue) begin
-        beat_head <= 1'b0;
         beat_last <= (cur_k == cur_count - 4'd1);
         beat_tag  <= cur_tag;
         cur_k     <= cur_k + 4'd1;
       end
     end
+  end
+
+  // The head flag selects every data bit of the return, so it must sit at
+  // the bank. It is written as logic for the reason given at the tail mark.
+  always_ff @(posedge clk) begin
+    if (!rst) beat_head <= header_issue || (beat_head && !slot_issue);
   end
 
   assign complete_bx    = complete;
