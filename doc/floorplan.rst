@@ -62,9 +62,10 @@ a flag that is only set and cleared, or the first stage of a reset
 synchronizer. nextpnr connects every such input to one constant net with a
 single driver, and the placer pulls these flip-flops towards that driver like
 the loads of any other net. In the eleventh run the aligner flags of lane 15
-sat 50 rows below its receiver, and the one-stage reset copies of lanes 10 to
-15 sat together in the middle of the die, each dragging its receiver or
-clustering after it. The receiver therefore writes such flags as logic, and
-the hit path's own register copies (the lane state at each bank and the
-read-side reset of each lane FIFO) take a real data input. The reset
-synchronizers still have a constant first stage.
+sat 50 rows below its receiver, the head flag of lane 15's bank, which selects
+every data bit of its return, sat 50 rows from the bank, and the one-stage
+reset copies of lanes 10 to 15 sat together in the middle of the die, each
+dragging its receiver or clustering after it. The receiver and the bank
+therefore write such flags as logic, and the hit path's own register copies
+(the lane state at each bank and the read-side reset of each lane FIFO) take
+a real data input. The reset synchronizers still have a constant first stage.
