@@ -54,6 +54,27 @@ packs the synthesized design, applies the floorplan without placing, and
 runs it once more on a copy of the netlist from which one of lane 3's bank
 blocks was renamed, which must fail.
 
+Constant inputs
+---------------
+
+Synthesis ties the data input of some flip-flops to a constant, for example
+a flag that is only set and cleared, or the first stage of a reset
+synchronizer. nextpnr connects every such input to one constant net with a
+single driver, and the placer pulls these flip-flops towards that driver like
+the loads of any other net. In the eleventh run the aligner flags of lane 15
+sat 50 rows below its receiver, the head flag of lane 15's bank, which selects
+every data bit of its return, sat 50 rows from the bank, and the one-stage
+reset copies of lanes 10 to 15 sat together in the middle of the die, each
+dragging its receiver or clustering after it. The receiver and the bank
+therefore write such flags as logic, and the hit path's own register copies
+(the lane state at each bank and the read-side reset of each lane FIFO) take
+a real data input. For every other flip-flop with a constant data input, the
+reset synchronizers' first stages among them (379 in the eleventh run's
+netlist), ``syn/tie_cells.py`` gives the netlist for place and route a
+constant LUT4 of its own, which nextpnr packs into the flip-flop's slice.
+Its check allows no other change, and ``make tie-cells-check`` shows that a
+tie of the wrong value and a tie shared by two flip-flops are caught.
+
 Endpoint analysis
 -----------------
 
@@ -67,8 +88,9 @@ path step by step (``endpoints.md`` in each seed's folder).
 
 The analysis takes each arc's maximum delay and the setup time of each
 register, launches at the clock edge that the cell's clock multiplexer
-selects and ignores clock skew, as nextpnr does. Paths between clocks are
-left to the clock-crossing check. The SDF gives the upper half of a slice the
+selects and ignores clock skew, as nextpnr does. The worst path into each
+endpoint from every other clock goes to the clock-crossing check
+(``crossings.json``). The SDF gives the upper half of a slice the
 carry arcs of the lower half, while nextpnr times that half from the
 internal carry (no delay to the carry out, 0.349 ns to the sum), so the
 script uses nextpnr's figures there. Every same-clock path that nextpnr
