@@ -19,8 +19,8 @@ COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} 
 PNR_ALLOW_FAIL ?= 0
 PNR_FLAGS := --placer static $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail)
 
-.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr pnr-endpoints bitstream pnr-hold-check reset-keep-check sta-check
-CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr-hold-check reset-keep-check sta-check
+.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr pnr-endpoints bitstream pnr-hold-check reset-keep-check sta-check tie-cells-check
+CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr-hold-check reset-keep-check sta-check tie-cells-check
 FULL_TARGETS += pnr bitstream
 
 # cell models
@@ -43,7 +43,7 @@ top-lint:
 # Each stage depends on a file holding a hash of its inputs' contents and its
 # tool's version. The file is rewritten, at parse time, only when the hash
 # changes, so stages rerun on content and never on dates.
-SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/carry_ends.py syn/cells_stub.py syn/unit_stat.py
+SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/carry_ends.py syn/tie_cells.py syn/cells_stub.py syn/unit_stat.py
 PACK_INPUTS  := $(LPF_FILES) pnr/check_ports.py
 PNR_INPUTS   := $(LPF_FILES) pnr/floorplan.py pnr/summary.py pnr/draw_placement.py pnr/sta.py
 
@@ -119,9 +119,38 @@ $(IMPL)/trg_top_chains.json: $(IMPL)/trg_top.json
 	$(PYTHON) syn/carry_ends.py heads $< $@.new | tee $(IMPL)/carry_ends.txt
 	mv $@.new $@
 
-$(IMPL)/trg_top_pnr.json: $(IMPL)/trg_top_chains.json
+$(IMPL)/trg_top_cut.json: $(IMPL)/trg_top_chains.json
 	$(PYTHON) syn/carry_ends.py cut $< $@.new | tee -a $(IMPL)/carry_ends.txt
 	mv $@.new $@
+
+# Each flip-flop with a constant data input gets a constant LUT4 of its own
+# (syn/tie_cells.py), because nextpnr drives all constants from one cell and
+# its placer pulls those flip-flops towards it.
+$(IMPL)/trg_top_pnr.json: $(IMPL)/trg_top_cut.json
+	$(PYTHON) syn/tie_cells.py tie $< $@.new | tee $(IMPL)/tie_cells.txt
+	$(PYTHON) syn/tie_cells.py verify $< $@.new
+	mv $@.new $@
+
+# The tie step on two flip-flops with constant inputs: the tied netlist
+# passes its check and packs each flip-flop beside its own constant; a tie
+# of the wrong value and a tie cell that also drives another input must fail.
+TIE_CHECK := $(BUILD)/tie_check
+
+tie-cells-check: tests/cases/tie/tie_flops.sv syn/tie_cells.py tests/cases/tie/packed_ties.py
+	rm -rf $(TIE_CHECK) && mkdir -p $(TIE_CHECK)
+	yosys -q -p "read_verilog -sv $<; synth_ecp5 -nowidelut -top tie_flops -json $(TIE_CHECK)/source.json"
+	$(PYTHON) syn/tie_cells.py tie $(TIE_CHECK)/source.json $(TIE_CHECK)/tied.json | grep -q ' 2 flip-flops'
+	$(PYTHON) syn/tie_cells.py verify $(TIE_CHECK)/source.json $(TIE_CHECK)/tied.json
+	$(NEXTPNR) --json $(TIE_CHECK)/tied.json --pack-only --write $(TIE_CHECK)/packed.json -q -l $(TIE_CHECK)/pack.log
+	$(PYTHON) tests/cases/tie/packed_ties.py $(TIE_CHECK)/packed.json 2
+	sed '0,/"1111111111111111"/s//"0000000000000000"/' $(TIE_CHECK)/tied.json > $(TIE_CHECK)/wrong.json
+	! cmp -s $(TIE_CHECK)/tied.json $(TIE_CHECK)/wrong.json
+	! $(PYTHON) syn/tie_cells.py verify $(TIE_CHECK)/source.json $(TIE_CHECK)/wrong.json > $(TIE_CHECK)/wrong.out
+	grep -q 'is not tied to a constant 1 of its own' $(TIE_CHECK)/wrong.out
+	$(PYTHON) tests/cases/tie/packed_ties.py --share $(TIE_CHECK)/tied.json $(TIE_CHECK)/shared.json
+	! $(PYTHON) syn/tie_cells.py verify $(TIE_CHECK)/source.json $(TIE_CHECK)/shared.json > $(TIE_CHECK)/shared.out
+	grep -q 'changed' $(TIE_CHECK)/shared.out
+	@echo "tie-cells-check: constant flip-flop inputs tied locally and packed beside them; a wrong and a shared tie caught"
 
 # packing, with every port checked for a site and an I/O type
 pack: $(IMPL)/pack.done
