@@ -10,6 +10,7 @@ module hit_path import trg_pkg::*; (
   input  logic [7:0][3:0]     hitr_q,
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_early,        // rst released one cycle sooner
   input  logic                xing,
   input  logic [1:0]          side_clock_ok,
   input  logic [1:0]          side_rst_match,
@@ -79,20 +80,22 @@ module hit_path import trg_pkg::*; (
 
     // The receiver, clustering and the FIFO's read side take their own
     // copies of the resets, one flip-flop from the ports, so that no reset
-    // net spans the die in front of their logic. The bank stays on the port
-    // reset, because its ports must take a transfer in the first cycle after
-    // a reset. Clustering and the FIFO's read side leave reset together, one
-    // cycle after the port.
+    // net spans the die in front of their logic. Clustering and the FIFO's
+    // read side leave reset together, one cycle after the port. The bank's
+    // request port must be ready in the first cycle after the match reset,
+    // so its copy is taken from the early reset and leaves reset exactly
+    // with rst.
     // The FIFO's copy also starts its crossing into the link domain, so that
     // the crossing is one short net from a flip-flop. It is a plain register
     // rather than a reset synchronizer, whose constant data input would tie
     // it to the constant net and let the placer pull it away from the FIFO.
     // It asserts a cycle after the match reset, which the clustering's own
     // copy already holds.
-    logic lane_link_rst, cluster_rst, fifo_rd_rst;
+    logic lane_link_rst, cluster_rst, fifo_rd_rst, bank_rst;
 
     reset_sync #(.STAGES(1)) link_reset (.clk(link_clk), .arst(link_rst), .rst(lane_link_rst));
     reset_sync #(.STAGES(1)) cluster_reset (.clk(clk), .arst(rst), .rst(cluster_rst));
+    reset_sync #(.STAGES(1)) bank_reset (.clk(clk), .arst(rst_early), .rst(bank_rst));
     reg_copy #(.W(1)) fifo_reset (.clk(clk), .d(rst || side_rst_match[SIDE]), .q(fifo_rd_rst));
 
     // link domain
@@ -208,7 +211,7 @@ module hit_path import trg_pkg::*; (
 
     hit_bank bank (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (bank_rst),
       .xing           (xing),
       .lane_dead      (bank_dead),
       .cmd_valid      (cmd_valid),

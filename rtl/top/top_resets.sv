@@ -16,6 +16,7 @@ module top_resets (
   output logic eth_rx_rst,
   output logic lock_rst,      // match clock: PLL-level reset
   output logic match_rst,
+  output logic match_rst_early,  // match_rst one cycle ahead, for the banks' own copies
   output logic sram_rst,
   output logic bx_lost,       // aux domain
   output logic [15:0] lock_losses,  // aux domain: crossing PLL lock lost
@@ -111,13 +112,24 @@ module top_resets (
 
   // The match domain also takes its requested reset, which leaves the
   // master counter and the sequencers running.
-  logic match_requested;
+  // The match reset is a registered copy of an early reset that is released
+  // one cycle before it. A unit that must leave reset in the same cycle as
+  // match_rst, but sits far from here, takes its own copy of the early reset,
+  // so that the long net ends in one flip-flop beside it.
+  logic lock_early, match_requested_early;
 
   assign lock_rst = !settle[8];
 
-  reset_sync #(.STAGES(3)) sync_match (.clk(clk_match), .arst(requested[0]), .rst(match_requested));
+  always_ff @(posedge clk_match or posedge lock_rst_sync) begin
+    if (lock_rst_sync) lock_early <= 1'b1;
+    else               lock_early <= !settle[8] && settle[7:1] != 7'h7F;
+  end
 
-  assign match_rst = lock_rst || match_requested;
+  reset_sync #(.STAGES(2)) sync_match (.clk(clk_match), .arst(requested[0]), .rst(match_requested_early));
+
+  assign match_rst_early = lock_early || match_requested_early;
+
+  reset_sync #(.STAGES(1)) match_copy (.clk(clk_match), .arst(match_rst_early), .rst(match_rst));
 
   reset_sync #(.STAGES(3)) sync_sram (.clk(clk_sram), .arst(lock_rst || requested[2]), .rst(sram_rst));
 

@@ -79,7 +79,7 @@ module trg_top (
 
   // The receive clock of the PHY clocks the eth_rx domain.
   logic        clk_eth_rx;
-  logic        aux_rst, eth_rst, eth_rx_rst, lock_rst, match_rst, sram_rst, bx_lost;
+  logic        aux_rst, eth_rst, eth_rx_rst, lock_rst, match_rst, match_rst_early, sram_rst, bx_lost;
   logic [15:0] lock_losses;
   logic [8:0]  reset_request, requested;
 
@@ -101,6 +101,7 @@ module trg_top (
     .eth_rx_rst  (eth_rx_rst),
     .lock_rst    (lock_rst),
     .match_rst   (match_rst),
+    .match_rst_early (match_rst_early),
     .sram_rst    (sram_rst),
     .bx_lost     (bx_lost),
     .lock_losses (lock_losses),
@@ -348,6 +349,7 @@ module trg_top (
     .hitr_q         (hitr_q),
     .clk            (clk_match),
     .rst            (match_rst),
+    .rst_early      (match_rst_early),
     .xing           (xing),
     .side_clock_ok  ({hitr_ok, hitl_ok}),
     .side_rst_match ({hitr_down, hitl_down}),

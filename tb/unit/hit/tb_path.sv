@@ -74,7 +74,8 @@ module tb_path;
   import tb_hit_pkg::*;
 
   logic                hitl_clk = 1'b0, hitr_clk = 1'b0, clk = 1'b0;
-  logic                hitl_rst = 1'b1, hitr_rst = 1'b1, rst = 1'b1;
+  logic                hitl_rst = 1'b1, hitr_rst = 1'b1, rst_early = 1'b1;
+  logic                rst = 1'b1;
   logic [7:0][3:0]     hitl_q, hitr_q;
   logic                xing = 1'b0;
   logic [1:0]          side_clock_ok = 2'b11;
@@ -107,6 +108,9 @@ module tb_path;
   always #6250 clk = ~clk;
 
   always @(posedge clk) xing <= !xing;
+
+  // match reset one cycle behind the early reset, as the reset block makes it
+  always @(posedge clk or posedge rst_early) rst <= rst_early;
 
   hit_path dut (.*);
 
@@ -274,7 +278,7 @@ module tb_path;
     repeat (10) @(posedge clk);
     hitl_rst = 1'b0;
     hitr_rst = 1'b0;
-    rst = 1'b0;
+    rst_early = 1'b0;
     repeat (4) @(posedge clk);
     side_rst_match = 2'b00;
 
@@ -401,7 +405,7 @@ module tb_path;
       right.idle_current = 12'd93;
       wait_words(3);
       @(negedge clk);
-      rst = 1'b1;
+      rst_early = 1'b1;
       bank_req_valid[9] = 1'b1;
       bank_req[9].bx = 12'd85;
       bank_req[9].tag = 8'hA5;
@@ -410,7 +414,8 @@ module tb_path;
         if (bank_req_ready[9] || bank_ret_valid[9]) fail("bank port active in reset");
       end
       @(negedge clk);
-      rst = 1'b0;
+      rst_early = 1'b0;
+      @(posedge clk);
       @(posedge clk);
       if (!bank_req_ready[9]) fail("request not taken in the first cycle after reset");
       @(negedge clk);
