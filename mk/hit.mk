@@ -15,7 +15,7 @@ hit-lint:
 
 hit-unit:
 	BUILD=$(BUILD) sh tb/unit/hit/run.sh
-	@echo "hit-unit: three testbenches pass, all four planted faults caught"
+	@echo "hit-unit: four testbenches pass, all five planted faults caught"
 
 # Outside CI. The bank against its version at BANK_REF, port by port and
 # cycle by cycle, for changes that must keep its behaviour exactly.

@@ -107,7 +107,7 @@ module hit_path import trg_pkg::*; (
     logic        fifo_full;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] fifo_wr_data;
-    logic        link_up, link_error;
+    logic        link_up, link_error, code_error, word_seen;
     logic        lane_dead, bank_dead;
 
     assign lane_dead = side_dead[SIDE] || lane_mask[lane];
@@ -129,8 +129,8 @@ module hit_path import trg_pkg::*; (
       .up          (link_up),
       .aligned     (),
       .error_pulse (link_error),
-      .code_error  (lane_code_error[lane]),
-      .word_seen   (lane_words[lane])
+      .code_error  (code_error),
+      .word_seen   (word_seen)
     );
 
     // counter events of the lane, in the link domain
@@ -142,9 +142,15 @@ module hit_path import trg_pkg::*; (
       loss       <= fifo_wr && !fifo_full && fifo_wr_data[35:32] == {1'b0, hit_pkg::E_LOSS};
     end
 
-    assign lane_frames[lane]    = good_frame;
-    assign lane_bad_frame[lane] = bad_frame;
-    assign lane_loss[lane]      = loss;
+    // Every event is registered once more on its way to the register
+    // blocks, whose counters are placed far from the lane. The first
+    // register stays beside the receiver and the long net starts at the
+    // second, so it no longer pulls receiver logic toward the counters.
+    reg_copy #(.W(5)) event_copy (
+      .clk (link_clk),
+      .d   ({code_error, word_seen, good_frame, bad_frame, loss}),
+      .q   ({lane_code_error[lane], lane_words[lane], lane_frames[lane], lane_bad_frame[lane], lane_loss[lane]})
+    );
 
     // lane FIFO, one block RAM
     logic        fifo_valid, fifo_pop;
@@ -204,6 +210,23 @@ module hit_path import trg_pkg::*; (
       .cmd_ready   (cmd_ready)
     );
 
+    // The skid gives clustering a registered ready, so that the bank's
+    // write hold does not reach clustering's pipeline enables in the same
+    // cycle. A command still reaches the bank in the cycle it is offered.
+    logic                bank_cmd_valid, bank_cmd_ready;
+    hit_pkg::bank_cmd_t  bank_cmd;
+
+    hit_skid #(.W($bits(hit_pkg::bank_cmd_t))) cmd_skid (
+      .clk       (clk),
+      .rst       (cluster_rst),
+      .in_valid  (cmd_valid),
+      .in_ready  (cmd_ready),
+      .in_data   (cmd),
+      .out_valid (bank_cmd_valid),
+      .out_ready (bank_cmd_ready),
+      .out_data  (bank_cmd)
+    );
+
     // region bank
     logic overflow;
 
@@ -214,9 +237,9 @@ module hit_path import trg_pkg::*; (
       .rst            (bank_rst),
       .xing           (xing),
       .lane_dead      (bank_dead),
-      .cmd_valid      (cmd_valid),
-      .cmd            (cmd),
-      .cmd_ready      (cmd_ready),
+      .cmd_valid      (bank_cmd_valid),
+      .cmd            (bank_cmd),
+      .cmd_ready      (bank_cmd_ready),
       .overflow_pulse (overflow),
       .complete_bx    (bank_complete[lane]),
       .complete_valid (bank_complete_valid[lane]),

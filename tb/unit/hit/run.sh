@@ -5,6 +5,7 @@ mkdir -p "$out"
 
 lane_rtl="rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv sim/cells/DP16KD.sv rtl/hit/hit_rom1024x18.sv rtl/hit/hit_lane_rx.sv tb/unit/hit/tb_dec8b10b.sv"
 bank_rtl="rtl/pkg/trg_pkg.sv rtl/hit/hit_pkg.sv sim/cells/PDPW16KD.sv sim/cells/DP16KD.sv rtl/hit/hit_ebr512x36.sv rtl/hit/hit_ebr2048x36.sv rtl/hit/hit_bank.sv"
+skid_rtl="rtl/hit/hit_skid.sv"
 path_rtl="$(cat rtl/pkg/files.f rtl/common/files.f rtl/hit/files.f) sim/cells/PDPW16KD.sv sim/cells/DP16KD.sv"
 
 # one planted fault per testbench, two for the path
@@ -16,6 +17,8 @@ mutant() {
                 expr="s/assign wr_hold = wr_valid /assign wr_hold = 1'b0 \&\& wr_valid /" ;;
     tb_path)    target=rtl/hit/hit_cluster.sv
                 expr="s/if (hit_tot > seed_tot) begin/if (hit_tot >= seed_tot) begin/" ;;
+    tb_skid)    target=rtl/hit/hit_skid.sv
+                expr="s/spare_valid ? spare_data : in_data/in_data/" ;;
     tb_path_table)
                 target=rtl/hit/hit_cluster.sv
                 expr="s/offset_rdata <= table_delta + table_base;/offset_rdata <= table_delta;/" ;;
@@ -64,17 +67,17 @@ run() {
   fi
 }
 
-# Seven builds on three cores: each long testbench and its mutants run apart.
-(run normal tb_path $path_rtl; run mutant tb_bank $bank_rtl) > "$out/a.result" 2>&1 & a=$!
-(run mutant tb_path $path_rtl; run mutant tb_lane_rx $lane_rtl) > "$out/b.result" 2>&1 & b=$!
+# Nine builds on three cores: each long testbench and its mutants run apart.
+(run normal tb_path $path_rtl; run mutant tb_bank $bank_rtl; run normal tb_skid $skid_rtl) > "$out/a.result" 2>&1 & a=$!
+(run mutant tb_path $path_rtl; run mutant tb_lane_rx $lane_rtl; run mutant tb_skid $skid_rtl) > "$out/b.result" 2>&1 & b=$!
 (run normal tb_lane_rx $lane_rtl; run normal tb_bank $bank_rtl; run mutant:tb_path_table tb_path $path_rtl) \
   > "$out/c.result" 2>&1 & c=$!
 wait $a $b $c
 cat "$out/c.result" "$out/a.result" "$out/b.result"
-for tb in tb_lane_rx tb_bank tb_path; do
+for tb in tb_lane_rx tb_bank tb_path tb_skid; do
   grep -q "^PASS $tb" "$out/$tb.normal/run.log" 2>/dev/null || { echo "FAIL hit-unit: $tb"; exit 1; }
 done
-for name in tb_lane_rx tb_bank tb_path tb_path_table; do
+for name in tb_lane_rx tb_bank tb_path tb_path_table tb_skid; do
   grep -q "^caught $name:" "$out/a.result" "$out/b.result" "$out/c.result" ||
     { echo "FAIL hit-unit: fault $name not caught"; exit 1; }
 done
