@@ -75,6 +75,43 @@ constant LUT4 of its own, which nextpnr packs into the flip-flop's slice.
 Its check allows no other change, and ``make tie-cells-check`` shows that a
 tie of the wrong value and a tie shared by two flip-flops are caught.
 
+Nets that leave a lane
+----------------------
+
+A lane's logic is placed around its blocks, but some of its nets end far
+away: the match reset comes from the reset block, and the counter events go
+to the register blocks, whose counters sit near the middle of the die. When
+such a net ends in logic, the placer pulls that logic along the net and the
+lane comes apart (in the eleventh run, 6 to 60 cells of each receiver were
+placed 30 to 70 tiles from the rest, towards the error and traffic
+counters). We therefore end or start every such net in a flip-flop of its
+own:
+
+========================  =============================================
+Net                       Register in the lane
+========================  =============================================
+match reset to the bank   ``bank_reset``, a copy of the early reset
+counter events            ``event_copy``, a second register after the
+                          receiver's own
+lane state to the bank    ``dead_copy``
+FIFO read-side reset      ``fifo_reset``
+========================  =============================================
+
+The bank must take a request in the first cycle after the match reset, so
+it cannot use a copy that leaves reset a cycle late. The reset block
+therefore also gives out the early reset (``match_rst_early``), which is
+released one cycle before the match reset, and makes the match reset itself
+as a one-stage copy of it. Each bank's copy thus leaves reset in the same
+cycle as ``match_rst``. The counter events reach the register blocks a link
+cycle later than before, which no counter can see.
+
+Inside the lane, the bank's command ready depends on its write hold, which
+compares the write stage with the reader's held request. A skid register
+(``cmd_skid``) between clustering and the bank gives clustering a
+registered ready, so that path ends in the skid instead of in clustering's
+pipeline enables. A command passes straight through while the skid is
+empty, so the skid adds no latency.
+
 Endpoint analysis
 -----------------
 
