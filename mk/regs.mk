@@ -16,7 +16,8 @@ regs-unit:
 	grep -q "^FAIL sequence_rules" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "^FAIL reset_in_flight" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "^PASS status_in_reset" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
-	for section in counters first_cycle_after_reset counter_stress counter_rounds; do \
+	grep -q "reg_stats record taken before its read was through" $(BUILD)/unit_regs_mutant/run.log || { echo "FAIL regs-unit: stale record not flagged"; exit 1; }; \
+	for section in counters first_cycle_after_reset counter_stress counter_rounds statistics; do \
 	  grep -q "^FAIL $$section" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	done; \
 	exit $$status
@@ -28,7 +29,7 @@ regs-unit:
 # each alone, one seed each side by side.
 REGS_OOC  := $(BUILD)/regs_ooc
 REGS_PNR  := timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
-REGS_BASE := $(REGS_OOC)/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_pulse.sv \
+REGS_BASE := $(REGS_OOC)/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_pulse.sv rtl/common/reg_copy.sv \
              rtl/match/match_pkg.sv rtl/regs/reg_pkg.sv rtl/regs/reg_counter_ram.sv
 
 .PHONY: regs-ooc

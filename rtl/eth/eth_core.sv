@@ -282,6 +282,7 @@ module eth_core
   // ---------------------------------------------------------------- counters
   // in register order from 0x0720, the fault counters 16 bits wide
   logic        count_stb, count_valid;
+  logic [3:0]  counter_index;
   logic [31:0] count_value;
 
   counter_bank #(.COUNT(8), .NARROW(16'h00C4)) counters (
@@ -290,7 +291,7 @@ module eth_core
     .count_event ({event_error, lost_request, took_ack, took_request,
                    sent_reply, sent_arp, sent_event, sent_frame}),
     .read_stb    (count_stb),
-    .read_index  ({1'b0, reg_addr[2:0]}),
+    .read_index  (counter_index),
     .read_valid  (count_valid),
     .read_value  (count_value)
   );
@@ -319,36 +320,53 @@ module eth_core
   // ---------------------------------------------------------------- register port
   // 0x0700 to 0x0702 configuration, 0x0708 and 0x0709 PHY management,
   // 0x0720 to 0x0727 counters. The addresses between them belong to other
-  // units and get no answer from here.
-  logic        owned_config, owned_mdio, owned_counter, owned, writable;
+  // units and get no answer from here. The access is decoded into one-hot
+  // selects where it arrives from the bus and answered a cycle later, so the
+  // bus address meets no wide logic.
+  logic        owned_config, owned_mdio, owned_counter, owned;
+  logic        access, access_we, writable;
+  logic [2:0]  config_select;
+  logic [1:0]  mdio_select;
+  logic [2:0]  count_index;
+  logic [31:0] write_data;
   logic [31:0] value;
 
   assign owned_config  = (reg_addr[15:2] == 14'h01C0) && (reg_addr[1:0] != 2'd3);
   assign owned_mdio    = (reg_addr[15:1] == 15'h0384);
   assign owned_counter = (reg_addr[15:3] == 13'h00E4);
   assign owned         = owned_config || owned_mdio || owned_counter;
-  assign writable      = owned_config || (owned_mdio && !reg_addr[0]);
 
-  always_comb begin
-    value = '0;
-    if (owned_config) begin
-      case (reg_addr[1:0])
-        2'd0:    value = {16'd0, mac_high};
-        2'd1:    value = mac_low;
-        default: value = ip_address;
-      endcase
-    end else if (owned_mdio) begin
-      value = reg_addr[0] ? {15'd0, mdio_busy, mdio_data} : {5'd0, mdio_command};
+  always_ff @(posedge clk_eth) begin
+    access        <= reg_stb && owned && !(owned_counter && !reg_we);
+    access_we     <= reg_we;
+    writable      <= owned_config || (owned_mdio && !reg_addr[0]);
+    config_select <= owned_config ? 3'(1) << reg_addr[1:0] : '0;
+    mdio_select   <= owned_mdio ? 2'(1) << reg_addr[0] : '0;
+    count_index   <= reg_addr[2:0];
+    write_data    <= reg_wdata;
+    count_stb     <= reg_stb && owned_counter && !reg_we;
+    if (eth_rst) begin
+      access    <= 1'b0;
+      count_stb <= 1'b0;
     end
   end
 
-  // A counter read is answered by the counter bank four to six cycles later.
-  assign count_stb = reg_stb && owned_counter && !reg_we && !eth_rst;
+  // A counter read is answered by the counter bank four to six cycles after
+  // its registered strobe.
+  assign counter_index = {1'b0, count_index};
+
+  always_comb begin
+    value = ({32{config_select[0]}} & {16'd0, mac_high}) |
+            ({32{config_select[1]}} & mac_low) |
+            ({32{config_select[2]}} & ip_address) |
+            ({32{mdio_select[0]}} & {5'd0, mdio_command}) |
+            ({32{mdio_select[1]}} & {15'd0, mdio_busy, mdio_data});
+  end
 
   // A command written while the last one is still busy is stored but not run.
   always_ff @(posedge clk_eth) begin
-    mdio_start <= reg_stb && reg_we && owned_mdio && !reg_addr[0] && !mdio_busy;
-    if (reg_stb && reg_we && owned_mdio && !reg_addr[0]) mdio_command <= reg_wdata[26:0];
+    mdio_start <= access && access_we && mdio_select[0] && !mdio_busy;
+    if (access && access_we && mdio_select[0]) mdio_command <= write_data[26:0];
     if (eth_rst) begin
       mdio_start   <= 1'b0;
       mdio_command <= '0;
@@ -358,21 +376,19 @@ module eth_core
   always_ff @(posedge clk_eth) begin
     // The register bus ORs the eth domain's answers, so an address owned
     // elsewhere gets zero data and status from here.
-    reg_ack    <= (reg_stb && owned && !count_stb) || count_valid;
-    reg_status <= (owned && reg_we && !writable && !count_valid) ? 2'd3 : 2'd0;
-    reg_rdata  <= count_valid ? count_value : (owned && !reg_we) ? value : 32'd0;
-    if (reg_stb && reg_we && owned_config) begin
+    reg_ack    <= access || count_valid;
+    reg_status <= (access && access_we && !writable) ? 2'd3 : 2'd0;
+    reg_rdata  <= count_valid ? count_value : (access && !access_we) ? value : 32'd0;
+    if (access && access_we && |config_select) begin
       cfg_toggle <= !cfg_toggle;
-      case (reg_addr[1:0])
-        2'd0:    mac_high   <= reg_wdata[15:0];
-        2'd1:    mac_low    <= reg_wdata;
-        default: ip_address <= reg_wdata;
-      endcase
+      if (config_select[0]) mac_high   <= write_data[15:0];
+      if (config_select[1]) mac_low    <= write_data;
+      if (config_select[2]) ip_address <= write_data;
     end
     if (eth_rst) reg_ack <= 1'b0;
   end
 
   logic unused;
-  assign unused = ^{write_count, read_count, msg_stop, reg_wdata[31:27], rx_reg_wdata};
+  assign unused = ^{write_count, read_count, msg_stop, write_data[31:27], rx_reg_wdata};
 
 endmodule

@@ -74,14 +74,34 @@ module eth_tx
   // which is fast enough because a word lasts four bytes.
   assign body_refill = (reader == R_BODY) && !body_done && !body_full;
 
+  // evt_ready is evt_valid gated by one register, so the stream's valid
+  // meets one gate on its way back. The register holds whether the reader
+  // would take a word, judged from the last cycle's state. It is cleared for
+  // a cycle after anything that may change that judgement, which only delays
+  // a take, by a cycle after each body word and at each change of the
+  // reader's state. event_dest_ok only ever rises, so a late view of it
+  // also only delays.
+  logic may_take, may_take_now, reader_moves;
+
+  assign evt_ready = evt_valid && may_take;
+
   always_comb begin
     case (reader)
-      R_HEAD:  evt_ready = evt_valid && event_dest_ok;
-      R_BODY:  evt_ready = evt_valid && body_refill && !last_seen;
-      R_DRAIN: evt_ready = evt_valid;
-      default: evt_ready = 1'b0;
+      R_HEAD:  may_take_now = event_dest_ok;
+      R_BODY:  may_take_now = body_refill && !last_seen;
+      R_DRAIN: may_take_now = 1'b1;
+      default: may_take_now = 1'b0;
+    endcase
+    case (reader)
+      R_HEAD:  reader_moves = evt_ready && head_count == 2'd2;
+      R_HELD:  reader_moves = event_start;
+      R_BODY:  reader_moves = evt_ready || last_seen || body_done;
+      default: reader_moves = evt_ready && evt_last;
     endcase
   end
+
+  always_ff @(posedge clk)
+    may_take <= !rst && may_take_now && !reader_moves && !body_take && !sent_event;
 
   always_ff @(posedge clk) begin
     event_error <= 1'b0;
@@ -117,7 +137,7 @@ module eth_tx
         if (body_done) begin
           reader <= last_seen ? R_HEAD : R_DRAIN;
           if (body_short || !last_seen) event_error <= 1'b1;
-        end else if (body_refill && (evt_valid || last_seen)) begin
+        end else if (evt_ready || (body_refill && last_seen)) begin
           // The stream ended before the record length: send zeros, marked.
           body_word  <= last_seen ? 32'd0 : evt_data;
           body_short <= body_short | last_seen;
@@ -127,7 +147,7 @@ module eth_tx
           last_seen  <= last_seen | evt_last;
         end
       default:
-        if (evt_valid && evt_last) reader <= R_HEAD;
+        if (evt_ready && evt_last) reader <= R_HEAD;
     endcase
 
     // A stall of the stream inside a datagram leaves the reader behind the

@@ -117,8 +117,10 @@ module reg_bridge import reg_pkg::*; (
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_req (.clk(dom_clk), .d(req), .q(req_seen));
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_ack (.clk(clk), .d(ack), .q(ack_seen));
 
-  // The strobe is gated with the reset, so a slave never sees it in reset.
-  assign reg_stb = stb_q && !dom_rst;
+  // The domain side runs on the registered copy of the domain reset, so the
+  // reset net ends at one flip-flop here. The copy asserts with the reset, and
+  // the strobe is gated with it, so a slave never sees a strobe in reset.
+  assign reg_stb = stb_q && !dom_rst_copy;
 
   // A request still up from before the reset is never carried out: the
   // domain side waits for req to fall first.
@@ -127,7 +129,7 @@ module reg_bridge import reg_pkg::*; (
 
   always_ff @(posedge dom_clk) begin
     stb_q <= 1'b0;
-    if (dom_rst) begin
+    if (dom_rst_copy) begin
       dom_state <= BLOCKED;
       ack       <= 1'b0;
     end else begin

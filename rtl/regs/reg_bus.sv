@@ -96,21 +96,27 @@ module reg_bus import reg_pkg::*; (
 
   assign missing = stb && domain == D_NONE;
 
-  // local eth slaves, no ack within 16 cycles is status 1
+  // Local eth slaves, no ack within 16 cycles is status 1. The slaves get
+  // their own copy of the address, taken a cycle after the access and so
+  // still ahead of the strobe, which keeps their decoding apart from the
+  // domain's. The 16th cycle is flagged a cycle ahead.
   logic       eth_waiting;
   logic [4:0] eth_timer;
+  logic       eth_expired;
   logic       eth_timeout;
+
+  reg_copy #(.W(16)) eth_address (.clk, .d(addr), .q(eth_addr));
 
   assign eth_stb     = stb && domain == D_ETH;
   assign eth_we      = we;
-  assign eth_addr    = addr;
   assign eth_wdata   = wdata;
-  assign eth_timeout = eth_waiting && eth_timer == 5'd16;
+  assign eth_timeout = eth_waiting && eth_expired;
 
   always_ff @(posedge clk) begin
     if (rst || eth_ack || eth_timeout) eth_waiting <= 1'b0;
     else if (eth_stb)                  eth_waiting <= 1'b1;
-    eth_timer <= eth_stb ? 5'd0 : eth_timer + 5'd1;
+    eth_timer   <= eth_stb ? 5'd0 : eth_timer + 5'd1;
+    eth_expired <= !eth_stb && eth_timer == 5'd15;
   end
 
   // bridges

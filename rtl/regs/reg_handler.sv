@@ -63,14 +63,23 @@ module reg_handler import reg_pkg::*; (
   // numbers, and judged in the next cycle.
   assign rq_busy = rst || state != IDLE || rp_valid;
 
-  // reply buffer
+  // Reply buffer. A byte is registered before it is written, so the byte
+  // select and the buffer do not share a cycle. The last header byte is
+  // written in the cycle rp_valid rises, long before the transmit side
+  // reaches it behind the frame's own headers.
   logic [7:0] reply_mem [1024];
-  logic       put;
-  logic [9:0] put_addr;
-  logic [7:0] put_byte;
+  logic       put, put_q;
+  logic [9:0] put_addr, put_addr_q;
+  logic [7:0] put_byte, put_byte_q;
 
   always_ff @(posedge clk) begin
-    if (put) reply_mem[put_addr] <= put_byte;
+    put_q      <= put && !rst;
+    put_addr_q <= put_addr;
+    put_byte_q <= put_byte;
+  end
+
+  always_ff @(posedge clk) begin
+    if (put_q) reply_mem[put_addr_q] <= put_byte_q;
     rp_byte <= reply_mem[rp_addr];
   end
 
@@ -91,6 +100,15 @@ module reg_handler import reg_pkg::*; (
       put_addr = 10'(step);
       put_byte = head[111 - 8 * step -: 8];
     end
+  end
+
+  // The record is taken on a flag set a cycle ahead, so its load enable is one
+  // register.
+  logic take;
+
+  always_ff @(posedge clk) begin
+    take <= state == DRAIN_WAIT && step == 4'd1;
+    if (take) record <= stat_record;
   end
 
   always_ff @(posedge clk) begin
@@ -167,10 +185,10 @@ module reg_handler import reg_pkg::*; (
             state <= DRAIN_WAIT;
           end
         end
-        // the record buffer's read is registered, two cycles from the check
+        // The record buffer's read and its copy are registered, so the
+        // record is taken three cycles from the check.
         DRAIN_WAIT: begin
-          if (step == 4'd1) begin
-            record   <= stat_record;
+          if (take) begin
             stat_pop <= 1'b1;
             step     <= '0;
             state    <= DRAIN_BYTES;

@@ -130,26 +130,31 @@ module reg_master import reg_pkg::*; (
   assign eth_addr  = local_addr;
   assign eth_wdata = local_wdata;
 
-  // The bus holds the address from a cycle before the strobe, so the
-  // address is decoded a cycle ahead.
-  logic own_address;
-
-  always_ff @(posedge clk) own_address <= local_addr[15:2] == 14'(16'h0710 >> 2) && local_addr[1:0] != 2'd3;
+  // The handler's own registers are decoded where the access arrives and
+  // answered a cycle later, like the other register blocks.
+  logic       own_read, own_write;
+  logic [1:0] own_index;
 
   always_ff @(posedge clk) begin
-    own_ack    <= 1'b0;
-    own_status <= ST_DONE;
-    own_rdata  <= '0;
-    if (local_stb && own_address) begin
-      own_ack    <= 1'b1;
-      own_status <= local_we ? ST_READ_ONLY : ST_DONE;
-      if (!local_we)
-        case (local_addr[1:0])
-          2'd0:    own_rdata <= 32'(stat_waiting);
-          2'd1:    own_rdata <= 32'(stat_dropped);
-          default: own_rdata <= 32'(request_errors);
-        endcase
+    own_read  <= local_stb && !local_we && local_addr[15:2] == 14'(16'h0710 >> 2) && local_addr[1:0] != 2'd3;
+    own_write <= local_stb && local_we && local_addr[15:2] == 14'(16'h0710 >> 2) && local_addr[1:0] != 2'd3;
+    own_index <= local_addr[1:0];
+    if (rst) begin
+      own_read  <= 1'b0;
+      own_write <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    own_ack    <= own_read || own_write;
+    own_status <= own_write ? ST_READ_ONLY : ST_DONE;
+    own_rdata  <= '0;
+    if (own_read)
+      case (own_index)
+        2'd0:    own_rdata <= 32'(stat_waiting);
+        2'd1:    own_rdata <= 32'(stat_dropped);
+        default: own_rdata <= 32'(request_errors);
+      endcase
   end
 
 endmodule

@@ -53,10 +53,34 @@ module reg_stats import reg_pkg::*; (
   // every fifth cycle and the handler pops only after it saw a record, so
   // neither flag is ever stale when it is used.
 
+  // The buffer's read is copied to a register before it leaves, so the block
+  // RAM's slow output does not cross to the handler. The record then shows
+  // the word at the read pointer two cycles late. The handler takes it three
+  // cycles after it saw the buffer not empty, and a push is seen as not empty
+  // only two cycles after its write, so the record taken is always the word
+  // at the read pointer (counted below in simulation, and the testbench
+  // fails on any).
+  logic [63:0] record_read;
+
   always_ff @(posedge clk) begin
     if (push && !full) buffer[write_ptr[DEPTH_LOG2-1:0]] <= push_record;
-    record <= buffer[read_ptr[DEPTH_LOG2-1:0]];
+    record_read <= buffer[read_ptr[DEPTH_LOG2-1:0]];
+    record      <= record_read;
   end
+
+`ifndef SYNTHESIS
+  // the record a pop removes was already on the output in the cycle before
+  logic [63:0] record_before;
+  int unsigned stale_takes = 0;
+
+  always @(posedge clk) begin
+    record_before <= record;
+    if (!rst && pop && !empty && record_before !== buffer[read_ptr[DEPTH_LOG2-1:0]]) begin
+      $display("ERROR %0t: reg_stats record taken before its read was through", $time);
+      stale_takes <= stale_takes + 1;
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin

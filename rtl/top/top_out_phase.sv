@@ -10,6 +10,7 @@ module top_out_phase (
   output logic [1:0] sram_phase,
   input  logic       out_clk,
   output logic [1:0] out_phase,
+  output logic [1:0] out_phase_bx,  // equal copy for the crossing counter
   output logic       out_phase_ok    // sram domain: out phase right for 8 crossings
 );
 
@@ -40,13 +41,21 @@ module top_out_phase (
   always_ff @(negedge clk_sram) sram_strobe <= (sram_count == 2'd0);
 
   // out phase
+  logic [1:0] out_count_next;
+
+  assign out_count_next = out_mark ? 2'd2 : (out_count == 2'd2 ? 2'd0 : out_count + 2'd1);
+
   always_ff @(posedge out_clk) begin
     out_mark  <= sram_strobe;
-    out_count <= out_mark ? 2'd2 : (out_count == 2'd2 ? 2'd0 : out_count + 2'd1);
+    out_count <= out_count_next;
     out_zero  <= (out_count == 2'd2);
   end
 
   assign out_phase = out_count;
+
+  // The crossing counter sits apart from the out path, so it gets its own
+  // copy of the count, equal to it from the first out clock edge on.
+  reg_copy #(.W(2)) bx_phase (.clk(out_clk), .d(out_count_next), .q(out_phase_bx));
 
   // Check of the out clock. With the right phase, out_zero is high during
   // sram phase 0 and both samples show it in sram phase 1: the falling edge

@@ -153,7 +153,7 @@ module trg_top (
   // ---------------------------------------------------------------- out and sram domains
 
   logic            out_clk, out_stop, out_div_rst, out_hold, out_phase_ok;
-  logic [1:0]      out_phase, sram_phase;
+  logic [1:0]      out_phase, out_phase_bx, sram_phase;
   logic [4:0][3:0] out_d;
   logic [15:0]     out_restarts;
 
@@ -183,6 +183,7 @@ module trg_top (
     .sram_phase   (sram_phase),
     .out_clk      (out_clk),
     .out_phase    (out_phase),
+    .out_phase_bx (out_phase_bx),
     .out_phase_ok (out_phase_ok)
   );
 
@@ -195,7 +196,7 @@ module trg_top (
   top_bx_copy out_copy (
     .clk           (out_clk),
     .rst           (out_copy_rst),
-    .phase         (out_phase),
+    .phase         (out_phase_bx),
     .master_bx     (master_bx),
     .reload_toggle (reload_toggle),
     .bx            (out_bx),

@@ -7,6 +7,7 @@
 #   counters                 the counter RAM's sum does not saturate
 #   first_cycle_after_reset  a read returns a word the first round has not rewritten
 #   counter_stress, counter_rounds  a link block's RAM holds 70 counters, too many for its prescalers
+#   statistics               the record buffer's output copy is loaded only at a pop, so it is stale
 set -e
 out=${BUILD:-build}/unit_regs
 rtl="$(cat rtl/pkg/files.f rtl/common/files.f) rtl/hit/hit_pkg.sv rtl/hit/hit_ebr4096x4.sv rtl/hit/hit_cluster.sv
@@ -20,19 +21,22 @@ if [ -n "${MUTATE:-}" ]; then
   mkdir -p "$out"
   sed "s/if (!have_last || is_next) begin/if (!have_last || is_next || is_same) begin/" \
     rtl/regs/reg_handler.sv > "$out/reg_handler.sv"
-  sed "s/assign reg_stb = stb_q \&\& !dom_rst;/assign reg_stb = stb_q;/" \
+  sed "s/assign reg_stb = stb_q \&\& !dom_rst_copy;/assign reg_stb = stb_q;/" \
     rtl/regs/reg_bridge.sv > "$out/reg_bridge.sv"
   sed "s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/; s/held_zero ? ZERO : 9'(held_index)/9'(held_index)/" \
     rtl/regs/reg_counter_ram.sv > "$out/reg_counter_ram.sv"
   sed "s/reg_counter_ram #(.COUNTERS(24))/reg_counter_ram #(.COUNTERS(70))/" \
     rtl/regs/reg_link_block.sv > "$out/reg_link_block.sv"
-  for file in reg_handler reg_bridge reg_link_block; do
+  sed "s/    record      <= record_read;/    if (pop) record <= record_read;/" \
+    rtl/regs/reg_stats.sv > "$out/reg_stats.sv"
+  for file in reg_handler reg_bridge reg_link_block reg_stats; do
     cmp -s rtl/regs/$file.sv "$out/$file.sv" && { echo "FAIL fault in $file not planted"; exit 1; }
   done
   [ "$(diff rtl/regs/reg_counter_ram.sv "$out/reg_counter_ram.sv" | grep -c '^>')" = 2 ] \
     || { echo "FAIL faults in reg_counter_ram not planted"; exit 1; }
   rtl=$(echo "$rtl" | sed "s#rtl/regs/reg_handler.sv#$out/reg_handler.sv#; s#rtl/regs/reg_bridge.sv#$out/reg_bridge.sv#;
-    s#rtl/regs/reg_counter_ram.sv#$out/reg_counter_ram.sv#; s#rtl/regs/reg_link_block.sv#$out/reg_link_block.sv#")
+    s#rtl/regs/reg_counter_ram.sv#$out/reg_counter_ram.sv#; s#rtl/regs/reg_link_block.sv#$out/reg_link_block.sv#;
+    s#rtl/regs/reg_stats.sv#$out/reg_stats.sv#")
 fi
 mkdir -p "$out"
 verilator --binary --timing -j $jobs --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \

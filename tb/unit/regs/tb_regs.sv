@@ -1193,6 +1193,8 @@ module tb_regs;
     expect_count(16'h0004, 32'h0101_0101);
     section_result("reset_counts");
     statistics();
+    if (dut.statistics.stale_takes != 0)
+      fail($sformatf("%0d statistics records taken stale", dut.statistics.stale_takes));
     section_result("statistics");
     counter_stress();
     section_result("counter_stress");
