@@ -7,7 +7,7 @@
 #   counters                 the counter RAM's sum does not saturate
 #   first_cycle_after_reset  a read returns a word the first round has not rewritten
 #   counter_stress, counter_rounds  a link block's RAM holds 70 counters, too many for its prescalers
-#   statistics               the record buffer's output copy is loaded only at a pop, so it is stale
+#   statistics               the record buffer's output register is loaded only at a pop, so it is stale
 set -e
 out=${BUILD:-build}/unit_regs
 rtl="$(cat rtl/pkg/files.f rtl/common/files.f) rtl/hit/hit_pkg.sv rtl/hit/hit_ebr4096x4.sv rtl/hit/hit_cluster.sv
@@ -27,7 +27,7 @@ if [ -n "${MUTATE:-}" ]; then
     rtl/regs/reg_counter_ram.sv > "$out/reg_counter_ram.sv"
   sed "s/reg_counter_ram #(.COUNTERS(24))/reg_counter_ram #(.COUNTERS(70))/" \
     rtl/regs/reg_link_block.sv > "$out/reg_link_block.sv"
-  sed "s/    record      <= record_read;/    if (pop) record <= record_read;/" \
+  sed "s/.OCER(1'b1)/.OCER(pop)/" \
     rtl/regs/reg_stats.sv > "$out/reg_stats.sv"
   for file in reg_handler reg_bridge reg_link_block reg_stats; do
     cmp -s rtl/regs/$file.sv "$out/$file.sv" && { echo "FAIL fault in $file not planted"; exit 1; }
