@@ -1,5 +1,6 @@
 rtl/regs/reg_pkg.sv
 rtl/regs/reg_gray_sync.sv
+rtl/regs/reg_ebr512x36.sv
 rtl/regs/reg_counter_ram.sv
 rtl/regs/reg_bridge.sv
 rtl/regs/reg_bus.sv

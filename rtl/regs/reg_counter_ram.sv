@@ -129,43 +129,14 @@ module reg_counter_ram #(
 
   assign write_data = 36'(write_word);
 
-  PDPW16KD #(
-    .DATA_WIDTH_W (36),
-    .DATA_WIDTH_R (36),
-    .REGMODE      ("OUTREG"),
-    .RESETMODE    ("SYNC"),
-    .CSDECODE_W   ("0b000"),
-    .CSDECODE_R   ("0b000"),
-    .GSR          ("DISABLED")
-  ) words (
-    .DI35(write_data[35]), .DI34(write_data[34]), .DI33(write_data[33]), .DI32(write_data[32]),
-    .DI31(write_data[31]), .DI30(write_data[30]), .DI29(write_data[29]), .DI28(write_data[28]),
-    .DI27(write_data[27]), .DI26(write_data[26]), .DI25(write_data[25]), .DI24(write_data[24]),
-    .DI23(write_data[23]), .DI22(write_data[22]), .DI21(write_data[21]), .DI20(write_data[20]),
-    .DI19(write_data[19]), .DI18(write_data[18]), .DI17(write_data[17]), .DI16(write_data[16]),
-    .DI15(write_data[15]), .DI14(write_data[14]), .DI13(write_data[13]), .DI12(write_data[12]),
-    .DI11(write_data[11]), .DI10(write_data[10]), .DI9(write_data[9]), .DI8(write_data[8]),
-    .DI7(write_data[7]), .DI6(write_data[6]), .DI5(write_data[5]), .DI4(write_data[4]),
-    .DI3(write_data[3]), .DI2(write_data[2]), .DI1(write_data[1]), .DI0(write_data[0]),
-    .ADW8(write_address[8]), .ADW7(write_address[7]), .ADW6(write_address[6]), .ADW5(write_address[5]),
-    .ADW4(write_address[4]), .ADW3(write_address[3]), .ADW2(write_address[2]), .ADW1(write_address[1]),
-    .ADW0(write_address[0]),
-    .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-    .CEW(write), .CLKW(clk), .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
-    .ADR13(read_address[8]), .ADR12(read_address[7]), .ADR11(read_address[6]), .ADR10(read_address[5]),
-    .ADR9(read_address[4]), .ADR8(read_address[3]), .ADR7(read_address[2]), .ADR6(read_address[1]),
-    .ADR5(read_address[0]),
-    .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
-    .CER(1'b1), .OCER(1'b1), .CLKR(clk), .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0), .RST(1'b0),
-    .DO35(word[35]), .DO34(word[34]), .DO33(word[33]), .DO32(word[32]),
-    .DO31(word[31]), .DO30(word[30]), .DO29(word[29]), .DO28(word[28]),
-    .DO27(word[27]), .DO26(word[26]), .DO25(word[25]), .DO24(word[24]),
-    .DO23(word[23]), .DO22(word[22]), .DO21(word[21]), .DO20(word[20]),
-    .DO19(word[19]), .DO18(word[18]), .DO17(word[17]), .DO16(word[16]),
-    .DO15(word[15]), .DO14(word[14]), .DO13(word[13]), .DO12(word[12]),
-    .DO11(word[11]), .DO10(word[10]), .DO9(word[9]), .DO8(word[8]),
-    .DO7(word[7]), .DO6(word[6]), .DO5(word[5]), .DO4(word[4]),
-    .DO3(word[3]), .DO2(word[2]), .DO1(word[1]), .DO0(word[0])
+  reg_ebr512x36 words (
+    .clk,
+    .we    (write),
+    .waddr (write_address),
+    .wdata (write_data),
+    .re    (1'b1),
+    .raddr (read_address),
+    .rdata (word)
   );
 
   // pipeline: visit and read, decode, difference, add, write

@@ -71,43 +71,14 @@ module reg_stats import reg_pkg::*; (
     logic unused;
     assign unused = ^read_half[35:32];
 
-    PDPW16KD #(
-      .DATA_WIDTH_W (36),
-      .DATA_WIDTH_R (36),
-      .REGMODE      ("OUTREG"),
-      .RESETMODE    ("SYNC"),
-      .CSDECODE_W   ("0b000"),
-      .CSDECODE_R   ("0b000"),
-      .GSR          ("DISABLED")
-    ) buffer (
-      .DI35(write_half[35]), .DI34(write_half[34]), .DI33(write_half[33]), .DI32(write_half[32]),
-      .DI31(write_half[31]), .DI30(write_half[30]), .DI29(write_half[29]), .DI28(write_half[28]),
-      .DI27(write_half[27]), .DI26(write_half[26]), .DI25(write_half[25]), .DI24(write_half[24]),
-      .DI23(write_half[23]), .DI22(write_half[22]), .DI21(write_half[21]), .DI20(write_half[20]),
-      .DI19(write_half[19]), .DI18(write_half[18]), .DI17(write_half[17]), .DI16(write_half[16]),
-      .DI15(write_half[15]), .DI14(write_half[14]), .DI13(write_half[13]), .DI12(write_half[12]),
-      .DI11(write_half[11]), .DI10(write_half[10]), .DI9(write_half[9]), .DI8(write_half[8]),
-      .DI7(write_half[7]), .DI6(write_half[6]), .DI5(write_half[5]), .DI4(write_half[4]),
-      .DI3(write_half[3]), .DI2(write_half[2]), .DI1(write_half[1]), .DI0(write_half[0]),
-      .ADW8(write_ptr[8]), .ADW7(write_ptr[7]), .ADW6(write_ptr[6]), .ADW5(write_ptr[5]),
-      .ADW4(write_ptr[4]), .ADW3(write_ptr[3]), .ADW2(write_ptr[2]), .ADW1(write_ptr[1]),
-      .ADW0(write_ptr[0]),
-      .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-      .CEW(write), .CLKW(clk), .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
-      .ADR13(read_ptr[8]), .ADR12(read_ptr[7]), .ADR11(read_ptr[6]), .ADR10(read_ptr[5]),
-      .ADR9(read_ptr[4]), .ADR8(read_ptr[3]), .ADR7(read_ptr[2]), .ADR6(read_ptr[1]),
-      .ADR5(read_ptr[0]),
-      .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
-      .CER(1'b1), .OCER(1'b1), .CLKR(clk), .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0), .RST(1'b0),
-      .DO35(read_half[35]), .DO34(read_half[34]), .DO33(read_half[33]), .DO32(read_half[32]),
-      .DO31(read_half[31]), .DO30(read_half[30]), .DO29(read_half[29]), .DO28(read_half[28]),
-      .DO27(read_half[27]), .DO26(read_half[26]), .DO25(read_half[25]), .DO24(read_half[24]),
-      .DO23(read_half[23]), .DO22(read_half[22]), .DO21(read_half[21]), .DO20(read_half[20]),
-      .DO19(read_half[19]), .DO18(read_half[18]), .DO17(read_half[17]), .DO16(read_half[16]),
-      .DO15(read_half[15]), .DO14(read_half[14]), .DO13(read_half[13]), .DO12(read_half[12]),
-      .DO11(read_half[11]), .DO10(read_half[10]), .DO9(read_half[9]), .DO8(read_half[8]),
-      .DO7(read_half[7]), .DO6(read_half[6]), .DO5(read_half[5]), .DO4(read_half[4]),
-      .DO3(read_half[3]), .DO2(read_half[2]), .DO1(read_half[1]), .DO0(read_half[0])
+    reg_ebr512x36 buffer (
+      .clk,
+      .we    (write),
+      .waddr (write_ptr[DEPTH_LOG2-1:0]),
+      .wdata (write_half),
+      .re    (1'b1),
+      .raddr (read_ptr[DEPTH_LOG2-1:0]),
+      .rdata (read_half)
     );
   end
 

@@ -27,7 +27,7 @@ if [ -n "${MUTATE:-}" ]; then
     rtl/regs/reg_counter_ram.sv > "$out/reg_counter_ram.sv"
   sed "s/reg_counter_ram #(.COUNTERS(24))/reg_counter_ram #(.COUNTERS(70))/" \
     rtl/regs/reg_link_block.sv > "$out/reg_link_block.sv"
-  sed "s/.OCER(1'b1)/.OCER(pop)/" \
+  sed "s/      .re    (1'b1),/      .re    (pop),/" \
     rtl/regs/reg_stats.sv > "$out/reg_stats.sv"
   for file in reg_handler reg_bridge reg_link_block reg_stats; do
     cmp -s rtl/regs/$file.sv "$out/$file.sv" && { echo "FAIL fault in $file not planted"; exit 1; }
