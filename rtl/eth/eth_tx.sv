@@ -107,6 +107,7 @@ module eth_tx
     event_error <= 1'b0;
 
     if (body_take) body_full <= 1'b0;
+    if (evt_ready && reader == R_BODY) body_word <= evt_data;
 
     case (reader)
       R_HEAD:
@@ -139,7 +140,8 @@ module eth_tx
           if (body_short || !last_seen) event_error <= 1'b1;
         end else if (evt_ready || (body_refill && last_seen)) begin
           // The stream ended before the record length: send zeros, marked.
-          body_word  <= last_seen ? 32'd0 : evt_data;
+          // Every refill after the first of these is one too, so the word is
+          // zeroed where it is taken, as long as body_short is set.
           body_short <= body_short | last_seen;
           body_full  <= 1'b1;
           body_left  <= body_left - 16'd1;
@@ -371,7 +373,7 @@ module eth_tx
           queue_count <= queue_count - 2'd1;
           queue_has   <= (queue_count != 2'd1);
         end else begin
-          word     <= body_full ? body_word : 32'd0;
+          word     <= (body_full && !body_short) ? body_word : 32'd0;
           word_bad <= !body_full || body_short;
           if (body_take && !body_full) went_dry <= 1'b1;
         end
