@@ -68,3 +68,24 @@ posedge clk_eth -> posedge clk_eth   6.41 ns  transmit.reader_TRELLIS_FF_Q_3 -> 
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is unchecked. The clock-domain crossings are reported but not constrained: 1.38 to 1.66 ns from the address registers into their eth_rx copies and 1.07 to 1.35 ns from the FIFO write pointer into its first synchronizer flops, against the 8 ns bound of the specification. The RGMII input and output cells are stood in by flip-flops here, so the paths between the pins and the fabric are timed only in the full design, and the interface's timing budget with the PHY is not part of this run.
+
+## After the endpoint analysis of the eleventh run
+
+The endpoint analysis showed three more groups in the MAC. The register port decoded the bus address in the same cycle as the counter strobe, the PHY management write and the read multiplexer, behind a long net from the register bus (to -2.15 ns). The event reader's `evt_ready` was formed from the reader state and the stream's valid, so the valid came back from the event buffer through six LUT levels. Seed 2 of the last run here missed on that chain.
+
+The register port now decodes an access into one-hot selects and a registered counter strobe where it arrives and answers a cycle later. A counter read is answered one cycle later than before. `evt_ready` is `evt_valid` gated by one register, `may_take`, which holds whether the reader would take a word as judged from the last cycle's state. It is cleared for a cycle after anything that may change that judgement, so a take can only come late and never early, and every state change that consumes a word is gated by `evt_ready`. A body word can therefore be refilled at the earliest two cycles after a take, which still leaves two of the word's four bytes. The body word now loads on `evt_ready` alone, and a word refilled after the datagram came up short is zeroed where it is taken (`body_short` set), so the refill's enable no longer drives the word's reset input. With `make eth-ooc` and `make eth-ooc ETH_SEEDS="3 4"`:
+
+| Seed | clk_eth before (MHz) | clk_eth after (MHz) | eth_rx_clk after (MHz) |
+|---|---|---|---|
+| 1 | 169.35 | 183.59 | 182.98 |
+| 2 | **155.96** | 183.79 | 186.95 |
+| 3 | 174.83 | 181.72 | 196.73 |
+| 4 | 182.38 | 184.74 | 183.79 |
+
+The receive side was not changed, so its figures move with placement only. An intermediate run, before the body word change, had seed 4 at 163.9 MHz on the eth clock, on the refill enable into `body_word`'s reset input:
+
+```
+posedge clk_eth -> posedge clk_eth   6.10 ns  transmit.body_done_TRELLIS_FF_Q -> transmit.body_word_TRELLIS_FF_Q_4
+```
+
+The worst paths left are in the MDIO divider, the counter bank's scanner and the word select, each 5.4 to 5.5 ns.

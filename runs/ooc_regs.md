@@ -77,3 +77,30 @@ Alone these blocks never had the long nets, so the figures here show only that t
 ## Not checked
 
 Only seed 1 was run. nextpnr-ecp5 reports no hold analysis. The bridges' handshake flops, the request and answer words held across the clocks and the domain resets synchronized into the eth side are reported but not constrained; their routed delays here are 1.4 to 1.6 ns into the first flop. The register blocks of the out, link, track and aux domains were not timed alone. They hold only counters and a read multiplexer.
+
+## After the endpoint analysis of the eleventh run
+
+The endpoint analysis added four groups on the eth side. The bus address fed the domain decode and, through logic that synthesis shared with it, the MAC's and the handler's own decodes (to -0.56 ns). The handler selected a reply byte and wrote it into the reply buffer in one cycle (to -0.82 ns), and loaded the record on an enable decoded from its step count. The eth timeout went through a long net into the answer logic (-0.2 ns). On the out clock, the out domain reset reached every flip-flop of the bridge's domain side (-0.94 ns).
+
+The bus now gives the eth slaves their own copy of the address (`eth_address`, a `reg_copy`), taken a cycle after the access and still ahead of the strobe, and the handler's registers decode an access where it arrives. The eth timeout is flagged a cycle ahead. Reply bytes are registered before they are written, and the last header byte is written in the cycle `rp_valid` rises, long before the transmit side reads it. The record is taken on a registered flag. The statistics buffer is now two block RAMs read through their output registers (`reg_ebr512x36`, which the counter RAM uses too), so the record leaves the buffer from a register. The record shows the word at the read pointer two cycles late, and the handler takes it three cycles after it saw the buffer not empty, one cycle later than before. In simulation `reg_stats` counts every pop whose record in the cycle before was not the word at the read pointer, and `tb_regs` fails its statistics section on any. A planted fault that loads the output register only at a pop is caught. The bridge's domain side runs on its registered copy of the domain reset, and the out domain's crossing counter takes its own copy of the out phase (`bx_phase` in `top_out_phase`), equal to the count from the first out clock edge on. Neither is in these out-of-context runs.
+
+With `make regs-ooc` (seed 1):
+
+| Unit | Target (MHz) | Before (MHz) | After (MHz) |
+|---|---|---|---|
+| eth side (`clk`) | 167 | 165.8 | 167.1 |
+| bridge domain halves | 107 to 167 | 206.8 to 243.4 | 189.3 to 227.1 |
+| match block | 107 | 148.3 | 150.9 |
+| link block | 160 | 206.8 | 220.7 |
+
+With the buffer copied to a fabric register instead of its output register, an intermediate run reached 161.2 MHz, limited by the bare read:
+
+```
+posedge clk -> posedge clk   6.20 ns  statistics.buffer.0.0 (DOB11) -> statistics.record_TRELLIS_FF_Q_37
+```
+
+The eth side now meets its target by 0.06 MHz. Its worst path is the scanner's read of the last recorded value, a block RAM read straight into a fabric copy, which needs the RAM's output register to gain more:
+
+```
+posedge clk -> posedge clk   5.99 ns  statistics.last_value.0.0 (DOB8) -> statistics.previous_copy_TRELLIS_FF_Q_25
+```
