@@ -42,8 +42,6 @@ module reg_stats import reg_pkg::*; (
     for (int i = 0; i < N_COUNTERS; i++) last_value[i] = '0;
 
   // record buffer
-  (* no_rw_check *)
-  logic [63:0]         buffer [2**DEPTH_LOG2];
   logic [DEPTH_LOG2:0] write_ptr, read_ptr;
   logic                push;
   logic [63:0]         push_record;
@@ -53,10 +51,52 @@ module reg_stats import reg_pkg::*; (
   // every fifth cycle and the handler pops only after it saw a record, so
   // neither flag is ever stale when it is used.
 
-  always_ff @(posedge clk) begin
-    if (push && !full) buffer[write_ptr[DEPTH_LOG2-1:0]] <= push_record;
-    record <= buffer[read_ptr[DEPTH_LOG2-1:0]];
+  // The buffer is two block RAMs read through their output registers, so
+  // the RAM's slow clock-to-output ends inside the block. The record shows
+  // the word at the read pointer two cycles late. The handler takes it three
+  // cycles after it saw the buffer not empty, and a push is seen as not empty
+  // only two cycles after its write, so the record taken is always the word
+  // at the read pointer (counted below in simulation, and the testbench
+  // fails on any).
+  logic write;
+
+  assign write = push && !full;
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [35:0] write_half, read_half;
+
+    assign write_half = 36'(push_record[32 * half +: 32]);
+    assign record[32 * half +: 32] = read_half[31:0];
+
+    logic unused;
+    assign unused = ^read_half[35:32];
+
+    reg_ebr512x36 buffer (
+      .clk,
+      .we    (write),
+      .waddr (write_ptr[DEPTH_LOG2-1:0]),
+      .wdata (write_half),
+      .re    (1'b1),
+      .raddr (read_ptr[DEPTH_LOG2-1:0]),
+      .rdata (read_half)
+    );
   end
+
+`ifndef SYNTHESIS
+  // the record a pop removes was already on the output in the cycle before
+  logic [63:0] shadow [2**DEPTH_LOG2];
+  logic [63:0] record_before;
+  int unsigned stale_takes = 0;
+
+  always @(posedge clk) begin
+    if (write) shadow[write_ptr[DEPTH_LOG2-1:0]] <= push_record;
+    record_before <= record;
+    if (!rst && pop && !empty && record_before !== shadow[read_ptr[DEPTH_LOG2-1:0]]) begin
+      $display("ERROR %0t: reg_stats record taken before its read was through", $time);
+      stale_takes <= stale_takes + 1;
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
