@@ -85,18 +85,19 @@ module hit_path import trg_pkg::*; (
     // request port must be ready in the first cycle after the match reset,
     // so its copy is taken from the early reset and leaves reset exactly
     // with rst.
-    // The FIFO's copy also starts its crossing into the link domain, so that
-    // the crossing is one short net from a flip-flop. It is a plain register
-    // rather than a reset synchronizer, whose constant data input would tie
-    // it to the constant net and let the placer pull it away from the FIFO.
-    // It asserts a cycle after the match reset, which the clustering's own
-    // copy already holds.
-    logic lane_link_rst, cluster_rst, fifo_rd_rst, bank_rst;
+    // The FIFO takes its own copy of the early reset too, so that the match
+    // reset's crossing into the link domain starts beside the FIFO and both
+    // FIFO sides leave reset on the same edges as before. The side's link
+    // reset stays as it comes, because the FIFO's write side must be ready
+    // in the link domain's first cycle after that reset.
+    logic lane_link_rst, cluster_rst, fifo_rd_rst, bank_rst, fifo_match_rst;
 
     reset_sync #(.STAGES(1)) link_reset (.clk(link_clk), .arst(link_rst), .rst(lane_link_rst));
     reset_sync #(.STAGES(1)) cluster_reset (.clk(clk), .arst(rst), .rst(cluster_rst));
     reset_sync #(.STAGES(1)) bank_reset (.clk(clk), .arst(rst_early), .rst(bank_rst));
-    reg_copy #(.W(1)) fifo_reset (.clk(clk), .d(rst || side_rst_match[SIDE]), .q(fifo_rd_rst));
+    reset_sync #(.STAGES(1)) fifo_reset (.clk(clk), .arst(rst_early), .rst(fifo_match_rst));
+
+    assign fifo_rd_rst = fifo_match_rst || side_rst_match[SIDE];
 
     // link domain
     // The receiver sees the FIFO full without the link reset, which holds
