@@ -54,7 +54,11 @@ module sram_tx_buffer #(
   reset_sync #(.STAGES(3)) sync_eth_rst (.clk(clk_sram), .arst(eth_rst), .rst(eth_rst_in_sram));
 
   assign wr_side_rst = eth_rst_in_sram;
-  assign rd_side_rst = eth_rst;
+
+  // The read side runs on its own copy of the eth reset, which releases a
+  // cycle later. The write side leaves its reset at least two sram cycles
+  // after the eth reset ends, so the read side is out first.
+  reset_sync #(.STAGES(1)) read_reset_copy (.clk(clk_eth), .arst(eth_rst), .rst(rd_side_rst));
 
   // storage: record words in a block RAM, and a descriptor per datagram
   // (length, ring end pointer, sequence number)
@@ -191,8 +195,9 @@ module sram_tx_buffer #(
 
   assign slot_q    = slots[slot_rd[SW-1:0]][51:0];
   // A committed datagram is seen a cycle late, and after the end of a
-  // datagram the next one is looked for in the cycle after.
-  assign evt_valid = !rd_side_rst && available && !ended
+  // datagram the next one is looked for in the cycle after. The reset
+  // clears available, so it is not needed here.
+  assign evt_valid = available && !ended
                      && (phase != 2'd2 || queue_count != 3'd0);
   assign evt_data  = (phase == 2'd0) ? slot_q[31:0] :
                      (phase == 2'd1) ? {12'b0, slot_q[51:32]} : queue[queue_head][31:0];
