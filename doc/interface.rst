@@ -756,10 +756,12 @@ Its counters are 32 bits wide.
      - ``ACKS_STALE``: acknowledgements at or before ``acked``, ignored
 
 The counters saturate and clear with the sram domain. The pointers, the
-sequence numbers and the two RW registers do not. A counter read answers
-five to seven cycles after its access and counts the events up to a cycle
-between the access and the second after it. Every other access answers one
-cycle after it, and a write to a read-only register answers status 3.
+sequence numbers and the two RW registers do not. An access is decoded in
+the cycle after it arrives, as in the other register blocks. A counter read
+answers six to eight cycles after its access and counts the events up to a
+cycle between the one after the access and the third after it. Every other
+access answers two cycles after it, and a write to a read-only register
+answers status 3.
 Addresses in ``0x0600-0x06FF`` not listed here get status 1.
 
 Records for the statistics are kept in the eth domain. A scan starts at every

@@ -365,9 +365,10 @@ at most nine cycles after the request. It then drops the uncommitted datagram
 and sets ``read`` and ``sent`` to ``acked``, including an acknowledgement
 applied in that same cycle.
 
-An acknowledgement is taken from the FIFO, compared with ``acked`` and
-``high`` in that cycle, and applied in the next. The FIFO gives the next one
-only after that, so ``acked`` cannot move in between. Besides the sequence
+An acknowledgement is taken from the FIFO into a holding register, compared
+with ``acked`` and ``high`` in the next cycle, and applied in the one after.
+The next one is compared only after that, so ``acked`` cannot move in
+between. Besides the sequence
 number rules, an accepted acknowledgement must carry a ring pointer between
 ``acked`` and ``high``. Any other pointer cannot come from a correct host and
 is counted with the protocol errors. The retransmit timer counts whole

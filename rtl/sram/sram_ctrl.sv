@@ -78,6 +78,25 @@ module sram_ctrl (
     return $signed(a - b) < 0;
   endfunction
 
+  // ---------------------------------------------------------------- reset
+
+  // The domain reset comes from one flip-flop far away, so the controller
+  // runs on its own one-stage copy, which asserts with it and releases a
+  // cycle later. The record port's valid flags and the register port's
+  // first stage stay on the domain reset, because they must take a transfer
+  // in the first cycle after it. The copy starts set, so that simulation
+  // sees the controller in reset before the first clock edge, as the set
+  // input holds it in the device.
+  logic reset_stage = 1'b1;
+  logic rst;
+
+  always_ff @(posedge clk_sram or posedge sram_rst) begin
+    if (sram_rst) reset_stage <= 1'b1;
+    else          reset_stage <= 1'b0;
+  end
+
+  assign rst = reset_stage;
+
   // ---------------------------------------------------------------- configuration
 
   // Configuration registers keep their values through a reset of the domain.
@@ -98,7 +117,7 @@ module sram_ctrl (
   // of a reset on, and it clears itself once the size is taken.
   logic resize = 1'b0;
 
-  always_ff @(posedge clk_sram) resize <= ring_size != ring_size_cfg && !(sram_rst && resize);
+  always_ff @(posedge clk_sram) resize <= ring_size != ring_size_cfg && !(rst && resize);
 
   // ---------------------------------------------------------------- ring state
 
@@ -133,7 +152,7 @@ module sram_ctrl (
     .wr_stop  (ack_stop_unused),
     .wr_count (ack_wr_count_unused),
     .rd_clk   (clk_sram),
-    .rd_rst   (sram_rst),
+    .rd_rst   (rst),
     .rd_en    (ack_take),
     .rd_data  (ack_word),
     .rd_valid (ack_in),
@@ -142,10 +161,14 @@ module sram_ctrl (
 
   // ---------------------------------------------------------------- acknowledgement judge
 
-  // An acknowledgement is compared with acked and high in the cycle it is
-  // taken from the FIFO and applied in the next. The FIFO gives the next one
-  // only after that, so acked cannot move in between, and high only grows,
-  // which could only turn an acceptance into a refusal.
+  // An acknowledgement is first held in a register by the judge, so the
+  // FIFO's output does not cross to the carry chains in the same cycle. It
+  // is compared with acked and high in the cycle after and applied in the
+  // next. The next one is compared only after that, so acked cannot move in
+  // between, and high only grows, which could only turn an acceptance into
+  // a refusal.
+  logic        held_valid, judge;
+  logic [51:0] held_word;
   logic        apply_valid;
   logic [31:0] apply_seq;
   logic [19:0] apply_ptr;
@@ -155,19 +178,26 @@ module sram_ctrl (
   logic        ack_after_high;
   logic        ack_accept, ack_error, ack_stale, ack_passes;
 
-  assign ack_take = ack_in && !apply_valid;
+  assign ack_take = ack_in && !held_valid;
+  assign judge    = held_valid && !apply_valid;
 
   always_ff @(posedge clk_sram) begin
-    apply_valid <= ack_take && !sram_rst;
-    if (ack_take) begin
-      apply_seq         <= ack_word[31:0];
-      apply_ptr         <= ack_word[51:32];
+    if (rst) held_valid <= 1'b0;
+    else     held_valid <= ack_take || (held_valid && !judge);
+    if (ack_take) held_word <= ack_word;
+  end
+
+  always_ff @(posedge clk_sram) begin
+    apply_valid <= judge && !rst;
+    if (judge) begin
+      apply_seq         <= held_word[31:0];
+      apply_ptr         <= held_word[51:32];
       // "a after b" is the sign of b - a, which needs no zero test
-      apply_after_acked <= seq_before(acked_seq, ack_word[31:0]);
-      apply_after_high  <= seq_before(high_seq, ack_word[31:0]);
-      apply_ptr_inside  <= ((ack_word[51:32] - acked_ptr) & ring_mask) <= high_span;
-      apply_past_send   <= seq_before(send_seq, ack_word[31:0]);
-      apply_past_next   <= seq_before(send_seq_plus, ack_word[31:0]);
+      apply_after_acked <= seq_before(acked_seq, held_word[31:0]);
+      apply_after_high  <= seq_before(high_seq, held_word[31:0]);
+      apply_ptr_inside  <= ((held_word[51:32] - acked_ptr) & ring_mask) <= high_span;
+      apply_past_send   <= seq_before(send_seq, held_word[31:0]);
+      apply_past_next   <= seq_before(send_seq_plus, held_word[31:0]);
     end
     sent_moved   <= take_last;
     sent_rewound <= rewind_now;
@@ -185,9 +215,9 @@ module sram_ctrl (
   assign ack_after_high = apply_after_high;
 `endif
 
-  assign ack_accept = apply_valid && !sram_rst && apply_after_acked && !ack_after_high && apply_ptr_inside;
-  assign ack_error  = apply_valid && !sram_rst && apply_after_acked && (ack_after_high || !apply_ptr_inside);
-  assign ack_stale  = apply_valid && !sram_rst && !apply_after_acked;
+  assign ack_accept = apply_valid && !rst && apply_after_acked && !ack_after_high && apply_ptr_inside;
+  assign ack_error  = apply_valid && !rst && apply_after_acked && (ack_after_high || !apply_ptr_inside);
+  assign ack_stale  = apply_valid && !rst && !apply_after_acked;
   assign ack_passes = ack_accept && passes_sender;
 
   assign acked_next     = ack_accept ? apply_ptr : acked_ptr;
@@ -205,7 +235,7 @@ module sram_ctrl (
 
   // A write may follow a write or an idle cycle, a read a read or an idle
   // cycle (the read side keeps its own record of the last write).
-  assign write_slot = !sram_rst && !last_read;
+  assign write_slot = !rst && !last_read;
 
   // ---------------------------------------------------------------- writer
 
@@ -269,6 +299,9 @@ module sram_ctrl (
   assign fits_full_by = skid_valid ? skid_fits_by : rec_fits_by;
   assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
 
+  // The skid register loads whenever it is empty and the head holds, since
+  // its word counts only with skid_valid, so no handshake or reset is in
+  // its enable.
   always_ff @(posedge clk_sram) begin
     if (sram_rst) begin
       in_valid   <= 1'b0;
@@ -278,7 +311,7 @@ module sram_ctrl (
       if (in_load) skid_valid <= 1'b0;
       else if (rec_valid && rec_ready) skid_valid <= 1'b1;
     end
-    if (rec_valid && rec_ready && !in_load) begin
+    if (!skid_valid && !in_load) begin
       skid_data  <= rec_data;
       skid_first <= rec_first;
       skid_last  <= rec_last;
@@ -295,19 +328,20 @@ module sram_ctrl (
     end
   end
 
+  // The reduced header is put in whenever a header does not fit, before
+  // in_first and fits_header are known. A word that is then discarded
+  // reaches neither the SRAM nor the CRC, and this keeps those two
+  // decisions out of the path into crc_part.
   always_comb begin
     wr_wants    = 1'b0;
     wr_discards = 1'b0;
     wr_data     = in_data;
     wr_is_last  = 1'b0;
+    if (wr_state == WR_IDLE && !fits_full) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
     case (wr_state)
       WR_IDLE: begin
-        if (!in_first || (!fits_full && !fits_header)) begin
-          wr_discards = 1'b1;
-        end else begin
-          wr_wants = 1'b1;
-          if (!fits_full) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
-        end
+        if (!in_first || (!fits_full && !fits_header)) wr_discards = 1'b1;
+        else                                           wr_wants = 1'b1;
       end
       WR_FULL, WR_HEADER: wr_wants = 1'b1;
       WR_SKIP: begin
@@ -326,7 +360,7 @@ module sram_ctrl (
   assign write_waiting  = in_valid && wr_wants;
   assign wr_takes       = write_waiting && write_slot;
   assign issue_write    = wr_takes;
-  assign in_take        = in_valid && !sram_rst && (wr_discards || (wr_wants && write_slot));
+  assign in_take        = in_valid && !rst && (wr_discards || (wr_wants && write_slot));
   assign rec_ready      = !sram_rst && !skid_valid;
   assign write_ptr_next = wr_takes ? write_ptr_plus : write_ptr;
 
@@ -340,7 +374,7 @@ module sram_ctrl (
     free_less_two <= (acked_span - write_ptr_plus2) & ring_mask;
     took_word     <= wr_takes;
 
-    if (sram_rst) begin
+    if (rst) begin
       wr_state <= WR_IDLE;
     end else if (in_take) begin
       case (wr_state)
@@ -400,10 +434,10 @@ module sram_ctrl (
     logic [19:0]              line_ptr [COMMIT_STAGES];
 
     always_ff @(posedge clk_sram) begin
-      line[0]     <= commit_now && !sram_rst;
+      line[0]     <= commit_now && !rst;
       line_ptr[0] <= commit_now_ptr;
       for (int i = 1; i < COMMIT_STAGES; i++) begin
-        line[i]     <= line[i-1] && !sram_rst;
+        line[i]     <= line[i-1] && !rst;
         line_ptr[i] <= line_ptr[i-1];
       end
     end
@@ -462,11 +496,11 @@ module sram_ctrl (
       read_ready <= gap_enough && ({2'b0, buffer_free} > {8'b0, in_flight} + 12'd4);
     else
       read_ready <= gap_enough && ({2'b0, buffer_free} > {8'b0, in_flight} + 12'd3);
-    buffer_room <= buffer_slot && !buffer_rst && !rewind_now && !rewound && !sram_rst;
+    buffer_room <= buffer_slot && !buffer_rst && !rewind_now && !rewound && !rst;
     last_write  <= issue_write;
   end
 
-  assign read_wanted = read_ready && buffer_room && !rewind_pending && !sram_rst;
+  assign read_wanted = read_ready && buffer_room && !rewind_pending && !rst;
   assign issue_read  = read_wanted && !write_waiting && !last_write;
 
   assign take_word  = rd_valid && !rewind_pending && !buffer_rst;
@@ -483,7 +517,7 @@ module sram_ctrl (
 
   sram_tx_buffer tx_buffer (
     .clk_sram    (clk_sram),
-    .sram_rst    (sram_rst),
+    .sram_rst    (rst),
     .wr_side_rst (buffer_rst),
     .wr_en       (take_word),
     .wr_data     (rd_data),
@@ -503,7 +537,7 @@ module sram_ctrl (
   );
 
   always_ff @(posedge clk_sram) begin
-    if (sram_rst) begin
+    if (rst) begin
       in_flight      <= '0;
       rewind_pending <= 1'b0;
       collecting     <= 1'b0;
@@ -543,10 +577,10 @@ module sram_ctrl (
     timer_running <= (sent_ptr != acked_ptr) && !ack_accept && !rewind_now;
   end
 
-  assign timer_expired = timer_running && timer_due && !rewind_pending && !sram_rst && !ack_accept;
+  assign timer_expired = timer_running && timer_due && !rewind_pending && !rst && !ack_accept;
 
   always_ff @(posedge clk_sram) begin
-    if (sram_rst || !timer_running || ack_accept || timer_expired) begin
+    if (rst || !timer_running || ack_accept || timer_expired) begin
       us_prescale <= '0;
       timer_us    <= '0;
       timer_due   <= 1'b0;
@@ -565,7 +599,7 @@ module sram_ctrl (
   // ---------------------------------------------------------------- pointers
 
   always_ff @(posedge clk_sram) begin
-    if (sram_rst) begin
+    if (rst) begin
       if (resize) begin
         // A new ring size empties the ring. Records not yet acknowledged are
         // lost, and the next record takes the next number the host expects.
@@ -621,16 +655,16 @@ module sram_ctrl (
   // reset or one step on at each write, and 1 and 2 for a new ring size
   logic [19:0] plus_base, plus2_base;
 
-  assign plus_base  = sram_rst ? written_ptr : write_ptr_plus;
-  assign plus2_base = sram_rst ? written_ptr : write_ptr_plus2;
+  assign plus_base  = rst ? written_ptr : write_ptr_plus;
+  assign plus2_base = rst ? written_ptr : write_ptr_plus2;
 
   always_ff @(posedge clk_sram) begin
-    if (sram_rst && resize) begin
+    if (rst && resize) begin
       write_ptr_plus  <= 20'd1;
       write_ptr_plus2 <= 20'd2;
-    end else if (sram_rst || wr_takes) begin
+    end else if (rst || wr_takes) begin
       write_ptr_plus  <= (plus_base + 20'd1) & ring_mask;
-      write_ptr_plus2 <= (plus2_base + (sram_rst ? 20'd2 : 20'd1)) & ring_mask;
+      write_ptr_plus2 <= (plus2_base + (rst ? 20'd2 : 20'd1)) & ring_mask;
     end
   end
 
@@ -658,14 +692,14 @@ module sram_ctrl (
     cmd_addr  <= 19'(issue_write ? write_ptr : read_ptr) & 19'(ring_mask >> 1);
     cmd_data    <= wr_word;
     cmd_trailer <= wr_is_last;
-    last_read <= issue_read && !sram_rst;
+    last_read <= issue_read;
   end
 
   assign cmd_word = cmd_trailer ? {cmd_data[31:16], crc} : cmd_data;
 
   sram_phy phy (
     .clk             (clk_sram),
-    .rst             (sram_rst),
+    .rst             (rst),
     .cmd_valid       (cmd_valid),
     .cmd_write       (cmd_write),
     .cmd_addr        (cmd_addr),
@@ -714,9 +748,9 @@ module sram_ctrl (
   assign count_event[ACKS_STALE]      = ack_stale;
 
   always_ff @(posedge clk_sram) begin
-    busy_last <= busy && !sram_rst;
+    busy_last <= busy && !rst;
     occupancy <= (write_ptr - acked_ptr) & ring_mask;
-    if (sram_rst) occupancy_max <= '0;
+    if (rst) occupancy_max <= '0;
     else if (occupancy > occupancy_max) occupancy_max <= occupancy;
   end
 
@@ -726,7 +760,7 @@ module sram_ctrl (
 
   counter_bank #(.COUNT(12)) counters (
     .clk         (clk_sram),
-    .rst         (sram_rst),
+    .rst         (rst),
     .count_event (count_event),
     .read_stb    (count_stb),
     .read_index  (count_index),
@@ -736,57 +770,93 @@ module sram_ctrl (
 
   // ---------------------------------------------------------------- registers
 
-  // A counter is read from the counter bank, which answers four to six
-  // cycles later. Every other register answers in the cycle after the strobe.
-  logic        reg_owned, reg_writable, reg_counter;
-  logic [31:0] reg_value;
+  // Registers answer in two steps, as in the other register blocks. The
+  // access is decoded where it arrives from the bridge into a one-hot
+  // select, a counter read or a checked write, and answered a cycle later.
+  // A counter read goes to the counter bank from the decode register, and
+  // the bank answers four to six cycles after that. The first step stays on
+  // the domain reset, so an access in the first cycle after it is kept.
+  localparam int SELECTS = 12;
 
-  always_comb begin
-    reg_owned    = 1'b1;
-    reg_writable = 1'b0;
-    reg_counter  = 1'b0;
-    reg_value    = '0;
-    count_index  = '0;
-    case (reg_addr)
-      16'h0600: reg_value = {12'b0, write_ptr};
-      16'h0601: reg_value = {12'b0, written_ptr};
-      16'h0602: reg_value = {12'b0, read_ptr};
-      16'h0603: reg_value = {12'b0, sent_ptr};
-      16'h0604: reg_value = {12'b0, acked_ptr};
-      16'h0605: begin reg_counter = 1'b1; count_index = 4'(HEADER_ONLY); end
-      16'h0606: begin reg_counter = 1'b1; count_index = 4'(DROPPED); end
-      16'h0607: begin reg_counter = 1'b1; count_index = 4'(ACK_ERRORS); end
-      16'h0608: begin reg_value = timeout_us; reg_writable = 1'b1; end
-      16'h0609: begin reg_value = {27'b0, ring_size_cfg}; reg_writable = 1'b1; end
-      16'h060A: begin reg_counter = 1'b1; count_index = 4'(REWINDS); end
-      16'h060B: begin reg_counter = 1'b1; count_index = 4'(RECORDS_WRITTEN); end
-      16'h060C: begin reg_counter = 1'b1; count_index = 4'(RECORDS_SENT); end
-      16'h060D: begin reg_counter = 1'b1; count_index = 4'(WORDS_WRITTEN); end
-      16'h060E: begin reg_counter = 1'b1; count_index = 4'(WORDS_READ); end
-      16'h060F: reg_value = {12'b0, occupancy};
-      16'h0610: reg_value = {12'b0, occupancy_max};
-      16'h0611: begin reg_counter = 1'b1; count_index = 4'(CYCLES_DATA); end
-      16'h0612: begin reg_counter = 1'b1; count_index = 4'(CYCLES_BUSY); end
-      16'h0613: begin reg_counter = 1'b1; count_index = 4'(PARITY_ERRORS); end
-      16'h0614: reg_value = {12'b0, high_ptr};
-      16'h0615: reg_value = written_seq;
-      16'h0616: reg_value = acked_seq;
-      16'h0617: begin reg_counter = 1'b1; count_index = 4'(ACKS_STALE); end
-      default:  reg_owned = 1'b0;
+  logic               access_hit, access_refused, access_count;
+  logic [3:0]         access_index;
+  logic [SELECTS-1:0] select;
+  logic               write_timeout, write_ring;
+  logic [31:0]        write_value;
+  logic [31:0]        selected;
+
+  always_ff @(posedge clk_sram) begin
+    access_hit     <= 1'b0;
+    access_refused <= 1'b0;
+    access_count   <= 1'b0;
+    write_timeout  <= 1'b0;
+    write_ring     <= 1'b0;
+    select         <= '0;
+    write_value    <= reg_wdata;
+    if (reg_stb && !sram_rst && reg_addr[15:5] == 11'h030 && reg_addr[4:0] <= 5'h17) begin
+      access_hit <= 1'b1;
+      case (reg_addr[4:0])
+        5'h08: if (reg_we) write_timeout <= 1'b1; else select[5] <= 1'b1;
+        5'h09: if (reg_we) write_ring <= reg_wdata[31:5] == '0 && RING_SIZES[reg_wdata[4:0]];
+               else select[6] <= 1'b1;
+        5'h05, 5'h06, 5'h07, 5'h0A, 5'h0B, 5'h0C, 5'h0D, 5'h0E, 5'h11, 5'h12, 5'h13, 5'h17:
+          if (reg_we) access_refused <= 1'b1; else access_count <= 1'b1;
+        default: begin
+          if (reg_we) access_refused <= 1'b1;
+          else
+            case (reg_addr[4:0])
+              5'h00:   select[0]  <= 1'b1;
+              5'h01:   select[1]  <= 1'b1;
+              5'h02:   select[2]  <= 1'b1;
+              5'h03:   select[3]  <= 1'b1;
+              5'h04:   select[4]  <= 1'b1;
+              5'h0F:   select[7]  <= 1'b1;
+              5'h10:   select[8]  <= 1'b1;
+              5'h14:   select[9]  <= 1'b1;
+              5'h15:   select[10] <= 1'b1;
+              default: select[11] <= 1'b1;
+            endcase
+        end
+      endcase
+    end
+    case (reg_addr[4:0])
+      5'h05:   access_index <= 4'(HEADER_ONLY);
+      5'h06:   access_index <= 4'(DROPPED);
+      5'h07:   access_index <= 4'(ACK_ERRORS);
+      5'h0A:   access_index <= 4'(REWINDS);
+      5'h0B:   access_index <= 4'(RECORDS_WRITTEN);
+      5'h0C:   access_index <= 4'(RECORDS_SENT);
+      5'h0D:   access_index <= 4'(WORDS_WRITTEN);
+      5'h0E:   access_index <= 4'(WORDS_READ);
+      5'h11:   access_index <= 4'(CYCLES_DATA);
+      5'h12:   access_index <= 4'(CYCLES_BUSY);
+      5'h13:   access_index <= 4'(PARITY_ERRORS);
+      default: access_index <= 4'(ACKS_STALE);
     endcase
   end
 
-  assign count_stb = reg_stb && reg_counter && !reg_we && !sram_rst;
+  assign count_stb   = access_count && !rst;
+  assign count_index = access_index;
+
+  assign selected = (select[0]  ? {12'b0, write_ptr}     : '0) |
+                    (select[1]  ? {12'b0, written_ptr}   : '0) |
+                    (select[2]  ? {12'b0, read_ptr}      : '0) |
+                    (select[3]  ? {12'b0, sent_ptr}      : '0) |
+                    (select[4]  ? {12'b0, acked_ptr}     : '0) |
+                    (select[5]  ? timeout_us             : '0) |
+                    (select[6]  ? {27'b0, ring_size_cfg} : '0) |
+                    (select[7]  ? {12'b0, occupancy}     : '0) |
+                    (select[8]  ? {12'b0, occupancy_max} : '0) |
+                    (select[9]  ? {12'b0, high_ptr}      : '0) |
+                    (select[10] ? written_seq            : '0) |
+                    (select[11] ? acked_seq              : '0);
 
   always_ff @(posedge clk_sram) begin
-    reg_ack    <= (reg_stb && reg_owned && !count_stb && !sram_rst) || (count_valid && !sram_rst);
-    reg_status <= (reg_we && !reg_writable && !count_valid) ? 2'd3 : 2'd0;
-    reg_rdata  <= count_valid ? count_value : reg_we ? '0 : reg_value;
-    if (reg_stb && reg_we && !sram_rst) begin
-      if (reg_addr == 16'h0608) timeout_us <= reg_wdata;
-      if (reg_addr == 16'h0609 && reg_wdata[31:5] == '0 && RING_SIZES[reg_wdata[4:0]])
-        ring_size_cfg <= reg_wdata[4:0];
-    end
+    reg_ack    <= ((access_hit && !access_count) || count_valid) && !rst;
+    reg_status <= access_refused ? 2'd3 : 2'd0;
+    reg_rdata  <= count_valid ? count_value : selected;
+    if (write_timeout && !rst) timeout_us    <= write_value;
+    if (write_ring && !rst)    ring_size_cfg <= write_value[4:0];
   end
 
 endmodule
