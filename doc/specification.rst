@@ -388,8 +388,9 @@ leave through a dual-clock record buffer into the sram domain.
 The timing block announces an accept (``acc_start``) in the cycle after the
 last nibble of its crossing number arrives, and judges it two cycles later,
 when the check nibble has arrived (``acc_end`` with ``acc_ok``). The queue
-takes the accept at ``acc_start`` into one of 16 slots. A slot waits until its
-window is ready:
+registers the accept and its window ends at ``acc_start`` and writes them into
+one of 16 slots in the next cycle, which is still before ``acc_end``. A slot
+waits until its window is ready:
 
 - every track of the window is past its output crossing, that is, the
   board's crossing is at least ``x + h + 155`` (a track arrives at most 120
@@ -403,7 +404,7 @@ A window whose oldest crossing is 224 crossings old is read whatever its lanes
 say, to leave time for the reads. Of the ready slots, the one whose oldest
 crossing ``x - h`` is closest to reuse goes first, through a pipelined
 comparison tree of three cycles. An accept that is ready as it arrives, while
-no other slot is, is offered to the reader two cycles after its
+no other slot is, is offered to the reader three cycles after its
 ``acc_start``. Accepts later than about 155 crossings are ready on arrival, so
 the largest lags take this path.
 
@@ -519,7 +520,7 @@ word once, after its selection of the bank. In the cycle after a pop a FIFO's
 first entry holds the beat that was taken, so the assembly selects the beat
 from the sixteen first entries a cycle after the take. The counters are
 advanced by a scanner from small pending counts, so a register read is
-answered four cycles after its strobe. The out-of-context synthesis and
+answered five cycles after its strobe. The out-of-context synthesis and
 timing are in the builder's run record.
 
 Resets
@@ -1133,7 +1134,7 @@ therefore arrive within
 cost ten of the cycles the plan counted from the start nibble. We take the
 extra five crossings of the lane's receive delay in return.
 
-A late accept is taken by an idle reader two cycles after its ``acc_start``,
+A late accept is taken by an idle reader three cycles after its ``acc_start``,
 its first request leaves in the next cycle, and a free bank's header reaches
 the builder six cycles after that, through the crossbar's grant register and slices (measured with
 the crossbar and a bank model that keeps the bank's timing). A free bank then answers
@@ -1148,13 +1149,13 @@ one accept at ``L = 240`` and ``h = 2``:
      - Arrival (cycles)
      - Last crossing in time
    * - free, at most one cluster per crossing
-     - ``9 + 2j``
-     - every one, 15 cycles to spare
+     - ``10 + 2j``
+     - every one, 14 cycles to spare
    * - engines waiting, one request in four cycles
-     - ``9 + 4j``
+     - ``10 + 4j``
      - ``j <= 7``, so every one for ``h`` up to 3
    * - free, eight clusters in every crossing
-     - ``9 + 9j``
+     - ``10 + 9j``
      - ``j <= 2``
 
 A fully occupied window at the largest lag loses its last two crossings. They

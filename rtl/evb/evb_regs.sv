@@ -3,7 +3,8 @@
 // pending count, and a scanner visits one counter a cycle, reads it in one
 // cycle and writes it back, one higher, in the next. A read first sends
 // the scanner to the counter it asks for, so the value read includes every
-// event up to the read.
+// event up to the read. The events and the access are registered where
+// they arrive, both a cycle late, so that still holds.
 module evb_regs (
   input  logic        clk,
   input  logic        rst,
@@ -29,7 +30,8 @@ module evb_regs (
   // counters in address order, the high-water mark at 0x0506 left out
   logic [7:0] bump;
 
-  assign bump = {queue_full, log_overflow, dropped_full, too_long, truncated, abandoned, reused, built};
+  always_ff @(posedge clk)
+    bump <= rst ? '0 : {queue_full, log_overflow, dropped_full, too_long, truncated, abandoned, reused, built};
 
   // The write data is not used, because every register here is read-only.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -39,13 +41,15 @@ module evb_regs (
   assign ignored = reg_wdata;
 
   // access decode
-  logic       ours, asked, is_mark;
+  logic       asked, is_mark, asked_write;
   logic [2:0] asked_index;
 
-  assign ours        = reg_addr[15:4] == 12'h050 && reg_addr[3:0] <= 4'd8;
-  assign is_mark     = reg_addr[3:0] == 4'd6;
-  assign asked_index = reg_addr[3] ? 3'd7 : (reg_addr[2:0] == 3'd7 ? 3'd6 : reg_addr[2:0]);
-  assign asked       = !rst && reg_stb && ours;
+  always_ff @(posedge clk) begin
+    asked       <= !rst && reg_stb && reg_addr[15:4] == 12'h050 && reg_addr[3:0] <= 4'd8;
+    is_mark     <= reg_addr[3:0] == 4'd6;
+    asked_index <= reg_addr[3] ? 3'd7 : (reg_addr[2:0] == 3'd7 ? 3'd6 : reg_addr[2:0]);
+    asked_write <= reg_we;
+  end
 
   // Events of one counter come at least ten cycles apart, and the scanner
   // comes round every eight or nine, so a pending count of three is ample.
@@ -84,7 +88,7 @@ module evb_regs (
     end
   end
 
-  // The answer comes four cycles after the strobe, once the counter has
+  // The answer comes five cycles after the strobe, once the counter has
   // been written back.
   logic [2:0] answer;
   logic       answer_mark, answer_write;
@@ -94,7 +98,7 @@ module evb_regs (
     answer <= rst ? 3'b000 : {answer[1:0], asked};
     if (asked) begin
       answer_mark  <= is_mark;
-      answer_write <= reg_we;
+      answer_write <= asked_write;
       answer_index <= asked_index;
     end
     reg_ack    <= !rst && answer[2];
