@@ -365,10 +365,11 @@ at most nine cycles after the request. It then drops the uncommitted datagram
 and sets ``read`` and ``sent`` to ``acked``, including an acknowledgement
 applied in that same cycle.
 
-An acknowledgement is taken from the FIFO into a holding register, compared
-with ``acked`` and ``high`` in the next cycle, and applied in the one after.
-The next one is compared only after that, so ``acked`` cannot move in
-between. Besides the sequence
+An acknowledgement is taken from the FIFO into a holding register. Its ring
+offset from ``acked`` is formed in the next cycle, it is compared with
+``acked`` and ``high`` in the cycle after that, and applied in the one after.
+No acknowledgement is compared in an apply cycle or the cycle after it, so
+``acked`` cannot move between the offset and the apply. Besides the sequence
 number rules, an accepted acknowledgement must carry a ring pointer between
 ``acked`` and ``high``. Any other pointer cannot come from a correct host and
 is counted with the protocol errors. The retransmit timer counts whole

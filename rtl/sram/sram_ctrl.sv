@@ -162,13 +162,15 @@ module sram_ctrl (
   // ---------------------------------------------------------------- acknowledgement judge
 
   // An acknowledgement is first held in a register by the judge, so the
-  // FIFO's output does not cross to the carry chains in the same cycle. It
-  // is compared with acked and high in the cycle after and applied in the
-  // next. The next one is compared only after that, so acked cannot move in
-  // between, and high only grows, which could only turn an acceptance into
-  // a refusal.
-  logic        held_valid, judge;
+  // FIFO's output does not reach the carry chains. Its ring offset from
+  // acked is formed in the next cycle, and it is compared with acked and
+  // high in the cycle after that and applied in the next. No judgement is
+  // made in an apply cycle or the one after, so acked does not move from
+  // the offset to the apply, and high_span has caught up with acked. high
+  // only grows, which could only turn an acceptance into a refusal.
+  logic        held_valid, held_aged, judge, apply_last;
   logic [51:0] held_word;
+  logic [19:0] held_offset;
   logic        apply_valid;
   logic [31:0] apply_seq;
   logic [19:0] apply_ptr;
@@ -179,11 +181,14 @@ module sram_ctrl (
   logic        ack_accept, ack_error, ack_stale, ack_passes;
 
   assign ack_take = ack_in && !held_valid;
-  assign judge    = held_valid && !apply_valid;
+  assign judge    = held_aged && !apply_valid && !apply_last;
 
   always_ff @(posedge clk_sram) begin
     if (rst) held_valid <= 1'b0;
     else     held_valid <= ack_take || (held_valid && !judge);
+    held_aged   <= held_valid && !judge && !rst;
+    apply_last  <= apply_valid;
+    held_offset <= (held_word[51:32] - acked_ptr) & ring_mask;
     if (ack_take) held_word <= ack_word;
   end
 
@@ -195,7 +200,7 @@ module sram_ctrl (
       // "a after b" is the sign of b - a, which needs no zero test
       apply_after_acked <= seq_before(acked_seq, held_word[31:0]);
       apply_after_high  <= seq_before(high_seq, held_word[31:0]);
-      apply_ptr_inside  <= ((held_word[51:32] - acked_ptr) & ring_mask) <= high_span;
+      apply_ptr_inside  <= held_offset <= high_span;
       apply_past_send   <= seq_before(send_seq, held_word[31:0]);
       apply_past_next   <= seq_before(send_seq_plus, held_word[31:0]);
     end
@@ -360,7 +365,9 @@ module sram_ctrl (
   assign write_waiting  = in_valid && wr_wants;
   assign wr_takes       = write_waiting && write_slot;
   assign issue_write    = wr_takes;
-  assign in_take        = in_valid && !rst && (wr_discards || (wr_wants && write_slot));
+  // Every state wants exactly the words it does not discard, so the head
+  // moves on with a free slot or a discard, and wr_wants stays out of it.
+  assign in_take        = in_valid && !rst && (wr_discards || write_slot);
   assign rec_ready      = !sram_rst && !skid_valid;
   assign write_ptr_next = wr_takes ? write_ptr_plus : write_ptr;
 
@@ -473,7 +480,7 @@ module sram_ctrl (
   // and the buffer room less reads in flight fall only by that read, the
   // buffer's free count may be a word high, and a rewind blocks the cycle
   // and the one after, when read has just jumped.
-  logic        last_issue, gap_enough, rewound;
+  logic        last_issue, rewound;
 
   // The gap itself is registered, so it is two cycles old when used, and
   // the reads of those two cycles are taken off.
@@ -483,19 +490,17 @@ module sram_ctrl (
     rewound    <= rewind_now;
   end
 
-  always_comb begin
-    case ({last_issue, issue_read})
-      2'b00:   gap_enough = read_gap != 20'd0;
-      2'b11:   gap_enough = read_gap[19:2] != '0 || read_gap[1:0] == 2'd3;
-      default: gap_enough = read_gap[19:1] != '0;
-    endcase
-  end
+  // Both outcomes are formed from registers, and this cycle's read only
+  // picks one of them.
+  logic gap_if_read, gap_if_idle, room_if_read, room_if_idle;
+
+  assign gap_if_read  = last_issue ? (read_gap[19:2] != '0 || read_gap[1:0] == 2'd3) : read_gap[19:1] != '0;
+  assign gap_if_idle  = last_issue ? read_gap[19:1] != '0 : read_gap != 20'd0;
+  assign room_if_read = {2'b0, buffer_free} > {8'b0, in_flight} + 12'd4;
+  assign room_if_idle = {2'b0, buffer_free} > {8'b0, in_flight} + 12'd3;
 
   always_ff @(posedge clk_sram) begin
-    if (issue_read)
-      read_ready <= gap_enough && ({2'b0, buffer_free} > {8'b0, in_flight} + 12'd4);
-    else
-      read_ready <= gap_enough && ({2'b0, buffer_free} > {8'b0, in_flight} + 12'd3);
+    read_ready <= issue_read ? gap_if_read && room_if_read : gap_if_idle && room_if_idle;
     buffer_room <= buffer_slot && !buffer_rst && !rewind_now && !rewound && !rst;
     last_write  <= issue_write;
   end
@@ -642,11 +647,14 @@ module sram_ctrl (
         if (take_last) begin
           sent_ptr <= record_end;
           send_seq <= send_seq_plus;
-          if (at_high) begin
-            high_ptr <= record_end;
-            high_seq <= send_seq_plus;
-          end
         end
+      end
+
+      // A word is taken only with no rewind pending, so take_last never
+      // meets rewind_now, and high's enable leaves the rewind out.
+      if (take_last && at_high) begin
+        high_ptr <= record_end;
+        high_seq <= send_seq_plus;
       end
     end
   end
