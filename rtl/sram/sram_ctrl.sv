@@ -106,9 +106,12 @@ module sram_ctrl (
   logic [19:0] ring_mask = 20'hFFFFF;
   logic [19:0] ring_span = 20'h80000;
 
+  // mask and span decoded bit by bit, with no adder or shifter
   always_ff @(posedge clk_sram) begin
-    ring_mask <= 20'((21'd1 << (ring_size + 5'd1)) - 21'd1);
-    ring_span <= 20'(20'd1 << ring_size);
+    for (int i = 0; i < 20; i++) begin
+      ring_mask[i] <= 5'(i) <= ring_size;
+      ring_span[i] <= 5'(i) == ring_size;
+    end
   end
 
   // A new ring size is taken in a reset of the domain. Whether it differs is
