@@ -139,9 +139,57 @@ setup     0.00 16.15 Source assemble.step_TRELLIS_FF_Q_3.CE
 ```
 
 The direct offer and the registered offer each cost a cycle of the reuse
-margin. A late accept's first header now reaches the builder nine cycles
-after `acc_start`, where the first design took seven, and the accept rules of the
+margin. A late accept's first header now reaches the builder ten cycles
+after `acc_start`, where the first design took seven (nine until the slot
+write moved a cycle later in the timing rounds below), and the accept rules of the
 specification (Bank reuse and accepts) were measured with that design.
+
+## Timing rounds after the eleventh full run
+
+The eleventh full run put the match clock's worst builder paths at the long
+nets from the register bus, the timing block's half-width setting and the
+engines' status into the queue's and the register block's logic. Two rounds
+moved each of them behind a register where it arrives. In the first, the
+half-width is registered at the builder and the accept's window ends are
+formed at `acc_start`, so the slot is written a cycle later; the record
+buffer is read through a fabric register; the reader keeps a request
+register per bank and judges the crossing marks a cycle earlier; and the
+return FIFOs flag their own room. In the second, the register block
+(`evb_regs`) registers the counter events and the access decode as they
+arrive, and answers five cycles after the strobe instead of four. A read
+still counts every event up to its strobe, because both sides moved by the
+same cycle.
+
+The figures are from `make evb-ooc` (seeds 1 and 2, match clock at
+106.95 MHz). The first line was made from a copy of the tree at 67567ff, the
+design of the eleventh run.
+
+| Commit | clk seed 1 (MHz) | clk seed 2 (MHz) | sram_clk (MHz) | out_clk (MHz) |
+|---|---|---|---|---|
+| 67567ff, before the rounds | 104.00 | 97.59 | 212.9 / 247.5 | 294.2 / 340.3 |
+| fc007c9, after the first round | 104.25 | 109.28 | 166.3 / 165.5 | 349.3 / 316.9 |
+| a20bb8f, after the second round | 111.48 | 109.29 | 166.7 / 167.8 | 372.7 / 329.9 |
+
+The builder now meets 106.95 MHz on both seeds. The worst match-clock paths
+left are the arrival's wait in the queue (seed 1, 8.97 ns), where
+`write_newest` goes through the two carry chains of the age and the limit
+compare into `slot_wait`, and the assembly's cut and keep decision on a beat
+into `write_at` (seed 2, 9.15 ns):
+
+```
+clk-to-q  0.46  0.46 Source assemble.beat_TRELLIS_FF_Q_16.Q
+...
+setup     0.00  9.15 Source assemble.write_at_TRELLIS_FF_Q_7.DI
+```
+
+The sram clock fell from above 210 MHz to 166 MHz in the first round.
+Before it the record buffer's block RAM output left the builder untimed, and
+now it goes into a fabric register inside the builder, so the block's
+5.05 ns clock to output and about 1 ns of routing set the clock. It still
+meets 160 MHz. The primitive window test
+in the assembly, its IDLE load from the slot fields and the queue's pick
+tree were not changed in these rounds. None of them is the worst path
+on either seed.
 
 ## Not checked
 

@@ -44,6 +44,80 @@ A further step decided the writer's handling of a word as it entered the input r
 
 The early runs also found two faults that the unit testbench then confirmed: the read-in-flight counter had three bits for up to eight reads, and the transmit buffer could overrun its sixteen descriptor slots with reads already in flight.
 
+## Timing rounds after the eleventh full run
+
+In the eleventh full run the sram clock reached only 80 to 85 MHz. Its worst
+paths began outside the controller: the register bus bridge's address and
+the domain reset from the reset block crossed the die (3.9 to 4.3 ns nets)
+and then went through the register decode, the counter bank's read index,
+the writer's input stage and the skid register's enable. Two rounds put a
+register at the controller's end of each such net and shortened what came
+after it.
+
+The first round read the record buffer through a fabric register, made the
+writer's fit compares on both input registers, and registered the ring size
+change flag. The second round made these changes:
+
+- The register port decodes an access into a one-hot select where it
+  arrives and answers a cycle later, as the other register blocks do. A
+  counter read goes to the counter bank from the decode register. Reads of
+  the pointers and settings now answer two cycles after the access and
+  counter reads six to eight.
+- The controller runs on its own one-stage reset copy (`reset_stage`, kept
+  in synthesis), which releases a cycle after the domain reset. The record
+  port's valid flags and the register decode stay on the domain reset, so a
+  header and a register access in the first cycle after a reset are still
+  taken. The skid register loads with no handshake or reset in its enable,
+  and the transmit buffer's eth side has its own copy of the eth reset.
+- The reduced header is put in whenever a header does not fit, so
+  `in_first` and `fits_header` no longer reach `crc_part`.
+- An acknowledgement is held in a register, its ring offset from `acked` is
+  registered a cycle before the compare with `high_span`, and no
+  judgement is made in an apply cycle or the one after. This also fixed an
+  old inexactness: `high_span` could be one apply behind `acked`, which let
+  a pointer up to that step past `high` pass.
+- The writer's head moves on with a free slot or a discard, because every
+  state wants exactly the words it does not discard. `high`'s update leaves
+  out the rewind, which can never meet `take_last`. The read room is formed
+  for both outcomes from registers and picked by this cycle's read. The
+  ring mask and span are decoded from the ring size bit by bit.
+
+The unit testbench gave the same counts (words moved, datagrams, rewinds)
+before and after the exact rewrites, and it passes after every change.
+
+Figures from `make sram-ooc` (seeds 1 and 2, sram clock at 160 MHz, eth
+clock at 167 MHz, last report of each clock). The first line was made from
+a copy of the tree at 67567ff, the design of the eleventh run.
+
+| Commit | clk_sram seed 1 | clk_sram seed 2 | clk_eth seed 1 | clk_eth seed 2 |
+|---|---|---|---|---|
+| 67567ff, before the rounds | 134.25 | 134.25 | 195.89 | 196.35 |
+| bb1c508, after the first round | 140.39 | 132.86 | 194.10 | 189.86 |
+| 2429666, register port, reset copy, header, ack hold | 132.38 | 131.27 | 220.26 | 215.47 |
+| c11a7d5 without the offset stage (not committed) | 148.02 | 150.90 | 224.37 | 194.67 |
+| c11a7d5 | 143.99 | 142.27 | 214.18 | 213.72 |
+| 5c084b2, mask and span decoded | 140.75 | 140.04 | 183.59 | 204.08 |
+
+The figures move by up to 10 MHz between runs whose changes are small,
+because the placer spreads the design differently each time and 75 to 80 %
+of every worst path is routing. The worst sram paths of the last run are
+7.1 ns long with about 1.5 ns of logic: the head word's `in_first` through
+the read decision into `in_flight` (seed 1), and `rd_valid` through
+`take_last` into `high_ptr`'s set/reset input (seed 2):
+
+```
+clk-to-q  0.46  0.46 Source phy.rd_valid_TRELLIS_FF_Q.Q
+...
+setup     0.36  7.14 Source high_ptr_TRELLIS_FF_Q_4.LSR
+1.86 ns logic, 5.28 ns routing
+```
+
+Yosys maps the controller to 1,789 LUT4, 471 carry cells, 2,028 flip-flops,
+46 distributed RAMs and the PDPW16KD (1,896, 435, 1,899 at 67567ff). The
+design's own 120 MHz is met with about 15 % to spare out of context. What
+the long nets to the bridge and the reset block do in the full design is
+left to the next full run.
+
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is unchecked. The paths to and from the pins are not part of this run. The clock-domain crossings (gray pointers of the transmit buffer and of the acknowledgement FIFO, the eth reset synchronizer) are reported but not constrained. Seeds 3 and 4 were run only on the final netlist.
