@@ -56,6 +56,7 @@ clone with an empty HOME, beside place-and-route runs on the same machine
 | `reset-keep-check` | the count of kept reset flip-flops on four copies of one reset; the same copies without the keep attribute must fail |
 | `pnr-hold-check` | the place-and-route summary's hold result on one register pair: a flagged hold violation, a clock derived through logic, a cut log and a missing log must each fail the seed |
 | `sta-check` | the endpoint analysis of a routed design (`pnr/sta.py`, from nextpnr's SDF) on a small design agrees with nextpnr's worst paths; the same SDF with slower wires, with an unreadable line and a missing SDF must fail |
+| `tie-cells-check` | the step that gives each flip-flop with a constant data input its own constant LUT4 for place and route (`syn/tie_cells.py`): two such flip-flops tied and packed; a tie of the wrong value and a tie shared by two flip-flops must fail |
 | `planted` | the seven planted bugs of `tests/planted/bugs.tsv` in copies of the design and constraints, each of which its check must catch |
 
 The full-size runs are `make full`, outside CI: four nextpnr seeds side by
