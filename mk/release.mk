@@ -51,12 +51,13 @@ netlist-planted: $(IMPL)/trg_top_chains.json
 CDC_CHECK   := $(PYTHON) pnr/cdc_check.py --spec doc/specification.rst
 CDC_REPORTS  = $(foreach s,$(PNR_SEEDS),$(IMPL)/seed$(s)/report.json)
 CDC_LISTS    = $(foreach s,$(PNR_SEEDS),--endpoints $(IMPL)/seed$(s)/crossings.json)
+CDC_LIST_1   = --endpoints $(IMPL)/seed$(firstword $(PNR_SEEDS))/crossings.json
 
 cdc-check: $(IMPL)/seeds.done
 	mkdir -p $(RELEASE)
 	! $(CDC_CHECK) --tighten 0.1 $(firstword $(CDC_REPORTS)) > $(RELEASE)/cdc_tight.out
 	grep -q 'exceeds the bound 0.1 ns' $(RELEASE)/cdc_tight.out
-	! $(CDC_CHECK) --tighten 0.1 $(firstword $(CDC_REPORTS)) $(firstword $(CDC_LISTS)) > $(RELEASE)/cdc_tight_lists.out
+	! $(CDC_CHECK) --tighten 0.1 $(firstword $(CDC_REPORTS)) $(CDC_LIST_1) > $(RELEASE)/cdc_tight_lists.out
 	grep -q 'exceeds the bound 0.1 ns' $(RELEASE)/cdc_tight_lists.out
 	echo '{"paths": []}' > $(RELEASE)/cdc_no_endpoints.json
 	! $(CDC_CHECK) $(firstword $(CDC_REPORTS)) --endpoints $(RELEASE)/cdc_no_endpoints.json > $(RELEASE)/cdc_no_endpoints.out
