@@ -6,8 +6,8 @@ HIT_OOC   := $(BUILD)/hit_ooc
 # stays at 25 %), so the seeds are fixed and each run is bounded.
 HIT_PNR   := timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
 
-.PHONY: hit-lint hit-unit hit-ooc hit-lockstep
-CI_TARGETS += hit-lint hit-unit
+.PHONY: hit-lint hit-unit hit-ooc hit-lockstep streak-proof
+CI_TARGETS += hit-lint hit-unit streak-proof
 
 hit-lint:
 	verilator --lint-only -Wall --top-module hit_path tb/unit/hit/lint.vlt $(HIT_FILES) sim/cells/PDPW16KD.sv \
@@ -40,3 +40,16 @@ hit-ooc:
 	$(HIT_PNR) --seed 1 --freq 160 --json $(HIT_OOC)/lane.json -l $(HIT_OOC)/lane_pnr.log > /dev/null 2>&1 & lane=$$!; \
 	status=0; wait $$bank || status=1; wait $$lane || status=1; \
 	grep "Max frequency" $(HIT_OOC)/bank_pnr.log $(HIT_OOC)/lane_pnr.log | tail -n 2; exit $$status
+
+# The receiver's streaks as saturating counters against shift registers of
+# ones, for the three sizes it uses, proved by induction to agree in every
+# state; a counter that stops one short must fail.
+STREAK_PROOF = yosys -q -l $(BUILD)/streak/n$(1)_m$(2).log -p "read_verilog -sv -formal tests/cases/streak/streak_pair.sv; \
+  chparam -set N $(1) -set MUTATE $(2) streak_pair; prep -top streak_pair; async2sync; \
+  sat -tempinduct -prove-asserts -verify -set-init-zero -seq 1 -maxsteps 40"
+
+streak-proof: tests/cases/streak/streak_pair.sv
+	rm -rf $(BUILD)/streak && mkdir -p $(BUILD)/streak
+	$(foreach n,3 15 16,$(call STREAK_PROOF,$(n),0) && grep -q 'Induction step proven' $(BUILD)/streak/n$(n)_m0.log &&) true
+	$(foreach n,3 15 16,! $(call STREAK_PROOF,$(n),1) > /dev/null 2>&1 &&) true
+	@echo "streak-proof: counters equal to shift registers of ones for 3, 15 and 16; a short counter caught"

@@ -277,9 +277,9 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [11:0] first;
   logic [3:0]  prev_offset;
   logic        have_prev;
-  logic [15:0] hit_count;      // one bit more per hit, from bit 0
-  logic [2:0]  bad_streak;     // the same for bad frames
-  logic [14:0] code_streak;    // the same for code errors
+  logic [4:0]  hit_count;      // hits of the frame, up to 16
+  logic [1:0]  bad_streak;     // bad frames in a row, up to 3
+  logic [3:0]  code_streak;    // code errors in a row, up to 15
   logic [7:0]  silence;
   logic        silent;
   logic        loss_pending;
@@ -342,7 +342,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_valid          <= word_valid && !rst;
     chk_kind           <= word_kind;
     chk_code_error     <= word_code_error;
-    chk_code_loss      <= word_code_error && code_streak[14];
+    chk_code_loss      <= word_code_error && &code_streak;
     chk_crc_ok         <= word_crc_ok;
     chk_value          <= word_kind == W_IDLE ? idle_value : last;
     chk_idle_back      <= idle_step[11];
@@ -353,7 +353,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_sof_offset     <= idle_step;
     chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
     chk_hit_range      <= in_window(hit_offset[7:0]);
-    chk_hit_order      <= !hit_count[15] && (!have_prev || hit_offset[3:0] >= prev_offset);
+    chk_hit_order      <= !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
     chk_hit_offset     <= hit_offset[3:0];
     chk_closes         <= word_kind inside {W_IDLE, W_SOF, W_EOF};
     chk_end_good       <= word_kind == W_EOF && word_crc_ok && in_window(hit_offset[7:0]);
@@ -372,7 +372,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   // written apart from the parser to keep them shallow. A frame is only open
   // while the lane is up, and the limits are tested on the old counts.
   assign bad_end       = chk_valid && in_frame && chk_closes && !(chk_end_good && !frame_bad);
-  assign lost          = (chk_valid && chk_code_loss) || (bad_end && bad_streak[2]) || silent;
+  assign lost          = (chk_valid && chk_code_loss) || (bad_end && &bad_streak) || silent;
   assign wake          = !(fifo_wr && fifo_full) && !loss_pending && aligned && chk_valid && chk_kind == W_IDLE &&
                          chk_crc_ok;
   assign silence_clear = up ? (chk_valid && (chk_kind == W_IDLE || chk_kind == W_SOF)) || lost : wake || silent;
@@ -554,20 +554,18 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     end
   end
 
-  // Streak counts are shift registers of ones, which need no adder and no
-  // limit compare. A full one stays full until it is cleared.
+  // Streak counts stop when full and stay full until cleared. They are
+  // small counters rather than shift registers of ones, because the placer
+  // left the middle of such a chain far from the receiver.
   always_ff @(posedge clk) begin
-    if (rst || load_frame) hit_count[15:1] <= '0;
-    else if (hit_counted)  hit_count[15:1] <= hit_count[14:0];
-    hit_count[0] <= !rst && !load_frame && (hit_counted || hit_count[0]);
+    if (rst || load_frame)                    hit_count <= '0;
+    else if (hit_counted && !hit_count[4])    hit_count <= hit_count + 5'd1;
 
-    if (rst || code_clear)  code_streak[14:1] <= '0;
-    else if (code_counted)  code_streak[14:1] <= code_streak[13:0];
-    code_streak[0] <= !rst && !code_clear && (code_counted || code_streak[0]);
+    if (rst || code_clear)                    code_streak <= '0;
+    else if (code_counted && !(&code_streak)) code_streak <= code_streak + 4'd1;
 
-    if (rst || bad_clear) bad_streak[2:1] <= '0;
-    else if (bad_end)     bad_streak[2:1] <= bad_streak[1:0];
-    bad_streak[0] <= !rst && !bad_clear && (bad_end || bad_streak[0]);
+    if (rst || bad_clear)                     bad_streak <= '0;
+    else if (bad_end && !(&bad_streak))       bad_streak <= bad_streak + 2'd1;
   end
 
   // The silence count is a maximal 8-bit LFSR, and the limit is flagged a

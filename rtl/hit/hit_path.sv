@@ -189,8 +189,20 @@ module hit_path import trg_pkg::*; (
     );
 
     // clustering
+    // The offset table's port is registered at each lane, because the
+    // register block's address and data reach all sixteen blocks across the
+    // die. A read-back is then ready four cycles after its address.
     logic                cmd_valid, cmd_ready;
     hit_pkg::bank_cmd_t  cmd;
+    logic                lane_offset_we;
+    logic [11:0]         lane_offset_addr;
+    logic [3:0]          lane_offset_data;
+
+    reg_copy #(.W(17)) table_copy (
+      .clk (clk),
+      .d   ({offset_we && table_addr[15:12] == 4'(lane), table_addr[11:0], table_wdata[3:0]}),
+      .q   ({lane_offset_we, lane_offset_addr, lane_offset_data})
+    );
 
     hit_cluster #(.REGION(lane)) cluster (
       .clk         (clk),
@@ -202,9 +214,9 @@ module hit_path import trg_pkg::*; (
       .walk_addr    (table_addr[3:0]),
       .walk_data    (table_wdata),
       .walk_rdata   (walk_each[lane]),
-      .offset_we    (offset_we && table_addr[15:12] == 4'(lane)),
-      .offset_addr  (table_addr[11:0]),
-      .offset_data  (table_wdata[3:0]),
+      .offset_we    (lane_offset_we),
+      .offset_addr  (lane_offset_addr),
+      .offset_data  (lane_offset_data),
       .offset_rdata (offset_each[lane]),
       .cmd_valid   (cmd_valid),
       .cmd         (cmd),

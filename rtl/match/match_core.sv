@@ -199,20 +199,23 @@ module match_core import trg_pkg::*, match_pkg::*; (
   always_ff @(posedge clk) job_started <= !rst && |engine_start;
 
   // aborted jobs
-  logic [3:0] aborts_now;
+  // The engines' flags are registered and counted a cycle later, and the
+  // sum saturates on its carry, because the flags come from across the die.
+  logic [N_ENGINES-1:0] abort_seen;
+  logic [3:0]           aborts_now;
+  logic [32:0]          aborted_sum;
 
-  always_comb begin
-    aborts_now = '0;
-    for (int e = 0; e < N_ENGINES; e++) aborts_now += 4'(engine_abort[e]);
+  always_ff @(posedge clk) begin
+    abort_seen <= rst ? '0 : engine_abort;
+    aborts_now <= rst ? '0 : 4'($countones(abort_seen));
   end
 
+  assign aborted_sum = {1'b0, jobs_aborted} + 33'(aborts_now);
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      jobs_aborted <= '0;
-    else if (jobs_aborted > 32'hFFFF_FFFF - 32'(aborts_now))
-      jobs_aborted <= '1;
-    else
-      jobs_aborted <= jobs_aborted + 32'(aborts_now);
+    if (rst)                  jobs_aborted <= '0;
+    else if (aborted_sum[32]) jobs_aborted <= '1;
+    else                      jobs_aborted <= aborted_sum[31:0];
   end
 
 endmodule

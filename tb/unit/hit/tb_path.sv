@@ -242,7 +242,7 @@ module tb_path;
     for (int cycle = 1; cycle <= 5; cycle++) begin
       @(posedge clk);
       #1;
-      if (cycle >= 3 && offset_rdata !== expect_value)
+      if (cycle >= 4 && offset_rdata !== expect_value)
         fail($sformatf("offset of lane %0d at %03h, cycle %0d after the address: %0d, expected %0d",
                        lane, address, cycle, offset_rdata, expect_value));
     end
