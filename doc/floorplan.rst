@@ -44,11 +44,22 @@ and 82, 64 in all, for the 32 blocks of the event builder, the register
 blocks and the SRAM controller. The crossbar, the engines and the readout
 units have no fixed sites.
 
+Readout blocks
+--------------
+
+The Ethernet pins sit on the top edge at x 49 to 65, but in the twelfth and
+thirteenth runs the MAC was placed in the top right corner (median x 110,
+y 9), pulled by the transmit buffer's block at the bottom right, on top of
+the receivers of lanes 12 to 15. The transmit buffer's block
+(``event_buffer.tx_buffer.words``) and the register replies
+(``register_bus.handler.reply_mem``) are therefore fixed at sites 26 and 25
+of row 22, below the Ethernet pins.
+
 Checks
 ------
 
 The script fails the run when a lane does not have exactly two front and
-seven back blocks, when a block of a lane is left over, when two lanes would
+seven back blocks, when a readout block is missing, when a block of a lane is left over, when two lanes would
 share a site, or when a row does not have 52 sites. ``make floorplan-check``
 packs the synthesized design, applies the floorplan without placing, and
 runs it once more on a copy of the netlist from which one of lane 3's bank

@@ -11,6 +11,14 @@ ROWS = [22, 46, 70, 82]
 FRONT = ("receiver", "fifo")
 FRONT_BLOCKS, BACK_BLOCKS = 2, 7
 
+# Readout blocks of the eth domain, beside the Ethernet pins at the top edge
+# (x 49 to 65): the transmit buffer's block and the register replies, at
+# sites of row 22 that no lane uses.
+READOUT = {
+    "event_buffer.tx_buffer.words": (22, 26),
+    "register_bus.handler.reply_mem.0.0": (22, 25),
+}
+
 # lanes in the order of their pins from the top of each side
 LEFT = [7, 6, 5, 4, 3, 2, 1, 0]
 RIGHT = [15, 14, 13, 12, 11, 10, 9, 8]
@@ -43,6 +51,8 @@ def lane_sites(rows):
         pair, side = divmod(i, 2)
         last = (43 if pair < 2 else 51) - BACK_BLOCKS * side
         plan[(lane, "back")] = rows[ROWS[pair]][last - BACK_BLOCKS + 1:last + 1]
+    for name, (row, site) in READOUT.items():
+        plan[(name, "readout")] = [rows[row][site]]
     every = [bel for sites in plan.values() for bel in sites]
     if len(set(every)) != len(every):
         raise RuntimeError("floorplan: two lanes share a block RAM site")
@@ -60,12 +70,16 @@ def assign(names, plan):
         if m:
             part = "front" if m.group(2) in FRONT else "back"
             parts.setdefault((int(m.group(1)), part), []).append(name)
+    for name in READOUT:
+        if name in names:
+            parts[(name, "readout")] = [name]
     binding = {}
-    for key, sites in sorted(plan.items()):
+    for key, sites in sorted(plan.items(), key=str):
         cells = parts.pop(key, [])
         if len(cells) != len(sites):
-            raise RuntimeError("floorplan: lane %d %s has %d block RAMs, the floorplan %d"
-                               % (key[0], key[1], len(cells), len(sites)))
+            raise RuntimeError("floorplan: %s %s has %d block RAMs, the floorplan %d"
+                               % ("lane %d" % key[0] if key[1] != "readout" else key[0], key[1],
+                                  len(cells), len(sites)))
         binding.update(zip(cells, sites))
     if parts:
         raise RuntimeError("floorplan: block RAMs of no planned lane: %s" % sorted(parts))
@@ -85,4 +99,5 @@ if "ctx" in globals():
     binding = assign(blocks, lane_sites(sites_by_row(triples)))
     for name, bel in binding.items():
         ctx.bindBel(bel, blocks[name], STRENGTH_USER)
-    print("floorplan: %d hit lane block RAMs fixed" % len(binding))
+    print("floorplan: %d hit lane block RAMs fixed" % (len(binding) - len(READOUT)))
+    print("floorplan: %d readout block RAMs fixed" % len(READOUT))

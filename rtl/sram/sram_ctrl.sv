@@ -74,6 +74,26 @@ module sram_ctrl (
     return crc;
   endfunction
 
+  // The written word's part of the CRC is formed bit by bit from its taps,
+  // because abc keeps the bit-serial form of crc16_word six LUTs deep.
+  function automatic logic [15:0][31:0] word_taps();
+    logic [15:0][31:0] taps;
+    logic [15:0]       column;
+    for (int i = 0; i < 32; i++) begin
+      column = crc16_word(16'h0, 32'(1) << i);
+      for (int o = 0; o < 16; o++) taps[o][i] = column[o];
+    end
+    return taps;
+  endfunction
+
+  localparam logic [15:0][31:0] WORD_TAPS = word_taps();
+
+  function automatic logic [15:0] word_part(input logic [31:0] word);
+    logic [15:0] part;
+    for (int o = 0; o < 16; o++) part[o] = ^(word & WORD_TAPS[o]);
+    return part;
+  endfunction
+
   function automatic logic seq_before(input logic [31:0] a, input logic [31:0] b);
     return $signed(a - b) < 0;
   endfunction
@@ -424,7 +444,7 @@ module sram_ctrl (
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;
-    crc_part    <= crc16_word(16'h0, wr_data);
+    crc_part    <= word_part(wr_data);
     if (wr_takes && wr_state == WR_IDLE) crc <= 16'hFFFF;
     else if (crc_pending)                crc <= crc_step;
   end

@@ -102,6 +102,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing; the busiest lane reaches its link capacity at 0.13 | 1aaac6c, 8ca14ca | `runs/physics.md` |
 | Planted bugs caught | 7 of 7 (one in the pinout, one in each readout unit) | 7892a69 | `tests/planted/bugs.tsv` |
 | Every clock met on the committed seed and one other, hold too, no allow-fail, all four seeds reported, for the design without the readout units | seeds 1, 2 and 4 meet every clock (match 89.6-92.8 MHz, hitl 129.8-135.5, hitr 129.2-139.7, track 131.7-151.3, out 139.9-153.3) with no hold violation; seed 3 misses the match clock at 77.5 MHz; 69 % of the logic cells; the bitstream packs | b287441 | `runs/pnr_eighth/record.md` |
+| Clock crossings bounded in the routed delays, every endpoint | `make cdc-check` passes on all four seeds of the twelfth run: the worst path into every endpoint from every other clock (from each seed's SDF) belongs to a listed crossing and stays within its bound; the eleventh run's endpoint lists had shown four crossings missing from the table, now listed | 2db03e5 | `runs/pnr_twelfth/record.md`, `runs/cdc_check.md` |
 | Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441 | `runs/hold_check.md` |
 
 ### Open
@@ -111,7 +112,6 @@ Each figure names the commit it was made at and the record that holds it.
 | The whole board placed and routed, every clock met | not met after three attempts. The eleventh run routes every seed (75 % of the logic cells, 23 to 28 minutes of router1, no hold violation; `make pnr` from a clean clone without allow-fail gives the same figures, about 40 minutes a seed); best figures of the four seeds: match 69.7 MHz of 80, out 106.8, sram 85.2, hitl 106.2 and hitr 89.5 of 120, eth 99.9 of 125; track 133.6 of 120 (met on every seed) and eth_rx 135.4 of 125 (met on seeds 2 and 4) | 992468b, b3ee56f | `runs/pnr_eleventh/record.md` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
-| Clock crossings bounded in the routed delays | the check recognises every reported path of the eleventh run and fails it 23 times on the four seeds: the match domain's reset reaches lane FIFO reset synchronizers in 8.76 to 11.48 ns against 8.33 and the match bridge in 8.20 to 9.02 ns against 8, which leaves other crossings of those pairs unproven | 992468b | `runs/pnr_eleventh/record.md`, `runs/cdc_check.md` |
 | Release run of `make full` from a clean checkout | not done, because no seed meets every clock | | |
 
 ## Known issues
@@ -134,7 +134,8 @@ Each figure names the commit it was made at and the record that holds it.
 - MAC: the UDP checksum of received datagrams is not checked, a request that arrives while the request handler is busy and a second ARP request while a reply waits are dropped (the host repeats), and the eth_rx address copy assumes register writes a few cycles apart.
 - Register bus: an eth reset during a register write loses the stored reply, so the host's repeat executes the write again; two hosts at once are not supported. `COPY_MISMATCHES` (out and sram bytes) and the restarts in `OUT_STATUS` cross in Gray code, so a reset of the counting domain can show one wrong value. `MARKERS_BAD` and `TIMING_ERRORS` clear only with the PLL-level reset, and `MDIO_COMMAND` clears with an eth reset.
 - The track lanes stay on the track domain's reset: with a one-stage copy a realignment under a track in every slot did not complete (63 tracks more than allowed in `t1_track_realign`). The cause was not traced.
-- The clock-crossing check fails on the eleventh run (992468b): the match domain's reset reaches lane FIFO reset synchronizers in 8.76 to 11.48 ns against 8.33 and the match bridge's reset synchronizer in 8.20 to 9.02 ns against 8, which leaves the link domain reset, the statistics tick, the copy mismatch counts and on one seed the track clock toggle unproven, so `make full` stops at `cdc-check`. nextpnr reports one path per clock pair, so a crossing that shares a pair with a slower one can only be proven indirectly.
+- The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does; the 4.17 ns bounds between outputs of one PLL are compared without the skew between them.
+- Endpoint analysis: `pnr/sta.py` agrees with every path nextpnr prints, within 0.02 ns, but its other paths have no second source to compare with.
 - The netlist smoke test is zero-delay and runs `smoke` only, where the readout units are idle. The four-state Icarus run covers only the first 300 crossings of `smoke`; before the MAC's transmit registers got their configuration values it found them unknown at the first edges of `eth_txc`.
 - The 32-crossing latency has 1.8 match cycles of margin with the engine budget of 44, from the cell models' latencies without routing delay. The track stamp's receive constant comes from the same models and needs calibrating on a board.
 - Track link: a realignment under a track in every slot deskews on arrival times with the lane lags of the last idle agreement, so the first alignment after configuration needs an idle slot unless the lanes are skewed by less than half a slot. The lags are kept through resets and are not relearnt if the skew changes while no idle slot comes. The elastic buffer is re-centred at every realignment, but a frequency offset between two realignments is not absorbed (the track link is assumed frequency-locked to the crossing clock).
