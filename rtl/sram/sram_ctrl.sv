@@ -76,21 +76,24 @@ module sram_ctrl (
 
   // The written word's part of the CRC is formed bit by bit from its taps,
   // because abc keeps the bit-serial form of crc16_word six LUTs deep.
-  function automatic logic [15:0][31:0] word_taps();
-    logic [15:0][31:0] taps;
-    logic [15:0]       column;
+  // The taps are one flat vector, 32 bits an output bit, because Icarus
+  // takes no packed array parameter.
+  function automatic logic [511:0] word_taps();
+    logic [511:0] taps;
+    logic [15:0]  column;
+    taps = '0;
     for (int i = 0; i < 32; i++) begin
       column = crc16_word(16'h0, 32'(1) << i);
-      for (int o = 0; o < 16; o++) taps[o][i] = column[o];
+      for (int o = 0; o < 16; o++) taps[32 * o + i] = column[o];
     end
     return taps;
   endfunction
 
-  localparam logic [15:0][31:0] WORD_TAPS = word_taps();
+  localparam logic [511:0] WORD_TAPS = word_taps();
 
   function automatic logic [15:0] word_part(input logic [31:0] word);
     logic [15:0] part;
-    for (int o = 0; o < 16; o++) part[o] = ^(word & WORD_TAPS[o]);
+    for (int o = 0; o < 16; o++) part[o] = ^(word & WORD_TAPS[32 * o +: 32]);
     return part;
   endfunction
 
