@@ -102,21 +102,21 @@ Each figure names the commit it was made at and the record that holds it.
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing; the busiest lane reaches its link capacity at 0.13 | 1aaac6c, 8ca14ca | `runs/physics.md` |
 | Planted bugs caught | 7 of 7 (one in the pinout, one in each readout unit) | 7892a69 | `tests/planted/bugs.tsv` |
 | Every clock met on the committed seed and one other, hold too, no allow-fail, all four seeds reported, for the design without the readout units | seeds 1, 2 and 4 meet every clock (match 89.6-92.8 MHz, hitl 129.8-135.5, hitr 129.2-139.7, track 131.7-151.3, out 139.9-153.3) with no hold violation; seed 3 misses the match clock at 77.5 MHz; 69 % of the logic cells; the bitstream packs | b287441 | `runs/pnr_eighth/record.md` |
-| Clock crossings bounded in the routed delays, every endpoint | `make cdc-check` passes on all four seeds of the twelfth run: the worst path into every endpoint from every other clock (from each seed's SDF) belongs to a listed crossing and stays within its bound; the eleventh run's endpoint lists had shown four crossings missing from the table, now listed | 2db03e5 | `runs/pnr_twelfth/record.md`, `runs/cdc_check.md` |
 | Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441 | `runs/hold_check.md` |
 
 ### Open
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met | not met after three attempts. The eleventh run routes every seed (75 % of the logic cells, 23 to 28 minutes of router1, no hold violation; `make pnr` from a clean clone without allow-fail gives the same figures, about 40 minutes a seed); best figures of the four seeds: match 69.7 MHz of 80, out 106.8, sram 85.2, hitl 106.2 and hitr 89.5 of 120, eth 99.9 of 125; track 133.6 of 120 (met on every seed) and eth_rx 135.4 of 125 (met on seeds 2 and 4) | 992468b, b3ee56f | `runs/pnr_eleventh/record.md` |
+| The whole board placed and routed, every clock met | not met. Best figures of the fourteenth and fifteenth runs (four seeds each, no allow-fail, no hold violation, 77 % of the logic cells): match 79.6 MHz of 80 (96b83b7, seed 2, three failing endpoints), out 121.2 of 120 (96b83b7, seed 2), sram 125.7 of 120 (79d536b, seed 4), hitl 112.8 and hitr 119.5 of 120, eth 133.6 and eth_rx 137.7 of 125, track 147.3 of 120; no seed meets every clock. The fifteenth run's design rerun at 771eb01 gave the same figures on every seed | 96b83b7, 79d536b, 771eb01 | `runs/pnr_fourteenth/record.md`, `runs/pnr_fifteenth/record.md` |
+| Clock crossings bounded in the routed delays, every endpoint | passes on all four seeds of the twelfth to fourteenth runs; fails on seed 4 of the fifteenth run (and its rerun at 771eb01): the out reset reaches the job FIFO's match-side reset synchronizer in 8.99 ns of 8.33. The write side's own reset copy (cde43bc) removes that path; no routed run has checked it | 2db03e5, 96b83b7, 79d536b | `runs/pnr_fifteenth/record.md`, `runs/cdc_check.md` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Release run of `make full` from a clean checkout | not done, because no seed meets every clock | | |
 
 ## Known issues
 
-- Timing of the whole board is not met after three attempts with every unit in: the ninth run did not fit (106 % of the logic cells), the tenth placed at 81 % and did not route, and the eleventh (992468b) routes every seed at 75 % but meets only the track clock on all four seeds and eth_rx on two. Its best figures are match 69.7 MHz of 80, out 106.8, sram 85.2, hitl 106.2 and hitr 89.5 of 120, and eth 99.9 of 125. A router2 congestion map showed what had stopped the tenth run (the crossbar's return merges packed in one corner); a floorplan of the hit lanes' block RAMs, a registered copy of every return buffer's head per engine and a second area round made it route. Each clock's worst path differs from seed to seed and is mostly routing: a lane's table block RAM into the shared read-back register, the left link's clock flag into a bank's writer, the accept rules' half-width into the builder's slot wait (match), the record buffer's block RAM into the SRAM controller's fit compare (sram), nets of up to 4.5 ns inside the receivers of lanes 14 and 15 (hitr), register bridges into their blocks (hitl, out) and the eth reset state into the MAC transmitter (eth). The fixes they point to are listed in the run's record and were not made; the release rule stays unmet.
+- Timing of the whole board is not met after seven routed attempts with every unit in (eleventh to fifteenth runs, each recorded in `runs/`). The best figures per clock come from different seeds: match 79.6 MHz of 80 and out 121.2 of 120 (fourteenth run, 96b83b7, seed 2), sram 125.7 (fifteenth, 79d536b, seed 4), hitl 112.8 and hitr 119.5 of 120; eth, eth_rx and track meet their clocks on several seeds. The fifteenth run's endpoint lists name the remaining causes: the engines' request post into every crossbar slice's job RAM (engines placed in the upper half, the crossbar in the lower; -2.74 ns on one seed; a register stage there costs one beat of the specification's no-timeout envelope), a crossbar slice's builder ready formed through the slice arbiter, the sram reset into the record port, the out reset (an OR with the count's valid flag) into the job FIFO and primitive log, the out register block's address decode, the receivers' silence count reset, the SRAM read word into the sender and the controller's write pointer. Changes for all but the first were written and are not in this commit (the record of the fifteenth run lists them); the release rule stays unmet.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
 - The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository.
 - The crossbar's merges and offer choice are hand-instantiated LUT4 cells (modelled in `sim/cells/LUT4.sv`), and their cycle-by-cycle equality with the earlier crossbar was checked with a logger outside the repository. The floorplan fixes only the hit lanes' block RAMs; the engines, crossbar and readout units are placed freely, and in the eleventh run the engines sit at the top of the die, away from the crossbar.
