@@ -64,15 +64,13 @@ module out_path import trg_pkg::*; (
   // ---------------------------------------------------------------- reset copies
 
   // Each block takes its own copy of its domain reset, one flip-flop from the
-  // ports, so that no reset net crosses the die in front of logic. The track
-  // buffer's write side stays on the port reset, because it must take a word
-  // in the first cycle after a reset. The job FIFO's write side takes its
-  // first word no sooner than four cycles after the out reset, once the
-  // buffer read has settled (checked in simulation below).
+  // ports, so that no reset net crosses the die in front of logic. The write
+  // sides of the track buffer and the job FIFO stay on the port resets,
+  // because they must take a word in the first cycle after a reset.
   logic [2:0] lane_rst;
   logic       assemble_rst;
   logic       stamp_rst, slots_rst, elastic_rd_rst, result_rd_rst;
-  logic       job_rd_rst, result_wr_rst, job_wr_rst;
+  logic       job_rd_rst, result_wr_rst;
 
   reset_sync #(.STAGES(1)) assemble_reset (.clk(trk_clk), .arst(trk_rst), .rst(assemble_rst));
   reset_sync #(.STAGES(1)) stamp_reset (.clk(out_clk), .arst(out_rst), .rst(stamp_rst));
@@ -80,10 +78,6 @@ module out_path import trg_pkg::*; (
   reset_sync #(.STAGES(1)) elastic_rd_reset (.clk(out_clk), .arst(out_rst), .rst(elastic_rd_rst));
   reset_sync #(.STAGES(1)) result_rd_reset (.clk(out_clk), .arst(out_rst), .rst(result_rd_rst));
   reset_sync #(.STAGES(1)) job_rd_reset (.clk, .arst(rst), .rst(job_rd_rst));
-  // The job FIFO's write side has its own out-domain copy beside the FIFO:
-  // its reset also enters the FIFO's match-side reset synchronizer, and a
-  // copy there keeps that crossing one short net long.
-  reset_sync #(.STAGES(1)) job_wr_reset (.clk(out_clk), .arst(out_rst), .rst(job_wr_rst));
   reset_sync #(.STAGES(1)) result_wr_reset (.clk, .arst(rst), .rst(result_wr_rst));
 
   // ---------------------------------------------------------------- track clock
@@ -388,14 +382,9 @@ module out_path import trg_pkg::*; (
 
   assign job_in = {take_slot, rd_entry.track};
 
-`ifndef SYNTHESIS
-  always_ff @(posedge out_clk)
-    if (take && job_wr_rst) $error("track taken while the job FIFO's write side is in reset");
-`endif
-
   async_fifo #(.WIDTH($bits(trk_job_t)), .DEPTH_LOG2(3)) job_fifo (
     .wr_clk   (out_clk),
-    .wr_rst   (job_wr_rst),
+    .wr_rst   (out_rst),
     .wr_en    (take),
     .wr_data  (job_in),
     .wr_full  (job_full),
