@@ -109,7 +109,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
 | The whole board placed and routed, every clock met | not met. Best figures of the fourteenth and fifteenth runs (four seeds each, no allow-fail, no hold violation, 77 % of the logic cells): match 79.6 MHz of 80 (96b83b7, seed 2, three failing endpoints), out 121.2 of 120 (96b83b7, seed 2), sram 125.7 of 120 (79d536b, seed 4), hitl 112.8 and hitr 119.5 of 120, eth 133.6 and eth_rx 137.7 of 125, track 147.3 of 120; no seed meets every clock. The fifteenth run's design rerun at 771eb01 gave the same figures on every seed | 96b83b7, 79d536b, 771eb01 | `runs/pnr_fourteenth/record.md`, `runs/pnr_fifteenth/record.md` |
-| Clock crossings bounded in the routed delays, every endpoint | passes on all four seeds of the twelfth to fourteenth runs; fails on seed 4 of the fifteenth run (and its rerun at 771eb01): the out reset reaches the job FIFO's match-side reset synchronizer in 8.99 ns of 8.33. The write side's own reset copy (cde43bc) removes that path; no routed run has checked it | 2db03e5, 96b83b7, 79d536b | `runs/pnr_fifteenth/record.md`, `runs/cdc_check.md` |
+| Clock crossings bounded in the routed delays, every endpoint | passes on all four seeds of the twelfth to fourteenth runs; fails on seed 4 of the fifteenth run (and its rerun at 771eb01): the out reset reaches the job FIFO's match-side reset synchronizer in 8.99 ns of 8.33. A reset copy for the FIFO's write side (cde43bc) broke top-unit's domain-reset case, which requires a job to be taken in the first cycle after the reset, and was reverted; the path is open | 2db03e5, 96b83b7, 79d536b | `runs/pnr_fifteenth/record.md`, `runs/cdc_check.md` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Release run of `make full` from a clean checkout | not done, because no seed meets every clock | | |

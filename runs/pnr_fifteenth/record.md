@@ -98,9 +98,10 @@ the lower middle, banks (blue) and lane fronts (cyan) at both sides.
 
 ## Fix that followed
 
-The job FIFO's write side takes its own out reset copy (cde43bc), which
-removes the clock-crossing failure's path in the design; no routed run has
-checked it yet. For the other groups these changes are the next step, each
+A reset copy for the job FIFO's write side (cde43bc) was made for the
+clock-crossing failure, then reverted: top-unit's domain-reset case
+requires the FIFO to take a job in the first cycle after the out reset,
+and fails with it. The crossing stays open. For the other groups these changes are the next step, each
 written against one group and none in this commit or routed yet: the out
 reset as one flip-flop in the out copy of the crossing count, copies of the
 out reset for the primitive log, of the sram reset for the record port and
