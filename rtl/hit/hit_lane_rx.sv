@@ -582,16 +582,46 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   endfunction
 
   localparam logic [7:0] SILENCE_NEAR = silence_after(SILENCE_LIMIT - 1);
+  localparam logic [7:0] SILENCE_PREV = silence_after(SILENCE_LIMIT - 2);
+
+  // The count runs one cycle behind its clear, which is registered first,
+  // because the clear is six LUTs deep and the count's resets lie a long
+  // net away. The count then stands one state short of where it would be,
+  // so the limit is taken from the state before the near one, and only the
+  // silent flag itself sees the clear of this cycle.
+  logic clear_late, near;
 
   always_ff @(posedge clk) begin
-    if (rst || silence_clear) begin
-      silence <= 8'h01;
-      silent  <= 1'b0;
-    end else begin
-      silence <= silence_step(silence);
-      silent  <= silence == SILENCE_NEAR;
-    end
+    clear_late <= rst || silence_clear;
+
+    if (clear_late) silence <= 8'h01;
+    else            silence <= silence_step(silence);
+
+    silent <= !(rst || silence_clear) && near;
   end
+
+  assign near = !clear_late && silence == SILENCE_PREV;
+
+`ifndef SYNTHESIS
+  logic [7:0] silence_reference;
+  logic       silent_reference;
+  logic       reference_ready;
+
+  initial reference_ready = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst || silence_clear) begin
+      silence_reference <= 8'h01;
+      silent_reference  <= 1'b0;
+    end else begin
+      silence_reference <= silence_step(silence_reference);
+      silent_reference  <= silence_reference == SILENCE_NEAR;
+    end
+    if (rst) reference_ready <= 1'b1;
+    if (reference_ready && !rst && silent !== silent_reference)
+      $error("silence count: the late count differs from the direct count");
+  end
+`endif
 
   // state loaded by accepted words
   always_ff @(posedge clk) begin

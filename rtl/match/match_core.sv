@@ -125,10 +125,16 @@ module match_core import trg_pkg::*, match_pkg::*; (
   logic [N_ENGINES-1:0] engine_start;
   match_job_t           dispatched;
 
+  logic                 post_valid;
+  logic [2:0]           post_engine;
+  logic [N_REGIONS-1:0] post_regions;
+  logic [14:0]          post_entry;
+
   match_dispatch dispatch (
     .clk, .rst(dispatch_rst),
     .in_valid(ext_valid), .in_job(ext_job), .idle(engine_idle),
-    .start(engine_start), .job(dispatched));
+    .start(engine_start), .job(dispatched),
+    .post_valid, .post_engine, .post_regions, .post_entry);
 
   // engines
   logic [N_ENGINES-1:0]                 req_load, req_clear;
@@ -157,13 +163,22 @@ module match_core import trg_pkg::*, match_pkg::*; (
   // crossbar, with the event builder's port
   match_xbar xbar (
     .clk, .rst, .builder_gap(set.builder_gap),
-    .eng_load(req_load), .eng_clear(req_clear), .eng_regions(req_regions),
-    .eng_bx(req_bx), .eng_gen(req_gen),
+    .eng_load(req_load), .eng_clear(req_clear),
+    .eng_post_valid(post_valid), .eng_post_engine(post_engine),
+    .eng_post_regions(post_regions), .eng_post_entry(post_entry),
     .eng_beat_valid(beat_valid), .eng_beat(beat),
     .bld_req_valid, .bld_req_ready, .bld_req,
     .bld_ret_valid, .bld_ret_ready, .bld_ret,
     .bank_req_valid, .bank_req_ready, .bank_req,
     .bank_ret_valid, .bank_ret_ready, .bank_ret);
+
+  // The dispatcher's post must carry the started engine's own request.
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!dispatch_rst && post_valid && (post_regions != req_regions[post_engine]
+        || post_entry != {req_bx[post_engine], req_gen[post_engine]}))
+      $error("request post differs from engine %0d's request", post_engine);
+`endif
 
   // results, one a cycle
   // The grant is registered, because the engines are spread over the die.

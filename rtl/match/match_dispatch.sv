@@ -1,4 +1,8 @@
-// Hands each extrapolated job to the lowest idle engine, one job a cycle at most
+// Hands each extrapolated job to the lowest idle engine, one job a cycle at
+// most. The crossbar's request post (engine, regions, crossing and
+// generation of the job just started) leaves from registers here, because
+// the engines sit far from the banks on the die. We keep each engine's job
+// generation as the engine does: it steps at every start.
 module match_dispatch import trg_pkg::*, match_pkg::*; (
   input  logic                 clk,
   input  logic                 rst,
@@ -6,19 +10,49 @@ module match_dispatch import trg_pkg::*, match_pkg::*; (
   input  match_job_t           in_job,
   input  logic [N_ENGINES-1:0] idle,
   output logic [N_ENGINES-1:0] start,
-  output match_job_t           job
+  output match_job_t           job,
+
+  // request post
+  output logic                 post_valid,
+  output logic [2:0]           post_engine,
+  output logic [N_REGIONS-1:0] post_regions,
+  output logic [14:0]          post_entry
 );
 
-  logic [N_ENGINES-1:0] free;
-  logic [N_ENGINES-1:0] pick;
+  logic [N_ENGINES-1:0]      free;
+  logic [N_ENGINES-1:0]      pick;
+  logic [N_ENGINES-1:0][2:0] gen;
+  logic [2:0]                pick_engine;
+  logic [2:0]                pick_gen;
 
   // an engine started last cycle still shows idle for one cycle
   assign free = idle & ~start;
   assign pick = free & (~free + N_ENGINES'(1));
 
+  always_comb begin
+    pick_engine = '0;
+    pick_gen    = '0;
+    for (int e = 0; e < N_ENGINES; e++) begin
+      if (pick[e]) begin
+        pick_engine = pick_engine | 3'(e);
+        pick_gen    = pick_gen | gen[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     start <= (rst || !in_valid) ? '0 : pick;
     job   <= in_job;
+
+    post_valid   <= !rst && in_valid && |pick;
+    post_engine  <= pick_engine;
+    post_regions <= in_job.regions;
+    post_entry   <= {in_job.bx, pick_gen + 3'd1};
+
+    for (int e = 0; e < N_ENGINES; e++) begin
+      if (rst)           gen[e] <= '0;
+      else if (start[e]) gen[e] <= gen[e] + 3'd1;
+    end
   end
 
 endmodule

@@ -14,9 +14,10 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
   // engines
   input  logic [N_ENGINES-1:0]                 eng_load,
   input  logic [N_ENGINES-1:0]                 eng_clear,
-  input  logic [N_ENGINES-1:0][N_REGIONS-1:0]  eng_regions,
-  input  logic [N_ENGINES-1:0][11:0]           eng_bx,
-  input  logic [N_ENGINES-1:0][2:0]            eng_gen,
+  input  logic                                 eng_post_valid,
+  input  logic [2:0]                           eng_post_engine,
+  input  logic [N_REGIONS-1:0]                 eng_post_regions,
+  input  logic [14:0]                          eng_post_entry,
   output logic [N_ENGINES-1:0]                 eng_beat_valid,
   output eng_beat_t [N_ENGINES-1:0]            eng_beat,
 
@@ -48,52 +49,50 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
   reset_sync #(.STAGES(1)) post_reset (.clk, .arst(rst), .rst(post_rst));
 
   // Requests come straight from the dispatcher's registers, so no stage is
-  // needed here unless routing asks for one.
-  logic [REQ_STAGES:0][NE-1:0]         pipe_load, pipe_clear;
-  logic [REQ_STAGES:0][NE-1:0][NB-1:0] pipe_regions;
-  logic [REQ_STAGES:0][NE-1:0][11:0]   pipe_bx;
-  logic [REQ_STAGES:0][NE-1:0][2:0]    pipe_gen;
+  // needed here unless routing asks for one. The dispatcher starts at most
+  // one job a cycle and posts it on one bus, with the engine's own load
+  // beside it.
+  logic [REQ_STAGES:0][NE-1:0] pipe_load, pipe_clear;
+  logic [REQ_STAGES:0]         pipe_valid;
+  logic [REQ_STAGES:0][2:0]    pipe_engine;
+  logic [REQ_STAGES:0][NB-1:0] pipe_regions;
+  logic [REQ_STAGES:0][14:0]   pipe_entry;
 
   assign pipe_load[0]    = eng_load;
   assign pipe_clear[0]   = eng_clear;
-  assign pipe_regions[0] = eng_regions;
-  assign pipe_bx[0]      = eng_bx;
-  assign pipe_gen[0]     = eng_gen;
+  assign pipe_valid[0]   = eng_post_valid;
+  assign pipe_engine[0]  = eng_post_engine;
+  assign pipe_regions[0] = eng_post_regions;
+  assign pipe_entry[0]   = eng_post_entry;
 
   always_ff @(posedge clk) begin
     for (int s = 1; s <= REQ_STAGES; s++) begin
       pipe_load[s]    <= post_rst ? '0 : pipe_load[s-1];
       pipe_clear[s]   <= post_rst ? '0 : pipe_clear[s-1];
+      pipe_valid[s]   <= !post_rst && pipe_valid[s-1];
+      pipe_engine[s]  <= pipe_engine[s-1];
       pipe_regions[s] <= pipe_regions[s-1];
-      pipe_bx[s]      <= pipe_bx[s-1];
-      pipe_gen[s]     <= pipe_gen[s-1];
+      pipe_entry[s]   <= pipe_entry[s-1];
     end
   end
 
-  // Only one engine starts a job in a cycle, because the dispatcher starts
-  // at most one, so the loads share one bus into the banks.
   logic              post_valid;
   logic [2:0]        post_engine;
   logic [NB-1:0]     post_regions;
   logic [14:0]       post_entry;
 
-  always_comb begin
-    post_valid   = |pipe_load[REQ_STAGES];
-    post_engine  = '0;
-    post_regions = '0;
-    post_entry   = '0;
-    for (int e = 0; e < NE; e++) begin
-      if (pipe_load[REQ_STAGES][e]) begin
-        post_engine  = post_engine | 3'(e);
-        post_regions = post_regions | pipe_regions[REQ_STAGES][e];
-        post_entry   = post_entry | {pipe_bx[REQ_STAGES][e], pipe_gen[REQ_STAGES][e]};
-      end
-    end
-  end
+  assign post_valid   = pipe_valid[REQ_STAGES];
+  assign post_engine  = pipe_engine[REQ_STAGES];
+  assign post_regions = pipe_regions[REQ_STAGES];
+  assign post_entry   = pipe_entry[REQ_STAGES];
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!post_rst && !$onehot0(pipe_load[REQ_STAGES])) $error("two engines posted requests in one cycle");
+    if (!post_rst) begin
+      if (!$onehot0(pipe_load[REQ_STAGES])) $error("two engines posted requests in one cycle");
+      if (post_valid != |pipe_load[REQ_STAGES] || (post_valid && !pipe_load[REQ_STAGES][post_engine]))
+        $error("request post does not match the engines' loads");
+    end
 `endif
 
   // engines whose job may still receive returns
@@ -113,7 +112,9 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
 
     reset_sync #(.STAGES(1)) request_reset (.clk, .arst(rst), .rst(request_rst));
 
-    logic [NE-1:0][1:0]  pending;
+    logic [NE-1:0][1:0]  pending, pending_next;
+    logic [NE-1:0]       wants_next;
+    logic                any_wants;
     logic [14:0]         entry [NE];
     logic [NE-1:0]       eng_wants;
     logic [NE-1:0]       eng_grant;
@@ -142,8 +143,10 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     end
 
     assign advance      = !held_valid || slice_ready;
-    assign pick_builder = bld_req_valid[b] && (builder_wait == 0 || !(|eng_wants));
-    assign issue_engine = advance && !pick_builder && |eng_wants;
+    // The OR of the wants is kept in a flip-flop of its own, so that the
+    // builder's ready does not wait for the arbiter's carry chain.
+    assign pick_builder = bld_req_valid[b] && (builder_wait == 0 || !any_wants);
+    assign issue_engine = advance && !pick_builder && any_wants;
     assign bld_req_ready[b] = advance && pick_builder;
 
     // A grant exists exactly when an engine wants the bank, so the grant
@@ -198,17 +201,33 @@ module match_xbar import trg_pkg::*, match_pkg::*; #(
     end
 
     // pending requests
-    always_ff @(posedge clk) begin
+    always_comb begin
       for (int e = 0; e < NE; e++) begin
-        if (request_rst || pipe_clear[REQ_STAGES][e]) begin
-          pending[e] <= '0;
-        end else if (pipe_load[REQ_STAGES][e]) begin
-          pending[e] <= {2{pipe_regions[REQ_STAGES][e][b]}};
-        end else if (engine_turn && eng_grant[e]) begin
-          pending[e] <= {pending[e][0], 1'b0};
-        end
+        if (request_rst || pipe_clear[REQ_STAGES][e])
+          pending_next[e] = '0;
+        else if (pipe_load[REQ_STAGES][e])
+          pending_next[e] = {2{post_regions[b]}};
+        else if (engine_turn && eng_grant[e])
+          pending_next[e] = {pending[e][0], 1'b0};
+        else
+          pending_next[e] = pending[e];
       end
     end
+
+    always_comb begin
+      wants_next = '0;
+      for (int e = 0; e < NE; e++) wants_next[e] = pending_next[e][1];
+    end
+
+    always_ff @(posedge clk) begin
+      pending   <= pending_next;
+      any_wants <= |wants_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (!request_rst && any_wants != |eng_wants) $error("bank %0d: registered OR of the wants is wrong", b);
+`endif
 
     // builder share
     always_ff @(posedge clk) begin

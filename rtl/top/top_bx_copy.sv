@@ -7,6 +7,7 @@ module top_bx_copy (
   input  logic        reload_toggle,  // match domain
   output logic [11:0] bx,             // valid from the first cycle of each crossing
   output logic        bx_valid,
+  output logic        held,           // rst, or no count yet
   output logic [15:0] mismatches
 );
 
@@ -50,5 +51,17 @@ module top_bx_copy (
       end
     end
   end
+
+  // The domain's reset leaves from this flip-flop alone, so that it
+  // reaches the far ends of the domain without a LUT on the way.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) held <= 1'b1;
+    else     held <= !(bx_valid || (phase == 2'd2 && load_armed));
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && held !== !bx_valid) $error("count copy: held differs from the reset or the valid flag");
+`endif
 
 endmodule

@@ -202,12 +202,13 @@ module trg_top (
     .reload_toggle (reload_toggle),
     .bx            (out_bx),
     .bx_valid      (out_bx_valid),
+    .held          (out_rst),
     .mismatches    (out_bx_mismatches)
   );
 
   // The out path leaves reset once its crossing count is loaded, so its
-  // first idle frame already carries the right crossing.
-  assign out_rst = out_copy_rst || !out_bx_valid;
+  // first idle frame already carries the right crossing. The copy holds
+  // the out reset in a flip-flop until then.
 
   logic [11:0] sram_bx;
   logic        sram_bx_valid;
@@ -221,6 +222,7 @@ module trg_top (
     .reload_toggle (reload_toggle),
     .bx            (sram_bx),
     .bx_valid      (sram_bx_valid),
+    .held          (),
     .mismatches    (sram_bx_mismatches)
   );
 

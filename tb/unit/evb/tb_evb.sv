@@ -246,6 +246,24 @@ module tb_evb;
   logic [N_ENGINES-1:0][N_REGIONS-1:0] eng_regions = '0;
   logic [N_ENGINES-1:0][11:0]          eng_bx = '0;
   logic [N_ENGINES-1:0][2:0]           eng_gen = '0;
+  logic                                eng_post_valid;
+  logic [2:0]                          eng_post_engine;
+  logic [N_REGIONS-1:0]                eng_post_regions;
+  logic [14:0]                         eng_post_entry;
+
+  // the engines' loads as the dispatcher posts them
+  always_comb begin
+    eng_post_valid   = |eng_load;
+    eng_post_engine  = '0;
+    eng_post_regions = '0;
+    eng_post_entry   = '0;
+    for (int e = 0; e < N_ENGINES; e++)
+      if (eng_load[e]) begin
+        eng_post_engine  = 3'(e);
+        eng_post_regions = eng_regions[e];
+        eng_post_entry   = {eng_bx[e], eng_gen[e]};
+      end
+  end
   logic [N_ENGINES-1:0]                eng_beat_valid;
   eng_beat_t [N_ENGINES-1:0]           eng_beat;
 
@@ -258,7 +276,7 @@ module tb_evb;
 
   match_xbar xbar (
     .clk, .rst(match_rst), .builder_gap(4'd3),
-    .eng_load, .eng_clear('0), .eng_regions, .eng_bx, .eng_gen,
+    .eng_load, .eng_clear('0), .eng_post_valid, .eng_post_engine, .eng_post_regions, .eng_post_entry,
     .eng_beat_valid, .eng_beat,
     .bld_req_valid, .bld_req_ready, .bld_req,
     .bld_ret_valid, .bld_ret_ready, .bld_ret,
