@@ -123,6 +123,31 @@ registered ready, so that path ends in the skid instead of in clustering's
 pipeline enables. A command passes straight through while the skid is
 empty, so the skid adds no latency.
 
+Nets that cross the die
+-----------------------
+
+Some nets must run between units that the placer puts far apart, and there
+the net itself takes most of the cycle. We start such a net at a flip-flop
+and end it at one, with no more than a LUT at either end:
+
+* The engines sit in the upper half of the die and the crossbar's slices in
+  the lower half. The dispatcher therefore posts each job to the crossbar's
+  job RAMs from its own registers (engine, regions, crossing and
+  generation), instead of through an OR of the eight engines' requests. It
+  keeps a copy of every engine's job generation, which steps with each
+  start as the engine's does, and a simulation check compares the post with
+  the engine's own request.
+* Each crossbar slice keeps the OR of the engines' wants in a flip-flop, so
+  the builder's ready no longer waits for the slice arbiter.
+* The out reset is a single flip-flop in the out copy of the crossing
+  number, set by the reset and cleared in the cycle the copy is first
+  loaded, instead of an OR of the reset and the copy's valid flag.
+* The receivers' silence count takes its clear a cycle late from a
+  register. The count then stands one state behind, so the limit is read
+  from the state before. Only the silent flag, a single flip-flop beside the
+  parser, sees the clear directly. A simulation copy of the direct count
+  checks the flag in every cycle.
+
 Endpoint analysis
 -----------------
 
