@@ -363,6 +363,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic        hit_counted, code_counted, code_clear, bad_clear, silence_clear;
   logic        put, n_hunt, n_error, bad_end, lost, wake;
   logic        load_complete, load_frame, load_prev;
+  logic        entry_hit, entry_complete;
   logic [3:0]  put_kind;       // entry bits 35:32
   logic [2:0]  close_kind;
 
@@ -548,11 +549,30 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       hunt         <= n_hunt;
       fifo_wr      <= put;
       fifo_data[35:32] <= put_kind;
-      fifo_data[31:12] <= put_kind[3] ? word[31:12] : 20'h0;
-      fifo_data[11:0]  <= put_kind[3] ? word[11:0] : load_complete ? chk_value : 12'h0;
+      fifo_data[31:12] <= entry_hit ? word[31:12] : 20'h0;
+      fifo_data[11:0]  <= entry_hit ? word[11:0] : entry_complete ? chk_value : 12'h0;
       error_pulse  <= n_error;
     end
   end
+
+  // The data fields are chosen from registered flags alone, not from the
+  // entry kind, which is the deepest logic of the parser. The choice only
+  // matters for an entry that is written, and there it agrees with the kind
+  // (a hit, or an idle or good end that loads the completion point).
+  assign entry_hit      = up && chk_kind == W_HIT && chk_hit_range && chk_hit_order;
+  assign entry_complete = up ? (chk_kind == W_EOF && chk_end_good && !frame_bad) || (chk_kind == W_IDLE && !in_frame)
+                             : !loss_pending;
+
+`ifndef SYNTHESIS
+  logic [31:0] data_reference;
+
+  always @(posedge clk) begin
+    data_reference[31:12] <= put_kind[3] ? word[31:12] : 20'h0;
+    data_reference[11:0]  <= put_kind[3] ? word[11:0] : load_complete ? chk_value : 12'h0;
+    if (rst === 1'b0 && fifo_wr && fifo_data[31:0] !== data_reference)
+      $error("lane entry data chosen from the flags differs from the entry kind's");
+  end
+`endif
 
   // Streak counts stop when full and stay full until cleared. They are
   // small counters rather than shift registers of ones, because the placer
