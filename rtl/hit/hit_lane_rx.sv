@@ -88,12 +88,38 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic       comma_in_place;
   logic       realign;
 
-  assign boundary_due   = aligned && (bit_count >= 4'd6);
-  assign boundary_at    = 2'(4'd9 - bit_count);
+  // The boundary flags are registered beside the bit count from its next
+  // value, so the realign decision and the decoder address behind it start
+  // at flip-flops.
+  logic [3:0] bit_count_next;
+
+  always_comb begin
+    if (rst || hunt)       bit_count_next = 4'd0;
+    else if (realign)      bit_count_next = 4'(2'd3 - comma_at);
+    else if (boundary_due) bit_count_next = bit_count - 4'd6;
+    else                   bit_count_next = bit_count + 4'd4;
+  end
+
+  always_ff @(posedge clk) begin
+    boundary_due <= !rst && !hunt && (realign || aligned) && (bit_count_next >= 4'd6);
+    boundary_at  <= 2'(4'd9 - bit_count_next);
+  end
+
+`ifndef SYNTHESIS
+  logic boundary_checked;
+
+  initial boundary_checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) boundary_checked <= 1'b1;
+    if (boundary_checked && rst === 1'b0 && (boundary_due !== (aligned && (bit_count >= 4'd6)) || boundary_at !== 2'(4'd9 - bit_count)))
+      $error("aligner: registered boundary flags differ from the bit count");
+  end
+`endif
+
   assign comma_in_place = comma_seen && boundary_due && (comma_at == boundary_at);
   assign realign        = comma_seen && !comma_in_place && (!aligned || misses);
 
-  logic [1:0] symbol_at;
   logic [9:0] next_symbol;
   logic       symbol_load;
   logic       symbol_rd;
@@ -102,8 +128,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   // The decoder block reads the symbol as it is registered here, so the
   // block's address register stands in for the symbol register.
-  assign symbol_at   = realign ? comma_at : boundary_at;
-  assign next_symbol = candidate[symbol_at];
+  assign next_symbol = realign ? candidate[comma_at] : candidate[boundary_at];
   assign symbol_load = !rst && !hunt && (realign || boundary_due);
 
   // A comma away from the boundary twice in a row, or any comma while
@@ -117,21 +142,11 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     history      <= window[8:0];
     symbol_valid <= 1'b0;
     symbol_first <= 1'b0;
-    if (rst || hunt) begin
-      bit_count <= 4'd0;
-    end else if (realign) begin
+    bit_count    <= bit_count_next;
+    if (symbol_load) begin
       symbol_rd    <= next_symbol[9];
       symbol_valid <= 1'b1;
-      symbol_first <= 1'b1;
-      bit_count    <= 4'(2'd3 - comma_at);
-    end else begin
-      if (boundary_due) begin
-        symbol_rd    <= next_symbol[9];
-        symbol_valid <= 1'b1;
-        bit_count    <= bit_count - 4'd6;
-      end else begin
-        bit_count    <= bit_count + 4'd4;
-      end
+      symbol_first <= realign;
     end
   end
 

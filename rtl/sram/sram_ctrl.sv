@@ -129,13 +129,20 @@ module sram_ctrl (
   logic [19:0] ring_mask = 20'hFFFFF;
   logic [19:0] ring_span = 20'h80000;
 
-  // mask and span decoded bit by bit, with no adder or shifter
+  // The span is decoded bit by bit and the mask follows from it a cycle
+  // later through the carry chain. Decoded bit by bit, the mask became a
+  // ripple through all twenty bits in synthesis. The size only changes at
+  // the start of a domain reset, so both are right long before it ends.
   always_ff @(posedge clk_sram) begin
-    for (int i = 0; i < 20; i++) begin
-      ring_mask[i] <= 5'(i) <= ring_size;
-      ring_span[i] <= 5'(i) == ring_size;
-    end
+    for (int i = 0; i < 20; i++) ring_span[i] <= 5'(i) == ring_size;
+    ring_mask <= 20'({ring_span, 1'b0} - 21'd1);
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sram)
+    if (rst === 1'b0 && (ring_span != 20'(1) << ring_size || ring_mask != 20'((21'd2 << ring_size) - 21'd1)))
+      $error("ring span or mask does not match the ring size");
+`endif
 
   // A new ring size is taken in a reset of the domain. Whether it differs is
   // registered, because it gates the reset of every pointer. RING_SIZE is
