@@ -66,17 +66,24 @@ module evb_reader import trg_pkg::*; #(
   assign mark_read     = lookup != 2'd0;
   assign mark_crossing = (lookup == 2'd1) ? send_first[7:0] : send_end[7:0];
 
+  // The job's fields and the banks' steps load on a take alone, without the
+  // reset, because the match reset reaches the reader over a long net and
+  // the steps sit at sixteen places on the die. Loads during a reset do no
+  // harm, since the reader is idle and every bank done when it ends.
   always_ff @(posedge clk) begin
+    if (take) begin
+      slot       <= offer_slot;
+      send_first <= offer_oldest + 12'(PRIM_LATENCY);
+      send_end   <= offer_newest + 12'(TRACK_WAIT);
+      last_step  <= {offer_h, 1'b0};
+    end
+
     if (rst) begin
       active <= 1'b0;
       lookup <= 2'd0;
     end else if (take) begin
       active     <= 1'b1;
       lookup     <= 2'd1;
-      slot       <= offer_slot;
-      send_first <= offer_oldest + 12'(PRIM_LATENCY);
-      send_end   <= offer_newest + 12'(TRACK_WAIT);
-      last_step  <= {offer_h, 1'b0};
     end else begin
       if (&done) active <= 1'b0;
       case (lookup)
@@ -137,17 +144,17 @@ module evb_reader import trg_pkg::*; #(
     assign bld_ret_ready[b] = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        done[b] <= 1'b1;
-      end else if (take) begin
-        done[b]    <= 1'b0;
+      if (take) begin
         step[b]    <= '0;
         request_bx <= offer_oldest;
       end else if (issue) begin
         step[b]    <= step[b] + 4'd1;
         request_bx <= request_bx + 12'd1;
-        if (step[b] == last_step) done[b] <= 1'b1;
       end
+
+      if (rst)                                done[b] <= 1'b1;
+      else if (take)                          done[b] <= 1'b0;
+      else if (issue && step[b] == last_step) done[b] <= 1'b1;
     end
 
     assign head     = bld_ret[b].head;

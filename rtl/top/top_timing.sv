@@ -36,6 +36,23 @@ module top_timing (
   output logic [15:0] accepts_duplicate
 );
 
+  // The strobe comes from beside the crossing clock's reference, far from
+  // here, so we take a copy of our own from the same flag one cycle early.
+  logic xing_here;
+
+  reg_copy #(.W(1)) xing_copy (.clk, .d(xing_last), .q(xing_here));
+
+`ifndef SYNTHESIS
+  logic xing_checked;
+
+  initial xing_checked = 1'b0;
+
+  always @(posedge clk) begin
+    xing_checked <= 1'b1;
+    if (xing_checked && xing_here !== xing) $error("timing: local crossing strobe differs from the strobe");
+  end
+`endif
+
   localparam logic [3:0] START_MARKER = 4'hC;
   localparam logic [3:0] START_ACCEPT = 4'hA;
 
@@ -103,7 +120,7 @@ module top_timing (
     if (lock_rst) begin
       state          <= IDLE;
       message_errors <= '0;
-    end else if (xing) begin
+    end else if (xing_here) begin
       case (state)
         IDLE: begin
           crc       <= crc4_nibble(4'h0, nibble);
@@ -199,7 +216,7 @@ module top_timing (
       match_bx_valid  <= 1'b0;
       copy_mismatches <= '0;
     end else begin
-      if (xing && match_bx_valid && match_bx != master_bx) copy_mismatches <= bump(copy_mismatches);
+      if (xing_here && match_bx_valid && match_bx != master_bx) copy_mismatches <= bump(copy_mismatches);
       if (xing_last) begin
         match_bx       <= (!match_bx_valid || correct_pending) ? master_next : match_bx + 12'd1;
         match_bx_valid <= 1'b1;
@@ -235,11 +252,11 @@ module top_timing (
   logic [7:0]  seen_index;
   logic        seen_clear, seen_set;
 
-  assign seen_index  = xing ? expire : number[7:0];
+  assign seen_index  = xing_here ? expire : number[7:0];
   assign seen_word   = seen_stored[seen_index[7:4]] ? seen_words[seen_index[7:4]] : '0;
   assign judged_word = seen_stored[number[7:4]] ? seen_judged[number[7:4]] : '0;
   assign duplicate   = cfg_dup_check && judged_word[number[3:0]];
-  assign seen_clear = xing && !lock_rst && !rst;
+  assign seen_clear = xing_here && !lock_rst && !rst;
   assign seen_set   = message_done && !is_marker && message_good && lag_ok && !duplicate && !lock_rst && !rst;
 
   always_comb begin
@@ -261,9 +278,9 @@ module top_timing (
 
   always_ff @(posedge clk) begin
     if (lock_rst || rst) accept_open <= 1'b0;
-    else if (xing && state == NUMBER_LOW && !is_marker) accept_open <= 1'b1;
+    else if (xing_here && state == NUMBER_LOW && !is_marker) accept_open <= 1'b1;
     else if (acc_end) accept_open <= 1'b0;
-    if (xing && state == NUMBER_LOW) begin
+    if (xing_here && state == NUMBER_LOW) begin
       acc_bx  <= decoded;
       acc_lag <= (decoded_age > 12'd255) ? 8'd255 : decoded_age[7:0];
     end
