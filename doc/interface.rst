@@ -208,15 +208,16 @@ request at a time and applies the sequence rules of *Event buffer and readout
 protocol*, section Register requests. An access then goes to the domain of its
 address through a bridge, which raises a strobe in that domain and waits up to
 16 of its cycles for the owner's answer. Registers of the eth domain itself
-are answered without a bridge. The register blocks of the out, link, track
-and aux domains, the event builder's and the SRAM controller's decode an
-access where it arrives and answer a cycle later, because the bridges sit by
-the register bus, far from most of them. The MAC's registers and the request
+are answered without a bridge. The register blocks of the link, track and
+aux domains, the event builder's and the SRAM controller's decode an access
+where it arrives and answer a cycle later, because the bridges sit by the
+register bus, far from most of them. The MAC's registers and the request
 handler's own do the same, from a copy of the address that the bus takes a
-cycle after the access. An access takes about 20 eth cycles, a read of a
-counter kept in a RAM 6 to 8 cycles of its domain more, and a ``TABLE_DATA``
-read about 9 more. The
-reply's data word is the value read, or for a write the value written, and
+cycle after the access. The out block takes one cycle more. It registers the
+access with its address split into pages, decodes it from those flags a cycle
+later and answers in the cycle after that. An access takes about 20 eth
+cycles, a read of a counter kept in a RAM 6 to 8 cycles of its domain more,
+and a ``TABLE_DATA`` read about 9 more. The reply's data word is the value read, or for a write the value written, and
 zero when the status is not 0.
 The bridge answers status 2 at once while the domain is in reset, and also when
 the domain's reset starts while the access is in flight. A register never sees

@@ -37,33 +37,40 @@ module reg_out_block import reg_pkg::*; (
     end
   end
 
-  // Read in two steps. The access is decoded into a one-hot select where it
-  // arrives from the bridge, and the selected word is registered a cycle
-  // later, so neither the bridge's long nets nor the sources' nets meet a
-  // wide multiplexer.
+  // Read in three steps, because the bridge sits far away by the register
+  // bus. The strobe is registered where it arrives, beside flags of the
+  // address's upper bits and its low three bits, the one-hot select is formed
+  // from those a cycle later, and the selected word is registered in the
+  // cycle after that. The bridge holds the address from its strobe until the
+  // answer, so the flags taken with the strobe are those of its access.
+  logic       arrived, arrived_we;
+  logic       upper_clear, page_track, page_out;
+  logic [2:0] low;
+
+  always_ff @(posedge clk) begin
+    arrived     <= reg_stb;
+    arrived_we  <= reg_we;
+    upper_clear <= reg_addr[15:11] == '0;
+    page_track  <= reg_addr[10:3] == 8'h40;
+    page_out    <= reg_addr[10:3] == 8'h80;
+    low         <= reg_addr[2:0];
+  end
+
+  // select
+  logic       track_read, out_read, track_hit, out_hit;
   logic       read_stb, write_stb;
   logic [7:0] select;
 
+  assign track_read = arrived && !arrived_we && upper_clear && page_track;
+  assign out_read   = arrived && !arrived_we && upper_clear && page_out;
+  assign track_hit  = arrived && upper_clear && page_track && low >= 3'd2 && low <= 3'd4;
+  assign out_hit    = arrived && upper_clear && page_out && low <= 3'd4;
+
   always_ff @(posedge clk) begin
-    read_stb  <= 1'b0;
-    write_stb <= 1'b0;
-    select    <= '0;
-    if (reg_stb && ((reg_addr >= 16'h0202 && reg_addr <= 16'h0204) ||
-                    (reg_addr >= 16'h0400 && reg_addr <= 16'h0404))) begin
-      read_stb  <= !reg_we;
-      write_stb <= reg_we;
-      if (!reg_we)
-        case (reg_addr)
-          16'h0202: select <= 8'h01;
-          16'h0203: select <= 8'h02;
-          16'h0204: select <= 8'h04;
-          16'h0400: select <= 8'h08;
-          16'h0401: select <= 8'h10;
-          16'h0402: select <= 8'h20;
-          16'h0403: select <= 8'h40;
-          default:  select <= 8'h80;
-        endcase
-    end
+    read_stb  <= (track_hit || out_hit) && !arrived_we;
+    write_stb <= (track_hit || out_hit) && arrived_we;
+    for (int i = 0; i < 3; i++) select[i] <= track_read && low == 3'(i + 2);
+    for (int i = 0; i < 5; i++) select[3 + i] <= out_read && low == 3'(i);
   end
 
   always_ff @(posedge clk) begin
