@@ -28,12 +28,28 @@ module evb_prim_log (
   logic        frame_valid;
   logic [59:0] frame;
 
+  // The write side takes its own copy of the out reset, so the reset net
+  // from the out domain ends at one flip-flop beside the FIFO. The copy
+  // releases one out cycle after the out reset. The out slots cannot send in
+  // that cycle, because their own copy of the out reset releases with this
+  // one and the primitive tap is a register cleared in reset (checked below).
+  logic write_rst;
+
+  reset_sync #(.STAGES(1)) write_reset (.clk(out_clk), .arst(out_rst), .rst(write_rst));
+
+`ifndef SYNTHESIS
+  // A frame lost at the start of the out reset is lost with or without the
+  // copy, so only the release cycle is checked.
+  always @(posedge out_clk)
+    if (sent_valid && write_rst && !out_rst) $error("primitive frame sent while the log's write side leaves reset");
+`endif
+
   // A frame every third out cycle is drained a frame a match cycle, so the
   // FIFO never fills.
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(60), .DEPTH_LOG2(2)) crossing (
     .wr_clk   (out_clk),
-    .wr_rst   (out_rst),
+    .wr_rst   (write_rst),
     .wr_en    (sent_valid),
     .wr_data  (sent_frame),
     .wr_full  (),
