@@ -155,6 +155,7 @@ module out_path import trg_pkg::*; (
   // elastic buffer entries
   typedef struct packed {
     logic        aligned;
+    logic        aligned_track;
     logic [1:0]  kind;
     logic [1:0]  slot_end;
     logic [95:0] track;
@@ -168,7 +169,11 @@ module out_path import trg_pkg::*; (
   logic        wr_full, wr_stop;
   logic [4:0]  wr_level;
 
-  assign wr_entry = {trk_slot_aligned, slot_valid ? slot_kind : KIND_NONE, slot_end, slot_track};
+  // Whether the out side takes the slot is decided in the track clock and
+  // written beside it, so take is one LUT of registers in front of the job
+  // FIFO's write enable.
+  assign wr_entry = {trk_slot_aligned, trk_slot_aligned && slot_valid && slot_kind == KIND_TRACK,
+                     slot_valid ? slot_kind : KIND_NONE, slot_end, slot_track};
 
   async_fifo #(.WIDTH($bits(entry_t)), .DEPTH_LOG2(4)) elastic (
     .wr_clk   (trk_clk),
@@ -225,25 +230,36 @@ module out_path import trg_pkg::*; (
     first_half  <= rise_sample[2] != fall_moved[1];
   end
 
-  // buffer read at fixed occupancy
+  // Buffer read at fixed occupancy. The flag steady is reading with settle
+  // at 3, registered from the same conditions a cycle ahead.
   logic       present;
   logic [1:0] settle;
+  logic       steady;
 
-  assign present = reading && rd_valid && settle == 2'd3;
+  assign present = steady && rd_valid;
 
   always_ff @(posedge out_clk) begin
     if (stamp_rst) begin
       reading <= 1'b0;
       settle  <= '0;
-    end else if (!reading) begin
-      reading <= (rd_level >= 5'(READ_LEVEL));
-      settle  <= '0;
-    end else if (!rd_valid) begin
-      reading <= 1'b0;
-    end else if (settle != 2'd3) begin
-      settle <= settle + 2'd1;
+      steady  <= 1'b0;
+    end else begin
+      steady <= reading && rd_valid && settle[1];
+      if (!reading) begin
+        reading <= (rd_level >= 5'(READ_LEVEL));
+        settle  <= '0;
+      end else if (!rd_valid) begin
+        reading <= 1'b0;
+      end else if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge out_clk)
+    if (!stamp_rst && steady != (reading && settle == 2'd3)) $error("steady out of step with the buffer read");
+`endif
 
   // Arrival stamp. While the buffer is read every cycle, the entry read in
   // cycle k was written in out cycle k-1-L for the level L sampled in any of
@@ -293,7 +309,7 @@ module out_path import trg_pkg::*; (
   logic [5:0]  reserve_slot;
   logic [19:0] reserve_tag;
 
-  assign take      = present && rd_entry.aligned && rd_entry.kind == KIND_TRACK;
+  assign take      = present && rd_entry.aligned_track;
   assign take_slot = base[late_edge];
 
   always_ff @(posedge out_clk) begin
