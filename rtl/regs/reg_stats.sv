@@ -132,15 +132,25 @@ module reg_stats import reg_pkg::*; (
 
   assign rom_index = state == TURN ? 8'd0 : index + 8'd1;
 
+  // The scanner runs on its own copy of the eth reset, which releases a
+  // cycle late, and sees the tick a cycle late as well, so that a tick in
+  // the first cycle after the reset still starts a scan.
+  logic scan_rst;
+  logic tick_seen;
+
+  reset_sync #(.STAGES(1)) scan_reset (.clk, .arst(rst), .rst(scan_rst));
+
+  always_ff @(posedge clk) tick_seen <= tick;
+
   always_ff @(posedge clk) begin
     push <= 1'b0;
-    if (rst) begin
+    if (scan_rst) begin
       state   <= IDLE;
       bus_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (tick) begin
+          if (tick_seen) begin
             bus_req  <= 1'b1;
             bus_addr <= 16'h0010;
             state    <= TURN;

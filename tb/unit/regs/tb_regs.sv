@@ -1148,6 +1148,23 @@ module tb_regs;
     expect_count(16'h0710, 512);
     if (dut.stat_dropped == 0) fail("no record dropped on a full buffer");
     $display("tb: statistics buffer full at 512, %0d dropped", dut.stat_dropped);
+
+    // A tick in the first eth cycle after an eth reset starts a scan. The
+    // tick is forced from falling edge to falling edge, so that exactly the
+    // rising edge that ends that cycle sees it.
+    @(posedge clk[D_ETH]);
+    rst_want[D_ETH] = 1;
+    repeat (6) @(posedge clk[D_ETH]);
+    rst_want[D_ETH] = 0;
+    @(negedge rst[D_ETH]);
+    @(negedge clk[D_ETH]);
+    force dut.tick = 1'b1;
+    @(negedge clk[D_ETH]);
+    release dut.tick;
+    repeat (3) @(posedge clk[D_ETH]);
+    if (!scanning) fail("a tick in the first cycle after the eth reset started no scan");
+    while (scanning) @(posedge clk[D_ETH]);
+    eth_cycles(4);
   endtask
 
   function automatic logic [31:0] expected_value(input logic [3:0] domain, input logic [11:0] counter);
