@@ -73,13 +73,19 @@ module reg_out_block import reg_pkg::*; (
     for (int i = 0; i < 5; i++) select[3 + i] <= out_read && low == 3'(i);
   end
 
+  // The restart count is decoded from Gray code in a ripple of XORs, so it
+  // is registered before the read multiplexer.
+  logic [15:0] restarts_held;
+
+  always_ff @(posedge clk) restarts_held <= restarts;
+
   always_ff @(posedge clk) begin
     reg_ack    <= read_stb || write_stb;
     reg_status <= write_stb ? ST_READ_ONLY : ST_DONE;
     reg_rdata  <= (select[0] ? 32'(phase_changes) : '0) |
                   (select[1] ? 32'(slots_dropped) : '0) |
                   (select[2] ? tracks : '0) |
-                  (select[3] ? {restarts, 15'd0, phase_ok} : '0) |
+                  (select[3] ? {restarts_held, 15'd0, phase_ok} : '0) |
                   (select[4] ? 32'(out_bx) : '0) |
                   (select[5] ? primitives : '0) |
                   (select[6] ? timed_out : '0) |
