@@ -279,25 +279,26 @@ module sram_ctrl (
   logic        crc_pending;
   logic [19:0] free_now, free_less_one, free_less_two, acked_span;
   logic        took_word;
-  logic        fits_full, fits_header;
+  logic        fits_full, fits_header, header_kept;
   logic        wr_wants, wr_takes, wr_discards, write_waiting;
   logic [31:0] wr_word, wr_data;
   logic        wr_is_last;
-  logic [19:0] write_ptr_next;
 
   // Input stage: a head register that the writer works on and a skid
   // register behind it, so rec_ready comes from a flip-flop. The free-space
   // comparisons of a header are made as it enters the head, against the free
   // space less zero, one or two words, and the writes of this cycle and the
   // one before pick the result. No write happens while a header waits in the
-  // head.
+  // head. Whether a header is kept at all, in full or reduced, is
+  // registered beside the two flags, so the issue decision does not wait
+  // for their OR.
   logic        in_valid, in_first, in_last, in_take, in_load;
   logic [31:0] in_data;
   logic        skid_valid, skid_first, skid_last;
   logic [31:0] skid_data;
   logic [31:0] next_data;
   logic        next_first, next_last;
-  logic [2:0]  fits_full_by, fits_header_by;
+  logic [2:0]  fits_full_by, fits_header_by, kept_by;
 
   assign next_data  = skid_valid ? skid_data  : rec_data;
   assign next_first = skid_valid ? skid_first : rec_first;
@@ -329,6 +330,7 @@ module sram_ctrl (
                          fits(skid_data[15:0], free_now)};
   assign fits_full_by = skid_valid ? skid_fits_by : rec_fits_by;
   assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
+  assign kept_by = fits_full_by | fits_header_by;
 
   // The skid register loads whenever it is empty and the head holds, since
   // its word counts only with skid_valid, so no handshake or reset is in
@@ -352,9 +354,21 @@ module sram_ctrl (
       in_first <= next_first;
       in_last  <= next_last;
       case ({took_word, wr_takes})
-        2'b00:   begin fits_full <= fits_full_by[0]; fits_header <= fits_header_by[0]; end
-        2'b11:   begin fits_full <= fits_full_by[2]; fits_header <= fits_header_by[2]; end
-        default: begin fits_full <= fits_full_by[1]; fits_header <= fits_header_by[1]; end
+        2'b00: begin
+          fits_full   <= fits_full_by[0];
+          fits_header <= fits_header_by[0];
+          header_kept <= kept_by[0];
+        end
+        2'b11: begin
+          fits_full   <= fits_full_by[2];
+          fits_header <= fits_header_by[2];
+          header_kept <= kept_by[2];
+        end
+        default: begin
+          fits_full   <= fits_full_by[1];
+          fits_header <= fits_header_by[1];
+          header_kept <= kept_by[1];
+        end
       endcase
     end
   end
@@ -371,7 +385,7 @@ module sram_ctrl (
     if (wr_state == WR_IDLE && !fits_full) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
     case (wr_state)
       WR_IDLE: begin
-        if (!in_first || (!fits_full && !fits_header)) wr_discards = 1'b1;
+        if (!in_first || !header_kept) wr_discards = 1'b1;
         else                                           wr_wants = 1'b1;
       end
       WR_FULL, WR_HEADER: wr_wants = 1'b1;
@@ -395,7 +409,6 @@ module sram_ctrl (
   // moves on with a free slot or a discard, and wr_wants stays out of it.
   assign in_take        = in_valid && !rst && (wr_discards || write_slot);
   assign rec_ready      = !sram_rst && !skid_valid;
-  assign write_ptr_next = wr_takes ? write_ptr_plus : write_ptr;
 
   // Free space for the word entering the input register, from the write
   // pointer of the cycle before and acked of the cycle before that, so no
@@ -456,8 +469,10 @@ module sram_ctrl (
   logic        commit_now, commit_done;
   logic [19:0] commit_now_ptr, commit_done_ptr;
 
+  // A commit is always a write, so its end is write + 1 and no issue
+  // decision reaches the delay line.
   assign commit_now     = wr_takes && wr_is_last;
-  assign commit_now_ptr = write_ptr_next;
+  assign commit_now_ptr = write_ptr_plus;
 
   if (COMMIT_STAGES == 0) begin : g_commit_at_command
     assign commit_done     = commit_now;
@@ -653,7 +668,7 @@ module sram_ctrl (
         send_seq  <= acked_seq;
       end
     end else begin
-      write_ptr <= write_ptr_next;
+      if (wr_takes) write_ptr <= write_ptr_plus;
       if (wr_takes && wr_is_last) next_seq <= next_seq + 1'b1;
 
       if (commit_done) begin

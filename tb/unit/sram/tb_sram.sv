@@ -405,6 +405,9 @@ module tb_sram;
         fail($sformatf("sender took 0x%08h as a header at sent %0h, read %0h", dut.rd_data, dut.sent_ptr, dut.read_ptr));
       pending_cycles = (dut.rewind_pending && !dut.buffer_rst) ? pending_cycles + 1 : 0;
       if (pending_cycles > 9) fail("rewind pending for more than nine cycles");
+      if (dut.in_valid && dut.header_kept !== (dut.fits_full || dut.fits_header))
+        fail($sformatf("header_kept %b with fits_full %b and fits_header %b", dut.header_kept, dut.fits_full,
+                       dut.fits_header));
       if ($isunknown(rec_ready) || $isunknown(dut.cmd_valid) || $isunknown(sram_ce_n) || $isunknown(sram_we_n)) fail($sformatf("control output unknown: rec_ready %b cmd_valid %b ce_n %b we_n %b", rec_ready, dut.cmd_valid, sram_ce_n, sram_we_n));
     end
   end
