@@ -450,19 +450,26 @@ module sram_ctrl (
   // trailer folds in the word of the cycle before if it is still pending.
   // The step is linear, so the written word's part is formed as it is
   // written and only the register's part is left for the next cycle. The
-  // register starts over as header 0 is written. No fold is pending then,
-  // because the word before was a trailer or none. The trailer leaves the
-  // issue register with a zero CRC field, and the register, final by then,
-  // is put in on the way to the pins.
+  // trailer leaves the issue register with a zero CRC field, and the
+  // register, final by then, is put in on the way to the pins.
+  //
+  // A record's start value is applied a cycle late, in the fold of header 0,
+  // whose step from 0xFFFF is a constant. The register is not read in that
+  // cycle, because the word before was a trailer or none, and the issue
+  // decision then reaches only two flip-flops here instead of the
+  // register's sixteen set inputs.
+  localparam logic [15:0] CRC_START_STEP = crc16_word(16'hFFFF, 32'h0);
+
+  logic        crc_start;
   logic [15:0] crc_step;
 
-  assign crc_step = crc16_word(crc, 32'h0) ^ crc_part;
+  assign crc_step = (crc_start ? CRC_START_STEP : crc16_word(crc, 32'h0)) ^ crc_part;
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;
+    crc_start   <= wr_takes && wr_state == WR_IDLE;
     crc_part    <= word_part(wr_data);
-    if (wr_takes && wr_state == WR_IDLE) crc <= 16'hFFFF;
-    else if (crc_pending)                crc <= crc_step;
+    if (crc_pending) crc <= crc_step;
   end
 
   // commit of a record once the data phase of its trailer is over
