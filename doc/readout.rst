@@ -285,6 +285,9 @@ SRAM interface timing).
        ``rec_ready``
      - sram
      - record stream from the event builder, trailer CRC zero
+   * - ``rec_rst``
+     - sram
+     - reset of the record port, for the record buffer's sram side
    * - ``evt_valid``, ``evt_data``, ``evt_last``, ``evt_ready``
      - eth
      - event datagrams to the MAC: sequence number, end pointer, record
@@ -433,6 +436,15 @@ yet acknowledged are lost. The next record then gets the sequence number
 after the last acknowledged one, which the host expects or drops as a
 duplicate.
 
+The record port runs on its own one-stage copy of the sram reset
+(``rec_rst``), and the record buffer's sram side takes the same copy. The
+copy asserts with the domain reset and releases a cycle after it, so both
+ends of the port leave reset in the same cycle. ``rec_ready`` is low and the
+buffer offers no word while the copy is set, and a header offered in the
+first cycle after it is taken. We use a copy here because the domain reset
+comes from one flip-flop far from the port, and it would otherwise reach the
+buffer's read enables through ``rec_ready``.
+
 A reset of the eth domain clears the transmit buffer and the acknowledgement
 FIFO. The sender sees the buffer's reset and rewinds to ``acked``. No
 acknowledgement is taken while either domain is in reset.
@@ -486,11 +498,13 @@ good trailer.
 The testbench also fills the ring (header-only and dropped records), resets
 the sram domain twice and the eth domain once in mid-traffic with a record
 header, a register read and an acknowledgement in the first cycle after each
-reset, and checks at the end that every event was delivered once, dropped
-and counted, or lost in a reset. Three planted faults must each fail it:
-``written`` moved at the command (``SRAM_FAULT_EARLY_COMMIT``), a rewind
-that does not wait for reads in flight (``SRAM_FAULT_REWIND_IN_FLIGHT``) and
-an acknowledgement after ``high`` accepted (``SRAM_FAULT_ACK_AFTER_HIGH``).
+reset (the header in the first cycle after the record port's reset), checks
+that the record port is never ready while it is in reset, and checks at the
+end that every event was delivered once, dropped and counted, or lost in a
+reset. Three planted faults must each fail it: ``written`` moved at the
+command (``SRAM_FAULT_EARLY_COMMIT``), a rewind that does not wait for reads
+in flight (``SRAM_FAULT_REWIND_IN_FLIGHT``) and an acknowledgement after
+``high`` accepted (``SRAM_FAULT_ACK_AFTER_HIGH``).
 
 Under a steady load of records of 48 to 58 words with a host that is always
 ready, the controller moves 0.986 words per busy cycle, where a busy cycle is

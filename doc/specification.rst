@@ -1825,6 +1825,10 @@ decoder and clear only with the PLL-level reset.
 No port accepts a transfer while the logic behind it is in reset. A dual-clock
 FIFO is held in reset while either of its sides is, and then neither accepts
 nor delivers. A bank read port is not ready while the match domain is in reset.
+The record port from the builder's record buffer to the SRAM writer is held
+at both ends by one copy of the sram reset, which releases a cycle after the
+domain reset, so a record word can be offered and taken from the cycle after
+that release on.
 A register bridge answers an access to a domain in reset with the status
 "domain in reset" and never strobes a register of a domain in reset.
 

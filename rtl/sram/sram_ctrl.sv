@@ -19,6 +19,7 @@ module sram_ctrl (
   input  logic        rec_first,
   input  logic        rec_last,
   output logic        rec_ready,
+  output logic        rec_rst,
 
   // event datagrams, eth domain
   output logic        evt_valid,
@@ -105,11 +106,10 @@ module sram_ctrl (
 
   // The domain reset comes from one flip-flop far away, so the controller
   // runs on its own one-stage copy, which asserts with it and releases a
-  // cycle later. The record port's valid flags and the register port's
-  // first stage stay on the domain reset, because they must take a transfer
-  // in the first cycle after it. The copy starts set, so that simulation
-  // sees the controller in reset before the first clock edge, as the set
-  // input holds it in the device.
+  // cycle later. The register port's first stage stays on the domain reset,
+  // because it must take an access in the first cycle after it. The copy
+  // starts set, so that simulation sees the controller in reset before the
+  // first clock edge, as the set input holds it in the device.
   logic reset_stage = 1'b1;
   logic rst;
 
@@ -119,6 +119,11 @@ module sram_ctrl (
   end
 
   assign rst = reset_stage;
+
+  // The record port has a copy of its own, which is also the reset of the
+  // record buffer's sram side, so both ends of the port leave reset in the
+  // same cycle, and a header offered in that cycle is taken.
+  reset_sync #(.STAGES(1)) record_reset (.clk(clk_sram), .arst(sram_rst), .rst(rec_rst));
 
   // ---------------------------------------------------------------- configuration
 
@@ -336,7 +341,7 @@ module sram_ctrl (
   // its word counts only with skid_valid, so no handshake or reset is in
   // its enable.
   always_ff @(posedge clk_sram) begin
-    if (sram_rst) begin
+    if (rec_rst) begin
       in_valid   <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -408,7 +413,7 @@ module sram_ctrl (
   // Every state wants exactly the words it does not discard, so the head
   // moves on with a free slot or a discard, and wr_wants stays out of it.
   assign in_take        = in_valid && !rst && (wr_discards || write_slot);
-  assign rec_ready      = !sram_rst && !skid_valid;
+  assign rec_ready      = !rec_rst && !skid_valid;
 
   // Free space for the word entering the input register, from the write
   // pointer of the cycle before and acked of the cycle before that, so no

@@ -716,7 +716,7 @@ module trg_top (
 
   // ---------------------------------------------------------------- readout
 
-  logic        rec_valid, rec_first, rec_last, rec_ready;
+  logic        rec_valid, rec_first, rec_last, rec_ready, rec_rst;
   logic [31:0] rec_data;
 
   evb_core builder (
@@ -744,7 +744,7 @@ module trg_top (
     .sent_valid          (sent_valid),
     .sent_frame          (sent_frame),
     .sram_clk            (clk_sram),
-    .sram_rst            (sram_rst),
+    .sram_rst            (rec_rst),
     .rec_valid           (rec_valid),
     .rec_data            (rec_data),
     .rec_first           (rec_first),
@@ -773,6 +773,7 @@ module trg_top (
     .rec_first   (rec_first),
     .rec_last    (rec_last),
     .rec_ready   (rec_ready),
+    .rec_rst     (rec_rst),
     .evt_valid   (evt_valid),
     .evt_data    (evt_data),
     .evt_last    (evt_last),

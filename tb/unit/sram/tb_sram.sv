@@ -12,7 +12,7 @@ module tb_sram;
   always #(SRAM_HALF) clk_sram = ~clk_sram;
   always #(ETH_HALF)  clk_eth  = ~clk_eth;
 
-  logic        rec_valid = 1'b0, rec_first = 1'b0, rec_last = 1'b0, rec_ready;
+  logic        rec_valid = 1'b0, rec_first = 1'b0, rec_last = 1'b0, rec_ready, rec_rst;
   logic [31:0] rec_data = '0;
   logic        evt_valid, evt_last, evt_ready = 1'b0;
   logic [31:0] evt_data;
@@ -32,7 +32,7 @@ module tb_sram;
   sram_ctrl dut (
     .clk_sram (clk_sram), .sram_rst (sram_rst), .clk_eth (clk_eth), .eth_rst (eth_rst),
     .rec_valid (rec_valid), .rec_data (rec_data), .rec_first (rec_first), .rec_last (rec_last),
-    .rec_ready (rec_ready),
+    .rec_ready (rec_ready), .rec_rst (rec_rst),
     .evt_valid (evt_valid), .evt_data (evt_data), .evt_last (evt_last), .evt_ready (evt_ready),
     .ack_valid (ack_valid), .ack_seq (ack_seq), .ack_ptr (ack_ptr),
     .reg_stb (reg_stb), .reg_we (reg_we), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
@@ -146,9 +146,16 @@ module tb_sram;
     events_made++;
   endtask
 
+  // The record port leaves reset on its own copy of the domain reset, a
+  // cycle after the domain.
+  logic port_rst;
+
+  assign port_rst = sram_rst || rec_rst;
+
   always @(posedge clk_sram) begin
     sram_cycle <= sram_cycle + 1;
-    if (sram_rst) begin
+    if (port_rst && rec_ready) fail("record port ready in reset");
+    if (port_rst) begin
       if (word_now > 0) begin
         // The builder's buffer is flushed with the sram domain, so the
         // record on the stream is lost, and so may be those whose data phase
@@ -160,8 +167,8 @@ module tb_sram;
       for (int ev = (event_now > 4 ? event_now - 4 : 0); ev < event_now; ev++)
         if (trailer_cycle[ev] > sram_cycle - 12) maybe_lost[ev] = 1;
       rec_valid <= 1'b0;
-      // offer a header in the first cycle after the reset ends
-      if (sram_release) begin
+      // offer a header in the first cycle after the port's reset ends
+      if (sram_release && !sram_rst) begin
         sram_release = 0;
         if (event_now < events_made) begin
           rec_valid <= 1'b1;

@@ -487,6 +487,10 @@ module tb_top_unit;
     end
   end
 
+  always @(posedge board.clk_sram) begin
+    if ((board.sram_rst || board.rec_rst) && board.rec_valid && board.rec_ready) transfer_in_reset("record port");
+  end
+
   always @(posedge board.trk_clk_div) begin
     if (board.trk_rst && !board.output_path.elastic.wr_full) transfer_in_reset("track buffer write");
   end
