@@ -89,7 +89,7 @@ MAC as one datagram and moves ``sent`` to its end.
 A rewind is requested by a timeout or by an acknowledgement that passes
 ``sent``. While it is pending the sender issues no read and discards any read
 data that returns. The rewind takes effect in the first cycle that starts with
-no read in flight, at most two cycles after the request (nine in the
+no read in flight, at most two cycles after the request (ten in the
 controller, whose fabric stages lengthen the pipeline). It then drops the
 partly collected record and sets ``read`` and ``sent`` to ``acked``,
 including an acknowledgement accepted in that same cycle. That is the only
@@ -326,11 +326,17 @@ register.
      - ``written`` moves past a record whose trailer was written at cycle 0,
        and read data is captured in the input registers
    * - 7
+     - the read word in a fabric register beside the pins
+   * - 8
      - the read word and its parity check reach the sender
 
 The two-cycle pipeline of the model is the part from cycle 3 to cycle 5 at
 the pins. The fabric stages before and after it only delay both directions
-alike, so the rules keep their meaning. Up to eight reads can be in flight.
+alike, so the rules keep their meaning. Up to nine reads can be in flight.
+The read word passes two fabric registers after the input register, because
+the pins are far from the sender, which decodes the length of a header in
+the cycle it arrives. Both registers are inside the FPGA, so the interface
+timing in *Specification* does not change.
 
 Writer
 ~~~~~~
@@ -364,7 +370,8 @@ is committed with its sequence number and end pointer, and ``sent`` and
 A rewind request (a timeout, an acknowledgement that passes ``sent``, or an
 eth reset) stops new reads. Words still returning are discarded, and the
 rewind takes effect in the first cycle that starts with no read in flight,
-at most nine cycles after the request. It then drops the uncommitted datagram
+at most ten cycles after the request. A read issued in the cycle of the
+request returns nine cycles later, and the rewind follows in the next cycle. It then drops the uncommitted datagram
 and sets ``read`` and ``sent`` to ``acked``, including an acknowledgement
 applied in that same cycle.
 

@@ -5,7 +5,7 @@
 // SRAM is two SRAM cycles after the command. The SRAM clock is the inverse of
 // clk, so the SRAM samples in the middle of each output register's cycle. Read
 // data is captured in the input registers six cycles after issue and handed to
-// the controller one cycle later with its parity checked.
+// the controller two cycles later with its parity checked.
 module sram_phy (
   input  logic        clk,
   input  logic        rst,
@@ -16,7 +16,7 @@ module sram_phy (
   input  logic [18:0] cmd_addr,
   input  logic [31:0] cmd_data,
 
-  // read return, seven cycles after issue
+  // read return, eight cycles after issue
   output logic        rd_valid,
   output logic [31:0] rd_data,
   output logic        rd_parity_error,
@@ -122,12 +122,21 @@ module sram_phy (
     BB dq_buffer (.I(dq_out[i]), .T(dq_off[i]), .O(dq_in[i]), .B(sram_dq[i]));
   end
 
+  // The word passes two fabric registers, one beside the pins and one that
+  // the placer can put beside the sender, because the sender decodes the
+  // header's length in the cycle the word arrives.
+  logic        word_valid, word_bad;
+  logic [31:0] word;
+
   always_ff @(posedge clk) begin
-    dq_in_pin <= dq_in;
-    rd_stage  <= rst ? 6'b0 : {rd_stage[4:0], cmd_valid && !cmd_write};
-    rd_valid  <= rd_stage[5] && !rst;
-    rd_data   <= dq_in_pin[31:0];
-    rd_parity_error <= rd_stage[5] && !rst && (byte_parity(dq_in_pin[31:0]) != dq_in_pin[35:32]);
+    dq_in_pin  <= dq_in;
+    rd_stage   <= rst ? 6'b0 : {rd_stage[4:0], cmd_valid && !cmd_write};
+    word_valid <= rd_stage[5] && !rst;
+    word       <= dq_in_pin[31:0];
+    word_bad   <= byte_parity(dq_in_pin[31:0]) != dq_in_pin[35:32];
+    rd_valid   <= word_valid && !rst;
+    rd_data    <= word;
+    rd_parity_error <= word_valid && !rst && word_bad;
   end
 
   // SRAM clock, inverted: its rising edge falls in the middle of the command

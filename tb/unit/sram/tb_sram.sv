@@ -411,7 +411,7 @@ module tb_sram;
       if (dut.take_first && dut.rd_data[31:24] != 8'hE1)
         fail($sformatf("sender took 0x%08h as a header at sent %0h, read %0h", dut.rd_data, dut.sent_ptr, dut.read_ptr));
       pending_cycles = (dut.rewind_pending && !dut.buffer_rst) ? pending_cycles + 1 : 0;
-      if (pending_cycles > 9) fail("rewind pending for more than nine cycles");
+      if (pending_cycles > 10) fail("rewind pending for more than ten cycles");
       if (dut.in_valid && dut.header_kept !== (dut.fits_full || dut.fits_header))
         fail($sformatf("header_kept %b with fits_full %b and fits_header %b", dut.header_kept, dut.fits_full,
                        dut.fits_header));
