@@ -118,6 +118,57 @@ design's own 120 MHz is met with about 15 % to spare out of context. What
 the long nets to the bridge and the reset block do in the full design is
 left to the next full run.
 
+## Round after the fifteenth full run
+
+The fifteenth full run left three groups of failing sram endpoints at the
+controller: the domain reset through the record port's ready into the
+record buffer's enables, the writer's issue decision into `write`, and the
+read word into the sender's length decode. Four changes followed:
+
+- The record port runs on its own one-stage copy of the sram reset,
+  `rec_rst`, and the record buffer's sram side takes the same copy.
+- Whether a header is kept, in full or reduced, is registered as the word
+  enters the head, and `write` and the commit line take `write + 1` under
+  the issue as an enable.
+- The CRC's start value goes in a cycle later, with the fold of header 0.
+- The read word passes a second fabric register, so a read returns eight
+  cycles after the issue register.
+
+The second and third are exact rewrites. The unit testbench gave the same
+trace of the SRAM pins, the record port and the datagrams, cycle by cycle,
+before and after each of them. The first moves the record port's release
+by a cycle and the fourth the read return, so the testbench's counts change
+with them.
+
+Figures from the `make sram-ooc` recipe (sram clock at 160 MHz, eth clock at
+167 MHz). The line before the round was made from a copy of the tree at
+90ac3df, and seed 1 of both lines was also routed with an SDF for
+`pnr/sta.py`.
+
+| Commit | clk_sram seed 1 | clk_sram seed 2 | failing sram endpoints, seed 1 |
+|---|---|---|---|
+| 90ac3df, before the round | 139.74 | 144.82 | 127 |
+| 762a5da, after the round | 147.62 | 153.30 | 22 |
+
+Before the round the worst paths of seed 1 ran from `phy.rd_valid` through
+`take_last` into the set/reset inputs of `high` and `write + 1`, and from the
+writer's state through the read decision into `read`. After it the worst
+path is the rewind decision (`rewind_pending` and the in-flight count, four
+LUTs) into `read` and `sent`:
+
+```
+clk_sram  slack -0.524 ns  rewind_pending_TRELLIS_FF_Q -> read_ptr_TRELLIS_FF_Q_2
+    4.671 +0.208  rewind_now_LUT4_D/F
+    6.774 +0.122  read_ptr_TRELLIS_FF_Q_2/DI
+```
+
+That path has about 1.5 ns to spare at 120 MHz. Yosys maps the controller
+to 1,788 LUT4, 473 carry cells and 2,065 flip-flops (1,806, 469 and 2,028
+before). The 37 new flip-flops are the read word's stage, the record port's
+reset copy, the kept flag and the CRC start flag. Out of context the
+record port has no far reset and the read word no far pins, so only the
+next full run can show what the first and fourth changes do there.
+
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is unchecked. The paths to and from the pins are not part of this run. The clock-domain crossings (gray pointers of the transmit buffer and of the acknowledgement FIFO, the eth reset synchronizer) are reported but not constrained. Seeds 3 and 4 were run only on the final netlist.
