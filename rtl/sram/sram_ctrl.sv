@@ -391,7 +391,7 @@ module sram_ctrl (
     case (wr_state)
       WR_IDLE: begin
         if (!in_first || !header_kept) wr_discards = 1'b1;
-        else                                           wr_wants = 1'b1;
+        else                           wr_wants = 1'b1;
       end
       WR_FULL, WR_HEADER: wr_wants = 1'b1;
       WR_SKIP: begin
