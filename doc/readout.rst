@@ -89,7 +89,7 @@ MAC as one datagram and moves ``sent`` to its end.
 A rewind is requested by a timeout or by an acknowledgement that passes
 ``sent``. While it is pending the sender issues no read and discards any read
 data that returns. The rewind takes effect in the first cycle that starts with
-no read in flight, at most two cycles after the request (nine in the
+no read in flight, at most two cycles after the request (ten in the
 controller, whose fabric stages lengthen the pipeline). It then drops the
 partly collected record and sets ``read`` and ``sent`` to ``acked``,
 including an acknowledgement accepted in that same cycle. That is the only
@@ -285,6 +285,9 @@ SRAM interface timing).
        ``rec_ready``
      - sram
      - record stream from the event builder, trailer CRC zero
+   * - ``rec_rst``
+     - sram
+     - reset of the record port, for the record buffer's sram side
    * - ``evt_valid``, ``evt_data``, ``evt_last``, ``evt_ready``
      - eth
      - event datagrams to the MAC: sequence number, end pointer, record
@@ -323,11 +326,17 @@ register.
      - ``written`` moves past a record whose trailer was written at cycle 0,
        and read data is captured in the input registers
    * - 7
+     - the read word in a fabric register beside the pins
+   * - 8
      - the read word and its parity check reach the sender
 
 The two-cycle pipeline of the model is the part from cycle 3 to cycle 5 at
 the pins. The fabric stages before and after it only delay both directions
-alike, so the rules keep their meaning. Up to eight reads can be in flight.
+alike, so the rules keep their meaning. Up to nine reads can be in flight.
+The read word passes two fabric registers after the input register, because
+the pins are far from the sender, which decodes the length of a header in
+the cycle it arrives. Both registers are inside the FPGA, so the interface
+timing in *Specification* does not change.
 
 Writer
 ~~~~~~
@@ -361,7 +370,8 @@ is committed with its sequence number and end pointer, and ``sent`` and
 A rewind request (a timeout, an acknowledgement that passes ``sent``, or an
 eth reset) stops new reads. Words still returning are discarded, and the
 rewind takes effect in the first cycle that starts with no read in flight,
-at most nine cycles after the request. It then drops the uncommitted datagram
+at most ten cycles after the request. A read issued in the cycle of the
+request returns nine cycles later, and the rewind follows in the next cycle. It then drops the uncommitted datagram
 and sets ``read`` and ``sent`` to ``acked``, including an acknowledgement
 applied in that same cycle.
 
@@ -433,6 +443,15 @@ yet acknowledged are lost. The next record then gets the sequence number
 after the last acknowledged one, which the host expects or drops as a
 duplicate.
 
+The record port runs on its own one-stage copy of the sram reset
+(``rec_rst``), and the record buffer's sram side takes the same copy. The
+copy asserts with the domain reset and releases a cycle after it, so both
+ends of the port leave reset in the same cycle. ``rec_ready`` is low and the
+buffer offers no word while the copy is set, and a header offered in the
+first cycle after it is taken. We use a copy here because the domain reset
+comes from one flip-flop far from the port, and it would otherwise reach the
+buffer's read enables through ``rec_ready``.
+
 A reset of the eth domain clears the transmit buffer and the acknowledgement
 FIFO. The sender sees the buffer's reset and rewinds to ``acked``. No
 acknowledgement is taken while either domain is in reset.
@@ -486,11 +505,13 @@ good trailer.
 The testbench also fills the ring (header-only and dropped records), resets
 the sram domain twice and the eth domain once in mid-traffic with a record
 header, a register read and an acknowledgement in the first cycle after each
-reset, and checks at the end that every event was delivered once, dropped
-and counted, or lost in a reset. Three planted faults must each fail it:
-``written`` moved at the command (``SRAM_FAULT_EARLY_COMMIT``), a rewind
-that does not wait for reads in flight (``SRAM_FAULT_REWIND_IN_FLIGHT``) and
-an acknowledgement after ``high`` accepted (``SRAM_FAULT_ACK_AFTER_HIGH``).
+reset (the header in the first cycle after the record port's reset), checks
+that the record port is never ready while it is in reset, and checks at the
+end that every event was delivered once, dropped and counted, or lost in a
+reset. Three planted faults must each fail it: ``written`` moved at the
+command (``SRAM_FAULT_EARLY_COMMIT``), a rewind that does not wait for reads
+in flight (``SRAM_FAULT_REWIND_IN_FLIGHT``) and an acknowledgement after
+``high`` accepted (``SRAM_FAULT_ACK_AFTER_HIGH``).
 
 Under a steady load of records of 48 to 58 words with a host that is always
 ready, the controller moves 0.986 words per busy cycle, where a busy cycle is
