@@ -147,6 +147,16 @@ and end it at one, with no more than a LUT at either end:
   from the state before. Only the silent flag, a single flip-flop beside the
   parser, sees the clear directly. A simulation copy of the direct count
   checks the flag in every cycle.
+* The receivers choose a FIFO entry's data fields from registered word
+  checks, which agree with the entry kind on every entry that is written,
+  instead of from the kind itself, the deepest logic of the parser.
+* The aligner keeps its boundary flags in flip-flops loaded from the bit
+  count's next value, so the realign decision and the decoder address
+  start at registers.
+* The timing block takes its own kept copy of the crossing strobe, whose
+  flip-flop sits beside the reference clock's input.
+* The builder's reader loads its job and its sixteen bank steps on a take
+  alone. Only its busy and done flags see the match reset.
 
 Endpoint analysis
 -----------------
