@@ -66,16 +66,21 @@ module evb_reader import trg_pkg::*; #(
   assign mark_read     = lookup != 2'd0;
   assign mark_crossing = (lookup == 2'd1) ? send_first[7:0] : send_end[7:0];
 
-  // The job's fields and the banks' steps load on a take alone, without the
-  // reset, because the match reset reaches the reader over a long net and
-  // the steps sit at sixteen places on the die. Loads during a reset do no
-  // harm, since the reader is idle and every bank done when it ends.
+  // The bank slices sit at sixteen places on the die, so they start a job
+  // a cycle after its take, each from a kept copy of the take and from the
+  // job's first crossing held here. The job's fields load on a take alone,
+  // without the reset, which reaches the reader over a long net.
+  logic [11:0] job_oldest;
+  logic        launched;
+
   always_ff @(posedge clk) begin
+    launched <= take;
     if (take) begin
       slot       <= offer_slot;
       send_first <= offer_oldest + 12'(PRIM_LATENCY);
       send_end   <= offer_newest + 12'(TRACK_WAIT);
       last_step  <= {offer_h, 1'b0};
+      job_oldest <= offer_oldest;
     end
 
     if (rst) begin
@@ -85,7 +90,7 @@ module evb_reader import trg_pkg::*; #(
       active     <= 1'b1;
       lookup     <= 2'd1;
     end else begin
-      if (&done) active <= 1'b0;
+      if (&done && !launched) active <= 1'b0;
       case (lookup)
         2'd1:    lookup <= 2'd2;
         2'd2:    lookup <= 2'd3;
@@ -94,6 +99,15 @@ module evb_reader import trg_pkg::*; #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  logic rst_before;
+
+  always @(posedge clk) begin
+    rst_before <= rst;
+    if (rst_before && !rst && launched) $error("reader: a job was taken in the last cycle of a reset");
+  end
+`endif
 
   // send ranges by slot, read by the assembly
   // The marks come straight from a block RAM output, so each end is judged
@@ -135,27 +149,37 @@ module evb_reader import trg_pkg::*; #(
     logic [35:28] count_flags;
     logic [11:0] request_bx;
 
+    logic        launch;
+
+    reg_copy #(.W(1)) launch_copy (.clk, .d(take), .q(launch));
+
     // The crossing asked for steps with the request, so no adder drives the
-    // long nets to the crossbar.
-    assign bld_req_valid[b] = active && !done[b] && room[b];
+    // long nets to the crossbar. A bank is only out of done while the reader
+    // is active, so the flag alone gates the request.
+    assign bld_req_valid[b] = !done[b] && room[b];
     assign bld_req[b].bx    = request_bx;
     assign bld_req[b].tag   = {4'h0, step[b]};
     assign issue            = bld_req_valid[b] && bld_req_ready[b];
     assign bld_ret_ready[b] = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (take) begin
+      if (launch) begin
         step[b]    <= '0;
-        request_bx <= offer_oldest;
+        request_bx <= job_oldest;
       end else if (issue) begin
         step[b]    <= step[b] + 4'd1;
         request_bx <= request_bx + 12'd1;
       end
 
       if (rst)                                done[b] <= 1'b1;
-      else if (take)                          done[b] <= 1'b0;
+      else if (launch)                        done[b] <= 1'b0;
       else if (issue && step[b] == last_step) done[b] <= 1'b1;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (!rst && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
+`endif
 
     assign head     = bld_ret[b].head;
     assign count_flags = bld_ret[b].data[35:28];

@@ -21,13 +21,16 @@ module match_rr #(
   assign first = both & ~(both - (2*N)'(1));
   assign grant = first[N-1:0] | first[2*N-1:N];
 
-  // The winner and every position below it. An OR per position costs fewer
-  // cells than a second carry chain.
-  always_comb begin
-    upto = '0;
-    for (int i = 0; i < N; i++)
-      for (int j = i; j < N; j++) upto[i] = upto[i] | winner[j];
-  end
+  // The winner and every position below it, from a second carry chain. As
+  // an OR per position, synthesis built a ripple of LUTs through all the
+  // positions. The winner has one bit set at most, and none set leaves the
+  // pointer alone.
+  assign upto = winner | (winner - N'(1));
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && !$onehot0(winner)) $error("round-robin winner has more than one bit set");
+`endif
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -17,6 +17,7 @@ module top_timing (
   output logic        master_synced,
   output logic        reload_toggle,   // flips when the copies must reload
   output logic [11:0] match_bx,
+  output logic [11:0] builder_bx,      // copy of match_bx for the event builder
   output logic        match_bx_valid,
   output logic        accept_valid,
   output logic [11:0] accept_bx,
@@ -209,6 +210,26 @@ module top_timing (
   end
 
   // match copy
+  // The builder reads the count from a kept copy of its own, loaded with
+  // the same next value, because the count's other readers pull it away.
+  logic [11:0] match_bx_next;
+
+  assign match_bx_next = rst       ? '0
+                       : xing_last ? ((!match_bx_valid || correct_pending) ? master_next : match_bx + 12'd1)
+                       : match_bx;
+
+  reg_copy #(.W(12)) builder_copy (.clk, .d(match_bx_next), .q(builder_bx));
+
+`ifndef SYNTHESIS
+  logic copy_checked;
+
+  initial copy_checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) copy_checked <= 1'b1;
+    if (copy_checked && rst === 1'b0 && builder_bx !== match_bx) $error("timing: the builder's copy of the count differs");
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
