@@ -70,6 +70,7 @@ module eth_rx
   logic [15:0] request_seq;
   logic [7:0]  request_op;
   logic [31:0] first_word, second_word;
+  logic        first_due, second_due;
 
   // Every field lies in the first 64 bytes. A one-hot position marks the
   // byte offset, so a capture needs no decoder, and early is set while the
@@ -178,10 +179,18 @@ module eth_rx
       if (at(43)) datagram_type  <= window_next[15:0];
       if (at(45)) request_seq    <= window_next[15:0];
       if (at(46)) request_op     <= byte_in;
-      if (at(49) && port_event)   first_word  <= window_next[31:0];
-      if (at(51) && port_request) first_word  <= window_next[31:0];
-      if (at(53) && port_event)   second_word <= {12'd0, window_next[19:0]};
-      if (at(55) && port_request) second_word <= window_next[31:0];
+      if (first_due)  first_word  <= window_next[31:0];
+      if (second_due) second_word <= port_event ? {12'd0, window_next[19:0]} : window_next[31:0];
+
+      // The two words' loads are decided a byte ahead, so their thirty-two
+      // enables start at a flip-flop.
+      first_due  <= (at(48) && port_event) || (at(50) && port_request);
+      second_due <= (at(52) && port_event) || (at(54) && port_request);
+    end
+
+    if (state == PREAMBLE) begin
+      first_due  <= 1'b0;
+      second_due <= 1'b0;
     end
 
     if (rst) begin
@@ -189,6 +198,14 @@ module eth_rx
       frame_end <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && state == DATA && byte_valid &&
+        (first_due != ((at(49) && port_event) || (at(51) && port_request)) ||
+         second_due != ((at(53) && port_event) || (at(55) && port_request))))
+      $error("receive: word loads decided a byte ahead differ from the byte's position");
+`endif
 
   // The verdict takes two cycles after the frame's end. The CRC compare and
   // the per-kind checks are registered first, then the counter enables, so

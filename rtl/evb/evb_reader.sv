@@ -13,6 +13,7 @@ module evb_reader import trg_pkg::*; #(
   input  logic [11:0]          bx_now,
 
   input  logic                 offer_valid,
+  input  logic                 offer_next,      // offer_valid of the next cycle
   input  logic [3:0]           offer_slot,
   input  logic [11:0]          offer_oldest,
   input  logic [11:0]          offer_newest,
@@ -54,7 +55,8 @@ module evb_reader import trg_pkg::*; #(
   // send range of the window in the primitive log: from the first entry
   // logged in crossing x-h+32 to the last one logged before x+h+TRACK_WAIT,
   // or to the newest entry if that crossing has not come yet
-  logic [1:0]  lookup;
+  logic [1:0]  lookup, lookup_next;
+  logic        active_next;
   logic [3:0]  slot;
   logic [11:0] send_first, send_end;
   logic [3:0]  first_high;
@@ -66,48 +68,31 @@ module evb_reader import trg_pkg::*; #(
   assign mark_read     = lookup != 2'd0;
   assign mark_crossing = (lookup == 2'd1) ? send_first[7:0] : send_end[7:0];
 
-  // The bank slices sit at sixteen places on the die, so they start a job
-  // a cycle after its take, each from a kept copy of the take and from the
-  // job's first crossing held here. The job's fields load on a take alone,
-  // without the reset, which reaches the reader over a long net.
-  logic [11:0] job_oldest;
-  logic        launched;
-
+  // The job's fields and the banks' steps load on a take alone, without the
+  // reset, because the match reset reaches the reader over a long net and
+  // the steps sit at sixteen places on the die. Loads during a reset do no
+  // harm, since the reader is idle and every bank done when it ends.
   always_ff @(posedge clk) begin
-    launched <= take;
     if (take) begin
       slot       <= offer_slot;
       send_first <= offer_oldest + 12'(PRIM_LATENCY);
       send_end   <= offer_newest + 12'(TRACK_WAIT);
       last_step  <= {offer_h, 1'b0};
-      job_oldest <= offer_oldest;
     end
 
-    if (rst) begin
-      active <= 1'b0;
-      lookup <= 2'd0;
-    end else if (take) begin
-      active     <= 1'b1;
-      lookup     <= 2'd1;
-    end else begin
-      if (&done && !launched) active <= 1'b0;
-      case (lookup)
-        2'd1:    lookup <= 2'd2;
-        2'd2:    lookup <= 2'd3;
-        2'd3:    lookup <= 2'd0;
-        default: ;
-      endcase
-    end
+    active <= active_next;
+    lookup <= lookup_next;
   end
 
-`ifndef SYNTHESIS
-  logic rst_before;
+  assign active_next = !rst && (take || (active && !(&done)));
+  assign lookup_next = rst ? 2'd0 : take ? 2'd1 : lookup == 2'd0 ? 2'd0 : lookup + 2'd1;
 
-  always @(posedge clk) begin
-    rst_before <= rst;
-    if (rst_before && !rst && launched) $error("reader: a job was taken in the last cycle of a reset");
-  end
-`endif
+  // The take depends on registers alone, so each bank slice forms its own
+  // copy a cycle ahead from their next values. The slices sit at sixteen
+  // places on the die, out of reach of the take itself within a cycle.
+  logic take_ahead;
+
+  assign take_ahead = offer_next && !active_next && lookup_next == 2'd0;
 
   // send ranges by slot, read by the assembly
   // The marks come straight from a block RAM output, so each end is judged
@@ -149,9 +134,21 @@ module evb_reader import trg_pkg::*; #(
     logic [35:28] count_flags;
     logic [11:0] request_bx;
 
-    logic        launch;
+    logic        take_here;
 
-    reg_copy #(.W(1)) launch_copy (.clk, .d(take), .q(launch));
+    reg_copy #(.W(1)) take_copy (.clk, .d(take_ahead), .q(take_here));
+
+`ifndef SYNTHESIS
+    logic take_checked;
+
+    initial take_checked = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst) take_checked <= 1'b1;
+      if (take_checked && take_here !== take) $error("reader: bank %0d's copy of the take differs", b);
+      if (take_checked && !rst && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
+    end
+`endif
 
     // The crossing asked for steps with the request, so no adder drives the
     // long nets to the crossbar. A bank is only out of done while the reader
@@ -163,23 +160,18 @@ module evb_reader import trg_pkg::*; #(
     assign bld_ret_ready[b] = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (launch) begin
+      if (take_here) begin
         step[b]    <= '0;
-        request_bx <= job_oldest;
+        request_bx <= offer_oldest;
       end else if (issue) begin
         step[b]    <= step[b] + 4'd1;
         request_bx <= request_bx + 12'd1;
       end
 
       if (rst)                                done[b] <= 1'b1;
-      else if (launch)                        done[b] <= 1'b0;
+      else if (take_here)                     done[b] <= 1'b0;
       else if (issue && step[b] == last_step) done[b] <= 1'b1;
     end
-
-`ifndef SYNTHESIS
-    always @(posedge clk)
-      if (!rst && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
-`endif
 
     assign head     = bld_ret[b].head;
     assign count_flags = bld_ret[b].data[35:28];
