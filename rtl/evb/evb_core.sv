@@ -61,7 +61,7 @@ module evb_core import trg_pkg::*; #(
   always_ff @(posedge clk) half_width <= cfg_half_width[3] ? 3'd7 : cfg_half_width[2:0];
 
   // queue
-  logic              offer_valid, offer_next, take;
+  logic              offer_valid, take;
   logic [3:0]        offer_slot;
   logic [11:0]       offer_oldest, offer_newest;
   logic [2:0]        offer_h;
@@ -81,7 +81,7 @@ module evb_core import trg_pkg::*; #(
     .clk, .rst, .bx_now, .bx_valid, .half_width,
     .acc_start, .acc_bx, .acc_lag, .acc_end, .acc_ok,
     .lane_up, .bank_complete, .bank_complete_valid,
-    .offer_valid, .offer_next, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
+    .offer_valid, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
     .release_slot, .release_index,
     .read_slot, .read_bx, .read_h, .read_lag, .read_masked, .read_event, .slot_checked, .slot_ok,
     .abandoned, .queue_full, .high_water);
@@ -119,7 +119,7 @@ module evb_core import trg_pkg::*; #(
 
   evb_reader #(.TRACK_WAIT(TRACK_WAIT)) reader (
     .clk, .rst, .bx_now,
-    .offer_valid, .offer_next, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
+    .offer_valid, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,
     .bld_req_valid, .bld_req_ready, .bld_req, .bld_ret_valid, .bld_ret_ready, .bld_ret,
     .push, .push_data, .room,
     .log_written, .mark_read, .mark_crossing, .mark, .range_slot, .range_first, .range_end, .range_lost);

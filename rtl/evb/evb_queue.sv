@@ -30,7 +30,6 @@ module evb_queue #(
   input  logic [15:0]        bank_complete_valid,
 
   output logic               offer_valid,
-  output logic               offer_next,
   output logic [3:0]         offer_slot,
   output logic [11:0]        offer_oldest,   // x-h
   output logic [11:0]        offer_newest,   // x+h
@@ -364,7 +363,6 @@ module evb_queue #(
   assign next_valid  = (direct || pick_valid) && waiting[next_slot] &&
                        !(failing && last_index == next_slot) && !(take && next_slot == offer_slot);
   assign load        = !offered || take;
-  assign offer_next  = !rst && (load ? next_valid : offered && !(failing && last_index == offer_slot));
 
   // The arrival's fields are held from its slot write, and the pick's are
   // read from the RAM at the registered pick.

@@ -13,7 +13,6 @@ module evb_reader import trg_pkg::*; #(
   input  logic [11:0]          bx_now,
 
   input  logic                 offer_valid,
-  input  logic                 offer_next,      // offer_valid of the next cycle
   input  logic [3:0]           offer_slot,
   input  logic [11:0]          offer_oldest,
   input  logic [11:0]          offer_newest,
@@ -55,8 +54,7 @@ module evb_reader import trg_pkg::*; #(
   // send range of the window in the primitive log: from the first entry
   // logged in crossing x-h+32 to the last one logged before x+h+TRACK_WAIT,
   // or to the newest entry if that crossing has not come yet
-  logic [1:0]  lookup, lookup_next;
-  logic        active_next;
+  logic [1:0]  lookup;
   logic [3:0]  slot;
   logic [11:0] send_first, send_end;
   logic [3:0]  first_high;
@@ -80,19 +78,22 @@ module evb_reader import trg_pkg::*; #(
       last_step  <= {offer_h, 1'b0};
     end
 
-    active <= active_next;
-    lookup <= lookup_next;
+    if (rst) begin
+      active <= 1'b0;
+      lookup <= 2'd0;
+    end else if (take) begin
+      active     <= 1'b1;
+      lookup     <= 2'd1;
+    end else begin
+      if (&done) active <= 1'b0;
+      case (lookup)
+        2'd1:    lookup <= 2'd2;
+        2'd2:    lookup <= 2'd3;
+        2'd3:    lookup <= 2'd0;
+        default: ;
+      endcase
+    end
   end
-
-  assign active_next = !rst && (take || (active && !(&done)));
-  assign lookup_next = rst ? 2'd0 : take ? 2'd1 : lookup == 2'd0 ? 2'd0 : lookup + 2'd1;
-
-  // The take depends on registers alone, so each bank slice forms its own
-  // copy a cycle ahead from their next values. The slices sit at sixteen
-  // places on the die, out of reach of the take itself within a cycle.
-  logic take_ahead;
-
-  assign take_ahead = offer_next && !active_next && lookup_next == 2'd0;
 
   // send ranges by slot, read by the assembly
   // The marks come straight from a block RAM output, so each end is judged
@@ -134,33 +135,22 @@ module evb_reader import trg_pkg::*; #(
     logic [35:28] count_flags;
     logic [11:0] request_bx;
 
-    logic        take_here;
-
-    reg_copy #(.W(1)) take_copy (.clk, .d(take_ahead), .q(take_here));
-
-`ifndef SYNTHESIS
-    logic take_checked;
-
-    initial take_checked = 1'b0;
-
-    always @(posedge clk) begin
-      if (rst) take_checked <= 1'b1;
-      if (take_checked && take_here !== take) $error("reader: bank %0d's copy of the take differs", b);
-      if (take_checked && !rst && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
-    end
-`endif
-
     // The crossing asked for steps with the request, so no adder drives the
     // long nets to the crossbar. A bank is only out of done while the reader
     // is active, so the flag alone gates the request.
     assign bld_req_valid[b] = !done[b] && room[b];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (rst === 1'b0 && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
+`endif
     assign bld_req[b].bx    = request_bx;
     assign bld_req[b].tag   = {4'h0, step[b]};
     assign issue            = bld_req_valid[b] && bld_req_ready[b];
     assign bld_ret_ready[b] = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (take_here) begin
+      if (take) begin
         step[b]    <= '0;
         request_bx <= offer_oldest;
       end else if (issue) begin
@@ -169,7 +159,7 @@ module evb_reader import trg_pkg::*; #(
       end
 
       if (rst)                                done[b] <= 1'b1;
-      else if (take_here)                     done[b] <= 1'b0;
+      else if (take)                          done[b] <= 1'b0;
       else if (issue && step[b] == last_step) done[b] <= 1'b1;
     end
 
