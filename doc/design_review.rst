@@ -316,7 +316,10 @@ it.
      - the tenth run places at 81 % and does not route; after a second area
        round, the floorplan and per-engine copies of the crossbar's buffer
        heads the eleventh places at 75 % and routes every seed, with every
-       clock but the track clock missed (see its record)
+       clock but the track clock missed (see its record). The runs up to the
+       twenty-second place at 78 % and route every seed. No seed meets every
+       clock, and the closest misses two clocks by 0.26 and 0.37 ns (see the
+       twentieth run's record)
    * - R12
      - A marked range leaves a bank only when its age reaches 256 to 2,047
        crossings. An idle jump or a realignment that moves the completion

@@ -36,9 +36,9 @@ Verilator 5.046, Icarus Verilog 13 and Python 3.11 with numpy and pytest.
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
 what is missing, runs synthesis in the background and the other targets of
 `make ci` three at a time, and closes with a count of passed and failed
-targets. At commit edeb7c7 it took 20.5 minutes on 15 cores from a clean
-clone with an empty HOME, beside place-and-route runs on the same machine
-(30 targets, all passed):
+targets. At commit a6a1c1e it took 10.8 minutes (648 s) on 15 cores from a clean
+clone with an empty HOME, beside a place-and-route run on the same machine
+(33 targets, all passed):
 
 | Target | What it checks |
 |---|---|
@@ -108,15 +108,16 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met | not met. Best figures of the fourteenth and fifteenth runs (four seeds each, no allow-fail, no hold violation, 77 % of the logic cells): match 79.6 MHz of 80 (96b83b7, seed 2, three failing endpoints), out 121.2 of 120 (96b83b7, seed 2), sram 125.7 of 120 (79d536b, seed 4), hitl 112.8 and hitr 119.5 of 120, eth 133.6 and eth_rx 137.7 of 125, track 147.3 of 120; no seed meets every clock. The fifteenth run's design rerun at 771eb01 gave the same figures on every seed | 96b83b7, 79d536b, 771eb01 | `runs/pnr_fourteenth/record.md`, `runs/pnr_fifteenth/record.md` |
-| Clock crossings bounded in the routed delays, every endpoint | passes on all four seeds of the twelfth to fourteenth runs; fails on seed 4 of the fifteenth run (and its rerun at 771eb01): the out reset reaches the job FIFO's match-side reset synchronizer in 8.99 ns of 8.33. A reset copy for the FIFO's write side (cde43bc) broke top-unit's domain-reset case, which requires a job to be taken in the first cycle after the reset, and was reverted; the path is open | 2db03e5, 96b83b7, 79d536b | `runs/pnr_fifteenth/record.md`, `runs/cdc_check.md` |
+| The whole board placed and routed, every clock met | not met. Runs 17 to 22 (four seeds each, no allow-fail, no hold violation on any seed, 78 % of the logic cells). Best per clock: match 83.6 MHz of 80 (00525f6, seed 1), out 134.9 of 120 (5d8e386, seed 2), sram 128.9 of 120 (df18309, seed 1), hitl 125.1 and hitr 134.9 of 120 (c2894e0 seed 2, df18309 seed 2), track 151.2 of 120 (98a35de, seed 3), eth 136.6 and eth_rx 145.0 of 125 (ff5b3de seed 1, c2894e0 seed 2). Closest seeds: 5d8e386 seed 4 misses only sram (-0.37 ns, 11 endpoints) and hitl (-0.26 ns, 3 endpoints), seed 1 only sram (-0.05 ns), hitl (-0.62 ns) and eth_rx (-0.57 ns). The twenty-second run (00525f6) meets every clock but hitl (-2.46 ns, 3 endpoints) and eth (-0.10 ns, 3 endpoints) on seed 1, and misses four clocks by 0.13 to 0.26 ns (10 endpoints) on seed 3. | 98a35de, df18309, ff5b3de, 5d8e386, c2894e0, 00525f6 | `runs/pnr_seventeenth/record.md` to `runs/pnr_twentysecond/record.md` |
+| Clock crossings bounded in the routed delays, every endpoint | the out reset is now one flip-flop and reaches the job FIFO's synchronizer in 2.38 ns (8.99 ns of 8.33 in the fifteenth run); passes on every seed of runs 17 to 20. Fails on seed 1 of the twenty-first run: the match reset reaches the reset synchronizers of the primitive log's out side in 8.41 ns of 8.33. Passes again on every seed of the twenty-second run (00525f6), which has the same reset nets; the primitive log's match-side reset net is not changed, so it may miss again on another placement. | 98a35de, df18309, ff5b3de, 5d8e386, c2894e0, 00525f6 | `runs/pnr_twentyfirst/record.md`, `runs/cdc_check.md` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
 | Release run of `make full` from a clean checkout | not done, because no seed meets every clock | | |
 
 ## Known issues
 
-- Timing of the whole board is not met after seven routed attempts with every unit in (eleventh to fifteenth runs, each recorded in `runs/`). The best figures per clock come from different seeds: match 79.6 MHz of 80 and out 121.2 of 120 (fourteenth run, 96b83b7, seed 2), sram 125.7 (fifteenth, 79d536b, seed 4), hitl 112.8 and hitr 119.5 of 120; eth, eth_rx and track meet their clocks on several seeds. The fifteenth run's endpoint lists name the remaining causes: the engines' request post into every crossbar slice's job RAM (engines placed in the upper half, the crossbar in the lower; -2.74 ns on one seed; a register stage there costs one beat of the specification's no-timeout envelope), a crossbar slice's builder ready formed through the slice arbiter, the sram reset into the record port, the out reset (an OR with the count's valid flag) into the job FIFO and primitive log, the out register block's address decode, the receivers' silence count reset, the SRAM read word into the sender and the controller's write pointer. Changes for all but the first were written and are not in this commit (the record of the fifteenth run lists them); the release rule stays unmet.
+- Timing of the whole board is not met after twelve routed attempts with every unit in (eleventh to twenty-second runs, each recorded in `runs/`). Runs 17 to 22 removed the causes the fifteenth run's endpoint lists named (the engines' request post now leaves the dispatcher's registers, reset copies for the record port, primitive log and statistics scanner, the out reset as one flip-flop, staged register decodes, the receivers' silence count and entry data, the aligner's boundary flags, the SRAM ring mask and read word, the arbiters' pointer masks). No seed meets every clock: the closest (5d8e386, seed 4) misses sram by 0.37 ns and hitl by 0.26 ns. The causes left are the lane receiver's end-word check (the first crossing's register through the hit offset's carry into the window compare, -2.46 ns on seed 1 of the twenty-second run) and entry data zeroing (a synchronous reset formed from the parser's word checks, 3.7 ns from its LUT to twenty data flip-flops), the sram domain reset into the register bridge's strobe and the controller's access flags, the SRAM read word into the sender (a 4.7 ns net), the register bus's handler and bridge into the MAC's transmit side, the MAC receiver's byte checks and, on some seeds, the builder reader's take, which must reach sixteen bank slices across the die in the cycle it is made (starting the slices a cycle later moved the builder's reads and failed `r_stall`; a copy formed a cycle ahead crossed the die twice). The twenty-second run (00525f6) misses only hitl and eth on seed 1, and four clocks by 0.26 ns at most on seed 3. The release rule stays unmet.
+- The timing changes of runs 17 to 22 were timed in the whole board only, except the SRAM controller's, which was also timed alone (147.6 and 153.3 MHz of 160 on two seeds, `runs/ooc_sram.md`). Alone, the controller's rewind decision reaches the read and sent pointers through four LUTs (-0.52 ns at 160 MHz), and its header-fit flag adds an OR on the path from the record port. The out register block now answers one out cycle later than the other blocks, and its counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
 - The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository.
 - The crossbar's merges and offer choice are hand-instantiated LUT4 cells (modelled in `sim/cells/LUT4.sv`), and their cycle-by-cycle equality with the earlier crossbar was checked with a logger outside the repository. The floorplan fixes only the hit lanes' block RAMs; the engines, crossbar and readout units are placed freely, and in the eleventh run the engines sit at the top of the die, away from the crossbar.

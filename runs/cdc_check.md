@@ -162,6 +162,17 @@ out) and 2.14 ns (sram to match) of 8, the track clock toggle 1.92 ns of
 4.17, the link domain reset 4.94 ns of 8.33 and the statistics tick 1.53
 ns of 8.
 
+## Runs seventeen to twenty-two
+
+`make cdc-check` ran after each of these runs in the same clone. The out
+reset, an OR of the out count copy's reset and its valid flag until the
+fifteenth run (8.99 ns of 8.33 to the job FIFO's match-side synchronizer on
+one seed), is now a flip-flop in the copy and takes 1.67-2.38 ns to the job
+FIFO and the primitive log. Every endpoint of every seed passes in runs 17
+to 20. On seed 1 of the twenty-first run the match reset reaches the reset
+synchronizers of the primitive log's out side in 8.39-8.41 ns, over the
+bound of 8.33 ns. Every endpoint of every seed passes again in the twenty-second run (00525f6). The primitive log's match-side reset was not changed in between, so the twenty-first run's miss is a placement that can recur.
+
 ## Not checked
 
 The skew between two outputs of the lower-left PLL is not in nextpnr's
