@@ -108,7 +108,7 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met | not met. Runs 17 to 22 (four seeds each, no allow-fail, no hold violation on any seed, 78 % of the logic cells). Best per clock: match 83.6 MHz of 80 (00525f6, seed 1), out 134.9 of 120 (5d8e386, seed 2), sram 128.9 of 120 (df18309, seed 1), hitl 125.1 and hitr 134.9 of 120 (c2894e0 seed 2, df18309 seed 2), track 151.2 of 120 (98a35de, seed 3), eth 136.6 and eth_rx 145.0 of 125 (ff5b3de seed 1, c2894e0 seed 2). Closest seeds: 5d8e386 seed 4 misses only sram (-0.37 ns, 11 endpoints) and hitl (-0.26 ns, 3 endpoints), seed 1 only sram (-0.05 ns), hitl (-0.62 ns) and eth_rx (-0.57 ns). The twenty-second run (00525f6) meets every clock but hitl (-2.46 ns, 3 endpoints) and eth (-0.10 ns, 3 endpoints) on seed 1, and misses four clocks by 0.13 to 0.26 ns (10 endpoints) on seed 3. | 98a35de, df18309, ff5b3de, 5d8e386, c2894e0, 00525f6 | `runs/pnr_seventeenth/record.md` to `runs/pnr_twentysecond/record.md` |
+| The whole board placed and routed, every clock met | not met. Runs 17 to 22 (four seeds each, no allow-fail, no hold violation on any seed, 78-79 % of the logic cells). Best per clock: match 83.6 MHz of 80 (00525f6, seed 1), out 134.9 of 120 (5d8e386, seed 2), sram 128.9 of 120 (df18309, seed 1), hitl 125.1 and hitr 134.9 of 120 (c2894e0 seed 2, df18309 seed 2), track 151.2 of 120 (98a35de, seed 3), eth 136.6 and eth_rx 145.0 of 125 (ff5b3de seed 1, c2894e0 seed 2). Closest seeds: 5d8e386 seed 4 misses only sram (-0.37 ns, 11 endpoints) and hitl (-0.26 ns, 3 endpoints), seed 1 only sram (-0.05 ns), hitl (-0.62 ns) and eth_rx (-0.57 ns). The twenty-second run (00525f6) meets every clock but hitl (-2.46 ns, 3 endpoints) and eth (-0.10 ns, 3 endpoints) on seed 1, and misses four clocks by 0.13 to 0.26 ns (10 endpoints) on seed 3. | 98a35de, df18309, ff5b3de, 5d8e386, c2894e0, 00525f6 | `runs/pnr_seventeenth/record.md` to `runs/pnr_twentysecond/record.md` |
 | Clock crossings bounded in the routed delays, every endpoint | the out reset is now one flip-flop and reaches the job FIFO's synchronizer in 2.38 ns (8.99 ns of 8.33 in the fifteenth run); passes on every seed of runs 17 to 20. Fails on seed 1 of the twenty-first run: the match reset reaches the reset synchronizers of the primitive log's out side in 8.41 ns of 8.33. Passes again on every seed of the twenty-second run (00525f6), which has the same reset nets; the primitive log's match-side reset net is not changed, so it may miss again on another placement. | 98a35de, df18309, ff5b3de, 5d8e386, c2894e0, 00525f6 | `runs/pnr_twentyfirst/record.md`, `runs/cdc_check.md` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
