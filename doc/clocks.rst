@@ -227,8 +227,8 @@ testbench runs 500 crossings before the time zero of a test case.
 
 A domain reset reaches distant logic through copies of its own. Each lane
 receiver, clustering unit, engine, crossbar slice and merge, the dispatcher,
-the track lanes, track assembler, stamp logic and slot table, the write
-side of the builder's primitive log and the statistics scanner take a
+the track lanes, track assembler, stamp logic and slot table, both sides
+of the builder's primitive log and the statistics scanner take a
 one-stage copy (``reset_sync`` with one stage), which asserts with the domain
 reset, also while the clock is stopped, and releases one cycle after it.
 Synthesis keeps every copy as a flip-flop of its own, so that the reset net
@@ -240,7 +240,9 @@ a copy gets its first transfer at least one cycle after the reset ends. For
 example, a job taken in the first match cycle reaches the dispatcher six
 cycles later. The primitive log can take its frames through a copy because
 they come from the slot table, whose own copy releases in the same cycle,
-and a simulation check fails if a frame is offered before that. The
+and a simulation check fails if a frame is offered before that. Its read
+side can wait a cycle, because the crossing FIFO holds its write side until
+the read side's reset has passed through the out side's synchronizer. The
 statistics scanner takes its tick through a register, so a tick in the first
 eth cycle after the reset still starts a scan.
 

@@ -317,9 +317,10 @@ it.
        round, the floorplan and per-engine copies of the crossbar's buffer
        heads the eleventh places at 75 % and routes every seed, with every
        clock but the track clock missed (see its record). The runs up to the
-       twenty-second place at 78 % and route every seed. No seed meets every
-       clock, and the closest misses two clocks by 0.26 and 0.37 ns (see the
-       twentieth run's record)
+       twenty-sixth place at 78-79 % and route every seed. In the
+       twenty-sixth (cdf00b4) seed 2 meets every clock with no hold
+       violation; the committed seed misses three clocks by 0.33 ns at most,
+       so the release rule is not met (see its record)
    * - R12
      - A marked range leaves a bank only when its age reaches 256 to 2,047
        crossings. An idle jump or a realignment that moves the completion

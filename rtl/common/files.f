@@ -4,3 +4,4 @@ rtl/common/cdc_pulse.sv
 rtl/common/async_fifo.sv
 rtl/common/counter_bank.sv
 rtl/common/reg_copy.sv
+rtl/common/reg_port.sv

@@ -320,9 +320,18 @@ module eth_core
   // ---------------------------------------------------------------- register port
   // 0x0700 to 0x0702 configuration, 0x0708 and 0x0709 PHY management,
   // 0x0720 to 0x0727 counters. The addresses between them belong to other
-  // units and get no answer from here. The access is decoded into one-hot
-  // selects where it arrives from the bus and answered a cycle later, so the
-  // bus address meets no wide logic.
+  // units and get no answer from here. The bus copy of the address sits far
+  // from the MAC, so the access is registered here as it arrives, decoded
+  // into one-hot selects in the next cycle and answered in the one after.
+  logic        request, request_we;
+  logic [15:0] request_addr;
+  logic [31:0] request_data;
+
+  reg_port port (
+    .clk(clk_eth), .rst(eth_rst), .stb(reg_stb), .we(reg_we), .addr(reg_addr), .wdata(reg_wdata),
+    .stb_q(request), .we_q(request_we), .addr_q(request_addr), .wdata_q(request_data));
+
+  // decode
   logic        owned_config, owned_mdio, owned_counter, owned;
   logic        access, access_we, writable;
   logic [2:0]  config_select;
@@ -331,25 +340,42 @@ module eth_core
   logic [31:0] write_data;
   logic [31:0] value;
 
-  assign owned_config  = (reg_addr[15:2] == 14'h01C0) && (reg_addr[1:0] != 2'd3);
-  assign owned_mdio    = (reg_addr[15:1] == 15'h0384);
-  assign owned_counter = (reg_addr[15:3] == 13'h00E4);
+  assign owned_config  = (request_addr[15:2] == 14'h01C0) && (request_addr[1:0] != 2'd3);
+  assign owned_mdio    = (request_addr[15:1] == 15'h0384);
+  assign owned_counter = (request_addr[15:3] == 13'h00E4);
   assign owned         = owned_config || owned_mdio || owned_counter;
 
+  // Each select is a compare of the whole address, so that none takes the
+  // decode on its reset input. A request in reset was dropped a stage
+  // earlier, which leaves this stage without a reset of its own.
   always_ff @(posedge clk_eth) begin
-    access        <= reg_stb && owned && !(owned_counter && !reg_we);
-    access_we     <= reg_we;
-    writable      <= owned_config || (owned_mdio && !reg_addr[0]);
-    config_select <= owned_config ? 3'(1) << reg_addr[1:0] : '0;
-    mdio_select   <= owned_mdio ? 2'(1) << reg_addr[0] : '0;
-    count_index   <= reg_addr[2:0];
-    write_data    <= reg_wdata;
-    count_stb     <= reg_stb && owned_counter && !reg_we;
-    if (eth_rst) begin
-      access    <= 1'b0;
-      count_stb <= 1'b0;
-    end
+    access    <= request && owned && !(owned_counter && !request_we);
+    access_we <= request_we;
+    writable  <= owned_config || (owned_mdio && !request_addr[0]);
+    for (int i = 0; i < 3; i++) config_select[i] <= request_addr == 16'h0700 + 16'(i);
+    for (int i = 0; i < 2; i++) mdio_select[i] <= request_addr == 16'h0708 + 16'(i);
+    count_index <= request_addr[2:0];
+    write_data  <= request_data;
+    count_stb   <= request && owned_counter && !request_we;
   end
+
+`ifndef SYNTHESIS
+  // the selects against their old form, shifted from the owned range
+  logic       select_checked;
+  logic [2:0] config_reference;
+  logic [1:0] mdio_reference;
+
+  initial select_checked = 1'b0;
+
+  always @(posedge clk_eth) begin
+    config_reference <= owned_config ? 3'(1) << request_addr[1:0] : '0;
+    mdio_reference   <= owned_mdio ? 2'(1) << request_addr[0] : '0;
+    if (eth_rst) select_checked <= 1'b1;
+    if (select_checked && eth_rst === 1'b0 &&
+        (config_select !== config_reference || mdio_select !== mdio_reference))
+      $error("register port: address compares differ from the owned range's selects");
+  end
+`endif
 
   // A counter read is answered by the counter bank four to six cycles after
   // its registered strobe.

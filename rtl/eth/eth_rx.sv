@@ -41,6 +41,13 @@ module eth_rx
     byte_in    <= rx_data;
   end
 
+  // The IP checksum takes its own copy of the byte flag, because the shared
+  // one fans out to every capture register and its route alone took most
+  // of a cycle.
+  logic sum_valid;
+
+  reg_copy #(.W(1)) sum_flag (.clk, .d(rx_dv), .q(sum_valid));
+
   typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, SKIP} state_t;
 
   state_t      state;
@@ -53,6 +60,7 @@ module eth_rx
 
   // captured fields
   logic        mac_ok;
+  logic        mac_high_ok, mac_high_broadcast;
   logic        is_arp, is_ipv4;
   logic        version_ok, fragment_ok, protocol_ok, address_ok, arp_ok;
   logic [19:0] checksum;
@@ -110,7 +118,6 @@ module eth_rx
       position   <= 64'd1;
       crc        <= '1;
       error_seen <= 1'b0;
-      checksum   <= '0;
     end
 
     // frame bytes
@@ -124,26 +131,24 @@ module eth_rx
 
       // Ethernet header. Addresses are compared a byte late, from the
       // registered window, to keep the input byte off the wide compares.
+      // The first five bytes are compared a byte earlier still.
+      if (at(5)) begin
+        mac_high_ok        <= window[39:0] == our_mac[47:8];
+        mac_high_broadcast <= &window[39:0];
+      end
       if (at(6))
-        mac_ok <= (window[47:0] == our_mac) || (&window[47:0]);
+        mac_ok <= (mac_high_ok && window[7:0] == our_mac[7:0]) || (mac_high_broadcast && &window[7:0]);
       if (at(11)) source_mac <= window_next[47:0];
       if (at(13)) begin
         is_arp  <= (window_next[15:0] == ETHERTYPE_ARP);
         is_ipv4 <= (window_next[15:0] == ETHERTYPE_IPV4);
       end
 
-      // IPv4 header, summed as 16-bit words and folded after it
+      // IPv4 header
       if (at(14)) version_ok  <= (byte_in == 8'h45);
       if (at(17)) ip_length   <= window_next[15:0];
       if (at(21)) fragment_ok <= (window_next[13:0] == 14'd0);
       if (at(23)) protocol_ok <= (byte_in == 8'd17);
-      // The header's ten 16-bit words end at the odd offsets 15 to 33. Each
-      // is added a byte later from the registered window, to keep the input
-      // byte out of the adder.
-      if ((position & 64'h0000_0005_5555_0000) != 64'd0)
-        checksum <= checksum + {4'd0, window[15:0]};
-      if (at(35) || at(36))
-        checksum <= {4'd0, checksum[15:0]} + {16'd0, checksum[19:16]};
       if (at(37)) checksum_ok <= (checksum[15:0] == 16'hFFFF);
 
       // ARP request: fixed fields, sender and target
@@ -199,7 +204,41 @@ module eth_rx
     end
   end
 
+  // IPv4 header sum, in 16-bit words folded after the header. The header's
+  // ten words end at the odd offsets 15 to 33. Each is taken a byte later
+  // from the registered window, to keep the input byte out of the adder,
+  // and the first is loaded rather than added, so the sum needs no clear at
+  // the frame start.
+  always_ff @(posedge clk)
+    if (state == DATA && sum_valid) begin
+      if (at(16))
+        checksum <= {4'd0, window[15:0]};
+      if ((position & 64'h0000_0005_5554_0000) != 64'd0)
+        checksum <= checksum + {4'd0, window[15:0]};
+      if (at(35) || at(36))
+        checksum <= {4'd0, checksum[15:0]} + {16'd0, checksum[19:16]};
+    end
+
 `ifndef SYNTHESIS
+  // The sum against one cleared at the frame start, from the shared byte flag
+  logic [19:0] checksum_reference;
+  logic        receive_checked;
+
+  initial receive_checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (state == PREAMBLE && byte_valid && byte_in == 8'hD5)
+      checksum_reference <= '0;
+    if (state == DATA && byte_valid && (position & 64'h0000_0005_5555_0000) != 64'd0)
+      checksum_reference <= checksum_reference + {4'd0, window[15:0]};
+    if (state == DATA && byte_valid && (at(35) || at(36)))
+      checksum_reference <= {4'd0, checksum_reference[15:0]} + {16'd0, checksum_reference[19:16]};
+    if (rst) receive_checked <= 1'b1;
+    if (receive_checked && rst === 1'b0 && state == DATA && position[63:17] != '0 &&
+        (sum_valid !== byte_valid || checksum !== checksum_reference))
+      $error("receive: IP header sum differs from one cleared at the frame start");
+  end
+
   always @(posedge clk)
     if (!rst && state == DATA && byte_valid &&
         (first_due != ((at(49) && port_event) || (at(51) && port_request)) ||
@@ -208,73 +247,75 @@ module eth_rx
 `endif
 
   // The verdict takes two cycles after the frame's end. The CRC compare and
-  // the per-kind checks are registered first, then the counter enables, so
-  // no counter or FIFO write waits for the whole decision tree. The fields
+  // the whole decision tree are registered first, then only the frame's end
+  // and its goodness gate the counter enables and the FIFO write. The fields
   // stay put meanwhile, because the next frame needs a preamble first.
-  logic       frame_end_late;
-  logic       crc_match;
-  logic       arp_good, ip_header_good, udp_request, udp_ack;
-  logic       frame_bad;
-  logic       commit;
-  logic [1:0] commit_kind;
+  logic       arp_good, ip_header_good, udp_request, udp_ack, ip_frame;
+  logic       commit, request_kind, ack_kind;
   logic       drop_address, drop_type, drop_arp, drop_ip, drop_udp;
 
-  always_ff @(posedge clk) begin
-    frame_end_late <= frame_end && !rst;
-    crc_match      <= (crc == CRC_RESIDUE);
-    arp_good       <= arp_ok && address_ok;
-    ip_header_good <= version_ok && fragment_ok && protocol_ok && checksum_ok && address_ok &&
-                      ip_length_ok && udp_length_ok;
-    udp_request    <= port_request && datagram_type == TYPE_REQUEST && request_long;
-    udp_ack        <= port_event && datagram_type == TYPE_ACK;
-  end
+  assign arp_good       = arp_ok && address_ok;
+  assign ip_header_good = version_ok && fragment_ok && protocol_ok && checksum_ok && address_ok &&
+                          ip_length_ok && udp_length_ok && ip_covered;
+  assign udp_request    = port_request && datagram_type == TYPE_REQUEST && request_long;
+  assign udp_ack        = port_event && datagram_type == TYPE_ACK;
+  assign ip_frame       = mac_ok && !is_arp && is_ipv4 && ip_header_good;
+
+  assign drop_address = !mac_ok;
+  assign drop_type    = mac_ok && !is_arp && !is_ipv4;
+  assign drop_arp     = mac_ok && is_arp && !arp_good;
+  assign drop_ip      = mac_ok && !is_arp && is_ipv4 && !ip_header_good;
+  assign drop_udp     = ip_frame && !udp_request && !udp_ack;
+  assign request_kind = ip_frame && udp_request;
+  assign ack_kind     = ip_frame && !udp_request && udp_ack;
+  assign commit       = (mac_ok && is_arp && arp_good) || request_kind || ack_kind;
+
+  logic frame_end_late, frame_good;
+  logic verdict_commit, verdict_request, verdict_ack;
+  logic verdict_address, verdict_type, verdict_arp, verdict_ip, verdict_udp;
 
   // early is still set after a frame of under 64 bytes
-  assign frame_bad = !crc_match || error_seen || early;
-
-  always_comb begin
-    commit       = 1'b0;
-    commit_kind  = MSG_ARP;
-    drop_address = 1'b0;
-    drop_type    = 1'b0;
-    drop_arp     = 1'b0;
-    drop_ip      = 1'b0;
-    drop_udp     = 1'b0;
-    if (!mac_ok) begin
-      drop_address = 1'b1;
-    end else if (is_arp) begin
-      commit   = arp_good;
-      drop_arp = !arp_good;
-    end else if (is_ipv4) begin
-      if (!(ip_header_good && ip_covered)) begin
-        drop_ip = 1'b1;
-      end else if (udp_request) begin
-        commit      = 1'b1;
-        commit_kind = MSG_REQUEST;
-      end else if (udp_ack) begin
-        commit      = 1'b1;
-        commit_kind = MSG_ACK;
-      end else begin
-        drop_udp = 1'b1;
-      end
-    end else begin
-      drop_type = 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    frame_end_late  <= frame_end && !rst;
+    frame_good      <= crc == CRC_RESIDUE && !error_seen && !early;
+    verdict_commit  <= commit;
+    verdict_request <= request_kind;
+    verdict_ack     <= ack_kind;
+    verdict_address <= drop_address;
+    verdict_type    <= drop_type;
+    verdict_arp     <= drop_arp;
+    verdict_ip      <= drop_ip;
+    verdict_udp     <= drop_udp;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (receive_checked && rst === 1'b0 && state == DATA && byte_valid && at(7) &&
+        mac_ok !== ((window[55:8] == our_mac) || (&window[55:8])))
+      $error("receive: destination address compared in two steps differs from the whole compare");
+
+  always @(posedge clk)
+    if (receive_checked && rst === 1'b0 && frame_end_late &&
+        ({frame_good, verdict_commit, verdict_request, verdict_ack, verdict_address, verdict_type,
+          verdict_arp, verdict_ip, verdict_udp} !==
+         {crc == CRC_RESIDUE && !error_seen && !early, commit, request_kind, ack_kind, drop_address,
+          drop_type, drop_arp, drop_ip, drop_udp}))
+      $error("receive: verdict registered at the frame's end differs from the fields a cycle later");
+`endif
 
   logic       count_bad, count_address, count_type, count_arp, count_ip, count_udp;
   logic       committed;
   logic [1:0] committed_kind;
 
   always_ff @(posedge clk) begin
-    count_bad      <= frame_end_late && frame_bad;
-    count_address  <= frame_end_late && !frame_bad && drop_address;
-    count_type     <= frame_end_late && !frame_bad && drop_type;
-    count_arp      <= frame_end_late && !frame_bad && drop_arp;
-    count_ip       <= frame_end_late && !frame_bad && drop_ip;
-    count_udp      <= frame_end_late && !frame_bad && drop_udp;
-    committed      <= frame_end_late && !frame_bad && commit;
-    committed_kind <= commit_kind;
+    count_bad      <= frame_end_late && !frame_good;
+    count_address  <= frame_end_late && frame_good && verdict_address;
+    count_type     <= frame_end_late && frame_good && verdict_type;
+    count_arp      <= frame_end_late && frame_good && verdict_arp;
+    count_ip       <= frame_end_late && frame_good && verdict_ip;
+    count_udp      <= frame_end_late && frame_good && verdict_udp;
+    committed      <= frame_end_late && frame_good && verdict_commit;
+    committed_kind <= {verdict_ack, verdict_request};  // MSG_ACK, MSG_REQUEST or MSG_ARP
     if (rst) begin
       count_bad     <= 1'b0;
       count_address <= 1'b0;

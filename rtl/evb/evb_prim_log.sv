@@ -44,6 +44,15 @@ module evb_prim_log (
     if (sent_valid && write_rst && !out_rst) $error("primitive frame sent while the log's write side leaves reset");
 `endif
 
+  // The read side takes a copy of the match reset too, because the crossing
+  // FIFO carries that reset into the out domain and its synchronizer lies
+  // beside the write side. The FIFO is empty when the copy releases, one
+  // match cycle after the match reset, since the FIFO holds its write side
+  // until the copy has passed through the out side's synchronizer.
+  logic read_rst;
+
+  reset_sync #(.STAGES(1)) read_reset (.clk, .arst(rst), .rst(read_rst));
+
   // A frame every third out cycle is drained a frame a match cycle, so the
   // FIFO never fills.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -56,7 +65,7 @@ module evb_prim_log (
     .wr_stop  (),
     .wr_count (),
     .rd_clk   (clk),
-    .rd_rst   (rst),
+    .rd_rst   (read_rst),
     .rd_en    (frame_valid),
     .rd_data  (frame),
     .rd_valid (frame_valid),

@@ -4,8 +4,8 @@
 // toggle handshake, because it jumps by a whole record and a gray code would
 // not hold, and it is held steady until the sram side has taken it. The read
 // pointer comes back in gray code. Either side's reset holds both. The
-// block output goes through a fabric register before it leaves, because the
-// SRAM writer compares its length field in the cycle it arrives.
+// block output goes through a fabric register before it leaves, so the
+// record port to the SRAM writer starts at a flip-flop.
 module evb_record_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -39,10 +39,15 @@ module evb_record_buffer (
   endfunction
 
   // joint resets
-  logic write_side_rst, read_side_rst, sram_rst_here, rst_in_sram;
+  // The match reset reaches the sram side's synchronizer through a copy of
+  // its own beside the buffer, so the crossing starts here and not at the
+  // far reset tree. The copy releases a match cycle late, which only holds
+  // the read side a cycle longer.
+  logic write_side_rst, read_side_rst, sram_rst_here, rst_in_sram, match_rst_copy;
 
+  reset_sync #(.STAGES(1)) match_copy (.clk(clk), .arst(rst), .rst(match_rst_copy));
   reset_sync #(.STAGES(3)) sync_sram_rst (.clk(clk), .arst(sram_rst), .rst(sram_rst_here));
-  reset_sync #(.STAGES(3)) sync_match_rst (.clk(sram_clk), .arst(rst), .rst(rst_in_sram));
+  reset_sync #(.STAGES(3)) sync_match_rst (.clk(sram_clk), .arst(match_rst_copy), .rst(rst_in_sram));
 
   assign write_side_rst = rst || sram_rst_here;
   assign read_side_rst  = sram_rst || rst_in_sram;

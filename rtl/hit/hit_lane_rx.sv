@@ -106,13 +106,13 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   end
 
 `ifndef SYNTHESIS
-  logic boundary_checked;
+  logic reset_seen;
 
-  initial boundary_checked = 1'b0;
+  initial reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (rst) boundary_checked <= 1'b1;
-    if (boundary_checked && rst === 1'b0 && (boundary_due !== (aligned && (bit_count >= 4'd6)) || boundary_at !== 2'(4'd9 - bit_count)))
+    if (rst) reset_seen <= 1'b1;
+    if (reset_seen && rst === 1'b0 && (boundary_due !== (aligned && (bit_count >= 4'd6)) || boundary_at !== 2'(4'd9 - bit_count)))
       $error("aligner: registered boundary flags differ from the bit count");
   end
 `endif
@@ -325,6 +325,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic [3:0]  chk_hit_offset;
   logic        chk_closes;     // an idle, start or end word, which closes an open frame
   logic        chk_end_good;   // an end word with a good CRC and last crossing
+  logic        chk_idle_loads; // an idle word with a good CRC that moves the completion point
 
   logic [11:0] idle_value, idle_step, last;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -334,9 +335,11 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   assign idle_value  = word[19:8] - 12'd1;
   // The step past complete+1 is one subtraction, whose spare low bit brings
-  // in the extra one as a borrow.
-  assign {idle_step, step_spare} = {word[19:8], 1'b0} - {complete, 1'b1};
-  assign hit_offset  = {1'b0, word[31:24]} - {1'b0, first[7:0]};
+  // in the extra one as a borrow. It is taken with the word's fourth symbol
+  // from the second and third bytes, so the classes below start at a
+  // register. The completion point is loaded two cycles after a word's
+  // fourth symbol, and the next word's fourth symbol comes at least four
+  // symbols later.
   assign last        = {first[11:8] + 4'(hit_offset[8]), word[31:24]};
 
   // The idle step is classed right behind its adder, and its longest check
@@ -353,6 +356,36 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     return (offset[3:0] <= window_limit) ? window_below : window_above;
   endfunction
 
+  // The offset of the word's first byte from the frame's first crossing is
+  // taken every cycle, and the word's fourth symbol keeps it with its window
+  // check. The first byte is loaded at least a cycle before the fourth
+  // symbol. The first crossing and the window are loaded in the parser two
+  // cycles after the start word's fourth symbol, and the next word's fourth
+  // symbol comes at least four symbols later, so both are read from the
+  // frame the word belongs to.
+  logic [8:0] byte_offset;
+  logic       offset_in_window;
+
+  always_ff @(posedge clk) begin
+    byte_offset <= {1'b0, byte0} - {1'b0, first[7:0]};
+    if (!(rst || hunt) && sym_valid && !sym_start && position == 2'd3) begin
+      hit_offset              <= byte_offset;
+      offset_in_window        <= in_window(byte_offset[7:0]);
+      {idle_step, step_spare} <= {byte1[3:0], byte2, 1'b0} - {complete, 1'b1};
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (reset_seen && !rst && word_valid && word_kind inside {W_HIT, W_EOF} &&
+        (hit_offset !== {1'b0, word[31:24]} - {1'b0, first[7:0]} || offset_in_window !== in_window(hit_offset[7:0])))
+      $error("lane word offset: the offset or window check taken early differs from the word's");
+    if (reset_seen && !rst && word_valid && word_kind inside {W_IDLE, W_SOF} &&
+        {idle_step, step_spare} !== {word[19:8], 1'b0} - {complete, 1'b1})
+      $error("lane idle step: the step taken early differs from the word's");
+  end
+`endif
+
   always_ff @(posedge clk) begin
     chk_valid          <= word_valid && !rst;
     chk_kind           <= word_kind;
@@ -367,18 +400,37 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
                           idle_step[0];
     chk_sof_offset     <= idle_step;
     chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
-    chk_hit_range      <= in_window(hit_offset[7:0]);
+    chk_hit_range      <= offset_in_window;
     chk_hit_order      <= !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
     chk_hit_offset     <= hit_offset[3:0];
     chk_closes         <= word_kind inside {W_IDLE, W_SOF, W_EOF};
-    chk_end_good       <= word_kind == W_EOF && word_crc_ok && in_window(hit_offset[7:0]);
+    chk_end_good       <= word_kind == W_EOF && word_crc_ok && offset_in_window;
+    chk_idle_loads     <= word_kind == W_IDLE && word_crc_ok && !idle_step[11] &&
+                          (step_upper || step_lower || idle_step[6] || idle_step[5] || idle_step[0]);
+  end
+
+  // Entry kind flags for the data fields. They read the frame state a cycle
+  // before the parser does, which is the same state whenever the lane stays
+  // up, because only a word or a loss changes it and words come two cycles
+  // apart. While the lane is down, the parser picks from its own flags. Each
+  // is one flip-flop, so the zeroing of the entry fields starts beside them.
+  logic chk_entry_hit, chk_entry_complete;
+  logic data_hit, data_complete;
+
+  assign data_hit      = word_kind == W_HIT && offset_in_window &&
+                         !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
+  assign data_complete = (word_kind == W_EOF && word_crc_ok && offset_in_window && !frame_bad) ||
+                         (word_kind == W_IDLE && !in_frame);
+
+  always_ff @(posedge clk) begin
+    chk_entry_hit      <= data_hit;
+    chk_entry_complete <= data_complete;
   end
 
   logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
   logic        hit_counted, code_counted, code_clear, bad_clear, silence_clear;
   logic        put, n_hunt, n_error, bad_end, lost, wake;
   logic        load_complete, load_frame, load_prev;
-  logic        entry_hit, entry_complete;
   logic [3:0]  put_kind;       // entry bits 35:32
   logic [2:0]  close_kind;
 
@@ -543,7 +595,8 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   always_ff @(posedge clk) code_error <= !rst && chk_valid && chk_code_error;
   always_ff @(posedge clk) word_seen  <= !rst && chk_valid;
 
-  // Entry bits 31:12 are zero but in a hit, by a reset of their own.
+  // The entry fields are chosen by the lane state and the check stage's
+  // kind flags alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       up           <= 1'b0;
@@ -564,28 +617,33 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       hunt         <= n_hunt;
       fifo_wr      <= put;
       fifo_data[35:32] <= put_kind;
-      fifo_data[31:12] <= entry_hit ? word[31:12] : 20'h0;
-      fifo_data[11:0]  <= entry_hit ? word[11:0] : entry_complete ? chk_value : 12'h0;
+      fifo_data[31:12] <= up && chk_entry_hit ? word[31:12] : 20'h0;
+      fifo_data[11:0]  <= up && chk_entry_hit ? word[11:0] :
+                          (up ? chk_entry_complete : !loss_pending) ? chk_value : 12'h0;
       error_pulse  <= n_error;
     end
   end
 
-  // The data fields are chosen from registered flags alone, not from the
-  // entry kind, which is the deepest logic of the parser. The choice only
-  // matters for an entry that is written, and there it agrees with the kind
-  // (a hit, or an idle or good end that loads the completion point).
-  assign entry_hit      = up && chk_kind == W_HIT && chk_hit_range && chk_hit_order;
-  assign entry_complete = up ? (chk_kind == W_EOF && chk_end_good && !frame_bad) || (chk_kind == W_IDLE && !in_frame)
-                             : !loss_pending;
+  // The completion point's load enable is written flat from the check
+  // flags, beside the parser's case, because the case made it four LUTs deep
+  // ahead of twelve enables.
+  logic complete_load;
+
+  assign complete_load = up ? chk_valid && ((chk_idle_loads && !in_frame) || (chk_end_good && in_frame && !frame_bad))
+                            : wake;
 
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    if (reset_seen && !rst && complete_load !== load_complete)
+      $error("lane completion load differs from the parser's");
+
   logic [31:0] data_reference;
 
   always @(posedge clk) begin
     data_reference[31:12] <= put_kind[3] ? word[31:12] : 20'h0;
     data_reference[11:0]  <= put_kind[3] ? word[11:0] : load_complete ? chk_value : 12'h0;
     if (rst === 1'b0 && fifo_wr && fifo_data[31:0] !== data_reference)
-      $error("lane entry data chosen from the flags differs from the entry kind's");
+      $error("lane entry data taken at the check stage differ from the entry kind's");
   end
 `endif
 
@@ -669,7 +727,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       window_limit <= 4'h0;
       prev_offset  <= 4'h0;
     end else begin
-      if (load_complete) complete <= chk_value;
+      if (complete_load) complete <= chk_value;
       if (load_frame) begin
         first        <= word[19:8];
         window_all   <= chk_sof_offset[11:4] == 8'h00;

@@ -118,9 +118,15 @@ module reg_bridge import reg_pkg::*; (
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_ack (.clk(clk), .d(ack), .q(ack_seen));
 
   // The domain side runs on the registered copy of the domain reset, so the
-  // reset net ends at one flip-flop here. The copy asserts with the reset, and
-  // the strobe is gated with it, so a slave never sees a strobe in reset.
-  assign reg_stb = stb_q && !dom_rst_copy;
+  // reset net ends at one flip-flop here. The strobe is cleared by the copy
+  // through its own set/reset input, so it falls as the reset asserts and a
+  // slave takes it straight from a flip-flop with no reset gate behind it.
+  always_ff @(posedge dom_clk or posedge dom_rst_copy) begin
+    if (dom_rst_copy) stb_q <= 1'b0;
+    else              stb_q <= dom_state == READY && req_seen;
+  end
+
+  assign reg_stb = stb_q;
 
   // A request still up from before the reset is never carried out: the
   // domain side waits for req to fall first.
@@ -128,7 +134,6 @@ module reg_bridge import reg_pkg::*; (
   always_ff @(posedge dom_clk) expired <= dom_state == ACCESS && timer == 5'd15;
 
   always_ff @(posedge dom_clk) begin
-    stb_q <= 1'b0;
     if (dom_rst_copy) begin
       dom_state <= BLOCKED;
       ack       <= 1'b0;
@@ -138,7 +143,6 @@ module reg_bridge import reg_pkg::*; (
         BLOCKED: if (!req_seen) dom_state <= READY;
         READY: begin
           if (req_seen) begin
-            stb_q     <= 1'b1;
             reg_we    <= m_we;
             reg_addr  <= m_addr;
             reg_wdata <= m_wdata;

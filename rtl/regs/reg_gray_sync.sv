@@ -15,9 +15,16 @@ module reg_gray_sync #(
 
   cdc_sync #(.WIDTH(WIDTH), .STAGES(2)) sync_gray (.clk(dst_clk), .d(gray), .q(gray_seen));
 
-  always_comb begin
-    dst_count[WIDTH-1] = gray_seen[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) dst_count[i] = dst_count[i+1] ^ gray_seen[i];
+  // Each bit is its own XOR reduction, so the decode is a tree and not a
+  // ripple through every bit above it.
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    assign dst_count[i] = ^gray_seen[WIDTH-1:i];
   end
+
+`ifndef SYNTHESIS
+  always @(posedge dst_clk)
+    if (!$isunknown(gray_seen) && (dst_count ^ (dst_count >> 1)) !== gray_seen)
+      $error("gray sync: the decoded count does not encode back to its Gray code");
+`endif
 
 endmodule

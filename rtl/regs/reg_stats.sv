@@ -24,15 +24,28 @@ module reg_stats import reg_pkg::*; (
   localparam int DEPTH_LOG2 = 9;
 
   // counter list, read a cycle ahead from a ROM
+  // Each entry holds the counter's address and its domain, so the record's
+  // domain field needs no decode.
   (* ram_style = "block" *)
-  logic [15:0] counter_addr [256];
+  logic [19:0] counter_list [256];
   logic [7:0]  rom_index;
   logic [15:0] next_addr;
+  logic [3:0]  next_domain;
 
   initial
-    for (int i = 0; i < 256; i++) counter_addr[i] = i < N_COUNTERS ? stat_address(i) : 16'h0;
+    for (int i = 0; i < 256; i++)
+      counter_list[i] = i < N_COUNTERS ? {reg_domain(stat_address(i)), stat_address(i)} : 20'h0;
 
-  always_ff @(posedge clk) next_addr <= counter_addr[rom_index];
+  // The ROM's word passes a fabric register before it is used, because the
+  // block's clock-to-output leaves too little of the cycle for the bus
+  // address's enable. The index holds for at least three cycles before each
+  // use (checked below).
+  logic [19:0] rom_word;
+
+  always_ff @(posedge clk) begin
+    rom_word                 <= counter_list[rom_index];
+    {next_domain, next_addr} <= rom_word;
+  end
 
   // last values recorded, zero after configuration like the counters
   (* no_rw_check *)
@@ -124,6 +137,7 @@ module reg_stats import reg_pkg::*; (
   state_t      state;
   logic [7:0]  index;
   logic [15:0] turn;
+  logic [3:0]  bus_domain;
   logic [31:0] value;
   logic [31:0] previous;
   logic [31:0] previous_copy;
@@ -140,6 +154,17 @@ module reg_stats import reg_pkg::*; (
 
   reset_sync #(.STAGES(1)) scan_reset (.clk, .arst(rst), .rst(scan_rst));
 
+`ifndef SYNTHESIS
+  logic [15:0] index_seen;
+
+  always @(posedge clk) begin
+    index_seen <= counter_list[rom_index][15:0];
+    if (!scan_rst && ((state == TURN && bus_ack) || (state == RECORD && index != 8'(N_COUNTERS - 1))) &&
+        (next_addr !== index_seen || next_domain !== reg_domain(next_addr)))
+      $error("reg_stats counter address taken before the list's read was through");
+  end
+`endif
+
   always_ff @(posedge clk) tick_seen <= tick;
 
   always_ff @(posedge clk) begin
@@ -151,17 +176,19 @@ module reg_stats import reg_pkg::*; (
       case (state)
         IDLE: begin
           if (tick_seen) begin
-            bus_req  <= 1'b1;
-            bus_addr <= 16'h0010;
-            state    <= TURN;
+            bus_req    <= 1'b1;
+            bus_addr   <= 16'h0010;
+            bus_domain <= reg_domain(16'h0010);
+            state      <= TURN;
           end
         end
         TURN: begin
           if (bus_ack) begin
-            turn     <= bus_status == ST_DONE ? bus_rdata[31:16] : 16'h0;
-            index    <= '0;
-            bus_addr <= next_addr;
-            state    <= SCAN;
+            turn       <= bus_status == ST_DONE ? bus_rdata[31:16] : 16'h0;
+            index      <= '0;
+            bus_addr   <= next_addr;
+            bus_domain <= next_domain;
+            state      <= SCAN;
           end
         end
         SCAN: begin
@@ -187,16 +214,17 @@ module reg_stats import reg_pkg::*; (
         default: begin
           if (changed) begin
             push             <= 1'b1;
-            push_record      <= {reg_domain(bus_addr), bus_addr[11:0], turn, value};
+            push_record      <= {bus_domain, bus_addr[11:0], turn, value};
             last_value[index] <= value;
           end
           if (index == 8'(N_COUNTERS - 1)) begin
             state <= IDLE;
           end else begin
-            index    <= index + 8'd1;
-            bus_req  <= 1'b1;
-            bus_addr <= next_addr;
-            state    <= SCAN;
+            index      <= index + 8'd1;
+            bus_req    <= 1'b1;
+            bus_addr   <= next_addr;
+            bus_domain <= next_domain;
+            state      <= SCAN;
           end
         end
       endcase

@@ -106,10 +106,9 @@ module sram_ctrl (
 
   // The domain reset comes from one flip-flop far away, so the controller
   // runs on its own one-stage copy, which asserts with it and releases a
-  // cycle later. The register port's first stage stays on the domain reset,
-  // because it must take an access in the first cycle after it. The copy
-  // starts set, so that simulation sees the controller in reset before the
-  // first clock edge, as the set input holds it in the device.
+  // cycle later. The copy starts set, so that simulation sees the
+  // controller in reset before the first clock edge, as the set input holds
+  // it in the device.
   logic reset_stage = 1'b1;
   logic rst;
 
@@ -119,6 +118,17 @@ module sram_ctrl (
   end
 
   assign rst = reset_stage;
+
+`ifndef SYNTHESIS
+  // Simulation checks start a cycle after the first reset is seen, when
+  // every register they read has been loaded.
+  logic reset_seen = 1'b0, checks_on = 1'b0;
+
+  always @(posedge clk_sram) begin
+    reset_seen <= reset_seen || rst;
+    checks_on  <= reset_seen;
+  end
+`endif
 
   // The record port has a copy of its own, which is also the reset of the
   // record buffer's sram side, so both ends of the port leave reset in the
@@ -163,7 +173,7 @@ module sram_ctrl (
   // domain drops the uncommitted part of the ring and rewinds the sender,
   // but the committed records and the host's view of them stay.
   logic [19:0] write_ptr = '0, written_ptr = '0, read_ptr = '0;
-  logic [19:0] write_ptr_plus = 20'd1, write_ptr_plus2 = 20'd2;
+  logic [19:0] write_ptr_plus = 20'd1;
   logic [19:0] sent_ptr = '0, high_ptr = '0, acked_ptr = '0;
   logic [31:0] next_seq = '0, written_seq = '0, send_seq = '0;
   logic [31:0] high_seq = '0, acked_seq = '0, send_seq_plus = 32'd1;
@@ -285,32 +295,33 @@ module sram_ctrl (
   localparam logic [2:0] WR_IDLE = 3'd0, WR_FULL = 3'd1, WR_HEADER = 3'd2,
                          WR_SKIP = 3'd3, WR_DROP = 3'd4;
 
-  logic [2:0]  wr_state;
+  logic [2:0]  wr_state, state_next;
   logic [1:0]  wr_header;
   logic [15:0] crc, crc_part;
   logic        crc_pending;
-  logic [19:0] free_now, free_less_one, free_less_two, acked_span;
+  logic [19:0] free_now, free_less_one, acked_span;
   logic        took_word;
-  logic        fits_full, fits_header, header_kept;
-  logic        wr_wants, wr_takes, wr_discards, write_waiting;
+  logic        fits_full, fits_header;
+  logic        wr_takes, write_waiting, head_discard;
   logic [31:0] wr_word, wr_data;
   logic        wr_is_last;
 
   // Input stage: a head register that the writer works on and a skid
-  // register behind it, so rec_ready comes from a flip-flop. The free-space
-  // comparisons of a header are made as it enters the head, against the free
-  // space less zero, one or two words, and the writes of this cycle and the
-  // one before pick the result. No write happens while a header waits in the
-  // head. Whether a header is kept at all, in full or reduced, is
-  // registered beside the two flags, so the issue decision does not wait
-  // for their OR.
-  logic        in_valid, in_first, in_last, in_take, in_load;
+  // register behind it, so rec_ready comes from a flip-flop. A header is
+  // judged against the free space in its first cycle in the head, the
+  // judgement is registered and held in the second, and the header is
+  // taken from the third on. Its length comes from the record buffer across
+  // the die, so we let it land in a register before it meets the carry
+  // chains, and the judgement lands in one before it meets the writer's
+  // decisions. That delays each record by two cycles and changes no
+  // decision: no write happens while a header waits in the head, and acked
+  // can only free space meanwhile.
+  logic        in_valid, in_first, in_last, in_take, in_load, in_judged, in_settled;
   logic [31:0] in_data;
   logic        skid_valid, skid_first, skid_last;
   logic [31:0] skid_data;
   logic [31:0] next_data;
   logic        next_first, next_last;
-  logic [2:0]  fits_full_by, fits_header_by, kept_by;
 
   assign next_data  = skid_valid ? skid_data  : rec_data;
   assign next_first = skid_valid ? skid_first : rec_first;
@@ -323,8 +334,6 @@ module sram_ctrl (
   endfunction
 
   // The length fits when the free space less the length keeps its sign.
-  // The compare is made on both registers the header can come from, and the
-  // skid choice comes after it, so the carry chains start at flip-flops.
   function automatic logic fits(input logic [15:0] length, input logic [19:0] free);
     // only the sign is used
     /* verilator lint_off UNUSEDSIGNAL */
@@ -334,15 +343,17 @@ module sram_ctrl (
     return !difference[20];
   endfunction
 
-  logic [2:0] rec_fits_by, skid_fits_by;
+  // The compare is made against the free space with and without the write
+  // of the cycle before, and that write picks the result, so the carry
+  // chains start at flip-flops. The flags are registered every cycle and
+  // count only for a word that stayed in the head.
+  logic [1:0] full_by, header_by;
+  logic       fits_full_now, fits_header_now;
 
-  assign rec_fits_by  = {fits(rec_data[15:0], free_less_two), fits(rec_data[15:0], free_less_one),
-                         fits(rec_data[15:0], free_now)};
-  assign skid_fits_by = {fits(skid_data[15:0], free_less_two), fits(skid_data[15:0], free_less_one),
-                         fits(skid_data[15:0], free_now)};
-  assign fits_full_by = skid_valid ? skid_fits_by : rec_fits_by;
-  assign fits_header_by = {fits_five(free_less_two), fits_five(free_less_one), fits_five(free_now)};
-  assign kept_by = fits_full_by | fits_header_by;
+  assign full_by         = {fits(in_data[15:0], free_less_one), fits(in_data[15:0], free_now)};
+  assign header_by       = {fits_five(free_less_one), fits_five(free_now)};
+  assign fits_full_now   = took_word ? full_by[1] : full_by[0];
+  assign fits_header_now = took_word ? header_by[1] : header_by[0];
 
   // The skid register loads whenever it is empty and the head holds, since
   // its word counts only with skid_valid, so no handshake or reset is in
@@ -350,9 +361,13 @@ module sram_ctrl (
   always_ff @(posedge clk_sram) begin
     if (rec_rst) begin
       in_valid   <= 1'b0;
+      in_judged  <= 1'b0;
+      in_settled <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (in_load) in_valid <= skid_valid || rec_valid;
+      in_judged  <= !in_load;
+      in_settled <= in_judged && !in_load;
       if (in_load) skid_valid <= 1'b0;
       else if (rec_valid && rec_ready) skid_valid <= 1'b1;
     end
@@ -365,48 +380,73 @@ module sram_ctrl (
       in_data  <= next_data;
       in_first <= next_first;
       in_last  <= next_last;
-      case ({took_word, wr_takes})
-        2'b00: begin
-          fits_full   <= fits_full_by[0];
-          fits_header <= fits_header_by[0];
-          header_kept <= kept_by[0];
-        end
-        2'b11: begin
-          fits_full   <= fits_full_by[2];
-          fits_header <= fits_header_by[2];
-          header_kept <= kept_by[2];
-        end
-        default: begin
-          fits_full   <= fits_full_by[1];
-          fits_header <= fits_header_by[1];
-          header_kept <= kept_by[1];
-        end
-      endcase
+    end
+    if (!in_judged) begin
+      fits_full   <= fits_full_now;
+      fits_header <= fits_header_now;
     end
   end
+
+  // The writer's decisions read their own kept copy of the judgement,
+  // because the reduced header's data select pulls the flags themselves
+  // towards the write data.
+  logic [1:0] fits_kept;
+  logic       decide_full, decide_header;
+
+  reg_copy #(.W(2)) fits_copy (.clk(clk_sram), .d(in_judged ? fits_kept : {fits_full_now, fits_header_now}),
+                                .q(fits_kept));
+
+  assign {decide_full, decide_header} = fits_kept;
+
+  // {wants, discards} of a head word. The writer wants exactly the words it
+  // does not discard, except a header whose judgement is not yet settled,
+  // which waits.
+  function automatic logic [1:0] head_action(input logic [2:0] state, input logic first, input logic last,
+                                             input logic judged, input logic kept);
+    case (state)
+      WR_IDLE:            return !first ? 2'b01 : !judged ? 2'b00 : kept ? 2'b10 : 2'b01;
+      WR_FULL, WR_HEADER: return 2'b10;
+      WR_SKIP:            return last ? 2'b10 : 2'b01;
+      default:            return 2'b01;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] state_after(input logic [2:0] state, input logic first, input logic last,
+                                             input logic full, input logic header, input logic [1:0] count);
+    case (state)
+      WR_IDLE:          return !first ? WR_IDLE : full ? WR_FULL : header ? WR_HEADER : last ? WR_IDLE : WR_DROP;
+      WR_FULL:          return last ? WR_IDLE : WR_FULL;
+      WR_HEADER:        return count == 2'd3 ? WR_SKIP : WR_HEADER;
+      WR_SKIP, WR_DROP: return last ? WR_IDLE : state;
+      default:          return WR_IDLE;
+    endcase
+  endfunction
+
+  // Whether the head word is written or discarded is registered a cycle
+  // ahead, so the issue and read decisions start at flip-flops. It is
+  // formed for each way the head can go, taken, held or filled while
+  // empty, and in_take picks one last. A word that stays in the head is
+  // a cycle further on by then, and a new one is not.
+  logic [2:0] state_taken;
+  logic [1:0] action_taken, action_held, action_filled, action_next;
+  logic       arriving;
+
+  assign arriving      = skid_valid || rec_valid;
+  assign state_taken   = state_after(wr_state, in_first, in_last, decide_full, decide_header, wr_header);
+  assign action_taken  = arriving ? head_action(state_taken, next_first, next_last, 1'b0, 1'b0) : 2'b00;
+  assign action_held   = head_action(wr_state, in_first, in_last, in_judged, decide_full || decide_header);
+  assign action_filled = arriving ? head_action(wr_state, next_first, next_last, 1'b0, 1'b0) : 2'b00;
+  assign action_next   = rec_rst ? 2'b00 : in_take ? action_taken : in_valid ? action_held : action_filled;
+  assign state_next    = rst ? WR_IDLE : in_take ? state_taken : wr_state;
 
   // The reduced header is put in whenever a header does not fit, before
   // in_first and fits_header are known. A word that is then discarded
   // reaches neither the SRAM nor the CRC, and this keeps those two
   // decisions out of the path into crc_part.
   always_comb begin
-    wr_wants    = 1'b0;
-    wr_discards = 1'b0;
-    wr_data     = in_data;
-    wr_is_last  = 1'b0;
+    wr_data    = in_data;
+    wr_is_last = 1'b0;
     if (wr_state == WR_IDLE && !fits_full) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
-    case (wr_state)
-      WR_IDLE: begin
-        if (!in_first || !header_kept) wr_discards = 1'b1;
-        else                           wr_wants = 1'b1;
-      end
-      WR_FULL, WR_HEADER: wr_wants = 1'b1;
-      WR_SKIP: begin
-        wr_wants    = in_last;
-        wr_discards = !in_last;
-      end
-      default: wr_discards = 1'b1;
-    endcase
     wr_word = wr_data;
     if (in_last && (wr_state == WR_FULL || wr_state == WR_SKIP)) begin
       wr_word    = {in_data[31:16], 16'h0};
@@ -414,49 +454,54 @@ module sram_ctrl (
     end
   end
 
-  assign write_waiting  = in_valid && wr_wants;
-  assign wr_takes       = write_waiting && write_slot;
-  assign issue_write    = wr_takes;
-  // Every state wants exactly the words it does not discard, so the head
-  // moves on with a free slot or a discard, and wr_wants stays out of it.
-  assign in_take        = in_valid && !rst && (wr_discards || write_slot);
-  assign rec_ready      = !rec_rst && !skid_valid;
+  // The head moves on with a discard or a write. in_take leaves the reset
+  // out, so in the first cycle of a reset it may pass a word unwritten,
+  // which the reset would have flushed from the head anyway.
+  assign wr_takes    = write_waiting && write_slot;
+  assign issue_write = wr_takes;
+  assign in_take     = head_discard || (write_waiting && !last_read);
+  assign rec_ready   = !rec_rst && !skid_valid;
 
-  // Free space for the word entering the input register, from the write
-  // pointer of the cycle before and acked of the cycle before that, so no
-  // adder of this cycle's write is in the path.
+  // Free space for the head word, from the write pointer of the cycle
+  // before and acked of the cycle before that, so no adder of this cycle's
+  // write is in the path.
   always_ff @(posedge clk_sram) begin
     acked_span    <= acked_ptr + ring_span;
     free_now      <= (acked_span - write_ptr) & ring_mask;
     free_less_one <= (acked_span - write_ptr_plus) & ring_mask;
-    free_less_two <= (acked_span - write_ptr_plus2) & ring_mask;
     took_word     <= wr_takes;
 
-    if (rst) begin
-      wr_state <= WR_IDLE;
-    end else if (in_take) begin
-      case (wr_state)
-        WR_IDLE: begin
-          wr_header <= 2'd1;
-          if (!in_first)        wr_state <= WR_IDLE;
-          else if (fits_full)   wr_state <= WR_FULL;
-          else if (fits_header) wr_state <= WR_HEADER;
-          else                  wr_state <= in_last ? WR_IDLE : WR_DROP;
-        end
-        WR_FULL: begin
-          if (in_last) wr_state <= WR_IDLE;
-        end
-        WR_HEADER: begin
-          wr_header <= wr_header + 1'b1;
-          if (wr_header == 2'd3) wr_state <= WR_SKIP;
-        end
-        WR_SKIP, WR_DROP: begin
-          if (in_last) wr_state <= WR_IDLE;
-        end
-        default: wr_state <= WR_IDLE;
-      endcase
+    {write_waiting, head_discard} <= action_next;
+    wr_state <= state_next;
+    if (in_take && !rst) begin
+      if (wr_state == WR_IDLE)   wr_header <= 2'd1;
+      if (wr_state == WR_HEADER) wr_header <= wr_header + 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // Registered decisions against their direct forms. The judgement may lag
+  // the acknowledgements, so it may only refuse a header that now fits, and
+  // in its first cycle it must be exact when acked has not moved.
+  logic        wants_direct, discards_direct;
+  logic [19:0] span_before [2];
+
+  assign {wants_direct, discards_direct} = head_action(wr_state, in_first, in_last, in_settled,
+                                                       fits_full || fits_header);
+
+  always @(posedge clk_sram) begin
+    span_before[0] <= acked_span;
+    span_before[1] <= span_before[0];
+    if (checks_on && (write_waiting !== (in_valid && wants_direct) || head_discard !== (in_valid && discards_direct)))
+      $error("writer's registered want or discard differs from the direct form");
+    if (checks_on && !rst && in_valid && in_judged && in_first && wr_state == WR_IDLE
+        && (fits_full && !fits_full_now || fits_header && !fits_header_now
+            || !in_settled && span_before[0] == span_before[1] && (fits_full != fits_full_now || fits_header != fits_header_now)))
+      $error("header judged on free space that has since shrunk or moved");
+    if (checks_on && {decide_full, decide_header} !== {fits_full, fits_header})
+      $error("writer's copy of the fit judgement differs from the judgement");
+  end
+`endif
 
   // The CRC takes each written word a cycle later, from registers, and the
   // trailer folds in the word of the cycle before if it is still pending.
@@ -521,6 +566,7 @@ module sram_ctrl (
   logic [3:0]  in_flight;
   logic        rd_valid, rd_parity_error;
   logic [31:0] rd_data;
+  logic        rd_length_two;
   logic        collecting;
   logic [15:0] remaining;
   logic        one_left;
@@ -601,6 +647,14 @@ module sram_ctrl (
     .evt_ready   (evt_ready)
   );
 
+`ifndef SYNTHESIS
+  always @(posedge clk_sram)
+    if (checks_on && rd_length_two !== (rd_data[15:0] == 16'd2))
+      $error("length flag of the read word differs from its length field");
+`endif
+
+  // The header's length test comes from the pin pipeline, a cycle ahead,
+  // because rd_data lands far from one_left in the full design.
   always_ff @(posedge clk_sram) begin
     if (rst) begin
       in_flight      <= '0;
@@ -618,7 +672,7 @@ module sram_ctrl (
       end
     end
     if (take_first) begin
-      one_left   <= rd_data[15:0] == 16'd2;
+      one_left   <= rd_length_two;
       remaining  <= rd_data[15:0] - 16'd1;
       record_end <= (sent_ptr + {4'b0, rd_data[15:0]}) & ring_mask;
       record_words <= rd_data[8:0];
@@ -719,21 +773,15 @@ module sram_ctrl (
     end
   end
 
-  // write + 1 and write + 2, each from one adder: from written after a
-  // reset or one step on at each write, and 1 and 2 for a new ring size
-  logic [19:0] plus_base, plus2_base;
+  // write + 1: from written after a reset or one step on at each write,
+  // and 1 for a new ring size
+  logic [19:0] plus_base;
 
-  assign plus_base  = rst ? written_ptr : write_ptr_plus;
-  assign plus2_base = rst ? written_ptr : write_ptr_plus2;
+  assign plus_base = rst ? written_ptr : write_ptr_plus;
 
   always_ff @(posedge clk_sram) begin
-    if (rst && resize) begin
-      write_ptr_plus  <= 20'd1;
-      write_ptr_plus2 <= 20'd2;
-    end else if (rst || wr_takes) begin
-      write_ptr_plus  <= (plus_base + 20'd1) & ring_mask;
-      write_ptr_plus2 <= (plus2_base + (rst ? 20'd2 : 20'd1)) & ring_mask;
-    end
+    if (rst && resize)        write_ptr_plus <= 20'd1;
+    else if (rst || wr_takes) write_ptr_plus <= (plus_base + 20'd1) & ring_mask;
   end
 
   // send_seq_plus follows send_seq a cycle late. It is used where a record
@@ -774,6 +822,7 @@ module sram_ctrl (
     .cmd_data        (cmd_word),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
+    .rd_length_two   (rd_length_two),
     .rd_parity_error (rd_parity_error),
     .sram_clk        (sram_clk),
     .sram_addr       (sram_addr),
@@ -842,9 +891,28 @@ module sram_ctrl (
   // access is decoded where it arrives from the bridge into a one-hot
   // select, a counter read or a checked write, and answered a cycle later.
   // A counter read goes to the counter bank from the decode register, and
-  // the bank answers four to six cycles after that. The first step stays on
-  // the domain reset, so an access in the first cycle after it is kept.
+  // the bank answers four to six cycles after that.
+  //
+  // The access is registered where it arrives before it is decoded,
+  // because the bridge sits by the register bus across the die, so the
+  // controller answers a cycle later than the other blocks. The port stage
+  // drops a strobe in reset, and the decode has no reset, so an access in
+  // the first cycle after a reset is still answered.
   localparam int SELECTS = 12;
+
+  logic        port_stb, port_we;
+  logic [15:0] port_addr;
+  logic [31:0] port_wdata;
+
+  reg_port port (
+    .clk(clk_sram), .rst(sram_rst), .stb(reg_stb), .we(reg_we), .addr(reg_addr), .wdata(reg_wdata),
+    .stb_q(port_stb), .we_q(port_we), .addr_q(port_addr), .wdata_q(port_wdata));
+
+  // The block's address range is compared in the port stage, so the decode
+  // reads one flag and the low five bits.
+  logic port_owned;
+
+  always_ff @(posedge clk_sram) port_owned <= reg_addr[15:5] == 11'h030 && reg_addr[4:0] <= 5'h17;
 
   logic               access_hit, access_refused, access_count;
   logic [3:0]         access_index;
@@ -860,19 +928,19 @@ module sram_ctrl (
     write_timeout  <= 1'b0;
     write_ring     <= 1'b0;
     select         <= '0;
-    write_value    <= reg_wdata;
-    if (reg_stb && !sram_rst && reg_addr[15:5] == 11'h030 && reg_addr[4:0] <= 5'h17) begin
+    write_value    <= port_wdata;
+    if (port_stb && port_owned) begin
       access_hit <= 1'b1;
-      case (reg_addr[4:0])
-        5'h08: if (reg_we) write_timeout <= 1'b1; else select[5] <= 1'b1;
-        5'h09: if (reg_we) write_ring <= reg_wdata[31:5] == '0 && RING_SIZES[reg_wdata[4:0]];
+      case (port_addr[4:0])
+        5'h08: if (port_we) write_timeout <= 1'b1; else select[5] <= 1'b1;
+        5'h09: if (port_we) write_ring <= port_wdata[31:5] == '0 && RING_SIZES[port_wdata[4:0]];
                else select[6] <= 1'b1;
         5'h05, 5'h06, 5'h07, 5'h0A, 5'h0B, 5'h0C, 5'h0D, 5'h0E, 5'h11, 5'h12, 5'h13, 5'h17:
-          if (reg_we) access_refused <= 1'b1; else access_count <= 1'b1;
+          if (port_we) access_refused <= 1'b1; else access_count <= 1'b1;
         default: begin
-          if (reg_we) access_refused <= 1'b1;
+          if (port_we) access_refused <= 1'b1;
           else
-            case (reg_addr[4:0])
+            case (port_addr[4:0])
               5'h00:   select[0]  <= 1'b1;
               5'h01:   select[1]  <= 1'b1;
               5'h02:   select[2]  <= 1'b1;
@@ -887,7 +955,7 @@ module sram_ctrl (
         end
       endcase
     end
-    case (reg_addr[4:0])
+    case (port_addr[4:0])
       5'h05:   access_index <= 4'(HEADER_ONLY);
       5'h06:   access_index <= 4'(DROPPED);
       5'h07:   access_index <= 4'(ACK_ERRORS);
@@ -926,5 +994,17 @@ module sram_ctrl (
     if (write_timeout && !rst) timeout_us    <= write_value;
     if (write_ring && !rst)    ring_size_cfg <= write_value[4:0];
   end
+
+`ifndef SYNTHESIS
+  // An access strobed in reset must never reach the decode.
+  logic access_in_reset;
+
+  always @(posedge clk_sram) begin
+    access_in_reset <= reg_stb && sram_rst;
+    if (checks_on && access_in_reset && port_stb) $error("register access strobed in reset reaches its answer");
+    if (checks_on && port_owned !== (port_addr[15:5] == 11'h030 && port_addr[4:0] <= 5'h17))
+      $error("register port's range flag differs from its address");
+  end
+`endif
 
 endmodule

@@ -19,6 +19,7 @@ module sram_phy (
   // read return, eight cycles after issue
   output logic        rd_valid,
   output logic [31:0] rd_data,
+  output logic        rd_length_two,
   output logic        rd_parity_error,
 
   output logic        sram_clk,
@@ -124,7 +125,8 @@ module sram_phy (
 
   // The word passes two fabric registers, one beside the pins and one that
   // the placer can put beside the sender, because the sender decodes the
-  // header's length in the cycle the word arrives.
+  // header's length in the cycle the word arrives. Whether that length is
+  // two is decoded here a stage early, so only a flip-flop feeds one_left.
   logic        word_valid, word_bad;
   logic [31:0] word;
 
@@ -136,6 +138,7 @@ module sram_phy (
     word_bad   <= byte_parity(dq_in_pin[31:0]) != dq_in_pin[35:32];
     rd_valid   <= word_valid && !rst;
     rd_data    <= word;
+    rd_length_two <= word[15:0] == 16'd2;
     rd_parity_error <= word_valid && !rst && word_bad;
   end
 

@@ -18,6 +18,7 @@ module top_timing (
   output logic        reload_toggle,   // flips when the copies must reload
   output logic [11:0] match_bx,
   output logic [11:0] builder_bx,      // copy of match_bx for the event builder
+  output logic [11:0] queue_bx,        // copy of match_bx for the builder's accept queue
   output logic        match_bx_valid,
   output logic        accept_valid,
   output logic [11:0] accept_bx,
@@ -210,15 +211,18 @@ module top_timing (
   end
 
   // match copy
-  // The builder reads the count from a kept copy of its own, loaded with
-  // the same next value, because the count's other readers pull it away.
+  // The builder reads the count from kept copies of its own, one for its
+  // accept queue and one for the rest, loaded with the same next value,
+  // because the count's other readers pull it away.
   logic [11:0] match_bx_next;
 
   assign match_bx_next = rst       ? '0
                        : xing_last ? ((!match_bx_valid || correct_pending) ? master_next : match_bx + 12'd1)
                        : match_bx;
 
-  reg_copy #(.W(12)) builder_copy (.clk, .d(match_bx_next), .q(builder_bx));
+  // Both copies sit in one instance, because Verilator left two separate
+  // copies of the same next value at zero.
+  reg_copy #(.W(24)) builder_copy (.clk, .d({2{match_bx_next}}), .q({queue_bx, builder_bx}));
 
 `ifndef SYNTHESIS
   logic copy_checked;
@@ -227,7 +231,8 @@ module top_timing (
 
   always @(posedge clk) begin
     if (rst) copy_checked <= 1'b1;
-    if (copy_checked && rst === 1'b0 && builder_bx !== match_bx) $error("timing: the builder's copy of the count differs");
+    if (copy_checked && rst === 1'b0 && (builder_bx !== match_bx || queue_bx !== match_bx))
+      $error("timing: a builder's copy of the count differs");
   end
 `endif
 

@@ -21,7 +21,7 @@ if [ -n "${MUTATE:-}" ]; then
   mkdir -p "$out"
   sed "s/if (!have_last || is_next) begin/if (!have_last || is_next || is_same) begin/" \
     rtl/regs/reg_handler.sv > "$out/reg_handler.sv"
-  sed "s/assign reg_stb = stb_q \&\& !dom_rst_copy;/assign reg_stb = stb_q;/" \
+  sed "s/always_ff @(posedge dom_clk or posedge dom_rst_copy) begin/always_ff @(posedge dom_clk) begin/" \
     rtl/regs/reg_bridge.sv > "$out/reg_bridge.sv"
   sed "s/sum\[16\] ? 16'hFFFF : sum\[15:0\]/sum[15:0]/; s/held_zero ? ZERO : 9'(held_index)/9'(held_index)/" \
     rtl/regs/reg_counter_ram.sv > "$out/reg_counter_ram.sv"

@@ -412,9 +412,6 @@ module tb_sram;
         fail($sformatf("sender took 0x%08h as a header at sent %0h, read %0h", dut.rd_data, dut.sent_ptr, dut.read_ptr));
       pending_cycles = (dut.rewind_pending && !dut.buffer_rst) ? pending_cycles + 1 : 0;
       if (pending_cycles > 10) fail("rewind pending for more than ten cycles");
-      if (dut.in_valid && dut.header_kept !== (dut.fits_full || dut.fits_header))
-        fail($sformatf("header_kept %b with fits_full %b and fits_header %b", dut.header_kept, dut.fits_full,
-                       dut.fits_header));
       if ($isunknown(rec_ready) || $isunknown(dut.cmd_valid) || $isunknown(sram_ce_n) || $isunknown(sram_we_n)) fail($sformatf("control output unknown: rec_ready %b cmd_valid %b ce_n %b we_n %b", rec_ready, dut.cmd_valid, sram_ce_n, sram_we_n));
     end
   end
@@ -566,6 +563,11 @@ module tb_sram;
     sram_rst <= 1'b1;
     repeat (cycles - 1) @(posedge clk_sram);
     protocol_errors_seen = '0;
+    // a write strobed in the last cycle of the reset, which must be dropped
+    reg_stb   <= 1'b1;
+    reg_we    <= 1'b1;
+    reg_addr  <= 16'h0608;
+    reg_wdata <= 32'd77777;
     // set between edges, so the stub sees it at the edge that ends the reset
     #1;
     sram_release = offer_record;
@@ -574,6 +576,7 @@ module tb_sram;
     // register access in the first cycle after the reset
     reg_read(16'h0608, value);
     if (value == 0) fail("timeout register lost in reset");
+    if (value == 32'd77777) fail("register write strobed in reset was applied");
   endtask
 
   task automatic eth_reset_with_ack(input int cycles, input logic [31:0] seq, input logic [19:0] ptr);

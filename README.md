@@ -36,9 +36,9 @@ Verilator 5.046, Icarus Verilog 13 and Python 3.11 with numpy and pytest.
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
 what is missing, runs synthesis in the background and the other targets of
 `make ci` three at a time, and closes with a count of passed and failed
-targets. At commit a6a1c1e it took 10.8 minutes (648 s) on 15 cores from a clean
-clone with an empty HOME, beside a place-and-route run on the same machine
-(33 targets, all passed):
+targets. At commit 8f6f363 it took 10.4 minutes (625 s, from the clone to the
+last line) on 15 cores from a clean clone with an empty HOME, alone on the
+machine (33 targets, all passed):
 
 | Target | What it checks |
 |---|---|
@@ -86,42 +86,42 @@ Each figure names the commit it was made at and the record that holds it.
 | Every primitive exactly 32 crossings after its track at the pins, bit-exact against the model | all 24 CI cases pass, latency 32..32 in every case, timed-out primitives only where the model allows them; `b2_backtoback` (1,000 tracks back to back) passes in `make tb-full` | fbf572d, 7310921 | `make tb`, `make tb-full` |
 | Event records bit for bit against the model at the top level, over UDP through the SRAM ring | the ten readout cases pass: accepts at lags 1 to 240 and across the wrap, failed checks, late and duplicate accepts, a record cut at 360 words, a ring of 2^10 words filled and drained with header-only and dropped records, lost and corrupt frames both ways, a repeated register request, the PHY clock 100 ppm off | fbf572d | `make tb`, `doc/design_review.rst` |
 | Accepts at 100 kHz with the host draining at line rate, full length | 40 records of 58 words, every one equal to the model's, no retransmission | ac5ad66 | `runs/readout.md` |
-| The host stops until the full ring is full, and every record arrives | `rate_stall` passes: 524,285 words written, 2,185 records received once each, in order and equal to the model's, header-only and dropped records where the model puts them, 918 duplicates dropped by the host, 1,810 s | 7892a69 | `runs/readout.md` |
+| The host stops until the full ring is full, and every record arrives | `rate_stall` passes: 524,285 words written, 2,185 records received once each, in order and equal to the model's, header-only and dropped records where the model puts them, 918 duplicates dropped by the host, 1,810 s; passes again in the release runs with the SRAM writer's later header judgement | 7892a69, 75bfa0e, cdf00b4 | `runs/readout.md`, `runs/pnr_twentysixth/record.md` |
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
-| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes but misses its clocks, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b | `doc/design_review.rst` |
+| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and meets every clock on one seed of four but not on the committed seed, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, cdf00b4 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
-| Testbench line coverage of the RTL | 91.5 % (3,429 of 3,746 lines, Verilator, 24 cases) | 4b9d789 | `make tb-cov` |
-| No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round | a63816a, 4b9d789 | `make tb-4state` |
-| Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault | 7a52a6d | `runs/netlist_smoke.md` |
+| Testbench line coverage of the RTL | 91.9 % (3,653 of 3,974 lines, Verilator, 24 cases) | cdf00b4 | `make tb-cov`, `runs/pnr_twentysixth/record.md` |
+| No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round; again in the release run | a63816a, 4b9d789, cdf00b4 | `make tb-4state` |
+| Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release run (462 s) | 7a52a6d, cdf00b4 | `runs/netlist_smoke.md`, `runs/pnr_twentysixth/record.md` |
 | Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.2 / 112.2 / 112.7 MHz on seeds 1-3 after the merges were built as LUT chains (111.9 / 113.9 / 116.9 before); engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351, 9a49412 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
-| Out path, lane receiver, bank, MAC and register blocks timed alone | out path 165.6 / 160.8 MHz (out), 175.9 / 189.0 MHz (track); after the area work lane receiver 173.3 / 177.2 / 174.8 MHz of 160 (182.1 / 178.7 after the second round, f56b225) and bank 113.5 / 116.7 / 116.0 MHz of 107, after the second round bank 108.8 / 108.9 / 117.3 / 112.8 MHz of 107 (a884f40); MAC 173.9 / 188.4 MHz (eth) and 181.2 / 167.1 MHz (eth_rx) of 167; link register block 221.6 / 221.8 of 160, match register block 153.1 / 140.6 of 107 | 1257351, 944e47b, 0988975, 5f4d3ba | `make out-ooc`, `make hit-ooc`, `runs/ooc_hit.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
+| Lane receiver, bank, builder, SRAM controller, MAC, crossbar, engine and the link and match register blocks timed alone | in the release run: lane receiver 195.0 MHz of 160, bank 108.0 MHz of 107, builder 113.1 / 109.6 MHz of 107, SRAM controller 161.6 / 160.5 MHz of 160, MAC 178.8 / 182.6 MHz (eth) and 189.2 / 201.4 MHz (eth_rx) of 167, crossbar and engine 107 MHz on three seeds each, link register block 242.9 / 220.7 of 160, match register block 151.8 / 150.9 of 107 | cdf00b4 | `make full`, `runs/pnr_twentysixth/record.md`, `runs/ooc_hit.md`, `runs/ooc_sram.md`, `runs/ooc_eth.md` |
 | Every port on the frozen pinout with its I/O standard | 109 ports on 138 balls, checked against the package database and by nextpnr; every SRAM and PHY pin now driven by its unit | 2479a71, fbf572d | `make pins-check`, `make pack` |
 | Readout protocol model-checked before its RTL | two Murphi models pass in 9 s and under 1 s, and fail on a seeded bug; each of their decisions is a test of the model and of `sram-unit` | 2479a71 | `runs/model_check.md` |
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing; the busiest lane reaches its link capacity at 0.13 | 1aaac6c, 8ca14ca | `runs/physics.md` |
 | Planted bugs caught | 7 of 7 (one in the pinout, one in each readout unit) | 7892a69 | `tests/planted/bugs.tsv` |
 | Every clock met on the committed seed and one other, hold too, no allow-fail, all four seeds reported, for the design without the readout units | seeds 1, 2 and 4 meet every clock (match 89.6-92.8 MHz, hitl 129.8-135.5, hitr 129.2-139.7, track 131.7-151.3, out 139.9-153.3) with no hold violation; seed 3 misses the match clock at 77.5 MHz; 69 % of the logic cells; the bitstream packs | b287441 | `runs/pnr_eighth/record.md` |
-| Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441 | `runs/hold_check.md` |
+| Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs, nor of runs 17 to 26; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441, cdf00b4 | `runs/hold_check.md`, `runs/pnr_twentysixth/record.md` |
+| Clock crossings bounded in the routed delays, every endpoint | every endpoint of every seed within its crossing's bound in runs 24 to 26, after the primitive log and the record buffer took their own copies of the match reset (the match reset had reached their synchronizers in 8.41 and 8.33 ns of 8.33 on one seed of runs 21 and 23) | efbc3e7, 75bfa0e, cdf00b4 | `runs/cdc_check.md`, `runs/pnr_twentysixth/record.md` |
 
 ### Open
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met | not met. Runs 17 to 22 (four seeds each, no allow-fail, no hold violation on any seed, 78-79 % of the logic cells). Best per clock: match 83.6 MHz of 80 (00525f6, seed 1), out 134.9 of 120 (5d8e386, seed 2), sram 128.9 of 120 (df18309, seed 1), hitl 125.1 and hitr 134.9 of 120 (c2894e0 seed 2, df18309 seed 2), track 151.2 of 120 (98a35de, seed 3), eth 136.6 and eth_rx 145.0 of 125 (ff5b3de seed 1, c2894e0 seed 2). Closest seeds: 5d8e386 seed 4 misses only sram (-0.37 ns, 11 endpoints) and hitl (-0.26 ns, 3 endpoints), seed 1 only sram (-0.05 ns), hitl (-0.62 ns) and eth_rx (-0.57 ns). The twenty-second run (00525f6) meets every clock but hitl (-2.46 ns, 3 endpoints) and eth (-0.10 ns, 3 endpoints) on seed 1, and misses four clocks by 0.13 to 0.26 ns (10 endpoints) on seed 3. | 98a35de, df18309, ff5b3de, 5d8e386, c2894e0, 00525f6 | `runs/pnr_seventeenth/record.md` to `runs/pnr_twentysecond/record.md` |
-| Clock crossings bounded in the routed delays, every endpoint | the out reset is now one flip-flop and reaches the job FIFO's synchronizer in 2.38 ns (8.99 ns of 8.33 in the fifteenth run); passes on every seed of runs 17 to 20. Fails on seed 1 of the twenty-first run: the match reset reaches the reset synchronizers of the primitive log's out side in 8.41 ns of 8.33. Passes again on every seed of the twenty-second run (00525f6), which has the same reset nets; the primitive log's match-side reset net is not changed, so it may miss again on another placement. | 98a35de, df18309, ff5b3de, 5d8e386, c2894e0, 00525f6 | `runs/pnr_twentyfirst/record.md`, `runs/cdc_check.md` |
+| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run (cdf00b4) seed 2 meets every clock with no hold violation (match 80.9 MHz of 80, sram 120.05 and hitl 124.4 of 120, eth 131.1 and eth_rx 132.7 of 125, smallest slack +0.003 ns on sram) and its configuration packs; the committed seed 1 misses hitl (-0.33 ns, 5 endpoints), sram (-0.23 ns, 1) and match (-0.20 ns, 38); seed 4 misses sram (-0.69 ns) and eth_rx (-0.63 ns), seed 3 seven clocks. Runs 17 to 26 route every seed at 78-79 % of the logic cells. | cdf00b4 | `runs/pnr_twentysixth/record.md`, `runs/pnr_seventeenth/record.md` to `runs/pnr_twentyfifth/record.md` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
-| Event builder, SRAM controller and register bus timed alone at a third above their clocks | after the area work: builder 104.0 / 97.6 MHz of 107, SRAM controller 134.3 / 134.3 / 140.7 / 139.7 MHz of 160 (before it 139.7 / 145.4 / 137.5 / 139.7; its eth side now 195.9-215.8 of 167), register bus eth side 159.7 / 165.0 MHz of 167 | 502a8bd, 0988975, 5f4d3ba | `runs/ooc_evb.md`, `runs/area_io.md`, `runs/ooc_regs.md` |
-| Release run of `make full` from a clean checkout | not done, because no seed meets every clock | | |
+| Out path and register bus timed alone at a third above their clocks | in the release run the out path's out clock reaches 156.2 MHz of 160 on seed 2 (a crossing count compare into a slot's done flag), the register bus's eth side 166.75 MHz of 167 (the statistics scanner's last-value block read into its copy) | cdf00b4 | `runs/pnr_twentysixth/record.md`, `runs/ooc_regs.md` |
+| Release run of `make full` from a clean checkout | run at cdf00b4 (2,266 s, `make -k -j5 full`): every simulation, model, netlist, coverage and clock-crossing target passes; `pnr` and `bitstream` fail because the committed seed misses three clocks, `out-ooc` and `regs-ooc` miss as above. A first release run at 75bfa0e is recorded too. | cdf00b4, 75bfa0e | `runs/pnr_twentysixth/record.md`, `runs/pnr_twentyfifth/record.md` |
 
 ## Known issues
 
-- Timing of the whole board is not met after twelve routed attempts with every unit in (eleventh to twenty-second runs, each recorded in `runs/`). Runs 17 to 22 removed the causes the fifteenth run's endpoint lists named (the engines' request post now leaves the dispatcher's registers, reset copies for the record port, primitive log and statistics scanner, the out reset as one flip-flop, staged register decodes, the receivers' silence count and entry data, the aligner's boundary flags, the SRAM ring mask and read word, the arbiters' pointer masks). No seed meets every clock: the closest (5d8e386, seed 4) misses sram by 0.37 ns and hitl by 0.26 ns. The causes left are the lane receiver's end-word check (the first crossing's register through the hit offset's carry into the window compare, -2.46 ns on seed 1 of the twenty-second run) and entry data zeroing (a synchronous reset formed from the parser's word checks, 3.7 ns from its LUT to twenty data flip-flops), the sram domain reset into the register bridge's strobe and the controller's access flags, the SRAM read word into the sender (a 4.7 ns net), the register bus's handler and bridge into the MAC's transmit side, the MAC receiver's byte checks and, on some seeds, the builder reader's take, which must reach sixteen bank slices across the die in the cycle it is made (starting the slices a cycle later moved the builder's reads and failed `r_stall`; a copy formed a cycle ahead crossed the die twice). The twenty-second run (00525f6) misses only hitl and eth on seed 1, and four clocks by 0.26 ns at most on seed 3. The release rule stays unmet.
-- The timing changes of runs 17 to 22 were timed in the whole board only, except the SRAM controller's, which was also timed alone (147.6 and 153.3 MHz of 160 on two seeds, `runs/ooc_sram.md`). Alone, the controller's rewind decision reaches the read and sent pointers through four LUTs (-0.52 ns at 160 MHz), and its header-fit flag adds an OR on the path from the record port. The out register block now answers one out cycle later than the other blocks, and its counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy.
+- Timing of the whole board is not met on the committed seed. The twenty-sixth run (cdf00b4, the release run) is the first with a seed that meets every clock (seed 2), after fifteen routed attempts with every unit in (eleventh to twenty-sixth runs, each recorded in `runs/`). Runs 23 to 26 took the receivers' offset, window check and idle step with the word's fourth symbol and their entry fields' zeroing from two flag flip-flops, judged the SRAM writer's headers from registers, registered the register access where it arrives in the SRAM controller and the MAC, and gave the builder queue, record buffer and primitive log copies of their own. The causes left on the committed seed are the receiver's parser flags (a 4.5 ns net from `chk_kind`), the SRAM writer's decision from its kept fit flags (a 3.0 ns net) and the timing block's accept message check through the offset's carry; on other seeds the region banks' write hold, the builder reader's take and the MAC receiver. The twenty-fourth run showed that moving a decision into a wide register (the receiver's zeroed word copy) or feeding a registered decision straight from a carry (the SRAM writer) made the paths longer, and both were undone. The release rule stays unmet.
+- The changes of runs 17 to 26 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header two cycles longer than before it was retimed, two sram cycles a record, about 0.2 % of its cycles at 100 kHz.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
 - The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository.
 - The crossbar's merges and offer choice are hand-instantiated LUT4 cells (modelled in `sim/cells/LUT4.sv`), and their cycle-by-cycle equality with the earlier crossbar was checked with a logger outside the repository. The floorplan fixes only the hit lanes' block RAMs; the engines, crossbar and readout units are placed freely, and in the eleventh run the engines sit at the top of the die, away from the crossbar.
-- Alone, the builder reaches 104.0 MHz of 107 at best, the SRAM controller 140.7 MHz of 160 (its area work left it slower on average, 137.2 against 140.6 MHz over four seeds, on paths it did not change) and the register bus's eth side 165.0 MHz of 167, where the worst path starts at the statistics address list's block RAM.
+- Alone, the register bus's eth side reaches 166.75 MHz of 167 and the out path's out clock 156.2 MHz of 160 on one seed (release run). The statistics scanner reads its last values straight from a block RAM output into a copy (6.0 ns at 167 MHz).
 - `rate_stall` passed only after two fixes it found in the board (review rows R9 and R10: a long lane loss made reads stale, and then returned a cluster from an entry written 4,096 crossings earlier) and one in the model (the sender's retransmit timer and the drain time at line rate). The model's sender times are nominal, so its duplicate count (922) is close to the board's (918), not equal, and the comparison does not depend on it. With records of 245 words every 130 crossings the builder fell behind its primitive log, which is why the case spaces them by 160; the builder assembles about one word a match cycle.
 - Beside the builder's reads the longest engine job took 40 of its 44 cycles in `evb-unit` (25 without). The cap limits the builder's requests, not their beats, and no test measures it on the whole matching path.
 - The builder finds the slowest lane over four cycles with seven crossings of margin, so a window held back by a slow lane may be read up to four crossings later than before; it compares oldest crossings directly when it picks between ready slots, and answers register reads four cycles after the access. The crossbar's return buffers take credits, and on the board the builder's return port is always ready, so synthesis removes the spare slice entry; the paths through the credit count were not timed alone.
@@ -134,6 +134,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The testbench's SRAM model adds the 3.8 ns round trip of the budget's assumed buffer and board delays to its output times on one shared data net, and refuses bursts. The PHY model passes frames while `eth_rst_n` is low (the board holds the PHY in reset for 10.5 ms).
 - MAC: the UDP checksum of received datagrams is not checked, a request that arrives while the request handler is busy and a second ARP request while a reply waits are dropped (the host repeats), and the eth_rx address copy assumes register writes a few cycles apart.
 - Register bus: an eth reset during a register write loses the stored reply, so the host's repeat executes the write again; two hosts at once are not supported. `COPY_MISMATCHES` (out and sram bytes) and the restarts in `OUT_STATUS` cross in Gray code, so a reset of the counting domain can show one wrong value. `MARKERS_BAD` and `TIMING_ERRORS` clear only with the PLL-level reset, and `MDIO_COMMAND` clears with an eth reset.
+- Verilator left two `reg_copy` instances fed from the same next value of the match count at zero (with `-O0` they were right), so the builder's two copies of the count sit in one 24-bit instance. A register copy fed from an `always_comb` block stayed at zero once before; such copies are fed from `assign`.
 - The track lanes stay on the track domain's reset: with a one-stage copy a realignment under a track in every slot did not complete (63 tracks more than allowed in `t1_track_realign`). The cause was not traced.
 - The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does; the 4.17 ns bounds between outputs of one PLL are compared without the skew between them.
 - Endpoint analysis: `pnr/sta.py` agrees with every path nextpnr prints, within 0.02 ns, but its other paths have no second source to compare with.

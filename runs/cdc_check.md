@@ -173,6 +173,15 @@ to 20. On seed 1 of the twenty-first run the match reset reaches the reset
 synchronizers of the primitive log's out side in 8.39-8.41 ns, over the
 bound of 8.33 ns. Every endpoint of every seed passes again in the twenty-second run (00525f6). The primitive log's match-side reset was not changed in between, so the twenty-first run's miss is a placement that can recur.
 
+## Runs twenty-three to twenty-six
+
+`make cdc-check` failed on seed 1 of the twenty-third run (cb4c564): the match
+reset reached the record buffer's sram-side reset synchronizer in 8.33 ns,
+at its bound of 8.33 ns. The record buffer and the primitive log now take
+their own one-stage copies of the match reset beside them (cabcec1,
+3359d4d). Every endpoint of every seed passes in the twenty-fourth (efbc3e7),
+twenty-fifth (75bfa0e) and twenty-sixth (cdf00b4) runs.
+
 ## Not checked
 
 The skew between two outputs of the lower-left PLL is not in nextpnr's

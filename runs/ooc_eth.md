@@ -89,3 +89,28 @@ posedge clk_eth -> posedge clk_eth   6.10 ns  transmit.body_done_TRELLIS_FF_Q ->
 ```
 
 The worst paths left are in the MDIO divider, the counter bank's scanner and the word select, each 5.4 to 5.5 ns.
+
+## Register port behind its own input registers
+
+The twenty-second full run had the eth clock missing on every seed (to
+-0.92 ns), from the bus's address copy through the MAC's owned-range decode
+into the reset input of `config_select`, and in the request handler from the
+step count through the indexed byte select. The MAC now registers the
+address, strobe, write flag and data where they arrive and forms each select
+a cycle later, so an answer comes one eth cycle later. The bus allows an eth
+slave 16 cycles and a counter read now takes about 8. The receive side's IP
+header sum takes a kept copy of the byte flag, and the frame's verdict is
+registered at its end with the CRC compare. With `make eth-ooc` and
+`ETH_SEEDS="3 4"`, at f79218d and at 6a14e3c:
+
+| Seed | clk_eth before | clk_eth after | eth_rx_clk before | eth_rx_clk after |
+|---|---|---|---|---|
+| 1 | 186.15 | 182.72 | 181.09 | **160.31** |
+| 2 | 171.76 | 174.64 | 171.38 | 176.99 |
+| 3 | 180.18 | 173.49 | 176.96 | 185.12 |
+| 4 | 174.98 | 198.29 | 190.51 | 181.59 |
+
+Seed 1 misses the receive clock's 167 MHz on the unchanged 48-bit `mac_ok`
+compare, with 4.7 ns of routing; the same compare limits all eight receive
+figures. The bus-to-MAC path is not timed here, because the register inputs
+are ports of the unit.

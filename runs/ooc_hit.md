@@ -345,3 +345,28 @@ a join without its compare were all tried and dropped. ABC moves the bank by
 10 to 30 LUT4 for a one-line change, and two steps that saved 11 and 8 LUT
 equivalents alone added 12 together, so each step was judged by synthesis and
 not by its count of operators. The board was not placed and routed again.
+
+## Offset and window check taken with the word
+
+The twenty-second full run missed the hitl clock by up to 2.46 ns on the
+receiver's end-word check: the first crossing's register, a 4.3 ns net, the
+hit offset's carry chain and the window compare, all in the check stage. The
+twenty-third run, with the offset registered at the word's fourth symbol and
+the entry data zeroed in the check stage, moved the miss to the window
+compare and the order check in front of the new entry data register.
+
+The offset is now taken every cycle from the word's first byte and kept with
+its window check at the fourth symbol, and the completion point's load enable
+is written flat from flags of the check stage. With `make hit-ooc` (lane
+receiver at 160 MHz, seed 1, nextpnr's two figures in the order of its
+log; the bank, unchanged, reached 108.0 MHz of 107 at 13eca76):
+
+| Commit | Lane receiver (MHz) |
+|---|---|
+| f56b225 | 182.1 / 178.7 |
+| cb4c564, offset at the fourth symbol | 167.3 / 168.6 |
+| 13eca76, window check with the offset | 192.4 / 188.4 |
+
+Two simulation checks compare the offset and window check with the word's
+own and the flat load enable with the parser's, and each fired on a planted
+wrong line.

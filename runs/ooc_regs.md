@@ -104,3 +104,24 @@ The eth side now meets its target by 0.06 MHz. Its worst path is the scanner's r
 ```
 posedge clk -> posedge clk   5.99 ns  statistics.last_value.0.0 (DOB8) -> statistics.previous_copy_TRELLIS_FF_Q_25
 ```
+
+## Reply bytes from shift registers
+
+The handler now shifts the header and each record out a byte a step instead
+of selecting the byte by its index, addresses records from a running drain
+address, which also gives the reply length, and keeps the record limit as a
+registered flag. The operation is decoded where the request is registered.
+With `make regs-ooc` (seed 1) the eth side stays short of its 167 MHz:
+159.57 MHz at f79218d and 157.18 MHz at 47f529e. Before, the limit was the
+handler's request address into the bus data's enable (6.27 ns); now it is
+the statistics scanner's counter list, a block RAM read without its output
+register into `statistics.bus_addr` (6.36 ns). Alone at 167 MHz the handler's
+`put_byte_q` went from +0.34 to +3.01 ns of slack and `put_addr_q` from +1.63
+to +3.02 ns (`pnr/sta.py` on seeds 1 and 2).
+
+Decoding the statistics record's domain from the counter list's word fell
+to 107.56 MHz in the release run at 75bfa0e, because synthesis put the
+decode behind the block RAM's output. The list now holds each counter's
+domain beside its address (38dcf42), and the eth side reaches 166.75 MHz of
+167 (at 38dcf42 and again at cdf00b4), limited by the last-value block read
+into its copy (6.0 ns).

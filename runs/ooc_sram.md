@@ -172,3 +172,42 @@ next full run can show what the first and fourth changes do there.
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is unchecked. The paths to and from the pins are not part of this run. The clock-domain crossings (gray pointers of the transmit buffer and of the acknowledgement FIFO, the eth reset synchronizer) are reported but not constrained. Seeds 3 and 4 were run only on the final netlist.
+
+## Headers judged from the head register
+
+The twenty-second full run showed four sram groups: the record's length word
+arriving from the builder's record buffer over a 4 ns net into the free-space
+carry chains (to -1.98 ns), the sram reset through the register bridge's
+strobe gate into the controller's register selects (to -0.57 ns), the read
+word over a 5.8 ns net into `one_left` (-0.74 ns), and the writer's state
+through the kept-header flag into `in_flight` (-0.69 ns).
+
+A header is now judged against the free space in its first cycle in the head
+register and taken from the second, so the far net ends at a flip-flop. Each
+record waits one cycle more at the record port, and no decision changes,
+because nothing is written while a header waits and acknowledgements can only
+free space. Whether the head word is written or discarded is registered a
+cycle ahead. The PHY flags a read word whose length field is two a stage
+early, so `one_left` loads from a flip-flop. The bridge clears its strobe
+through the flip-flop's own reset input, and the controller's register decode
+no longer reads the sram reset. With `make sram-ooc` at f79218d and at
+f22b0ba (seeds 3 and 4 by hand on the same netlists):
+
+| Seed | clk_sram before (MHz) | clk_sram after (MHz) |
+|---|---|---|
+| 1 | 145.94 | 158.28 |
+| 2 | 156.23 | 158.18 |
+| 3 | 147.95 | 164.04 |
+| 4 | 136.50 | 158.03 |
+
+The target of 160 MHz is still missed on seeds 1, 2 and 4, by about 0.07 ns,
+on the acknowledgement timer and the rewind decision, which were not changed.
+Yosys maps the controller to 1,708 LUT4, 405 carry cells and 2,029
+flip-flops (1,775, 469 and 2,065 before). The read word still reaches the
+`remaining` and `record_end` adders over the same far net, which no run has
+reported failing.
+
+In the release run at cdf00b4, after the header's judgement was registered
+and held before the writer decides on it, a kept copy of it was given to the
+writer and the register range was compared in the port stage, `make
+sram-ooc` met 160 MHz on both seeds: 161.63 and 160.51 MHz.
