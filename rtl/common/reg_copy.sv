@@ -8,7 +8,12 @@ module reg_copy #(
   output logic [W-1:0] q
 );
 
-  logic [W-1:0] copy_stage;
+  // The initial value, which every flip-flop of the device has after
+  // configuration anyway, keeps opt_merge from folding the register this
+  // copies into it: kept cells are not merged with each other, but an equal
+  // cell without keep is merged into a kept one unless their initial values
+  // differ.
+  logic [W-1:0] copy_stage = '0;
 
   always_ff @(posedge clk) copy_stage <= d;
 

@@ -326,6 +326,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic        chk_closes;     // an idle, start or end word, which closes an open frame
   logic        chk_end_good;   // an end word with a good CRC and last crossing
   logic        chk_idle_loads; // an idle word with a good CRC that moves the completion point
+  logic        chk_error;      // the word counts as an error while the lane is up
 
   logic [11:0] idle_value, idle_step, last;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -386,6 +387,23 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   end
 `endif
 
+  // The error decision of a word is taken in the check stage from the frame
+  // state a cycle ahead of the parser, like the entry kind flags below, so
+  // the error pulse is one gate behind its flags.
+  logic word_error;
+
+  always_comb begin
+    case (word_kind)
+      W_IDLE:  word_error = in_frame || !word_crc_ok || idle_step[11] || step_upper || idle_step[6] ||
+                            (idle_step[5] && (step_lower || idle_step[0]));
+      W_SOF:   word_error = in_frame || (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
+      W_HIT:   word_error = !in_frame || !offset_in_window || hit_count[4] ||
+                            (have_prev && hit_offset[3:0] < prev_offset);
+      W_EOF:   word_error = !in_frame || (!frame_bad && !(word_crc_ok && offset_in_window));
+      default: word_error = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     chk_valid          <= word_valid && !rst;
     chk_kind           <= word_kind;
@@ -407,6 +425,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_end_good       <= word_kind == W_EOF && word_crc_ok && offset_in_window;
     chk_idle_loads     <= word_kind == W_IDLE && word_crc_ok && !idle_step[11] &&
                           (step_upper || step_lower || idle_step[6] || idle_step[5] || idle_step[0]);
+    chk_error          <= word_error;
   end
 
   // Entry kind flags for the data fields. They read the frame state a cycle
@@ -620,7 +639,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       fifo_data[31:12] <= up && chk_entry_hit ? word[31:12] : 20'h0;
       fifo_data[11:0]  <= up && chk_entry_hit ? word[11:0] :
                           (up ? chk_entry_complete : !loss_pending) ? chk_value : 12'h0;
-      error_pulse  <= n_error;
+      error_pulse  <= up && ((chk_valid && chk_error) || (fifo_wr && fifo_full));
     end
   end
 
@@ -633,9 +652,12 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
                             : wake;
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (reset_seen && !rst && complete_load !== load_complete)
       $error("lane completion load differs from the parser's");
+    if (reset_seen && !rst && (up && ((chk_valid && chk_error) || (fifo_wr && fifo_full))) !== n_error)
+      $error("lane error taken in the check stage differs from the parser's");
+  end
 
   logic [31:0] data_reference;
 

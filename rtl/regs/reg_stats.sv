@@ -47,13 +47,6 @@ module reg_stats import reg_pkg::*; (
     {next_domain, next_addr} <= rom_word;
   end
 
-  // last values recorded, zero after configuration like the counters
-  (* no_rw_check *)
-  logic [31:0] last_value [N_COUNTERS];
-
-  initial
-    for (int i = 0; i < N_COUNTERS; i++) last_value[i] = '0;
-
   // record buffer
   logic [DEPTH_LOG2:0] write_ptr, read_ptr;
   logic                push;
@@ -130,8 +123,9 @@ module reg_stats import reg_pkg::*; (
   end
 
   // scanner
-  // The last value comes out of a block RAM late in its cycle, so it is
-  // copied to a register and compared a cycle later.
+  // The last values are a block RAM read through its output register, so
+  // the RAM's slow clock-to-output ends inside the block. The read is
+  // started in FETCH and the value is compared in COMPARE.
   typedef enum logic [2:0] {IDLE, TURN, SCAN, FETCH, COPY, COMPARE, RECORD} state_t;
 
   state_t      state;
@@ -139,8 +133,9 @@ module reg_stats import reg_pkg::*; (
   logic [15:0] turn;
   logic [3:0]  bus_domain;
   logic [31:0] value;
-  logic [31:0] previous;
-  logic [31:0] previous_copy;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] previous;          // bits 35:32 stay zero
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        value_good;
   logic        changed;
 
@@ -163,6 +158,33 @@ module reg_stats import reg_pkg::*; (
         (next_addr !== index_seen || next_domain !== reg_domain(next_addr)))
       $error("reg_stats counter address taken before the list's read was through");
   end
+`endif
+
+  // last values recorded, zero after configuration like the counters
+  logic record_write;
+
+  assign record_write = !scan_rst && state == RECORD && changed;
+
+  reg_ebr512x36 last_values (
+    .clk,
+    .we    (record_write),
+    .waddr (9'(index)),
+    .wdata (36'(value)),
+    .re    (state == FETCH || state == COPY),
+    .raddr (9'(index)),
+    .rdata (previous)
+  );
+
+  // The index holds from TURN or RECORD to the next RECORD, at least four
+  // cycles, so its end is registered ahead.
+  logic scan_last;
+
+  always_ff @(posedge clk) scan_last <= index == 8'(N_COUNTERS - 1);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!scan_rst && state == RECORD && scan_last !== (index == 8'(N_COUNTERS - 1)))
+      $error("reg_stats end of scan taken before the index settled");
 `endif
 
   always_ff @(posedge clk) tick_seen <= tick;
@@ -200,24 +222,21 @@ module reg_stats import reg_pkg::*; (
           end
         end
         FETCH: begin
-          previous <= last_value[index];
-          state    <= COPY;
+          state <= COPY;
         end
         COPY: begin
-          previous_copy <= previous;
-          state         <= COMPARE;
+          state <= COMPARE;
         end
         COMPARE: begin
-          changed <= value_good && value != previous_copy;
+          changed <= value_good && value != previous[31:0];
           state   <= RECORD;
         end
         default: begin
           if (changed) begin
-            push             <= 1'b1;
-            push_record      <= {bus_domain, bus_addr[11:0], turn, value};
-            last_value[index] <= value;
+            push        <= 1'b1;
+            push_record <= {bus_domain, bus_addr[11:0], turn, value};
           end
-          if (index == 8'(N_COUNTERS - 1)) begin
+          if (scan_last) begin
             state <= IDLE;
           end else begin
             index      <= index + 8'd1;

@@ -168,7 +168,16 @@ module top_timing (
   logic [11:0] correction;
   logic [11:0] master_next;
 
-  assign offset      = number - start_bx;
+  // The marker's offset and the accept's age are registered from the number
+  // and its start crossing, which both hold from the number's last nibble
+  // to the next start nibble, at least two cycles past message_done.
+  logic [11:0] age;
+
+  always_ff @(posedge clk) begin
+    offset <= number - start_bx;
+    age    <= start_bx - number;
+  end
+
   assign master_next = master_bx + 12'd1 + (correct_pending ? correction : 12'd0);
 
   always_ff @(posedge clk) begin
@@ -234,6 +243,15 @@ module top_timing (
     if (copy_checked && rst === 1'b0 && (builder_bx !== match_bx || queue_bx !== match_bx))
       $error("timing: a builder's copy of the count differs");
   end
+
+  logic [11:0] number_before, start_before;
+
+  always @(posedge clk) begin
+    number_before <= number;
+    start_before  <= start_bx;
+    if (message_done && (number !== number_before || start_bx !== start_before))
+      $error("timing: the message number or its start moved in the cycle before its judgement");
+  end
 `endif
 
   always_ff @(posedge clk) begin
@@ -254,14 +272,12 @@ module top_timing (
   // The seen bits of crossings that have left the window are cleared one per
   // crossing, 250 behind the count, so duplicates are found up to a lag of
   // 243 (an accept is judged six crossings after its start nibble).
-  logic [11:0]  age;
   logic [7:0]   expire;
   logic         lag_ok, duplicate, accept_open;
   logic [11:0]  decoded, decoded_age;
 
   assign decoded     = {number[11:4], nibble};
   assign decoded_age = start_bx - decoded;
-  assign age         = start_bx - number;
   assign expire    = 8'(master_bx + 12'd6);
   assign lag_ok    = master_synced && age <= {4'h0, cfg_max_lag};
 
