@@ -94,15 +94,49 @@ module out_slots import trg_pkg::*; (
   prim_t       entry_prim;
   logic [11:0] entry_bx;
 
+  // The slot's flags are read in two steps, because one 64-way select took
+  // most of an out cycle. In the crossing's first cycle the row of eight
+  // slots is taken, with the accept and reserve that land at its end, and
+  // in the second the slot is picked from the row. The next crossing holds
+  // through both cycles.
+  logic [7:0] row_reserved, row_done;
+  logic       row_accept, row_reserve;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_reserved <= '0;
+      row_done     <= '0;
+      row_accept   <= 1'b0;
+      row_reserve  <= 1'b0;
+    end else if (phase == 2'd0) begin
+      row_reserved <= reserved[{read_slot[5:3], 3'd0} +: 8];
+      row_done     <= done[{read_slot[5:3], 3'd0} +: 8];
+      row_accept   <= accept && accepted.slot == read_slot;
+      row_reserve  <= reserve && reserve_slot == read_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_reserved <= 1'b0;
       entry_done     <= 1'b0;
     end else if (read_now) begin
-      entry_reserved <= reserved[read_slot];
-      entry_done     <= done[read_slot];
+      entry_reserved <= row_reserved[read_slot[2:0]] || row_reserve;
+      entry_done     <= (row_done[read_slot[2:0]] || row_accept) && !row_reserve;
     end
   end
+
+`ifndef SYNTHESIS
+  logic direct_reserved, direct_done, direct_valid;
+
+  always @(posedge clk) begin
+    direct_valid    <= rst === 1'b0 && read_now;
+    direct_reserved <= reserved[read_slot];
+    direct_done     <= done[read_slot];
+    if (rst === 1'b0 && direct_valid && {entry_reserved, entry_done} !== {direct_reserved, direct_done})
+      $error("out slots: the slot flags read in two steps differ from the table");
+  end
+`endif
 
   logic [11:0] bx_now;
 

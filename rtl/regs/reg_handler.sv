@@ -213,11 +213,13 @@ module reg_handler import reg_pkg::*; (
             state       <= HEADER;
           end
         end
+        // The waiting count is loaded on every check, so that its load
+        // enable leaves the record limit out; only the last one is sent.
         DRAIN_CHECK: begin
           step <= '0;
+          data <= 32'(stat_waiting);
           if (records_full || stat_empty) begin
             status      <= ST_DONE;
-            data        <= 32'(stat_waiting);
             header_load <= 1'b1;
             state       <= HEADER;
           end else begin

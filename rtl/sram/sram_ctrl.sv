@@ -717,9 +717,16 @@ module sram_ctrl (
 
   // ---------------------------------------------------------------- pointers
 
+  // The ring clear is kept as a net of its own, so the pointers' reset
+  // inputs do not share a LUT with their load enables, which synthesis
+  // had formed from the record end.
+  (* keep *) logic ring_clear;
+
+  assign ring_clear = rst && resize;
+
   always_ff @(posedge clk_sram) begin
     if (rst) begin
-      if (resize) begin
+      if (ring_clear) begin
         // A new ring size empties the ring. Records not yet acknowledged are
         // lost, and the next record takes the next number the host expects.
         ring_size   <= ring_size_cfg;
@@ -780,7 +787,7 @@ module sram_ctrl (
   assign plus_base = rst ? written_ptr : write_ptr_plus;
 
   always_ff @(posedge clk_sram) begin
-    if (rst && resize)        write_ptr_plus <= 20'd1;
+    if (ring_clear)           write_ptr_plus <= 20'd1;
     else if (rst || wr_takes) write_ptr_plus <= (plus_base + 20'd1) & ring_mask;
   end
 

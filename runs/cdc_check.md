@@ -190,3 +190,7 @@ names, so a renamed register shows up as an unlisted path, as the eth
 address copies did. The endpoint lists give one path per endpoint and
 launching clock, the worst; a crossing is recognised by that path's start or
 end cell.
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.

@@ -114,3 +114,7 @@ Seed 1 misses the receive clock's 167 MHz on the unchanged 48-bit `mac_ok`
 compare, with 4.7 ns of routing; the same compare limits all eight receive
 figures. The bus-to-MAC path is not timed here, because the register inputs
 are ports of the unit.
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.

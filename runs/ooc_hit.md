@@ -370,3 +370,7 @@ log; the bank, unchanged, reached 108.0 MHz of 107 at 13eca76):
 Two simulation checks compare the offset and window check with the word's
 own and the flat load enable with the parser's, and each fired on a planted
 wrong line.
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.

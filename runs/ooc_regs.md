@@ -125,3 +125,7 @@ decode behind the block RAM's output. The list now holds each counter's
 domain beside its address (38dcf42), and the eth side reaches 166.75 MHz of
 167 (at 38dcf42 and again at cdf00b4), limited by the last-value block read
 into its copy (6.0 ns).
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.

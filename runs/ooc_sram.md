@@ -211,3 +211,7 @@ In the release run at cdf00b4, after the header's judgement was registered
 and held before the writer decides on it, a kept copy of it was given to the
 writer and the register range was compared in the port stage, `make
 sram-ooc` met 160 MHz on both seeds: 161.63 and 160.51 MHz.
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.

@@ -56,3 +56,7 @@ The counter list holds each counter's domain beside its address (38dcf42).
 The idle step is taken with the word's fourth symbol from the word's bytes,
 the writer decides on its own kept copy of the fit judgement, and the SRAM
 register range is compared in the port stage (cdf00b4).
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.

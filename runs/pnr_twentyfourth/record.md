@@ -65,3 +65,7 @@ the domain with the counter address (d77e1b0). The receiver compares the
 first five address bytes a byte ahead (75bfa0e). The builder queue has its
 own copy of the match count (d3bb42c), and the record buffer its own copy of
 the match reset for its crossing (cabcec1). No bitstream was packed.
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.

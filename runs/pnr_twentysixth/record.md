@@ -74,3 +74,7 @@ bytes, by hand); `make bitstream` packs the committed seed only and fails.
 
 No further run was made. The committed seed was not changed after the
 results were seen.
+
+Commit cdf00b4 is not in the repository's history. Its sources came back as
+commit d6901fe, and the twenty-seventh run, `make full` at d6901fe, gave
+every figure above again to the last digit.

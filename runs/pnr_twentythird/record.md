@@ -53,3 +53,7 @@ check-stage flags (13eca76). The Gray decode is a tree (af419a8), the record
 buffer and the primitive log take their own copies of the match reset for
 their crossings (cabcec1, 3359d4d). The sram and eth changes of this round
 were not yet in this run. No bitstream was packed.
+
+The commits named above for runs 23 to 26 and their changes are not in the
+repository's history. Their last state, cdf00b4, came back as commit d6901fe,
+whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.
