@@ -13,7 +13,9 @@ module reg_copy #(
   // copies into it: kept cells are not merged with each other, but an equal
   // cell without keep is merged into a kept one unless their initial values
   // differ.
+  /* verilator lint_off PROCASSINIT */
   logic [W-1:0] copy_stage = '0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) copy_stage <= d;
 
