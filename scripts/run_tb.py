@@ -374,6 +374,10 @@ def run_case(run, job, run_root, timeout):
         verdict = f"FAIL {name} {reason}"
     elif code != 0 and verdict.startswith("PASS"):
         verdict = f"FAIL {name} exit status {code} after: {verdict}"
+    elif verdict.startswith("PASS") and any(line.startswith("ERROR: ") for line in text.splitlines()):
+        # Icarus prints a failed design check and runs on
+        first = next(line for line in text.splitlines() if line.startswith("ERROR: "))
+        verdict = f"FAIL {name} a design check fired: {first.strip()}"
     try:
         failure, figures = check_readout(folder, work)
     except (ValueError, OSError) as error:

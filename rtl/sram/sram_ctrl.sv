@@ -309,14 +309,14 @@ module sram_ctrl (
   // Input stage: a head register that the writer works on and a skid
   // register behind it, so rec_ready comes from a flip-flop. A header is
   // judged against the free space in its first cycle in the head, the
-  // judgement is registered and held in the second, and the header is
-  // taken from the third on. Its length comes from the record buffer across
-  // the die, so we let it land in a register before it meets the carry
-  // chains, and the judgement lands in one before it meets the writer's
-  // decisions. That delays each record by two cycles and changes no
-  // decision: no write happens while a header waits in the head, and acked
-  // can only free space meanwhile.
-  logic        in_valid, in_first, in_last, in_take, in_load, in_judged, in_settled;
+  // judgement is registered and held in the second, copied for the writer
+  // in the third, and the header is taken from the fourth on. Its length
+  // comes from the record buffer across the die, so we let it land in a
+  // register before it meets the carry chains, and the judgement lands in
+  // one before it meets the writer's decisions. That delays each record by
+  // three cycles and changes no decision: no write happens while a header
+  // waits in the head, and acked can only free space meanwhile.
+  logic        in_valid, in_first, in_last, in_take, in_load, in_judged, in_settled, in_decided;
   logic [31:0] in_data;
   logic        skid_valid, skid_first, skid_last;
   logic [31:0] skid_data;
@@ -363,11 +363,13 @@ module sram_ctrl (
       in_valid   <= 1'b0;
       in_judged  <= 1'b0;
       in_settled <= 1'b0;
+      in_decided <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (in_load) in_valid <= skid_valid || rec_valid;
       in_judged  <= !in_load;
       in_settled <= in_judged && !in_load;
+      in_decided <= in_settled && !in_load;
       if (in_load) skid_valid <= 1'b0;
       else if (rec_valid && rec_ready) skid_valid <= 1'b1;
     end
@@ -387,16 +389,14 @@ module sram_ctrl (
     end
   end
 
-  // The writer's decisions read their own kept copy of the judgement,
-  // because the reduced header's data select pulls the flags themselves
-  // towards the write data.
-  logic [1:0] fits_kept;
-  logic       decide_full, decide_header;
+  // The writer's decisions read their own copy of the judgement, because
+  // the reduced header's data select pulls the flags themselves towards the
+  // write data. The copy is loaded from the judgement's flip-flops alone, so
+  // the placer can move it to the writer, and is right from the header's
+  // third cycle in the head.
+  logic decide_full, decide_header;
 
-  reg_copy #(.W(2)) fits_copy (.clk(clk_sram), .d(in_judged ? fits_kept : {fits_full_now, fits_header_now}),
-                                .q(fits_kept));
-
-  assign {decide_full, decide_header} = fits_kept;
+  reg_copy #(.W(2)) fits_copy (.clk(clk_sram), .d({fits_full, fits_header}), .q({decide_full, decide_header}));
 
   // {wants, discards} of a head word. The writer wants exactly the words it
   // does not discard, except a header whose judgement is not yet settled,
@@ -434,7 +434,7 @@ module sram_ctrl (
   assign arriving      = skid_valid || rec_valid;
   assign state_taken   = state_after(wr_state, in_first, in_last, decide_full, decide_header, wr_header);
   assign action_taken  = arriving ? head_action(state_taken, next_first, next_last, 1'b0, 1'b0) : 2'b00;
-  assign action_held   = head_action(wr_state, in_first, in_last, in_judged, decide_full || decide_header);
+  assign action_held   = head_action(wr_state, in_first, in_last, in_settled, decide_full || decide_header);
   assign action_filled = arriving ? head_action(wr_state, next_first, next_last, 1'b0, 1'b0) : 2'b00;
   assign action_next   = rec_rst ? 2'b00 : in_take ? action_taken : in_valid ? action_held : action_filled;
   assign state_next    = rst ? WR_IDLE : in_take ? state_taken : wr_state;
@@ -486,7 +486,7 @@ module sram_ctrl (
   logic        wants_direct, discards_direct;
   logic [19:0] span_before [2];
 
-  assign {wants_direct, discards_direct} = head_action(wr_state, in_first, in_last, in_settled,
+  assign {wants_direct, discards_direct} = head_action(wr_state, in_first, in_last, in_decided,
                                                        fits_full || fits_header);
 
   always @(posedge clk_sram) begin
@@ -498,7 +498,7 @@ module sram_ctrl (
         && (fits_full && !fits_full_now || fits_header && !fits_header_now
             || !in_settled && span_before[0] == span_before[1] && (fits_full != fits_full_now || fits_header != fits_header_now)))
       $error("header judged on free space that has since shrunk or moved");
-    if (checks_on && {decide_full, decide_header} !== {fits_full, fits_header})
+    if (checks_on && in_valid && in_settled && {decide_full, decide_header} !== {fits_full, fits_header})
       $error("writer's copy of the fit judgement differs from the judgement");
   end
 `endif

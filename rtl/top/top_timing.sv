@@ -17,8 +17,8 @@ module top_timing (
   output logic        master_synced,
   output logic        reload_toggle,   // flips when the copies must reload
   output logic [11:0] match_bx,
-  output logic [11:0] builder_bx,      // copy of match_bx for the event builder
-  output logic [11:0] queue_bx,        // copy of match_bx for the builder's accept queue
+  output logic [11:0] builder_bx,      // match_bx for the event builder
+  output logic [11:0] queue_bx,        // match_bx for the builder's accept queue
   output logic        match_bx_valid,
   output logic        accept_valid,
   output logic [11:0] accept_bx,

@@ -32,6 +32,11 @@ wait $normal $faults
 status=0
 grep -E "^(efficiency|events|datagrams|commits|PASS|FAIL)" "$out/normal.log"
 grep -q "^PASS tb_sram" "$out/normal.log" || status=1
+# Icarus prints a failed design check and runs on, so its lines fail the test
+if grep -q "^ERROR: " "$out/normal.log"; then
+  echo "FAIL sram-unit: $(grep -c '^ERROR: ' "$out/normal.log") design checks fired, the first: $(grep -m1 '^ERROR: ' "$out/normal.log")"
+  status=1
+fi
 for fault in early_commit rewind_in_flight ack_after_high short_visit; do
   if grep -v "no result" "$out/$fault.log" 2>/dev/null | grep -q "^FAIL"; then
     echo "caught $fault: $(grep -m1 '^FAIL' "$out/$fault.log")"

@@ -117,7 +117,7 @@ Each figure names the commit it was made at and the record that holds it.
 ## Known issues
 
 - Timing of the whole board is not met on the committed seed. The twenty-sixth run (cdf00b4, the release run) is the first with a seed that meets every clock (seed 2), after fifteen routed attempts with every unit in (eleventh to twenty-sixth runs, each recorded in `runs/`). Runs 23 to 26 took the receivers' offset, window check and idle step with the word's fourth symbol and their entry fields' zeroing from two flag flip-flops, judged the SRAM writer's headers from registers, registered the register access where it arrives in the SRAM controller and the MAC, and gave the builder queue, record buffer and primitive log copies of their own. The causes left on the committed seed are the receiver's parser flags (a 4.5 ns net from `chk_kind`), the SRAM writer's decision from its kept fit flags (a 3.0 ns net) and the timing block's accept message check through the offset's carry; on other seeds the region banks' write hold, the builder reader's take and the MAC receiver. The twenty-fourth run showed that moving a decision into a wide register (the receiver's zeroed word copy) or feeding a registered decision straight from a carry (the SRAM writer) made the paths longer, and both were undone. The release rule stays unmet.
-- The changes of runs 17 to 26 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header two cycles longer than before it was retimed, two sram cycles a record, about 0.2 % of its cycles at 100 kHz.
+- The changes of runs 17 to 26 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
 - The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository.
 - The crossbar's merges and offer choice are hand-instantiated LUT4 cells (modelled in `sim/cells/LUT4.sv`), and their cycle-by-cycle equality with the earlier crossbar was checked with a logger outside the repository. The floorplan fixes only the hit lanes' block RAMs; the engines, crossbar and readout units are placed freely, and in the eleventh run the engines sit at the top of the die, away from the crossbar.
@@ -134,7 +134,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The testbench's SRAM model adds the 3.8 ns round trip of the budget's assumed buffer and board delays to its output times on one shared data net, and refuses bursts. The PHY model passes frames while `eth_rst_n` is low (the board holds the PHY in reset for 10.5 ms).
 - MAC: the UDP checksum of received datagrams is not checked, a request that arrives while the request handler is busy and a second ARP request while a reply waits are dropped (the host repeats), and the eth_rx address copy assumes register writes a few cycles apart.
 - Register bus: an eth reset during a register write loses the stored reply, so the host's repeat executes the write again; two hosts at once are not supported. `COPY_MISMATCHES` (out and sram bytes) and the restarts in `OUT_STATUS` cross in Gray code, so a reset of the counting domain can show one wrong value. `MARKERS_BAD` and `TIMING_ERRORS` clear only with the PLL-level reset, and `MDIO_COMMAND` clears with an eth reset.
-- Verilator left two `reg_copy` instances fed from the same next value of the match count at zero (with `-O0` they were right), so the builder's two copies of the count sit in one 24-bit instance. A register copy fed from an `always_comb` block stayed at zero once before; such copies are fed from `assign`.
+- A `reg_copy` is kept apart from the register it copies by its initial value, which opt_merge compares; before, opt_merge had folded every copied register into its kept copy, so each copy carried the whole fan-out it was meant to split (found in the netlist of the twenty-seventh run, checked by `reset-keep-check`). A copy stays beside the logic of its next value, so a copy whose next value is formed far from its readers does not move towards them; the builder's copies of the match count did that in the twenty-eighth run and were removed. A register copy fed from an `always_comb` block stayed at zero in Verilator once; such copies are fed from `assign`.
 - The track lanes stay on the track domain's reset: with a one-stage copy a realignment under a track in every slot did not complete (63 tracks more than allowed in `t1_track_realign`). The cause was not traced.
 - The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does; the 4.17 ns bounds between outputs of one PLL are compared without the skew between them.
 - Endpoint analysis: `pnr/sta.py` agrees with every path nextpnr prints, within 0.02 ns, but its other paths have no second source to compare with.
