@@ -14,10 +14,6 @@ KEEP_REGISTER_COPIES := setattr -set keep 1 w:*.copy_stage %ci1 c:* %i
 COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} FNR != NR {kept = $$1} \
   END {print "$(or $(2),reset synchronizer) flip-flops: " kept " of " bits " kept"; exit !(bits > 0 && kept == bits)}' $(1)
 
-# The copies' test design has 13 flip-flops: four reset copies, the four
-# registers they reset, four register copies and the register copied.
-ORIGINAL_KEPT = awk '{n = $$1} END {print "flip-flops: " n " of 13 kept"; exit !(n == 13)}' $(1)
-
 # Exploratory runs may set PNR_ALLOW_FAIL=1 to get the full timing report of a
 # failing run. The release flow never does, and the summary records it.
 PNR_ALLOW_FAIL ?= 0
@@ -189,26 +185,19 @@ floorplan-check: $(IMPL)/trg_top_pnr.json
 # register, and once more without the keep attributes, which must fail
 reset-keep-check: rtl/common/reset_sync.sv rtl/common/reg_copy.sv tests/cases/reset_copies/four_copies.sv
 	mkdir -p $(BUILD)/reset_keep
-	sed "s/ copy_stage = '0;/ copy_stage;/" rtl/common/reg_copy.sv > $(BUILD)/reset_keep/reg_copy_noinit.sv
-	! cmp -s rtl/common/reg_copy.sv $(BUILD)/reset_keep/reg_copy_noinit.sv
-	for run in 1 0 noinit; do \
-	  copy=rtl/common/reg_copy.sv; test $$run = noinit && copy=$(BUILD)/reset_keep/reg_copy_noinit.sv; \
-	  yosys -q -p "read_slang rtl/common/reset_sync.sv $$copy tests/cases/reset_copies/four_copies.sv --top four_copies; \
-	    hierarchy -top four_copies; opt_clean; \
-	    tee -q -o $(BUILD)/reset_keep/bits$$run.txt dump w:*.reset_stage; \
-	    tee -q -o $(BUILD)/reset_keep/copy_bits$$run.txt dump w:*.copy_stage; \
-	    $$(test $$run != 0 && echo '$(KEEP_RESET_COPIES); $(KEEP_REGISTER_COPIES);') synth_ecp5 -nowidelut -top four_copies; \
-	    tee -q -o $(BUILD)/reset_keep/kept$$run.txt select -count t:TRELLIS_FF a:src=*reset_sync.sv* %i; \
-	    tee -q -o $(BUILD)/reset_keep/copy_kept$$run.txt select -count t:TRELLIS_FF a:src=*reg_copy* %i; \
-	    tee -q -o $(BUILD)/reset_keep/all$$run.txt select -count t:TRELLIS_FF" || exit 1; \
+	for keep in 1 0; do \
+	  yosys -q -p "read_slang $^ --top four_copies; hierarchy -top four_copies; opt_clean; \
+	    tee -q -o $(BUILD)/reset_keep/bits$$keep.txt dump w:*.reset_stage; \
+	    tee -q -o $(BUILD)/reset_keep/copy_bits$$keep.txt dump w:*.copy_stage; \
+	    $$(test $$keep = 1 && echo '$(KEEP_RESET_COPIES); $(KEEP_REGISTER_COPIES);') synth_ecp5 -nowidelut -top four_copies; \
+	    tee -q -o $(BUILD)/reset_keep/kept$$keep.txt select -count t:TRELLIS_FF a:src=*reset_sync.sv* %i; \
+	    tee -q -o $(BUILD)/reset_keep/copy_kept$$keep.txt select -count t:TRELLIS_FF a:src=*reg_copy.sv* %i" || exit 1; \
 	done
 	$(call COPIES_KEPT,$(BUILD)/reset_keep/bits1.txt $(BUILD)/reset_keep/kept1.txt)
 	$(call COPIES_KEPT,$(BUILD)/reset_keep/copy_bits1.txt $(BUILD)/reset_keep/copy_kept1.txt,register copy)
 	! $(call COPIES_KEPT,$(BUILD)/reset_keep/bits0.txt $(BUILD)/reset_keep/kept0.txt)
 	! $(call COPIES_KEPT,$(BUILD)/reset_keep/copy_bits0.txt $(BUILD)/reset_keep/copy_kept0.txt,register copy)
-	$(call ORIGINAL_KEPT,$(BUILD)/reset_keep/all1.txt)
-	! $(call ORIGINAL_KEPT,$(BUILD)/reset_keep/allnoinit.txt)
-	@echo "reset-keep-check: four copies of a reset and of a register kept apart and from the register they copy, merged copies caught"
+	@echo "reset-keep-check: four copies of a reset and of a register kept, merged copies caught"
 
 # place and route, four seeds side by side, the committed seed first
 pnr: $(IMPL)/pnr_summary.md pnr-endpoints

@@ -8,14 +8,11 @@ module reg_copy #(
   output logic [W-1:0] q
 );
 
-  // The initial value, which every flip-flop of the device has after
-  // configuration anyway, keeps opt_merge from folding the register this
-  // copies into it: kept cells are not merged with each other, but an equal
-  // cell without keep is merged into a kept one unless their initial values
-  // differ.
-  /* verilator lint_off PROCASSINIT */
-  logic [W-1:0] copy_stage = '0;
-  /* verilator lint_on PROCASSINIT */
+  // An equal register without keep is merged into a copy, so that copy
+  // also carries the copied register's fan-out. Copies kept apart from the
+  // register they copy (by an initial value) lost timing on the whole board
+  // in two runs, so the merge is left in.
+  logic [W-1:0] copy_stage;
 
   always_ff @(posedge clk) copy_stage <= d;
 

@@ -1,16 +1,12 @@
 // Four copies of one reset and of one register, which synthesis must keep apart
-// from each other and from the register they copy
 module four_copies (
   input  logic       clk,
   input  logic       rst,
   input  logic [3:0] d,
   input  logic       e,
   output logic [3:0] q,
-  output logic [3:0] r,
-  output logic       o
+  output logic [3:0] r
 );
-
-  always_ff @(posedge clk) o <= e;
 
   for (genvar i = 0; i < 4; i++) begin : g_copy
     logic copy_rst;
