@@ -10,7 +10,7 @@ module evb_core import trg_pkg::*; #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic [11:0]          bx_now,
-  input  logic [11:0]          queue_bx,   // the same count, for the accept queue
+  input  logic [11:0]          queue_bx,   // the same count, from a copy of its own
   input  logic                 bx_valid,
 
   input  logic                 acc_start,

@@ -35,120 +35,6 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   typedef enum logic [2:0] {W_HIT, W_IDLE, W_SOF, W_EOF, W_ERR} word_kind_t;
 
-  // What a word does to an up lane, from its checks and the frame state
-  typedef struct packed {
-    logic       error;
-    logic       put;
-    logic [3:0] put_kind;
-    logic       in_frame;
-    logic       frame_bad;
-    logic       have_prev;
-    logic       hit_counted;
-    logic       load_complete;
-    logic       load_frame;
-    logic       load_prev;
-    logic       bad_clear;
-    logic       bad_end;
-  } outcome_t;
-
-  function automatic outcome_t word_outcome(input word_kind_t kind, input logic crc_ok, input logic idle_back,
-                                            input logic idle_far, input logic idle_moves,
-                                            input logic sof_format_bad, input logic hit_good,
-                                            input logic end_good, input logic in_frame,
-                                            input logic frame_bad, input logic have_prev);
-    outcome_t   o;
-    logic [2:0] close_kind;
-
-    close_kind = frame_bad ? E_BREAK : E_BAD;
-
-    o           = '0;
-    o.in_frame  = in_frame;
-    o.frame_bad = frame_bad;
-    o.have_prev = have_prev;
-    o.bad_end   = in_frame && kind inside {W_IDLE, W_SOF, W_EOF} && !(end_good && !frame_bad);
-
-    case (kind)
-      W_ERR: begin
-        o.error = 1'b1;
-        if (in_frame) begin
-          o.put       = 1'b1;
-          o.put_kind  = {1'b0, close_kind};
-          o.frame_bad = 1'b1;
-        end
-      end
-
-      W_IDLE: begin
-        if (in_frame) begin
-          // an idle inside a frame aborts it and is not used for completion
-          o.error    = 1'b1;
-          o.put      = 1'b1;
-          o.put_kind = {1'b0, close_kind};
-          o.in_frame = 1'b0;
-        end else if (!crc_ok || idle_back) begin
-          o.error = 1'b1;
-        end else if (idle_moves) begin
-          // An idle jump counts as an error. The bank marks the crossings
-          // past complete+32 corrupt when it sees the long step.
-          o.error         = idle_far;
-          o.put           = 1'b1;
-          o.put_kind      = {1'b0, E_IDLE};
-          o.load_complete = 1'b1;
-        end
-      end
-
-      W_SOF: begin
-        if (in_frame || sof_format_bad) o.error = 1'b1;
-        if ((in_frame && !frame_bad) || sof_format_bad) begin
-          o.put      = 1'b1;
-          o.put_kind = {1'b0, E_BAD};
-        end else if (in_frame) begin
-          o.put      = 1'b1;
-          o.put_kind = {1'b0, E_BREAK};
-        end
-        o.in_frame   = 1'b1;
-        o.frame_bad  = sof_format_bad;
-        o.have_prev  = 1'b0;
-        o.load_frame = 1'b1;
-      end
-
-      W_HIT: begin
-        if (!in_frame) begin
-          o.error = 1'b1;
-        end else begin
-          o.hit_counted = 1'b1;
-          o.put         = 1'b1;
-          if (hit_good) begin
-            o.put_kind  = 4'b1000;
-            o.have_prev = 1'b1;
-            o.load_prev = 1'b1;
-          end else begin
-            o.error     = 1'b1;
-            o.put_kind  = {1'b0, close_kind};
-            o.frame_bad = 1'b1;
-          end
-        end
-      end
-
-      default: begin  // W_EOF
-        if (!in_frame) begin
-          o.error = 1'b1;
-        end else begin
-          o.in_frame = 1'b0;
-          o.put      = 1'b1;
-          if (end_good && !frame_bad) begin
-            o.put_kind      = {1'b0, E_GOOD};
-            o.load_complete = 1'b1;
-            o.bad_clear     = 1'b1;
-          end else begin
-            if (!frame_bad) o.error = 1'b1;
-            o.put_kind = {1'b0, close_kind};
-          end
-        end
-      end
-    endcase
-    return o;
-  endfunction
-
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] b);
     logic [15:0] c;
     c = crc;
@@ -437,10 +323,9 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   logic        chk_sof_format_bad;
   logic        chk_hit_range, chk_hit_order;
   logic [3:0]  chk_hit_offset;
+  logic        chk_closes;     // an idle, start or end word, which closes an open frame
   logic        chk_end_good;   // an end word with a good CRC and last crossing
   logic        chk_idle_loads; // an idle word with a good CRC that moves the completion point
-  outcome_t    chk_result;
-  logic        chk_is_error_word;
 
   logic [11:0] idle_value, idle_step, last;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -501,24 +386,6 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   end
 `endif
 
-  // A word's outcome is taken in the check stage from the frame state a
-  // cycle ahead of the parser, like the entry kind flags below, so the
-  // parser's outputs are a gate or two behind flip-flops. An error word may
-  // follow the word before it by one cycle, so the parser works out its
-  // outcome from the frame state of its own cycle.
-  logic     word_idle_far, word_idle_moves, word_sof_format_bad;
-  outcome_t word_result;
-
-  assign word_idle_far       = step_upper || idle_step[6] || (idle_step[5] && (step_lower || idle_step[0]));
-  assign word_idle_moves     = step_upper || step_lower || idle_step[11] || idle_step[6] || idle_step[5] ||
-                               idle_step[0];
-  assign word_sof_format_bad = (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
-  assign word_result         = word_outcome(word_kind, word_crc_ok, idle_step[11], word_idle_far, word_idle_moves,
-                                            word_sof_format_bad,
-                                            offset_in_window && !hit_count[4] &&
-                                            (!have_prev || hit_offset[3:0] >= prev_offset),
-                                            word_crc_ok && offset_in_window, in_frame, frame_bad, have_prev);
-
   always_ff @(posedge clk) begin
     chk_valid          <= word_valid && !rst;
     chk_kind           <= word_kind;
@@ -528,18 +395,18 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_value          <= word_kind == W_IDLE ? idle_value : last;
     chk_idle_back      <= idle_step[11];
     // only read when the step is not backwards
-    chk_idle_far       <= word_idle_far;
-    chk_idle_moves     <= word_idle_moves;
+    chk_idle_far       <= step_upper || idle_step[6] || (idle_step[5] && (step_lower || idle_step[0]));
+    chk_idle_moves     <= step_upper || step_lower || idle_step[11] || idle_step[6] || idle_step[5] ||
+                          idle_step[0];
     chk_sof_offset     <= idle_step;
-    chk_sof_format_bad <= word_sof_format_bad;
+    chk_sof_format_bad <= (word[23:20] != 4'h0) || (word[7:0] != 8'h01);
     chk_hit_range      <= offset_in_window;
     chk_hit_order      <= !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
     chk_hit_offset     <= hit_offset[3:0];
+    chk_closes         <= word_kind inside {W_IDLE, W_SOF, W_EOF};
     chk_end_good       <= word_kind == W_EOF && word_crc_ok && offset_in_window;
     chk_idle_loads     <= word_kind == W_IDLE && word_crc_ok && !idle_step[11] &&
                           (step_upper || step_lower || idle_step[6] || idle_step[5] || idle_step[0]);
-    chk_result         <= word_result;
-    chk_is_error_word  <= word_kind == W_ERR;
   end
 
   // Entry kind flags for the data fields. They read the frame state a cycle
@@ -562,21 +429,17 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   logic        n_up, n_in_frame, n_frame_bad, n_have_prev, n_loss_pending;
   logic        hit_counted, code_counted, code_clear, bad_clear, silence_clear;
-  logic        put, n_hunt, bad_end, lost, wake;
+  logic        put, n_hunt, n_error, bad_end, lost, wake;
   logic        load_complete, load_frame, load_prev;
   logic [3:0]  put_kind;       // entry bits 35:32
-  outcome_t    outcome;
+  logic [2:0]  close_kind;
 
-  // An error word reads the frame state of its own cycle, every other word
-  // the outcome taken a cycle ahead.
-  assign outcome = chk_is_error_word ? word_outcome(W_ERR, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
-                                                    in_frame, frame_bad, have_prev)
-                                     : chk_result;
+  assign close_kind = frame_bad ? E_BREAK : E_BAD;
 
   // Loss and recovery, and the silence restart that follows from them, are
   // written apart from the parser to keep them shallow. A frame is only open
   // while the lane is up, and the limits are tested on the old counts.
-  assign bad_end       = chk_valid && outcome.bad_end;
+  assign bad_end       = chk_valid && in_frame && chk_closes && !(chk_end_good && !frame_bad);
   assign lost          = (chk_valid && chk_code_loss) || (bad_end && &bad_streak) || silent;
   assign wake          = !(fifo_wr && fifo_full) && !loss_pending && aligned && chk_valid && chk_kind == W_IDLE &&
                          chk_crc_ok;
@@ -598,21 +461,93 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     load_frame     = 1'b0;
     load_prev      = 1'b0;
     n_hunt         = 1'b0;
+    n_error        = 1'b0;
 
     if (up) begin
       if (chk_valid) begin
-        code_counted  = chk_code_error;
-        code_clear    = !chk_code_error;
-        put           = outcome.put;
-        put_kind      = outcome.put_kind;
-        n_in_frame    = outcome.in_frame;
-        n_frame_bad   = outcome.frame_bad;
-        n_have_prev   = outcome.have_prev;
-        hit_counted   = outcome.hit_counted;
-        load_complete = outcome.load_complete;
-        load_frame    = outcome.load_frame;
-        load_prev     = outcome.load_prev;
-        bad_clear     = outcome.bad_clear;
+        code_counted = chk_code_error;
+        code_clear   = !chk_code_error;
+        case (chk_kind)
+          W_ERR: begin
+            n_error = 1'b1;
+            if (in_frame) begin
+              put         = 1'b1;
+              put_kind    = {1'b0, close_kind};
+              n_frame_bad = 1'b1;
+            end
+          end
+
+          W_IDLE: begin
+            if (in_frame) begin
+              // an idle inside a frame aborts it and is not used for completion
+              n_error      = 1'b1;
+              put          = 1'b1;
+              put_kind     = {1'b0, close_kind};
+              n_in_frame   = 1'b0;
+            end else if (!chk_crc_ok || chk_idle_back) begin
+              n_error = 1'b1;
+            end else if (chk_idle_moves) begin
+              // An idle jump counts as an error. The bank marks the
+              // crossings past complete+32 corrupt when it sees the long step.
+              n_error       = chk_idle_far;
+              put           = 1'b1;
+              put_kind      = {1'b0, E_IDLE};
+              load_complete = 1'b1;
+            end
+          end
+
+          W_SOF: begin
+            if (in_frame) n_error = 1'b1;
+            if ((in_frame && !frame_bad) || chk_sof_format_bad) begin
+              put      = 1'b1;
+              put_kind = {1'b0, E_BAD};
+            end else if (in_frame) begin
+              put      = 1'b1;
+              put_kind = {1'b0, E_BREAK};
+            end
+            if (chk_sof_format_bad) n_error = 1'b1;
+            n_in_frame  = 1'b1;
+            n_frame_bad = chk_sof_format_bad;
+            n_have_prev = 1'b0;
+            load_frame  = 1'b1;
+          end
+
+          W_HIT: begin
+            if (!in_frame) begin
+              n_error = 1'b1;
+            end else begin
+              hit_counted = 1'b1;
+              if (chk_hit_range && chk_hit_order) begin
+                put         = 1'b1;
+                put_kind    = 4'b1000;
+                n_have_prev = 1'b1;
+                load_prev   = 1'b1;
+              end else begin
+                n_error     = 1'b1;
+                put         = 1'b1;
+                put_kind    = {1'b0, close_kind};
+                n_frame_bad = 1'b1;
+              end
+            end
+          end
+
+          default: begin  // W_EOF
+            if (!in_frame) begin
+              n_error = 1'b1;
+            end else begin
+              n_in_frame = 1'b0;
+              put        = 1'b1;
+              if (chk_end_good && !frame_bad) begin
+                put_kind      = {1'b0, E_GOOD};
+                load_complete = 1'b1;
+                bad_clear     = 1'b1;
+              end else begin
+                if (!frame_bad) n_error = 1'b1;
+                put_kind = {1'b0, close_kind};
+              end
+            end
+          end
+        endcase
       end
 
       if (lost) begin
@@ -630,6 +565,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
         n_up           = 1'b0;
         n_in_frame     = 1'b0;
         n_loss_pending = 1'b1;
+        n_error        = 1'b1;
       end
     end else begin
       if (fifo_wr && fifo_full) begin
@@ -684,7 +620,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
       fifo_data[31:12] <= up && chk_entry_hit ? word[31:12] : 20'h0;
       fifo_data[11:0]  <= up && chk_entry_hit ? word[11:0] :
                           (up ? chk_entry_complete : !loss_pending) ? chk_value : 12'h0;
-      error_pulse  <= up && ((chk_valid && outcome.error) || (fifo_wr && fifo_full));
+      error_pulse  <= n_error;
     end
   end
 
@@ -697,15 +633,9 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
                             : wake;
 
 `ifndef SYNTHESIS
-  always @(posedge clk) begin
+  always @(posedge clk)
     if (reset_seen && !rst && complete_load !== load_complete)
       $error("lane completion load differs from the parser's");
-    if (reset_seen && !rst && up && chk_valid &&
-        outcome !== word_outcome(chk_kind, chk_crc_ok, chk_idle_back, chk_idle_far, chk_idle_moves,
-                                 chk_sof_format_bad, chk_hit_range && chk_hit_order, chk_end_good,
-                                 in_frame, frame_bad, have_prev))
-      $error("lane word outcome taken in the check stage differs from the frame state's");
-  end
 
   logic [31:0] data_reference;
 

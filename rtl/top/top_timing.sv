@@ -17,8 +17,8 @@ module top_timing (
   output logic        master_synced,
   output logic        reload_toggle,   // flips when the copies must reload
   output logic [11:0] match_bx,
-  output logic [11:0] builder_bx,      // match_bx for the event builder
-  output logic [11:0] queue_bx,        // match_bx for the builder's accept queue
+  output logic [11:0] builder_bx,      // copy of match_bx for the event builder
+  output logic [11:0] queue_bx,        // copy of match_bx for the builder's accept queue
   output logic        match_bx_valid,
   output logic        accept_valid,
   output logic [11:0] accept_bx,
@@ -220,13 +220,30 @@ module top_timing (
   end
 
   // match copy
-  // The builder and its accept queue read the count itself. Copies loaded
-  // from the count's next value were placed beside the count's own logic,
-  // which left them as far from the builder as the count.
-  assign builder_bx = match_bx;
-  assign queue_bx   = match_bx;
+  // The builder reads the count from kept copies of its own, one for its
+  // accept queue and one for the rest, loaded with the same next value,
+  // because the count's other readers pull it away.
+  logic [11:0] match_bx_next;
+
+  assign match_bx_next = rst       ? '0
+                       : xing_last ? ((!match_bx_valid || correct_pending) ? master_next : match_bx + 12'd1)
+                       : match_bx;
+
+  // Both copies sit in one instance, because Verilator left two separate
+  // copies of the same next value at zero.
+  reg_copy #(.W(24)) builder_copy (.clk, .d({2{match_bx_next}}), .q({queue_bx, builder_bx}));
 
 `ifndef SYNTHESIS
+  logic copy_checked;
+
+  initial copy_checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) copy_checked <= 1'b1;
+    if (copy_checked && rst === 1'b0 && (builder_bx !== match_bx || queue_bx !== match_bx))
+      $error("timing: a builder's copy of the count differs");
+  end
+
   logic [11:0] number_before, start_before;
 
   always @(posedge clk) begin
