@@ -317,10 +317,11 @@ it.
        round, the floorplan and per-engine copies of the crossbar's buffer
        heads the eleventh places at 75 % and routes every seed, with every
        clock but the track clock missed (see its record). The runs up to the
-       twenty-sixth place at 78-79 % and route every seed. In the
-       twenty-sixth (cdf00b4) seed 2 meets every clock with no hold
-       violation; the committed seed misses three clocks by 0.33 ns at most,
-       so the release rule is not met (see its record)
+       thirty-first place at 78-79 % and route every seed. In the
+       twenty-seventh (d6901fe) seed 2 meets every clock with no hold
+       violation; in the thirty-first (751a07e) the committed seed misses
+       only hitl, by 0.57 ns, so the release rule is not met (see their
+       records)
    * - R12
      - A marked range leaves a bank only when its age reaches 256 to 2,047
        crossings. An idle jump or a realignment that moves the completion

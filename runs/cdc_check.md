@@ -194,3 +194,7 @@ end cell.
 The commits named above for runs 23 to 26 and their changes are not in the
 repository's history. Their last state, cdf00b4, came back as commit d6901fe,
 whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.
+
+Every endpoint of every seed passes again in the twenty-seventh (d6901fe),
+twenty-eighth (04ffbb5), twenty-ninth (8caad02), thirtieth (8f8ac04) and
+thirty-first (751a07e) runs.

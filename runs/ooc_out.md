@@ -48,3 +48,14 @@ The last step moved the lane buffer write one track cycle earlier and the slot-t
 ## Not checked
 
 nextpnr-ecp5 reports no hold analysis, so hold is unchecked. The clock-domain crossings (gray pointers of the three FIFOs and the half-cycle phase samplers) are reported but not constrained, and their routed delays here are 0.9 to 1.7 ns into the first synchronizer flop. The input and output cells are not part of this run, so the IDDRX2F and ODDRX2F paths into and out of the fabric are timed only in the full design.
+
+## Slot flags in two steps
+
+The out clock's worst path alone was the next crossing through the slot
+table's 64-way select of the reserved and done flags into the entry flags
+(156.2 MHz of 160 on seed 2 in the release runs up to d6901fe). The row of
+eight flags is now taken in the crossing's first cycle, with the accept and
+reserve that land at its end, and the slot picked from it in the second; a
+testbench assertion compares the entry flags with the table. `make out-ooc`
+in the thirty-first run (751a07e): out clock 173.3 and 172.4 MHz, track
+clock 164.6 and 160.1 MHz of 160, match clock 270.2 and 269.3 of 107.

@@ -129,3 +129,9 @@ into its copy (6.0 ns).
 The commits named above for runs 23 to 26 and their changes are not in the
 repository's history. Their last state, cdf00b4, came back as commit d6901fe,
 whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.
+
+The statistics scanner now reads its last values through the block RAM's
+output register and registers the end of its scan, and the request handler
+loads the waiting count on every drain check, which took the record limit
+out of its data load enable (163.35 MHz of 167 before that change). `make
+regs-ooc` in the thirty-first run (751a07e): eth side 176.0 MHz of 167.

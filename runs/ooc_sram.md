@@ -215,3 +215,10 @@ sram-ooc` met 160 MHz on both seeds: 161.63 and 160.51 MHz.
 The commits named above for runs 23 to 26 and their changes are not in the
 repository's history. Their last state, cdf00b4, came back as commit d6901fe,
 whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.
+
+At 751a07e (thirty-first run) the writer's copy of the header judgement is
+loaded from the judgement's flip-flops and the ring clear is a net of its
+own, so the pointers' reset inputs no longer share a LUT with the high
+pointer's load enable. `make sram-ooc`: 161.0 and 158.2 MHz of 160; the
+second seed misses by 0.08 ns on the rewind decision into the send
+sequence, which has not been changed.
