@@ -36,9 +36,9 @@ Verilator 5.046, Icarus Verilog 13 and Python 3.11 with numpy and pytest.
 The test command is `make ci`. CI runs it through `.ci/run`, which installs
 what is missing, runs synthesis in the background and the other targets of
 `make ci` three at a time, and closes with a count of passed and failed
-targets. At commit 2701475 it took 12.5 minutes (747 s, from the clone to the
-last line) on 15 cores from a clean clone with an empty HOME, beside a
-place-and-route run on the same machine (33 targets, all passed):
+targets. At commit fcb285b it took 10.3 minutes (617 s, from the clone to the
+last line) on 15 cores from a clean clone with an empty HOME, alone on the
+machine (33 targets, all passed):
 
 | Target | What it checks |
 |---|---|
