@@ -619,10 +619,25 @@ module sram_ctrl (
   assign take_last  = take_word && collecting && one_left;
 
   // A rewind takes effect in the first cycle that starts with no read in flight.
+  // Whether none is in flight is registered from the count's next value, so
+  // the rewind decision is one gate behind flip-flops: the count falls by a
+  // returned word and rises by an issued read, and a word returns only for
+  // a read in flight.
+  logic flight_zero;
+
+  always_ff @(posedge clk_sram)
+    flight_zero <= rst || (!issue_read && (in_flight == 4'd0 || (in_flight == 4'd1 && rd_valid)));
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sram)
+    if (checks_on && flight_zero !== (in_flight == 4'd0))
+      $error("registered no-read-in-flight flag differs from the count");
+`endif
+
 `ifdef SRAM_FAULT_REWIND_IN_FLIGHT
   assign rewind_now = rewind_pending && !buffer_rst;
 `else
-  assign rewind_now = rewind_pending && !buffer_rst && (in_flight == 4'd0);
+  assign rewind_now = rewind_pending && !buffer_rst && flight_zero;
 `endif
   assign rewind_request = ack_passes || timer_expired || buffer_rst;
 
