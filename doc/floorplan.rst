@@ -158,6 +158,37 @@ and end it at one, with no more than a LUT at either end:
 * The builder's reader loads its job and its sixteen bank steps on a take
   alone. Only its busy and done flags see the match reset.
 
+Flip-flop repair before routing
+-------------------------------
+
+The static placer's legalisation leaves some flip-flops far from every cell
+they connect to. In the thirty-second run's committed seed (11a7b78, placed
+again unchanged), 3,216 flip-flops lay more than 20 tiles from the median of
+the cells on their small nets, against 435 LUTs; the two upper bits of lane
+4's word kind sat at X50/Y61 and X57/Y51 while all eleven cells they connect
+to lay within X14-20/Y8-24, and that lane's sync-reset net of 4.6 ns was the
+only hitl miss of the thirty-first run. Such flip-flops gather at a few
+spots of the die where a slice had room for their clock, reset and enable
+when the lane's own area had none.
+
+``pnr/ff_repair.py`` runs inside nextpnr-ecp5 after placement
+(``--pre-route``). For every flip-flop fed through its slice's M input, so
+not paired with the LUT that drives it, it takes the median of the cells on
+its nets of up to 16 loads (the clock left out). A flip-flop more than 8
+tiles from that median moves to the free flip-flop site nearest it that
+nextpnr's slice test accepts, searched ring by ring and never further than
+it already is; three passes are made, since a move shifts its neighbours'
+medians. The script then tests every flip-flop's slice and fails the run if
+one is invalid or a cell is unplaced. It writes its lines to
+``ff_repair.txt`` in the seed's folder, and the summary fails a seed whose
+report lacks the closing line.
+
+``make ff-repair-check`` places and routes the SRAM controller alone three
+times: as in the full flow; with every flip-flop off its median moved
+(hundreds of moves, which must all leave valid slices); and with those
+moves made without the slice test, which the script's own check must catch.
+The summary must also fail the last run for its missing closing line.
+
 Endpoint analysis
 -----------------
 

@@ -19,8 +19,8 @@ COPIES_KEPT = awk 'FNR == NR && /^ *wire / {bits += ($$2 == "width") ? $$3 : 1} 
 PNR_ALLOW_FAIL ?= 0
 PNR_FLAGS := --placer static $(if $(filter 1,$(PNR_ALLOW_FAIL)),--timing-allow-fail)
 
-.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr pnr-endpoints bitstream pnr-hold-check reset-keep-check sta-check tie-cells-check
-CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check pnr-hold-check reset-keep-check sta-check tie-cells-check
+.PHONY: cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check ff-repair-check pnr pnr-endpoints bitstream pnr-hold-check reset-keep-check sta-check tie-cells-check
+CI_TARGETS   += cells-test top-lint carry-ends-check synth pack pack-check-broken floorplan-check ff-repair-check pnr-hold-check reset-keep-check sta-check tie-cells-check
 FULL_TARGETS += pnr bitstream
 
 # cell models
@@ -45,7 +45,7 @@ top-lint:
 # changes, so stages rerun on content and never on dates.
 SYNTH_INPUTS := Makefile mk/impl.mk $(RTL_LISTS) $(RTL_FILES) $(CELLS_FILES) syn/synth.tcl syn/carry_ends.py syn/tie_cells.py syn/cells_stub.py syn/unit_stat.py
 PACK_INPUTS  := $(LPF_FILES) pnr/check_ports.py
-PNR_INPUTS   := $(LPF_FILES) pnr/floorplan.py pnr/summary.py pnr/draw_placement.py pnr/sta.py
+PNR_INPUTS   := $(LPF_FILES) pnr/floorplan.py pnr/ff_repair.py pnr/summary.py pnr/draw_placement.py pnr/sta.py
 
 update_hash = $(shell mkdir -p $(IMPL); { sha256sum $(2); $(3); } > $(1).new 2>&1; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
@@ -199,14 +199,52 @@ reset-keep-check: rtl/common/reset_sync.sv rtl/common/reg_copy.sv tests/cases/re
 	! $(call COPIES_KEPT,$(BUILD)/reset_keep/copy_bits0.txt $(BUILD)/reset_keep/copy_kept0.txt,register copy)
 	@echo "reset-keep-check: four copies of a reset and of a register kept, merged copies caught"
 
+# Flip-flop repair before routing (pnr/ff_repair.py), on the SRAM controller
+# alone, placed and routed three times side by side: as in the full flow; with
+# every flip-flop off its median moved (hundreds of moves, each of which must
+# leave a valid slice); and with those moves made without nextpnr's slice
+# test, which the script's own check must catch. The summary must fail a seed
+# whose repair report lacks its closing line.
+FF_REPAIR_CHECK := $(BUILD)/ff_repair_check
+
+ff-repair-check: pnr/ff_repair.py pnr/summary.py
+	rm -rf $(FF_REPAIR_CHECK) && mkdir -p $(FF_REPAIR_CHECK)
+	$(PYTHON) syn/cells_stub.py sim/cells/files.f $(FF_REPAIR_CHECK)/cells_stub.sv
+	yosys -q -l $(FF_REPAIR_CHECK)/yosys.log -p "read_slang $(FF_REPAIR_CHECK)/cells_stub.sv \
+	  $(shell cat rtl/common/files.f rtl/sram/files.f) --top sram_ctrl; \
+	  synth_ecp5 -nowidelut -top sram_ctrl; setattr -unset syn_useioff; delete t:ODDRX1F t:BB; \
+	  write_json $(FF_REPAIR_CHECK)/sram.json"
+	for run in flow:8:none every:0:none fault:0:no-slice-test; do \
+	  name=$${run%%:*}; rest=$${run#*:}; dir=$(FF_REPAIR_CHECK)/$$name; mkdir -p $$dir; \
+	  ( FF_REPAIR_LIMIT=$${rest%%:*} FF_REPAIR_FAULT=$${rest#*:} FF_REPAIR_REPORT=$$dir/ff_repair.txt \
+	    timeout 900 $(NEXTPNR) --out-of-context --placer static --seed 2 --timing-allow-fail \
+	    --json $(FF_REPAIR_CHECK)/sram.json --pre-pack syn/sram_ooc_clocks.py --pre-route pnr/ff_repair.py \
+	    --report $$dir/report.json -q -l $$dir/nextpnr.log > $$dir/out.txt 2>&1; echo $$? > $$dir/status ) & \
+	done; wait
+	test "$$(cat $(FF_REPAIR_CHECK)/flow/status)" = 0
+	grep -q '^ff_repair: [0-9]* moves in all' $(FF_REPAIR_CHECK)/flow/ff_repair.txt
+	test "$$(cat $(FF_REPAIR_CHECK)/every/status)" = 0
+	test "$$(sed -n 's/^ff_repair: \([0-9]*\) moves in all.*/\1/p' $(FF_REPAIR_CHECK)/every/ff_repair.txt)" -ge 100
+	test "$$(cat $(FF_REPAIR_CHECK)/fault/status)" != 0
+	grep -q 'cells left wrong, first .* in an invalid slice' $(FF_REPAIR_CHECK)/fault/out.txt
+	! grep -q 'moves in all' $(FF_REPAIR_CHECK)/fault/ff_repair.txt
+	$(PYTHON) pnr/summary.py --need-repair --out $(FF_REPAIR_CHECK)/flow.md $(FF_REPAIR_CHECK)/flow \
+	  > $(FF_REPAIR_CHECK)/flow.out || true
+	! grep -q 'flip-flop repair' $(FF_REPAIR_CHECK)/flow.out
+	! $(PYTHON) pnr/summary.py --need-repair --out $(FF_REPAIR_CHECK)/fault.md $(FF_REPAIR_CHECK)/fault \
+	  > $(FF_REPAIR_CHECK)/fault.out
+	grep -q 'flip-flop repair report has no closing line' $(FF_REPAIR_CHECK)/fault.out
+	@echo "ff-repair-check: $$(sed -n 's/^ff_repair: \([0-9]*\) moves.*/\1/p' $(FF_REPAIR_CHECK)/flow/ff_repair.txt) and $$(sed -n 's/^ff_repair: \([0-9]*\) moves.*/\1/p' $(FF_REPAIR_CHECK)/every/ff_repair.txt) moves left valid slices; moves without the slice test and a missing report line caught"
+
 # place and route, four seeds side by side, the committed seed first
 pnr: $(IMPL)/pnr_summary.md pnr-endpoints
 
 $(IMPL)/seeds.done: $(IMPL)/trg_top_pnr.json $(IMPL)/pnr.hash
 	rm -f $@ $(IMPL)/pnr_summary.md
 	$(foreach s,$(PNR_SEEDS),rm -rf $(IMPL)/seed$(s) && mkdir -p $(IMPL)/seed$(s);)
-	$(foreach s,$(PNR_SEEDS),( /usr/bin/time -f '%e s, %M kB' -o $(IMPL)/seed$(s)/time.txt \
+	$(foreach s,$(PNR_SEEDS),( FF_REPAIR_REPORT=$(IMPL)/seed$(s)/ff_repair.txt /usr/bin/time -f '%e s, %M kB' -o $(IMPL)/seed$(s)/time.txt \
 	  $(NEXTPNR) $(PNR_FLAGS) --seed $(s) $(foreach f,$(LPF_FILES),--lpf $(f)) --pre-place pnr/floorplan.py \
+	  --pre-route pnr/ff_repair.py \
 	  --json $(IMPL)/trg_top_pnr.json --write $(IMPL)/seed$(s)/routed.json \
 	  --textcfg $(IMPL)/seed$(s)/trg_top.config --report $(IMPL)/seed$(s)/report.json \
 	  --sdf $(IMPL)/seed$(s)/routed.sdf --placed-svg $(IMPL)/seed$(s)/placed.svg -q -l $(IMPL)/seed$(s)/nextpnr.log; \
@@ -256,7 +294,7 @@ sta-check: tests/cases/sta/sta_chain.sv tests/cases/sta/slow_wires.py pnr/sta.py
 # The summary judges the seeds by the release rule and is kept only when
 # the rule is met; otherwise it is left as pnr_summary.md.failed.
 $(IMPL)/pnr_summary.md: $(IMPL)/seeds.done
-	$(PYTHON) pnr/summary.py --allow-fail $(PNR_ALLOW_FAIL) --out $@.new $(foreach s,$(PNR_SEEDS),$(IMPL)/seed$(s)) \
+	$(PYTHON) pnr/summary.py --need-repair --allow-fail $(PNR_ALLOW_FAIL) --out $@.new $(foreach s,$(PNR_SEEDS),$(IMPL)/seed$(s)) \
 	  && mv $@.new $@ || { mv $@.new $@.failed; exit 1; }
 
 # bitstream from the committed (first) seed

@@ -5,7 +5,8 @@ The rule: every clock meets its constraint, with no hold violation, on the
 first (committed) seed and on at least one other seed, with no
 --timing-allow-fail. A seed whose run failed, whose report is missing or
 whose log does not hold the timing analysis of the finished routing counts
-as failing.
+as failing. With --need-repair, so does a seed without the closing line of the
+flip-flop repair that runs before routing (pnr/ff_repair.py, ff_repair.txt).
 """
 import argparse
 import json
@@ -17,12 +18,15 @@ BELS = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "A
         "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCCA", "IOLOGIC", "SIOLOGIC", "TRELLIS_IO"]
 
 
-def read_seed(folder):
-    seed = {"name": folder.name, "ok": False, "clocks": {}, "bels": {}, "notes": [], "hold": None}
+def read_seed(folder, need_repair=False):
+    seed = {"name": folder.name, "ok": False, "clocks": {}, "bels": {}, "notes": [], "hold": None,
+            "moved": "-"}
     status = folder / "status"
     seed["status"] = status.read_text().strip() if status.exists() else "missing"
     time_file = folder / "time.txt"
     seed["time"] = time_file.read_text().strip().splitlines()[-1] if time_file.exists() else "?"
+    if need_repair:
+        seed["moved"] = read_repair(folder / "ff_repair.txt", seed["notes"])
     report = folder / "report.json"
     if not report.exists():
         seed["notes"].append("no report")
@@ -41,6 +45,20 @@ def read_seed(folder):
     seed["ok"] = seed["status"] == "0" and bool(seed["clocks"]) and met and seed["hold"] == 0 and not any(
         n.startswith("ERROR") for n in seed["notes"])
     return seed
+
+
+def read_repair(report, notes):
+    """Flip-flops moved by the repair before routing, or an ERROR note."""
+    try:
+        text = report.read_text(errors="replace")
+    except OSError:
+        notes.append("ERROR: no flip-flop repair report (pnr/ff_repair.py did not run)")
+        return "?"
+    match = re.search(r"^ff_repair: (\d+) moves in all", text, re.M)
+    if not match:
+        notes.append("ERROR: the flip-flop repair report has no closing line")
+        return "?"
+    return match.group(1)
 
 
 def read_hold(log, notes):
@@ -89,10 +107,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--allow-fail", default="0")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--need-repair", action="store_true")
     parser.add_argument("seeds", nargs="+")
     args = parser.parse_args()
 
-    seeds = [read_seed(Path(folder)) for folder in args.seeds]
+    seeds = [read_seed(Path(folder), args.need_repair) for folder in args.seeds]
     lines = ["# Place and route summary", ""]
     if args.allow_fail == "1":
         lines += ["Exploratory run: --timing-allow-fail was on, so this run cannot release.", ""]
@@ -115,6 +134,9 @@ def main():
         hold = "unknown" if seed["hold"] is None else str(seed["hold"])
         lines.append(f"| {seed['name']} | {seed['status']} | {seed['time']} | {hold} | "
                      f"{'met' if seed['ok'] else 'not met'} |")
+    if args.need_repair:
+        lines += ["", "Flip-flops moved before routing: " +
+                  ", ".join(f"{s['name']} {s['moved']}" for s in seeds)]
     lines += ["", "| Resource | Used | Available |", "|---|---|---|"]
     first = seeds[0]
     for bel, (used, available) in first["bels"].items():
