@@ -173,8 +173,14 @@ when the lane's own area had none.
 
 ``pnr/ff_repair.py`` runs inside nextpnr-ecp5 after placement
 (``--pre-route``). For every flip-flop fed through its slice's M input, so
-not paired with the LUT that drives it, it takes the median of the cells on
-its nets of up to 16 loads (the clock left out). A flip-flop more than 8
+not paired with the LUT that drives it, it takes the median of its
+same-clock connections: the driver of each input (data, enable, reset) and
+every load of its output. The clock, the constant nets and cells of another
+clock (clock crossings) do not pull. A first form that took every cell on
+the flip-flop's nets of up to 16 loads, whatever their clock, moved
+register-bus flip-flops towards the other domain and cost seed 1 of the
+trial 20 MHz of eth (105.8 MHz); its figures are in the thirty-second run's
+record. A flip-flop more than 8
 tiles from that median moves to the free flip-flop site nearest it that
 nextpnr's slice test accepts, searched ring by ring and never further than
 it already is; three passes are made, since a move shifts its neighbours'

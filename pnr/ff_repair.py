@@ -20,7 +20,6 @@
 import os
 
 LIMIT = int(os.environ.get("FF_REPAIR_LIMIT", "8"))  # tiles from the median before a move
-FANOUT_CAP = 16    # an output with more loads than this does not pull
 PASSES = 3
 # A planted fault for the script's own check: moves skip nextpnr's slice test.
 FAULT_NO_TEST = os.environ.get("FF_REPAIR_FAULT") == "no-slice-test"
@@ -67,9 +66,9 @@ def clock_of(cell):
 
 def pull_points(cell, locate):
     """Where the flip-flop's same-clock connections end: the driver of each
-    input net (data, enable, reset) and the loads of its output, up to
-    FANOUT_CAP of them. A flip-flop of another clock at the far end is a
-    clock crossing, which does not pull, and neither do the constant nets."""
+    input net (data, enable, reset) and every load of its output. A
+    flip-flop of another clock at the far end is a clock crossing, which
+    does not pull, and neither do the constant nets."""
     own_clock = clock_of(cell)
     points = []
     for port_name, port in cell.ports:
@@ -77,8 +76,6 @@ def pull_points(cell, locate):
         if port_name == "CLK" or net is None or net.name.startswith("$PACKER_"):
             continue
         if port_name == "Q":
-            if len(net.users) > FANOUT_CAP:
-                continue
             # the bindings' iterators work only in plain loops
             ends = []
             for user in net.users:
