@@ -244,8 +244,12 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
           lost      <= 1'b0;
           loss_time <= LOSS_START;
         end
-        if (dec_realign || dec_skip) begin
-          tail_valid  <= 1'b1;
+        // The tail's fields are read only while tail_valid is set, and no
+        // entry is decoded while it is, so they are loaded at every decode
+        // and only the valid flag waits for the decision. Their enables are
+        // then one gate from the decode instead of behind the step classes.
+        if (dec_realign || dec_skip) tail_valid <= 1'b1;
+        if (decode) begin
           tail_x      <= dec_value;
           tail_resync <= dec_realign;
           if (dec_realign) tail_span <= (!fresh && (dec_none || dec_short)) ? dec_before[7:0] : 8'd255;
@@ -270,7 +274,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // or an idle jump, never both.
   always_ff @(posedge clk) begin
     fresh <= rst || (fresh && !(op_take && dec_realign));
-    if (!rst && op_take && (dec_realign || dec_skip))
+    if (!rst && op_take && decode)
       tail_mark <= mark_t'({dec_skip, dec_realign && (fresh || !dec_none)});
   end
 

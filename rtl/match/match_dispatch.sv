@@ -40,13 +40,26 @@ module match_dispatch import trg_pkg::*, match_pkg::*; (
     end
   end
 
+  // The engines' copy of the job's regions and the crossbar's post are two
+  // kept registers, each placed towards its own loads; as one register its
+  // flip-flops sat by the crossbar and reached the engines across the die.
+  match_job_t                job_rest;
+  logic [N_REGIONS-1:0]      job_regions;
+
+  reg_copy #(.W(N_REGIONS)) engine_regions (.clk(clk), .d(in_job.regions), .q(job_regions));
+  reg_copy #(.W(N_REGIONS)) post_regions_copy (.clk(clk), .d(in_job.regions), .q(post_regions));
+
+  always_comb begin
+    job         = job_rest;
+    job.regions = job_regions;
+  end
+
   always_ff @(posedge clk) begin
-    start <= (rst || !in_valid) ? '0 : pick;
-    job   <= in_job;
+    start    <= (rst || !in_valid) ? '0 : pick;
+    job_rest <= in_job;
 
     post_valid   <= !rst && in_valid && |pick;
     post_engine  <= pick_engine;
-    post_regions <= in_job.regions;
     post_entry   <= {in_job.bx, pick_gen + 3'd1};
 
     for (int e = 0; e < N_ENGINES; e++) begin
