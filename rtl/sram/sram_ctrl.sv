@@ -398,6 +398,20 @@ module sram_ctrl (
 
   reg_copy #(.W(2)) fits_copy (.clk(clk_sram), .d({fits_full, fits_header}), .q({decide_full, decide_header}));
 
+  // The reduced header's data select reads a copy of its own, loaded as the
+  // judgement is and kept inverted, so that synthesis cannot merge it with
+  // the judgement: as one flip-flop it sat by the writer and reached the
+  // CRC part's logic across the die.
+  logic reduce_header;
+
+  reg_copy #(.W(1)) reduce_copy (.clk(clk_sram), .d(in_judged ? reduce_header : !fits_full_now), .q(reduce_header));
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sram)
+    if (checks_on && reduce_header !== !fits_full)
+      $error("reduced-header select differs from the judgement");
+`endif
+
   // {wants, discards} of a head word. The writer wants exactly the words it
   // does not discard, except a header whose judgement is not yet settled,
   // which waits.
@@ -446,7 +460,7 @@ module sram_ctrl (
   always_comb begin
     wr_data    = in_data;
     wr_is_last = 1'b0;
-    if (wr_state == WR_IDLE && !fits_full) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
+    if (wr_state == WR_IDLE && reduce_header) wr_data = {in_data[31:24], in_data[23:16] | 8'h09, 16'd5};
     wr_word = wr_data;
     if (in_last && (wr_state == WR_FULL || wr_state == WR_SKIP)) begin
       wr_word    = {in_data[31:16], 16'h0};
