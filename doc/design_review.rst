@@ -317,11 +317,12 @@ it.
        round, the floorplan and per-engine copies of the crossbar's buffer
        heads the eleventh places at 75 % and routes every seed, with every
        clock but the track clock missed (see its record). The runs up to the
-       thirty-first place at 78-79 % and route every seed. In the
-       twenty-seventh (d6901fe) seed 2 meets every clock with no hold
-       violation; in the thirty-first (751a07e) the committed seed misses
-       only hitl, by 0.57 ns, so the release rule is not met (see their
-       records)
+       thirty-fourth place at 78-79 % and route every seed. With the
+       flip-flop repair before routing, the committed seed meets every
+       clock in the thirty-third run (17c5619) and no other seed does; in
+       the release run (4575770, thirty-fourth) seed 4 meets every clock
+       and the committed seed misses three by 0.002 to 0.07 ns, so the
+       release rule is not met (see their records)
    * - R12
      - A marked range leaves a bank only when its age reaches 256 to 2,047
        crossings. An idle jump or a realignment that moves the completion
