@@ -38,9 +38,10 @@ what is missing, runs synthesis in the background and the other targets of
 `make ci` three at a time, and closes with a count of passed and failed
 targets. At commit fcb285b it took 10.3 minutes (617 s, from the clone to the
 last line) on 15 cores from a clean clone with an empty HOME, alone on the
-machine (33 targets, all passed). At 17c5619, with `ff-repair-check` added,
-34 targets passed from a clean clone with an empty HOME in about 14 minutes,
-beside a four-seed place and route (not timed alone):
+machine (33 targets, all passed). At 28bac24, with `ff-repair-check` added,
+34 targets passed in 13.6 minutes (816 s, from the clone to the last
+line) from a clean clone with an empty HOME, alone on the
+machine:
 
 | Target | What it checks |
 |---|---|
