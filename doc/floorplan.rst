@@ -29,20 +29,26 @@ Lanes are taken in the order of their pins from the top of their edge (left
 7, 6, 5, 4, 3, 2, 1, 0 and right 15 down to 8), so that the two lanes whose
 pins are highest get the highest rows.
 
-=========  ==================  ==============================  ==============================
-Row        Front (left/right)  Back, left side                  Back, right side
-=========  ==================  ==============================  ==============================
-22         lanes 7-4 / 15-12   lanes 7, 6 (sites 8-21)          lanes 15, 14 (sites 30-43)
-46         lanes 3-0 / 11-8    lanes 5, 4 (sites 8-21)          lanes 13, 12 (sites 30-43)
-70         none                lanes 3, 2 (sites 0-13)          lanes 11, 10 (sites 38-51)
-82         none                lanes 1, 0 (sites 0-13)          lanes 9, 8 (sites 38-51)
-=========  ==================  ==============================  ==============================
+=========  ==============================  ==============================  ==============================
+Row        Front (left / right)            Back, left side                  Back, right side
+=========  ==============================  ==============================  ==============================
+22         lanes 7, 6 / 15-12              lanes 7, 6 (sites 8-21)          lanes 15, 14 (sites 30-43)
+46         lanes 3-0 and 5, 4 / 11-8       lanes 5, 4 (sites 12-25)         lanes 13, 12 (sites 30-43)
+70         none                            lanes 3, 2 (sites 0-13)          lanes 11, 10 (sites 38-51)
+82         none                            lanes 1, 0 (sites 0-13)          lanes 9, 8 (sites 38-51)
+=========  ==============================  ==============================  ==============================
 
-The front of a left lane takes sites 0-7 of its row and of a right lane
-sites 44-51. The free sites are 22-29 of rows 22 and 46 and 14-37 of rows 70
-and 82, 64 in all, for the 32 blocks of the event builder, the register
-blocks and the SRAM controller. The crossbar, the engines and the readout
-units have no fixed sites.
+The front of a right lane takes two of sites 44-51 of its row. The fronts
+of left lanes 7 and 6 take sites 0-3 of row 22, those of lanes 3 to 0 sites
+0-7 of row 46, and those of lanes 5 and 4 sites 8-11 of row 46. Lanes 5 and
+4 have their pins at tile row 35, between rows 22 and 46; up to the
+thirty-fourth run their fronts sat on row 22 and their backs on row 46, and
+lane 4's receiver, spread between the two, set the worst hitl path on
+three of that run's four seeds. Since the thirty-fifth run both lanes have front
+and back on row 46. The free sites are 4-7 and 22-29 of row 22, 26-29 of
+row 46 and 14-37 of rows 70 and 82, 64 in all, for the 32 blocks of the
+event builder, the register blocks and the SRAM controller. The crossbar,
+the engines and the readout units have no fixed sites.
 
 Readout blocks
 --------------

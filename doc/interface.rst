@@ -215,7 +215,8 @@ register bus, far from most of them. The MAC's registers and the request
 handler's own do the same, from a copy of the address that the bus takes a
 cycle after the access. The SRAM controller and the MAC register the access
 where it arrives and decode it a cycle later, so they answer a cycle later
-still. The out block takes one cycle more. It registers the
+still, and so does the match domain's block, whose bus copy of the access
+is shared with the event builder's registers. The out block takes one cycle more. It registers the
 access with its address split into pages, decodes it from those flags a cycle
 later and answers in the cycle after that. An access takes about 20 eth
 cycles, a read of a counter kept in a RAM 6 to 8 cycles of its domain more,

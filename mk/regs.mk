@@ -29,7 +29,7 @@ regs-unit:
 # each alone, one seed each side by side.
 REGS_OOC  := $(BUILD)/regs_ooc
 REGS_PNR  := timeout 900 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static
-REGS_BASE := $(REGS_OOC)/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_pulse.sv rtl/common/reg_copy.sv \
+REGS_BASE := $(REGS_OOC)/cells_stub.sv rtl/pkg/trg_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_pulse.sv rtl/common/reg_copy.sv rtl/common/reg_port.sv \
              rtl/match/match_pkg.sv rtl/regs/reg_pkg.sv rtl/regs/reg_ebr512x36.sv rtl/regs/reg_counter_ram.sv
 
 .PHONY: regs-ooc

@@ -23,6 +23,15 @@ READOUT = {
 LEFT = [7, 6, 5, 4, 3, 2, 1, 0]
 RIGHT = [15, 14, 13, 12, 11, 10, 9, 8]
 
+# Front (row, first site) of each left lane. The pins of lanes 5 and 4 sit at
+# tile row 35, nearer row 46 than row 22, where their backs are too: with
+# their fronts on row 22 lane 4's receiver spread from row 22 to row 44 and
+# set the hitl clock's worst path on seeds 1 to 3 of the thirty-fourth run.
+LEFT_FRONT = {7: (22, 0), 6: (22, 2), 5: (46, 8), 4: (46, 10),
+              3: (46, 0), 2: (46, 2), 1: (46, 4), 0: (46, 6)}
+# first back site of each left pair (lanes 7-6, 5-4, 3-2, 1-0)
+LEFT_BACK_FIRST = [8, 12, 0, 0]
+
 
 def sites_by_row(bels):
     """Block RAM sites of each row, left to right, from (x, y, bel) triples."""
@@ -37,15 +46,14 @@ def lane_sites(rows):
     if any(len(rows.get(y, [])) != 52 for y in ROWS):
         raise RuntimeError("floorplan: expected 52 block RAM sites in rows %s" % ROWS)
     plan = {}
-    for i, lane in enumerate(LEFT):
-        first = 2 * (i % 4)
-        plan[(lane, "front")] = rows[ROWS[i // 4]][first:first + FRONT_BLOCKS]
+    for lane, (row, first) in LEFT_FRONT.items():
+        plan[(lane, "front")] = rows[row][first:first + FRONT_BLOCKS]
     for i, lane in enumerate(RIGHT):
         last = 51 - 2 * (i % 4)
         plan[(lane, "front")] = rows[ROWS[i // 4]][last - 1:last + 1]
     for i, lane in enumerate(LEFT):
         pair, side = divmod(i, 2)
-        first = (8 if pair < 2 else 0) + BACK_BLOCKS * side
+        first = LEFT_BACK_FIRST[pair] + BACK_BLOCKS * side
         plan[(lane, "back")] = rows[ROWS[pair]][first:first + BACK_BLOCKS]
     for i, lane in enumerate(RIGHT):
         pair, side = divmod(i, 2)

@@ -60,12 +60,16 @@ module counter_bank #(
   // The counter to visit is chosen a cycle ahead from registers, a waiting
   // read first, in every third cycle. A word is then written back before it
   // can be picked again, so no choice has to look at the visits in flight.
+  // The choice does not look at the reset, which comes from the far end of
+  // the domain: in reset the scan stays on the first counter with nothing
+  // pending and nothing stored, and no write lands, so a visit made in reset
+  // writes back a zero in the first cycle after it.
   localparam logic [15:0] COUNTERS = 16'((17'd1 << COUNT) - 17'd1);
 
   always_comb begin
     choice       = read_waiting ? read_target : scan;
     choice_hot   = (read_waiting ? target_hot : scan_hot) & COUNTERS;
-    choice_valid = !rst && phase == 2'd0 && (target_ok || !read_waiting);
+    choice_valid = phase == 2'd0 && (target_ok || !read_waiting);
   end
 
   // The pick is also kept one-hot, and whether its word has been written,

@@ -42,14 +42,17 @@ module evb_record_buffer (
   // The match reset reaches the sram side's synchronizer through a copy of
   // its own beside the buffer, so the crossing starts here and not at the
   // far reset tree. The copy releases a match cycle late, which only holds
-  // the read side a cycle longer.
+  // the read side a cycle longer. The write side takes the copy too: the
+  // domain's reset flip-flop had been placed 95 columns away and reached the
+  // assembler's discard decision through the buffer's ready in 8.9 ns. The
+  // write side then refuses words for one more cycle after a match reset.
   logic write_side_rst, read_side_rst, sram_rst_here, rst_in_sram, match_rst_copy;
 
   reset_sync #(.STAGES(1)) match_copy (.clk(clk), .arst(rst), .rst(match_rst_copy));
   reset_sync #(.STAGES(3)) sync_sram_rst (.clk(clk), .arst(sram_rst), .rst(sram_rst_here));
   reset_sync #(.STAGES(3)) sync_match_rst (.clk(sram_clk), .arst(match_rst_copy), .rst(rst_in_sram));
 
-  assign write_side_rst = rst || sram_rst_here;
+  assign write_side_rst = match_rst_copy || sram_rst_here;
   assign read_side_rst  = sram_rst || rst_in_sram;
 
   logic [33:0] mem [1024];

@@ -7,10 +7,10 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
   input  logic        clk,
   input  logic        rst,
   input  logic        lock_rst,
-  input  logic        reg_stb,
-  input  logic        reg_we,
-  input  logic [15:0] reg_addr,
-  input  logic [31:0] reg_wdata,
+  input  logic        bus_stb,
+  input  logic        bus_we,
+  input  logic [15:0] bus_addr,
+  input  logic [31:0] bus_wdata,
   output logic        reg_ack,
   output logic [1:0]  reg_status,
   output logic [31:0] reg_rdata,
@@ -67,6 +67,18 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
 );
 
   localparam int TABLE_WAIT = 5;
+
+  // The bus copy of the access is shared with the event builder's registers
+  // and sits away from this block, so the access is registered here as it
+  // arrives and decoded a cycle later.
+  logic        reg_stb, reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+
+  reg_port port (
+    .clk(clk), .rst(rst), .stb(bus_stb), .we(bus_we), .addr(bus_addr), .wdata(bus_wdata),
+    .stb_q(reg_stb), .we_q(reg_we), .addr_q(reg_addr), .wdata_q(reg_wdata)
+  );
 
   // Engine budget in match cycles. A slot ending late in its arrival crossing
   // leaves 31 crossings (62 cycles) to the start of its output crossing. The

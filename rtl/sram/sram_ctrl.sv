@@ -92,6 +92,28 @@ module sram_ctrl (
 
   localparam logic [511:0] WORD_TAPS = word_taps();
 
+  // The register's part, the step of the CRC over a zero word, in the same
+  // flat form, 16 bits an output bit: from the bit-serial form abc had
+  // built the step eight LUTs deep.
+  function automatic logic [255:0] state_taps();
+    logic [255:0] taps;
+    logic [15:0]  column;
+    taps = '0;
+    for (int i = 0; i < 16; i++) begin
+      column = crc16_word(16'(1) << i, 32'h0);
+      for (int o = 0; o < 16; o++) taps[16 * o + i] = column[o];
+    end
+    return taps;
+  endfunction
+
+  localparam logic [255:0] STATE_TAPS = state_taps();
+
+  function automatic logic [15:0] state_part(input logic [15:0] state);
+    logic [15:0] part;
+    for (int o = 0; o < 16; o++) part[o] = ^(state & STATE_TAPS[16 * o +: 16]);
+    return part;
+  endfunction
+
   function automatic logic [15:0] word_part(input logic [31:0] word);
     logic [15:0] part;
     for (int o = 0; o < 16; o++) part[o] = ^(word & WORD_TAPS[32 * o +: 32]);
@@ -534,7 +556,7 @@ module sram_ctrl (
   logic        crc_start;
   logic [15:0] crc_step;
 
-  assign crc_step = (crc_start ? CRC_START_STEP : crc16_word(crc, 32'h0)) ^ crc_part;
+  assign crc_step = (crc_start ? CRC_START_STEP : state_part(crc)) ^ crc_part;
 
   always_ff @(posedge clk_sram) begin
     crc_pending <= wr_takes && !wr_is_last;

@@ -132,8 +132,8 @@ module tb_regs;
 
   reg_match_block match_block (
     .clk(clk[D_MATCH]), .rst(rst[D_MATCH]), .lock_rst(1'b0),
-    .reg_stb(match_stb), .reg_we(match_we), .reg_addr(match_addr),
-    .reg_wdata(match_wdata), .reg_ack(dom_ack[D_MATCH]), .reg_status(dom_status[D_MATCH]),
+    .bus_stb(match_stb), .bus_we(match_we), .bus_addr(match_addr),
+    .bus_wdata(match_wdata), .reg_ack(dom_ack[D_MATCH]), .reg_status(dom_status[D_MATCH]),
     .reg_rdata(dom_rdata[D_MATCH]),
     .status_async(15'h2A55), .master_bx, .master_synced, .xing_last, .reload_toggle,
     .marker_mismatches, .message_errors, .copy_mismatches,

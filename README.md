@@ -134,7 +134,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The hit path uses 16 more block RAMs for the 8b/10b decoder tables (176 of the device's 208, against 136 in the requirements' estimate).
 - The accept rules (assumption A8) gained a rule for the builder: an accept fewer than ten crossings after the one before comes at most 234 crossings after its crossing (review row R6). A full window at lag 240 loses its last two crossings, flagged reused.
 - Accepts before the first marker meet an unset master count and read other crossings than the model expects; the model does not refuse such cases (`rate_run` was moved so that its first marker falls in the lead-in).
-- Statistics: the lane word and frame counters, the link realignment counts (`REALIGNS`), PLL lock losses (`LOCK_LOSSES`) and lane errors (`LANE_ERRORS`) are tested in `regs-unit` only; no top-level case reads them against the model. Counters kept in block RAMs may lag their events by 64 cycles of their domain, and the link and match counters read 7 cycles after the access, one cycle inside the bridge's limit of 8. The builder's and the SRAM controller's counters sit in LUT RAM behind small pending counts, which assume events of one counter at least 10 (builder) and reads at least 6 cycles apart (SRAM controller, MAC); the bus keeps reads that far apart, and only a simulation check watches it. The statistics tick comes from wraps of the master count, not from decoded markers. `STATUS` bit "eth in reset" can never read 1, because the bus lives in the eth domain.
+- Statistics: the lane word and frame counters, the link realignment counts (`REALIGNS`), PLL lock losses (`LOCK_LOSSES`) and lane errors (`LANE_ERRORS`) are tested in `regs-unit` only; no top-level case reads them against the model. Counters kept in block RAMs may lag their events by 64 cycles of their domain, the link counters read 7 cycles after the access and the match block's 8 (it registers the access where it arrives, one cycle more than before), against the bridge's wait of 16 cycles and the 8 that `regs-unit` allows its direct accesses to the match block. The builder's and the SRAM controller's counters sit in LUT RAM behind small pending counts, which assume events of one counter at least 10 (builder) and reads at least 6 cycles apart (SRAM controller, MAC); the bus keeps reads that far apart, and only a simulation check watches it. The statistics tick comes from wraps of the master count, not from decoded markers. `STATUS` bit "eth in reset" can never read 1, because the bus lives in the eth domain.
 - SRAM interface: the read-data hold margin is 0.33 ns on assumed buffer and board delays, and no input delay is used; the bank 8 address route has 2.07 ns in the budget but was not read from a routed design; the SRAM figures come from a data sheet of a 9-Mbit part of the same family. A read with a parity error is counted and sent as read, and a corrupted length in a header read back is trusted.
 - The testbench's SRAM model adds the 3.8 ns round trip of the budget's assumed buffer and board delays to its output times on one shared data net, and refuses bursts. The PHY model passes frames while `eth_rst_n` is low (the board holds the PHY in reset for 10.5 ms).
 - MAC: the UDP checksum of received datagrams is not checked, a request that arrives while the request handler is busy and a second ARP request while a reply waits are dropped (the host repeats), and the eth_rx address copy assumes register writes a few cycles apart.
