@@ -643,11 +643,26 @@ module sram_ctrl (
 
   always_ff @(posedge clk_sram) begin
     read_ready <= issue_read ? gap_if_read && room_if_read : gap_if_idle && room_if_idle;
-    buffer_room <= buffer_slot && !buffer_rst && !rewind_now && !rewound && !rst;
+    buffer_room <= buffer_slot && !buffer_rst && !rewind_now && !rewound && !rst
+                   && !rewind_request && !rewind_pending;
     last_write  <= issue_write;
   end
 
-  assign read_wanted = read_ready && buffer_room && !rewind_pending && !rst;
+  // buffer_room also holds that no rewind waits in its cycle: outside a
+  // reset and a rewind, the wait starts from a request or goes on. Taken
+  // into the register, this leaves the read decision one LUT shallower
+  // (the controller alone had missed 160 MHz on it by five LUT levels).
+  assign read_wanted = read_ready && buffer_room && !rst;
+
+`ifndef SYNTHESIS
+  logic room_direct;
+
+  always @(posedge clk_sram) begin
+    room_direct <= buffer_slot && !buffer_rst && !rewind_now && !rewound && !rst;
+    if (checks_on && buffer_room !== (room_direct && !rewind_pending))
+      $error("registered read room differs from its direct form");
+  end
+`endif
   assign issue_read  = read_wanted && !write_waiting && !last_write;
 
   assign take_word  = rd_valid && !rewind_pending && !buffer_rst;
