@@ -325,6 +325,26 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
   assign is_write      = reg_stb && reg_we;
   assign is_table_data = reg_stb && reg_addr == 16'h0312;
 
+  // A setting's write is decoded into a one-hot select register and lands a
+  // cycle after the access, so each setting's enable comes straight from a
+  // flip-flop: the settings sit by the units they drive, across the die,
+  // and the address decode in front of their enables had missed the match
+  // clock on two seeds of the thirty-fifth run. The next access comes many
+  // cycles later, after the bridge's handshake.
+  logic [13:0] write_sel;
+  logic [16:0] write_word;
+
+  always_ff @(posedge clk) begin
+    write_word <= reg_wdata[16:0];
+    write_sel  <= '0;
+    if (is_write && !is_table_data)
+      write_sel <= {reg_addr == 16'h0311, reg_addr == 16'h0310, reg_addr == 16'h0309,
+                    reg_addr == 16'h0308, reg_addr == 16'h0307, reg_addr == 16'h0306,
+                    reg_addr == 16'h0305, reg_addr == 16'h0304, reg_addr == 16'h0303,
+                    reg_addr == 16'h0302, reg_addr == 16'h0301, reg_addr == 16'h0300,
+                    reg_addr == 16'h0100, reg_addr == 16'h0018};
+  end
+
   always_ff @(posedge clk) begin
     reg_ack     <= 1'b0;
     reg_status  <= ST_DONE;
@@ -371,30 +391,34 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
       if (reg_we) reg_ack <= owned(reg_addr);
       else if (owned(reg_addr) && !is_counter(reg_addr)) read_pending <= 1'b1;
 
-      // settings, and read-only registers refuse a write
+      // read-only registers refuse a write; the settings are written a
+      // cycle later, below
       if (reg_we)
         case (reg_addr)
-          16'h0018: accept_rules <= reg_wdata[12:0];
-          16'h0100: mask <= reg_wdata[16:0];
-          16'h0300: settings.ku <= reg_wdata[9:0];
-          16'h0301: settings.hwv <= reg_wdata[4:0];
-          16'h0302: settings.hwa <= reg_wdata[1:0];
-          16'h0303: settings.t0 <= reg_wdata[11:0];
-          16'h0304: begin
-            rcut  <= reg_wdata[11:0];
-            stale <= 4'hF;
-          end
-          16'h0305: settings.vote_min <= reg_wdata[3:0];
-          16'h0306: settings.slow_k1 <= reg_wdata[15:0];
-          16'h0307: settings.slow_k2 <= reg_wdata[15:0];
-          16'h0308: settings.budget <= reg_wdata[6:0];
-          16'h0309: settings.builder_gap <= reg_wdata[3:0];
-          16'h0310: table_select <= reg_wdata[2:0];
-          16'h0311: table_address <= reg_wdata[15:0];
-          16'h0102: ;
+          16'h0018, 16'h0100, 16'h0102, 16'h0300, 16'h0301, 16'h0302, 16'h0303, 16'h0304,
+          16'h0305, 16'h0306, 16'h0307, 16'h0308, 16'h0309, 16'h0310, 16'h0311: ;
           default: if (owned(reg_addr)) reg_status <= ST_READ_ONLY;
         endcase
     end
+
+    // settings, from the registered one-hot write select
+    if (write_sel[0])  accept_rules         <= write_word[12:0];
+    if (write_sel[1])  mask                 <= write_word[16:0];
+    if (write_sel[2])  settings.ku          <= write_word[9:0];
+    if (write_sel[3])  settings.hwv         <= write_word[4:0];
+    if (write_sel[4])  settings.hwa         <= write_word[1:0];
+    if (write_sel[5])  settings.t0          <= write_word[11:0];
+    if (write_sel[6]) begin
+      rcut  <= write_word[11:0];
+      stale <= 4'hF;
+    end
+    if (write_sel[7])  settings.vote_min    <= write_word[3:0];
+    if (write_sel[8])  settings.slow_k1     <= write_word[15:0];
+    if (write_sel[9])  settings.slow_k2     <= write_word[15:0];
+    if (write_sel[10]) settings.budget      <= write_word[6:0];
+    if (write_sel[11]) settings.builder_gap <= write_word[3:0];
+    if (write_sel[12]) table_select         <= write_word[2:0];
+    if (write_sel[13]) table_address        <= write_word[15:0];
 
     if (read_pending) begin
       read_pending <= 1'b0;

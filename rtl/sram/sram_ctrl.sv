@@ -309,8 +309,16 @@ module sram_ctrl (
   logic        write_slot;
 
   // A write may follow a write or an idle cycle, a read a read or an idle
-  // cycle (the read side keeps its own record of the last write).
-  assign write_slot = !rst && !last_read;
+  // cycle (the read side keeps its own record of the last write). The slot
+  // reads a copy of the controller's reset of its own, equal to it, kept
+  // apart by synthesis: the controller's copy reaches every part of it, and
+  // its net into the write decision had taken 4.7 ns on seed 1 of the
+  // thirty-fifth run (and 4.6 ns on seed 3 of the thirty-third).
+  logic slot_rst;
+
+  reset_sync #(.STAGES(1)) slot_reset (.clk(clk_sram), .arst(sram_rst), .rst(slot_rst));
+
+  assign write_slot = !slot_rst && !last_read;
 
   // ---------------------------------------------------------------- writer
 

@@ -51,7 +51,6 @@ module top_link_guard (
       div_rst  <= 1'b0;
       hold     <= 1'b1;
       clock_ok <= 1'b0;
-      realigns <= '0;
     end else begin
       timer <= timer + 5'd1;
       if (beat != beat_before) quiet <= '0;
@@ -113,7 +112,6 @@ module top_link_guard (
           if (timer == 5'd31) begin
             hold     <= 1'b0;
             clock_ok <= 1'b1;
-            realigns <= (realigns == 16'hFFFF) ? realigns : realigns + 16'd1;
             state    <= RUN;
           end
         end
@@ -128,6 +126,20 @@ module top_link_guard (
         end
       endcase
     end
+  end
+
+  // Completed realignments, counted a cycle after the link is released
+  // from a registered pulse and a registered saturation flag (a sequence
+  // takes over 60 cycles, so the flag is current at every pulse). The count
+  // sits by the register block, and its enable had been formed from the
+  // state, the timer and the request across the die.
+  logic settled, realigns_full;
+
+  always_ff @(posedge clk) begin
+    settled       <= !lock_rst && !(realign && state != WAIT) && state == SETTLE && timer == 5'd31;
+    realigns_full <= realigns == 16'hFFFF;
+    if (lock_rst)                       realigns <= '0;
+    else if (settled && !realigns_full) realigns <= realigns + 16'd1;
   end
 
 endmodule
