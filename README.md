@@ -90,43 +90,43 @@ Each figure names the commit it was made at and the record that holds it.
 | Every primitive exactly 32 crossings after its track at the pins, bit-exact against the model | all 24 CI cases pass, latency 32..32 in every case, timed-out primitives only where the model allows them; `b2_backtoback` (1,000 tracks back to back) passes in `make tb-full` | fbf572d, 7310921 | `make tb`, `make tb-full` |
 | Event records bit for bit against the model at the top level, over UDP through the SRAM ring | the ten readout cases pass: accepts at lags 1 to 240 and across the wrap, failed checks, late and duplicate accepts, a record cut at 360 words, a ring of 2^10 words filled and drained with header-only and dropped records, lost and corrupt frames both ways, a repeated register request, the PHY clock 100 ppm off | fbf572d | `make tb`, `doc/design_review.rst` |
 | Accepts at 100 kHz with the host draining at line rate, full length | 40 records of 58 words, every one equal to the model's, no retransmission | ac5ad66 | `runs/readout.md` |
-| The host stops until the full ring is full, and every record arrives | `rate_stall` passes: 524,285 words written, 2,185 records received once each, in order and equal to the model's, header-only and dropped records where the model puts them, 918 duplicates dropped by the host, 1,810 s; passes again in the release runs with the SRAM writer's later header judgement (2,199 records at 4575770) | 7892a69, d6901fe, 751a07e, 4575770 | `runs/readout.md`, `runs/pnr_thirtyfourth/record.md` |
+| The host stops until the full ring is full, and every record arrives | `rate_stall` passes: 524,285 words written, 2,185 records received once each, in order and equal to the model's, header-only and dropped records where the model puts them, 918 duplicates dropped by the host, 1,810 s; passes again in the release runs with the SRAM writer's later header judgement (2,199 records at 4575770; 2,185 received at 5f6e906) | 7892a69, d6901fe, 751a07e, 4575770, 5f6e906 | `runs/readout.md`, `runs/pnr_thirtysixth/record.md` |
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
-| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on seed 4 of the release run, but not on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770 | `doc/design_review.rst` |
+| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on seed 4 of the thirty-fourth, but never on two seeds of one run (the release run at 5f6e906 misses one clock on seeds 1 and 2), and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, 5f6e906 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
-| Testbench line coverage of the RTL | 92.1 % (3,687 of 4,005 lines, Verilator, 24 cases) | 4575770 | `make tb-cov`, `runs/pnr_thirtyfourth/record.md` |
-| No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round; again in the release run | a63816a, 4b9d789, 751a07e | `make tb-4state` |
-| Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release runs (495 s, 535 s) | 7a52a6d, 751a07e, 4575770 | `runs/netlist_smoke.md`, `runs/pnr_thirtyfourth/record.md` |
+| Testbench line coverage of the RTL | 91.9 % (3,706 of 4,033 lines, Verilator, 24 cases) | 5f6e906 | `make tb-cov`, `runs/pnr_thirtysixth/record.md` |
+| No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round; again in the release runs | a63816a, 4b9d789, 751a07e, 5f6e906 | `make tb-4state` |
+| Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release runs (495 s, 535 s, 1,020 s on a shared machine) | 7a52a6d, 751a07e, 4575770, 5f6e906 | `runs/netlist_smoke.md`, `runs/pnr_thirtyfourth/record.md` |
 | Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.2 / 112.2 / 112.7 MHz on seeds 1-3 after the merges were built as LUT chains (111.9 / 113.9 / 116.9 before); engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351, 9a49412 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
-| Lane receiver, bank, builder, MAC, crossbar, engine, out path and register bus timed alone at a third above their clocks | their targets pass again in the release run at 4575770; figures of the release run at 751a07e: lane receiver 195.0 MHz of 160, bank 108.0 MHz of 107, builder 113.1 / 109.6 MHz of 107, MAC 178.8 / 182.6 MHz (eth) and 189.2 / 201.4 MHz (eth_rx) of 167, crossbar and engine 107 MHz on three seeds each, out path 173.3 / 172.4 MHz (out) and 164.6 / 160.1 MHz (track) of 160, register bus eth side 176.0 MHz of 167, link register block 242.9 / 220.7 of 160, match register block 151.8 / 150.9 of 107 | 751a07e | `make full`, `runs/pnr_thirtyfirst/record.md`, `runs/ooc_hit.md`, `runs/ooc_out.md`, `runs/ooc_regs.md`, `runs/ooc_eth.md` |
+| Lane receiver, bank, builder, MAC, crossbar, engine, out path and register bus timed alone at a third above their clocks | their targets pass again in the release runs at 4575770 and 5f6e906; figures of the release run at 751a07e: lane receiver 195.0 MHz of 160, bank 108.0 MHz of 107, builder 113.1 / 109.6 MHz of 107, MAC 178.8 / 182.6 MHz (eth) and 189.2 / 201.4 MHz (eth_rx) of 167, crossbar and engine 107 MHz on three seeds each, out path 173.3 / 172.4 MHz (out) and 164.6 / 160.1 MHz (track) of 160, register bus eth side 176.0 MHz of 167, link register block 242.9 / 220.7 of 160, match register block 151.8 / 150.9 of 107 | 751a07e | `make full`, `runs/pnr_thirtyfirst/record.md`, `runs/ooc_hit.md`, `runs/ooc_out.md`, `runs/ooc_regs.md`, `runs/ooc_eth.md` |
 | Every port on the frozen pinout with its I/O standard | 109 ports on 138 balls, checked against the package database and by nextpnr; every SRAM and PHY pin now driven by its unit | 2479a71, fbf572d | `make pins-check`, `make pack` |
 | Readout protocol model-checked before its RTL | two Murphi models pass in 9 s and under 1 s, and fail on a seeded bug; each of their decisions is a test of the model and of `sram-unit` | 2479a71 | `runs/model_check.md` |
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing; the busiest lane reaches its link capacity at 0.13 | 1aaac6c, 8ca14ca | `runs/physics.md` |
 | Planted bugs caught | 7 of 7 (one in the pinout, one in each readout unit) | 7892a69 | `tests/planted/bugs.tsv` |
 | Every clock met on the committed seed and one other, hold too, no allow-fail, all four seeds reported, for the design without the readout units | seeds 1, 2 and 4 meet every clock (match 89.6-92.8 MHz, hitl 129.8-135.5, hitr 129.2-139.7, track 131.7-151.3, out 139.9-153.3) with no hold violation; seed 3 misses the match clock at 77.5 MHz; 69 % of the logic cells; the bitstream packs | b287441 | `runs/pnr_eighth/record.md` |
-| Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs, nor of runs 17 to 34; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441, 4575770 | `runs/hold_check.md`, `runs/pnr_thirtyfourth/record.md` |
-| Clock crossings bounded in the routed delays, every endpoint | every endpoint of every seed within its crossing's bound in runs 24 to 34, after the primitive log and the record buffer took their own copies of the match reset (the match reset had reached their synchronizers in 8.41 and 8.33 ns of 8.33 on one seed of runs 21 and 23) | d6901fe, 4575770 | `runs/cdc_check.md`, `runs/pnr_thirtyfourth/record.md` |
+| SRAM controller timed alone at a third above its clock | 163.1 and 163.5 MHz of 160 (seeds 1 and 2; the sram side), eth side 207.9 and 223.9 MHz of 167 | 5f6e906 | `runs/pnr_thirtysixth/record.md` |
+| Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs, nor of runs 17 to 36; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441, 4575770 | `runs/hold_check.md`, `runs/pnr_thirtyfourth/record.md` |
+| Clock crossings bounded in the routed delays, every endpoint | every endpoint of every seed within its crossing's bound in runs 24 to 36, after the primitive log and the record buffer took their own copies of the match reset (the match reset had reached their synchronizers in 8.41 and 8.33 ns of 8.33 on one seed of runs 21 and 23) | d6901fe, 4575770 | `runs/cdc_check.md`, `runs/pnr_thirtyfourth/record.md` |
 
 ### Open
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the thirty-third run (17c5619) the committed seed 1 met every clock with no hold violation (match 81.4 MHz of 80, sram 125.1, hitl 130.0, hitr 140.6, trk 131.3, out 124.1 of 120, eth 138.4 and eth_rx 136.7 of 125), and no other seed did (sram, hitl, eth_rx). In the release run (4575770, thirty-fourth) seed 4 meets every clock and the committed seed misses match by 0.07 ns, eth by 0.015 ns and sram by 0.002 ns; seed 3 misses only eth (0.15 ns). The flip-flop repair before routing (from the thirty-second run) took hitl on the committed seed from 112.3 to 124-132 MHz. | 17c5619, 4575770 | `runs/pnr_thirtythird/record.md`, `runs/pnr_thirtyfourth/record.md`, `runs/pnr_thirtysecond/record.md`, earlier runs in `runs/` |
+| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at 5f6e906 (thirty-sixth) no seed meets every clock: the committed seed misses only trk (115.1 MHz of 120; match 85.7, sram 129.0, hitl 141.0, hitr 133.9, out 132.9, eth 130.5, eth_rx 126.5), seed 2 only trk (118.3), seeds 3 and 4 match (79.3, 76.1). sram, hitl, eth and eth_rx met on every seed of that run. Seeds that met every clock: seed 1 of the thirty-third run (17c5619) and seed 4 of the thirty-fourth (4575770). | 5f6e906, 17c5619, 4575770 | `runs/pnr_thirtysixth/record.md`, `runs/pnr_thirtyfifth/record.md`, `runs/pnr_thirtythird/record.md`, `runs/pnr_thirtyfourth/record.md`, earlier runs in `runs/` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
-| SRAM controller timed alone at a third above its clock | 153.4 and 159.0 MHz of 160 in the release run (read-gap decision and CRC step); at 9bb6756, after the no-read-in-flight flag was registered, 166.6 and 168.9 (the rewind decision had missed by 0.08 ns at 751a07e) | 4575770, 9bb6756 | `runs/pnr_thirtyfourth/record.md` |
-| Release run of `make full` from a clean checkout | run at 4575770 (3,027 s, `make -k -j5 full`): every simulation, model, netlist, coverage, clock-crossing and unit timing target passes except `sram-ooc` (above); `pnr` and `bitstream` fail because the committed seed misses three clocks. The release runs at 751a07e and d6901fe are recorded too. | 4575770 | `runs/pnr_thirtyfourth/record.md`, `runs/pnr_thirtyfirst/record.md` |
+| Release run of `make full` from a clean checkout | run at 5f6e906 (5,928 s, `make -k -j5 full`): every simulation, model, netlist, coverage, clock-crossing and unit timing target passes, `sram-ooc` too (163.1 and 163.5 MHz of 160); `pnr` and `bitstream` fail because no seed meets every clock. The release runs at 4575770, 751a07e and d6901fe are recorded too. | 5f6e906 | `runs/pnr_thirtysixth/record.md`, `runs/pnr_thirtyfourth/record.md`, `runs/pnr_thirtyfirst/record.md` |
 
 ## Known issues
 
-- Timing of the whole board is not met by the release rule after twenty-three routed attempts with every unit in (eleventh to thirty-fourth runs, each recorded in `runs/`). The static placer left thousands of flip-flops far from every cell they connect to (3,216 more than 20 tiles away on the thirty-first run's committed seed, among them lane 4's word kind, the only hitl miss of that run); `pnr/ff_repair.py` now moves such flip-flops before routing, and the committed seed met every clock in the thirty-third run (17c5619), while in the release run (4575770) it misses match, eth and sram by 0.002 to 0.07 ns and only seed 4 meets every clock. Run-to-run variation from one small logic change is still the size of these margins. Left: lane 4's receiver (hitl on seeds 2 and 3), a domain-reset status LUT placed 45 tiles from its ends on the eth clock, the SRAM controller's issue decision between its head by the builder and its command register by the pins, and the receive MAC's spread on one seed.
+- Timing of the whole board is not met by the release rule after twenty-five routed attempts with every unit in (eleventh to thirty-sixth runs, each recorded in `runs/`). A seed met every clock in the thirty-third run (seed 1, 17c5619) and the thirty-fourth (seed 4, 4575770), never two in one run. In the release run at 5f6e906 the committed seed and seed 2 each miss only the track clock (0.35 and 0.13 ns: the out path's write hold into the track elastic buffer's write decision, and the track assembler's sequence compare, eight LUTs), and seeds 3 and 4 miss match (the builder's take into the sixteen banks' done flags across the die, 0.64 ns on seed 4). The floorplan change for lanes 5 and 4 (thirty-fifth run) took hitl from 116.9-130.3 to 125.9-141.0 MHz, and the SRAM and eth changes brought those clocks to pass on every seed of the last run; each change still moves other paths of every seed by about the margins being chased. Starting the builder's banks a cycle after the take changed one record flag in `r_stall` and was undone; per-bank copies of the take's inputs were not tried.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
-- The changes of runs 17 to 31 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.
+- The changes of runs 17 to 31 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the match register block one match cycle later than before and writes its settings a cycle after the access (the next access comes after the bridge's handshake, which only simulation shows), the link guards count a realignment a cycle after the link's release, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
 - The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository.
 - The crossbar's merges and offer choice are hand-instantiated LUT4 cells (modelled in `sim/cells/LUT4.sv`), and their cycle-by-cycle equality with the earlier crossbar was checked with a logger outside the repository. The floorplan fixes only the hit lanes' block RAMs; the engines, crossbar and readout units are placed freely, and in the eleventh run the engines sit at the top of the die, away from the crossbar.
-- Alone, the SRAM controller misses 160 MHz in the release run (153.4 and 159.0 MHz, the read-gap decision and the CRC step, paths this session did not change; it met with 166.6 and 168.9 at 9bb6756), and the out path's track clock met it by 0.13 ns on one seed in the release run at 751a07e.
+- Alone, the SRAM controller meets 160 MHz in the release run at 5f6e906 (163.1 and 163.5 MHz) after its read room and write slot changes; its figures moved from 153.4 and 159.0 MHz (4575770) to 138.3 and 154.0 (5da40e8, run outside the release flow, a different five-LUT path through the retransmit timer's clear) and 163.1 and 163.5 (5f6e906) between small changes, because several of its decisions are four to five LUTs deep at that clock. The out path's track clock met 160 MHz by 0.13 ns on one seed in the release run at 751a07e.
 - `rate_stall` passed only after two fixes it found in the board (review rows R9 and R10: a long lane loss made reads stale, and then returned a cluster from an entry written 4,096 crossings earlier) and one in the model (the sender's retransmit timer and the drain time at line rate). The model's sender times are nominal, so its duplicate count (922) is close to the board's (918), not equal, and the comparison does not depend on it. With records of 245 words every 130 crossings the builder fell behind its primitive log, which is why the case spaces them by 160; the builder assembles about one word a match cycle.
 - Beside the builder's reads the longest engine job took 40 of its 44 cycles in `evb-unit` (25 without). The cap limits the builder's requests, not their beats, and no test measures it on the whole matching path.
 - The builder finds the slowest lane over four cycles with seven crossings of margin, so a window held back by a slow lane may be read up to four crossings later than before; it compares oldest crossings directly when it picks between ready slots, and answers register reads four cycles after the access. The crossbar's return buffers take credits, and on the board the builder's return port is always ready, so synthesis removes the spare slice entry; the paths through the credit count were not timed alone.
