@@ -41,7 +41,9 @@ last line) on 15 cores from a clean clone with an empty HOME, alone on the
 machine (33 targets, all passed). At 28bac24, with `ff-repair-check` added,
 34 targets passed in 13.6 minutes (816 s, from the clone to the last
 line) from a clean clone with an empty HOME, alone on the
-machine:
+machine. At 5f6e906 the same 34 passed in 24 minutes (1,444 s, synthesis
+1,403 s of it), from a clean clone with an empty HOME, started while the
+last three minutes of a release run still used the machine:
 
 | Target | What it checks |
 |---|---|
