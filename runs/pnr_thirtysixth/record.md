@@ -60,7 +60,7 @@ the model's (918 duplicates dropped); the netlist smoke test passes
 
 ## Not done
 
-No fix followed within the session. The paths left are the track elastic
+No fix has followed yet. The paths left are the track elastic
 buffer's write decision and the track assembler's compare (trk), and the
 builder's take, whose sixteen bank loads need per-bank copies of the
 take's inputs, since starting the banks a cycle later changed a record flag
