@@ -2,10 +2,25 @@
 OUT_BUILD := $(BUILD)/out
 OUT_RTL   := $(shell cat rtl/pkg/files.f rtl/common/files.f rtl/out/files.f)
 
-CI_TARGETS   += out-lint out-unit
+CI_TARGETS   += out-lint out-unit write-hold-proof
 FULL_TARGETS += out-ooc
 
-.PHONY: out-lint out-unit out-ooc
+.PHONY: out-lint out-unit out-ooc write-hold-proof
+
+# The track write window's flag equals its count's zero test in every state,
+# proved by induction; a copy whose flag drops a cycle early must fail.
+WRITE_HOLD_PROOF = yosys -q -l $(OUT_BUILD)/write_hold_$(2).log -p "read_verilog -sv -formal $(1); \
+  prep -top trk_write_hold; async2sync; sat -tempinduct -prove-asserts -verify -set-init-zero -seq 1 -maxsteps 40"
+
+write-hold-proof: rtl/out/trk_write_hold.sv
+	mkdir -p $(OUT_BUILD)
+	$(call WRITE_HOLD_PROOF,rtl/out/trk_write_hold.sv,design)
+	grep -q 'Induction step proven' $(OUT_BUILD)/write_hold_design.log
+	sed "s/count\[3:1\] != 3'd0/count[3:2] != 2'd0/" rtl/out/trk_write_hold.sv > $(OUT_BUILD)/trk_write_hold_short.sv
+	! cmp -s rtl/out/trk_write_hold.sv $(OUT_BUILD)/trk_write_hold_short.sv
+	! $(call WRITE_HOLD_PROOF,$(OUT_BUILD)/trk_write_hold_short.sv,short) > /dev/null 2>&1
+	grep -q 'model found for base case: FAIL' $(OUT_BUILD)/write_hold_short.log
+	@echo "write-hold-proof: window flag equal to the count's zero test; a flag that drops early caught"
 
 out-lint:
 	verilator --lint-only -Wall --top-module out_path tb/unit/out/lint.vlt $(OUT_RTL)

@@ -60,7 +60,18 @@ module evb_reader import trg_pkg::*; #(
   logic [3:0]  first_high;
   logic [11:0] end_age;
 
-  assign take          = offer_valid && !active && lookup == 2'd0;
+  // The reader is free to take while it is neither active nor looking up.
+  // That is held in a register, and every bank holds a copy of it that
+  // synthesis keeps, so each bank forms its own take from the offer and its
+  // copy and the take drives no net to all sixteen banks (the shared take
+  // had a 6.1 ns net to the far banks' done flags). A simulation check
+  // compares each copy with the state.
+  logic        free;
+  logic        free_next;
+  logic [15:0] bank_take;
+
+  assign take          = offer_valid && free;
+  assign free_next     = (!active || &done) && (lookup == 2'd0 || lookup == 2'd3);
   assign first_high    = 4'((bx_now - send_first) >> 8);
   assign end_age       = bx_now - send_end;
   assign mark_read     = lookup != 2'd0;
@@ -78,6 +89,10 @@ module evb_reader import trg_pkg::*; #(
       last_step  <= {offer_h, 1'b0};
     end
 
+    if (rst)       free <= 1'b1;
+    else if (take) free <= 1'b0;
+    else           free <= free_next;
+
     if (rst) begin
       active <= 1'b0;
       lookup <= 2'd0;
@@ -94,6 +109,12 @@ module evb_reader import trg_pkg::*; #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && free !== (!active && lookup == 2'd0))
+      $error("reader: free flag differs from the reader state");
+`endif
 
   // send ranges by slot, read by the assembly
   // The marks come straight from a block RAM output, so each end is judged
@@ -140,9 +161,18 @@ module evb_reader import trg_pkg::*; #(
     // is active, so the flag alone gates the request.
     assign bld_req_valid[b] = !done[b] && room[b];
 
+    logic bank_free;
+
+    reg_copy #(.W(1)) free_copy (.clk, .d(rst || (!bank_take[b] && free_next)), .q(bank_free));
+
+    assign bank_take[b] = offer_valid && bank_free;
+
 `ifndef SYNTHESIS
     always @(posedge clk)
       if (rst === 1'b0 && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
+    always @(posedge clk)
+      if (rst === 1'b0 && bank_free !== (!active && lookup == 2'd0))
+        $error("reader: bank %0d's free copy differs from the reader state", b);
 `endif
     assign bld_req[b].bx    = request_bx;
     assign bld_req[b].tag   = {4'h0, step[b]};
@@ -150,7 +180,7 @@ module evb_reader import trg_pkg::*; #(
     assign bld_ret_ready[b] = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (take) begin
+      if (bank_take[b]) begin
         step[b]    <= '0;
         request_bx <= offer_oldest;
       end else if (issue) begin
@@ -159,7 +189,7 @@ module evb_reader import trg_pkg::*; #(
       end
 
       if (rst)                                done[b] <= 1'b1;
-      else if (take)                          done[b] <= 1'b0;
+      else if (bank_take[b])                  done[b] <= 1'b0;
       else if (issue && step[b] == last_step) done[b] <= 1'b1;
     end
 

@@ -141,16 +141,9 @@ module out_path import trg_pkg::*; (
   // re-centres the buffer after every realignment. The tail entries hold no
   // slot, because the assembler flushes when a lane unlocks, and they keep
   // the buffer level steady while the last slots are read and stamped.
-  logic [3:0] write_hold;
   logic       writing;
 
-  always_ff @(posedge trk_clk) begin
-    if (trk_rst)                 write_hold <= '0;
-    else if (&lane_locked)       write_hold <= 4'hF;
-    else if (write_hold != 4'd0) write_hold <= write_hold - 4'd1;
-  end
-
-  assign writing = write_hold != 4'd0;
+  trk_write_hold write_window (.clk(trk_clk), .rst(trk_rst), .locked(&lane_locked), .writing);
 
   // elastic buffer entries
   typedef struct packed {

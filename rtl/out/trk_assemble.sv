@@ -93,18 +93,40 @@ module trk_assemble (
   logic             popped;
   logic [2:0]       latest;
 
+  // The heads' sequence compare is made on the buffer outputs and registered
+  // with the heads, so it always describes the registered heads and the
+  // alignment decision starts from a register (the compare of the
+  // registered numbers had made an eight-LUT path into aligned). A
+  // simulation check compares it with the registered numbers.
   always_ff @(posedge clk) begin
+    logic [2:0][15:0] next_sequence;
     for (int l = 0; l < 3; l++) begin
       logic [41:0] head;
       head               = queue[l][rd_ptr[l]];
+      next_sequence[l]   = head[23:8];
       data[l]            <= head[41];
       idle[l]            <= head[40];
       payload[l]         <= head[39:8];
       sequence_number[l] <= head[23:8];
       arrival[l]         <= head[7:0];
     end
+    same_sequence <= (next_sequence[0] == next_sequence[1]) && (next_sequence[1] == next_sequence[2]);
     latest <= fresh;
   end
+
+`ifndef SYNTHESIS
+  // from the second edge on, when both have been loaded
+  bit heads_loaded;
+
+  initial heads_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (heads_loaded && !$isunknown(sequence_number) &&
+        same_sequence !== ((sequence_number[0] == sequence_number[1]) && (sequence_number[1] == sequence_number[2])))
+      $error("track assembler: registered sequence compare differs from the heads");
+    heads_loaded <= 1'b1;
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -115,9 +137,6 @@ module trk_assemble (
       popped <= |pop;
     end
   end
-
-  assign same_sequence = (sequence_number[0] == sequence_number[1]) &&
-                         (sequence_number[1] == sequence_number[2]);
 
   // Before alignment every decision takes four cycles: the heads are
   // registered, compared pairwise, combined, and the lagging ones dropped.

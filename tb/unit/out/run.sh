@@ -20,7 +20,7 @@ if [ "${MUTATE:-0}" = lag ]; then
 fi
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_out_path \
   -Mdir "$out/obj" -o sim $(cat rtl/pkg/files.f rtl/common/files.f) \
-  rtl/out/trk_lane.sv "$assemble" rtl/out/out_slots.sv "$src" \
+  rtl/out/trk_lane.sv "$assemble" rtl/out/trk_write_hold.sv rtl/out/out_slots.sv "$src" \
   sim/cells/IDDRX2F.sv sim/cells/ODDRX2F.sv sim/cells/CLKDIVF.sv \
   tb/unit/out/tb_out_path.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 # named tests, then the phase sweep: slot ends every 1000 ps across a crossing
