@@ -61,14 +61,13 @@ module evb_reader import trg_pkg::*; #(
   logic [11:0] end_age;
 
   // The reader is free to take while it is neither active nor looking up.
-  // That is held in a register, and every bank holds a copy of it that
-  // synthesis keeps, so each bank forms its own take from the offer and its
-  // copy and the take drives no net to all sixteen banks (the shared take
-  // had a 6.1 ns net to the far banks' done flags). A simulation check
-  // compares each copy with the state.
+  // That is held in a register, so the take is one LUT of two registers and
+  // drives the banks' done, step and request registers over one net (the
+  // take from the reader state had gone through the queue's logic into a
+  // 6.1 ns net to the far banks' done flags). A simulation check compares
+  // the flag with the state.
   logic        free;
   logic        free_next;
-  logic [15:0] bank_take;
 
   assign take          = offer_valid && free;
   assign free_next     = (!active || &done) && (lookup == 2'd0 || lookup == 2'd3);
@@ -161,18 +160,9 @@ module evb_reader import trg_pkg::*; #(
     // is active, so the flag alone gates the request.
     assign bld_req_valid[b] = !done[b] && room[b];
 
-    logic bank_free;
-
-    reg_copy #(.W(1)) free_copy (.clk, .d(rst || (!bank_take[b] && free_next)), .q(bank_free));
-
-    assign bank_take[b] = offer_valid && bank_free;
-
 `ifndef SYNTHESIS
     always @(posedge clk)
       if (rst === 1'b0 && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
-    always @(posedge clk)
-      if (rst === 1'b0 && bank_free !== (!active && lookup == 2'd0))
-        $error("reader: bank %0d's free copy differs from the reader state", b);
 `endif
     assign bld_req[b].bx    = request_bx;
     assign bld_req[b].tag   = {4'h0, step[b]};
@@ -180,7 +170,7 @@ module evb_reader import trg_pkg::*; #(
     assign bld_ret_ready[b] = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (bank_take[b]) begin
+      if (take) begin
         step[b]    <= '0;
         request_bx <= offer_oldest;
       end else if (issue) begin
@@ -189,7 +179,7 @@ module evb_reader import trg_pkg::*; #(
       end
 
       if (rst)                                done[b] <= 1'b1;
-      else if (bank_take[b])                  done[b] <= 1'b0;
+      else if (take)                          done[b] <= 1'b0;
       else if (issue && step[b] == last_step) done[b] <= 1'b1;
     end
 
