@@ -190,7 +190,15 @@ record. A flip-flop more than 8
 tiles from that median moves to the free flip-flop site nearest it that
 nextpnr's slice test accepts, searched ring by ring and never further than
 it already is; three passes are made, since a move shifts its neighbours'
-medians. The script then tests every flip-flop's slice and fails the run if
+medians. A flip-flop whose data come straight from a block RAM output is
+pulled to the block RAM instead of the median: the block's clock-to-output
+without its output register is about 5 ns, and the flip-flop's own output
+has the whole period to reach its loads. In seed 4 of the thirty-seventh
+run 876 of the 1,705 such flip-flops lay more than 8 tiles from their block
+RAM, the crossbar's return data up to 74 tiles, and the record buffer's
+output register 37 tiles, which set the sram clock's worst path on several
+seeds. The report gives how many of these are left further than 8 tiles.
+The script then tests every flip-flop's slice and fails the run if
 one is invalid or a cell is unplaced. It writes its lines to
 ``ff_repair.txt`` in the seed's folder, and the summary fails a seed whose
 report lacks the closing line.

@@ -10,7 +10,11 @@
 # the LUT that drives it) that lies more than LIMIT tiles from the median of
 # its same-clock connections (the drivers of its inputs and the loads of its
 # output), to the free flip-flop site nearest that median which nextpnr
-# accepts as valid. See the floorplan chapter.
+# accepts as valid. A flip-flop whose data come straight from a block RAM
+# output is pulled to that block RAM instead: the block's clock-to-output
+# without its output register takes about 5 ns of the period, and the
+# flip-flop's own output has the whole period to reach its loads. See the
+# floorplan chapter.
 #
 # The script checks that every cell is still placed and that every
 # flip-flop's slice is valid, and fails otherwise. Its lines also go to the
@@ -94,6 +98,15 @@ def pull_points(cell, locate):
     return points
 
 
+def ram_driver(cell):
+    """The block RAM that drives the flip-flop's data input, or None."""
+    for port_name, port in cell.ports:
+        if port_name in ("M", "DI") and port.net is not None and port.net.driver.cell is not None:
+            if port.net.driver.cell.type == "DP16KD":
+                return port.net.driver.cell
+    return None
+
+
 def repair(ctx):
     ff_sites = {}
     for bel in ctx.getBels():
@@ -114,6 +127,7 @@ def repair(ctx):
     gain_total = 0
     for step in range(PASSES):
         wanted = []
+        ram_wanted = 0
         for name, cell in ctx.cells:
             # Placement leaves every cell locked, so strength tells nothing here;
             # no flip-flop slice is fixed by the floorplan.
@@ -125,14 +139,20 @@ def repair(ctx):
                     paired = True
             if paired:
                 continue
-            points = pull_points(cell, locate)
-            if len(points) < 2:
-                continue
-            tx, ty = median(p[0] for p in points), median(p[1] for p in points)
+            ram = ram_driver(cell)
+            if ram is not None and locate(ram) is not None:
+                tx, ty = locate(ram)
+            else:
+                points = pull_points(cell, locate)
+                if len(points) < 2:
+                    continue
+                tx, ty = median(p[0] for p in points), median(p[1] for p in points)
             x, y = locate(cell)
             far = abs(x - tx) + abs(y - ty)
             if far > LIMIT:
                 wanted.append((far, name, tx, ty))
+                if ram is not None:
+                    ram_wanted += 1
         wanted.sort(reverse=True)
         moved = 0
         for far, name, tx, ty in wanted:
@@ -160,10 +180,21 @@ def repair(ctx):
             if done:
                 moved += 1
         moved_total += moved
-        say("ff_repair: pass %d: %d flip-flops more than %d tiles from their median, %d moved"
-              % (step + 1, len(wanted), LIMIT, moved))
+        say("ff_repair: pass %d: %d flip-flops more than %d tiles from their median, %d of them fed by a block RAM, %d moved"
+              % (step + 1, len(wanted), LIMIT, ram_wanted, moved))
         if moved == 0:
             break
+    ram_far = 0
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or not cell.bel:
+            continue
+        ram = ram_driver(cell)
+        if ram is not None and locate(ram) is not None:
+            x, y = locate(cell)
+            rx, ry = locate(ram)
+            if abs(x - rx) + abs(y - ry) > LIMIT:
+                ram_far += 1
+    say("ff_repair: %d flip-flops fed by a block RAM left more than %d tiles from it" % (ram_far, LIMIT))
     bad = []
     for name, cell in ctx.cells:
         if not cell.bel:

@@ -51,13 +51,12 @@ module reg_counter_ram #(
 
   localparam logic [63:0][5:0] STEPS = steps_table();
 
-  lfsr_t [COUNTERS-1:0] prescale;
+  lfsr_t [COUNTERS-1:0] prescale, prescale_next;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_prescale
-    always_ff @(posedge clk) begin
-      if (own_rst)        prescale[i] <= '0;
-      else if (events[i]) prescale[i] <= lfsr_step(prescale[i]);
-    end
+    assign prescale_next[i] = own_rst ? '0 : events[i] ? lfsr_step(prescale[i]) : prescale[i];
+
+    always_ff @(posedge clk) prescale[i] <= prescale_next[i];
   end
 
   // scanner position, as an index for the RAM and one-hot for the LFSRs
@@ -90,12 +89,52 @@ module reg_counter_ram #(
     end
   end
 
-  lfsr_t state;
+  // The visited LFSR is gathered in two steps. Each group of four is
+  // registered from the LFSRs' and the ring's next values, so it holds this
+  // cycle's pick, and the groups are ORed into the state (the one-step
+  // gather from the LFSRs, which sit by their events, had two long nets and
+  // three LUTs in front of the decode register). A simulation check
+  // compares the state with the direct gather.
+  localparam int GROUPS = (COUNTERS + 3) / 4;
+
+  logic [COUNTERS-1:0] ring_next;
+  lfsr_t [GROUPS-1:0]  group_state;
+  lfsr_t               state;
+
+  assign ring_next = own_rst ? COUNTERS'(1) : issue ? {ring[COUNTERS-2:0], ring[COUNTERS-1]} : ring;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      lfsr_t gathered;
+      gathered = '0;
+      for (int k = 0; k < 4; k++)
+        if (4 * g + k < COUNTERS && ring_next[4 * g + k]) gathered |= prescale_next[4 * g + k];
+      group_state[g] <= gathered;
+    end
+  end
 
   always_comb begin
     state = '0;
-    for (int i = 0; i < COUNTERS; i++) state |= ring[i] ? prescale[i] : '0;
+    for (int g = 0; g < GROUPS; g++) state |= group_state[g];
   end
+
+`ifndef SYNTHESIS
+  lfsr_t direct_state;
+  logic  gathered_once;
+
+  initial gathered_once = 1'b0;
+
+  always_comb begin
+    direct_state = '0;
+    for (int i = 0; i < COUNTERS; i++) direct_state |= ring[i] ? prescale[i] : '0;
+  end
+
+  always @(posedge clk) begin
+    if (gathered_once && state !== direct_state)
+      $error("counter RAM: gathered LFSR state differs from the direct gather");
+    gathered_once <= 1'b1;
+  end
+`endif
 
   // Words: bits 15:0 the count, 21:16 the LFSR position last added. Word
   // ZERO is never written, so it reads zero. The first round after a reset
