@@ -128,13 +128,40 @@ module evb_queue #(
   // oldest crossings: 0 when it is ready, 3 for three or more.
   function automatic logic [1:0] wait_of(input logic [11:0] age_newest, input logic [11:0] age_oldest,
                                          input logic [11:0] limit);
-    logic [12:0] newest_short;
+    return wait_from(age_newest[11], age_oldest, {1'b0, limit} - {1'b0, age_newest});
+  endfunction
+
+  // The same from the crossing count and the window ends, with the limit
+  // less the newest age formed in one adder: limit + newest - count through
+  // a carry-save step, and bit 12 turned where the age wraps. This keeps
+  // the arrival's wait one carry chain deep after the count (two chains in
+  // series had made the match clock's worst path on three seeds). A
+  // simulation check compares it with wait_of.
+  function automatic logic [1:0] arrival_wait_of(input logic [11:0] count, input logic [11:0] newest,
+                                                 input logic [11:0] oldest, input logic [11:0] limit);
+    logic [12:0] a, b, c, partial, carries;
+    // only the sign and the wrap of the newest age are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [11:0] age_newest;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        wraps;
+    {wraps, age_newest} = {1'b0, count} - {1'b0, newest};
+    a       = {1'b0, limit};
+    b       = {1'b0, newest};
+    c       = ~{1'b0, count};
+    partial = a ^ b ^ c;
+    carries = {(a[11:0] & b[11:0]) | (a[11:0] & c[11:0]) | (b[11:0] & c[11:0]), 1'b1};
+    return wait_from(age_newest[11], count - oldest, (partial + carries) ^ {wraps, 12'd0});
+  endfunction
+
+  // newest_ahead: the newest crossing has not come yet (its age is negative)
+  function automatic logic [1:0] wait_from(input logic newest_ahead, input logic [11:0] age_oldest,
+                                           input logic [12:0] newest_short);
     logic [1:0]  newest_wait, oldest_wait;
-    newest_short = {1'b0, limit} - {1'b0, age_newest};
-    if ((!age_newest[11] && (newest_short[12] || newest_short == '0)) ||
+    if ((!newest_ahead && (newest_short[12] || newest_short == '0)) ||
         (!age_oldest[11] && age_oldest >= 12'(FORCE_AGE)))
       return 2'd0;
-    newest_wait = (age_newest[11] || newest_short[12:2] != '0 || &newest_short[1:0]) ? 2'd3 : newest_short[1:0];
+    newest_wait = (newest_ahead || newest_short[12:2] != '0 || &newest_short[1:0]) ? 2'd3 : newest_short[1:0];
     oldest_wait = age_oldest == 12'(FORCE_AGE - 1) ? 2'd1 :
                   age_oldest == 12'(FORCE_AGE - 2) ? 2'd2 : 2'd3;
     return (newest_wait < oldest_wait) ? newest_wait : oldest_wait;
@@ -144,7 +171,13 @@ module evb_queue #(
 
   assign arrival_newest = bx_now - write_newest;
   assign arrival_oldest = bx_now - write_oldest;
-  assign arrival_wait   = wait_of(arrival_newest, arrival_oldest, threshold);
+  assign arrival_wait   = arrival_wait_of(bx_now, write_newest, write_oldest, threshold);
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && start && arrival_wait !== wait_of(arrival_newest, arrival_oldest, threshold))
+      $error("queue: arrival wait differs from the wait of the arrival's ages");
+`endif
   assign arrival_ready  = arrival_wait == 2'd0;
 
   always_ff @(posedge clk) begin
