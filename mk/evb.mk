@@ -3,8 +3,8 @@ EVB_FILES := $(shell cat rtl/pkg/files.f rtl/common/files.f rtl/evb/files.f)
 EVB_OOC   := $(BUILD)/evb_ooc
 EVB_SEEDS ?= 1 2
 
-.PHONY: evb-lint evb-unit evb-ooc
-CI_TARGETS   += evb-lint evb-unit
+.PHONY: evb-lint evb-unit evb-ooc arrival-wait-proof
+CI_TARGETS   += evb-lint evb-unit arrival-wait-proof
 FULL_TARGETS += evb-ooc
 
 evb-lint:
@@ -37,3 +37,21 @@ evb-ooc:
 	    --report $(EVB_OOC)/report_$$seed.json -q -l $(EVB_OOC)/pnr_$$seed.log > /dev/null 2>&1 & \
 	done; wait
 	$(PYTHON) tb/unit/evb/ooc_check.py $(foreach s,$(EVB_SEEDS),$(EVB_OOC)/report_$(s).json)
+
+# The queue's arrival wait (one adder after the crossing count) equals the
+# wait of the arrival's ages for every count, window end and limit, proved
+# with sat on the queue's own functions; the form without the wrap
+# correction must fail.
+QUEUE_WAIT = $(BUILD)/queue_wait
+QUEUE_WAIT_PROOF = yosys -q -l $(QUEUE_WAIT)/$(1).log -p "read_slang $(QUEUE_WAIT)/$(1).sv --top queue_wait_check; \
+  prep -top queue_wait_check; async2sync; sat -prove-asserts -verify"
+
+arrival-wait-proof: rtl/evb/evb_queue.sv tests/cases/queue_wait/wrapper.py
+	rm -rf $(QUEUE_WAIT) && mkdir -p $(QUEUE_WAIT)
+	$(PYTHON) tests/cases/queue_wait/wrapper.py rtl/evb/evb_queue.sv $(QUEUE_WAIT)/design.sv
+	$(PYTHON) tests/cases/queue_wait/wrapper.py rtl/evb/evb_queue.sv $(QUEUE_WAIT)/no_wrap.sv --drop-wrap
+	$(call QUEUE_WAIT_PROOF,design)
+	grep -q 'no model found: SUCCESS' $(QUEUE_WAIT)/design.log
+	! $(call QUEUE_WAIT_PROOF,no_wrap) > /dev/null 2>&1
+	grep -q 'model found: FAIL' $(QUEUE_WAIT)/no_wrap.log
+	@echo "arrival-wait-proof: arrival wait equal to the wait of the ages for every input; the form without the wrap correction caught"
