@@ -43,13 +43,17 @@ machine (33 targets, all passed). At 28bac24, with `ff-repair-check` added,
 line) from a clean clone with an empty HOME, alone on the
 machine. At 5f6e906 the same 34 passed in 24 minutes (1,444 s, synthesis
 1,403 s of it), from a clean clone with an empty HOME, started while the
-last three minutes of a release run still used the machine:
+last three minutes of a release run still used the machine. At c202f4a,
+with `write-hold-proof` and `arrival-wait-proof` added, 36 passed in 27
+minutes (1,629 s) from a clean clone with an empty HOME, beside the four
+seeds of a release run:
 
 | Target | What it checks |
 |---|---|
 | `common-unit` | dual-clock FIFO and pulse synchronizer under random traffic and resets; a FIFO with broken gray code must fail |
 | `hit-lint`, `match-lint`, `out-lint`, `evb-lint`, `sram-lint`, `eth-lint`, `regs-lint`, `top-lint` | Verilator `-Wall` lint (and read_slang for the SRAM controller) |
 | `hit-unit`, `match-unit`, `out-unit`, `evb-unit`, `sram-unit`, `eth-unit`, `regs-unit` | unit testbenches, each also run on a planted fault that must be caught |
+| `streak-proof`, `write-hold-proof`, `arrival-wait-proof` | proofs with yosys `sat` that a retimed form equals the direct one: the lane receiver's streak counters against shift registers of ones (by induction), the track write window's flag against its count's zero test (by induction), and the builder queue's one-adder arrival wait against the wait of the arrival's ages for every input; a short counter, a flag dropping a cycle early and a form without the wrap correction must each fail |
 | `cells-test` | hard-cell models in Verilator and Icarus |
 | `model-test`, `cases` | reference model unit tests with 26 planted faults in the model; committed cases equal a fresh generation |
 | `pins-check` | pinout regenerated and checked against banks, standards, true-LVDS sites and clock pins; thirteen broken copies must fail; a stub is placed, routed and packed on it |
@@ -96,7 +100,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
-| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on seed 4 of the thirty-fourth, but never on two seeds of one run (the release run at 5f6e906 misses one clock on seeds 1 and 2), and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, 5f6e906 | `doc/design_review.rst` |
+| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on seed 4 of the thirty-fourth, and on one seed each of the thirty-fourth, thirty-seventh and fortieth, but never on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
 | Testbench line coverage of the RTL | 91.9 % (3,706 of 4,033 lines, Verilator, 24 cases) | 5f6e906 | `make tb-cov`, `runs/pnr_thirtysixth/record.md` |
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round; again in the release runs | a63816a, 4b9d789, 751a07e, 5f6e906 | `make tb-4state` |
@@ -116,13 +120,14 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at 5f6e906 (thirty-sixth) no seed meets every clock: the committed seed misses only trk (115.1 MHz of 120; match 85.7, sram 129.0, hitl 141.0, hitr 133.9, out 132.9, eth 130.5, eth_rx 126.5), seed 2 only trk (118.3), seeds 3 and 4 match (79.3, 76.1). sram, hitl, eth and eth_rx met on every seed of that run. Seeds that met every clock: seed 1 of the thirty-third run (17c5619) and seed 4 of the thirty-fourth (4575770). | 5f6e906, 17c5619, 4575770 | `runs/pnr_thirtysixth/record.md`, `runs/pnr_thirtyfifth/record.md`, `runs/pnr_thirtythird/record.md`, `runs/pnr_thirtyfourth/record.md`, earlier runs in `runs/` |
+| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the session ended) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
-| Release run of `make full` from a clean checkout | run at 5f6e906 (5,928 s, `make -k -j5 full`): every simulation, model, netlist, coverage, clock-crossing and unit timing target passes, `sram-ooc` too (163.1 and 163.5 MHz of 160); `pnr` and `bitstream` fail because no seed meets every clock. The release runs at 4575770, 751a07e and d6901fe are recorded too. | 5f6e906 | `runs/pnr_thirtysixth/record.md`, `runs/pnr_thirtyfourth/record.md`, `runs/pnr_thirtyfirst/record.md` |
+| Release run of `make full` from a clean checkout | the run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was not complete when the session ended. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | 3c5931e, 5f6e906 | `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
 
 ## Known issues
 
-- Timing of the whole board is not met by the release rule after twenty-five routed attempts with every unit in (eleventh to thirty-sixth runs, each recorded in `runs/`). A seed met every clock in the thirty-third run (seed 1, 17c5619) and the thirty-fourth (seed 4, 4575770), never two in one run. In the release run at 5f6e906 the committed seed and seed 2 each miss only the track clock (0.35 and 0.13 ns: the out path's write hold into the track elastic buffer's write decision, and the track assembler's sequence compare, eight LUTs), and seeds 3 and 4 miss match (the builder's take into the sixteen banks' done flags across the die, 0.64 ns on seed 4). The floorplan change for lanes 5 and 4 (thirty-fifth run) took hitl from 116.9-130.3 to 125.9-141.0 MHz, and the SRAM and eth changes brought those clocks to pass on every seed of the last run; each change still moves other paths of every seed by about the margins being chased. Starting the builder's banks a cycle after the take changed one record flag in `r_stall` and was undone; per-bank copies of the take's inputs were not tried.
+- Timing of the whole board is not met by the release rule after twenty-eight routed attempts with every unit in (eleventh to fortieth runs, recorded in `runs/`). A seed met every clock in four runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. Paths left open after the fortieth run (e3138b6): the slot table's check and row reservation (out), the hitl link register block's read strobe into the counter RAM's new group registers (a registered issue flag would remove it), the event buffer's fit compare and its reset copy (sram), the lane receivers' enable decodes (hitl, hitr, seen on seeds of the thirty-seventh and thirty-eighth runs), and the record buffer's block RAM output: the flip-flop repair's rule that pulls such flip-flops to their block RAM leaves 648 to 677 of them away, since the slices by the block RAM rows have no valid free site. The fortieth run's seed 2 and simulation targets had not finished when the session ended.
+- `out-ooc` fails since 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run): the registered sequence compare now sits behind the head read, six levels; a take register tried alone removed the overflow path but left seed 1 at 155.7 MHz, and out at 151.6 MHz on logic that had not changed, so it was not kept. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17), placement-dependent and not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
 - The changes of runs 17 to 31 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the match register block one match cycle later than before and writes its settings a cycle after the access (the next access comes after the bridge's handshake, which only simulation shows), the link guards count a realignment a cycle after the link's release, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
