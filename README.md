@@ -100,7 +100,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
-| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on seed 4 of the thirty-fourth, and on one seed each of the thirty-fourth, thirty-seventh and fortieth, but never on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6 | `doc/design_review.rst` |
+| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on one seed each of the thirty-fourth, thirty-seventh and fortieth, but never on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
 | Testbench line coverage of the RTL | 91.9 % (3,706 of 4,033 lines, Verilator, 24 cases) | 5f6e906 | `make tb-cov`, `runs/pnr_thirtysixth/record.md` |
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round; again in the release runs | a63816a, 4b9d789, 751a07e, 5f6e906 | `make tb-4state` |
@@ -120,13 +120,13 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the session ended) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
+| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
-| Release run of `make full` from a clean checkout | the run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was not complete when the session ended. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | 3c5931e, 5f6e906 | `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
+| Release run of `make full` from a clean checkout | the run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was stopped before it completed. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | 3c5931e, 5f6e906 | `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
 
 ## Known issues
 
-- Timing of the whole board is not met by the release rule after twenty-eight routed attempts with every unit in (eleventh to fortieth runs, recorded in `runs/`). A seed met every clock in four runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. Paths left open after the fortieth run (e3138b6): the slot table's check and row reservation (out), the hitl link register block's read strobe into the counter RAM's new group registers (a registered issue flag would remove it), the event buffer's fit compare and its reset copy (sram), the lane receivers' enable decodes (hitl, hitr, seen on seeds of the thirty-seventh and thirty-eighth runs), and the record buffer's block RAM output: the flip-flop repair's rule that pulls such flip-flops to their block RAM leaves 648 to 677 of them away, since the slices by the block RAM rows have no valid free site. The fortieth run's seed 2 and simulation targets had not finished when the session ended.
+- Timing of the whole board is not met by the release rule after twenty-eight routed attempts with every unit in (eleventh to fortieth runs, recorded in `runs/`). A seed met every clock in four runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. Paths left open after the fortieth run (e3138b6): the slot table's check and row reservation (out), the hitl link register block's read strobe into the counter RAM's new group registers (a registered issue flag would remove it), the event buffer's fit compare and its reset copy (sram), the lane receivers' enable decodes (hitl, hitr, seen on seeds of the thirty-seventh and thirty-eighth runs), and the record buffer's block RAM output: the flip-flop repair's rule that pulls such flip-flops to their block RAM leaves 648 to 677 of them away, since the slices by the block RAM rows have no valid free site. The fortieth run's seed 2 and simulation targets had not finished when the run was stopped.
 - `out-ooc` fails since 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run): the registered sequence compare now sits behind the head read, six levels; a take register tried alone removed the overflow path but left seed 1 at 155.7 MHz, and out at 151.6 MHz on logic that had not changed, so it was not kept. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17), placement-dependent and not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
 - The changes of runs 17 to 31 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the match register block one match cycle later than before and writes its settings a cycle after the access (the next access comes after the bridge's handshake, which only simulation shows), the link guards count a realignment a cycle after the link's release, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.

@@ -9,7 +9,7 @@ flip-flop fed straight by a block RAM to that block RAM, and the builder
 queue's arrival wait is one carry chain deep after the crossing count.
 
 This record was written when seeds 1, 3 and 4 had finished (3,711-3,974 s
-each) and seed 2 was still routing; the session's time ran out before seed
+each) and seed 2 was still routing; the run was stopped before seed
 2 and the simulation targets of `make full` ended, so their results are not
 recorded here.
 
@@ -50,7 +50,7 @@ no free site that nextpnr's slice test accepts.
 
 ## Not done
 
-No fix followed in this session. The counter RAM's new group registers
+No fix has followed yet. The counter RAM's new group registers
 take the read strobe into their input (seed 1), which a registered issue
 flag would remove; the slot table's check and the event buffer's fit
 compare were not changed. The picture is seed 3's placement.
