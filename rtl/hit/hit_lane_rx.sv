@@ -222,6 +222,13 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   // CRC-16 runs over every byte after a start symbol, and idle bytes enter
   // it too, which is harmless because an idle inside a frame aborts it and
   // the next start word sets the CRC again.
+  //
+  // Only the position, the word strobe and the CRC-16 stop in reset and
+  // while the lane hunts. The other word registers load on any symbol: a
+  // hunt leaves the position at zero, so every one of them is written
+  // afresh (or, for the CRC-8, by a start symbol before any word that reads
+  // it) before the next word strobe, and their enables stay off the reset
+  // and hunt nets. The same holds for the offset and step registers below.
   always_ff @(posedge clk) begin
     word_valid <= 1'b0;
     if (rst || hunt) begin
@@ -229,12 +236,24 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     end else if (sym_valid) begin
       if (sym_start) begin
         // a word cut short by a new start
+        if (position != 2'd0) word_valid <= 1'b1;
+        position <= 2'd1;
+        if (sym_sof) crc16 <= 16'hFFFF;
+      end else begin
+        position <= position + 2'd1;
+        crc16    <= crc16_next;
+        if (position == 2'd3) word_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sym_valid) begin
+      if (sym_start) begin
         if (position != 2'd0) begin
-          word_valid      <= 1'b1;
           word_kind       <= W_ERR;
           word_code_error <= code_acc;
         end
-        position <= 2'd1;
         code_acc <= 1'b0;
         ctrl_acc <= 1'b0;
         byte0    <= sym_data;
@@ -242,10 +261,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
         if (sym_idle)     kind_acc <= W_IDLE;
         else if (sym_sof) kind_acc <= W_SOF;
         else              kind_acc <= W_EOF;
-        if (sym_sof) crc16 <= 16'hFFFF;
       end else begin
-        position <= position + 2'd1;
-        crc16    <= crc16_next;
         case (position)
           2'd0: begin
             kind_acc <= W_HIT;
@@ -269,7 +285,6 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             crc8     <= crc8_next;
           end
           default: begin
-            word_valid      <= 1'b1;
             if (code_acc || ctrl_acc || sym_error || sym_k) word_kind <= W_ERR;
             else                                            word_kind <= kind_acc;
             word_code_error <= code_acc || sym_error;
@@ -368,7 +383,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   always_ff @(posedge clk) begin
     byte_offset <= {1'b0, byte0} - {1'b0, first[7:0]};
-    if (!(rst || hunt) && sym_valid && !sym_start && position == 2'd3) begin
+    if (sym_valid && !sym_start && position == 2'd3) begin
       hit_offset              <= byte_offset;
       offset_in_window        <= in_window(byte_offset[7:0]);
       {idle_step, step_spare} <= {byte1[3:0], byte2, 1'b0} - {complete, 1'b1};

@@ -312,6 +312,16 @@ module out_path import trg_pkg::*; (
     reserve_tag  <= rd_entry.track[95:76];
   end
 
+  // inverted copies for the slot table's row read
+  logic       reserve_row_n;
+  logic [5:0] reserve_row_slot_n;
+
+  reg_copy #(.W(7)) reserve_copy (
+    .clk(out_clk),
+    .d  ({!(take && !stamp_rst), ~take_slot}),
+    .q  ({reserve_row_n, reserve_row_slot_n})
+  );
+
   // read phase: out cycle of the slot's write, modulo ten
   logic [3:0] read_phase;
   logic [3:0] slot_phase;
@@ -363,6 +373,8 @@ module out_path import trg_pkg::*; (
     .reserve      (reserve),
     .reserve_slot (reserve_slot),
     .reserve_tag  (reserve_tag),
+    .reserve_row_n(reserve_row_n),
+    .reserve_row_slot_n(reserve_row_slot_n),
     .result_valid (result_valid),
     .result       (result),
     .result_late  (result_late),

@@ -15,6 +15,8 @@ module out_slots import trg_pkg::*; (
   input  logic            reserve,
   input  logic [5:0]      reserve_slot,
   input  logic [19:0]     reserve_tag,
+  input  logic            reserve_row_n,    // inverted copies of reserve and
+  input  logic [5:0]      reserve_row_slot_n, // reserve_slot for the row read
   input  logic            result_valid,
   input  result_t         result,
   output logic            result_late,
@@ -51,11 +53,20 @@ module out_slots import trg_pkg::*; (
   logic        accept;
   result_t     accepted;
 
-  assign check = arrived_valid && !arrived_excluded && reserved[arrived.slot] &&
+  // The slot's reserved bit as the check sees it is registered at arrival
+  // from the table's next state for that slot (a reserve of the slot in the
+  // arrival cycle sets it, a read clears it), so the check is the tag
+  // compare and four flags; the 64-way select ahead of the compare made it
+  // seven LUTs deep. A simulation check compares it with the table.
+  logic arrived_reserved;
+
+  assign check = arrived_valid && !arrived_excluded && arrived_reserved &&
                  arrived_tag == {arrived.prim.bx, arrived.prim.id};
 
   always_ff @(posedge clk) begin
     arrived          <= result;
+    arrived_reserved <= (reserve && reserve_slot == result.slot) ||
+                        (reserved[result.slot] && !(read_now && read_slot == result.slot));
     arrived_tag      <= tag_mem[result.slot];
     arrived_excluded <= (phase == 2'd0 && result.slot == crossing_next) ||
                         (phase == 2'd2 && result.slot == crossing_after);
@@ -98,7 +109,9 @@ module out_slots import trg_pkg::*; (
   // most of an out cycle. In the crossing's first cycle the row of eight
   // slots is taken, with the accept and reserve that land at its end, and
   // in the second the slot is picked from the row. The next crossing holds
-  // through both cycles.
+  // through both cycles. The row's reserve compare reads copies of the
+  // reserve, kept inverted so that synthesis does not merge them into the
+  // reserve's own flip-flops, which drive the whole table.
   logic [7:0] row_reserved, row_done;
   logic       row_accept, row_reserve;
 
@@ -112,7 +125,7 @@ module out_slots import trg_pkg::*; (
       row_reserved <= reserved[{read_slot[5:3], 3'd0} +: 8];
       row_done     <= done[{read_slot[5:3], 3'd0} +: 8];
       row_accept   <= accept && accepted.slot == read_slot;
-      row_reserve  <= reserve && reserve_slot == read_slot;
+      row_reserve  <= !reserve_row_n && ~reserve_row_slot_n == read_slot;
     end
   end
 
@@ -127,6 +140,19 @@ module out_slots import trg_pkg::*; (
   end
 
 `ifndef SYNTHESIS
+  logic copies_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) copies_on <= 1'b1;
+    if (copies_on && rst === 1'b0 &&
+        (!reserve_row_n !== reserve || (reserve && ~reserve_row_slot_n !== reserve_slot)))
+      $error("out slots: the row's reserve copies differ from the reserve");
+  end
+
+  always @(posedge clk)
+    if (rst === 1'b0 && arrived_valid && arrived_reserved !== reserved[arrived.slot])
+      $error("out slots: the reserved bit taken at arrival differs from the table");
+
   logic direct_reserved, direct_done, direct_valid;
 
   always @(posedge clk) begin

@@ -3,7 +3,9 @@
 // counter a cycle and adds to the RAM word the steps its LFSR has taken since
 // the last visit, whose position is kept beside the count. A register read
 // stops the scanner for five cycles and takes the RAM's read port, so a value
-// read lags its events by at most one round of the scanner. After a reset the first round writes
+// read lags its events by at most one round of the scanner. The read strobe
+// and index land in registers of the RAM's own before they reach the
+// scanner. After a reset the first round writes
 // every word afresh, and a read of a word that it has not reached yet
 // returns zero.
 module reg_counter_ram #(
@@ -13,9 +15,9 @@ module reg_counter_ram #(
   input  logic                        rst,
   input  logic [COUNTERS-1:0]         events,
 
-  input  logic                        read,         // one cycle
-  input  logic [$clog2(COUNTERS)-1:0] read_index,
-  output logic                        read_valid,   // six cycles after read
+  input  logic                        read_in,      // one cycle
+  input  logic [$clog2(COUNTERS)-1:0] read_index_in,
+  output logic                        read_valid,   // seven cycles after read_in
   output logic [15:0]                 read_value
 );
 
@@ -26,6 +28,17 @@ module reg_counter_ram #(
   logic own_rst;
 
   reset_sync #(.STAGES(1)) own_reset (.clk, .arst(rst), .rst(own_rst));
+
+  // The strobe comes from the register block's decode, which can sit away
+  // from the RAM; as a direct input it crossed that distance into the
+  // scanner's issue and the gather registers behind it.
+  logic                        read;
+  logic [$clog2(COUNTERS)-1:0] read_index;
+
+  always_ff @(posedge clk) begin
+    read       <= read_in && !own_rst;
+    read_index <= read_index_in;
+  end
 
   // The prescalers are 6-bit XNOR LFSRs (x^6 + x^5 + 1), one LUT each, with
   // 63 states. A round lasts COUNTERS cycles plus five for every read in it,

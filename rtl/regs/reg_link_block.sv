@@ -46,20 +46,20 @@ module reg_link_block import reg_pkg::*; #(
 
   reg_counter_ram #(.COUNTERS(24)) error_counters (
     .clk, .rst,
-    .events     ({loss, bad_frame, code_error}),
-    .read       (errors_read),
-    .read_index (errors_index),
-    .read_valid (errors_valid),
-    .read_value (errors_value)
+    .events        ({loss, bad_frame, code_error}),
+    .read_in       (errors_read),
+    .read_index_in (errors_index),
+    .read_valid    (errors_valid),
+    .read_value    (errors_value)
   );
 
   reg_counter_ram #(.COUNTERS(16)) traffic_counters (
     .clk, .rst,
-    .events     ({frames, words}),
-    .read       (traffic_read),
-    .read_index (traffic_index),
-    .read_valid (traffic_valid),
-    .read_value (traffic_value)
+    .events        ({frames, words}),
+    .read_in       (traffic_read),
+    .read_index_in (traffic_index),
+    .read_valid    (traffic_valid),
+    .read_value    (traffic_value)
   );
 
   always_ff @(posedge clk) begin

@@ -148,11 +148,11 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
 
   reg_counter_ram #(.COUNTERS(17)) counters (
     .clk, .rst,
-    .events     ({correction, bank_overflow}),
-    .read       (counter_read),
-    .read_index (counter_index),
-    .read_valid (counter_valid),
-    .read_value (counter_value)
+    .events        ({correction, bank_overflow}),
+    .read_in       (counter_read),
+    .read_index_in (counter_index),
+    .read_valid    (counter_valid),
+    .read_value    (counter_value)
   );
 
   always_ff @(posedge clk) begin

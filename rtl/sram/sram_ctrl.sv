@@ -380,7 +380,21 @@ module sram_ctrl (
   logic [1:0] full_by, header_by;
   logic       fits_full_now, fits_header_now;
 
-  assign full_by         = {fits(in_data[15:0], free_less_one), fits(in_data[15:0], free_now)};
+  // The compare reads its own copy of the head's length, loaded as the head
+  // is and kept inverted so that synthesis cannot merge it with the head
+  // word, whose fan-out across the writer put a 4.2 ns net in front of the
+  // carry chains.
+  logic [15:0] length_n;
+
+  reg_copy #(.W(16)) length_copy (.clk(clk_sram), .d(in_load ? ~next_data[15:0] : length_n), .q(length_n));
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sram)
+    if (checks_on && in_valid && length_n !== ~in_data[15:0])
+      $error("length copy differs from the head word");
+`endif
+
+  assign full_by         = {fits(~length_n, free_less_one), fits(~length_n, free_now)};
   assign header_by       = {fits_five(free_less_one), fits_five(free_now)};
   assign fits_full_now   = took_word ? full_by[1] : full_by[0];
   assign fits_header_now = took_word ? header_by[1] : header_by[0];
