@@ -209,17 +209,36 @@ module out_path import trg_pkg::*; (
   end
 
   // The track clock edge is located to half an out cycle by sampling its
-  // toggle on both out clock edges. Both samplers are synchronizers.
+  // toggle on both out clock edges. Both samplers are synchronizers. The
+  // falling-edge sampler has half an out cycle and reads a copy of the
+  // toggle of its own, kept inverted so that synthesis cannot merge it with
+  // the toggle, so that the copy can sit by the sampler (with the toggle
+  // shared, one placement put 4.69 ns between the two).
   logic [2:0] rise_sample;
-  logic       fall_sample;
+  logic       trk_toggle_n;
+  logic       fall_sample_n;
   logic [1:0] fall_moved;
   logic       first_half;
 
-  always_ff @(negedge out_clk) fall_sample <= trk_toggle;
+  reg_copy #(.W(1)) trk_toggle_fall (.clk(trk_clk), .d(assemble_rst ? 1'b1 : !trk_toggle_n), .q(trk_toggle_n));
+
+`ifndef SYNTHESIS
+  logic toggle_checks;
+
+  initial toggle_checks = 1'b0;
+
+  always @(posedge trk_clk) begin
+    if (assemble_rst === 1'b1) toggle_checks <= 1'b1;
+    if (toggle_checks && trk_toggle_n !== !trk_toggle)
+      $error("out path: the falling-edge sampler's toggle copy differs from the toggle");
+  end
+`endif
+
+  always_ff @(negedge out_clk) fall_sample_n <= trk_toggle_n;
 
   always_ff @(posedge out_clk) begin
     rise_sample <= {rise_sample[1:0], trk_toggle};
-    fall_moved  <= {fall_moved[0], fall_sample};
+    fall_moved  <= {fall_moved[0], !fall_sample_n};
     first_half  <= rise_sample[2] != fall_moved[1];
   end
 

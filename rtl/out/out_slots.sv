@@ -140,7 +140,9 @@ module out_slots import trg_pkg::*; (
   end
 
 `ifndef SYNTHESIS
-  logic copies_on = 1'b0;
+  logic copies_on;
+
+  initial copies_on = 1'b0;
 
   always @(posedge clk) begin
     if (rst === 1'b1) copies_on <= 1'b1;
