@@ -95,9 +95,16 @@ module trk_assemble (
 
   // The heads' sequence compare is made on the buffer outputs and registered
   // with the heads, so it always describes the registered heads and the
-  // alignment decision starts from a register (the compare of the
-  // registered numbers had made an eight-LUT path into aligned). A
-  // simulation check compares it with the registered numbers.
+  // alignment decision starts from registers (the compare of the
+  // registered numbers had made an eight-LUT path into aligned). It is
+  // registered as four byte compares, two per lane pair, because the buffer
+  // read and the whole compare ahead of one flip-flop were seven levels
+  // (the track clock alone at 133 MHz of 160). A simulation check compares
+  // it with the registered numbers.
+  logic [3:0] same_part;
+
+  assign same_sequence = &same_part;
+
   always_ff @(posedge clk) begin
     logic [2:0][15:0] next_sequence;
     for (int l = 0; l < 3; l++) begin
@@ -110,7 +117,9 @@ module trk_assemble (
       sequence_number[l] <= head[23:8];
       arrival[l]         <= head[7:0];
     end
-    same_sequence <= (next_sequence[0] == next_sequence[1]) && (next_sequence[1] == next_sequence[2]);
+    for (int p = 0; p < 2; p++)
+      for (int b = 0; b < 2; b++)
+        same_part[2 * p + b] <= next_sequence[p][8 * b +: 8] == next_sequence[p + 1][8 * b +: 8];
     latest <= fresh;
   end
 
