@@ -290,9 +290,21 @@ module sram_ctrl (
   assign ack_after_high = apply_after_high;
 `endif
 
-  assign ack_accept = apply_valid && !rst && apply_after_acked && !ack_after_high && apply_ptr_inside;
-  assign ack_error  = apply_valid && !rst && apply_after_acked && (ack_after_high || !apply_ptr_inside);
-  assign ack_stale  = apply_valid && !rst && !apply_after_acked;
+  // The decode reads a copy of the controller's reset of its own, equal to
+  // it: the controller's copy over 3.7 ns into this decode, ahead of the 69
+  // registers it loads, made one placement miss the sram clock by 0.83 ns.
+  logic judge_rst;
+
+  reset_sync #(.STAGES(1)) judge_reset (.clk(clk_sram), .arst(sram_rst), .rst(judge_rst));
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sram)
+    if (checks_on && judge_rst !== rst) $error("acknowledgement decode's reset copy differs from the controller's");
+`endif
+
+  assign ack_accept = apply_valid && !judge_rst && apply_after_acked && !ack_after_high && apply_ptr_inside;
+  assign ack_error  = apply_valid && !judge_rst && apply_after_acked && (ack_after_high || !apply_ptr_inside);
+  assign ack_stale  = apply_valid && !judge_rst && !apply_after_acked;
   assign ack_passes = ack_accept && passes_sender;
 
   assign acked_next     = ack_accept ? apply_ptr : acked_ptr;
