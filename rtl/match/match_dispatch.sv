@@ -2,7 +2,10 @@
 // most. The crossbar's request post (engine, regions, crossing and
 // generation of the job just started) leaves from registers here, because
 // the engines sit far from the banks on the die. We keep each engine's job
-// generation as the engine does: it steps at every start.
+// generation as the engine does: it steps at every start. What is kept is
+// the generation the next start will have, so no adder follows the pick
+// (the engines' idle flags through the pick and an adder into the post had
+// missed the match clock on two seeds of the forty-first run).
 module match_dispatch import trg_pkg::*, match_pkg::*; (
   input  logic                 clk,
   input  logic                 rst,
@@ -21,7 +24,7 @@ module match_dispatch import trg_pkg::*, match_pkg::*; (
 
   logic [N_ENGINES-1:0]      free;
   logic [N_ENGINES-1:0]      pick;
-  logic [N_ENGINES-1:0][2:0] gen;
+  logic [N_ENGINES-1:0][2:0] gen_next;
   logic [2:0]                pick_engine;
   logic [2:0]                pick_gen;
 
@@ -35,7 +38,7 @@ module match_dispatch import trg_pkg::*, match_pkg::*; (
     for (int e = 0; e < N_ENGINES; e++) begin
       if (pick[e]) begin
         pick_engine = pick_engine | 3'(e);
-        pick_gen    = pick_gen | gen[e];
+        pick_gen    = pick_gen | gen_next[e];
       end
     end
   end
@@ -60,11 +63,11 @@ module match_dispatch import trg_pkg::*, match_pkg::*; (
 
     post_valid   <= !rst && in_valid && |pick;
     post_engine  <= pick_engine;
-    post_entry   <= {in_job.bx, pick_gen + 3'd1};
+    post_entry   <= {in_job.bx, pick_gen};
 
     for (int e = 0; e < N_ENGINES; e++) begin
-      if (rst)           gen[e] <= '0;
-      else if (start[e]) gen[e] <= gen[e] + 3'd1;
+      if (rst)           gen_next[e] <= 3'd1;
+      else if (start[e]) gen_next[e] <= gen_next[e] + 3'd1;
     end
   end
 

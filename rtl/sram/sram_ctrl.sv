@@ -348,8 +348,8 @@ module sram_ctrl (
   logic [31:0] wr_word, wr_data;
   logic        wr_is_last;
 
-  // Input stage: a head register that the writer works on and a skid
-  // register behind it, so rec_ready comes from a flip-flop. A header is
+  // Input stage: behind the port stage, a head register that the writer
+  // works on and a skid register, so rec_ready comes from flip-flops. A header is
   // judged against the free space in its first cycle in the head, the
   // judgement is registered and held in the second, copied for the writer
   // in the third, and the header is taken from the fourth on. Its length
@@ -365,9 +365,30 @@ module sram_ctrl (
   logic [31:0] next_data;
   logic        next_first, next_last;
 
-  assign next_data  = skid_valid ? skid_data  : rec_data;
-  assign next_first = skid_valid ? skid_first : rec_first;
-  assign next_last  = skid_valid ? skid_last  : rec_last;
+  // The record port lands in a register stage of its own first: the record
+  // buffer sits across the die, and its first and last flags over 5.1 ns
+  // into the head's action decision made two seeds of the forty-first run
+  // miss the sram clock. The stage passes a word on whenever the skid
+  // register is empty, and takes one whenever it is empty or passes its
+  // word on, so the port's ready is one gate of three flip-flops as before.
+  logic        port_valid, port_first, port_last, port_pass;
+  logic [31:0] port_data;
+
+  assign port_pass = !skid_valid;
+
+  always_ff @(posedge clk_sram) begin
+    if (rec_rst)        port_valid <= 1'b0;
+    else if (rec_ready) port_valid <= rec_valid;
+    if (!port_valid || port_pass) begin
+      port_data  <= rec_data;
+      port_first <= rec_first;
+      port_last  <= rec_last;
+    end
+  end
+
+  assign next_data  = skid_valid ? skid_data  : port_data;
+  assign next_first = skid_valid ? skid_first : port_first;
+  assign next_last  = skid_valid ? skid_last  : port_last;
   assign in_load    = !in_valid || in_take;
 
   // at least five words free, written as logic rather than a compare
@@ -422,17 +443,17 @@ module sram_ctrl (
       in_decided <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (in_load) in_valid <= skid_valid || rec_valid;
+      if (in_load) in_valid <= skid_valid || port_valid;
       in_judged  <= !in_load;
       in_settled <= in_judged && !in_load;
       in_decided <= in_settled && !in_load;
       if (in_load) skid_valid <= 1'b0;
-      else if (rec_valid && rec_ready) skid_valid <= 1'b1;
+      else if (port_valid && port_pass) skid_valid <= 1'b1;
     end
     if (!skid_valid && !in_load) begin
-      skid_data  <= rec_data;
-      skid_first <= rec_first;
-      skid_last  <= rec_last;
+      skid_data  <= port_data;
+      skid_first <= port_first;
+      skid_last  <= port_last;
     end
     if (in_load) begin
       in_data  <= next_data;
@@ -501,7 +522,7 @@ module sram_ctrl (
   logic [1:0] action_taken, action_held, action_filled, action_next;
   logic       arriving;
 
-  assign arriving      = skid_valid || rec_valid;
+  assign arriving      = skid_valid || port_valid;
   assign state_taken   = state_after(wr_state, in_first, in_last, decide_full, decide_header, wr_header);
   assign action_taken  = arriving ? head_action(state_taken, next_first, next_last, 1'b0, 1'b0) : 2'b00;
   assign action_held   = head_action(wr_state, in_first, in_last, in_settled, decide_full || decide_header);
@@ -530,7 +551,7 @@ module sram_ctrl (
   assign wr_takes    = write_waiting && write_slot;
   assign issue_write = wr_takes;
   assign in_take     = head_discard || (write_waiting && !last_read);
-  assign rec_ready   = !rec_rst && !skid_valid;
+  assign rec_ready   = !rec_rst && (!port_valid || port_pass);
 
   // Free space for the head word, from the write pointer of the cycle
   // before and acked of the cycle before that, so no adder of this cycle's
