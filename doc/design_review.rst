@@ -325,8 +325,10 @@ it.
        release run at 5f6e906 (thirty-sixth) seeds 1 and 2 each miss only
        the track clock (0.35 and 0.13 ns) and seeds 3 and 4 miss match; in
        the thirty-seventh (49ce9a4) seed 4 and in the fortieth (e3138b6)
-       seed 3 meet every clock while the committed seed misses, so the
-       release rule is not met (see their records)
+       seed 3 meet every clock while the committed seed misses; in the
+       release run at 63838f7 (forty-first) no seed does, with out, hitl,
+       hitr and trk met on all four, so the release rule is not met (see
+       their records)
    * - R12
      - A marked range leaves a bank only when its age reaches 256 to 2,047
        crossings. An idle jump or a realignment that moves the completion

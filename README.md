@@ -96,13 +96,13 @@ Each figure names the commit it was made at and the record that holds it.
 | Every primitive exactly 32 crossings after its track at the pins, bit-exact against the model | all 24 CI cases pass, latency 32..32 in every case, timed-out primitives only where the model allows them; `b2_backtoback` (1,000 tracks back to back) passes in `make tb-full` | fbf572d, 7310921 | `make tb`, `make tb-full` |
 | Event records bit for bit against the model at the top level, over UDP through the SRAM ring | the ten readout cases pass: accepts at lags 1 to 240 and across the wrap, failed checks, late and duplicate accepts, a record cut at 360 words, a ring of 2^10 words filled and drained with header-only and dropped records, lost and corrupt frames both ways, a repeated register request, the PHY clock 100 ppm off | fbf572d | `make tb`, `doc/design_review.rst` |
 | Accepts at 100 kHz with the host draining at line rate, full length | 40 records of 58 words, every one equal to the model's, no retransmission | ac5ad66 | `runs/readout.md` |
-| The host stops until the full ring is full, and every record arrives | `rate_stall` passes: 524,285 words written, 2,185 records received once each, in order and equal to the model's, header-only and dropped records where the model puts them, 918 duplicates dropped by the host, 1,810 s; passes again in the release runs with the SRAM writer's later header judgement (2,199 records at 4575770; 2,185 received at 5f6e906) | 7892a69, d6901fe, 751a07e, 4575770, 5f6e906 | `runs/readout.md`, `runs/pnr_thirtysixth/record.md` |
+| The host stops until the full ring is full, and every record arrives | `rate_stall` passes: 524,285 words written, 2,185 records received once each, in order and equal to the model's, header-only and dropped records where the model puts them, 918 duplicates dropped by the host, 1,810 s; passes again in the release runs with the SRAM writer's later header judgement (2,199 records at 4575770; 2,185 received at 5f6e906 and at 63838f7, none differing) | 7892a69, d6901fe, 751a07e, 4575770, 5f6e906, 63838f7 | `runs/readout.md`, `runs/pnr_thirtysixth/record.md`, `runs/pnr_fortyfirst/record.md` |
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
 | Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on one seed each of the thirty-fourth, thirty-seventh and fortieth, but never on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
-| Testbench line coverage of the RTL | 91.9 % (3,706 of 4,033 lines, Verilator, 24 cases) | 5f6e906 | `make tb-cov`, `runs/pnr_thirtysixth/record.md` |
+| Testbench line coverage of the RTL | 92.0 % (3,773 of 4,100 lines, Verilator, 24 cases) | 63838f7 | `make tb-cov`, `runs/pnr_fortyfirst/record.md` |
 | No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round; again in the release runs | a63816a, 4b9d789, 751a07e, 5f6e906 | `make tb-4state` |
 | Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release runs (495 s, 535 s, 1,020 s on a shared machine) | 7a52a6d, 751a07e, 4575770, 5f6e906 | `runs/netlist_smoke.md`, `runs/pnr_thirtyfourth/record.md` |
 | Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.2 / 112.2 / 112.7 MHz on seeds 1-3 after the merges were built as LUT chains (111.9 / 113.9 / 116.9 before); engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351, 9a49412 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
@@ -120,18 +120,18 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
+| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at 63838f7 (forty-first, `make full`) no seed meets every clock: out, hitl, hitr and trk pass on all four seeds; the committed seed misses match (78.2 MHz of 80) and eth_rx (114.6 of 125), with sram 125.6, out 129.8, hitl 137.3, hitr 134.5, trk 149.7, eth 143.6; seeds 2 to 4 miss sram (106.3-113.0, the record port's flags across the die), seed 2 also match (79.7). In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | 63838f7, e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortyfirst/record.md`, `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
-| Release run of `make full` from a clean checkout | the run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was stopped before it completed. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | 3c5931e, 5f6e906 | `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
+| Release run of `make full` from a clean checkout | the run at 63838f7 (forty-first, 6,024 s) passes every simulation, model, netlist, coverage (92.0 %) and unit timing target, `out-ooc` included; `cdc-check` fails on seed 4 (the requested reset and the out hold reach the out reset copy in 8.42 and 8.60 ns of 8.33), and `pnr` and `bitstream` fail. The run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was stopped before it completed. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | 63838f7, 3c5931e, 5f6e906 | `runs/pnr_fortyfirst/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
 
 ## Known issues
 
-- Timing of the whole board is not met by the release rule after twenty-eight routed attempts with every unit in (eleventh to fortieth runs, recorded in `runs/`). A seed met every clock in four runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. Paths left open after the fortieth run (e3138b6): the slot table's check and row reservation (out), the hitl link register block's read strobe into the counter RAM's new group registers (a registered issue flag would remove it), the event buffer's fit compare and its reset copy (sram), the lane receivers' enable decodes (hitl, hitr, seen on seeds of the thirty-seventh and thirty-eighth runs), and the record buffer's block RAM output: the flip-flop repair's rule that pulls such flip-flops to their block RAM leaves 648 to 677 of them away, since the slices by the block RAM rows have no valid free site. The fortieth run's seed 2 and simulation targets had not finished when the run was stopped.
-- `out-ooc` fails since 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run): the registered sequence compare now sits behind the head read, six levels; a take register tried alone removed the overflow path but left seed 1 at 155.7 MHz, and out at 151.6 MHz on logic that had not changed, so it was not kept. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17), placement-dependent and not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
+- Timing of the whole board is not met by the release rule after twenty-nine routed attempts with every unit in (eleventh to forty-first runs, recorded in `runs/`). A seed met every clock in four runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. The fortieth run's paths (slot table check and row reserve, the counter RAM's read strobe, the SRAM fit compare) and the lane receivers' enable decodes were fixed in 9cc89fd, and out, hitl, hitr and trk then passed on every seed of the forty-first run (63838f7). Its misses: the record buffer's first and last flags across the die into the SRAM controller's head decision (sram, seeds 2 to 4), the dispatcher's idle pick, generation select and adder into the request post (match, seeds 1 and 2), both changed in 83fd12b; and, not changed, the sram register bridge's timeout test into the reset of its answer register (seed 3, -0.66 ns) and the MAC receiver's frame CRC (eth_rx, seed 1, five LUTs, -0.73 ns). The flip-flop repair's rule that pulls flip-flops to the block RAM feeding them leaves 650 to 780 of them away, since the slices by the block RAM rows have no valid free site. The fortieth run's seed 2 and simulation targets had not finished when that run was stopped.
+- `out-ooc` failed from 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run) until the track assembler's sequence compare was registered as four byte compares (63838f7: 175.5 and 164.1 MHz, forty-first run). That compare's simulation check fires when the low bytes are taken as equal, but not when the high bytes are: no `out-unit` case has lanes whose sequence numbers differ only in the high byte. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17); the sampler now reads a toggle copy of its own (20d6fd7), within its bound on every seed of the forty-first run. It fails on seed 4 of the forty-first run instead: the requested reset and the match side's out hold reach the out reset copy (`out_copy.rst`) in 8.42 and 8.60 ns of 8.33, placement-dependent and not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
 - The changes of runs 17 to 31 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the match register block one match cycle later than before and writes its settings a cycle after the access (the next access comes after the bridge's handshake, which only simulation shows), the link guards count a realignment a cycle after the link's release, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
-- The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository.
+- The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository. Since 9cc89fd its word registers (bytes, kinds, check flags, CRC-8, offset and idle step) load on any symbol, also in reset and while the lane hunts; the argument that the word strobe never reads them then is written in the RTL, and `hit-unit` and `tb` pass, but no check compares them with the earlier form.
 - The crossbar's merges and offer choice are hand-instantiated LUT4 cells (modelled in `sim/cells/LUT4.sv`), and their cycle-by-cycle equality with the earlier crossbar was checked with a logger outside the repository. The floorplan fixes only the hit lanes' block RAMs; the engines, crossbar and readout units are placed freely, and in the eleventh run the engines sit at the top of the die, away from the crossbar.
 - Alone, the SRAM controller meets 160 MHz in the release run at 5f6e906 (163.1 and 163.5 MHz) after its read room and write slot changes; its figures moved from 153.4 and 159.0 MHz (4575770) to 138.3 and 154.0 (5da40e8, run outside the release flow, a different five-LUT path through the retransmit timer's clear) and 163.1 and 163.5 (5f6e906) between small changes, because several of its decisions are four to five LUTs deep at that clock. The out path's track clock met 160 MHz by 0.13 ns on one seed in the release run at 751a07e.
 - `rate_stall` passed only after two fixes it found in the board (review rows R9 and R10: a long lane loss made reads stale, and then returned a cluster from an entry written 4,096 crossings earlier) and one in the model (the sender's retransmit timer and the drain time at line rate). The model's sender times are nominal, so its duplicate count (922) is close to the board's (918), not equal, and the comparison does not depend on it. With records of 245 words every 130 crossings the builder fell behind its primitive log, which is why the case spaces them by 160; the builder assembles about one word a match cycle.
@@ -141,7 +141,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The hit path uses 16 more block RAMs for the 8b/10b decoder tables (176 of the device's 208, against 136 in the requirements' estimate).
 - The accept rules (assumption A8) gained a rule for the builder: an accept fewer than ten crossings after the one before comes at most 234 crossings after its crossing (review row R6). A full window at lag 240 loses its last two crossings, flagged reused.
 - Accepts before the first marker meet an unset master count and read other crossings than the model expects; the model does not refuse such cases (`rate_run` was moved so that its first marker falls in the lead-in).
-- Statistics: the lane word and frame counters, the link realignment counts (`REALIGNS`), PLL lock losses (`LOCK_LOSSES`) and lane errors (`LANE_ERRORS`) are tested in `regs-unit` only; no top-level case reads them against the model. Counters kept in block RAMs may lag their events by 64 cycles of their domain, the link counters read 7 cycles after the access and the match block's 8 (it registers the access where it arrives, one cycle more than before), against the bridge's wait of 16 cycles and the 8 that `regs-unit` allows its direct accesses to the match block. The builder's and the SRAM controller's counters sit in LUT RAM behind small pending counts, which assume events of one counter at least 10 (builder) and reads at least 6 cycles apart (SRAM controller, MAC); the bus keeps reads that far apart, and only a simulation check watches it. The statistics tick comes from wraps of the master count, not from decoded markers. `STATUS` bit "eth in reset" can never read 1, because the bus lives in the eth domain.
+- Statistics: the lane word and frame counters, the link realignment counts (`REALIGNS`), PLL lock losses (`LOCK_LOSSES`) and lane errors (`LANE_ERRORS`) are tested in `regs-unit` only; no top-level case reads them against the model. Counters kept in block RAMs may lag their events by 64 cycles of their domain, the link counters read 8 cycles after the access and the match block's 9 (it registers the access where it arrives, and since 9cc89fd each counter RAM registers the read strobe again before its scanner, one cycle more each), against the bridge's wait of 16 cycles and the 8 that `regs-unit` allows its direct accesses to the match block. The builder's and the SRAM controller's counters sit in LUT RAM behind small pending counts, which assume events of one counter at least 10 (builder) and reads at least 6 cycles apart (SRAM controller, MAC); the bus keeps reads that far apart, and only a simulation check watches it. The statistics tick comes from wraps of the master count, not from decoded markers. `STATUS` bit "eth in reset" can never read 1, because the bus lives in the eth domain.
 - SRAM interface: the read-data hold margin is 0.33 ns on assumed buffer and board delays, and no input delay is used; the bank 8 address route has 2.07 ns in the budget but was not read from a routed design; the SRAM figures come from a data sheet of a 9-Mbit part of the same family. A read with a parity error is counted and sent as read, and a corrupted length in a header read back is trusted.
 - The testbench's SRAM model adds the 3.8 ns round trip of the budget's assumed buffer and board delays to its output times on one shared data net, and refuses bursts. The PHY model passes frames while `eth_rst_n` is low (the board holds the PHY in reset for 10.5 ms).
 - MAC: the UDP checksum of received datagrams is not checked, a request that arrives while the request handler is busy and a second ARP request while a reply waits are dropped (the host repeats), and the eth_rx address copy assumes register writes a few cycles apart.
