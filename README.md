@@ -46,7 +46,9 @@ machine. At 5f6e906 the same 34 passed in 24 minutes (1,444 s, synthesis
 last three minutes of a release run still used the machine. At c202f4a,
 with `write-hold-proof` and `arrival-wait-proof` added, 36 passed in 27
 minutes (1,629 s) from a clean clone with an empty HOME, beside the four
-seeds of a release run:
+seeds of a release run. At 83fd12b the same 36 passed in 33 minutes
+(1,999 s, synthesis 1,953 s of it) from a clean clone with an empty HOME,
+beside the four seeds of a place-and-route run:
 
 | Target | What it checks |
 |---|---|
