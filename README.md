@@ -122,13 +122,13 @@ Each figure names the commit it was made at and the record that holds it.
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at 63838f7 (forty-first, `make full`) no seed meets every clock: out, hitl, hitr and trk pass on all four seeds; the committed seed misses match (78.2 MHz of 80) and eth_rx (114.6 of 125), with sram 125.6, out 129.8, hitl 137.3, hitr 134.5, trk 149.7, eth 143.6; seeds 2 to 4 miss sram (106.3-113.0, the record port's flags across the die), seed 2 also match (79.7). In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | 63838f7, e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortyfirst/record.md`, `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
+| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the place-and-route run at 83fd12b (forty-second, seeds 1 and 3 finished, 2 and 4 stopped while routing) the committed seed misses only match, at 79.6 MHz of 80 (0.057 ns, the builder queue's visit test), with out 128.1, sram 123.9, hitl 121.5, hitr 126.9, trk 131.1, eth 133.4, eth_rx 133.7; seed 3 misses only sram (98.8, the record port's ready across the die). In the release run at 63838f7 (forty-first, `make full`) no seed meets every clock: out, hitl, hitr and trk pass on all four seeds; the committed seed misses match (78.2 MHz of 80) and eth_rx (114.6 of 125), with sram 125.6, out 129.8, hitl 137.3, hitr 134.5, trk 149.7, eth 143.6; seeds 2 to 4 miss sram (106.3-113.0, the record port's flags across the die), seed 2 also match (79.7). In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | 83fd12b, 63838f7, e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortysecond/record.md`, `runs/pnr_fortyfirst/record.md`, `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Release run of `make full` from a clean checkout | the run at 63838f7 (forty-first, 6,024 s) passes every simulation, model, netlist, coverage (92.0 %) and unit timing target, `out-ooc` included; `cdc-check` fails on seed 4 (the requested reset and the out hold reach the out reset copy in 8.42 and 8.60 ns of 8.33), and `pnr` and `bitstream` fail. The run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was stopped before it completed. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | 63838f7, 3c5931e, 5f6e906 | `runs/pnr_fortyfirst/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
 
 ## Known issues
 
-- Timing of the whole board is not met by the release rule after twenty-nine routed attempts with every unit in (eleventh to forty-first runs, recorded in `runs/`). A seed met every clock in four runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. The fortieth run's paths (slot table check and row reserve, the counter RAM's read strobe, the SRAM fit compare) and the lane receivers' enable decodes were fixed in 9cc89fd, and out, hitl, hitr and trk then passed on every seed of the forty-first run (63838f7). Its misses: the record buffer's first and last flags across the die into the SRAM controller's head decision (sram, seeds 2 to 4), the dispatcher's idle pick, generation select and adder into the request post (match, seeds 1 and 2), both changed in 83fd12b; and, not changed, the sram register bridge's timeout test into the reset of its answer register (seed 3, -0.66 ns) and the MAC receiver's frame CRC (eth_rx, seed 1, five LUTs, -0.73 ns). The flip-flop repair's rule that pulls flip-flops to the block RAM feeding them leaves 650 to 780 of them away, since the slices by the block RAM rows have no valid free site. The fortieth run's seed 2 and simulation targets had not finished when that run was stopped.
+- Timing of the whole board is not met by the release rule after thirty routed attempts with every unit in (eleventh to forty-second runs, recorded in `runs/`). A seed met every clock in four runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. The fortieth run's paths (slot table check and row reserve, the counter RAM's read strobe, the SRAM fit compare) and the lane receivers' enable decodes were fixed in 9cc89fd, and out, hitl, hitr and trk then passed on every seed of the forty-first run (63838f7). Its misses: the record buffer's first and last flags across the die into the SRAM controller's head decision (sram, seeds 2 to 4), the dispatcher's idle pick, generation select and adder into the request post (match, seeds 1 and 2), both changed in 83fd12b (forty-second run, seeds 1 and 3 finished: the committed seed then missed only match by 0.057 ns, in the builder queue's visit test, and seed 3 only sram, through the new port stage's ready, which still crosses the die into the record buffer's output handshake; a ready from a register would cut it); and, not changed, the sram register bridge's timeout test into the reset of its answer register (seed 3, -0.66 ns) and the MAC receiver's frame CRC (eth_rx, seed 1, five LUTs, -0.73 ns). The flip-flop repair's rule that pulls flip-flops to the block RAM feeding them leaves 650 to 780 of them away, since the slices by the block RAM rows have no valid free site. The fortieth run's seed 2 and simulation targets had not finished when that run was stopped.
 - `out-ooc` failed from 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run) until the track assembler's sequence compare was registered as four byte compares (63838f7: 175.5 and 164.1 MHz, forty-first run). That compare's simulation check fires when the low bytes are taken as equal, but not when the high bytes are: no `out-unit` case has lanes whose sequence numbers differ only in the high byte. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17); the sampler now reads a toggle copy of its own (20d6fd7), within its bound on every seed of the forty-first run. It fails on seed 4 of the forty-first run instead: the requested reset and the match side's out hold reach the out reset copy (`out_copy.rst`) in 8.42 and 8.60 ns of 8.33, placement-dependent and not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
 - The changes of runs 17 to 31 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the match register block one match cycle later than before and writes its settings a cycle after the access (the next access comes after the bridge's handshake, which only simulation shows), the link guards count a realignment a cycle after the link's release, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.
