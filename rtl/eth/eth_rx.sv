@@ -92,6 +92,24 @@ module eth_rx
 
   assign window_next = {window[55:0], byte_in};
 
+  // The CRC runs a byte behind the parser. The CRC is linear, so a byte's
+  // step is the step of the register alone with the byte's own term added,
+  // and that term is registered first. The received byte then no longer
+  // passes the five LUTs of the step, which with its fan-out to the
+  // captures missed the eth_rx clock by 0.73 ns in the forty-first run. The
+  // CRC is complete a cycle after the last byte, before frame_good reads it.
+  logic [31:0] byte_term;
+  logic        crc_start, crc_take;
+
+  always_ff @(posedge clk) begin
+    byte_term <= crc32_byte(32'h0, byte_in);
+    crc_start <= state == PREAMBLE && byte_valid && byte_in == 8'hD5;
+    crc_take  <= state == DATA && byte_valid;
+    if (crc_start)     crc <= '1;
+    else if (crc_take) crc <= crc32_byte(crc, 8'h0) ^ byte_term;
+  end
+
+
   always_ff @(posedge clk) begin
     frame_end <= 1'b0;
 
@@ -116,14 +134,12 @@ module eth_rx
       index      <= '0;
       early      <= 1'b1;
       position   <= 64'd1;
-      crc        <= '1;
       error_seen <= 1'b0;
     end
 
     // frame bytes
     if (state == DATA && byte_valid) begin
       window     <= window_next[55:0];
-      crc        <= crc32_byte(crc, byte_in);
       error_seen <= error_seen | byte_error;
       if (~&index) index <= index + 11'd1;
       if (position[63]) early <= 1'b0;
@@ -301,6 +317,19 @@ module eth_rx
          {crc == CRC_RESIDUE && !error_seen && !early, commit, request_kind, ack_kind, drop_address,
           drop_type, drop_arp, drop_ip, drop_udp}))
       $error("receive: verdict registered at the frame's end differs from the fields a cycle later");
+`endif
+
+`ifndef SYNTHESIS
+  // The CRC equals the one run on the byte itself, one byte later.
+  logic [31:0] direct_crc, direct_crc_late;
+
+  always @(posedge clk) begin
+    if (state == PREAMBLE && byte_valid && byte_in == 8'hD5) direct_crc <= '1;
+    else if (state == DATA && byte_valid)                    direct_crc <= crc32_byte(direct_crc, byte_in);
+    direct_crc_late <= direct_crc;
+    if (receive_checked && rst === 1'b0 && crc !== direct_crc_late)
+      $error("receive: CRC a byte behind %h differs from the direct CRC %h", crc, direct_crc_late);
+  end
 `endif
 
   logic       count_bad, count_address, count_type, count_arp, count_ip, count_udp;

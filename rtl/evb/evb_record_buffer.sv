@@ -4,8 +4,9 @@
 // toggle handshake, because it jumps by a whole record and a gray code would
 // not hold, and it is held steady until the sram side has taken it. The read
 // pointer comes back in gray code. Either side's reset holds both. The
-// block output goes through a fabric register before it leaves, so the
-// record port to the SRAM writer starts at a flip-flop.
+// block output goes through a two-entry fabric queue before it leaves, so
+// the record port to the SRAM writer starts at flip-flops and its ready
+// reaches only the queue's read side.
 module evb_record_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -99,19 +100,30 @@ module evb_record_buffer (
   end
 
   // read side
+  // The block output lands in a two-entry queue. The SRAM writer sits across
+  // the die, and in the forty-second run its ready reached the enable of a
+  // single output register through the fetch decision in 10.1 ns of the
+  // 8.33 ns sram clock. Now the block output is moved on from the queue's
+  // registered count alone, and the ready only steps the read select, the
+  // count and the valid flag.
   logic        offer_here, offer_seen;
   logic [10:0] visible, read_ptr;
-  logic        fetch, ram_valid, to_out, out_valid;
-  logic [33:0] ram_data, out_data;
+  logic        fetch, ram_valid, to_out, out_valid, pop;
+  logic        wr_sel, rd_sel;
+  logic [1:0]  out_count, out_count_next;
+  logic [33:0] ram_data, out_entry0, out_entry1, out_word;
 
   cdc_sync #(.WIDTH(1), .STAGES(2)) sync_offer (.clk(sram_clk), .d(offer_toggle), .q(offer_here));
 
-  assign to_out = ram_valid && (!out_valid || rec_ready);
-  assign fetch  = (read_ptr != visible) && (!ram_valid || to_out);
+  assign to_out         = ram_valid && !out_count[1];
+  assign fetch          = (read_ptr != visible) && (!ram_valid || to_out);
+  assign pop            = out_valid && rec_ready;
+  assign out_count_next = out_count + {1'b0, to_out} - {1'b0, pop};
 
   always_ff @(posedge sram_clk) begin
     if (fetch) ram_data <= mem[read_ptr[9:0]];
-    if (to_out) out_data <= ram_data;
+    if (to_out && !wr_sel) out_entry0 <= ram_data;
+    if (to_out &&  wr_sel) out_entry1 <= ram_data;
   end
 
   // The published pointer has been steady for the two synchronizer cycles
@@ -125,6 +137,9 @@ module evb_record_buffer (
       read_gray    <= '0;
       ram_valid    <= 1'b0;
       out_valid    <= 1'b0;
+      out_count    <= '0;
+      wr_sel       <= 1'b0;
+      rd_sel       <= 1'b0;
     end else begin
       if (offer_here != offer_seen) begin
         visible      <= published;
@@ -136,13 +151,24 @@ module evb_record_buffer (
         read_gray <= to_gray(read_ptr + 11'd1);
       end
       ram_valid <= fetch || (ram_valid && !to_out);
-      out_valid <= to_out || (out_valid && !rec_ready);
+      out_count <= out_count_next;
+      out_valid <= out_count_next != 2'd0;
+      wr_sel    <= wr_sel ^ to_out;
+      rd_sel    <= rd_sel ^ pop;
+`ifndef SYNTHESIS
+      // The queue never holds more than two words, and the valid flag is
+      // its count's.
+      if (out_count == 2'd3 || out_valid != (out_count != 2'd0))
+        $error("record buffer output queue: count %0d, valid %b", out_count, out_valid);
+`endif
     end
   end
 
+
   assign rec_valid = out_valid;
-  assign rec_data  = out_data[31:0];
-  assign rec_first = out_data[33];
-  assign rec_last  = out_data[32];
+  assign out_word  = rd_sel ? out_entry1 : out_entry0;
+  assign rec_data  = out_word[31:0];
+  assign rec_first = out_word[33];
+  assign rec_last  = out_word[32];
 
 endmodule

@@ -38,6 +38,7 @@ module reg_bridge import reg_pkg::*; (
   logic        pending;
   logic        start;
   logic [1:0]  answer_status;
+  logic        answer_zero;
   logic [31:0] answer_rdata;
 
   // The domain reset comes from one flip-flop that may sit across the die,
@@ -91,7 +92,7 @@ module reg_bridge import reg_pkg::*; (
           end else if (ack_seen) begin
             m_ack    <= 1'b1;
             m_status <= answer_status;
-            m_rdata  <= answer_rdata;
+            m_rdata  <= answer_zero ? 32'h0 : answer_rdata;
             req      <= 1'b0;
             state    <= DRAIN;
           end
@@ -133,6 +134,29 @@ module reg_bridge import reg_pkg::*; (
   // the 16th cycle of the wait, flagged a cycle ahead
   always_ff @(posedge dom_clk) expired <= dom_state == ACCESS && timer == 5'd15;
 
+  // The read data is taken on every cycle of the wait, so the last take is
+  // the one of the ack, and whether the answer carries it (a read that was
+  // acknowledged) is a flag of its own that the eth side applies. The
+  // register ack crosses the die from the slave, and in the forty-first
+  // run it reached this register's reset through the timeout and write
+  // decode in 8.99 ns of the 8.33 ns sram clock.
+  always_ff @(posedge dom_clk) if (dom_state == ACCESS) answer_rdata <= reg_rdata;
+
+`ifndef SYNTHESIS
+  // The answer the eth side takes equals the one registered the direct way:
+  // the read data at the ack of a read, zero for a write or a timeout.
+  logic [31:0] direct_rdata;
+
+  always @(posedge dom_clk)
+    if (dom_rst_copy === 1'b0 && dom_state == ACCESS)
+      if (reg_ack)      direct_rdata <= reg_we ? 32'h0 : reg_rdata;
+      else if (expired) direct_rdata <= 32'h0;
+
+  always @(posedge clk)
+    if (rst === 1'b0 && state == WAIT && !dom_in_reset && ack_seen && (answer_zero ? 32'h0 : answer_rdata) !== direct_rdata)
+      $error("bridge answer %h differs from the direct answer %h", answer_zero ? 32'h0 : answer_rdata, direct_rdata);
+`endif
+
   always_ff @(posedge dom_clk) begin
     if (dom_rst_copy) begin
       dom_state <= BLOCKED;
@@ -153,12 +177,12 @@ module reg_bridge import reg_pkg::*; (
         ACCESS: begin
           if (reg_ack) begin
             answer_status <= reg_status;
-            answer_rdata  <= reg_we ? 32'h0 : reg_rdata;
+            answer_zero   <= reg_we;
             ack           <= 1'b1;
             dom_state     <= DONE;
           end else if (expired) begin
             answer_status <= ST_NONE;
-            answer_rdata  <= '0;
+            answer_zero   <= 1'b1;
             ack           <= 1'b1;
             dom_state     <= DONE;
           end

@@ -194,7 +194,15 @@ module trg_top (
   logic [11:0] out_bx;
   logic [15:0] out_bx_mismatches;
 
-  reset_sync #(.STAGES(3)) sync_out (.clk(out_clk), .arst(out_hold || requested[D_OUT]), .rst(out_copy_rst));
+  // The hold and the requested reset are joined in a match flip-flop of
+  // their own before they cross, so the crossing is one net from a register:
+  // through the gate they reached the synchronizer in 8.42 and 8.60 ns of
+  // the crossing's 8.33 ns in the forty-first run. The join releases a
+  // match cycle later, which only holds the out copy a cycle longer.
+  logic out_request_rst;
+
+  reset_sync #(.STAGES(1)) out_request (.clk(clk_match), .arst(out_hold || requested[D_OUT]), .rst(out_request_rst));
+  reset_sync #(.STAGES(3)) sync_out (.clk(out_clk), .arst(out_request_rst), .rst(out_copy_rst));
 
   top_bx_copy out_copy (
     .clk           (out_clk),
