@@ -11,6 +11,7 @@ module evb_core import trg_pkg::*; #(
   input  logic                 rst,
   input  logic [11:0]          bx_now,
   input  logic [11:0]          queue_bx,   // the same count, from a copy of its own
+  input  logic [11:0]          arrival_bx, // and another for the queue's arrival wait
   input  logic                 bx_valid,
 
   input  logic                 acc_start,
@@ -79,7 +80,7 @@ module evb_core import trg_pkg::*; #(
   logic [4:0]        high_water;
 
   evb_queue #(.TRACK_WAIT(TRACK_WAIT), .FORCE_AGE(FORCE_AGE)) queue (
-    .clk, .rst, .bx_now(queue_bx), .bx_valid, .half_width,
+    .clk, .rst, .bx_now(queue_bx), .arrival_bx, .bx_valid, .half_width,
     .acc_start, .acc_bx, .acc_lag, .acc_end, .acc_ok,
     .lane_up, .bank_complete, .bank_complete_valid,
     .offer_valid, .offer_slot, .offer_oldest, .offer_newest, .offer_h, .take,

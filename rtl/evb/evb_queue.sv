@@ -17,6 +17,7 @@ module evb_queue #(
   input  logic               clk,
   input  logic               rst,
   input  logic [11:0]        bx_now,
+  input  logic [11:0]        arrival_bx,    // the same count, from a copy for the arrival's wait alone
   input  logic               bx_valid,      // the match copy has loaded after a reset
   input  logic [2:0]         half_width,
 
@@ -169,9 +170,9 @@ module evb_queue #(
 
   logic [1:0] arrival_wait;
 
-  assign arrival_newest = bx_now - write_newest;
-  assign arrival_oldest = bx_now - write_oldest;
-  assign arrival_wait   = arrival_wait_of(bx_now, write_newest, write_oldest, threshold);
+  assign arrival_newest = arrival_bx - write_newest;
+  assign arrival_oldest = arrival_bx - write_oldest;
+  assign arrival_wait   = arrival_wait_of(arrival_bx, write_newest, write_oldest, threshold);
 
 `ifndef SYNTHESIS
   always @(posedge clk)

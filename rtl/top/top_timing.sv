@@ -19,6 +19,7 @@ module top_timing (
   output logic [11:0] match_bx,
   output logic [11:0] builder_bx,      // copy of match_bx for the event builder
   output logic [11:0] queue_bx,        // copy of match_bx for the builder's accept queue
+  output logic [11:0] arrival_bx,      // copy of match_bx for the queue's arrival wait
   output logic        match_bx_valid,
   output logic        accept_valid,
   output logic [11:0] accept_bx,
@@ -221,8 +222,10 @@ module top_timing (
 
   // match copy
   // The builder reads the count from kept copies of its own, one for its
-  // accept queue and one for the rest, loaded with the same next value,
-  // because the count's other readers pull it away.
+  // accept queue, one for the queue's arrival wait and one for the rest,
+  // loaded with the same next value, because the count's other readers pull
+  // it away. The arrival wait's carry chain had been reached from the
+  // queue's copy over a 2.6 ns net in the forty-second run (-0.057 ns).
   logic [11:0] match_bx_next;
 
   assign match_bx_next = rst       ? '0
@@ -231,7 +234,7 @@ module top_timing (
 
   // Both copies sit in one instance, because Verilator left two separate
   // copies of the same next value at zero.
-  reg_copy #(.W(24)) builder_copy (.clk, .d({2{match_bx_next}}), .q({queue_bx, builder_bx}));
+  reg_copy #(.W(36)) builder_copy (.clk, .d({3{match_bx_next}}), .q({arrival_bx, queue_bx, builder_bx}));
 
 `ifndef SYNTHESIS
   logic copy_checked;
@@ -240,7 +243,7 @@ module top_timing (
 
   always @(posedge clk) begin
     if (rst) copy_checked <= 1'b1;
-    if (copy_checked && rst === 1'b0 && (builder_bx !== match_bx || queue_bx !== match_bx))
+    if (copy_checked && rst === 1'b0 && (builder_bx !== match_bx || queue_bx !== match_bx || arrival_bx !== match_bx))
       $error("timing: a builder's copy of the count differs");
   end
 

@@ -110,7 +110,7 @@ module trg_top (
 
   // ---------------------------------------------------------------- timing block
 
-  logic [11:0] master_bx, match_bx, builder_bx, queue_bx, accept_bx;
+  logic [11:0] master_bx, match_bx, builder_bx, queue_bx, arrival_bx, accept_bx;
   logic        master_synced, reload_toggle, match_bx_valid, accept_valid;
   logic [15:0] marker_mismatches, copy_mismatches, message_errors;
   logic [15:0] accepts_good, accepts_bad_check, accepts_late, accepts_duplicate;
@@ -134,6 +134,7 @@ module trg_top (
     .match_bx          (match_bx),
     .builder_bx        (builder_bx),
     .queue_bx          (queue_bx),
+    .arrival_bx        (arrival_bx),
     .match_bx_valid    (match_bx_valid),
     .accept_valid      (accept_valid),
     .accept_bx         (accept_bx),
@@ -736,6 +737,7 @@ module trg_top (
     .rst                 (match_rst),
     .bx_now              (builder_bx),
     .queue_bx            (queue_bx),
+    .arrival_bx          (arrival_bx),
     .bx_valid            (match_bx_valid),
     .acc_start           (acc_start),
     .acc_bx              (acc_bx),

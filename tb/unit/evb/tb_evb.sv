@@ -159,7 +159,7 @@ module tb_evb;
   // ---------------------------------------------------------------- timing block
 
   logic        xing, xing_last;
-  logic [11:0] master_bx, match_bx, builder_bx, queue_bx;
+  logic [11:0] master_bx, match_bx, builder_bx, queue_bx, arrival_bx;
   logic        master_synced, match_bx_valid;
   logic        t_start, t_end, t_ok;
   logic [11:0] t_bx;
@@ -181,6 +181,7 @@ module tb_evb;
     .match_bx          (match_bx),
     .builder_bx        (builder_bx),
     .queue_bx          (queue_bx),
+    .arrival_bx        (arrival_bx),
     .match_bx_valid    (match_bx_valid),
     .accept_valid      (),
     .accept_bx         (),
@@ -310,7 +311,7 @@ module tb_evb;
   logic [31:0] reg_rdata;
 
   evb_core #(.TRACK_WAIT(TRACK_WAIT)) dut (
-    .clk, .rst(match_rst), .bx_now(builder_bx), .queue_bx(queue_bx), .bx_valid(match_bx_valid),
+    .clk, .rst(match_rst), .bx_now(builder_bx), .queue_bx(queue_bx), .arrival_bx(arrival_bx), .bx_valid(match_bx_valid),
     .acc_start, .acc_bx, .acc_lag, .acc_end, .acc_ok,
     .cfg_half_width({1'b0, half_width}),
     .lane_up, .bank_complete, .bank_complete_valid('1),
