@@ -214,10 +214,16 @@ module out_path import trg_pkg::*; (
   // toggle of its own, kept inverted so that synthesis cannot merge it with
   // the toggle, so that the copy can sit by the sampler (with the toggle
   // shared, one placement put 4.69 ns between the two).
+  // The falling-edge sampler is two falling-edge flip-flops, and only the
+  // second meets the rising edge, half a cycle later: with one, the sample
+  // sat by the toggle copy and reached the rising-edge register over a
+  // 3.47 ns net and an inverter, 0.098 ns short of the half cycle (one seed
+  // of the forty-third run). The second sample stands where the first
+  // rising-edge stage stood, so the comparison reads the same instants.
   logic [2:0] rise_sample;
   logic       trk_toggle_n;
-  logic       fall_sample_n;
-  logic [1:0] fall_moved;
+  logic       fall_sample_n, fall_second_n;
+  logic       fall_moved_n;
   logic       first_half;
 
   reg_copy #(.W(1)) trk_toggle_fall (.clk(trk_clk), .d(assemble_rst ? 1'b1 : !trk_toggle_n), .q(trk_toggle_n));
@@ -234,13 +240,30 @@ module out_path import trg_pkg::*; (
   end
 `endif
 
-  always_ff @(negedge out_clk) fall_sample_n <= trk_toggle_n;
+  always_ff @(negedge out_clk) begin
+    fall_sample_n <= trk_toggle_n;
+    fall_second_n <= fall_sample_n;
+  end
 
   always_ff @(posedge out_clk) begin
-    rise_sample <= {rise_sample[1:0], trk_toggle};
-    fall_moved  <= {fall_moved[0], !fall_sample_n};
-    first_half  <= rise_sample[2] != fall_moved[1];
+    rise_sample  <= {rise_sample[1:0], trk_toggle};
+    fall_moved_n <= fall_second_n;
+    first_half   <= rise_sample[2] == fall_moved_n;
   end
+
+`ifndef SYNTHESIS
+  // The same flag from the earlier chain: one falling-edge sample, then two
+  // rising-edge stages.
+  logic [1:0] direct_moved;
+  logic       direct_first_half;
+
+  always @(posedge out_clk) begin
+    direct_moved      <= {direct_moved[0], !fall_sample_n};
+    direct_first_half <= rise_sample[2] != direct_moved[1];
+    if (toggle_checks && direct_first_half !== first_half)
+      $error("out path: the edge flag from two falling-edge samples differs from the earlier chain's");
+  end
+`endif
 
   // Buffer read at fixed occupancy. The flag steady is reading with settle
   // at 3, registered from the same conditions a cycle ahead.
