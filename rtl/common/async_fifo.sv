@@ -30,12 +30,27 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // Each bit is the parity of the code bits from its own up, formed alone,
+  // so that synthesis builds a tree per bit and not one chain through all
+  // of them (the chain of the sixteen-bit form was nine LUTs deep in the
+  // forty-fourth run). The initial block compares it with the chain for
+  // every code.
   function automatic logic [AW:0] from_gray(input logic [AW:0] g);
     logic [AW:0] b;
-    b[AW] = g[AW];
-    for (int i = AW - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= AW; i++) b[i] = ^(g >> i);
     return b;
   endfunction
+
+`ifndef SYNTHESIS
+  initial begin
+    logic [AW:0] chain;
+    for (int code = 0; code < 2 ** (AW + 1); code++) begin
+      chain[AW] = code[AW];
+      for (int i = AW - 1; i >= 0; i--) chain[i] = chain[i+1] ^ code[i];
+      if (from_gray((AW + 1)'(code)) !== chain) $error("gray decode of %0d differs from the chain", code);
+    end
+  end
+`endif
 
   // joint resets
   logic wr_side_rst, rd_side_rst;

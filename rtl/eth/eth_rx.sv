@@ -201,10 +201,13 @@ module eth_rx
       if (at(45)) request_seq    <= window_next[15:0];
       if (at(46)) request_op     <= byte_in;
       if (first_due)  first_word  <= window_next[31:0];
-      if (second_due) second_word <= port_event ? {12'd0, window_next[19:0]} : window_next[31:0];
+      if (second_due) second_word <= window_next[31:0];
 
       // The two words' loads are decided a byte ahead, so their thirty-two
-      // enables start at a flip-flop.
+      // enables start at a flip-flop. The second word of an event datagram
+      // keeps 20 bits; they are cut where the message is formed, since the
+      // cut in the load had put the port decode into the word's reset, one
+      // LUT level too many for the eth_rx clock (-0.54 ns, forty-fourth run).
       first_due  <= (at(48) && port_event) || (at(50) && port_request);
       second_due <= (at(52) && port_event) || (at(54) && port_request);
     end
@@ -356,8 +359,22 @@ module eth_rx
     end
   end
 
+`ifndef SYNTHESIS
+  // The second word as the message carries it equals the word cut where it
+  // is loaded.
+  logic [31:0] direct_second;
+
+  always @(posedge clk) begin
+    if (state == DATA && byte_valid && second_due)
+      direct_second <= port_event ? {12'd0, window_next[19:0]} : window_next[31:0];
+    if (receive_checked && rst === 1'b0 && msg_write && msg.second !== direct_second)
+      $error("receive: second word cut at the message differs from the word cut at its load");
+  end
+`endif
+
   assign msg = '{kind: committed_kind, mac: source_mac, ip: source_ip, port: source_port,
-                 seq: request_seq, op: request_op, first: first_word, second: second_word};
+                 seq: request_seq, op: request_op, first: first_word,
+                 second: port_event ? {12'd0, second_word[19:0]} : second_word};
 
   assign msg_write = committed && !msg_full;
 

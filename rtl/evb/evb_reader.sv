@@ -48,7 +48,13 @@ module evb_reader import trg_pkg::*; #(
   // which each return FIFO flags.
   logic              active;
   logic [3:0]        last_step;
-  logic [15:0]       done;
+  // A bank is busy from the take until its last request is issued. The flag
+  // is kept in this sense so that its data input is the take itself: kept
+  // as done, its data input was the take inverted, one LUT that synthesis
+  // shared among the sixteen banks, and on the committed seed of the
+  // forty-fourth run that LUT sat 6.55 ns from a far bank's flag (match
+  // clock, -0.137 ns).
+  logic [15:0]       busy;
   logic [15:0][3:0]  step;
 
   // send range of the window in the primitive log: from the first entry
@@ -62,15 +68,15 @@ module evb_reader import trg_pkg::*; #(
 
   // The reader is free to take while it is neither active nor looking up.
   // That is held in a register, so the take is one LUT of two registers and
-  // drives the banks' done, step and request registers over one net (the
+  // drives the banks' busy, step and request registers over one net (the
   // take from the reader state had gone through the queue's logic into a
-  // 6.1 ns net to the far banks' done flags). A simulation check compares
+  // 6.1 ns net to the far banks' flags). A simulation check compares
   // the flag with the state.
   logic        free;
   logic        free_next;
 
   assign take          = offer_valid && free;
-  assign free_next     = (!active || &done) && (lookup == 2'd0 || lookup == 2'd3);
+  assign free_next     = (!active || busy == '0) && (lookup == 2'd0 || lookup == 2'd3);
   assign first_high    = 4'((bx_now - send_first) >> 8);
   assign end_age       = bx_now - send_end;
   assign mark_read     = lookup != 2'd0;
@@ -99,7 +105,7 @@ module evb_reader import trg_pkg::*; #(
       active     <= 1'b1;
       lookup     <= 2'd1;
     end else begin
-      if (&done) active <= 1'b0;
+      if (busy == '0) active <= 1'b0;
       case (lookup)
         2'd1:    lookup <= 2'd2;
         2'd2:    lookup <= 2'd3;
@@ -156,13 +162,13 @@ module evb_reader import trg_pkg::*; #(
     logic [11:0] request_bx;
 
     // The crossing asked for steps with the request, so no adder drives the
-    // long nets to the crossbar. A bank is only out of done while the reader
+    // long nets to the crossbar. A bank is only busy while the reader
     // is active, so the flag alone gates the request.
-    assign bld_req_valid[b] = !done[b] && room[b];
+    assign bld_req_valid[b] = busy[b] && room[b];
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      if (rst === 1'b0 && !done[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
+      if (rst === 1'b0 && busy[b] && !active) $error("reader: bank %0d requests while the reader is idle", b);
 `endif
     assign bld_req[b].bx    = request_bx;
     assign bld_req[b].tag   = {4'h0, step[b]};
@@ -178,10 +184,23 @@ module evb_reader import trg_pkg::*; #(
         request_bx <= request_bx + 12'd1;
       end
 
-      if (rst)                                done[b] <= 1'b1;
-      else if (take)                          done[b] <= 1'b0;
-      else if (issue && step[b] == last_step) done[b] <= 1'b1;
+      if (rst)                                busy[b] <= 1'b0;
+      else if (take)                          busy[b] <= 1'b1;
+      else if (issue && step[b] == last_step) busy[b] <= 1'b0;
     end
+
+`ifndef SYNTHESIS
+    // the flag against a done flag kept the direct way
+    logic direct_done;
+
+    always @(posedge clk) begin
+      if (rst)                                direct_done <= 1'b1;
+      else if (take)                          direct_done <= 1'b0;
+      else if (issue && step[b] == last_step) direct_done <= 1'b1;
+      if (rst === 1'b0 && direct_done === busy[b])
+        $error("reader: bank %0d busy flag differs from the done flag", b);
+    end
+`endif
 
     assign head     = bld_ret[b].head;
     assign count_flags = bld_ret[b].data[35:28];

@@ -32,12 +32,26 @@ module evb_record_buffer (
     return b ^ (b >> 1);
   endfunction
 
+  // Each bit is the parity of the code bits from its own up, formed alone,
+  // so that synthesis builds a tree per bit and not one chain through all
+  // of them (nine LUTs deep in the forty-fourth run). The initial block
+  // compares it with the chain for every code.
   function automatic logic [10:0] from_gray(input logic [10:0] g);
     logic [10:0] b;
-    b[10] = g[10];
-    for (int i = 9; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= 10; i++) b[i] = ^(g >> i);
     return b;
   endfunction
+
+`ifndef SYNTHESIS
+  initial begin
+    logic [10:0] chain;
+    for (int code = 0; code < 2 ** 11; code++) begin
+      chain[10] = code[10];
+      for (int i = 9; i >= 0; i--) chain[i] = chain[i+1] ^ code[i];
+      if (from_gray(11'(code)) !== chain) $error("gray decode of %0d differs from the chain", code);
+    end
+  end
+`endif
 
   // joint resets
   // The match reset reaches the sram side's synchronizer through a copy of

@@ -71,7 +71,22 @@ module sram_phy (
     we_n_pin <= pin_idle || !near_write[1];
   end
 
-  assign pin_idle = rst || !near_valid[1];
+  // The control pins read a copy of the reset of their own. It asserts with
+  // the reset and releases a cycle later, when near_valid[1] is still low,
+  // so the pins see the same values. The reset flip-flop sits across the
+  // die, and through the idle gate and the pins' shared gate it reached the
+  // byte-write pins' registers in 8.39 ns of 8.33 (forty-fourth run).
+  logic pin_rst;
+
+  reset_sync #(.STAGES(1)) pin_reset (.clk, .arst(rst), .rst(pin_rst));
+
+  assign pin_idle = pin_rst || !near_valid[1];
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (pin_rst !== 1'bx && near_valid[1] !== 1'bx && pin_idle !== (rst || !near_valid[1]))
+      $error("sram pins: idle from the reset copy differs from idle from the reset");
+`endif
 
   for (genvar i = 0; i < 4; i++) begin : g_bw
     (* syn_useioff = 1 *) logic pin = 1'b1;

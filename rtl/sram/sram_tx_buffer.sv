@@ -39,12 +39,26 @@ module sram_tx_buffer #(
     return b ^ (b >> 1);
   endfunction
 
+  // Each bit is the parity of the code bits from its own up, formed alone,
+  // so that synthesis builds a tree per bit and not one chain through all
+  // of them (nine LUTs deep in the forty-fourth run). The initial block
+  // compares it with the chain for every code.
   function automatic logic [15:0] from_gray(input logic [15:0] g);
     logic [15:0] b;
-    b[15] = g[15];
-    for (int i = 14; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= 15; i++) b[i] = ^(g >> i);
     return b;
   endfunction
+
+`ifndef SYNTHESIS
+  initial begin
+    logic [15:0] chain;
+    for (int code = 0; code < 2 ** 16; code++) begin
+      chain[15] = code[15];
+      for (int i = 14; i >= 0; i--) chain[i] = chain[i+1] ^ code[i];
+      if (from_gray(16'(code)) !== chain) $error("gray decode of %0d differs from the chain", code);
+    end
+  end
+`endif
 
   // An eth reset clears both sides, so the sender rewinds. A reset of the
   // sram side only drops the datagram being collected; committed datagrams
