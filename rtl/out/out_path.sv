@@ -253,14 +253,20 @@ module out_path import trg_pkg::*; (
 
 `ifndef SYNTHESIS
   // The same flag from the earlier chain: one falling-edge sample, then two
-  // rising-edge stages.
+  // rising-edge stages. The two chains start from different register
+  // contents, so they are compared once four rising edges have passed
+  // since the checks began.
   logic [1:0] direct_moved;
   logic       direct_first_half;
+  logic [2:0] edges_checked;
+
+  initial edges_checked = '0;
 
   always @(posedge out_clk) begin
     direct_moved      <= {direct_moved[0], !fall_sample_n};
     direct_first_half <= rise_sample[2] != direct_moved[1];
-    if (toggle_checks && direct_first_half !== first_half)
+    if (toggle_checks && edges_checked != 3'd4) edges_checked <= edges_checked + 3'd1;
+    if (edges_checked == 3'd4 && direct_first_half !== first_half)
       $error("out path: the edge flag from two falling-edge samples differs from the earlier chain's");
   end
 `endif
