@@ -327,8 +327,10 @@ it.
        the thirty-seventh (49ce9a4) seed 4 and in the fortieth (e3138b6)
        seed 3 meet every clock while the committed seed misses; in the
        release run at 63838f7 (forty-first) no seed does, with out, hitl,
-       hitr and trk met on all four, so the release rule is not met (see
-       their records)
+       hitr and trk met on all four; in the forty-fourth (4c665d6) seed 3
+       and in the release run at a70cd1c (forty-fifth) the committed seed
+       meet every clock, no other seed of that run does, so the release
+       rule is not met (see their records)
    * - R12
      - A marked range leaves a bank only when its age reaches 256 to 2,047
        crossings. An idle jump or a realignment that moves the completion
