@@ -41,5 +41,13 @@ tb-4state:
 	BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --simulator icarus --netlist $(TB_NET)/trg_top.v --stop-after 300 \
 	  --no-bitflip smoke
 
+# The bar must fail on the smoke case alone before the whole case list is judged.
+COVERAGE_BAR := 90.0
+
 tb-cov:
-	BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --coverage --no-bitflip
+	mkdir -p $(BUILD)/tb
+	! BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --coverage --no-bitflip --min-coverage $(COVERAGE_BAR) smoke \
+	  > $(BUILD)/tb/cov_reduced.out
+	grep -q '^PASS smoke' $(BUILD)/tb/cov_reduced.out
+	grep -q '^FAIL coverage .* below the bar of $(COVERAGE_BAR)%' $(BUILD)/tb/cov_reduced.out
+	BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --coverage --no-bitflip --min-coverage $(COVERAGE_BAR)

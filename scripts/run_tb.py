@@ -95,10 +95,10 @@ def build(build_dir, standin, simulator, netlist=None, coverage=False, jobs=2, p
 
 def line_coverage(run_root, names):
     """Merge the runs' coverage and count the lines of rtl/ only."""
-    runs = [str(run_root / name / "coverage.dat") for name in names
-            if (run_root / name / "coverage.dat").exists()]
-    if not runs:
-        return None
+    runs = [str(run_root / name / "coverage.dat") for name in names]
+    missing = [name for name in names if not (run_root / name / "coverage.dat").exists()]
+    if not runs or missing:
+        return missing
     info = run_root / "coverage.info"
     subprocess.run(["verilator_coverage", "--write-info", str(info)] + runs, check=True,
                    stdout=subprocess.DEVNULL)
@@ -341,6 +341,8 @@ def run_case(run, job, run_root, timeout):
         case["name"] = name
         work = run_root / name
         work.mkdir(parents=True, exist_ok=True)
+        # an earlier run's coverage must not stand in for this one's
+        (work / "coverage.dat").unlink(missing_ok=True)
         cfg = work / "case.cfg"
         write_cfg(case, folder, cfg)
     except (ValueError, KeyError, TypeError, OSError) as error:
@@ -407,6 +409,8 @@ def main():
     parser.add_argument("--standin", action="store_true",
                         help="build against the testbench's stand-in board and run its self-test case")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage")
+    parser.add_argument("--min-coverage", type=float,
+                        help="fail when the rtl line coverage is below this percentage")
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--stop-after", type=int, help="end every run after this many crossings")
     parser.add_argument("--netlist", type=Path, help="a netlist of trg_top to run in place of the RTL")
@@ -494,14 +498,21 @@ def main():
 
     if args.coverage:
         counted = line_coverage(run_root, [job["name"] for job in jobs if job and not job.get("expect_fail")])
-        if counted is None or counted[0] == 0:
-            print("FAIL coverage no coverage data from the runs")
+        if isinstance(counted, list):
+            print(f"FAIL coverage no coverage data from {' '.join(counted) or 'the runs'}")
+            results.append(False)
+        elif counted[0] == 0:
+            print("FAIL coverage no rtl lines in the coverage data")
             results.append(False)
         else:
             found, hit, per_file = counted
             for source, (lines, covered) in sorted(per_file.items()):
                 print(f"coverage {source} {covered}/{lines} {100.0 * covered / lines:.1f}%")
-            print(f"coverage rtl lines {hit}/{found} {100.0 * hit / found:.1f}%")
+            percent = 100.0 * hit / found
+            print(f"coverage rtl lines {hit}/{found} {percent:.1f}%")
+            if args.min_coverage is not None and percent < args.min_coverage:
+                print(f"FAIL coverage {percent:.1f}% is below the bar of {args.min_coverage:.1f}%")
+                results.append(False)
 
     passed = sum(results)
     failed = len(results) - passed
