@@ -1442,7 +1442,9 @@ of its two sides cross back to the writer's clock and are held to the same
 bound. The out-of-context runs of the out path saw 0.9 to 1.7 ns into the
 first synchronizer flop. A timed path between two outputs of the lower-left
 PLL is a synchronous path with the edge relation given, and it needs no
-synchronizer.
+synchronizer. Its bound is the time from the launching edge to the edge that must
+take the new value, less 0.5 ns of skew between the two PLL
+outputs at the flip-flops, clock trees included (an assumed figure).
 
 nextpnr reports the worst routed path of every pair of clocks but checks none
 against a bound. ``pnr/cdc_check.py`` (``make cdc-check``) does, with this
@@ -1518,22 +1520,23 @@ count as unproven.
      - match
      - 40 MHz PLL output
      - timed path, same VCO: hold at the shared edge, 12.5 ns setup
-     - 12.5 ns
+     - 12.0 ns (12.5 ns less skew)
    * - match
      - sram
      - crossing strobe
-     - timed path, same VCO: hold at the shared edge, 8.33 ns setup
-     - 8.33 ns
+     - timed path, same VCO: the fall is launched 4.17 ns before the sram
+       edge that must see it
+     - 3.67 ns (4.17 ns less skew)
    * - sram
      - out
      - phase-0 strobe on the falling sram edge
      - timed path, same VCO
-     - 4.17 ns less skew
+     - 3.67 ns (4.17 ns less skew)
    * - out
      - sram
      - out phase mark, sampled on both sram edges
      - timed path, same VCO
-     - 4.17 ns less skew
+     - 3.67 ns (4.17 ns less skew)
    * - sram
      - match
      - out phase check result
@@ -1543,7 +1546,7 @@ count as unproven.
      - out, sram
      - master crossing count for the copies
      - timed path, taken 8.33 ns after it changes
-     - 8.33 ns
+     - 7.83 ns (8.33 ns less skew)
    * - match
      - out, sram
      - copy reload
@@ -1742,11 +1745,15 @@ crossings. If the check has not passed within 127 match cycles, it repeats the
 whole sequence, and a later loss of the phase starts it again. Restarts are
 counted. Frames leave only after the release.
 
-The two paths between the sram and out domains have 4.17 ns less the clock
-skew, and the rising-edge sample relies on the out clock arriving after the
-sram clock at its registers. In the first full place and route their routed
-delays were 1.05 to 1.31 ns, compared by hand with the budget for one
-placement. Neither the other divider phase nor the clock order at the
+The crossing strobe has less time than a whole sram cycle. It rises at a
+match edge and is taken by the sram edge 8.33 ns later, but it falls at the
+next match edge (12.5 ns), and the sram edge at 16.67 ns must already see the
+fall, or the sram phase mark stays high for two cycles and the out phase check
+never passes. So the strobe, like the two paths between the sram and out
+domains, has 4.17 ns less the clock skew, and ``make cdc-check`` holds the
+routed delays of all three to 3.67 ns on every seed. The rising-edge sample
+of the out mark relies on the out clock arriving after the sram clock at its
+registers. Neither the other divider phase nor the clock order at the
 registers has been checked, because nextpnr-ecp5 does not analyse hold. The
 sram domain's own phase never changes, because its clock comes straight from
 the PLL.
@@ -2015,6 +2022,7 @@ Assumptions
      - hit and track lane sampling
 
 One assumption concerns the device rather than external equipment. The
-outputs of one EHXPLLL, set to zero phase, have their rising edges aligned, so
-the match, sram and 40 MHz reference clocks have a fixed phase to each other
-and the out clock one of two phases.
+outputs of one EHXPLLL, set to zero phase, have their rising edges aligned
+within 0.5 ns at the flip-flops, clock trees included, so the match, sram and
+40 MHz reference clocks have a fixed phase to each other and the out clock one
+of two phases.

@@ -64,6 +64,8 @@ cdc-check: $(IMPL)/seeds.done
 	grep -q 'no endpoints section' $(RELEASE)/cdc_no_endpoints.out
 	! $(CDC_CHECK) tests/cases/cdc/unlisted.json > $(RELEASE)/cdc_unlisted.out
 	grep -q 'spare.seen_TRELLIS_FF_Q.M (1.66 ns) belongs to no listed crossing' $(RELEASE)/cdc_unlisted.out
+	! $(CDC_CHECK) tests/cases/cdc/strobe_late.json > $(RELEASE)/cdc_strobe_late.out
+	grep -q '3.90 ns exceeds the bound 3.67 ns .* (crossing strobe)' $(RELEASE)/cdc_strobe_late.out
 	echo '{"fmax": {}, "utilization": {}}' > $(RELEASE)/cdc_no_paths.json
 	! $(CDC_CHECK) $(RELEASE)/cdc_no_paths.json > $(RELEASE)/cdc_no_paths.out
 	grep -q 'no critical_paths section' $(RELEASE)/cdc_no_paths.out
@@ -72,4 +74,4 @@ cdc-check: $(IMPL)/seeds.done
 	! $(PYTHON) pnr/cdc_check.py --spec $(RELEASE)/cdc_spec.rst $(firstword $(CDC_REPORTS)) > $(RELEASE)/cdc_spec.out
 	grep -q 'specification row [0-9]* .*12 ns setup.* differs' $(RELEASE)/cdc_spec.out
 	$(CDC_CHECK) --out $(IMPL)/cdc_check.md $(CDC_REPORTS) $(CDC_LISTS)
-	@echo "cdc-check: every endpoint between clocks within its crossing's bound; tight bound, unlisted crossing, missing sections and table change caught"
+	@echo "cdc-check: every endpoint between clocks within its crossing's bound; tight bound, unlisted crossing, late crossing strobe, missing sections and table change caught"
