@@ -275,6 +275,7 @@ output link run on.
 Losing the crossing clock stops the lower-left PLL's reference. The aux
 monitor or the PLL's lock then holds the match, sram and out domains in
 reset, the output link stops, and the power-up steps from step 2 run again
-when the clock returns. Losing the PHY's 25 MHz stops the aux and eth clocks,
+when the clock returns. While the crossing clock is stopped, and until the
+lower-left PLL has locked again, the output lanes keep the level they had. Losing the PHY's 25 MHz stops the aux and eth clocks,
 and with them the crossing-clock monitor. The PLL lock alone then guards the
 crossing clock.

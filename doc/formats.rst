@@ -115,7 +115,10 @@ writes a hit to its bank as soon as it is decoded, but only when its crossing
 lies in ``first .. first + 15`` and in ``complete + 1 .. complete + 32`` and is
 not below the previous hit of the frame. Any other hit, a code or disparity
 error, an unexpected control symbol, a frame of more than 16 hits or a CRC
-failure makes the frame bad. A bad frame marks every crossing from
+failure makes the frame bad. Later hits of a bad frame that pass these checks
+are still written. An idle word inside a frame makes the frame bad and is not
+used for completion. A start word inside a frame makes it bad and opens the
+next one. A bad frame marks every crossing from
 ``complete + 1`` to ``complete + 32`` corrupt in its bank, using the completion
 point from before the frame and no field of the bad frame, and leaves the
 completion point where it was.
@@ -128,14 +131,15 @@ frames in a row, or when no idle or start word has been seen for 64 crossings.
 Its forwarded clock is lost when the match domain sees no toggle from the link
 domain for 16 crossings. A lost lane marks every crossing after its completion
 point incomplete until it is aligned again and an idle word gives it a new
-completion point.
+completion point. It counts no further code errors until it is aligned again.
 
 The gap of a realignment (the crossings after the old completion point up to
 the new one, at most 256) and the corrupt crossings of an idle jump are kept
 as ranges, two of each kind, while the completion point is less than 256
 crossings past them. The first completion point after a reset counts as a
-realignment over the whole bank. A third range of a kind while the two before
-it are still kept takes in the newer of them, so the good crossings between
+realignment over the whole bank. A range that the new completion point has
+left by 256 is dropped before the new range is kept. A third range of a kind
+while the two before it are still kept takes in the newer of them, so the good crossings between
 those two are marked too (incomplete for gaps, corrupt for idle jumps). This
 needs three losses, or three idle jumps, of one lane within 256 crossings.
 
@@ -441,3 +445,5 @@ nibbles, most significant first, and a CRC-4 (polynomial x^4 + x + 1, zero
 initial value) over the first 16 bits. A marker's crossing number is zero
 modulo 4096 and its start nibble is sent in that crossing. An accept names the
 accepted crossing and its start nibble is sent at most 240 crossings after it.
+A nibble other than idle, ``4'hC`` and ``4'hA`` where a message may start
+counts as one error, and the next nibble is read as a start.

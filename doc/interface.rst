@@ -178,7 +178,9 @@ At the output link the first bit of the frame of crossing ``M`` leaves a fixed
 serializer delay after the start of crossing ``M`` at the pins, 12.5 ns with
 the cell models in simulation. Every frame of a run must have the same delay,
 and the testbench measures it on every frame. Before the out domain's phase
-check has passed, the output lanes are held low. The board has no reset pin.
+check has passed, the output lanes are held low. While the crossing clock is
+stopped, and until the lower-left PLL has locked again, the output lanes keep
+the level they had. The board has no reset pin.
 Its start-up is given in *Clock and reset plan*.
 
 Registers
@@ -220,7 +222,7 @@ is shared with the event builder's registers. The out block takes one cycle more
 access with its address split into pages, decodes it from those flags a cycle
 later and answers in the cycle after that. An access takes about 20 eth
 cycles, a read of a counter kept in a RAM 6 to 8 cycles of its domain more,
-and a ``TABLE_DATA`` read about 9 more. The reply's data word is the value read, or for a write the value written, and
+and a ``TABLE_DATA`` read about 9 more. The reply's data word is the value read, or for a write the request's data word, and
 zero when the status is not 0.
 The bridge answers status 2 at once while the domain is in reset, and also when
 the domain's reset starts while the access is in flight. A register never sees
@@ -287,8 +289,8 @@ bus, behind the host's requests.
      - match
      - RO
      - ``0``
-     - ``MARKERS_BAD``: single markers that disagreed with the count,
-       cleared only by the PLL-level reset
+     - ``MARKERS_BAD``: markers that disagreed with the count, the second
+       one of a correction included, cleared only by the PLL-level reset
    * - ``0x0012``
      - match
      - RO
@@ -304,8 +306,9 @@ bus, behind the host's requests.
      - match
      - RO
      - ``0``
-     - ``TIMING_ERRORS``: messages with a bad CRC-4 or an unknown start
-       nibble, cleared only by the PLL-level reset
+     - ``TIMING_ERRORS``: messages with a bad CRC-4, and nibbles other than
+       idle and a start nibble where a message may start, cleared only by
+       the PLL-level reset
    * - ``0x0018``
      - match
      - RW
@@ -350,7 +353,9 @@ bus, behind the host's requests.
      - ``0``
      - ``LINK_MASK``: bits 15:0 lanes masked by the host, bit 16 track link
        masked. A masked lane is treated as lost from the next crossing
-       boundary, so its later crossings read as incomplete. Bit 16 is held
+       boundary, so its later crossings read as incomplete. When the bit is
+       cleared, the lane takes a new completion point at its next idle word
+       or at the end of its next good frame, as in a realignment. Bit 16 is held
        but not applied yet. It is meant to make the track link drop its
        tracks and count them.
    * - ``0x0101``
@@ -691,7 +696,9 @@ Its counters are 32 bits wide.
      - RO
      - ``0``
      - ``REWINDS``: rewinds taken (timeouts, acknowledgements that passed
-       ``sent``, eth resets)
+       ``sent``, eth resets). An eth reset that ends after the sram domain
+       has left reset, as at power-up when the upper-left PLL locks last,
+       counts as one
    * - ``0x060B``
      - sram
      - RO

@@ -216,9 +216,9 @@ phase. The timing line's nibbles are aligned to it. The master counter runs in
 the match domain and is reset only with the lower-left PLL. The first marker
 after the PLL locks loads it.
 
-A marker that agrees with the master count changes nothing. A single marker
-that disagrees is counted and ignored. When two consecutive markers agree with
-each other and disagree with the count, the master is corrected at the second
+A marker that agrees with the master count changes nothing. Every marker that
+disagrees is counted. A single one is ignored. When two consecutive markers
+agree with each other and disagree with the count, the master is corrected at the second
 one and the correction is counted. The match, out and sram domains keep copies
 of the count. A copy loads from the master at a crossing boundary when its own
 domain leaves reset, and all copies reload after every confirmed correction.
@@ -350,9 +350,10 @@ crossings before the completion point, and a range is dropped once the
 completion point has left it by 256. The bank keeps two ranges of each kind,
 so two realignments (or two idle jumps) within 256 crossings stay apart and
 the good crossings between them read clean, as the data formats chapter asks.
-The case ``l1_realign_twice`` checks this at the top level. A third range
-while both are still held is joined to the newer one and flags the good
-crossings between those two as well, as the data formats chapter describes
+The case ``l1_realign_twice`` checks this at the top level. A range that
+the new completion point has left by 256 is dropped before the new range is
+kept. A third range while both are still held is joined to the newer one
+and flags the good crossings between those two as well, as the data formats chapter describes
 and the case ``l1_realign_thrice`` checks.
 Joining keeps the registers at two ranges and never reports a crossing clean
 that is not.
