@@ -5,7 +5,9 @@
 // edge. The out domain sends back a mark of its phase 0, which the sram
 // domain samples on both edges and compares with its own phase.
 module top_out_phase (
+  input  logic       clk_match,
   input  logic       xing,          // match domain flop, high in the first match cycle
+  input  logic       xing_last,     // its next value
   input  logic       clk_sram,
   output logic [1:0] sram_phase,
   input  logic       out_clk,
@@ -28,9 +30,26 @@ module top_out_phase (
   logic [3:0] good_count = 4'd0;
   /* verilator lint_on PROCASSINIT */
 
+  // The strobe falls 4.17 ns before the sram edge that must see it, and the
+  // strobe net spans the die, so the sram mark samples a copy of its own.
+  logic xing_near;
+
+  reg_copy #(.W(1)) xing_copy (.clk(clk_match), .d(xing_last), .q(xing_near));
+
+`ifndef SYNTHESIS
+  logic xing_checked;
+
+  initial xing_checked = 1'b0;
+
+  always @(posedge clk_match) begin
+    xing_checked <= 1'b1;
+    if (xing_checked && xing_near !== xing) $error("out phase: local crossing strobe differs from the strobe");
+  end
+`endif
+
   // sram phase: the match strobe is seen at the second sram edge
   always_ff @(posedge clk_sram) begin
-    sram_mark  <= xing;
+    sram_mark  <= xing_near;
     sram_count <= sram_mark ? 2'd2 : (sram_count == 2'd2 ? 2'd0 : sram_count + 2'd1);
   end
 

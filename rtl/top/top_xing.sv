@@ -15,7 +15,6 @@ module top_xing (
   logic [3:0] ref_count = '0;
   logic       seen = 1'b0;
   logic       seen_before = 1'b0;
-  logic       strobe = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_ref) ref_count <= ref_count + 4'd1;
@@ -23,11 +22,13 @@ module top_xing (
   always_ff @(posedge clk) begin
     seen        <= ref_count[0];
     seen_before <= seen;
-    strobe      <= seen ^ seen_before;
   end
 
-  assign xing      = strobe;
+  // The strobe is kept apart from the copies that other units take of it,
+  // so that none of them takes over its fan-out.
   assign xing_last = seen ^ seen_before;
+
+  reg_copy #(.W(1)) strobe (.clk, .d(xing_last), .q(xing));
   assign ref_slow  = ref_count[3];
 
 endmodule

@@ -182,7 +182,9 @@ module trg_top (
   );
 
   top_out_phase phases (
+    .clk_match    (clk_match),
     .xing         (xing),
+    .xing_last    (xing_last),
     .clk_sram     (clk_sram),
     .sram_phase   (sram_phase),
     .out_clk      (out_clk),
