@@ -129,8 +129,9 @@ module eth_rx
         if (!byte_valid) state <= IDLE;
     endcase
 
-    // frame start
-    if (state == PREAMBLE && byte_valid && byte_in == 8'hD5) begin
+    // Frame start. The byte counters are cleared in every preamble cycle,
+    // so that the received byte does not reach their enables.
+    if (state == PREAMBLE) begin
       index      <= '0;
       early      <= 1'b1;
       position   <= 64'd1;
@@ -242,6 +243,7 @@ module eth_rx
   // The sum against one cleared at the frame start, from the shared byte flag
   logic [19:0] checksum_reference;
   logic        receive_checked;
+  logic [10:0] index_reference;
 
   initial receive_checked = 1'b0;
 
@@ -252,6 +254,14 @@ module eth_rx
       checksum_reference <= checksum_reference + {4'd0, window[15:0]};
     if (state == DATA && byte_valid && (at(35) || at(36)))
       checksum_reference <= {4'd0, checksum_reference[15:0]} + {16'd0, checksum_reference[19:16]};
+    if (state == PREAMBLE && byte_valid && byte_in == 8'hD5)
+      index_reference <= '0;
+    else if (state == DATA && byte_valid && ~&index_reference)
+      index_reference <= index_reference + 11'd1;
+    if (receive_checked && rst === 1'b0 && state == DATA &&
+        (index !== index_reference || early !== (index_reference < 11'd64) ||
+         (early && position !== 64'd1 << index_reference[5:0])))
+      $error("receive: byte counters differ from ones cleared at the frame start");
     if (rst) receive_checked <= 1'b1;
     if (receive_checked && rst === 1'b0 && state == DATA && position[63:17] != '0 &&
         (sum_valid !== byte_valid || checksum !== checksum_reference))
