@@ -34,7 +34,10 @@ module sram_tx_buffer #(
   localparam int AW = DEPTH_LOG2;
   localparam int SW = SLOTS_LOG2;
 
-  // gray code of zero-extended counters up to 16 bits
+  // Gray code of zero-extended counters up to 16 bits. A counter's next
+  // value is formed at its own width before it is extended, because an
+  // increment inside the 16-bit cast would not wrap, and the code of 2^n
+  // cut to n + 1 bits equals the code of 2^n - 1.
   function automatic logic [15:0] to_gray(input logic [15:0] b);
     return b ^ (b >> 1);
   endfunction
@@ -81,7 +84,7 @@ module sram_tx_buffer #(
   // write side
   logic [AW:0] wptr, cptr, rptr_in_sram;
   logic [AW:0] rgray, rgray_in_sram;
-  logic [SW:0] slot_wr, slot_wr_gray;
+  logic [SW:0] slot_wr, slot_wr_gray, slot_wr_next;
   logic [SW:0] slot_rd_gray, slot_rd_gray_in_sram;
 
   cdc_sync #(.WIDTH(AW + 1), .STAGES(2)) sync_rptr (.clk(clk_sram), .d(rgray), .q(rgray_in_sram));
@@ -109,6 +112,8 @@ module sram_tx_buffer #(
     if (commit && !wr_side_rst && !sram_rst) slots[slot_wr[SW-1:0]] <= {commit_len, commit_ptr, commit_seq};
   end
 
+  assign slot_wr_next = slot_wr + 1'b1;
+
   always_ff @(posedge clk_sram or posedge wr_side_rst) begin
     if (wr_side_rst) begin
       wptr         <= '0;
@@ -125,9 +130,13 @@ module sram_tx_buffer #(
         cptr <= wptr;
       end
       if (commit && !discard && !sram_rst) begin
-        slot_wr      <= slot_wr + 1'b1;
-        slot_wr_gray <= (SW + 1)'(to_gray(16'(slot_wr + 1'b1)));
+        slot_wr      <= slot_wr_next;
+        slot_wr_gray <= (SW + 1)'(to_gray(16'(slot_wr_next)));
       end
+`ifndef SYNTHESIS
+      if (slot_wr_gray !== (SW + 1)'(to_gray(16'(slot_wr))))
+        $error("transmit buffer: slot count %0d has gray code %0h", slot_wr, slot_wr_gray);
+`endif
     end
   end
 
@@ -137,11 +146,11 @@ module sram_tx_buffer #(
   // from a register or the descriptor RAM, never from the block RAM itself.
   localparam int QUEUE = 4;
 
-  logic [SW:0] slot_rd, slot_wr_gray_in_eth;
-  logic [SW:0] fetch_slot, fetch_slot_gray;
+  logic [SW:0] slot_rd, slot_rd_next, slot_wr_gray_in_eth;
+  logic [SW:0] fetch_slot, fetch_slot_next, fetch_slot_gray;
   logic        fetch_active, fetch_now;
   logic [8:0]  fetch_left;
-  logic [AW:0] fptr;
+  logic [AW:0] fptr, fptr_next;
   logic [35:0] stage_q;
   logic        ram_valid, ram_last, stage_valid, stage_last;
   logic [32:0] queue [QUEUE];
@@ -223,6 +232,10 @@ module sram_tx_buffer #(
     if (stage_valid) queue[queue_tail] <= {stage_last, stage_q[31:0]};
   end
 
+  assign fptr_next       = fptr + 1'b1;
+  assign fetch_slot_next = fetch_slot + 1'b1;
+  assign slot_rd_next    = slot_rd + 1'b1;
+
   always_ff @(posedge clk_eth or posedge rd_side_rst) begin
     if (rd_side_rst) begin
       fetch_slot      <= '0;
@@ -252,13 +265,13 @@ module sram_tx_buffer #(
         fetch_active <= 1'b1;
         fetch_left   <= fetch_len;
       end else if (fetch_now) begin
-        fptr       <= fptr + 1'b1;
-        rgray      <= (AW + 1)'(to_gray(16'(fptr + 1'b1)));
+        fptr       <= fptr_next;
+        rgray      <= (AW + 1)'(to_gray(16'(fptr_next)));
         fetch_left <= fetch_left - 1'b1;
         if (fetch_left == 9'd1) begin
           fetch_active    <= 1'b0;
-          fetch_slot      <= fetch_slot + 1'b1;
-          fetch_slot_gray <= (SW + 1)'(to_gray(16'(fetch_slot + 1'b1)));
+          fetch_slot      <= fetch_slot_next;
+          fetch_slot_gray <= (SW + 1)'(to_gray(16'(fetch_slot_next)));
         end
       end
       ram_valid   <= fetch_now;
@@ -277,10 +290,17 @@ module sram_tx_buffer #(
           phase <= phase + 1'b1;
         end else if (queue[queue_head][32]) begin
           phase        <= 2'd0;
-          slot_rd      <= slot_rd + 1'b1;
-          slot_rd_gray <= (SW + 1)'(to_gray(16'(slot_rd + 1'b1)));
+          slot_rd      <= slot_rd_next;
+          slot_rd_gray <= (SW + 1)'(to_gray(16'(slot_rd_next)));
         end
       end
+`ifndef SYNTHESIS
+      // every count that crosses against its gray code
+      if (rgray !== (AW + 1)'(to_gray(16'(fptr))) || fetch_slot_gray !== (SW + 1)'(to_gray(16'(fetch_slot)))
+          || slot_rd_gray !== (SW + 1)'(to_gray(16'(slot_rd))))
+        $error("transmit buffer: gray code differs from its count (fetch %0d, slot %0d, word %0d)",
+               fetch_slot, slot_rd, fptr);
+`endif
     end
   end
 
