@@ -288,6 +288,9 @@ SRAM interface timing).
    * - ``rec_rst``
      - sram
      - reset of the record port, for the record buffer's sram side
+   * - ``rec_flush``
+     - sram
+     - the record buffer's sram side held by the match reset
    * - ``evt_valid``, ``evt_data``, ``evt_last``, ``evt_ready``
      - eth
      - event datagrams to the MAC: sequence number, end pointer, record
@@ -452,6 +455,16 @@ first cycle after it is taken. We use a copy here because the domain reset
 comes from one flip-flop far from the port, and it would otherwise reach the
 buffer's read enables through ``rec_ready``.
 
+A reset of the match domain also empties the buffer's sram side, and the
+buffer tells the writer with ``rec_flush``. The writer's port stage, head
+and state take a one-stage copy of either reset, so ``rec_ready`` is low
+while ``rec_flush`` is set and for a cycle after. A record the writer had
+begun will never be completed, so it is dropped. From the cycle after the
+flush is first seen no write can be taken, and ``write`` goes back to the
+end of the last trailer issued, which is where the dropped record began.
+A trailer written in the flush's first cycle still commits its record. The
+ring pointers, the commit line and the sender are not touched.
+
 A reset of the eth domain clears the transmit buffer and the acknowledgement
 FIFO. The sender sees the buffer's reset and rewinds to ``acked``. No
 acknowledgement is taken while either domain is in reset.
@@ -508,7 +521,9 @@ header, a register read and an acknowledgement in the first cycle after each
 reset (the header in the first cycle after the record port's reset), checks
 that the record port is never ready while it is in reset, and checks at the
 end that every event was delivered once, dropped and counted, or lost in a
-reset. Three planted faults must each fail it: ``written`` moved at the
+reset. It flushes the record port thirteen times while the writer is inside
+a record, once in the cycle that writes a trailer. No record cut by a flush
+may reach the host, and the record whose trailer was written must. Three planted faults must each fail it: ``written`` moved at the
 command (``SRAM_FAULT_EARLY_COMMIT``), a rewind that does not wait for reads
 in flight (``SRAM_FAULT_REWIND_IN_FLIGHT``) and an acknowledgement after
 ``high`` accepted (``SRAM_FAULT_ACK_AFTER_HIGH``).

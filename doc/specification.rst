@@ -492,7 +492,10 @@ sram side shows words only below the committed pointer it has taken, so a
 record is visible only once it is whole. The buffer is held in reset while
 either side is, and a reset of either side empties it. A record being built
 while the sram side is in reset is dropped and counted in
-``BUFFER_FULL_DROPS``, because its base is gone.
+``BUFFER_FULL_DROPS``, because its base is gone. A match reset that empties
+the buffer while the SRAM writer is taking a record cuts that record off, so
+the writer drops it as well and writes its next record where the cut one
+began.
 
 Resources
 ~~~~~~~~~
@@ -1836,7 +1839,8 @@ nor delivers. A bank read port is not ready while the match domain is in reset.
 The record port from the builder's record buffer to the SRAM writer is held
 at both ends by one copy of the sram reset, which releases a cycle after the
 domain reset, so a record word can be offered and taken from the cycle after
-that release on.
+that release on. A match reset holds the port too. The writer's end then
+releases a cycle after the buffer's, and a word offered in that cycle waits.
 A register bridge answers an access to a domain in reset with the status
 "domain in reset" and never strobes a register of a domain in reset.
 
@@ -1865,8 +1869,9 @@ A register bridge answers an access to a domain in reset with the status
      - The out domain goes on stamping tracks and sends a timed-out primitive
        for every reserved slot without a result. Link domains keep running,
        and their lane FIFOs hold in reset. The SRAM writer sees no records
-       while the record buffer is held. Register accesses to the match
-       domain get status 2.
+       while the record buffer is held. A record it had begun is dropped
+       whole, and its write pointer goes back to that record's start, so the
+       ring stays framed. Register accesses to the match domain get status 2.
    * - out
      - The slot table, elastic buffer read side, job and result FIFOs and the
        output serializers restart. The output lanes send nothing valid until

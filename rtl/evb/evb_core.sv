@@ -43,6 +43,7 @@ module evb_core import trg_pkg::*; #(
   output logic                 rec_first,
   output logic                 rec_last,
   input  logic                 rec_ready,
+  output logic                 rec_flush,
 
   input  logic                 reg_stb,
   input  logic                 reg_we,
@@ -171,7 +172,7 @@ module evb_core import trg_pkg::*; #(
     .write(buffer_write), .write_addr(buffer_addr), .write_data(buffer_data),
     .commit(buffer_commit), .commit_end(buffer_end), .base(buffer_base), .space(buffer_space),
     .ready(buffer_ready),
-    .sram_clk, .sram_rst, .rec_valid, .rec_data, .rec_first, .rec_last, .rec_ready);
+    .sram_clk, .sram_rst, .rec_valid, .rec_data, .rec_first, .rec_last, .rec_ready, .rec_flush);
 
   // registers
   evb_regs regs (

@@ -25,7 +25,8 @@ module evb_record_buffer (
   output logic [31:0] rec_data,
   output logic        rec_first,
   output logic        rec_last,
-  input  logic        rec_ready
+  input  logic        rec_ready,
+  output logic        rec_flush       // read side held by the match reset
 );
 
   function automatic logic [10:0] to_gray(input logic [10:0] b);
@@ -69,6 +70,10 @@ module evb_record_buffer (
 
   assign write_side_rst = match_rst_copy || sram_rst_here;
   assign read_side_rst  = sram_rst || rst_in_sram;
+
+  // The SRAM writer drops the record it has begun with this, because the
+  // rest of that record is gone from the buffer.
+  assign rec_flush = rst_in_sram;
 
   logic [33:0] mem [1024];
 

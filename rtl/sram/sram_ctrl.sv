@@ -20,6 +20,7 @@ module sram_ctrl (
   input  logic        rec_last,
   output logic        rec_ready,
   output logic        rec_rst,
+  input  logic        rec_flush,
 
   // event datagrams, eth domain
   output logic        evt_valid,
@@ -153,9 +154,18 @@ module sram_ctrl (
 `endif
 
   // The record port has a copy of its own, which is also the reset of the
-  // record buffer's sram side, so both ends of the port leave reset in the
-  // same cycle, and a header offered in that cycle is taken.
+  // record buffer's sram side, so after an sram reset both ends of the port
+  // leave reset in the same cycle, and a header offered in that cycle is
+  // taken.
   reset_sync #(.STAGES(1)) record_reset (.clk(clk_sram), .arst(sram_rst), .rst(rec_rst));
+
+  // A match reset empties the buffer's sram side too (rec_flush), and with
+  // it the rest of a record the writer may have begun. The writer's record
+  // state therefore takes either reset, through a copy of its own that
+  // equals rec_rst while the match domain runs.
+  logic record_rst;
+
+  reset_sync #(.STAGES(1)) writer_reset (.clk(clk_sram), .arst(sram_rst || rec_flush), .rst(record_rst));
 
   // ---------------------------------------------------------------- configuration
 
@@ -199,6 +209,8 @@ module sram_ctrl (
   logic [19:0] sent_ptr = '0, high_ptr = '0, acked_ptr = '0;
   logic [31:0] next_seq = '0, written_seq = '0, send_seq = '0;
   logic [31:0] high_seq = '0, acked_seq = '0, send_seq_plus = 32'd1;
+  logic [19:0] record_ptr, record_ptr_plus;
+  logic        restart;
 
   logic [19:0] acked_next;
   logic        rewind_pending, rewind_now, rewind_request;
@@ -377,7 +389,7 @@ module sram_ctrl (
   assign port_pass = !skid_valid;
 
   always_ff @(posedge clk_sram) begin
-    if (rec_rst)        port_valid <= 1'b0;
+    if (record_rst)     port_valid <= 1'b0;
     else if (rec_ready) port_valid <= rec_valid;
     if (!port_valid || port_pass) begin
       port_data  <= rec_data;
@@ -436,7 +448,7 @@ module sram_ctrl (
   // its word counts only with skid_valid, so no handshake or reset is in
   // its enable.
   always_ff @(posedge clk_sram) begin
-    if (rec_rst) begin
+    if (record_rst) begin
       in_valid   <= 1'b0;
       in_judged  <= 1'b0;
       in_settled <= 1'b0;
@@ -527,8 +539,8 @@ module sram_ctrl (
   assign action_taken  = arriving ? head_action(state_taken, next_first, next_last, 1'b0, 1'b0) : 2'b00;
   assign action_held   = head_action(wr_state, in_first, in_last, in_settled, decide_full || decide_header);
   assign action_filled = arriving ? head_action(wr_state, next_first, next_last, 1'b0, 1'b0) : 2'b00;
-  assign action_next   = rec_rst ? 2'b00 : in_take ? action_taken : in_valid ? action_held : action_filled;
-  assign state_next    = rst ? WR_IDLE : in_take ? state_taken : wr_state;
+  assign action_next   = record_rst ? 2'b00 : in_take ? action_taken : in_valid ? action_held : action_filled;
+  assign state_next    = record_rst ? WR_IDLE : in_take ? state_taken : wr_state;
 
   // The reduced header is put in whenever a header does not fit, before
   // in_first and fits_header are known. A word that is then discarded
@@ -551,7 +563,7 @@ module sram_ctrl (
   assign wr_takes    = write_waiting && write_slot;
   assign issue_write = wr_takes;
   assign in_take     = head_discard || (write_waiting && !last_read);
-  assign rec_ready   = !rec_rst && (!port_valid || port_pass);
+  assign rec_ready   = !record_rst && (!port_valid || port_pass);
 
   // Free space for the head word, from the write pointer of the cycle
   // before and acked of the cycle before that, so no adder of this cycle's
@@ -869,7 +881,8 @@ module sram_ctrl (
         send_seq  <= acked_seq;
       end
     end else begin
-      if (wr_takes) write_ptr <= write_ptr_plus;
+      if (wr_takes)     write_ptr <= write_ptr_plus;
+      else if (restart) write_ptr <= record_ptr;
       if (wr_takes && wr_is_last) next_seq <= next_seq + 1'b1;
 
       if (commit_done) begin
@@ -902,7 +915,7 @@ module sram_ctrl (
   end
 
   // write + 1: from written after a reset or one step on at each write,
-  // and 1 for a new ring size
+  // 1 for a new ring size, and from the restart point after a cut
   logic [19:0] plus_base;
 
   assign plus_base = rst ? written_ptr : write_ptr_plus;
@@ -910,7 +923,37 @@ module sram_ctrl (
   always_ff @(posedge clk_sram) begin
     if (ring_clear)           write_ptr_plus <= 20'd1;
     else if (rst || wr_takes) write_ptr_plus <= (plus_base + 20'd1) & ring_mask;
+    else if (restart)         write_ptr_plus <= record_ptr_plus;
   end
+
+  // restart point of a cut record
+  //
+  // record_ptr is the end of the last trailer issued, where the record in
+  // the head began. A cut rewinds write and write + 1 to it from the cycle
+  // after the cut is first seen, when no write can be taken any more, so
+  // the rewind never meets a write. record_ptr_plus follows record_ptr a
+  // cycle late, and a cut holds the writer for three cycles or more, so
+  // write + 1 is right by the end of it.
+  logic record_moved;
+
+  always_ff @(posedge clk_sram) begin
+    if (ring_clear)      record_ptr <= '0;
+    else if (rst)        record_ptr <= written_ptr;
+    else if (commit_now) record_ptr <= commit_now_ptr;
+    record_moved <= rst || commit_now;
+    if (record_moved) record_ptr_plus <= write_ptr_plus;
+    restart <= record_rst && !rst;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_sram) begin
+    if (checks_on && restart && wr_takes) $error("write taken while a cut record is rewound");
+    if (checks_on && !rst && !restart && wr_state == WR_IDLE && write_ptr !== record_ptr)
+      $error("writer idle at %0h, away from the end of the last record %0h", write_ptr, record_ptr);
+    if (checks_on && !rst && wr_takes && write_ptr_plus !== ((write_ptr + 20'd1) & ring_mask))
+      $error("write + 1 is %0h at write %0h", write_ptr_plus, write_ptr);
+  end
+`endif
 
   // send_seq_plus follows send_seq a cycle late. It is used where a record
   // ends and, through apply_past_next, where a record ends in the cycle of

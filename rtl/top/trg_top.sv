@@ -731,7 +731,7 @@ module trg_top (
 
   // ---------------------------------------------------------------- readout
 
-  logic        rec_valid, rec_first, rec_last, rec_ready, rec_rst;
+  logic        rec_valid, rec_first, rec_last, rec_ready, rec_rst, rec_flush;
   logic [31:0] rec_data;
 
   evb_core builder (
@@ -767,6 +767,7 @@ module trg_top (
     .rec_first           (rec_first),
     .rec_last            (rec_last),
     .rec_ready           (rec_ready),
+    .rec_flush           (rec_flush),
     .reg_stb             (dom_stb[D_MATCH]),
     .reg_we              (dom_we[D_MATCH]),
     .reg_addr            (dom_addr[D_MATCH]),
@@ -791,6 +792,7 @@ module trg_top (
     .rec_last    (rec_last),
     .rec_ready   (rec_ready),
     .rec_rst     (rec_rst),
+    .rec_flush   (rec_flush),
     .evt_valid   (evt_valid),
     .evt_data    (evt_data),
     .evt_last    (evt_last),

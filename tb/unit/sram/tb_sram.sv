@@ -13,6 +13,7 @@ module tb_sram;
   always #(ETH_HALF)  clk_eth  = ~clk_eth;
 
   logic        rec_valid = 1'b0, rec_first = 1'b0, rec_last = 1'b0, rec_ready, rec_rst;
+  logic        rec_flush = 1'b0;
   logic [31:0] rec_data = '0;
   logic        evt_valid, evt_last, evt_ready = 1'b0;
   logic [31:0] evt_data;
@@ -32,7 +33,7 @@ module tb_sram;
   sram_ctrl dut (
     .clk_sram (clk_sram), .sram_rst (sram_rst), .clk_eth (clk_eth), .eth_rst (eth_rst),
     .rec_valid (rec_valid), .rec_data (rec_data), .rec_first (rec_first), .rec_last (rec_last),
-    .rec_ready (rec_ready), .rec_rst (rec_rst),
+    .rec_ready (rec_ready), .rec_rst (rec_rst), .rec_flush (rec_flush),
     .evt_valid (evt_valid), .evt_data (evt_data), .evt_last (evt_last), .evt_ready (evt_ready),
     .ack_valid (ack_valid), .ack_seq (ack_seq), .ack_ptr (ack_ptr),
     .reg_stb (reg_stb), .reg_we (reg_we), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
@@ -100,6 +101,7 @@ module tb_sram;
   bit          delivered    [MAX_EVENTS];
   bit          maybe_lost   [MAX_EVENTS];
   bit          dropped      [MAX_EVENTS];
+  bit          cut          [MAX_EVENTS];
   int          trailer_cycle [MAX_EVENTS];
 
   function automatic logic [31:0] source_word(input int ev, input int i);
@@ -131,6 +133,7 @@ module tb_sram;
   bit  first_cycle_offer = 0;
   bit  sram_release = 0;
   int  first_cycle_results = 0;
+  int  cuts = 0;
 
   task automatic add_events(input int count, input int lo, input int hi);
     for (int i = 0; i < count; i++) begin
@@ -154,7 +157,7 @@ module tb_sram;
 
   always @(posedge clk_sram) begin
     sram_cycle <= sram_cycle + 1;
-    if (port_rst && rec_ready) fail("record port ready in reset");
+    if ((port_rst || rec_flush) && rec_ready) fail("record port ready in reset");
     if (port_rst) begin
       if (word_now > 0) begin
         // The builder's buffer is flushed with the sram domain, so the
@@ -178,6 +181,17 @@ module tb_sram;
           first_cycle_offer = 1;
         end
       end
+    end else if (rec_flush) begin
+      // A match reset empties the buffer's sram side, so the record on the
+      // stream never completes. A header not yet taken is offered again.
+      if (word_now > 0) begin
+        cut[event_now] = 1;
+        maybe_lost[event_now] = 1;
+        cuts++;
+        event_now++;
+        word_now = 0;
+      end
+      rec_valid <= 1'b0;
     end else begin
       if (first_cycle_offer) begin
         first_cycle_offer = 0;
@@ -285,6 +299,8 @@ module tb_sram;
       header_only = datagram[2][19];
       if (ev <= last_event || ev >= events_made) begin
         fail($sformatf("event %0d delivered after event %0d", ev, last_event));
+      end else if (cut[ev]) begin
+        fail($sformatf("event %0d delivered after its record was cut", ev));
       end else begin
         for (int i = 0; i < length; i++)
           if (datagram[i+2] !== stored_word(ev, i, header_only)) begin
@@ -592,6 +608,15 @@ module tb_sram;
     @(posedge clk_eth);
   endtask
 
+  // The buffer's match-side reset asserts between edges and releases at
+  // an edge, as its synchronizer does.
+  task automatic flush_port(input int cycles);
+    #1000;
+    rec_flush = 1'b1;
+    repeat (cycles) @(posedge clk_sram);
+    rec_flush <= 1'b0;
+  endtask
+
   logic [31:0] value, value2, data_before, busy_before;
   int start, free_before, oldest_length, cycles_before, sent_before;
 
@@ -750,8 +775,33 @@ module tb_sram;
     reg_write(16'h0608, 20);
     collect_counters("slow acks");
 
-    // reset of the sram domain alone in mid-traffic
+    // match reset seen at the record port while the writer is inside a
+    // record, at a varying word, and once as the trailer is written
     gap_percent = 10;
+    add_events(60, 10, 60);
+    for (int i = 0; i < 12; i++) begin
+      repeat (next_random() % 40) @(posedge clk_sram);
+      while (dut.wr_state != dut.WR_FULL) @(posedge clk_sram);
+      repeat (next_random() % 8) @(posedge clk_sram);
+      flush_port(3 + next_random() % 8);
+      run_polling(150);
+    end
+    add_events(4, 20, 40);
+    start = sram_cycle;
+    do @(negedge clk_sram);
+    while (!(dut.write_waiting && dut.write_slot && dut.in_last && dut.wr_state == dut.WR_FULL)
+           && sram_cycle - start < 5000);
+    if (sram_cycle - start >= 5000) fail("no trailer write found for the flush");
+    rec_flush = 1'b1;
+    sent_before = event_now;
+    repeat (3) @(posedge clk_sram);
+    rec_flush <= 1'b0;
+    drain("record port flush", 200000);
+    if (cuts < 6) fail($sformatf("only %0d records cut by a flush", cuts));
+    if (!delivered[sent_before - 1]) fail("record whose trailer was written as the flush came was lost");
+    collect_counters("record port flush");
+
+    // reset of the sram domain alone in mid-traffic
     add_events(40, 10, 60);
     run_polling(300);
     collect_counters("before sram reset");
@@ -796,7 +846,8 @@ module tb_sram;
              events_made, records_delivered, header_only_delivered, dropped_total, count_lost());
     $display("datagrams %0d, duplicates %0d, gaps %0d, rewinds with reads in flight %0d, acks passing the sender %0d",
              datagrams, duplicates, gaps, rewinds_with_reads, acks_passing);
-    $display("commits checked %0d, SRAM writes %0d, reads %0d", commits_checked, sram.writes, sram.reads);
+    $display("commits checked %0d, SRAM writes %0d, reads %0d, records cut by a flush %0d",
+             commits_checked, sram.writes, sram.reads, cuts);
     if (errors == 0) $display("PASS tb_sram");
     else $display("FAIL tb_sram: %0d errors", errors);
     $finish;
