@@ -1056,6 +1056,10 @@ Where requests meet
    * - a record's header and an acknowledgement in the same cycle
      - The writer judges the record by the free space of the cycle before,
        without that acknowledgement.
+   * - a match-domain reset while the SRAM writer takes a record
+     - The record is lost whole, and the next record is written where it
+       began. A trailer written in the cycle the reset reaches the writer
+       still commits its record.
    * - a register read of a pointer or counter in the cycle it changes
      - A pointer returns the value before the change. A counter may return
        either.
