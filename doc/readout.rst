@@ -446,19 +446,20 @@ yet acknowledged are lost. The next record then gets the sequence number
 after the last acknowledged one, which the host expects or drops as a
 duplicate.
 
-The record port runs on its own one-stage copy of the sram reset
-(``rec_rst``), and the record buffer's sram side takes the same copy. The
-copy asserts with the domain reset and releases a cycle after it, so both
-ends of the port leave reset in the same cycle. ``rec_ready`` is low and the
-buffer offers no word while the copy is set, and a header offered in the
-first cycle after it is taken. We use a copy here because the domain reset
-comes from one flip-flop far from the port, and it would otherwise reach the
-buffer's read enables through ``rec_ready``.
+The record buffer's sram side runs on a one-stage copy of the sram reset
+(``rec_rst``), and the writer's end of the port on a copy of its own, which
+also takes the match reset (see below). Both copies assert with the domain
+reset and release a cycle after it, so both ends of the port leave an sram
+reset in the same cycle. ``rec_ready`` is low and the buffer offers no word
+while the copies are set, and a header offered in the first cycle after them
+is taken. We use copies here because the domain reset comes from one
+flip-flop far from the port, and it would otherwise reach the buffer's read
+enables through ``rec_ready``.
 
 A reset of the match domain also empties the buffer's sram side, and the
 buffer tells the writer with ``rec_flush``. The writer's port stage, head
-and state take a one-stage copy of either reset, so ``rec_ready`` is low
-while ``rec_flush`` is set and for a cycle after. A record the writer had
+and state then stay in reset while ``rec_flush`` is set and for a cycle
+after, with ``rec_ready`` low. A record the writer had
 begun will never be completed, so it is dropped. From the cycle after the
 flush is first seen no write can be taken, and ``write`` goes back to the
 end of the last trailer issued, which is where the dropped record began.

@@ -153,16 +153,14 @@ module sram_ctrl (
   end
 `endif
 
-  // The record port has a copy of its own, which is also the reset of the
-  // record buffer's sram side, so after an sram reset both ends of the port
-  // leave reset in the same cycle, and a header offered in that cycle is
-  // taken.
+  // The record buffer's sram side has a copy of its own (rec_rst). The
+  // writer's end of the port has another, equal to it in an sram reset, so
+  // both ends leave that reset in the same cycle, and a header offered in
+  // that cycle is taken. A match reset empties the buffer's sram side too
+  // (rec_flush), and with it the rest of a record the writer may have
+  // begun, so the writer's copy also takes that reset.
   reset_sync #(.STAGES(1)) record_reset (.clk(clk_sram), .arst(sram_rst), .rst(rec_rst));
 
-  // A match reset empties the buffer's sram side too (rec_flush), and with
-  // it the rest of a record the writer may have begun. The writer's record
-  // state therefore takes either reset, through a copy of its own that
-  // equals rec_rst while the match domain runs.
   logic record_rst;
 
   reset_sync #(.STAGES(1)) writer_reset (.clk(clk_sram), .arst(sram_rst || rec_flush), .rst(record_rst));
