@@ -73,7 +73,8 @@ The files below belong to cases with accepts or register traffic.
        case crossing index ``j``: ``arp``, ``read <addr>``, ``write <addr>
        <data>``, ``drain``, ``ack_stop``, ``ack_resume``, ``drop_to_host <n>``,
        ``corrupt_to_host <n>``, ``drop_to_board <n>``, ``corrupt_to_board <n>``,
-       ``repeat_request`` and ``reset <domain>``, addresses and data in hex
+       ``repeat_request``, ``reset <domain>`` and ``delivered <n>``, addresses
+       and data in hex
    * - ``records.txt``
      - the records the host must receive, in ring order, one a line:
        ``<event> <word0> <word1> ...``, the event number in decimal and every
@@ -84,7 +85,10 @@ The files below belong to cases with accepts or register traffic.
 
 The host takes its actions in order. A register request waits for the reply
 to the one before, so an action may start later than its crossing, and the
-run ends no sooner than ``crossings``. The host acknowledges every event
+run ends no sooner than ``crossings``. A ``delivered`` line is a deadline
+(at least ``n`` records must have reached the host by its crossing), which
+the model places 40 crossings after the latest time at which its slow
+Ethernet side delivers record ``n``. The host acknowledges every event
 datagram it receives, delivered or not, except between ``ack_stop`` and
 ``ack_resume``. At ``ack_resume`` it sends one acknowledgement at once with
 its current state. The model gives every register request 60 crossings

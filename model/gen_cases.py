@@ -1112,6 +1112,39 @@ def r_resets():
     return finish(case)
 
 
+# the transmit buffer's count of committed datagrams wraps at 32
+DATAGRAM_COUNT_WRAP = 32
+# a delivery check allows a microsecond past the model's latest delivery
+DELIVERY_MARGIN = 40
+
+
+def r_slot_wrap():
+    count = DATAGRAM_COUNT_WRAP + 2
+    step = 300
+    case, rng = readout_case(
+        "r_slot_wrap", 2301, 3950, 11000,
+        f"{count} accepts, each record delivered before the next accept comes, so the "
+        "transmit buffer commits one datagram at a time past the wrap of its datagram count. "
+        "RETRANSMIT_TIMEOUT is 20 ms, so no copy after a rewind can stand in for a late "
+        "datagram, and the host checks that each record arrives within a microsecond of "
+        "the model's latest delivery.",
+        0.02, 300 + step * count)
+    j = host_write(case, max(j for j, _ in case.host) + REQUEST_CROSSINGS, 0x0608, 20000)
+    for n in range(count):
+        j_x = j + 100 + step * n
+        window_tracks(case, rng, j_x, 2, 1)
+        add_accept(case, j_x, 100, tag=f"record {n}")
+    place_and_read(case)
+
+    ring = ring_outcome(case.records, 19, case.host)
+    for n, delivered_ns in enumerate(ring["delivered_ns"]):
+        deadline = math.ceil(delivered_ns / tb.BX_NS) + DELIVERY_MARGIN
+        if n + 1 < count:
+            assert deadline < case.records[n + 1]["ready"], "a record must leave before the next one"
+        case.host.append((deadline, f"delivered {n + 1}"))
+    return case
+
+
 def rate_readout():
     """Accepts at 100 kHz. Sixteen-crossing frames with two control words
     carry at most about 0.17 hits a crossing, so the window is widened to
@@ -1219,6 +1252,7 @@ CASES = {
     "r_drift": r_drift,
     "r_tables": r_tables,
     "r_resets": r_resets,
+    "r_slot_wrap": r_slot_wrap,
     "rate_readout": rate_readout,
 }
 

@@ -313,8 +313,8 @@ def ring_run(records, size_log2, stops, slow, timeout_ns=RETRANSMIT_US * 1000.0)
     acknowledged record when its timer runs out or an acknowledgement passes
     it. The host delivers in order and acknowledges every datagram it
     receives outside a stop. Returns the choices, the counters, the time the
-    host has delivered the last record, the write pointer and the number of
-    datagrams sent."""
+    host has delivered the last record, the write pointer, the number of
+    datagrams sent and the time each record was delivered."""
     write_delay = WRITE_DELAY_NS[slow]
     ack_delay = ACK_DELAY_NS[slow]
     wrap = 1 << (size_log2 + 1)
@@ -328,6 +328,7 @@ def ring_run(records, size_log2, stops, slow, timeout_ns=RETRANSMIT_US * 1000.0)
     on_wire = None
     timer_from = None
     received = 0.0
+    deliveries = []
     while True:
         t_arrive = (max(records[index]["ready"] * tb.BX_NS + write_delay, writer_free)
                     if index < len(records) else math.inf)
@@ -355,6 +356,7 @@ def ring_run(records, size_log2, stops, slow, timeout_ns=RETRANSMIT_US * 1000.0)
             if seq == delivered:
                 delivered += 1
                 received = now
+                deliveries.append(now)
             if not any(a <= now < b for a, b in stops):
                 acks.append((now + ack_delay, delivered))
         elif now == t_timer:
@@ -383,7 +385,7 @@ def ring_run(records, size_log2, stops, slow, timeout_ns=RETRANSMIT_US * 1000.0)
             datagrams += 1
             if timer_from is None:
                 timer_from = now
-    return choices, counts, received, write, datagrams
+    return choices, counts, received, write, datagrams, deliveries
 
 
 def ring_outcome(records, size_log2, host):
@@ -404,4 +406,5 @@ def ring_outcome(records, size_log2, host):
         item["written"] = {"full": item["record"], "header": rec.header_only(item["record"]),
                            "drop": None}[choice]
     return {"counts": fast[1], "last_received_ns": max(fast[2], slow[2]), "write": fast[3],
-            "datagrams": (fast[4], slow[4])}
+            "datagrams": (fast[4], slow[4]),
+            "delivered_ns": [max(times) for times in zip(fast[5], slow[5])]}

@@ -124,6 +124,9 @@ module tb_host;
                name == "corrupt_to_board") begin
         bad |= fields != 3;
         counted = 1;
+      end else if (name == "delivered") begin
+        bad |= fields != 3 || $sscanf(first, "%d", value0) != 1;
+        value1 = 32'(crossing);
       end else if (name == "reset")
         bad |= fields != 3 || domain_number(first) < 0;
       else
@@ -527,6 +530,10 @@ module tb_host;
       // the out start sequence follows it.
       if (first == 32'd1) out_quiet_until_ps = $realtime + 6400.0 * CROSSING_PS;
       if (first == 32'd2) pointer_known = 0;
+    end
+    else if (name == "delivered") begin
+      if (delivered < int'(first))
+        note_fail($sformatf("%0d records delivered by crossing %0d, %0d expected", delivered, second, first));
     end
     else if (name == "ack_stop") acks_stopped = 1;
     else if (name == "ack_resume") acks_stopped = 0;
