@@ -78,7 +78,8 @@ The files below belong to cases with accepts or register traffic.
    * - ``records.txt``
      - the records the host must receive, in ring order, one a line:
        ``<event> <word0> <word1> ...``, the event number in decimal and every
-       word in eight hex digits, trailer included
+       word in eight hex digits, trailer included. An ``L`` after the event
+       number marks a record that a match reset may lose whole
    * - ``registers.txt``
      - ``<addr> <value>`` in hex: what the host's reads of that address in
        ``host.txt`` must return, the last such read where there are several
@@ -202,7 +203,11 @@ the record before it.
    * - match reset
      - the accept counters, event numbers and duplicate history start again.
        A track arriving inside the reset gets a timed-out primitive, and an
-       accept inside it is missed
+       accept inside it is missed. Where accepts go on up to the reset's
+       latest start, their records are placed as if it started then, and
+       every one committed less than 40 crossings before its earliest start
+       is marked ``L``. The ring pointers then depend on the reset's start
+       and are not read
 
 The ring's choices depend on when acknowledgements arrive. The model places
 every record twice, with the Ethernet side as fast and as slow as it allows

@@ -617,11 +617,16 @@ def window_tracks(case, rng, j_x, h, count, latency=(30, 90)):
 
 
 def readout(case, rules=None, ring_log2=19, resets=(), reads=READOUT_REGISTERS, extra=(),
-            settle=0):
+            settle=0, cuts=()):
     """Records, ring and host of a case whose tracks are placed. The final
-    register reads go after the host has received the last record."""
+    register reads go after the host has received the last record. cuts:
+    for each match reset, the span in which it may start, so that the
+    records it may lose are marked."""
     rules = rules or Rules()
     verdicts, records, counts = build_records(case, case.accepts, rules, resets)
+    if cuts:
+        records = lost_at_resets(case, rules, resets, cuts, records)
+        reads = [address for address in reads if not 0x0600 <= address <= ACKED]
     ring = ring_outcome(records, ring_log2, case.host)
     case.records = records
 
@@ -640,7 +645,7 @@ def readout(case, rules=None, ring_log2=19, resets=(), reads=READOUT_REGISTERS, 
     # once the host has it
     j = max([j for j, _ in case.host] + [item["ready"] + 40 for item in records])
     drained = max(int(ring["last_received_ns"] / tb.BX_NS) + 100, settle)
-    for address in list(reads) + [ACKED]:
+    for address in list(reads) + ([] if cuts else [ACKED]):
         j = max(j, drained) if address == ACKED else j
         case.host.append((j, f"read {address:04x}"))
         case.registers.append((address, values[address]))
@@ -658,6 +663,32 @@ def readout(case, rules=None, ring_log2=19, resets=(), reads=READOUT_REGISTERS, 
               + lost * HOST_TIMEOUT_CROSSINGS)
     assert needed <= case.crossings, f"{case.name}: run too short for the reads, needs {needed}"
     return verdicts
+
+
+# records committed this long before a match reset are in the ring by then
+RECORD_TAKEN = 40
+
+
+def lost_at_resets(case, rules, resets, cuts, records):
+    """Records when each match reset starts as late as it may, with those
+    that may still be in the record buffer at its earliest start marked as
+    ones the reset may lose. The ones it must keep are the same as when the
+    reset starts as early as it may (records)."""
+    merged = []
+    since = -math.inf
+    for index, (earliest, latest) in enumerate(cuts):
+        late = list(resets)
+        late[index] = (latest + 1, resets[index][1])
+        accepts = [{key: accept[key] for key in ("j", "bx", "check", "tag")} for accept in case.accepts]
+        segment = [item for item in build_records(case, accepts, rules, late)[1]
+                   if since < item["j"] <= latest]
+        for item in segment:
+            item["optional"] = item["ready"] >= earliest - RECORD_TAKEN
+        kept = [item["record"] for item in records if since < item["j"] < earliest]
+        assert kept == [item["record"] for item in segment[:len(kept)]]
+        merged += segment
+        since = resets[index][1]
+    return merged + [item for item in records if item["j"] > since]
 
 
 def report_readout(case):
@@ -1145,6 +1176,73 @@ def r_slot_wrap():
     return case
 
 
+# Each reset request comes this many crossings later against its burst of
+# accepts, so that the three resets meet the SRAM writer at three phases of
+# its record period (about 15 crossings).
+RESET_PHASES = (6, 11, 16)
+BURST_STEP = 15
+BURST_LAG = 230
+
+
+def r_reset_mid_record():
+    rules = Rules(240, 7)
+    h = rules.half_width
+    case = Case("r_reset_mid_record", 2401, 3950, 12400,
+                "Half-width 7 and accepts at lag 230 every 15 crossings, so that the builder "
+                "assembles records and the SRAM writer takes them back to back, while a match "
+                "reset starts; three such resets at three phases of the record stream. Records "
+                "committed before a reset's earliest start must arrive, later ones may be lost "
+                "but only whole, and records after each reset are numbered from zero again and "
+                "arrive in a ring that is still framed.")
+    j_request = host_write(case, host_start(case), 0x0018, rules.register()) + 300
+    plan = ResetPlan()
+    bursts = []
+    for shift in RESET_PHASES:
+        case.host.append((j_request, "reset match"))
+        window = plan.add("match", j_request)
+        first = window["start_min"] - 40 - shift
+        bursts.append(list(range(first, window["start_max"] + 11, BURST_STEP)))
+        j_request = window["end_max"] + 100
+
+    rng = make_rng(2401)
+    spans = [(burst[0] - BURST_LAG - h, burst[-1] - BURST_LAG + h) for burst in bursts]
+    case.pileup = pileup(rng, case.crossings - 200, 0.02, start=LEAD_IN)
+    for j_from, j_to in spans:
+        case.pileup += dense_pileup(rng, range(16), j_from, j_to + 1, 0.04)
+
+    for j_bx in range(LEAD_IN + 20, case.crossings - 300, 40):
+        entry = new_track(case, rng, KINDS[len(case.tracks) % len(KINDS)], j_bx)
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 90)))
+        if any(j_from - 10 <= j_bx <= j_to + 10 for j_from, j_to in spans) or plan.track(case, entry) != "":
+            case.tracks.pop()
+
+    def quiet_accept(j_x, tag):
+        window_tracks(case, rng, j_x, h, 1)
+        add_accept(case, j_x, 100, tag=tag)
+
+    for n in range(3):
+        quiet_accept(600 + 200 * n, "before the resets")
+    for burst, window in zip(bursts, plan.windows):
+        for j_start in burst:
+            while not message_free(case, j_start):
+                j_start += 1
+            add_accept(case, j_start - BURST_LAG, BURST_LAG, tag="burst")
+        for n in range(2):
+            j_x = window["end_max"] + 100 + 200 * n
+            assert plan.accept(j_x + 100, j_x, h)
+            quiet_accept(j_x, "after a reset")
+
+    for entry in case.tracks:
+        entry["track"]["id"] = case.tracks.index(entry) & 0xFF
+    case.build()
+    place_by_slot(case, case.tracks)
+    assert all(plan.track(case, entry) == "" for entry in case.tracks)
+    check_counts(case)
+    readout(case, rules, resets=plan.resets("match"),
+            cuts=[(window["start_min"], window["start_max"]) for window in plan.windows])
+    return finish(case)
+
+
 def rate_readout():
     """Accepts at 100 kHz. Sixteen-crossing frames with two control words
     carry at most about 0.17 hits a crossing, so the window is widened to
@@ -1253,6 +1351,7 @@ CASES = {
     "r_tables": r_tables,
     "r_resets": r_resets,
     "r_slot_wrap": r_slot_wrap,
+    "r_reset_mid_record": r_reset_mid_record,
     "rate_readout": rate_readout,
 }
 

@@ -194,8 +194,10 @@ def timed_out(frame):
 
 
 def read_records(path):
-    """Records as lists of words; the first field must be the event number (header 1)."""
+    """Records as lists of words, and which of them a reset may lose (event
+    number followed by L); the first field must be the event number (header 1)."""
     records = []
+    optional = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
@@ -203,10 +205,12 @@ def read_records(path):
         if len(fields) < 6 or any(len(f) != 8 for f in fields[1:]):
             raise ValueError(f"{path.name} line {number}: unparsed")
         words = [int(f, 16) for f in fields[1:]]
-        if words[1] not in {int(fields[0], 16), int(fields[0]) if fields[0].isdigit() else -1}:
+        event = fields[0][:-1] if fields[0].endswith("L") else fields[0]
+        if not event or words[1] not in {int(event, 16), int(event) if event.isdigit() else -1}:
             raise ValueError(f"{path.name} line {number}: event number {fields[0]} is not header 1")
         records.append(words)
-    return records
+        optional.append(event != fields[0])
+    return records, optional
 
 
 def allowed_timeouts(folder):
@@ -247,19 +251,31 @@ def check_readout(folder, work):
     if not (folder / "host.txt").exists():
         return ("records.txt without host.txt" if expected_path.exists() else None), ""
     try:
-        expected = read_records(expected_path) if expected_path.exists() else []
-        received = read_records(received_path)
+        expected, optional = read_records(expected_path) if expected_path.exists() else ([], [])
+        received = read_records(received_path)[0]
     except (ValueError, OSError) as error:
         return f"cannot compare records: {error}", ""
     allowed = allowed_timeouts(folder)
+
+    def same(record, target):
+        return record == target or (len(record) == len(target)
+                                    and record == with_timeouts(target, record, allowed))
+
     failure = None
     timeouts = 0
     differing = 0
+    lost = 0
+    at = 0
     for index, record in enumerate(received):
-        if index >= len(expected):
+        # records that a reset may lose are passed over until one matches
+        while at < len(expected) and optional[at] and not same(record, expected[at]):
+            at += 1
+            lost += 1
+        if at >= len(expected):
             failure = failure or f"extra record {index} (event {record[1]})"
             continue
-        target = expected[index]
+        target = expected[at]
+        at += 1
         if record != target and len(record) == len(target):
             target = with_timeouts(target, record, allowed)
             timeouts += record == target
@@ -272,8 +288,10 @@ def check_readout(folder, work):
                                   if first < len(record) and first < len(target) else
                                   f"record {index} differs (event {target[1]}): {len(record)} words, "
                                   f"expected {len(target)}")
-    if len(received) < len(expected):
-        failure = failure or f"{len(expected) - len(received)} records missing, first event {expected[len(received)][1]}"
+    missing = [words for words, may_lose in zip(expected[at:], optional[at:]) if not may_lose]
+    lost += len(expected) - at - len(missing)
+    if missing:
+        failure = failure or f"{len(missing)} records missing, first event {missing[0][1]}"
 
     registers = folder / "registers.txt"
     if failure is None and registers.exists():
@@ -293,7 +311,7 @@ def check_readout(folder, work):
                            if got else f"register {address:04x} never read, expected {value:08x}")
                 break
     return failure, (f" records_compared={len(received)} record_timeouts={timeouts} records_expected={len(expected)}"
-                     f" records_differing={differing}")
+                     f" records_differing={differing} records_lost={lost}")
 
 
 def flip_expected_bit(source, target, baseline_log):

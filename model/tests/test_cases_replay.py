@@ -157,18 +157,25 @@ def test_records_replay(name):
     finally:
         tb.restore(saved)
 
-    expected = rows(os.path.join(folder, "records.txt"))
+    # A record that a reset may lose (L) is absent here when the reset
+    # starts early; only records the board must deliver are compared.
     written = [item for item in records if item["written"]]
-    assert len(expected) == len(written)
-    for line, item in zip(expected, written):
-        assert int(line[0]) == item["event"]
-        assert [int(word, 16) for word in line[1:]] == item["written"]
-        assert record.parse(item["written"])["crc_ok"]
+    at = 0
+    for line in rows(os.path.join(folder, "records.txt")):
+        words = [int(word, 16) for word in line[1:]]
+        assert record.parse(words)["crc_ok"]
+        if line[0].endswith("L"):
+            at += at < len(written) and words == written[at]["written"]
+            continue
+        assert int(line[0]) == written[at]["event"] and words == written[at]["written"]
+        at += 1
+    assert at == len(written)
     registers = dict((int(a, 16), int(v, 16)) for a, v in rows(os.path.join(folder, "registers.txt")))
     assert registers[0x0019] == counts["ACCEPTS"]
     assert registers[0x0605] == ring["counts"]["HEADER_ONLY"]
     assert registers[0x0606] == ring["counts"]["EVENTS_DROPPED"]
-    assert registers[0x0604] == ring["write"]
+    if 0x0604 in registers:
+        assert registers[0x0604] == ring["write"]
     assert [entry["good"] for entry in info["accepts"]] == [a.get("verdict") == "ok" for a in accepts]
 
 

@@ -178,7 +178,8 @@ class Case:
                 for item in self.records:
                     if item["written"] is not None:
                         words = " ".join(f"{word:08x}" for word in item["written"])
-                        handle.write(f"{item['event']} {words}\n")
+                        lost = "L" if item.get("optional") else ""
+                        handle.write(f"{item['event']}{lost} {words}\n")
         if self.registers:
             with open(os.path.join(folder, "registers.txt"), "w") as handle:
                 handle.write(header)
