@@ -429,6 +429,14 @@ started.
      - eight domains reset one at a time from ``RESET_REQUEST`` in
        mid-traffic, a register access after each
      - pass, 445 primitives and 32 records
+   * - ``r_slot_wrap``
+     - 34 records one at a time, each of which must reach the host within
+       a microsecond of the model's latest delivery
+     - fails, the 32nd record waits for the next commit
+   * - ``r_reset_mid_record``
+     - three match resets while the SRAM writer takes records back to back,
+       records lost only whole and the ring still framed
+     - fails, a reset cuts a record and the ring loses its framing
    * - ``rate_run`` (full)
      - every hit lane at line rate, a track in every slot, accepts at
        100 kHz

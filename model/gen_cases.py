@@ -1176,10 +1176,11 @@ def r_slot_wrap():
     return case
 
 
-# Each reset request comes this many crossings later against its burst of
-# accepts, so that the three resets meet the SRAM writer at three phases of
-# its record period (about 15 crossings).
-RESET_PHASES = (6, 11, 16)
+# Each reset request moves by its phase against its burst of accepts. On an
+# RTL whose writer kept its record state through a match reset, each reset
+# alone cut a record from phases -4 to 2, 8 to 14 and 4 to 14.
+RESET_PHASES = (-1, 11, 9)
+PHASE_RANGE = (-4, 14)
 BURST_STEP = 15
 BURST_LAG = 230
 
@@ -1196,13 +1197,19 @@ def r_reset_mid_record():
                 "arrive in a ring that is still framed.")
     j_request = host_write(case, host_start(case), 0x0018, rules.register()) + 300
     plan = ResetPlan()
+    edges = ResetPlan()
     bursts = []
-    for shift in RESET_PHASES:
-        case.host.append((j_request, "reset match"))
-        window = plan.add("match", j_request)
-        first = window["start_min"] - 40 - shift
-        bursts.append(list(range(first, window["start_max"] + 11, BURST_STEP)))
-        j_request = window["end_max"] + 100
+    ends = []
+    for phase in RESET_PHASES:
+        earliest = j_request + RESET_DELAY - 1
+        latest = earliest + REQUEST_LATENCY + 1
+        bursts.append(list(range(earliest - 40, latest + 11, BURST_STEP)))
+        case.host.append((j_request + phase, "reset match"))
+        plan.add("match", j_request + phase)
+        for extreme in PHASE_RANGE:
+            edges.add("match", j_request + extreme)
+        ends.append(latest + RESET_LENGTH + 2)
+        j_request = latest + RESET_LENGTH + 102
 
     rng = make_rng(2401)
     spans = [(burst[0] - BURST_LAG - h, burst[-1] - BURST_LAG + h) for burst in bursts]
@@ -1213,7 +1220,7 @@ def r_reset_mid_record():
     for j_bx in range(LEAD_IN + 20, case.crossings - 300, 40):
         entry = new_track(case, rng, KINDS[len(case.tracks) % len(KINDS)], j_bx)
         entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 90)))
-        if any(j_from - 10 <= j_bx <= j_to + 10 for j_from, j_to in spans) or plan.track(case, entry) != "":
+        if any(j_from - 10 <= j_bx <= j_to + 10 for j_from, j_to in spans) or edges.track(case, entry) != "":
             case.tracks.pop()
 
     def quiet_accept(j_x, tag):
@@ -1222,13 +1229,13 @@ def r_reset_mid_record():
 
     for n in range(3):
         quiet_accept(600 + 200 * n, "before the resets")
-    for burst, window in zip(bursts, plan.windows):
+    for burst, end in zip(bursts, ends):
         for j_start in burst:
             while not message_free(case, j_start):
                 j_start += 1
             add_accept(case, j_start - BURST_LAG, BURST_LAG, tag="burst")
         for n in range(2):
-            j_x = window["end_max"] + 100 + 200 * n
+            j_x = end + 100 + 200 * n
             assert plan.accept(j_x + 100, j_x, h)
             quiet_accept(j_x, "after a reset")
 

@@ -130,6 +130,7 @@ Each figure names the commit it was made at and the record that holds it.
 
 ## Known issues
 
+- `r_slot_wrap` and `r_reset_mid_record` fail on this RTL. The SRAM transmit buffer forms the Gray code of each next count from a 16-bit sum, so at the wrap of its 5-bit datagram count the code does not move and every 32nd datagram waits for the next commit (`31 records delivered by crossing 9878, 32 expected`). The SRAM writer's record state takes only the sram reset while a match reset empties the record buffer under it, so a match reset in the middle of a record lets the writer take the next record's words as the rest of the cut one, and every later record in the ring is framed wrongly (`record 4: trailer ..., CRC-16 computed ...`).
 - Timing of the whole board is not met by the release rule after thirty-four routed attempts with every unit in (eleventh to forty-fifth runs, recorded in `runs/`). In the release run at a70cd1c (forty-fifth) the committed seed meets every clock and the bitstream is packed from it, but seeds 2 to 4 each miss one or two clocks: sram on seed 2 (115.0 MHz, the writer's last issue into the head's load and the length copy's enable), hitl on seed 3 (117.3, lane 0's position decode into a word register's enable), out and eth_rx on seed 4 (118.1, the out register block's gray decode of the restart count, a chain of the form changed elsewhere in 86b07f1; 104.4, the MAC receiver's byte through seven LUTs and a carry into its byte index). A seed met every clock in six runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3, 44th seed 3, 45th seed 1), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. The forty-first and forty-second runs' misses (the record port's flags and ready across the die, the dispatcher's pick and adder, the sram register bridge's timeout into its answer register's reset, the MAC receiver's CRC, the builder queue's arrival wait) were fixed in 83fd12b, aa4defa and 4c665d6, and none of them appears in the forty-fourth run (4c665d6), whose seed 3 meets every clock while the committed seed misses match by 0.137 ns (the reader's take through one inverter that synthesis shared among the sixteen banks' done flags). Its other misses (a nine-LUT gray decode chain in the SRAM transmit buffer, the MAC receiver's event-word cut in a register's reset, the sram reset into the SRAM control pins) and the forty-third run's out-clock miss (the falling-edge toggle sample's half-cycle path) were fixed in 0c0a799 and 86b07f1. The flip-flop repair's rule that pulls flip-flops to the block RAM feeding them leaves 650 to 780 of them away, since the slices by the block RAM rows have no valid free site.
 - `out-ooc` failed from 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run) until the track assembler's sequence compare was registered as four byte compares (63838f7: 175.5 and 164.1 MHz, forty-first run). That compare's simulation check fires when the low bytes are taken as equal, but not when the high bytes are: no `out-unit` case has lanes whose sequence numbers differ only in the high byte. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17); the sampler now reads a toggle copy of its own (20d6fd7), within its bound on every seed of the forty-first run. It failed on seed 4 of the forty-first run instead: the requested reset and the match side's out hold reached the out reset copy (`out_copy.rst`) through their gate in 8.42 and 8.60 ns of 8.33; since aa4defa the two are joined in a match flip-flop of their own before they cross, and that crossing is within its bound on every seed of the forty-fifth run. `cdc-check` fails on seed 2 of that run instead: the PLL-level reset's settle flip-flop reaches the sram register block's reset synchronizer in 9.08 ns of 8.33, not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
