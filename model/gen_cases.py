@@ -1176,9 +1176,10 @@ def r_slot_wrap():
     return case
 
 
-# Each reset request moves by its phase against its burst of accepts. On an
-# RTL whose writer kept its record state through a match reset, each reset
-# alone cut a record from phases -4 to 2, 8 to 14 and 4 to 14.
+# Each reset request moves by its phase against its burst of accepts, so
+# that every reset finds the SRAM writer inside a record. A writer that keeps
+# its record state through a match reset cuts a record at phases -4 to 2,
+# 8 to 14 and 4 to 14 of the three resets, each alone.
 RESET_PHASES = (-1, 11, 9)
 PHASE_RANGE = (-4, 14)
 BURST_STEP = 15
