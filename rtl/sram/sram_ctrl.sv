@@ -829,8 +829,15 @@ module sram_ctrl (
 
   assign timer_expired = timer_running && timer_due && !rewind_pending && !rst && !ack_accept;
 
+  // The clear reads flip-flops only. An acknowledgement stops the timer a
+  // cycle later through timer_running, and a due timer is cleared whether or
+  // not an acknowledgement holds off its expiry.
+  logic timer_clear;
+
+  assign timer_clear = rst || !timer_running || (timer_due && !rewind_pending);
+
   always_ff @(posedge clk_sram) begin
-    if (rst || !timer_running || ack_accept || timer_expired) begin
+    if (timer_clear) begin
       us_prescale <= '0;
       timer_us    <= '0;
       timer_due   <= 1'b0;
@@ -845,6 +852,26 @@ module sram_ctrl (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the timer against one cleared by the acknowledgement itself
+  logic [6:0]  us_prescale_reference;
+  logic [31:0] timer_us_reference;
+
+  always @(posedge clk_sram) begin
+    if (rst || !timer_running || ack_accept || timer_expired) begin
+      us_prescale_reference <= '0;
+      timer_us_reference    <= '0;
+    end else if (us_prescale_reference == 7'(CYCLES_PER_US - 1)) begin
+      us_prescale_reference <= '0;
+      timer_us_reference    <= (timer_us_reference == '1) ? timer_us_reference : timer_us_reference + 1'b1;
+    end else begin
+      us_prescale_reference <= us_prescale_reference + 1'b1;
+    end
+    if (checks_on && timer_running && {us_prescale, timer_us} !== {us_prescale_reference, timer_us_reference})
+      $error("retransmit timer differs from one cleared by the acknowledgement");
+  end
+`endif
 
   // ---------------------------------------------------------------- pointers
 
