@@ -137,9 +137,10 @@ The gap of a realignment (the crossings after the old completion point up to
 the new one, at most 256) and the corrupt crossings of an idle jump are kept
 as ranges, two of each kind, while the completion point is less than 256
 crossings past them. The first completion point after a reset counts as a
-realignment over the whole bank. A range that the new completion point has
-left by 256 is dropped before the new range is kept. A third range of a kind
-while the two before it are still kept takes in the newer of them, so the good crossings between
+realignment over the whole bank, and so does the first after a loss of more
+than 1,023 crossings. A range that the new completion point has left by 256
+is dropped before the new range is kept. A third range of a kind while the
+two before it are still kept takes in the newer of them, so the good crossings between
 those two are marked too (incomplete for gaps, corrupt for idle jumps). This
 needs three losses, or three idle jumps, of one lane within 256 crossings.
 

@@ -310,7 +310,8 @@ request is accepted.
    * - Field
      - Set when
    * - ``count``, ``overflow``
-     - the entry's tag matches ``c`` and ``c`` is after the completion point
+     - the entry's tag matches ``c``, its generation is the bank's, and
+       ``c`` is after the completion point
        or at most 255 crossings before it, and the lane has not been lost for
        more than 1,023 crossings since it last aligned, otherwise zero (after
        such a loss every request is for a crossing far past the completion
@@ -359,8 +360,10 @@ Joining keeps the registers at two ranges and never reports a crossing clean
 that is not.
 
 After configuration or a match-domain reset each lane starts as lost, so its
-first idle word sets an incomplete range over the whole bank. The status
-blocks are not cleared by a reset, and the range keeps an entry left from
+first idle word sets an incomplete range over the whole bank. So does the
+first realignment after a loss of more than 1,023 crossings, because the
+distance from the old completion point is then known only modulo 4,096. The
+status blocks are not cleared by a reset, and the range keeps an entry left from
 before the reset from reading as a clean crossing. For crossings before the
 new completion point the bank then reports ``incomplete`` where the reference
 model reports ``stale``. Both set the primitive's ``incomplete`` bit, so the
@@ -368,12 +371,11 @@ primitive is the same.
 
 The generation guards the sweep. A realignment does not write the crossings
 of its gap, so an entry it skipped may hold a crossing exactly 4,096 earlier,
-with a matching tag. The generation moves on at the first
-realignment after a reset and at every realignment across more than 256
-crossings, and the writer treats an entry of another generation as foreign.
-The reader does not compare generations, to keep its path from the block
-output short. It meets such an entry only after the completion point or
-inside the incomplete range, and both read as incomplete. The generation
+with a matching tag. The generation moves on at the first realignment after
+a reset or after a loss of more than 1,023 crossings, and at every
+realignment across more than 256 crossings. The writer treats an entry of
+another generation as foreign, and the reader compares the generation along
+with the tag, so such an entry is never read back. The generation
 register is not reset, so that entries from before a reset are told apart,
 and it comes round again after four such realignments.
 

@@ -101,16 +101,15 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // jump) and applied by the reader to every crossing in it that the bank
   // still holds. Only the new completion point itself is written.
   logic        lost, fresh;
+  logic        long_lost;        // lost for more than LONG_LOSS crossings
   logic [10:0] loss_time;
 
-  // After a reset or a realignment across more than a bank length, an entry
-  // the sweep has not reached may hold a crossing exactly 4096 earlier, with
-  // the same tag. Each such realignment moves on the generation, and the
-  // writer treats an entry of another generation as foreign, so the sweep
-  // never keeps such an entry. The reader does not compare generations, to
-  // keep its path from the block short. It can meet such an entry only past
-  // the completion point or inside the realignment's range, both read as
-  // incomplete. The generation is kept through a reset for the same reason,
+  // After a reset, a long loss or a realignment across more than a bank
+  // length, an entry the sweep has not reached may hold a crossing exactly
+  // 4096 earlier, with the same tag. Each such realignment moves on the
+  // generation, and the writer and the reader treat an entry of another
+  // generation as foreign, so the sweep never keeps such an entry and no read
+  // returns it. The generation is kept through a reset for the same reason,
   // and it starts from zero at configuration as the status blocks do.
   /* verilator lint_off PROCASSINIT */
   logic [1:0]  generation = 2'd0;
@@ -237,8 +236,8 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
         // Realignment: every crossing after the old completion point up to
         // the new one is incomplete, at most the whole bank, and the whole
-        // bank after a reset. Idle jump: the next 32 crossings are swept and
-        // the rest up to the new completion point is corrupt.
+        // bank after a reset or a long loss. Idle jump: the next 32 crossings
+        // are swept and the rest up to the new completion point is corrupt.
         if (dec_realign) begin
           if (fresh || (!dec_short && !dec_none)) generation <= generation + 2'd1;
           lost      <= 1'b0;
@@ -272,8 +271,14 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // synthesis gives them a data input rather than the die-wide constant net,
   // whose driver would pull them away from the bank. A tail is a realignment
   // or an idle jump, never both.
+  //
+  // A loss longer than LONG_LOSS leaves the distance to the old completion
+  // point meaningless modulo 4096, so the realignment after it is taken as
+  // the first one after a reset: a new generation and a range over the whole
+  // bank. The loss is tested with lost, because long_lost stays set until
+  // the realignment's tail is written.
   always_ff @(posedge clk) begin
-    fresh <= rst || (fresh && !(op_take && dec_realign));
+    fresh <= rst || ((fresh || (lost && long_lost)) && !(op_take && dec_realign));
     if (!rst && op_take && decode)
       tail_mark <= mark_t'({dec_skip, dec_realign && (fresh || !dec_none)});
   end
@@ -283,7 +288,6 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic        same_crossing;
   logic [11:0] complete;
   logic        read_force;
-  logic        long_lost;
   logic        ebr_we;
   logic [10:0] ebr_waddr;
   logic [35:0] ebr_wdata;
@@ -475,7 +479,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   bank_req_t   req_q;
   logic        taken_hit, taken_match;
 
-  // the tags are compared apart and the reader ignores generations
+  // a forwarded entry's generation is not compared
   /* verilator lint_off UNUSEDSIGNAL */
   status_t     taken_value, block_status;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -536,14 +540,15 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
   // The block output arrives late, after its clock-to-output delay. The
   // forwarded entry and every other term are settled from registers, and the
-  // tag compare is kept as its own net, so that the block output passes the
-  // compare and one gate on its way to the header.
+  // tag and generation compare is kept as its own net, so that the block
+  // output passes the compare and one gate on its way to the header. A
+  // forwarded entry always holds the current generation.
   (* keep *) logic block_used, block_match;
   logic        block_seen;
 
   assign block_status   = status_t'(reader_rdata[11:0]);
   assign block_used     = taken_usable && !taken_hit;
-  assign block_match    = block_status.tag == req_q.bx[11:8];
+  assign block_match    = {block_status.generation, block_status.tag} == {generation, req_q.bx[11:8]};
   assign block_seen     = block_used && block_match;
   assign taken_seen     = taken_usable && taken_hit && taken_match;
   assign early_count    = taken_seen ? taken_value.count : 4'd0;

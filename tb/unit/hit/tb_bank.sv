@@ -132,9 +132,11 @@ module tb_bank;
       E_IDLE, E_GOOD: begin
         int d = wrap(c.value - complete);
         if (lost) begin
-          int n = (!fresh && d <= 256) ? d : 256;
-          if (fresh || d > 256) generation = (generation + 1) % 4;
-          if (!fresh && d == 0) touch(c.value);
+          // after a reset or a long loss the distance means nothing
+          bit whole = fresh || long_lost;
+          int n = (!whole && d <= 256) ? d : 256;
+          if (whole || d > 256) generation = (generation + 1) % 4;
+          if (!whole && d == 0) touch(c.value);
           else begin
             add_range(gap_last, gap_n, c.value, n);
             touch(c.value);
@@ -307,7 +309,8 @@ module tb_bank;
     end
     if (exact) begin
       bit after = is_after(r.bx);
-      bit mine = !long_lost && (holder[e] == r.bx) && (after || wrap(complete - r.bx) < 256);
+      bit mine = !long_lost && holder[e] == r.bx && holder_generation[e] == generation &&
+                 (after || wrap(complete - r.bx) < 256);
       bit gap = in_ranges(gap_last, gap_n, r.bx);
       bit jump = in_ranges(jump_last, jump_n, r.bx);
       bank_head_t want = '0;
@@ -501,6 +504,32 @@ module tb_bank;
     window = {};
     for (int x = complete - 700; x < complete + 10; x += 3) window.push_back(x);
     read_all(window, 0);
+
+    // A long loss whose new completion point comes 4,106 crossings after the
+    // old one: the distance reads as 10, and entries written before the loss
+    // carry the tags of crossings in the gap.
+    begin
+      int origin;
+      origin = complete;
+      commands.push_back(cluster(origin + 1));
+      commands.push_back(cluster(origin + 3));
+      commands.push_back(cluster(origin + 3, control(E_IDLE, origin + 5)));
+      commands.push_back(control(E_LOSS, 0));
+      settle();
+      for (int i = 0; i < 1030; i++) begin
+        xing = 1'b1;
+        @(posedge clk);
+        xing = 1'b0;
+        @(posedge clk);
+      end
+      force_incomplete = 1;
+      long_lost = 1;
+      commands.push_back(control(E_IDLE, origin + 4096 + 15));
+      settle();
+      window = {};
+      for (int x = origin - 20; x < origin + 40; x++) window.push_back(x);
+      read_all(window, 0);
+    end
 
     // requests taken as the writer updates their entry: one crossing filling
     // up, read in turn with an empty one
