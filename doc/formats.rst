@@ -118,7 +118,10 @@ error, an unexpected control symbol, a frame of more than 16 hits or a CRC
 failure makes the frame bad. Later hits of a bad frame that pass these checks
 are still written. An idle word inside a frame makes the frame bad and is not
 used for completion. A start word inside a frame makes it bad and opens the
-next one. A bad frame marks every crossing from
+next one. The end word is not held to these windows, because after a bad
+frame the front end is ahead of the receiver. Its ``last`` must only lie past
+``complete``, so a good frame may end more than 32 past the completion point.
+A bad frame marks every crossing from
 ``complete + 1`` to ``complete + 32`` corrupt in its bank, using the completion
 point from before the frame and no field of the bad frame, and leaves the
 completion point where it was.

@@ -293,12 +293,12 @@ run record of the hit path.
 
 Entries are cleared lazily. The first write to a crossing whose tag or
 generation differs, be it a cluster, a completion sweep or a corrupt mark,
-resets count and status and sets the tag. When a good frame or an idle word
-moves the completion point by up to 32 crossings, the writer sweeps every
-newly completed crossing with one write, so crossings without hits also get a
-fresh entry, and the completion point seen by the read port advances with the
-sweep. A ninth cluster of a crossing is dropped, sets ``overflow`` and is
-counted.
+resets count and status and sets the tag. When an idle word moves the
+completion point by up to 32 crossings, or a good frame by up to 64, the
+writer sweeps every newly completed crossing with one write, so crossings
+without hits also get a fresh entry, and the completion point seen by the read
+port advances with the sweep. A ninth cluster of a crossing is dropped, sets
+``overflow`` and is counted.
 
 The ``incomplete`` bit is not stored. The reader forms the header from the
 entry, the completion point and the marked ranges, all taken in the cycle the
@@ -344,7 +344,8 @@ keeps them as ranges instead, and writes only the new completion point:
   range, at most 256.
 * An idle jump (an idle word that moves the completion point by more than
   32) sweeps the next 32 crossings and keeps the rest, at most 256, as the
-  corrupt range.
+  corrupt range. A good frame that moves it by more than 64, which the
+  front end's rules exclude, is taken the same way.
 
 The reader applies a range to every crossing in it that is at most 255
 crossings before the completion point, and a range is dropped once the
@@ -1225,11 +1226,13 @@ completion point (see Region banks) and adds no sweep. A word whose last bit
 reaches the pins before crossing ``A - 4`` is therefore seen by every read of
 the track, and one after ``A + 19`` by none.
 
-The frame rules allow a good frame to end up to 32 crossings past the
-completion point. Its sweep then takes up to 16 crossings, and the receive
-delay reaches 21.5 crossings, beyond the 13.5 that the contract below is
-derived from. Such a frame needs a front end that starts a frame well after
-its completion point, and the contract does not cover it yet.
+A good frame can end up to 32 crossings past the completion point, and
+after a bad frame, when the front end is ahead of the receiver, up to 63
+(its first crossing at most 32 past, and its last at most 32 past the front
+end's own completion point). Its sweep then takes up to 31.5 crossings, and
+the receive delay reaches 37 crossings, beyond the 13.5 that the contract below
+is derived from. Such a frame needs a front end that starts a frame well
+after its completion point, and the contract does not cover it yet.
 
 The frame rules bound what the front ends can promise. A frame carries at most
 16 hits over at most 16 crossings, so it has at most 18 words, and each word

@@ -152,11 +152,11 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign run_next     = run_x + 12'd1;
 
   // The distance is classed by its bits, one less than itself, so that the
-  // spans need no subtraction of their own. Steps of 0, 1 to 256, 1 to 32,
-  // 1 to 2047 and past 288.
+  // spans need no subtraction of their own. Steps of 0, 1 to 256, 1 to 32
+  // (1 to 64 for a good frame), 1 to 2047 and past 288.
   assign dec_none  = dec_before == 12'hFFF;
   assign dec_short = dec_before[11:8] == 4'h0;
-  assign dec_ahead = dec_before[11:5] == 7'h00;
+  assign dec_ahead = dec_before[11:6] == 6'h00 && (!dec_before[5] || dec_kind == E_GOOD);
   assign dec_jump  = !dec_before[11] && dec_before[10:0] != 11'h7FF;
   assign dec_far   = dec_before[10:9] != 2'b00 || (dec_before[8] && dec_before[7:5] != 3'b000);
 

@@ -275,7 +275,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
             byte1    <= sym_data;
             crc8     <= crc8_next;
             // An end word's last crossing also goes where a hit keeps its
-            // crossing, so that one subtraction and one window check serve both.
+            // crossing, so that one subtraction serves both.
             if (kind_acc == W_EOF) byte0 <= sym_data;
           end
           2'd2: begin
@@ -371,6 +371,15 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     return (offset[3:0] <= window_limit) ? window_below : window_above;
   endfunction
 
+  // An end word's last crossing needs only to lie past complete, in a frame
+  // whose first crossing leaves room for a hit. After a bad frame the front
+  // end is ahead of us, and its next good frame may end more than 32 past
+  // complete or more than 15 past its first crossing.
+  function automatic logic in_reach(input logic [7:0] offset);
+    if (window_all || window_below) return 1'b1;
+    return window_above && (offset[7:4] != 4'h0 || !(offset[3:0] <= window_limit));
+  endfunction
+
   // The offset of the word's first byte from the frame's first crossing is
   // taken every cycle, and the word's fourth symbol keeps it with its window
   // check. The first byte is loaded at least a cycle before the fourth
@@ -379,13 +388,14 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
   // symbol comes at least four symbols later, so both are read from the
   // frame the word belongs to.
   logic [8:0] byte_offset;
-  logic       offset_in_window;
+  logic       offset_in_window, offset_in_reach;
 
   always_ff @(posedge clk) begin
     byte_offset <= {1'b0, byte0} - {1'b0, first[7:0]};
     if (sym_valid && !sym_start && position == 2'd3) begin
       hit_offset              <= byte_offset;
       offset_in_window        <= in_window(byte_offset[7:0]);
+      offset_in_reach         <= in_reach(byte_offset[7:0]);
       {idle_step, step_spare} <= {byte1[3:0], byte2, 1'b0} - {complete, 1'b1};
     end
   end
@@ -393,7 +403,8 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 `ifndef SYNTHESIS
   always @(posedge clk) begin
     if (reset_seen && !rst && word_valid && word_kind inside {W_HIT, W_EOF} &&
-        (hit_offset !== {1'b0, word[31:24]} - {1'b0, first[7:0]} || offset_in_window !== in_window(hit_offset[7:0])))
+        (hit_offset !== {1'b0, word[31:24]} - {1'b0, first[7:0]} || offset_in_window !== in_window(hit_offset[7:0]) ||
+         offset_in_reach !== in_reach(hit_offset[7:0])))
       $error("lane word offset: the offset or window check taken early differs from the word's");
     if (reset_seen && !rst && word_valid && word_kind inside {W_IDLE, W_SOF} &&
         {idle_step, step_spare} !== {word[19:8], 1'b0} - {complete, 1'b1})
@@ -419,7 +430,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
     chk_hit_order      <= !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
     chk_hit_offset     <= hit_offset[3:0];
     chk_closes         <= word_kind inside {W_IDLE, W_SOF, W_EOF};
-    chk_end_good       <= word_kind == W_EOF && word_crc_ok && offset_in_window;
+    chk_end_good       <= word_kind == W_EOF && word_crc_ok && offset_in_reach;
     chk_idle_loads     <= word_kind == W_IDLE && word_crc_ok && !idle_step[11] &&
                           (step_upper || step_lower || idle_step[6] || idle_step[5] || idle_step[0]);
   end
@@ -434,7 +445,7 @@ module hit_lane_rx import trg_pkg::*, hit_pkg::*; (
 
   assign data_hit      = word_kind == W_HIT && offset_in_window &&
                          !hit_count[4] && (!have_prev || hit_offset[3:0] >= prev_offset);
-  assign data_complete = (word_kind == W_EOF && word_crc_ok && offset_in_window && !frame_bad) ||
+  assign data_complete = (word_kind == W_EOF && word_crc_ok && offset_in_reach && !frame_bad) ||
                          (word_kind == W_IDLE && !in_frame);
 
   always_ff @(posedge clk) begin

@@ -146,7 +146,7 @@ module tb_bank;
           force_incomplete = 0;
           long_lost = 0;
           complete = c.value;
-        end else if (d != 0 && d <= 32) begin
+        end else if (d != 0 && d <= (c.kind == E_GOOD ? 64 : 32)) begin
           for (int x = complete + 1; x != complete + d + 1; x++) touch(wrap(x));
           complete = c.value;
         end else if (d > 32 && d < 2048) begin
@@ -446,6 +446,16 @@ module tb_bank;
     settle();
     window = {};
     for (int x = complete - 20; x < complete + 5; x++) window.push_back(x);
+    read_all(window, 0);
+
+    // a good frame after a bad one may end more than 32 past the
+    // completion point, and its crossings are swept, not marked
+    commands.push_back(control(E_BAD, 0));
+    commands.push_back(cluster(complete + 18));
+    commands.push_back(cluster(complete + 20, control(E_GOOD, complete + 35)));
+    settle();
+    window = {};
+    for (int x = complete - 40; x < complete + 40; x++) window.push_back(x);
     read_all(window, 0);
 
     // idle jumps, short and longer than the bank, after a bad frame

@@ -381,6 +381,32 @@ module tb_lane_rx;
     expected.push_back(ctl(E_IDLE, 12'd201));
     check("idle after jump");
 
+    // After a bad frame over 202 to 217 the front end is 16 crossings ahead,
+    // and its next frame may end 35 past the completion point and is good.
+    errors_before = error_count;
+    hits = '{hit_word(8'hCB, 6'd3, 6'd3, 8'd3, 4'd3)};
+    put_frame(12'd202, hits, 8'hD9, 1'b1);
+    expected.push_back(hit(hits[0]));
+    expected.push_back(ctl(E_BAD, 12'd0));
+    hits = '{hit_word(8'hDB, 6'd4, 6'd4, 8'd4, 4'd4), hit_word(8'hDD, 6'd5, 6'd5, 8'd5, 4'd5)};
+    put_frame(12'd218, hits, 8'hEC);
+    idle_current = 12'd238;
+    drain();
+    foreach (hits[i]) expected.push_back(hit(hits[i]));
+    expected.push_back(ctl(E_GOOD, 12'd236));
+    expected.push_back(ctl(E_IDLE, 12'd237));
+    check("good frame far past the completion point");
+    if (error_count != errors_before + 1) fail($sformatf("%0d errors for one bad frame", error_count - errors_before));
+
+    // a last crossing that is not past the completion point still makes the
+    // frame bad
+    hits = '{hit_word(8'hEE, 6'd7, 6'd7, 8'd7, 4'd7)};
+    put_frame(12'd230, hits, 8'hEC);
+    drain();
+    expected.push_back(hit(hits[0]));
+    expected.push_back(ctl(E_BAD, 12'd0));
+    check("last crossing behind the completion point");
+
     if (failures == 0) $display("PASS tb_lane_rx");
     else               $display("FAIL tb_lane_rx: %0d checks failed", failures);
     $finish;
