@@ -540,16 +540,17 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
 
   // The block output arrives late, after its clock-to-output delay. The
   // forwarded entry and every other term are settled from registers, and the
-  // tag and generation compare is kept as its own net, so that the block
-  // output passes the compare and one gate on its way to the header. A
+  // tag and generation compares are kept as nets of their own, so that the
+  // block output passes a compare and one gate on its way to the header. A
   // forwarded entry always holds the current generation.
-  (* keep *) logic block_used, block_match;
+  (* keep *) logic block_used, block_match, block_current;
   logic        block_seen;
 
   assign block_status   = status_t'(reader_rdata[11:0]);
   assign block_used     = taken_usable && !taken_hit;
-  assign block_match    = {block_status.generation, block_status.tag} == {generation, req_q.bx[11:8]};
-  assign block_seen     = block_used && block_match;
+  assign block_match    = block_status.tag == req_q.bx[11:8];
+  assign block_current  = block_status.generation == generation;
+  assign block_seen     = block_used && block_match && block_current;
   assign taken_seen     = taken_usable && taken_hit && taken_match;
   assign early_count    = taken_seen ? taken_value.count : 4'd0;
   assign early_corrupt  = (taken_seen && taken_value.corrupt) || taken_jump;
