@@ -374,3 +374,37 @@ wrong line.
 The commits named above for runs 23 to 26 and their changes are not in the
 repository's history. Their last state, cdf00b4, came back as commit d6901fe,
 whose twenty-seventh run reproduced the twenty-sixth run's figures exactly.
+
+## Generation compare in the reader
+
+After a loss of more than 1,023 crossings the bank's reader now compares an
+entry's generation as well as its tag, so that an entry written 4,096
+crossings earlier never comes back. That compare sits on the bank's longest
+path, from the reader's status block into the header register. We ran
+`make hit-ooc` (bank at 107 MHz, seed 3) and the same bank netlist with
+seeds 1, 2 and 4, for the bank before the change, with tag and generation in
+one six-bit compare, and with the generation compared in a LUT of its own
+beside the four-bit tag compare, both entering the gate in front of the
+header:
+
+| Bank netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 |
+|---|---|---|---|---|---|
+| d141b21, before | 106.94 MHz | 105.49 MHz | 110.05 MHz | 115.70 MHz | 387 |
+| one six-bit compare | 107.15 MHz | 111.69 MHz | 106.73 MHz | 115.53 MHz | |
+| two compares, kept | 111.14 MHz | 113.96 MHz | 111.36 MHz | 116.31 MHz | 394 |
+
+The six-bit compare failed the target's seed 3, with the same four logic
+levels and 0.5 ns more routing than before, so the bank keeps two compares.
+Its path on seed 3:
+
+```
+Info:   clk-to-q  5.05  5.05 Source reader_copy.ram.DOB9
+Info:      logic  0.21  6.84 Source block_match_LUT4_Z.F
+Info:      logic  0.21  8.29 Source head_LUT4_Z_6.F
+Info: 5.88 ns logic, 3.10 ns routing
+Info: Max frequency for clock 'clk': 111.36 MHz (PASS at 107.00 MHz)
+```
+
+The lane receiver, whose end word now has a check of its own beside the
+hits' window, gave 180.3 / 195.3 MHz of 160 on seed 1 (192.4 / 191.9 before).
+The board was not placed and routed again.
