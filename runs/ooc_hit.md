@@ -390,7 +390,7 @@ header:
 | Bank netlist | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUT4 |
 |---|---|---|---|---|---|
 | d141b21, before | 106.94 MHz | 105.49 MHz | 110.05 MHz | 115.70 MHz | 387 |
-| one six-bit compare | 107.15 MHz | 111.69 MHz | 106.73 MHz | 115.53 MHz | |
+| one six-bit compare | 107.15 MHz | 111.69 MHz | 106.73 MHz | 115.53 MHz | 395 |
 | two compares, kept | 111.14 MHz | 113.96 MHz | 111.36 MHz | 116.31 MHz | 394 |
 
 The six-bit compare failed the target's seed 3, with the same four logic
