@@ -110,9 +110,14 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   // generation, and the writer and the reader treat an entry of another
   // generation as foreign, so the sweep never keeps such an entry and no read
   // returns it. The generation is kept through a reset for the same reason,
-  // and it starts from zero at configuration as the status blocks do.
+  // and it starts from zero at configuration as the status blocks do. The
+  // reader takes the new generation only when the realignment's tail is
+  // written, together with the completion point and the range, so that a
+  // read in between still finds the crossings before the old completion
+  // point.
   /* verilator lint_off PROCASSINIT */
   logic [1:0]  generation = 2'd0;
+  logic [1:0]  read_generation = 2'd0;
   /* verilator lint_on PROCASSINIT */
   logic [11:0] gen_complete;
   logic        ctl_pending;
@@ -460,6 +465,10 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
     ebr_wdata <= wr_data;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst && wr_go && wr_resync) read_generation <= generation;
+  end
+
   // cluster blocks
   logic [10:0] ebr_raddr;
   logic        ebr_read;
@@ -549,7 +558,7 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   assign block_status   = status_t'(reader_rdata[11:0]);
   assign block_used     = taken_usable && !taken_hit;
   assign block_match    = block_status.tag == req_q.bx[11:8];
-  assign block_current  = block_status.generation == generation;
+  assign block_current  = block_status.generation == read_generation;
   assign block_seen     = block_used && block_match && block_current;
   assign taken_seen     = taken_usable && taken_hit && taken_match;
   assign early_count    = taken_seen ? taken_value.count : 4'd0;
