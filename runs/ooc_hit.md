@@ -392,10 +392,13 @@ header:
 | d141b21, before | 106.94 MHz | 105.49 MHz | 110.05 MHz | 115.70 MHz | 387 |
 | one six-bit compare | 107.15 MHz | 111.69 MHz | 106.73 MHz | 115.53 MHz | 395 |
 | two compares, kept | 111.14 MHz | 113.96 MHz | 111.36 MHz | 116.31 MHz | 394 |
+| two compares, the reader's own generation | 109.51 MHz | 114.78 MHz | 110.77 MHz | 109.31 MHz | 394 |
 
 The six-bit compare failed the target's seed 3, with the same four logic
 levels and 0.5 ns more routing than before, so the bank keeps two compares.
-Its path on seed 3:
+The last row is the bank as committed, whose reader compares with its own
+copy of the generation, loaded when a realignment's tail is written (two
+flip-flops more, 466). The path of the two-compare netlist on seed 3:
 
 ```
 Info:   clk-to-q  5.05  5.05 Source reader_copy.ram.DOB9
