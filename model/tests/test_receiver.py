@@ -241,3 +241,33 @@ def test_idle_jumps_stay_apart_and_a_third_joins():
     receiver.word(*idle_word(621))
     assert all(receiver.read(bx)[0]["corrupt"] for bx in range(533, 621))
     assert not any(receiver.read(bx)[0]["corrupt"] for bx in range(441, 533))
+
+
+def test_good_frame_past_32_after_bad_frame():
+    receiver = locked(300)
+    words = frame_words(301, [(301, 5, 50, 10, 9)], 316)
+    words[-1] = (words[-1][0], words[-1][1] ^ 1)
+    send(receiver, words)
+    send(receiver, frame_words(320, [(320, 1, 1, 10, 9), (322, 9, 9, 10, 9)], 335))
+    assert receiver.counts["bad_frames"] == 1 and receiver.counts["good_frames"] == 1
+    assert receiver.complete == 335
+    head, clusters = receiver.read(320)
+    assert head["count"] == 1 and head["corrupt"] and len(clusters) == 1
+    assert not any(receiver.read(bx)[0]["corrupt"] or receiver.read(bx)[0]["incomplete"]
+                   for bx in (333, 334, 335))
+
+
+def test_long_loss_keeps_no_entry():
+    receiver = locked(100)
+    send(receiver, frame_words(110, [(110, 1, 1, 10, 9)], 120))
+    assert receiver.read(110)[0]["count"] == 1
+    receiver.lose()
+    receiver.resume(0, lost_crossings=4120)
+    receiver.word(*idle_word(131))
+    assert receiver.complete == 130
+    # stale here, as after the first alignment after a reset
+    head, clusters = receiver.read(110)
+    assert head["stale"] and head["count"] == 0 and not clusters
+    receiver.word(*idle_word(141))
+    head, clusters = receiver.read(135)
+    assert not head["incomplete"] and head["count"] == 0

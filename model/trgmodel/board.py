@@ -52,8 +52,9 @@ class Board:
         for k, (kmask, word) in enumerate(words):
             if any(start == k for start, _ in dead):
                 receiver.lose()
-            if any(end == k for _, end in dead):
-                receiver.resume(lock)
+            for start, end in dead:
+                if end == k:
+                    receiver.resume(lock, (word_start(end, phase, ppm) - word_start(start, phase, ppm)) / tb.BX_NS)
             lost = receiver.realigning or receiver.complete is None
             if lost != down[-1][1]:
                 down.append((word_start(k, phase, ppm), lost))

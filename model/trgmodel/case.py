@@ -31,6 +31,7 @@ class Case:
         self.pileup = []
         self.tracks = []
         self.faults = []
+        self.replaced = {}
         self.words = None
         self.board = None
         self.moved = 0
@@ -85,6 +86,8 @@ class Case:
             assert not dropped, f"{self.name}: lane {lane} dropped {len(dropped)} hits"
             self.words.append(words)
             self.sent.append((hits, word_of_hit))
+        for (lane, k), word in self.replaced.items():
+            self.words[lane][k] = word
         for fault in self.faults:
             self.apply_fault(fault)
         hit_dead = [d for d in self.dead if d["side"] != "track"]

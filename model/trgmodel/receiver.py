@@ -5,6 +5,11 @@ from .words import K28_5, K27_7, K29_7, FORMAT_CODE, symbols, bx_diff, pack_clus
 
 UNWRITTEN = ({"count": 0, "incomplete": 1, "corrupt": 0, "overflow": 0, "stale": 0}, ())
 
+# A loss longer than this many crossings leaves the old completion point too
+# far back to place the new one, so the realignment counts as the first one
+# after a reset.
+LONG_LOSS = 1023
+
 
 class Entry:
     __slots__ = ("tag", "clusters", "incomplete", "corrupt", "overflow")
@@ -144,11 +149,17 @@ class LaneReceiver:
         self.realigning = True
         self.lock_wait = None
 
-    def resume(self, lock_words):
+    def resume(self, lock_words, lost_crossings=0):
         self.realigning = True
         self.lock_wait = lock_words
         self.realign_from = self.complete
         self.counts["realigns"] += 1
+
+        # Entries of the bank may hold crossings exactly 4096 older with a
+        # matching tag, so none of them is kept (the board's generation step).
+        if lost_crossings > LONG_LOSS:
+            self.realign_from = None
+            self.bank = Bank()
 
     # words
     def word(self, kmask, word):
@@ -285,7 +296,6 @@ class LaneReceiver:
                 self.frame_bad("crc_errors")
             elif (self.hits == 0 or bx_diff(last, self.first) >= tb.MAX_SPAN
                   or bx_diff(self.first, self.complete) < 1
-                  or bx_diff(last, self.complete) > tb.MAX_AHEAD
                   or bx_diff(last, self.prev) < 0):
                 self.frame_bad("range_errors")
         if self.bad:
