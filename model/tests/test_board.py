@@ -2,7 +2,7 @@
 import random
 
 from trgmodel import tables as tb
-from trgmodel.board import Board, track_arrival
+from trgmodel.board import Board, track_arrival, mask_intervals
 from trgmodel.frontend import front_end, words_in_run
 from trgmodel.receiver import LaneReceiver
 
@@ -49,3 +49,10 @@ def test_read_window_flags_late_hits():
     late = board.evaluate(track, 400, arrival)
     assert not late["problems"] and late["result"]["nwin"] == 1
     assert not board.evaluate(track, 400, arrival + 50)["problems"]
+
+
+def test_mask_intervals_from_host_writes():
+    host = [(10, "arp"), (300, "write 0100 00000801"), (500, "write 0100 00000800"),
+            (900, "write 0018 000000f0"), (4500, "write 0100 00000000")]
+    assert mask_intervals(host) == [(0, 300, 500), (11, 300, 4500)]
+    assert mask_intervals(host[:3]) == [(0, 300, 500), (11, 300, None)]

@@ -7,7 +7,7 @@ import pytest
 from trgmodel import record
 from trgmodel import tables as tb
 from trgmodel.accepts import Rules, accept_nibbles
-from trgmodel.board import Board, track_arrival
+from trgmodel.board import Board, track_arrival, mask_intervals
 from trgmodel.case import Case
 from trgmodel.readout import build_records, ring_outcome
 from trgmodel.words import prim_frame, unpack_track
@@ -74,23 +74,25 @@ def test_replay(name):
         info = json.load(handle)
     saved = tb.snapshot()
     plan = reset_plan([])
+    masks = []
     try:
         host_path = os.path.join(folder, "host.txt")
         if os.path.exists(host_path):
             host = [(int(j), action, *args) for j, action, *args in rows(host_path)]
             host_settings(host)
             plan = reset_plan(host)
-        check_primitives(folder, info, plan.resets("match"))
+            masks = mask_intervals([(j, " ".join([action, *args])) for j, action, *args in host])
+        check_primitives(folder, info, plan.resets("match"), masks)
     finally:
         tb.restore(saved)
 
 
-def check_primitives(folder, info, match_resets):
+def check_primitives(folder, info, match_resets, masks):
     """A track arriving inside a match-domain reset must time out."""
     lanes = [[(int(kmask, 16), int(word, 16)) for kmask, word in
               rows(os.path.join(folder, f"lane_{lane:02d}.txt"))] for lane in range(16)]
     board = Board(info["first_crossing"], lanes, info["hit_phase_ns"], info["drift_ppm"],
-                  info["dead"])
+                  info["dead"], masks)
     expected = rows(os.path.join(folder, "expected.txt"))
     tracks = rows(os.path.join(folder, "tracks.txt"))
     assert len(tracks) == len(expected) > 0
@@ -135,7 +137,8 @@ def test_records_replay(name):
         case = Case(name, info["seed"], info["first_crossing"], info["crossings"], "",
                     info["hit_phase_ns"], info["track_phase_ns"], info["drift_ppm"], info["dead"])
         case.board = Board(info["first_crossing"], lanes, info["hit_phase_ns"], info["drift_ppm"],
-                           info["dead"])
+                           info["dead"], mask_intervals([(j, " ".join([action, *args]))
+                                                         for j, action, *args in host]))
         for (slot, payload), (_, arrival, frame, _) in zip(rows(os.path.join(folder, "tracks.txt")),
                                                            rows(os.path.join(folder, "expected.txt"))):
             track = unpack_track(int(payload, 16))

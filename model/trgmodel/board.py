@@ -16,6 +16,30 @@ MARGIN_NS = 1.0
 # A lane that stops sending is lost by this many crossings after its last word.
 LOSS_CROSSINGS = 64
 
+# A LINK_MASK write from the host takes effect about this many crossings after
+# the host sends it. Cases keep a masked lane idle well either side of both
+# writes, so the figure only picks which idle word is ignored first.
+LINK_MASK = 0x0100
+MASK_DELAY = 30
+
+
+def mask_intervals(host):
+    """(lane, from_j, to_j) for every lane that LINK_MASK writes in a host
+    script of (j, action) pairs mask and unmask again."""
+    masked = {}
+    intervals = []
+    for j, action in sorted(host, key=lambda item: item[0]):
+        words = action.split()
+        if words[0] != "write" or int(words[1], 16) != LINK_MASK:
+            continue
+        value = int(words[2], 16)
+        for lane in range(16):
+            if value >> lane & 1 and lane not in masked:
+                masked[lane] = j
+            elif not value >> lane & 1 and lane in masked:
+                intervals.append((lane, masked.pop(lane), j))
+    return intervals + [(lane, j, None) for lane, j in masked.items()]
+
 
 def side_of(lane):
     return "left" if lane < 8 else "right"
@@ -28,9 +52,10 @@ def track_arrival(slot, phase_ns, ppm=0.0):
 
 
 class Board:
-    def __init__(self, first_crossing, lanes, hit_phase_ns, drift_ppm, dead=()):
+    def __init__(self, first_crossing, lanes, hit_phase_ns, drift_ppm, dead=(), masks=()):
         self.first_crossing = first_crossing
         self.dead = list(dead)
+        self.masks = list(masks)
         variants = LOCK_WORDS if self.dead else (0,)
         self.variants = variants
         self.receivers = {}
@@ -45,20 +70,30 @@ class Board:
         receiver = LaneReceiver(lane)
         self.receivers[(lock, lane)] = receiver
         history = {}
-        dead = [(d["from_word"], d["to_word"]) for d in self.dead if d["side"] == side]
+        dead = [(d["from_word"], d["to_word"], lock) for d in self.dead if d["side"] == side]
+
+        # A masked lane keeps its alignment, so its first idle word after the
+        # mask is cleared gives it a new completion point.
+        def first_word(j):
+            k = 0
+            while k < len(words) and word_start(k, phase, ppm) < (j + MASK_DELAY) * tb.BX_NS:
+                k += 1
+            return k
+        dead += [(first_word(j_from), len(words) if j_to is None else first_word(j_to), 0)
+                 for masked, j_from, j_to in self.masks if masked == lane]
 
         # lost or never aligned, as (time, down) changes
         down = self.down[(lock, lane)] = [(0.0, True)]
         for k, (kmask, word) in enumerate(words):
-            if any(start == k for start, _ in dead):
+            if any(start == k for start, _, _ in dead):
                 receiver.lose()
-            for start, end in dead:
+            for start, end, wait in dead:
                 if end == k:
-                    receiver.resume(lock, (word_start(end, phase, ppm) - word_start(start, phase, ppm)) / tb.BX_NS)
+                    receiver.resume(wait, (word_start(end, phase, ppm) - word_start(start, phase, ppm)) / tb.BX_NS)
             lost = receiver.realigning or receiver.complete is None
             if lost != down[-1][1]:
                 down.append((word_start(k, phase, ppm), lost))
-            if any(start <= k < end for start, end in dead):
+            if any(start <= k < end for start, end, _ in dead):
                 continue
             touched = receiver.word(kmask, word)
             lost = receiver.realigning or receiver.complete is None

@@ -3,7 +3,7 @@ import json
 import os
 
 from . import tables as tb
-from .board import Board, track_arrival
+from .board import Board, track_arrival, mask_intervals
 from .frontend import front_end, words_in_run, word_start
 from .accepts import accept_nibbles
 from .words import marker_nibbles, pack_track, symbols
@@ -92,7 +92,7 @@ class Case:
             self.apply_fault(fault)
         hit_dead = [d for d in self.dead if d["side"] != "track"]
         self.board = Board(self.first_crossing, self.words, self.hit_phase_ns, self.drift_ppm,
-                           hit_dead)
+                           hit_dead, mask_intervals(self.host))
         return self.board
 
     def apply_fault(self, fault):
