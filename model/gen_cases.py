@@ -7,12 +7,13 @@ import sys
 
 from trgmodel import tables as tb
 from trgmodel.accepts import Rules, MESSAGE_NIBBLES
-from trgmodel.board import LOCK_WORDS, MARGIN_NS
+from trgmodel.board import LOCK_WORDS, MARGIN_NS, MASK_DELAY
 from trgmodel.case import Case, LEAD_IN, MAX_LATENCY
+from trgmodel.frontend import word_start
 from trgmodel.generate import make_rng, random_track, track_hits, pileup
 from trgmodel.engine import read_list
 from trgmodel.readout import build_records, ring_outcome, wire_ns, RETRANSMIT_US, TRACKS_DONE
-from trgmodel.words import prim_frame
+from trgmodel.words import prim_frame, idle_word, frame_words, bx_diff, symbols
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -384,6 +385,190 @@ def l1_dead_left():
                   if j_from <= entry["j_bx"] < j_to
                   and any(region < 8 for region, _, _, _ in entry["outcome"]["reads"])]
     assert dead_reads and all(entry["outcome"]["result"]["incomplete"] for entry in dead_reads)
+    return finish(case)
+
+
+def window_track(case, rng, j_bx, uc, vc, with_hits=False):
+    """A prompt track whose window lies in one region, and its hits."""
+    track, _ = random_track(rng, 1.0)
+    set_window(track, uc, vc)
+    track["id"] = len(case.tracks) & 0xFF
+    hits = track_hits(rng, track, 1.0) if with_hits else []
+    return case.add_track(track, hits, j_bx, tag="window"), hits
+
+
+def l1_frame_after_bad():
+    rng = make_rng(905)
+    lane = 3
+    case = Case("l1_frame_after_bad", 905, 3600, 800,
+                "Lane 3 stalls 20 crossings behind the board, then sends a frame with a bad "
+                "CRC and at once a good frame that ends 35 crossings past the receiver's "
+                "completion point. The good frame's hits are written, and the crossings it "
+                "completes past the bad frame's mark read clean.")
+    case.pileup = pileup(rng, 800, 0.02, start=LEAD_IN)
+    j_target = 420
+    quiet(case, [lane], j_target - 80, 800)
+    for i in range(14):
+        j_bx = 230 + 36 * i
+        if j_target - 100 <= j_bx <= j_target + 140:
+            continue
+        entry = new_track(case, rng, KINDS[i % len(KINDS)], j_bx)
+        entry["shape"] = [hit for hit in entry["shape"] if hit[0] != lane]
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 60)))
+    case.build()
+
+    # last idle before the stall, which leaves the lane complete through C
+    words = case.words[lane]
+    held = next(k for k in range(len(words)) if case.word_end_bx(lane, k) >= j_target - 20)
+    assert all(words[k][0] == 0x8 and symbols(words[k][1])[0] == 0xBC
+               for k in range(held, held + 24)), "lane must be idle around the frames"
+    current = symbols(words[held][1])[1] << 8 | symbols(words[held][1])[2]
+    here = math.floor(case.word_end_bx(lane, held))
+    complete = (current - 1) % 4096
+    j_complete = here + bx_diff(complete, case.bx(here))
+
+    # readers of the good frame's hits and of C + 34 and C + 35
+    reader, hits = window_track(case, rng, j_complete + 20, 220, 30, with_hits=True)
+    assert all(hit[0] == lane and hit[1] == 0 for hit in hits), hits
+    reader["tag"] = "frame hits"
+    reader["shape"] = []
+    after, _ = window_track(case, rng, j_complete + 34, 220, 30)
+    after["tag"] = "past the mark"
+    for entry in (reader, after):
+        entry["slot"] = entry["wanted"] = case.first_slot_after(entry["j_bx"] + 60)
+
+    # The front end holds its idle for six words, then sends the bad frame
+    # and the good one back to back.
+    bad = frame_words((complete + 1) % 4096, [((complete + 1) % 4096, 5, 50, 100, 9)],
+                      (complete + 16) % 4096)
+    bad[-1] = (bad[-1][0], bad[-1][1] ^ 0x01)
+    good_hits = [((complete + 20) % 4096, col, row, toa, tot) for _, _, col, row, toa, tot in hits]
+    good_hits.append(((complete + 22) % 4096, 50, 10, 60, 7))
+    good = frame_words((complete + 20) % 4096, good_hits, (complete + 35) % 4096)
+    start = held + 7
+    for k in range(held + 1, start):
+        case.replaced[(lane, k)] = idle_word(current)
+    for n, word in enumerate(bad + good):
+        case.replaced[(lane, start + n)] = word
+    resumed = symbols(words[start + len(bad) + len(good)][1])
+    assert bx_diff(resumed[1] << 8 | resumed[2], complete + 36) >= 0, "idles must not go back"
+
+    case.build()
+    place_by_slot(case, case.tracks)
+    check_counts(case, crc_errors=1, bad_frames=1)
+    assert reader["outcome"]["result"]["nwin"] >= 1 and reader["outcome"]["result"]["incomplete"]
+    assert not after["outcome"]["result"]["incomplete"]
+
+    # frame counters of the lane
+    counts = case.board.receivers[(case.board.variants[0], lane)].counts
+    host_start(case)
+    j = 620
+    for address, value in ((0x0120 + lane, counts["bad_frames"]), (0x0170 + lane, counts["good_frames"])):
+        case.host.append((j, f"read {address:04x}"))
+        case.registers.append((address, value))
+        j += REQUEST_CROSSINGS
+    assert j + REQUEST_CROSSINGS <= case.crossings
+    return finish(case)
+
+
+def idle_current(case, lane, k):
+    """Completion point that idle word k of a lane gives, as a case index."""
+    parts = symbols(case.words[lane][k][1])
+    assert case.words[lane][k][0] == 0x8 and parts[0] == 0xBC, (lane, k)
+    here = math.floor(case.word_end_bx(lane, k))
+    return here + bx_diff((parts[1] << 8 | parts[2]) - 1, case.bx(here))
+
+
+def l1_long_loss():
+    """The left clock stops, and lane 11 is masked through LINK_MASK, for a
+    little more than a turn of the crossing count, so the distance from the
+    old completion point to the new one is a short step modulo 4096. Tracks
+    soon after the return read crossings whose bank entries were last
+    written a turn earlier, with the same tag, by tracks of the same
+    windows."""
+    rng = make_rng(906)
+    stop, back = 100, 1329
+    j_stop = int(stop * tb.WORD_NS / tb.BX_NS)
+    j_back = int(back * tb.WORD_NS / tb.BX_NS)
+    lock = int(LOCK_WORDS[1] * tb.WORD_NS / tb.BX_NS)
+    masked = 11
+    j_mask, j_unmask = j_stop, j_stop + 4096 + 20
+    crossings = j_back + 380
+    case = Case("l1_long_loss", 906, 1000, crossings,
+                "The left concentrator stops for 1,229 words (about 4,100 crossings), and "
+                "lane 11 is masked through LINK_MASK for 4,116 crossings, a little more than "
+                "a turn of the crossing count. Tracks soon after the return read crossings "
+                "of the lost time, whose bank entries last held crossings exactly 4,096 "
+                "earlier, and must find them incomplete and empty.",
+                dead=[{"side": "left", "from_word": stop, "to_word": back}])
+    host_start(case)
+    case.host += [(j_mask, f"write 0100 {1 << masked:08x}"), (j_unmask, "write 0100 00000000")]
+    left = list(range(8))
+    case.pileup = pileup(rng, crossings, 0.02, start=LEAD_IN)
+    quiet(case, left, j_stop - 30, j_back + lock + 10)
+    quiet(case, [masked], j_mask - 30, j_unmask + REQUEST_LATENCY + 40)
+
+    def lost(hit, j_bx):
+        j = j_bx + hit[1]
+        return (hit[0] < 8 and j_stop - 30 <= j < j_back + lock + 10
+                or hit[0] == masked and j_mask - 30 <= j < j_unmask + REQUEST_LATENCY + 40)
+
+    # tracks before the stop, on the right side while the left is dead, and
+    # after the return
+    starts = list(range(220, j_stop - 80, 20)) + list(range(j_stop + 200, j_back - 200, 400)) \
+        + list(range(j_back + lock + 60, crossings - 160, 20))
+    for i, j_bx in enumerate(starts):
+        entry = new_track(case, rng, KINDS[i % len(KINDS)], j_bx)
+        if j_stop - 80 <= j_bx < j_back + lock + 30:
+            set_window(entry["track"], int(rng.integers(20, 490)), int(rng.integers(72, 120)))
+            entry["shape"] = track_hits(rng, entry["track"], 1.0)
+        entry["shape"] = [hit for hit in entry["shape"] if not lost(hit, j_bx)]
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 60)))
+
+    # Each early track has a twin one turn later with the same window and no
+    # hits, arriving 112 crossings after its crossing.
+    twins = []
+    for n, before in enumerate((70, 62, 54, 46, 40)):
+        for uc, vc, later in ((int(rng.integers(1, 7)) * 64 + 32, 30, 0),
+                              (224 + int(rng.integers(-16, 17)), 96, 3)):
+            early, hits = window_track(case, rng, j_stop - before + later, uc, vc, with_hits=True)
+            early["tag"] = f"early {n}"
+            early["slot"] = early["wanted"] = case.first_slot_after(early["j_bx"] + 40)
+            twin, _ = window_track(case, rng, early["j_bx"] + 4096, uc, vc)
+            twin["track"].update({key: early["track"][key]
+                                  for key in ("u0", "v0", "curv", "alpha", "lambda")})
+            twin["tag"] = f"twin {n}"
+            twin["slot"] = twin["wanted"] = case.first_slot_after(twin["j_bx"] + 112)
+            twins.append((early, twin))
+    case.build()
+
+    # The realignment must see a step of a few dozen crossings modulo 4096,
+    # for either lock time of the model and the nominal delay of the mask.
+    def last_idle(lane, k):
+        while symbols(case.words[lane][k][1])[0] != 0xBC:
+            k -= 1
+        return idle_current(case, lane, k)
+
+    for lane, waits in [(lane, LOCK_WORDS) for lane in left] + [(masked, (0,))]:
+        if lane == masked:
+            phase, ppm = case.side_phase(lane)
+            first, again = (next(k for k in range(len(case.words[lane]))
+                                 if word_start(k, phase, ppm) >= (j + MASK_DELAY) * tb.BX_NS)
+                            for j in (j_mask, j_unmask))
+        else:
+            first, again = stop, back
+        for wait in waits:
+            step = idle_current(case, lane, again + wait) - last_idle(lane, first - 1)
+            assert 4096 < step <= 4096 + 64, (lane, step)
+
+    place_by_slot(case, [twin for _, twin in twins])
+    place_by_slot(case, [entry for entry in case.tracks if not entry["tag"].startswith("twin")])
+    check_counts(case, realigns=9)
+    for early, twin in twins:
+        assert early["outcome"]["result"]["nwin"] >= 1 and not early["outcome"]["result"]["incomplete"]
+        result = twin["outcome"]["result"]
+        assert result["incomplete"] and result["nwin"] == 0, twin["tag"]
+        assert case.arrival(twin["slot"]) - twin["j_bx"] <= 116
     return finish(case)
 
 
@@ -1346,6 +1531,8 @@ CASES = {
     "l1_dead_left": l1_dead_left,
     "l1_realign_twice": l1_realign_twice,
     "l1_realign_thrice": l1_realign_thrice,
+    "l1_frame_after_bad": l1_frame_after_bad,
+    "l1_long_loss": l1_long_loss,
     "t1_track_realign": t1_track_realign,
     "rate_run": rate_run,
     "r_accepts": r_accepts,
