@@ -119,6 +119,13 @@ The lane files still hold those words so that word numbers stay aligned with
 time. The ``timing`` list gives the nibbles of the timing line from the start of
 the named crossing, and every other crossing carries nibble 0.
 
+A lane that the host masks through ``LINK_MASK`` is lost in the model from
+``MASK_DELAY`` (30) crossings after the masking write until as long after the
+write that clears it, and its first idle word after that gives it a new
+completion point. A case keeps such a lane idle from 30 crossings before the
+first write until 160 after the second, so the longest delay of a register
+write (120 crossings) changes nothing that a track reads.
+
 Readout in the model
 --------------------
 

@@ -406,6 +406,19 @@ started.
    * - ``l1_realign_twice``, ``l1_realign_thrice``
      - two and three realignments of the left lanes within 256 crossings
      - pass, 45 and 50 primitives
+   * - ``l1_frame_after_bad``
+     - a frame with a bad CRC on lane 3, then at once a good frame that ends
+       35 crossings past the receiver's completion point, and the lane's
+       frame counters read over the register bus
+     - fails, the good frame is judged bad, so a track reading the
+       crossings past the bad frame's mark finds them corrupt and
+       ``LANE_BAD_FRAMES`` reads 2 (see the known issues)
+   * - ``l1_long_loss``
+     - the left clock stopped and lane 11 masked through ``LINK_MASK`` for
+       a little more than 4,096 crossings, then tracks with the windows of
+       tracks of a turn earlier reading the lost time
+     - fails, ten tracks read the entries of a turn earlier as clean
+       crossings with their clusters (see the known issues)
    * - ``t1_track_realign``
      - a track in every slot, the track clock dead for 30 slots, then a
        track in every slot again

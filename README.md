@@ -164,6 +164,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The model's read schedule of the builder leaves out engine-slowed bank requests, return-buffer back-pressure and the wait after a match reset; `r_l2_burst` depends on it, and its pairs at lag 240 are closer than A8 allows. The model does not detect lane loss after 64 crossings without an idle word.
 - A bad frame's corrupt marks reach 32 crossings ahead and can cut an event record at a large accept lag (review row R5); not fixed, and no top-level case sends such a frame.
 - After the first alignment a bank reports crossings before it as incomplete where the model says stale. The primitive is the same.
+- `l1_frame_after_bad` and `l1_long_loss` fail. The lane receiver checks an end word's last crossing against `complete + 1 .. complete + 32` as if it were a hit, so a good frame sent after a bad one is judged bad too, which the data formats chapter does not ask for. After a loss of more than 1,023 crossings the bank classes the realignment by the distance modulo 4,096, so a loss a little longer than a turn of the count gives a short gap, no generation step, and entries of a turn earlier read as clean crossings with their clusters.
 - The crossbar's worst path alone is now its bank arbiter into the arbiter's pointer and the job RAM (8.9 ns at 107 MHz), with the merge loop below it; the bank and the crossbar meet 107 MHz alone on every seed tried. The merge chains and the offer choice are LUT4 cells in the RTL, and their data path from a far buffer to the engine is five LUT levels, which is not timed in the full device.
 - ecppack cannot encode I/O registers in the bank 8 configuration tiles, so the SRAM address pins there are driven from fabric registers.
 - Icarus cannot parse the RTL's assignment patterns, so the four-state run uses the netlist that yosys elaborates, before technology mapping.
