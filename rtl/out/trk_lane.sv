@@ -1,9 +1,10 @@
 // Track lane receiver: 4-to-40 gearbox with sync-header word alignment.
 // Each cycle's four bits are realigned to the current bit position on the way
-// into a 40-bit shift register, so one candidate word can be taken every ten
-// cycles without a wide multiplexer. A candidate with a 10 or 01 header and a
-// good CRC-6 counts towards lock; a bad one while hunting moves the position
-// one bit later, and a run of bad ones while locked drops lock.
+// into a 40-bit shift register, so the CRC syndrome is taken straight from
+// flip-flops. While hunting we check the candidate of every cycle, a sweep
+// over the ten word phases of one bit position, and move one bit after a
+// sweep without a good one. Eight good words in a row at the phase found lock
+// the lane, and a run of bad ones drops lock.
 module trk_lane #(
   parameter int LOCK_WORDS   = 8,
   parameter int UNLOCK_WORDS = 4
@@ -30,22 +31,31 @@ module trk_lane #(
   logic [3:0]  previous;
   logic [7:0]  stream;
   logic [39:0] history;
+  logic        slip;
+  logic        wrap;
 
   assign stream = {previous, q[0], q[1], q[2], q[3]};
 
+  // A slip takes five bits instead of four, or one bit where the offset
+  // wraps from 0 to 3, so the register holds the line's bits in order at the
+  // new position from the next cycle on and no candidate after a slip has to
+  // be ignored.
   always_ff @(posedge clk) begin
     previous <= stream[3:0];
-    history  <= {history[35:0], stream[3'(offset) +: 4]};
+    if (wrap)      history <= {history[38:0], stream[3]};
+    else if (slip) history <= {history[34:0], stream[3'(offset - 2'd1) +: 5]};
+    else           history <= {history[35:0], stream[3'(offset) +: 4]};
   end
 
-  // word timing, with the CRC syndrome taken along with the candidate
+  // candidate and CRC syndrome, every cycle
   logic [3:0]  count;
   logic        checked;
+  logic        hunting;
+  logic        hit;
+  logic        sweep_end;
   logic        good;
-  logic [4:0]  run;
-  logic        slip;
-  logic        blank;
   logic        good_q;
+  logic [4:0]  run;
   logic [5:0]  syndrome;
 
   assign good       = (word[39] != word[38]) && syndrome == 6'd0;
@@ -53,58 +63,67 @@ module trk_lane #(
   assign word_good  = good;
 
   always_ff @(posedge clk) begin
-    if (count == 4'd0) begin
-      word     <= history;
-      syndrome <= crc6(history[39:6]) ^ history[5:0];
-    end
+    word     <= history;
+    syndrome <= crc6(history[39:6]) ^ history[5:0];
   end
+
+  // A good candidate while hunting was taken two cycles ago, so the count
+  // jumps to 3. A sweep lasts twelve cycles, because the two candidates still
+  // in the pipe at a slip belong to the old position, and the slip is decided
+  // a cycle ahead from the last candidate of the sweep. The count leaves reset
+  // at 4, so the first sweep is a whole one as well.
+  assign hit       = hunting && good_q;
+  assign sweep_end = hunting && !good_q && !good && count == 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count   <= '0;
+      count   <= 4'd4;
       offset  <= '0;
       checked <= 1'b0;
+      good_q  <= 1'b0;
+      slip    <= 1'b0;
+      wrap    <= 1'b0;
     end else begin
       checked <= (count == 4'd1);
+      good_q  <= good;
+      slip    <= sweep_end && offset != 2'd0;
+      wrap    <= sweep_end && offset == 2'd0;
 
-      // A slip past Q3 takes the next cycle's Q0, so the word counter waits a cycle.
-      if (slip && offset == 2'd0) begin
-        offset <= 2'd3;
-      end else begin
-        if (slip) offset <= offset - 2'd1;
-        count <= (count == 4'd9) ? 4'd0 : count + 4'd1;
-      end
+      if (slip || wrap) offset <= offset - 2'd1;
+
+      if (hit)                                    count <= 4'd3;
+      else if (count == (hunting ? 4'd11 : 4'd9)) count <= 4'd0;
+      else                                        count <= count + 4'd1;
     end
   end
 
-  // lock; the first word after a slip is still partly at the old position and is ignored
-  assign slip = checked && !blank && !locked && !good_q;
-
+  // lock
   always_ff @(posedge clk) begin
     if (rst) begin
-      locked     <= 1'b0;
-      blank      <= 1'b0;
-      run        <= '0;
-      good_q     <= 1'b0;
-    end else begin
-      if (count == 4'd1) good_q <= good;
-      if (slip)          blank <= 1'b1;
-      else if (checked)  blank <= 1'b0;
-
-      if (checked && !blank) begin
-        if (!locked) begin
-          if (!good_q)                        run <= '0;
-          else if (run == 5'(LOCK_WORDS - 1)) begin
-            locked <= 1'b1;
-            run    <= '0;
-          end else                            run <= run + 5'd1;
-        end else begin
-          if (good_q)                           run <= '0;
-          else if (run == 5'(UNLOCK_WORDS - 1)) begin
-            locked <= 1'b0;
-            run    <= '0;
-          end else                              run <= run + 5'd1;
-        end
+      locked  <= 1'b0;
+      hunting <= 1'b1;
+      run     <= '0;
+    end else if (hunting) begin
+      if (good_q) begin
+        hunting <= 1'b0;
+        run     <= 5'd1;
+      end
+    end else if (checked) begin
+      if (!locked) begin
+        if (!good_q) begin
+          hunting <= 1'b1;
+          run     <= '0;
+        end else if (run == 5'(LOCK_WORDS - 1)) begin
+          locked <= 1'b1;
+          run    <= '0;
+        end else                                run <= run + 5'd1;
+      end else begin
+        if (good_q)                           run <= '0;
+        else if (run == 5'(UNLOCK_WORDS - 1)) begin
+          locked  <= 1'b0;
+          hunting <= 1'b1;
+          run     <= '0;
+        end else                              run <= run + 5'd1;
       end
     end
   end
