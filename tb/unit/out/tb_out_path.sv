@@ -463,6 +463,29 @@ module tb_out_path;
     head_new = !job_valid || job_ready;
   end
 
+  // Every lane must lock within LOCK_CYCLES track cycles of the end of a
+  // track reset: five sweeps of twelve cycles and eight words. It is five
+  // sweeps, not four, because here the reset ends eight cycles after the
+  // track clock starts, while the first sweep's candidates are still filling.
+  localparam int LOCK_CYCLES = 140;
+  int  lock_wait = -1;
+  int  lock_wait_max = 0;
+
+  always @(posedge trk_clk) begin
+    if (trk_rst) lock_wait = 0;
+    else if (lock_wait >= 0) begin
+      if (&trk_lanes_locked) begin
+        if (lock_wait > lock_wait_max) lock_wait_max = lock_wait;
+        lock_wait = -1;
+      end else begin
+        lock_wait++;
+        if (lock_wait == LOCK_CYCLES + 1)
+          fail($sformatf("lanes %b not locked %0d track cycles after the track reset", trk_lanes_locked,
+                         LOCK_CYCLES));
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- sequences
   task automatic wait_crossings(input int n);
     #(real'(n) * CROSSING_PS);
@@ -580,6 +603,7 @@ module tb_out_path;
     $display("%s: trk_dropped %0d, late_results %0d, phase_changes %0d, jobs %0d, results %0d, job latency max %0d",
              test_name, trk_dropped, late_results, phase_changes, jobs_taken, results_sent, job_latency_max);
     $display("%s: results against the deadline: %0d in time, %0d missed", test_name, results_in_time, results_missed);
+    $display("%s: lanes locked at most %0d track cycles after a track reset", test_name, lock_wait_max);
     if (expected.size() == 0) fail("no tracks were checked");
     if (errors == 0) $display("PASS %s", test_name);
     else             $display("FAIL %s (%0d errors)", test_name, errors);
