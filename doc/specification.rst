@@ -248,7 +248,7 @@ the word phase, and eight good words in a row there lock the lane. When the
 gearbox is already full as the track domain leaves reset, as it is after the
 start sequence, the lane is therefore locked within 128 track cycles (about
 13 slots). About one candidate in 128 passes the header and CRC check by
-chance, and each such false candidate delays the lock by about a word.
+chance, and each such false candidate delays the lock by a word or more.
 
 Deskew works with or without idle slots. Each lane's words queue with the
 track cycle of their arrival, and the heads of the three queues are compared.

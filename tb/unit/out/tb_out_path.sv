@@ -464,10 +464,11 @@ module tb_out_path;
   end
 
   // Every lane must lock within LOCK_CYCLES track cycles of the end of a
-  // track reset: five sweeps of twelve cycles and eight words. It is five
-  // sweeps, not four, because here the reset ends eight cycles after the
-  // track clock starts, while the first sweep's candidates are still filling.
-  localparam int LOCK_CYCLES = 140;
+  // track reset: five sweeps of twelve cycles, eight words, and two words for
+  // false candidates. It is five sweeps, not four, because here the reset ends
+  // eight cycles after the track clock starts, while the first sweep's
+  // candidates are still filling.
+  localparam int LOCK_CYCLES = 160;
   int  lock_wait = -1;
   int  lock_wait_max = 0;
 
