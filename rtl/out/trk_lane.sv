@@ -33,18 +33,20 @@ module trk_lane #(
   logic [39:0] history;
   logic        slip;
   logic        wrap;
+  logic        held;
 
   assign stream = {previous, q[0], q[1], q[2], q[3]};
 
-  // A slip takes five bits instead of four, or one bit where the offset
-  // wraps from 0 to 3, so the register holds the line's bits in order at the
-  // new position from the next cycle on and no candidate after a slip has to
-  // be ignored.
+  // A slip takes five bits instead of four, so the register holds the line's
+  // bits in order at the new position from the next cycle on and no candidate
+  // after a slip has to be ignored. Where the offset wraps from 0 to 3 the
+  // register holds for a cycle and then takes five bits from offset 4 (the
+  // previous nibble), which keeps its input a choice of two.
   always_ff @(posedge clk) begin
     previous <= stream[3:0];
-    if (wrap)      history <= {history[38:0], stream[3]};
-    else if (slip) history <= {history[34:0], stream[3'(offset - 2'd1) +: 5]};
-    else           history <= {history[35:0], stream[3'(offset) +: 4]};
+    if (held)       history <= {history[34:0], stream[7:3]};
+    else if (slip)  history <= {history[34:0], stream[3'(offset - 2'd1) +: 5]};
+    else if (!wrap) history <= {history[35:0], stream[3'(offset) +: 4]};
   end
 
   // candidate and CRC syndrome, every cycle
@@ -70,8 +72,9 @@ module trk_lane #(
   // A good candidate while hunting was taken two cycles ago, so the count
   // jumps to 3. A sweep lasts twelve cycles, because the two candidates still
   // in the pipe at a slip belong to the old position, and the slip is decided
-  // a cycle ahead from the last candidate of the sweep. The count leaves reset
-  // at 4, so the first sweep is a whole one as well.
+  // a cycle ahead from the last candidate of the sweep. The count waits
+  // through the cycle a wrap holds the register, and it leaves reset at 4, so
+  // the first sweep is a whole one as well.
   assign hit       = hunting && good_q;
   assign sweep_end = hunting && !good_q && !good && count == 4'd1;
 
@@ -83,15 +86,19 @@ module trk_lane #(
       good_q  <= 1'b0;
       slip    <= 1'b0;
       wrap    <= 1'b0;
+      held    <= 1'b0;
     end else begin
-      checked <= (count == 4'd1);
+      // A hit restarts the word phase, so the old phase's check is dropped.
+      checked <= !hit && count == 4'd1;
       good_q  <= good;
       slip    <= sweep_end && offset != 2'd0;
       wrap    <= sweep_end && offset == 2'd0;
+      held    <= wrap;
 
       if (slip || wrap) offset <= offset - 2'd1;
 
       if (hit)                                    count <= 4'd3;
+      else if (wrap)                              count <= count;
       else if (count == (hunting ? 4'd11 : 4'd9)) count <= 4'd0;
       else                                        count <= count + 4'd1;
     end
