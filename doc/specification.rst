@@ -241,14 +241,18 @@ disagree in kind, is dropped and counted. Track words cross into the out
 domain through an elastic buffer (see Track arrival).
 
 A lane that hunts for its word position checks a candidate word in every
-track cycle. The ten candidates of one bit position take a sweep of twelve
-track cycles, and a sweep without a good candidate moves the position one
-bit, so the 40 positions are covered in four sweeps. A good candidate sets
-the word phase, and eight good words in a row there lock the lane. When the
-gearbox is already full as the track domain leaves reset, as it is after the
-start sequence, the lane is therefore locked within 128 track cycles (about
-13 slots). About one candidate in 128 passes the header and CRC check by
-chance, and each such false candidate delays the lock by a word or more.
+track cycle. A candidate is good if its sync header and CRC-6 are, and an
+idle header must also carry the idle marker ``12'hB5C``. Without the marker
+the window one bit before the word would pass about a quarter of the time
+with a track in every slot, since it then always reads as an idle word. The
+ten candidates of one bit position take a sweep of twelve track cycles, and
+a sweep without a good candidate moves the position one bit, so the 40
+positions are covered in four sweeps. A good candidate sets the word phase,
+and eight good words in a row there lock the lane. When the gearbox is
+already full as the track domain leaves reset, as it is after the start
+sequence, the lane is therefore locked within 128 track cycles (about 13
+slots). About one candidate in 256 is good by chance, and each such false
+candidate delays the lock by about a word.
 
 Deskew works with or without idle slots. Each lane's words queue with the
 track cycle of their arrival, and the heads of the three queues are compared.

@@ -56,17 +56,25 @@ module trk_lane #(
   logic        hit;
   logic        sweep_end;
   logic        good;
+  logic        lock_good;
   logic        good_q;
+  logic        marker;
   logic [4:0]  run;
   logic [5:0]  syndrome;
 
+  // An idle header counts towards lock only with the idle marker. Under a
+  // track in every slot the window one bit early passes header and CRC
+  // whenever the last CRC bits of two neighbouring words are 0, about a
+  // quarter of the time, and it always reads as an idle header.
   assign good       = (word[39] != word[38]) && syndrome == 6'd0;
+  assign lock_good  = good && (word[39] || marker);
   assign word_valid = (count == 4'd1) && locked;
   assign word_good  = good;
 
   always_ff @(posedge clk) begin
     word     <= history;
     syndrome <= crc6(history[39:6]) ^ history[5:0];
+    marker   <= history[37:26] == 12'hB5C;
   end
 
   // A good candidate while hunting was taken two cycles ago, so the count
@@ -76,7 +84,7 @@ module trk_lane #(
   // through the cycle a wrap holds the register, and it leaves reset at 4, so
   // the first sweep is a whole one as well.
   assign hit       = hunting && good_q;
-  assign sweep_end = hunting && !good_q && !good && count == 4'd1;
+  assign sweep_end = hunting && !good_q && !lock_good && count == 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,7 +98,7 @@ module trk_lane #(
     end else begin
       // A hit restarts the word phase, so the old phase's check is dropped.
       checked <= !hit && count == 4'd1;
-      good_q  <= good;
+      good_q  <= lock_good;
       slip    <= sweep_end && offset != 2'd0;
       wrap    <= sweep_end && offset == 2'd0;
       held    <= wrap;
