@@ -89,9 +89,8 @@ module out_path import trg_pkg::*; (
   logic [2:0][1:0]  lane_offset;
 
   for (genvar l = 0; l < 3; l++) begin : g_lane
-    // The lanes stay on the port reset. With a copy of their own one cycle
-    // later, a realignment under a track in every slot did not complete
-    // (out-unit full_realign, case t1_track_realign).
+    // The lanes stay on the port reset. A copy of their own one cycle later
+    // passes the realignment tests too, but has not been placed and timed.
     assign lane_rst[l] = trk_rst;
 
     trk_lane lane (
