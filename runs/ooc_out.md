@@ -59,3 +59,46 @@ reserve that land at its end, and the slot picked from it in the second; a
 testbench assertion compares the entry flags with the table. `make out-ooc`
 in the thirty-first run (751a07e): out clock 173.3 and 172.4 MHz, track
 clock 164.6 and 160.1 MHz of 160, match clock 270.2 and 269.3 of 107.
+
+## Track lane hunt
+
+A lane that hunts for its word position now checks a candidate in every
+track cycle, and a slip feeds its gearbox register five bits instead of
+four, so each of the register's upper 35 bits chooses between two
+neighbours. We first took a single bit where the offset wraps from 0 to 3,
+which made that choice one of three (3,680 logic cells). On seed 1 the
+track clock then reached 155.7 MHz of 160, on the assembler's take,
+alignment and overflow path, which the change does not touch. A hold of one
+cycle followed by five bits from the previous nibble brought the lanes
+back to a choice of two. The idle marker check came last. `make out-ooc`
+with eight seeds, before (d141b21) and after (4d42689):
+
+| Seed | trk before | trk after | out before | out after |
+|---|---|---|---|---|
+| 1 | 177.49 | 168.12 | 171.12 | 180.67 |
+| 2 | 162.36 | 178.83 | 169.66 | 184.03 |
+| 3 | 173.04 | 166.92 | 167.53 | 181.13 |
+| 4 | 176.15 | 160.85 | 180.41 | 167.25 |
+| 5 | 169.46 | 174.03 | 167.87 | 176.03 |
+| 6 | 173.94 | 173.79 | 166.56 | 177.78 |
+| 7 | 169.23 | 177.53 | 170.04 | 173.46 |
+| 8 | 181.39 | 177.40 | 174.67 | 178.38 |
+
+Every clock passes on every seed, the match clock at 219.9 MHz or more of
+107. nextpnr packs 3,695 logic cells and 2,413 flip-flops, against 3,368
+and 2,398 before. The new decision path into the slip flags is the track
+clock's worst on seed 3 only, and seed 4's worst is a lane's lock flag into
+the assembler, a path that was also the worst of seed 7 before:
+
+```
+seed 3  posedge trk_clk  5.59 ns  g_lane[0].lane.syndrome -> g_lane[0].lane.wrap
+seed 4  posedge trk_clk  6.22 ns  g_lane[2].lane.locked -> assemble.need_idle
+```
+
+Between the first form and this one, the two-way form without the marker
+check gave the track clock 157.2 MHz on seed 1 and the out clock 159.4 and
+159.6 MHz on seeds 5 and 6, on the slot table's select and the read level.
+The spread between seeds is as large as the change, so these figures say
+little about the whole board, where the track clock reached 136.0 to 157.9
+MHz of 120 on the four seeds of the forty-fifth run. The whole board has
+not been placed with the change.
