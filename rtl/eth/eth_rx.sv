@@ -62,7 +62,7 @@ module eth_rx
   logic        mac_ok;
   logic        mac_high_ok, mac_high_broadcast;
   logic        is_arp, is_ipv4;
-  logic        version_ok, fragment_ok, protocol_ok, address_ok, arp_ok;
+  logic        version_ok, fragment_ok, protocol_ok, address_ok, arp_ok, arp_head_ok;
   logic [19:0] checksum;
   logic        checksum_ok;
   logic [15:0] ip_length, udp_length;
@@ -164,13 +164,17 @@ module eth_rx
       // IPv4 header
       if (at(14)) version_ok  <= (byte_in == 8'h45);
       if (at(17)) ip_length   <= window_next[15:0];
-      if (at(21)) fragment_ok <= (window_next[13:0] == 14'd0);
+      if (at(22)) fragment_ok <= (window[13:0] == 14'd0);
       if (at(23)) protocol_ok <= (byte_in == 8'd17);
       if (at(37)) checksum_ok <= (checksum[15:0] == 16'hFFFF);
 
-      // ARP request: fixed fields, sender and target
-      if (at(21))
-        arp_ok <= (window_next == {16'd1, ETHERTYPE_IPV4, 8'd6, 8'd4, 16'd1});
+      // ARP request: fixed fields, sender and target. The fixed fields are
+      // compared in two parts from the registered window, to keep the input
+      // byte and one 64-bit compare off the flag.
+      if (at(20))
+        arp_head_ok <= (window[47:0] == {16'd1, ETHERTYPE_IPV4, 8'd6, 8'd4});
+      if (at(22))
+        arp_ok <= arp_head_ok && (window[15:0] == 16'd1);
       if (at(27) && is_arp) source_mac <= window_next[47:0];
 
       // addresses: IPv4 source and destination, or ARP sender and target
@@ -244,6 +248,7 @@ module eth_rx
   logic [19:0] checksum_reference;
   logic        receive_checked;
   logic [10:0] index_reference;
+  logic        arp_ok_reference, fragment_ok_reference;
 
   initial receive_checked = 1'b0;
 
@@ -262,6 +267,13 @@ module eth_rx
         (index !== index_reference || early !== (index_reference < 11'd64) ||
          (early && position !== 64'd1 << index_reference[5:0])))
       $error("receive: byte counters differ from ones cleared at the frame start");
+    if (state == DATA && byte_valid && at(21)) begin
+      arp_ok_reference      <= (window_next == {16'd1, ETHERTYPE_IPV4, 8'd6, 8'd4, 16'd1});
+      fragment_ok_reference <= (window_next[13:0] == 14'd0);
+    end
+    if (receive_checked && rst === 1'b0 && frame_end && !early &&
+        {arp_ok, fragment_ok} !== {arp_ok_reference, fragment_ok_reference})
+      $error("receive: ARP and fragment flags differ from ones compared at byte 21");
     if (rst) receive_checked <= 1'b1;
     if (receive_checked && rst === 1'b0 && state == DATA && position[63:17] != '0 &&
         (sum_valid !== byte_valid || checksum !== checksum_reference))
