@@ -195,22 +195,43 @@ module eth_core
   assign lost_request = msg_valid && ((msg.kind == MSG_REQUEST && rq_busy) ||
                                       (msg.kind == MSG_ARP && arp_pending));
 
+  // The addresses are taken a cycle after the message, from registered
+  // copies, so that the request handler's busy flag and the eth reset
+  // behind it reach one flip-flop each and not the enables of 200.
+  logic [47:0] msg_mac;
+  logic [31:0] msg_ip;
+  logic [15:0] msg_port;
+  /* verilator lint_off PROCASSINIT */
+  logic        load_request = 1'b0;
+  logic        load_ack     = 1'b0;
+  logic        load_event   = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk_eth) begin
-    if (took_request) begin
+    msg_mac      <= msg.mac;
+    msg_ip       <= msg.ip;
+    msg_port     <= msg.port;
+    load_request <= took_request;
+    load_ack     <= took_ack;
+    load_event   <= took_ack || (took_request && !ack_seen && !load_ack);
+  end
+
+  always_ff @(posedge clk_eth) begin
+    if (load_request) begin
       request_seen <= 1'b1;
-      request_mac  <= msg.mac;
-      request_ip   <= msg.ip;
-      request_port <= msg.port;
+      request_mac  <= msg_mac;
+      request_ip   <= msg_ip;
+      request_port <= msg_port;
     end
     // Event data goes where the last acknowledgement came from, or before
     // the first one to the last requester's address and the event port.
-    if (took_ack) begin
+    if (load_ack) begin
       ack_seen   <= 1'b1;
-      event_port <= msg.port;
+      event_port <= msg_port;
     end
-    if (took_ack || (took_request && !ack_seen)) begin
-      event_mac <= msg.mac;
-      event_ip  <= msg.ip;
+    if (load_event) begin
+      event_mac <= msg_mac;
+      event_ip  <= msg_ip;
     end
   end
 
@@ -241,6 +262,40 @@ module eth_core
   // ---------------------------------------------------------------- transmit
   logic sent_frame, sent_event, sent_arp, sent_reply, event_error;
   logic event_dest_ok;
+
+`ifndef SYNTHESIS
+  // the addresses against ones taken from the message itself
+  logic [47:0] request_mac_reference, event_mac_reference;
+  logic [31:0] request_ip_reference, event_ip_reference;
+  logic [15:0] request_port_reference;
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] event_port_reference = PORT_EVENT;
+  logic        ack_seen_reference = 1'b0;
+  logic        addresses_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk_eth) begin
+    if (took_request) begin
+      request_mac_reference  <= msg.mac;
+      request_ip_reference   <= msg.ip;
+      request_port_reference <= msg.port;
+    end
+    if (took_ack) begin
+      ack_seen_reference   <= 1'b1;
+      event_port_reference <= msg.port;
+    end
+    if (took_ack || (took_request && !ack_seen_reference)) begin
+      event_mac_reference <= msg.mac;
+      event_ip_reference  <= msg.ip;
+    end
+    if (took_request || took_ack) addresses_checked <= 1'b1;
+    if (addresses_checked && !load_request && !load_ack && !load_event &&
+        {request_mac, request_ip, request_port, event_mac, event_ip, event_port, ack_seen} !==
+        {request_mac_reference, request_ip_reference, request_port_reference, event_mac_reference,
+         event_ip_reference, event_port_reference, ack_seen_reference})
+      $error("addresses taken a cycle late differ from the message's");
+  end
+`endif
 
   always_ff @(posedge clk_eth) event_dest_ok <= ack_seen || request_seen;
 
