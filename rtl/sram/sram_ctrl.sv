@@ -427,14 +427,22 @@ module sram_ctrl (
   // is and kept inverted so that synthesis cannot merge it with the head
   // word, whose fan-out across the writer put a 4.2 ns net in front of the
   // carry chains.
+  // Its load is one LUT of four flip-flops, kept apart from the head's
+  // shared take, so that the enable of the copy starts beside the copy.
   logic [15:0] length_n;
+  (* keep *) logic length_load;
 
-  reg_copy #(.W(16)) length_copy (.clk(clk_sram), .d(in_load ? ~next_data[15:0] : length_n), .q(length_n));
+  assign length_load = !in_valid || head_discard || (write_waiting && !last_read);
+
+  reg_copy #(.W(16)) length_copy (.clk(clk_sram), .d(length_load ? ~next_data[15:0] : length_n), .q(length_n));
 
 `ifndef SYNTHESIS
-  always @(posedge clk_sram)
+  always @(posedge clk_sram) begin
     if (checks_on && in_valid && length_n !== ~in_data[15:0])
       $error("length copy differs from the head word");
+    if (checks_on && length_load !== in_load)
+      $error("length copy's load differs from the head's");
+  end
 `endif
 
   assign full_by         = {fits(~length_n, free_less_one), fits(~length_n, free_now)};
