@@ -73,8 +73,9 @@ The files below belong to cases with accepts or register traffic.
        case crossing index ``j``: ``arp``, ``read <addr>``, ``write <addr>
        <data>``, ``drain``, ``ack_stop``, ``ack_resume``, ``drop_to_host <n>``,
        ``corrupt_to_host <n>``, ``drop_to_board <n>``, ``corrupt_to_board <n>``,
-       ``repeat_request``, ``reset <domain>`` and ``delivered <n>``, addresses
-       and data in hex
+       ``repeat_request``, ``reset <domain>``, ``delivered <n>``,
+       ``stop_clock <side> <ns>``, ``start_clock <side>`` and ``reply_within
+       <us>``, addresses and data in hex
    * - ``records.txt``
      - the records the host must receive, in ring order, one a line:
        ``<event> <word0> <word1> ...``, the event number in decimal and every
@@ -83,6 +84,11 @@ The files below belong to cases with accepts or register traffic.
    * - ``registers.txt``
      - ``<addr> <value>`` in hex: what the host's reads of that address in
        ``host.txt`` must return, the last such read where there are several
+   * - ``expected_replies.txt``
+     - ``<seq> <status> <addr> <data>``: the reply to request ``seq``
+       (numbered from 1 in script order), with the statuses it may have in
+       decimal separated by commas, the address in hex and the data in hex,
+       or ``-`` where any value will do
 
 The host takes its actions in order. A register request waits for the reply
 to the one before, so an action may start later than its crossing, and the

@@ -243,6 +243,37 @@ def with_timeouts(expected, received, allowed):
     return words
 
 
+def check_replies(expected_path, received_path):
+    """Every listed reply by its request number: one of the statuses given,
+    the address, and the data unless it is '-'. Returns a failure or None."""
+    received = {}
+    for line in received_path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and not line.startswith("#"):
+            received[int(fields[0])] = (int(fields[1]), int(fields[2], 16), int(fields[3], 16))
+    for number, line in enumerate(expected_path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or line.startswith("#"):
+            continue
+        try:
+            if len(fields) != 4:
+                raise ValueError
+            seq = int(fields[0])
+            statuses = {int(status) for status in fields[1].split(",")}
+            address = int(fields[2], 16)
+            data = None if fields[3] == "-" else int(fields[3], 16)
+        except ValueError:
+            raise ValueError(f"{expected_path.name} line {number}: unparsed") from None
+        wanted = f"status {fields[1]} data {fields[3]}"
+        if seq not in received:
+            return f"reply {seq} never received, expected {wanted} for {address:08x}"
+        status, got_address, got_data = received[seq]
+        if status not in statuses or got_address != address or data not in (None, got_data):
+            return (f"reply {seq} status {status} address {got_address:08x} data {got_data:08x}, "
+                    f"expected {wanted} for {address:08x}")
+    return None
+
+
 def check_readout(folder, work):
     """Records bit for bit in order and the final register reads; returns a
     failure or None, and the figures."""
@@ -310,6 +341,9 @@ def check_readout(folder, work):
                 failure = (f"register {address:04x} read {got[1]:08x} status {got[0]}, expected {value:08x}"
                            if got else f"register {address:04x} never read, expected {value:08x}")
                 break
+    replies = folder / "expected_replies.txt"
+    if failure is None and replies.exists():
+        failure = check_replies(replies, work / "replies.txt")
     return failure, (f" records_compared={len(received)} record_timeouts={timeouts} records_expected={len(expected)}"
                      f" records_differing={differing} records_lost={lost}")
 

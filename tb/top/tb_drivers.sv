@@ -78,7 +78,7 @@ module tb_hit_side #(parameter int SIDE = 0) (
         #(t + time_zero_ps - $realtime);
         for (int lane = 0; lane < 8; lane++) begin
           current = 40'h0;
-          if (word >= 0 && word < lane_words[lane] && !dead(word)) begin
+          if (word >= 0 && word < lane_words[lane] && !dead(word) && !clock_held(SIDE, $realtime)) begin
             index = lane_base[lane] + int'(word);
             current = line_words[index];
           end
@@ -89,7 +89,7 @@ module tb_hit_side #(parameter int SIDE = 0) (
       t = t + 0.5 * (line_time(phase, ppm, n + 1) - t);
       if (t >= -time_zero_ps) begin
         #(t + time_zero_ps - $realtime);
-        clk <= dead(word) ? 1'b0 : (n % 2 == 0);
+        clk <= (dead(word) || clock_held(SIDE, $realtime)) ? 1'b0 : (n % 2 == 0);
       end
       n++;
     end
@@ -181,13 +181,13 @@ module tb_track_link (
       if (t >= -time_zero_ps) begin
         #(t + time_zero_ps - $realtime);
         for (int lane = 0; lane < 3; lane++)
-          data[lane] <= dead(slot) ? 1'b0 : words[lane][39 - position];
+          data[lane] <= (dead(slot) || clock_held(2, $realtime)) ? 1'b0 : words[lane][39 - position];
       end
 
       t = t + 0.5 * (line_time(phase, ppm, n + 1) - t);
       if (t >= -time_zero_ps) begin
         #(t + time_zero_ps - $realtime);
-        clk <= dead(slot) ? 1'b0 : (n % 2 == 0);
+        clk <= (dead(slot) || clock_held(2, $realtime)) ? 1'b0 : (n % 2 == 0);
       end
       n++;
     end

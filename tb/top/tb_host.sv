@@ -40,7 +40,18 @@ module tb_host;
   logic [31:0] request_data;
   bit          request_sent_once = 0;
   real         request_sent_at;
+  real         request_first_sent_at;
   real         timeout_ps = 20.0e6;
+
+  // reply deadline from reply_within, 0 for none
+  real         reply_limit_ps = 0.0;
+  bit          reply_late_noted = 0;
+
+  // clock stop armed by stop_clock for the next request sent
+  int          armed_stop_side = -1;
+  real         armed_stop_delay_ps;
+  int          frame_stop_side = -1;
+  real         frame_stop_delay_ps = 0.0;
 
   // event stream
   logic [31:0] next_expected = 0;
@@ -77,11 +88,25 @@ module tb_host;
 
   // Icarus cannot switch on strings, so names are looked up in a list.
   string domains [9] = '{"match", "out", "sram", "hitl", "hitr", "trk", "eth", "eth_rx", "aux"};
+  string sides [3] = '{"left", "right", "track"};
 
   function automatic int domain_number(input string name);
     for (int i = 0; i < 9; i++)
       if (name == domains[i]) return i;
     return -1;
+  endfunction
+
+  function automatic int side_number(input string name);
+    for (int i = 0; i < 3; i++)
+      if (name == sides[i]) return i;
+    return -1;
+  endfunction
+
+  function automatic bit decimal_digits(input string text);
+    if (text.len() == 0 || text.len() > 9) return 0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] < "0" || text[i] > "9") return 0;
+    return 1;
   endfunction
 
   task automatic load_script();
@@ -129,12 +154,21 @@ module tb_host;
         value1 = 32'(crossing);
       end else if (name == "reset")
         bad |= fields != 3 || domain_number(first) < 0;
+      else if (name == "stop_clock")
+        bad |= fields != 4 || side_number(first) < 0 || !decimal_digits(second);
+      else if (name == "start_clock")
+        bad |= fields != 3 || side_number(first) < 0;
+      else if (name == "reply_within")
+        bad |= fields != 3 || !decimal_digits(first);
       else
         bad = 1;
       if (bad) $fatal(1, "FAIL %s unparsed line '%s' in %s", case_name, line, path);
       if (name == "read" || name == "write") void'($sscanf(first, "%h", value0));
       if (name == "write") void'($sscanf(second, "%h", value1));
       if (name == "reset") value0 = 32'(domain_number(first));
+      if (name == "stop_clock" || name == "start_clock") value0 = 32'(side_number(first));
+      if (name == "stop_clock") void'($sscanf(second, "%d", value1));
+      if (name == "reply_within") void'($sscanf(first, "%d", value0));
       if (counted && ($sscanf(first, "%d", value0) != 1 || value0 == 0))
         $fatal(1, "FAIL %s unparsed line '%s' in %s", case_name, line, path);
       action_crossing.push_back(crossing);
@@ -194,6 +228,9 @@ module tb_host;
     end
     for (int i = 0; i < tx.size(); i++) to_board_bytes.push_back(tx[i]);
     to_board_lengths.push_back(tx.size());
+    to_board_stop_side.push_back(frame_stop_side);
+    to_board_stop_delay_ps.push_back(frame_stop_delay_ps);
+    frame_stop_side = -1;
   endtask
 
   task automatic send_arp(input logic [15:0] operation, input logic [47:0] target_mac, input logic [31:0] target_ip);
@@ -267,6 +304,12 @@ module tb_host;
     tx.push_back(8'h00);
     put32(request_addr);
     put32(request_data);
+    if (!request_sent_once) begin
+      request_first_sent_at = $realtime;
+      frame_stop_side = armed_stop_side;
+      frame_stop_delay_ps = armed_stop_delay_ps;
+      armed_stop_side = -1;
+    end
     send_udp(board_mac, REQUEST_PORT, REGISTER_PORT);
     if (request_sent_once) repeats++;
     request_sent_once = 1;
@@ -362,6 +405,7 @@ module tb_host;
     end
     request_open = 0;
     request_sent_once = 0;
+    reply_late_noted = 0;
     request_seq++;
   endtask
 
@@ -535,6 +579,16 @@ module tb_host;
       if (delivered < int'(first))
         note_fail($sformatf("%0d records delivered by crossing %0d, %0d expected", delivered, second, first));
     end
+    else if (name == "stop_clock") begin
+      armed_stop_side = int'(first);
+      armed_stop_delay_ps = real'(second) * 1000.0;
+    end
+    else if (name == "start_clock") begin
+      if (clock_stop_ps[first] > $realtime || clock_start_ps[first] < 1.0e29)
+        note_fail($sformatf("start_clock %s, but its clock has not stopped since it last started", sides[first]));
+      clock_start_ps[first] = $realtime;
+    end
+    else if (name == "reply_within") reply_limit_ps = real'(first) * 1.0e6;
     else if (name == "ack_stop") acks_stopped = 1;
     else if (name == "ack_resume") acks_stopped = 0;
     else if (name == "drop_to_host") drop_to_host += int'(first);
@@ -563,6 +617,12 @@ module tb_host;
       requests++;
     end
     if (!request_open) return;
+    if (request_sent_once && reply_limit_ps > 0.0 && !reply_late_noted &&
+        $realtime - request_first_sent_at > reply_limit_ps) begin
+      note_fail($sformatf("register request %0d (operation %0d, address %h) unanswered %0.1f us after it was sent",
+                          request_seq, request_op, request_addr, reply_limit_ps / 1.0e6));
+      reply_late_noted = 1;
+    end
     if (!board_mac_known) begin
       if ($realtime - arp_sent_at >= timeout_ps) send_arp(16'd1, 48'h0, board_ip);
       return;

@@ -53,11 +53,15 @@ module tb_rgmii_phy (
   logic [7:0] wire_bytes [$];
   int         gap = MIN_GAP;
   int         extra_gap = 0;
+  int         wire_stop_side = -1;
+  real        wire_stop_delay_ps;
 
   task automatic next_byte(output logic [7:0] value, output logic valid);
     int length;
     if (wire_bytes.size() == 0 && gap >= MIN_GAP + extra_gap && to_board_lengths.size() > 0) begin
       length = to_board_lengths.pop_front();
+      wire_stop_side = to_board_stop_side.pop_front();
+      wire_stop_delay_ps = to_board_stop_delay_ps.pop_front();
       for (int i = 0; i < PREAMBLE; i++) wire_bytes.push_back(8'h55);
       wire_bytes.push_back(8'hD5);
       for (int i = 0; i < length; i++) wire_bytes.push_back(to_board_bytes.pop_front());
@@ -69,6 +73,13 @@ module tb_rgmii_phy (
       value = wire_bytes.pop_front();
       valid = 1'b1;
       gap = 0;
+
+      // frame end at the pins, where this byte's cycle ends
+      if (wire_bytes.size() == 0 && wire_stop_side >= 0) begin
+        clock_stop_ps[wire_stop_side] = $realtime + 2.0 * half_period_ps + wire_stop_delay_ps;
+        clock_start_ps[wire_stop_side] = 1.0e30;
+        wire_stop_side = -1;
+      end
     end else begin
       value = 8'hDD;
       valid = 1'b0;

@@ -243,6 +243,21 @@ package tb_pkg;
   logic [7:0] to_board_bytes [$];
   int         to_board_lengths [$];
 
+  // A host request can stop a forwarded clock (left, right, track) a set
+  // time after its frame has passed the RGMII pins. Each frame to the board
+  // has an entry here, side -1 where it stops nothing.
+  int         to_board_stop_side [$];
+  real        to_board_stop_delay_ps [$];
+
+  // Forwarded clocks held low with their data from stop to start, in
+  // simulation time
+  real        clock_stop_ps [3] = '{1.0e30, 1.0e30, 1.0e30};
+  real        clock_start_ps [3] = '{1.0e30, 1.0e30, 1.0e30};
+
+  function automatic bit clock_held(input int side, input real at_ps);
+    return at_ps >= clock_stop_ps[side] && at_ps < clock_start_ps[side];
+  endfunction
+
   // Ethernet clock offset and whether the case has a host script
   real eth_ppm = 0.0;
   bit  host_present = 0;
