@@ -1434,6 +1434,87 @@ def r_reset_mid_record():
     readout(case, rules, resets=plan.resets("match"),
             cuts=[(window["start_min"], window["start_max"]) for window in plan.windows])
     return finish(case)
+# register requests and their replies
+STATUS_DONE, STATUS_NONE, STATUS_IN_RESET = 0, 1, 2
+VERSION, LINK_STATUS, ACCEPT_RULES, LANE_CODE_ERRORS = 0x0000, 0x0101, 0x0018, 0x0110
+REQUEST_ACTIONS = ("read", "write", "drain", "reset")
+
+
+def request(case, j, action, statuses=None, data=None):
+    """A host request, with the reply it must get where statuses are given.
+    Requests are numbered from 1 in script order, as the host sends them."""
+    case.host.append((j, action))
+    seq = sum(entry.split()[0] in REQUEST_ACTIONS for _, entry in case.host)
+    if statuses is not None:
+        case.replies.append((seq, statuses, int(action.split()[1], 16), data))
+    return seq
+
+
+def quiet_case(name, seed, crossings, description):
+    """Idle links with a few tracks early in the run, ahead of the host's
+    requests."""
+    rng = make_rng(seed)
+    case = Case(name, seed, 3950, crossings, description)
+    host_start(case)
+    spread_tracks(case, rng, 4, LEAD_IN + 20, 40)
+    case.build()
+    place_by_slot(case, case.tracks)
+    check_counts(case)
+    return case
+
+
+def r_write_out_of_range():
+    case = quiet_case(
+        "r_write_out_of_range", 2101, 560,
+        "Writes of 0xABCD to 0x00010000, 0x12345678 and 0xFFFFFFFF get status 1 with data 0, "
+        "and a write of ACCEPT_RULES with its reset value gets status 0 with the value written.")
+    j = 100
+    for address in (0x00010000, 0x12345678, 0xFFFFFFFF):
+        request(case, j, f"write {address:08x} 0000abcd", (STATUS_NONE,), 0)
+        j += REQUEST_CROSSINGS
+    request(case, j, f"write {ACCEPT_RULES:04x} {Rules().register():08x}", (STATUS_DONE,),
+            Rules().register())
+    finish(case)
+    assert j + 2 * REQUEST_CROSSINGS <= case.crossings
+    return case
+
+
+# Stop points of the left forwarded clock after a request frame's end (ns),
+# across the left domain's part of a LANE_CODE_ERRORS read, in steps shorter
+# than a link cycle
+CLOCK_STOP_NS = tuple(range(200, 321, 6))
+# Crossings from a stop point's first read to the clock's return, and from
+# there to the next stop point (loss, start sequence and word lock). The
+# clock stays away for twice the reply deadline, so a request that waits
+# for it fails the deadline.
+REPLY_DEADLINE_US = 5
+CLOCK_STOPPED = 400
+CLOCK_REALIGN = 160
+
+
+def r_clock_stop_access():
+    case = quiet_case(
+        "r_clock_stop_access", 2201, 700 + len(CLOCK_STOP_NS) * (CLOCK_STOPPED + CLOCK_REALIGN),
+        "The left forwarded clock stops at points from 200 to 320 ns after the end of a "
+        "LANE_CODE_ERRORS read's request frame and stays stopped for 10 us. That read gets "
+        "status 0 or 2, and the next read of it (status 2) and of VERSION are answered within "
+        "5 us. The link's return and realignment are checked through LINK_STATUS before each "
+        "stop.")
+    case.host.append((0, f"reply_within {REPLY_DEADLINE_US}"))
+    assert CLOCK_STOPPED * tb.BX_NS >= 2 * 1000 * REPLY_DEADLINE_US
+    j = 500
+    for delay in CLOCK_STOP_NS:
+        request(case, j, f"read {LINK_STATUS:04x}", (STATUS_DONE,), 0x000FFFFF)
+        case.host.append((j + 40, f"stop_clock left {delay}"))
+        request(case, j + 40, f"read {LANE_CODE_ERRORS:04x}", (STATUS_DONE, STATUS_IN_RESET))
+        request(case, j + 80, f"read {LANE_CODE_ERRORS:04x}", (STATUS_IN_RESET,), 0)
+        request(case, j + 120, f"read {VERSION:04x}", (STATUS_DONE,), 0x00010000)
+        case.host.append((j + 40 + CLOCK_STOPPED, "start_clock left"))
+        j += CLOCK_STOPPED + CLOCK_REALIGN
+    request(case, j, f"read {LINK_STATUS:04x}", (STATUS_DONE,), 0x000FFFFF)
+    finish(case)
+    assert j + 2 * REQUEST_CROSSINGS <= case.crossings
+    return case
 
 
 def rate_readout():
@@ -1547,6 +1628,8 @@ CASES = {
     "r_resets": r_resets,
     "r_slot_wrap": r_slot_wrap,
     "r_reset_mid_record": r_reset_mid_record,
+    "r_write_out_of_range": r_write_out_of_range,
+    "r_clock_stop_access": r_clock_stop_access,
     "rate_readout": rate_readout,
 }
 

@@ -38,6 +38,7 @@ class Case:
         self.accepts = []
         self.host = []
         self.registers = []
+        self.replies = []
         self.records = None
         self.lane_crossings = None
         self.read_margin = 0
@@ -187,3 +188,9 @@ class Case:
             with open(os.path.join(folder, "registers.txt"), "w") as handle:
                 handle.write(header)
                 handle.writelines(f"{address:04x} {value:08x}\n" for address, value in self.registers)
+        if self.replies:
+            with open(os.path.join(folder, "expected_replies.txt"), "w") as handle:
+                handle.write(header)
+                handle.writelines(f"{seq} {','.join(str(s) for s in statuses)} {address:08x} "
+                                  f"{'-' if data is None else f'{data:08x}'}\n"
+                                  for seq, statuses, address, data in self.replies)
