@@ -1483,34 +1483,36 @@ def r_write_out_of_range():
 # across the left domain's part of a LANE_CODE_ERRORS read, in steps shorter
 # than a link cycle
 CLOCK_STOP_NS = tuple(range(200, 321, 6))
-# Crossings from a stop point's first read to the clock's return, and from
-# there to the next stop point (loss, start sequence and word lock). The
-# clock stays away for twice the reply deadline, so a request that waits
-# for it fails the deadline.
+# Crossings from the stopping read to the clock's return, and from there to
+# the next stop point (loss, start sequence and word lock). The clock stays
+# away until the deadline of the read after the stopping one has passed.
 REPLY_DEADLINE_US = 5
 CLOCK_STOPPED = 400
 CLOCK_REALIGN = 160
 
 
 def r_clock_stop_access():
+    step = REQUEST_CROSSINGS
+    point = 2 * step + CLOCK_STOPPED + CLOCK_REALIGN
     case = quiet_case(
-        "r_clock_stop_access", 2201, 700 + len(CLOCK_STOP_NS) * (CLOCK_STOPPED + CLOCK_REALIGN),
+        "r_clock_stop_access", 2201, 700 + len(CLOCK_STOP_NS) * point,
         "The left forwarded clock stops at points from 200 to 320 ns after the end of a "
         "LANE_CODE_ERRORS read's request frame and stays stopped for 10 us. That read gets "
         "status 0 or 2, and the next read of it (status 2) and of VERSION are answered within "
-        "5 us. The link's return and realignment are checked through LINK_STATUS before each "
-        "stop.")
+        "5 us. Before each stop LINK_STATUS shows the link back and aligned, and "
+        "LANE_CODE_ERRORS answers with status 0 again.")
     case.host.append((0, f"reply_within {REPLY_DEADLINE_US}"))
-    assert CLOCK_STOPPED * tb.BX_NS >= 2 * 1000 * REPLY_DEADLINE_US
+    assert 2 * step + REPLY_DEADLINE_US * 1000 / tb.BX_NS <= CLOCK_STOPPED
     j = 500
     for delay in CLOCK_STOP_NS:
         request(case, j, f"read {LINK_STATUS:04x}", (STATUS_DONE,), 0x000FFFFF)
-        case.host.append((j + 40, f"stop_clock left {delay}"))
-        request(case, j + 40, f"read {LANE_CODE_ERRORS:04x}", (STATUS_DONE, STATUS_IN_RESET))
-        request(case, j + 80, f"read {LANE_CODE_ERRORS:04x}", (STATUS_IN_RESET,), 0)
-        request(case, j + 120, f"read {VERSION:04x}", (STATUS_DONE,), 0x00010000)
-        case.host.append((j + 40 + CLOCK_STOPPED, "start_clock left"))
-        j += CLOCK_STOPPED + CLOCK_REALIGN
+        request(case, j + step, f"read {LANE_CODE_ERRORS:04x}", (STATUS_DONE,))
+        case.host.append((j + 2 * step, f"stop_clock left {delay}"))
+        request(case, j + 2 * step, f"read {LANE_CODE_ERRORS:04x}", (STATUS_DONE, STATUS_IN_RESET))
+        request(case, j + 3 * step, f"read {LANE_CODE_ERRORS:04x}", (STATUS_IN_RESET,), 0)
+        request(case, j + 4 * step, f"read {VERSION:04x}", (STATUS_DONE,), 0x00010000)
+        case.host.append((j + 2 * step + CLOCK_STOPPED, "start_clock left"))
+        j += point
     request(case, j, f"read {LINK_STATUS:04x}", (STATUS_DONE,), 0x000FFFFF)
     finish(case)
     assert j + 2 * REQUEST_CROSSINGS <= case.crossings

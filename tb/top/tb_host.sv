@@ -47,9 +47,13 @@ module tb_host;
   real         reply_limit_ps = 0.0;
   bit          reply_late_noted = 0;
 
-  // clock stop armed by stop_clock for the next request sent
+  // clock stops from stop_clock, kept with the next request queued
   int          armed_stop_side = -1;
-  real         armed_stop_delay_ps;
+  real         armed_stop_delay_ps = 0.0;
+  int          queued_stop_side [$];
+  real         queued_stop_delay_ps [$];
+  int          request_stop_side = -1;
+  real         request_stop_delay_ps;
   int          frame_stop_side = -1;
   real         frame_stop_delay_ps = 0.0;
 
@@ -306,9 +310,9 @@ module tb_host;
     put32(request_data);
     if (!request_sent_once) begin
       request_first_sent_at = $realtime;
-      frame_stop_side = armed_stop_side;
-      frame_stop_delay_ps = armed_stop_delay_ps;
-      armed_stop_side = -1;
+      frame_stop_side = request_stop_side;
+      frame_stop_delay_ps = request_stop_delay_ps;
+      request_stop_side = -1;
     end
     send_udp(board_mac, REQUEST_PORT, REGISTER_PORT);
     if (request_sent_once) repeats++;
@@ -558,6 +562,9 @@ module tb_host;
     queued_op.push_back(op);
     queued_addr.push_back(address);
     queued_data.push_back(data);
+    queued_stop_side.push_back(armed_stop_side);
+    queued_stop_delay_ps.push_back(armed_stop_delay_ps);
+    armed_stop_side = -1;
   endtask
 
   task automatic run_action(input string name, input logic [31:0] first, input logic [31:0] second);
@@ -612,6 +619,8 @@ module tb_host;
       request_op = queued_op.pop_front();
       request_addr = queued_addr.pop_front();
       request_data = queued_data.pop_front();
+      request_stop_side = queued_stop_side.pop_front();
+      request_stop_delay_ps = queued_stop_delay_ps.pop_front();
       request_open = 1;
       request_sent_once = 0;
       requests++;
