@@ -152,7 +152,7 @@ Each figure names the commit it was made at and the record that holds it.
 - MAC: the UDP checksum of received datagrams is not checked, a request that arrives while the request handler is busy and a second ARP request while a reply waits are dropped (the host repeats), and the eth_rx address copy assumes register writes a few cycles apart.
 - Two simulation checks added with the fixes of aa4defa and 86b07f1 are reached only in part. The sram register bridge's answer check fired when the read data was taken in the wrong state, but a bridge that never zeroes a write's answer passes `regs-unit`, because every block in its bench answers writes with zero read data. The MAC receiver's check of the event word's cut was not reached by a receiver without the cut, because no `eth-unit` frame has bits set above the 20 that an event word keeps. The gray decode with its exhaustive initial check is written out in three modules (the dual-clock FIFO, the record buffer, the SRAM transmit buffer), a shape pair that `duplicates` reports as boilerplate.
 - Register bus: an eth reset during a register write loses the stored reply, so the host's repeat executes the write again; two hosts at once are not supported. `COPY_MISMATCHES` (out and sram bytes) and the restarts in `OUT_STATUS` cross in Gray code, so a reset of the counting domain can show one wrong value. `MARKERS_BAD` and `TIMING_ERRORS` clear only with the PLL-level reset, and `MDIO_COMMAND` clears with an eth reset.
-- `r_clock_stop_access` and `r_write_out_of_range` fail on the RTL as it stands. When a forwarded clock stops while its register bridge still holds the domain's acknowledge, the bridge waits for that acknowledge to fall, so the register bus answers nothing more until the clock returns (`register request 24 (operation 0, address 00000110) unanswered 5.0 us after it was sent`). The same shape is in every bridge. A write to an address above 0xFFFF gets status 1 with the written data in its reply instead of zero (`reply 2 status 1 address 00010000 data 0000abcd`).
+- `r_clock_stop_access` and `r_write_out_of_range` fail on the RTL as it stands. When a forwarded clock stops while its register bridge still holds the domain's acknowledge, the bridge waits for that acknowledge to fall, so the register bus answers nothing more until the clock returns (`register request 35 (operation 0, address 00000110) unanswered 5.0 us after it was sent`). The same shape is in every bridge. A write to an address above 0xFFFF gets status 1 with the written data in its reply instead of zero (`reply 2 status 1 address 00010000 data 0000abcd`).
 - opt_merge folds a register without keep into an equal kept `reg_copy`, so most copies carry the whole fan-out they were meant to split (found in the netlist of the twenty-seventh run: the SRAM writer's fit judgement and its copy were one flip-flop). Keeping the copies apart by an initial value, which opt_merge compares, lost timing on the whole board in the twenty-eighth and twenty-ninth runs (a copy stays beside the logic of its next value, so it does not move towards its readers), and was undone; the SRAM writer's copy is now loaded from the judgement's flip-flops, which keeps it apart. Verilator left two `reg_copy` instances fed from the same next value of the match count at zero (with `-O0` they were right), so the builder's two copies of the count sit in one 24-bit instance; a register copy fed from an `always_comb` block stayed at zero once before, so such copies are fed from `assign`.
 - The track lanes stay on the track domain's reset. A one-stage copy of their own passes `out-unit` and `t1_track_realign`, but the board has not been placed with it.
 - The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does; the 4.17 ns bounds between outputs of one PLL are compared without the skew between them.
