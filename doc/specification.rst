@@ -274,10 +274,14 @@ with a track in every slot, and the link carries a track in every slot again
 from the moment it returns. The case allows the tracks from three slots
 before the stop to 30 slots after the return to be lost (clock watch, start
 sequence, word lock and deskew). The board loses 21 of them, and every other
-track leaves exactly 32 crossings after its arrival. There the out domain
-computes the arrival crossing ``N``, reserves slot ``(N + 32) mod 64`` of its
-slot table with the track's ``bx`` and ``id``, and writes a job (slot and
-track) into the job FIFO towards the match domain.
+track leaves exactly 32 crossings after its arrival. Where the word boundary
+lies after the return depends on where the divider comes out of reset, which
+moves with the slot phase of the return. In ``t1_realign_hunt`` the link runs
+at 12.5 ns, and the boundary after the return lies 38 bit positions from the
+gearbox's position at reset. The same 30 slots apply. For each track passed
+on, the out domain computes the arrival crossing ``N``, reserves slot
+``(N + 32) mod 64`` of its slot table with the track's ``bx`` and ``id``, and
+writes a job (slot and track) into the job FIFO towards the match domain.
 
 The extrapolator turns the job into regions, windows, path length and the
 sixteen expected times. The dispatcher hands it to the lowest idle engine,

@@ -701,25 +701,19 @@ def rate_run(crossings=6000):
     return finish(case)
 
 
-def t1_track_realign():
-    """Tracks in every slot before the track link's clock stops and from the
-    moment it returns, so the lanes must deskew on track words."""
-    name = "t1_track_realign"
-    rng = make_rng(1101)
-    before, gap, after = 150, 30, 250
-    probe = Case(name, 1101, 2600, 1, "")
+def track_realign_case(name, seed, first_crossing, before, gap, after, description,
+                       track_phase_ns=20.833, full=False):
+    """Tracks in every slot before the track link's clock stops for gap slots
+    and from the moment it returns, so the lanes must deskew on track words."""
+    rng = make_rng(seed)
+    probe = Case(name, seed, first_crossing, 1, "", track_phase_ns=track_phase_ns)
     slot0 = probe.first_slot_after(LEAD_IN + MAX_LATENCY)
     dead_from = slot0 + before
     dead_to = dead_from + gap
     last = dead_to + after - 1
     crossings = probe.arrival(last) + tb.PRIM_LATENCY + 20
-    case = Case(name, 1101, 2600, crossings,
-                f"Tracks in every slot at 12 M/s. The track link's clock stops for {gap} slots "
-                "and the link returns with a track in every slot, so its lanes realign and "
-                "deskew without an idle slot. Tracks from the stop until "
-                f"{TRACK_REALIGN_SLOTS} slots after the return may be lost, every later one "
-                "must leave exactly 32 crossings after its arrival.",
-                dead=[{"side": "track", "from_word": dead_from, "to_word": dead_to}])
+    case = Case(name, seed, first_crossing, crossings, description, track_phase_ns=track_phase_ns,
+                dead=[{"side": "track", "from_word": dead_from, "to_word": dead_to}], full=full)
     case.pileup = pileup(rng, crossings, 0.01, start=LEAD_IN)
     for slot in list(range(slot0, dead_from)) + list(range(dead_to, last + 1)):
         j_bx = case.arrival(slot) - int(rng.integers(30, 90))
@@ -730,6 +724,31 @@ def t1_track_realign():
         if dead_from - 3 <= entry["slot"] < dead_to + TRACK_REALIGN_SLOTS:
             entry["outcome"]["allow"] = "L"
     return finish(case)
+
+
+def t1_track_realign():
+    gap = 30
+    return track_realign_case(
+        "t1_track_realign", 1101, 2600, 150, gap, 250,
+        f"Tracks in every slot at 12 M/s. The track link's clock stops for {gap} slots "
+        "and the link returns with a track in every slot, so its lanes realign and "
+        "deskew without an idle slot. Tracks from the stop until "
+        f"{TRACK_REALIGN_SLOTS} slots after the return may be lost, every later one "
+        "must leave exactly 32 crossings after its arrival.")
+
+
+def t1_realign_hunt():
+    """The same stop at a slot phase where the divider restarts far from
+    the word boundary, so the lanes hunt over most bit positions."""
+    gap = 30
+    return track_realign_case(
+        "t1_realign_hunt", 1102, 2600, 101, gap, 110,
+        f"Tracks in every slot at 12 M/s with the track link at 12.5 ns. The track clock "
+        f"stops for {gap} slots and returns a whole number of slots later, so the slot ends "
+        "keep their phase, but the divider restarts far from the word boundary. Tracks from "
+        f"three slots before the stop until {TRACK_REALIGN_SLOTS} slots after the return "
+        "may be lost, every later one must leave exactly 32 crossings after its arrival.",
+        track_phase_ns=12.5)
 
 
 # readout cases
@@ -1617,6 +1636,7 @@ CASES = {
     "l1_frame_after_bad": l1_frame_after_bad,
     "l1_long_loss": l1_long_loss,
     "t1_track_realign": t1_track_realign,
+    "t1_realign_hunt": t1_realign_hunt,
     "rate_run": rate_run,
     "r_accepts": r_accepts,
     "r_o3_bad_check": r_o3_bad_check,
