@@ -25,10 +25,14 @@ tb-selftest:
 	BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --standin
 	BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --standin --simulator icarus
 
-# Four-state run of the start of the smoke case: no unknown control output once
-# frames flow. Icarus cannot parse the RTL's assignment patterns, so it runs the
-# netlist that yosys elaborates, before any technology mapping. opt -fast cuts
-# the Icarus compile from about ten minutes to under three.
+# Four-state run of a case whose host reads a register once every domain has
+# left reset, up to the reply: no unknown control output once frames flow.
+# Icarus cannot parse the RTL's assignment patterns, so it runs the netlist
+# that yosys elaborates, before any technology mapping. opt -fast cuts the
+# Icarus compile from about ten minutes to under three.
+# dffunmap turns every clock enable and synchronous reset back into a mux in
+# front of the flip-flop. Written as "if (enable)", an unknown enable would
+# keep the old value in Icarus and hide an unknown that the mux passes on.
 TB_NET := $(BUILD)/tb/netlist
 
 tb-4state:
@@ -36,10 +40,10 @@ tb-4state:
 	$(PYTHON) syn/cells_stub.py sim/cells/files.f $(TB_NET)/cells_stub.sv
 	yosys -q -l $(TB_NET)/yosys.log -p "read_slang $(TB_NET)/cells_stub.sv \
 	  $(foreach f,$(RTL_LISTS),-f $(f)) --top trg_top --unroll-limit=100000; \
-	  hierarchy -check -top trg_top; proc; flatten; opt -fast; bwmuxmap; opt_clean; \
+	  hierarchy -check -top trg_top; proc; flatten; opt -fast; bwmuxmap; opt_clean; dffunmap; \
 	  write_verilog -noattr $(TB_NET)/trg_top.v"
-	BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --simulator icarus --netlist $(TB_NET)/trg_top.v --stop-after 300 \
-	  --no-bitflip smoke
+	BUILD=$(BUILD) $(PYTHON) scripts/run_tb.py --simulator icarus --netlist $(TB_NET)/trg_top.v --stop-after 345 \
+	  --no-bitflip r_first_request
 
 # The bar must fail on the smoke case alone before the whole case list is judged.
 COVERAGE_BAR := 90.0

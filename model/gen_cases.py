@@ -139,6 +139,37 @@ def smoke():
     return finish(case)
 
 
+# Every domain has left reset by 17.6 us of the simulation, case crossing 204
+# after the testbench's 500 crossings of preroll. The reply to the read comes
+# before crossing 330, so the four-state run stops at 345.
+FIRST_REQUEST_J = 230
+
+# STATUS with both PLLs locked, the crossing clock running, the master count
+# loaded, the out phase right, both copies loaded and no domain in reset
+STATUS_ALL_OUT_OF_RESET = 0x0000007F
+
+
+def r_first_request():
+    """The host's first frame comes once every domain has left reset, so a
+    register that nothing loaded before it still shows in the four-state run."""
+    rng = make_rng(131)
+    case = Case("r_first_request", 131, 3946, 440,
+                "ARP and a read of STATUS as soon as every domain has left reset, with a few "
+                "tracks at low occupancy whose primitives leave around the request. The "
+                "four-state run plays it up to the reply.")
+    case.pileup = pileup(rng, 420, 0.01, start=LEAD_IN)
+    for i in range(6):
+        j_bx = LEAD_IN + 5 + 15 * i
+        entry = new_track(case, rng, "prompt" if i % 2 == 0 else "slow", j_bx)
+        entry["slot"] = entry["wanted"] = case.first_slot_after(j_bx + int(rng.integers(30, 60)))
+    case.build()
+    place_by_slot(case, case.tracks)
+    check_counts(case)
+    case.host += [(FIRST_REQUEST_J - 20, "arp"), (FIRST_REQUEST_J, "read 0001")]
+    case.registers.append((0x0001, STATUS_ALL_OUT_OF_RESET))
+    return finish(case)
+
+
 def back_to_back(name, seed, first_crossing, count, occupancy, description,
                  track_phase_ns=20.833, full=False, no_timeout=False):
     rng = make_rng(seed)
@@ -1620,6 +1651,7 @@ def rate_stall():
 
 CASES = {
     "smoke": smoke,
+    "r_first_request": r_first_request,
     "b2_short": b2_short,
     "b2_backtoback": b2_backtoback,
     "b3_occupancy": b3_occupancy,

@@ -107,7 +107,6 @@ Each figure names the commit it was made at and the record that holds it.
 | Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on one seed each of the thirty-fourth, thirty-seventh and fortieth, but never on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
 | Testbench line coverage of the RTL | 92.2 % (3,841 of 4,168 lines, Verilator, 24 cases) | a70cd1c | `make tb-cov`, `runs/pnr_fortyfifth/record.md` |
-| No unknown control output after reset (four-state run, Icarus) | pass on the first 300 crossings of `smoke` with the readout units, after the MAC's transmit registers got their configuration values; again after the second area round; again in the release runs | a63816a, 4b9d789, 751a07e, 5f6e906 | `make tb-4state` |
 | Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release runs (495 s, 535 s, 1,020 s on a shared machine) | 7a52a6d, 751a07e, 4575770, 5f6e906 | `runs/netlist_smoke.md`, `runs/pnr_thirtyfourth/record.md` |
 | Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.2 / 112.2 / 112.7 MHz on seeds 1-3 after the merges were built as LUT chains (111.9 / 113.9 / 116.9 before); engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351, 9a49412 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
 | Lane receiver, bank, builder, MAC, crossbar, engine, out path and register bus timed alone at a third above their clocks | their targets pass again in the release runs at 4575770 and 5f6e906; at a70cd1c the builder's (`evb-ooc`) fails on one seed of two (101.4 MHz of 107), see Open; figures of the release run at 751a07e: lane receiver 195.0 MHz of 160, bank 108.0 MHz of 107, builder 113.1 / 109.6 MHz of 107, MAC 178.8 / 182.6 MHz (eth) and 189.2 / 201.4 MHz (eth_rx) of 167, crossbar and engine 107 MHz on three seeds each, out path 173.3 / 172.4 MHz (out) and 164.6 / 160.1 MHz (track) of 160, register bus eth side 176.0 MHz of 167, link register block 242.9 / 220.7 of 160, match register block 151.8 / 150.9 of 107 | 751a07e | `make full`, `runs/pnr_thirtyfirst/record.md`, `runs/ooc_hit.md`, `runs/ooc_out.md`, `runs/ooc_regs.md`, `runs/ooc_eth.md` |
@@ -125,6 +124,7 @@ Each figure names the commit it was made at and the record that holds it.
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
 | The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at a70cd1c (forty-fifth, `make full`) the committed seed meets every clock (match 86.0 MHz, out 136.9, sram 124.2, hitl 129.4, hitr 134.4, trk 136.0, eth 141.1, eth_rx 133.5, no hold violation) and the bitstream is packed from it; seed 2 misses sram (115.0), seed 3 hitl (117.3), seed 4 out (118.1) and eth_rx (104.4). In the place-and-route run at 4c665d6 (forty-fourth) seed 3 meets every clock and the committed seed misses match (79.1). In the place-and-route run at 83fd12b (forty-second, seeds 1 and 3 finished, 2 and 4 stopped while routing) the committed seed misses only match, at 79.6 MHz of 80 (0.057 ns, the builder queue's visit test), with out 128.1, sram 123.9, hitl 121.5, hitr 126.9, trk 131.1, eth 133.4, eth_rx 133.7; seed 3 misses only sram (98.8, the record port's ready across the die). In the release run at 63838f7 (forty-first, `make full`) no seed meets every clock: out, hitl, hitr and trk pass on all four seeds; the committed seed misses match (78.2 MHz of 80) and eth_rx (114.6 of 125), with sram 125.6, out 129.8, hitl 137.3, hitr 134.5, trk 149.7, eth 143.6; seeds 2 to 4 miss sram (106.3-113.0, the record port's flags across the die), seed 2 also match (79.7). In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the forty-fifth run (a70cd1c), seed 3 of the forty-fourth (4c665d6), seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | a70cd1c, 4c665d6, 83fd12b, 63838f7, e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortyfifth/record.md`, `runs/pnr_fortyfourth/record.md`, `runs/pnr_fortythird/record.md`, `runs/pnr_fortysecond/record.md`, `runs/pnr_fortyfirst/record.md`, `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
+| No unknown control output after reset (four-state run, Icarus) | not met. `r_first_request` (ARP and a read of `STATUS` once every domain has left reset) up to its reply: `eth_txd` unknown from 18.47 us, 0.7 us after the ARP request, then `sram_ce_n`, no primitive leaves and the read is never answered (`FAIL r_first_request unknown control output`). The registers that take a register access in the MAC have no reset and no initial value, so their unknown start writes the MAC and IP address at the first eth clock edge. The earlier pass (the first 300 crossings of `smoke`, at a63816a to 5f6e906) had no host traffic, and its netlist wrote clock enables as `if`, which in Icarus keeps the old value when the enable is unknown | 9a0ca73 | `make tb-4state` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Release run of `make full` from a clean checkout | the run at a70cd1c (forty-fifth, 6,800 s) passes every simulation, model, netlist and coverage target (92.2 %) and every unit timing target but two: `evb-ooc` (seed 1: match clock 101.4 MHz of 107, the assembler's cut and keep decisions) and `sram-ooc` (seed 2: 155.0 MHz of 160, the retransmit timer's clear); `cdc-check` fails on seed 2 (the PLL-level reset's settle flip-flop into the sram register block's reset synchronizer, 9.08 ns of 8.33), and `pnr` fails because only the committed seed meets every clock; the bitstream is packed from the committed seed. The run at 63838f7 (forty-first, 6,024 s) passes every simulation, model, netlist, coverage (92.0 %) and unit timing target, `out-ooc` included; `cdc-check` fails on seed 4 (the requested reset and the out hold reach the out reset copy in 8.42 and 8.60 ns of 8.33), and `pnr` and `bitstream` fail. The run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was stopped before it completed. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | a70cd1c, 63838f7, 3c5931e, 5f6e906 | `runs/pnr_fortyfifth/record.md`, `runs/pnr_fortyfirst/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
 
@@ -157,7 +157,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The track lanes stay on the track domain's reset. A one-stage copy of their own passes `out-unit` and `t1_track_realign`, but the board has not been placed with it.
 - The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does; the 4.17 ns bounds between outputs of one PLL are compared without the skew between them.
 - Endpoint analysis: `pnr/sta.py` agrees with every path nextpnr prints, within 0.02 ns, but its other paths have no second source to compare with.
-- The netlist smoke test is zero-delay and runs `smoke` only, where the readout units are idle. The four-state Icarus run covers only the first 300 crossings of `smoke`; before the MAC's transmit registers got their configuration values it found them unknown at the first edges of `eth_txc`.
+- The netlist smoke test is zero-delay and runs `smoke` only, where the readout units are idle. The four-state Icarus run plays `r_first_request` only up to the reply to its first read (345 crossings, five primitives due). On the same netlist `smoke`, which has no host traffic, sends its first primitive with every field unknown (19.99 us, crossing 149); the cause was not traced. With clock enables written as `if`, `smoke` sent no primitive at all in 340 crossings. Before the MAC's transmit registers got their configuration values the four-state run found them unknown at the first edges of `eth_txc`.
 - The 32-crossing latency has 1.8 match cycles of margin with the engine budget of 44, from the cell models' latencies without routing delay. The track stamp's receive constant comes from the same models and needs calibrating on a board.
 - Track link: a realignment under a track in every slot deskews on arrival times with the lane lags of the last idle agreement, so the first alignment after configuration needs an idle slot unless the lanes are skewed by less than half a slot. The lags are kept through resets and are not relearnt if the skew changes while no idle slot comes. The elastic buffer is re-centred at every realignment, but a frequency offset between two realignments is not absorbed (the track link is assumed frequency-locked to the crossing clock).
 - Region banks keep two realignment ranges and two idle-jump ranges; a third of a kind within 256 crossings is joined to the newer one and flags the good crossings between them, as the data formats chapter says and the model does (case `l1_realign_thrice`). The entries' 2-bit generation repeats after four long realignments.
