@@ -157,7 +157,7 @@ Each figure names the commit it was made at and the record that holds it.
 - The track lanes stay on the track domain's reset. A one-stage copy of their own passes `out-unit` and `t1_track_realign`, but the board has not been placed with it.
 - The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does; the 4.17 ns bounds between outputs of one PLL are compared without the skew between them.
 - Endpoint analysis: `pnr/sta.py` agrees with every path nextpnr prints, within 0.02 ns, but its other paths have no second source to compare with.
-- The netlist smoke test is zero-delay and runs `smoke` only, where the readout units are idle. The four-state Icarus run plays `r_first_request` only up to the reply to its first read (345 crossings, five primitives due). On the same netlist `smoke`, which has no host traffic, sends its first primitive with every field unknown (19.99 us, crossing 149); the cause was not traced. With clock enables written as `if`, `smoke` sent no primitive at all in 340 crossings. Before the MAC's transmit registers got their configuration values the four-state run found them unknown at the first edges of `eth_txc`.
+- The netlist smoke test is zero-delay and runs `smoke` only, where the readout units are idle. The four-state Icarus run plays `r_first_request` only up to the reply to its first read (345 crossings, five primitives due). On the same netlist `smoke`, which has no host traffic, sends its first primitive with every field unknown (19.99 us, crossing 149). Before any host frame, from 12.5 us at the latest, the register bridges, the match register block's port, select, settings, mask and realign request, and the three link guards' state, hold and divider reset are unknown; where this starts was not traced. With clock enables written as `if`, `smoke` sent no primitive at all in 340 crossings. Before the MAC's transmit registers got their configuration values the four-state run found them unknown at the first edges of `eth_txc`.
 - The 32-crossing latency has 1.8 match cycles of margin with the engine budget of 44, from the cell models' latencies without routing delay. The track stamp's receive constant comes from the same models and needs calibrating on a board.
 - Track link: a realignment under a track in every slot deskews on arrival times with the lane lags of the last idle agreement, so the first alignment after configuration needs an idle slot unless the lanes are skewed by less than half a slot. The lags are kept through resets and are not relearnt if the skew changes while no idle slot comes. The elastic buffer is re-centred at every realignment, but a frequency offset between two realignments is not absorbed (the track link is assumed frequency-locked to the crossing clock).
 - Region banks keep two realignment ranges and two idle-jump ranges; a third of a kind within 256 crossings is joined to the newer one and flags the good crossings between them, as the data formats chapter says and the model does (case `l1_realign_thrice`). The entries' 2-bit generation repeats after four long realignments.
