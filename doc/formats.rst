@@ -134,7 +134,42 @@ frames in a row, or when no idle or start word has been seen for 64 crossings.
 Its forwarded clock is lost when the match domain sees no toggle from the link
 domain for 16 crossings. A lost lane marks every crossing after its completion
 point incomplete until it is aligned again and an idle word gives it a new
-completion point. It counts no further code errors until it is aligned again.
+completion point.
+
+Every loss restarts the aligner, which then takes the bit position of the next
+K28.5 comma. The lane is up again five crossings after the first bit of the
+first idle word with a good CRC that it decodes whole after the restart, and
+its bank holds the new completion point about five crossings later. Start
+words do not bring a lane back. This is usually the first good idle word, and
+a later one in two cases:
+
+* A restart drops the idle word being decoded at that moment, and the next one
+  too when its comma has already been taken. The restart of a loss by code
+  errors or bad frames falls on an idle word that starts within about one
+  crossing of the end of the word that completed the loss. While the lane is
+  down, the silence count restarts the aligner again every 193 link cycles
+  (64.3 crossings).
+* When the lost words left the aligner on a comma at another bit position, the
+  first idle word only shows its comma as misplaced, and the second one moves
+  the boundary.
+
+With idle words sent back to back, the lane is up at the latest with the
+fourth, 15 crossings after the first began. Otherwise every idle word dropped
+adds the front end's spacing of idle words, so one idle word dropped before a
+frame of seven hits gives 38.3 crossings. A busy lane that sends full frames
+of 16 hits with an idle word after each spaces its idle words 190 link cycles
+apart, three cycles short of the silence restart. Successive restarts can then
+drop five idle words in a row, which brings the lane back 322 crossings after
+the first good idle word.
+
+``LANE_WORDS`` counts every word decoded while the aligner holds a bit
+position, whether the lane is up or not, and ``LANE_CODE_ERRORS`` counts those
+with a code or disparity error. Nothing is decoded from a restart to the next
+comma, so the words sent in that time (a frame after a dropped idle word, for
+example) are not counted. Words decoded at a misplaced boundary are counted,
+mostly as code errors, and so is the idle word that brings the lane back. The
+part of a word cut off by a restart counts as one word when the next comma
+closes it.
 
 The gap of a realignment (the crossings after the old completion point up to
 the new one, at most 256) and the corrupt crossings of an idle jump are kept

@@ -390,7 +390,7 @@ bus, behind the host's requests.
      - hitl, hitr
      - RO
      - ``0``
-     - ``LANE_CODE_ERRORS[lane]``: code and disparity errors
+     - ``LANE_CODE_ERRORS[lane]``: words with a code or disparity error
    * - ``0x0120-0x012F``
      - hitl, hitr
      - RO
@@ -418,8 +418,9 @@ bus, behind the host's requests.
      - hitl, hitr
      - RO
      - ``0``
-     - ``LANE_WORDS[lane]``: 32-bit words the lane's receiver decoded since
-       its alignment, idle words and words with errors included
+     - ``LANE_WORDS[lane]``: 32-bit words the lane's receiver decoded while
+       aligned, whether the lane was up or not, idle words and words with
+       errors included
    * - ``0x0170-0x017F``
      - hitl, hitr
      - RO
