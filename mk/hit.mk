@@ -19,7 +19,7 @@ hit-unit:
 
 # Outside CI. The bank against its version at BANK_REF, port by port and
 # cycle by cycle, for changes that must keep its behaviour exactly.
-BANK_REF ?= 3700f3b
+BANK_REF ?= 104e432
 
 hit-lockstep:
 	BUILD=$(BUILD) BANK_REF=$(BANK_REF) sh tb/unit/hit/lockstep.sh
