@@ -1026,10 +1026,10 @@ Where requests meet
        before the reset.
    * - an eth reset while an access is in flight
      - The access in the other domain completes or is cut by that domain's
-       own reset, and no reply is sent. The bridge waits for the other side
-       to finish before it takes the next access. The stored reply is lost,
-       so the host's repeat is executed again, and a write may then be done
-       twice.
+       own reset, and no reply is sent. The bridge waits until the other
+       side has finished, or is in reset, before it takes the next access.
+       The stored reply is lost, so the host's repeat is executed again, and
+       a write may then be done twice.
    * - a ``WGT`` or ``RCUT`` write while a window search runs
      - The class being searched is searched again afterwards. Jobs may see
        the old or the new window of a class until its search ends.

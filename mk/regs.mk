@@ -17,7 +17,7 @@ regs-unit:
 	grep -q "^FAIL reset_in_flight" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "^PASS status_in_reset" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	grep -q "reg_stats record taken before its read was through" $(BUILD)/unit_regs_mutant/run.log || { echo "FAIL regs-unit: stale record not flagged"; exit 1; }; \
-	for section in counters first_cycle_after_reset counter_stress counter_rounds statistics; do \
+	for section in counters first_cycle_after_reset counter_stress counter_rounds statistics clock_stop; do \
 	  grep -q "^FAIL $$section" $(BUILD)/unit_regs_faults.txt || { cat $(BUILD)/unit_regs_faults.txt; exit 1; }; \
 	done; \
 	exit $$status

@@ -97,8 +97,12 @@ module reg_bridge import reg_pkg::*; (
             state    <= DRAIN;
           end
         end
+        // The domain drops its ack only at an edge of its own clock, and a
+        // lost link clock stops while the link is held in reset. The drain
+        // therefore also ends on the reset, which clears the ack once the
+        // clock is back, before dom_in_reset can fall.
         default: begin
-          if (!ack_seen) state <= IDLE;
+          if (!ack_seen || dom_in_reset) state <= IDLE;
         end
       endcase
     end

@@ -10,16 +10,17 @@ module tb_regs;
   // ---------------------------------------------------------------- clocks
 
   logic [N_DOMAINS-1:0] clk = '0;
+  logic [N_DOMAINS-1:0] clock_stopped = '0;
 
-  always #4000 clk[D_ETH]    = ~clk[D_ETH];     // 125 MHz
-  always #6250 clk[D_MATCH]  = ~clk[D_MATCH];   // 80 MHz
-  always #4167 clk[D_OUT]    = ~clk[D_OUT];     // 120 MHz
-  always #4166 clk[D_SRAM]   = ~clk[D_SRAM];
-  always #4168 clk[D_HITL]   = ~clk[D_HITL];    // forwarded clocks, a little off
-  always #4165 clk[D_HITR]   = ~clk[D_HITR];
-  always #4169 clk[D_TRK]    = ~clk[D_TRK];
-  always #4001 clk[D_ETH_RX] = ~clk[D_ETH_RX];  // PHY receive clock
-  always #20000 clk[D_AUX]   = ~clk[D_AUX];     // 25 MHz
+  always #4000 clk[D_ETH] = ~clk[D_ETH];                                       // 125 MHz
+  always #6250 if (!clock_stopped[D_MATCH]) clk[D_MATCH] = ~clk[D_MATCH];      // 80 MHz
+  always #4167 if (!clock_stopped[D_OUT]) clk[D_OUT] = ~clk[D_OUT];            // 120 MHz
+  always #4166 if (!clock_stopped[D_SRAM]) clk[D_SRAM] = ~clk[D_SRAM];
+  always #4168 if (!clock_stopped[D_HITL]) clk[D_HITL] = ~clk[D_HITL];         // forwarded clocks, a little off
+  always #4165 if (!clock_stopped[D_HITR]) clk[D_HITR] = ~clk[D_HITR];
+  always #4169 if (!clock_stopped[D_TRK]) clk[D_TRK] = ~clk[D_TRK];
+  always #4001 if (!clock_stopped[D_ETH_RX]) clk[D_ETH_RX] = ~clk[D_ETH_RX];   // PHY receive clock
+  always #20000 if (!clock_stopped[D_AUX]) clk[D_AUX] = ~clk[D_AUX];           // 25 MHz
 
   // Each domain reset is a flop of its own clock, as at the top level.
   logic [N_DOMAINS-1:0] rst;
@@ -298,6 +299,15 @@ module tb_regs;
     reply.bytes   = {};
     // start from an eth edge, never from a time another clock woke us in
     @(posedge clk[D_ETH]);
+    // A reply that came after its wait would keep the handler busy, so it
+    // is taken here and counted as an error.
+    if (rp_valid) begin
+      fail($sformatf("a reply came after its wait, before request %0d", seq));
+      rp_done <= 1;
+      @(posedge clk[D_ETH]);
+      rp_done <= 0;
+      @(posedge clk[D_ETH]);
+    end
     while (rq_busy) @(posedge clk[D_ETH]);
     rq_valid <= 1;
     rq_seq   <= seq;
@@ -957,6 +967,90 @@ module tb_regs;
   endtask
 
 
+  // domain side acknowledge of each bridge
+  logic [N_DOMAINS-1:0] bridge_answers;
+
+  assign bridge_answers[D_MATCH]  = dut.bus.g_domain[0].g_bridge.bridge.ack;
+  assign bridge_answers[D_OUT]    = dut.bus.g_domain[1].g_bridge.bridge.ack;
+  assign bridge_answers[D_SRAM]   = dut.bus.g_domain[2].g_bridge.bridge.ack;
+  assign bridge_answers[D_HITL]   = dut.bus.g_domain[3].g_bridge.bridge.ack;
+  assign bridge_answers[D_HITR]   = dut.bus.g_domain[4].g_bridge.bridge.ack;
+  assign bridge_answers[D_TRK]    = dut.bus.g_domain[5].g_bridge.bridge.ack;
+  assign bridge_answers[D_ETH]    = 1'b0;
+  assign bridge_answers[D_ETH_RX] = dut.bus.g_domain[7].g_bridge.bridge.ack;
+  assign bridge_answers[D_AUX]    = dut.bus.g_domain[8].g_bridge.bridge.ack;
+
+  logic [N_DOMAINS-1:0] stop_armed = '0;
+
+  for (genvar d = 0; d < N_DOMAINS; d++) begin : g_stop
+    always @(posedge clk[d])
+      if (stop_armed[d] && bridge_answers[d]) begin
+        clock_stopped[d] = 1'b1;
+        stop_armed[d]    = 1'b0;
+      end
+  end
+
+  // A domain clock stops while its bridge still holds the answer up, and
+  // the domain is then held in reset, as a lost link is at the top level.
+  // Its registers must answer status 2 and every other domain normally,
+  // also after an eth reset, until the clock comes back.
+  task automatic clock_stop();
+    for (int i = 0; i < 8; i++) begin
+      logic [3:0]  d = bridged[i];
+      logic [31:0] elsewhere = d == D_MATCH ? 32'h0200 : 32'h0000;
+      logic [1:0]  first_status;
+      bit          hung = 0;
+      reply_t      reply;
+      // a scanner read could take the stop in place of the host's
+      while (scanning) @(posedge clk[D_ETH]);
+      stop_armed[d] = 1;
+      request(next_seq, 0, 32'(probe[i]), 0, reply);
+      next_seq++;
+      if (!clock_stopped[d]) fail($sformatf("clock of domain %0d not stopped at its answer", d));
+      stop_armed[d] = 0;
+      first_status = reply.status;
+      if (!reply.replied) begin
+        fail($sformatf("no reply before the clock of domain %0d stopped", d));
+        hung = 1;
+      end
+
+      eth_cycles(30);
+      rst[d]      = 1'b1;
+      rst_want[d] = 1;
+      eth_cycles(10);
+      for (int round = 0; round < 2 && !hung; round++) begin
+        request(next_seq, 0, 32'(probe[i]), 0, reply);
+        next_seq++;
+        if (!reply.replied) begin
+          fail($sformatf("no reply from domain %0d with its clock stopped (round %0d)", d, round));
+          hung = 1;
+        end else begin
+          if (reply.status != ST_IN_RESET)
+            fail($sformatf("domain %0d with its clock stopped: status %0d", d, reply.status));
+          request(next_seq, 0, elsewhere, 0, reply);
+          next_seq++;
+          if (!reply.replied || reply.status != ST_DONE)
+            fail($sformatf("read of %h while domain %0d is stopped: status %0d", elsewhere, d, reply.status));
+          if (round == 0) reset_domain(D_ETH, 20);
+        end
+      end
+
+      clock_stopped[d] = 0;
+      repeat (10) edge_of(d);
+      rst_want[d] = 0;
+      repeat (4) edge_of(d);
+      // a request left hanging is answered once the clock is back
+      if (hung)
+        for (int n = 0; n < 2000 && !rp_valid; n++) @(posedge clk[D_ETH]);
+      do @(posedge clk[D_ETH]); while (bridge_sees_reset[d]);
+      request(next_seq, 0, 32'(probe[i]), 0, reply);
+      next_seq++;
+      if (!reply.replied || reply.status != first_status)
+        fail($sformatf("domain %0d after its clock came back: status %0d, before the stop %0d", d, reply.status,
+                       first_status));
+    end
+  endtask
+
   // Every counter RAM's scanner must come round within 62 cycles, or an
   // LFSR prescaler could lap between two visits.
   int round_now [5] = '{0, 0, 0, 0, 0};
@@ -1221,6 +1315,8 @@ module tb_regs;
     end
     counter_rounds();
     section_result("counter_rounds");
+    clock_stop();
+    section_result("clock_stop");
     if (stb_in_reset != 0) fail($sformatf("%0d strobes in reset", stb_in_reset));
     $display("%s tb_regs (%0d errors)", errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
