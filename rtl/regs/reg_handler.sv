@@ -49,7 +49,7 @@ module reg_handler import reg_pkg::*; (
   logic        is_next, is_same;
   logic        behind;
   logic [15:0] in_seq;
-  logic        op_write, op_drain, op_access;
+  logic        op_write, op_drain, op_access, op_write_access;
   logic [31:0] in_addr, in_data;
   logic [15:0] seq;
   logic [31:0] addr;
@@ -128,8 +128,9 @@ module reg_handler import reg_pkg::*; (
     byte_reference <= state == DRAIN_BYTES ? record_taken[63 - 8 * step[2:0] -: 8] : head[111 - 8 * step -: 8];
 
     if (reply_checked && rst === 1'b0) begin
-      if (state == JUDGE && {op_write, op_drain, op_access} !==
-          {op_reference == 8'd1, op_reference == 8'd2, op_reference <= 8'd1 && in_addr[31:16] == 16'h0})
+      if (state == JUDGE && {op_write, op_drain, op_access, op_write_access} !==
+          {op_reference == 8'd1, op_reference == 8'd2, op_reference <= 8'd1 && in_addr[31:16] == 16'h0,
+           op_reference == 8'd1 && in_addr[31:16] == 16'h0})
         $error("handler: operation flags differ from the operation taken");
       if (put_q && (put_addr_q !== addr_reference || put_byte_q !== byte_reference))
         $error("handler: reply byte %h at %0d, the indexed selection gives %h at %0d",
@@ -167,6 +168,8 @@ module reg_handler import reg_pkg::*; (
             op_write  <= rq_op == 8'd1;
             op_drain  <= rq_op == 8'd2;
             op_access <= rq_op <= 8'd1 && rq_addr[31:16] == 16'h0;
+            // a write above 0xFFFF gets status 1 and zero data
+            op_write_access <= rq_op == 8'd1 && rq_addr[31:16] == 16'h0;
             state     <= JUDGE;
           end
         end
@@ -178,7 +181,7 @@ module reg_handler import reg_pkg::*; (
             next_seq     <= in_seq + 16'd1;
             seq          <= in_seq;
             addr         <= in_addr;
-            data         <= op_write ? in_data : 32'h0;
+            data         <= op_write_access ? in_data : 32'h0;
             records      <= '0;
             records_full <= 1'b0;
             drain_addr   <= 10'(HEAD_BYTES);

@@ -406,6 +406,8 @@ module tb_regs;
     logic [31:0] got;
     access(1, addr, value, got_status, got);
     if (got_status !== status) fail($sformatf("write of %h: status %0d, expected %0d", addr, got_status, status));
+    else if (got !== (status == 0 ? value : 32'h0))
+      fail($sformatf("write of %h to %h: reply data %h with status %0d", value, addr, got, status));
   endtask
 
   // ---------------------------------------------------------------- sections
@@ -508,7 +510,7 @@ module tb_regs;
                                   16'h015F, 16'h0160, 16'h017F};
     logic [31:0] missing [] = '{32'h0006, 32'h000F, 32'h0015, 32'h0107, 32'h0180, 32'h0201, 32'h0205,
                                 32'h030C, 32'h0313, 32'h0405, 32'h04FF, 32'h0600, 32'h0700, 32'h0713,
-                                32'h0780, 32'h0800, 32'hFFFF, 32'h0001_0000, 32'h8000_0018};
+                                32'h0780, 32'h0800, 32'hFFFF, 32'h0001_0000, 32'h8000_0018, 32'hFFFF_FFFF};
     reply_t reply;
 
     // fixed values
