@@ -12,11 +12,19 @@ module reg_port (
   output logic [31:0] wdata_q
 );
 
+  // The strobe starts low, so that its value before the first edge never
+  // reaches a configuration write behind it.
+  /* verilator lint_off PROCASSINIT */
+  logic strobe = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    stb_q   <= stb && !rst;
+    strobe  <= stb && !rst;
     we_q    <= we;
     addr_q  <= addr;
     wdata_q <= wdata;
   end
+
+  assign stb_q = strobe;
 
 endmodule

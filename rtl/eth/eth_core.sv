@@ -388,7 +388,10 @@ module eth_core
 
   // decode
   logic        owned_config, owned_mdio, owned_counter, owned;
-  logic        access, access_we, writable;
+  /* verilator lint_off PROCASSINIT */
+  logic        access = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        access_we, writable;
   logic [2:0]  config_select;
   logic [1:0]  mdio_select;
   logic [2:0]  count_index;
@@ -402,7 +405,8 @@ module eth_core
 
   // Each select is a compare of the whole address, so that none takes the
   // decode on its reset input. A request in reset was dropped a stage
-  // earlier, which leaves this stage without a reset of its own.
+  // earlier, which leaves this stage without a reset of its own. Only access
+  // starts low, because the address writes below are taken on it.
   always_ff @(posedge clk_eth) begin
     access    <= request && owned && !(owned_counter && !request_we);
     access_we <= request_we;
@@ -460,7 +464,7 @@ module eth_core
     reg_ack    <= access || count_valid;
     reg_status <= (access && access_we && !writable) ? 2'd3 : 2'd0;
     reg_rdata  <= count_valid ? count_value : (access && !access_we) ? value : 32'd0;
-    if (access && access_we && |config_select) begin
+    if (access && access_we && |config_select && !eth_rst) begin
       cfg_toggle <= !cfg_toggle;
       if (config_select[0]) mac_high   <= write_data[15:0];
       if (config_select[1]) mac_low    <= write_data;

@@ -109,6 +109,15 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
   initial
     for (int w = 0; w < 4; w++) weight[w] = trg_pkg::wgt_default(2'(w));
 
+  // Write strobes of the tables and the radii start low, because their
+  // value before the first edge would write an entry.
+  initial begin
+    walk_we   = 1'b0;
+    offset_we = 1'b0;
+    extrap_we = 1'b0;
+    radius_we = 1'b0;
+  end
+
   assign cfg_max_lag    = accept_rules[7:0];
   assign cfg_half_width = accept_rules[11:8];
   assign cfg_dup_check  = accept_rules[12];
@@ -331,7 +340,9 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
   // and the address decode in front of their enables had missed the match
   // clock on two seeds of the thirty-fifth run. The next access comes many
   // cycles later, after the bridge's handshake.
-  logic [13:0] write_sel;
+  // The select starts clear, so its value before the first edge writes no
+  // setting, and the domain reset clears it.
+  logic [13:0] write_sel = '0;
   logic [16:0] write_word;
 
   always_ff @(posedge clk) begin
@@ -343,6 +354,7 @@ module reg_match_block import reg_pkg::*, match_pkg::*; (
                     reg_addr == 16'h0305, reg_addr == 16'h0304, reg_addr == 16'h0303,
                     reg_addr == 16'h0302, reg_addr == 16'h0301, reg_addr == 16'h0300,
                     reg_addr == 16'h0100, reg_addr == 16'h0018};
+    if (rst) write_sel <= '0;
   end
 
   always_ff @(posedge clk) begin

@@ -1121,7 +1121,8 @@ module sram_ctrl (
   logic               access_hit, access_refused, access_count;
   logic [3:0]         access_index;
   logic [SELECTS-1:0] select;
-  logic               write_timeout, write_ring;
+  logic               write_timeout = 1'b0;   // before the first edge, no write
+  logic               write_ring = 1'b0;
   logic [31:0]        write_value;
   logic [31:0]        selected;
 
