@@ -32,7 +32,7 @@ module reg_bridge import reg_pkg::*; (
   typedef enum logic [1:0] {IDLE, WAIT, DRAIN} bus_state_t;
 
   bus_state_t  state;
-  logic        req;
+  logic        req = 1'b0;    // the domain may sample it before the first eth edge
   logic        ack_seen;
   logic        dom_in_reset;
   logic        pending;
