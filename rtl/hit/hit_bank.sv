@@ -384,6 +384,15 @@ module hit_bank import trg_pkg::*, hit_pkg::*; (
   logic [1:0][7:0]  gap_span, jump_span;
   logic [1:0][3:0]  gap_age, jump_age;
 
+  // The newer range's last crossing starts at zero, because its age is taken
+  // every cycle, valid or not, and an unknown age before the first mark
+  // leaves the valid flags unknown in a four-state run of the netlist. The
+  // older place is loaded from the newer one and needs no start value.
+  initial begin
+    gap_last[0]  = '0;
+    jump_last[0] = '0;
+  end
+
   for (genvar r = 0; r < 2; r++) begin : g_age
     assign gap_age[r]  = 4'((complete - gap_last[r]) >> 8);
     assign jump_age[r] = 4'((complete - jump_last[r]) >> 8);
