@@ -777,7 +777,12 @@ module tb_top_unit;
     logic [31:0] counts;
     start_board();
     wait_track_lock(base);
+    // Three slots take ten crossings. The base is kept at 2 modulo 10, so
+    // that the out reset, forced from base + 300 to base + 340, ends in a
+    // crossing where a slot ends 4.2 ns after the release, whenever the
+    // track link happens to lock.
     base = base + 20;
+    base = base + (12 - base % 10) % 10;
     end_crossing = int'(base) + 6900;
     // Every slot carries a track up to the track link's reset. The lanes
     // then deskew on idle slots, so from there on every other slot is idle.
