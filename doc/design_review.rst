@@ -410,15 +410,14 @@ started.
      - a frame with a bad CRC on lane 3, then at once a good frame that ends
        35 crossings past the receiver's completion point, and the lane's
        frame counters read over the register bus
-     - fails, the good frame is judged bad, so a track reading the
-       crossings past the bad frame's mark finds them corrupt and
-       ``LANE_BAD_FRAMES`` reads 2 (see the known issues)
+     - passes: the good frame is written, ``LANE_BAD_FRAMES`` and
+       ``LANE_FRAMES`` each count one
    * - ``l1_long_loss``
      - the left clock stopped and lane 11 masked through ``LINK_MASK`` for
        a little more than 4,096 crossings, then tracks with the windows of
        tracks of a turn earlier reading the lost time
-     - fails, ten tracks read the entries of a turn earlier as clean
-       crossings with their clusters (see the known issues)
+     - passes: every track reading the lost time is incomplete, with no
+       cluster of a turn earlier
    * - ``t1_track_realign``
      - a track in every slot, the track clock dead for 30 slots, then a
        track in every slot again
@@ -445,11 +444,11 @@ started.
    * - ``r_slot_wrap``
      - 34 records one at a time, each of which must reach the host within
        a microsecond of the model's latest delivery
-     - fails, the 32nd record waits for the next commit
+     - passes: every record, the 32nd included, leaves within its time
    * - ``r_reset_mid_record``
      - three match resets while the SRAM writer takes records back to back,
        records lost only whole and the ring still framed
-     - fails, a reset cuts a record and the ring loses its framing
+     - passes: records are lost whole and the ring stays framed
    * - ``rate_run`` (full)
      - every hit lane at line rate, a track in every slot, accepts at
        100 kHz

@@ -50,7 +50,9 @@ seeds of a release run. At 83fd12b the same 36 passed in 33 minutes
 (1,999 s, synthesis 1,953 s of it) from a clean clone with an empty HOME,
 beside the four seeds of a place-and-route run. At a70cd1c the same 36
 passed in 32 minutes (1,926 s) from a clean clone with an empty HOME,
-beside a release run:
+beside a release run. At e79079e the same 36 passed in 19 minutes (1,156 s,
+synthesis 1,124 s of it) from a clean clone with an empty HOME, beside the
+place and route of a release run:
 
 | Target | What it checks |
 |---|---|
@@ -106,8 +108,9 @@ Each figure names the commit it was made at and the record that holds it.
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
 | Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on one seed each of the thirty-fourth, thirty-seventh and fortieth, but never on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6 | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
-| Testbench line coverage of the RTL | 92.2 % (3,841 of 4,168 lines, Verilator, 24 cases) | a70cd1c | `make tb-cov`, `runs/pnr_fortyfifth/record.md` |
-| Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release runs (495 s, 535 s, 1,020 s on a shared machine) | 7a52a6d, 751a07e, 4575770, 5f6e906 | `runs/netlist_smoke.md`, `runs/pnr_thirtyfourth/record.md` |
+| Testbench line coverage of the RTL, at least 90 % | 92.6 % (3,955 of 4,272 lines, Verilator, 32 cases); `make tb-cov` fails below 90.0 % and first runs the smoke case alone, which must fail the bar (73.5 %) | a76b4ff | `make tb-cov`, `runs/pnr_fortyeighth/record.md` |
+| Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release runs (495 s, 535 s, 1,020 s on a shared machine), and at a76b4ff (689 s) | 7a52a6d, 751a07e, 4575770, 5f6e906, a76b4ff | `runs/netlist_smoke.md`, `runs/pnr_thirtyfourth/record.md` |
+| No unknown control output after reset (four-state run, Icarus) | `r_first_request` (ARP and a read of `STATUS` once every domain has left reset) passes to its reply at crossing 345 in Icarus on the yosys netlist, with every clock enable and synchronous reset written as a multiplexer (`dffunmap`), so an unknown enable gives an unknown value: no unknown control output, the reply and five primitives bit for bit. Before the mends the same run found the MAC and IP address unknown from the first eth clock edge (the access registers had no start value), then the register bridges' request, then a bank's range flags (`gap_last`, `jump_last` without a start value) in every primitive's `incomplete` bit. The earlier pass (the first 300 crossings of `smoke`, a63816a to 5f6e906) had no host traffic and no primitive due, and its netlist wrote clock enables as `if` | a76b4ff | `make tb-4state`, `runs/pnr_fortyeighth/record.md` |
 | Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.2 / 112.2 / 112.7 MHz on seeds 1-3 after the merges were built as LUT chains (111.9 / 113.9 / 116.9 before); engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351, 9a49412 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
 | Lane receiver, bank, builder, MAC, crossbar, engine, out path and register bus timed alone at a third above their clocks | their targets pass again in the release runs at 4575770 and 5f6e906; at a70cd1c the builder's (`evb-ooc`) fails on one seed of two (101.4 MHz of 107), see Open; figures of the release run at 751a07e: lane receiver 195.0 MHz of 160, bank 108.0 MHz of 107, builder 113.1 / 109.6 MHz of 107, MAC 178.8 / 182.6 MHz (eth) and 189.2 / 201.4 MHz (eth_rx) of 167, crossbar and engine 107 MHz on three seeds each, out path 173.3 / 172.4 MHz (out) and 164.6 / 160.1 MHz (track) of 160, register bus eth side 176.0 MHz of 167, link register block 242.9 / 220.7 of 160, match register block 151.8 / 150.9 of 107 | 751a07e | `make full`, `runs/pnr_thirtyfirst/record.md`, `runs/ooc_hit.md`, `runs/ooc_out.md`, `runs/ooc_regs.md`, `runs/ooc_eth.md` |
 | Every port on the frozen pinout with its I/O standard | 109 ports on 138 balls, checked against the package database and by nextpnr; every SRAM and PHY pin now driven by its unit | 2479a71, fbf572d | `make pins-check`, `make pack` |
@@ -124,13 +127,11 @@ Each figure names the commit it was made at and the record that holds it.
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
 | The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at a70cd1c (forty-fifth, `make full`) the committed seed meets every clock (match 86.0 MHz, out 136.9, sram 124.2, hitl 129.4, hitr 134.4, trk 136.0, eth 141.1, eth_rx 133.5, no hold violation) and the bitstream is packed from it; seed 2 misses sram (115.0), seed 3 hitl (117.3), seed 4 out (118.1) and eth_rx (104.4). In the place-and-route run at 4c665d6 (forty-fourth) seed 3 meets every clock and the committed seed misses match (79.1). In the place-and-route run at 83fd12b (forty-second, seeds 1 and 3 finished, 2 and 4 stopped while routing) the committed seed misses only match, at 79.6 MHz of 80 (0.057 ns, the builder queue's visit test), with out 128.1, sram 123.9, hitl 121.5, hitr 126.9, trk 131.1, eth 133.4, eth_rx 133.7; seed 3 misses only sram (98.8, the record port's ready across the die). In the release run at 63838f7 (forty-first, `make full`) no seed meets every clock: out, hitl, hitr and trk pass on all four seeds; the committed seed misses match (78.2 MHz of 80) and eth_rx (114.6 of 125), with sram 125.6, out 129.8, hitl 137.3, hitr 134.5, trk 149.7, eth 143.6; seeds 2 to 4 miss sram (106.3-113.0, the record port's flags across the die), seed 2 also match (79.7). In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the forty-fifth run (a70cd1c), seed 3 of the forty-fourth (4c665d6), seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | a70cd1c, 4c665d6, 83fd12b, 63838f7, e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortyfifth/record.md`, `runs/pnr_fortyfourth/record.md`, `runs/pnr_fortythird/record.md`, `runs/pnr_fortysecond/record.md`, `runs/pnr_fortyfirst/record.md`, `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
-| No unknown control output after reset (four-state run, Icarus) | not met. `r_first_request` (ARP and a read of `STATUS` once every domain has left reset) up to its reply: `eth_txd` unknown from 18.47 us, 0.7 us after the ARP request, then `sram_ce_n`, no primitive leaves and the read is never answered (`FAIL r_first_request unknown control output`). The registers that take a register access in the MAC have no reset and no initial value, so their unknown start writes the MAC and IP address at the first eth clock edge. The earlier pass (the first 300 crossings of `smoke`, at a63816a to 5f6e906) had no host traffic, and its netlist wrote clock enables as `if`, which in Icarus keeps the old value when the enable is unknown | 9a0ca73 | `make tb-4state` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
 | Release run of `make full` from a clean checkout | the run at a70cd1c (forty-fifth, 6,800 s) passes every simulation, model, netlist and coverage target (92.2 %) and every unit timing target but two: `evb-ooc` (seed 1: match clock 101.4 MHz of 107, the assembler's cut and keep decisions) and `sram-ooc` (seed 2: 155.0 MHz of 160, the retransmit timer's clear); `cdc-check` fails on seed 2 (the PLL-level reset's settle flip-flop into the sram register block's reset synchronizer, 9.08 ns of 8.33), and `pnr` fails because only the committed seed meets every clock; the bitstream is packed from the committed seed. The run at 63838f7 (forty-first, 6,024 s) passes every simulation, model, netlist, coverage (92.0 %) and unit timing target, `out-ooc` included; `cdc-check` fails on seed 4 (the requested reset and the out hold reach the out reset copy in 8.42 and 8.60 ns of 8.33), and `pnr` and `bitstream` fail. The run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was stopped before it completed. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | a70cd1c, 63838f7, 3c5931e, 5f6e906 | `runs/pnr_fortyfifth/record.md`, `runs/pnr_fortyfirst/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
 
 ## Known issues
 
-- `r_slot_wrap` and `r_reset_mid_record` fail on this RTL. The SRAM transmit buffer forms the Gray code of each next count from a 16-bit sum, so at the wrap of its 5-bit datagram count the code does not move and every 32nd datagram waits for the next commit (`31 records delivered by crossing 9878, 32 expected`). The SRAM writer's record state takes only the sram reset while a match reset empties the record buffer under it, so a match reset in the middle of a record lets the writer take the next record's words as the rest of the cut one, and every later record in the ring is framed wrongly (`record 4: trailer ..., CRC-16 computed ...`).
 - Timing of the whole board is not met by the release rule after thirty-four routed attempts with every unit in (eleventh to forty-fifth runs, recorded in `runs/`). In the release run at a70cd1c (forty-fifth) the committed seed meets every clock and the bitstream is packed from it, but seeds 2 to 4 each miss one or two clocks: sram on seed 2 (115.0 MHz, the writer's last issue into the head's load and the length copy's enable), hitl on seed 3 (117.3, lane 0's position decode into a word register's enable), out and eth_rx on seed 4 (118.1, the out register block's gray decode of the restart count, a chain of the form changed elsewhere in 86b07f1; 104.4, the MAC receiver's byte through seven LUTs and a carry into its byte index). A seed met every clock in six runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3, 44th seed 3, 45th seed 1), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. The forty-first and forty-second runs' misses (the record port's flags and ready across the die, the dispatcher's pick and adder, the sram register bridge's timeout into its answer register's reset, the MAC receiver's CRC, the builder queue's arrival wait) were fixed in 83fd12b, aa4defa and 4c665d6, and none of them appears in the forty-fourth run (4c665d6), whose seed 3 meets every clock while the committed seed misses match by 0.137 ns (the reader's take through one inverter that synthesis shared among the sixteen banks' done flags). Its other misses (a nine-LUT gray decode chain in the SRAM transmit buffer, the MAC receiver's event-word cut in a register's reset, the sram reset into the SRAM control pins) and the forty-third run's out-clock miss (the falling-edge toggle sample's half-cycle path) were fixed in 0c0a799 and 86b07f1. The flip-flop repair's rule that pulls flip-flops to the block RAM feeding them leaves 650 to 780 of them away, since the slices by the block RAM rows have no valid free site.
 - `out-ooc` failed from 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run) until the track assembler's sequence compare was registered as four byte compares (63838f7: 175.5 and 164.1 MHz, forty-first run). That compare's simulation check fires when the low bytes are taken as equal, but not when the high bytes are: no `out-unit` case has lanes whose sequence numbers differ only in the high byte. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17); the sampler now reads a toggle copy of its own (20d6fd7), within its bound on every seed of the forty-first run. It failed on seed 4 of the forty-first run instead: the requested reset and the match side's out hold reached the out reset copy (`out_copy.rst`) through their gate in 8.42 and 8.60 ns of 8.33; since aa4defa the two are joined in a match flip-flop of their own before they cross, and that crossing is within its bound on every seed of the forty-fifth run. `cdc-check` fails on seed 2 of that run instead: the PLL-level reset's settle flip-flop reaches the sram register block's reset synchronizer in 9.08 ns of 8.33, not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
@@ -152,20 +153,22 @@ Each figure names the commit it was made at and the record that holds it.
 - MAC: the UDP checksum of received datagrams is not checked, a request that arrives while the request handler is busy and a second ARP request while a reply waits are dropped (the host repeats), and the eth_rx address copy assumes register writes a few cycles apart.
 - Two simulation checks added with the fixes of aa4defa and 86b07f1 are reached only in part. The sram register bridge's answer check fired when the read data was taken in the wrong state, but a bridge that never zeroes a write's answer passes `regs-unit`, because every block in its bench answers writes with zero read data. The MAC receiver's check of the event word's cut was not reached by a receiver without the cut, because no `eth-unit` frame has bits set above the 20 that an event word keeps. The gray decode with its exhaustive initial check is written out in three modules (the dual-clock FIFO, the record buffer, the SRAM transmit buffer), a shape pair that `duplicates` reports as boilerplate.
 - Register bus: an eth reset during a register write loses the stored reply, so the host's repeat executes the write again; two hosts at once are not supported. `COPY_MISMATCHES` (out and sram bytes) and the restarts in `OUT_STATUS` cross in Gray code, so a reset of the counting domain can show one wrong value. `MARKERS_BAD` and `TIMING_ERRORS` clear only with the PLL-level reset, and `MDIO_COMMAND` clears with an eth reset.
-- `r_clock_stop_access` and `r_write_out_of_range` fail on the RTL as it stands. When a forwarded clock stops while its register bridge still holds the domain's acknowledge, the bridge waits for that acknowledge to fall, so the register bus answers nothing more until the clock returns (`register request 35 (operation 0, address 00000110) unanswered 5.0 us after it was sent`). The same shape is in every bridge. A write to an address above 0xFFFF gets status 1 with the written data in its reply instead of zero (`reply 2 status 1 address 00010000 data 0000abcd`).
 - opt_merge folds a register without keep into an equal kept `reg_copy`, so most copies carry the whole fan-out they were meant to split (found in the netlist of the twenty-seventh run: the SRAM writer's fit judgement and its copy were one flip-flop). Keeping the copies apart by an initial value, which opt_merge compares, lost timing on the whole board in the twenty-eighth and twenty-ninth runs (a copy stays beside the logic of its next value, so it does not move towards its readers), and was undone; the SRAM writer's copy is now loaded from the judgement's flip-flops, which keeps it apart. Verilator left two `reg_copy` instances fed from the same next value of the match count at zero (with `-O0` they were right), so the builder's two copies of the count sit in one 24-bit instance; a register copy fed from an `always_comb` block stayed at zero once before, so such copies are fed from `assign`.
 - The track lanes stay on the track domain's reset. A one-stage copy of their own passes `out-unit` and `t1_track_realign`, but the board has not been placed with it.
-- The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does; the 4.17 ns bounds between outputs of one PLL are compared without the skew between them.
+- The regression cases of the latest mends reach their faults only in part. `r_reset_mid_record` places its three match resets inside records by today's builder and writer timing (each alone cut a record on the unmended writer, at phases -4 to 2, 8 to 14 and 4 to 14 crossings), and most records of each burst may be lost whole, so it does not check that records committed shortly before a reset are kept. `r_slot_wrap` covers the wrap of the 5-bit datagram count, not that of the 1,024-word count. A header-only record cut by a match reset stays counted in `HEADER_ONLY`. `r_clock_stop_access` stops only the left link's clock, and the hang window it sweeps is about 40 ns wide (236 to 266 ns after the request's end), so a change that moves the domain's answer could leave it passing without reaching the window; the other bridges are stopped only in `regs-unit` (`clock_stop`). `l1_frame_after_bad` shows the end-word fault only through one track and the lane's frame counters, and `l1_long_loss` reads no record in the lost time; the model applies a `LINK_MASK` write 30 crossings after it (a nominal figure that the case's idle margins make irrelevant). `t1_realign_hunt` tests one word boundary, 38 bits from where the hunt starts.
+- The eth_rx domain has no clock-loss monitor, so a PHY receive clock that stops in the middle of an access to 0x0780-0x07FF still holds the register bus until it returns; the other bridges end their handshake on their domain's reset. The aux block's reset request and the match block's realign request have no start value (they are commands, not settings).
+- Lane receiver: a good frame whose step exceeds 64 crossings is taken as an idle jump with no error counted, and a frame without hits is accepted. While a lane is down its silence count restarts the aligner every 64.3 crossings, which can drop idle word after idle word for a lane that sends full frames of 16 hits with an idle word after each (322 crossings before the lane came back, in a probe outside the repository); the model comes back at the first good idle word after four bad frames where the receiver can drop the first one. Neither is mended. After a loss of more than 1,023 crossings, ranges kept from before the loss whose age aliases modulo 4,096 can flag good crossings after the realignment (never report a crossing clean that is not), the family of review row R12.
+- Track lanes: a random 40-bit window passes the sync header and CRC-6 about once in 256, and each false candidate costs about a word of the hunt, so the lock within 128 track cycles of a realignment is typical, not a hard bound.
+- The clock-crossing check judges one path per endpoint and launching clock, the worst, and recognises a crossing by that path's start or end cell name, so a renamed register shows up as an unlisted path (as the eth address copies did). The endpoint lists come from nextpnr's SDF, read by `pnr/sta.py`, which uses nextpnr's own figures for the upper half of a slice's carry where the SDF differs, and ignores clock skew as nextpnr does. The bounds of the timed paths between outputs of one PLL take off 0.5 ns of skew between the two outputs, an assumed figure that was not read from the device data.
 - Endpoint analysis: `pnr/sta.py` agrees with every path nextpnr prints, within 0.02 ns, but its other paths have no second source to compare with.
-- The netlist smoke test is zero-delay and runs `smoke` only, where the readout units are idle. The four-state Icarus run plays `r_first_request` only up to the reply to its first read (345 crossings, five primitives due). On the same netlist `smoke`, which has no host traffic, sends its first primitive with every field unknown (19.99 us, crossing 149). Before any host frame, from 12.5 us at the latest, the register bridges, the match register block's port, select, settings, mask and realign request, and the three link guards' state, hold and divider reset are unknown; where this starts was not traced. With clock enables written as `if`, `smoke` sent no primitive at all in 340 crossings. Before the MAC's transmit registers got their configuration values the four-state run found them unknown at the first edges of `eth_txc`.
+- The netlist smoke test is zero-delay and runs `smoke` only, where the readout units are idle. The four-state Icarus run plays `r_first_request` only up to the reply to its first read (345 crossings, five primitives due), so unknown values that would appear later, or only in other traffic, are not seen. A flip-flop without a start value whose unknown reaches an age or enable test shows only when the netlist writes enables as multiplexers, as the bank's range ends did until a76b4ff. Icarus reports reads and writes of one address at once in the banks' writer-copy RAM model, which puts unknowns into the colliding bytes; they did not reach an output in this run.
 - The 32-crossing latency has 1.8 match cycles of margin with the engine budget of 44, from the cell models' latencies without routing delay. The track stamp's receive constant comes from the same models and needs calibrating on a board.
 - Track link: a realignment under a track in every slot deskews on arrival times with the lane lags of the last idle agreement, so the first alignment after configuration needs an idle slot unless the lanes are skewed by less than half a slot. The lags are kept through resets and are not relearnt if the skew changes while no idle slot comes. The elastic buffer is re-centred at every realignment, but a frequency offset between two realignments is not absorbed (the track link is assumed frequency-locked to the crossing clock).
 - Region banks keep two realignment ranges and two idle-jump ranges; a third of a kind within 256 crossings is joined to the newer one and flags the good crossings between them, as the data formats chapter says and the model does (case `l1_realign_thrice`). The entries' 2-bit generation repeats after four long realignments.
 - Hit lanes fill up above about 0.11 pile-up clusters per region and crossing (the busiest lane uses all its words at 0.13), because every frame of at most 16 crossings costs two framing words; most tracks are then flagged incomplete. A lane therefore carries at most about 0.17 hits a crossing, below the 0.3 that the specification gives for the highest hit rate, and `rate_readout` uses a half-width of 7 to reach the stated record size.
 - The model's read schedule of the builder leaves out engine-slowed bank requests, return-buffer back-pressure and the wait after a match reset; `r_l2_burst` depends on it, and its pairs at lag 240 are closer than A8 allows. The model does not detect lane loss after 64 crossings without an idle word.
 - A bad frame's corrupt marks reach 32 crossings ahead and can cut an event record at a large accept lag (review row R5); not fixed, and no top-level case sends such a frame.
-- After the first alignment a bank reports crossings before it as incomplete where the model says stale. The primitive is the same.
-- `l1_frame_after_bad` and `l1_long_loss` fail. The lane receiver checks an end word's last crossing against `complete + 1 .. complete + 32` as if it were a hit, so a good frame sent after a bad one is judged bad too, which the data formats chapter does not ask for. After a loss of more than 1,023 crossings the bank classes the realignment by the distance modulo 4,096, so a loss a little longer than a turn of the count gives a short gap, no generation step, and entries of a turn earlier read as clean crossings with their clusters.
+- After the first alignment a bank reports crossings before it as incomplete where the model says stale. The primitive is the same in every case run; entries written before a match reset now read as empty, because the reader compares the generation as well as the tag.
 - The crossbar's worst path alone is now its bank arbiter into the arbiter's pointer and the job RAM (8.9 ns at 107 MHz), with the merge loop below it; the bank and the crossbar meet 107 MHz alone on every seed tried. The merge chains and the offer choice are LUT4 cells in the RTL, and their data path from a far buffer to the engine is five LUT levels, which is not timed in the full device.
 - ecppack cannot encode I/O registers in the bank 8 configuration tiles, so the SRAM address pins there are driven from fabric registers.
 - Icarus cannot parse the RTL's assignment patterns, so the four-state run uses the netlist that yosys elaborates, before technology mapping.
