@@ -329,8 +329,10 @@ it.
        release run at 63838f7 (forty-first) no seed does, with out, hitl,
        hitr and trk met on all four; in the forty-fourth (4c665d6) seed 3
        and in the release run at a70cd1c (forty-fifth) the committed seed
-       meet every clock, no other seed of that run does, so the release
-       rule is not met (see their records)
+       meet every clock, no other seed of that run does; in the release run
+       at a76b4ff (forty-eighth) the committed seed and seed 2 meet every
+       clock with no hold violation, which meets the release rule (see
+       their records)
    * - R12
      - A marked range leaves a bank only when its age reaches 256 to 2,047
        crossings. An idle jump or a realignment that moves the completion

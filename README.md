@@ -106,40 +106,40 @@ Each figure names the commit it was made at and the record that holds it.
 | Smoke test on the netlist with the carry chains rebuilt for nextpnr | `smoke` passes bit for bit, the flipped bit is caught (726 s); again after the second area round (624 s) | 7892a69, 4b9d789 | `runs/netlist_smoke.md` |
 | Every table and constant written over the register bus | `r_tables` (every constant and two entries of every table, primitives against the model with those settings), `regs-unit` (every entry of every table written and read back) | fbf572d | `make tb`, `make regs-unit` |
 | Each domain reset alone in mid-traffic from its register, with an access after it | `r_resets` resets eight domains one at a time with traffic and register reads; `top-unit` and `regs-unit` make an access in the first cycle after each reset | fbf572d | `make tb`, `make top-unit`, `make regs-unit` |
-| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, now routes and has met every clock on the committed seed (thirty-third run) and on one seed each of the thirty-fourth, thirty-seventh and fortieth, but never on two seeds of one run, and R12, a bank range kept after a long jump, has no fix or test yet; both stay open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6 | `doc/design_review.rst` |
+| Review findings, each with its test or run | every row passes its cases, O3, O4, O5, L2 and R5 with the builder; R6 to R10 found while building and running it; R11, the whole board over the device, meets every clock on the committed seed and seed 2 of the release run at a76b4ff; R12, a bank range kept after a long jump, has no fix or test yet and stays open (see below) | fbf572d, 7892a69, 992468b, 17c5619, 4575770, e3138b6, a76b4ff | `doc/design_review.rst` |
 | Nothing lost inside the board at full rates | 16 hit lanes at line rate (frames of 16 hits), 12 M tracks/s and accepts at 100 kHz for 6,000 crossings: 22,800 hits written, 1,689 tracks stamped and taken, 1,681 primitives and 8 timed out, all at 32 crossings, 12 records equal to the model's, no FIFO, bank or slot loss; the same figures again after the second area round | 86f9e2b, 4b9d789 | `runs/rates.md`, `make rate-run` |
-| Testbench line coverage of the RTL, at least 90 % | 92.6 % (3,955 of 4,272 lines, Verilator, 32 cases); `make tb-cov` fails below 90.0 % and first runs the smoke case alone, which must fail the bar (73.5 %) | a76b4ff | `make tb-cov`, `runs/pnr_fortyeighth/record.md` |
+| Testbench line coverage of the RTL, at least 90 % | 92.6 % (3,955 of 4,272 lines, Verilator, 32 cases); `make tb-cov` fails below 90.0 % and first runs the smoke case alone, which must fail the bar (73.7 %) | a76b4ff | `make tb-cov`, `runs/pnr_fortyeighth/record.md` |
 | Smoke test on the synthesized netlist | `smoke` passes bit for bit on the netlist with the readout units, and fails with one expected bit flipped or a planted LUT fault; again in the release runs (495 s, 535 s, 1,020 s on a shared machine), and at a76b4ff (689 s) | 7a52a6d, 751a07e, 4575770, 5f6e906, a76b4ff | `runs/netlist_smoke.md`, `runs/pnr_thirtyfourth/record.md` |
 | No unknown control output after reset (four-state run, Icarus) | `r_first_request` (ARP and a read of `STATUS` once every domain has left reset) passes to its reply at crossing 345 in Icarus on the yosys netlist, with every clock enable and synchronous reset written as a multiplexer (`dffunmap`), so an unknown enable gives an unknown value: no unknown control output, the reply and five primitives bit for bit. Before the mends the same run found the MAC and IP address unknown from the first eth clock edge (the access registers had no start value), then the register bridges' request, then a bank's range flags (`gap_last`, `jump_last` without a start value) in every primitive's `incomplete` bit. The earlier pass (the first 300 crossings of `smoke`, a63816a to 5f6e906) had no host traffic and no primitive due, and its netlist wrote clock enables as `if` | a76b4ff | `make tb-4state`, `runs/pnr_fortyeighth/record.md` |
 | Crossbar and one engine timed alone at a third above 80 MHz (107 MHz) | crossbar 113.2 / 112.2 / 112.7 MHz on seeds 1-3 after the merges were built as LUT chains (111.9 / 113.9 / 116.9 before); engine 121.1 / 125.9 / 122.1 MHz | fd13b6d, 1257351, 9a49412 | `make match-ooc`, `runs/ooc_xbar.md`, `runs/pnr_seventh/record.md` |
-| Lane receiver, bank, builder, MAC, crossbar, engine, out path and register bus timed alone at a third above their clocks | their targets pass again in the release runs at 4575770 and 5f6e906; at a70cd1c the builder's (`evb-ooc`) fails on one seed of two (101.4 MHz of 107), see Open; figures of the release run at 751a07e: lane receiver 195.0 MHz of 160, bank 108.0 MHz of 107, builder 113.1 / 109.6 MHz of 107, MAC 178.8 / 182.6 MHz (eth) and 189.2 / 201.4 MHz (eth_rx) of 167, crossbar and engine 107 MHz on three seeds each, out path 173.3 / 172.4 MHz (out) and 164.6 / 160.1 MHz (track) of 160, register bus eth side 176.0 MHz of 167, link register block 242.9 / 220.7 of 160, match register block 151.8 / 150.9 of 107 | 751a07e | `make full`, `runs/pnr_thirtyfirst/record.md`, `runs/ooc_hit.md`, `runs/ooc_out.md`, `runs/ooc_regs.md`, `runs/ooc_eth.md` |
+| Lane receiver, bank, builder, MAC, crossbar, engine, out path and register bus timed alone at a third above their clocks | their targets pass again in the release runs at 4575770 and 5f6e906; at a76b4ff every one passes but the register master's eth clock (`regs-ooc`, 164.1 MHz of 167, the statistics scanner's list ROM into its next address, see Open): lane receiver 195.3 MHz, bank 110.8, builder 112.2 / 107.6, MAC 187.8 / 185.5 (eth) and 187.7 / 193.2 (eth_rx), out path 180.7 / 184.0 (out) and 168.1 / 178.8 (track), crossbar and engine 107 MHz on three seeds each; at a70cd1c the builder's failed on one seed of two (101.4 MHz of 107); figures of the release run at 751a07e: lane receiver 195.0 MHz of 160, bank 108.0 MHz of 107, builder 113.1 / 109.6 MHz of 107, MAC 178.8 / 182.6 MHz (eth) and 189.2 / 201.4 MHz (eth_rx) of 167, crossbar and engine 107 MHz on three seeds each, out path 173.3 / 172.4 MHz (out) and 164.6 / 160.1 MHz (track) of 160, register bus eth side 176.0 MHz of 167, link register block 242.9 / 220.7 of 160, match register block 151.8 / 150.9 of 107 | a76b4ff, 751a07e | `make full`, `runs/pnr_fortyeighth/record.md`, `runs/pnr_thirtyfirst/record.md`, `runs/ooc_hit.md`, `runs/ooc_out.md`, `runs/ooc_regs.md`, `runs/ooc_eth.md` |
 | Every port on the frozen pinout with its I/O standard | 109 ports on 138 balls, checked against the package database and by nextpnr; every SRAM and PHY pin now driven by its unit | 2479a71, fbf572d | `make pins-check`, `make pack` |
 | Readout protocol model-checked before its RTL | two Murphi models pass in 9 s and under 1 s, and fail on a seeded bug; each of their decisions is a test of the model and of `sram-unit` | 2479a71 | `runs/model_check.md` |
 | Slow-track efficiency and prompt pass rate (model) | 99.0 % of slow tracks and none of 10,000 prompt tracks at 0.05 pile-up clusters per region and crossing; the busiest lane reaches its link capacity at 0.13 | 1aaac6c, 8ca14ca | `runs/physics.md` |
 | Planted bugs caught | 7 of 7 (one in the pinout, one in each readout unit) | 7892a69 | `tests/planted/bugs.tsv` |
 | Every clock met on the committed seed and one other, hold too, no allow-fail, all four seeds reported, for the design without the readout units | seeds 1, 2 and 4 meet every clock (match 89.6-92.8 MHz, hitl 129.8-135.5, hitr 129.2-139.7, track 131.7-151.3, out 139.9-153.3) with no hold violation; seed 3 misses the match clock at 77.5 MHz; 69 % of the logic cells; the bitstream packs | b287441 | `runs/pnr_eighth/record.md` |
-| SRAM controller timed alone at a third above its clock | 163.1 and 163.5 MHz of 160 (seeds 1 and 2; the sram side), eth side 207.9 and 223.9 MHz of 167; at a70cd1c seed 2 gives 155.0 MHz, see Open | 5f6e906 | `runs/pnr_thirtysixth/record.md` |
-| Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs, nor of runs 17 to 36; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441, 4575770 | `runs/hold_check.md`, `runs/pnr_thirtyfourth/record.md` |
-| Clock crossings bounded in the routed delays, every endpoint | every endpoint of every seed within its crossing's bound in runs 24 to 36, after the primitive log and the record buffer took their own copies of the match reset (the match reset had reached their synchronizers in 8.41 and 8.33 ns of 8.33 on one seed of runs 21 and 23) | d6901fe, 4575770 | `runs/cdc_check.md`, `runs/pnr_thirtyfourth/record.md` |
+| The whole board placed and routed, every clock met on the committed seed and one other, hold too, no allow-fail, all four seeds reported | met in the release run at a76b4ff (forty-eighth, `make full`): seed 1 (match 83.6 MHz, out 124.8, sram 129.2, hitl 130.5, hitr 135.6, trk 133.3, eth 126.8, eth_rx 165.8) and seed 2 (match 80.4, out 128.8, sram 123.2, hitl 131.7, hitr 129.6, trk 144.3, eth 134.2, eth_rx 150.2) meet every clock, no seed has a hold violation, and the bitstream is packed from seed 1; seeds 3 and 4 miss only sram (119.8 and 118.2, the SRAM writer's state into the record CRC). Before it, a seed met every clock in seven runs but never the committed seed and another in one run (see the earlier records) | a76b4ff | `runs/pnr_fortyeighth/record.md`, earlier runs in `runs/` |
+| SRAM controller timed alone at a third above its clock | 163.1 and 163.5 MHz of 160 (seeds 1 and 2; the sram side), eth side 207.9 and 223.9 MHz of 167; at a70cd1c seed 2 gave 155.0 MHz (the retransmit timer's clear, since read from flip-flops) and at a76b4ff seed 1 gives 157.4 MHz (seed 2 161.2, the writer's state into the record CRC), see Open | 5f6e906 | `runs/pnr_thirtysixth/record.md` |
+| Hold analysis | nextpnr analyses hold in every clock domain and reports no violation on any seed of the seventh and eighth runs, nor of runs 17 to 36, 46 and 48; its figure between clocks derived through logic has the wrong sign, and the board has no such clock, which the summary checks | b287441, 4575770 | `runs/hold_check.md`, `runs/pnr_thirtyfourth/record.md` |
+| Clock crossings bounded in the routed delays, every endpoint | every endpoint of every seed within its crossing's bound in the forty-sixth (c69ee78) and forty-eighth (a76b4ff) runs, with the timed paths between outputs of one PLL held to their edge time less 0.5 ns of assumed skew: the crossing strobe into the sram domain 0.90 to 1.85 ns of 3.67 from the sram mark's own copy, the sram phase-0 strobe into the out mark 2.17 to 3.39 ns of 3.67; a report with a 3.90 ns strobe path must fail the check. Earlier: every seed of runs 24 to 36 (the match reset had reached two synchronizers in 8.41 and 8.33 ns of 8.33 on one seed of runs 21 and 23); cdc-check failed on one seed of the forty-first and forty-fifth runs | a76b4ff, c69ee78, d6901fe, 4575770 | `runs/pnr_fortyeighth/record.md`, `runs/pnr_fortysixth/record.md`, `runs/cdc_check.md` |
 
 ### Open
 
 | Requirement | Best figure | Commit | Record |
 |---|---|---|---|
-| The whole board placed and routed, every clock met on the committed seed and one other | not met. In the release run at a70cd1c (forty-fifth, `make full`) the committed seed meets every clock (match 86.0 MHz, out 136.9, sram 124.2, hitl 129.4, hitr 134.4, trk 136.0, eth 141.1, eth_rx 133.5, no hold violation) and the bitstream is packed from it; seed 2 misses sram (115.0), seed 3 hitl (117.3), seed 4 out (118.1) and eth_rx (104.4). In the place-and-route run at 4c665d6 (forty-fourth) seed 3 meets every clock and the committed seed misses match (79.1). In the place-and-route run at 83fd12b (forty-second, seeds 1 and 3 finished, 2 and 4 stopped while routing) the committed seed misses only match, at 79.6 MHz of 80 (0.057 ns, the builder queue's visit test), with out 128.1, sram 123.9, hitl 121.5, hitr 126.9, trk 131.1, eth 133.4, eth_rx 133.7; seed 3 misses only sram (98.8, the record port's ready across the die). In the release run at 63838f7 (forty-first, `make full`) no seed meets every clock: out, hitl, hitr and trk pass on all four seeds; the committed seed misses match (78.2 MHz of 80) and eth_rx (114.6 of 125), with sram 125.6, out 129.8, hitl 137.3, hitr 134.5, trk 149.7, eth 143.6; seeds 2 to 4 miss sram (106.3-113.0, the record port's flags across the die), seed 2 also match (79.7). In the release run at e3138b6 (fortieth; seeds 1, 3 and 4 finished, seed 2 still routing when the run was stopped) seed 3 meets every clock and the committed seed misses out (113.6 MHz of 120) and hitl (115.5), with match 83.2, sram 127.2, hitr 133.5, trk 146.5, eth 135.3, eth_rx 133.0; seed 4 misses out and sram. In the thirty-eighth (make full at 3c5931e) the committed seed missed only hitr (117.7). Seeds that met every clock: seed 1 of the forty-fifth run (a70cd1c), seed 3 of the forty-fourth (4c665d6), seed 1 of the thirty-third run (17c5619), seed 4 of the thirty-fourth (4575770), seed 4 of the thirty-seventh (49ce9a4), seed 3 of the fortieth (e3138b6). | a70cd1c, 4c665d6, 83fd12b, 63838f7, e3138b6, 3c5931e, 49ce9a4, 17c5619, 4575770 | `runs/pnr_fortyfifth/record.md`, `runs/pnr_fortyfourth/record.md`, `runs/pnr_fortythird/record.md`, `runs/pnr_fortysecond/record.md`, `runs/pnr_fortyfirst/record.md`, `runs/pnr_fortieth/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtyseventh/record.md`, earlier runs in `runs/` |
 | Resources within the requirements' estimates | 58,188 LUT equivalents (39,290 LUT4, 8,774 carry cells, 675 LUT RAMs) against 50,100 LUTs, 176 of 136 block RAMs, 33 of 96 multipliers; nextpnr packs 63,108 of the device's 83,640 logic cells (75 %), down from 68,148 (81 %) in the tenth run | 992468b | `runs/pnr_eleventh/record.md` |
-| Release run of `make full` from a clean checkout | the run at a70cd1c (forty-fifth, 6,800 s) passes every simulation, model, netlist and coverage target (92.2 %) and every unit timing target but two: `evb-ooc` (seed 1: match clock 101.4 MHz of 107, the assembler's cut and keep decisions) and `sram-ooc` (seed 2: 155.0 MHz of 160, the retransmit timer's clear); `cdc-check` fails on seed 2 (the PLL-level reset's settle flip-flop into the sram register block's reset synchronizer, 9.08 ns of 8.33), and `pnr` fails because only the committed seed meets every clock; the bitstream is packed from the committed seed. The run at 63838f7 (forty-first, 6,024 s) passes every simulation, model, netlist, coverage (92.0 %) and unit timing target, `out-ooc` included; `cdc-check` fails on seed 4 (the requested reset and the out hold reach the out reset copy in 8.42 and 8.60 ns of 8.33), and `pnr` and `bitstream` fail. The run at 3c5931e (thirty-eighth, 6,399 s) passes every simulation, model, netlist, coverage (91.9 %) and unit timing target but `out-ooc` (the track clock alone at 158.5 and 150.2 MHz of 160, after the out path's changes of 49ce9a4) and `cdc-check` (seed 4: the track clock toggle into the out clock's falling-edge sample in 4.69 ns of 4.17); `pnr` and `bitstream` fail. The run at e3138b6 (fortieth) was stopped before it completed. The release run at 5f6e906 passed every target but `pnr` and `bitstream`. | a70cd1c, 63838f7, 3c5931e, 5f6e906 | `runs/pnr_fortyfifth/record.md`, `runs/pnr_fortyfirst/record.md`, `runs/pnr_thirtyeighth/record.md`, `runs/pnr_thirtysixth/record.md` |
+| Release run of `make full` from a clean checkout | the run at a76b4ff (forty-eighth, 5,299 s) passes every target but two unit timing targets: `sram-ooc` (seed 1: 157.4 MHz of 160, the SRAM writer's state into the record CRC; seed 2 161.2) and `regs-ooc` (the register master's eth clock 164.1 MHz of 167, the statistics scanner's list ROM into its next address). `pnr` passes (seeds 1 and 2 meet every clock), the bitstream is packed, `cdc-check` passes on all four seeds, coverage 92.6 %, the four-state run and the netlist smoke test pass, `rate_stall` receives 2,185 records with none differing. The release run at a70cd1c (forty-fifth) failed `pnr` (only the committed seed met every clock), `cdc-check`, `evb-ooc` and `sram-ooc` | a76b4ff, a70cd1c | `runs/pnr_fortyeighth/record.md`, `runs/pnr_fortyfifth/record.md` |
 
 ## Known issues
 
-- Timing of the whole board is not met by the release rule after thirty-four routed attempts with every unit in (eleventh to forty-fifth runs, recorded in `runs/`). In the release run at a70cd1c (forty-fifth) the committed seed meets every clock and the bitstream is packed from it, but seeds 2 to 4 each miss one or two clocks: sram on seed 2 (115.0 MHz, the writer's last issue into the head's load and the length copy's enable), hitl on seed 3 (117.3, lane 0's position decode into a word register's enable), out and eth_rx on seed 4 (118.1, the out register block's gray decode of the restart count, a chain of the form changed elsewhere in 86b07f1; 104.4, the MAC receiver's byte through seven LUTs and a carry into its byte index). A seed met every clock in six runs (33rd seed 1, 34th seed 4, 37th seed 4, 40th seed 3, 44th seed 3, 45th seed 1), never the committed seed and another in one run. Each fix removes its path, and the worst path of each seed moves to another unit by about the margins being chased. The forty-first and forty-second runs' misses (the record port's flags and ready across the die, the dispatcher's pick and adder, the sram register bridge's timeout into its answer register's reset, the MAC receiver's CRC, the builder queue's arrival wait) were fixed in 83fd12b, aa4defa and 4c665d6, and none of them appears in the forty-fourth run (4c665d6), whose seed 3 meets every clock while the committed seed misses match by 0.137 ns (the reader's take through one inverter that synthesis shared among the sixteen banks' done flags). Its other misses (a nine-LUT gray decode chain in the SRAM transmit buffer, the MAC receiver's event-word cut in a register's reset, the sram reset into the SRAM control pins) and the forty-third run's out-clock miss (the falling-edge toggle sample's half-cycle path) were fixed in 0c0a799 and 86b07f1. The flip-flop repair's rule that pulls flip-flops to the block RAM feeding them leaves 650 to 780 of them away, since the slices by the block RAM rows have no valid free site.
-- `out-ooc` failed from 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run) until the track assembler's sequence compare was registered as four byte compares (63838f7: 175.5 and 164.1 MHz, forty-first run). That compare's simulation check fires when the low bytes are taken as equal, but not when the high bytes are: no `out-unit` case has lanes whose sequence numbers differ only in the high byte. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17); the sampler now reads a toggle copy of its own (20d6fd7), within its bound on every seed of the forty-first run. It failed on seed 4 of the forty-first run instead: the requested reset and the match side's out hold reached the out reset copy (`out_copy.rst`) through their gate in 8.42 and 8.60 ns of 8.33; since aa4defa the two are joined in a match flip-flop of their own before they cross, and that crossing is within its bound on every seed of the forty-fifth run. `cdc-check` fails on seed 2 of that run instead: the PLL-level reset's settle flip-flop reaches the sram register block's reset synchronizer in 9.08 ns of 8.33, not fixed. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
+- The release rule for timing is met at a76b4ff (forty-eighth run) by seeds 1 and 2, with seed 2's match clock 0.060 ns inside its period. Seeds 3 and 4 miss only the sram clock, by 0.015 and 0.129 ns, on the SRAM writer's state through the reduced-header select into the record CRC's step, the same path on which `sram-ooc` misses on one seed (157.4 MHz of 160); it is not mended. The margins are of the size of the run-to-run variation from small logic changes (hitl 97 to 124 MHz across runs 27 to 31), so a later change can lose the rule again; thirty-five routed runs with every unit in (eleventh to forty-fifth) did not meet it, and the paths fixed between them are in their records. The flip-flop repair's rule that pulls flip-flops to the block RAM feeding them leaves 650 to 780 of them away, since the slices by the block RAM rows have no valid free site.
+- `out-ooc` failed from 49ce9a4 (track clock alone at 158.5 and 150.2 MHz of 160, thirty-eighth run) until the track assembler's sequence compare was registered as four byte compares (63838f7: 175.5 and 164.1 MHz, forty-first run). That compare's simulation check fires when the low bytes are taken as equal, but not when the high bytes are: no `out-unit` case has lanes whose sequence numbers differ only in the high byte. `cdc-check` failed on seed 4 of the thirty-eighth run (the track clock toggle's falling-edge sample, 4.69 ns of 4.17); the sampler now reads a toggle copy of its own (20d6fd7), within its bound on every seed of the forty-first run. It failed on seed 4 of the forty-first run instead: the requested reset and the match side's out hold reached the out reset copy (`out_copy.rst`) through their gate in 8.42 and 8.60 ns of 8.33; since aa4defa the two are joined in a match flip-flop of their own before they cross, and that crossing is within its bound on every seed of the forty-fifth run. `cdc-check` failed on seed 2 of that run instead (the PLL-level reset's settle flip-flop into the sram register block's reset synchronizer, 9.08 ns of 8.33); that path was not changed, and it is within its bound on every seed of the forty-sixth and forty-eighth runs. The arrival wait's simulation check is not reached by an off-by-one form in `evb-unit` (no arrival lies near the wait's boundary there); `arrival-wait-proof` covers every input.
 - The flip-flop repair moves only flip-flops fed through the slice's M input; flip-flops paired with their LUT, and LUTs, stay where the placer put them. Moving LUTs one by one too was tried (thirty-second run's record) and broke the dispatcher's chains (match at 35-40 MHz), so it was dropped. The out-of-context unit targets do not run the repair, so their figures come from the placer alone.
 - The changes of runs 17 to 31 were timed alone where `make full` has a target for the unit (the release run's figures above); the out register block, the timing block and the record buffer have none. The out register block answers one out cycle later than the other blocks, the match register block one match cycle later than before and writes its settings a cycle after the access (the next access comes after the bridge's handshake, which only simulation shows), the link guards count a realignment a cycle after the link's release, the SRAM controller and the MAC one eth or sram cycle later than before, and the out block's counters still take the out reset directly. The primitive log's reset-copy check excludes frames lost as the out reset starts, which are lost with or without the copy. The SRAM writer holds each header three cycles longer than before it was retimed, three sram cycles a record, about 0.25 % of its cycles at 100 kHz.
 - Region banks drop a marked range only when its age reaches 256 to 2,047 crossings, so an idle jump or realignment of 2,048 crossings or more past a live range leaves it held, and it marks the same crossing numbers again about 4,096 crossings later (review row R12, found by reading the RTL, no test). `make hit-lockstep` compares the bank with an earlier commit of itself under random traffic, which needs the git history, and is not a check against the model.
 - The lane receiver after its second area round gives a different `fifo_data` while `fifo_wr` is low (nothing reads it then). Two words from starts on consecutive symbols in consecutive cycles were never produced by the random traffic, and a wrong hit-count limit goes unnoticed because the silence limit ends a frame after about 18 hits. Its cycle-by-cycle comparison with the earlier receiver was run outside the repository. Since 9cc89fd its word registers (bytes, kinds, check flags, CRC-8, offset and idle step) load on any symbol, also in reset and while the lane hunts; the argument that the word strobe never reads them then is written in the RTL, and `hit-unit` and `tb` pass, but no check compares them with the earlier form.
 - The crossbar's merges and offer choice are hand-instantiated LUT4 cells (modelled in `sim/cells/LUT4.sv`), and their cycle-by-cycle equality with the earlier crossbar was checked with a logger outside the repository. The floorplan fixes only the hit lanes' block RAMs; the engines, crossbar and readout units are placed freely, and in the eleventh run the engines sit at the top of the die, away from the crossbar.
-- Alone, the SRAM controller meets 160 MHz in the release run at 5f6e906 (163.1 and 163.5 MHz) after its read room and write slot changes; its figures moved from 153.4 and 159.0 MHz (4575770) to 138.3 and 154.0 (5da40e8, run outside the release flow, a different five-LUT path through the retransmit timer's clear) and 163.1 and 163.5 (5f6e906) between small changes, because several of its decisions are four to five LUTs deep at that clock. In the release run at a70cd1c seed 2 gives 155.0 MHz (seed 1 166.3), again on the retransmit timer's clear, from the acknowledgement decode into the prescaler's reset; not changed. The builder alone (`evb-ooc`) gives the match clock 101.4 MHz of 107 on seed 1 of that run (seed 2 110.3), on the assembler's cut and keep decisions into its write address, logic not changed since the unit last passed; not changed either. The out path's track clock met 160 MHz by 0.13 ns on one seed in the release run at 751a07e.
+- Alone, the SRAM controller meets 160 MHz in the release run at 5f6e906 (163.1 and 163.5 MHz) after its read room and write slot changes; its figures moved from 153.4 and 159.0 MHz (4575770) to 138.3 and 154.0 (5da40e8, run outside the release flow, a different five-LUT path through the retransmit timer's clear) and 163.1 and 163.5 (5f6e906) between small changes, because several of its decisions are four to five LUTs deep at that clock. In the release run at a70cd1c seed 2 gave 155.0 MHz (seed 1 166.3), again on the retransmit timer's clear, which now reads flip-flops only (3e1b646); at a76b4ff seed 1 gives 157.4 MHz (seed 2 161.2) on the writer's state into the record CRC. The builder alone (`evb-ooc`) gave the match clock 101.4 MHz of 107 on seed 1 of that run (seed 2 110.3), on the assembler's cut and keep decisions into its write address, and 112.2 and 107.6 MHz at a76b4ff, with that logic unchanged. The register master alone (`regs-ooc`) gives its eth clock 164.1 MHz of 167 at a76b4ff (176.0 at 751a07e), from the statistics scanner's list ROM, a block RAM read without output register (4.85 ns), over a 1.24 ns net into its next address; not changed. The out path's track clock met 160 MHz by 0.13 ns on one seed in the release run at 751a07e.
 - `rate_stall` passed only after two fixes it found in the board (review rows R9 and R10: a long lane loss made reads stale, and then returned a cluster from an entry written 4,096 crossings earlier) and one in the model (the sender's retransmit timer and the drain time at line rate). The model's sender times are nominal, so its duplicate count (922) is close to the board's (918), not equal, and the comparison does not depend on it. With records of 245 words every 130 crossings the builder fell behind its primitive log, which is why the case spaces them by 160; the builder assembles about one word a match cycle.
 - Beside the builder's reads the longest engine job took 40 of its 44 cycles in `evb-unit` (25 without). The cap limits the builder's requests, not their beats, and no test measures it on the whole matching path.
 - The builder finds the slowest lane over four cycles with seven crossings of margin, so a window held back by a slow lane may be read up to four crossings later than before; it compares oldest crossings directly when it picks between ready slots, and answers register reads four cycles after the access. The crossbar's return buffers take credits, and on the board the builder's return port is always ready, so synthesis removes the spare slice entry; the paths through the credit count were not timed alone.
