@@ -93,7 +93,7 @@ implementation flow reruns when the content of its inputs changes.
 
 ## Status
 
-Each figure names the commit it was made at and the record that holds it.
+Each figure names the commit it was made at and the record that holds it. The RTL, constraints and flow are those of a76b4ff, the commit of the last release run; the commits after it change a unit testbench (the base crossing of `top-unit`'s reset test), records and documents.
 
 ### Met
 
