@@ -276,6 +276,9 @@ Losing the crossing clock stops the lower-left PLL's reference. The aux
 monitor or the PLL's lock then holds the match, sram and out domains in
 reset, the output link stops, and the power-up steps from step 2 run again
 when the clock returns. While the crossing clock is stopped, and until the
-lower-left PLL has locked again, the output lanes keep the level they had. Losing the PHY's 25 MHz stops the aux and eth clocks,
-and with them the crossing-clock monitor. The PLL lock alone then guards the
+lower-left PLL has locked again, the output lanes keep the level they had.
+When the start sequence restarts the out edge clock, each lane can send once
+the four bits it held when the clock stopped, and is then low until the phase
+check has passed. Losing the PHY's 25 MHz stops the aux and eth clocks, and
+with them the crossing-clock monitor. The PLL lock alone then guards the
 crossing clock.

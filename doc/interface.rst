@@ -178,9 +178,12 @@ At the output link the first bit of the frame of crossing ``M`` leaves a fixed
 serializer delay after the start of crossing ``M`` at the pins, 12.5 ns with
 the cell models in simulation. Every frame of a run must have the same delay,
 and the testbench measures it on every frame. Before the out domain's phase
-check has passed, the output lanes are held low. While the crossing clock is
-stopped, and until the lower-left PLL has locked again, the output lanes keep
-the level they had. The board has no reset pin.
+check has passed, the output lanes are held low, with one exception after a
+crossing clock stop: while that clock is stopped, and until the lower-left PLL
+has locked again, each lane keeps the level it had, and when the start
+sequence restarts the out edge clock, each lane can send once the four bits it
+held when the clock stopped. A requested out-domain reset leaves the lanes
+low. The board has no reset pin.
 Its start-up is given in *Clock and reset plan*.
 
 Registers
